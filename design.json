@@ -1,0 +1,45 @@
+{
+  "top": "hvx",
+  "files": [
+    "rtl/hvx_sync.v",
+    "rtl/hvx_reset_sync.v",
+    "rtl/hvx_clock_gate.v",
+    "rtl/hvx_clock_mux.v",
+    "rtl/hvx_bank_ram.v",
+    "rtl/hvx_stager.v",
+    "rtl/hvx_allocator.v",
+    "rtl/hvx_dest_queue.v",
+    "rtl/hvx_merge.v",
+    "rtl/hvx_regs.v",
+    "rtl/hvx_reg_bridge.v",
+    "rtl/hvx.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "iclk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "eclk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "rclk", "period_ns": 4.0, "target_ns": 4.0},
+    {"port": "tclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "irst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "erst_n", "active": "low", "sync": false},
+    {"port": "rrst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "hvx_tb",
+    "files": ["model/hvx_ref_model.sv", "tb/hvx_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/hvx_ref_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hvx_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
