@@ -1,0 +1,123 @@
+# ============================================================================
+# Makefile  Build of the exchanger from RTL to sign-off
+# ============================================================================
+
+DESIGN          = hvx
+BUILD           = build/$(DESIGN)
+STAMPS          = $(BUILD)/stamps
+
+SYNTH_DIR       = $(BUILD)/synth
+SYNTH_NETLIST   = $(SYNTH_DIR)/$(DESIGN)_synth.v
+CLOCK_SDC       = $(SYNTH_DIR)/$(DESIGN)_clocks.sdc
+EQUIV_DIR       = $(BUILD)/eqcheck
+
+PLACED_DEF     ?= $(BUILD)/place/$(DESIGN)_place.def
+PLACED_NETLIST ?= $(BUILD)/place/$(DESIGN)_place.v
+FINAL_DEF      ?= $(BUILD)/final/$(DESIGN)_final.def
+FINAL_GDS      ?= $(BUILD)/final/$(DESIGN)_final.gds
+
+.DEFAULT_GOAL  := synth
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/config.mk
+-include flow/flow.mk
+-include model/model.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on a stamp holding the hashes of its input files and the
+# text of its settings. The stamp is replaced only when that content changes,
+# so a new date alone never redoes a stage.
+define content_stamp
+	$(file >$@.settings,$(2))
+	@sha256sum $(1) > $@.new
+	@cat $@.settings >> $@.new && rm $@.settings
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Clock-only constraints, used until the functional constraints exist
+define CLOCK_SDC_TEXT
+create_clock -name iclk -period $(ICLK_PERIOD) [get_ports iclk]
+create_clock -name eclk -period $(ECLK_PERIOD) [get_ports eclk]
+create_clock -name rclk -period $(RCLK_PERIOD) [get_ports rclk]
+create_clock -name tclk -period $(TCLK_PERIOD) [get_ports tclk]
+set_clock_groups -asynchronous -group {iclk eclk} -group {rclk} -group {tclk}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -setup 70 -from [get_clocks iclk] -to [get_clocks eclk]
+set_clock_uncertainty -setup 70 -from [get_clocks eclk] -to [get_clocks iclk]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+endef
+
+SYNTH_SDC    = $(if $(wildcard $(FUNC_SDC)),$(FUNC_SDC),$(CLOCK_SDC))
+SYNTH_INPUTS = design.json $(RTL_FILES) $(SYNTH_SCRIPT) \
+               $(wildcard constraints/*.sdc constraints/*.tcl)
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS) $(SYNTH_DIR):
+	@mkdir -p $@
+
+$(STAMPS)/synth.sha: FORCE | $(STAMPS)
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_RUN) $(if $(wildcard $(FUNC_SDC)),,$(CLOCK_SDC_TEXT)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha | $(SYNTH_DIR)
+	$(if $(wildcard $(FUNC_SDC)),,$(file >$(CLOCK_SDC),$(CLOCK_SDC_TEXT)))
+	@echo "synthesis of $(DESIGN) into $(SYNTH_DIR), log in synth.log"
+	@$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/cells_by_unit.txt $(SYNTH_DIR)/vt_share.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_INPUTS = design.json $(RTL_FILES) $(EQUIV_SCRIPT) tools/eqcheck.yaml.in
+
+eqcheck: $(EQUIV_DIR)/synth/pass
+
+eqcheck-placed: $(EQUIV_DIR)/placed/pass
+
+$(STAMPS)/eqcheck-synth.sha: $(SYNTH_NETLIST) FORCE | $(STAMPS)
+	$(call content_stamp,$(SYNTH_NETLIST) $(EQUIV_INPUTS),$(EQUIV_RUN))
+
+$(STAMPS)/eqcheck-placed.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE | $(STAMPS)
+	$(call content_stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_INPUTS),$(EQUIV_RUN))
+
+$(EQUIV_DIR)/synth/pass: $(STAMPS)/eqcheck-synth.sha
+	@echo "equivalence of $(SYNTH_NETLIST) with the RTL"
+	@$(EQUIV_RUN) $(EQUIV_DIR)/synth $(SYNTH_NETLIST) synth $(SYNTH_DIR)/stages
+
+# The placed netlist carries the scan chains, so it is proved in shift-free
+# function with the scan outputs left out.
+$(EQUIV_DIR)/placed/pass: $(STAMPS)/eqcheck-placed.sha
+	@echo "equivalence of $(PLACED_NETLIST) with the RTL"
+	@$(EQUIV_RUN) $(EQUIV_DIR)/placed $(PLACED_NETLIST) scanned $(SYNTH_DIR)/stages
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+flow-ci: synth place eqcheck-placed early floorplan-check
+
+signoff: $(FINAL_DEF) $(FINAL_GDS) eqcheck
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(BUILD) build/signoff
+
+FORCE:
+
+.PHONY: synth eqcheck eqcheck-placed early flow-ci signoff clean FORCE

@@ -1,0 +1,137 @@
+# ============================================================================
+# config.mk  Flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+PLATFORM          = asap7
+PLATFORM_DIR      = $(FLOW_HOME)/platforms/$(PLATFORM)
+LIB_DIR           = $(PLATFORM_DIR)/lib/NLDM
+MACRO             = fakeregfile_128x64
+MACRO_LIB         = $(LIB_DIR)/$(MACRO).lib
+MACRO_LEF         = $(PLATFORM_DIR)/lef/$(MACRO).lef
+
+# Clock periods (ps)
+ICLK_PERIOD       = 941
+ECLK_PERIOD       = 941
+RCLK_PERIOD       = 4000
+TCLK_PERIOD       = 10000
+
+CLOCK_PORTS       = iclk eclk rclk tclk
+SCAN_ENABLE_PORT  = scan_en
+SCAN_OUTPUT_PORTS = scan_out
+
+# ----------------------------------------------------------------------------
+# Corners and threshold flavours
+# ----------------------------------------------------------------------------
+
+# Flavours in use, in the order the kit names them (L, R, SL)
+VT_LIST           = LVT RVT
+
+vt_tag            = $(patsubst %VT,%,$(1))
+corner_libs       = $(foreach vt,$(call vt_tag,$(VT_LIST)), \
+                      $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+SLOW_LIB_FILES    = $(strip $(call corner_libs,SS)) $(MACRO_LIB)
+TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT)) $(MACRO_LIB)
+FAST_LIB_FILES    = $(strip $(call corner_libs,FF)) $(MACRO_LIB)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_THREADS     = 8
+SYNTH_EFFORT      = medium
+SYNTH_LIBS        = $(SLOW_LIB_FILES)
+
+# Empty keeps the RTL default, else NAME=VALUE words for the top
+SYNTH_PARAMETERS  =
+
+# Barred cells
+# The fractional sizes follow the kit's own routability list. DFFHQx4 and
+# the falling-edge and set/reset flops have no scan twin, and SDFH is put
+# in only after the floorplan. FAx1 is the kit's single full adder and is
+# slow at SS, so sums are built from gates.
+SYNTH_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* \
+                    DFFHQx4_* DFFLQ* DFFASR* SDF* \
+                    DHL* DLL* \
+                    FAx1_*
+
+# Constraints
+FUNC_SDC          = constraints/hvx_func.sdc
+SYNTH_SDC_DIR     = /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_THREADS       = 8
+EQUIV_BUDGET_S      = 1500
+EQUIV_IGNORED_CELLS =
+
+# ============================================================================
+# Floorplan, power grid, scan and placement
+# ============================================================================
+
+PNR_THREADS              = 8
+
+# Views
+TECH_LEF                 = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS                = $(foreach vt,$(call vt_tag,$(VT_LIST)), \
+                             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PLACE_SITE               = asap7sc7p5t
+
+# Cells barred from repair: the kit's routability list, and every
+# sequential and clock cell, which only synthesis and scan put in
+PLACE_DONT_USE           = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG* FAx1_*
+
+# Outline
+CORE_UTILIZATION         = 54
+CORE_ASPECT              = 1.3
+CORE_MARGIN              = 1.08
+
+# Macro field
+# Destination and bank come from the bank macro's instance path.
+MACRO_SLOT_REGEXP        = {g_destination\[([0-3])\]\..*g_bank\[([01])\]\.}
+MACRO_HALO_X             = 2.0
+MACRO_HALO_Y             = 1.08
+ROW_MIN_WIDTH            = 14
+CHANNEL_DENSITY          = 0.60
+CHANNEL_CELLS            = *u_queue* *u_merge*
+EAST_CELLS               = *u_merge*skid* *u_merge*output*
+HOLD_CELL                = BUFx2_ASAP7_75t_R
+MACRO_HOLD_CELLS_PER_PIN = 5
+
+# Taps and ties
+TAP_CELL                 = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE             = 25
+TIE_CELLS                = TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L
+
+# Pins and routing layers
+# M1 holds the cells' own pins and rails, so signals start on M2.
+PIN_LAYER_SIDE           = M4
+PIN_LAYER_SOUTH          = M5
+SIGNAL_LAYERS            = M2-M7
+CLOCK_LAYERS             = M4-M7
+
+# Power grid straps (um): width, spacing, pitch and offset from the core edge
+PDN_M5                   = 0.120  0.072  5.40  0.300
+PDN_M6                   = 0.288  0.096  5.40  0.513
+PDN_M7                   = 0.544 10.256 21.60  5.000
+PDN_M8                   = 1.600  3.800 10.80  2.000
+PDN_M9                   = 1.600  3.800 10.80  2.000
+PDN_MACRO_M5             = 0.120  0.072  2.70  1.500
+
+# Scan
+SCAN_CHAINS              = 16
+SCAN_LOCKUP_CELL         = DLLx1_ASAP7_75t_R
+SYNC_INSTANCE_PATTERN    = *_sync*
+
+# Placement
+PLACE_DENSITY            = 0.65
