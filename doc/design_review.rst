@@ -1,0 +1,149 @@
+..
+   ============================================================================
+   design_review.rst  Findings of the plan's design review
+   ============================================================================
+
+==========================
+Siquijor-HVX Design Review
+==========================
+
+
+1 Review
+========
+
+The plan of Siquijor-HVX was reviewed against the requirements before any
+design work. Each finding was shown with a concrete failing case, worked
+through the plan step by step, and the plan was then fixed. Findings R10 and
+R11 come from a second reading of the plan. Section numbers refer to the
+Siquijor-HVX Specification, which now holds every fix.
+
+No covering test or run has been made yet. Each is named by what it does,
+and its result will be recorded with the run that produced it.
+
+
+2 Findings
+==========
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Destination limits at 256 and egress stalled. A bank shows 127 words
+       while the 128th is still in the bank write register, so the 129th
+       grant overwrites the oldest unread word and the destination
+       deadlocks. Two single grants in a row to a bank at 127 reach the same
+       fault at the default limits.
+     - high
+     - Occupancy counts a grant pointer that advances at the grant
+       (section 5.2).
+     - The testbench run for back-pressure and full banks, and the bank
+       assertion that no write lands on an unread word.
+   * - R2
+     - A returned credit captured in a gated register is lost. With gating
+       on, 64 isolated vectors from source 0 to destination 1 leave 64
+       credits outstanding for good and the 65th blocks source 0. A gated
+       ``in<p>_credit`` register stopped at 1 gives the pipe a credit every
+       idle cycle.
+     - high
+     - Credits cross as issued counts sampled like pointers, and the credit
+       registers and every crossing register are ungated (sections 5.1
+       and 6).
+     - The testbench run for gated credit return.
+   * - R3
+     - The stagers were reset by ``erst_n``, which the ingress pipes do not
+       see. Pipe 0 holds 28 credits, ``erst_n`` pulses and the stager
+       returns 28 more. With egress stalled, 28 vectors sent on credits are
+       dropped.
+     - high
+     - ``erst_n`` flushes the queues and the ``iclk`` state that depends on
+       them, and keeps the stagers and their credit state (section 3.1).
+     - The testbench run for resets, with ``erst_n`` alone in mid-traffic
+       while the pipes hold credits.
+   * - R4
+     - A closed gate hides the synchronous reset from its flops. With the
+       stagers idle and gated, ``erst_n`` leaves their sequence counters at
+       37 while the merge restarts at 0, and destination 2 stops. From an
+       all-ones start an unreset ingress limit lies above the stager's
+       depth.
+     - high
+     - Each reset holds every clock gate of its domain open (section 3.1).
+     - The testbench run for resets from a random start with gating on,
+       gate-level runs from random and all-ones starts, and the four-state
+       reset check.
+   * - R5
+     - In shift mode every root takes ``tclk``, so the crossings become
+       paths within one clock whose skew is the difference between trees.
+       An ``rclk`` tree of about 100 ps against an ``iclk`` tree of 350 ps
+       leaves about -220 ps of hold on the bridge's request path.
+     - medium
+     - ``tclk`` is buffered from one point to the three muxes with matched
+       delay, the ``rclk`` tree is padded in shift mode to the ``iclk``
+       insertion, and hold in shift mode is repaired at every corner
+       (section 2.3).
+     - Sign-off timing in shift mode at every corner, and the scan shift
+       simulation through every chain.
+   * - R6
+     - Sign-off holds the registers of a port interface close to their mean
+       arrival at every corner. Eight ungated valid and credit registers
+       arriving 60 ps before 224 gated vector registers lie 58 ps from the
+       mean, inside the skew target but outside that bar.
+     - medium
+     - The registers of each interface pass through the same cell sequence,
+       with a budget of 25 ps around their mean (section 2.4).
+     - The sign-off clocks check and the project's skew script, per
+       interface and corner.
+   * - R7
+     - A registered read enable loads the macro only at edge 6 and gives 9
+       cycles, against the 8 planned.
+     - low
+     - The read address is the read pointer register and the enable is
+       decoded from the captured write pointer, which keeps 8 cycles. A
+       registered enable would give 9, still within 10 (section 4.3).
+     - The testbench latency run.
+   * - R8
+     - Four macro bands of 8.36 + 20 + 8.36 um took 146.9 um of a core
+       about 148 um tall.
+     - low
+     - The channel is sized from its cell area at about 60% local density,
+       and the macro field ends above the south strip (sections 8.2 and
+       9.3).
+     - The CI floorplan check (utilization, keep-outs, pin sides, macro
+       orientation).
+   * - R9
+     - The sign-off cell limit is 96,000, and the size check allows 1.5
+       times that, against a planned 48,000.
+     - recorded
+     - No change. The limit is a ceiling against swings of synthesis
+       settings. The planned size is held by the sizing rule (section 1)
+       and the count reported at each synthesis. The targets that sign-off
+       does not measure are measured by the project's own scripts and stay
+       listed as pending until met.
+     - The cell count reported at each synthesis.
+   * - R10
+     - The plan turned every macro by 90 degrees to lay its pin edge
+       horizontal. ASAP7 is a FinFET process, whose devices keep one
+       orientation, so a turned macro is illegal although its abstract
+       declares the symmetry.
+     - high
+     - Unturned columns, bank 0 at MY and bank 1 at R0, with one vertical
+       channel between them (section 8.2).
+     - The CI floorplan check of macro orientation.
+   * - R11
+     - ``irst_n`` during a register read cleared the bridge's read-data
+       register, so an acknowledge that still reached ``rclk`` returned 0
+       as valid data. With an 8-cycle minimum (7.5 ns) the ``iclk`` side
+       left reset before the fall of the dropped request (up to 9.88 ns)
+       reached it, and ran the old access a second time.
+     - high
+     - The bridge's read-data register is not reset by ``irst_n``, and the
+       ``irst_n`` minimum is 32 ``iclk`` cycles (section 3.2).
+     - The testbench run for resets, with ``irst_n`` overtaking a register
+       access in each cycle of the handshake.

@@ -1,0 +1,455 @@
+..
+   ============================================================================
+   interface.rst  Ports, registers and protocols of the exchanger
+   ============================================================================
+
+======================
+Siquijor-HVX Interface
+======================
+
+
+1 Module
+========
+
+The exchanger is the module ``hvx``. It takes a vector from each of four
+ingress pipes on ``iclk``, delivers it to the egress pipe of its destination
+on ``eclk``, and has a register port on ``rclk``. Source s is the ingress
+pipe number and destination d the egress pipe number, both 0 to 3. The
+design itself is described in the Siquijor-HVX Specification.
+
+The module has one parameter, given below.
+
+=================  =======  ===========  ==========================================
+Parameter          Default  Legal range  Meaning
+=================  =======  ===========  ==========================================
+``STAGE_DEPTH``    28       20 to 32     vectors held by each stager, its registered
+                                         head included
+=================  =======  ===========  ==========================================
+
+The vector is carried through the block unchanged. Its fields are given
+below for reference only.
+
+=======  ==============
+Bits     Field
+=======  ==============
+[53:30]  packet handle
+[29:16]  length
+[15:0]   metadata
+=======  ==============
+
+The ports appear in the module in the order of section 2: clocks, resets,
+ingress pipes 0 to 3, egress pipes 0 to 3, the register port and the test
+ports. Within a pipe the order is that of its table.
+
+
+2 Ports
+=======
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` cell and every
+output as loading 4 fF. The budgets are the delays outside the block,
+relative to the clock of the port. Clock periods are given in the
+Siquijor-HVX Specification, section 2.1.
+
+2.1 Clocks and resets
+---------------------
+
+The clock and reset ports are listed below. Every reset is active low.
+
+==========  =========  =====  =====  ============================================
+Port        Direction  Width  Edge   Use
+==========  =========  =====  =====  ============================================
+``iclk``    in         1      west   ingress side, register file
+``eclk``    in         1      east   egress side
+``rclk``    in         1      south  register port
+``tclk``    in         1      south  scan shift, used only in shift mode
+``irst_n``  in         1      west   ingress reset, asynchronous
+``erst_n``  in         1      east   egress reset, asynchronous
+``rrst_n``  in         1      south  register port reset, asynchronous
+==========  =========  =====  =====  ============================================
+
+2.2 Ingress pipes
+-----------------
+
+Each ingress pipe p has the ports listed below. They sit on the west edge in
+pipe order, with pipe 0 at the north end.
+
+==================  =========  ======  ========  ======================
+Port                Direction  Width   Clock     Budget
+==================  =========  ======  ========  ======================
+``in<p>_valid``     in         1       ``iclk``  425 ps input delay
+``in<p>_vector``    in         [53:0]  ``iclk``  425 ps input delay
+``in<p>_dest``      in         [1:0]   ``iclk``  425 ps input delay
+``in<p>_credit``    out        1       ``iclk``  425 ps output delay
+==================  =========  ======  ========  ======================
+
+2.3 Egress pipes
+----------------
+
+Each egress pipe p has the ports listed below. They sit on the east edge in
+pipe order, with pipe 0 at the north end.
+
+==================  =========  ======  ========  ======================
+Port                Direction  Width   Clock     Budget
+==================  =========  ======  ========  ======================
+``out<p>_valid``    out        1       ``eclk``  470 ps output delay
+``out<p>_vector``   out        [53:0]  ``eclk``  470 ps output delay
+``out<p>_source``   out        [1:0]   ``eclk``  470 ps output delay
+``out<p>_ready``    in         1       ``eclk``  470 ps input delay
+==================  =========  ======  ========  ======================
+
+2.4 Register port
+-----------------
+
+The register port is on the south edge, with the ports listed below.
+
+===============  =========  =======  ========  ======================
+Port             Direction  Width    Clock     Budget
+===============  =========  =======  ========  ======================
+``reg_req``      in         1        ``rclk``  1.6 ns input delay
+``reg_write``    in         1        ``rclk``  1.6 ns input delay
+``reg_addr``     in         [15:0]   ``rclk``  1.6 ns input delay
+``reg_wdata``    in         [31:0]   ``rclk``  1.6 ns input delay
+``reg_ack``      out        1        ``rclk``  1.6 ns output delay
+``reg_rdata``    out        [31:0]   ``rclk``  1.6 ns output delay
+===============  =========  =======  ========  ======================
+
+2.5 Test
+--------
+
+The test ports are on the south edge, with the ports listed below.
+
+===============  =========  =======  ========  ==================================
+Port             Direction  Width    Clock     Budget
+===============  =========  =======  ========  ==================================
+``test_mode``    in         1        static    constant within a mode
+``scan_en``      in         1        ``tclk``  3.0 ns at the pins, shift mode
+``scan_in``      in         [15:0]   ``tclk``  3.0 ns at the pins, shift mode
+``scan_out``     out        [15:0]   ``tclk``  3.0 ns at the pins, shift mode
+===============  =========  =======  ========  ==================================
+
+``test_mode`` and ``scan_en`` are both 0 in functional mode and both 1 in
+shift mode. The chains are stitched in the layout. In the RTL, ``scan_in`` is
+unused and ``scan_out`` is tied to 0.
+
+
+3 Ingress link
+==============
+
+A vector is taken from pipe s at a rising edge of ``iclk`` at which
+``in<s>_valid`` is 1. ``in<s>_vector`` and ``in<s>_dest`` are sampled at the
+same edge. A pipe sends at most one vector a cycle.
+
+The link is credit based. Each cycle in which ``in<s>_credit`` is 1 gives the
+pipe one credit, and the pipe sends a vector only while it holds a credit.
+Let H be the number of credits returned and not yet used by an arriving
+vector, plus the vectors held in stager s (input register, FIFO and head).
+``in<s>_credit`` is driven from a register and is 1 in a cycle only if H is
+below ``ING_LIMIT[s]`` (section 6.2), evaluated on the registered state.
+After ``irst_n`` the stager therefore returns ``ING_LIMIT[s]`` credits, one a
+cycle. A credit is returned again for each vector that leaves the stager.
+
+A stager holds ``STAGE_DEPTH`` vectors. A vector that arrives when it has no
+free entry is dropped, is neither counted nor delivered, and sets
+``OVERFLOW[s]`` (section 6.5). A full stager has H at least
+``STAGE_DEPTH``, which is at least the limit, so such a vector always comes
+without a credit and leaves the credit state as it was. A pipe that obeys
+its credits never loses a vector. A vector sent without a credit into a
+stager with a free entry is accepted and delivered, and counts among the
+vectors held.
+
+
+4 Egress link
+=============
+
+``out<d>_valid``, ``out<d>_vector`` and ``out<d>_source`` are driven from
+registers. ``out<d>_source`` is the ingress pipe that sent the vector. A
+transfer takes place at a rising edge of ``eclk`` at which ``out<d>_valid``
+and ``out<d>_ready`` are both 1. Once ``out<d>_valid`` is 1 it stays 1, with
+vector and source unchanged, until the transfer. Only a reset of the egress
+side ends it without a transfer (section 7).
+
+``out<d>_ready`` may change in any cycle. It reaches only the two-entry
+output skid buffer, and no output depends on it within a cycle. With
+``out<d>_ready`` held at 1, destination d can transfer a vector every cycle.
+
+For each source and destination, vectors leave in the order in which they
+arrived. Between sources the order is free. Every accepted vector is
+delivered exactly once, except as section 7 states for resets. The
+uncontended latency is given in the Siquijor-HVX Specification, section 4.3.
+
+
+5 Register port
+===============
+
+5.1 Handshake
+-------------
+
+The register port is a request and acknowledge handshake on ``rclk``.
+``reg_addr`` is a word address, with one 32-bit register per address.
+``reg_write`` is 1 for a write and 0 for a read. The requester raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` valid and
+holds all four unchanged until the cycle in which ``reg_ack`` is 1.
+``reg_ack`` is 1 for exactly one cycle for each access. In that cycle
+``reg_rdata`` carries the read data of a read, and 0 for a write. In every
+other cycle ``reg_rdata`` is 0.
+
+The requester drops ``reg_req`` in the cycle after ``reg_ack``. It may
+instead keep ``reg_req`` at 1 and present the next access in that cycle. The
+bridge starts that access only after the previous handshake has closed.
+Accesses are performed one at a time, in the order requested.
+
+5.2 Timing
+----------
+
+One access runs through the steps listed below.
+
+====  ========  =====================================================================
+Step  Clock     Event
+====  ========  =====================================================================
+1     ``rclk``  ``reg_req`` is sampled, the bridge raises its request level
+2     ``iclk``  the request level passes two synchronizer flops
+3     ``iclk``  the access is performed in one cycle, the read data is captured in
+                the bridge's read-data register, the acknowledge level rises
+4     ``rclk``  the acknowledge level passes two synchronizer flops
+5     ``rclk``  ``reg_ack`` is 1 with ``reg_rdata``, the request level falls
+6     ``iclk``  the fall is seen, the acknowledge level falls
+7     ``rclk``  the acknowledge low is seen, the bridge can take the next access
+====  ========  =====================================================================
+
+The number of cycles varies with the phase between ``rclk`` and ``iclk``.
+While no reset is active, ``reg_ack`` follows at most 16 ``rclk`` cycles
+after ``reg_req`` rises, or after the previous ``reg_ack`` when ``reg_req``
+stays at 1.
+
+
+6 Registers
+===========
+
+6.1 Address map
+---------------
+
+The registers live in the ``iclk`` domain and are reset by ``irst_n`` alone.
+They are mapped as shown below, with s the source and d the destination.
+
+===================  ========================  ======  ==========================================
+Address              Name                      Access  Contents
+===================  ========================  ======  ==========================================
+0x0000 + s           ``ING_LIMIT[s]``          RW      ingress credit limit of source s
+0x0010 + 4 x s + d   ``DEST_LIMIT[s][d]``      RW      destination credit limit from s to d
+0x0020               ``GATE_ENABLE``           RW      clock gate enables by group
+0x0021               ``OVERFLOW``              RW1C    sticky drop flags by source
+0x0030 + 4 x s + d   ``COUNT[s][d]``           RW      vectors granted from s to d
+===================  ========================  ======  ==========================================
+
+Every other address is unmapped. An access to it is acknowledged with
+``reg_rdata`` at 0 and has no effect. Bits not listed in the tables below
+read as 0 and ignore writes. A read returns the value held at the start of
+the cycle in which it is performed.
+
+6.2 ING_LIMIT
+-------------
+
+``ING_LIMIT[s]`` holds the field given below.
+
+=======  =========  ======  ===============  ================================================
+Bits     Field      Access  Reset            Description
+=======  =========  ======  ===============  ================================================
+[5:0]    ``limit``  RW      ``STAGE_DEPTH``  credits that stager s keeps out to its pipe,
+                                             legal 1 to ``STAGE_DEPTH``
+=======  =========  ======  ===============  ================================================
+
+A write whose bits [5:0] lie outside the legal range is ignored. Bits [31:6]
+of the write take no part in the check.
+
+6.3 DEST_LIMIT
+--------------
+
+``DEST_LIMIT[s][d]`` holds the field given below.
+
+=======  =========  ======  ======  ===============================================
+Bits     Field      Access  Reset   Description
+=======  =========  ======  ======  ===============================================
+[8:0]    ``limit``  RW      64      vectors from s that may be granted to d and not
+                                    yet picked by its merge, legal 1 to 256
+=======  =========  ======  ======  ===============================================
+
+The value 256 is written as 0x100. A write whose bits [8:0] lie outside the
+legal range is ignored. Bits [31:9] of the write take no part in the check.
+
+6.4 GATE_ENABLE
+---------------
+
+``GATE_ENABLE`` holds one bit per group of root clock gates, as given below.
+
+=====  ===============  ======  =====  ==========================================
+Bits   Field            Access  Reset  Group
+=====  ===============  ======  =====  ==========================================
+[0]    ``stagers``      RW      1      the four stagers
+[1]    ``allocator``    RW      1      allocator and crossbar
+[2]    ``write_side``   RW      1      write sides of the destination queues
+[3]    ``read_side``    RW      1      read sides of the queues and the merges
+[4]    ``counters``     RW      1      the counters
+=====  ===============  ======  =====  ==========================================
+
+A bit at 1 lets the gates of its group close when their unit is idle. A bit
+at 0 holds them open. The register has no functional effect.
+
+6.5 OVERFLOW
+------------
+
+``OVERFLOW`` holds one sticky flag per source, as given below.
+
+=====  ==============  ======  =====  ==================================================
+Bits   Field           Access  Reset  Description
+=====  ==============  ======  =====  ==================================================
+[3:0]  ``dropped``     RW1C    0      bit s is set when a vector from s is dropped at a
+                                      full stager, and cleared by writing 1 to it
+=====  ==============  ======  =====  ==================================================
+
+Writing 0 to a bit leaves it unchanged.
+
+6.6 COUNT
+---------
+
+``COUNT[s][d]`` holds the field given below.
+
+=======  =========  ======  =====  ================================================
+Bits     Field      Access  Reset  Description
+=======  =========  ======  =====  ================================================
+[31:0]   ``count``  RW      0      vectors from s granted into the queue of d,
+                                   wrapping from 0xFFFFFFFF to 0
+=======  =========  ======  =====  ================================================
+
+A vector is counted at its grant. A write loads the counter.
+
+
+7 Resets at the ports
+=====================
+
+7.1 Port values
+---------------
+
+Each reset pin is asynchronous and re-timed inside the block. A reset acts
+at the ports from at most five rising edges of its clock after its pin
+falls, and ends at most five rising edges after its pin rises. Until it
+acts, the ports behave normally. The minimum length of each reset is given
+in the Siquijor-HVX Specification, section 3.2. The ingress pipes are reset
+with ``irst_n`` and the egress pipes with ``erst_n``.
+
+While a reset acts, no port behind it accepts a transfer. The ports behave
+as listed below.
+
+=====================  ==========================  ==========================  =====================
+Port                   ``irst_n``                  ``erst_n``                  ``rrst_n``
+=====================  ==========================  ==========================  =====================
+``in<s>_credit``       0                           normal, up to the limit     normal
+``in<s>_valid``        ignored                     accepted                    accepted
+``out<d>_valid``       0                           0                           normal
+``out<d>_ready``       ignored                     ignored                     normal
+``reg_req``            not served until the        normal                      not taken until the
+                       reset ends                                              reset ends
+``reg_ack``            0, except for an access     normal                      0
+                       performed before the reset
+``reg_rdata``          0, except with that         normal                      0
+                       ``reg_ack``
+=====================  ==========================  ==========================  =====================
+
+In the first cycle after a reset ends, every port behind it takes a normal
+access. A vector sent on the first credit, a ready and a register request
+are all served as usual.
+
+7.2 Vectors across a reset
+--------------------------
+
+No vector accepted before ``irst_n`` acts is delivered after it, and the
+stagers then return their credits anew.
+
+Under ``erst_n`` the stagers keep accepting vectors and returning credits up
+to their limit, and grant none. No credit is returned twice, and no vector
+sent on a credit is dropped. Vectors already granted when it acts are flushed
+and lost. Vectors still in the stagers are delivered after it, with sequences
+restarting at 0. For each source and destination, an older run of the
+outstanding vectors may therefore be missing after ``erst_n``. Every vector
+after that run is delivered in order, and none is delivered twice. ``COUNT``
+has already counted the flushed vectors at their grant.
+
+``rrst_n`` has no effect on the vector path.
+
+7.3 Register accesses across a reset
+------------------------------------
+
+``erst_n`` does not touch the registers, and accesses run normally during
+it. No grant takes place during it, and no counter moves.
+
+Under ``rrst_n`` an access in flight may or may not be performed on the
+``iclk`` side, so a write may or may not take effect. It gets no
+``reg_ack``. The bridge takes a new access only once the ``iclk`` side has
+dropped its acknowledge, and the next access after ``rrst_n`` runs normally.
+A request still held at 1 when ``rrst_n`` ends is taken as a new access, so
+an access held across ``rrst_n`` can be performed twice. The requester is
+reset with ``rrst_n`` to avoid this.
+
+When ``irst_n`` overtakes an open access, the outcome is one of those listed
+below.
+
+============================================  ====================================================
+Case                                          Outcome
+============================================  ====================================================
+The access had not yet been performed         it runs after the reset ends, against the reset
+                                              registers, and is acknowledged then
+It was performed and its acknowledge reached  ``reg_ack`` arrives, during the reset or after it,
+the ``rclk`` side before the reset cleared    and a read carries the value read before the reset,
+it                                            because the read-data register is not reset
+It was performed and the reset cleared its    it runs again after the reset ends and is
+acknowledge before the ``rclk`` side saw it   acknowledged then, and its first run was undone by
+                                              the reset
+============================================  ====================================================
+
+Every access is acknowledged exactly once. An acknowledged access never runs
+again after the reset, because ``irst_n`` lasts long enough for the request
+to fall before the ``iclk`` side leaves reset. A read overtaken by ``irst_n``
+therefore returns either the value held before the reset or a value read
+after it ends.
+
+
+8 Requests that meet
+====================
+
+The outcome wherever two requests can meet on one register or resource is
+given below.
+
+=============================================  =====================================================
+Meeting                                        Outcome
+=============================================  =====================================================
+A counter write and an increment of that       the written value is kept and the increment is lost,
+counter in the same cycle                      so after ``reg_ack`` the counter holds the written
+                                               value plus the grants after the write's cycle,
+                                               which lies between ``reg_req`` rising and
+                                               ``reg_ack``
+A counter read and an increment in the same    the read returns the value before the increment
+cycle
+A ``DEST_LIMIT`` write and a grant from s to   the grant in the write's cycle uses the old limit,
+d in the same cycle                            and every later grant the new one
+A lowered ``DEST_LIMIT`` below the vectors     no grant is taken back, and s gets no grant to d
+outstanding                                    until fewer than the new limit are outstanding
+An ``ING_LIMIT`` write and a credit return     the credit in the write's cycle follows the old
+                                               limit, and a lowered limit takes back no credit
+                                               already returned
+A limit write outside the legal range          ignored, and acknowledged as usual
+Two grants for one bank                        cannot occur, because a bank takes at most one grant
+                                               a cycle
+Heads of several sources for one destination   up to two are granted a cycle in round-robin order,
+                                               one per free bank, and which granted source takes
+                                               which bank is free
+A vector arriving at a full stager             it is dropped and sets ``OVERFLOW[s]``, and neither
+                                               the credit state nor ``COUNT`` changes
+An ``OVERFLOW`` clear and a drop of the same   the bit stays set
+source in the same cycle
+Drops of several sources in one cycle          each of their bits is set
+Two register accesses                          they cannot meet, because accesses run one at a time
+A ``GATE_ENABLE`` write and traffic            no functional effect in any cycle
+Vectors of different sources to one            their order is free
+destination
+Vectors of one source to different             their order is free, because each egress link is
+destinations                                   independent
+=============================================  =====================================================
