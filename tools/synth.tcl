@@ -29,6 +29,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Layout estimate
+if {$env(SYNTH_FIGURES) ne ""} {
+    set_layout_estimate -figures $env(SYNTH_FIGURES)
+}
+
 # Constraints
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $sdc
 

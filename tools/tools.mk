@@ -25,6 +25,7 @@ SYNTH_RUN = env SYNTH_TOP='$(DESIGN)' \
                 SYNTH_RTL='$(RTL_FILES)' \
                 SYNTH_LIBS='$(SYNTH_LIBS)' \
                 SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+                SYNTH_FIGURES='$(SYNTH_FIGURES)' \
                 SYNTH_SDC='$(SYNTH_SDC)' \
                 SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
             $(SYNTHESIS) --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT)
