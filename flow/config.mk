@@ -47,8 +47,13 @@ FAST_LIB_FILES    = $(strip $(call corner_libs,FF)) $(MACRO_LIB)
 # ----------------------------------------------------------------------------
 
 SYNTH_THREADS     = 8
-SYNTH_EFFORT      = medium
+SYNTH_EFFORT      = high
 SYNTH_LIBS        = $(SLOW_LIB_FILES)
+
+# Layout estimate figures, as name and value pairs
+# Paths between registers are built with 5% of late derate above the one of
+# the constraints, as room for what placement and routing lose.
+SYNTH_FIGURES     = derate 0.05
 
 # Empty keeps the RTL default, else NAME=VALUE words for the top
 SYNTH_PARAMETERS  =
@@ -56,8 +61,9 @@ SYNTH_PARAMETERS  =
 # Barred cells
 # The fractional sizes follow the kit's own routability list. DFFHQx4 and
 # the falling-edge and set/reset flops have no scan twin, and SDFH is put
-# in only after the floorplan. FAx1 is the kit's single full adder and is
-# slow at SS, so sums are built from gates.
+# in only after the floorplan. FAx1 is the kit's only full adder, so timing
+# repair could not upsize one on a path that wires lengthen, and sums are
+# built from gates.
 SYNTH_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* \
                     DFFHQx4_* DFFLQ* DFFASR* SDF* \
                     DHL* DLL* \
