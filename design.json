@@ -33,7 +33,20 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1 +eclk_offset_ps=20",
+      "+test=latency +seed=2 +eclk_offset_ps=-40",
+      "+test=order +seed=3 +eclk_offset_ps=40",
+      "+test=backpressure +seed=4 +eclk_offset_ps=-13",
+      "+test=limits +seed=5 +eclk_offset_ps=7",
+      "+test=registers +seed=6 +eclk_offset_ps=-29",
+      "+test=resets +seed=7 +eclk_offset_ps=33",
+      "+test=reset_states +seed=8 +eclk_offset_ps=-7",
+      "+test=bank_fill +seed=9 +eclk_offset_ps=0",
+      "+test=credit_return +seed=10 +eclk_offset_ps=-35",
+      "+test=egress_reset +seed=11 +eclk_offset_ps=25",
+      "+test=idle +seed=12 +eclk_offset_ps=-20"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hvx_ref_model.sv",
