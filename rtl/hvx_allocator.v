@@ -96,13 +96,20 @@ module hvx_allocator (
             end
 
             // Bank choice
-            wire first_grant  = reset_n & (|first_select) & any_free;
-            wire second_grant = reset_n & (|second_select) & both_free;
+            // Whether one or two grants are made depends only on the number
+            // of requests, not on who is first, which keeps the pointer and
+            // write-enable updates off the round-robin search.
+            wire one_request  = |requests;
+            wire two_requests = (requests[0] & (requests[1] | requests[2] | requests[3]))
+                              | (requests[1] & (requests[2] | requests[3]))
+                              | (requests[2] & requests[3]);
+            wire first_grant  = reset_n & one_request & any_free;
+            wire second_grant = reset_n & two_requests & both_free;
             wire first_bank   = both_free ? prefer_bank1 : bank_free[1];
 
             wire [3:0] bank0_select = (first_select & {4{first_grant & ~first_bank}}) | (second_select & {4{second_grant & first_bank}});
             wire [3:0] bank1_select = (first_select & {4{first_grant & first_bank}}) | (second_select & {4{second_grant & ~first_bank}});
-            wire [1:0] bank_write   = {|bank1_select, |bank0_select};
+            wire [1:0] bank_write   = {(first_grant & first_bank) | (second_grant & ~first_bank), (first_grant & ~first_bank) | (second_grant & first_bank)};
             wire [3:0] last_select  = second_grant ? second_select : first_select;
 
             assign dest_grant[4*dest +: 4] = bank0_select | bank1_select;

@@ -35,11 +35,32 @@ module hvx_merge (
     );
 
     // ------------------------------------------------------------------------
+    // Expected sequences
+    // ------------------------------------------------------------------------
+
+    // Issued counts double as the expected-sequence table: the low byte of a
+    // source's count is the sequence of its next vector.
+    reg  [8:0]  issued [0:3];
+    wire [31:0] expected;
+    wire [31:0] expected_next;
+
+    genvar source;
+    generate
+        for (source = 0; source < 4; source = source + 1) begin : g_expected
+            assign expected[8*source +: 8]      = issued[source][7:0];
+            assign expected_next[8*source +: 8] = issued[source][7:0] + 8'd1;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Prefetch
     // ------------------------------------------------------------------------
 
     wire [1:0]   pick;
-    wire [127:0] head_word;
+    wire [3:0]   issue;
+    wire [111:0] head_word;
+    wire [7:0]   head_source;
+    wire [1:0]   head_match;
 
     genvar bank;
     generate
@@ -92,9 +113,86 @@ module hvx_merge (
                 assign entry_bus[64*slot +: 64] = data;
             end
 
-            assign head_word[64*bank +: 64] = (entry_bus[63:0]    & {64{head_slot[0]}})
-                                            | (entry_bus[127:64]  & {64{head_slot[1]}})
-                                            | (entry_bus[191:128] & {64{head_slot[2]}});
+            // Head word without its sequence: source and vector
+            wire [55:0] slot0_word = {entry_bus[63:62], entry_bus[53:0]};
+            wire [55:0] slot1_word = {entry_bus[127:126], entry_bus[117:64]};
+            wire [55:0] slot2_word = {entry_bus[191:190], entry_bus[181:128]};
+
+            assign head_word[56*bank +: 56] = (slot0_word & {56{head_slot[0]}})
+                                            | (slot1_word & {56{head_slot[1]}})
+                                            | (slot2_word & {56{head_slot[2]}});
+
+            // Candidate heads: the entry behind the head, and the landing word
+            wire [2:0] next_slot = {head_slot[1:0], head_slot[2]};
+            wire [9:0] next_tag  = (entry_bus[63:54]   & {10{next_slot[0]}})
+                                 | (entry_bus[127:118] & {10{next_slot[1]}})
+                                 | (entry_bus[191:182] & {10{next_slot[2]}});
+            wire [9:0] land_tag  = read_data[64*bank+54 +: 10];
+
+            wire [3:0] next_source = 4'd1 << next_tag[9:8];
+            wire [3:0] land_source = 4'd1 << land_tag[9:8];
+
+            // Head tag copy and its match flag
+            reg [3:0] tag_source;
+            reg [7:0] tag_sequence;
+            reg       match;
+
+            // Each candidate is compared against its source's expected
+            // sequence as it stands and as it will be after a pick of that
+            // source, so the pick only selects a flag for the next cycle.
+            wire [7:0] head_expected_next = (expected_next[7:0]   & {8{tag_source[0]}})
+                                          | (expected_next[15:8]  & {8{tag_source[1]}})
+                                          | (expected_next[23:16] & {8{tag_source[2]}})
+                                          | (expected_next[31:24] & {8{tag_source[3]}});
+            wire [7:0] next_expected      = (expected[7:0]        & {8{next_source[0]}})
+                                          | (expected[15:8]       & {8{next_source[1]}})
+                                          | (expected[23:16]      & {8{next_source[2]}})
+                                          | (expected[31:24]      & {8{next_source[3]}});
+            wire [7:0] next_expected_next = (expected_next[7:0]   & {8{next_source[0]}})
+                                          | (expected_next[15:8]  & {8{next_source[1]}})
+                                          | (expected_next[23:16] & {8{next_source[2]}})
+                                          | (expected_next[31:24] & {8{next_source[3]}});
+            wire [7:0] land_expected      = (expected[7:0]        & {8{land_source[0]}})
+                                          | (expected[15:8]       & {8{land_source[1]}})
+                                          | (expected[23:16]      & {8{land_source[2]}})
+                                          | (expected[31:24]      & {8{land_source[3]}});
+            wire [7:0] land_expected_next = (expected_next[7:0]   & {8{land_source[0]}})
+                                          | (expected_next[15:8]  & {8{land_source[1]}})
+                                          | (expected_next[23:16] & {8{land_source[2]}})
+                                          | (expected_next[31:24] & {8{land_source[3]}});
+
+            wire head_match_next = tag_sequence == head_expected_next;
+            wire next_match      = next_tag[7:0] == next_expected;
+            wire next_match_next = next_tag[7:0] == next_expected_next;
+            wire land_match      = land_tag[7:0] == land_expected;
+            wire land_match_next = land_tag[7:0] == land_expected_next;
+
+            // After a pick here the issued source is this head's own
+            wire next_same = |(next_source & tag_source);
+            wire land_same = |(land_source & tag_source);
+
+            wire [3:0] pop_source   = count[1] ? next_source : land_source;
+            wire [7:0] pop_sequence = count[1] ? next_tag[7:0] : land_tag[7:0];
+            wire       pop_match    = count[1] ? (next_same ? next_match_next : next_match)
+                                               : (land_same ? land_match_next : land_match);
+
+            // Without a pick here, the issued source is the other bank's
+            wire head_hit  = |(issue & tag_source);
+            wire land_hit  = |(issue & land_source);
+
+            wire [3:0] stay_source   = head_valid[bank] ? tag_source : land_source;
+            wire [7:0] stay_sequence = head_valid[bank] ? tag_sequence : land_tag[7:0];
+            wire       stay_match    = head_valid[bank] ? (head_hit ? head_match_next : match)
+                                                        : (land_hit ? land_match_next : land_match);
+
+            always @(posedge root_clock) begin
+                tag_source   <= pick[bank] ? pop_source : stay_source;
+                tag_sequence <= pick[bank] ? pop_sequence : stay_sequence;
+                match        <= pick[bank] ? pop_match : stay_match;
+            end
+
+            assign head_source[4*bank +: 4] = tag_source;
+            assign head_match[bank]         = match;
         end
     endgenerate
 
@@ -102,43 +200,33 @@ module hvx_merge (
     // Pick
     // ------------------------------------------------------------------------
 
-    // Issued counts double as the expected-sequence table: the low byte of a
-    // source's count is the sequence of its next vector.
-    reg [8:0] issued [0:3];
-    reg       last_bank;
+    reg last_bank;
 
-    wire [1:0] source0   = head_word[63:62];
-    wire [1:0] source1   = head_word[127:126];
-    wire [7:0] sequence0 = head_word[61:54];
-    wire [7:0] sequence1 = head_word[125:118];
-
-    wire [7:0] expected0 = issued[source0][7:0];
-    wire [7:0] expected1 = issued[source1][7:0];
-
-    wire [1:0] eligible;
-
-    assign eligible[0] = head_valid[0] & ~skid_valid & (sequence0 == expected0);
-    assign eligible[1] = head_valid[1] & ~skid_valid & (sequence1 == expected1);
+    wire [1:0] eligible = head_valid & head_match & {2{~skid_valid}};
 
     // Both eligible: take the bank not taken last
-    wire       any_pick    = eligible[0] | eligible[1];
-    wire       pick_bank   = (eligible[0] & eligible[1]) ? ~last_bank : eligible[1];
-    wire [1:0] pick_source = pick_bank ? source1 : source0;
-    wire [55:0] pick_word  = pick_bank ? {source1, head_word[117:64]} : {source0, head_word[53:0]};
+    wire        any_pick    = eligible[0] | eligible[1];
+    wire        pick_bank   = (eligible[0] & eligible[1]) ? ~last_bank : eligible[1];
+    wire [3:0]  pick_source = pick_bank ? head_source[7:4] : head_source[3:0];
+    wire [55:0] pick_word   = pick_bank ? head_word[111:56] : head_word[55:0];
 
     assign pick[0] = any_pick & ~pick_bank;
     assign pick[1] = any_pick & pick_bank;
+    assign issue   = pick_source & {4{any_pick}};
 
-    integer source;
+    integer index;
 
     always @(posedge root_clock) begin
         if (!reset_n) begin
-            for (source = 0; source < 4; source = source + 1)
-                issued[source] <= 9'd0;
+            for (index = 0; index < 4; index = index + 1)
+                issued[index] <= 9'd0;
             last_bank <= 1'b0;
-        end else if (any_pick) begin
-            issued[pick_source] <= issued[pick_source] + 9'd1;
-            last_bank           <= pick_bank;
+        end else begin
+            for (index = 0; index < 4; index = index + 1)
+                if (issue[index])
+                    issued[index] <= issued[index] + 9'd1;
+            if (any_pick)
+                last_bank <= pick_bank;
         end
     end
 

@@ -104,16 +104,22 @@ module hvx_stager #(
 
     wire fifo_empty = fifo_count == 5'd0;
     wire fifo_full  = fifo_count == FULL_COUNT;
-    wire head_free  = ~head_valid | grant;
-    wire bypass     = fifo_empty & head_free;
     wire drop       = input_valid & fifo_full;
 
     // Data goes into the write entry whenever it is free; only the push
     // moves the pointer, so a bypassed vector leaves a harmless copy.
     wire fifo_write = input_valid & ~fifo_full;
-    wire fifo_push  = fifo_write & ~bypass;
-    wire fifo_pop   = ~fifo_empty & head_free;
-    wire head_load  = head_free & (~fifo_empty | input_valid);
+
+    // The grant arrives late, so each step is worked out for both of its
+    // values and the grant only selects. A stored vector implies a valid
+    // head, so nothing leaves the FIFO without a grant.
+    wire       hold_push    = fifo_write & (head_valid | ~fifo_empty);
+    wire       grant_push   = fifo_write & ~fifo_empty;
+    wire       grant_pop    = ~fifo_empty;
+    wire [4:0] hold_count   = fifo_count + {4'd0, hold_push};
+    wire [4:0] grant_count  = fifo_count + {4'd0, grant_push} - {4'd0, grant_pop};
+    wire       fifo_push    = grant ? grant_push : hold_push;
+    wire       head_load    = (~head_valid | grant) & (~fifo_empty | input_valid);
 
     wire [4:0] write_pointer_next = (write_pointer == LAST_ENTRY) ? 5'd0 : write_pointer + 5'd1;
     wire [4:0] read_pointer_next  = (read_pointer == LAST_ENTRY) ? 5'd0 : read_pointer + 5'd1;
@@ -125,10 +131,10 @@ module hvx_stager #(
             read_pointer  <= 5'd0;
             head_valid    <= 1'b0;
         end else begin
-            fifo_count <= fifo_count + {4'd0, fifo_push} - {4'd0, fifo_pop};
+            fifo_count <= grant ? grant_count : hold_count;
             if (fifo_push)
                 write_pointer <= write_pointer_next;
-            if (fifo_pop)
+            if (grant & grant_pop)
                 read_pointer <= read_pointer_next;
             head_valid <= ~fifo_empty | input_valid | (head_valid & ~grant);
         end
@@ -260,6 +266,7 @@ module hvx_stager #(
     wire       spent_credit    = input_valid & pipe_has_credit;
     wire       unpaid_arrival  = input_valid & ~pipe_has_credit;
     wire [5:0] held_base       = credit_held + {5'd0, credit_issue} + {5'd0, unpaid_arrival} - {5'd0, drop};
+    wire [5:0] held_granted    = held_base - 6'd1;
 
     always @(posedge clock) begin
         if (!reset_n) begin
@@ -267,7 +274,7 @@ module hvx_stager #(
             credit_held  <= 6'd0;
         end else begin
             pipe_credits <= pipe_credits + {5'd0, credit_issue} - {5'd0, spent_credit};
-            credit_held  <= held_base - {5'd0, grant};
+            credit_held  <= grant ? held_granted : held_base;
         end
     end
 
