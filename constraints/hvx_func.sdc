@@ -92,6 +92,30 @@ set_false_path -hold -from [get_clocks rclk] -to [get_clocks iclk]
 set_false_path -hold -from [get_clocks iclk] -to [get_clocks rclk]
 
 # ============================================================================
+# Scan ports
+# ============================================================================
+
+# Chains are stitched in layout, so the scan ports carry paths only once
+# scan flops stand in the netlist.
+if {[llength [get_pins -quiet -hierarchical */SI]]} {
+
+    # scan_in reaches only scan inputs, which scan_en = 0 deselects in this
+    # mode, and no functional clock launches it. It is bounded like an
+    # asynchronous input, by the same one-period bound as the crossings.
+    set_max_delay 941 -ignore_clock_latency -from $scan_inputs
+
+    # scan_in has no hold relation to a functional clock
+    set_false_path -hold -from $scan_inputs
+
+    # scan_out follows the last flop of its chain, and nothing samples it
+    # outside shift. The same bound keeps its wire short.
+    set_max_delay 941 -ignore_clock_latency -to $scan_outputs
+
+    # scan_out has no hold relation to a functional clock
+    set_false_path -hold -to $scan_outputs
+}
+
+# ============================================================================
 # Resets
 # ============================================================================
 

@@ -88,3 +88,13 @@ scheme = "reset"
 from   = ["irst_n", "erst_n", "rrst_n"]
 modes  = ["shift"]
 reason = "in shift the same reset synchronisers run on tclk, and the scan flops take no reset while scan_en is high"
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, their sixteen chains and the lockup latches between clock domains are put in after the first global placement"
