@@ -36,7 +36,7 @@ module hvx_allocator (
     // Crossbar inputs
     // ------------------------------------------------------------------------
 
-    // Bank word of each source: tag of source and sequence, then the vector
+    // Bank word of each source, with its tag above the vector
     wire [255:0] source_word;
 
     genvar source;

@@ -51,18 +51,12 @@ module hvx_dest_queue (
     end
 
     // ------------------------------------------------------------------------
-    // Crossings into iclk
-    // ------------------------------------------------------------------------
-
-    // Capture registers stay ungated and unreset, with nothing between them
-    // and their launching registers, so every sample is a whole eclk value.
-    reg [7:0]  read_pointer_capture [0:1];
-    reg [35:0] issued_capture;
-
-    // ------------------------------------------------------------------------
     // Crossings into eclk
     // ------------------------------------------------------------------------
 
+    // Capture registers in both directions stay ungated and unreset, with
+    // nothing between them and their launching registers, so that every
+    // sample is a whole value of the other side.
     reg [7:0] write_pointer_capture [0:1];
     reg       gate_enable_capture;
 
@@ -82,7 +76,8 @@ module hvx_dest_queue (
     reg [1:0] read_issued;
 
     // The read enable comes straight from the captured write pointer, so a
-    // word is read two cycles after its write and never at its address.
+    // word is read two cycles after its write at the earliest, and a read
+    // never meets a write to the same address.
     wire [1:0] read_request;
 
     assign read_request[0] = read_reset_n & read_room[0] & (write_pointer_capture[0] != read_pointer[0]);
@@ -113,6 +108,13 @@ module hvx_dest_queue (
     end
 
     assign read_valid = read_issued;
+
+    // ------------------------------------------------------------------------
+    // Crossings into iclk
+    // ------------------------------------------------------------------------
+
+    reg [7:0]  read_pointer_capture [0:1];
+    reg [35:0] issued_capture;
 
     always @(posedge write_clock) begin
         read_pointer_capture[0] <= read_pointer[0];

@@ -38,7 +38,7 @@ module hvx_merge (
     // Expected sequences
     // ------------------------------------------------------------------------
 
-    // Issued counts double as the expected-sequence table: the low byte of a
+    // Issued counts double as the expected-sequence table. The low byte of a
     // source's count is the sequence of its next vector.
     reg  [8:0]  issued [0:3];
     wire [31:0] expected;
@@ -66,7 +66,7 @@ module hvx_merge (
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
 
-            // Slots are one-hot and rotate; the count covers stored words
+            // Rotating one-hot slots and stored word count
             reg [1:0] count;
             reg [2:0] write_slot;
             reg [2:0] head_slot;
@@ -113,7 +113,7 @@ module hvx_merge (
                 assign entry_bus[64*slot +: 64] = data;
             end
 
-            // Head word without its sequence: source and vector
+            // Head source and vector
             wire [55:0] slot0_word = {entry_bus[63:62], entry_bus[53:0]};
             wire [55:0] slot1_word = {entry_bus[127:126], entry_bus[117:64]};
             wire [55:0] slot2_word = {entry_bus[191:190], entry_bus[181:128]};
@@ -122,15 +122,15 @@ module hvx_merge (
                                             | (slot1_word & {56{head_slot[1]}})
                                             | (slot2_word & {56{head_slot[2]}});
 
-            // Candidate heads: the entry behind the head, and the landing word
+            // Candidate heads behind the head and landing
             wire [2:0] next_slot = {head_slot[1:0], head_slot[2]};
-            wire [9:0] next_tag  = (entry_bus[63:54]   & {10{next_slot[0]}})
-                                 | (entry_bus[127:118] & {10{next_slot[1]}})
-                                 | (entry_bus[191:182] & {10{next_slot[2]}});
-            wire [9:0] land_tag  = read_data[64*bank+54 +: 10];
+            wire [9:0] next_tag    = (entry_bus[63:54]   & {10{next_slot[0]}})
+                                   | (entry_bus[127:118] & {10{next_slot[1]}})
+                                   | (entry_bus[191:182] & {10{next_slot[2]}});
+            wire [9:0] landing_tag = read_data[64*bank+54 +: 10];
 
-            wire [3:0] next_source = 4'd1 << next_tag[9:8];
-            wire [3:0] land_source = 4'd1 << land_tag[9:8];
+            wire [3:0] next_source    = 4'd1 << next_tag[9:8];
+            wire [3:0] landing_source = 4'd1 << landing_tag[9:8];
 
             // Head tag copy and its match flag
             reg [3:0] tag_source;
@@ -140,50 +140,50 @@ module hvx_merge (
             // Each candidate is compared against its source's expected
             // sequence as it stands and as it will be after a pick of that
             // source, so the pick only selects a flag for the next cycle.
-            wire [7:0] head_expected_next = (expected_next[7:0]   & {8{tag_source[0]}})
-                                          | (expected_next[15:8]  & {8{tag_source[1]}})
-                                          | (expected_next[23:16] & {8{tag_source[2]}})
-                                          | (expected_next[31:24] & {8{tag_source[3]}});
-            wire [7:0] next_expected      = (expected[7:0]        & {8{next_source[0]}})
-                                          | (expected[15:8]       & {8{next_source[1]}})
-                                          | (expected[23:16]      & {8{next_source[2]}})
-                                          | (expected[31:24]      & {8{next_source[3]}});
-            wire [7:0] next_expected_next = (expected_next[7:0]   & {8{next_source[0]}})
-                                          | (expected_next[15:8]  & {8{next_source[1]}})
-                                          | (expected_next[23:16] & {8{next_source[2]}})
-                                          | (expected_next[31:24] & {8{next_source[3]}});
-            wire [7:0] land_expected      = (expected[7:0]        & {8{land_source[0]}})
-                                          | (expected[15:8]       & {8{land_source[1]}})
-                                          | (expected[23:16]      & {8{land_source[2]}})
-                                          | (expected[31:24]      & {8{land_source[3]}});
-            wire [7:0] land_expected_next = (expected_next[7:0]   & {8{land_source[0]}})
-                                          | (expected_next[15:8]  & {8{land_source[1]}})
-                                          | (expected_next[23:16] & {8{land_source[2]}})
-                                          | (expected_next[31:24] & {8{land_source[3]}});
+            wire [7:0] head_expected_next    = (expected_next[7:0]   & {8{tag_source[0]}})
+                                             | (expected_next[15:8]  & {8{tag_source[1]}})
+                                             | (expected_next[23:16] & {8{tag_source[2]}})
+                                             | (expected_next[31:24] & {8{tag_source[3]}});
+            wire [7:0] next_expected         = (expected[7:0]        & {8{next_source[0]}})
+                                             | (expected[15:8]       & {8{next_source[1]}})
+                                             | (expected[23:16]      & {8{next_source[2]}})
+                                             | (expected[31:24]      & {8{next_source[3]}});
+            wire [7:0] next_expected_next    = (expected_next[7:0]   & {8{next_source[0]}})
+                                             | (expected_next[15:8]  & {8{next_source[1]}})
+                                             | (expected_next[23:16] & {8{next_source[2]}})
+                                             | (expected_next[31:24] & {8{next_source[3]}});
+            wire [7:0] landing_expected      = (expected[7:0]        & {8{landing_source[0]}})
+                                             | (expected[15:8]       & {8{landing_source[1]}})
+                                             | (expected[23:16]      & {8{landing_source[2]}})
+                                             | (expected[31:24]      & {8{landing_source[3]}});
+            wire [7:0] landing_expected_next = (expected_next[7:0]   & {8{landing_source[0]}})
+                                             | (expected_next[15:8]  & {8{landing_source[1]}})
+                                             | (expected_next[23:16] & {8{landing_source[2]}})
+                                             | (expected_next[31:24] & {8{landing_source[3]}});
 
-            wire head_match_next = tag_sequence == head_expected_next;
-            wire next_match      = next_tag[7:0] == next_expected;
-            wire next_match_next = next_tag[7:0] == next_expected_next;
-            wire land_match      = land_tag[7:0] == land_expected;
-            wire land_match_next = land_tag[7:0] == land_expected_next;
+            wire head_match_next    = tag_sequence == head_expected_next;
+            wire next_match         = next_tag[7:0] == next_expected;
+            wire next_match_next    = next_tag[7:0] == next_expected_next;
+            wire landing_match      = landing_tag[7:0] == landing_expected;
+            wire landing_match_next = landing_tag[7:0] == landing_expected_next;
 
             // After a pick here the issued source is this head's own
-            wire next_same = |(next_source & tag_source);
-            wire land_same = |(land_source & tag_source);
+            wire next_same    = |(next_source & tag_source);
+            wire landing_same = |(landing_source & tag_source);
 
-            wire [3:0] pop_source   = count[1] ? next_source : land_source;
-            wire [7:0] pop_sequence = count[1] ? next_tag[7:0] : land_tag[7:0];
+            wire [3:0] pop_source   = count[1] ? next_source : landing_source;
+            wire [7:0] pop_sequence = count[1] ? next_tag[7:0] : landing_tag[7:0];
             wire       pop_match    = count[1] ? (next_same ? next_match_next : next_match)
-                                               : (land_same ? land_match_next : land_match);
+                                               : (landing_same ? landing_match_next : landing_match);
 
             // Without a pick here, the issued source is the other bank's
-            wire head_hit  = |(issue & tag_source);
-            wire land_hit  = |(issue & land_source);
+            wire head_hit    = |(issue & tag_source);
+            wire landing_hit = |(issue & landing_source);
 
-            wire [3:0] stay_source   = head_valid[bank] ? tag_source : land_source;
-            wire [7:0] stay_sequence = head_valid[bank] ? tag_sequence : land_tag[7:0];
+            wire [3:0] stay_source   = head_valid[bank] ? tag_source : landing_source;
+            wire [7:0] stay_sequence = head_valid[bank] ? tag_sequence : landing_tag[7:0];
             wire       stay_match    = head_valid[bank] ? (head_hit ? head_match_next : match)
-                                                        : (land_hit ? land_match_next : land_match);
+                                                        : (landing_hit ? landing_match_next : landing_match);
 
             always @(posedge root_clock) begin
                 tag_source   <= pick[bank] ? pop_source : stay_source;
@@ -204,7 +204,7 @@ module hvx_merge (
 
     wire [1:0] eligible = head_valid & head_match & {2{~skid_valid}};
 
-    // Both eligible: take the bank not taken last
+    // Alternate when both banks are eligible
     wire        any_pick    = eligible[0] | eligible[1];
     wire        pick_bank   = (eligible[0] & eligible[1]) ? ~last_bank : eligible[1];
     wire [3:0]  pick_source = pick_bank ? head_source[7:4] : head_source[3:0];

@@ -106,8 +106,8 @@ module hvx_stager #(
     wire fifo_full  = fifo_count == FULL_COUNT;
     wire drop       = input_valid & fifo_full;
 
-    // Data goes into the write entry whenever it is free; only the push
-    // moves the pointer, so a bypassed vector leaves a harmless copy.
+    // Data goes into the write entry whenever the FIFO has room, and only a
+    // push moves the pointer. A bypassed vector leaves a harmless copy.
     wire fifo_write = input_valid & ~fifo_full;
 
     // The grant arrives late, so each step is worked out for both of its
