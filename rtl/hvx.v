@@ -212,7 +212,7 @@ module hvx #(
     wire [15:0]  head_request;
     wire [215:0] head_vector;
     wire [31:0]  head_sequence;
-    wire [3:0]   grant;
+    wire [15:0]  grant;
     wire [143:0] issued_seen;
 
     genvar source;
@@ -242,7 +242,7 @@ module hvx #(
                 .ingress_limit (ingress_limit[6*source +: 6]),
                 .dest_limit    (dest_limit[36*source +: 36]),
                 .issued_count  (issued_count),
-                .grant         (grant[source]),
+                .dest_grant    (grant[4*source +: 4]),
                 .head_request  (head_request[4*source +: 4]),
                 .head_vector   (head_vector[54*source +: 54]),
                 .head_sequence (head_sequence[8*source +: 8]),

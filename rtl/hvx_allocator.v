@@ -11,7 +11,7 @@ module hvx_allocator (
     input  wire [215:0] head_vector,
     input  wire [31:0]  head_sequence,
     input  wire [63:0]  read_pointer,
-    output wire [3:0]   grant,
+    output wire [15:0]  grant,
     output wire [7:0]   write_enable,
     output wire [55:0]  write_address,
     output wire [511:0] write_data,
@@ -217,7 +217,7 @@ module hvx_allocator (
     // Grants and counter pulses
     // ------------------------------------------------------------------------
 
-    // dest_grant is indexed 4*dest+source, count_increment 4*source+dest
+    // dest_grant is indexed 4*dest+source, the outputs 4*source+dest
     wire [15:0] pair_grant;
 
     generate
@@ -225,8 +225,6 @@ module hvx_allocator (
             for (dest = 0; dest < 4; dest = dest + 1) begin : g_pair
                 assign pair_grant[4*source+dest] = dest_grant[4*dest+source];
             end
-
-            assign grant[source] = |pair_grant[4*source +: 4];
         end
     endgenerate
 
@@ -239,6 +237,7 @@ module hvx_allocator (
             increment <= pair_grant;
     end
 
+    assign grant           = pair_grant;
     assign count_increment = increment;
 
 endmodule

@@ -17,7 +17,7 @@ module hvx_stager #(
     input  wire [5:0]  ingress_limit,
     input  wire [35:0] dest_limit,
     input  wire [35:0] issued_count,
-    input  wire        grant,
+    input  wire [3:0]  dest_grant,
     output wire [3:0]  head_request,
     output wire [53:0] head_vector,
     output wire [7:0]  head_sequence,
@@ -110,9 +110,10 @@ module hvx_stager #(
     // push moves the pointer. A bypassed vector leaves a harmless copy.
     wire fifo_write = input_valid & ~fifo_full;
 
-    // The grant arrives late, so each step is worked out for both of its
+    // A grant arrives late, so each step is worked out for both of its
     // values and the grant only selects. A stored vector implies a valid
     // head, so nothing leaves the FIFO without a grant.
+    wire       grant        = |dest_grant;
     wire       hold_push    = fifo_write & (head_valid | ~fifo_empty);
     wire       grant_push   = fifo_write & ~fifo_empty;
     wire       grant_pop    = ~fifo_empty;
@@ -212,8 +213,7 @@ module hvx_stager #(
     wire [3:0]  room_two;
     wire [3:0]  granted_last;
 
-    wire [3:0] dest_grant = head_dest & {4{grant}};
-    wire [3:0] credit_ok  = (granted_last & room_two) | (~granted_last & room_one);
+    wire [3:0] credit_ok = (granted_last & room_two) | (~granted_last & room_one);
 
     genvar dest;
     generate
