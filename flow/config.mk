@@ -104,20 +104,19 @@ CORE_MARGIN              = 1.08
 
 # Macro field
 # Destination and bank come from the bank macro's instance path.
-MACRO_SLOT_REGEXP        = {g_destination\[([0-3])\]\..*g_bank\[([01])\]\.}
+MACRO_SLOT_REGEXP        = g_dest\[([0-3])\]\..*g_bank\[([01])\]\.
 MACRO_HALO_X             = 2.0
 MACRO_HALO_Y             = 1.08
 ROW_MIN_WIDTH            = 14
 CHANNEL_DENSITY          = 0.60
-CHANNEL_CELLS            = *u_queue* *u_merge*
-EAST_CELLS               = *u_merge*skid* *u_merge*output*
+CHANNEL_CELLS            = *.u_queue.* *.u_merge.*
+EAST_CELLS               = *.u_merge.skid_* *.u_merge.output_*
 HOLD_CELL                = BUFx2_ASAP7_75t_R
 MACRO_HOLD_CELLS_PER_PIN = 5
 
-# Taps and ties
+# Taps
 TAP_CELL                 = TAPCELL_ASAP7_75t_R
 TAP_DISTANCE             = 25
-TIE_CELLS                = TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L
 
 # Pins and routing layers
 # M1 holds the cells' own pins and rails, so signals start on M2.
@@ -137,7 +136,12 @@ PDN_MACRO_M5             = 0.120  0.072  2.70  1.500
 # Scan
 SCAN_CHAINS              = 16
 SCAN_LOCKUP_CELL         = DLLx1_ASAP7_75t_R
-SYNC_INSTANCE_PATTERN    = *_sync*
+SCAN_PORT_BUFFER         = BUFx2_ASAP7_75t_R
+SCAN_DOMAIN_CLOCKS       = eclk iclk rclk
+SYNC_INSTANCE_PATTERN    = *_sync
 
 # Placement
 PLACE_DENSITY            = 0.65
+PLACE_SEED               = 1
+PLACE_BUFFER_PORTS       = 1
+PLACE_REPORT_PATHS       = 30

@@ -1,0 +1,491 @@
+# ============================================================================
+# floorplan.tcl  Outline, bank macros, pins and taps
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog [require_env NETLIST]
+link_design  [require_env DESIGN]
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+set report_dir [require_env REPORT_DIR]
+file mkdir $report_dir
+set report [open $report_dir/floorplan.txt w]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc note {text} {
+    puts $text
+    puts $::report $text
+}
+
+# ----------------------------------------------------------------------------
+# Cell area
+# ----------------------------------------------------------------------------
+
+# Every plain flop is counted at the size of its scan twin, which replaces
+# it right after this stage. The few synchroniser first stages that stay
+# plain are counted so too, which oversizes the core by under 1 um2.
+set db [ord::get_db]
+set macro_master [require_env MACRO]
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {$name eq $macro_master} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[regexp {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} $name -> size suffix]} {
+        set twin [$db findMaster SDFHx${size}_$suffix]
+        if {$twin eq "NULL"} {
+            error "no scan twin for $name"
+        }
+        set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+if {[llength $macros] != 8} {
+    error "expected 8 instances of $macro_master, found [llength $macros]"
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set utilization [expr {[require_env CORE_UTILIZATION] / 100.0}]
+set aspect      [require_env CORE_ASPECT]
+set margin      [require_env CORE_MARGIN]
+set site_name   [require_env PLACE_SITE]
+
+set site [[lindex [$db getLibs] 0] findSite $site_name]
+foreach lib [$db getLibs] {
+    set found [$lib findSite $site_name]
+    if {$found ne "NULL"} {
+        set site $found
+        break
+    }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+# Core width in whole sites and height in whole rows, rounded up
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [expr {sqrt($core_area / $aspect)}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+
+set core_lx $margin
+set core_ly $margin
+set core_ux [expr {$margin + $core_width}]
+set core_uy [expr {$margin + $core_height}]
+
+initialize_floorplan \
+    -die_area  [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy] \
+    -site      $site_name
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set_routing_layers -signal [require_env SIGNAL_LAYERS] -clock [require_env CLOCK_LAYERS]
+
+note [format "%-28s %10.2f um2" "standard cells (scan)" $cell_area]
+note [format "%-28s %10.2f um2" "macros" $macro_area]
+note [format "%-28s %10.3f x %.3f um" "core" $core_width $core_height]
+note [format "%-28s %10.3f x %.3f um" "die" [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]]
+note [format "%-28s %10.1f %%" "utilization" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# One tie cell drives every write mask pin, which would pull one net across
+# the whole macro field; each load gets its own.
+set tie_pins [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^TIE(HI|LO)} $master -> level]} {
+        dict set tie_pins $master/[expr {$level eq "HI" ? "H" : "L"}] 1
+    }
+}
+foreach tie [dict keys $tie_pins] {
+    repair_tie_fanout -separation 1 [lindex [get_lib_pins */$tie] 0]
+}
+
+# ----------------------------------------------------------------------------
+# Macro field
+# ----------------------------------------------------------------------------
+
+# Each destination's two banks sit side by side, bank 0 west and mirrored so
+# that its pins face east, bank 1 east and unturned so that its pins face
+# west. Both pin edges face the channel between the columns. Destination d
+# takes the d-th band from the north, and bands meet back to back from the
+# north edge down.
+set macro_master_db [$db findMaster $macro_master]
+set macro_width  [um [$macro_master_db getWidth]]
+set macro_height [um [$macro_master_db getHeight]]
+set field_height [expr {4 * $macro_height}]
+
+set halo_x          [require_env MACRO_HALO_X]
+set halo_y          [require_env MACRO_HALO_Y]
+set row_min_width   [require_env ROW_MIN_WIDTH]
+set channel_density [require_env CHANNEL_DENSITY]
+
+# Area of a unit's cells, by instance path patterns
+proc pattern_area {patterns {except {}}} {
+    set total 0.0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set hit 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set hit 1
+                break
+            }
+        }
+        foreach pattern $except {
+            if {[string match $pattern $name]} {
+                set hit 0
+                break
+            }
+        }
+        if {$hit && ![[$inst getMaster] isBlock]} {
+            set master [$inst getMaster]
+            set total [expr {$total + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    return $total
+}
+
+# Flops that drive a macro write pin, through buffers at most
+proc macro_write_registers {} {
+    set registers [dict create]
+    foreach macro $::macros {
+        foreach iterm [$macro getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ne "INPUT" || ![string match w* [$mterm getName]]} {
+                continue
+            }
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver NULL
+                foreach source [$net getITerms] {
+                    if {[$source isOutputSignal]} {
+                        set driver $source
+                    }
+                }
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set inst   [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match *DFF* $master]} {
+                    dict set registers [$inst getName] $inst
+                    break
+                }
+                if {![regexp {^(BUF|INV|HB)} $master]} {
+                    break
+                }
+                set net [[$inst findITerm A] getNet]
+            }
+        }
+    }
+    return [dict values $registers]
+}
+
+set write_registers [macro_write_registers]
+set write_area 0.0
+foreach inst $write_registers {
+    set master [$inst getMaster]
+    set write_area [expr {$write_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Hold reserve at the macros' write and read address pins
+set hold_master [$db findMaster [require_env HOLD_CELL]]
+set hold_area   [expr {[um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
+set hold_pins 0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(wen_in|ren_in|waddr_in|raddr_in|wdata_in)} $pin]} {
+            incr hold_pins
+        }
+    }
+}
+set hold_area [expr {$hold_area * $hold_pins * [require_env MACRO_HOLD_CELLS_PER_PIN]}]
+
+# The write mask ties, one a pin, are named after their macro.
+set tie_patterns {}
+foreach macro $macros {
+    lappend tie_patterns "[$macro getName]_*"
+}
+set channel_area [expr {[pattern_area [concat $::env(CHANNEL_CELLS) $tie_patterns] $::env(EAST_CELLS)] \
+    + $write_area + $hold_area}]
+set east_area    [pattern_area $::env(EAST_CELLS)]
+
+# Widths in whole sites. A row piece under the tap limit is dropped, and
+# row pieces shrink to whole sites inside the halo and lose their end caps,
+# so six sites are added.
+proc snap_up {width} {
+    return [expr {ceil($width / $::site_width - 1e-9) * $::site_width}]
+}
+proc sites {width} {
+    return [expr {[snap_up $width] + 6 * $::site_width}]
+}
+set channel_rows  [expr {max($channel_area / ($channel_density * $field_height), $row_min_width)}]
+set east_rows     [expr {max($east_area / ($channel_density * $field_height), $row_min_width)}]
+set channel_width [sites [expr {$channel_rows + 2 * $halo_x}]]
+set east_width    [sites [expr {$east_rows + $halo_x}]]
+
+if {$field_height > $core_height} {
+    error "the macro field ($field_height um) is taller than the core ($core_height um)"
+}
+
+set bank1_x [expr {$core_ux - $east_width - [snap_up $macro_width]}]
+set bank0_x [expr {$bank1_x - $channel_width - [snap_up $macro_width]}]
+
+note [format "%-28s %10.2f um2 (%d write registers, %d hold-reserved pins)" "channel cells" \
+    $channel_area [llength $write_registers] $hold_pins]
+note [format "%-28s %10.2f um2" "east strip cells" $east_area]
+note [format "%-28s %10.3f um" "channel width" $channel_width]
+note [format "%-28s %10.3f um" "east strip width" $east_width]
+note [format "%-28s %10.3f um (%.0f %% of the core)" "west of the macro field" \
+    [expr {$bank0_x - $core_lx}] [expr {100.0 * ($bank0_x - $core_lx) / $core_width}]]
+
+# Destination and bank from the instance path
+proc macro_slot {name} {
+    set path [string map {\\ ""} $name]
+    if {![regexp [require_env MACRO_SLOT_REGEXP] $path -> destination bank]} {
+        error "cannot tell destination and bank of macro $name"
+    }
+    return [list $destination $bank]
+}
+
+set orientation_of_bank {MY R0}
+set taken [dict create]
+foreach macro $macros {
+    set name [$macro getName]
+    lassign [macro_slot $name] destination bank
+    if {$destination < 0 || $destination > 3 || $bank < 0 || $bank > 1} {
+        error "macro $name has slot $destination/$bank"
+    }
+    if {[dict exists $taken $destination/$bank]} {
+        error "macros [dict get $taken $destination/$bank] and $name share slot $destination/$bank"
+    }
+    dict set taken $destination/$bank $name
+
+    set x [expr {$bank == 0 ? $bank0_x : $bank1_x}]
+    set y [expr {$core_uy - ($destination + 1) * $macro_height}]
+    set orientation [lindex $orientation_of_bank $bank]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    $macro setPlacementStatus FIRM
+}
+
+# Orientation check
+# FinFET devices keep one direction, so a turned macro is illegal.
+set legal_orientations {R0 R180 MX MY}
+foreach macro $macros {
+    set name [$macro getName]
+    lassign [macro_slot $name] destination bank
+    set orientation [$macro getOrient]
+    if {[lsearch -exact $legal_orientations $orientation] < 0} {
+        error "macro $name is $orientation, which the process forbids"
+    }
+    if {$orientation ne [lindex $orientation_of_bank $bank]} {
+        error "macro $name is $orientation, planned [lindex $orientation_of_bank $bank]"
+    }
+    set box [$macro getBBox]
+    note [format "%-44s d%d b%d %-4s %8.3f %8.3f %8.3f %8.3f" $name $destination $bank $orientation \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# The halo is kept free of rows, which keeps cells off the macro pin edges
+# and the macros' sides.
+tapcell \
+    -distance       [require_env TAP_DISTANCE] \
+    -tapcell_master [require_env TAP_CELL] \
+    -endcap_master  [require_env TAP_CELL] \
+    -halo_width_x   $halo_x \
+    -halo_width_y   $halo_y \
+    -row_min_width  $row_min_width
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Pins sit on the die edge on tracks of their layer. Each pipe owns the
+# quarter of its edge that faces its band, pipe 0 at the north end, and its
+# pins run in port order from north to south.
+set edge_layer_h  [require_env PIN_LAYER_SIDE]
+set edge_layer_v  [require_env PIN_LAYER_SOUTH]
+set die_ux        [expr {$core_ux + $margin}]
+
+proc track_grid {layer_name direction} {
+    set layer [$::tech findLayer $layer_name]
+    set grid  [$::block findTrackGrid $layer]
+    if {$direction eq "y"} {
+        return [$grid getGridY]
+    }
+    return [$grid getGridX]
+}
+
+proc nearest_free {value grid used} {
+    set best ""
+    foreach position $grid {
+        set position_um [um $position]
+        if {[dict exists $used $position]} {
+            continue
+        }
+        if {$best eq "" || abs($position_um - $value) < abs([um $best] - $value)} {
+            set best $position
+        }
+    }
+    return $best
+}
+
+# Ports of one pipe in port order, bits from 0 up
+proc pipe_ports {prefix} {
+    set names {}
+    foreach pattern [list ${prefix}_valid ${prefix}_vector* ${prefix}_dest* ${prefix}_source* \
+        ${prefix}_credit ${prefix}_ready] {
+        set bits {}
+        foreach port [get_ports -quiet $pattern] {
+            lappend bits [get_name $port]
+        }
+        foreach bit [lsort -dictionary $bits] {
+            lappend names $bit
+        }
+    }
+    return $names
+}
+
+# Spread a list of ports evenly between two coordinates on one edge
+proc spread_pins {ports edge low high} {
+    global edge_layer_h edge_layer_v die_ux
+    set count [llength $ports]
+    if {$count == 0} {
+        return
+    }
+    set step [expr {($high - $low) / $count}]
+    if {$edge eq "south"} {
+        set layer $edge_layer_v
+        set grid  [track_grid $layer x]
+    } else {
+        set layer $edge_layer_h
+        set grid  [track_grid $layer y]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set port [lindex $ports $index]
+        switch $edge {
+            west {
+                set y [expr {$high - ($index + 0.5) * $step}]
+                set y [um [nearest_free $y $grid $::used_tracks(west)]]
+                place_pin -pin_name $port -layer $layer -location [list 0.05 $y] -force_to_die_boundary
+                dict set ::used_tracks(west) [expr {round($y * $::dbu)}] 1
+            }
+            east {
+                set y [expr {$high - ($index + 0.5) * $step}]
+                set y [um [nearest_free $y $grid $::used_tracks(east)]]
+                place_pin -pin_name $port -layer $layer -location [list [expr {$die_ux - 0.05}] $y] \
+                    -force_to_die_boundary
+                dict set ::used_tracks(east) [expr {round($y * $::dbu)}] 1
+            }
+            south {
+                set x [expr {$low + ($index + 0.5) * $step}]
+                set x [um [nearest_free $x $grid $::used_tracks(south)]]
+                place_pin -pin_name $port -layer $layer -location [list $x 0.05] -force_to_die_boundary
+                dict set ::used_tracks(south) [expr {round($x * $::dbu)}] 1
+            }
+        }
+    }
+}
+
+# M5 tracks under the grid's M5 straps are taken, so no south pin is
+# placed where its wire would meet a strap.
+set used_tracks(west)  [dict create]
+set used_tracks(east)  [dict create]
+set used_tracks(south) [dict create]
+lassign [require_env PDN_M5] strap_width strap_spacing strap_pitch strap_offset
+set strap_span [expr {2 * $strap_width + $strap_spacing}]
+foreach position [track_grid $edge_layer_v x] {
+    set phase [expr {fmod([um $position] - $core_lx - $strap_offset + $strap_pitch, $strap_pitch)}]
+    if {$phase > $strap_pitch - 0.2 || $phase < $strap_span + 0.2} {
+        dict set used_tracks(south) $position 1
+    }
+}
+
+set quarter [expr {$core_height / 4.0}]
+for {set pipe 0} {$pipe < 4} {incr pipe} {
+    set high [expr {$core_uy - $pipe * $quarter}]
+    set low  [expr {$high - $quarter}]
+    spread_pins [pipe_ports in$pipe]  west $low $high
+    spread_pins [pipe_ports out$pipe] east $low $high
+}
+
+# Clocks and resets of the pipe domains at the middle of their edges
+set middle [expr {($core_ly + $core_uy) / 2.0}]
+spread_pins {iclk irst_n} west [expr {$middle - 0.3}] [expr {$middle + 0.3}]
+spread_pins {eclk erst_n} east [expr {$middle - 0.3}] [expr {$middle + 0.3}]
+
+# South edge, west to east: the first half of the scan ports, the register
+# port with its clock and the test clock in the middle, then the second
+# half of the scan ports. Each chain's input and output stand together.
+proc scan_ports {first last} {
+    set names {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    return $names
+}
+set register_ports {}
+foreach pattern {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*} {
+    set bits {}
+    foreach port [get_ports -quiet $pattern] {
+        lappend bits [get_name $port]
+    }
+    set register_ports [concat $register_ports [lsort -dictionary $bits]]
+}
+set chains [require_env SCAN_CHAINS]
+set half   [expr {$chains / 2}]
+set south_ports [concat \
+    [scan_ports 0 [expr {$half - 1}]] \
+    test_mode scan_en \
+    [lrange $register_ports 0 [expr {[llength $register_ports] / 2 - 1}]] \
+    rclk tclk rrst_n \
+    [lrange $register_ports [expr {[llength $register_ports] / 2}] end] \
+    [scan_ports $half [expr {$chains - 1}]]]
+spread_pins $south_ports south [expr {$core_lx + 1.0}] [expr {$core_ux - 1.0}]
+
+# Every port must now be placed
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] in {NONE UNPLACED}} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced] > 0} {
+    error "ports without a pin: $unplaced"
+}
+
+close $report
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+write_db  [require_env OUT_ODB]
+write_def [require_env OUT_DEF]

@@ -1,0 +1,112 @@
+# ============================================================================
+# flow.mk  Floorplan, power grid, scan and placement stages
+# ============================================================================
+
+FLOORPLAN_DIR  = $(BUILD)/floorplan
+SCAN_SWAP_DIR  = $(BUILD)/scan_swap
+PDN_DIR        = $(BUILD)/pdn
+GPLACE_DIR     = $(BUILD)/gplace
+SCAN_DIR       = $(BUILD)/scan
+PLACE_DIR      = $(BUILD)/place
+
+FLOORPLAN_ODB  = $(FLOORPLAN_DIR)/$(DESIGN)_floorplan.odb
+SCAN_SWAP_ODB  = $(SCAN_SWAP_DIR)/$(DESIGN)_scan_swap.odb
+PDN_ODB        = $(PDN_DIR)/$(DESIGN)_pdn.odb
+GPLACE_ODB     = $(GPLACE_DIR)/$(DESIGN)_gplace.odb
+SCAN_ODB       = $(SCAN_DIR)/$(DESIGN)_scan.odb
+PLACE_ODB      = $(PLACE_DIR)/$(DESIGN)_place.odb
+SCAN_CHAINS_JSON = $(SCAN_DIR)/chains.json
+
+# Until the functional constraints exist, timing reads a stand-in that the
+# caller names here.
+PLACE_SDC     ?= $(FUNC_SDC)
+
+PLACED_IMAGE   = doc/img/$(DESIGN)_placed.png
+
+# ----------------------------------------------------------------------------
+# Settings passed to the stage scripts
+# ----------------------------------------------------------------------------
+
+# Each stage is stamped with the settings that its script reads, so that a
+# placement setting does not redo the floorplan.
+COMMON_SETTINGS    = DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO MACRO_LEF \
+                     SLOW_LIB_FILES PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+FLOORPLAN_SETTINGS = PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN \
+                     MACRO_SLOT_REGEXP MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH \
+                     CHANNEL_DENSITY CHANNEL_CELLS EAST_CELLS HOLD_CELL \
+                     MACRO_HOLD_CELLS_PER_PIN TAP_CELL TAP_DISTANCE \
+                     PIN_LAYER_SIDE PIN_LAYER_SOUTH PDN_M5 SCAN_CHAINS
+SCAN_SWAP_SETTINGS = SCAN_ENABLE_PORT SYNC_INSTANCE_PATTERN
+PDN_SETTINGS       = PDN_M5 PDN_M6 PDN_M7 PDN_M8 PDN_M9 PDN_MACRO_M5
+GPLACE_SETTINGS    = PLACE_SDC PLACE_DENSITY PLACE_SEED
+SCAN_SETTINGS      = SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER \
+                     SCAN_DOMAIN_CLOCKS SCAN_ENABLE_PORT
+PLACE_SETTINGS     = PLACE_SDC PLACE_BUFFER_PORTS PLACE_REPORT_PATHS
+
+settings   = $(foreach name,$(1),$(name)='$(strip $($(name)))')
+LAYOUT_ENV = env $(call settings,$(sort $(COMMON_SETTINGS) $(FLOORPLAN_SETTINGS) \
+                 $(SCAN_SWAP_SETTINGS) $(PDN_SETTINGS) $(GPLACE_SETTINGS) \
+                 $(SCAN_SETTINGS) $(PLACE_SETTINGS)))
+
+LAYOUT_SCRIPTS = flow/setup.tcl
+
+# Run one stage: script, input checkpoint, output folder, name and further
+# settings
+define layout_stage
+	@mkdir -p $(3)
+	@echo "$(4): $(1)"
+	@$(LAYOUT_ENV) $(5) IN_ODB='$(2)' REPORT_DIR='$(3)' \
+	    OUT_ODB='$(3)/$(4).odb' OUT_DEF='$(3)/$(4).def' \
+	    $(PNR_RUN) $(1) > $(3)/$(4).log 2>&1 || { tail -40 $(3)/$(4).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOORPLAN_ODB)
+scan-swap: $(SCAN_SWAP_ODB)
+pdn:       $(PDN_ODB)
+gplace:    $(GPLACE_ODB)
+scan:      $(SCAN_ODB)
+place:     $(PLACE_ODB)
+
+$(STAMPS)/floorplan.sha: FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_SCRIPTS) flow/floorplan.tcl,$(call settings,$(COMMON_SETTINGS) $(FLOORPLAN_SETTINGS)))
+
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha
+	$(call layout_stage,flow/floorplan.tcl,,$(FLOORPLAN_DIR),$(DESIGN)_floorplan,NETLIST='$(SYNTH_NETLIST)')
+
+$(STAMPS)/scan_swap.sha: $(FLOORPLAN_ODB) FORCE
+	$(call content_stamp,$(FLOORPLAN_ODB) $(LAYOUT_SCRIPTS) flow/scan_swap.tcl,$(call settings,$(COMMON_SETTINGS) $(SCAN_SWAP_SETTINGS)))
+
+$(SCAN_SWAP_ODB): $(STAMPS)/scan_swap.sha
+	$(call layout_stage,flow/scan_swap.tcl,$(FLOORPLAN_ODB),$(SCAN_SWAP_DIR),$(DESIGN)_scan_swap)
+
+$(STAMPS)/pdn.sha: $(SCAN_SWAP_ODB) FORCE
+	$(call content_stamp,$(SCAN_SWAP_ODB) $(LAYOUT_SCRIPTS) flow/pdn.tcl,$(call settings,$(COMMON_SETTINGS) $(PDN_SETTINGS)))
+
+$(PDN_ODB): $(STAMPS)/pdn.sha
+	$(call layout_stage,flow/pdn.tcl,$(SCAN_SWAP_ODB),$(PDN_DIR),$(DESIGN)_pdn)
+
+$(STAMPS)/gplace.sha: $(PDN_ODB) FORCE
+	$(call content_stamp,$(PDN_ODB) $(PLACE_SDC) $(LAYOUT_SCRIPTS) flow/global_place.tcl,$(call settings,$(COMMON_SETTINGS) $(GPLACE_SETTINGS)))
+
+$(GPLACE_ODB): $(STAMPS)/gplace.sha
+	$(call layout_stage,flow/global_place.tcl,$(PDN_ODB),$(GPLACE_DIR),$(DESIGN)_gplace)
+
+$(STAMPS)/scan.sha: $(GPLACE_ODB) FORCE
+	$(call content_stamp,$(GPLACE_ODB) $(LAYOUT_SCRIPTS) flow/scan_stitch.tcl,$(call settings,$(COMMON_SETTINGS) $(SCAN_SETTINGS)))
+
+$(SCAN_ODB): $(STAMPS)/scan.sha
+	$(call layout_stage,flow/scan_stitch.tcl,$(GPLACE_ODB),$(SCAN_DIR),$(DESIGN)_scan)
+
+$(STAMPS)/place.sha: $(SCAN_ODB) FORCE
+	$(call content_stamp,$(SCAN_ODB) $(PLACE_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl,$(call settings,$(COMMON_SETTINGS) $(PLACE_SETTINGS)))
+
+$(PLACE_ODB): $(STAMPS)/place.sha
+	$(call layout_stage,flow/place.tcl,$(SCAN_ODB),$(PLACE_DIR),$(DESIGN)_place)
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(PLACE_ODB)
+
+.PHONY: floorplan scan-swap pdn gplace scan place

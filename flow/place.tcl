@@ -1,0 +1,91 @@
+# ============================================================================
+# place.tcl  Design repair, legal placement and slow-corner timing
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db  [require_env IN_ODB]
+read_sdc [require_env PLACE_SDC]
+set_routing_layers -signal [require_env SIGNAL_LAYERS] -clock [require_env CLOCK_LAYERS]
+
+# On-chip variation, as at sign-off: 5% on cells and wires, 10% on the
+# macro, whose only view is typical
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */[require_env MACRO]]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */[require_env MACRO]]
+
+set report_dir [require_env REPORT_DIR]
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+if {[require_env PLACE_BUFFER_PORTS]} {
+    buffer_ports
+}
+
+# Slew, load and fanout, which also builds the scan enable tree
+repair_design
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns
+
+set out [open $report_dir/timing_ss.txt w]
+puts $out [format "%-24s %9.1f" "worst slack (ps)" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $out [format "%-24s %9.1f" "total negative (ps)" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $out ""
+
+# Worst endpoints, one path each: start, end, cells on the data path, slack
+set path_ends [find_timing_paths -path_delay max -group_path_count [require_env PLACE_REPORT_PATHS] \
+    -endpoint_path_count 1 -sort_by_slack]
+puts $out [format "%9s %6s %8s  %-60s %s" slack depth arrival startpoint endpoint]
+foreach path_end $path_ends {
+    set slack [get_property $path_end slack]
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell [get_name [get_cells -of_objects $pin]]
+        if {[lsearch -exact $cells $cell] < 0} {
+            lappend cells $cell
+        }
+    }
+
+    # Depth counts the cells between the launching and capturing registers.
+    set depth [expr {max(0, [llength $cells] - 2)}]
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end   [get_full_name [get_property $path_end endpoint]]
+    puts $out [format "%9.1f %6d %8.1f  %-60s %s" $slack $depth \
+        [get_property $path_end arrival] $start $end]
+}
+puts $out ""
+close $out
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 >> $report_dir/timing_ss.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $report_dir/electrical_ss.txt
+report_design_area
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+write_db      [require_env OUT_ODB]
+write_def     [require_env OUT_DEF]
+write_verilog [file rootname [require_env OUT_ODB]].v
