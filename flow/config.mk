@@ -140,6 +140,10 @@ SCAN_PORT_BUFFER         = BUFx2_ASAP7_75t_R
 SCAN_DOMAIN_CLOCKS       = eclk iclk rclk
 SYNC_INSTANCE_PATTERN    = *_sync
 
+# Floorplan check
+CHECK_UTILIZATION_TOLERANCE = 1.0
+CHECK_TOP_SIGNAL_LAYER      = M7
+
 # Placement
 PLACE_DENSITY            = 0.65
 PLACE_SEED               = 1

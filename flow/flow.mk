@@ -110,3 +110,40 @@ $(PLACE_ODB): $(STAMPS)/place.sha
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACE_ODB)
 
 .PHONY: floorplan scan-swap pdn gplace scan place
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+
+CHECK_SETTINGS = TECH_LEF CELL_LEFS MACRO MACRO_LEF MACRO_SLOT_REGEXP \
+                 MACRO_HALO_X MACRO_HALO_Y CORE_UTILIZATION CORE_ASPECT \
+                 CHECK_UTILIZATION_TOLERANCE CHECK_TOP_SIGNAL_LAYER \
+                 SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_ENABLE_PORT
+CHECK_ENV      = env $(call settings,$(CHECK_SETTINGS))
+CHECK_RUN      = $(PNR_RUN) scripts/check_floorplan.tcl
+
+floorplan-check: $(PLACE_ODB)
+	@mkdir -p $(BUILD)/check
+	@env CHECK_FLOORPLAN_DEF='$(PDN_DIR)/$(DESIGN)_pdn.def' CHECK_PLACED_DEF='$(PLACED_DEF)' \
+	    CHECK_CHAINS='$(SCAN_CHAINS_JSON)' $(CHECK_ENV) $(CHECK_RUN) > $(BUILD)/check/floorplan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(BUILD)/check/floorplan.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(BUILD)/check/floorplan.log; fi; \
+	exit $$status
+
+# The bad case must fail, and on each fault that it was built with
+BAD_FLOORPLAN = tests/cases/floorplan_bad
+
+floorplan-check-bad:
+	@mkdir -p $(BUILD)/check
+	@env CHECK_FLOORPLAN_DEF='$(BAD_FLOORPLAN)/placed.def' CHECK_PLACED_DEF='$(BAD_FLOORPLAN)/placed.def' \
+	    CHECK_CHAINS='$(BAD_FLOORPLAN)/chains.json' $(CHECK_ENV) $(shell cat $(BAD_FLOORPLAN)/settings) $(CHECK_RUN) \
+	    > $(BUILD)/check/floorplan_bad.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/check/floorplan_bad.log; \
+	if [ $$status -eq 0 ]; then echo "floorplan-check-bad: the check passed a bad layout"; exit 1; fi; \
+	for fault in $$(cat $(BAD_FLOORPLAN)/expected_failures); do \
+	    grep -q "^FAIL  $$fault " $(BUILD)/check/floorplan_bad.log || \
+	        { echo "floorplan-check-bad: $$fault was not caught"; exit 1; }; \
+	done; \
+	echo "floorplan-check-bad: every planted fault failed the check"
+
+.PHONY: floorplan-check floorplan-check-bad

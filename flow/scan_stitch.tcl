@@ -358,6 +358,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lappend latches [$latch getName]
             lappend elements [json_object \
                 instance [json_string [$latch getName]] \
+                verilog  [json_string [$latch getName]] \
                 kind     [json_string lockup] \
                 domain   [json_string $domain_of([$previous getName])]]
             set net [output_net $latch Q]
@@ -365,6 +366,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [$inst findITerm SI] connect $net
         lappend elements [json_object \
             instance [json_string $name] \
+            verilog  [json_string [string map {\\ ""} $name]] \
             kind     [json_string flop] \
             domain   [json_string $domain_of($name)] \
             branch   [json_string $branch_of($name)]]
