@@ -20,6 +20,7 @@ set_clock_uncertainty -from [get_clocks iclk] -to [get_clocks eclk] -hold  48
 set_clock_uncertainty -from [get_clocks eclk] -to [get_clocks iclk] -setup 70
 set_clock_uncertainty -from [get_clocks eclk] -to [get_clocks iclk] -hold  48
 
+# Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -35,7 +36,13 @@ set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan flops take their functional data
 set_case_analysis 0 [get_ports scan_en]
 
+# ============================================================================
+# Port groups, drive, load and derates
+# ============================================================================
+
 source [file join [file dirname [info script]] hvx_common.sdc]
+
+# Mean clock arrival, for the port budgets
 source /opt/signoff/sdc.tcl
 
 # ============================================================================

@@ -11,6 +11,7 @@ create_clock -name tclk -period 10000 [get_ports tclk]
 set_clock_uncertainty -setup 30 [get_clocks tclk]
 set_clock_uncertainty -hold   8 [get_clocks tclk]
 
+# Propagated once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -26,7 +27,13 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift mode: scan flops take their scan inputs
 set_case_analysis 1 [get_ports scan_en]
 
+# ============================================================================
+# Port groups, drive, load and derates
+# ============================================================================
+
 source [file join [file dirname [info script]] hvx_common.sdc]
+
+# Mean clock arrival, for the port budgets
 source /opt/signoff/sdc.tcl
 
 # ============================================================================
