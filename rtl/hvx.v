@@ -3,7 +3,7 @@
 // ============================================================================
 
 module hvx #(
-    parameter STAGE_DEPTH = 28
+    parameter STAGE_DEPTH = 32
 ) (
     input  wire        iclk,
     input  wire        eclk,

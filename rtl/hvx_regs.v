@@ -3,7 +3,7 @@
 // ============================================================================
 
 module hvx_regs #(
-    parameter STAGE_DEPTH = 28
+    parameter STAGE_DEPTH = 32
 ) (
     input  wire         clock,
     input  wire         reset_n,
