@@ -103,14 +103,15 @@ CORE_ASPECT              = 1.3
 CORE_MARGIN              = 1.08
 
 # Macro field
-# Destination and bank come from the bank macro's instance path.
+# Destination and bank come from the bank macro's instance path. In the
+# unit patterns, @ stands for the destination.
 MACRO_SLOT_REGEXP        = g_dest\[([0-3])\]\..*g_bank\[([01])\]\.
 MACRO_HALO_X             = 2.0
 MACRO_HALO_Y             = 1.08
 ROW_MIN_WIDTH            = 14
 CHANNEL_DENSITY          = 0.60
-CHANNEL_CELLS            = *.u_queue.* *.u_merge.*
-EAST_CELLS               = *.u_merge.skid_* *.u_merge.output_*
+CHANNEL_CELLS            = g_dest\[@\].u_queue.* g_dest\[@\].u_merge.*
+EAST_CELLS               = g_dest\[@\].u_merge.skid_* g_dest\[@\].u_merge.output_*
 HOLD_CELL                = BUFx2_ASAP7_75t_R
 MACRO_HOLD_CELLS_PER_PIN = 5
 

@@ -140,11 +140,18 @@ set halo_y          [require_env MACRO_HALO_Y]
 set row_min_width   [require_env ROW_MIN_WIDTH]
 set channel_density [require_env CHANNEL_DENSITY]
 
-# Area of a unit's cells, by instance path patterns
-proc pattern_area {patterns {except {}}} {
-    set total 0.0
+# Cells of a unit, by patterns on the plain instance path; @ stands for the
+# destination
+proc unit_cells {patterns except destination} {
+    # Split on blanks, since a list would take the backslashes of \[
+    set patterns [split [string map [list @ $destination] [string trim $patterns]]]
+    set except   [split [string map [list @ $destination] [string trim $except]]]
+    set cells {}
     foreach inst [$::block getInsts] {
-        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [string map {\\ ""} [$inst getName]]
         set hit 0
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
@@ -158,18 +165,26 @@ proc pattern_area {patterns {except {}}} {
                 break
             }
         }
-        if {$hit && ![[$inst getMaster] isBlock]} {
-            set master [$inst getMaster]
-            set total [expr {$total + [um [$master getWidth]] * [um [$master getHeight]]}]
+        if {$hit} {
+            lappend cells $inst
         }
+    }
+    return $cells
+}
+
+proc cells_area {cells} {
+    set total 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set total [expr {$total + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     return $total
 }
 
 # Flops that drive a macro write pin, through buffers at most
-proc macro_write_registers {} {
+proc macro_write_registers {macros} {
     set registers [dict create]
-    foreach macro $::macros {
+    foreach macro $macros {
         foreach iterm [$macro getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getIoType] ne "INPUT" || ![string match w* [$mterm getName]]} {
@@ -202,12 +217,69 @@ proc macro_write_registers {} {
     return [dict values $registers]
 }
 
-set write_registers [macro_write_registers]
-set write_area 0.0
-foreach inst $write_registers {
-    set master [$inst getMaster]
-    set write_area [expr {$write_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+# Destination and bank from the instance path
+proc macro_slot {name} {
+    set path [string map {\\ ""} $name]
+    if {![regexp [require_env MACRO_SLOT_REGEXP] $path -> destination bank]} {
+        error "cannot tell destination and bank of macro $name"
+    }
+    return [list $destination $bank]
 }
+
+# Inverters and buffers between registers and output ports, which
+# synthesis leaves outside the unit that owns the registers
+proc port_drivers {registers} {
+    set found {}
+    set nets {}
+    foreach inst $registers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    while {[llength $nets] > 0} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL" || [lsearch -exact $found $inst] >= 0} {
+                continue
+            }
+            lappend found $inst
+            lappend nets [$output getNet]
+        }
+    }
+    return $found
+}
+
+# Units of each destination: the channel takes its queue, its merge less
+# the output registers, the write mask ties and the bank write registers;
+# the east strip takes the output registers and their port drivers.
+proc destination_macros {destination} {
+    set found {}
+    foreach macro $::macros {
+        if {[lindex [macro_slot [$macro getName]] 0] == $destination} {
+            lappend found $macro
+        }
+    }
+    return $found
+}
+
+set write_registers {}
+for {set destination 0} {$destination < 4} {incr destination} {
+    set registers [macro_write_registers [destination_macros $destination]]
+    set channel_cells($destination) [concat \
+        [unit_cells $::env(CHANNEL_CELLS) $::env(EAST_CELLS) $destination] $registers]
+    set east_cells($destination) [concat [unit_cells $::env(EAST_CELLS) {} $destination] \
+        [port_drivers [unit_cells $::env(EAST_CELLS) {} $destination]]]
+    set write_registers [concat $write_registers $registers]
+}
+set write_area [cells_area $write_registers]
 
 # Hold reserve at the macros' write and read address pins
 set hold_master [$db findMaster [require_env HOLD_CELL]]
@@ -223,14 +295,12 @@ foreach macro $macros {
 }
 set hold_area [expr {$hold_area * $hold_pins * [require_env MACRO_HOLD_CELLS_PER_PIN]}]
 
-# The write mask ties, one a pin, are named after their macro.
-set tie_patterns {}
-foreach macro $macros {
-    lappend tie_patterns "[$macro getName]_*"
+set channel_area $hold_area
+set east_area    0.0
+for {set destination 0} {$destination < 4} {incr destination} {
+    set channel_area [expr {$channel_area + [cells_area $channel_cells($destination)]}]
+    set east_area    [expr {$east_area + [cells_area $east_cells($destination)]}]
 }
-set channel_area [expr {[pattern_area [concat $::env(CHANNEL_CELLS) $tie_patterns] $::env(EAST_CELLS)] \
-    + $write_area + $hold_area}]
-set east_area    [pattern_area $::env(EAST_CELLS)]
 
 # Widths in whole sites. A row piece under the tap limit is dropped, and
 # row pieces shrink to whole sites inside the halo and lose their end caps,
@@ -260,15 +330,6 @@ note [format "%-28s %10.3f um" "channel width" $channel_width]
 note [format "%-28s %10.3f um" "east strip width" $east_width]
 note [format "%-28s %10.3f um (%.0f %% of the core)" "west of the macro field" \
     [expr {$bank0_x - $core_lx}] [expr {100.0 * ($bank0_x - $core_lx) / $core_width}]]
-
-# Destination and bank from the instance path
-proc macro_slot {name} {
-    set path [string map {\\ ""} $name]
-    if {![regexp [require_env MACRO_SLOT_REGEXP] $path -> destination bank]} {
-        error "cannot tell destination and bank of macro $name"
-    }
-    return [list $destination $bank]
-}
 
 set orientation_of_bank {MY R0}
 set taken [dict create]
@@ -306,6 +367,37 @@ foreach macro $macros {
     set box [$macro getBBox]
     note [format "%-44s d%d b%d %-4s %8.3f %8.3f %8.3f %8.3f" $name $destination $bank $orientation \
         [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+
+# Each destination's channel cells are held to the channel beside its
+# band and its output registers to the east strip beside its band. The
+# regions are inclusive, so repair and hold buffers may still go there.
+proc region_box {name lx ly ux uy cells} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($lx * $::dbu)}] [expr {round($ly * $::dbu)}] \
+        [expr {round($ux * $::dbu)}] [expr {round($uy * $::dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    note [format "%-28s %8.3f %8.3f %8.3f %8.3f  %5d cells %8.2f um2" "region $name" $lx $ly $ux $uy \
+        [llength $cells] [cells_area $cells]]
+}
+
+for {set destination 0} {$destination < 4} {incr destination} {
+    set bank0 [$block findInst [dict get $taken $destination/0]]
+    set bank1 [$block findInst [dict get $taken $destination/1]]
+    set low   [um [[$bank0 getBBox] yMin]]
+    set high  [um [[$bank0 getBBox] yMax]]
+    region_box channel_$destination [expr {[um [[$bank0 getBBox] xMax]] + $halo_x}] $low \
+        [expr {[um [[$bank1 getBBox] xMin]] - $halo_x}] $high $channel_cells($destination)
+    region_box egress_$destination [expr {[um [[$bank1 getBBox] xMax]] + $halo_x}] $low \
+        $core_ux $high $east_cells($destination)
 }
 
 # ----------------------------------------------------------------------------

@@ -147,3 +147,22 @@ floorplan-check-bad:
 	echo "floorplan-check-bad: every planted fault failed the check"
 
 .PHONY: floorplan-check floorplan-check-bad
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The router cannot draw, so the picture comes from OpenROAD on the DEF.
+OPENROAD         ?= openroad
+IMAGE_RESOLUTION  = 0.12
+
+image: $(PLACED_IMAGE)
+
+$(PLACED_IMAGE): $(PLACE_ODB) flow/image.tcl
+	@mkdir -p $(@D)
+	env $(call settings,TECH_LEF CELL_LEFS MACRO_LEF) IMAGE_DEF='$(PLACED_DEF)' IMAGE_PNG='$@' \
+	    IMAGE_RESOLUTION='$(IMAGE_RESOLUTION)' QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_init -no_splash -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1 \
+	    || { tail -20 $(BUILD)/place/image.log; exit 1; }
+
+.PHONY: image

@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The scan twin has extra pins (SE, SI), so each flop is rebuilt under its
-# own name with the same connections. SI stays open until the chains are
+# own name with the same connections and unit region. SI stays open until the chains are
 # stitched after the first global placement.
 set swapped 0
 set kept    {}
@@ -129,8 +129,12 @@ foreach inst [$block getInsts] {
     foreach pin {CLK D QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
     foreach pin {CLK D QN} {
         set net [dict get $nets $pin]
         if {$net ne "NULL"} {
