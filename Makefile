@@ -23,6 +23,7 @@ include tools/tools.mk
 include flow/config.mk
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -32,9 +33,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 # A stage depends on a stamp holding the hashes of its input files and the
 # text of its settings. The stamp is replaced only when that content changes,
-# so a new date alone never redoes a stage.
+# so a new date alone never redoes a stage. The folder is made while the
+# recipe is expanded, because the settings file is written then.
 define content_stamp
-	$(file >$@.settings,$(2))
+	$(shell mkdir -p $(@D))$(file >$@.settings,$(2))
 	@sha256sum $(1) > $@.new
 	@cat $@.settings >> $@.new && rm $@.settings
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
