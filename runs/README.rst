@@ -12,6 +12,12 @@ synthesis tool's estimate of the layout at the slow corner (SS, 0.63 V,
 read n/a there. Area is standard-cell area without the eight bank macros
 (2,201.5 um2 in all).
 
+The run flow-ci is the integration flow on a clean export at the RTL default
+depth of 28. It went through legal placement with scan stitched, proved the
+placed netlist equal to the RTL, and passed the four checks of the early
+sign-off run. Its slack is the placement's own timing at SS with ideal
+clocks, and its area holds taps and repair buffers.
+
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | Run             | Commit  | Stage      | WNS (ps) | TNS (ps) | Hold WNS | Overflow | DRC   | Area      |
 |                 |         | reached    |          |          | (ps)     |          |       | (um2)     |
@@ -29,6 +35,9 @@ read n/a there. Area is standard-cell area without the eight bank macros
 | synth-depth30   | 202231f | synthesis  | 0        | 0        | n/a      | n/a      | n/a   | 5,007.3   |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | synth-depth32   | 202231f | synthesis, | +2       | 0        | n/a      | n/a      | n/a   | 5,249.2   |
+|                 |         | equivalence|          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| flow-ci         | 3002d43 | placement, | +33.5    | 0        | n/a      | n/a      | n/a   | 6,231.5   |
 |                 |         | equivalence|          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
