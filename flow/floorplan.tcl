@@ -58,6 +58,18 @@ if {[llength $macros] != 8} {
     error "expected 8 instances of $macro_master, found [llength $macros]"
 }
 
+# Each load of a tie cell gets its own tie below.
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^TIE(HI|LO)} [$master getName]]} {
+        continue
+    }
+    set net   [[lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] \
+        {expr {[$iterm isOutputSignal] ? $iterm : ""}}] {}] 0] getNet]
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 2}]
+    set cell_area [expr {$cell_area + $loads * [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -78,9 +90,20 @@ foreach lib [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# Core width in whole sites and height in whole rows, rounded up
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_area / $aspect)}]
+# Core width in whole sites and height in whole rows, rounded up. Taps
+# come on top of the cells: an end cap at each end of the row pieces (three
+# pieces beside the macro field) and one tap per two tap distances, since
+# the taps of alternate rows are staggered.
+set tap_master   [$db findMaster [require_env TAP_CELL]]
+set tap_area     [expr {[um [$tap_master getWidth]] * [um [$tap_master getHeight]]}]
+set tap_distance [require_env TAP_DISTANCE]
+set core_width   0.0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set rows        [expr {$aspect * $core_width / $row_height}]
+    set taps        [expr {$rows * (6 + $core_width / (2 * $tap_distance))}]
+    set core_area   [expr {($cell_area + $taps * $tap_area + $macro_area) / $utilization}]
+    set core_width  [expr {sqrt($core_area / $aspect)}]
+}
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
 
@@ -97,7 +120,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set_routing_layers -signal [require_env SIGNAL_LAYERS] -clock [require_env CLOCK_LAYERS]
 
-note [format "%-28s %10.2f um2" "standard cells (scan)" $cell_area]
+note [format "%-28s %10.2f um2" "standard cells (scan, ties)" $cell_area]
+note [format "%-28s %10.0f" "taps, estimated" $taps]
 note [format "%-28s %10.2f um2" "macros" $macro_area]
 note [format "%-28s %10.3f x %.3f um" "core" $core_width $core_height]
 note [format "%-28s %10.3f x %.3f um" "die" [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]]
