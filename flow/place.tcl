@@ -76,6 +76,12 @@ foreach path_end $path_ends {
 puts $out ""
 close $out
 
+# Constraint coverage: unconstrained endpoints and unclocked registers
+# are listed for the constraints, not repaired here.
+sta::redirect_file_begin $report_dir/check_setup.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+sta::redirect_file_end
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 >> $report_dir/timing_ss.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \

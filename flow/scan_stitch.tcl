@@ -195,7 +195,7 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Branches ranked by their centroid, flops within a branch by their place
+# Branches ranked by the Hilbert rank of their centroid
 array set branch_flops {}
 foreach inst $flops {
     lappend branch_flops($domain_of([$inst getName])|$branch_of([$inst getName])) $inst
@@ -205,33 +205,62 @@ foreach key [array names branch_flops] {
     lassign [split $key |] domain branch
     set sum_x 0
     set sum_y 0
-    set ranked {}
     foreach inst $branch_flops($key) {
         lassign [centre $inst] x y
         incr sum_x $x
         incr sum_y $y
-        lappend ranked [list [hilbert_rank $x $y] $inst]
     }
     set count [llength $branch_flops($key)]
     set branch_rank [hilbert_rank [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    set ordered {}
-    foreach item [lsort -integer -index 0 $ranked] {
-        lappend ordered [lindex $item 1]
+    lappend domain_branches($domain) [list $branch_rank $branch_flops($key)]
+}
+
+# Flops within a branch, nearest first from where the chain stands. A
+# Hilbert order alone left one hop in twenty over 20 um.
+proc nearest_order {insts position} {
+    set points {}
+    foreach inst $insts {
+        lappend points [concat $inst [centre $inst]]
     }
-    lappend domain_branches($domain) [list $branch_rank $ordered]
+    set ordered {}
+    lassign $position x y
+    while {[llength $points] > 0} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach point $points {
+            set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $points $best] inst x y
+        lappend ordered $inst
+        set points [lreplace $points $best $best]
+    }
+    return $ordered
 }
 
 # One sequence, domain after domain, cut into chains of equal length, so at
 # most one chain crosses between each pair of domains
 set sequence {}
 set domain_order {}
+set position {}
 foreach domain $domain_ports {
     if {![info exists domain_branches($domain)]} {
         continue
     }
     lappend domain_order $domain
     foreach item [lsort -integer -index 0 $domain_branches($domain)] {
-        set sequence [concat $sequence [lindex $item 1]]
+        set members [lindex $item 1]
+        if {$position eq ""} {
+            set position [centre [lindex $members 0]]
+        }
+        set ordered [nearest_order $members $position]
+        set position [centre [lindex $ordered end]]
+        set sequence [concat $sequence $ordered]
     }
 }
 
