@@ -12,10 +12,12 @@ synthesis tool's estimate of the layout at the slow corner (SS, 0.63 V,
 read n/a there. Area is standard-cell area without the eight bank macros
 (2,201.5 um2 in all).
 
-The run flow-ci is the integration flow on a clean export at the RTL default
-depth of 28. It went through legal placement with scan stitched, proved the
-placed netlist equal to the RTL, and passed the four checks of the early
-sign-off run. Its slack is the placement's own timing at SS with ideal
+The flow-ci runs are the integration flow on a clean export, at the RTL
+default depth of 28 for 3002d43 and of 32 from f29f605 on. Each went through
+legal placement with scan stitched, proved the placed netlist equal to the
+RTL, and passed the four checks of the early sign-off run. The run of
+f29f605 also passed the floorplan and scan check, and its synthesis held
+29,366 cells (5.0% LVT, no SLVT). Its slack is the placement's own timing at SS with ideal
 clocks, and its area holds taps and repair buffers.
 
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
@@ -37,7 +39,12 @@ clocks, and its area holds taps and repair buffers.
 | synth-depth32   | 202231f | synthesis, | +2       | 0        | n/a      | n/a      | n/a   | 5,249.2   |
 |                 |         | equivalence|          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
-| flow-ci         | 3002d43 | placement, | +33.5    | 0        | n/a      | n/a      | n/a   | 6,231.5   |
+| flow-ci-3002d43 | 3002d43 | placement, | +33.5    | 0        | n/a      | n/a      | n/a   | 6,231.5   |
+|                 |         | equivalence|          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| synth-f29f605   | f29f605 | synthesis  | +5       | 0        | n/a      | n/a      | n/a   | 5,448.2   |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| flow-ci-f29f605 | f29f605 | placement, | +20.5    | 0        | n/a      | n/a      | n/a   | 6,716.5   |
 |                 |         | equivalence|          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
