@@ -1,0 +1,65 @@
+# ============================================================================
+# checks.mk  Gate-level checks of reset states, scan and power
+# ============================================================================
+
+include tools/sim.mk
+
+# The checks read the netlists and layouts as they stand and never rebuild
+# them, so a missing input fails the check.
+
+SIM_DIR           = build/sim
+CELL_MODEL_DIR    = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_LIST   = $(SIM_DIR)/cells/models.f
+MACRO_MODEL       = macros/$(MACRO).v
+
+FINAL_NETLIST    ?= $(BUILD)/final/$(DESIGN)_final.v
+SCAN_NETLIST     ?= $(FINAL_NETLIST)
+SCAN_CHAINS_JSON ?= $(BUILD)/scan/chains.json
+
+BENCH_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# ----------------------------------------------------------------------------
+# Cell models and file lists
+# ----------------------------------------------------------------------------
+
+$(CELL_MODEL_LIST): scripts/cell_models.sh
+	@scripts/cell_models.sh $(CELL_MODEL_DIR) $(dir $@)
+
+# Arguments: folder, bench files, netlist
+define file_list
+	@test -f $(3) || { echo "CHECK FAIL: missing netlist $(3)"; exit 1; }
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) $(3) $(MACRO_MODEL) > $(1)/files.f
+	@cat $(CELL_MODEL_LIST) >> $(1)/files.f
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+XCHECK_BENCH = tb/hvx_xcheck_tb.sv
+XCHECK_CASE  = tests/cases/xcheck_credit_unknown.json
+
+# Arguments: folder, netlist
+define xcheck
+	$(call file_list,$(1),$(XCHECK_BENCH),$(2))
+	@scripts/sim_check.sh XCHECK $(1)/xcheck.log $(call gatesim_command,hvx_xcheck_tb,$(1)/files.f)
+endef
+
+xcheck-synth: $(CELL_MODEL_LIST)
+	$(call xcheck,$(SIM_DIR)/xcheck_synth,$(SYNTH_NETLIST))
+
+xcheck-final: $(CELL_MODEL_LIST)
+	$(call xcheck,$(SIM_DIR)/xcheck_final,$(FINAL_NETLIST))
+
+# A credit output given an unknown second driver must be reported by name
+xcheck-bad: $(CELL_MODEL_LIST)
+	@mkdir -p $(SIM_DIR)/xcheck_bad
+	@scripts/netlist_fault.py --case $(XCHECK_CASE) --netlist $(SYNTH_NETLIST) \
+	    --output $(SIM_DIR)/xcheck_bad/$(DESIGN)_fault.v
+	$(call file_list,$(SIM_DIR)/xcheck_bad,$(XCHECK_BENCH),$(SIM_DIR)/xcheck_bad/$(DESIGN)_fault.v)
+	@scripts/expect_failure.sh xcheck-bad "unknown in2_credit" \
+	    scripts/sim_check.sh XCHECK $(SIM_DIR)/xcheck_bad/xcheck.log \
+	    $(call gatesim_command,hvx_xcheck_tb,$(SIM_DIR)/xcheck_bad/files.f)
+
+.PHONY: xcheck-synth xcheck-final xcheck-bad
