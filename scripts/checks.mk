@@ -62,4 +62,41 @@ xcheck-bad: $(CELL_MODEL_LIST)
 	    scripts/sim_check.sh XCHECK $(SIM_DIR)/xcheck_bad/xcheck.log \
 	    $(call gatesim_command,hvx_xcheck_tb,$(SIM_DIR)/xcheck_bad/files.f)
 
-.PHONY: xcheck-synth xcheck-final xcheck-bad
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SHIFT_BENCH  = tb/hvx_shift_tb.sv
+SHIFT_MARGIN = 64
+
+# Bad chains, each with the failing chains it must name
+SHIFT_CASES  = scan_hop_open:5 scan_hop_skipped:9 scan_chains_swapped:2,7 scan_hop_inverted:12
+
+# Arguments: folder, netlist
+define scan_shift
+	$(call file_list,$(1),$(SHIFT_BENCH),$(2))
+	@$(GATESIM_ENV) scripts/scan_shift.py --chains $(SCAN_CHAINS_JSON) --netlist $(2) \
+	    --files $(1)/files.f --work $(1) --top $(DESIGN) \
+	    --chain-count $(SCAN_CHAINS) --margin $(SHIFT_MARGIN)
+endef
+
+scan-shift: $(CELL_MODEL_LIST)
+	$(call scan_shift,$(SIM_DIR)/scan_shift,$(SCAN_NETLIST))
+
+scan-shift-bad: $(CELL_MODEL_LIST)
+	@for entry in $(SHIFT_CASES); do \
+	    case=$${entry%%:*}; \
+	    chains=$${entry#*:}; \
+	    folder=$(SIM_DIR)/scan_bad/$$case; \
+	    mkdir -p $$folder || exit 1; \
+	    scripts/netlist_fault.py --case tests/cases/$$case.json --netlist $(SCAN_NETLIST) \
+	        --chains $(SCAN_CHAINS_JSON) --output $$folder/$(DESIGN)_fault.v || exit 1; \
+	    printf '%s\n' $(SHIFT_BENCH) $$folder/$(DESIGN)_fault.v $(MACRO_MODEL) > $$folder/files.f; \
+	    cat $(CELL_MODEL_LIST) >> $$folder/files.f; \
+	    scripts/expect_failure.sh scan-shift-bad:$$case "chains $$chains of" \
+	        $(GATESIM_ENV) scripts/scan_shift.py --chains $(SCAN_CHAINS_JSON) \
+	        --netlist $$folder/$(DESIGN)_fault.v --files $$folder/files.f --work $$folder \
+	        --top $(DESIGN) --chain-count $(SCAN_CHAINS) --margin $(SHIFT_MARGIN) || exit 1; \
+	done
+
+.PHONY: xcheck-synth xcheck-final xcheck-bad scan-shift scan-shift-bad
