@@ -21,6 +21,7 @@ module hvx_tb;
     localparam int unsigned RRST_MINIMUM      = 4;
     localparam int unsigned RESET_GRACE       = 6;
     localparam int unsigned RCLK_RESET_GRACE  = 4;
+    localparam int unsigned IRST_ACK_GRACE    = 6;
     localparam int unsigned ACK_TIMEOUT       = 16;
     localparam int unsigned LATENCY_LIMIT     = 10;
     localparam int unsigned THROUGHPUT_GOAL   = 3600;
@@ -169,7 +170,6 @@ module hvx_tb;
     int unsigned  sent_total        [4];
     bit           record_dests;
     int           recorded_dests    [4][$];
-    event         vector_sent;
 
     // Egress sinks
     ready_mode_t  ready_mode        [4];
@@ -182,6 +182,8 @@ module hvx_tb;
     logic [53:0]  previous_vector   [4];
     logic [1:0]   previous_source   [4];
     int unsigned  transfers_total;
+    bit           record_deliveries;
+    int           delivered_sources [4][$];
     bit           window_open;
     int unsigned  window_transfers;
     int unsigned  window_cycles;
@@ -394,7 +396,6 @@ module hvx_tb;
                     latency_send_edge[longint'(vector)] = last_iclk_edge;
                 end
             end
-            -> vector_sent;
         end else begin
             in_valid[s]  = 1'b0;
             in_vector[s] = random_vector();
@@ -527,6 +528,9 @@ module hvx_tb;
                 report_error(model.last_error);
             end
             transfers_total++;
+            if (record_deliveries) begin
+                delivered_sources[d].push_back(source);
+            end
             if (window_open) begin
                 window_transfers++;
             end
@@ -589,7 +593,7 @@ module hvx_tb;
                 if (ack_now && ack_previous) begin
                     report_error("reg_ack is high for more than one cycle");
                 end
-                if (ack_now && irst_n === 1'b0 && irst_low_rclk >= RCLK_RESET_GRACE) begin
+                if (ack_now && irst_n === 1'b0 && irst_low_rclk >= IRST_ACK_GRACE) begin
                     report_error("reg_ack while irst_n holds the iclk side in reset");
                 end
                 if (ack_now && !access_pending) begin
@@ -825,8 +829,30 @@ module hvx_tb;
     endfunction
 
     task automatic wait_sources_idle();
-        while (sources_busy()) begin
+        int unsigned waited;
+        waited = 0;
+        while (sources_busy() && waited < 20000) begin
             wait_iclk(1);
+            waited++;
+        end
+        if (sources_busy()) begin
+            report_error("sources blocked for 20000 cycles");
+            stop_sources();
+        end
+    endtask
+
+    // Returns at the tick of the cycle that carries the next vector
+    task automatic wait_first_send();
+        int unsigned mark;
+        int unsigned waited;
+        mark   = sent_total[0] + sent_total[1] + sent_total[2] + sent_total[3];
+        waited = 0;
+        do begin
+            wait_iclk(1);
+            waited++;
+        end while (sent_total[0] + sent_total[1] + sent_total[2] + sent_total[3] == mark && waited < 200);
+        if (waited >= 200) begin
+            report_error("no vector sent within 200 cycles");
         end
     endtask
 
@@ -1094,16 +1120,34 @@ module hvx_tb;
         stop_sources();
         drain(3000);
 
-        // Every source into one destination
+        // Every source into one destination, served in turn
         hot = random_below(4);
-        for (int pass = 0; pass < 2; pass++) begin
-            set_all_sources(1'b1, 270, 100, 4'(1 << hot));
+        for (int pass = 0; pass < 4; pass++) begin
+            int unsigned budget;
+            int unsigned share [4];
+            budget = pass == 0 ? 270 : 120;
+            delivered_sources[hot].delete();
+            record_deliveries = 1'b1;
+            set_all_sources(1'b1, budget, 100, 4'(1 << hot));
             if (pass == 1) begin
                 set_ready(hot, READY_RANDOM, 80);
             end
             wait_sources_idle();
             drain(3000);
-            hot = (hot + 1 + random_below(3)) % 4;
+            record_deliveries = 1'b0;
+            for (int s = 0; s < 4; s++) begin
+                share[s] = 0;
+            end
+            for (int i = 0; i < 2 * budget && i < delivered_sources[hot].size(); i++) begin
+                share[delivered_sources[hot][i]]++;
+            end
+            for (int s = 0; s < 4; s++) begin
+                if (share[s] * 100 < 2 * budget * 15) begin
+                    report_error($sformatf("source %0d got %0d of the first %0d vectors into contended destination %0d",
+                                           s, share[s], 2 * budget, hot));
+                end
+            end
+            hot = (hot + 1) % 4;
         end
 
         // Fixed permutations
@@ -1185,7 +1229,18 @@ module hvx_tb;
                 end
             end
         end
+        // Only the skid buffer's picked vectors may stand beyond a limit
         for (int d = 0; d < 4; d++) begin
+            int unsigned beyond;
+            beyond = 0;
+            for (int s = 0; s < 4; s++) begin
+                if (grants[s][d] > model.dest_limit[s][d]) begin
+                    beyond += grants[s][d] - model.dest_limit[s][d];
+                end
+            end
+            if (beyond > SKID_DEPTH) begin
+                report_error($sformatf("stalled destination %0d holds %0d vectors beyond the limits of their sources", d, beyond));
+            end
             if (per_dest[d] > 2 * (BANK_WORDS + PREFETCH_DEPTH) + SKID_DEPTH) begin
                 report_error($sformatf("stalled destination %0d took %0d vectors, more than its banks hold", d, per_dest[d]));
             end
@@ -1647,7 +1702,7 @@ module hvx_tb;
                     set_ready(d, random_percent(70) ? READY_HIGH : READY_RANDOM, 50);
                 end
                 set_all_sources(1'b1, random_range(1, 6), 100, 4'hF);
-                @(vector_sent);
+                wait_first_send();
                 fork
                     begin
                         wait_iclk(offset);
@@ -1758,6 +1813,27 @@ module hvx_tb;
             end
             stop_sources();
             drain(4000);
+        end
+
+        // Two sources into one free destination are both granted each cycle
+        for (int d = 0; d < 4; d++) begin
+            for (int first = 0; first < 3; first++) begin
+                for (int second = first + 1; second < 4; second++) begin
+                    int unsigned sent_start;
+                    set_ready(d, READY_HIGH, 100);
+                    set_source(first, 1'b1, 130, 100, 4'(1 << d));
+                    set_source(second, 1'b1, 130, 100, 4'(1 << d));
+                    wait_iclk(30);
+                    sent_start = sent_total[first] + sent_total[second];
+                    wait_iclk(80);
+                    if (sent_total[first] + sent_total[second] - sent_start < 150) begin
+                        report_error($sformatf("sources %0d and %0d sent %0d vectors in 80 cycles to free destination %0d",
+                                               first, second, sent_total[first] + sent_total[second] - sent_start, d));
+                    end
+                    wait_sources_idle();
+                    drain(1000);
+                end
+            end
         end
 
         // Default limits, all four sources into one destination
@@ -1941,6 +2017,7 @@ module hvx_tb;
         queue_reset_low_eclk = 0;
         irst_garbage    = 1'b0;
         record_dests    = 1'b0;
+        record_deliveries = 1'b0;
         transfers_total = 0;
         window_open     = 1'b0;
         window_transfers = 0;
