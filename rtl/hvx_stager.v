@@ -147,7 +147,12 @@ module hvx_stager #(
     // FIFO entries
     // ------------------------------------------------------------------------
 
-    wire [56*ENTRIES-1:0] fifo_bus;
+    // Padded to the pointer's full range so that no read index is out of
+    // range. The pad entry is never addressed, because the pointer wraps at
+    // the last entry.
+    wire [56*32-1:0] fifo_bus;
+
+    assign fifo_bus[56*32-1:56*ENTRIES] = {56*(32-ENTRIES){1'b0}};
 
     genvar entry;
     generate
