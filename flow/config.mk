@@ -150,3 +150,68 @@ PLACE_DENSITY            = 0.65
 PLACE_SEED               = 1
 PLACE_BUFFER_PORTS       = 1
 PLACE_REPORT_PATHS       = 30
+
+# ============================================================================
+# Clock tree, timing repair, routing and finishing
+# ============================================================================
+
+SHIFT_SDC                 = constraints/hvx_shift.sdc
+
+# Wire estimates ahead of routing
+CTS_WIRE_LAYER            = M5
+SIGNAL_WIRE_LAYER         = M3
+
+# Clock trees (ps)
+CTS_BUFFERS               = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+                            BUFx12f_ASAP7_75t_R
+CTS_ROOT_BUFFER           = BUFx16f_ASAP7_75t_R
+CTS_GATE_CELLS            = ICGx*_ASAP7_75t_R
+CTS_NDR                   = half
+CTS_MAX_SKEW              = 40
+CTS_MAX_SLEW              = 70
+
+# Insertion at the typical corner (ps)
+CLOCK_INSERTION           = 350
+CLOCK_INSERTION_CLOCKS    = iclk eclk
+CLOCK_INSERTION_TOLERANCE = 8
+CLOCK_PAD_BUFFER          = BUFx4_ASAP7_75t_R
+CLOCK_MAX_PADS            = 12
+
+# Bank macro clocks
+MACRO_CLOCK_PINS          = wclk rclk
+MACRO_CLOCK_GATE          = ICGx4_ASAP7_75t_R
+
+# tclk feed (ps)
+TCLK_PORT                 = tclk
+TCLK_ROOT_BUFFER          = BUFx12f_ASAP7_75t_R
+TCLK_BRANCH_BUFFER        = BUFx6f_ASAP7_75t_R
+TCLK_PAD_BUFFER           = BUFx2_ASAP7_75t_R
+TCLK_MATCH                = 6
+TCLK_MAX_PADS             = 40
+
+# Repair (ps)
+REPAIR_CORNERS            = slow typical fast
+SETUP_MARGIN              = 10
+HOLD_MARGIN               = 5
+
+# Routing (ps)
+ROUTE_CORNERS             = slow typical fast
+ROUTE_LAYER_ADJUSTMENT    = 0.25
+ROUTE_SETUP_LIMIT         = 20
+ROUTE_HOLD_LIMIT          = 10
+RCX_RULES                 = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Last repair on the routed layout (ps)
+ECO_CORNERS               = slow typical fast
+ECO_SETUP_MARGIN          = 5
+ECO_HOLD_MARGIN           = 3
+
+# Fill and stream
+FILL_CELLS                = $(foreach vt,$(call vt_tag,$(VT_LIST)), \
+                              $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
+                                FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+GDS_TECH                  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS                 = $(foreach vt,$(call vt_tag,$(VT_LIST)), \
+                              $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY           = $(MACRO).*
+VIEW_CORNERS              = slow typical fast

@@ -1,0 +1,148 @@
+# ============================================================================
+# backend.mk  Clock tree, repair, routing, ECO and finishing stages
+# ============================================================================
+
+CTS_DIR         = $(BUILD)/cts
+ROUTE_DIR       = $(BUILD)/route
+FINAL_DIR       = $(BUILD)/final
+
+CTS_ODB         = $(CTS_DIR)/$(DESIGN)_cts.odb
+REPAIR_FUNC_ODB = $(CTS_DIR)/$(DESIGN)_repair_func.odb
+REPAIR_ODB      = $(CTS_DIR)/$(DESIGN)_repair_shift.odb
+ROUTE_ODB       = $(ROUTE_DIR)/$(DESIGN)_route.odb
+ECO_FUNC_ODB    = $(ROUTE_DIR)/$(DESIGN)_eco_func.odb
+ECO_ODB         = $(ROUTE_DIR)/$(DESIGN)_eco_shift.odb
+FINAL_ODB       = $(FINAL_DIR)/$(DESIGN)_final.odb
+FINAL_NETLIST  ?= $(FINAL_DIR)/$(DESIGN)_final.v
+FINAL_LEF       = $(FINAL_DIR)/$(DESIGN).lef
+FINAL_VIEWS     = $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib)
+
+SIGNOFF_SLACK_DIR = build/signoff-slack
+
+# Hooks that hold the router's own commands
+CTS_HOOK        = tools/hooks/cts.tcl
+ROUTE_HOOK      = tools/hooks/route.tcl
+GDS_HOOK        = tools/hooks/gds.tcl
+
+# ----------------------------------------------------------------------------
+# Settings passed to the stage scripts
+# ----------------------------------------------------------------------------
+
+BACKEND_ENV = TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
+              FAST_LIB_FILES='$(FAST_LIB_FILES)' \
+              FUNC_SDC='$(FUNC_SDC)' \
+              SHIFT_SDC='$(SHIFT_SDC)' \
+              TCLK_PERIOD='$(TCLK_PERIOD)' \
+              CTS_WIRE_LAYER='$(CTS_WIRE_LAYER)' \
+              SIGNAL_WIRE_LAYER='$(SIGNAL_WIRE_LAYER)' \
+              CTS_BUFFERS='$(strip $(CTS_BUFFERS))' \
+              CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' \
+              CTS_GATE_CELLS='$(CTS_GATE_CELLS)' \
+              CTS_NDR='$(CTS_NDR)' \
+              CTS_MAX_SKEW='$(CTS_MAX_SKEW)' \
+              CTS_MAX_SLEW='$(CTS_MAX_SLEW)' \
+              CTS_HOOK='$(CTS_HOOK)' \
+              CLOCK_INSERTION='$(CLOCK_INSERTION)' \
+              CLOCK_INSERTION_CLOCKS='$(CLOCK_INSERTION_CLOCKS)' \
+              CLOCK_INSERTION_TOLERANCE='$(CLOCK_INSERTION_TOLERANCE)' \
+              CLOCK_PAD_BUFFER='$(CLOCK_PAD_BUFFER)' \
+              CLOCK_MAX_PADS='$(CLOCK_MAX_PADS)' \
+              MACRO_CLOCK_PINS='$(MACRO_CLOCK_PINS)' \
+              MACRO_CLOCK_GATE='$(MACRO_CLOCK_GATE)' \
+              TCLK_PORT='$(TCLK_PORT)' \
+              TCLK_ROOT_BUFFER='$(TCLK_ROOT_BUFFER)' \
+              TCLK_BRANCH_BUFFER='$(TCLK_BRANCH_BUFFER)' \
+              TCLK_PAD_BUFFER='$(TCLK_PAD_BUFFER)' \
+              TCLK_MATCH='$(TCLK_MATCH)' \
+              TCLK_MAX_PADS='$(TCLK_MAX_PADS)' \
+              REPAIR_CORNERS='$(REPAIR_CORNERS)' \
+              SETUP_MARGIN='$(SETUP_MARGIN)' \
+              HOLD_MARGIN='$(HOLD_MARGIN)' \
+              ROUTE_CORNERS='$(ROUTE_CORNERS)' \
+              ROUTE_LAYER_ADJUSTMENT='$(ROUTE_LAYER_ADJUSTMENT)' \
+              ROUTE_SETUP_LIMIT='$(ROUTE_SETUP_LIMIT)' \
+              ROUTE_HOLD_LIMIT='$(ROUTE_HOLD_LIMIT)' \
+              ROUTE_HOOK='$(ROUTE_HOOK)' \
+              RCX_RULES='$(RCX_RULES)' \
+              ECO_CORNERS='$(ECO_CORNERS)' \
+              ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' \
+              ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' \
+              FILL_CELLS='$(strip $(FILL_CELLS))' \
+              GDS_HOOK='$(GDS_HOOK)' \
+              GDS_TECH='$(GDS_TECH)' \
+              GDS_CELLS='$(strip $(GDS_CELLS))' \
+              GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+              GDS_PYTHON='$(PYTHON_EXE)' \
+              FINAL_NETLIST='$(FINAL_NETLIST)' \
+              FINAL_LEF='$(FINAL_LEF)' \
+              FINAL_GDS='$(FINAL_GDS)'
+
+BACKEND_SCRIPTS = $(LAYOUT_SCRIPTS) flow/backend.tcl
+BACKEND_SDC     = $(FUNC_SDC) $(SHIFT_SDC) constraints/hvx_common.sdc
+
+backend_stamp = $(call content_stamp,$(1) $(BACKEND_SCRIPTS) $(BACKEND_SDC) $(2),$(LAYOUT_ENV) $(BACKEND_ENV))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+cts:    $(CTS_ODB)
+repair: $(REPAIR_ODB)
+route:  $(ROUTE_ODB)
+eco:    $(ECO_ODB)
+final:  $(FINAL_DEF) $(FINAL_GDS) $(FINAL_VIEWS)
+
+$(STAMPS)/cts.sha: $(PLACE_ODB) FORCE | $(STAMPS)
+	$(call backend_stamp,$(PLACE_ODB),flow/cts.tcl $(CTS_HOOK))
+
+$(CTS_ODB): $(STAMPS)/cts.sha
+	$(call layout_stage,flow/cts.tcl,$(PLACE_ODB),$(CTS_DIR),$(DESIGN)_cts,$(BACKEND_ENV))
+
+$(STAMPS)/repair_func.sha: $(CTS_ODB) FORCE | $(STAMPS)
+	$(call backend_stamp,$(CTS_ODB),flow/repair.tcl)
+
+$(REPAIR_FUNC_ODB): $(STAMPS)/repair_func.sha
+	$(call layout_stage,flow/repair.tcl,$(CTS_ODB),$(CTS_DIR),$(DESIGN)_repair_func,$(BACKEND_ENV) REPAIR_MODE=func)
+
+$(STAMPS)/repair_shift.sha: $(REPAIR_FUNC_ODB) FORCE | $(STAMPS)
+	$(call backend_stamp,$(REPAIR_FUNC_ODB),flow/repair.tcl)
+
+$(REPAIR_ODB): $(STAMPS)/repair_shift.sha
+	$(call layout_stage,flow/repair.tcl,$(REPAIR_FUNC_ODB),$(CTS_DIR),$(DESIGN)_repair_shift,$(BACKEND_ENV) REPAIR_MODE=shift)
+
+$(STAMPS)/route.sha: $(REPAIR_ODB) FORCE | $(STAMPS)
+	$(call backend_stamp,$(REPAIR_ODB),flow/route.tcl $(ROUTE_HOOK))
+
+$(ROUTE_ODB): $(STAMPS)/route.sha
+	$(call layout_stage,flow/route.tcl,$(REPAIR_ODB),$(ROUTE_DIR),$(DESIGN)_route,$(BACKEND_ENV))
+
+$(STAMPS)/eco_func.sha: $(ROUTE_ODB) FORCE | $(STAMPS)
+	$(call backend_stamp,$(ROUTE_ODB),flow/eco.tcl $(ROUTE_HOOK))
+
+$(ECO_FUNC_ODB): $(STAMPS)/eco_func.sha
+	$(call layout_stage,flow/eco.tcl,$(ROUTE_ODB),$(ROUTE_DIR),$(DESIGN)_eco_func,$(BACKEND_ENV) ECO_MODE=func)
+
+$(STAMPS)/eco_shift.sha: $(ECO_FUNC_ODB) FORCE | $(STAMPS)
+	$(call backend_stamp,$(ECO_FUNC_ODB),flow/eco.tcl $(ROUTE_HOOK))
+
+$(ECO_ODB): $(STAMPS)/eco_shift.sha
+	$(call layout_stage,flow/eco.tcl,$(ECO_FUNC_ODB),$(ROUTE_DIR),$(DESIGN)_eco_shift,$(BACKEND_ENV) ECO_MODE=shift)
+
+$(STAMPS)/final.sha: $(ECO_ODB) FORCE | $(STAMPS)
+	$(call backend_stamp,$(ECO_ODB),flow/finish.tcl flow/gds_pins.py $(GDS_HOOK))
+
+$(FINAL_ODB): $(STAMPS)/final.sha
+	$(call layout_stage,flow/finish.tcl,$(ECO_ODB),$(FINAL_DIR),$(DESIGN)_final,$(BACKEND_ENV))
+
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_LEF): $(FINAL_ODB)
+
+# One session a corner for each timing view
+$(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB)
+	$(call layout_stage,flow/finish.tcl,$(FINAL_ODB),$(FINAL_DIR),$(DESIGN)_view_$*,$(BACKEND_ENV) \
+	    VIEW_CORNER=$* VIEW_FILE=$@)
+
+# Slack, limits and clocks of the final layout at sign-off
+signoff-slack: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(SIGNOFF_SLACK_DIR)
+
+.PHONY: cts repair route eco final signoff-slack

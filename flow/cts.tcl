@@ -1,0 +1,279 @@
+# ============================================================================
+# cts.tcl  Clock trees, bank macro clocks and the tclk feed
+# ============================================================================
+
+source [file join [file dirname [info script]] backend.tcl]
+load_corners {slow typical}
+
+read_db  [require_env IN_ODB]
+read_sdc [require_env FUNC_SDC]
+
+set block      [ord::get_db_block]
+set db         [ord::get_db]
+set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
+set report_dir [require_env REPORT_DIR]
+set out        [open $report_dir/cts.txt w]
+
+proc location_um {iterm} {
+    lassign [iterm_location $iterm] x y
+    list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+# Wire estimates
+# Clock wires run on M5, far below the platform's average clock value.
+set_wire_rc -clock  -layer [require_env CTS_WIRE_LAYER]
+set_wire_rc -signal -layer [require_env SIGNAL_WIRE_LAYER]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Root muxes
+# ----------------------------------------------------------------------------
+
+# tclk reaches the three root muxes, through the buffer at its pin and any
+# that placement added. Each mux takes its domain's clock on its other
+# clock input.
+set tclk_net     [[$block findBTerm [require_env TCLK_PORT]] getNet]
+set feed_buffers {}
+set mux_iterms   {}
+set nets         [list $tclk_net]
+for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend feed_buffers $inst
+            lappend nets [[output_iterm $inst] getNet]
+        } else {
+            lappend mux_iterms $iterm
+        }
+    }
+}
+if {[llength $mux_iterms] != 3} {
+    error "tclk reaches [llength $mux_iterms] pins, expected the three root muxes"
+}
+
+set root_muxes {}
+foreach iterm $mux_iterms {
+    set mux_name [[$iterm getInst] getName]
+    foreach other [get_pins -of_objects [get_cells $mux_name] -filter "direction==input"] {
+        set clocks [get_property $other clocks]
+        if {[llength $clocks]} {
+            dict set root_muxes [get_name [lindex $clocks 0]] \
+                [list [iterm_name $iterm] [get_full_name $other]]
+        }
+    }
+}
+note $out "root muxes: [dict keys $root_muxes]"
+
+# ----------------------------------------------------------------------------
+# Bank macro clock gates
+# ----------------------------------------------------------------------------
+
+# Each macro clock pin has a leaf gate of its own, whose smallest size
+# gives the 25 fF pin a slow edge. The gate is enlarged so that it drives
+# the pin alone, and the tree builder then balances gate and macro as one
+# sink, counting the time behind the gate. Taken off the tree and hung
+# back after it, a macro came 80 to 100 ps after its registers, because a
+# gate on the register tree adds its own delay behind a register's
+# arrival. The tree builder may size every clock gate.
+unset_dont_use [get_lib_cells [require_env CTS_GATE_CELLS]]
+
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [require_env MACRO]} {
+        continue
+    }
+    foreach pin_name [require_env MACRO_CLOCK_PINS] {
+        set macro_iterm [$inst findITerm $pin_name]
+        set gate        [[driver_iterm [$macro_iterm getNet]] getInst]
+        if {![is_clock_gate $gate] || [llength [[$macro_iterm getNet] getITerms]] != 2} {
+            error "[iterm_name $macro_iterm] has no leaf gate of its own"
+        }
+        $gate swapMaster [$db findMaster [require_env MACRO_CLOCK_GATE]]
+        lappend macro_gates [list $macro_iterm]
+    }
+}
+note $out "macro leaf gates: [llength $macro_gates]"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+set_cts_config \
+    -buf_list  [require_env CTS_BUFFERS] \
+    -root_buf  [require_env CTS_ROOT_BUFFER] \
+    -apply_ndr [require_env CTS_NDR]
+
+# Options of the router's own tree builder come from its hook.
+set cts_options {}
+source [require_env CTS_HOOK]
+clock_tree_synthesis {*}$cts_options
+
+set ::clock_tree_built 1
+read_sdc [require_env FUNC_SDC]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+
+# The pipe clocks must reach their registers at the insertion of the pipes'
+# own trees, at the typical corner. A short tree is padded ahead of its root
+# mux, which leaves the tree's skew and the tclk branch as they are.
+set insertion [require_env CLOCK_INSERTION]
+note $out ""
+note $out [format "%-8s %9s %9s %6s" clock before after pads]
+foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
+    set sinks   [clock_sinks $clock]
+    set mux_pin [lindex [dict get $root_muxes $clock] 1]
+    set before  [lindex [arrival_spread $sinks typical] 1]
+    set pads    0
+    while {[lindex [arrival_spread $sinks typical] 1] < $insertion - [require_env CLOCK_INSERTION_TOLERANCE]} {
+        set pad [insert_buffer -buffer_cell [require_env CLOCK_PAD_BUFFER] -load_pins [get_pins $mux_pin] \
+            -location [location_um [$block findITerm $mux_pin]] \
+            -buffer_name ${clock}_insertion_pad -net_name ${clock}_insertion_pad]
+        set_dont_touch $pad
+        estimate_parasitics -placement
+        incr pads
+        if {$pads > [require_env CLOCK_MAX_PADS]} {
+            error "$clock still short of $insertion ps after $pads pads"
+        }
+    }
+    note $out [format "%-8s %9.1f %9.1f %6d" $clock $before [lindex [arrival_spread $sinks typical] 1] $pads]
+}
+
+# ----------------------------------------------------------------------------
+# Bank macro clocks against their registers
+# ----------------------------------------------------------------------------
+
+# A macro clock that comes after the registers feeding its inputs costs
+# hold buffers at every input pin.
+set data_pins(wclk) {waddr_in* wdata_in* wen_in}
+set data_pins(rclk) {raddr_in* ren_in}
+
+note $out ""
+note $out [format "%-58s %-5s %8s %8s %8s" macro pin feeders macro lead]
+foreach entry $macro_gates {
+    lassign $entry macro_iterm
+    set macro    [$macro_iterm getInst]
+    set pin_name [[$macro_iterm getMTerm] getName]
+    set feeders  {}
+    foreach pattern $data_pins($pin_name) {
+        foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "name=~$pattern"] {
+            foreach start [get_fanin -to $pin -startpoints_only] {
+                if {![get_property $start is_port]} {
+                    lappend feeders [get_full_name $start]
+                }
+            }
+        }
+    }
+    set feeder_mean [lindex [arrival_spread [lsort -unique $feeders] slow] 1]
+    set arrival     [clock_arrival [iterm_name $macro_iterm] slow]
+    note $out [format "%-58s %-5s %8.1f %8.1f %8.1f" [$macro getName] $pin_name \
+        $feeder_mean $arrival [expr {$feeder_mean - $arrival}]]
+}
+
+# ----------------------------------------------------------------------------
+# tclk feed
+# ----------------------------------------------------------------------------
+
+# In shift every root mux passes tclk, so the crossings between domains
+# become paths of one clock. tclk runs from the buffer at its pin to a
+# buffer beside each mux, and each branch is padded until tclk reaches the
+# registers of all three domains at one time. The rclk tree, far smaller
+# than the others, is so padded to their insertion in shift alone.
+set feed_root [lindex $feed_buffers 0]
+if {$feed_root eq ""} {
+    error "tclk has no buffer at its pin"
+}
+set removed [lmap inst [lrange $feed_buffers 1 end] {$inst getName}]
+if {[llength $removed]} {
+    remove_buffers {*}$removed
+}
+$feed_root swapMaster [$db findMaster [require_env TCLK_ROOT_BUFFER]]
+
+dict for {clock pins} $root_muxes {
+    lassign $pins tclk_pin
+    insert_buffer -buffer_cell [require_env TCLK_BRANCH_BUFFER] -load_pins [get_pins $tclk_pin] \
+        -location [location_um [$block findITerm $tclk_pin]] \
+        -buffer_name tclk_branch_$clock -net_name tclk_branch_$clock
+}
+repair_design
+estimate_parasitics -placement
+
+create_clock -name tclk -period [require_env TCLK_PERIOD] [get_ports [require_env TCLK_PORT]]
+set_propagated_clock [get_clocks tclk]
+
+# tclk at the registers of a domain: its arrival at the mux plus the
+# functional tree behind the mux
+set tree {}
+dict for {clock pins} $root_muxes {
+    lassign $pins tclk_pin clock_pin
+    set mean [lindex [arrival_spread [clock_sinks $clock] slow] 1]
+    dict set tree $clock [expr {$mean - [clock_arrival $clock_pin slow]}]
+}
+
+proc shift_arrival {clock} {
+    lassign [dict get $::root_muxes $clock] tclk_pin
+    expr {[clock_arrival $tclk_pin slow] + [dict get $::tree $clock]}
+}
+
+set latest 0.0
+foreach clock [dict keys $root_muxes] {
+    set latest [expr {max($latest, [shift_arrival $clock])}]
+}
+
+note $out ""
+note $out [format "%-8s %9s %9s %9s %6s" domain tree before after pads]
+dict for {clock pins} $root_muxes {
+    lassign $pins tclk_pin
+    set before [shift_arrival $clock]
+    set pads   0
+    while {[shift_arrival $clock] < $latest - [require_env TCLK_MATCH]} {
+        insert_buffer -buffer_cell [require_env TCLK_PAD_BUFFER] -load_pins [get_pins $tclk_pin] \
+            -location [location_um [$block findITerm $tclk_pin]] \
+            -buffer_name tclk_pad_$clock -net_name tclk_pad_$clock
+        estimate_parasitics -placement
+        incr pads
+        if {$pads > [require_env TCLK_MAX_PADS]} {
+            error "tclk branch of $clock still short of $latest ps after $pads pads"
+        }
+    }
+    note $out [format "%-8s %9.1f %9.1f %9.1f %6d" $clock [dict get $tree $clock] $before \
+        [shift_arrival $clock] $pads]
+}
+delete_clock [get_clocks tclk]
+
+# Feed cells and nets stay as built.
+set_dont_touch [get_cells [$feed_root getName]]
+foreach inst [$block getInsts] {
+    if {[string match tclk_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+foreach net [$block getNets] {
+    if {[string match tclk_* [$net getName]]} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Legal placement and figures
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+note $out ""
+clock_figures $out {iclk eclk rclk}
+note $out ""
+timing_figures $out
+close $out
+
+report_cts -out_file $report_dir/cts_tree.txt
+
+write_db  [require_env OUT_ODB]
+write_def [require_env OUT_DEF]
