@@ -22,6 +22,7 @@ FINAL_GDS      ?= $(BUILD)/final/$(DESIGN)_final.gds
 include tools/tools.mk
 include flow/config.mk
 -include flow/flow.mk
+-include flow/backend.mk
 -include model/model.mk
 -include scripts/checks.mk
 
