@@ -9,19 +9,18 @@ GPLACE_DIR     = $(BUILD)/gplace
 SCAN_DIR       = $(BUILD)/scan
 PLACE_DIR      = $(BUILD)/place
 
-FLOORPLAN_ODB  = $(FLOORPLAN_DIR)/$(DESIGN)_floorplan.odb
-SCAN_SWAP_ODB  = $(SCAN_SWAP_DIR)/$(DESIGN)_scan_swap.odb
-PDN_ODB        = $(PDN_DIR)/$(DESIGN)_pdn.odb
-GPLACE_ODB     = $(GPLACE_DIR)/$(DESIGN)_gplace.odb
-SCAN_ODB       = $(SCAN_DIR)/$(DESIGN)_scan.odb
-PLACE_ODB      = $(PLACE_DIR)/$(DESIGN)_place.odb
+FLOORPLAN_ODB    = $(FLOORPLAN_DIR)/$(DESIGN)_floorplan.odb
+SCAN_SWAP_ODB    = $(SCAN_SWAP_DIR)/$(DESIGN)_scan_swap.odb
+PDN_ODB          = $(PDN_DIR)/$(DESIGN)_pdn.odb
+GPLACE_ODB       = $(GPLACE_DIR)/$(DESIGN)_gplace.odb
+SCAN_ODB         = $(SCAN_DIR)/$(DESIGN)_scan.odb
+PLACE_ODB        = $(PLACE_DIR)/$(DESIGN)_place.odb
 SCAN_CHAINS_JSON = $(SCAN_DIR)/chains.json
+PLACED_IMAGE     = doc/img/$(DESIGN)_placed.png
 
-# Until the functional constraints exist, timing reads a stand-in that the
-# caller names here.
-PLACE_SDC     ?= $(FUNC_SDC)
-
-PLACED_IMAGE   = doc/img/$(DESIGN)_placed.png
+# Placement times the functional mode; the file sources its neighbours.
+PLACE_SDC       ?= $(FUNC_SDC)
+PLACE_SDC_FILES  = $(PLACE_SDC) $(wildcard $(dir $(PLACE_SDC))*.sdc)
 
 # ----------------------------------------------------------------------------
 # Settings passed to the stage scripts
@@ -90,7 +89,7 @@ $(PDN_ODB): $(STAMPS)/pdn.sha
 	$(call layout_stage,flow/pdn.tcl,$(SCAN_SWAP_ODB),$(PDN_DIR),$(DESIGN)_pdn)
 
 $(STAMPS)/gplace.sha: $(PDN_ODB) FORCE
-	$(call content_stamp,$(PDN_ODB) $(PLACE_SDC) $(LAYOUT_SCRIPTS) flow/global_place.tcl,$(call settings,$(COMMON_SETTINGS) $(GPLACE_SETTINGS)))
+	$(call content_stamp,$(PDN_ODB) $(PLACE_SDC_FILES) $(LAYOUT_SCRIPTS) flow/global_place.tcl,$(call settings,$(COMMON_SETTINGS) $(GPLACE_SETTINGS)))
 
 $(GPLACE_ODB): $(STAMPS)/gplace.sha
 	$(call layout_stage,flow/global_place.tcl,$(PDN_ODB),$(GPLACE_DIR),$(DESIGN)_gplace)
@@ -102,7 +101,7 @@ $(SCAN_ODB): $(STAMPS)/scan.sha
 	$(call layout_stage,flow/scan_stitch.tcl,$(GPLACE_ODB),$(SCAN_DIR),$(DESIGN)_scan)
 
 $(STAMPS)/place.sha: $(SCAN_ODB) FORCE
-	$(call content_stamp,$(SCAN_ODB) $(PLACE_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl,$(call settings,$(COMMON_SETTINGS) $(PLACE_SETTINGS)))
+	$(call content_stamp,$(SCAN_ODB) $(PLACE_SDC_FILES) $(LAYOUT_SCRIPTS) flow/place.tcl,$(call settings,$(COMMON_SETTINGS) $(PLACE_SETTINGS)))
 
 $(PLACE_ODB): $(STAMPS)/place.sha
 	$(call layout_stage,flow/place.tcl,$(SCAN_ODB),$(PLACE_DIR),$(DESIGN)_place)
