@@ -61,11 +61,10 @@ if {[llength $macros] != 8} {
 # Each load of a tie cell gets its own tie below.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^TIE(HI|LO)} [$master getName]]} {
+    if {![regexp {^TIE(HI|LO)} [$master getName] -> level]} {
         continue
     }
-    set net   [[lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] \
-        {expr {[$iterm isOutputSignal] ? $iterm : ""}}] {}] 0] getNet]
+    set net   [[$inst findITerm [expr {$level eq "HI" ? "H" : "L"}]] getNet]
     set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 2}]
     set cell_area [expr {$cell_area + $loads * [um [$master getWidth]] * [um [$master getHeight]]}]
 }
@@ -79,7 +78,7 @@ set aspect      [require_env CORE_ASPECT]
 set margin      [require_env CORE_MARGIN]
 set site_name   [require_env PLACE_SITE]
 
-set site [[lindex [$db getLibs] 0] findSite $site_name]
+set site NULL
 foreach lib [$db getLibs] {
     set found [$lib findSite $site_name]
     if {$found ne "NULL"} {
@@ -125,8 +124,8 @@ note [format "%-28s %10.0f" "taps, estimated" $taps]
 note [format "%-28s %10.2f um2" "macros" $macro_area]
 note [format "%-28s %10.3f x %.3f um" "core" $core_width $core_height]
 note [format "%-28s %10.3f x %.3f um" "die" [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]]
-note [format "%-28s %10.1f %%" "utilization" \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+note [format "%-28s %10.1f %%" "utilization, estimated" \
+    [expr {100.0 * ($cell_area + $taps * $tap_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------------
 # Tie cells
