@@ -99,4 +99,53 @@ scan-shift-bad: $(CELL_MODEL_LIST)
 	        --top $(DESIGN) --chain-count $(SCAN_CHAINS) --margin $(SHIFT_MARGIN) || exit 1; \
 	done
 
-.PHONY: xcheck-synth xcheck-final xcheck-bad scan-shift scan-shift-bad
+# ----------------------------------------------------------------------------
+# Idle over full-load power
+# ----------------------------------------------------------------------------
+
+POWER_LIMIT = 14
+POWER_RUN   = openroad -no_init -no_splash -exit -threads 4
+POWER_CASE  = tests/cases/power_runs_swapped.json
+POWER_BENCH = $(BENCH_FILES) tb/hvx_activity_window.sv
+
+# Typical corner, with the activity taken inside the bench's instance
+# Arguments: netlist
+power_env = env POWER_RUN='$(POWER_RUN)' \
+                POWER_LEFS='$(TECH_LEF) $(strip $(CELL_LEFS)) $(MACRO_LEF)' \
+                POWER_LIBS='$(TYPICAL_LIB_FILES)' \
+                POWER_SDC='$(FUNC_SDC)' \
+                POWER_RCX_RULES='$(PLATFORM_DIR)/rcx_patterns.rules' \
+                POWER_SCOPE='hvx_tb/dut' \
+                POWER_TOP='$(DESIGN)' \
+                POWER_NETLIST='$(1)'
+
+# Arguments: folder, netlist, layout, further arguments
+define power_ratio
+	$(call file_list,$(1),$(POWER_BENCH),$(2))
+	@$(GATESIM_ENV) $(call power_env,$(2)) scripts/power_ratio.py --files $(1)/files.f \
+	    --work $(1) --tcl scripts/power.tcl --layout '$(3)' --limit $(POWER_LIMIT) $(4)
+endef
+
+power-ratio: $(CELL_MODEL_LIST)
+	$(call power_ratio,$(SIM_DIR)/power_final,$(FINAL_NETLIST),$(FINAL_DEF))
+
+# Without a layout the figure has no parasitics and is only an estimate
+power-ratio-synth: $(CELL_MODEL_LIST)
+	$(call power_ratio,$(SIM_DIR)/power_synth,$(SYNTH_NETLIST),)
+
+# The idle and full runs exchanged must fail the ratio
+power-ratio-bad: $(CELL_MODEL_LIST)
+	$(call file_list,$(SIM_DIR)/power_bad,$(POWER_BENCH),$(SYNTH_NETLIST))
+	@scripts/expect_failure.sh power-ratio-bad "POWER RATIO FAIL: idle" \
+	    $(GATESIM_ENV) $(call power_env,$(SYNTH_NETLIST)) scripts/power_ratio.py \
+	    --files $(SIM_DIR)/power_bad/files.f --work $(SIM_DIR)/power_bad --tcl scripts/power.tcl \
+	    --limit $(POWER_LIMIT) --runs $(POWER_CASE)
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+checks-bad: xcheck-bad scan-shift-bad power-ratio-bad
+
+.PHONY: xcheck-synth xcheck-final xcheck-bad scan-shift scan-shift-bad \
+        power-ratio power-ratio-synth power-ratio-bad checks-bad
