@@ -153,10 +153,10 @@ module hvx_xcheck_tb;
     int unsigned transfers  [4];
     int unsigned acks;
 
-    task automatic report_unknown(string name, logic [63:0] value);
+    task automatic report_unknown(string name, string value);
         failures++;
         if (failures <= REPORT_LIMIT) begin
-            $display("XCHECK unknown %s = %b at %0.3f ns", name, value, $realtime);
+            $display("XCHECK unknown %s = %s at %0.3f ns", name, value, $realtime);
         end
         if (!unknown_count.exists(name)) begin
             unknown_count[name] = 0;
@@ -172,7 +172,7 @@ module hvx_xcheck_tb;
             samples++;
             for (int s = 0; s < 4; s++) begin
                 if ($isunknown(in_credit[s])) begin
-                    report_unknown($sformatf("in%0d_credit", s), in_credit[s]);
+                    report_unknown($sformatf("in%0d_credit", s), $sformatf("%b", in_credit[s]));
                 end
             end
         end
@@ -183,13 +183,13 @@ module hvx_xcheck_tb;
             samples++;
             for (int d = 0; d < 4; d++) begin
                 if ($isunknown(out_valid[d])) begin
-                    report_unknown($sformatf("out%0d_valid", d), out_valid[d]);
+                    report_unknown($sformatf("out%0d_valid", d), $sformatf("%b", out_valid[d]));
                 end
                 if ($isunknown(out_source[d])) begin
-                    report_unknown($sformatf("out%0d_source", d), out_source[d]);
+                    report_unknown($sformatf("out%0d_source", d), $sformatf("%b", out_source[d]));
                 end
                 if (out_valid[d] === 1'b1 && $isunknown(out_vector[d])) begin
-                    report_unknown($sformatf("out%0d_vector", d), out_vector[d]);
+                    report_unknown($sformatf("out%0d_vector", d), $sformatf("%b", out_vector[d]));
                 end
                 if (out_valid[d] === 1'b1 && out_ready[d] === 1'b1) begin
                     transfers[d]++;
@@ -202,10 +202,10 @@ module hvx_xcheck_tb;
         if (checking) begin
             samples++;
             if ($isunknown(reg_ack)) begin
-                report_unknown("reg_ack", reg_ack);
+                report_unknown("reg_ack", $sformatf("%b", reg_ack));
             end
             if (reg_ack === 1'b1 && $isunknown(reg_rdata)) begin
-                report_unknown("reg_rdata", reg_rdata);
+                report_unknown("reg_rdata", $sformatf("%b", reg_rdata));
             end
         end
     end
