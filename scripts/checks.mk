@@ -83,6 +83,9 @@ endef
 scan-shift: $(CELL_MODEL_LIST)
 	$(call scan_shift,$(SIM_DIR)/scan_shift,$(SCAN_NETLIST))
 
+scan-shift-placed: $(CELL_MODEL_LIST)
+	$(call scan_shift,$(SIM_DIR)/scan_shift_placed,$(PLACED_NETLIST))
+
 scan-shift-bad: $(CELL_MODEL_LIST)
 	@for entry in $(SHIFT_CASES); do \
 	    case=$${entry%%:*}; \
@@ -147,5 +150,5 @@ power-ratio-bad: $(CELL_MODEL_LIST)
 
 checks-bad: xcheck-bad scan-shift-bad power-ratio-bad
 
-.PHONY: xcheck-synth xcheck-final xcheck-bad scan-shift scan-shift-bad \
+.PHONY: xcheck-synth xcheck-final xcheck-bad scan-shift scan-shift-placed scan-shift-bad \
         power-ratio power-ratio-synth power-ratio-bad checks-bad
