@@ -69,8 +69,10 @@ xcheck-bad: $(CELL_MODEL_LIST)
 SHIFT_BENCH  = tb/hvx_shift_tb.sv
 SHIFT_MARGIN = 64
 
-# Bad chains, each with the failing chains it must name
-SHIFT_CASES  = scan_hop_open:5 scan_hop_skipped:9 scan_chains_swapped:2,7 scan_hop_inverted:12
+# Bad chains, each with the failing chains it must name, put into the
+# placed netlist, the first that carries the chains
+SHIFT_CASES       = scan_hop_open:5 scan_hop_skipped:9 scan_chains_swapped:2,7 scan_hop_inverted:12
+SHIFT_BAD_NETLIST = $(PLACED_NETLIST)
 
 # Arguments: folder, netlist
 define scan_shift
@@ -87,12 +89,13 @@ scan-shift-placed: $(CELL_MODEL_LIST)
 	$(call scan_shift,$(SIM_DIR)/scan_shift_placed,$(PLACED_NETLIST))
 
 scan-shift-bad: $(CELL_MODEL_LIST)
+	@test -f $(SHIFT_BAD_NETLIST) || { echo "CHECK FAIL: missing netlist $(SHIFT_BAD_NETLIST)"; exit 1; }
 	@for entry in $(SHIFT_CASES); do \
 	    case=$${entry%%:*}; \
 	    chains=$${entry#*:}; \
 	    folder=$(SIM_DIR)/scan_bad/$$case; \
 	    mkdir -p $$folder || exit 1; \
-	    scripts/netlist_fault.py --case tests/cases/$$case.json --netlist $(SCAN_NETLIST) \
+	    scripts/netlist_fault.py --case tests/cases/$$case.json --netlist $(SHIFT_BAD_NETLIST) \
 	        --chains $(SCAN_CHAINS_JSON) --output $$folder/$(DESIGN)_fault.v || exit 1; \
 	    printf '%s\n' $(SHIFT_BENCH) $$folder/$(DESIGN)_fault.v $(MACRO_MODEL) > $$folder/files.f; \
 	    cat $(CELL_MODEL_LIST) >> $$folder/files.f; \
