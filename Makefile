@@ -25,6 +25,7 @@ include flow/config.mk
 -include flow/backend.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/measure.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
