@@ -45,7 +45,6 @@ MEASURE_INTERFACES = ingress0 in0_*  ingress1 in1_*  ingress2 in2_*  ingress3 in
 
 # Sign-off's extraction of the routed layout, one file a corner
 MEASURE_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
-RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Hold repair names its buffers hold<N>. Delay cells are found by master.
 HOLD_CELL_NAMES    = hold*
