@@ -116,6 +116,15 @@ early: $(PLACED_DEF)
 
 flow-ci: synth place eqcheck-placed early floorplan-check
 
+# The function checks of sign-off, then the flow through placement. An item
+# listed in signoff/pending leaves the verdict open without failing it.
+SIGNOFF_CI_CHECKS = lock,design,bench,mutants
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j 8 --out build/signoff/ci
+	$(MAKE) flow-ci
+	$(MAKE) floorplan-check-bad
+
 signoff: $(FINAL_DEF) $(FINAL_GDS) eqcheck
 	signoff run signoff/$(DESIGN).toml
 
@@ -124,4 +133,4 @@ clean:
 
 FORCE:
 
-.PHONY: synth eqcheck eqcheck-placed early flow-ci signoff clean FORCE
+.PHONY: synth eqcheck eqcheck-placed early flow-ci ci signoff clean FORCE
