@@ -193,7 +193,7 @@ package hvx_ref_model_pkg;
             total = 0;
             for (int s = 0; s < 4; s++) begin
                 for (int d = 0; d < 4; d++) begin
-                    foreach (expected[s][d][i]) begin
+                    for (int i = 0; i < expected[s][d].size(); i++) begin
                         if (!expected[s][d][i].droppable) begin
                             total++;
                         end
