@@ -177,6 +177,19 @@ CLOCK_INSERTION_TOLERANCE = 8
 CLOCK_PAD_BUFFER          = BUFx4_ASAP7_75t_R
 CLOCK_MAX_PADS            = 12
 
+# Port interfaces whose registers are held to their mean arrival
+PORT_GROUPS               = ingress0 {in0_valid in0_vector* in0_dest*} \
+                            ingress1 {in1_valid in1_vector* in1_dest*} \
+                            ingress2 {in2_valid in2_vector* in2_dest*} \
+                            ingress3 {in3_valid in3_vector* in3_dest*} \
+                            credits  {in*_credit} \
+                            egress0  {out0_valid out0_vector* out0_source*} \
+                            egress1  {out1_valid out1_vector* out1_source*} \
+                            egress2  {out2_valid out2_vector* out2_source*} \
+                            egress3  {out3_valid out3_vector* out3_source*} \
+                            ready    {out*_ready} \
+                            register {reg_*}
+
 # Bank macro clocks
 MACRO_CLOCK_PINS          = wclk rclk
 MACRO_CLOCK_GATE          = ICGx4_ASAP7_75t_R
@@ -196,7 +209,7 @@ HOLD_MARGIN               = 5
 
 # Routing (ps)
 ROUTE_CORNERS             = slow typical fast
-ROUTE_LAYER_ADJUSTMENT    = 0.25
+ROUTE_LAYER_ADJUSTMENT    = M2-M3 0.25 M4-M7 0.10
 ROUTE_SETUP_LIMIT         = 20
 ROUTE_HOLD_LIMIT          = 10
 RCX_RULES                 = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -270,6 +270,8 @@ estimate_parasitics -placement
 note $out ""
 clock_figures $out {iclk eclk rclk}
 note $out ""
+port_register_figures $out [require_env PORT_GROUPS]
+note $out ""
 timing_figures $out
 close $out
 

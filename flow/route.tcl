@@ -15,7 +15,11 @@ set report_dir [require_env REPORT_DIR]
 set out        [open $report_dir/route.txt w]
 
 set_routing_layers -signal [require_env SIGNAL_LAYERS] -clock [require_env CLOCK_LAYERS]
-set_global_routing_layer_adjustment [require_env SIGNAL_LAYERS] [require_env ROUTE_LAYER_ADJUSTMENT]
+# Capacity held back for the detailed router, by layer range. The upper
+# layers keep more, since the supply straps already take their share.
+foreach {layers adjustment} [require_env ROUTE_LAYER_ADJUSTMENT] {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -28,8 +32,10 @@ estimate_parasitics -global_routing
 note $out "global route"
 timing_figures $out
 
-# Hold and setup on the global routes, with the routes mended behind them
+# Slew, load, setup and hold on the global routes, with the routes mended
+# behind them
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin [require_env SETUP_MARGIN]
 repair_timing -hold  -hold_margin  [require_env HOLD_MARGIN]
 detailed_placement
