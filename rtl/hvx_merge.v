@@ -298,8 +298,17 @@ module hvx_merge (
             output_valid <= ~output_free | skid_valid | any_pick;
     end
 
+    // The source field is reset so that no control output is unknown after
+    // reset. The vector field is read only with out_valid.
     always @(posedge output_clock) begin
-        output_word <= skid_valid ? skid_word : pick_word;
+        if (!reset_n)
+            output_word[55:54] <= 2'b00;
+        else
+            output_word[55:54] <= skid_valid ? skid_word[55:54] : pick_word[55:54];
+    end
+
+    always @(posedge output_clock) begin
+        output_word[53:0] <= skid_valid ? skid_word[53:0] : pick_word[53:0];
     end
 
     assign out_valid  = output_valid;
