@@ -32,10 +32,6 @@ proc is_buffer {inst} {
     string match BUF* [[$inst getMaster] getName]
 }
 
-proc is_register {inst} {
-    regexp {^(DFF|SDF|DLL|DHL)} [[$inst getMaster] getName]
-}
-
 proc is_clock_gate {inst} {
     string match ICG* [[$inst getMaster] getName]
 }
@@ -58,36 +54,6 @@ proc driver_iterm {net} {
     return NULL
 }
 
-# A net and every net behind it through buffers alone, so all carry the
-# same clock
-proc buffered_nets {net} {
-    set found [list $net]
-    for {set index 0} {$index < [llength $found]} {incr index} {
-        foreach iterm [[lindex $found $index] getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_buffer $inst]} {
-                set out [output_iterm $inst]
-                if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-                    lappend found [$out getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-# Register clock pins on a net
-proc register_clock_iterms {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]
-            && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend found $iterm
-        }
-    }
-    return $found
-}
-
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -100,11 +66,6 @@ proc iterm_location {iterm} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     return [list $x $y]
-}
-
-proc distance_um {a b} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}
 }
 
 # ----------------------------------------------------------------------------
