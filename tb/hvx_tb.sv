@@ -1132,6 +1132,22 @@ module hvx_tb;
             if (pass == 1) begin
                 set_ready(hot, READY_RANDOM, 80);
             end
+
+            // A busy destination with ready high moves a vector each cycle
+            if (pass == 0) begin
+                wait_eclk(100);
+                window_transfers = 0;
+                window_cycles    = 0;
+                window_open      = 1'b1;
+                while (window_cycles < 400) begin
+                    wait_eclk(1);
+                end
+                window_open = 1'b0;
+                if (window_transfers < 396) begin
+                    report_error($sformatf("destination %0d moved %0d vectors in 400 cycles with ready high",
+                                           hot, window_transfers));
+                end
+            end
             wait_sources_idle();
             drain(3000);
             record_deliveries = 1'b0;
