@@ -17,6 +17,9 @@ EQUIVALENCE  = eqcheck
 
 SYNTH_SCRIPT = tools/synth.tcl
 
+# Lines of the synthesis log worth showing: a clock relaxed by one far path
+SYNTH_LOG_NOTES = grep -h -E 'FLOW-04[0-2]'
+
 SYNTH_RUN = env SYNTH_TOP='$(DESIGN)' \
                 SYNTH_DIR='$(SYNTH_DIR)' \
                 SYNTH_THREADS='$(SYNTH_THREADS)' \
@@ -36,6 +39,7 @@ SYNTH_RUN = env SYNTH_TOP='$(DESIGN)' \
 
 # Arguments: run folder, netlist, mode (synth or scanned), stages folder
 EQUIV_SCRIPT = tools/eqcheck.sh
+EQUIV_FILES  = $(EQUIV_SCRIPT) tools/eqcheck.yaml.in
 
 EQUIV_RUN = env EQUIV_TOP='$(DESIGN)' \
                 EQUIV_RTL='$(RTL_FILES)' \
