@@ -9,7 +9,7 @@ STAMPS          = $(BUILD)/stamps
 SYNTH_DIR       = $(BUILD)/synth
 SYNTH_NETLIST   = $(SYNTH_DIR)/$(DESIGN)_synth.v
 CLOCK_SDC       = $(SYNTH_DIR)/$(DESIGN)_clocks.sdc
-EQUIV_DIR       = $(BUILD)/eqcheck
+EQUIV_DIR       = $(BUILD)/equivalence
 
 PLACED_DEF     ?= $(BUILD)/place/$(DESIGN)_place.def
 PLACED_NETLIST ?= $(BUILD)/place/$(DESIGN)_place.v
@@ -78,32 +78,32 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha | $(SYNTH_DIR)
 	$(if $(wildcard $(FUNC_SDC)),,$(file >$(CLOCK_SDC),$(CLOCK_SDC_TEXT)))
 	@echo "synthesis of $(DESIGN) into $(SYNTH_DIR), log in synth.log"
 	@$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+	@$(SYNTH_LOG_NOTES) $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/cells_by_unit.txt $(SYNTH_DIR)/vt_share.txt
 
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
-EQUIV_INPUTS = design.json $(RTL_FILES) $(EQUIV_SCRIPT) tools/eqcheck.yaml.in
+EQUIV_INPUTS = design.json $(RTL_FILES) $(EQUIV_FILES)
 
-eqcheck: $(EQUIV_DIR)/synth/pass
+equivalence: $(EQUIV_DIR)/synth/pass
 
-eqcheck-placed: $(EQUIV_DIR)/placed/pass
+equivalence-placed: $(EQUIV_DIR)/placed/pass
 
-$(STAMPS)/eqcheck-synth.sha: $(SYNTH_NETLIST) FORCE | $(STAMPS)
+$(STAMPS)/equivalence-synth.sha: $(SYNTH_NETLIST) FORCE | $(STAMPS)
 	$(call content_stamp,$(SYNTH_NETLIST) $(EQUIV_INPUTS),$(EQUIV_RUN))
 
-$(STAMPS)/eqcheck-placed.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE | $(STAMPS)
+$(STAMPS)/equivalence-placed.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE | $(STAMPS)
 	$(call content_stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_INPUTS),$(EQUIV_RUN))
 
-$(EQUIV_DIR)/synth/pass: $(STAMPS)/eqcheck-synth.sha
+$(EQUIV_DIR)/synth/pass: $(STAMPS)/equivalence-synth.sha
 	@echo "equivalence of $(SYNTH_NETLIST) with the RTL"
 	@$(EQUIV_RUN) $(EQUIV_DIR)/synth $(SYNTH_NETLIST) synth $(SYNTH_DIR)/stages
 
 # The placed netlist carries the scan chains, so it is proved in shift-free
 # function with the scan outputs left out.
-$(EQUIV_DIR)/placed/pass: $(STAMPS)/eqcheck-placed.sha
+$(EQUIV_DIR)/placed/pass: $(STAMPS)/equivalence-placed.sha
 	@echo "equivalence of $(PLACED_NETLIST) with the RTL"
 	@$(EQUIV_RUN) $(EQUIV_DIR)/placed $(PLACED_NETLIST) scanned $(SYNTH_DIR)/stages
 
@@ -114,7 +114,7 @@ $(EQUIV_DIR)/placed/pass: $(STAMPS)/eqcheck-placed.sha
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
-flow-ci: synth place eqcheck-placed early floorplan-check
+flow-ci: synth place equivalence-placed early floorplan-check
 
 # The function checks of sign-off, then the flow through placement. An item
 # listed in signoff/pending leaves the verdict open without failing it.
@@ -125,7 +125,7 @@ ci:
 	$(MAKE) flow-ci
 	$(MAKE) floorplan-check-bad
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) eqcheck
+signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	signoff run signoff/$(DESIGN).toml
 
 clean:
@@ -133,4 +133,4 @@ clean:
 
 FORCE:
 
-.PHONY: synth eqcheck eqcheck-placed early flow-ci ci signoff clean FORCE
+.PHONY: synth equivalence equivalence-placed early flow-ci ci signoff clean FORCE
