@@ -30,11 +30,18 @@ enables, the overflow flags and a counter per source and destination.
 
 The block is one flat level with the top module ``hvx``. Its ports, the
 parameter ``STAGE_DEPTH`` and the registers are specified in the Siquijor-HVX
-Interface. The planned size is about 48,000 standard cells and eight macros.
-After the first synthesis, ``STAGE_DEPTH`` is set to the value in its legal
-range whose cell count comes nearest that size. If no legal value comes within
-10%, the planned size in this specification is corrected and nothing is added
-or removed to reach it.
+Interface.
+
+``STAGE_DEPTH`` was to be set after the first synthesis to the value in its
+legal range whose cell count comes nearest the 48,000 cells first planned,
+and the planned size was to be corrected if no value came within 10%. The
+runs of the record "Stage depth and the synthesis size" gave 23,171 cells at
+a depth of 20 and 27,968 cells at 32, so no legal depth comes within 10%.
+``STAGE_DEPTH`` is therefore 32, the nearest value. Synthesis of the later
+RTL at that depth (run synth-f29f605 of the table of runs) gives 29,366
+standard cells with 5,448 um2 of cell area, and the eight macros add
+2,201.5 um2. The planned size is corrected to about 29,400 standard cells
+and eight macros. Nothing was added or removed to reach a size.
 
 
 2 Clocks and modes
@@ -64,18 +71,26 @@ and 48 ps for hold. The two clocks are timed as related clocks.
 2.2 Crossings
 -------------
 
-Every path between ``iclk`` and ``eclk`` runs from one register to another
-with no logic between them, and the two registers are placed side by side in
-the macro channel of their destination. The crossings are the write pointers
-(``iclk`` to ``eclk``), the read pointers and the per-source issued counts
-(``eclk`` to ``iclk``), and the gate enables of the ``eclk`` groups. A
-pointer or count sampled a cycle late only delays a credit or a read and
-loses nothing.
+Every path between ``iclk`` and ``eclk`` runs from one register to a single
+capture register with no logic between them, and the two registers are
+placed side by side in the macro channel of their destination. The
+crossings are the write pointers (``iclk`` to ``eclk``), the read pointers
+and the per-source issued counts (``eclk`` to ``iclk``), and the enable of
+the read-side gates. The other side therefore sees a pointer or count one
+cycle late. A late sample only delays a credit or a read and loses nothing.
+
+The capture registers are neither gated nor reset. Each takes the value of
+its launching register, reset or not, within one cycle, so every sample is
+a whole value of the other side.
 
 ``rclk`` meets ``iclk`` only in the register bridge. The request and the
 acknowledge are levels of a four-phase handshake, each passed through a
-two-flop synchronizer (``hvx_sync``). Address, write data and read data stay
-stable while the handshake is open and cross without synchronizers.
+two-flop synchronizer (``hvx_sync``). The access itself (write flag,
+address and write data) is held in ``rclk`` registers while the handshake is
+open, and is copied into ``iclk`` registers in the cycle in which the
+synchronized request rises. These 50 flops cross without synchronizers,
+because their source is stable by then. The read data crosses back the same
+way, held stable in the ``iclk`` side's read-data register.
 
 2.3 Modes
 ---------
@@ -104,10 +119,12 @@ at every corner.
 
 The trees are balanced to the leaf clock gates, because gated and ungated
 flops sit on branches of unequal depth. The registers of each port interface
-pass through the same sequence of cells from the root, with a gate whose
-enable is tied high standing in on the ungated ones. Their arrival times then
-stay close to their interface's mean at every corner. The skew, insertion
-delay and port-register targets are given in section 9.1.
+pass through the same sequence of cells from the root. On the ungated ones
+(the input valid and ``in<p>_credit`` registers, and ``out<p>_valid``) a
+clock gate whose enable is tied high stands in, and it is kept through
+synthesis and layout. Their arrival times then stay close to their
+interface's mean at every corner. The skew, insertion delay and
+port-register targets are given in section 9.1.
 
 
 3 Resets
@@ -117,12 +134,17 @@ delay and port-register targets are given in section 9.1.
 ------------------------
 
 Each reset is asynchronous at its pin and re-timed by a synchronizer
-(``hvx_reset_sync``) in its clock domain. All logic is reset synchronously,
-so every flop can be a scan flop. While a domain is in reset, every clock
-gate of that domain is held open to let gated flops see the reset. ``irst_n``
-and ``erst_n`` are combined before the synchronizers of the queue reset, so
-both pipe domains enter and leave the queue reset within one cycle of each
-other.
+(``hvx_reset_sync``) of two flops in its clock domain. All logic is reset
+synchronously, so every flop can be a scan flop. The reset inside a domain
+follows its pin by two rising edges of the domain's clock, or three when the
+first flop resolves late, on assertion and on release alike. The flops take
+their reset values at the next edge.
+
+While a domain is in reset, every clock gate of that domain is held open,
+because the reset is part of every gate's enable. Gated flops therefore see
+the reset. ``irst_n`` and ``erst_n`` are combined before the synchronizers of
+the queue reset, so both pipe domains enter and leave the queue reset within
+one cycle of each other.
 
 The effect of each reset alone is given below.
 
@@ -136,7 +158,7 @@ Reset         Clears                                Keeps
 ``erst_n``    the ``eclk`` domain, and in ``iclk``  stager contents, ingress credit
               the allocator, crossbar, write        state, register file
               pointers, destination credits and
-              sequence counters
+              grant counts
 ``rrst_n``    the ``rclk`` side of the bridge       everything else
 ============  ====================================  =====================================
 
@@ -146,8 +168,11 @@ reset keeps the stagers, because the ingress pipes, which it does not reset,
 would otherwise receive their credits a second time. The staged vectors are
 delivered after it with sequences from 0. The bridge's read-data register is
 not reset, so that an acknowledge overtaken by ``irst_n`` returns the value
-read before it. What each reset shows at the ports is specified in the
-Siquijor-HVX Interface, section 7.
+read before it. The crossing capture registers have no reset, as section 2.2
+states. The output register of each merge resets its source field, so that
+no control output is unknown after reset, and leaves its vector field, which
+is read only with ``out<p>_valid``. What each reset shows at the ports is
+specified in the Siquijor-HVX Interface, section 7.
 
 3.2 Minimum lengths
 -------------------
@@ -162,10 +187,9 @@ Reset         Minimum length       Set by
 ``rrst_n``    4 ``rclk`` cycles    clear of the ``rclk`` side of the bridge
 ============  ===================  =====================================================
 
-A reset synchronizer passes both edges of its pin through the same flops,
-but the first flop can resolve a change one cycle late. The reset inside a
-domain can therefore be one cycle shorter than at the pin. Every minimum
-below includes that cycle.
+Because the first synchronizer flop can resolve a change one cycle late, the
+reset inside a domain can be one cycle shorter than at the pin. Every
+minimum below includes that cycle.
 
 The ``erst_n`` minimum covers the needs listed below, in ``eclk`` cycles.
 
@@ -188,25 +212,24 @@ the reset cleared it. The ``rclk`` side then pulses ``reg_ack`` and drops its
 request. The ``iclk`` side must not leave reset before that fall has reached
 it, or it would see the old request still high and perform the access a
 second time against the newly reset register file. The synchronizer flops
-have no reset and keep sampling the request throughout. The path is bounded as
-shown below, counted from the cycle in which the reset clears the
+have no reset and keep sampling the request throughout. The path is bounded
+as shown below, counted from the edge at which the reset clears the
 acknowledge level.
 
-================================================================  ==========
-Step                                                              Bound
-================================================================  ==========
-Acknowledge level through the second ``rclk`` synchronizer flop   4.00 ns
-``reg_ack`` pulsed and the request level dropped                  4.00 ns
-Request low through both ``iclk`` synchronizer flops              1.88 ns
-Total                                                             9.88 ns
-================================================================  ==========
+=====================================================================  ==========
+Step                                                                   Bound
+=====================================================================  ==========
+First ``rclk`` synchronizer flop resolves the acknowledge late         4.00 ns
+Acknowledge level through the second ``rclk`` synchronizer flop        4.00 ns
+``reg_ack`` pulsed and the request level dropped                       4.00 ns
+Request low through both ``iclk`` synchronizer flops, one resolving    2.82 ns
+late
+Total                                                                  14.82 ns
+=====================================================================  ==========
 
-The total is 10.5 ``iclk`` cycles. The bridge as planned therefore needs 11
-cycles in reset and 12 at the pin. An 8-cycle minimum (7.5 ns) falls short.
-The 32-cycle minimum (30.1 ns) leaves 20 cycles for register stages that the
-bridge may add on this path. The bridge must therefore drop its request at
-most 6 ``rclk`` cycles after the acknowledge level reaches its first
-synchronizer flop.
+The total is 15.75 ``iclk`` cycles, so the ``iclk`` side needs about 16
+cycles in reset and 17 at the pin. The 32-cycle minimum (30.1 ns) leaves
+about 15 cycles of margin.
 
 The ``rrst_n`` minimum covers one cycle resolved late, one cycle of clear of
 the ungated ``rclk`` side and two cycles of margin. The handshake needs no
@@ -227,18 +250,17 @@ The units are listed below. Each module is in a file of its own.
 Unit                  Module                       Count  Contents
 ====================  ===========================  =====  ===========================================
 Ingress stager        ``hvx_stager``               4      input register, flop FIFO of
-                                                          ``STAGE_DEPTH`` entries of 56 bits with a
-                                                          registered head, ingress credit return,
-                                                          sequence counter per destination
+                                                          ``STAGE_DEPTH`` - 1 entries of 56 bits and
+                                                          a registered head, ingress credit state,
+                                                          grant count per destination
 Allocator, crossbar   ``hvx_allocator``            1      up to two grants a cycle per destination,
                                                           round-robin, one per free bank, grant
-                                                          counts, grant pointers, 4:1 crossbar, a
-                                                          write register per bank
+                                                          pointers, 4:1 crossbar, a write register
+                                                          per bank
 Destination queue     ``hvx_dest_queue``           4      two banks, write and read pointer per bank,
-                                                          pointer crossings
-Egress merge          ``hvx_merge``                4      three-entry prefetch per bank,
-                                                          expected-sequence table, issued counts,
-                                                          pick, two-entry output skid buffer
+                                                          capture registers of the crossings
+Egress merge          ``hvx_merge``                4      three-entry prefetch per bank, issued
+                                                          counts, pick, two-entry output skid buffer
 Register file         ``hvx_regs``                 1      limits, gate enables, overflow flags,
                                                           16 counters of 32 bits
 Register bridge       ``hvx_reg_bridge``           1      ``rclk`` and ``iclk`` sides of the
@@ -254,9 +276,10 @@ Cell wrappers         ``hvx_clock_gate``,                 kit clock gate, clock 
 4.2 Bank word
 -------------
 
-A bank word holds a vector and its tag, as shown below. The tag is stamped
-at the grant from the stager's sequence counter for that destination, which
-then advances.
+A bank word holds a vector and its tag, as shown below. The sequence stamped
+at a grant is the low byte of the 9-bit grant count of that source and
+destination, which then advances. The same count serves the destination
+credit (section 5.1).
 
 =======  ========  ===========================================
 Bits     Field     Contents
@@ -282,12 +305,12 @@ Edge  Event
 5     write pointer captured in ``eclk``
 6     macro captures the read address (the read pointer register) and the read
       enable (decoded from the captured write pointer)
-7     read data in the prefetch entry
+7     read data in the prefetch entry, with its match flag
 8     pick into the output register, ``out<p>_valid`` high
 ====  ==========================================================================
 
-The planned latency is 8 cycles, against the limit of 10 in section 9.1. A
-read enable registered for timing would load at edge 6 from a register set at
+The latency is 8 cycles, against the limit of 10 in section 9.1. A read
+enable registered for timing would load at edge 6 from a register set at
 edge 5 and give 9 cycles. A word is read at least two cycles after it was
 written, and no read meets a write to the same address.
 
@@ -295,42 +318,98 @@ written, and no read meets a write to the same address.
 5 Credit, bank and order rules
 ==============================
 
-5.1 Destination credits
+5.1 Ingress stager
+------------------
+
+A stager holds ``STAGE_DEPTH`` vectors, in a FIFO of ``STAGE_DEPTH`` - 1
+entries and the registered head that the allocator sees. The input register
+holds one more vector in passing and is not counted in that capacity. A
+vector is dropped when the FIFO is full in the cycle in which the vector
+leaves the input register, even if the head is granted in that cycle. The
+drop sets the source's overflow flag.
+
+The stager keeps the credits held by its pipe and the vectors that it holds
+in two counts. A credit is returned while their sum is below the ingress
+credit limit. A vector that arrives while the pipe holds no credit takes
+none and is counted as held, so a pipe that breaks the credit rule cannot
+stall its link for good. A pipe that obeys its credits never meets a full
+FIFO, because its vectors in the stager never number more than the limit.
+
+5.2 Destination credits
 -----------------------
 
 A vector from source s to destination d is granted only if s holds a credit
-for d and a bank of d is free. The merge of d counts the vectors that it has
-picked for each source in a 9-bit count, and that count crosses to ``iclk``
-like a pointer. The credits held are the destination credit limit less the
-difference between the grants and the count seen in ``iclk``. A count sampled
-late only withholds a credit for a cycle. With the default limit, four
-sources fill exactly the 256 words of a destination.
+for d and a bank of d is free. The stager of s counts its grants to d in a
+9-bit count. The merge of d counts the vectors that it has picked for each
+source in a 9-bit issued count, and that count crosses to ``iclk`` like a
+pointer. The vectors outstanding are the grant count less the issued count
+seen in ``iclk``, and s holds a credit while they are fewer than the
+destination credit limit. With the default limit of 64, four sources fill
+exactly the 256 words of a destination.
 
-5.2 Banks
+The credit check reads a flag registered in the cycle before the grant. The
+flag is worked out both for the count as it stood and for one more grant, and
+a grant in the previous cycle selects the second. The check is therefore
+exact for the grants. It can only err on the safe side for the issued count,
+which it sees one cycle late. A limit written in one cycle governs the grants
+from two cycles later.
+
+5.3 Banks
 ---------
 
 A bank is free if its occupancy is below 128 and no other grant takes it in
 the same cycle. Occupancy counts from a grant pointer, which advances at the
 grant, against the read pointer seen in ``iclk``. A word still in the bank
-write register is therefore already counted. The allocator grants up to two
-heads a cycle for each destination in round-robin order, one per free bank.
-A single granted source takes the emptier bank, and bank 0 on a tie. Two
-granted sources take one bank each.
+write register is therefore already counted. As with the credits, the
+bank-free flags are registered in the cycle before the grant, and a bank
+granted in the previous cycle needs room for one more word.
 
-5.3 Order
+The allocator grants up to two heads a cycle for each destination, one per
+free bank, searching the four stager heads in round-robin order. The
+round-robin pointer moves past the last source granted. The preferred bank
+is the emptier one by the occupancies of the previous cycle, and bank 0 on a
+tie. With both banks free, the first source in round-robin order takes the
+preferred bank and the second source takes the other. With one bank free,
+one source is granted into it.
+
+5.4 Prefetch and pick
+---------------------
+
+Each bank has three prefetch entries in the merge. A bank reads when the
+captured write pointer differs from its read pointer and its prefetch
+entries plus the read in flight number fewer than three. The pick of the
+same cycle is not counted, so no path runs from the pick to the macro pins.
+Three entries sustain one word a cycle from one bank.
+
+The merge keeps the issued count of each source, and its low byte is the
+next expected sequence of that source. A prefetch head is eligible when its
+sequence equals the expected sequence of its source. The match is worked out
+as each word lands in or moves up the prefetch, and is held in a flag beside
+the head. The pick takes only prefetch heads, never the macro's read data
+directly. When both heads are eligible it takes the bank that it did not
+take last time, which a register holds. The pick advances the issued count
+of that source.
+
+The output register is the first of two skid entries. The pick goes ahead
+while the registered skid fill is below two, and ``out<p>_ready`` only moves
+the first entry out. ``out<p>_ready`` therefore never reaches the pick. The
+pick (tag compare, bank choice, sequence advance) is a loop closed in one
+cycle.
+
+5.5 Order
 ---------
 
-The merge keeps the next expected sequence of each source. A bank head is
-eligible when its sequence equals the expected sequence of its source. The
-merge issues an eligible head, alternating between the banks when both are
-eligible, and advances that source's expected sequence. Within a bank the
-words of one source are in order. The oldest word of a queue is always a bank
-head and always eligible. The merge therefore cannot deadlock while a word is
-queued. Order holds across the wrap of the 8-bit sequence because a source
-has at most 256 words in one destination.
+Within a bank the words of one source are in order. The oldest word of a
+queue is always a bank head or a prefetch head and is always eligible, so the
+merge cannot deadlock while a word is queued.
 
-The pick (tag compare, bank choice, sequence advance) is a loop closed in
-one cycle. ``out<p>_ready`` reaches only the skid buffer, never the pick.
+A word read out of its bank into the prefetch no longer counts in the bank's
+occupancy. The bank size therefore does not bound the unissued vectors of a
+source. The destination credit does, because the issued count advances only
+at the pick. Order across the wrap of the 8-bit sequence rests on that bound.
+The destination credit limit is therefore at most 256, the size of the
+sequence space, and no two unissued vectors of one source in one
+destination carry the same sequence.
 
 
 6 Clock gating and power
@@ -340,16 +419,28 @@ Clocks are gated at two levels by the kit's integrated clock gates behind
 ``hvx_clock_gate``. A root gate per unit (each stager, the allocator, the
 write side and the read side of each destination, each merge, the counters)
 closes when the unit holds no work and no input to it is valid. Leaf gates
-close each FIFO entry, prefetch entry and register group that is not being
-written. A gate opens in the cycle before its unit is written, and no
-transfer waits for a gate. The root gates form five groups, which the
-gate-enable register can hold open (Siquijor-HVX Interface, section 6.4). The
-register has no functional effect.
+close each FIFO entry, prefetch entry, bank write register and register that
+is not being written. Each register of the register file has a leaf gate of
+its own, and the counters stand under a root gate. A gate's enable is worked
+out in the cycle of the write, so no transfer waits for a gate.
 
-The flops left ungated are the input valid registers, the ``in<p>_credit``
-registers, the pointers, the issued counts, their crossing registers, the
-grant counts and the bridge. They are about 8% of the flops (estimate from
-the unit sizes of section 8.1). A credit return or a pointer therefore never
+The reset of a domain is part of the enable of every gate in that domain,
+root and leaf alike. The root gates form five groups, which the gate-enable
+register can hold open (Siquijor-HVX Interface, section 6.4). The register
+acts on the root gates only and has no functional effect.
+
+The flops left ungated are listed below.
+
+- The input valid, ``in<p>_credit`` and ``out<p>_valid`` registers, behind a
+  gate whose enable is tied high (section 2.4).
+- The ingress credit counts of each stager.
+- The bank-free flags and the bank preference of the allocator.
+- The crossing capture registers of both directions.
+- The register bridge and the synchronizers.
+
+The pointers, grant counts and issued counts are gated on their launching
+side. Their root gates are open in every cycle in which they change, and
+their capture registers are ungated, so a credit return or a pointer never
 waits behind a closed gate.
 
 Power is measured at the typical corner from the activity of the sustained
@@ -369,12 +460,9 @@ the flops are ordered by gating branch and then by location, which keeps most
 hops under one leaf gate. ``SDFH`` has only an inverted output, and every hop
 of a chain inverts. The shift simulation accounts for it.
 
-About 11,200 flops are planned (estimate from the unit sizes), about 8,450
-on ``iclk``, 2,620 on ``eclk`` and 80 on ``rclk``. That gives 12 ``iclk``
-chains and 4 ``eclk`` chains of about 700 flops. The ``eclk`` chains are
-filled to the common length with the ``rclk`` flops and nearby ``iclk``
-flops, each group behind a lockup latch. The first synthesis fixes the
-split.
+Synthesis at a depth of 32 holds 11,879 flops (record "Stage depth and the
+synthesis size"), which gives chains of about 740 flops. The split of the
+chains between the clock domains is set at stitching.
 
 
 8 Floorplan
@@ -383,72 +471,80 @@ split.
 8.1 Placement of units
 ----------------------
 
-The outline is 1.3 times as tall as wide and the data flows from west to
-east. The regions are listed below from west to east, with their estimated
-cell area and the width that it needs at 54% over the core height (section
-9.2).
+The outline is 1.3 times as tall as wide. Vectors enter on the west edge and
+leave on the east edge, and the eight bank macros stand in two rows along the
+north and south core edges. Every macro channel opens into the middle of the
+core, so the nets between the spine and the channels never cross a macro.
+The regions are listed below.
 
-===============  ===========================================  =========  =======
-Region           Contents                                     Cells      Width
-===============  ===========================================  =========  =======
-Stagers          stager p in the p-th quarter from the        3,900 um2  49 um
-                 north, beside its ingress pins
-Spine            allocator, grant counts and crossbar, with   1,100 um2  14 um
-                 the register file and counters at its south
-                 end
-Macro field      two macro columns and a channel between      1,440 um2  35 um
-                 them, destination d in the d-th quarter
-                 from the north
-East strip       output and skid registers of pipe d beside   300 um2    4 um
-                 its egress pins
-South strip      register bridge, ``rclk`` root mux,          60 um2
-                 ``tclk`` buffer point, test and scan pins,
-                 under the macro field
-===============  ===========================================  =========  =======
+=====================  ============================================  ===============================
+Region                 Contents                                      Place
+=====================  ============================================  ===============================
+Stagers                stager p beside its ingress pins, in pipe     west
+                       order from the north
+Spine                  allocator, grant pointers and crossbar        middle, between the macro rows
+Register file and      register file, counters, bridge, ``rclk``     toward the south
+bridge                 root mux, ``tclk`` buffer point
+North macro row        destinations 0 and 1, destination 0 at the    along the north core edge
+                       east end
+South macro row        destinations 3 and 2, destination 3 at the    along the south core edge
+                       east end
+Output registers       output and skid registers of pipe p beside    east edge
+                       its egress pins
+South strip            register port and test pins                   south edge
+=====================  ============================================  ===============================
 
-The widths add up to 102 um of about 113.5 um. The remaining 11 um go to the
-macro keep-outs and to pin access, and the floorplan script divides them.
+Exact coordinates, channel widths and the utilization reached are set by the
+floorplan stage. The sizes in section 9.2 and 9.3 are estimates.
 
 8.2 Macros
 ----------
 
 ASAP7 is a FinFET process, so a macro is never turned by 90 degrees, whatever
 symmetry its abstract declares. The macro is 8.36 um wide and 33.6 um tall at
-R0, with every signal pin on its west edge. Mirroring the bank-0 column
-places the two pin edges of each destination face to face across one
-channel. The two columns are placed as shown below.
+R0, with every signal pin on its west edge. Each destination's pair stands as
+bank 0, a channel and bank 1 from west to east. Bank 0 is mirrored, so that
+both pin edges face the channel, as shown below.
 
-==========  ==================  ===========  =========
-Column      Macros              Orientation  Pin edge
-==========  ==================  ===========  =========
-West        bank 0, d = 0 to 3  MY           east
-East        bank 1, d = 0 to 3  R0           west
-==========  ==================  ===========  =========
+======  ===========  =========
+Bank    Orientation  Pin edge
+======  ===========  =========
+0       MY           east
+1       R0           west
+======  ===========  =========
 
-Each column of four macros is 134.4 um tall and ends above the south strip.
-The pins are ordered along the edge from south to north as read data, write
-data, read address, write address, write mask, and the enables and clocks.
-The channel of destination d therefore holds its prefetch entries, pick and
-issued counts at the south end of its quarter, beside the read data. The
-write-data registers and their hold cells follow beside the write data, and
-the address and pointer registers with their crossing registers beside the
-address pins. The tie cells of the write mask fill the north end.
+The pairs are placed from west to east in each row as listed below.
 
-The macros block M1 to M4. The write data reaches the channel over the bank-0
-macro, and the pick output reaches the east strip over the bank-1 macro, both
-on M5 to M7. About 150 wires cross a bank-0 macro and about 60 a bank-1 macro
-in each quarter (estimate). The 33.6 um of one quarter hold 525 tracks of
-horizontal M6, of which the crossings take less than a third. The floorplan
-script finds the macros by query and places them, and the CI floorplan check
-requires bank-0 macros at MY and bank-1 macros at R0.
+=========  ==========================================  ===========================
+Row        West to east                                Edge
+=========  ==========================================  ===========================
+North      destination 1, destination 0                north core edge
+South      destination 2, destination 3                south core edge
+=========  ==========================================  ===========================
+
+Each channel is as tall as the macros and is closed by the core edge at one
+end and open to the core at the other. The channel holds its destination's
+write registers and their hold cells, the pointers with their capture
+registers, the prefetch entries, the pick and the issued counts. The pins
+are ordered along the edge from south to north as read data, write data,
+read address, write address, write mask, and the enables and clocks. In the
+north row the read data therefore lies at the open end of the channel, and
+in the south row at the closed end.
+
+The macros block M1 to M4, and only M5 to M7 carry signals over them. The
+write data, pointers and issued counts reach the channel through its open
+end, and the pick output leaves the same way toward the output registers on
+the east edge. The floorplan script finds the macros by query and places
+them, and the CI floorplan check requires bank-0 macros at MY and bank-1
+macros at R0.
 
 8.3 Pins and power grid
 -----------------------
 
 The pins are placed on the edges given in the Siquijor-HVX Interface, section
 2. The ingress input registers stand within 20 um of their pins, and the
-egress output registers in the east strip beside theirs. ``iclk`` enters on
-the west, ``eclk`` on the east, and ``rclk`` and ``tclk`` on the south.
+egress output registers beside theirs. ``iclk`` enters on the west, ``eclk``
+on the east, and ``rclk`` and ``tclk`` on the south.
 
 Signals route on M1 to M7. The supply uses the M1 and M2 rails, straps on M5
 and M6, and a mesh on M8 and M9 whose top straps are the block's supply
@@ -458,84 +554,94 @@ pins. The macros' M4 supply pins are reached from the M5 straps above them.
 9 Sizes and margins
 ===================
 
-Figures marked as estimates rest on the cell counts planned before synthesis
-or on the macro's timing model, which exists only at the typical corner and
-is applied at every corner. The first synthesis and the layout replace them.
+Figures marked as estimates rest on cell areas before layout or on the
+macro's timing model, which exists only at the typical corner and is
+applied at every corner. The layout replaces them.
 
 9.1 Targets
 -----------
 
-The targets are listed below with the check that measures each. No run exists
-yet, and every result is to be measured.
+The targets are listed below with the check that measures each and the
+result so far. Section 10.4 names the run behind each result.
 
-==============================  ==================================  ========================  ==============
+==============================  ==================================  ========================  ======================
 Target                          Limit                               Measured by               Result
-==============================  ==================================  ========================  ==============
-Setup and hold                  SS 0.63 V 100 C, hold also at TT    sign-off                  to be measured
+==============================  ==================================  ========================  ======================
+Setup and hold                  SS 0.63 V 100 C, hold also at TT    sign-off                  not yet measured
                                 and FF, both modes
-Skew within ``iclk``, ``eclk``  80 ps among flops, every corner     own script                to be measured
-Port registers                  within 25 ps of their interface's   sign-off clocks check,    to be measured
+Skew within ``iclk``, ``eclk``  80 ps among flops, every corner     own script                not yet measured
+Port registers                  within 25 ps of their interface's   sign-off clocks check,    not yet measured
                                 mean, every corner                  own script
-Insertion delay                 350 ps, typical corner              own script                to be measured
-Hold buffers and delay cells    under 8% of standard-cell area      own report by cause       to be measured
-Idle over full-load power       at most 14%                         own report                to be measured
-SLVT cells                      at most 32%                         own script                to be measured
-Static IR drop                  3% per rail                         sign-off                  to be measured
-Scan chains                     16                                  own script, shift         to be measured
-                                                                    simulation
-Uncontended latency             at most 10 cycles                   testbench latency run     to be measured
-Sustained throughput            at least 3.6 vectors a cycle        testbench workload run    to be measured
-==============================  ==================================  ========================  ==============
+Insertion delay                 350 ps, typical corner              own script                not yet measured
+Hold buffers and delay cells    under 8% of standard-cell area      own report by cause       not yet measured
+Idle over full-load power       at most 14%                         own report                not yet measured
+SLVT cells                      at most 32%                         own script                none at synthesis,
+                                                                                              layout not yet
+                                                                                              measured
+Static IR drop                  3% per rail                         sign-off                  not yet measured
+Scan chains                     16                                  own script, shift         16 chains shift
+                                                                    simulation                correctly on the
+                                                                                              placed netlist
+Uncontended latency             at most 10 cycles                   testbench latency run     8 cycles
+Sustained throughput            at least 3.6 vectors a cycle        testbench workload run    3.773 vectors a cycle
+==============================  ==================================  ========================  ======================
 
 9.2 Core area
 -------------
 
-The core is sized for 54% utilization at the floorplan, as shown below.
+The core is sized for 54% utilization at the floorplan. The estimate below
+takes the standard-cell area of the placed run flow-ci-f29f605, which holds
+the scan flops, taps and repair buffers, and the macros' footprint from
+their abstract.
 
-=======================================  ===============
+=======================================  ======================================
 Item                                     Value
-=======================================  ===============
-Standard cells (estimate)                6,800 um2
+=======================================  ======================================
+Standard cells at synthesis              5,448 um2 (run synth-f29f605)
+Standard cells at placement              6,716.5 um2 (run flow-ci-f29f605)
 Macros, 8 x 8.36 um x 33.6 um            2,247 um2
-Core at 54%                              16,750 um2
-Width and height                         113.5 um x 147.6 um
-=======================================  ===============
+Core at 54% (estimate)                   16,600 um2
+Width and height (estimate)              113 um x 147 um
+=======================================  ======================================
 
-The first synthesis fixes the cell area and with it the outline, which then
-stays fixed.
+The macro area of 2,201.5 um2 in section 1 is the area that synthesis
+reports for the macros. The floorplan counts the 2,247 um2 that they cover.
+The floorplan stage fixes the outline, which then stays fixed.
 
-9.3 Channel width
------------------
+9.3 Channel and macro rows
+--------------------------
 
 The channel of one destination holds the cells listed below (estimate).
 
-==========================================================  =====  =========
-Contents                                                    Flops  Cells
-==========================================================  =====  =========
-Write registers, 2 banks x 72 bits                          144    52 um2
-Pointers and their crossing registers                       48     18 um2
-Issued counts and their crossing registers                  72     26 um2
-Prefetch entries, 2 banks x 3 x 64 bits                     384    140 um2
-Expected-sequence table                                     32     12 um2
-Pick, prefetch selection, tie cells, write-pin hold cells          112 um2
-Total                                                       680    360 um2
-==========================================================  =====  =========
+==========================================================  ==========
+Contents                                                    Cells
+==========================================================  ==========
+Queue and merge at synthesis, depth 32                      282 um2
+Bank write registers, 2 x 71 scan flops                     52 um2
+Scan flops in place of the queue's and merge's 680 flops    50 um2
+Hold cells at the macro input pins (section 9.6)            32 um2
+Total                                                       416 um2
+==========================================================  ==========
 
-At 60% local density the channel needs 600 um2, which over the 33.6 um of a
-quarter is 18 um. The macro field is then 8.36 + 18 + 8.36 = 34.7 um wide.
-The channel is denser than the core because its cells have short, fixed
-connections to the macro pins beside them.
+The queue and merge figure is a quarter of their area at depth 32 in the
+record "Stage depth and the synthesis size". At 60% local density over the
+33.6 um height of the macros, the channel needs about 21 um, and about 25 um
+with the keep-outs beside the macros. A pair is then about 42 um wide, and a
+row of two pairs about 84 um of the 113 um core width. The two rows leave a
+middle band about 77 um tall for the spine, the stagers' east part and the
+register file. The channel is denser than the core because its cells have
+short, fixed connections to the macro pins beside them.
 
 9.4 Latency
 -----------
 
-The planned 8 cycles leave 2 of the allowed 10. One is taken if the read
-enable has to be registered (section 4.3), and the other is kept for a stage
-that fails setup at SS. A stage has 911 ps at SS after the setup
-uncertainty. The two full stages are the grant (credit check, bank check,
-round-robin, tag and crossbar) and the pick loop. The macro's read data
-arrives 218 ps after its clock (estimate), which leaves the prefetch entries
-ample time in the same channel.
+The 8 cycles leave 2 of the allowed 10. One is taken if the read enable has
+to be registered (section 4.3), and the other is kept for a stage that fails
+setup at SS. A stage has 911 ps at SS after the setup uncertainty. The two
+full stages are the grant (credit check, bank check, round-robin, tag and
+crossbar) and the pick loop. The macro's read data arrives 218 ps after its
+clock (estimate), which leaves the prefetch entries ample time in the same
+channel.
 
 9.5 Throughput
 --------------
@@ -551,15 +657,15 @@ of 5%. The estimate assumes egress always ready and no credit or bank stall,
 which the default limits and 128-word banks allow under uniform traffic.
 Each destination then receives 0.945 vectors a cycle against a drain of one,
 so its queue stays short. The staging depth does not change the peak figure.
-The sustained workload run measures it.
+The sustained workload run measured 3.773 vectors a cycle.
 
 9.6 Hold budget
 ---------------
 
 Hold buffers and delay cells must stay under 8% of the standard-cell area,
-which is 544 um2 of the estimated 6,800 um2. The planned share is about 5.5%,
-split by cause as shown below (estimate). Each repaired endpoint is allowed
-0.2 um2, about two hold cells or 70 ps at FF.
+which is about 537 um2 of the 6,716.5 um2 placed in run flow-ci-f29f605. The
+planned share is about 5.6%, split by cause as shown below (estimate). Each
+repaired endpoint is allowed 0.2 um2, about two hold cells or 70 ps at FF.
 
 =======================================  =========  ===============  =========  =====
 Cause                                    Endpoints  Hold needed      Area       Share
@@ -569,12 +675,12 @@ Macro input pins, 8 x 80                 640        50 ps macro      128 um2    
 ``iclk`` and ``eclk`` crossings          280        48 ps + skew     56 um2     0.8%
 Scan hops between gating branches        250        8 ps + skew      50 um2     0.7%
 Scan hops within a branch, reserve       700        8 ps + skew      140 um2    2.1%
-Total                                                                374 um2    5.5%
+Total                                                                374 um2    5.6%
 =======================================  =========  ===============  =========  =====
 
 The macro hold time comes from the typical-only model and is seen at every
 corner. The write and read-address registers stand at the macro pins, so
-their hold cells add little to the setup path. About 170 um2 stay in reserve
+their hold cells add little to the setup path. About 160 um2 stay in reserve
 below the limit.
 
 9.7 Port budgets
@@ -591,8 +697,8 @@ Path                               External delay   Inside         Placement
 Ingress pins to input registers    425 ps           486 ps         registers within 20 um of the
                                                                    pins
 ``in<p>_credit`` register to pin   425 ps           486 ps         beside the ingress pins
-Egress registers to pins           470 ps           441 ps         east strip
-``out<p>_ready`` to skid buffer    470 ps           441 ps         east strip
+Egress registers to pins           470 ps           441 ps         beside the egress pins
+``out<p>_ready`` to skid buffer    470 ps           441 ps         beside the egress pins
 Register port, both ways           1.6 ns           2.37 ns        south strip
 =================================  ===============  =============  ================================
 
@@ -609,10 +715,11 @@ the ingress inputs and about 350 ps on the egress outputs.
 
 The specification and a transaction-level reference model come before the
 RTL. The self-checking top-level testbench is written from this
-specification and the Siquijor-HVX Interface, independently of the RTL. The reference model keeps, for each source and destination, the
-accepted vectors in their order, and holds the register file, the credit
-limits and the reset rules. The testbench compares every egress transfer with
-it and checks every port rule of the Siquijor-HVX Interface.
+specification and the Siquijor-HVX Interface, independently of the RTL. The
+reference model keeps, for each source and destination, the accepted
+vectors in their order, and holds the register file, the credit limits and
+the reset rules. The testbench compares every egress transfer with it and
+checks every port rule of the Siquijor-HVX Interface.
 
 The port models of the testbench are listed below.
 
@@ -632,65 +739,101 @@ Reset driver           changes each reset pin at a random phase of its clock, at
 10.2 Runs
 ---------
 
-The testbench runs are listed below.
+The testbench has the twelve runs listed below, each with its own seed and
+its own offset between ``iclk`` and ``eclk`` within 40 ps.
 
-===========================  ===============================================================
-Run                          Stimulus and checks
-===========================  ===============================================================
-Sustained workload           every pipe at full rate, uniform random destinations, egress
-                             ready, reports vectors per kilocycle and gives the activity
-                             for power
-Uncontended latency          isolated vectors for each source and destination, reports the
-                             cycles from ``in<p>_valid`` to ``out<p>_valid``
-Order and sequence wrap      more than 256 vectors per source and destination with
-                             contention and random ready
-Back-pressure and full       destination limits at 256 for two sources to one
-banks                        destination, ready low until both banks are full, then released
-Gated credit return          more than 64 isolated vectors per source and destination with
-                             gating on, then a full-rate burst, with no drop or stall
-Limits and overflow          limit changes under traffic, writes outside the legal range,
-                             vectors sent without credit into a full stager, an overflow
-                             clear in the cycle of a drop
-Registers                    every address, unmapped addresses, a counter write against its
-                             increment, back-to-back accesses across phases of ``rclk``
-Resets                       each reset alone in mid-traffic and all together, at the
-                             minimum length, from a random start state with gating on, in
-                             each cycle of a transfer between clocks and of a register
-                             handshake, and an access in the first cycle after each reset
-Idle                         clocks running and no traffic after a burst, gives the idle
-                             activity
-===========================  ===============================================================
+=================  ===============================================================
+Run                Stimulus and checks
+=================  ===============================================================
+workload           every pipe at full rate, uniform random destinations, egress
+                   ready, reports vectors per kilocycle and gives the activity
+                   for power
+latency            isolated vectors over every source and destination, reports
+                   the cycles from ``in<p>_valid`` to ``out<p>_valid``
+order              more than 256 vectors per source and destination with
+                   contention, every source into one destination with round-robin
+                   shares checked, fixed permutations
+backpressure       random ready patterns with gating on, off and in part
+limits             limits at their bounds and changed under traffic, writes
+                   outside the legal range, vectors sent without credit into a
+                   full stager, an overflow clear in the cycle of a drop
+registers          every address, unmapped addresses, a counter write against its
+                   increment, back-to-back accesses, ``rrst_n`` and ``irst_n``
+                   overtaking an access at each offset
+resets             each reset alone in mid-traffic, then the resets alone and
+                   together at their minimum length at each cycle offset of a
+                   transfer, with an access in the first cycle after each
+reset_states       resets from random traffic states with gating on
+bank_fill          two sources at limit 256 into one stalled destination, then
+                   released at once or in a trickle, two sources into one free
+                   destination, four sources at the default limit
+credit_return      more than 64 isolated vectors per source and destination with
+                   gating on, then a full-rate burst, with no drop or stall
+egress_reset       ``erst_n`` alone while the stagers hold vectors and the pipes
+                   hold credits, with traffic on and with the pipes idle
+idle               clocks running and no traffic, gives the idle activity
+=================  ===============================================================
 
-An assertion on each bank checks that no write lands on a word that has not
-been read.
-Gate-level runs start from random and from all-ones states. Beside the
-testbench, a four-state simulation checks that no control output is unknown
-after reset, and a shift simulation passes a pattern through every chain.
+Beside the testbench, a four-state simulation of the netlist checks that no
+control output is unknown after reset, and a shift simulation passes a
+pattern through every chain of the placed netlist.
 
 10.3 Protocol models
 --------------------
 
-The per-source order and the credit protocol are model-checked before the
-stager, allocator and merge RTL is written. Two small models are planned.
-The first is message-level, with two sources, one destination, two banks of
-two words and a 2-bit sequence, and treats a message that a state does not
-expect as an error. The second runs the merge pipeline cycle by cycle with
-its prefetch entries, expected-sequence table and skid buffer, and only the
-stalls and bypasses that this specification states. Both check that every
-vector is delivered once with its data, in order per source, and that no
-state deadlocks. They leave out resets, clock gating, the register port and
-the timing of the crossings. Each counterexample becomes a testbench case.
+The per-source order and the credit protocol were model-checked before the
+stager, allocator and merge RTL was written. The first model is
+message-level, with two sources, one destination, two banks of two words and
+a 2-bit sequence, and treats a message that a state does not expect as an
+error. The second steps the merge pipeline cycle by cycle with its prefetch
+entries, issued counts and skid buffer, and only the stalls and bypasses
+that this specification states. Both check that every vector is delivered
+once with its data, in order per source, that no bank write lands on an
+unread word, and that no state deadlocks. They leave out resets, clock
+gating, ingress credits, the register port and the round-robin fairness.
+Each counterexample became a testbench case.
+
+The read-enable, pick, skid and crossing rules of sections 2.2 and 5.4, and
+the bound of 256 on the destination credit limit in section 5.5, were
+decided in writing the models.
 
 10.4 Results
 ------------
 
-No testbench, model or layout run exists at this version. Every result in
-section 9.1 is to be measured, and each will name the run that produced it.
+The results so far are listed below with the run that made each.
+
+===============================  ====================================  =====================================
+Check                            Run                                   Result
+===============================  ====================================  =====================================
+Testbench on the RTL             sign-off bench, twelve runs           every run passes
+Sustained throughput             sign-off bench, run workload          3,773 vectors per kilocycle
+Uncontended latency              sign-off bench, run latency           8 cycles
+Coverage                         sign-off coverage                     100% of 268 lines and of 158
+                                                                       branches
+Mutants                          sign-off mutants                      26 of 30 killed, 18 of 20 on
+                                                                       control, check passed
+Message model                    make model, two threads               84,164 states in 3 s, no error
+Pipeline model                   make model, two threads               1,459,576 states in 214 s, no error
+Seeded model faults              make model                            each of the four is caught
+Four-state reset check           synthesized netlist before the        ``out<p>_source`` unknown after
+                                 source field was reset                reset
+Four-state reset check           netlist with the source field reset   not yet measured
+Scan shift simulation            placed netlist                        16 chains pass
+Testbench on netlists            sign-off bench                        not yet measured
+Layout targets of section 9.1    routed database                       not yet measured
+===============================  ====================================  =====================================
+
+The seeded model faults are occupancy counted from the write pointer,
+credits returned as pulses lost at a closed gate, a pick that waits on bank
+0, and a read enable that ignores the read in flight. The four surviving
+mutants are a weakness of the testbench until better tests kill them. The
+four-state check found the source field of the output registers unknown
+after reset, which is why that field is now reset (section 3.1).
 
 
 11 RTL freeze
 =============
 
-The RTL is not yet frozen. At freeze, ``STAGE_DEPTH`` is fixed by the sizing
-rule of section 1, the outline derived in section 9.2 joins the sign-off
+The RTL is not yet frozen. ``STAGE_DEPTH`` is 32 by the sizing rule of
+section 1. At freeze the outline derived in section 9.2 joins the sign-off
 limits, and coverage joins the checks run on every change.
