@@ -22,7 +22,7 @@ The module has one parameter, given below.
 =================  =======  ===========  ==========================================
 Parameter          Default  Legal range  Meaning
 =================  =======  ===========  ==========================================
-``STAGE_DEPTH``    28       20 to 32     vectors held by each stager, its registered
+``STAGE_DEPTH``    32       20 to 32     vectors held by each stager, its registered
                                          head included
 =================  =======  ===========  ==========================================
 
@@ -148,14 +148,20 @@ below ``ING_LIMIT[s]`` (section 6.2), evaluated on the registered state.
 After ``irst_n`` the stager therefore returns ``ING_LIMIT[s]`` credits, one a
 cycle. A credit is returned again for each vector that leaves the stager.
 
-A stager holds ``STAGE_DEPTH`` vectors. A vector that arrives when it has no
-free entry is dropped, is neither counted nor delivered, and sets
-``OVERFLOW[s]`` (section 6.5). A full stager has H at least
-``STAGE_DEPTH``, which is at least the limit, so such a vector always comes
-without a credit and leaves the credit state as it was. A pipe that obeys
-its credits never loses a vector. A vector sent without a credit into a
-stager with a free entry is accepted and delivered, and counts among the
-vectors held.
+A stager holds ``STAGE_DEPTH`` vectors in its FIFO and registered head. Its
+input register holds one more in passing, which is not part of that
+capacity. A vector is dropped when the FIFO is full in the cycle in which the
+vector leaves the input register, even if the head is granted in that
+cycle. A dropped vector is neither counted nor delivered, and sets
+``OVERFLOW[s]`` (section 6.5). With the FIFO full, H counts at least
+``STAGE_DEPTH`` + 1 with the arriving vector, more than any legal limit, so
+such a vector always comes without a credit and leaves the credit state as
+it was. A pipe that obeys its credits never loses a vector.
+
+A vector sent without a credit takes no credit, and counts among the vectors
+held. If the stager has room it is accepted and delivered. A pipe that
+breaks the credit rule therefore cannot stall its link for good, and it gets
+credits again once H falls below the limit.
 
 
 4 Egress link
@@ -166,7 +172,8 @@ registers. ``out<d>_source`` is the ingress pipe that sent the vector. A
 transfer takes place at a rising edge of ``eclk`` at which ``out<d>_valid``
 and ``out<d>_ready`` are both 1. Once ``out<d>_valid`` is 1 it stays 1, with
 vector and source unchanged, until the transfer. Only a reset of the egress
-side ends it without a transfer (section 7).
+side ends it without a transfer (section 7). After a reset ``out<d>_source``
+is 0, and ``out<d>_vector`` is undefined until the first transfer.
 
 ``out<d>_ready`` may change in any cycle. It reaches only the two-entry
 output skid buffer, and no output depends on it within a cycle. With
@@ -206,20 +213,26 @@ One access runs through the steps listed below.
 ====  ========  =====================================================================
 Step  Clock     Event
 ====  ========  =====================================================================
-1     ``rclk``  ``reg_req`` is sampled, the bridge raises its request level
+1     ``rclk``  ``reg_req`` is sampled, the bridge holds the access in its own
+                registers and raises its request level
 2     ``iclk``  the request level passes two synchronizer flops
-3     ``iclk``  the access is performed in one cycle, the read data is captured in
+3     ``iclk``  the held access is copied into ``iclk`` registers
+4     ``iclk``  the access is performed in one cycle, the read data is captured in
                 the bridge's read-data register, the acknowledge level rises
-4     ``rclk``  the acknowledge level passes two synchronizer flops
-5     ``rclk``  ``reg_ack`` is 1 with ``reg_rdata``, the request level falls
-6     ``iclk``  the fall is seen, the acknowledge level falls
-7     ``rclk``  the acknowledge low is seen, the bridge can take the next access
+5     ``rclk``  the acknowledge level passes two synchronizer flops
+6     ``rclk``  ``reg_ack`` is 1 with ``reg_rdata``, the request level falls
+7     ``iclk``  the fall is seen, the acknowledge level falls
+8     ``rclk``  the acknowledge low is seen, the bridge can take the next access
 ====  ========  =====================================================================
 
-The number of cycles varies with the phase between ``rclk`` and ``iclk``.
-While no reset is active, ``reg_ack`` follows at most 16 ``rclk`` cycles
-after ``reg_req`` rises, or after the previous ``reg_ack`` when ``reg_req``
-stays at 1.
+``reg_ack`` and ``reg_rdata`` are driven from registers. The number of cycles
+varies with the phase between ``rclk`` and ``iclk``. Counting the first
+cycle with ``reg_req`` at 1 as cycle 1, ``reg_ack`` is 1 in cycle 5 at best
+and in cycle 6 at worst, or in cycle 7 when a synchronizer flop resolves
+late. With ``reg_req`` held at 1, the next access starts 3 or 4 cycles after
+``reg_ack``. While no reset is active, ``reg_ack`` therefore always follows
+within 16 ``rclk`` cycles after ``reg_req`` rises, or after the previous
+``reg_ack`` when ``reg_req`` stays at 1.
 
 
 6 Registers
@@ -259,7 +272,7 @@ Bits     Field      Access  Reset            Description
 =======  =========  ======  ===============  ================================================
 
 A write whose bits [5:0] lie outside the legal range is ignored. Bits [31:6]
-of the write take no part in the check.
+of the write take no part in the check, so a write of 0x41 loads 1.
 
 6.3 DEST_LIMIT
 --------------
@@ -275,6 +288,9 @@ Bits     Field      Access  Reset   Description
 
 The value 256 is written as 0x100. A write whose bits [8:0] lie outside the
 legal range is ignored. Bits [31:9] of the write take no part in the check.
+The limit stops at 256 because the merge orders each source's vectors by an
+8-bit sequence, so no more than 256 of them may be granted to one
+destination and not yet picked.
 
 6.4 GATE_ENABLE
 ---------------
@@ -291,8 +307,9 @@ Bits   Field            Access  Reset  Group
 [4]    ``counters``     RW      1      the counters
 =====  ===============  ======  =====  ==========================================
 
-A bit at 1 lets the gates of its group close when their unit is idle. A bit
-at 0 holds them open. The register has no functional effect.
+A bit at 1 lets the root gates of its group close when their unit is idle.
+A bit at 0 holds them open. The leaf gates are not affected. The register
+has no functional effect.
 
 6.5 OVERFLOW
 ------------
@@ -320,7 +337,8 @@ Bits     Field      Access  Reset  Description
                                    wrapping from 0xFFFFFFFF to 0
 =======  =========  ======  =====  ================================================
 
-A vector is counted at its grant. A write loads the counter.
+A vector is counted in the cycle after its grant. A write loads the
+counter.
 
 
 7 Resets at the ports
@@ -329,10 +347,13 @@ A vector is counted at its grant. A write loads the counter.
 7.1 Port values
 ---------------
 
-Each reset pin is asynchronous and re-timed inside the block. A reset acts
-at the ports from at most five rising edges of its clock after its pin
-falls, and ends at most five rising edges after its pin rises. Until it
-acts, the ports behave normally. The minimum length of each reset is given
+Each reset pin is asynchronous and re-timed inside the block by two
+synchronizer flops. The reset inside the block follows its pin by two
+rising edges of its clock, or three when the first flop resolves late, and
+the port registers take their reset values at the next edge. A reset
+therefore acts at the ports from the third or fourth rising edge after its
+pin falls, and ends at the third or fourth rising edge after its pin rises.
+Until it acts, the ports behave normally. The minimum length of each reset is given
 in the Siquijor-HVX Specification, section 3.2. The ingress pipes are reset
 with ``irst_n`` and the egress pipes with ``erst_n``.
 
@@ -348,10 +369,11 @@ Port                   ``irst_n``                  ``erst_n``                  `
 ``out<d>_ready``       ignored                     ignored                     normal
 ``reg_req``            not served until the        normal                      not taken until the
                        reset ends                                              reset ends
-``reg_ack``            0, except for an access     normal                      0
-                       performed before the reset
-``reg_rdata``          0, except with that         normal                      0
-                       ``reg_ack``
+``reg_ack``            0, except for an access     normal                      0, except for an
+                       performed before the reset                              acknowledge under way
+                                                                               before the reset acts
+``reg_rdata``          0, except with that         normal                      0, except with that
+                       ``reg_ack``                                             ``reg_ack``
 =====================  ==========================  ==========================  =====================
 
 In the first cycle after a reset ends, every port behind it takes a normal
@@ -379,11 +401,13 @@ has already counted the flushed vectors at their grant.
 ------------------------------------
 
 ``erst_n`` does not touch the registers, and accesses run normally during
-it. No grant takes place during it, and no counter moves.
+it. No grant takes place during it, and no counter moves after counting
+the last grant before it.
 
 Under ``rrst_n`` an access in flight may or may not be performed on the
-``iclk`` side, so a write may or may not take effect. It gets no
-``reg_ack``. The bridge takes a new access only once the ``iclk`` side has
+``iclk`` side, so a write may or may not take effect. An acknowledge already
+under way can still pulse ``reg_ack`` until the reset acts (section 7.1).
+Otherwise the access gets no ``reg_ack``. The bridge takes a new access only once the ``iclk`` side has
 dropped its acknowledge, and the next access after ``rrst_n`` runs normally.
 A request still held at 1 when ``rrst_n`` ends is taken as a new access, so
 an access held across ``rrst_n`` can be performed twice. The requester is
@@ -397,9 +421,10 @@ Case                                          Outcome
 ============================================  ====================================================
 The access had not yet been performed         it runs after the reset ends, against the reset
                                               registers, and is acknowledged then
-It was performed and its acknowledge reached  ``reg_ack`` arrives, during the reset or after it,
-the ``rclk`` side before the reset cleared    and a read carries the value read before the reset,
-it                                            because the read-data register is not reset
+It was performed and its acknowledge reached  ``reg_ack`` arrives a few ``rclk`` cycles after
+the ``rclk`` side before the reset cleared    ``irst_n`` falls, during the reset or after it, and
+it                                            a read carries the value read before the reset,
+                                              because the read-data register is not reset
 It was performed and the reset cleared its    it runs again after the reset ends and is
 acknowledge before the ``rclk`` side saw it   acknowledged then, and its first run was undone by
                                               the reset
@@ -421,28 +446,35 @@ given below.
 =============================================  =====================================================
 Meeting                                        Outcome
 =============================================  =====================================================
-A counter write and an increment of that       the written value is kept and the increment is lost,
-counter in the same cycle                      so after ``reg_ack`` the counter holds the written
-                                               value plus the grants after the write's cycle,
-                                               which lies between ``reg_req`` rising and
+A counter write and an increment of that       the written value is kept and the increment is lost.
+counter in the same cycle                      The increment of a cycle counts the grant of the
+                                               cycle before, so after ``reg_ack`` the counter holds
+                                               the written value plus the grants from the write's
+                                               cycle on, which lies between ``reg_req`` rising and
                                                ``reg_ack``
-A counter read and an increment in the same    the read returns the value before the increment
-cycle
-A ``DEST_LIMIT`` write and a grant from s to   the grant in the write's cycle uses the old limit,
-d in the same cycle                            and every later grant the new one
+A counter read and an increment in the same    the read returns the value before the increment,
+cycle                                          which holds the grants up to two cycles before the
+                                               read
+A ``DEST_LIMIT`` write and grants from s to d  the grants in the write's cycle and in the next
+                                               cycle use the old limit, and every later grant the
+                                               new one
 A lowered ``DEST_LIMIT`` below the vectors     no grant is taken back, and s gets no grant to d
 outstanding                                    until fewer than the new limit are outstanding
-An ``ING_LIMIT`` write and a credit return     the credit in the write's cycle follows the old
-                                               limit, and a lowered limit takes back no credit
+An ``ING_LIMIT`` write and a credit return     the credit decided in the write's cycle follows the
+                                               old limit, and a lowered limit takes back no credit
                                                already returned
 A limit write outside the legal range          ignored, and acknowledged as usual
 Two grants for one bank                        cannot occur, because a bank takes at most one grant
                                                a cycle
 Heads of several sources for one destination   up to two are granted a cycle in round-robin order,
-                                               one per free bank, and which granted source takes
-                                               which bank is free
-A vector arriving at a full stager             it is dropped and sets ``OVERFLOW[s]``, and neither
-                                               the credit state nor ``COUNT`` changes
+                                               one per free bank. With both banks free, the first
+                                               takes the emptier bank by the previous cycle's
+                                               occupancies (bank 0 on a tie) and the second the
+                                               other. The round-robin pointer moves past the last
+                                               source granted
+A vector leaving the input register with       it is dropped and sets ``OVERFLOW[s]``, even if the
+the FIFO full                                  head is granted in that cycle, and neither the
+                                               credit state nor ``COUNT`` changes
 An ``OVERFLOW`` clear and a drop of the same   the bit stays set
 source in the same cycle
 Drops of several sources in one cycle          each of their bits is set
