@@ -14,11 +14,14 @@ Siquijor-HVX Design Review
 The plan of Siquijor-HVX was reviewed against the requirements before any
 design work. Each finding was shown with a concrete failing case, worked
 through the plan step by step, and the plan was then fixed. Findings R10 and
-R11 come from a second reading of the plan. Section numbers refer to the
-Siquijor-HVX Specification, which now holds every fix.
+R11 come from a second reading of the plan. Finding R12 comes from the global
+route of the first floorplan, and its fix changes the floorplan of the plan.
+Section numbers refer to the Siquijor-HVX Specification, which now holds
+every fix.
 
-No covering test or run has been made yet. Each is named by what it does,
-and its result will be recorded with the run that produced it.
+Each finding is covered by a testbench run, named as the testbench names it,
+or by a check of the flow. The state of each is given in brackets, and the
+Siquijor-HVX Specification, section 10.4, gives the figures of the runs.
 
 
 2 Findings
@@ -43,9 +46,10 @@ The findings are listed below.
        fault at the default limits.
      - high
      - Occupancy counts a grant pointer that advances at the grant
-       (section 5.2).
-     - The testbench run for back-pressure and full banks, and the bank
-       assertion that no write lands on an unread word.
+       (section 5.3).
+     - Testbench run bank_fill (passes). Both protocol models check that no
+       bank write lands on an unread word (no error). The testbench has no
+       assertion of its own on the banks.
    * - R2
      - A returned credit captured in a gated register is lost. With gating
        on, 64 isolated vectors from source 0 to destination 1 leave 64
@@ -54,9 +58,10 @@ The findings are listed below.
        idle cycle.
      - high
      - Credits cross as issued counts sampled like pointers, and the credit
-       registers and every crossing register are ungated (sections 5.1
-       and 6).
-     - The testbench run for gated credit return.
+       registers and every crossing capture register are ungated (sections
+       5.2 and 6).
+     - Testbench run credit_return (passes). The seeded credit-pulse fault
+       of the message model is caught.
    * - R3
      - The stagers were reset by ``erst_n``, which the ingress pipes do not
        see. Pipe 0 holds 28 credits, ``erst_n`` pulses and the stager
@@ -65,8 +70,8 @@ The findings are listed below.
      - high
      - ``erst_n`` flushes the queues and the ``iclk`` state that depends on
        them, and keeps the stagers and their credit state (section 3.1).
-     - The testbench run for resets, with ``erst_n`` alone in mid-traffic
-       while the pipes hold credits.
+     - Testbench runs egress_reset and resets, with ``erst_n`` alone in
+       mid-traffic while the pipes hold credits (both pass).
    * - R4
      - A closed gate hides the synchronous reset from its flops. With the
        stagers idle and gated, ``erst_n`` leaves their sequence counters at
@@ -74,10 +79,12 @@ The findings are listed below.
        all-ones start an unreset ingress limit lies above the stager's
        depth.
      - high
-     - Each reset holds every clock gate of its domain open (section 3.1).
-     - The testbench run for resets from a random start with gating on,
-       gate-level runs from random and all-ones starts, and the four-state
-       reset check.
+     - Each reset holds every clock gate of its domain open, because it is
+       part of every gate's enable (sections 3.1 and 6).
+     - Testbench run reset_states, from random traffic states with gating on
+       (passes). The four-state reset check of the netlist (not yet run on
+       the current RTL) and the sign-off testbench on netlists (not yet
+       run).
    * - R5
      - In shift mode every root takes ``tclk``, so the crossings become
        paths within one clock whose skew is the difference between trees.
@@ -88,8 +95,9 @@ The findings are listed below.
        delay, the ``rclk`` tree is padded in shift mode to the ``iclk``
        insertion, and hold in shift mode is repaired at every corner
        (section 2.3).
-     - Sign-off timing in shift mode at every corner, and the scan shift
-       simulation through every chain.
+     - Sign-off timing in shift mode at every corner (not yet run). The scan
+       shift simulation through every chain (passes on the placed
+       netlist).
    * - R6
      - Sign-off holds the registers of a port interface close to their mean
        arrival at every corner. Eight ungated valid and credit registers
@@ -99,7 +107,8 @@ The findings are listed below.
      - The registers of each interface pass through the same cell sequence,
        with a budget of 25 ps around their mean (section 2.4).
      - The sign-off clocks check and the project's skew script, per
-       interface and corner.
+       interface and corner (not yet run, as no clock tree is signed
+       off).
    * - R7
      - A registered read enable loads the macro only at edge 6 and gives 9
        cycles, against the 8 planned.
@@ -107,35 +116,39 @@ The findings are listed below.
      - The read address is the read pointer register and the enable is
        decoded from the captured write pointer, which keeps 8 cycles. A
        registered enable would give 9, still within 10 (section 4.3).
-     - The testbench latency run.
+     - Testbench run latency (8 cycles).
    * - R8
      - Four macro bands of 8.36 + 20 + 8.36 um took 146.9 um of a core
        about 148 um tall.
      - low
-     - The channel is sized from its cell area at about 60% local density,
-       and the macro field ends above the south strip (sections 8.2 and
-       9.3).
-     - The CI floorplan check (utilization, keep-outs, pin sides, macro
-       orientation).
+     - The channel is sized from its cell area at about 60% local density
+       (section 9.3). The bands were later replaced by the macro rows of
+       R12, whose channels are as tall as one macro.
+     - The CI floorplan check of utilization, keep-outs, pin sides and macro
+       orientation (passes in run flow-ci-f29f605, on the column
+       floorplan).
    * - R9
      - The sign-off cell limit is 96,000, and the size check allows 1.5
-       times that, against a planned 48,000.
+       times that, against a planned 48,000. The planned size is now about
+       29,400 cells (section 1).
      - recorded
      - No change. The limit is a ceiling against swings of synthesis
        settings. The planned size is held by the sizing rule (section 1)
        and the count reported at each synthesis. The targets that sign-off
        does not measure are measured by the project's own scripts and stay
        listed as pending until met.
-     - The cell count reported at each synthesis.
+     - The cell count reported at each synthesis (29,366 cells in run
+       synth-f29f605).
    * - R10
      - The plan turned every macro by 90 degrees to lay its pin edge
        horizontal. ASAP7 is a FinFET process, whose devices keep one
        orientation, so a turned macro is illegal although its abstract
        declares the symmetry.
      - high
-     - Unturned columns, bank 0 at MY and bank 1 at R0, with one vertical
+     - Unturned macros, bank 0 at MY and bank 1 at R0, with a vertical
        channel between them (section 8.2).
-     - The CI floorplan check of macro orientation.
+     - The CI floorplan check of macro orientation (passes in run
+       flow-ci-f29f605).
    * - R11
      - ``irst_n`` during a register read cleared the bridge's read-data
        register, so an acknowledge that still reached ``rclk`` returned 0
@@ -145,5 +158,21 @@ The findings are listed below.
      - high
      - The bridge's read-data register is not reset by ``irst_n``, and the
        ``irst_n`` minimum is 32 ``iclk`` cycles (section 3.2).
-     - The testbench run for resets, with ``irst_n`` overtaking a register
-       access in each cycle of the handshake.
+     - Testbench run registers, with ``irst_n`` and ``rrst_n`` overtaking an
+       access at each offset, and run resets (both pass).
+   * - R12
+     - The column floorplan set the four bank-0 macros in one column
+       between the spine and the channels, so the column walled off the
+       data flow. The global route of that floorplan needed 2,326 nets over
+       the bank-0 column, where only M5 to M7 pass over a macro and 2,062
+       tracks exist. The nets were 561 crossbar outputs, 288 credit returns,
+       about 260 clock leaves and 60 ties. Their detours took setup at SS
+       from +36 ps at placement to -666 ps after global route, and 10% of
+       the die stood above 115% routing demand.
+     - high
+     - The macros stand in two rows along the north and south core edges.
+       Each destination's pair is bank 0 at MY, a channel and bank 1 at R0,
+       and every channel opens into the core (sections 8.1 and 8.2).
+     - Global route of the new floorplan (not yet run). The CI floorplan
+       check of utilization, keep-outs, pin sides and macro orientation
+       (not yet run on the new floorplan).
