@@ -88,7 +88,7 @@ acknowledge are levels of a four-phase handshake, each passed through a
 two-flop synchronizer (``hvx_sync``). The access itself (write flag,
 address and write data) is held in ``rclk`` registers while the handshake is
 open, and is copied into ``iclk`` registers in the cycle in which the
-synchronized request rises. These 50 flops cross without synchronizers,
+synchronized request rises. These 49 flops cross without synchronizers,
 because their source is stable by then. The read data crosses back the same
 way, held stable in the ``iclk`` side's read-data register.
 
@@ -249,9 +249,9 @@ The units are listed below. Each module is in a file of its own.
 ====================  ===========================  =====  ===========================================
 Unit                  Module                       Count  Contents
 ====================  ===========================  =====  ===========================================
-Ingress stager        ``hvx_stager``               4      input register, flop FIFO of
-                                                          ``STAGE_DEPTH`` - 1 entries of 56 bits and
-                                                          a registered head, ingress credit state,
+Ingress stager        ``hvx_stager``               4      input register, flop FIFO of 56 bits with
+                                                          one entry fewer than ``STAGE_DEPTH``, a
+                                                          registered head, ingress credit state,
                                                           grant count per destination
 Allocator, crossbar   ``hvx_allocator``            1      up to two grants a cycle per destination,
                                                           round-robin, one per free bank, grant
@@ -321,8 +321,8 @@ written, and no read meets a write to the same address.
 5.1 Ingress stager
 ------------------
 
-A stager holds ``STAGE_DEPTH`` vectors, in a FIFO of ``STAGE_DEPTH`` - 1
-entries and the registered head that the allocator sees. The input register
+A stager holds ``STAGE_DEPTH`` vectors, in a FIFO of one entry fewer and
+the registered head that the allocator sees. The input register
 holds one more vector in passing and is not counted in that capacity. A
 vector is dropped when the FIFO is full in the cycle in which the vector
 leaves the input register, even if the head is granted in that cycle. The
