@@ -56,6 +56,6 @@ Each run that decided something has a short record, listed below by title.
 +------------------------------------+------------------------------------------------+
 | Record                             | Decision                                       |
 +====================================+================================================+
-| Stage depth and the synthesis size | staging depth 32, planned size 28,000 cells,   |
+| Stage depth and the synthesis size | staging depth 32, planned size 29,400 cells,   |
 |                                    | LVT and RVT only, high effort, 5% derate       |
 +------------------------------------+------------------------------------------------+

@@ -59,7 +59,8 @@ range.
 
 No depth comes within 10% of 48,000. The nearest is 32, with 27,968 cells,
 41.7% below the plan. The depth is therefore set to 32, and the planned size
-of the specification becomes 28,000 cells. Nothing is padded or cut. Depth
+of the specification becomes about 29,400 cells, the count of the later RTL
+at this depth (29,366 cells at commit f29f605). Nothing is padded or cut. Depth
 32 also gives the stager FIFO a power-of-two pointer range with one unused
 code (31 entries besides the registered head), which the equivalence section
 below comes back to.
