@@ -95,7 +95,7 @@ def main():
              ", ".join("%s %d" % item for item in sorted(excluded.items())) or "none found"), file=text)
     print("", file=text)
     print("Area by cause, against the limit of %.0f%% of standard-cell area:" % arguments.limit_pct, file=text)
-    table(["cause", "cells", "area um2", "% of cells", "meaning"], rows, out=text)
+    table(["cause", "cells", "area um2", "% of cell area", "meaning"], rows, out=text)
     print("", file=text)
     if master_rows:
         print("Area by cell:", file=text)
