@@ -1781,6 +1781,97 @@ module hvx_tb;
         check_at_rest();
     endtask
 
+    // Vectors of destination d not yet delivered
+    function automatic int unsigned queued_for(int d);
+        int unsigned total;
+        total = 0;
+        for (int s = 0; s < 4; s++) begin
+            total += model.outstanding(s, d);
+        end
+        return total;
+    endfunction
+
+    // A stalled destination, once ready is held high, moves a vector each cycle
+    task automatic release_at_rate(int d, string pattern);
+        int unsigned queued;
+        int unsigned start;
+        int unsigned cycles;
+        stop_sources();
+        queued = queued_for(d);
+        start  = transfers_total;
+        cycles = 0;
+        set_ready(d, READY_HIGH, 100);
+        while (transfers_total - start < queued && cycles < 4 * queued + 100) begin
+            wait_eclk(1);
+            cycles++;
+        end
+        if (cycles != queued) begin
+            report_error($sformatf("%s: stalled destination %0d took %0d cycles to move %0d vectors with ready high",
+                                   pattern, d, cycles, queued));
+        end
+        drain(2000);
+    endtask
+
+    // One source alone into a stalled destination, then released
+    task automatic single_fill_release(int s, int d, int unsigned budget, int unsigned limit);
+        wait_rclk(1);
+        reg_write_to(dest_limit_address(s, d), limit);
+        set_ready(d, READY_LOW, 0);
+        set_source(s, 1'b1, budget, 100, 4'(1 << d));
+        wait_iclk(budget + 150);
+        release_at_rate(d, $sformatf("%0d vectors from source %0d at limit %0d", budget, s, limit));
+        wait_rclk(1);
+        reg_write_to(dest_limit_address(s, d), DEST_LIMIT_RESET);
+    endtask
+
+    // A single granted source takes the emptier bank, so a second source finds both banks open
+    task automatic single_then_pair(int first, int second, int d, int other);
+        int unsigned prefill;
+        int unsigned sent_start;
+        int unsigned window;
+        prefill = 120;
+        wait_rclk(1);
+        reg_write_to(dest_limit_address(first, d), 256);
+        reg_write_to(dest_limit_address(second, d), 256);
+        reg_write_to(ADDRESS_INGRESS_LIMIT + 16'(first), 8);
+        reg_write_to(ADDRESS_INGRESS_LIMIT + 16'(second), 8);
+
+        // Spend the credits held from before the lower limit
+        set_source(second, 1'b1, 40, 100, 4'(1 << other));
+        wait_sources_idle();
+        drain(1000);
+
+        set_ready(d, READY_LOW, 0);
+        set_source(first, 1'b1, prefill, 100, 4'(1 << d));
+        wait_sources_idle();
+        wait_iclk(100);
+        if (model.outstanding(first, d) != prefill) begin
+            report_error($sformatf("source %0d has %0d of %0d vectors outstanding in stalled destination %0d",
+                                   first, model.outstanding(first, d), prefill, d));
+        end
+
+        // Both banks hold about half of the prefill, so two grants a cycle follow
+        set_source(first, 1'b1, 200, 100, 4'(1 << d));
+        set_source(second, 1'b1, 200, 100, 4'(1 << d));
+        wait_iclk(20);
+        sent_start = sent_total[first] + sent_total[second];
+        wait_iclk(40);
+        window = sent_total[first] + sent_total[second] - sent_start;
+        if (window < 76) begin
+            report_error($sformatf("sources %0d and %0d sent %0d vectors in 40 cycles to stalled destination %0d after %0d from source %0d alone",
+                                   first, second, window, d, prefill, first));
+        end
+        wait_iclk(300);
+        release_at_rate(d, $sformatf("sources %0d and %0d at limit 256", first, second));
+
+        wait_rclk(1);
+        reg_write_to(dest_limit_address(first, d), DEST_LIMIT_RESET);
+        reg_write_to(dest_limit_address(second, d), DEST_LIMIT_RESET);
+        reg_write_to(ADDRESS_INGRESS_LIMIT + 16'(first), stage_depth);
+        reg_write_to(ADDRESS_INGRESS_LIMIT + 16'(second), stage_depth);
+        wait_iclk(20);
+    endtask
+
     // Two sources at limit 256 into one stalled destination
     task automatic test_bank_fill();
         bit [31:0]   base [4][4];
@@ -1789,6 +1880,16 @@ module hvx_tb;
         int          hot;
         int          pair [2];
         int unsigned sent_before [4];
+
+        // Ready low from reset, two sources with a few words in each bank
+        for (int d = 0; d < 4; d++) begin
+            set_ready(d, READY_LOW, 0);
+            set_source(d, 1'b1, 4, 100, 4'(1 << d));
+            set_source((d + 1) % 4, 1'b1, 4, 100, 4'(1 << d));
+            wait_sources_idle();
+            wait_iclk(40);
+            release_at_rate(d, "two sources with four vectors each from reset");
+        end
 
         for (int trial = 0; trial < 3; trial++) begin
             hot     = random_below(4);
@@ -1883,6 +1984,22 @@ module hvx_tb;
             set_ready(hot, READY_RANDOM, 5 + 20 * trial);
             wait_sources_idle();
             drain(6000);
+        end
+
+        // One source alone fills each destination, which then drains at full rate
+        for (int d = 0; d < 4; d++) begin
+            single_fill_release((d + 1 + random_below(3)) % 4, d, 12, DEST_LIMIT_RESET);
+            single_fill_release(random_below(4), d, 40, DEST_LIMIT_RESET);
+            single_fill_release(random_below(4), d, 300, 256);
+        end
+
+        // A pair after one source alone
+        for (int d = 0; d < 4; d++) begin
+            int first;
+            int second;
+            first  = random_below(4);
+            second = (first + 1 + random_below(3)) % 4;
+            single_then_pair(first, second, d, (d + 1) % 4);
         end
         check_at_rest();
     endtask
