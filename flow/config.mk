@@ -102,16 +102,22 @@ CORE_UTILIZATION         = 54
 CORE_ASPECT              = 1.3
 CORE_MARGIN              = 1.08
 
-# Macro field
+# Macro rows
 # Destination and bank come from the bank macro's instance path. In the
-# unit patterns, @ stands for the destination.
+# unit patterns, @ stands for the destination. The crossbar depth is how
+# many levels of gates that feed only one destination's write registers
+# are held in its channel.
 MACRO_SLOT_REGEXP        = g_dest\[([0-3])\]\..*g_bank\[([01])\]\.
 MACRO_HALO_X             = 2.0
 MACRO_HALO_Y             = 1.08
-ROW_MIN_WIDTH            = 14
+MACRO_BACK_GAP           = 0.54
+MACRO_ACCESS_LAYER       = M5
+ROW_MIN_WIDTH            = 5.4
 CHANNEL_DENSITY          = 0.60
 CHANNEL_CELLS            = g_dest\[@\].u_queue.* g_dest\[@\].u_merge.*
 EAST_CELLS               = g_dest\[@\].u_merge.skid_* g_dest\[@\].u_merge.output_*
+CHANNEL_CROSSBAR_DEPTH   = 4
+SOUTH_STRIP              = 4.32
 HOLD_CELL                = BUFx2_ASAP7_75t_R
 MACRO_HOLD_CELLS_PER_PIN = 5
 

@@ -90,9 +90,9 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
 # Core width in whole sites and height in whole rows, rounded up. Taps
-# come on top of the cells: an end cap at each end of the row pieces (three
-# pieces beside the macro field) and one tap per two tap distances, since
-# the taps of alternate rows are staggered.
+# come on top of the cells: an end cap at each end of the row pieces (up to
+# four pieces beside the macro rows) and one tap per two tap distances,
+# since the taps of alternate rows are staggered.
 set tap_master   [$db findMaster [require_env TAP_CELL]]
 set tap_area     [expr {[um [$tap_master getWidth]] * [um [$tap_master getHeight]]}]
 set tap_distance [require_env TAP_DISTANCE]
@@ -145,18 +145,20 @@ foreach tie [dict keys $tie_pins] {
 }
 
 # ----------------------------------------------------------------------------
-# Macro field
+# Macro rows
 # ----------------------------------------------------------------------------
 
-# Each destination's two banks sit side by side, bank 0 west and mirrored so
-# that its pins face east, bank 1 east and unturned so that its pins face
-# west. Both pin edges face the channel between the columns. Destination d
-# takes the d-th band from the north, and bands meet back to back from the
-# north edge down.
+# The banks stand in two rows along the north and south edges, so that
+# every channel opens into the core. A destination's pair is bank 0
+# mirrored (pins east), its channel, and bank 1 unturned (pins west), both
+# pin edges facing the channel. The north row holds destination 0 at the
+# east end and destination 1 west of it; the south row, above the strip of
+# the south pins, holds destination 3 at the east end and destination 2
+# west of it. Pairs meet back to back, and an east strip beside both rows
+# holds the egress registers by their pins.
 set macro_master_db [$db findMaster $macro_master]
 set macro_width  [um [$macro_master_db getWidth]]
 set macro_height [um [$macro_master_db getHeight]]
-set field_height [expr {4 * $macro_height}]
 
 set halo_x          [require_env MACRO_HALO_X]
 set halo_y          [require_env MACRO_HALO_Y]
@@ -204,6 +206,19 @@ proc cells_area {cells} {
     return $total
 }
 
+proc is_flop {inst} {
+    return [regexp {^(DFF|SDF|DLL|DHL|ICG)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 # Flops that drive a macro write pin, through buffers at most
 proc macro_write_registers {macros} {
     set registers [dict create]
@@ -215,12 +230,7 @@ proc macro_write_registers {macros} {
             }
             set net [$iterm getNet]
             while {$net ne "NULL"} {
-                set driver NULL
-                foreach source [$net getITerms] {
-                    if {[$source isOutputSignal]} {
-                        set driver $source
-                    }
-                }
+                set driver [net_driver $net]
                 if {$driver eq "NULL"} {
                     break
                 }
@@ -238,6 +248,82 @@ proc macro_write_registers {macros} {
         }
     }
     return [dict values $registers]
+}
+
+# Gates whose every load lies in the given set, traced back from the set
+# up to a depth: the crossbar multiplexers and select drivers of one
+# destination's write registers
+proc exclusive_fanin {registers depth} {
+    set members [dict create]
+    foreach inst $registers {
+        dict set members [$inst getName] 1
+    }
+    set found {}
+    set frontier $registers
+    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+        set candidates [dict create]
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+                    || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {[string match CLK* [[$iterm getMTerm] getName]]} {
+                    continue
+                }
+                set driver [net_driver [$iterm getNet]]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set source [$driver getInst]
+                if {[is_flop $source] || [[$source getMaster] isBlock]
+                    || [dict exists $members [$source getName]]} {
+                    continue
+                }
+                dict set candidates [$source getName] $source
+            }
+        }
+        set frontier {}
+        foreach source [dict values $candidates] {
+            set exclusive 1
+            foreach output [$source getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                if {[llength [[$output getNet] getBTerms]]} {
+                    set exclusive 0
+                }
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                        set exclusive 0
+                    }
+                }
+            }
+            if {$exclusive} {
+                dict set members [$source getName] 1
+                lappend found $source
+                lappend frontier $source
+            }
+        }
+    }
+    return $found
+}
+
+# Tie cells whose output reaches a pin of the given macros
+proc macro_ties {macros} {
+    set ties [dict create]
+    foreach macro $macros {
+        foreach iterm [$macro getITerms] {
+            if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+                continue
+            }
+            set driver [net_driver [$iterm getNet]]
+            if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                dict set ties [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+    }
+    return [dict values $ties]
 }
 
 # Destination and bank from the instance path
@@ -280,9 +366,6 @@ proc port_drivers {registers} {
     return $found
 }
 
-# Units of each destination: the channel takes its queue, its merge less
-# the output registers, the write mask ties and the bank write registers;
-# the east strip takes the output registers and their port drivers.
 proc destination_macros {destination} {
     set found {}
     foreach macro $::macros {
@@ -293,20 +376,30 @@ proc destination_macros {destination} {
     return $found
 }
 
+# Units of each destination: the channel takes its queue, its merge less
+# the output registers, the bank write registers with the crossbar gates
+# that feed only them, and the write mask ties; the east strip takes the
+# output registers and their port drivers.
+set crossbar_depth  [require_env CHANNEL_CROSSBAR_DEPTH]
 set write_registers {}
+set crossbar_count  0
+set tie_count       0
 for {set destination 0} {$destination < 4} {incr destination} {
     set registers [macro_write_registers [destination_macros $destination]]
+    set crossbar  [exclusive_fanin $registers $crossbar_depth]
+    set ties      [macro_ties [destination_macros $destination]]
     set channel_cells($destination) [concat \
-        [unit_cells $::env(CHANNEL_CELLS) $::env(EAST_CELLS) $destination] $registers]
+        [unit_cells $::env(CHANNEL_CELLS) $::env(EAST_CELLS) $destination] $registers $crossbar $ties]
     set east_cells($destination) [concat [unit_cells $::env(EAST_CELLS) {} $destination] \
         [port_drivers [unit_cells $::env(EAST_CELLS) {} $destination]]]
     set write_registers [concat $write_registers $registers]
+    incr crossbar_count [llength $crossbar]
+    incr tie_count [llength $ties]
 }
-set write_area [cells_area $write_registers]
 
-# Hold reserve at the macros' write and read address pins
+# Hold reserve at each macro's write and read address pins
 set hold_master [$db findMaster [require_env HOLD_CELL]]
-set hold_area   [expr {[um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
+set hold_cell_area [expr {[um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
 set hold_pins 0
 foreach macro $macros {
     foreach iterm [$macro getITerms] {
@@ -316,13 +409,14 @@ foreach macro $macros {
         }
     }
 }
-set hold_area [expr {$hold_area * $hold_pins * [require_env MACRO_HOLD_CELLS_PER_PIN]}]
+set hold_area [expr {$hold_cell_area * $hold_pins / 4 * [require_env MACRO_HOLD_CELLS_PER_PIN]}]
 
-set channel_area $hold_area
+# The widest need sets every channel, so that the pairs match.
+set channel_area 0.0
 set east_area    0.0
 for {set destination 0} {$destination < 4} {incr destination} {
-    set channel_area [expr {$channel_area + [cells_area $channel_cells($destination)]}]
-    set east_area    [expr {$east_area + [cells_area $east_cells($destination)]}]
+    set channel_area [expr {max($channel_area, [cells_area $channel_cells($destination)] + $hold_area)}]
+    set east_area    [expr {max($east_area, [cells_area $east_cells($destination)])}]
 }
 
 # Widths in whole sites. A row piece under the tap limit is dropped, and
@@ -334,25 +428,48 @@ proc snap_up {width} {
 proc sites {width} {
     return [expr {[snap_up $width] + 6 * $::site_width}]
 }
-set channel_rows  [expr {max($channel_area / ($channel_density * $field_height), $row_min_width)}]
-set east_rows     [expr {max($east_area / ($channel_density * $field_height), $row_min_width)}]
+set channel_rows  [expr {max($channel_area / ($channel_density * $macro_height), $row_min_width)}]
+set east_rows     [expr {max($east_area / ($channel_density * $macro_height), $row_min_width)}]
 set channel_width [sites [expr {$channel_rows + 2 * $halo_x}]]
 set east_width    [sites [expr {$east_rows + $halo_x}]]
+set bank_width    [snap_up $macro_width]
+set south_strip   [expr {ceil([require_env SOUTH_STRIP] / $row_height - 1e-9) * $row_height}]
 
-if {$field_height > $core_height} {
-    error "the macro field ($field_height um) is taller than the core ($core_height um)"
+# Bank 0 and bank 1 x of the east and west pairs, the same in both rows.
+# The pairs stand back to back with a small gap, because the obstructions
+# of two macros a site's rounding apart break the metal spacing rule.
+set back_gap     [require_env MACRO_BACK_GAP]
+set east_bank1_x [expr {$core_ux - $east_width - $bank_width}]
+set east_bank0_x [expr {$east_bank1_x - $channel_width - $bank_width}]
+set west_bank1_x [expr {$east_bank0_x - $back_gap - $bank_width}]
+set west_bank0_x [expr {$west_bank1_x - $channel_width - $bank_width}]
+set west_end     [expr {$west_bank0_x - $core_lx}]
+set north_y      [expr {$core_uy - $macro_height}]
+set south_y      [expr {$core_ly + $south_strip}]
+
+# Slot of each destination: bank 0 x, bank 1 x and the row's y
+array set slot_x {
+    0 {east_bank0_x east_bank1_x}
+    1 {west_bank0_x west_bank1_x}
+    2 {west_bank0_x west_bank1_x}
+    3 {east_bank0_x east_bank1_x}
 }
 
-set bank1_x [expr {$core_ux - $east_width - [snap_up $macro_width]}]
-set bank0_x [expr {$bank1_x - $channel_width - [snap_up $macro_width]}]
-
-note [format "%-28s %10.2f um2 (%d write registers, %d hold-reserved pins)" "channel cells" \
-    $channel_area [llength $write_registers] $hold_pins]
-note [format "%-28s %10.2f um2" "east strip cells" $east_area]
+note [format "%-28s %10.2f um2 (%d write registers, %d crossbar gates, %d ties, %d hold-reserved pins)" \
+    "channel cells, largest" $channel_area [llength $write_registers] $crossbar_count $tie_count $hold_pins]
+note [format "%-28s %10.2f um2" "east strip cells, largest" $east_area]
 note [format "%-28s %10.3f um" "channel width" $channel_width]
 note [format "%-28s %10.3f um" "east strip width" $east_width]
-note [format "%-28s %10.3f um (%.0f %% of the core)" "west of the macro field" \
-    [expr {$bank0_x - $core_lx}] [expr {100.0 * ($bank0_x - $core_lx) / $core_width}]]
+note [format "%-28s %10.3f um" "south strip height" $south_strip]
+note [format "%-28s %10.3f um" "west end of the rows" $west_end]
+note [format "%-28s %10.3f um" "core between the rows" [expr {$north_y - $south_y - $macro_height}]]
+
+if {$west_end < $row_min_width + $halo_x} {
+    error [format "the macro rows leave %.3f um at their west end, under a row piece" $west_end]
+}
+if {$north_y - $halo_y < $south_y + $macro_height + $halo_y + $row_height} {
+    error "the macro rows overlap"
+}
 
 set orientation_of_bank {MY R0}
 set taken [dict create]
@@ -367,10 +484,47 @@ foreach macro $macros {
     }
     dict set taken $destination/$bank $name
 
-    set x [expr {$bank == 0 ? $bank0_x : $bank1_x}]
-    set y [expr {$core_uy - ($destination + 1) * $macro_height}]
+    set x [set [lindex $slot_x($destination) $bank]]
+    set y [expr {$destination == 0 || $destination == 1 ? $north_y : $south_y}]
     set orientation [lindex $orientation_of_bank $bank]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+
+    # Without -exact the macro is snapped in y so that its pins lie on the
+    # M4 tracks, which exact placement missed, leaving pins that the router
+    # could not reach. A snap past the north core edge is undone by asking
+    # a little lower.
+    set core_top [um [[$block getCoreArea] yMax]]
+    for {set try 0} {$try < 20} {incr try} {
+        $macro setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+        if {[um [[$macro getBBox] yMax]] <= $core_top + 1e-6} {
+            break
+        }
+        set y [expr {$y - 0.01}]
+    }
+
+    # The snap sets y alone. The pins are small squares in one column on
+    # the pin edge. Where a track of the layer above runs through that
+    # column, the router drops a via onto every pin from the same track and
+    # shorts neighbours, so the macro is moved in x until the pin centres
+    # lie midway between two tracks, and the pins are reached along M4.
+    set access_tracks [[$block findTrackGrid [$tech findLayer [require_env MACRO_ACCESS_LAYER]]] getGridX]
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set pin_box [$iterm getBBox]
+            break
+        }
+    }
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set half  [expr {([lindex $access_tracks 1] - [lindex $access_tracks 0]) / 2}]
+    set shift ""
+    foreach track $access_tracks {
+        if {$shift eq "" || abs($track + $half - $pin_x) < abs($shift)} {
+            set shift [expr {$track + $half - $pin_x}]
+        }
+    }
+    lassign [$macro getLocation] macro_x macro_y
+    $macro setPlacementStatus PLACED
+    $macro setLocation [expr {$macro_x + $shift}] $macro_y
     $macro setPlacementStatus FIRM
 }
 
@@ -388,6 +542,10 @@ foreach macro $macros {
         error "macro $name is $orientation, planned [lindex $orientation_of_bank $bank]"
     }
     set box [$macro getBBox]
+    set core_box [$block getCoreArea]
+    if {[$box xMin] < [$core_box xMin] || [$box yMax] > [$core_box yMax]} {
+        error "macro $name lies outside the core after snapping"
+    }
     note [format "%-44s d%d b%d %-4s %8.3f %8.3f %8.3f %8.3f" $name $destination $bank $orientation \
         [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
@@ -396,9 +554,10 @@ foreach macro $macros {
 # Unit regions
 # ----------------------------------------------------------------------------
 
-# Each destination's channel cells are held to the channel beside its
-# band and its output registers to the east strip beside its band. The
-# regions are inclusive, so repair and hold buffers may still go there.
+# Each destination's channel cells are held to its channel, and its output
+# registers to the east strip beside its egress pins, in the quarter of
+# the east edge that they own. The regions are inclusive, so repair and
+# hold buffers may still go there.
 proc region_box {name lx ly ux uy cells} {
     set region [odb::dbRegion_create $::block $name]
     $region setRegionType INCLUSIVE
@@ -412,15 +571,19 @@ proc region_box {name lx ly ux uy cells} {
         [llength $cells] [cells_area $cells]]
 }
 
+set strip_x $core_lx
+foreach macro $macros {
+    set strip_x [expr {max($strip_x, [um [[$macro getBBox] xMax]] + $halo_x)}]
+}
 for {set destination 0} {$destination < 4} {incr destination} {
     set bank0 [$block findInst [dict get $taken $destination/0]]
     set bank1 [$block findInst [dict get $taken $destination/1]]
-    set low   [um [[$bank0 getBBox] yMin]]
-    set high  [um [[$bank0 getBBox] yMax]]
-    region_box channel_$destination [expr {[um [[$bank0 getBBox] xMax]] + $halo_x}] $low \
-        [expr {[um [[$bank1 getBBox] xMin]] - $halo_x}] $high $channel_cells($destination)
-    region_box egress_$destination [expr {[um [[$bank1 getBBox] xMax]] + $halo_x}] $low \
-        $core_ux $high $east_cells($destination)
+    region_box channel_$destination [expr {[um [[$bank0 getBBox] xMax]] + $halo_x}] \
+        [um [[$bank0 getBBox] yMin]] [expr {[um [[$bank1 getBBox] xMin]] - $halo_x}] \
+        [um [[$bank0 getBBox] yMax]] $channel_cells($destination)
+    set quarter_high [expr {$core_uy - $destination * $core_height / 4.0}]
+    region_box egress_$destination $strip_x [expr {$quarter_high - $core_height / 4.0}] \
+        $core_ux $quarter_high $east_cells($destination)
 }
 
 # ----------------------------------------------------------------------------
