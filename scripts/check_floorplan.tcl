@@ -140,8 +140,7 @@ set planned {MY R0}
 set illegal {}
 set unplanned {}
 set unknown {}
-array set column_x {}
-array set band_of {}
+array set box_of {}
 foreach macro $macros {
     set name [$macro getName]
     set orientation [$macro getOrient]
@@ -156,8 +155,7 @@ foreach macro $macros {
         lappend unplanned "$name $orientation"
     }
     set box [$macro getBBox]
-    lappend column_x($bank) [um [$box xMin]]
-    set band_of($destination,$bank) [list [um [$box yMin]] [um [$box yMax]]]
+    set box_of($destination,$bank) [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 result [expr {[llength $illegal] == 0}] macro_orientation \
     [expr {[llength $illegal] ? "illegal: [join $illegal {, }]" : "all R0, R180, MX or MY"}]
@@ -165,38 +163,71 @@ result [expr {[llength $unplanned] == 0 && [llength $unknown] == 0}] macro_plan 
     [expr {[llength $unplanned] || [llength $unknown] ? \
         "off plan: [join [concat $unplanned $unknown] {, }]" : "bank 0 MY, bank 1 R0"}]
 
-# Columns: each bank in one column, bank 0 west of bank 1
-set columns_ok [expr {[info exists column_x(0)] && [info exists column_x(1)]}]
-if {$columns_ok} {
-    set columns_ok [expr {[llength [lsort -unique $column_x(0)]] == 1
-        && [llength [lsort -unique $column_x(1)]] == 1
-        && [lindex $column_x(0) 0] < [lindex $column_x(1) 0]}]
-}
-result $columns_ok macro_columns \
-    [expr {$columns_ok ? [format "bank 0 at x %.3f, bank 1 at x %.3f, channel %.3f um" \
-        [lindex $column_x(0) 0] [lindex $column_x(1) 0] \
-        [expr {[lindex $column_x(1) 0] - [lindex $column_x(0) 0] - 8.36}]] : "banks not in two columns"}]
-
-# Bands: destination d is the d-th from the north, back to back from the
-# north edge of the core
-set bands_ok 1
-set expected_top $core_uy
+# Rows: destinations 0 and 1 flush with the north core edge, 2 and 3 on
+# one line above the strip of the south pins
+set south_strip [setting SOUTH_STRIP]
+set rows_ok     1
+set south_y     {}
+set south_uy    {}
+set north_y     {}
 for {set destination 0} {$destination < 4} {incr destination} {
     foreach bank {0 1} {
-        if {![info exists band_of($destination,$bank)]} {
-            set bands_ok 0
+        if {![info exists box_of($destination,$bank)]} {
+            set rows_ok 0
             continue
         }
-        lassign $band_of($destination,$bank) low high
-        if {abs($high - $expected_top) > 0.01} {
-            set bands_ok 0
+        lassign $box_of($destination,$bank) lx ly ux uy
+        if {$destination < 2} {
+            lappend north_y $ly
+            if {abs($uy - $core_uy) > 0.05} {
+                set rows_ok 0
+            }
+        } else {
+            lappend south_y $ly
+            lappend south_uy $uy
         }
     }
-    if {[info exists band_of($destination,0)]} {
-        set expected_top [lindex $band_of($destination,0) 0]
+}
+if {$rows_ok} {
+    set south_low [tcl::mathfunc::min {*}$south_y]
+    set south_top [tcl::mathfunc::max {*}$south_uy]
+    set rows_ok [expr {[tcl::mathfunc::max {*}$south_y] - $south_low < 0.001
+        && $south_low - $core_ly >= $south_strip - 0.01
+        && $south_top < [tcl::mathfunc::min {*}$north_y]}]
+}
+result $rows_ok macro_rows \
+    [expr {$rows_ok ? [format "north row flush with the core edge, south row on a %.2f um strip" \
+        [expr {$south_low - $core_ly}]] : "banks not in a north and a south row"}]
+
+# Pairs: bank 0 west of bank 1 on one line, with a channel between them
+set pairs_ok 1
+set widths {}
+for {set destination 0} {$destination < 4} {incr destination} {
+    if {![info exists box_of($destination,0)] || ![info exists box_of($destination,1)]} {
+        set pairs_ok 0
+        continue
+    }
+    lassign $box_of($destination,0) lx0 ly0 ux0 uy0
+    lassign $box_of($destination,1) lx1 ly1 ux1 uy1
+    set channel [expr {$lx1 - $ux0}]
+    lappend widths [format %.2f $channel]
+    if {abs($ly1 - $ly0) > 0.001 || $channel < 2 * [setting MACRO_HALO_X] + 1.0} {
+        set pairs_ok 0
     }
 }
-result $bands_ok macro_bands "destination 0 to 3 from the north, back to back"
+result $pairs_ok macro_pairs \
+    [expr {$pairs_ok ? "bank 0 west of bank 1, channels [join $widths {, }] um" : "a pair without its channel"}]
+
+# Order: east to west, destinations 0 then 1 in the north row and 3 then
+# 2 in the south row
+set order_ok 1
+foreach {east west} {0 1 3 2} {
+    if {![info exists box_of($east,0)] || ![info exists box_of($west,1)]
+        || [lindex $box_of($east,0) 0] < [lindex $box_of($west,1) 2]} {
+        set order_ok 0
+    }
+}
+result $order_ok macro_order "destinations 1 and 0 west to east in the north row, 2 and 3 in the south"
 
 # ----------------------------------------------------------------------------
 # Keep-outs

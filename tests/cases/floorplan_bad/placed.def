@@ -2,8 +2,9 @@
 # placed.def  Layout with planted floorplan and scan faults
 # ============================================================================
 
-# Planted faults: bank 0 of destination 1 turned R90 and so out of its band,
-# bank 0 of destination 2 at R180, a scan flop and both rows inside macro
+# Planted faults: bank 0 of destination 1 turned R90 and so out of the
+# north row, bank 0 of destination 2 at R180, destinations 2 and 3 swapped
+# in the south row, a scan flop and the north row of sites inside macro
 # halos, in0_valid on the east edge, in1_valid on M8, no supply mesh, two
 # chains of unequal length, and a change of domain without a lockup latch.
 # The same file stands for the floorplan, whose utilization is then far
@@ -18,14 +19,14 @@ DIEAREA ( 0 0 ) ( 109566 142020 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1989 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 140670 FS DO 1989 BY 1 STEP 54 0 ;
 COMPONENTS 11 ;
-    - g_dest\[0\].u_queue.g_bank\[0\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 50868 107340 ) FN ;
-    - g_dest\[0\].u_queue.g_bank\[1\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 83754 107340 ) N ;
-    - g_dest\[1\].u_queue.g_bank\[0\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 50868 73740 ) W ;
-    - g_dest\[1\].u_queue.g_bank\[1\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 83754 73740 ) N ;
-    - g_dest\[2\].u_queue.g_bank\[0\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 50868 40140 ) S ;
-    - g_dest\[2\].u_queue.g_bank\[1\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 83754 40140 ) N ;
-    - g_dest\[3\].u_queue.g_bank\[0\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 50868 6540 ) FN ;
-    - g_dest\[3\].u_queue.g_bank\[1\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 83754 6540 ) N ;
+    - g_dest\[0\].u_queue.g_bank\[0\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 61624 112464 ) FN ;
+    - g_dest\[0\].u_queue.g_bank\[1\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 96456 112464 ) N ;
+    - g_dest\[1\].u_queue.g_bank\[0\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 17896 112464 ) W ;
+    - g_dest\[1\].u_queue.g_bank\[1\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 52680 112464 ) N ;
+    - g_dest\[2\].u_queue.g_bank\[0\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 61624 5424 ) S ;
+    - g_dest\[2\].u_queue.g_bank\[1\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 96456 5424 ) N ;
+    - g_dest\[3\].u_queue.g_bank\[0\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 17896 5424 ) FN ;
+    - g_dest\[3\].u_queue.g_bank\[1\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 52680 5424 ) N ;
     - scan_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 20000 1080 ) N ;
     - scan_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 30000 1080 ) N ;
     - scan_flop_2 SDFHx1_ASAP7_75t_R + PLACED ( 60000 120000 ) N ;
