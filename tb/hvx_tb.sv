@@ -742,6 +742,36 @@ module hvx_tb;
         return ADDRESS_COUNT + 16'(4 * s + d);
     endfunction
 
+    // rclk and iclk cycles after which their edges repeat at the same phase
+    task automatic phase_period(output int unsigned rclk_cycles, output int unsigned iclk_cycles);
+        int unsigned a;
+        int unsigned b;
+        int unsigned swap;
+        a = $rtoi(RCLK_PERIOD * 1000.0 + 0.5);
+        b = $rtoi(period_ns * 1000.0 + 0.5);
+        while (b != 0) begin
+            swap = a % b;
+            a    = b;
+            b    = swap;
+        end
+        rclk_cycles = $rtoi(period_ns * 1000.0 + 0.5) / a;
+        iclk_cycles = $rtoi(RCLK_PERIOD * 1000.0 + 0.5) / a;
+    endtask
+
+    // Accesses started a whole phase period apart meet iclk at the same
+    // phase, so each is performed the same number of iclk cycles after its
+    // start and the iclk cycles between the two are known exactly.
+    task automatic access_at_tick(input longint unsigned tick, input bit write, input bit [15:0] address,
+                                  input bit [31:0] data, output bit [31:0] read_data, output int status);
+        if (rclk_cycle > tick || (rclk_cycle == tick && $realtime != last_rclk_tick)) begin
+            report_error($sformatf("register access due at rclk cycle %0d started late, at %0d", tick, rclk_cycle));
+        end
+        while (rclk_cycle < tick) begin
+            wait_rclk(1);
+        end
+        register_access(write, address, data, 1'b0, read_data, status);
+    endtask
+
     task automatic check_all_registers();
         for (int s = 0; s < 4; s++) begin
             reg_check(ADDRESS_INGRESS_LIMIT + 16'(s));
@@ -1432,7 +1462,127 @@ module hvx_tb;
         set_all_sources(1'b1, 60, 100, 4'hF);
         wait_sources_idle();
         drain(2000);
+        test_overflow_clear_exact();
         check_at_rest();
+    endtask
+
+    // Single drops swept across a read and, one phase period later, across a
+    // clear. A read shows a drop of an earlier cycle, and a clear leaves set
+    // the bit of a drop in its own cycle or later, so each drop shows in
+    // exactly one of the two.
+    task automatic test_overflow_clear_exact();
+        int unsigned     period_rclk;
+        int unsigned     period_iclk;
+        longint unsigned start_tick;
+        bit [31:0]       data;
+        bit [31:0]       after_clear;
+        int              status;
+        int              d;
+        int unsigned     offset [4];
+        bit              seen_by_read [16];
+        bit              kept_by_clear [16];
+        bit              any_seen;
+        bit              any_unseen;
+
+        phase_period(period_rclk, period_iclk);
+        if (period_rclk > 4000) begin
+            report_error($sformatf("rclk and iclk meet at one phase only every %0d rclk cycles", period_rclk));
+            return;
+        end
+
+        // Every stager full on credits behind a stalled destination
+        d = random_below(4);
+        wait_rclk(1);
+        for (int s = 0; s < 4; s++) begin
+            reg_write_to(dest_limit_address(s, d), 1);
+        end
+        set_ready(d, READY_LOW, 0);
+        set_all_sources(1'b1, stage_depth, 100, 4'(1 << d));
+        wait_sources_idle();
+        wait_iclk(60);
+        for (int s = 0; s < 4; s++) begin
+            set_source(s, 1'b1, credits[s], 100, 4'(1 << d));
+        end
+        wait_sources_idle();
+        wait_iclk(60);
+        for (int s = 0; s < 4; s++) begin
+            source_misbehave[s] = 1'b1;
+            stager_room[s]      = 0;
+        end
+
+        // Source s drops one vector offset[s] iclk cycles after each aligned start
+        wait_rclk(1);
+        reg_write_to(ADDRESS_OVERFLOW, 32'hF);
+        start_tick = rclk_cycle + 2;
+        for (int trial = 0; trial < 4; trial++) begin
+            for (int s = 0; s < 4; s++) begin
+                offset[s] = 1 + 4 * trial + s;
+            end
+
+            if (trial > 0) begin
+                reg_write_to(ADDRESS_OVERFLOW, 32'hF);
+            end
+            fork
+                access_at_tick(start_tick + 2 * trial * period_rclk, 1'b0, ADDRESS_OVERFLOW, 32'd0, data, status);
+                schedule_drops(start_tick + 2 * trial * period_rclk, d, offset);
+            join
+            wait_iclk(30);
+
+            fork
+                access_at_tick(start_tick + (2 * trial + 1) * period_rclk, 1'b1, ADDRESS_OVERFLOW, 32'hF, after_clear, status);
+                schedule_drops(start_tick + (2 * trial + 1) * period_rclk, d, offset);
+            join
+            wait_iclk(30);
+            wait_rclk(1);
+            reg_read_from(ADDRESS_OVERFLOW, after_clear);
+            model.overflow = after_clear[3:0];
+
+            for (int s = 0; s < 4; s++) begin
+                seen_by_read[offset[s] - 1]  = data[s];
+                kept_by_clear[offset[s] - 1] = after_clear[s];
+            end
+        end
+
+        any_seen   = 1'b0;
+        any_unseen = 1'b0;
+        for (int k = 0; k < 16; k++) begin
+            any_seen   |= seen_by_read[k];
+            any_unseen |= !seen_by_read[k];
+            if (seen_by_read[k] == kept_by_clear[k]) begin
+                report_error($sformatf("drop %0d iclk cycles into an access: read shows %0d, clear leaves %0d",
+                                       k + 1, seen_by_read[k], kept_by_clear[k]));
+            end
+        end
+        if (!any_seen || !any_unseen) begin
+            report_error("overflow sweep did not reach the cycle of the access");
+        end
+
+        // Release
+        for (int s = 0; s < 4; s++) begin
+            source_misbehave[s] = 1'b0;
+        end
+        wait_rclk(1);
+        for (int s = 0; s < 4; s++) begin
+            reg_write_to(dest_limit_address(s, d), DEST_LIMIT_RESET);
+        end
+        reg_write_to(ADDRESS_OVERFLOW, 32'hF);
+        drain(2000);
+    endtask
+
+    // One vector from each source at its offset after an rclk cycle
+    task automatic schedule_drops(longint unsigned tick, int d, int unsigned offset [4]);
+        int unsigned elapsed;
+        while (rclk_cycle < tick) begin
+            wait_rclk(1);
+        end
+        elapsed = 0;
+        for (int s = 0; s < 4; s++) begin
+            while (elapsed + 1 < offset[s]) begin
+                wait_iclk(1);
+                elapsed++;
+            end
+            set_source(s, 1'b1, 1, 100, 4'(1 << d));
+        end
     endtask
 
     // Register map, handshake and the resets that meet an access
@@ -1514,6 +1664,7 @@ module hvx_tb;
         drain(2000);
         check_at_rest();
         test_count_write_race();
+        test_count_write_exact();
         reg_write_to(count_address(1, 3), 32'hFFFF_FFFE);
         set_source(1, 1'b1, 5, 100, 4'b1000);
         wait_sources_idle();
@@ -1558,6 +1709,56 @@ module hvx_tb;
                                        s, d, written, data, model.accepted[s][d] - after_ack,
                                        model.accepted[s][d] - upper + at_request));
             end
+            model.count[s][d] = data;
+        end
+    endtask
+
+    // A counter write meets an increment in every cycle of a steady stream.
+    // A read one phase period later is performed exactly that many iclk
+    // cycles after the write, and returns the written value plus the
+    // increments of the cycles between the two.
+    task automatic test_count_write_exact();
+        int unsigned     period_rclk;
+        int unsigned     period_iclk;
+        longint unsigned start_tick;
+        int unsigned     sent_start;
+        longint unsigned cycle_start;
+        bit [31:0]       written;
+        bit [31:0]       data;
+        int              status;
+        int              s;
+        int              d;
+        phase_period(period_rclk, period_iclk);
+        if (period_rclk > 4000) begin
+            report_error($sformatf("rclk and iclk meet at one phase only every %0d rclk cycles", period_rclk));
+            return;
+        end
+        for (int trial = 0; trial < 2; trial++) begin
+            s = random_below(4);
+            d = random_below(4);
+            set_ready(d, READY_HIGH, 100);
+            set_source(s, 1'b1, 32'hFFFF_FFFF, 100, 4'(1 << d));
+            wait_iclk(100);
+            wait_rclk(1);
+            sent_start  = sent_total[s];
+            cycle_start = iclk_cycle;
+            start_tick  = rclk_cycle;
+            written     = random_word();
+            access_at_tick(start_tick, 1'b1, count_address(s, d), written, data, status);
+            access_at_tick(start_tick + period_rclk, 1'b0, count_address(s, d), 32'd0, data, status);
+            if (sent_total[s] - sent_start != iclk_cycle - cycle_start) begin
+                report_error($sformatf("source %0d sent %0d vectors in %0d cycles alone to destination %0d",
+                                       s, sent_total[s] - sent_start, iclk_cycle - cycle_start, d));
+            end
+            if (status == ACCESS_DONE && data !== written + period_iclk - 1) begin
+                report_error($sformatf("counter %0d-%0d written %h under one increment a cycle reads %h %0d iclk cycles later, expected %h",
+                                       s, d, written, data, period_iclk, written + period_iclk - 1));
+            end
+            stop_sources();
+            drain(1000);
+            wait_iclk(10);
+            wait_rclk(1);
+            reg_read_from(count_address(s, d), data);
             model.count[s][d] = data;
         end
     endtask
