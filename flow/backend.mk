@@ -19,6 +19,11 @@ FINAL_VIEWS     = $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corn
 
 SIGNOFF_SLACK_DIR = build/signoff-slack
 
+LAYOUT_IMAGE        = doc/img/$(DESIGN)_layout.png
+LAYOUT_IMAGE_SMALL  = doc/img/$(DESIGN)_layout_small.png
+LAYOUT_IMAGE_LAYERS = M2 M3 M4 M5 M6 M7
+LAYOUT_SMALL_WIDTH  = 560
+
 # Hooks that hold the router's own commands
 CTS_HOOK        = tools/hooks/cts.tcl
 ROUTE_HOOK      = tools/hooks/route.tcl
@@ -146,4 +151,23 @@ $(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB)
 signoff-slack: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(SIGNOFF_SLACK_DIR)
 
-.PHONY: cts repair route eco final signoff-slack
+# ----------------------------------------------------------------------------
+# Picture of the routed layout
+# ----------------------------------------------------------------------------
+
+# The full picture shows the signal wires over the cells coloured by unit;
+# the small copy for the README is the same picture scaled down.
+layout-image: $(LAYOUT_IMAGE) $(LAYOUT_IMAGE_SMALL)
+
+$(LAYOUT_IMAGE): $(FINAL_ODB) flow/image.tcl
+	@mkdir -p $(@D)
+	env $(call settings,TECH_LEF CELL_LEFS MACRO_LEF) IMAGE_DEF='$(FINAL_DEF)' IMAGE_PNG='$@' \
+	    IMAGE_RESOLUTION='$(IMAGE_RESOLUTION)' IMAGE_LAYERS='$(LAYOUT_IMAGE_LAYERS)' \
+	    QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_init -no_splash -exit flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/image.log; exit 1; }
+
+$(LAYOUT_IMAGE_SMALL): $(LAYOUT_IMAGE)
+	convert $< -resize $(LAYOUT_SMALL_WIDTH)x -colors 128 -strip PNG8:$@
+
+.PHONY: cts repair route eco final signoff-slack layout-image

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl  Picture of a placed layout, cells coloured by unit
+# image.tcl  Picture of a layout, cells coloured by unit
 # ============================================================================
 
 read_lef $::env(TECH_LEF)
@@ -9,10 +9,18 @@ foreach lef $::env(CELL_LEFS) {
 read_lef $::env(MACRO_LEF)
 read_def $::env(IMAGE_DEF)
 
-# Cells, macros and pins; the grid and the taps would hide the floorplan.
+# Cells, macros and pins, with the wires of the listed layers; the grid
+# and the taps would hide the floorplan.
 gui::set_display_controls "Layers/*"             visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*"     visible false
+if {[info exists ::env(IMAGE_LAYERS)]} {
+    foreach layer [split [string trim $::env(IMAGE_LAYERS)]] {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/Power"  visible false
+    gui::set_display_controls "Nets/Ground" visible false
+}
 
 # Units by instance path, one highlight colour each
 set highlighted 0
