@@ -1192,8 +1192,43 @@ module hvx_tb;
                     report_error($sformatf("source %0d got %0d of the first %0d vectors into contended destination %0d",
                                            s, share[s], 2 * budget, hot));
                 end
+
+                // Round-robin gives four busy heads a quarter each
+                if (share[s] * 100 < 2 * budget * 20 || share[s] * 100 > 2 * budget * 30) begin
+                    report_error($sformatf("source %0d got %0d of the first %0d vectors into destination %0d, not a round-robin quarter",
+                                           s, share[s], 2 * budget, hot));
+                end
             end
             hot = (hot + 1) % 4;
+        end
+
+        // Three busy heads share one destination evenly
+        for (int d = 0; d < 4; d++) begin
+            int          idle_source;
+            int unsigned share [4];
+            idle_source = 1 + random_below(3);
+            delivered_sources[d].delete();
+            record_deliveries = 1'b1;
+            for (int s = 0; s < 4; s++) begin
+                if (s != idle_source) begin
+                    set_source(s, 1'b1, 120, 100, 4'(1 << d));
+                end
+            end
+            wait_sources_idle();
+            drain(3000);
+            record_deliveries = 1'b0;
+            for (int s = 0; s < 4; s++) begin
+                share[s] = 0;
+            end
+            for (int i = 0; i < 180 && i < delivered_sources[d].size(); i++) begin
+                share[delivered_sources[d][i]]++;
+            end
+            for (int s = 0; s < 4; s++) begin
+                if (s != idle_source && (share[s] < 50 || share[s] > 70)) begin
+                    report_error($sformatf("source %0d got %0d of the first 180 vectors from three sources into destination %0d",
+                                           s, share[s], d));
+                end
+            end
         end
 
         // Fixed permutations
