@@ -260,6 +260,47 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Channel leaf buffers
+# ----------------------------------------------------------------------------
+
+# A tree buffer whose loads all belong to one unit region joins that
+# region's group, so that legalization keeps it beside its sinks. Left
+# free, a crowded channel pushed such buffers past the bank beside it,
+# and their nets crossed the macro. Passes repeat until no buffer joins,
+# so that the levels above the leaves follow them.
+set joined 0
+set passes 0
+while {1} {
+    set before $joined
+    foreach inst [$block getInsts] {
+        if {![is_buffer $inst] || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set output [output_iterm $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set groups {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend groups [[$iterm getInst] getGroup]
+            }
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] == 1 && $groups ne "NULL"} {
+            $groups addInst $inst
+            incr joined
+        }
+    }
+    incr passes
+    if {$joined == $before} {
+        break
+    }
+}
+note $out ""
+note $out "tree buffers held to their sinks' region: $joined in $passes passes"
+
+# ----------------------------------------------------------------------------
 # Legal placement and figures
 # ----------------------------------------------------------------------------
 
