@@ -106,7 +106,10 @@ CORE_MARGIN              = 1.08
 # Destination and bank come from the bank macro's instance path. In the
 # unit patterns, @ stands for the destination. The crossbar depth is how
 # many levels of gates that feed only one destination's write registers
-# are held in its channel.
+# are held in its channel. At 0 the crossbar stays in the spine. Held in
+# the channels, each stager head bit ran to all four of them, and the
+# routed layout had 1,581 nets over the macros against 1,047 and 11 ps
+# less setup slack at SS.
 MACRO_SLOT_REGEXP        = g_dest\[([0-3])\]\..*g_bank\[([01])\]\.
 MACRO_HALO_X             = 2.0
 MACRO_HALO_Y             = 1.08
@@ -116,7 +119,7 @@ ROW_MIN_WIDTH            = 5.4
 CHANNEL_DENSITY          = 0.60
 CHANNEL_CELLS            = g_dest\[@\].u_queue.* g_dest\[@\].u_merge.*
 EAST_CELLS               = g_dest\[@\].u_merge.skid_* g_dest\[@\].u_merge.output_*
-CHANNEL_CROSSBAR_DEPTH   = 4
+CHANNEL_CROSSBAR_DEPTH   = 0
 SOUTH_STRIP              = 4.32
 HOLD_CELL                = BUFx2_ASAP7_75t_R
 MACRO_HOLD_CELLS_PER_PIN = 5
