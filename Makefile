@@ -125,8 +125,15 @@ ci:
 	$(MAKE) flow-ci
 	$(MAKE) floorplan-check-bad
 
+# The project's own checks of what sign-off does not measure. They run after
+# sign-off, which leaves the parasitics that the clock measurements read.
+SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio
+
 signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
-	signoff run signoff/$(DESIGN).toml
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff
