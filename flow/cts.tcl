@@ -131,6 +131,7 @@ foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
     set before  [lindex [arrival_spread $sinks typical] 1]
     set pads    0
     while {[lindex [arrival_spread $sinks typical] 1] < $insertion - [require_env CLOCK_INSERTION_TOLERANCE]} {
+        set short [expr {$insertion - [lindex [arrival_spread $sinks typical] 1]}]
         set pad [insert_buffer -buffer_cell [require_env CLOCK_PAD_BUFFER] -load_pins [get_pins $mux_pin] \
             -location [location_um [$block findITerm $mux_pin]] \
             -buffer_name ${clock}_insertion_pad -net_name ${clock}_insertion_pad]
@@ -140,6 +141,19 @@ foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
         if {$pads > [require_env CLOCK_MAX_PADS]} {
             error "$clock still short of $insertion ps after $pads pads"
         }
+    }
+
+    # A pad is about 22 ps, so the last one stays only if it leaves the
+    # mean nearer the target than it was.
+    if {$pads > 0 && [lindex [arrival_spread $sinks typical] 1] - $insertion > $short} {
+        set pad_name [get_full_name $pad]
+        if {[$block findInst $pad_name] eq "NULL"} {
+            error "no pad instance $pad_name to take back"
+        }
+        unset_dont_touch $pad
+        remove_buffers $pad_name
+        estimate_parasitics -placement
+        incr pads -1
     }
     note $out [format "%-8s %9.1f %9.1f %6d" $clock $before [lindex [arrival_spread $sinks typical] 1] $pads]
 }
