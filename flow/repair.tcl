@@ -17,6 +17,16 @@ set block      [ord::get_db_block]
 set report_dir [require_env REPORT_DIR]
 set out        [open $report_dir/repair_$mode.txt w]
 
+# Port nets
+# Setup repair once moved a load onto an input port's net, past its port
+# buffer, which leaves the port without a buffer of its own. Every net on a
+# port is therefore held as it is from here on.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+
 set_wire_rc -clock  -layer [require_env CTS_WIRE_LAYER]
 set_wire_rc -signal -layer [require_env SIGNAL_WIRE_LAYER]
 estimate_parasitics -placement
