@@ -20,6 +20,16 @@ f29f605 also passed the floorplan and scan check, and its synthesis held
 29,366 cells (5.0% LVT, no SLVT). Its slack is the placement's own timing at SS with ideal
 clocks, and its area holds taps and repair buffers.
 
+The route and rows runs took the layout past placement. The failed global
+route shows its figures after the router's own repair, with the tracks over
+the capacity kept for the detailed router as its overflow. The two rows
+drafts ran from working sources ahead of 2d18b27 and show the flow's own
+extracted timing. The runs from 2d18b27 on show sign-off's timing (slowest
+setup and least hold over both modes and all corners) and area, except
+rows-8f43cdf, which had no sign-off run. The sign-off subset is slack,
+electrical, clocks, routing, placement, macros and grid. DRC is the count of
+router markers.
+
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | Run             | Commit  | Stage      | WNS (ps) | TNS (ps) | Hold WNS | Overflow | DRC   | Area      |
 |                 |         | reached    |          |          | (ps)     |          |       | (um2)     |
@@ -47,6 +57,35 @@ clocks, and its area holds taps and repair buffers.
 | flow-ci-f29f605 | f29f605 | placement, | +20.5    | 0        | n/a      | n/a      | n/a   | 6,716.5   |
 |                 |         | equivalence|          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| route-2eb2aae   | 2eb2aae | global     | -363.4   | -10,103.7| -62.9    | 3,936    | n/a   | 7,315.6   |
+|                 |         | route,     |          |          |          | tracks   |       |           |
+|                 |         | failed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| rows-draft-1    | before  | detailed   | +41.8    | 0        | +11.2    | 0        | 6     | not kept  |
+|                 | 2d18b27 | route      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| rows-draft-2    | before  | detailed   | +58.9    | 0        | +10.1    | 0        | 848   | not kept  |
+|                 | 2d18b27 | route      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| rows-2d18b27    | 2d18b27 | final,     | +41.1    | 0        | +9.4     | 0        | 0     | 7,404.2   |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | subset     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| rows-1d814b7    | 1d814b7 | final,     | +59.9    | 0        | +10.9    | 0        | 0     | 7,426.0   |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | subset     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| rows-031ef90    | 031ef90 | final,     | +71.7    | 0        | +10.1    | 0        | 0     | 7,251.5   |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | subset     |          |          |          |          |       |           |
+|                 |         | failed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| rows-8f43cdf    | 8f43cdf | final      | +66.2    | 0        | +7.9     | 0        | 0     | not kept  |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| rows-7117b59    | 7117b59 | final,     | +57.5    | 0        | +10.2    | 0        | 0     | 7,226.2   |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | subset     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -58,4 +97,12 @@ Each run that decided something has a short record, listed below by title.
 +====================================+================================================+
 | Stage depth and the synthesis size | staging depth 32, planned size 29,400 cells,   |
 |                                    | LVT and RVT only, high effort, 5% derate       |
++------------------------------------+------------------------------------------------+
+| Global route of the macro columns  | banks move from two columns into a north and a |
+|                                    | south row, channels open into the core         |
++------------------------------------+------------------------------------------------+
+| Macro rows, from placement to the  | pairs back to back 0.54 um apart, pins midway  |
+| routed layout                      | between M5 tracks, tree buffers held to their  |
+|                                    | region, crossbar in the spine, port nets held  |
+|                                    | from repair on                                 |
 +------------------------------------+------------------------------------------------+
