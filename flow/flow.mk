@@ -72,7 +72,9 @@ gplace:    $(GPLACE_ODB)
 scan:      $(SCAN_ODB)
 place:     $(PLACE_ODB)
 
-$(STAMPS)/floorplan.sha: FORCE
+# The netlist is a prerequisite, so that a change of the RTL synthesizes
+# again before the floorplan takes the netlist.
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_SCRIPTS) flow/floorplan.tcl,$(call settings,$(COMMON_SETTINGS) $(FLOORPLAN_SETTINGS)))
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha
