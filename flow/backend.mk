@@ -10,8 +10,8 @@ CTS_ODB         = $(CTS_DIR)/$(DESIGN)_cts.odb
 REPAIR_FUNC_ODB = $(CTS_DIR)/$(DESIGN)_repair_func.odb
 REPAIR_ODB      = $(CTS_DIR)/$(DESIGN)_repair_shift.odb
 ROUTE_ODB       = $(ROUTE_DIR)/$(DESIGN)_route.odb
-ECO_FUNC_ODB    = $(ROUTE_DIR)/$(DESIGN)_eco_func.odb
-ECO_ODB         = $(ROUTE_DIR)/$(DESIGN)_eco_shift.odb
+ECO_SHIFT_ODB   = $(ROUTE_DIR)/$(DESIGN)_eco_shift.odb
+ECO_ODB         = $(ROUTE_DIR)/$(DESIGN)_eco_func.odb
 FINAL_ODB       = $(FINAL_DIR)/$(DESIGN)_final.odb
 FINAL_NETLIST  ?= $(FINAL_DIR)/$(DESIGN)_final.v
 FINAL_LEF       = $(FINAL_DIR)/$(DESIGN).lef
@@ -122,17 +122,20 @@ $(STAMPS)/route.sha: $(REPAIR_ODB) FORCE | $(STAMPS)
 $(ROUTE_ODB): $(STAMPS)/route.sha
 	$(call layout_stage,flow/route.tcl,$(REPAIR_ODB),$(ROUTE_DIR),$(DESIGN)_route,$(BACKEND_ENV))
 
-$(STAMPS)/eco_func.sha: $(ROUTE_ODB) FORCE | $(STAMPS)
+# The functional ECO comes last. Shift hold buffers on a scan input once
+# ran past the functional bound of that port, which only a functional
+# session sees, and its setup repair then shortens them.
+$(STAMPS)/eco_shift.sha: $(ROUTE_ODB) FORCE | $(STAMPS)
 	$(call backend_stamp,$(ROUTE_ODB),flow/eco.tcl $(ROUTE_HOOK))
 
-$(ECO_FUNC_ODB): $(STAMPS)/eco_func.sha
-	$(call layout_stage,flow/eco.tcl,$(ROUTE_ODB),$(ROUTE_DIR),$(DESIGN)_eco_func,$(BACKEND_ENV) ECO_MODE=func)
+$(ECO_SHIFT_ODB): $(STAMPS)/eco_shift.sha
+	$(call layout_stage,flow/eco.tcl,$(ROUTE_ODB),$(ROUTE_DIR),$(DESIGN)_eco_shift,$(BACKEND_ENV) ECO_MODE=shift)
 
-$(STAMPS)/eco_shift.sha: $(ECO_FUNC_ODB) FORCE | $(STAMPS)
-	$(call backend_stamp,$(ECO_FUNC_ODB),flow/eco.tcl $(ROUTE_HOOK))
+$(STAMPS)/eco_func.sha: $(ECO_SHIFT_ODB) FORCE | $(STAMPS)
+	$(call backend_stamp,$(ECO_SHIFT_ODB),flow/eco.tcl $(ROUTE_HOOK))
 
-$(ECO_ODB): $(STAMPS)/eco_shift.sha
-	$(call layout_stage,flow/eco.tcl,$(ECO_FUNC_ODB),$(ROUTE_DIR),$(DESIGN)_eco_shift,$(BACKEND_ENV) ECO_MODE=shift)
+$(ECO_ODB): $(STAMPS)/eco_func.sha
+	$(call layout_stage,flow/eco.tcl,$(ECO_SHIFT_ODB),$(ROUTE_DIR),$(DESIGN)_eco_func,$(BACKEND_ENV) ECO_MODE=func)
 
 $(STAMPS)/final.sha: $(ECO_ODB) FORCE | $(STAMPS)
 	$(call backend_stamp,$(ECO_ODB),flow/finish.tcl flow/gds_pins.py $(GDS_HOOK))
