@@ -28,7 +28,10 @@ extracted timing. The runs from 2d18b27 on show sign-off's timing (slowest
 setup and least hold over both modes and all corners) and area, except
 rows-8f43cdf, which had no sign-off run. The sign-off subset is slack,
 electrical, clocks, routing, placement, macros and grid. DRC is the count of
-router markers.
+router markers. The runs up to rows-7117b59 placed the netlist synthesized
+before commit 3c678a8 (29,366 cells), because the floorplan did not yet
+wait for synthesis. From rows-7a6ab00 on, the netlist is synthesized from
+the RTL of its commit (28,736 cells).
 
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | Run             | Commit  | Stage      | WNS (ps) | TNS (ps) | Hold WNS | Overflow | DRC   | Area      |
@@ -86,6 +89,15 @@ router markers.
 |                 |         | sign-off   |          |          |          |          |       |           |
 |                 |         | subset     |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| rows-7a6ab00    | 7a6ab00 | final,     | -28.0    | -49.1    | +7.9     | 0        | 0     | 7,311.8   |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | subset     |          |          |          |          |       |           |
+|                 |         | failed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| rows-a4adc7e    | a4adc7e | final,     | +8.2     | 0        | +7.9     | 0        | 0     | 7,311.5   |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | subset     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -104,5 +116,5 @@ Each run that decided something has a short record, listed below by title.
 | Macro rows, from placement to the  | pairs back to back 0.54 um apart, pins midway  |
 | routed layout                      | between M5 tracks, tree buffers held to their  |
 |                                    | region, crossbar in the spine, port nets held  |
-|                                    | from repair on                                 |
+|                                    | from repair on, functional ECO last            |
 +------------------------------------+------------------------------------------------+

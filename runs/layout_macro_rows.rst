@@ -11,34 +11,34 @@ columns" gives the failure that led here). Each destination's pair is bank
 0 at MY, its channel and bank 1 at R0. The north row holds destinations 1
 and 0 from west to east, flush with the north core edge. The south row holds
 destinations 2 and 3 above a strip for the south pins. The figures of the
-final floorplan (run rows-7117b59) are listed below.
+final floorplan (run rows-a4adc7e) are listed below.
 
 +-----------------------------------------+----------------------------------+
 | Item                                    | Value                            |
 +=========================================+==================================+
-| Die                                     | 113.670 x 147.150 um             |
+| Die                                     | 113.184 x 146.610 um             |
 +-----------------------------------------+----------------------------------+
-| Core                                    | 111.510 x 144.990 um, 1.300 tall |
+| Core                                    | 111.024 x 144.450 um, 1.301 tall |
 |                                         | over wide                        |
 +-----------------------------------------+----------------------------------+
 | Utilization at the floorplan            | 53.7%                            |
 +-----------------------------------------+----------------------------------+
-| Utilization after placement, routed     | 55.2% with taps, 58.6% without   |
+| Utilization after placement, routed     | 55.3% with taps, 59.6% without   |
 |                                         | (cells and macros over the core) |
 +-----------------------------------------+----------------------------------+
-| Channel, bank edge to bank edge         | 24.79 um (20.79 um of rows       |
+| Channel, bank edge to bank edge         | 24.73 um (20.73 um of rows       |
 |                                         | between the 2 um keep-outs)      |
 +-----------------------------------------+----------------------------------+
-| Channel cells, largest destination      | 411.5 um2 with the hold reserve, |
+| Channel cells, largest destination      | 411.1 um2 with the hold reserve, |
 |                                         | 60% over the channel's rows      |
 +-----------------------------------------+----------------------------------+
 | East strip (egress registers)           | 7.78 um wide                     |
 +-----------------------------------------+----------------------------------+
 | South strip (south pins)                | 4.32 um tall                     |
 +-----------------------------------------+----------------------------------+
-| West end of the rows                    | 20.14 um                         |
+| West end of the rows                    | 19.76 um                         |
 +-----------------------------------------+----------------------------------+
-| Core between the rows                   | 73.47 um tall                    |
+| Core between the rows                   | 72.93 um tall                    |
 +-----------------------------------------+----------------------------------+
 
 Each channel region holds its destination's queue and merge (less the output
@@ -51,7 +51,9 @@ in one region are held to it.
 ==================
 
 The runs that decided something are listed below. The two drafts ran from
-the working sources ahead of commit 2d18b27 and kept no area figure.
+the working sources ahead of commit 2d18b27 and kept no area figure. The
+runs up to rows-7117b59 placed the netlist synthesized before commit
+3c678a8, which the floorplan took without waiting for synthesis.
 
 +----------------+------------------------------------+--------------------------------+
 | Run            | Finding                            | Fix                            |
@@ -92,6 +94,13 @@ the working sources ahead of commit 2d18b27 and kept no area figure.
 |                | TT with a fifth insertion pad.     | when it overshoots more than   |
 |                |                                    | it closed: 341.8 ps.           |
 +----------------+------------------------------------+--------------------------------+
+| rows-7a6ab00   | Synthesized again from the present | The functional ECO runs after  |
+|                | RTL (28,736 cells). Sign-off found | the shift ECO, whose setup     |
+|                | -28.0 ps at SS on 3 scan input     | repair shortens them (a4adc7e).|
+|                | paths: shift hold buffers had run  |                                |
+|                | past the functional one-period     |                                |
+|                | bound of the scan inputs.          |                                |
++----------------+------------------------------------+--------------------------------+
 
 3. Crossbar placement
 =====================
@@ -126,13 +135,14 @@ The crossbar stays in the spine, as the specification places it.
 4. Final layout
 ===============
 
-The final run rows-7117b59 went from the floorplan to the final DEF, GDS and
-netlist with the sources of commit 7117b59. Its global route left no gcell
-edge over the capacity kept for the detailed router, and +42.2 ps of setup
-at SS before its repair, +49.3 ps after. The routed wires pass over the
-macros on 1,062 nets and cross the four channel mouths on 1,666. The
-detailed router ended with 0 markers after 25 iterations. The ECO stage
-found nothing to repair in either mode.
+The final run rows-a4adc7e went from synthesis to the final DEF, GDS and
+netlist with the sources of commit a4adc7e, and its placed netlist was
+proved equal to the RTL. Its global route left no gcell edge over the
+capacity kept for the detailed router, and +54.4 ps of setup at SS. The
+routed wires pass over the macros on 1,235 nets and cross the four channel
+mouths on 1,634. The detailed router ended with 0 markers. The shift ECO
+mended 5 hold ends (-43.4 ps at FF after routing), and the functional ECO
+took 3 scan input ends from -30.9 ps to +5.0 ps at SS.
 
 The sign-off run (slack, electrical, clocks, routing, placement, macros and
 grid) passed every item. Its slack is listed below by mode and corner.
@@ -140,53 +150,60 @@ grid) passed every item. Its slack is listed below by mode and corner.
 +------+--------+------------------+----------+------------------+
 | Mode | Corner | Setup WNS (ps)   | TNS (ps) | Hold WNS (ps)    |
 +======+========+==================+==========+==================+
-| func | SS     | +57.5            | 0        | +31.2            |
+| func | SS     | +8.2             | 0        | +22.1            |
 +------+--------+------------------+----------+------------------+
-| func | TT     | +199.2           | 0        | +18.2            |
+| func | TT     | +194.8           | 0        | +14.6            |
 +------+--------+------------------+----------+------------------+
-| func | FF     | +262.3           | 0        | +10.2            |
+| func | FF     | +256.6           | 0        | +7.9             |
 +------+--------+------------------+----------+------------------+
-| shift| SS     | +807.2           | 0        | +17.7            |
+| shift| SS     | +823.4           | 0        | +22.1            |
 +------+--------+------------------+----------+------------------+
-| shift| TT     | +853.4           | 0        | +10.2            |
+| shift| TT     | +863.7           | 0        | +14.6            |
 +------+--------+------------------+----------+------------------+
-| shift| FF     | +877.5           | 0        | +10.2            |
+| shift| FF     | +886.5           | 0        | +7.9             |
 +------+--------+------------------+----------+------------------+
+
+The worst setup path at SS is the scan input path above (scan_in[14] to
+the bridge's acknowledge synchronizer), bounded at one period in the
+functional mode. The next paths in the report, from out1_ready to the skid
+buffer's clock gate, have +72 ps.
 
 The project's own measurements on sign-off's extraction are listed below.
 
 +---------------------------------------+-----------------------------------+
 | Target                                | Measured                          |
 +=======================================+===================================+
-| Skew within iclk, 80 ps               | 28.6 ps (shift, SS)               |
+| Skew within iclk, 80 ps               | 31.9 ps (func, SS)                |
 +---------------------------------------+-----------------------------------+
-| Skew within eclk, 80 ps               | 50.9 ps (func, SS)                |
+| Skew within eclk, 80 ps               | 48.0 ps (func, SS)                |
 +---------------------------------------+-----------------------------------+
-| Insertion at TT, 350 ps               | iclk 340.7 ps, eclk 356.6 ps      |
+| Insertion at TT, 350 ps               | iclk 358.2 ps, eclk 350.3 ps      |
 +---------------------------------------+-----------------------------------+
-| Port registers within 25 ps of their  | 24.7 ps worst (egress 1, func SS) |
-| interface's mean                      |                                   |
+| Port registers within 25 ps of their  | 20.4 ps worst (ingress 1, func    |
+| interface's mean                      | SS)                               |
 +---------------------------------------+-----------------------------------+
-| Hold cells under 8% of standard-cell  | 3,432 cells, 305.5 um2, 4.23%     |
-| area                                  | (cross-domain 1.27%, macro pin    |
-|                                       | 2.28%, scan 0.48%, other 0.20%)   |
+| Hold cells under 8% of standard-cell  | 4,706 cells, 399.8 um2, 5.47%     |
+| area                                  | (cross-domain 1.15%, macro pin    |
+|                                       | 3.32%, scan 0.56%, other 0.43%)   |
 +---------------------------------------+-----------------------------------+
 | Router violations                     | 0                                 |
 +---------------------------------------+-----------------------------------+
 | SLVT share                            | 0%                                |
 +---------------------------------------+-----------------------------------+
 
-The flow took 1 min 38 s on 8 threads from the floorplan to the final
-views (run rows-031ef90, whose stages are those of the final run), of which
-detailed routing took about 20 s. The sign-off subset took 7 min 25 s.
+The flow took 2 min 8 s on 8 threads from the floorplan to the final views
+(run rows-7a6ab00, whose stages are those of the final run but for the ECO
+order), of which detailed routing took about 20 s. The sign-off subset took
+8 min 44 s.
 
 5. Not checked
 ==============
 
 The timing of paths through the macros rests on its typical-only model and
 is an estimate. DRC, LVS, antenna, IR drop, power and equivalence of the
-routed netlist were not run on this layout. The egress 1 port registers
-stand 0.3 ps inside the 25 ps target at SS, the thinnest margin of the
-layout. Two scan flops of stager 3 take scan_en from its port without a
-buffer; sign-off's port-buffer check passes them, since scan_en is held
-constant in both modes.
+routed netlist were not run on this layout. The scan input path of chain 14
+keeps only 8.2 ps at SS in the functional mode, the thinnest margin of the
+layout. Four scan flops of the register bridge take scan_en from its port,
+and the rclk root mux takes test_mode, without a buffer; sign-off's
+port-buffer check passes them, since both ports are held constant in each
+mode.

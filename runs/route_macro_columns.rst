@@ -85,15 +85,15 @@ figures before and after are listed below.
 
 +---------------------------------+-----------------+----------------------+
 | Figure                          | Macro columns   | Macro rows           |
-|                                 | (route-2eb2aae) | (rows-7117b59)       |
+|                                 | (route-2eb2aae) | (rows-a4adc7e)       |
 +=================================+=================+======================+
-| Setup WNS at SS after global    | -363.4          | +49.3                |
+| Setup WNS at SS after global    | -363.4          | +54.4                |
 | route and repair (ps)           |                 |                      |
 +---------------------------------+-----------------+----------------------+
 | Gcell edges over the adjusted   | 3,533           | 0                    |
 | capacity                        |                 |                      |
 +---------------------------------+-----------------+----------------------+
-| Nets over the macros            | 2,326 across    | 1,062 over all eight |
+| Nets over the macros            | 2,326 across    | 1,235 over all eight |
 |                                 | one column line | macros               |
 +---------------------------------+-----------------+----------------------+
 | Router violations               | not routed      | 0                    |
