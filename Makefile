@@ -116,9 +116,10 @@ early: $(PLACED_DEF)
 
 flow-ci: synth place equivalence-placed early floorplan-check
 
-# The function checks of sign-off, then the flow through placement. An item
-# listed in signoff/pending leaves the verdict open without failing it.
-SIGNOFF_CI_CHECKS = lock,design,bench,mutants
+# The function checks of sign-off, coverage from RTL freeze on, then the flow
+# through placement. An item listed in signoff/pending leaves the verdict
+# open without failing it.
+SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j 8 --out build/signoff/ci
