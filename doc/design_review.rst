@@ -82,9 +82,9 @@ The findings are listed below.
      - Each reset holds every clock gate of its domain open, because it is
        part of every gate's enable (sections 3.1 and 6).
      - Testbench run reset_states, from random traffic states with gating on
-       (passes). The four-state reset check of the netlist (not yet run on
-       the current RTL) and the sign-off testbench on netlists (not yet
-       run).
+       (passes). The four-state reset check of the final netlist (passes in
+       run signoff-a4adc7e). The sign-off testbench on the synthesized and
+       the final netlist (its 24 items pass in run signoff-a4adc7e).
    * - R5
      - In shift mode every root takes ``tclk``, so the crossings become
        paths within one clock whose skew is the difference between trees.
@@ -95,9 +95,10 @@ The findings are listed below.
        delay, the ``rclk`` tree is padded in shift mode to the ``iclk``
        insertion, and hold in shift mode is repaired at every corner
        (section 2.3).
-     - Sign-off timing in shift mode at every corner (not yet run). The scan
-       shift simulation through every chain (passes on the placed
-       netlist).
+     - Sign-off timing in shift mode at every corner (passes in run
+       signoff-a4adc7e, with hold at +7.9 ps at FF). The scan shift
+       simulation through every chain (passes on the final netlist in run
+       signoff-a4adc7e).
    * - R6
      - Sign-off holds the registers of a port interface close to their mean
        arrival at every corner. Eight ungated valid and credit registers
@@ -107,8 +108,8 @@ The findings are listed below.
      - The registers of each interface pass through the same cell sequence,
        with a budget of 25 ps around their mean (section 2.4).
      - The sign-off clocks check and the project's skew script, per
-       interface and corner (not yet run, as no clock tree is signed
-       off).
+       interface and corner (both pass in run signoff-a4adc7e, with every
+       port register within 20.4 ps of its interface's mean).
    * - R7
      - A registered read enable loads the macro only at edge 6 and gives 9
        cycles, against the 8 planned.
@@ -125,8 +126,8 @@ The findings are listed below.
        (section 9.3). The bands were later replaced by the macro rows of
        R12, whose channels are as tall as one macro.
      - The CI floorplan check of utilization, keep-outs, pin sides and macro
-       orientation (passes in run flow-ci-f29f605, on the column
-       floorplan).
+       orientation (passes in run flow-ci-f29f605 on the column floorplan,
+       and on the placed layout of run rows-a4adc7e).
    * - R9
      - The sign-off cell limit is 96,000, and the size check allows 1.5
        times that, against a planned 48,000. The planned size is now about
@@ -148,7 +149,7 @@ The findings are listed below.
      - Unturned macros, bank 0 at MY and bank 1 at R0, with a vertical
        channel between them (section 8.2).
      - The CI floorplan check of macro orientation (passes in run
-       flow-ci-f29f605).
+       flow-ci-f29f605, and on the placed layout of run rows-a4adc7e).
    * - R11
      - ``irst_n`` during a register read cleared the bridge's read-data
        register, so an acknowledge that still reached ``rclk`` returned 0
@@ -173,6 +174,7 @@ The findings are listed below.
      - The macros stand in two rows along the north and south core edges.
        Each destination's pair is bank 0 at MY, a channel and bank 1 at R0,
        and every channel opens into the core (sections 8.1 and 8.2).
-     - Global route of the new floorplan (not yet run). The CI floorplan
+     - Global route of the rows floorplan in run rows-a4adc7e (no overflow,
+       and +54.4 ps of setup at SS after global route). The CI floorplan
        check of utilization, keep-outs, pin sides and macro orientation
-       (not yet run on the new floorplan).
+       (passes on the placed layout of run rows-a4adc7e).
