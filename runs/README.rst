@@ -98,6 +98,15 @@ the RTL of its commit (28,736 cells).
 |                 |         | sign-off   |          |          |          |          |       |           |
 |                 |         | subset     |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-a4adc7e | a4adc7e | full       | +8.2     | 0        | +7.9     | 0        | 0     | 7,311.5   |
+|                 |         | sign-off,  |          |          |          |          |       |           |
+|                 |         | record     |          |          |          |          |       |           |
+|                 |         | failed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-a4adc7e | a4adc7e | full       | +8.2     | 0        | +7.9     | 0        | 0     | 7,311.5   |
+| -record         |         | sign-off,  |          |          |          |          |       |           |
+|                 |         | PASS       |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -117,4 +126,7 @@ Each run that decided something has a short record, listed below by title.
 | routed layout                      | between M5 tracks, tree buffers held to their  |
 |                                    | region, crossbar in the spine, port nets held  |
 |                                    | from repair on, functional ECO last            |
++------------------------------------+------------------------------------------------+
+| Sign-off of the macro rows layout  | the layout of rows-a4adc7e passes sign-off;    |
+|                                    | iclk insertion delay stays open at 358.2 ps    |
 +------------------------------------+------------------------------------------------+
