@@ -26,7 +26,9 @@ the capacity kept for the detailed router as its overflow. The two rows
 drafts ran from working sources ahead of 2d18b27 and show the flow's own
 extracted timing. The runs from 2d18b27 on show sign-off's timing (slowest
 setup and least hold over both modes and all corners) and area, except
-rows-8f43cdf, which had no sign-off run. The sign-off subset is slack,
+rows-8f43cdf, which had no sign-off run, and trim-1559c51, which shows the
+flow's own extracted timing because its layout could not be extracted for
+sign-off. The sign-off subset is slack,
 electrical, clocks, routing, placement, macros and grid. DRC is the count of
 router markers. The runs up to rows-7117b59 placed the netlist synthesized
 before commit 3c678a8 (29,366 cells), because the floorplan did not yet
@@ -107,6 +109,10 @@ the RTL of its commit (28,736 cells).
 | -record         |         | sign-off,  |          |          |          |          |       |           |
 |                 |         | PASS       |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| trim-1559c51    | 1559c51 | detailed   | +66.4    | 0        | +6.8     | not kept | 9     | not kept  |
+|                 | and the | route,     |          |          |          |          |       |           |
+|                 | trim    | failed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -129,4 +135,7 @@ Each run that decided something has a short record, listed below by title.
 +------------------------------------+------------------------------------------------+
 | Sign-off of the macro rows layout  | the layout of rows-a4adc7e passes sign-off;    |
 |                                    | iclk insertion delay stays open at 358.2 ps    |
++------------------------------------+------------------------------------------------+
+| Trim of the last insertion pad     | not kept, since the layout left 9 router       |
+|                                    | markers, and iclk insertion stays at 358.2 ps  |
 +------------------------------------+------------------------------------------------+
