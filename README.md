@@ -32,7 +32,9 @@ build settings). The RTL is frozen at commit ba81d1d.
   SLVT share, hold cells by cause, scan shift simulation through all 16
   chains, four-state reset check, idle over full-load power).
 - Open: the insertion delay of `iclk` is 358.2 ps at TT, 8.2 ps over the
-  350 ps of the pipes' trees. It is listed in `signoff/pending`.
+  350 ps of the pipes' trees. Two attempts are recorded in `runs/` (the
+  second met 350 ps at the tree stage, but the router then left markers at
+  bank pins). It is listed in `signoff/pending`.
 - The planned size of about 48,000 cells was corrected to about 29,400 by
   the sizing rule of the specification, since no legal staging depth comes
   within 10% of it (record "Stage depth and the synthesis size" in
