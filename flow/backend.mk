@@ -146,7 +146,7 @@ $(FINAL_ODB): $(STAMPS)/final.sha
 $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_LEF): $(FINAL_ODB)
 
 # One session a corner for each timing view
-$(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB)
+$(FINAL_DIR)/$(DESIGN)_%.lib $(FINAL_DIR)/$(DESIGN)_%.spef: $(FINAL_ODB)
 	$(call layout_stage,flow/finish.tcl,$(FINAL_ODB),$(FINAL_DIR),$(DESIGN)_view_$*,$(BACKEND_ENV) \
 	    VIEW_CORNER=$* VIEW_FILE=$@)
 
@@ -173,4 +173,17 @@ $(LAYOUT_IMAGE): $(FINAL_ODB) flow/image.tcl
 $(LAYOUT_IMAGE_SMALL): $(LAYOUT_IMAGE)
 	convert $< -resize $(LAYOUT_SMALL_WIDTH)x -colors 128 -strip PNG8:$@
 
-.PHONY: cts repair route eco final signoff-slack layout-image
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR = $(BUILD)/handoff
+
+handoff: final
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_final.v $(HANDOFF_DIR)/
+	cp $(FINAL_VIEWS) $(FINAL_VIEWS:.lib=.spef) $(HANDOFF_DIR)/
+	cp constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+.PHONY: cts repair route eco final handoff signoff-slack layout-image

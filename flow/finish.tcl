@@ -20,6 +20,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     extract_parasitics -ext_model_file [require_env RCX_RULES]
     write_timing_model -corner $corner -library_name [require_env DESIGN]_$corner \
         -cell_name [require_env DESIGN] [require_env VIEW_FILE]
+    write_spef [file rootname [require_env VIEW_FILE]].spef
     exit
 }
 

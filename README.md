@@ -86,6 +86,7 @@ floorplan and scan check with its planted faults. Other targets:
 | `make synth` | netlist at `build/hvx/synth/` |
 | `make place` | floorplan, power grid, scan and placement at `build/hvx/place/` |
 | `make final` | clock tree, repair, routing, ECO and finish at `build/hvx/final/` |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and both modes' SDC at `build/hvx/handoff/` |
 | `make signoff` | every level rebuilt and the full sign-off run |
 | `make measure` | skew, insertion delay, port registers, utilization, SLVT share, hold cells |
 | `make scan-shift`, `make xcheck-final`, `make power-ratio` | scan shift simulation, four-state reset check, idle over full-load power |
