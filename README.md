@@ -104,6 +104,7 @@ be a link to a cache folder.
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | specification: clocks, resets, pipeline, floorplan, sizes and margins |
 | [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome where requests meet |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, pins, supplies, clocks, resets and scan for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
 | [signoff/pending](signoff/pending) | every open item with its figure |
