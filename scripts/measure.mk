@@ -164,8 +164,8 @@ measure: $(CLOCK_SESSIONS)
 # ----------------------------------------------------------------------------
 
 # Each measurement must fail on its bad layout, with the figures that the
-# case lists as failing or passing. The layouts come from
-# tests/cases/measure_layouts.py.
+# case lists as failing or passing. The layouts are written afresh by
+# tests/cases/measure_layouts.py; the expected figures stay in tests/cases.
 MEASURE_CASES  = $(MEASURE_SCRATCH)/cases
 CLOCK_CASE     = tests/cases/measure_clocks
 HOLD_CASE      = tests/cases/measure_hold
@@ -185,12 +185,13 @@ define expect_failure
 	echo "$(1): failed as planted"
 endef
 
-CASE_JUDGE = --sessions $(MEASURE_CASES) --database $(CLOCK_CASE)/layout.def --modes func --corners TT
+CASE_JUDGE = --sessions $(MEASURE_CASES) --database $(MEASURE_CASES)/measure_clocks/layout.def --modes func --corners TT
 
 measure-bad: PNR_THREADS = $(MEASURE_THREADS)
 measure-bad:
 	@mkdir -p $(MEASURE_CASES)
-	$(call clock_session,$(CLOCK_CASE)/layout.def,func,TT,$(MEASURE_CASES)/clock_tree_func_TT.txt,$(CLOCK_CASE)/constraints.sdc,,$(CLOCK_CASE_INTERFACES))
+	$(MEASURE_PYTHON) tests/cases/measure_layouts.py $(MEASURE_CASES)
+	$(call clock_session,$(MEASURE_CASES)/measure_clocks/layout.def,func,TT,$(MEASURE_CASES)/clock_tree_func_TT.txt,$(CLOCK_CASE)/constraints.sdc,,$(CLOCK_CASE_INTERFACES))
 	$(call expect_failure,clock_skew,$(MEASURE_PYTHON) scripts/clock_skew.py $(CASE_JUDGE) \
 	    --test-clock $(TEST_CLOCK) --skew-clocks $(SKEW_CLOCKS) --skew-limit $(SKEW_LIMIT) \
 	    --port-limit $(PORT_SPREAD) --insertion $(INSERTION) --insertion-corner TT \
@@ -198,15 +199,15 @@ measure-bad:
 	$(call expect_failure,clock_slew,$(MEASURE_PYTHON) scripts/clock_slew.py $(CASE_JUDGE) \
 	    --out $(MEASURE_CASES)/clock_slew.json,$(CLOCK_CASE)/expected_slew)
 	$(call expect_failure,cell_usage,$(MEASURE_PYTHON) scripts/cell_usage.py \
-	    --def $(CELLS_CASE)/layout.def --lef $(TECH_LEF) $(CASE_CELL_LEFS) $(MACRO_LEF) \
+	    --def $(MEASURE_CASES)/measure_cells/layout.def --lef $(TECH_LEF) $(CASE_CELL_LEFS) $(MACRO_LEF) \
 	    --slvt-suffix $(SLVT_SUFFIX) --slvt-limit-pct $(SLVT_LIMIT) \
 	    --out $(MEASURE_CASES)/cell_usage.json,$(CELLS_CASE)/expected)
-	@$(call hold_session,$(HOLD_CASE)/layout.def,$(HOLD_CASE)/constraints.sdc,$(MEASURE_CASES)/hold_cells.txt)
+	@$(call hold_session,$(MEASURE_CASES)/measure_hold/layout.def,$(HOLD_CASE)/constraints.sdc,$(MEASURE_CASES)/hold_cells.txt)
 	@awk -F '\t' '$$1 == "hold" { print $$2, $$5 }' $(MEASURE_CASES)/hold_cells.txt | sort \
 	    | diff - $(HOLD_CASE)/expected_causes \
 	    || { echo "hold_buffers: causes differ from the planted ones"; exit 1; }
 	$(call expect_failure,hold_buffers,$(MEASURE_PYTHON) scripts/hold_buffers.py \
-	    --cells $(MEASURE_CASES)/hold_cells.txt --database $(HOLD_CASE)/layout.def $(HOLD_JUDGE) \
+	    --cells $(MEASURE_CASES)/hold_cells.txt --database $(MEASURE_CASES)/measure_hold/layout.def $(HOLD_JUDGE) \
 	    --out $(MEASURE_CASES)/hold_buffers.json --report $(MEASURE_CASES)/hold_buffers.rpt,$(HOLD_CASE)/expected)
 
 .PHONY: measure-bad

@@ -3,10 +3,10 @@
 # ============================================================================
 
 import os
+import sys
 
 BUFFER = "BUFx2_ASAP7_75t_R"
 FLOP = "SDFHx1_ASAP7_75t_R"
-HERE = os.path.dirname(os.path.abspath(__file__))
 
 
 class Layout:
@@ -36,6 +36,7 @@ class Layout:
                          % (len(self.rows), y, sites))
 
     def write(self, path):
+        os.makedirs(os.path.dirname(path), exist_ok=True)
         lines = ["# Written by tests/cases/measure_layouts.py", "VERSION 5.8 ;",
                  'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN %s ;" % self.name,
                  "UNITS DISTANCE MICRONS 1000 ;",
@@ -104,7 +105,7 @@ def clock_case():
     layout.connect("out0_ready", ("egress_ready", "D"))
     layout.connect("ready_held", ("egress_ready", "QN"), ("egress_output", "D"))
     layout.connect("out0_valid", ("egress_output", "QN"))
-    layout.write(os.path.join(HERE, "measure_clocks", "layout.def"))
+    layout.write(os.path.join(OUT, "measure_clocks", "layout.def"))
 
 
 # ----------------------------------------------------------------------------
@@ -154,7 +155,7 @@ def hold_case():
     layout.cell("read_delay", "HB1xp67_ASAP7_75t_R", 43200, 22410)
     layout.connect("read_value", ("read_side", "QN"), ("read_delay", "A"))
     layout.connect("read_held", ("read_delay", "Y"), ("pointer", "D"))
-    layout.write(os.path.join(HERE, "measure_hold", "layout.def"))
+    layout.write(os.path.join(OUT, "measure_hold", "layout.def"))
 
 
 # ----------------------------------------------------------------------------
@@ -171,10 +172,13 @@ def cells_case():
     masters += ["TAPCELL_ASAP7_75t_R"] * 4 + ["FILLER_ASAP7_75t_R"] * 6
     for index, master in enumerate(masters):
         layout.cell("cell%d" % index, master, 1080 + 1080 * (index % 10), 1080 + 270 * (index // 10))
-    layout.write(os.path.join(HERE, "measure_cells", "layout.def"))
+    layout.write(os.path.join(OUT, "measure_cells", "layout.def"))
 
 
 if __name__ == "__main__":
+    if len(sys.argv) != 2:
+        sys.exit("usage: measure_layouts.py OUTPUT_FOLDER")
+    OUT = sys.argv[1]
     clock_case()
     hold_case()
     cells_case()
