@@ -29,7 +29,7 @@
   "bench": {
     "top": "hvx_tb",
     "files": ["model/hvx_ref_model.sv", "tb/hvx_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
