@@ -184,6 +184,9 @@ CLOCK_INSERTION           = 350
 CLOCK_INSERTION_CLOCKS    = iclk eclk
 CLOCK_INSERTION_TOLERANCE = 8
 CLOCK_PAD_BUFFER          = BUFx4_ASAP7_75t_R
+CLOCK_PAD_TRIM_BUFFERS    = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+                            BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+                            BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 CLOCK_MAX_PADS            = 12
 
 # Port interfaces whose registers are held to their mean arrival

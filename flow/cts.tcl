@@ -124,14 +124,13 @@ estimate_parasitics -placement
 # mux, which leaves the tree's skew and the tclk branch as they are.
 set insertion [require_env CLOCK_INSERTION]
 note $out ""
-note $out [format "%-8s %9s %9s %6s" clock before after pads]
+note $out [format "%-8s %9s %9s %6s  %s" clock before after pads "last pad"]
 foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
     set sinks   [clock_sinks $clock]
     set mux_pin [lindex [dict get $root_muxes $clock] 1]
     set before  [lindex [arrival_spread $sinks typical] 1]
     set pads    0
     while {[lindex [arrival_spread $sinks typical] 1] < $insertion - [require_env CLOCK_INSERTION_TOLERANCE]} {
-        set short [expr {$insertion - [lindex [arrival_spread $sinks typical] 1]}]
         set pad [insert_buffer -buffer_cell [require_env CLOCK_PAD_BUFFER] -load_pins [get_pins $mux_pin] \
             -location [location_um [$block findITerm $mux_pin]] \
             -buffer_name ${clock}_insertion_pad -net_name ${clock}_insertion_pad]
@@ -143,19 +142,27 @@ foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
         }
     }
 
-    # A pad is about 22 ps, so the last one stays only if it leaves the
-    # mean nearer the target than it was.
-    if {$pads > 0 && [lindex [arrival_spread $sinks typical] 1] - $insertion > $short} {
-        set pad_name [get_full_name $pad]
-        if {[$block findInst $pad_name] eq "NULL"} {
-            error "no pad instance $pad_name to take back"
-        }
+    # A whole pad is about 22 ps, so the last one is sized to leave the mean
+    # nearest the target. The sizes span about 7 ps in this place.
+    set last_cell [require_env CLOCK_PAD_BUFFER]
+    if {$pads > 0} {
         unset_dont_touch $pad
-        remove_buffers $pad_name
+        set best_miss ""
+        foreach cell [require_env CLOCK_PAD_TRIM_BUFFERS] {
+            replace_cell $pad $cell
+            estimate_parasitics -placement
+            set miss [expr {abs([lindex [arrival_spread $sinks typical] 1] - $insertion)}]
+            if {$best_miss eq "" || $miss < $best_miss} {
+                set best_miss $miss
+                set last_cell  $cell
+            }
+        }
+        replace_cell $pad $last_cell
+        set_dont_touch $pad
         estimate_parasitics -placement
-        incr pads -1
     }
-    note $out [format "%-8s %9.1f %9.1f %6d" $clock $before [lindex [arrival_spread $sinks typical] 1] $pads]
+    note $out [format "%-8s %9.1f %9.1f %6d  %s" $clock $before [lindex [arrival_spread $sinks typical] 1] \
+        $pads $last_cell]
 }
 
 # ----------------------------------------------------------------------------

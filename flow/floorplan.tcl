@@ -526,6 +526,20 @@ foreach macro $macros {
     $macro setPlacementStatus PLACED
     $macro setLocation [expr {$macro_x + $shift}] $macro_y
     $macro setPlacementStatus FIRM
+
+    # The access track over the macro is blocked. The macro's M4 supply
+    # stripes start 24 nm inside its pin edge and cover many pins' rows, so
+    # a via dropped from that track laps a stripe and shorts the pin.
+    set access_layer [$tech findLayer [require_env MACRO_ACCESS_LAYER]]
+    set macro_box    [$macro getBBox]
+    set inner_track  [expr {$pin_x + $shift + $half}]
+    if {[$macro_box xCenter] < $pin_x + $shift} {
+        set inner_track [expr {$pin_x + $shift - $half}]
+    }
+    set track_width  [$access_layer getWidth]
+    odb::dbObstruction_create $block $access_layer \
+        [expr {$inner_track - $track_width / 2}] [$macro_box yMin] \
+        [expr {$inner_track + $track_width / 2}] [$macro_box yMax]
 }
 
 # Orientation check
