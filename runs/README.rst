@@ -26,9 +26,9 @@ the capacity kept for the detailed router as its overflow. The two rows
 drafts ran from working sources ahead of 2d18b27 and show the flow's own
 extracted timing. The runs from 2d18b27 on show sign-off's timing (slowest
 setup and least hold over both modes and all corners) and area, except
-rows-8f43cdf, which had no sign-off run, and trim-1559c51, which shows the
-flow's own extracted timing because its layout could not be extracted for
-sign-off. The sign-off subset is slack,
+rows-8f43cdf, which had no sign-off run, and trim-1559c51 and its rerun
+trim-rerun, which show the flow's own extracted timing because their layouts
+could not be extracted for sign-off. The sign-off subset is slack,
 electrical, clocks, routing, placement, macros and grid. DRC is the count of
 router markers. The runs up to rows-7117b59 placed the netlist synthesized
 before commit 3c678a8 (29,366 cells), because the floorplan did not yet
@@ -113,6 +113,16 @@ the RTL of its commit (28,736 cells).
 |                 | and the | route,     |          |          |          |          |       |           |
 |                 | trim    | failed     |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| trim-rerun      | 8631365 | detailed   | +66.4    | 0        | +6.8     | 0        | 9     | not kept  |
+|                 | without | route,     |          |          |          |          |       |           |
+|                 | its     | failed     |          |          |          |          |       |           |
+|                 | floor-  |            |          |          |          |          |       |           |
+|                 | plan    |            |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| trim-8631365    | 8631365 | final,     | +71.2    | 0        | +6.7     | 0        | 0     | 7,296.1   |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | subset     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -138,4 +148,9 @@ Each run that decided something has a short record, listed below by title.
 +------------------------------------+------------------------------------------------+
 | Trim of the last insertion pad     | not kept, since the layout left 9 router       |
 |                                    | markers, and iclk insertion stays at 358.2 ps  |
++------------------------------------+------------------------------------------------+
+| Bank pin access and the last       | the M5 track over each bank's pin edge is      |
+| insertion pad                      | blocked and the last pad is sized, so the      |
+|                                    | router leaves 0 markers and iclk insertion     |
+|                                    | reads 353.1 ps                                 |
 +------------------------------------+------------------------------------------------+
