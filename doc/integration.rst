@@ -54,17 +54,16 @@ allows.
 
 The supplies VDD and VSS are pins on the M9 straps of the block's mesh
 (1.6 um wide at a pitch of 10.8 um). The chip's M9 grid must meet these
-straps. The block's static drop at its workload is 1.47% on VSS and 1.10%
-on VDD in the recording run of the sign-off of the macro rows layout, so
-the chip's own drop above the block must stay within the remaining 1.5% of
-the 3% budget.
+straps. The block's static drop at its workload is 1.46% on VSS and 1.10%
+on VDD in run signoff-3a778df, so the chip's own drop above the block must
+stay within the remaining 1.5% of the 3% budget.
 
 
 3 Clocks and resets
 ===================
 
 ``iclk`` and ``eclk`` enter at the west and east edges, and their trees
-inside the block have an insertion delay of 358.2 ps and 350.3 ps at TT.
+inside the block have an insertion delay of 353.1 ps and 349.0 ps at TT.
 The two clocks must come from one PLL and arrive within 40 ps of each other
 at the pins, since every path between them is timed as a related-clock
 path with 70 ps of setup and 48 ps of hold uncertainty. ``rclk`` is

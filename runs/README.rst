@@ -123,6 +123,11 @@ the RTL of its commit (28,736 cells).
 |                 |         | sign-off   |          |          |          |          |       |           |
 |                 |         | subset     |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-3a778df | 8631365 | full       | +71.2    | 0        | +6.7     | 0        | 0     | 7,296.1   |
+|                 |         | sign-off,  |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | recorded   |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -143,8 +148,9 @@ Each run that decided something has a short record, listed below by title.
 |                                    | region, crossbar in the spine, port nets held  |
 |                                    | from repair on, functional ECO last            |
 +------------------------------------+------------------------------------------------+
-| Sign-off of the macro rows layout  | the layout of rows-a4adc7e passes sign-off;    |
-|                                    | iclk insertion delay stays open at 358.2 ps    |
+| Sign-off of the macro rows layout  | the rows layout passes sign-off, last in run   |
+|                                    | signoff-3a778df; iclk insertion stays open at  |
+|                                    | 353.1 ps                                       |
 +------------------------------------+------------------------------------------------+
 | Trim of the last insertion pad     | not kept, since the layout left 9 router       |
 |                                    | markers, and iclk insertion stays at 358.2 ps  |
