@@ -43,7 +43,7 @@ standard cells with 5,448 um2 of cell area, and the eight macros add
 2,201.5 um2. The planned size is corrected to about 29,400 standard cells
 and eight macros. Nothing was added or removed to reach a size. The frozen
 RTL of section 11 synthesizes to 28,736 standard cells (run
-signoff-a4adc7e).
+signoff-3a778df).
 
 
 2 Clocks and modes
@@ -464,7 +464,7 @@ of a chain inverts. The shift simulation accounts for it.
 
 Synthesis at a depth of 32 holds 11,879 flops (record "Stage depth and the
 synthesis size"), which gives chains of about 740 flops. The final netlist
-holds 11,977 scan flops in chains of 748 or 749 (run signoff-a4adc7e).
+holds 11,977 scan flops in chains of 748 or 749 (run signoff-3a778df).
 Chains 9 and 14 cross between clock domains, each through one lockup latch.
 
 
@@ -538,10 +538,17 @@ in the south row at the closed end.
 The macros block M1 to M4, and only M5 to M7 carry signals over them. The
 write data, pointers and issued counts reach the channel through its open
 end, and the pick output leaves the same way toward the output registers on
-the east edge. In the final layout 1,235 routed nets pass over the macros,
-and global routing ends without overflow (run signoff-a4adc7e). The
-floorplan script finds the macros by query and places them, and the CI
-floorplan check requires bank-0 macros at MY and bank-1 macros at R0.
+the east edge. In the layout of run rows-a4adc7e 1,235 routed nets pass
+over the macros, and global routing ends without overflow. The final layout
+of run signoff-3a778df keeps that floorplan, and its router leaves no
+marker. The floorplan script finds the macros by query and places them, and
+the CI floorplan check requires bank-0 macros at MY and bank-1 macros at R0.
+
+The floorplan also blocks M5 over the first track inside each bank's pin
+edge, over the macro's full height. A via dropped from that track laps the
+end of the macro's M4 supply stripe beside the pin and shorts the two
+(record "Bank pin access and the last insertion pad"). The pins are
+reached along M4 or from the track over the halo.
 
 8.3 Pins and power grid
 -----------------------
@@ -569,29 +576,29 @@ includes it) stay estimates.
 -----------
 
 The targets are listed below with the check that measures each and its
-result in run signoff-a4adc7e, the full sign-off run of the layout built
-from commit a4adc7e. The IR drop comes from the repeat of that run which
-recorded its figures (section 10.4).
+result in run signoff-3a778df. That run is the full sign-off run of the
+layout built from commit 8631365, and it recorded its figures (section
+10.4).
 
 ==============================  ==================================  ========================  ==============================================
 Target                          Limit                               Measured by               Result
 ==============================  ==================================  ========================  ==============================================
 Setup and hold                  SS 0.63 V 100 C, hold also at TT    sign-off                  met in both modes at every corner, worst setup
-                                and FF, both modes                                            +8.2 ps (func, SS), worst hold +7.9 ps (FF),
-                                                                                              paths through the macro are estimates
-Skew within ``iclk``, ``eclk``  80 ps among flops, every corner     own script                ``iclk`` 31.9 ps, ``eclk`` 48.0 ps, both worst
+                                and FF, both modes                                            +71.2 ps (func, SS), worst hold +6.7 ps (shift,
+                                                                                              SS), paths through the macro are estimates
+Skew within ``iclk``, ``eclk``  80 ps among flops, every corner     own script                ``iclk`` 31.9 ps, ``eclk`` 49.7 ps, both worst
                                                                                               at func SS
 Port registers                  within 25 ps of their interface's   sign-off clocks check,    20.4 ps worst (ingress pipe 1, func SS), the
                                 mean, every corner                  own script                clocks check passes its 16 items
-Insertion delay                 350 ps, typical corner              own script                ``iclk`` 358.2 ps, 8.2 ps above and listed as
-                                                                                              pending, ``eclk`` 350.3 ps, 0.3 ps above
-Hold buffers and delay cells    under 8% of standard-cell area      own report by cause       5.47% (4,706 cells, 399.8 um2 of 7,311.5 um2),
-                                                                                              of which cross-domain 1.15%, macro pin 3.32%,
-                                                                                              scan 0.56% and other 0.43%
-Idle over full-load power       at most 14%                         own report                9.8% (idle 1.840 mW, full load 18.762 mW,
+Insertion delay                 350 ps, typical corner              own script                ``iclk`` 353.1 ps, 3.1 ps above and listed as
+                                                                                              pending, ``eclk`` 349.0 ps, 1.0 ps below
+Hold buffers and delay cells    under 8% of standard-cell area      own report by cause       5.25% (4,481 cells, 382.8 um2 of 7,296.1 um2),
+                                                                                              of which cross-domain 1.12%, macro pin 3.31%,
+                                                                                              scan 0.51% and other 0.31%
+Idle over full-load power       at most 14%                         own report                9.8% (idle 1.840 mW, full load 18.727 mW,
                                                                                               standard cells at TT)
-SLVT cells                      at most 32%                         own script                0% (none of 38,505 standard cells)
-Static IR drop                  3% per rail                         sign-off                  1.47% on VSS, 1.10% on VDD (estimate, each
+SLVT cells                      at most 32%                         own script                0% (none of 38,314 standard cells)
+Static IR drop                  3% per rail                         sign-off                  1.46% on VSS, 1.10% on VDD (estimate, each
                                                                                               macro counted at 1.5 mW)
 Scan chains                     16                                  own script, shift         16 chains of 748 or 749 flops shift correctly
                                                                     simulation                on the final netlist
@@ -599,27 +606,38 @@ Uncontended latency             at most 10 cycles                   testbench la
 Sustained throughput            at least 3.6 vectors a cycle        testbench workload run    3.773 vectors a cycle
 ==============================  ==================================  ========================  ==============================================
 
-The slack of run signoff-a4adc7e is given below by mode and corner. It is
+The slack of run signoff-3a778df is given below by mode and corner. It is
 timed on extracted parasitics with 5% OCV. Paths to and from the macro pins
 rest on the typical-only model and are estimates.
 
 =====  ======  ==========  ========
 Mode   Corner  Setup       Hold
 =====  ======  ==========  ========
-func   SS      +8.2 ps     +22.1 ps
-func   TT      +194.8 ps   +14.6 ps
-func   FF      +256.6 ps   +7.9 ps
-shift  SS      +823.4 ps   +22.1 ps
-shift  TT      +863.7 ps   +14.6 ps
-shift  FF      +886.5 ps   +7.9 ps
+func   SS      +71.2 ps    +22.5 ps
+func   TT      +193.2 ps   +15.0 ps
+func   FF      +256.8 ps   +6.9 ps
+shift  SS      +826.4 ps   +6.7 ps
+shift  TT      +865.9 ps   +7.8 ps
+shift  FF      +888.2 ps   +6.9 ps
 =====  ======  ==========  ========
 
-The worst setup path runs from ``scan_in[14]``, which the functional mode
-bounds at one period. The next worst path, from ``out1_ready`` to the
-clock gate of its skid buffer, has +72 ps. The ``iclk`` insertion delay
-stays listed as pending. The padding ahead of the ``iclk`` root mux moves
-in steps of one buffer, and taking the last step back leaves a larger
-shortfall than the 8.2 ps kept.
+The worst setup path runs from the ``out1_ready`` pin to the enable of the
+skid buffer's clock gate in the merge of destination 1. It is a port path
+with the budget of section 9.7, and it holds +71.2 ps at SS. The paths from
+the scan inputs, which the functional mode bounds at one period, have more.
+The least hold slack, +6.7 ps in shift mode at SS, lies on the read data of
+the register bridge.
+
+The ``iclk`` insertion delay is 353.1 ps at TT, 3.1 ps above 350 ps, and
+stays listed as pending after three attempts. The pads ahead of the root
+mux first came in whole buffers, and the fourth pad was kept at 358.2 ps,
+since taking it back leaves about 333 ps. Sizing the last pad among nine
+buffers then met 350 ps at the tree stage, but the router left faults at
+pins of bank 1 (record "Trim of the last insertion pad"). With the M5 track
+over each pin edge blocked (section 8.2), the sized pad gives 349.6 ps at
+the tree stage, 353.1 ps routed and no router marker (record "Bank pin
+access and the last insertion pad"). The routed tree thus comes about
+3.5 ps above the tree stage's figure. ``eclk`` reads 349.0 ps.
 
 9.2 Core area
 -------------
@@ -642,7 +660,7 @@ Width and height (estimate)              113 um x 147 um
 The macro area of 2,201.5 um2 in section 1 is the area that synthesis
 reports for the macros. The floorplan counts the 2,247 um2 that they cover.
 
-The final outline and utilization are given below (run signoff-a4adc7e).
+The final outline and utilization are given below (run signoff-3a778df).
 Utilization counts the standard cells and the macros over the core. The
 core is 1.301 times as tall as wide. The outline is fixed from RTL freeze
 on (section 11).
@@ -654,12 +672,12 @@ Die                                      113.184 um x 146.610 um (16,594 um2)
 Core                                     111.024 um x 144.450 um (16,037 um2)
 Utilization at the floorplan             53.7%
 Utilization after placement              55.3%
-Utilization routed                       59.6%
+Utilization routed                       59.5%
 Channel, bank edge to bank edge          24.73 um
 =======================================  ======================================
 
 The routed figure holds the clock tree, the hold cells and the repair
-buffers, 7,311.5 um2 of standard cells in all.
+buffers, 7,296.1 um2 of standard cells in all.
 
 9.3 Channel and macro rows
 --------------------------
@@ -737,7 +755,7 @@ corner. The write and read-address registers stand at the macro pins, so
 their hold cells add little to the setup path. About 160 um2 stay in reserve
 below the limit.
 
-The final layout uses 5.47% (section 9.1). The macro pins take more than
+The final layout uses 5.25% (section 9.1). The macro pins take more than
 planned and the scan hops less, and the macro pins' share is an estimate,
 since it rests on the typical-only hold time.
 
@@ -859,21 +877,22 @@ decided in writing the models.
 ------------
 
 The results are listed below with the run that made each. Run
-signoff-a4adc7e is the full sign-off run of the layout built from commit
-a4adc7e, with the project's own scripts after it. The sign-off command was
-then run once more on the same sources to record its figures, and that
-repeat is named below as the recording run.
+signoff-3a778df is the full sign-off run of the layout built from commit
+8631365, with the project's own scripts after it. It is the sign-off of
+record. It replaces run signoff-a4adc7e and its recording repeat
+signoff-a4adc7e-record, whose layout left the ``iclk`` insertion delay at
+358.2 ps and which stay in the table of runs as history.
 
 ===============================  ====================================  =====================================
 Check                            Run                                   Result
 ===============================  ====================================  =====================================
-Testbench on the RTL             signoff-a4adc7e, bench, twelve runs   every run passes
-Sustained throughput             signoff-a4adc7e, bench run workload   3,773 vectors per kilocycle
-Uncontended latency              signoff-a4adc7e, bench run latency    8 cycles
-Coverage                         signoff-a4adc7e, coverage             100% of lines and of branches
+Testbench on the RTL             signoff-3a778df, bench, twelve runs   every run passes
+Sustained throughput             signoff-3a778df, bench run workload   3,773 vectors per kilocycle
+Uncontended latency              signoff-3a778df, bench run latency    8 cycles
+Coverage                         signoff-3a778df, coverage             100% of lines and of branches
 Mutants                          sign-off mutants before the later     26 of 30 killed, 18 of 20 on
                                  testbench cases                       control, check passed
-Mutants                          signoff-a4adc7e, mutants, seed 1      27 of 30 killed, 19 of 20 on
+Mutants                          signoff-3a778df, mutants, seed 1      27 of 30 killed, 19 of 20 on
                                                                        control, check passed
 Mutants                          sign-off mutants, seed 2, same RTL    29 of 30 killed, 19 of 20 on
                                                                        control, check passed
@@ -882,19 +901,16 @@ Pipeline model                   make model, two threads               1,459,576
 Seeded model faults              make model                            each of the four is caught
 Four-state reset check           synthesized netlist before the        ``out<p>_source`` unknown after
                                  source field was reset                reset
-Four-state reset check           signoff-a4adc7e, final netlist        passes, no control output unknown
+Four-state reset check           signoff-3a778df, final netlist        passes, no control output unknown
                                                                        in 1,334 samples (192 vectors,
                                                                        6 register accesses)
-Scan shift simulation            signoff-a4adc7e, final netlist        16 chains and 11,977 flops pass
-Testbench on netlists            signoff-a4adc7e, gatesim              24 items pass on the synthesized
+Scan shift simulation            signoff-3a778df, final netlist        16 chains and 11,977 flops pass
+Testbench on netlists            signoff-3a778df, gatesim              24 items pass on the synthesized
                                                                        and the final netlist
-Layout targets of section 9.1    signoff-a4adc7e, routed database      every target met except the
+Layout targets of section 9.1    signoff-3a778df, routed database      every target met except the
                                                                        ``iclk`` insertion delay
-Sign-off command                 signoff-a4adc7e                       28 checks pass, ``record`` fails
-                                                                       because the run table of sign-off
-                                                                       did not exist yet
-Sign-off command                 recording run, same sources           every check that applies passes,
-                                                                       verdict PASS, the figures recorded
+Sign-off command                 signoff-3a778df                       28 checks pass, verdict PASS, the
+                                                                       figures recorded
 ===============================  ====================================  =====================================
 
 The seeded model faults are occupancy counted from the write pointer,
@@ -915,10 +931,10 @@ stager's root gate.
 
 Five checks of the sign-off command do not apply to this block and were not
 run (frozen, rebuilt, levels and faults, and antenna, for which the kit has
-no rules). The recording run was not followed by the project's own scripts,
-whose results are those of run signoff-a4adc7e. The ``iclk`` insertion
-delay stays listed as pending, and the block is not signed off while it is
-open.
+no rules). The run renewed sign-off's run table, so its ``record`` check
+wrote the run's 15 figures there and compared none. The ``iclk``
+insertion delay stays listed as pending (section 9.1), and the block is not
+signed off while it is open.
 
 
 11 RTL freeze
@@ -927,7 +943,8 @@ open.
 The RTL is frozen at commit ba81d1d, its last change, with ``STAGE_DEPTH``
 at 32 by the sizing rule of section 1. The outline frozen with it is a die
 of 113.184 um x 146.610 um around a core of 111.024 um x 144.450 um, which
-gives 53.7% utilization at the floorplan (section 9.2).
+gives 53.7% utilization at the floorplan (section 9.2). The final layout
+of run signoff-3a778df keeps that outline.
 
 From freeze on, coverage is among the checks run on every change. A change
 of the RTL needs a reason from a report, a review or a failing test.
