@@ -89,3 +89,8 @@ min = 3600
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: die 113.184 x 146.610 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16594
