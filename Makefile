@@ -23,6 +23,7 @@ include tools/tools.mk
 include flow/config.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/measure.mk

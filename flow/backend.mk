@@ -174,17 +174,4 @@ $(LAYOUT_IMAGE): $(FINAL_ODB) flow/image.tcl
 $(LAYOUT_IMAGE_SMALL): $(LAYOUT_IMAGE)
 	convert $< -resize $(LAYOUT_SMALL_WIDTH)x -colors 128 -strip PNG8:$@
 
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-HANDOFF_DIR = $(BUILD)/handoff
-
-handoff: final
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_final.v $(HANDOFF_DIR)/
-	cp $(FINAL_VIEWS) $(FINAL_VIEWS:.lib=.spef) $(HANDOFF_DIR)/
-	cp constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
-
-.PHONY: cts repair route eco final handoff signoff-slack layout-image
+.PHONY: cts repair route eco final signoff-slack layout-image
