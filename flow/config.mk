@@ -97,10 +97,10 @@ PLACE_SITE               = asap7sc7p5t
 # sequential and clock cell, which only synthesis and scan put in
 PLACE_DONT_USE           = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG* FAx1_*
 
-# Outline
-CORE_UTILIZATION         = 54
-CORE_ASPECT              = 1.3
-CORE_MARGIN              = 1.08
+# Outline (um), fixed at RTL freeze: 54% utilization and a core 1.3 times
+# as tall as wide for the netlist of that commit
+DIE_AREA                 = 0 0 113.184 146.610
+CORE_AREA                = 1.08 1.08 112.104 145.530
 
 # Macro rows
 # Destination and bank come from the bank macro's instance path. In the
@@ -150,7 +150,10 @@ SCAN_PORT_BUFFER         = BUFx2_ASAP7_75t_R
 SCAN_DOMAIN_CLOCKS       = eclk iclk rclk
 SYNC_INSTANCE_PATTERN    = *_sync
 
-# Floorplan check
+# Floorplan check: the netlist fits the outline while its utilization at
+# the floorplan stays within the tolerance of the planned figure
+CORE_UTILIZATION            = 54
+CORE_ASPECT                 = 1.3
 CHECK_UTILIZATION_TOLERANCE = 1.0
 CHECK_TOP_SIGNAL_LAYER      = M7
 

@@ -73,11 +73,7 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-set utilization [expr {[require_env CORE_UTILIZATION] / 100.0}]
-set aspect      [require_env CORE_ASPECT]
-set margin      [require_env CORE_MARGIN]
-set site_name   [require_env PLACE_SITE]
-
+set site_name [require_env PLACE_SITE]
 set site NULL
 foreach lib [$db getLibs] {
     set found [$lib findSite $site_name]
@@ -89,43 +85,42 @@ foreach lib [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# Core width in whole sites and height in whole rows, rounded up. Taps
-# come on top of the cells: an end cap at each end of the row pieces (up to
-# four pieces beside the macro rows) and one tap per two tap distances,
-# since the taps of alternate rows are staggered.
-set tap_master   [$db findMaster [require_env TAP_CELL]]
-set tap_area     [expr {[um [$tap_master getWidth]] * [um [$tap_master getHeight]]}]
-set tap_distance [require_env TAP_DISTANCE]
-set core_width   0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set rows        [expr {$aspect * $core_width / $row_height}]
-    set taps        [expr {$rows * (6 + $core_width / (2 * $tap_distance))}]
-    set core_area   [expr {($cell_area + $taps * $tap_area + $macro_area) / $utilization}]
-    set core_width  [expr {sqrt($core_area / $aspect)}]
+# The outline was fixed at RTL freeze, so a netlist change moves the
+# utilization and never the die.
+lassign [require_env DIE_AREA]  die_lx  die_ly  die_ux  die_uy
+lassign [require_env CORE_AREA] core_lx core_ly core_ux core_uy
+set core_width  [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+foreach {name length pitch} [list "core width" $core_width $site_width "core height" $core_height $row_height] {
+    set steps [expr {$length / $pitch}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        error "$name $length um is not a whole number of $pitch um steps"
+    }
 }
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
-
-set core_lx $margin
-set core_ly $margin
-set core_ux [expr {$margin + $core_width}]
-set core_uy [expr {$margin + $core_height}]
 
 initialize_floorplan \
-    -die_area  [list 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]] \
+    -die_area  [list $die_lx $die_ly $die_ux $die_uy] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy] \
     -site      $site_name
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set_routing_layers -signal [require_env SIGNAL_LAYERS] -clock [require_env CLOCK_LAYERS]
 
+# Taps come on top of the cells: an end cap at each end of the row pieces
+# (up to four pieces beside the macro rows) and one tap per two tap
+# distances, since the taps of alternate rows are staggered.
+set tap_master   [$db findMaster [require_env TAP_CELL]]
+set tap_area     [expr {[um [$tap_master getWidth]] * [um [$tap_master getHeight]]}]
+set tap_distance [require_env TAP_DISTANCE]
+set taps         [expr {$core_height / $row_height * (6 + $core_width / (2 * $tap_distance))}]
+set utilization  [expr {100.0 * ($cell_area + $taps * $tap_area + $macro_area) / ($core_width * $core_height)}]
+
 note [format "%-28s %10.2f um2" "standard cells (scan, ties)" $cell_area]
 note [format "%-28s %10.0f" "taps, estimated" $taps]
 note [format "%-28s %10.2f um2" "macros" $macro_area]
 note [format "%-28s %10.3f x %.3f um" "core" $core_width $core_height]
-note [format "%-28s %10.3f x %.3f um" "die" [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]]
-note [format "%-28s %10.1f %%" "utilization, estimated" \
-    [expr {100.0 * ($cell_area + $taps * $tap_area + $macro_area) / ($core_width * $core_height)}]]
+note [format "%-28s %10.3f x %.3f um" "die" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
+note [format "%-28s %10.1f %%" "utilization, estimated" $utilization]
 
 # ----------------------------------------------------------------------------
 # Tie cells
@@ -623,7 +618,6 @@ tapcell \
 # pins run in port order from north to south.
 set edge_layer_h  [require_env PIN_LAYER_SIDE]
 set edge_layer_v  [require_env PIN_LAYER_SOUTH]
-set die_ux        [expr {$core_ux + $margin}]
 
 proc track_grid {layer_name direction} {
     set layer [$::tech findLayer $layer_name]

@@ -30,7 +30,7 @@ PLACE_SDC_FILES  = $(PLACE_SDC) $(wildcard $(dir $(PLACE_SDC))*.sdc)
 # placement setting does not redo the floorplan.
 COMMON_SETTINGS    = DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO MACRO_LEF \
                      SLOW_LIB_FILES PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
-FLOORPLAN_SETTINGS = PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN \
+FLOORPLAN_SETTINGS = PLACE_SITE DIE_AREA CORE_AREA \
                      MACRO_SLOT_REGEXP MACRO_HALO_X MACRO_HALO_Y MACRO_BACK_GAP \
                      MACRO_ACCESS_LAYER ROW_MIN_WIDTH \
                      CHANNEL_DENSITY CHANNEL_CELLS EAST_CELLS HOLD_CELL \
@@ -120,6 +120,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PLACE_ODB)
 
 CHECK_SETTINGS = TECH_LEF CELL_LEFS MACRO MACRO_LEF MACRO_SLOT_REGEXP \
                  MACRO_HALO_X MACRO_HALO_Y SOUTH_STRIP CORE_UTILIZATION CORE_ASPECT \
+                 DIE_AREA CORE_AREA \
                  CHECK_UTILIZATION_TOLERANCE CHECK_TOP_SIGNAL_LAYER \
                  SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_ENABLE_PORT
 CHECK_ENV      = env $(call settings,$(CHECK_SETTINGS))
@@ -149,7 +150,24 @@ floorplan-check-bad:
 	done; \
 	echo "floorplan-check-bad: every planted fault failed the check"
 
-.PHONY: floorplan-check floorplan-check-bad
+# A netlist grown past the fixed outline must fail on its utilization. It
+# is synthesized with a deeper staging buffer and laid out in a folder of
+# its own.
+OVERFULL_BUILD      = build/overfull
+OVERFULL_PARAMETERS = STAGE_DEPTH=40
+
+floorplan-check-overfull:
+	@$(MAKE) --no-print-directory BUILD=$(OVERFULL_BUILD) SYNTH_PARAMETERS='$(OVERFULL_PARAMETERS)' place
+	@mkdir -p $(OVERFULL_BUILD)/check
+	@$(MAKE) --no-print-directory BUILD=$(OVERFULL_BUILD) SYNTH_PARAMETERS='$(OVERFULL_PARAMETERS)' \
+	    floorplan-check > $(OVERFULL_BUILD)/check/overfull.log 2>&1; \
+	status=$$?; cat $(OVERFULL_BUILD)/check/overfull.log; \
+	if [ $$status -eq 0 ]; then echo "floorplan-check-overfull: the check passed a netlist that does not fit"; exit 1; fi; \
+	grep -q "^FAIL  utilization " $(OVERFULL_BUILD)/check/overfull.log || \
+	    { echo "floorplan-check-overfull: the check failed without judging the utilization"; exit 1; }; \
+	echo "floorplan-check-overfull: the grown netlist failed on its utilization"
+
+.PHONY: floorplan-check floorplan-check-bad floorplan-check-overfull
 
 # ----------------------------------------------------------------------------
 # Picture

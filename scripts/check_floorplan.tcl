@@ -98,7 +98,7 @@ set start_utilization [expr {100.0 * [floorplan_area [setting CHECK_FLOORPLAN_DE
 set target    [setting CORE_UTILIZATION]
 set tolerance [setting CHECK_UTILIZATION_TOLERANCE]
 result [expr {abs($start_utilization - $target) <= $tolerance}] utilization \
-    [format "%.1f%% at the floorplan, target %s%% +- %s" $start_utilization $target $tolerance]
+    [format "%.1f%% of the fixed outline at the floorplan, target %s%% +- %s" $start_utilization $target $tolerance]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -116,9 +116,16 @@ set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 set die     [$block getDieArea]
 set aspect  [expr {($core_uy - $core_ly) / ($core_ux - $core_lx)}]
-result [expr {abs($aspect - [setting CORE_ASPECT]) <= 0.01}] outline \
-    [format "core %.3f x %.3f um, height over width %.3f" \
-        [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $aspect]
+set outline_match 1
+foreach actual [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] $core_lx $core_ly $core_ux $core_uy] \
+        planned [concat [setting DIE_AREA] [setting CORE_AREA]] {
+    if {abs($actual - $planned) > 0.001} {
+        set outline_match 0
+    }
+}
+result [expr {$outline_match && abs($aspect - [setting CORE_ASPECT]) <= 0.01}] outline \
+    [format "die %.3f x %.3f um, core %.3f x %.3f um, height over width %.3f" \
+        [um [$die dx]] [um [$die dy]] [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $aspect]
 
 # ----------------------------------------------------------------------------
 # Macros
