@@ -10,6 +10,7 @@ CTS_ODB         = $(CTS_DIR)/$(DESIGN)_cts.odb
 REPAIR_FUNC_ODB = $(CTS_DIR)/$(DESIGN)_repair_func.odb
 REPAIR_ODB      = $(CTS_DIR)/$(DESIGN)_repair_shift.odb
 ROUTE_ODB       = $(ROUTE_DIR)/$(DESIGN)_route.odb
+INSERTION_ODB   = $(ROUTE_DIR)/$(DESIGN)_insertion.odb
 ECO_SHIFT_ODB   = $(ROUTE_DIR)/$(DESIGN)_eco_shift.odb
 ECO_ODB         = $(ROUTE_DIR)/$(DESIGN)_eco_func.odb
 FINAL_ODB       = $(FINAL_DIR)/$(DESIGN)_final.odb
@@ -53,6 +54,9 @@ BACKEND_ENV = TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
               CLOCK_PAD_BUFFER='$(CLOCK_PAD_BUFFER)' \
               CLOCK_PAD_TRIM_BUFFERS='$(strip $(CLOCK_PAD_TRIM_BUFFERS))' \
               CLOCK_MAX_PADS='$(CLOCK_MAX_PADS)' \
+              CLOCK_INSERTION_LEAST='$(CLOCK_INSERTION_LEAST)' \
+              CLOCK_TRIM_MAX_SWAPS='$(CLOCK_TRIM_MAX_SWAPS)' \
+              CLOCK_TRIM_ROUNDS='$(CLOCK_TRIM_ROUNDS)' \
               PORT_GROUPS='$(strip $(PORT_GROUPS))' \
               MACRO_CLOCK_PINS='$(MACRO_CLOCK_PINS)' \
               MACRO_CLOCK_GATE='$(MACRO_CLOCK_GATE)' \
@@ -96,6 +100,7 @@ backend_stamp = $(call content_stamp,$(1) $(BACKEND_SCRIPTS) $(BACKEND_SDC) $(2)
 cts:    $(CTS_ODB)
 repair: $(REPAIR_ODB)
 route:  $(ROUTE_ODB)
+insertion: $(INSERTION_ODB)
 eco:    $(ECO_ODB)
 final:  $(FINAL_DEF) $(FINAL_GDS) $(FINAL_VIEWS)
 
@@ -123,14 +128,22 @@ $(STAMPS)/route.sha: $(REPAIR_ODB) FORCE | $(STAMPS)
 $(ROUTE_ODB): $(STAMPS)/route.sha
 	$(call layout_stage,flow/route.tcl,$(REPAIR_ODB),$(ROUTE_DIR),$(DESIGN)_route,$(BACKEND_ENV))
 
+# The pads are trimmed on the routed trees, ahead of the ECO, which then
+# mends any path that the moved clock arrival costs.
+$(STAMPS)/insertion.sha: $(ROUTE_ODB) FORCE | $(STAMPS)
+	$(call backend_stamp,$(ROUTE_ODB),flow/insertion.tcl $(ROUTE_HOOK))
+
+$(INSERTION_ODB): $(STAMPS)/insertion.sha
+	$(call layout_stage,flow/insertion.tcl,$(ROUTE_ODB),$(ROUTE_DIR),$(DESIGN)_insertion,$(BACKEND_ENV))
+
 # The functional ECO comes last. Shift hold buffers on a scan input once
 # ran past the functional bound of that port, which only a functional
 # session sees, and its setup repair then shortens them.
-$(STAMPS)/eco_shift.sha: $(ROUTE_ODB) FORCE | $(STAMPS)
-	$(call backend_stamp,$(ROUTE_ODB),flow/eco.tcl $(ROUTE_HOOK))
+$(STAMPS)/eco_shift.sha: $(INSERTION_ODB) FORCE | $(STAMPS)
+	$(call backend_stamp,$(INSERTION_ODB),flow/eco.tcl $(ROUTE_HOOK))
 
 $(ECO_SHIFT_ODB): $(STAMPS)/eco_shift.sha
-	$(call layout_stage,flow/eco.tcl,$(ROUTE_ODB),$(ROUTE_DIR),$(DESIGN)_eco_shift,$(BACKEND_ENV) ECO_MODE=shift)
+	$(call layout_stage,flow/eco.tcl,$(INSERTION_ODB),$(ROUTE_DIR),$(DESIGN)_eco_shift,$(BACKEND_ENV) ECO_MODE=shift)
 
 $(STAMPS)/eco_func.sha: $(ECO_SHIFT_ODB) FORCE | $(STAMPS)
 	$(call backend_stamp,$(ECO_SHIFT_ODB),flow/eco.tcl $(ROUTE_HOOK))
@@ -174,4 +187,4 @@ $(LAYOUT_IMAGE): $(FINAL_ODB) flow/image.tcl
 $(LAYOUT_IMAGE_SMALL): $(LAYOUT_IMAGE)
 	convert $< -resize $(LAYOUT_SMALL_WIDTH)x -colors 128 -strip PNG8:$@
 
-.PHONY: cts repair route eco final signoff-slack layout-image
+.PHONY: cts repair route insertion eco final signoff-slack layout-image

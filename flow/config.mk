@@ -192,6 +192,12 @@ CLOCK_PAD_TRIM_BUFFERS    = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_
                             BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 CLOCK_MAX_PADS            = 12
 
+# Routed trim of the pads: the lowest insertion that still matches the
+# pipes' trees, and the bounds of the search
+CLOCK_INSERTION_LEAST     = 328
+CLOCK_TRIM_MAX_SWAPS      = 3
+CLOCK_TRIM_ROUNDS         = 3
+
 # Port interfaces whose registers are held to their mean arrival
 PORT_GROUPS               = ingress0 {in0_valid in0_vector* in0_dest*} \
                             ingress1 {in1_valid in1_vector* in1_dest*} \
