@@ -150,20 +150,25 @@ floorplan-check-bad:
 	done; \
 	echo "floorplan-check-bad: every planted fault failed the check"
 
-# A netlist grown past the fixed outline must fail on its utilization. It
-# is synthesized with a deeper staging buffer and laid out in a folder of
-# its own.
-OVERFULL_BUILD      = build/overfull
-OVERFULL_PARAMETERS = STAGE_DEPTH=40
+# A netlist grown past the fixed outline must fail on its utilization. The
+# synthesized netlist gets unconnected cells and a floorplan of its own,
+# which is judged against the placed layout of the design.
+OVERFULL_DIR  = $(BUILD)/overfull
+OVERFULL_CASE = tests/cases/floorplan_overfull.json
 
-floorplan-check-overfull:
-	@$(MAKE) --no-print-directory BUILD=$(OVERFULL_BUILD) SYNTH_PARAMETERS='$(OVERFULL_PARAMETERS)' place
-	@mkdir -p $(OVERFULL_BUILD)/check
-	@$(MAKE) --no-print-directory BUILD=$(OVERFULL_BUILD) SYNTH_PARAMETERS='$(OVERFULL_PARAMETERS)' \
-	    floorplan-check > $(OVERFULL_BUILD)/check/overfull.log 2>&1; \
-	status=$$?; cat $(OVERFULL_BUILD)/check/overfull.log; \
+floorplan-check-overfull: $(PLACE_ODB)
+	@mkdir -p $(OVERFULL_DIR) $(BUILD)/check
+	@scripts/netlist_fault.py --case $(OVERFULL_CASE) --netlist $(SYNTH_NETLIST) \
+	    --output $(OVERFULL_DIR)/$(DESIGN)_grown.v
+	$(call layout_stage,flow/floorplan.tcl,,$(OVERFULL_DIR),$(DESIGN)_floorplan,NETLIST='$(OVERFULL_DIR)/$(DESIGN)_grown.v')
+	$(call layout_stage,flow/scan_swap.tcl,$(OVERFULL_DIR)/$(DESIGN)_floorplan.odb,$(OVERFULL_DIR),$(DESIGN)_scan_swap)
+	$(call layout_stage,flow/pdn.tcl,$(OVERFULL_DIR)/$(DESIGN)_scan_swap.odb,$(OVERFULL_DIR),$(DESIGN)_pdn)
+	@grep utilization $(OVERFULL_DIR)/floorplan.txt
+	@env CHECK_FLOORPLAN_DEF='$(OVERFULL_DIR)/$(DESIGN)_pdn.def' CHECK_PLACED_DEF='$(PLACED_DEF)' \
+	    CHECK_CHAINS='$(SCAN_CHAINS_JSON)' $(CHECK_ENV) $(CHECK_RUN) > $(BUILD)/check/overfull.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|check_floorplan)' $(BUILD)/check/overfull.log; \
 	if [ $$status -eq 0 ]; then echo "floorplan-check-overfull: the check passed a netlist that does not fit"; exit 1; fi; \
-	grep -q "^FAIL  utilization " $(OVERFULL_BUILD)/check/overfull.log || \
+	grep -q "^FAIL  utilization " $(BUILD)/check/overfull.log || \
 	    { echo "floorplan-check-overfull: the check failed without judging the utilization"; exit 1; }; \
 	echo "floorplan-check-overfull: the grown netlist failed on its utilization"
 

@@ -70,6 +70,11 @@ elif fault in ("scan_open", "scan_skip", "scan_swap", "scan_invert"):
     for cell, net in sorted(edits, key=lambda edit: -edit[0].start):
         text = reconnect(text, cell, "SI", net)
 
+# Netlist grown by unconnected cells, as a design that outgrew its outline
+elif fault == "grow":
+    added = "".join("  %s grown_%d ();\n" % (case["master"], index) for index in range(case["count"]))
+    text  = text[:module_end] + added + text[module_end:]
+
 else:
     fail("unknown fault %s in %s" % (fault, arguments.case))
 
