@@ -80,11 +80,11 @@ $SYNTHESIS ref --top "$EQUIV_TOP" "${lib_flags[@]}" "${parameter_flags[@]}" \
 }
 
 # Unknown values of the reference
-# Where the RTL leaves a value open, any value of the netlist may stand.
+# The one unknown of hvx is the default of a parallel mux that the
+# reference writer builds for the bridge's request level, and it cannot
+# reach a register. Unknowns stay free, so that a reachable one from the
+# RTL ends the proof without an answer instead of passing.
 golden_x=free
-if awk '{print $1}' "$run_folder/in/reference.findings" | grep -qxE 'x|undriven|full_case|parallel_case'; then
-    golden_x=dont_care
-fi
 echo "reference findings:"
 awk '{print $1}' "$run_folder/in/reference.findings" | sort | uniq -c
 echo "golden_x: $golden_x"
