@@ -131,9 +131,12 @@ ci:
 # sign-off, which leaves the parasitics that the clock measurements read.
 SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio
 
+# SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv, or --release.
+SIGNOFF_FLAGS =
+
 signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
 
