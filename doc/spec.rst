@@ -128,6 +128,24 @@ synthesis and layout. Their arrival times then stay close to their
 interface's mean at every corner. The skew, insertion delay and
 port-register targets are given in section 9.1.
 
+The ``iclk`` and ``eclk`` trees must reach their flops at the insertion
+delay of the pipes' trees, 350 ps at TT, and not later. A tree that arrives
+earlier moves every port register against the pipe flop at the other end of
+its path by the same amount. Sign-off allows a port register to stand up to
+5% of the period (47.05 ps) from its interface's mean, and the registers of
+each interface are held within 25 ps of that mean. The 22 ps that remain
+are the most by which the block's mean may lead the pipes' trees, so a tree
+matches them between 328 ps and 350 ps at TT. Both clocks are judged
+against both bounds.
+
+The insertion is set by buffers (pads) ahead of each root mux. They are
+inserted at the tree stage in whole buffers and sized to the target, and
+trimmed again once the layout is routed. The routed trim measures both
+clocks at TT on the routed wires, swaps the pad size whose forecast lands
+nearest below 350 ps, routes the pad's nets again and measures anew, up to
+three rounds. The flow's extraction reads about 20% more wire capacitance
+than sign-off's, so the trimmed tree lies about 1.5 ps lower at sign-off.
+
 
 3 Resets
 ========

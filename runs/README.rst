@@ -128,6 +128,10 @@ the RTL of its commit (28,736 cells).
 |                 |         | PASS,      |          |          |          |          |       |           |
 |                 |         | recorded   |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| routed-trim-    | 53dd2a2 | final,     | +71.4    | 0        | +6.7     | 0        | 0     | 7,296.4   |
+| 53dd2a2         |         | sign-off   |          |          |          |          |       |           |
+|                 |         | subset     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -154,6 +158,9 @@ Each run that decided something has a short record, listed below by title.
 +------------------------------------+------------------------------------------------+
 | Trim of the last insertion pad     | not kept, since the layout left 9 router       |
 |                                    | markers, and iclk insertion stays at 358.2 ps  |
++------------------------------------+------------------------------------------------+
+| Insertion pad trim on the routed   | the pads are trimmed after routing, and iclk   |
+| layout                             | reads 348.5 ps and eclk 348.1 ps at TT         |
 +------------------------------------+------------------------------------------------+
 | Bank pin access and the last       | the M5 track over each bank's pin edge is      |
 | insertion pad                      | blocked and the last pad is sized, so the      |
