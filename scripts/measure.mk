@@ -106,6 +106,54 @@ measure-slew: $(CLOCK_SESSIONS)
 	@$(SLEW_COMMAND)
 
 # ----------------------------------------------------------------------------
+# Skew table by pin pair
+# ----------------------------------------------------------------------------
+
+# The kit's clock gate passes no rising edge where its enable or test input
+# is held at 1, so in shift mode every gated register would go unclocked.
+# These sessions read copies of the register libraries with that arc
+# condition lifted, which is how sign-off times them.
+GATE_CONDITION = when : "(ENA) + (!ENA * SE)";
+PAIR_LIB_DIR   = $(MEASURE_SCRATCH)/liberty
+pair_libs      = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(PAIR_LIB_DIR)/$(notdir $(lib)),$(lib)))
+PAIR_LIBS      = $(filter $(PAIR_LIB_DIR)/%,$(call pair_libs,$(foreach corner,$(MEASURE_CORNERS),$(LIB_FILES_$(corner)))))
+
+$(PAIR_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@grep -q -F '$(GATE_CONDITION)' $< || { echo "measure: $< holds no clock gate condition"; exit 1; }
+	@grep -v -F '$(GATE_CONDITION)' $< > $@.tmp && mv $@.tmp $@
+
+PAIR_SESSIONS = $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS), \
+                  $(MEASURE_SCRATCH)/clock_pairs_$(mode)_$(corner).txt))
+PAIR_RUN      = openroad -no_init -no_splash -exit -threads $(MEASURE_THREADS)
+
+# Sign-off's extraction is required, so a layout other than the final one
+# fails here.
+$(MEASURE_SCRATCH)/clock_pairs_%.txt: $(PAIR_LIBS) FORCE
+	@mkdir -p $(@D)
+	@test -r '$(MEASURE_DEF)' || { echo "measure: no layout to read ('$(MEASURE_DEF)')"; exit 1; }
+	@echo "skew pairs: $(call session_mode,$*) $(call session_corner,$*) of $(MEASURE_DEF)"
+	@$(MEASURE_ENV) MACRO='$(MACRO)' MACRO_CLOCK_PINS='$(MACRO_CLOCK_PINS)' \
+	    MEASURE_DEF='$(MEASURE_DEF)' MEASURE_MODE='$(call session_mode,$*)' \
+	    MEASURE_CORNER='$(call session_corner,$*)' MEASURE_OUT='$@' \
+	    MEASURE_SDC='$(SDC_$(call session_mode,$*))' \
+	    MEASURE_SPEF='$(call session_spef,$(call session_corner,$*))' \
+	    MEASURE_LIB_FILES='$(strip $(call pair_libs,$(LIB_FILES_$(call session_corner,$*))))' \
+	    $(PAIR_RUN) scripts/clock_skew_pairs.tcl > $(basename $@).log 2>&1 \
+	    || { tail -20 $(basename $@).log; exit 1; }
+
+SKEW_TABLE_COMMAND = $(MEASURE_PYTHON) scripts/clock_skew.py pairs \
+                     --sessions $(MEASURE_SCRATCH) --database '$(MEASURE_DEF)' \
+                     --modes $(MEASURE_MODES) --corners $(MEASURE_CORNERS) \
+                     --skew-clocks $(SKEW_CLOCKS) --skew-limit $(SKEW_LIMIT) \
+                     --out $(MEASURE_DIR)/clock_skew_pairs.json \
+                     --report $(MEASURE_DIR)/clock_skew_pairs.rpt
+
+measure-skew-table: $(PAIR_SESSIONS)
+	@mkdir -p $(MEASURE_DIR)
+	@$(SKEW_TABLE_COMMAND)
+
+# ----------------------------------------------------------------------------
 # Utilization and SLVT share
 # ----------------------------------------------------------------------------
 
@@ -157,7 +205,7 @@ measure: $(CLOCK_SESSIONS)
 	$(HOLD_COMMAND) || status=1; \
 	exit $$status
 
-.PHONY: measure measure-clocks measure-slew measure-cells measure-hold
+.PHONY: measure measure-clocks measure-slew measure-skew-table measure-cells measure-hold
 
 # ----------------------------------------------------------------------------
 # Bad inputs
