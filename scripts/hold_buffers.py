@@ -4,14 +4,24 @@
 
 import argparse
 import io
+import os
 
 from measure_report import Measurement, table
 
 CAUSES = [
-    ("cross_domain", "cross-domain", "launched in one pipe clock and captured in the other"),
-    ("macro_pin", "macro pin", "drives a bank macro input pin"),
-    ("scan", "scan", "on a scan-in path (scan input of a flop, or a lockup latch)"),
-    ("other", "other", "none of the above"),
+    ("cross_domain", "cross-domain"),
+    ("macro_pin", "macro pin"),
+    ("scan", "scan"),
+    ("other", "other"),
+]
+
+# The order in which the causes are tried, each with the condition that a
+# cell must meet to take it
+RULE = [
+    ("macro_pin", "it reaches an input pin of a bank macro"),
+    ("scan", "it reaches the scan input (SI) of a flop, or a lockup latch"),
+    ("cross_domain", "a register behind it and a register it reaches have different clocks among %s"),
+    ("other", "none of the above"),
 ]
 
 
@@ -29,7 +39,7 @@ def read_cells(path):
                     excluded[fields[1]] = int(fields[2])
                 elif fields[0] == "hold":
                     name, master, area, cause = fields[1:5]
-                    if cause not in [key for key, _, _ in CAUSES]:
+                    if cause not in [key for key, _ in CAUSES]:
                         raise ValueError("unknown cause %r" % cause)
                     cells.append({"name": name, "master": master, "area": float(area),
                                   "cause": cause, "detail": fields[5] if len(fields) > 5 else ""})
@@ -51,6 +61,9 @@ def main():
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--names", required=True, help="instance name patterns of hold repair")
     parser.add_argument("--masters", required=True, help="delay cell master patterns")
+    parser.add_argument("--cross-clocks", nargs="+", required=True, help="clocks whose crossings count")
+    parser.add_argument("--generator", required=True, help="make command that writes the report")
+    parser.add_argument("--run-name", help="run that built the layout, named in the report")
     arguments = parser.parse_args()
 
     result = Measurement("hold_buffers", arguments.out)
@@ -64,15 +77,15 @@ def main():
     # Area by cause and by master
     rows = []
     by_cause = {}
-    for key, label, meaning in CAUSES:
+    for key, label in CAUSES:
         members = [cell for cell in cells if cell["cause"] == key]
         area = sum(cell["area"] for cell in members)
         by_cause[key] = {"cells": len(members), "area_um2": area,
                          "share_pct": 100.0 * area / standard_area}
-        rows.append([label, len(members), "%.2f" % area, "%.2f" % by_cause[key]["share_pct"], meaning])
+        rows.append([label, len(members), "%.2f" % area, "%.2f" % by_cause[key]["share_pct"]])
     total_area = sum(cell["area"] for cell in cells)
     share = 100.0 * total_area / standard_area
-    rows.append(["all", len(cells), "%.2f" % total_area, "%.2f" % share, ""])
+    rows.append(["all", len(cells), "%.2f" % total_area, "%.2f" % share])
 
     masters = {}
     for cell in cells:
@@ -82,20 +95,24 @@ def main():
     master_rows = [[master, count, "%.2f" % area] for master, (count, area) in sorted(masters.items())]
 
     # Readable report
+    labels = dict(CAUSES)
+    name = os.path.basename(arguments.report)
+    ruler = "=" * 76
     text = io.StringIO()
-    print("Hold buffer and delay cell area by cause", file=text)
+    print("# %s\n# %s  Hold buffer and delay cell area by cause\n# %s" % (ruler, name, ruler), file=text)
     print("", file=text)
-    print("Layout: %s" % arguments.database, file=text)
-    print("Hold cells are instances named %s by hold repair, and every instance of a delay cell (%s)."
-          % (arguments.names, arguments.masters), file=text)
-    print("Each cell takes the first cause that fits, in the order of the table. Paths are traced", file=text)
-    print("in the functional constraints, so crossings show by their launching and capturing clocks.", file=text)
+    print("Written by scripts/hold_buffers.py from the record of scripts/hold_cells.tcl,", file=text)
+    print("through %s." % arguments.generator, file=text)
+    if arguments.run_name:
+        print("Run: %s, layout %s." % (arguments.run_name, os.path.basename(arguments.database)), file=text)
+    else:
+        print("Layout: %s" % arguments.database, file=text)
     print("Standard cells: %d cells, %.2f um2. Not counted, by LEF class: %s."
           % (standard_count, standard_area,
              ", ".join("%s %d" % item for item in sorted(excluded.items())) or "none found"), file=text)
     print("", file=text)
     print("Area by cause, against the limit of %.0f%% of standard-cell area:" % arguments.limit_pct, file=text)
-    table(["cause", "cells", "area um2", "% of cell area", "meaning"], rows, out=text)
+    table(["cause", "cells", "area um2", "% of cell area"], rows, out=text)
     print("", file=text)
     if master_rows:
         print("Area by cell:", file=text)
@@ -105,12 +122,23 @@ def main():
     print("", file=text)
     print("Result: %.2f%% of standard-cell area, %s the limit of %.0f%%."
           % (share, "within" if share <= arguments.limit_pct else "over", arguments.limit_pct), file=text)
+    print("", file=text)
+    print("A hold cell is an instance that hold repair names %s, or any instance of a delay" % arguments.names,
+          file=text)
+    print("cell (%s). Its paths are traced in the functional constraints, forward to the" % arguments.masters,
+          file=text)
+    print("register and macro pins that it reaches and back to the registers that launch them.", file=text)
+    print("The cell takes the first cause whose condition it meets:", file=text)
+    clocks = ", ".join(arguments.cross_clocks)
+    rule_rows = [[str(index), labels[key], condition.replace("%s", clocks)]
+                 for index, (key, condition) in enumerate(RULE, 1)]
+    table(["order", "cause", "condition"], rule_rows, out=text)
 
     with open(arguments.report, "w") as report:
         report.write(text.getvalue())
     print(text.getvalue())
 
-    for key, label, _ in CAUSES:
+    for key, label in CAUSES:
         result.report("hold_%s" % key, "%d cells, %.2f um2, %.2f %% of standard-cell area"
                       % (by_cause[key]["cells"], by_cause[key]["area_um2"], by_cause[key]["share_pct"]),
                       by_cause[key]["area_um2"])

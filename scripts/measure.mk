@@ -178,17 +178,33 @@ hold_session = $(MEASURE_ENV) MEASURE_DEF='$(1)' MEASURE_SDC='$(2)' MEASURE_OUT=
 
 HOLD_RECORD  = $(MEASURE_SCRATCH)/hold_cells.txt
 HOLD_JUDGE   = --limit-pct $(HOLD_AREA_LIMIT) --names '$(HOLD_CELL_NAMES)' \
-               --masters '$(HOLD_DELAY_MASTERS)'
+               --masters '$(HOLD_DELAY_MASTERS)' --cross-clocks $(SKEW_CLOCKS)
 HOLD_COMMAND = ( $(call hold_session,$(MEASURE_DEF),$(FUNC_SDC),$(HOLD_RECORD)) ) && \
                $(MEASURE_PYTHON) scripts/hold_buffers.py --cells $(HOLD_RECORD) \
                --database '$(MEASURE_DEF)' $(HOLD_JUDGE) --out $(MEASURE_DIR)/hold_buffers.json \
-               --report $(MEASURE_DIR)/hold_buffers.rpt
+               --report $(MEASURE_DIR)/hold_buffers.rpt --generator 'make $@'
 
 measure-hold: PNR_THREADS = $(MEASURE_THREADS)
 measure-hold:
 	@mkdir -p $(MEASURE_DIR) $(MEASURE_SCRATCH)
 	@test -r '$(MEASURE_DEF)' || { echo "measure: no layout to read ('$(MEASURE_DEF)')"; exit 1; }
 	@$(HOLD_COMMAND)
+
+# The hand-off report is committed, so it names the run that built the
+# layout in place of a path in the build. That run must be given, because
+# the checkout's own name need not be the layout's.
+HOLD_REPORT = runs/hold_buffers.txt
+
+hold-report: PNR_THREADS = $(MEASURE_THREADS)
+hold-report:
+	@test -n '$(filter command line environment,$(origin RUN_NAME))' \
+	    || { echo "hold-report: name the run that built the layout (RUN_NAME=...)"; exit 1; }
+	@mkdir -p $(MEASURE_DIR) $(MEASURE_SCRATCH)
+	@test -r '$(MEASURE_DEF)' || { echo "measure: no layout to read ('$(MEASURE_DEF)')"; exit 1; }
+	@$(call hold_session,$(MEASURE_DEF),$(FUNC_SDC),$(HOLD_RECORD))
+	@$(MEASURE_PYTHON) scripts/hold_buffers.py --cells $(HOLD_RECORD) --database '$(MEASURE_DEF)' \
+	    $(HOLD_JUDGE) --out $(MEASURE_DIR)/hold_report.json --report $(HOLD_REPORT) \
+	    --generator 'make hold-report' --run-name '$(RUN_NAME)'
 
 # ----------------------------------------------------------------------------
 # All measurements
@@ -205,7 +221,7 @@ measure: $(CLOCK_SESSIONS)
 	$(HOLD_COMMAND) || status=1; \
 	exit $$status
 
-.PHONY: measure measure-clocks measure-slew measure-skew-table measure-cells measure-hold
+.PHONY: measure measure-clocks measure-slew measure-skew-table measure-cells measure-hold hold-report
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -256,6 +272,7 @@ measure-bad:
 	    || { echo "hold_buffers: causes differ from the planted ones"; exit 1; }
 	$(call expect_failure,hold_buffers,$(MEASURE_PYTHON) scripts/hold_buffers.py \
 	    --cells $(MEASURE_CASES)/hold_cells.txt --database $(MEASURE_CASES)/measure_hold/layout.def $(HOLD_JUDGE) \
-	    --out $(MEASURE_CASES)/hold_buffers.json --report $(MEASURE_CASES)/hold_buffers.rpt,$(HOLD_CASE)/expected)
+	    --out $(MEASURE_CASES)/hold_buffers.json --report $(MEASURE_CASES)/hold_buffers.rpt \
+	    --generator 'make measure-bad',$(HOLD_CASE)/expected)
 
 .PHONY: measure-bad
