@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--skew-limit", type=float, required=True)
     parser.add_argument("--port-limit", type=float, required=True)
     parser.add_argument("--insertion", type=float, required=True)
+    parser.add_argument("--insertion-least", type=float, required=True)
     parser.add_argument("--insertion-corner", required=True)
     parser.add_argument("--insertion-mode", required=True)
     arguments = parser.parse_args()
@@ -162,18 +163,21 @@ def main():
                      "%.1f ps from the mean worst, at %s, %s (limit %.0f)"
                      % (value, key, pin, arguments.port_limit), value, arguments.port_limit)
 
-    # Insertion delay is reported as a distance, since no tolerance is given.
+    # The mean must match the pipes' trees: not above the insertion, and
+    # not below the least that the boundary's skew budget leaves.
     typical = "%s_%s" % (arguments.insertion_mode, arguments.insertion_corner)
     for domain in arguments.skew_clocks:
         figures = records.get(typical, {}).get("domains", {}).get(domain)
         if figures is None:
             result.fail("no insertion delay of %s at %s" % (domain, typical))
             continue
-        distance = figures["mean"] - arguments.insertion
-        result.report("insertion_%s" % domain,
-                      "%.1f ps mean at %s, %+.1f ps from %.0f" % (figures["mean"], typical, distance,
-                                                                  arguments.insertion),
-                      distance)
+        mean = figures["mean"]
+        result.judge("insertion_%s" % domain,
+                     arguments.insertion_least <= mean <= arguments.insertion,
+                     "%.1f ps mean at %s, %+.1f ps from %.0f (range %.0f to %.0f)"
+                     % (mean, typical, mean - arguments.insertion, arguments.insertion,
+                        arguments.insertion_least, arguments.insertion),
+                     mean, arguments.insertion)
 
     result.finish({"database": arguments.database, "sessions": records,
                    "parasitics": {key: record["parasitics"] for key, record in records.items()}})

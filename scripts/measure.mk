@@ -20,6 +20,7 @@ SKEW_CLOCKS      = iclk eclk
 SKEW_LIMIT       = 80
 PORT_SPREAD      = 25
 INSERTION        = 350
+INSERTION_LEAST  = 328
 SLVT_LIMIT       = 32
 HOLD_AREA_LIMIT  = 8
 
@@ -91,7 +92,7 @@ CLOCK_JUDGE = --sessions $(MEASURE_SCRATCH) --database '$(MEASURE_DEF)' \
 SKEW_COMMAND = $(MEASURE_PYTHON) scripts/clock_skew.py $(CLOCK_JUDGE) \
                --test-clock $(TEST_CLOCK) --skew-clocks $(SKEW_CLOCKS) \
                --skew-limit $(SKEW_LIMIT) --port-limit $(PORT_SPREAD) \
-               --insertion $(INSERTION) --insertion-corner TT --insertion-mode func \
+               --insertion $(INSERTION) --insertion-least $(INSERTION_LEAST) --insertion-corner TT --insertion-mode func \
                --out $(MEASURE_DIR)/clock_skew.json
 
 SLEW_COMMAND = $(MEASURE_PYTHON) scripts/clock_slew.py $(CLOCK_JUDGE) \
@@ -258,7 +259,7 @@ measure-bad:
 	$(call clock_session,$(MEASURE_CASES)/measure_clocks/layout.def,func,TT,$(MEASURE_CASES)/clock_tree_func_TT.txt,$(CLOCK_CASE)/constraints.sdc,,$(CLOCK_CASE_INTERFACES))
 	$(call expect_failure,clock_skew,$(MEASURE_PYTHON) scripts/clock_skew.py $(CASE_JUDGE) \
 	    --test-clock $(TEST_CLOCK) --skew-clocks $(SKEW_CLOCKS) --skew-limit $(SKEW_LIMIT) \
-	    --port-limit $(PORT_SPREAD) --insertion $(INSERTION) --insertion-corner TT \
+	    --port-limit $(PORT_SPREAD) --insertion $(INSERTION) --insertion-least $(INSERTION_LEAST) --insertion-corner TT \
 	    --insertion-mode func --out $(MEASURE_CASES)/clock_skew.json,$(CLOCK_CASE)/expected_skew)
 	$(call expect_failure,clock_slew,$(MEASURE_PYTHON) scripts/clock_slew.py $(CASE_JUDGE) \
 	    --out $(MEASURE_CASES)/clock_slew.json,$(CLOCK_CASE)/expected_slew)
