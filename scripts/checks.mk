@@ -109,10 +109,15 @@ scan-shift-bad: $(CELL_MODEL_LIST)
 # Idle over full-load power
 # ----------------------------------------------------------------------------
 
-POWER_LIMIT = 14
-POWER_RUN   = openroad -no_init -no_splash -exit -threads 4
-POWER_CASE  = tests/cases/power_runs_swapped.json
-POWER_BENCH = $(BENCH_FILES) tb/hvx_activity_window.sv
+POWER_LIMIT   = 14
+POWER_CORNER  = TT
+POWER_THREADS = 1
+POWER_RUN     = openroad -no_init -no_splash -exit -threads $(POWER_THREADS)
+POWER_BENCH   = $(BENCH_FILES) tb/hvx_activity_window.sv
+POWER_CLOCKS  = iclk eclk rclk tclk
+POWER_SPEF   ?= $(MEASURE_SPEF_DIR)/$(POWER_CORNER).spef
+POWER_REPORT  = runs/power_report.txt
+RUN_NAME     ?= $(shell git describe --always --dirty 2>/dev/null)
 
 # Typical corner, with the activity taken inside the bench's instance
 # Arguments: netlist
@@ -120,32 +125,46 @@ power_env = env POWER_RUN='$(POWER_RUN)' \
                 POWER_LEFS='$(TECH_LEF) $(strip $(CELL_LEFS)) $(MACRO_LEF)' \
                 POWER_LIBS='$(TYPICAL_LIB_FILES)' \
                 POWER_SDC='$(FUNC_SDC)' \
-                POWER_RCX_RULES='$(PLATFORM_DIR)/rcx_patterns.rules' \
                 POWER_SCOPE='hvx_tb/dut' \
                 POWER_TOP='$(DESIGN)' \
                 POWER_NETLIST='$(1)'
 
-# Arguments: folder, netlist, layout, further arguments
+# The workload and idle runs are the bench's own, as design.json lists them.
+# Arguments: folder, netlist, layout, parasitics, further arguments
 define power_ratio
 	$(call file_list,$(1),$(POWER_BENCH),$(2))
 	@$(GATESIM_ENV) $(call power_env,$(2)) scripts/power_ratio.py --files $(1)/files.f \
-	    --work $(1) --tcl scripts/power.tcl --layout '$(3)' --limit $(POWER_LIMIT) $(4)
+	    --work $(1) --tcl scripts/power.tcl --layout '$(3)' --spef '$(4)' --limit $(POWER_LIMIT) \
+	    --corner $(POWER_CORNER) --clock-ports '$(POWER_CLOCKS)' $(5)
 endef
 
 power-ratio: $(CELL_MODEL_LIST)
-	$(call power_ratio,$(SIM_DIR)/power_final,$(FINAL_NETLIST),$(FINAL_DEF))
+	$(call power_ratio,$(SIM_DIR)/power_final,$(FINAL_NETLIST),$(FINAL_DEF),$(POWER_SPEF))
+
+# The report is committed, so it names the run of the layout that it read
+power-report: $(CELL_MODEL_LIST)
+	$(call power_ratio,$(SIM_DIR)/power_report,$(FINAL_NETLIST),$(FINAL_DEF),$(POWER_SPEF), \
+	    --report $(POWER_REPORT) --run-name '$(RUN_NAME)' --generator 'make power-report')
+
+.PHONY: power-report
 
 # Without a layout the figure has no parasitics and is only an estimate
 power-ratio-synth: $(CELL_MODEL_LIST)
-	$(call power_ratio,$(SIM_DIR)/power_synth,$(SYNTH_NETLIST),)
+	$(call power_ratio,$(SIM_DIR)/power_synth,$(SYNTH_NETLIST),,)
 
-# The idle and full runs exchanged must fail the ratio
+# Bad runs, each with the failure it must show: the idle and full runs
+# exchanged, and an idle run whose pipe clocks are slower than constrained
+POWER_CASES = power_runs_swapped power_idle_clock_slow
+POWER_SYMPTOM_power_runs_swapped    = POWER RATIO FAIL: idle
+POWER_SYMPTOM_power_idle_clock_slow = idle run toggles eclk at 1000.0 MHz
+
 power-ratio-bad: $(CELL_MODEL_LIST)
 	$(call file_list,$(SIM_DIR)/power_bad,$(POWER_BENCH),$(SYNTH_NETLIST))
-	@scripts/expect_failure.sh power-ratio-bad "POWER RATIO FAIL: idle" \
-	    $(GATESIM_ENV) $(call power_env,$(SYNTH_NETLIST)) scripts/power_ratio.py \
-	    --files $(SIM_DIR)/power_bad/files.f --work $(SIM_DIR)/power_bad --tcl scripts/power.tcl \
-	    --limit $(POWER_LIMIT) --runs $(POWER_CASE)
+	@$(foreach case,$(POWER_CASES),scripts/expect_failure.sh power-ratio-bad:$(case) \
+	    "$(POWER_SYMPTOM_$(case))" $(GATESIM_ENV) $(call power_env,$(SYNTH_NETLIST)) \
+	    scripts/power_ratio.py --files $(SIM_DIR)/power_bad/files.f --work $(SIM_DIR)/power_bad/$(case) \
+	    --tcl scripts/power.tcl --limit $(POWER_LIMIT) --corner $(POWER_CORNER) \
+	    --clock-ports '$(POWER_CLOCKS)' --runs tests/cases/$(case).json && ) true
 
 # ----------------------------------------------------------------------------
 # Groups

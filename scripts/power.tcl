@@ -28,18 +28,22 @@ if {$layout} {
 }
 read_sdc [require_env POWER_SDC]
 
-# Extracted parasitics
+# Parasitics of the sign-off extraction
 if {$layout} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [require_env POWER_RCX_RULES]
-    write_spef [require_env POWER_SPEF]
     read_spef [require_env POWER_SPEF]
     report_parasitic_annotation
+    puts "nets [llength [get_nets *]]"
 }
 
 # Activity
 read_vcd -scope [require_env POWER_SCOPE] [require_env POWER_VCD]
 report_activity_annotation
+
+# Clock periods in seconds
+set time_scale [sta::unit_scale time]
+foreach clock [all_clocks] {
+    puts [format "clock %s %.6e" [get_name $clock] [expr {[get_property $clock period] * $time_scale}]]
+}
 
 puts "POWER REPORT BEGIN"
 report_power -digits 6
