@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_check_timing.py  Liberty port arcs against sign-off's port slack
+# ============================================================================
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+PS_PER_NS = 1000.0
+
+
+class CheckError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Sign-off's timing of one mode and corner
+# ----------------------------------------------------------------------------
+
+def port_of(text):
+    if not text.startswith("ports:"):
+        raise CheckError(f"expected a port, read '{text}'")
+    return text[len("ports:"):]
+
+
+def read_facts(path):
+    """Clocks, port constraints, reference arrivals and port slack, in ns."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no timing facts at {path}")
+    facts = {
+        "clocks": {}, "uncertainty": defaultdict(dict), "ports": {},
+        "delays": defaultdict(dict), "drivers": {}, "loads": {},
+        "references": {}, "slack": defaultdict(dict), "ended": False, "derates": [],
+    }
+    slack_lines = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            if kind == "clock":
+                facts["clocks"][fields[1]] = float(fields[2])
+            elif kind == "port":
+                facts["ports"][fields[1]] = fields[2]
+            elif kind == "reference":
+                facts["references"][fields[1]] = (fields[2], float(fields[3]))
+            elif kind == "slack":
+                slack_lines.append((number, fields))
+            elif kind == "end":
+                facts["ended"] = True
+            elif kind == "sdc":
+                read_constraint(facts, fields[1:])
+    if not facts["ended"]:
+        raise CheckError(f"{path} ends early (no end record)")
+
+    # Derates of every cell and net, as the mode's constraints were read
+    constraints = os.path.join(os.path.dirname(path), "effective.sdc")
+    if not os.path.isfile(constraints):
+        raise CheckError(f"no constraints as read at {constraints}")
+    facts["derates"] = [line.strip() for line in open(constraints)
+                        if line.startswith("set_timing_derate") and "[" not in line]
+    if not facts["derates"]:
+        raise CheckError(f"{constraints} sets no derate on cells and nets")
+
+    # Each port's own worst path. An endpoint's record names the start of
+    # its worst path alone, so a port whose paths all end where another
+    # start is worse gets no figure here.
+    for number, fields in slack_lines:
+        if len(fields) != 7:
+            raise CheckError(f"{path}:{number}: slack record of {len(fields)} fields")
+        _, side, check, on_port, value, end, start = fields
+        port = end if on_port == "1" else start
+        if port not in facts["ports"]:
+            continue
+        key = {"max": "setup", "min": "hold"}[side]
+        if check.startswith("output"):
+            key = "output_" + key
+        previous = facts["slack"][port].get(key)
+        facts["slack"][port][key] = float(value) if previous is None else min(previous, float(value))
+    return facts
+
+
+def read_constraint(facts, words):
+    command = words[0]
+    if command in ("set_input_delay", "set_output_delay"):
+        value = float(words[1])
+        options = words[2:-1]
+        port = port_of(words[-1])
+        clock = options[options.index("-clock") + 1].replace("clocks:", "")
+        reference = None
+        if "-reference_pin" in options:
+            reference = options[options.index("-reference_pin") + 1].replace("pins:", "")
+        sides = [s for s in ("min", "max") if f"-{s}" in options] or ["min", "max"]
+        direction = "input" if command == "set_input_delay" else "output"
+        for side in sides:
+            facts["delays"][port][side] = (direction, clock, value, reference)
+    elif command == "set_clock_uncertainty" and len(words) == 4:
+        side = words[1].lstrip("-")
+        facts["uncertainty"][words[3]][side] = float(words[2])
+    elif command == "set_driving_cell":
+        cell = words[words.index("-lib_cell") + 1]
+        pin = words[words.index("-pin") + 1]
+        facts["drivers"][port_of(words[-1])] = (cell, pin)
+    elif command == "set_load":
+        facts["loads"][port_of(words[-1])] = float(words[-2])
+
+
+def late_reference_arrivals(path, facts):
+    """Late arrival of each clock's reference pin, read from the launch of
+    a reported input port path."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no setup report at {path}")
+    found = {}
+    clock = None
+    previous = ""
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"Startpoint: (\S+) \(input port clocked by (\S+)\)", line)
+            if match:
+                clock = match.group(2)
+            elif line.startswith("Startpoint:"):
+                clock = None
+            if clock and "input external delay" in line:
+                words = previous.split()
+                pin = words[-2] if words and words[-1].startswith("(") else words[-1]
+                reference = facts["references"].get(clock)
+                if reference and pin == reference[0]:
+                    found[clock] = float(words[words.index(pin) - 2])
+            previous = line
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Liberty view timed in a bare wrapper
+# ----------------------------------------------------------------------------
+
+def liberty_pins(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no Liberty view at {path}")
+    text = open(path).read()
+    cells = re.findall(r"\bcell\s*\(\s*\"?([^\")\s]+)\"?\s*\)", text)
+    if len(cells) != 1:
+        raise CheckError(f"{path}: expected one cell, found {len(cells)}")
+    pins = {}
+    for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")\s]+)\"?\s*\)\s*\{\s*direction\s*:\s*(\w+)", text):
+        pins[match.group(1)] = match.group(2)
+    if not pins:
+        raise CheckError(f"{path}: no pins")
+    unit = re.search(r"time_unit\s*:\s*\"1(ps|ns)\"", text)
+    if not unit:
+        raise CheckError(f"{path}: no time unit of 1ps or 1ns")
+    return cells[0], pins, unit.group(1)
+
+
+def wrapper_verilog(cell, pins):
+    buses = defaultdict(list)
+    for name, direction in pins.items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        buses[base].append((bit, direction))
+    declarations, connections = [], []
+    for base in sorted(buses):
+        bits = buses[base]
+        direction = {"input": "input", "output": "output", "inout": "inout"}[bits[0][1]]
+        width = ""
+        if bits[0][0] is not None:
+            width = f"[{max(b for b, _ in bits)}:{min(b for b, _ in bits)}] "
+        declarations.append(f"  {direction} {width}{base};")
+        connections.append(f"    .{base}({base})")
+    ports = ", ".join(sorted(buses))
+    return (f"module wrapper ({ports});\n" + "\n".join(declarations) +
+            f"\n  {cell} block (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
+
+
+def tcl_list(items):
+    return "{" + " ".join("{" + item + "}" for item in items) + "}"
+
+
+def wrapper_script(cell_libraries, view, verilog, facts, reference_arrivals, scale, out):
+    """Clocks ideal at the pins, each port's delay placed where sign-off's
+    reference pin put it, and sign-off's drivers, loads and uncertainty."""
+    lines = [f"read_liberty {{{library}}}" for library in cell_libraries]
+    lines += [f"read_liberty {{{view}}}", f"read_verilog {{{verilog}}}", "link_design wrapper"]
+    for clock, period in sorted(facts["clocks"].items()):
+        lines.append(f"create_clock -name {clock} -period {period * scale:.4f} [get_ports {clock}]")
+        for side, value in sorted(facts["uncertainty"][clock].items()):
+            lines.append(f"set_clock_uncertainty -{side} {value * scale:.4f} [get_clocks {clock}]")
+
+    # The view's checks stand at its clock pins, with the tree inside it
+    # given as clock tree path arcs. Only a propagated clock counts them as
+    # latency; an ideal one takes them off again.
+    lines.append("set_propagated_clock [all_clocks]")
+
+    # The chip derates the view's arcs as sign-off derated the cells.
+    lines += facts["derates"]
+    for port, (cell, pin) in sorted(facts["drivers"].items()):
+        lines.append(f"set_driving_cell -lib_cell {cell} -pin {pin} -input_transition_rise 0 "
+                     f"-input_transition_fall 0 [get_ports {{{port}}}]")
+    for port, load in sorted(facts["loads"].items()):
+        lines.append(f"set_load {load:.4f} [get_ports {{{port}}}]")
+    for port, sides in sorted(facts["delays"].items()):
+        for side, (direction, clock, value, reference) in sorted(sides.items()):
+            late, early = reference_arrivals[clock]
+            # A reference pin lends its late arrival to the setup check and
+            # its early one to the hold check, at inputs and outputs alike.
+            shift = late if side == "max" else early
+            delay = value + shift if direction == "input" else value - shift
+            lines.append(f"set_{direction}_delay -clock {clock} -{side} {delay * scale:.4f} "
+                         f"[get_ports {{{port}}}]")
+
+    # Worst path of each port, setup and hold
+    checks = []
+    for port, sides in sorted(facts["delays"].items()):
+        direction = next(iter(sides.values()))[0]
+        target = f"get_pins {{block/{port}}}" if direction == "input" else f"get_ports {{{port}}}"
+        kinds = ("setup", "hold") if direction == "input" else ("output_setup", "output_hold")
+        for kind, side in zip(kinds, ("max", "min")):
+            checks.append(f"{{{port}}} {kind} {side} {{{target}}}")
+    lines += [
+        f"set out [open {{{out}}} w]",
+        "foreach {name kind side target} {",
+        *("    " + check for check in checks),
+        "} {",
+        "    foreach end [find_timing_paths -to [{*}$target] -path_delay $side "
+        "-group_path_count 1 -endpoint_path_count 1] {",
+        "        puts $out \"$name\\t$kind\\t[get_property $end slack]\"",
+        "    }",
+        "}",
+        "close $out",
+        "puts \"SCRIPT FINISHED\"",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def time_wrapper(sta, script_path, log_path, out_path, unit):
+    if os.path.exists(out_path):
+        os.remove(out_path)
+    with open(log_path, "w") as log:
+        status = subprocess.run([sta, "-no_init", "-no_splash", "-threads", "1", "-exit", script_path],
+                                stdout=log, stderr=subprocess.STDOUT).returncode
+    text = open(log_path).read()
+    if status != 0 or "SCRIPT FINISHED" not in text or not os.path.isfile(out_path):
+        raise CheckError(f"the timing session failed (status {status}), see {log_path}")
+    errors = [line for line in text.splitlines() if line.startswith("Error")]
+    if errors:
+        raise CheckError(f"the timing session reported errors, see {log_path}: {errors[0]}")
+    scale = 1.0 if unit == "ps" else PS_PER_NS
+    slack = defaultdict(dict)
+    for number, line in enumerate(open(out_path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 3:
+            raise CheckError(f"{out_path}:{number}: unparsed line")
+        value = float(fields[2])
+        if abs(value) > 1e20:
+            continue
+        slack[fields[0]][fields[1]] = value * scale
+    return slack
+
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+
+def compare_view(name, corner, liberty, args, cell_libraries):
+    timing_dir = os.path.join(args.signoff, "timing", args.mode, corner)
+    facts = read_facts(os.path.join(timing_dir, "sta.tsv"))
+    late = late_reference_arrivals(os.path.join(timing_dir, "setup.rpt"), facts)
+
+    used_clocks = {c for sides in facts["delays"].values() for (_, c, _, _) in sides.values()}
+    arrivals = {}
+    spreads = {}
+    for clock in sorted(used_clocks):
+        if clock not in facts["references"]:
+            raise CheckError(f"{name}: sign-off names no reference pin for {clock}")
+        if clock not in late:
+            raise CheckError(f"{name}: sign-off's setup report shows no input path launched "
+                             f"at {clock}'s reference pin, so its late arrival is not known")
+        middle = facts["references"][clock][1]
+        # The reference arrival is midway between early and late.
+        arrivals[clock] = (late[clock], 2 * middle - late[clock])
+        spreads[clock] = late[clock] - middle
+
+    cell, pins, unit = liberty_pins(liberty)
+    missing = sorted(p for p in facts["delays"] if p not in pins)
+    if missing:
+        raise CheckError(f"{name}: ports constrained at sign-off are missing from {liberty}: {missing[:5]}")
+
+    work = os.path.join(args.work, name)
+    os.makedirs(work, exist_ok=True)
+    verilog = os.path.join(work, "wrapper.v")
+    with open(verilog, "w") as handle:
+        handle.write(wrapper_verilog(cell, pins))
+    scale = PS_PER_NS if unit == "ps" else 1.0
+    script = os.path.join(work, "wrapper.tcl")
+    out = os.path.join(work, "slack.tsv")
+    with open(script, "w") as handle:
+        handle.write(wrapper_script(cell_libraries, liberty, verilog, facts, arrivals, scale, out))
+    model = time_wrapper(args.sta, script, os.path.join(work, "wrapper.log"), out, unit)
+
+    rows, unmatched, unreported = [], [], []
+    for port in sorted(facts["delays"]):
+        direction = next(iter(facts["delays"][port].values()))[0]
+        kinds = ("setup", "hold") if direction == "input" else ("output_setup", "output_hold")
+        for kind in kinds:
+            signoff = facts["slack"].get(port, {}).get(kind)
+            view = model.get(port, {}).get(kind)
+            if signoff is None:
+                unreported.append(f"{port} {kind}")
+                continue
+            if view is None:
+                unmatched.append(f"{port} {kind}")
+                continue
+            rows.append((port, kind, signoff * PS_PER_NS, view))
+    return {"rows": rows, "unmatched": unmatched, "unreported": unreported,
+            "spreads": {c: s * PS_PER_NS for c, s in spreads.items()}}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--signoff", required=True, help="sign-off's output folder of the block")
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--view", nargs=3, action="append", required=True,
+                        metavar=("NAME", "CORNER", "LIBERTY"))
+    parser.add_argument("--cells", nargs="+", action="append", required=True,
+                        metavar="NAME FILE", help="view name, then the cell libraries of its corner")
+    parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    libraries = {entry[0]: entry[1:] for entry in args.cells}
+    result = {"tolerance_ps": args.tolerance, "views": {}}
+    failures = []
+    try:
+        for name, corner, liberty in args.view:
+            if not libraries.get(name):
+                raise CheckError(f"no cell libraries given for view {name}")
+            found = compare_view(name, corner, liberty, args, libraries[name])
+            rows = found["rows"]
+            if not rows:
+                raise CheckError(f"{name}: no port arc could be compared")
+            worst = max(rows, key=lambda row: abs(row[3] - row[2]))
+            over = [row for row in rows if abs(row[3] - row[2]) > args.tolerance]
+            result["views"][name] = {
+                "corner": corner, "compared": len(rows),
+                "worst": {"port": worst[0], "check": worst[1], "signoff_ps": round(worst[2], 2),
+                          "view_ps": round(worst[3], 2), "difference_ps": round(worst[3] - worst[2], 2)},
+                "over": len(over), "no_arc_in_view": found["unmatched"],
+                "not_reported_by_signoff": found["unreported"],
+                "reference_spread_ps": {c: round(s, 2) for c, s in found["spreads"].items()},
+            }
+            print(f"INFO  {name} ({corner}): {len(rows)} port arcs compared, worst "
+                  f"{worst[3] - worst[2]:+.1f} ps at {worst[0]} {worst[1]} "
+                  f"(sign-off {worst[2]:.1f} ps, view {worst[3]:.1f} ps)")
+            for kind in ("setup", "hold", "output_setup", "output_hold"):
+                differences = [row[3] - row[2] for row in rows if row[1] == kind]
+                if differences:
+                    print(f"INFO  {name} {kind}: {len(differences)} arcs, difference "
+                          f"{min(differences):+.1f} to {max(differences):+.1f} ps")
+            print(f"INFO  {name}: {len(found['unreported'])} port checks have no path of their own "
+                  f"in sign-off's records and are not compared")
+            for row in over[:10]:
+                print(f"FAIL  {name} {row[0]} {row[1]}: view {row[3]:.1f} ps, sign-off {row[2]:.1f} ps")
+            if over:
+                failures.append(f"{name}: {len(over)} port arcs differ from sign-off by more "
+                                f"than {args.tolerance:g} ps")
+            if found["unmatched"]:
+                failures.append(f"{name}: {len(found['unmatched'])} port checks of sign-off have "
+                                f"no arc in the view, first {found['unmatched'][0]}")
+    except CheckError as error:
+        failures.append(str(error))
+
+    result["failures"] = failures
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    with open(args.out, "w") as handle:
+        json.dump(result, handle, indent=1)
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    print("HANDOFF TIMING " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
