@@ -8,81 +8,348 @@ Siquijor-HVX Integration Notes
 ===============================
 
 
-1 Hand-off views
-================
+1 Block
+=======
 
-The block is delivered as one hard macro, ``hvx``, built by ``make handoff``
-from the frozen RTL. The views are listed below. Ports and registers are
-specified in the Siquijor-HVX Interface, and the floorplan and clocking in
-the Siquijor-HVX Specification, sections 2 and 8.
+The exchanger is delivered as one hard macro, ``hvx``, of 113.184 um by
+146.610 um. It holds the exchanger's standard cells and its eight bank
+macros (``fakeregfile_128x64``) in one flat level, and it runs in the
+functional mode and the scan shift mode. Its ports and registers are
+specified in the Siquijor-HVX Interface, and its clocking and floorplan in
+the Siquijor-HVX Specification.
 
-==========================  =================================================
-View                        Contents
-==========================  =================================================
-``hvx_final.gds``           layout with pin shapes on the drawn metal layers
-``hvx.lef``                 abstract, 113.184 um by 146.610 um
-``hvx_slow.lib``            timing view at SS, 0.63 V, 100 C
-``hvx_typical.lib``         timing view at TT
-``hvx_fast.lib``            timing view at FF
-``hvx_slow.spef`` and       parasitics of the routed block, one file a corner
-others
-``hvx_final.v``             routed netlist with scan chains
-``hvx_func.sdc``,           constraints of the functional and the shift
-``hvx_shift.sdc``,          mode, which both read the common file
-``hvx_common.sdc``
-==========================  =================================================
+``make handoff`` collects the views listed below into the hand-off folder.
+It takes them from the routed layout and the sign-off run as they stand and
+rebuilds nothing, and it fails if the GDS or the DEF is not the one that
+sign-off judged. The checks of section 8 then run on the delivered files.
 
-Each timing view was written in a session with one corner loaded, from
-constraints without a driving cell on the inputs, so that the view's arcs
-carry no driver of the block's own. The chip gives its own drivers.
+=======================  ==============================================================
+File                     Contents
+=======================  ==============================================================
+``hvx.gds``              layout, with each pin drawn as metal and as a pin shape with
+                         its label, and the eight bank macros as empty cells
+``hvx.lef``              abstract, class BLOCK, with every metal from M1 to M9 blocked
+                         over the whole outline
+``hvx_slow.lib``         timing view at SS, 0.63 V, 100 C
+``hvx_typical.lib``      timing view at TT, 0.70 V, 25 C
+``hvx_fast.lib``         timing view at FF, 0.77 V, 0 C
+``hvx_slow.spef``,       sign-off's extraction of the routed block, the same in all
+``hvx_typical.spef``,    three files, since the kit has one set of extraction rules
+``hvx_fast.spef``
+``hvx.v``                routed netlist with the scan chains, and with the fill, decap
+                         and tap cells of the layout
+``hvx_func.sdc``,        self-contained constraints of the functional and the shift
+``hvx_shift.sdc``        mode
+``hvx_handoff.sha256``   checksums of the files above
+=======================  ==============================================================
 
-Paths through the eight register-file macros rest on the macro's typical
-view, derated by 10% at every corner. Figures that depend on them are
-estimates until a characterised macro replaces the kit's stand-in.
+The kit's ``fakeregfile_128x64`` has no layout, so the chip's stream-out
+must supply the bank macro's layout to the eight empty cells. The timing
+views hold the functional mode only. The scan ports are timed against
+``tclk`` by the shift constraints alone (section 6).
 
+The parasitics are sign-off's own extraction rather than the final stage's,
+because sign-off's slack was timed on them and they carry the kit's via
+resistance. The final stage's extraction leaves every via without
+resistance, and views written from it on the database of run
+signoff-3a778df differ from sign-off's port slack by up to 11.7 ps at SS.
 
-2 Placement and pins
-====================
-
-Ingress pipes connect on the west edge, egress pipes on the east edge, and
-the register port, ``rclk``, ``rrst_n``, ``tclk``, ``test_mode``,
-``scan_en`` and the scan ports on the south edge. Pins of pipe 0 stand at
-the north end of their edge. Signal pins are on M4 on the west and east
-edges and on M5 on the south edge. Signals route inside the block on M2 to
-M7, so the chip may route over it only on M8 and M9 where its own grid
-allows.
-
-The supplies VDD and VSS are pins on the M9 straps of the block's mesh
-(1.6 um wide at a pitch of 10.8 um). The chip's M9 grid must meet these
-straps. The block's static drop at its workload is 1.46% on VSS and 1.10%
-on VDD in run signoff-3a778df, so the chip's own drop above the block must
-stay within the remaining 1.5% of the 3% budget.
-
-
-3 Clocks and resets
-===================
-
-``iclk`` and ``eclk`` enter at the west and east edges, and their trees
-inside the block have an insertion delay of 353.1 ps and 349.0 ps at TT.
-The two clocks must come from one PLL and arrive within 40 ps of each other
-at the pins, since every path between them is timed as a related-clock
-path with 70 ps of setup and 48 ps of hold uncertainty. ``rclk`` is
-asynchronous. ``tclk`` is used only in shift mode, with ``test_mode`` and
-``scan_en`` both at 1. In functional mode both must be held at 0.
-
-The resets are asynchronous at the pins and synchronised inside. Their
-minimum lengths are 32 ``iclk`` cycles for ``irst_n``, 8 ``eclk`` cycles
-for ``erst_n`` and 4 ``rclk`` cycles for ``rrst_n``. The register port's
-requester should be reset with ``rrst_n``, because a request held high
-through that reset is taken as a new access after it.
+Figures in these notes come from run signoff-3a778df and are marked with
+it. They are replaced when the final run is recorded.
 
 
-4 Scan
+2 Pins
 ======
 
-The block has sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, of 748 or
-749 flops each, clocked by ``tclk``. Each chain inverts once per flop, so
-its output is the input delayed by the chain length, inverted when the
-length is odd. Chains 9 and 14 each hold one lockup latch where they cross
-from one clock domain to the next. The scan ports are timed against
-``tclk`` at the pins with 3.0 ns of delay outside.
+Ingress pipes connect on the west edge and egress pipes on the east edge,
+each with pipe 0 at the north end. The register port, the test ports,
+``rclk``, ``rrst_n`` and ``tclk`` are on the south edge. Every signal pin
+is a rectangle at the outline, 0.084 um deep and 0.024 um wide. On the
+west and east edges the pins of a group stand 0.624 um apart. The groups
+are listed below, with their span along the edge in block coordinates.
+
+======================================  ======  ======  ======  ====================
+Pins                                    Edge    Layer   Count   Span (um)
+======================================  ======  ======  ======  ====================
+``in0_valid``, ``in0_vector``,          west    M4      58      y 109.740 to 145.212
+``in0_dest``, ``in0_credit``
+``in1_*``                               west    M4      58      y 73.596 to 109.116
+``iclk``, ``irst_n``                    west    M4      2       y 73.452, 73.164
+``in2_*``                               west    M4      58      y 37.500 to 72.972
+``in3_*``                               west    M4      58      y 1.404 to 36.876
+``out0_valid``, ``out0_vector``,        east    M4      58      y 109.740 to 145.212
+``out0_source``, ``out0_ready``
+``out1_*``                              east    M4      58      y 73.596 to 109.116
+``eclk``, ``erst_n``                    east    M4      2       y 73.452, 73.164
+``out2_*``                              east    M4      58      y 37.500 to 72.972
+``out3_*``                              east    M4      58      y 1.404 to 36.876
+``scan_in``, ``scan_out`` of chains 0   south   M5      16      x 2.556 to 16.140
+to 7
+``test_mode``, ``scan_en``              south   M5      2       x 17.052, 18.108
+``reg_req``, ``reg_write``,             south   M5      50      x 18.876 to 65.964
+``reg_addr``, ``reg_wdata``
+``rclk``, ``tclk``, ``rrst_n``          south   M5      3       x 56.124 to 57.948
+``reg_ack``, ``reg_rdata``              south   M5      33      x 67.020 to 96.108
+``scan_in``, ``scan_out`` of chains 8   south   M5      16      x 97.020 to 110.652
+to 15
+======================================  ======  ======  ======  ====================
+
+Within a pipe the pins run from north to south as the valid pin, the
+vector from bit 0 to bit 53, the destination or source bits, and the credit
+or ready pin. On the south edge ``rclk``, ``tclk`` and ``rrst_n`` stand
+between ``reg_wdata[22]`` and ``reg_wdata[23]``, and each chain's
+``scan_in`` and ``scan_out`` pins stand side by side, the lower chain
+numbers to the west.
+
+The port budgets of the Siquijor-HVX Interface, section 2, count from the
+mean arrival of the clock at the block's own registers, with every input
+driven by a ``BUFx4_ASAP7_75t_R`` cell and every output loading 4 fF. The
+timing views carry those port paths as arcs at the pins, so the chip times
+them against its own clocks at the block's clock pins.
+
+
+3 Supplies and power grid
+=========================
+
+The block has one supply, VDD, and one ground, VSS. Their pins are the M9
+straps of the block's grid, which run north to south from y 1.071 um to
+y 145.539 um and are 1.6 um wide. They are listed below by the left edge
+of each strap.
+
+=======  =======  ===========================================
+Net      Straps   Left edge (um)
+=======  =======  ===========================================
+VDD      10       7.68 + 10.8 k, for k = 0 to 9
+VSS      11       2.28 + 10.8 k, for k = 0 to 10
+=======  =======  ===========================================
+
+The abstract blocks M1 to M9 over the whole outline, since the block uses
+every one of them (M8 for its own grid). The chip therefore routes nothing
+across the block and reaches the supplies only by landing its own M9 straps
+exactly on these, or by vias from the layer above them.
+
+Sign-off computed the block's static drop with every strap held at the
+ideal supply over its whole length, at the workload's activity. The chip's
+grid must therefore hold each strap at that voltage within what remains of
+the specification's 3% per rail, as given below (run signoff-3a778df, TT,
+0.70 V). The drop of each level adds to the other's.
+
+=======  ==================  =========================  ======================
+Net      Block's drop        Left to the chip           Estimate
+=======  ==================  =========================  ======================
+VDD      1.10% (7.72 mV)     1.90% (13.3 mV)            yes, macro power
+VSS      1.46% (10.2 mV)     1.54% (10.8 mV)            yes, macro power
+=======  ==================  =========================  ======================
+
+The block draws 42.24 mW on the sustained workload at TT (run
+signoff-3a778df), about 60 mA from 0.70 V. The figure counts each bank
+macro at 1.5 mW beyond its Liberty power, as the specification assumes for
+the IR analysis, so it and both drops are estimates.
+
+
+4 Clocks
+========
+
+4.1 Relations
+-------------
+
+The clocks are listed below with the relation that the chip must keep at
+the block's pins.
+
+=========  ========  ================================================================
+Clock      Period    Relation at the pins
+=========  ========  ================================================================
+``iclk``   941 ps    the ingress pipes' clock, aligned with their own clock pins
+``eclk``   941 ps    from the same PLL as ``iclk``, within 40 ps of it either way,
+                     aligned with the egress pipes' clock pins
+``rclk``   4.0 ns    asynchronous to the others
+``tclk``   10.0 ns   scan shift only, at most 100 MHz
+=========  ========  ================================================================
+
+The block times ``iclk`` and ``eclk`` as related clocks. The 40 ps offset
+is added to the uncertainty between them, which gives 70 ps for setup and
+48 ps for hold against 30 ps and 8 ps within one clock. Every path between
+them runs from one register to one capture register inside the block, and
+no port is timed against the other clock. ``rclk`` meets ``iclk`` only in
+the register bridge, through two-flop synchronizers. In functional mode
+``test_mode`` and ``scan_en`` are held at 0, and ``tclk`` is not used.
+
+4.2 Insertion delay and skew
+----------------------------
+
+The ``iclk`` and ``eclk`` trees were built to the 350 ps of the pipes'
+trees at TT, so that a clock that reaches the block's pin and the pipes'
+clock pins together reaches their registers together. The insertion delay below is the mean
+rising arrival at the flip-flops of the clock, from an edge at the pin
+driven by a ``BUFx4_ASAP7_75t_R`` cell, on sign-off's extraction and
+without on-chip derates. The skew is the spread of that arrival over the
+same flip-flops (run signoff-3a778df, ``make measure``).
+
+=========  ======  ======  ==========  ========
+Clock      Mode    Corner  Insertion   Skew
+=========  ======  ======  ==========  ========
+``iclk``   func    SS      508.7 ps    31.9 ps
+``iclk``   func    TT      353.1 ps    22.9 ps
+``iclk``   func    FF      265.2 ps    22.3 ps
+``eclk``   func    SS      497.0 ps    49.7 ps
+``eclk``   func    TT      349.0 ps    40.5 ps
+``eclk``   func    FF      266.2 ps    35.9 ps
+``rclk``   func    SS      179.7 ps    2.4 ps
+``rclk``   func    TT      124.6 ps    5.7 ps
+``rclk``   func    FF      93.7 ps     7.3 ps
+``tclk``   shift   SS      453.5 ps    78.3 ps
+``tclk``   shift   TT      318.4 ps    46.2 ps
+``tclk``   shift   FF      241.2 ps    35.9 ps
+=========  ======  ======  ==========  ========
+
+The ``iclk`` insertion delay at TT is 3.1 ps above the 350 ps target and
+stands as an open item of the sign-off. The skew limit of the
+specification, 80 ps within ``iclk`` and within ``eclk``, holds at every
+corner. The ``tclk`` figures cover every flip-flop of the block, on all
+three branches of the tree.
+
+The timing views give the tree of each clock as clock tree path arcs at its
+pin. A chip timer must propagate the block's clocks to count them, and
+must derate the views' arcs by the specification's 5%, early and late, as
+sign-off derated the block's cells. The comparison of section 8 times the
+views in that way.
+
+
+5 Resets
+========
+
+Each reset is active low and asynchronous at its pin, and a two-flop
+synchronizer in its own clock domain retimes it. The logic behind it is
+reset synchronously, so its clock must run for the whole minimum length
+given below (Siquijor-HVX Specification, section 3.2).
+
+============  ===============  ===============================================
+Reset         Minimum length   Clears
+============  ===============  ===============================================
+``irst_n``    32 ``iclk``      the ``iclk`` and ``eclk`` logic, the register
+              cycles           file and the ``iclk`` side of the bridge
+``erst_n``    8 ``eclk``       the ``eclk`` logic, and the allocator,
+              cycles           crossbar, write pointers, destination credits
+                               and grant counts in ``iclk``
+``rrst_n``    4 ``rclk``       the ``rclk`` side of the register bridge
+              cycles
+============  ===============  ===============================================
+
+A reset acts at the ports from the third or fourth rising edge of its clock
+after its pin falls, and ends at the third or fourth edge after the pin
+rises. What each port shows meanwhile is given in the Siquijor-HVX
+Interface, section 7. The resets need no order. Each may be applied alone
+or with the others, and the testbench applies them alone and together at
+their minimum lengths. The requester of the register port must be reset
+with ``rrst_n``, because a request still held at 1 when ``rrst_n`` ends is
+taken as a new access.
+
+
+6 Scan
+======
+
+The block shifts its chains with ``test_mode`` and ``scan_en`` both held at
+1. ``tclk`` then clocks every flip-flop through the clock mux at each of
+the three clock roots, and every clock gate is held open. Shift is the only
+test mode that the block is timed in. A capture with ``scan_en`` at 0 under
+``test_mode`` at 1 is not constrained.
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan ports are
+timed at the pins against ``tclk``, with up to 3.0 ns outside the block on
+each side. Every flip-flop of a chain drives the next from its inverted
+output, so a chain of odd length inverts the data and one of even length
+does not. The chains are listed below (run signoff-3a778df).
+
+=======  ======  ===========  ============  ======================================
+Chains   Flops   Output       Domains       Lockup latch
+=======  ======  ===========  ============  ======================================
+0, 1,    749     inverted     ``iclk``      none
+5, 6, 8
+2, 3,    748     true         ``iclk``      none
+4, 10,
+12, 13
+7, 11,   749     inverted     ``eclk``      none
+15
+9        749     inverted     ``eclk``,     ``scan_lockup_9_202``, after the 202nd
+                              ``iclk``      flip-flop, where the chain passes from
+                                            the ``eclk`` to the ``iclk`` branch
+14       748     true         ``rclk``,     ``scan_lockup_14_85``, after the 85th
+                              ``iclk``      flip-flop, where the chain passes from
+                                            the ``rclk`` to the ``iclk`` branch
+=======  ======  ===========  ============  ======================================
+
+The chains hold 11,977 flip-flops. A lockup latch is a ``DLLx1`` cell,
+holds its bit for half a ``tclk`` period and does not invert it. The first
+flip-flop of each synchronizer is not on a chain. A reset pin that changes
+during shift leaves the chains intact, because every scan flip-flop takes
+its scan input while ``scan_en`` is 1.
+
+
+7 Estimates
+===========
+
+The bank macro's only timing and power view is the kit's typical one,
+which the block applies at every corner with 10% of on-chip variation. The
+figures that rest on it are estimates: the paths to and from the macro
+pins inside the block, the macro's power, and so the block's power and both
+IR drops of section 3. No path that reaches a port passes through a macro,
+so the timing views' port arcs do not rest on the macro model.
+
+
+8 Hand-off checks
+=================
+
+``make handoff`` runs two checks on the delivered files, and ``make
+handoff-check-bad`` shows each of them failing on planted faults in a small
+block of the project's own. The comparisons are listed below.
+
+=================  ================================================================
+Check              Compares
+=================  ================================================================
+Abstract and       The block's name and outline in the LEF, the DEF and the die
+layout             area of the GDS. Each pin's direction, use, layers and
+                   rectangles in the LEF and the DEF. Each pin shape of the GDS and
+                   its label against the LEF's rectangles of that pin, both ways.
+                   Every metal that the GDS draws, which must lie under the LEF's
+                   obstructions or pins, and every metal that the LEF blocks, which
+                   the GDS must use. The DEF's routing layers against the drawn
+                   metals. The netlist's instances and cells against the DEF's
+                   components. The GDS and the DEF against the files that
+                   sign-off's report names.
+Port timing        Each view is timed in a bare wrapper with sign-off's drivers,
+                   loads, uncertainty and derates, with propagated clocks, and
+                   with each port delay placed where sign-off's reference register
+                   put it. The setup and hold slack of every input and output port
+                   is compared with sign-off's slack of the same port at the view's
+                   corner, within 5 ps.
+=================  ================================================================
+
+Sign-off records a port's own slack only where that port starts or ends the
+worst path of an endpoint. In run signoff-3a778df that leaves 107 of the
+1,094 port checks of each corner without a figure to compare: the hold of
+the ``in<p>_valid`` and ``out<p>_ready`` pins and of ``reg_req``, and both
+checks of ``reg_write``, ``reg_addr`` and ``reg_wdata``. The reset, scan
+and test pins carry bounds or constants rather than budgets in functional
+mode and are not compared.
+
+The results on run signoff-3a778df are given below.
+
+=================  ========  =====================================================
+Check              Result    Figures
+=================  ========  =====================================================
+Abstract and       pass      588 signal and 2 supply pins with 609 shapes agree in
+layout                       the LEF, the DEF and the GDS. M1 to M9 are drawn and
+                             blocked. The netlist and the DEF hold the same 80,378
+                             instances.
+Port timing        fail      987 port checks compared at each corner. The views
+                             differ from sign-off by up to 244.4 ps at SS,
+                             164.9 ps at TT and 120.1 ps at FF.
+=================  ========  =====================================================
+
+The views of that run were written before the final stage had read its own
+extraction back, so their arcs hold no wire delay, and with the input
+driver of the constraints counted into every input and clock arc. Views
+written again from the database of that run, from sign-off's parasitics
+and without the driver, came within 2.9 ps of sign-off's port slack at
+every corner. The views of run signoff-3a778df are therefore not fit for
+integration.
