@@ -102,7 +102,7 @@ repair: $(REPAIR_ODB)
 route:  $(ROUTE_ODB)
 insertion: $(INSERTION_ODB)
 eco:    $(ECO_ODB)
-final:  $(FINAL_DEF) $(FINAL_GDS) $(FINAL_VIEWS)
+final:  $(FINAL_DEF) $(FINAL_GDS)
 
 $(STAMPS)/cts.sha: $(PLACE_ODB) FORCE | $(STAMPS)
 	$(call backend_stamp,$(PLACE_ODB),flow/cts.tcl $(CTS_HOOK))
@@ -159,10 +159,27 @@ $(FINAL_ODB): $(STAMPS)/final.sha
 
 $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_LEF): $(FINAL_ODB)
 
-# One session a corner for each timing view
-$(FINAL_DIR)/$(DESIGN)_%.lib $(FINAL_DIR)/$(DESIGN)_%.spef: $(FINAL_ODB)
+# One session a corner for each timing view, on sign-off's extraction, so
+# the views follow a sign-off run of the final layout
+SIGNOFF_RUN_DIR      = build/signoff/$(DESIGN)
+SIGNOFF_SPEF_slow    = $(SIGNOFF_RUN_DIR)/parasitics/SS.spef
+SIGNOFF_SPEF_typical = $(SIGNOFF_RUN_DIR)/parasitics/TT.spef
+SIGNOFF_SPEF_fast    = $(SIGNOFF_RUN_DIR)/parasitics/FF.spef
+
+# The sign-off run must have judged the layout as it stands, byte for byte
+SIGNOFF_JUDGED = python3 -c "import hashlib, json, sys; \
+    inputs = json.load(open('$(SIGNOFF_RUN_DIR)/report.json'))['inputs']; \
+    digest = hashlib.sha256(open('$(FINAL_DEF)', 'rb').read()).hexdigest(); \
+    sys.exit(0 if inputs.get('$(FINAL_DEF)') == digest else \
+             'views: the sign-off run in $(SIGNOFF_RUN_DIR) did not judge $(FINAL_DEF) as it stands')"
+
+views: $(FINAL_VIEWS)
+
+.SECONDEXPANSION:
+$(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB) $$(SIGNOFF_SPEF_$$*)
+	@$(SIGNOFF_JUDGED)
 	$(call layout_stage,flow/finish.tcl,$(FINAL_ODB),$(FINAL_DIR),$(DESIGN)_view_$*,$(BACKEND_ENV) \
-	    VIEW_CORNER=$* VIEW_FILE=$@)
+	    VIEW_CORNER=$* VIEW_FILE=$@ VIEW_SPEF=$(SIGNOFF_SPEF_$*))
 
 # Slack, limits and clocks of the final layout at sign-off
 signoff-slack: $(FINAL_DEF) $(FINAL_GDS)
@@ -187,4 +204,4 @@ $(LAYOUT_IMAGE): $(FINAL_ODB) flow/image.tcl
 $(LAYOUT_IMAGE_SMALL): $(LAYOUT_IMAGE)
 	convert $< -resize $(LAYOUT_SMALL_WIDTH)x -colors 128 -strip PNG8:$@
 
-.PHONY: cts repair route insertion eco final signoff-slack layout-image
+.PHONY: cts repair route insertion eco final views signoff-slack layout-image

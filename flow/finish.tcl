@@ -5,22 +5,35 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 # A timing view is written in a session of one corner, since with several
-# loaded the fast view takes the slow clock-to-output.
+# loaded the fast view takes the slow clock-to-output. It is timed on
+# sign-off's extraction of that corner.
 if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
     load_corners $corner
     read_db [require_env IN_ODB]
+
+    # Each arc would carry the input's driving cell, which the block's user
+    # gives anew, so the constraints are read from copies without it.
+    set view_sdc_dir [file join [require_env REPORT_DIR] view_sdc_$corner]
+    file mkdir $view_sdc_dir
+    foreach sdc [glob [file join [file dirname [require_env FUNC_SDC]] *.sdc]] {
+        set in  [open $sdc]
+        set out [open [file join $view_sdc_dir [file tail $sdc]] w]
+        while {[gets $in line] >= 0} {
+            if {![regexp {^\s*set_driving_cell\M} $line]} {
+                puts $out $line
+            }
+        }
+        close $in
+        close $out
+    }
+    # The port delays count from the mean clock arrival, so the wires are
+    # read ahead of the constraints.
+    read_spef [require_env VIEW_SPEF]
     set ::clock_tree_built 1
-    read_sdc [require_env FUNC_SDC]
-
-    # Each arc would carry the input's driving cell, which the block's
-    # user gives anew.
-    set_drive 0 [all_inputs]
-
-    extract_parasitics -ext_model_file [require_env RCX_RULES]
+    read_sdc [file join $view_sdc_dir [file tail [require_env FUNC_SDC]]]
     write_timing_model -corner $corner -library_name [require_env DESIGN]_$corner \
         -cell_name [require_env DESIGN] [require_env VIEW_FILE]
-    write_spef [file rootname [require_env VIEW_FILE]].spef
     exit
 }
 

@@ -38,7 +38,7 @@ HANDOFF_VIEW_SOURCES = $(FINAL_GDS):$(DESIGN).gds \
                          $(FINAL_DIR)/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib \
                          $(HANDOFF_SIGNOFF)/parasitics/$(VIEW_SIGNOFF_CORNER_$(corner)).spef:$(DESIGN)_$(corner).spef)
 
-handoff-views: handoff-sdc
+handoff-views: handoff-sdc $(FINAL_VIEWS)
 	@mkdir -p $(HANDOFF_DIR)
 	@for pair in $(HANDOFF_VIEW_SOURCES); do \
 	    source=$${pair%%:*}; target=$(HANDOFF_DIR)/$${pair##*:}; \
