@@ -463,10 +463,22 @@ side. Their root gates are open in every cycle in which they change, and
 their capture registers are ungated, so a credit return or a pointer never
 waits behind a closed gate.
 
-Power is measured at the typical corner from the activity of the sustained
-workload run and of an idle run, in which the clocks run and no vector is
-sent. For the static IR analysis each macro is counted at 1.5 mW at full read
-and write.
+Power is measured at the typical corner (TT, 0.70 V, 25 C) on the final
+netlist with sign-off's extraction of the routed layout. The activity comes
+from the testbench's workload run over its 2,000-cycle throughput window and
+from its idle run, in which every clock runs and no vector is sent, over
+2,500 cycles. The ratio of section 9.1 is the idle run's standard-cell power
+(clock tree, registers, combinational cells and their leakage) over the
+workload run's. The macros are reported apart and left out, since the limit
+is set on standard-cell power. Their figures rest on the typical-only model
+and are estimates.
+
+The sign-off command adds 1.5 mW to each macro's modelled power. Its power
+total and its static IR analysis therefore count each bank at about 3.4 to
+3.7 mW, above the 1.5 mW at full read and write that the IR target assumes,
+and it averages the whole workload run with reset and drain. Its total is
+reconciled with the ratio's figures in the record "Power figures of
+sign-off and of the ratio".
 
 
 7 Scan
