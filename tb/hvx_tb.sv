@@ -205,6 +205,12 @@ module hvx_tb;
     int           iclk_low_ps;
     bit           clocks_configured = 1'b0;
 
+    // Functional clocks parked low, each at the end of a whole cycle
+    bit           park_clocks       = 1'b0;
+    bit           iclk_parked       = 1'b0;
+    bit           eclk_parked       = 1'b0;
+    bit           rclk_parked       = 1'b0;
+
     task automatic configure_clocks();
         int period_ps;
         period_ps     = $rtoi(period_ns * 1000.0 + 0.5);
@@ -219,6 +225,12 @@ module hvx_tb;
         wait (clocks_configured);
         #(iclk_start_ps / 1000.0);
         forever begin
+            if (park_clocks) begin
+                iclk_parked = 1'b1;
+                wait (!park_clocks);
+                iclk_parked = 1'b0;
+                #(iclk_start_ps / 1000.0);
+            end
             iclk = 1'b1;
             #(iclk_high_ps / 1000.0);
             iclk = 1'b0;
@@ -230,6 +242,12 @@ module hvx_tb;
         wait (clocks_configured);
         #(eclk_start_ps / 1000.0);
         forever begin
+            if (park_clocks) begin
+                eclk_parked = 1'b1;
+                wait (!park_clocks);
+                eclk_parked = 1'b0;
+                #(eclk_start_ps / 1000.0);
+            end
             eclk = 1'b1;
             #(iclk_high_ps / 1000.0);
             eclk = 1'b0;
@@ -241,6 +259,12 @@ module hvx_tb;
         wait (clocks_configured);
         #(rclk_phase_ps / 1000.0);
         forever begin
+            if (park_clocks) begin
+                rclk_parked = 1'b1;
+                wait (!park_clocks);
+                rclk_parked = 1'b0;
+                #(rclk_phase_ps / 1000.0);
+            end
             rclk = 1'b1;
             #(RCLK_PERIOD / 2.0);
             rclk = 1'b0;
@@ -2268,6 +2292,155 @@ module hvx_tb;
         wait_iclk(50);
         pulse_resets(1'b0, 1'b1, 1'b0, 0, ERST_MINIMUM, 0);
         wait_iclk(50);
+        check_at_rest();
+
+        // Stagers full through a capture in test mode
+        for (int trial = 0; trial < 2; trial++) begin
+            test_capture();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test mode
+    // ------------------------------------------------------------------------
+
+    // test_mode changes only while every clock at the root muxes is low
+    task automatic enter_test_mode();
+        park_clocks = 1'b1;
+        wait (iclk_parked && eclk_parked && rclk_parked);
+        @(negedge tclk);
+        #(TCLK_PERIOD / 4);
+        test_mode = 1'b1;
+    endtask
+
+    task automatic leave_test_mode();
+        @(negedge tclk);
+        #(TCLK_PERIOD / 4);
+        test_mode   = 1'b0;
+        park_clocks = 1'b0;
+    endtask
+
+    task automatic expect_register(bit [15:0] address, bit [31:0] expected, string cause);
+        bit [31:0] data;
+        int        status;
+        register_access(1'b0, address, random_word(), 1'b0, data, status);
+        if (status == ACCESS_DONE && data !== expected) begin
+            report_error($sformatf("register %h reads %h after %s, expected %h", address, data, cause, expected));
+        end
+    endtask
+
+    // Legal in every field, and unlike every value that the capture overwrites
+    function automatic bit capture_field_differs(bit [8:0] field, bit [4:0] gate_bits);
+        if (field[5:0] == 6'd0 || field[5:0] > stage_depth || gate_bits == model.gate_enable) begin
+            return 1'b0;
+        end
+        for (int s = 0; s < 4; s++) begin
+            if (field[5:0] == model.ingress_limit[s]) begin
+                return 1'b0;
+            end
+            for (int d = 0; d < 4; d++) begin
+                if (field == model.dest_limit[s][d]) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // A capture in test mode with every stager full behind erst_n. Every
+    // gate is held open, so a register behind a leaf gate is written at
+    // every tclk edge. The FIFO entries and heads then hold the vector at
+    // the pins, the limit and gate-enable registers the write data of the
+    // last access, and each counter has counted every edge.
+    task automatic test_capture();
+        int unsigned edges;
+        int unsigned held         [4];
+        bit [53:0]   pattern      [4];
+        int          pattern_dest [4];
+        bit [31:0]   count_base   [16];
+        bit [31:0]   written;
+        bit [8:0]    field;
+        int          last_counter;
+        string       cause;
+
+        // Every entry of every FIFO holds a vector
+        erst_n = 1'b0;
+        wait_eclk(ERST_MINIMUM);
+        for (int s = 0; s < 4; s++) begin
+            held[s] = credits[s];
+            if (held[s] != stage_depth) begin
+                report_error($sformatf("source %0d holds %0d credits before the capture, expected %0d",
+                                       s, held[s], stage_depth));
+            end
+            set_source(s, 1'b1, held[s], 100, 4'(random_below(15) + 1));
+        end
+        wait_sources_idle();
+        wait_iclk(10);
+
+        // Counters at known values, the last written with data whose fields are all legal
+        do begin
+            field   = 9'(random_range(1, DEST_LIMIT_MAXIMUM));
+            written = (random_word() & 32'hFFFF_FE00) | 32'(field);
+        end while (!capture_field_differs(field, written[4:0]));
+        last_counter = random_below(16);
+        wait_rclk(1);
+        for (int i = 0; i < 16; i++) begin
+            if (i != last_counter) begin
+                count_base[i] = i == 0 ? 32'hFFFF_FFFF - random_below(8) : random_word();
+                reg_write_to(ADDRESS_COUNT + 16'(i), count_base[i]);
+            end
+        end
+        count_base[last_counter] = written;
+        reg_write_to(ADDRESS_COUNT + 16'(last_counter), written);
+
+        // Capture
+        edges = random_range(4, 12);
+        enter_test_mode();
+        for (int s = 0; s < 4; s++) begin
+            pattern[s]      = random_vector();
+            pattern_dest[s] = random_below(4);
+            in_valid[s]     = 1'b0;
+            in_vector[s]    = pattern[s];
+            in_dest[s]      = 2'(pattern_dest[s]);
+        end
+        repeat (edges) @(posedge tclk);
+        leave_test_mode();
+        cause = $sformatf("%0d capture edges", edges);
+
+        // Registers as the capture left them
+        wait_rclk(1);
+        for (int s = 0; s < 4; s++) begin
+            expect_register(ADDRESS_INGRESS_LIMIT + 16'(s), 32'(field[5:0]), cause);
+        end
+        for (int i = 0; i < 16; i++) begin
+            expect_register(ADDRESS_DEST_LIMIT + 16'(i), 32'(field), cause);
+        end
+        expect_register(ADDRESS_GATE_ENABLE, 32'(written[4:0]), cause);
+        expect_register(ADDRESS_OVERFLOW, 32'(model.overflow), cause);
+        for (int i = 0; i < 16; i++) begin
+            expect_register(ADDRESS_COUNT + 16'(i), count_base[i] + edges, cause);
+            model.count[i / 4][i % 4] = count_base[i] + edges;
+        end
+
+        // Limits and gate enables as before the capture
+        for (int s = 0; s < 4; s++) begin
+            reg_write_to(ADDRESS_INGRESS_LIMIT + 16'(s), model.ingress_limit[s]);
+        end
+        for (int i = 0; i < 16; i++) begin
+            reg_write_to(ADDRESS_DEST_LIMIT + 16'(i), model.dest_limit[i / 4][i % 4]);
+        end
+        reg_write_to(ADDRESS_GATE_ENABLE, model.gate_enable);
+
+        // Each staged vector is now a copy of its source's capture pattern
+        model.flush_streams();
+        for (int s = 0; s < 4; s++) begin
+            repeat (held[s]) begin
+                void'(model.accept(s, pattern_dest[s], pattern[s]));
+            end
+        end
+        set_all_ready(READY_HIGH, 100);
+        erst_n = 1'b1;
+        drain(4000);
         check_at_rest();
     endtask
 
