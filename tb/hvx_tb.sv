@@ -108,6 +108,9 @@ module hvx_tb;
     int unsigned  window_transfers;
     int unsigned  window_cycles;
 
+    // Idle with every gate enable at 1, read by the clock gate check
+    bit           gates_resting;
+
     // Latency measurement
     bit           measure_latency;
     realtime      latency_send_edge [longint unsigned];
@@ -2449,8 +2452,10 @@ module hvx_tb;
         realtime window_start;
         set_all_ready(READY_HIGH, 100);
         wait_iclk(100);
-        window_start = $realtime;
+        window_start  = $realtime;
+        gates_resting = 1'b1;
         wait_iclk(2500);
+        gates_resting = 1'b0;
         $display("WINDOW idle %0.3f ns to %0.3f ns", window_start, $realtime);
         if (transfers_total != 0) begin
             report_error($sformatf("%0d transfers with no traffic", transfers_total));
@@ -2482,6 +2487,7 @@ module hvx_tb;
         record_deliveries = 1'b0;
         transfers_total = 0;
         window_open     = 1'b0;
+        gates_resting   = 1'b0;
         window_transfers = 0;
         window_cycles   = 0;
         measure_latency = 1'b0;

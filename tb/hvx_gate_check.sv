@@ -1,0 +1,125 @@
+// ============================================================================
+// hvx_gate_check.sv  Clock gate rules checked at every gate cell
+// ============================================================================
+
+package hvx_gate_check_pkg;
+
+    int unsigned gates;
+    int unsigned port_gates;
+    int unsigned resting_edges;
+    int unsigned test_edges;
+    int unsigned faults;
+
+    function automatic bit contains(string text, string part);
+        for (int i = 0; i + part.len() <= text.len(); i++) begin
+            if (text.substr(i, i + part.len() - 1) == part) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+endpackage
+
+// One per clock gate cell of the block
+module hvx_gate_probe (
+    input wire clock,
+    input wire enable,
+    input wire gated_clock
+);
+
+    timeunit      1ns;
+    timeprecision 1ps;
+
+    import hvx_gate_check_pkg::*;
+
+    string name;
+    bit    tied_open;
+    logic  enable_seen;
+
+    // The gates that stand in for ungated port registers keep running
+    initial begin
+        name      = $sformatf("%m");
+        tied_open = contains(name, "u_port_gate.");
+        gates++;
+        port_gates += tied_open;
+    end
+
+    // Enable as the cell's latch holds it through the high phase
+    always @(clock or enable) begin
+        if (clock === 1'b0) begin
+            enable_seen = enable;
+        end
+    end
+
+    always @(posedge clock) begin
+        #0.001;
+        if (hvx_tb.test_mode === 1'b1) begin
+            test_edges++;
+            if (hvx_tb.tclk !== 1'b1) begin
+                fault("takes an edge that is not one of tclk in test mode");
+            end
+            if (gated_clock !== 1'b1) begin
+                fault("stops an edge of its root in test mode");
+            end
+        end else if (hvx_tb.test_mode === 1'b0 && enable_seen !== 1'bx) begin
+            if (gated_clock !== enable_seen) begin
+                fault($sformatf("passes %b with its enable at %b in functional mode", gated_clock, enable_seen));
+            end
+            if (hvx_tb.gates_resting) begin
+                resting_edges++;
+                if (gated_clock === 1'b1 && !tied_open) begin
+                    fault("passes an edge while the block is idle");
+                end
+            end
+        end
+    end
+
+    function automatic void fault(string text);
+        faults++;
+        if (faults <= 20) begin
+            $display("GATE FAULT %0.3f ns: %s %s", $realtime, name, text);
+        end
+    endfunction
+
+endmodule
+
+// Verdict at the end of the run
+module hvx_gate_report;
+
+    import hvx_gate_check_pkg::*;
+
+    final begin
+        string totals;
+        string reason;
+        totals = $sformatf("%0d gates (%0d port gates), %0d edges while idle, %0d in test mode, %0d faults",
+                           gates, port_gates, resting_edges, test_edges, faults);
+        reason = "";
+        if (gates == 0) begin
+            reason = "no clock gate cell to watch";
+        end else if ($test$plusargs("gate_check_idle") && resting_edges == 0) begin
+            reason = "no idle cycle seen";
+        end else if ($test$plusargs("gate_check_test_mode") && test_edges == 0) begin
+            reason = "no edge in test mode seen";
+        end else if (faults > 0) begin
+            reason = "faults found";
+        end
+        if (reason == "") begin
+            $display("GATE PASS: %s", totals);
+        end else begin
+            $display("GATE FAIL: %s, %s", reason, totals);
+            $error("clock gate check failed");
+        end
+    end
+
+endmodule
+
+// Bound to the kit's gate cell rather than the wrapper, so that a flattened
+// copy of the block is watched as well
+bind ICGx1_ASAP7_75t_R hvx_gate_probe u_gate_probe (
+    .clock       (CLK),
+    .enable      (ENA),
+    .gated_clock (GCLK)
+);
+
+bind hvx_tb hvx_gate_report u_gate_report ();
