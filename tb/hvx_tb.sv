@@ -2299,7 +2299,7 @@ module hvx_tb;
 
         // Stagers full through a capture in test mode
         for (int trial = 0; trial < 2; trial++) begin
-            test_capture();
+            test_capture(1'b1);
         end
     endtask
 
@@ -2332,13 +2332,15 @@ module hvx_tb;
         end
     endtask
 
-    // Legal in every field, and unlike every value that the capture overwrites
+    // Legal in every field and unlike every value that the capture
+    // overwrites. Each ingress limit only falls, so that no credit is
+    // returned while the bench's clocks are parked.
     function automatic bit capture_field_differs(bit [8:0] field, bit [4:0] gate_bits);
-        if (field[5:0] == 6'd0 || field[5:0] > stage_depth || gate_bits == model.gate_enable) begin
+        if (field[5:0] == 6'd0 || gate_bits == model.gate_enable) begin
             return 1'b0;
         end
         for (int s = 0; s < 4; s++) begin
-            if (field[5:0] == model.ingress_limit[s]) begin
+            if (field[5:0] >= model.ingress_limit[s]) begin
                 return 1'b0;
             end
             for (int d = 0; d < 4; d++) begin
@@ -2350,12 +2352,13 @@ module hvx_tb;
         return 1'b1;
     endfunction
 
-    // A capture in test mode with every stager full behind erst_n. Every
-    // gate is held open, so a register behind a leaf gate is written at
-    // every tclk edge. The FIFO entries and heads then hold the vector at
-    // the pins, the limit and gate-enable registers the write data of the
-    // last access, and each counter has counted every edge.
-    task automatic test_capture();
+    // A capture in test mode, with every stager full behind erst_n or with
+    // the block idle. Every gate is held open, so a register behind a leaf
+    // gate is written at every tclk edge. The FIFO entries and heads then
+    // hold the vector at the pins, the limit and gate-enable registers the
+    // write data of the last access, and each counter has counted every
+    // edge.
+    task automatic test_capture(bit stagers_full);
         int unsigned edges;
         int unsigned held         [4];
         bit [53:0]   pattern      [4];
@@ -2367,18 +2370,20 @@ module hvx_tb;
         string       cause;
 
         // Every entry of every FIFO holds a vector
-        erst_n = 1'b0;
-        wait_eclk(ERST_MINIMUM);
-        for (int s = 0; s < 4; s++) begin
-            held[s] = credits[s];
-            if (held[s] != stage_depth) begin
-                report_error($sformatf("source %0d holds %0d credits before the capture, expected %0d",
-                                       s, held[s], stage_depth));
+        if (stagers_full) begin
+            erst_n = 1'b0;
+            wait_eclk(ERST_MINIMUM);
+            for (int s = 0; s < 4; s++) begin
+                held[s] = credits[s];
+                if (held[s] != stage_depth) begin
+                    report_error($sformatf("source %0d holds %0d credits before the capture, expected %0d",
+                                           s, held[s], stage_depth));
+                end
+                set_source(s, 1'b1, held[s], 100, 4'(random_below(15) + 1));
             end
-            set_source(s, 1'b1, held[s], 100, 4'(random_below(15) + 1));
+            wait_sources_idle();
+            wait_iclk(10);
         end
-        wait_sources_idle();
-        wait_iclk(10);
 
         // Counters at known values, the last written with data whose fields are all legal
         do begin
@@ -2435,15 +2440,17 @@ module hvx_tb;
         reg_write_to(ADDRESS_GATE_ENABLE, model.gate_enable);
 
         // Each staged vector is now a copy of its source's capture pattern
-        model.flush_streams();
-        for (int s = 0; s < 4; s++) begin
-            repeat (held[s]) begin
-                void'(model.accept(s, pattern_dest[s], pattern[s]));
+        if (stagers_full) begin
+            model.flush_streams();
+            for (int s = 0; s < 4; s++) begin
+                repeat (held[s]) begin
+                    void'(model.accept(s, pattern_dest[s], pattern[s]));
+                end
             end
+            set_all_ready(READY_HIGH, 100);
+            erst_n = 1'b1;
+            drain(4000);
         end
-        set_all_ready(READY_HIGH, 100);
-        erst_n = 1'b1;
-        drain(4000);
         check_at_rest();
     endtask
 
@@ -2461,6 +2468,9 @@ module hvx_tb;
             report_error($sformatf("%0d transfers with no traffic", transfers_total));
         end
         check_at_rest();
+
+        // Every gate opened by a capture in test mode
+        test_capture(1'b0);
     endtask
 
     // ------------------------------------------------------------------------
