@@ -89,6 +89,10 @@ module hvx_gate_report;
 
     import hvx_gate_check_pkg::*;
 
+    // One for the valid and credit registers of each stager, one for the
+    // valid register of each merge
+    localparam int unsigned PORT_GATES = 8;
+
     final begin
         string totals;
         string reason;
@@ -97,6 +101,8 @@ module hvx_gate_report;
         reason = "";
         if (gates == 0) begin
             reason = "no clock gate cell to watch";
+        end else if (port_gates != PORT_GATES) begin
+            reason = $sformatf("%0d port gates found by name, expected %0d", port_gates, PORT_GATES);
         end else if ($test$plusargs("gate_check_idle") && resting_edges == 0) begin
             reason = "no idle cycle seen";
         end else if ($test$plusargs("gate_check_test_mode") && test_edges == 0) begin
