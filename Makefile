@@ -125,11 +125,11 @@ SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j 8 --out build/signoff/ci
 	$(MAKE) flow-ci
-	$(MAKE) floorplan-check-bad floorplan-check-overfull handoff-check-bad
+	$(MAKE) floorplan-check-bad floorplan-check-overfull handoff-check-bad gate-check gate-check-bad
 
 # The project's own checks of what sign-off does not measure. They run after
 # sign-off, which leaves the parasitics that the clock measurements read.
-SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio
+SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio gate-check
 
 # SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv, or --release.
 SIGNOFF_FLAGS =

@@ -167,10 +167,43 @@ power-ratio-bad: $(CELL_MODEL_LIST)
 	    --clock-ports '$(POWER_CLOCKS)' --runs tests/cases/$(case).json && ) true
 
 # ----------------------------------------------------------------------------
+# Clock gate check
+# ----------------------------------------------------------------------------
+
+# The testbench's idle run with a probe at every gate cell. The testbench
+# sees only the ports, so a gate held open in an idle unit or a test clock
+# cut at a root shows here alone.
+GATE_BENCH = tb/hvx_gate_check.sv
+GATE_RUN   = +test=idle +seed=12 +eclk_offset_ps=-20 +gate_check_idle +gate_check_test_mode
+GATE_CASE  = tests/cases/gate_root_open.sed
+
+# Arguments: folder, RTL files
+define gate_check
+	@mkdir -p $(1)
+	@printf '%s\n' +incdir+tb +incdir+model $(2) $(MACRO_MODEL) $(BENCH_FILES) $(GATE_BENCH) > $(1)/files.f
+	@cat $(CELL_MODEL_LIST) >> $(1)/files.f
+	@scripts/sim_check.sh GATE $(1)/gate.log $(call gatesim_command,hvx_tb,$(1)/files.f) \
+	    --timescale 1ns/1ps $(GATE_RUN)
+endef
+
+gate-check: $(CELL_MODEL_LIST)
+	$(call gate_check,$(SIM_DIR)/gate_check,$(RTL_FILES))
+
+# Every root gate held open by its test input must fail
+gate-check-bad: $(CELL_MODEL_LIST)
+	@mkdir -p $(SIM_DIR)/gate_bad/rtl
+	@for file in $(RTL_FILES); do sed -f $(GATE_CASE) $$file > $(SIM_DIR)/gate_bad/rtl/$$(basename $$file); done
+	@! cmp -s rtl/hvx_stager.v $(SIM_DIR)/gate_bad/rtl/hvx_stager.v \
+	    || { echo "gate-check-bad: the case changed nothing"; exit 1; }
+	@scripts/expect_failure.sh gate-check-bad "u_root_gate.u_cell.u_gate_probe passes 1 with its enable at 0" \
+	    $(MAKE) --no-print-directory SIM_DIR=$(SIM_DIR)/gate_bad gate-check \
+	    RTL_FILES='$(addprefix $(SIM_DIR)/gate_bad/rtl/,$(notdir $(RTL_FILES)))'
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 
-checks-bad: xcheck-bad scan-shift-bad power-ratio-bad
+checks-bad: xcheck-bad scan-shift-bad power-ratio-bad gate-check-bad
 
 .PHONY: xcheck-synth xcheck-final xcheck-bad scan-shift scan-shift-placed scan-shift-bad \
-        power-ratio power-ratio-synth power-ratio-bad checks-bad
+        power-ratio power-ratio-synth power-ratio-bad gate-check gate-check-bad checks-bad
