@@ -83,8 +83,8 @@ The findings are listed below.
        part of every gate's enable (sections 3.1 and 6).
      - Testbench run reset_states, from random traffic states with gating on
        (passes). The four-state reset check of the final netlist (passes in
-       run signoff-3a778df). The sign-off testbench on the synthesized and
-       the final netlist (its 24 items pass in run signoff-3a778df).
+       run signoff-9106a95). The sign-off testbench on the synthesized and
+       the final netlist (its 24 items pass in run signoff-9106a95).
    * - R5
      - In shift mode every root takes ``tclk``, so the crossings become
        paths within one clock whose skew is the difference between trees.
@@ -96,9 +96,9 @@ The findings are listed below.
        insertion, and hold in shift mode is repaired at every corner
        (section 2.3).
      - Sign-off timing in shift mode at every corner (passes in run
-       signoff-3a778df, with hold at +6.7 ps worst, at SS). The scan shift
+       signoff-9106a95, with hold at +6.7 ps worst, at SS). The scan shift
        simulation through every chain (passes on the final netlist in run
-       signoff-3a778df).
+       signoff-9106a95).
    * - R6
      - Sign-off holds the registers of a port interface close to their mean
        arrival at every corner. Eight ungated valid and credit registers
@@ -108,7 +108,7 @@ The findings are listed below.
      - The registers of each interface pass through the same cell sequence,
        with a budget of 25 ps around their mean (section 2.4).
      - The sign-off clocks check and the project's skew script, per
-       interface and corner (both pass in run signoff-3a778df, with every
+       interface and corner (both pass in run signoff-9106a95, with every
        port register within 20.4 ps of its interface's mean).
    * - R7
      - A registered read enable loads the macro only at edge 6 and gives 9

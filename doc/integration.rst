@@ -54,8 +54,8 @@ resistance. The final stage's extraction leaves every via without
 resistance, and views written from it on the database of run
 signoff-3a778df differ from sign-off's port slack by up to 11.7 ps at SS.
 
-Figures in these notes come from run signoff-3a778df and are marked with
-it. They are replaced when the final run is recorded.
+Figures in these notes come from run signoff-9106a95, the sign-off of
+release 1.0, and are marked with it.
 
 
 2 Pins
@@ -131,7 +131,7 @@ exactly on these, or by vias from the layer above them.
 Sign-off computed the block's static drop with every strap held at the
 ideal supply over its whole length, at the workload's activity. The chip's
 grid must therefore hold each strap at that voltage within what remains of
-the specification's 3% per rail, as given below (run signoff-3a778df, TT,
+the specification's 3% per rail, as given below (run signoff-9106a95, TT,
 0.70 V). The drop of each level adds to the other's.
 
 =======  ==================  =========================  ======================
@@ -142,9 +142,12 @@ VSS      1.46% (10.2 mV)     1.54% (10.8 mV)            yes, macro power
 =======  ==================  =========================  ======================
 
 The block draws 42.24 mW on the sustained workload at TT (run
-signoff-3a778df), about 60 mA from 0.70 V. The figure counts each bank
-macro at 1.5 mW beyond its Liberty power, as the specification assumes for
-the IR analysis, so it and both drops are estimates.
+signoff-9106a95), about 60 mA from 0.70 V, averaged over the whole
+workload run. The sign-off command counts each bank macro at its Liberty
+power plus 1.5 mW, above the 1.5 mW that the specification assumes for
+the IR analysis, so the figure and both drops are conservative estimates.
+Over the full-load window alone the standard cells draw 18.7 mW and the
+macros' model 22.7 mW (``runs/power_report.txt``).
 
 
 4 Clocks
@@ -183,17 +186,17 @@ clock pins together reaches their registers together. The insertion delay below 
 rising arrival at the flip-flops of the clock, from an edge at the pin
 driven by a ``BUFx4_ASAP7_75t_R`` cell, on sign-off's extraction and
 without on-chip derates. The skew is the spread of that arrival over the
-same flip-flops (run signoff-3a778df, ``make measure``).
+same flip-flops (run signoff-9106a95, ``make measure``).
 
 =========  ======  ======  ==========  ========
 Clock      Mode    Corner  Insertion   Skew
 =========  ======  ======  ==========  ========
-``iclk``   func    SS      508.7 ps    31.9 ps
-``iclk``   func    TT      353.1 ps    22.9 ps
-``iclk``   func    FF      265.2 ps    22.3 ps
-``eclk``   func    SS      497.0 ps    49.7 ps
-``eclk``   func    TT      349.0 ps    40.5 ps
-``eclk``   func    FF      266.2 ps    35.9 ps
+``iclk``   func    SS      501.5 ps    31.9 ps
+``iclk``   func    TT      348.5 ps    22.9 ps
+``iclk``   func    FF      261.9 ps    22.3 ps
+``eclk``   func    SS      495.3 ps    49.7 ps
+``eclk``   func    TT      348.1 ps    40.5 ps
+``eclk``   func    FF      265.8 ps    35.9 ps
 ``rclk``   func    SS      179.7 ps    2.4 ps
 ``rclk``   func    TT      124.6 ps    5.7 ps
 ``rclk``   func    FF      93.7 ps     7.3 ps
@@ -202,11 +205,35 @@ Clock      Mode    Corner  Insertion   Skew
 ``tclk``   shift   FF      241.2 ps    35.9 ps
 =========  ======  ======  ==========  ========
 
-The ``iclk`` insertion delay at TT is 3.1 ps above the 350 ps target and
-stands as an open item of the sign-off. The skew limit of the
-specification, 80 ps within ``iclk`` and within ``eclk``, holds at every
-corner. The ``tclk`` figures cover every flip-flop of the block, on all
+Both trees lie between 328 ps and 350 ps at TT, the range within which
+they match the pipes' trees (Siquijor-HVX Specification, section 2.4). The
+skew limit of the specification, 80 ps within ``iclk`` and within ``eclk``,
+holds at every corner. The ``tclk`` figures cover every flip-flop of the block, on all
 three branches of the tree.
+
+4.3 Constraints
+---------------
+
+``hvx_func.sdc`` and ``hvx_shift.sdc`` hold the clocks, the uncertainty
+with the ``iclk``-``eclk`` offset, the mode's case analysis, the port
+delays, the crossing bounds and every exception with its reason, and they
+source nothing. Each port budget is a figure (425 ps, 470 ps or 1.6 ns)
+counted from the clock arrival at one named reference register near its
+interface's mean. That register differs by corner, so a timing session of
+one corner must set the Tcl variable ``hvx_corner`` to ``SS``, ``TT`` or
+``FF`` before it reads the file. Without it, the file takes the register of
+a session with all three corners, which leaves the setup slack of
+``out1_ready`` at SS 3.1 ps short of sign-off's. The files use
+``-reference_pin`` and ``-ignore_clock_latency`` and have been read by
+OpenSTA only.
+
+The global 5% early and late derates are left to the chip's own setup and
+listed in a comment. The 10% derate of the bank macro stays in the files.
+The kit's integrated clock gate passes no rising edge in OpenSTA where its
+enable or test input is held at 1, so the chip's timer must read the
+sequential libraries with that arc's condition removed, as sign-off does.
+Otherwise the gated registers go unclocked in shift mode and the hold of
+shift at FF reads 0.8 ps better than sign-off's.
 
 The timing views give the tree of each clock as clock tree path arcs at its
 pin. A chip timer must propagate the block's clocks to count them, and
@@ -258,7 +285,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan ports are
 timed at the pins against ``tclk``, with up to 3.0 ns outside the block on
 each side. Every flip-flop of a chain drives the next from its inverted
 output, so a chain of odd length inverts the data and one of even length
-does not. The chains are listed below (run signoff-3a778df).
+does not. The chains are listed below (run signoff-9106a95).
 
 =======  ======  ===========  ============  ======================================
 Chains   Flops   Output       Domains       Lockup latch
@@ -325,31 +352,34 @@ Port timing        Each view is timed in a bare wrapper with sign-off's drivers,
 =================  ================================================================
 
 Sign-off records a port's own slack only where that port starts or ends the
-worst path of an endpoint. In run signoff-3a778df that leaves 107 of the
+worst path of an endpoint. In run signoff-9106a95 that leaves 107 of the
 1,094 port checks of each corner without a figure to compare: the hold of
 the ``in<p>_valid`` and ``out<p>_ready`` pins and of ``reg_req``, and both
 checks of ``reg_write``, ``reg_addr`` and ``reg_wdata``. The reset, scan
 and test pins carry bounds or constants rather than budgets in functional
 mode and are not compared.
 
-The results on run signoff-3a778df are given below.
+The results on run signoff-9106a95 are given below.
 
 =================  ========  =====================================================
 Check              Result    Figures
 =================  ========  =====================================================
 Abstract and       pass      588 signal and 2 supply pins with 609 shapes agree in
 layout                       the LEF, the DEF and the GDS. M1 to M9 are drawn and
-                             blocked. The netlist and the DEF hold the same 80,378
+                             blocked. The netlist and the DEF hold the same 80,381
                              instances.
-Port timing        fail      987 port checks compared at each corner. The views
-                             differ from sign-off by up to 244.4 ps at SS,
-                             164.9 ps at TT and 120.1 ps at FF.
+Port timing        pass      987 port checks compared at each corner. The views
+                             differ from sign-off by at most 2.9 ps at SS, 2.0 ps
+                             at TT and 2.1 ps at FF.
+Constraints        pass      OpenSTA with the netlist, sign-off's extraction and
+                             the delivered SDC gives sign-off's worst setup and
+                             hold at SS and FF in both modes, all 8 within 1 ps
+                             (record "Self-contained hand-off constraints").
 =================  ========  =====================================================
 
-The views of that run were written before the final stage had read its own
-extraction back, so their arcs hold no wire delay, and with the input
-driver of the constraints counted into every input and clock arc. Views
-written again from the database of that run, from sign-off's parasitics
-and without the driver, came within 2.9 ps of sign-off's port slack at
-every corner. The views of run signoff-3a778df are therefore not fit for
-integration.
+The views of the earlier run signoff-3a778df were written before the final
+stage had read its extraction back, so their arcs held no wire delay, and
+the input driver of the constraints was counted into every input and clock
+arc. They differed from sign-off's port slack by up to 244.4 ps. The views
+are now written on sign-off's extraction from constraints without the
+driving cell, after the sign-off run.

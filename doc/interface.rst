@@ -130,6 +130,8 @@ Port             Direction  Width    Clock     Budget
 ``test_mode`` and ``scan_en`` are both 0 in functional mode and both 1 in
 shift mode. The chains are stitched in the layout. In the RTL, ``scan_in`` is
 unused and ``scan_out`` is tied to 0.
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures
+(Siquijor-HVX Specification, section 2.3).
 
 
 3 Ingress link

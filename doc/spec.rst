@@ -43,7 +43,7 @@ standard cells with 5,448 um2 of cell area, and the eight macros add
 2,201.5 um2. The planned size is corrected to about 29,400 standard cells
 and eight macros. Nothing was added or removed to reach a size. The frozen
 RTL of section 11 synthesizes to 28,736 standard cells (run
-signoff-3a778df).
+signoff-9106a95).
 
 
 2 Clocks and modes
@@ -108,6 +108,20 @@ shift      1                1             ``tclk`` on every flop through the clo
                                           (``hvx_clock_mux``) at each of the three roots, every
                                           clock gate held open by its test input
 =========  ===============  ============  ==========================================================
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures. As in
+shift mode, ``tclk`` reaches every flop through the root muxes and every
+clock gate is held open by its test input, so every gated clock follows its
+root and every flop takes its functional input at each ``tclk`` edge. A
+register behind a leaf gate has no other write enable and is written at
+every edge. Each FIFO entry takes its stager's input register, which takes
+the vector and destination at the pins, and each stager head takes the
+front of its FIFO. Each limit register and ``GATE_ENABLE`` take their field
+of the write data presented with the last register access, whether or not
+it lies in the legal range. Each counter advances by one, and ``OVERFLOW``
+keeps its flags. ``test_mode`` changes only while ``iclk``, ``eclk``,
+``rclk`` and ``tclk`` are low. Capture is not timed (Siquijor-HVX
+Integration Notes, section 6).
 
 In shift mode every crossing between domains becomes a path within ``tclk``
 whose skew is the difference between two trees. ``tclk`` is therefore
@@ -458,6 +472,11 @@ The flops left ungated are listed below.
 - The crossing capture registers of both directions.
 - The register bridge and the synchronizers.
 
+When the block holds no vector and no register access, no reset acts and
+every bit of ``GATE_ENABLE`` is 1, every clock gate is closed except the
+eight that stand in for ungated port registers (section 2.4), one in each
+stager and one in each merge. The idle power target rests on this rule.
+
 The pointers, grant counts and issued counts are gated on their launching
 side. Their root gates are open in every cycle in which they change, and
 their capture registers are ungated, so a credit return or a pointer never
@@ -494,7 +513,7 @@ of a chain inverts. The shift simulation accounts for it.
 
 Synthesis at a depth of 32 holds 11,879 flops (record "Stage depth and the
 synthesis size"), which gives chains of about 740 flops. The final netlist
-holds 11,977 scan flops in chains of 748 or 749 (run signoff-3a778df).
+holds 11,977 scan flops in chains of 748 or 749 (run signoff-9106a95).
 Chains 9 and 14 cross between clock domains, each through one lockup latch.
 
 
@@ -570,7 +589,7 @@ write data, pointers and issued counts reach the channel through its open
 end, and the pick output leaves the same way toward the output registers on
 the east edge. In the layout of run rows-a4adc7e 1,235 routed nets pass
 over the macros, and global routing ends without overflow. The final layout
-of run signoff-3a778df keeps that floorplan, and its router leaves no
+of run signoff-9106a95 keeps that floorplan, and its router leaves no
 marker. The floorplan script finds the macros by query and places them, and
 the CI floorplan check requires bank-0 macros at MY and bank-1 macros at R0.
 
@@ -606,45 +625,49 @@ includes it) stay estimates.
 -----------
 
 The targets are listed below with the check that measures each and its
-result in run signoff-3a778df. That run is the full sign-off run of the
-layout built from commit 8631365, and it recorded its figures (section
-10.4).
+result in run signoff-9106a95. That run is ``make signoff`` from a clean
+checkout of commit 9106a95 with an empty build folder: the layout rebuilt
+from synthesis on, the full sign-off run with ``--record``, and the
+project's own checks after it (section 10.4).
 
 ==============================  ==================================  ========================  ==============================================
 Target                          Limit                               Measured by               Result
 ==============================  ==================================  ========================  ==============================================
 Setup and hold                  SS 0.63 V 100 C, hold also at TT    sign-off                  met in both modes at every corner, worst setup
-                                and FF, both modes                                            +71.2 ps (func, SS), worst hold +6.7 ps (shift,
+                                and FF, both modes                                            +71.4 ps (func, SS), worst hold +6.7 ps (shift,
                                                                                               SS), paths through the macro are estimates
-Skew within ``iclk``, ``eclk``  80 ps among flops, every corner     own script                ``iclk`` 31.9 ps, ``eclk`` 49.7 ps, both worst
-                                                                                              at func SS
+Skew within ``iclk``, ``eclk``  80 ps among the flops of each       own script                ``iclk`` 31.9 ps, ``eclk`` 49.7 ps, both worst
+                                clock, every corner                                           at func SS
 Port registers                  within 25 ps of their interface's   sign-off clocks check,    20.4 ps worst (ingress pipe 1, func SS), the
                                 mean, every corner                  own script                clocks check passes its 16 items
-Insertion delay                 350 ps, typical corner              own script                ``iclk`` 353.1 ps, 3.1 ps above and listed as
-                                                                                              pending, ``eclk`` 349.0 ps, 1.0 ps below
-Hold buffers and delay cells    under 8% of standard-cell area      own report by cause       5.25% (4,481 cells, 382.8 um2 of 7,296.1 um2),
+Insertion delay                 350 ps at TT, and not below 328 ps  own script                ``iclk`` 348.5 ps, ``eclk`` 348.1 ps
+                                (section 2.4)
+Hold buffers and delay cells    under 8% of standard-cell area      own report by cause       5.25% (4,481 cells, 382.8 um2 of 7,296.4 um2),
                                                                                               of which cross-domain 1.12%, macro pin 3.31%,
                                                                                               scan 0.51% and other 0.31%
-Idle over full-load power       at most 14%                         own report                9.8% (idle 1.840 mW, full load 18.727 mW,
-                                                                                              standard cells at TT)
+Idle over full-load power       at most 14%                         own report                9.9% (idle 1.846 mW, full load 18.736 mW,
+                                                                                              standard cells at TT on sign-off's
+                                                                                              extraction, macros apart)
 SLVT cells                      at most 32%                         own script                0% (none of 38,314 standard cells)
 Static IR drop                  3% per rail                         sign-off                  1.46% on VSS, 1.10% on VDD (estimate, each
-                                                                                              macro counted at 1.5 mW)
+                                                                                              macro counted at its model's power plus
+                                                                                              1.5 mW)
 Scan chains                     16                                  own script, shift         16 chains of 748 or 749 flops shift correctly
                                                                     simulation                on the final netlist
 Uncontended latency             at most 10 cycles                   testbench latency run     8 cycles
 Sustained throughput            at least 3.6 vectors a cycle        testbench workload run    3.773 vectors a cycle
+Outline                         die area at most 16,594 um2         sign-off goal             16,594 um2 (113.184 um x 146.610 um)
 ==============================  ==================================  ========================  ==============================================
 
-The slack of run signoff-3a778df is given below by mode and corner. It is
+The slack of run signoff-9106a95 is given below by mode and corner. It is
 timed on extracted parasitics with 5% OCV. Paths to and from the macro pins
 rest on the typical-only model and are estimates.
 
 =====  ======  ==========  ========
 Mode   Corner  Setup       Hold
 =====  ======  ==========  ========
-func   SS      +71.2 ps    +22.5 ps
-func   TT      +193.2 ps   +15.0 ps
+func   SS      +71.4 ps    +22.5 ps
+func   TT      +193.3 ps   +15.0 ps
 func   FF      +256.8 ps   +6.9 ps
 shift  SS      +826.4 ps   +6.7 ps
 shift  TT      +865.9 ps   +7.8 ps
@@ -653,21 +676,42 @@ shift  FF      +888.2 ps   +6.9 ps
 
 The worst setup path runs from the ``out1_ready`` pin to the enable of the
 skid buffer's clock gate in the merge of destination 1. It is a port path
-with the budget of section 9.7, and it holds +71.2 ps at SS. The paths from
-the scan inputs, which the functional mode bounds at one period, have more.
-The least hold slack, +6.7 ps in shift mode at SS, lies on the read data of
-the register bridge.
+with the budget of section 9.7. The least hold slack in functional mode lies
+on scan hops, from a prefetch slot to an issued count of destination 1 at SS
+and TT, and between two entries of stager 3 at FF. In shift mode it lies on
+the read data of the register bridge at SS and TT, and on the same stager
+hop at FF.
 
-The ``iclk`` insertion delay is 353.1 ps at TT, 3.1 ps above 350 ps, and
-stays listed as pending after three attempts. The pads ahead of the root
-mux first came in whole buffers, and the fourth pad was kept at 358.2 ps,
-since taking it back leaves about 333 ps. Sizing the last pad among nine
-buffers then met 350 ps at the tree stage, but the router left faults at
-pins of bank 1 (record "Trim of the last insertion pad"). With the M5 track
-over each pin edge blocked (section 8.2), the sized pad gives 349.6 ps at
-the tree stage, 353.1 ps routed and no router marker (record "Bank pin
-access and the last insertion pad"). The routed tree thus comes about
-3.5 ps above the tree stage's figure. ``eclk`` reads 349.0 ps.
+Skew is the spread of the late clock arrival over the flops of one clock,
+without on-chip derates, as the tree builds it. The bank macro clock pins
+are left out of the target. Each stands behind a leaf gate of its own, and
+the ``wclk`` pins arrive 0.5 ps to 25.8 ps after the mean of the ``iclk``
+flops at SS (up to 19.7 ps at TT and 16.4 ps at FF), which widens the
+``iclk`` spread to 45.1 ps at SS with them. That offset is kept, since a
+late ``wclk`` gives the write paths setup margin (+423.4 ps at SS) and the
+hold cells at the macro inputs restore their hold (+23.6 ps worst, at FF).
+The ``rclk`` pins lie within the spread of the ``eclk`` flops, so the read
+data, which leaves the macro 218 ps after ``rclk``, keeps +117.1 ps of
+setup at SS. These figures come from the record "Sign-off's skew figure and
+skew by pin pair" and rest on the typical-only macro model.
+
+Sign-off's own figure ``clock_skew_ns`` (106.0 ps) is a different quantity.
+It is the largest spread of the mean of early and late arrival over the
+registers of any one clock in either mode, lockup latches included, and it
+comes from ``tclk`` in shift mode at SS, where one clock runs through all
+three trees. Its pair is the read pointer of destination 1 on the ``eclk``
+branch and a lockup latch on the ``rclk`` branch, which no timing path
+joins. Within ``iclk`` and ``eclk`` in functional mode, sign-off's
+definition reads 28.7 ps and 64.4 ps at SS (45.0 ps over the ``eclk`` flops
+alone). With the derates and the common-path credit of a timing check, the
+worst pair of ``eclk`` flops reads 85.7 ps at SS, and of ``iclk`` with the
+macro pins 91.1 ps, both on pairs that no path joins.
+
+The insertion pads were set at the tree stage in three earlier attempts,
+whose routed trees came about 3.5 ps above the tree stage's figure (last
+353.1 ps in run signoff-3a778df). The pads are now trimmed again once the
+layout is routed (section 2.4, record "Insertion pad trim on the routed
+layout").
 
 9.2 Core area
 -------------
@@ -690,10 +734,14 @@ Width and height (estimate)              113 um x 147 um
 The macro area of 2,201.5 um2 in section 1 is the area that synthesis
 reports for the macros. The floorplan counts the 2,247 um2 that they cover.
 
-The final outline and utilization are given below (run signoff-3a778df).
+The final outline and utilization are given below (run signoff-9106a95).
 Utilization counts the standard cells and the macros over the core. The
-core is 1.301 times as tall as wide. The outline is fixed from RTL freeze
-on (section 11).
+core is 1.301 times as tall as wide. The outline was fixed at RTL freeze
+(section 11), and the die and core are inputs of the floorplan since then.
+The floorplan reports the utilization that this outline gives the netlist,
+and the floorplan check fails a netlist outside 54% plus or minus 1 point.
+A netlist grown by 1,500 unconnected ``BUFx12f`` cells reads 56.1% and
+fails it.
 
 =======================================  ======================================
 Item                                     Value
@@ -707,7 +755,7 @@ Channel, bank edge to bank edge          24.73 um
 =======================================  ======================================
 
 The routed figure holds the clock tree, the hold cells and the repair
-buffers, 7,296.1 um2 of standard cells in all.
+buffers, 7,296.4 um2 of standard cells in all.
 
 9.3 Channel and macro rows
 --------------------------
@@ -876,9 +924,19 @@ bank_fill          two sources at limit 256 into one stalled destination, then
 credit_return      more than 64 isolated vectors per source and destination with
                    gating on, then a full-rate burst, with no drop or stall
 egress_reset       ``erst_n`` alone while the stagers hold vectors and the pipes
-                   hold credits, with traffic on and with the pipes idle
-idle               clocks running and no traffic, gives the idle activity
+                   hold credits, with traffic on and with the pipes idle, then
+                   two captures in test mode with every stager full, after
+                   which the registers and the delivered vectors are checked
+idle               clocks running and no traffic, gives the idle activity, then
+                   a capture in test mode with the block idle
 =================  ===============================================================
+
+A clock gate check is compiled beside the testbench for the idle run
+(``make gate-check``). At every gate cell it requires the gated clock to
+follow its enable in functional mode and every ``tclk`` edge in test mode,
+and in the idle window only the eight port gates may run. The sign-off
+testbench sees only the ports, so this check runs apart from sign-off,
+after it and in CI. Root gates held open by their test input fail it.
 
 Beside the testbench, a four-state simulation of the netlist checks that no
 control output is unknown after reset, and a shift simulation passes a
@@ -907,40 +965,45 @@ decided in writing the models.
 ------------
 
 The results are listed below with the run that made each. Run
-signoff-3a778df is the full sign-off run of the layout built from commit
-8631365, with the project's own scripts after it. It is the sign-off of
-record. It replaces run signoff-a4adc7e and its recording repeat
-signoff-a4adc7e-record, whose layout left the ``iclk`` insertion delay at
-358.2 ps and which stay in the table of runs as history.
+signoff-9106a95 is ``make signoff`` from a clean checkout of commit
+9106a95 with an empty build folder, with ``--record`` and the project's own
+checks after it, and then the release run of the sign-off command on the
+same build (record "Clean rebuild and sign-off of release 1.0"). It is the
+sign-off of record. It replaces run signoff-3a778df, whose ``iclk``
+insertion delay was 353.1 ps, and runs signoff-5d5ddc9 and signoff-3024df7,
+clean rebuilds of earlier commits with the same layout.
 
 ===============================  ====================================  =====================================
 Check                            Run                                   Result
 ===============================  ====================================  =====================================
-Testbench on the RTL             signoff-3a778df, bench, twelve runs   every run passes
-Sustained throughput             signoff-3a778df, bench run workload   3,773 vectors per kilocycle
-Uncontended latency              signoff-3a778df, bench run latency    8 cycles
-Coverage                         signoff-3a778df, coverage             100% of lines and of branches
-Mutants                          sign-off mutants before the later     26 of 30 killed, 18 of 20 on
-                                 testbench cases                       control, check passed
+Testbench on the RTL             signoff-9106a95, bench, twelve runs   every run passes
+Sustained throughput             signoff-9106a95, bench run workload   3,773 vectors per kilocycle
+Uncontended latency              signoff-9106a95, bench run latency    8 cycles
+Coverage                         signoff-9106a95, coverage             100% of lines and of branches
 Mutants                          signoff-3a778df, mutants, seed 1      27 of 30 killed, 19 of 20 on
                                                                        control, check passed
-Mutants                          sign-off mutants, seed 2, same RTL    29 of 30 killed, 19 of 20 on
+Mutants                          signoff-9106a95, mutants, seed 1      28 of 30 killed, 19 of 20 on
                                                                        control, check passed
+Mutants                          sign-off mutants, seed 2, testbench   29 of 30 killed, 19 of 20 on
+                                 of commit 5b84055                     control, check passed
+Mutants                          sign-off mutants, seed 3, testbench   26 of 30 killed, 18 of 20 on
+                                 of commit 5b84055                     control, check passed
+Clock gate check                 signoff-9106a95, ``make gate-check``  252 gates, only the 8 port gates
+                                                                       run while idle, every gate follows
+                                                                       ``tclk`` in test mode
 Message model                    make model, two threads               84,164 states in 3 s, no error
 Pipeline model                   make model, two threads               1,459,576 states in 214 s, no error
 Seeded model faults              make model                            each of the four is caught
 Four-state reset check           synthesized netlist before the        ``out<p>_source`` unknown after
                                  source field was reset                reset
-Four-state reset check           signoff-3a778df, final netlist        passes, no control output unknown
-                                                                       in 1,334 samples (192 vectors,
-                                                                       6 register accesses)
-Scan shift simulation            signoff-3a778df, final netlist        16 chains and 11,977 flops pass
-Testbench on netlists            signoff-3a778df, gatesim              24 items pass on the synthesized
+Four-state reset check           signoff-9106a95, final netlist        passes, no control output unknown
+Scan shift simulation            signoff-9106a95, final netlist        16 chains and 11,977 flops pass
+Testbench on netlists            signoff-9106a95, gatesim              24 items pass on the synthesized
                                                                        and the final netlist
-Layout targets of section 9.1    signoff-3a778df, routed database      every target met except the
-                                                                       ``iclk`` insertion delay
-Sign-off command                 signoff-3a778df                       28 checks pass, verdict PASS, the
-                                                                       figures recorded
+Layout targets of section 9.1    signoff-9106a95, routed database      every target met
+Sign-off command                 signoff-9106a95                       28 checks pass, verdict PASS, the
+                                                                       figures recorded; the release run
+                                                                       of the same build, PASS
 ===============================  ====================================  =====================================
 
 The seeded model faults are occupancy counted from the write pointer,
@@ -949,22 +1012,45 @@ credits returned as pulses lost at a closed gate, a pick that waits on bank
 found the source field of the output registers unknown after reset, which
 is why that field is now reset (section 3.1).
 
-The mutants that survived the first testbench were answered by better
-testbench cases, not by changes to the design. The mutants that still
-survive change nothing at the ports in functional mode, which is all that
-the testbench observes. At seed 1 they hold the test enable of a clock gate
-at 0 or at 1, invert the gate enable of a stager's root gate, which changes
-power only, and invert the load condition of the bridge's held write flag,
-which then takes its stable value one edge earlier. At seed 2 they invert
-the test clock at the ``eclk`` root mux and, again, the gate enable of a
-stager's root gate.
+The mutants that survived were answered by better testbench cases, not by
+changes to the design. A gate's test input held at 0 (seed 1) is now
+caught by the capture of the egress_reset run. The survivors that remain
+at seeds 1 and 2, and what they change, are listed below.
 
-Five checks of the sign-off command do not apply to this block and were not
-run (frozen, rebuilt, levels and faults, and antenna, for which the kit has
-no rules). The run renewed sign-off's run table, so its ``record`` check
-wrote the run's 15 figures there and compared none. The ``iclk``
-insertion delay stays listed as pending (section 9.1), and the block is not
-signed off while it is open.
+- A root gate's test input held at 1 (seed 1), and an inverted root gate
+  enable of a stager (seed 1 in stager 1, seed 2 in stager 0), only keep a
+  root gate open in an idle unit. Every flop under a root gate has a load
+  condition of its own, so they change clock activity and power alone, at
+  no port in any mode. The clock gate check catches all three.
+- The inverted test clock at the ``eclk`` root mux (seed 2) changes the
+  ports only with vectors moving through the ``eclk`` domain in test mode,
+  which no run drives. The clock gate check catches it.
+- The bridge's held write flag loaded in every cycle except the one that
+  starts an access (seed 1) changes no port and no clock activity in any
+  mode. The held words are loaded at the ``rclk`` edge that raises the
+  request level, and the ``iclk`` side starts the access at least two
+  ``iclk`` edges later, three when the first synchronizer flop resolves
+  late. The mutant copies the flag at the edge before the start, when it
+  has already settled, so both copies are equal. Its effect is on timing
+  alone, since the flag then has one ``iclk`` period to cross instead of
+  two, and no check covers that effect. A synchronizer that resolves a
+  cycle late at random in the testbench does not expose it either.
+
+At seed 3 four mutants of the 30 and two of the 20 on control survive the
+testbench, which the sign-off check passes at 86.7% and 90%. Four of them
+act on clock gating alone: the write root gate of destination 1 held open,
+the inverted gate-enable capture and root gate enable of destination 2,
+all three caught by the clock gate check, and the head load condition of
+stager 2 held at 1, which adds clock activity only while the unit is busy
+and which no check sees. Two are functional and have no better test yet:
+the merge's ``landing_match_next`` held at 1 in bank 0 of destination 1,
+and an inverted bit of the outstanding count behind the stager's
+``fits_two``. Both stand as open weaknesses of the testbench.
+
+Five checks of the sign-off command do not apply to this block (frozen,
+rebuilt, levels and faults, and antenna, for which the kit has no rules).
+The recording run wrote its figures to sign-off's run table and compared
+none, and the release run compared them.
 
 
 11 RTL freeze
@@ -974,7 +1060,7 @@ The RTL is frozen at commit ba81d1d, its last change, with ``STAGE_DEPTH``
 at 32 by the sizing rule of section 1. The outline frozen with it is a die
 of 113.184 um x 146.610 um around a core of 111.024 um x 144.450 um, which
 gives 53.7% utilization at the floorplan (section 9.2). The final layout
-of run signoff-3a778df keeps that outline.
+of run signoff-9106a95 keeps that outline, which the locked limits now hold as a goal of at most 16,594 um2 of die.
 
 From freeze on, coverage is among the checks run on every change. A change
 of the RTL needs a reason from a report, a review or a failing test.

@@ -33,7 +33,10 @@ electrical, clocks, routing, placement, macros and grid. DRC is the count of
 router markers. The runs up to rows-7117b59 placed the netlist synthesized
 before commit 3c678a8 (29,366 cells), because the floorplan did not yet
 wait for synthesis. From rows-7a6ab00 on, the netlist is synthesized from
-the RTL of its commit (28,736 cells).
+the RTL of its commit (28,736 cells). The runs named signoff and a commit
+from 5d5ddc9 on are clean rebuilds in a fresh checkout with an empty build
+folder, by ``make signoff`` with ``--record`` and then the release run of
+the sign-off command. Run signoff-9106a95 is the sign-off of release 1.0.
 
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | Run             | Commit  | Stage      | WNS (ps) | TNS (ps) | Hold WNS | Overflow | DRC   | Area      |
@@ -132,6 +135,31 @@ the RTL of its commit (28,736 cells).
 | 53dd2a2         |         | sign-off   |          |          |          |          |       |           |
 |                 |         | subset     |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-5d5ddc9 | 5d5ddc9 | clean      | +71.4    | 0        | +6.7     | 0        | 0     | 7,296.4   |
+|                 |         | rebuild,   |          |          |          |          |       |           |
+|                 |         | full       |          |          |          |          |       |           |
+|                 |         | sign-off,  |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | release    |          |          |          |          |       |           |
+|                 |         | PASS       |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-3024df7 | 3024df7 | clean      | +71.4    | 0        | +6.7     | 0        | 0     | 7,296.4   |
+|                 |         | rebuild,   |          |          |          |          |       |           |
+|                 |         | full       |          |          |          |          |       |           |
+|                 |         | sign-off,  |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | release    |          |          |          |          |       |           |
+|                 |         | stopped    |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-9106a95 | 9106a95 | clean      | +71.4    | 0        | +6.7     | 0        | 0     | 7,296.4   |
+|                 |         | rebuild,   |          |          |          |          |       |           |
+|                 |         | full       |          |          |          |          |       |           |
+|                 |         | sign-off,  |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | recorded,  |          |          |          |          |       |           |
+|                 |         | release    |          |          |          |          |       |           |
+|                 |         | PASS       |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -161,6 +189,22 @@ Each run that decided something has a short record, listed below by title.
 +------------------------------------+------------------------------------------------+
 | Insertion pad trim on the routed   | the pads are trimmed after routing, and iclk   |
 | layout                             | reads 348.5 ps and eclk 348.1 ps at TT         |
++------------------------------------+------------------------------------------------+
+| Sign-off's skew figure and skew by | sign-off's 106 ps lies within tclk in shift    |
+| pin pair                           | mode, not within iclk or eclk, whose skew by   |
+|                                    | the target's definition is 31.9 and 49.7 ps;   |
+|                                    | the macro clock offset is kept                 |
++------------------------------------+------------------------------------------------+
+| Power figures of sign-off and of   | sign-off averages the whole run and adds 1.5   |
+| the ratio                          | mW to each macro; the ratio takes the same     |
+|                                    | workload run, windowed, standard cells only    |
++------------------------------------+------------------------------------------------+
+| Hand-off constraints of both modes | self-contained SDC per mode with a reference   |
+|                                    | register per corner, equal to sign-off's slack |
+|                                    | in OpenSTA                                     |
++------------------------------------+------------------------------------------------+
+| Clean rebuild and sign-off of      | SIGNOFF PASS from a clean checkout of commit   |
+| release 1.0                        | 9106a95, with and without the release bars     |
 +------------------------------------+------------------------------------------------+
 | Bank pin access and the last       | the M5 track over each bank's pin edge is      |
 | insertion pad                      | blocked and the last pad is sized, so the      |

@@ -16,58 +16,98 @@ is one flat level, `hvx`, built on ASAP7 at 1.0625 GHz (941 ps) in the modes
 
 ![Layout of hvx](doc/img/hvx_layout_small.png)
 
+The picture shows the routed layout of run signoff-9106a95 with the signal wires of M2
+to M7 over the standard cells, which are coloured by unit as listed below.
+The eight bank macros stand in a north and a south row, with each
+destination's pair of banks around a channel. The wires keep the layer
+colours of the viewer, so the cyan bands in the macro rows are wires, not
+cells.
+
+| Colour | Unit |
+|---|---|
+| green | ingress stagers (`g_stager`) |
+| yellow | bank allocator and write crossbar (`u_allocator`) |
+| magenta | destination queues (`u_queue`) |
+| red | egress merges (`u_merge`) |
+| dark green | skid buffers and output registers of the merges |
+| cyan | register file and register bridge (`u_regs`, `u_reg_bridge`) |
+
 ## Status
 
-The figures below come from the run signoff-3a778df: the layout built from
-commit 8631365 by `make final`, the sign-off command with `--record`, and the
-project's own checks after it (commit 3a778df adds only a run record; later
-commits change only documents). The RTL is frozen at commit ba81d1d.
+The design is signed off. The sign-off command gave SIGNOFF PASS in run
+signoff-9106a95, a clean rebuild of commit 9106a95 by `make signoff` with `--record`
+(record "Clean rebuild and sign-off of release 1.0" in `runs/`), and every
+project script passed after it. The run `--release` on the same build gave
+SIGNOFF PASS as well, with the locked limits and the recorded figures compared. `signoff/pending` lists no open target.
 
 - Closed: every check of the sign-off command in both modes at SS, TT and FF,
   with DRC, LVS, IR drop, power, gate-level simulation, coverage and mutants.
-  The verdict is SIGNOFF PASS, and `runs/signoff.csv` holds its figures.
-  Excerpts are in the record "Sign-off of the macro rows layout" in `runs/`.
-- Closed: the project's own checks (skew, port registers, SLVT share, hold
-  cells by cause, scan shift simulation through all 16 chains, four-state
-  reset check, idle over full-load power).
-- Open: the insertion delay of `iclk` is 353.1 ps at TT, 3.1 ps over the
-  350 ps of the pipes' trees (`eclk` 349.0 ps). Three attempts are recorded
-  in `runs/`, the best being the last. It stands in `signoff/pending`.
+- Closed: the project's own checks (skew, insertion delay both ways, port
+  registers, SLVT share, hold cells by cause, scan shift simulation through
+  all 16 chains, four-state reset check, idle over full-load power).
+- Closed: the `iclk` insertion delay, now 348.5 ps at TT after a trim of the
+  insertion pads on the routed layout (record "Insertion pad trim on the
+  routed layout"), against 353.1 ps before.
+
+Still open or weak, each written down where named:
+
+- At sign-off's mutant seed 3, two functional mutants survive the testbench
+  (the merge's `landing_match_next` held at 1, a bit of the stager's
+  outstanding count inverted); the check passes at 86.7%, and they have no
+  better test yet (specification, section 10.4).
+- The bridge mutant that loads the held write flag one edge earlier changes
+  no port and no clock activity, only the time its flag has to cross; no
+  check covers that timing effect.
 - The planned size of about 48,000 cells was corrected to about 29,400 by
   the sizing rule of the specification, since no legal staging depth comes
-  within 10% of it (record "Stage depth and the synthesis size" in
-  `runs/`). Nothing was padded or cut.
+  within 10% of it (record "Stage depth and the synthesis size").
 - Figures that rest on the macro's typical-only timing and power views
-  (paths through the macros, macro power, IR drop) are estimates.
-- Sign-off's own `clock_skew_ns` figure reads 106 ps. The target is judged
-  by the project's script instead, as design review R9 records: the spread
-  of clock arrival over the flip-flops of each clock, without on-chip
-  derates, which reads 31.9 ps for `iclk` and 49.7 ps for `eclk`. How much
-  of the sign-off figure comes from derates or from pairs across clocks was
-  not analysed.
+  (paths through the macros, macro power, IR drop) are estimates. Sign-off
+  counts each macro at its model's power plus 1.5 mW, so its IR drop is
+  conservative.
+- The hand-off constraints pick the reference register of each corner by
+  the Tcl variable `hvx_corner`, and a chip timer must read the clock gate
+  cell without its conditional arc, as sign-off does (integration notes,
+  section 4.3). 107 port checks of each corner have no figure of their own
+  in sign-off's records and are not compared with the timing views.
+
+## Release 1.0
+
+Release 1.0 is the layout and sources of commit 9106a95, and its figures
+come from run signoff-9106a95. Later commits change only documents, run records and
+the generated reports. `make signoff` from a clean checkout of the release
+gives the same verdict and figures, and `make handoff` then writes the views
+for chip integration (doc/integration.rst).
 
 ## Targets and results
 
 The targets of the statement of work are listed below against the measured
-figures. Each figure names the run that made it.
+figures of run signoff-9106a95.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func | SS, 941 ps | +71.2 ps (TT +193.2, FF +256.8) | signoff-3a778df |
-| Setup, shift | SS, 10 ns | +826.4 ps | signoff-3a778df |
-| Hold, func | SS, TT, FF | +22.5, +15.0, +6.9 ps | signoff-3a778df |
-| Hold, shift | SS, TT, FF | +6.7, +7.8, +6.9 ps | signoff-3a778df |
-| Skew within `iclk`, `eclk` | 80 ps, every corner | 31.9 ps, 49.7 ps | signoff-3a778df, `make measure` |
-| Insertion delay | 350 ps at TT | `iclk` 353.1 ps (open), `eclk` 349.0 ps | signoff-3a778df, `make measure` |
-| Port registers | 25 ps from their interface's mean | 20.4 ps worst | signoff-3a778df, `make measure` |
-| Hold buffers and delay cells | under 8% of standard-cell area | 5.25% (4,481 cells, 382.8 um2) | signoff-3a778df, `make measure` |
-| Idle over full-load power | at most 14% | 9.8% (1.840 over 18.727 mW) | signoff-3a778df, `make power-ratio` |
-| SLVT cells | at most 32% | 0% | signoff-3a778df, `make measure` |
-| Static IR drop | 3% per rail | VSS 1.46%, VDD 1.10% (estimate, macros at 1.5 mW each) | signoff-3a778df |
-| Scan chains | 16 | 16 chains of 748 to 749 flops, shift simulation passes | signoff-3a778df, `make scan-shift` |
-| Uncontended latency | at most 10 cycles | 8 cycles | signoff-3a778df, bench run latency |
-| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | signoff-3a778df, bench run workload |
-| Outline | 1.3 times as tall as wide, 54% utilization | die 113.184 x 146.610 um, core 111.024 x 144.450 um, 53.7% at the floorplan | signoff-3a778df |
+| Setup, func | SS, 941 ps | +71.4 ps (TT +193.3, FF +256.8) | signoff-9106a95 |
+| Setup, shift | SS, 10 ns | +826.4 ps | signoff-9106a95 |
+| Hold, func | SS, TT, FF | +22.5, +15.0, +6.9 ps | signoff-9106a95 |
+| Hold, shift | SS, TT, FF | +6.7, +7.8, +6.9 ps | signoff-9106a95 |
+| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9 ps, 49.7 ps (worst, func SS) | signoff-9106a95, `make measure` |
+| Insertion delay | 350 ps at TT, not below 328 ps | `iclk` 348.5 ps, `eclk` 348.1 ps | signoff-9106a95, `make measure` |
+| Port registers | 25 ps from their interface's mean | 20.4 ps worst | signoff-9106a95, `make measure` |
+| Hold buffers and delay cells | under 8% of standard-cell area | 5.25% (4,481 cells, 382.8 um2) | signoff-9106a95, `make hold-report` |
+| Idle over full-load power | at most 14% of standard-cell power | 9.9% (1.846 over 18.736 mW of standard cells at TT; macros 22.7 mW apart, an estimate) | signoff-9106a95, `make power-report` |
+| SLVT cells | at most 32% | 0% | signoff-9106a95, `make measure` |
+| Static IR drop | 3% per rail | VSS 1.46%, VDD 1.10% (estimate, each macro at its model's power plus 1.5 mW) | signoff-9106a95 |
+| Scan chains | 16 | 16 chains of 748 to 749 flops, shift simulation passes | signoff-9106a95, `make scan-shift` |
+| Uncontended latency | at most 10 cycles | 8 cycles | signoff-9106a95, bench run latency |
+| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | signoff-9106a95, bench run workload |
+| Outline | 1.3 times as tall as wide, 54% utilization, die at most 16,594 um2 | die 113.184 x 146.610 um (16,594 um2), core 111.024 x 144.450 um, 53.7% at the floorplan | signoff-9106a95 |
+
+Sign-off's own `clock_skew_ns` reads 106 ps. It is not a skew within `iclk`
+or `eclk` but the spread of `tclk` over all three trees in shift mode at SS,
+lockup latches included (record "Sign-off's skew figure and skew by pin
+pair"). Sign-off's `power_mw` of 42.2 mW averages the whole workload run
+and adds 1.5 mW to each macro's model (record "Power figures of sign-off
+and of the ratio").
 
 ## Building and testing
 
@@ -75,27 +115,29 @@ The test command, run by CI through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench and
-mutants), the flow through legal placement with the equivalence proof of the
-placed netlist, the early sign-off of the placed layout in both modes, and the
-floorplan and scan check with its planted faults. Other targets:
+It runs the sign-off command's function checks (lock, design, bench, coverage
+and mutants), the flow through legal placement with the equivalence proof of
+the placed netlist, the early sign-off of the placed layout in both modes, the
+floorplan and scan check, and the planted faults of the floorplan, outline
+and hand-off checks. Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | netlist at `build/hvx/synth/` |
 | `make place` | floorplan, power grid, scan and placement at `build/hvx/place/` |
-| `make final` | clock tree, repair, routing, ECO and finish at `build/hvx/final/` |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and both modes' SDC at `build/hvx/handoff/` |
-| `make signoff` | every level rebuilt and the full sign-off run |
-| `make measure` | skew, insertion delay, port registers, utilization, SLVT share, hold cells |
+| `make final` | clock tree, repair, routing, insertion trim, ECO and finish at `build/hvx/final/` |
+| `make signoff` | every level rebuilt, the full sign-off run and the project's checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF per corner, netlist and both modes' SDC at `build/hvx/handoff/`, with their checks |
+| `make measure`, `make measure-skew-table` | skew, insertion delay, port registers, utilization, SLVT share, hold cells, and skew by pin pair |
 | `make scan-shift`, `make xcheck-final`, `make power-ratio` | scan shift simulation, four-state reset check, idle over full-load power |
+| `make hold-report power-report RUN_NAME=...` | the two reports of the statement of work, in `runs/` |
 | `make model` | the two protocol models (outside CI) |
 
 The build needs the machine's `signoff` command (the project's sign-off), the
-ASAP7 platform of the installed flow scripts, OpenROAD, KLayout, Verilator
-and the four tools of synthesis, layout, simulation and equivalence that
-[tools/README.rst](tools/README.rst) names with their versions. `build/` may
-be a link to a cache folder.
+ASAP7 platform of the installed flow scripts, OpenROAD, OpenSTA, KLayout,
+Verilator and the four tools of synthesis, layout, simulation and equivalence
+that [tools/README.rst](tools/README.rst) names with their versions. `build/`
+may be a link to a cache folder.
 
 ## Documents
 
@@ -106,4 +148,5 @@ be a link to a cache folder.
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins, supplies, clocks, resets and scan for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
+| [runs/hold_buffers.txt](runs/hold_buffers.txt), [runs/power_report.txt](runs/power_report.txt) | the hold-buffer report by cause and the idle over full-load power report |
 | [signoff/pending](signoff/pending) | every open item with its figure |
