@@ -134,12 +134,15 @@ floorplan-check: $(PLACE_ODB)
 	if [ $$status -ne 0 ]; then tail -5 $(BUILD)/check/floorplan.log; fi; \
 	exit $$status
 
-# The bad case must fail, and on each fault that it was built with
-BAD_FLOORPLAN = tests/cases/floorplan_bad
+# The bad case must fail, and on each fault that it was built with. Its
+# layout is written afresh by the case's own script.
+BAD_FLOORPLAN     = tests/cases/floorplan_bad
+BAD_FLOORPLAN_DEF = $(BUILD)/check/floorplan_bad.def
 
 floorplan-check-bad:
 	@mkdir -p $(BUILD)/check
-	@env CHECK_FLOORPLAN_DEF='$(BAD_FLOORPLAN)/placed.def' CHECK_PLACED_DEF='$(BAD_FLOORPLAN)/placed.def' \
+	@python3 tests/cases/floorplan_bad_layout.py $(BAD_FLOORPLAN_DEF)
+	@env CHECK_FLOORPLAN_DEF='$(BAD_FLOORPLAN_DEF)' CHECK_PLACED_DEF='$(BAD_FLOORPLAN_DEF)' \
 	    CHECK_CHAINS='$(BAD_FLOORPLAN)/chains.json' $(CHECK_ENV) $(shell cat $(BAD_FLOORPLAN)/settings) $(CHECK_RUN) \
 	    > $(BUILD)/check/floorplan_bad.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(BUILD)/check/floorplan_bad.log; \
