@@ -1045,7 +1045,8 @@ stager 2 held at 1, which adds clock activity only while the unit is busy
 and which no check sees. Two are functional and have no better test yet:
 the merge's ``landing_match_next`` held at 1 in bank 0 of destination 1,
 and an inverted bit of the outstanding count behind the stager's
-``fits_two``. Both stand as open weaknesses of the testbench.
+``fits_two``. Both stand as open weaknesses of the testbench and are
+listed in ``signoff/pending``.
 
 Five checks of the sign-off command do not apply to this block (frozen,
 rebuilt, levels and faults, and antenna, for which the kit has no rules).

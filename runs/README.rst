@@ -188,12 +188,14 @@ Each run that decided something has a short record, listed below by title.
 |                                    | markers, and iclk insertion stays at 358.2 ps  |
 +------------------------------------+------------------------------------------------+
 | Insertion pad trim on the routed   | the pads are trimmed after routing, and iclk   |
-| layout                             | reads 348.5 ps and eclk 348.1 ps at TT         |
+| layout                             | reads 348.5 ps and eclk 348.1 ps at TT in run  |
+|                                    | routed-trim-53dd2a2                            |
 +------------------------------------+------------------------------------------------+
 | Sign-off's skew figure and skew by | sign-off's 106 ps lies within tclk in shift    |
 | pin pair                           | mode, not within iclk or eclk, whose skew by   |
-|                                    | the target's definition is 31.9 and 49.7 ps;   |
-|                                    | the macro clock offset is kept                 |
+|                                    | the target's definition is 31.9 and 49.7 ps in |
+|                                    | run signoff-3a778df; the macro clock offset is |
+|                                    | kept                                           |
 +------------------------------------+------------------------------------------------+
 | Power figures of sign-off and of   | sign-off averages the whole run and adds 1.5   |
 | the ratio                          | mW to each macro; the ratio takes the same     |

@@ -38,7 +38,7 @@ The design is signed off. The sign-off command gave SIGNOFF PASS in run
 signoff-9106a95, a clean rebuild of commit 9106a95 by `make signoff` with `--record`
 (record "Clean rebuild and sign-off of release 1.0" in `runs/`), and every
 project script passed after it. The run `--release` on the same build gave
-SIGNOFF PASS as well, with the locked limits and the recorded figures compared. `signoff/pending` lists no open target.
+SIGNOFF PASS as well, with the locked limits and the recorded figures compared. `signoff/pending` lists no open target of the sign-off command; it holds the testbench weakness below.
 
 - Closed: every check of the sign-off command in both modes at SS, TT and FF,
   with DRC, LVS, IR drop, power, gate-level simulation, coverage and mutants.
@@ -54,7 +54,7 @@ Still open or weak, each written down where named:
 - At sign-off's mutant seed 3, two functional mutants survive the testbench
   (the merge's `landing_match_next` held at 1, a bit of the stager's
   outstanding count inverted); the check passes at 86.7%, and they have no
-  better test yet (specification, section 10.4).
+  better test yet (specification, section 10.4, and `signoff/pending`).
 - The bridge mutant that loads the held write flag one edge earlier changes
   no port and no clock activity, only the time its flag has to cross; no
   check covers that timing effect.
@@ -74,8 +74,8 @@ Still open or weak, each written down where named:
 ## Release 1.0
 
 Release 1.0 is the layout and sources of commit 9106a95, and its figures
-come from run signoff-9106a95. Later commits change only documents, run records and
-the generated reports. `make signoff` from a clean checkout of the release
+come from run signoff-9106a95. Later commits change only documents, run records, the generated reports
+and the bad input of the floorplan check, which a script now writes. `make signoff` from a clean checkout of the release
 gives the same verdict and figures, and `make handoff` then writes the views
 for chip integration (doc/integration.rst).
 
