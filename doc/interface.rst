@@ -253,8 +253,11 @@ Address              Name                      Access  Contents
 0x0010 + 4 x s + d   ``DEST_LIMIT[s][d]``      RW      destination credit limit from s to d
 0x0020               ``GATE_ENABLE``           RW      clock gate enables by group
 0x0021               ``OVERFLOW``              RW1C    sticky drop flags by source
-0x0030 + 4 x s + d   ``COUNT[s][d]``           RW      vectors granted from s to d
+0x0030 + 4 x s + d   ``COUNT[s][d]``           RW, RC  vectors granted from s to d
 ===================  ========================  ======  ==========================================
+
+RC marks a register that a read clears. ``COUNT`` is cleared on read from
+release 1.1 on. In release 1.0 a read leaves it unchanged.
 
 Every other address is unmapped. An access to it is acknowledged with
 ``reg_rdata`` at 0 and has no effect. Bits not listed in the tables below
@@ -335,12 +338,38 @@ Writing 0 to a bit leaves it unchanged.
 =======  =========  ======  =====  ================================================
 Bits     Field      Access  Reset  Description
 =======  =========  ======  =====  ================================================
-[31:0]   ``count``  RW      0      vectors from s granted into the queue of d,
-                                   wrapping from 0xFFFFFFFF to 0
+[31:0]   ``count``  RW, RC  0      vectors from s granted into the queue of d
+                                   since the last read, wrapping from 0xFFFFFFFF
+                                   to 0
 =======  =========  ======  =====  ================================================
 
-A vector is counted in the cycle after its grant. A write loads the
-counter.
+A vector is counted in the cycle after its grant. A read returns the value
+held at the start of the cycle in which it is performed and clears the
+counter in that cycle. An increment in the cycle of the read is kept, so the
+counter then holds 1. With no write, reset or wrap between two reads of one
+counter, the second returns exactly the grants counted since the first, so
+no grant is lost or returned twice. A write loads the counter, and an
+increment in the cycle of the write is lost (section 8). A read of any other
+register has no side effect.
+
+The counter's next value in each cycle is given below. The access is one to
+this counter, performed on the ``iclk`` side, and the increment counts the
+grant of the cycle before.
+
+==========  =========  =========  ===================
+Reset       Access     Increment  Next value
+==========  =========  =========  ===================
+acts        any        any        0
+released    write      any        the written value
+released    read       0          0
+released    read       1          1
+released    none       1          value plus 1
+released    none       0          value
+==========  =========  =========  ===================
+
+In release 1.0 a read of ``COUNT`` behaves as no access. Software that
+cleared a counter by a write after reading it lost every grant counted
+between the read and the write, so exact statistics need release 1.1.
 
 
 7 Resets at the ports
@@ -438,6 +467,42 @@ to fall before the ``iclk`` side leaves reset. A read overtaken by ``irst_n``
 therefore returns either the value held before the reset or a value read
 after it ends.
 
+7.4 Counter reads across a reset
+--------------------------------
+
+From release 1.1 a read of ``COUNT`` clears the counter, so a read that is
+performed but not returned, or performed twice, loses counts. The cases
+in which one register access can be performed twice or not at all are
+restated below for a counter read.
+
+============================================  ====================================================
+Case                                          Outcome for a ``COUNT`` read
+============================================  ====================================================
+``rrst_n`` acts after the read was performed  the counter was cleared and the value read is never
+on the ``iclk`` side and before ``reg_ack``   returned, so those counts are lost
+``rrst_n`` acts before the read was           the read is not performed and the counter keeps
+performed                                     counting
+``reg_req`` held at 1 across ``rrst_n``       the read can be performed twice. The first value is
+                                              lost and the second read returns the grants since
+                                              the first
+``irst_n`` overtakes the read before it was   the read runs after the reset ends and returns the
+performed                                     grants counted since then
+``irst_n`` overtakes the read after it was    ``reg_ack`` returns the value read before the reset.
+performed, and its acknowledge reaches the    The counter is reset to 0 by ``irst_n`` and counts
+``rclk`` side                                 from the end of the reset
+``irst_n`` overtakes the read after it was    the read runs again after the reset ends and returns
+performed, and clears its acknowledge         the grants counted since then. The value of the
+                                              first run is lost, as the reset clears the counter
+                                              in any case
+``erst_n``                                    the read runs normally. No grant takes place, so a
+                                              read during ``erst_n`` returns the grants counted
+                                              before it and the counter then stays at 0
+============================================  ====================================================
+
+Counts are lost only where a reset acts during the read. ``irst_n`` clears
+every counter in any case. A requester that is reset with ``rrst_n``, as
+section 7.3 asks, never holds a read across it.
+
 
 8 Requests that meet
 ====================
@@ -456,7 +521,13 @@ counter in the same cycle                      The increment of a cycle counts t
                                                ``reg_ack``
 A counter read and an increment in the same    the read returns the value before the increment,
 cycle                                          which holds the grants up to two cycles before the
-                                               read
+                                               read. From release 1.1 the counter then holds 1,
+                                               the increment of the read's cycle
+Two reads of one counter                       the second returns the grants counted from the
+                                               first read's cycle on, and the two together return
+                                               every grant once
+A counter read while the counters' root gate   the gate opens for the read, so the counter is
+is closed                                      cleared in the cycle of the read
 A ``DEST_LIMIT`` write and grants from s to d  the grants in the write's cycle and in the next
                                                cycle use the old limit, and every later grant the
                                                new one

@@ -119,7 +119,8 @@ the vector and destination at the pins, and each stager head takes the
 front of its FIFO. Each limit register and ``GATE_ENABLE`` take their field
 of the write data presented with the last register access, whether or not
 it lies in the legal range. Each counter advances by one, and ``OVERFLOW``
-keeps its flags. ``test_mode`` changes only while ``iclk``, ``eclk``,
+keeps its flags. From release 1.1 a counter that the last access reads
+while that access is still valid takes its increment instead (section 12.2). ``test_mode`` changes only while ``iclk``, ``eclk``,
 ``rclk`` and ``tclk`` are low. Capture is not timed (Siquijor-HVX
 Integration Notes, section 6).
 
@@ -1065,3 +1066,43 @@ of run signoff-9106a95 keeps that outline, which the locked limits now hold as a
 
 From freeze on, coverage is among the checks run on every change. A change
 of the RTL needs a reason from a report, a review or a failing test.
+
+
+12 Release 1.1
+==============
+
+12.1 Counters cleared on read
+-----------------------------
+
+Release 1.1 makes each ``COUNT[s][d]`` clear on read, so that software can
+take exact statistics by reading alone (Siquijor-HVX Interface, section
+6.6). A read returns the value held at the start of the cycle in which it
+is performed and clears the counter in that cycle, and an increment in that
+cycle is kept, so the counter then holds 1. A write still loads the counter
+and loses an increment of its cycle. No port, address, reset value or other
+register changes. Reads that a reset can lose or repeat are listed in the
+Siquijor-HVX Interface, section 7.4.
+
+12.2 Logic
+----------
+
+The register file decodes a counter read as a valid access to the counter
+range with ``access_write`` at 0, in the cycle in which the bridge performs
+it. Each counter's next value is given below.
+
+==========================  ==============================
+Condition                   Next value
+==========================  ==============================
+reset                       0
+write of this counter       the write data
+read of this counter        the increment, 0 or 1
+increment alone             value plus 1
+==========================  ==============================
+
+A read must reach a counter behind a closed gate. The leaf gate of each
+counter therefore also opens on a read of it, and the counters' root gate on
+any counter read. Both still close in every idle cycle, because a read is a
+single cycle of ``access_valid``. In capture mode every gate is held open
+and a counter takes the same next value, with the read decoded from the
+access registers of the bridge. Scan is unchanged, as the 512 counter flops
+keep their names and chains.
