@@ -383,3 +383,29 @@ the input driver of the constraints was counted into every input and clock
 arc. They differed from sign-off's port slack by up to 244.4 ps. The views
 are now written on sign-off's extraction from constraints without the
 driving cell, after the sign-off run.
+
+
+9 Counter software
+==================
+
+From release 1.1 each ``COUNT[s][d]`` is cleared by a read (Siquijor-HVX
+Interface, section 6.6). Software takes exact statistics by reading alone
+and must never clear a counter by a write, which loses the grants of the
+write's cycle. The rules below follow from the side effect of a read.
+
+- Each counter must be read at least every 2^32 ``iclk`` cycles (4.04 s at
+  1.0625 GHz), or a wrap is lost.
+- Every read takes the counts it returns. A register dump, a debugger read,
+  a read-back after a write or a second agent reading the same counter
+  takes counts from the agent that keeps the statistics.
+- A read that ``rrst_n`` or ``irst_n`` catches loses its value, and no port
+  shows it. Software must treat every ``rrst_n`` and ``irst_n`` as a break
+  in all sixteen counters. ``erst_n`` loses no count.
+- The requester must be reset with ``rrst_n``, so that no read is held
+  across it and performed twice.
+
+The block has no register that names its release. Where the chip gives no
+other identification, the release is found with the traffic from one
+source stopped: write 1 to a counter of that source and read it twice.
+Release 1.0 returns 1 both times, and release 1.1 returns 1 and then 0.
+

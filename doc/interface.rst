@@ -339,17 +339,21 @@ Writing 0 to a bit leaves it unchanged.
 Bits     Field      Access  Reset  Description
 =======  =========  ======  =====  ================================================
 [31:0]   ``count``  RW, RC  0      vectors from s granted into the queue of d
-                                   since the last read, wrapping from 0xFFFFFFFF
-                                   to 0
+                                   since the last read, write or ``irst_n``,
+                                   wrapping from 0xFFFFFFFF to 0
 =======  =========  ======  =====  ================================================
 
 A vector is counted in the cycle after its grant. A read returns the value
 held at the start of the cycle in which it is performed and clears the
 counter in that cycle. An increment in the cycle of the read is kept, so the
-counter then holds 1. With no write, reset or wrap between two reads of one
-counter, the second returns exactly the grants counted since the first, so
-no grant is lost or returned twice. A write loads the counter, and an
-increment in the cycle of the write is lost (section 8). A read of any other
+counter then holds 1. With no write, ``irst_n``, wrap or ``rrst_n`` during
+a read between two reads of one counter, the second returns exactly the
+grants counted since the first, so no grant is lost or returned twice. A
+counter wraps after 2^32 grants, which one source can reach in 2^32 ``iclk``
+cycles (4.04 s at 1.0625 GHz), so software must read each counter at least
+that often. A write loads the counter, and an increment in the cycle of the
+write is lost (section 8). Only a read of an address from 0x0030 to 0x003F,
+with all 16 address bits decoded, clears a counter. A read of any other
 register has no side effect.
 
 The counter's next value in each cycle is given below. The access is one to
@@ -357,7 +361,7 @@ this counter, performed on the ``iclk`` side, and the increment counts the
 grant of the cycle before.
 
 ==========  =========  =========  ===================
-Reset       Access     Increment  Next value
+``irst_n``  Access     Increment  Next value
 ==========  =========  =========  ===================
 acts        any        any        0
 released    write      any        the written value
@@ -369,7 +373,9 @@ released    none       0          value
 
 In release 1.0 a read of ``COUNT`` behaves as no access. Software that
 cleared a counter by a write after reading it lost every grant counted
-between the read and the write, so exact statistics need release 1.1.
+between the read and the write, so exact statistics need release 1.1. The
+Siquijor-HVX Integration Notes, section 9, give what software must know of
+the two releases.
 
 
 7 Resets at the ports
@@ -478,10 +484,11 @@ restated below for a counter read.
 ============================================  ====================================================
 Case                                          Outcome for a ``COUNT`` read
 ============================================  ====================================================
-``rrst_n`` acts after the read was performed  the counter was cleared and the value read is never
-on the ``iclk`` side and before ``reg_ack``   returned, so those counts are lost
-``rrst_n`` acts before the read was           the read is not performed and the counter keeps
-performed                                     counting
+``rrst_n`` acts after the bridge took the     the read is performed. The counter is cleared and
+read and before ``reg_ack``                   the value read is never returned, so those counts
+                                              are lost
+``rrst_n`` acts at or before the ``rclk``     the read is not performed and the counter keeps
+edge that samples ``reg_req``                 counting
 ``reg_req`` held at 1 across ``rrst_n``       the read can be performed twice. The first value is
                                               lost and the second read returns the grants since
                                               the first
@@ -494,14 +501,26 @@ performed, and its acknowledge reaches the    The counter is reset to 0 by ``irs
 performed, and clears its acknowledge         the grants counted since then. The value of the
                                               first run is lost, as the reset clears the counter
                                               in any case
-``erst_n``                                    the read runs normally. No grant takes place, so a
-                                              read during ``erst_n`` returns the grants counted
-                                              before it and the counter then stays at 0
+``erst_n``                                    the read runs normally and no count is lost. Up to
+                                              two grants made before the allocator stopped can
+                                              still be counted in the first cycles of ``erst_n``,
+                                              so after a read the counter can hold 1 or 2. After
+                                              any later read during ``erst_n`` it holds 0
 ============================================  ====================================================
 
-Counts are lost only where a reset acts during the read. ``irst_n`` clears
-every counter in any case. A requester that is reset with ``rrst_n``, as
-section 7.3 asks, never holds a read across it.
+Counts are lost only where ``rrst_n`` or ``irst_n`` acts during the read,
+and ``irst_n`` clears every counter in any case. A requester that is reset
+with ``rrst_n``, as section 7.3 asks, never holds a read across it.
+
+The bridge takes a request at the ``rclk`` edge that samples ``reg_req``
+with its previous handshake closed, and raises its request level there.
+Once taken, the level stays at 1 for at least one ``rclk`` cycle (4.0 ns),
+even if ``rrst_n`` acts at the next edge. The ``iclk`` side sees it within
+three ``iclk`` edges and performs the access at the fourth, at most 3.76 ns
+after the level rises, so a read taken before ``rrst_n`` acts is always
+performed. As ``rrst_n`` acts at the third or fourth ``rclk`` edge after its
+pin falls (section 7.1), a read sampled at the third edge is the only one
+whose outcome is open.
 
 
 8 Requests that meet
@@ -526,8 +545,8 @@ cycle                                          which holds the grants up to two 
 Two reads of one counter                       the second returns the grants counted from the
                                                first read's cycle on, and the two together return
                                                every grant once
-A counter read while the counters' root gate   the gate opens for the read, so the counter is
-is closed                                      cleared in the cycle of the read
+A counter read while the counters' root and    both gates open for the read, so the counter is
+leaf gates are closed                          cleared in the cycle of the read
 A ``DEST_LIMIT`` write and grants from s to d  the grants in the write's cycle and in the next
                                                cycle use the old limit, and every later grant the
                                                new one

@@ -109,20 +109,19 @@ shift      1                1             ``tclk`` on every flop through the clo
                                           clock gate held open by its test input
 =========  ===============  ============  ==========================================================
 
-With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures. As in
-shift mode, ``tclk`` reaches every flop through the root muxes and every
-clock gate is held open by its test input, so every gated clock follows its
-root and every flop takes its functional input at each ``tclk`` edge. A
-register behind a leaf gate has no other write enable and is written at
-every edge. Each FIFO entry takes its stager's input register, which takes
-the vector and destination at the pins, and each stager head takes the
-front of its FIFO. Each limit register and ``GATE_ENABLE`` take their field
-of the write data presented with the last register access, whether or not
-it lies in the legal range. Each counter advances by one, and ``OVERFLOW``
-keeps its flags. From release 1.1 a counter that the last access reads
-while that access is still valid takes its increment instead (section 12.2). ``test_mode`` changes only while ``iclk``, ``eclk``,
-``rclk`` and ``tclk`` are low. Capture is not timed (Siquijor-HVX
-Integration Notes, section 6).
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures. As in shift
+mode, ``tclk`` reaches every flop through the root muxes and every clock
+gate is held open by its test input, so every gated clock follows its root
+and every flop takes its functional input at each ``tclk`` edge. A register
+behind a leaf gate has no other write enable and is written at every edge.
+Each FIFO entry takes its stager's input register, which takes the vector
+and destination at the pins, and each stager head takes the front of its
+FIFO. Each limit register and ``GATE_ENABLE`` take their field of the write
+data presented with the last register access, whether or not it lies in the
+legal range. Each counter advances by one, and ``OVERFLOW`` keeps its flags.
+Section 12.2 gives the counters' capture in release 1.1. ``test_mode``
+changes only while ``iclk``, ``eclk``, ``rclk`` and ``tclk`` are low.
+Capture is not timed (Siquijor-HVX Integration Notes, section 6).
 
 In shift mode every crossing between domains becomes a path within ``tclk``
 whose skew is the difference between two trees. ``tclk`` is therefore
@@ -1086,23 +1085,28 @@ Siquijor-HVX Interface, section 7.4.
 12.2 Logic
 ----------
 
-The register file decodes a counter read as a valid access to the counter
-range with ``access_write`` at 0, in the cycle in which the bridge performs
-it. Each counter's next value is given below.
+The register file decodes a counter read as ``access_valid`` at 1 and
+``access_write`` at 0 at an address from 0x0030 to 0x003F, all 16 bits
+compared, in the cycle in which the bridge performs it. The counter's next
+value in functional mode is given in the Siquijor-HVX Interface, section
+6.6. A read must reach a counter behind a closed gate, so the leaf gate of
+each counter also opens on a read of it, and the counters' root gate on any
+counter read. Both still close in every idle cycle, because a read is a
+single cycle of ``access_valid``.
 
-==========================  ==============================
-Condition                   Next value
-==========================  ==============================
-reset                       0
-write of this counter       the write data
-read of this counter        the increment, 0 or 1
-increment alone             value plus 1
-==========================  ==============================
+In capture mode every gate is held open by its test input, so each counter
+is written at every ``tclk`` edge. Its next value then follows the access
+registers of the bridge and the registered grant pulse, as given below.
+``access_valid`` is the bridge's pending flag gated by the ``iclk`` reset.
 
-A read must reach a counter behind a closed gate. The leaf gate of each
-counter therefore also opens on a read of it, and the counters' root gate on
-any counter read. Both still close in every idle cycle, because a read is a
-single cycle of ``access_valid``. In capture mode every gate is held open
-and a counter takes the same next value, with the read decoded from the
-access registers of the bridge. Scan is unchanged, as the 512 counter flops
-keep their names and chains.
+==============================================================  ======================
+Condition at the ``tclk`` edge                                  Next value
+==============================================================  ======================
+``iclk`` reset active                                           0
+``access_valid``, a write of this counter                       the write data
+``access_valid``, a read of this counter                        its increment, 0 or 1
+otherwise                                                       value plus 1
+==============================================================  ======================
+
+Scan is unchanged, since the 512 counter flops keep their names and
+chains.
