@@ -27,6 +27,7 @@ include flow/config.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/measure.mk
+-include eco/eco.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

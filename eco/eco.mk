@@ -1,0 +1,121 @@
+# ============================================================================
+# eco.mk  Release 1.1 as an ECO on the release 1.0 layout
+# ============================================================================
+
+ECO_NAME          = $(DESIGN)_eco
+ECO_BUILD         = build/$(DESIGN)-eco
+ECO_SOURCE        = $(ECO_BUILD)/source
+ECO_STAMPS        = $(ECO_BUILD)/eco-stamps
+ECO_PATCHES       = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON   = $(ECO_SOURCE)/design.json
+ECO_RTL_FILES     = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SYNTH_NETLIST = $(ECO_BUILD)/synth/$(DESIGN)_synth.v
+ECO_DIR           = $(ECO_BUILD)/eco
+ECO_EDIT          = $(ECO_DIR)/edit.tcl
+ECO_PATCH_ODB     = $(ECO_DIR)/$(DESIGN)_eco_patch.odb
+ECO_FINAL_DIR     = $(ECO_BUILD)/final
+ECO_FINAL_ODB     = $(ECO_FINAL_DIR)/$(DESIGN)_final.odb
+ECO_FINAL_DEF     = $(ECO_FINAL_DIR)/$(DESIGN)_final.def
+ECO_FINAL_GDS     = $(ECO_FINAL_DIR)/$(DESIGN)_final.gds
+ECO_FINAL_NETLIST = $(ECO_FINAL_DIR)/$(DESIGN)_final.v
+
+# Files of the release that the patches may change
+ECO_COPIED = design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv tb/*.svh)
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# The release's files are copied and patched; the copy's design file names
+# the copies, so that sign-off reads the patched RTL and testbench.
+eco-source: $(ECO_DESIGN_JSON)
+
+$(ECO_STAMPS)/eco_source.sha: FORCE | $(ECO_STAMPS)
+	$(call content_stamp,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py,)
+
+$(ECO_DESIGN_JSON): $(ECO_STAMPS)/eco_source.sha
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SOURCE)
+	@for patch in $(ECO_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE)
+
+# ----------------------------------------------------------------------------
+# Synthesis and the edit
+# ----------------------------------------------------------------------------
+
+# The patched RTL is synthesized as the release was, in a build of its own
+eco-synth: $(ECO_DESIGN_JSON)
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)'
+
+ECO_CONES = python3 scripts/eco_cones.py \
+    --lef $(CELL_LEFS) $(MACRO_LEF) --liberty $(SLOW_LIB_FILES) \
+    --hold $(SCAN_ENABLE_PORT) test_mode --ignore '$(SCAN_OUTPUT_PORTS)*' \
+    --changed $(ECO_CHANGED_MODULES) --reuse --rectify --inverter-cell INVx4_ASAP7_75t_R
+
+# Instances of the modules that the patches change
+ECO_CHANGED_MODULES = u_regs.
+
+$(ECO_STAMPS)/eco_edit.sha: eco-synth $(FINAL_NETLIST) FORCE | $(ECO_STAMPS)
+	$(call content_stamp,$(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) scripts/eco_cones.py,$(ECO_CONES))
+
+$(ECO_EDIT): $(ECO_STAMPS)/eco_edit.sha
+	@mkdir -p $(ECO_DIR)
+	$(ECO_CONES) --layout $(FINAL_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	    --edit $@ --report $(ECO_DIR)/cones.txt > $(ECO_DIR)/cones.log
+
+# The layout rules belong to the release's build alone; the synthesis run
+# of the patched RTL reads this file with its own build folder.
+ifeq ($(BUILD),build/$(DESIGN))
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The edit is placed and routed on the release's final layout, and timed
+# against sign-off's extraction of that layout.
+ECO_ENV = $(BACKEND_ENV) ECO_EDIT='$(ECO_EDIT)' \
+          ECO_START_SPEF_SLOW='$(SIGNOFF_SPEF_slow)' ECO_START_SPEF_FAST='$(SIGNOFF_SPEF_fast)'
+
+$(ECO_STAMPS)/eco_patch.sha: $(ECO_EDIT) $(FINAL_ODB) FORCE | $(ECO_STAMPS)
+	@$(SIGNOFF_JUDGED)
+	$(call backend_stamp,$(ECO_EDIT) $(FINAL_ODB) $(SIGNOFF_SPEF_slow) $(SIGNOFF_SPEF_fast),flow/eco_patch.tcl $(ROUTE_HOOK))
+
+$(ECO_PATCH_ODB): $(ECO_STAMPS)/eco_patch.sha
+	$(call layout_stage,flow/eco_patch.tcl,$(FINAL_ODB),$(ECO_DIR),$(DESIGN)_eco_patch,$(ECO_ENV))
+
+# Fill and the final views, as for the release
+$(ECO_STAMPS)/eco_final.sha: $(ECO_PATCH_ODB) FORCE | $(ECO_STAMPS)
+	$(call backend_stamp,$(ECO_PATCH_ODB),flow/finish.tcl flow/gds_pins.py $(GDS_HOOK))
+
+$(ECO_FINAL_ODB): $(ECO_STAMPS)/eco_final.sha
+	$(call layout_stage,flow/finish.tcl,$(ECO_PATCH_ODB),$(ECO_FINAL_DIR),$(DESIGN)_final,$(BACKEND_ENV) \
+	    FINAL_NETLIST='$(ECO_FINAL_NETLIST)' FINAL_LEF='$(ECO_FINAL_DIR)/$(DESIGN).lef' \
+	    FINAL_GDS='$(ECO_FINAL_GDS)')
+
+$(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST): $(ECO_FINAL_ODB)
+
+eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+
+endif
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The patched netlist against the patched RTL, and the final netlist of the
+# ECO, with its scan chains, against the same RTL
+eco-equivalence: eco-synth $(ECO_FINAL_NETLIST)
+	@$(MAKE) --no-print-directory equivalence BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)'
+	@$(MAKE) --no-print-directory eco-equivalence-final BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)'
+
+eco-equivalence-final:
+	@echo "equivalence of $(ECO_FINAL_NETLIST) with the patched RTL"
+	@$(EQUIV_RUN) $(ECO_BUILD)/equivalence/final $(ECO_FINAL_NETLIST) scanned $(ECO_BUILD)/synth/stages
+
+.PHONY: eco-source eco-synth eco-final eco-equivalence eco-equivalence-final
+
+$(ECO_STAMPS):
+	@mkdir -p $@
