@@ -111,6 +111,10 @@ module hvx_tb;
     // Idle with every gate enable at 1, read by the clock gate check
     bit           gates_resting;
 
+    // Vectors that enter each stager head while the gate check counts them
+    bit           heads_counted;
+    int unsigned  head_entries      [4];
+
     // Latency measurement
     bit           measure_latency;
     realtime      latency_send_edge [longint unsigned];
@@ -275,10 +279,18 @@ module hvx_tb;
         end
     end
 
+    // The tester clock is stopped in functional operation of the power
+    // runs, and runs in every other run
+    bit           tclk_functional   = 1'b1;
+    bit           tclk_running      = 1'b1;
+
     initial begin : tclk_generator
         wait (clocks_configured);
         #3.0;
         forever begin
+            if (!tclk_running) begin
+                wait (tclk_running);
+            end
             tclk = 1'b1;
             #(TCLK_PERIOD / 2.0);
             tclk = 1'b0;
@@ -336,6 +348,9 @@ module hvx_tb;
                     stager_room[s]--;
                 end
                 serial = model.accept(s, d, vector);
+                if (heads_counted) begin
+                    head_entries[s]++;
+                end
                 if (record_dests) begin
                     recorded_dests[s].push_back(d);
                 end
@@ -1178,6 +1193,25 @@ module hvx_tb;
             end
         end
 
+        // One source streams into a destination and a second cuts in. The
+        // streaming source's words then alternate banks behind the other
+        // source's, and a word can land in its bank in the cycle in which
+        // the head before it is picked.
+        set_all_ready(READY_HIGH, 100);
+        for (int trial = 0; trial < 192; trial++) begin
+            int d;
+            int stream;
+            int cutter;
+            d      = trial % 4;
+            stream = random_below(4);
+            cutter = (stream + 1 + random_below(3)) % 4;
+            set_source(stream, 1'b1, 40, 100, 4'(1 << d));
+            wait_iclk(2 + (trial / 4) % 12);
+            set_source(cutter, 1'b1, random_range(3, 6), random_range(10, 20), 4'(1 << d));
+            wait_sources_idle();
+            drain(1000);
+        end
+
         // Fixed permutations
         for (int shift = 1; shift < 4; shift++) begin
             for (int s = 0; s < 4; s++) begin
@@ -1379,6 +1413,44 @@ module hvx_tb;
         reg_write_to(ADDRESS_DEST_LIMIT + 16'(random_below(16)), 0);
         reg_write_to(ADDRESS_DEST_LIMIT + 16'(random_below(16)), 257);
         reg_write_to(ADDRESS_DEST_LIMIT + 16'(random_below(16)), 511);
+        check_at_rest();
+
+        // A lone source into each stalled destination is granted exactly its
+        // limit plus the two vectors picked into the output register and the
+        // skid buffer, so the last grants before the limit run back to back
+        for (int trial = 0; trial < 8; trial++) begin
+            bit [31:0]   lone_base [4][4];
+            int unsigned limit [4];
+            for (int s2 = 0; s2 < 4; s2++) begin
+                for (int d2 = 0; d2 < 4; d2++) begin
+                    lone_base[s2][d2] = model.count[s2][d2];
+                end
+            end
+            wait_rclk(1);
+            for (int s2 = 0; s2 < 4; s2++) begin
+                limit[s2] = trial < 4 ? DEST_LIMIT_MAXIMUM : random_range(1, DEST_LIMIT_MAXIMUM - 1);
+                reg_write_to(dest_limit_address(s2, (s2 + trial) % 4), limit[s2]);
+            end
+            set_all_ready(READY_LOW, 0);
+            for (int s2 = 0; s2 < 4; s2++) begin
+                set_source(s2, 1'b1, limit[s2] + SKID_DEPTH + 8, 100, 4'(1 << ((s2 + trial) % 4)));
+            end
+            wait_iclk(DEST_LIMIT_MAXIMUM + 150);
+            wait_rclk(1);
+            read_grants(lone_base, grants);
+            for (int s2 = 0; s2 < 4; s2++) begin
+                d = (s2 + trial) % 4;
+                if (grants[s2][d] != limit[s2] + SKID_DEPTH) begin
+                    report_error($sformatf("source %0d alone has %0d granted to stalled destination %0d at limit %0d, expected %0d",
+                                           s2, grants[s2][d], d, limit[s2], limit[s2] + SKID_DEPTH));
+                end
+            end
+            drain(4000);
+            wait_rclk(1);
+            for (int s2 = 0; s2 < 4; s2++) begin
+                reg_write_to(dest_limit_address(s2, (s2 + trial) % 4), DEST_LIMIT_RESET);
+            end
+        end
         check_at_rest();
 
         // Overflow: a stager held full by a limit of one
@@ -2309,6 +2381,7 @@ module hvx_tb;
 
     // test_mode changes only while every clock at the root muxes is low
     task automatic enter_test_mode();
+        tclk_running = 1'b1;
         park_clocks = 1'b1;
         wait (iclk_parked && eclk_parked && rclk_parked);
         @(negedge tclk);
@@ -2321,6 +2394,8 @@ module hvx_tb;
         #(TCLK_PERIOD / 4);
         test_mode   = 1'b0;
         park_clocks = 1'b0;
+        @(negedge tclk);
+        tclk_running = tclk_functional;
     endtask
 
     task automatic expect_register(bit [15:0] address, bit [31:0] expected, string cause);
@@ -2469,6 +2544,23 @@ module hvx_tb;
         end
         check_at_rest();
 
+        // Isolated vectors and a short burst from every source, each of which
+        // enters its stager head exactly once, for the clock gate check
+        for (int s = 0; s < 4; s++) begin
+            head_entries[s] = 0;
+        end
+        heads_counted = 1'b1;
+        for (int round = 0; round < 8; round++) begin
+            set_all_sources(1'b1, 1, 100, 4'hF);
+            wait_sources_idle();
+            wait_iclk(random_range(12, 30));
+        end
+        set_all_sources(1'b1, 24, random_range(50, 100), 4'hF);
+        wait_sources_idle();
+        drain(2000);
+        heads_counted = 1'b0;
+        check_at_rest();
+
         // Every gate opened by a capture in test mode
         test_capture(1'b0);
     endtask
@@ -2498,6 +2590,7 @@ module hvx_tb;
         transfers_total = 0;
         window_open     = 1'b0;
         gates_resting   = 1'b0;
+        heads_counted   = 1'b0;
         window_transfers = 0;
         window_cycles   = 0;
         measure_latency = 1'b0;
@@ -2558,6 +2651,12 @@ module hvx_tb;
         if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
             watchdog_us = 400;
         end
+        // The power runs stop the tester clock, as in functional operation
+        tclk_functional = !(test_name == "workload" || test_name == "idle");
+        if ($test$plusargs("tclk_running")) begin
+            tclk_functional = 1'b1;
+        end
+        tclk_running = tclk_functional;
         configure_clocks();
         $display("RUN %s seed %0d period %0.3f ns eclk offset %0d ps rclk phase %0d ps",
                  test_name, seed, period_ns, eclk_offset_ps, rclk_phase_ps);
