@@ -135,10 +135,15 @@ SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio gate-check
 # SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv, or --release.
 SIGNOFF_FLAGS =
 
+# Release 1.0 is signed off first, since the ECO of release 1.1 starts from
+# its layout and sign-off's extraction of it.
 signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) eco-final eco-equivalence || status=1; \
+	signoff run signoff/$(ECO_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:

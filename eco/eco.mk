@@ -119,3 +119,33 @@ eco-equivalence-final:
 
 $(ECO_STAMPS):
 	@mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Project checks on the ECO layout
+# ----------------------------------------------------------------------------
+
+# The checks of the release run on the ECO's netlist, layout and sign-off
+# extraction, with the patched testbench. The scan chains are the release's.
+ECO_SIGNOFF_DIR   = build/signoff/$(ECO_NAME)
+ECO_BENCH_FILES   = $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
+ECO_CHECK_VARS    = BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)' \
+                    BENCH_FILES='$(ECO_BENCH_FILES)' \
+                    FINAL_NETLIST=$(ECO_FINAL_NETLIST) SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
+                    FINAL_DEF=$(ECO_FINAL_DEF) MEASURE_DEF=$(ECO_FINAL_DEF) \
+                    SCAN_CHAINS_JSON=$(SCAN_CHAINS_JSON) \
+                    MEASURE_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
+                    SIGNOFF_RUN_DIR=$(ECO_SIGNOFF_DIR) \
+                    SIM_DIR=build/sim-eco MEASURE_SCRATCH=build/measure-eco \
+                    XCHECK_BENCH=$(ECO_SOURCE)/tb/hvx_xcheck_tb.sv \
+                    SHIFT_BENCH=$(ECO_SOURCE)/tb/hvx_shift_tb.sv \
+                    GATE_BENCH=$(ECO_SOURCE)/tb/hvx_gate_check.sv \
+                    POWER_BENCH='$(ECO_BENCH_FILES) $(ECO_SOURCE)/tb/hvx_activity_window.sv'
+
+eco-checks: $(ECO_DESIGN_JSON)
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) $(ECO_CHECK_VARS)
+
+# Reports of record, from the ECO database once it is signed off
+eco-reports: $(ECO_DESIGN_JSON)
+	@$(MAKE) --no-print-directory hold-report power-report $(ECO_CHECK_VARS)
+
+.PHONY: eco-checks eco-reports

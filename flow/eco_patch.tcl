@@ -290,10 +290,18 @@ set held {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
+set locked {}
 foreach inst [$block getInsts] {
-    if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[dict exists $is_new [$inst getName]]} {
+        continue
+    }
+    if {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 estimate_parasitics -placement
@@ -301,6 +309,9 @@ repair_design
 repair_timing -setup -setup_margin [require_env ECO_SETUP_MARGIN]
 foreach inst $held {
     $inst setDoNotTouch 0
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 # Buffers of the repair join the new cells; everything else stays put
@@ -342,9 +353,21 @@ set routed_file [open $report_dir/rerouted_nets.txt w]
 puts $routed_file [join [lsort [dict keys $touched]] \n]
 close $routed_file
 
+# The router may shift a neighbour by a site to reach a new pin, so every
+# released cell is locked while it runs.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_patch_drc.rpt -verbose 1
 source [require_env ROUTE_HOOK]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 extract
 note $out ""
