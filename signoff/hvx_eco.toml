@@ -25,7 +25,12 @@ gds   = "build/hvx-eco/final/hvx_final.gds"
 [frozen]
 start  = "build/hvx/final/hvx_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+# The sixteen cells that formed bit 0 of each counter's next value; the
+# patch gives that bit the read's increment through a new cone.
+except = ["u_regs._1822_", "u_regs._1913_", "u_regs._2005_", "u_regs._2084_",
+          "u_regs._2176_", "u_regs._2268_", "u_regs._2360_", "u_regs._2441_",
+          "u_regs._2533_", "u_regs._2607_", "u_regs._2697_", "u_regs._2779_",
+          "u_regs._2851_", "u_regs._2935_", "u_regs._3028_", "u_regs._3118_"]
 reason = "release 1.1 changes the counters' next state and gate enables only; every other cell, the clock tree and the pins stay as released"
 
 # Bounds from the edit of the synthesized patch: 615 cells over 529 changed
