@@ -153,10 +153,12 @@ power-ratio-synth: $(CELL_MODEL_LIST)
 	$(call power_ratio,$(SIM_DIR)/power_synth,$(SYNTH_NETLIST),,)
 
 # Bad runs, each with the failure it must show: the idle and full runs
-# exchanged, and an idle run whose pipe clocks are slower than constrained
-POWER_CASES = power_runs_swapped power_idle_clock_slow
-POWER_SYMPTOM_power_runs_swapped    = POWER RATIO FAIL: idle
-POWER_SYMPTOM_power_idle_clock_slow = idle run toggles eclk at 1000.0 MHz
+# exchanged, an idle run whose pipe clocks are slower than constrained, and
+# a full run with the tester clock left running
+POWER_CASES = power_runs_swapped power_idle_clock_slow power_tester_clock_running
+POWER_SYMPTOM_power_runs_swapped          = POWER RATIO FAIL: idle
+POWER_SYMPTOM_power_idle_clock_slow       = idle run toggles eclk at 1000.0 MHz
+POWER_SYMPTOM_power_tester_clock_running  = full run toggles tclk at
 
 power-ratio-bad: $(CELL_MODEL_LIST)
 	$(call file_list,$(SIM_DIR)/power_bad,$(POWER_BENCH),$(SYNTH_NETLIST))
@@ -174,8 +176,13 @@ power-ratio-bad: $(CELL_MODEL_LIST)
 # sees only the ports, so a gate held open in an idle unit or a test clock
 # cut at a root shows here alone.
 GATE_BENCH = tb/hvx_gate_check.sv
-GATE_RUN   = +test=idle +seed=12 +eclk_offset_ps=-20 +gate_check_idle +gate_check_test_mode
-GATE_CASE  = tests/cases/gate_root_open.sed
+GATE_RUN   = +test=idle +seed=12 +eclk_offset_ps=-20 +gate_check_idle +gate_check_test_mode +gate_check_heads
+
+# Bad RTL, each case with the failure it must show: every root gate held
+# open by its test input, and every stager head loaded whenever it is empty
+# or granted, even with nothing to take
+GATE_CASES = gate_root_open:u_root_gate.u_cell.u_gate_probe%passes%1%with%its%enable%at%0 \
+             stager_head_load_open:vectors%entering%stager%head%2
 
 # Arguments: folder, RTL files
 define gate_check
@@ -189,15 +196,20 @@ endef
 gate-check: $(CELL_MODEL_LIST)
 	$(call gate_check,$(SIM_DIR)/gate_check,$(RTL_FILES))
 
-# Every root gate held open by its test input must fail
 gate-check-bad: $(CELL_MODEL_LIST)
-	@mkdir -p $(SIM_DIR)/gate_bad/rtl
-	@for file in $(RTL_FILES); do sed -f $(GATE_CASE) $$file > $(SIM_DIR)/gate_bad/rtl/$$(basename $$file); done
-	@! cmp -s rtl/hvx_stager.v $(SIM_DIR)/gate_bad/rtl/hvx_stager.v \
-	    || { echo "gate-check-bad: the case changed nothing"; exit 1; }
-	@scripts/expect_failure.sh gate-check-bad "u_root_gate.u_cell.u_gate_probe passes 1 with its enable at 0" \
-	    $(MAKE) --no-print-directory SIM_DIR=$(SIM_DIR)/gate_bad gate-check \
-	    RTL_FILES='$(addprefix $(SIM_DIR)/gate_bad/rtl/,$(notdir $(RTL_FILES)))'
+	@for entry in $(GATE_CASES); do \
+	    case=$${entry%%:*}; \
+	    symptom=$$(echo "$${entry#*:}" | tr '%' ' '); \
+	    folder=$(SIM_DIR)/gate_bad/$$case; \
+	    mkdir -p $$folder/rtl || exit 1; \
+	    for file in $(RTL_FILES); do sed -f tests/cases/$$case.sed $$file > $$folder/rtl/$$(basename $$file) || exit 1; done; \
+	    changed=0; \
+	    for file in $(RTL_FILES); do cmp -s $$file $$folder/rtl/$$(basename $$file) || changed=1; done; \
+	    test $$changed = 1 || { echo "gate-check-bad:$$case: the case changed nothing"; exit 1; }; \
+	    scripts/expect_failure.sh gate-check-bad:$$case "$$symptom" \
+	        $(MAKE) --no-print-directory SIM_DIR=$$folder gate-check \
+	        RTL_FILES="$(addprefix $$folder/rtl/,$(notdir $(RTL_FILES)))" || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Groups

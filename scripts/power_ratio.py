@@ -219,6 +219,13 @@ for mode in MODES:
             fail("%s run toggles %s at %.1f MHz, its constraints give %.1f MHz"
                  % (mode, name, rates[name] / 1e6, 1e-6 / period))
 
+    # A clock that the functional constraints leave out, the tester clock,
+    # is stopped in functional operation
+    for name in sorted(set(rates) - set(periods)):
+        if toggles[name] > 0:
+            fail("%s run toggles %s at %.1f MHz, a clock that its constraints do not define"
+                 % (mode, name, rates[name] / 1e6))
+
     report = text[text.index("POWER REPORT BEGIN"):]
     groups = {}
     for name, internal, switching, leakage, total in re.findall(

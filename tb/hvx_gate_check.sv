@@ -9,6 +9,8 @@ package hvx_gate_check_pkg;
     int unsigned resting_edges;
     int unsigned test_edges;
     int unsigned faults;
+    int unsigned head_gates;
+    int unsigned head_checks;
 
     function automatic bit contains(string text, string part);
         for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -33,9 +35,11 @@ module hvx_gate_probe (
 
     import hvx_gate_check_pkg::*;
 
-    string name;
-    bit    tied_open;
-    logic  enable_seen;
+    string       name;
+    bit          tied_open;
+    int          head_of;
+    int unsigned head_edges;
+    logic        enable_seen;
 
     // The gates that stand in for ungated port registers keep running
     initial begin
@@ -43,6 +47,27 @@ module hvx_gate_probe (
         tied_open = contains(name, "u_port_gate.");
         gates++;
         port_gates += tied_open;
+        head_of    = -1;
+        for (int s = 0; s < 4; s++) begin
+            if (contains(name, $sformatf("g_stager[%0d].u_stager.u_head_gate.", s))) begin
+                head_of = s;
+                head_gates++;
+            end
+        end
+        head_edges = 0;
+    end
+
+    // A stager head is written once for each vector that enters it, so its
+    // leaf gate passes exactly that many edges
+    always @(negedge hvx_tb.heads_counted) begin
+        if (head_of >= 0) begin
+            head_checks++;
+            if (head_edges != hvx_tb.head_entries[head_of]) begin
+                fault($sformatf("passes %0d edges for %0d vectors entering stager head %0d",
+                                head_edges, hvx_tb.head_entries[head_of], head_of));
+            end
+            head_edges = 0;
+        end
     end
 
     // Enable as the cell's latch holds it through the high phase
@@ -65,6 +90,9 @@ module hvx_gate_probe (
         end else if (hvx_tb.test_mode === 1'b0 && enable_seen !== 1'bx) begin
             if (gated_clock !== enable_seen) begin
                 fault($sformatf("passes %b with its enable at %b in functional mode", gated_clock, enable_seen));
+            end
+            if (hvx_tb.heads_counted && head_of >= 0 && gated_clock === 1'b1) begin
+                head_edges++;
             end
             if (hvx_tb.gates_resting) begin
                 resting_edges++;
@@ -96,8 +124,8 @@ module hvx_gate_report;
     final begin
         string totals;
         string reason;
-        totals = $sformatf("%0d gates (%0d port gates), %0d edges while idle, %0d in test mode, %0d faults",
-                           gates, port_gates, resting_edges, test_edges, faults);
+        totals = $sformatf("%0d gates (%0d port gates), %0d edges while idle, %0d in test mode, %0d stager heads counted, %0d faults",
+                           gates, port_gates, resting_edges, test_edges, head_checks, faults);
         reason = "";
         if (gates == 0) begin
             reason = "no clock gate cell to watch";
@@ -107,6 +135,8 @@ module hvx_gate_report;
             reason = "no idle cycle seen";
         end else if ($test$plusargs("gate_check_test_mode") && test_edges == 0) begin
             reason = "no edge in test mode seen";
+        end else if ($test$plusargs("gate_check_heads") && (head_gates != 4 || head_checks != 4)) begin
+            reason = $sformatf("%0d stager head gates found by name and %0d counted, expected 4", head_gates, head_checks);
         end else if (faults > 0) begin
             reason = "faults found";
         end
