@@ -901,16 +901,19 @@ Run                Stimulus and checks
 =================  ===============================================================
 workload           every pipe at full rate, uniform random destinations, egress
                    ready, reports vectors per kilocycle and gives the activity
-                   for power
+                   for power, with ``tclk`` stopped
 latency            isolated vectors over every source and destination, reports
                    the cycles from ``in<p>_valid`` to ``out<p>_valid``
 order              more than 256 vectors per source and destination with
                    contention, every source into one destination with round-robin
-                   shares checked, fixed permutations
+                   shares checked, one source streaming into each destination
+                   while a second cuts in, fixed permutations
 backpressure       random ready patterns with gating on, off and in part
 limits             limits at their bounds and changed under traffic, writes
-                   outside the legal range, vectors sent without credit into a
-                   full stager, an overflow clear in the cycle of a drop
+                   outside the legal range, a lone source into each stalled
+                   destination granted exactly its limit plus the two picked
+                   vectors, vectors sent without credit into a full stager, an
+                   overflow clear in the cycle of a drop
 registers          every address, unmapped addresses, a counter write against its
                    increment, back-to-back accesses, ``rrst_n`` and ``irst_n``
                    overtaking an access at each offset
@@ -927,16 +930,25 @@ egress_reset       ``erst_n`` alone while the stagers hold vectors and the pipes
                    hold credits, with traffic on and with the pipes idle, then
                    two captures in test mode with every stager full, after
                    which the registers and the delivered vectors are checked
-idle               clocks running and no traffic, gives the idle activity, then
-                   a capture in test mode with the block idle
+idle               functional clocks running, ``tclk`` stopped and no traffic,
+                   gives the idle activity, then isolated vectors and a burst
+                   counted into each stager head, and a capture in test mode
+                   with the block idle
 =================  ===============================================================
+
+``tclk`` runs in every run except in functional operation of the workload
+and idle runs, where it is stopped as in the chip. It runs in those two runs
+only for their captures in test mode.
 
 A clock gate check is compiled beside the testbench for the idle run
 (``make gate-check``). At every gate cell it requires the gated clock to
 follow its enable in functional mode and every ``tclk`` edge in test mode,
-and in the idle window only the eight port gates may run. The sign-off
-testbench sees only the ports, so this check runs apart from sign-off,
-after it and in CI. Root gates held open by their test input fail it.
+and in the idle window only the eight port gates may run. The leaf gate of
+each stager head must pass exactly one edge for each vector that enters the
+head while the idle run counts them. The sign-off testbench sees only the
+ports, so this check runs apart from sign-off, after it and in CI. Root
+gates held open by their test input fail it, and so do stager heads loaded
+in every cycle in which they are empty or granted.
 
 Beside the testbench, a four-state simulation of the netlist checks that no
 control output is unknown after reset, and a shift simulation passes a
@@ -988,9 +1000,25 @@ Mutants                          sign-off mutants, seed 2, testbench   29 of 30 
                                  of commit 5b84055                     control, check passed
 Mutants                          sign-off mutants, seed 3, testbench   26 of 30 killed, 18 of 20 on
                                  of commit 5b84055                     control, check passed
+Mutants                          tb-seed1-6cbbb88, seed 1              29 of 30 killed, 20 of 20 on
+                                                                       control, check passed (the
+                                                                       testbench of 9106a95 gives the
+                                                                       same on this draw)
+Mutants                          tb-seed2-6cbbb88, seed 2              29 of 30 killed, 19 of 20 on
+                                                                       control, check passed
+Mutants                          tb-seed3-6cbbb88, seed 3              28 of 30 killed, 18 of 20 on
+                                                                       control, check passed
+Testbench time                   twelve runs in sequence, one thread   7.2 s, against 5.0 s with the
+                                                                       testbench of 9106a95
 Clock gate check                 signoff-9106a95, ``make gate-check``  252 gates, only the 8 port gates
                                                                        run while idle, every gate follows
                                                                        ``tclk`` in test mode
+Clock gate check                 ``make gate-check``, commit e56eb79   passes, and 4 stager heads each
+                                                                       pass one edge per vector entered;
+                                                                       both planted cases fail
+Idle over full-load power        ``make power-ratio``, commit          9.8% (idle 1.842 mW, full load
+                                 e56eb79, layout of signoff-9106a95    18.731 mW), ``tclk`` at 0 MHz in
+                                                                       both windows
 Message model                    make model, two threads               84,164 states in 3 s, no error
 Pipeline model                   make model, two threads               1,459,576 states in 214 s, no error
 Seeded model faults              make model                            each of the four is caught
@@ -1014,8 +1042,9 @@ is why that field is now reset (section 3.1).
 
 The mutants that survived were answered by better testbench cases, not by
 changes to the design. A gate's test input held at 0 (seed 1) is now
-caught by the capture of the egress_reset run. The survivors that remain
-at seeds 1 and 2, and what they change, are listed below.
+caught by the capture of the egress_reset run. The survivors that remained
+at seeds 1 and 2 in run signoff-9106a95 and with the testbench of commit
+5b84055, and what they change, are listed below.
 
 - A root gate's test input held at 1 (seed 1), and an inverted root gate
   enable of a stager (seed 1 in stager 1, seed 2 in stager 0), only keep a
@@ -1036,17 +1065,37 @@ at seeds 1 and 2, and what they change, are listed below.
   two, and no check covers that effect. A synchronizer that resolves a
   cycle late at random in the testbench does not expose it either.
 
-At seed 3 four mutants of the 30 and two of the 20 on control survive the
-testbench, which the sign-off check passes at 86.7% and 90%. Four of them
-act on clock gating alone: the write root gate of destination 1 held open,
-the inverted gate-enable capture and root gate enable of destination 2,
-all three caught by the clock gate check, and the head load condition of
-stager 2 held at 1, which adds clock activity only while the unit is busy
-and which no check sees. Two are functional and have no better test yet:
-the merge's ``landing_match_next`` held at 1 in bank 0 of destination 1,
-and an inverted bit of the outstanding count behind the stager's
-``fits_two``. Both stand as open weaknesses of the testbench and are
-listed in ``signoff/pending``.
+At seed 3 the testbench of commit 5b84055 left four mutants of the 30 and
+two of the 20 on control alive. Two were functional and now have cases of
+their own. The merge's ``landing_match_next`` held at 1 in bank 0 of
+destination 1 marks a word as eligible when it lands in the cycle in which
+the head before it, of the same source, is picked, although one word of
+that source lies between them in the other bank. It shows at the port only
+when the other bank's head at that moment belongs to another source, so
+that the alternation of the pick then takes the early word. The order run
+now has one source stream into each destination while a second cuts in at
+10% to 20%, which makes that pattern in every destination and both banks,
+and mutant 14 delivers a vector of source 1 out of order. An inverted bit 1
+of the outstanding count behind the stager's ``fits_two`` (stager 2,
+destination 0) grants one vector beyond the limit when the grants before
+it run back to back. The limits run now holds each destination stalled
+with a lone source and requires exactly the limit plus the two vectors in
+the output register and the skid buffer, and mutant 24 grants 259 at a
+limit of 256.
+
+The four survivors that remain at seed 3 act on clock gating alone. The
+write root gate of destination 1 held open, and the inverted gate-enable
+capture and root gate enable of destination 2, are caught by the clock gate
+check in its idle window. The head load condition of stager 2 held at 1
+(mutant 97) only adds head loads while the stager is busy, each of a value
+that no output reads before the next real load. The clock gate check now
+counts the edges of every stager head gate against the vectors entering the
+head, and fails on this mutant's own netlist with 52 edges for 32 vectors
+at stager 2. At seed 1 the one survivor is the write root gate of
+destination 1 held open by its reset term, and at seed 2 the inverted test
+clock at the ``eclk`` root mux and an inverted root gate enable of stager
+0. All three act on clock activity alone, and the clock gate check covers
+their kind, although it was not run on the seed 1 mutant itself.
 
 Five checks of the sign-off command do not apply to this block (frozen,
 rebuilt, levels and faults, and antenna, for which the kit has no rules).
@@ -1110,3 +1159,45 @@ otherwise                                                       value plus 1
 
 Scan is unchanged, since the 512 counter flops keep their names and
 chains.
+
+12.3 ECO
+--------
+
+Release 1.1 is built as an ECO on the routed database of release 1.0, whose
+RTL, constraints and scripts stay as they are. The RTL change is a patch
+that the build applies to a copy of the sources, and the patched RTL is
+synthesized as the release was. The ECO then takes these steps on release
+1.0's final layout.
+
+1. The netlist of the release layout and the patched netlist are simulated
+   in functional mode on the same random values at their ports and register
+   outputs. A register or gate input whose value differs, or whose cone
+   holds a cell of the register file and is not proved equal by an SMT
+   solver, is a changed end.
+2. Each changed end takes one gate over its old net where a single net of
+   the patched netlist, proved equal, supplies the new condition.
+   Otherwise its cone is copied from the patched netlist down to registers,
+   ports and nets that the layout already has, each proved equal.
+3. Cells left driving nothing are removed. The new cells start at the mean
+   of the pins that they connect and are legalized with every released cell
+   locked. Slew, load and setup are repaired on the new cells alone.
+4. Only the changed nets are routed again, with the released cells locked.
+   The layout is then filled and its views written as for the release.
+
+The patch keeps the counter read strobes as nets, so that step 2 finds
+them. The changed ends are the 512 counter inputs, the 16 leaf gate enables
+and the counters' root gate enable. 513 of them take one AND or OR gate
+over the released logic, and the 16 inputs of counter bit 0 a copied cone
+of two cells. The edit adds 615 cells, removes the 16 cells of the old bit
+0 and routes 1,220 nets again.
+
+The ECO's decisions are taken on the flow's own extraction. On the start
+layout it gives a setup slack of +67.1 ps at SS against +68.2 ps on
+sign-off's extraction in the same session, and a hold slack at FF of +7.6
+ps against +7.0 ps, so the two agree within 1.1 ps there. Sign-off judges
+the result on its own extraction. Its configuration of release 1.1 holds
+the locked limits unchanged, freezes the ports, pin shapes and order,
+outline, placement and clock tree of release 1.0 (the 16 removed cells
+excepted), and bounds the cells added (677), removed (18) and moved (0) and
+the nets rerouted (1,464), so that an edit larger than the function needs
+fails.
