@@ -485,8 +485,9 @@ waits behind a closed gate.
 Power is measured at the typical corner (TT, 0.70 V, 25 C) on the final
 netlist with sign-off's extraction of the routed layout. The activity comes
 from the testbench's workload run over its 2,000-cycle throughput window and
-from its idle run, in which every clock runs and no vector is sent, over
-2,500 cycles. The ratio of section 9.1 is the idle run's standard-cell power
+from its idle run, in which ``iclk``, ``eclk`` and ``rclk`` run and no vector
+is sent, over 2,500 cycles. ``tclk`` is stopped in both windows, as in
+functional operation. The ratio of section 9.1 is the idle run's standard-cell power
 (clock tree, registers, combinational cells and their leakage) over the
 workload run's. The macros are reported apart and left out, since the limit
 is set on standard-cell power. Their figures rest on the typical-only model
@@ -1159,3 +1160,45 @@ otherwise                                                       value plus 1
 
 Scan is unchanged, since the 512 counter flops keep their names and
 chains.
+
+12.3 ECO
+--------
+
+Release 1.1 is built as an ECO on the routed database of release 1.0, whose
+RTL, constraints and scripts stay as they are. The RTL change is a patch
+that the build applies to a copy of the sources, and the patched RTL is
+synthesized as the release was. The ECO then takes these steps on release
+1.0's final layout.
+
+1. The netlist of the release layout and the patched netlist are simulated
+   in functional mode on the same random values at their ports and register
+   outputs. A register or gate input whose value differs, or whose cone
+   holds a cell of the register file and is not proved equal by an SMT
+   solver, is a changed end.
+2. Each changed end takes one gate over its old net where a single net of
+   the patched netlist, proved equal, supplies the new condition.
+   Otherwise its cone is copied from the patched netlist down to registers,
+   ports and nets that the layout already has, each proved equal.
+3. Cells left driving nothing are removed. The new cells start at the mean
+   of the pins that they connect and are legalized with every released cell
+   locked. Slew, load and setup are repaired on the new cells alone.
+4. Only the changed nets are routed again, with the released cells locked.
+   The layout is then filled and its views written as for the release.
+
+The patch keeps the counter read strobes as nets, so that step 2 finds
+them. The changed ends are the 512 counter inputs, the 16 leaf gate enables
+and the counters' root gate enable. 513 of them take one AND or OR gate
+over the released logic, and the 16 inputs of counter bit 0 a copied cone
+of two cells. The edit adds 615 cells, removes the 16 cells of the old bit
+0 and routes 1,220 nets again.
+
+The ECO's decisions are taken on the flow's own extraction. On the start
+layout it gives a setup slack of +67.1 ps at SS against +68.2 ps on
+sign-off's extraction in the same session, and a hold slack at FF of +7.6
+ps against +7.0 ps, so the two agree within 1.1 ps there. Sign-off judges
+the result on its own extraction. Its configuration of release 1.1 holds
+the locked limits unchanged, freezes the ports, pin shapes and order,
+outline, placement and clock tree of release 1.0 (the 16 removed cells
+excepted), and bounds the cells added (677), removed (18) and moved (0) and
+the nets rerouted (1,464), so that an edit larger than the function needs
+fails.
