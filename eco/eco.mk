@@ -149,3 +149,20 @@ eco-reports: $(ECO_DESIGN_JSON)
 	@$(MAKE) --no-print-directory hold-report power-report $(ECO_CHECK_VARS)
 
 .PHONY: eco-checks eco-reports
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+
+# The release's hand-off targets run in the ECO's build folder, with its
+# final layout taken as it stands (make -o), so that nothing of the release
+# flow is rebuilt there. The views need the ECO's sign-off run to have
+# judged that layout.
+ECO_HANDOFF_VARS = BUILD=$(ECO_BUILD) SIGNOFF_RUN_DIR=$(ECO_SIGNOFF_DIR) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR)
+
+eco-handoff:
+	@test -r $(ECO_FINAL_ODB) || { echo "eco-handoff: no ECO layout at $(ECO_FINAL_ODB)"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) handoff $(ECO_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) handoff-sdc-check $(ECO_HANDOFF_VARS)
+
+.PHONY: eco-handoff

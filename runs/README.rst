@@ -37,6 +37,10 @@ the RTL of its commit (28,736 cells). The runs named signoff and a commit
 from 5d5ddc9 on are clean rebuilds in a fresh checkout with an empty build
 folder, by ``make signoff`` with ``--record`` and then the release run of
 the sign-off command. Run signoff-9106a95 is the sign-off of release 1.0.
+The eco runs are release 1.1, an ECO on that layout, with the flow's own
+extracted timing for the failed cone copy and sign-off's for the others.
+Their overflow is that of the incremental global route before its own
+rerouting passes.
 
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | Run             | Commit  | Stage      | WNS (ps) | TNS (ps) | Hold WNS | Overflow | DRC   | Area      |
@@ -160,6 +164,23 @@ the sign-off command. Run signoff-9106a95 is the sign-off of release 1.0.
 |                 |         | release    |          |          |          |          |       |           |
 |                 |         | PASS       |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| eco-cone-copy   | before  | ECO        | -583.0   | -71,024.1| +7.6     | 4,220    | 18,880| not kept  |
+|                 | 9b128e3 | detailed   |          |          |          | tracks   |       |           |
+|                 |         | route,     |          |          |          |          |       |           |
+|                 |         | failed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| eco-try1        | 9b128e3 | ECO final, | +42.7    | 0        | +6.9     | 13       | 0     | not kept  |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | subset,    |          |          |          |          |       |           |
+|                 |         | frozen     |          |          |          |          |       |           |
+|                 |         | failed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| eco-try2        | 3d07be3 | ECO final, | +40.8    | 0        | +6.3     | 13       | 0     | 7,347.8   |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | without    |          |          |          |          |       |           |
+|                 |         | function   |          |          |          |          |       |           |
+|                 |         | checks     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -212,4 +233,14 @@ Each run that decided something has a short record, listed below by title.
 | insertion pad                      | blocked and the last pad is sized, so the      |
 |                                    | router leaves 0 markers and iclk insertion     |
 |                                    | reads 353.1 ps                                 |
++------------------------------------+------------------------------------------------+
+| Testbench cases for the seed 3     | mutants 14 and 24 are caught by new order and  |
+| mutants                            | limits cases and 97 by the head count of the   |
+|                                    | clock gate check; seed 3 gives 28 of 30 and 18 |
+|                                    | of 20, and tclk is stopped in the power runs   |
++------------------------------------+------------------------------------------------+
+| Release 1.1 ECO on the release     | each changed counter input takes one gate over |
+| layout                             | its old next state with the kept read strobe,  |
+|                                    | 615 cells and 1,220 nets, released cells       |
+|                                    | locked; setup +40.8 ps at SS in run eco-try2   |
 +------------------------------------+------------------------------------------------+
