@@ -166,3 +166,12 @@ eco-handoff:
 	@$(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) handoff-sdc-check $(ECO_HANDOFF_VARS)
 
 .PHONY: eco-handoff
+
+# Picture of the ECO's routed layout, drawn as the release's is
+ECO_LAYOUT_IMAGE = doc/img/$(DESIGN)_eco_layout.png
+
+eco-image:
+	@$(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) layout-image BUILD=$(ECO_BUILD) \
+	    LAYOUT_IMAGE=$(ECO_LAYOUT_IMAGE) LAYOUT_IMAGE_SMALL=$(ECO_LAYOUT_IMAGE:.png=_small.png)
+
+.PHONY: eco-image
