@@ -6,6 +6,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 from collections import defaultdict
@@ -179,6 +180,10 @@ def check_signoff_inputs(path, files, failures):
     inputs = report.get("inputs", {})
     for suffix, file in files.items():
         recorded = {name: digest for name, digest in inputs.items() if name.endswith(suffix)}
+        # An ECO's report also names its frozen start layout
+        if len(recorded) > 1 and os.path.normpath(file) in map(os.path.normpath, recorded):
+            recorded = {name: digest for name, digest in recorded.items()
+                        if os.path.normpath(name) == os.path.normpath(file)}
         if len(recorded) != 1:
             failures.append(f"sign-off's report names {len(recorded)} inputs ending in {suffix}, not one")
             continue
