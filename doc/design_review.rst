@@ -16,6 +16,9 @@ design work. Each finding was shown with a concrete failing case, worked
 through the plan step by step, and the plan was then fixed. Findings R10 and
 R11 come from a second reading of the plan. Finding R12 comes from the global
 route of the first floorplan, and its fix changes the floorplan of the plan.
+Findings R13 to R20 come from a review of release 1.1, the clear-on-read
+counters, worked through the requirements, the specification and the change
+before its RTL patch was written.
 Section numbers refer to the Siquijor-HVX Specification, which now holds
 every fix.
 
@@ -178,3 +181,61 @@ The findings are listed below.
        and +54.4 ps of setup at SS after global route). The CI floorplan
        check of utilization, keep-outs, pin sides and macro orientation
        (passes on the placed layout of run rows-a4adc7e).
+   * - R13
+     - A counter read during ``erst_n`` was stated to leave the counter at 0,
+       but a grant made before the allocator stopped is counted in the first
+       cycle of ``erst_n``, so the counter holds 1 or 2.
+     - medium
+     - The erst_n row of the Siquijor-HVX Interface, section 7.4, gives the
+       late count.
+     - No testbench case yet (release 1.1 is not signed off).
+   * - R14
+     - Capture mode gave a counter three different next values in sections
+       2.3 and 12.2 and in the interface, with no case for a pending read.
+     - medium
+     - One capture table in section 12.2, keyed by access_valid and the
+       registered grant.
+     - No testbench case yet; the four-state check and scan shift pass on the
+       release 1.1 netlist in run signoff-7501a4f.
+   * - R15
+     - Whether a read caught by rrst_n is performed hinged on an event that
+       no port shows, so a model had to accept both outcomes.
+     - medium
+     - The interface derives that a read taken before rrst_n acts is always
+       performed (3.76 ns against 4.0 ns) and leaves one rclk edge open
+       (section 7.4).
+     - No testbench case yet.
+   * - R16
+     - Software could not tell release 1.0 from 1.1, so a read-only driver on
+       release 1.0 would sum running totals.
+     - medium
+     - A probe with one source stopped: write 1 and read twice (Siquijor-HVX
+       Integration Notes, section 9).
+     - None; the probe is a rule for software.
+   * - R17
+     - No read interval was given, so a counter could wrap unseen between two
+       reads (2^32 cycles, 4.04 s).
+     - medium
+     - The interface states the interval and the integration notes repeat it.
+     - None; the interval is a rule for software.
+   * - R18
+     - The verification plan and sign-off of the change were not stated.
+     - medium
+     - Section 12.3 states the ECO's sign-off configuration, frozen start and
+       size bounds; section 12.4 lists the cases the testbench needs.
+     - Run signoff-7501a4f (layout and timing checks pass; the bench cases
+       are open).
+   * - R19
+     - A read takes counts from any other agent, and a read lost to a reset
+       is not shown at any port.
+     - low
+     - Integration Notes, section 9.
+     - None; a rule for software.
+   * - R20
+     - Wording: the reset of the next-value table, the decoded range, what
+       breaks exactness, the closed gates named, and the rule stated more
+       than once.
+     - low
+     - The table names irst_n, the range 0x0030 to 0x003F with all 16 bits
+       decoded, and one table in the interface.
+     - None needed.

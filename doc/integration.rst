@@ -57,6 +57,13 @@ signoff-3a778df differ from sign-off's port slack by up to 11.7 ps at SS.
 Figures in these notes come from run signoff-9106a95, the sign-off of
 release 1.0, and are marked with it.
 
+``make eco-handoff`` writes the same files for release 1.1 from the ECO's
+layout and its sign-off run into ``build/hvx-eco/handoff``. Its pins,
+outline and abstract are those of release 1.0, which the ECO keeps, and its
+timing views and netlist are its own. In run signoff-7501a4f the layout
+check of these views passes, and the timing check cannot run (section 8).
+Release 1.1 is not signed off, so its views are not for tape-out.
+
 
 2 Pins
 ======

@@ -1202,3 +1202,38 @@ outline, placement and clock tree of release 1.0 (the 16 removed cells
 excepted), and bounds the cells added (677), removed (18) and moved (0) and
 the nets rerouted (1,464), so that an edit larger than the function needs
 fails.
+
+12.4 Results
+------------
+
+Run signoff-7501a4f rebuilt both releases from a clean checkout of commit
+7501a4f with ``make signoff``. Release 1.0 gave SIGNOFF PASS again. The
+results of release 1.1 in that run are given below.
+
+=============================  ====================================================
+Check                          Result
+=============================  ====================================================
+Layout, DRC, LVS, IR drop      pass (IR drop 1.46%, an estimate)
+Setup and hold, both modes     pass, setup +40.8 ps at func SS, hold +6.3 ps at
+                               shift SS
+Equivalence and RTL            pass, the final netlist against the resynthesized
+                               patched RTL and against the patched RTL
+Frozen start and size bounds   pass, 615 cells added, 16 removed, none moved,
+                               1,280 nets rerouted
+Skew, insertion, port          pass, 31.9 and 49.8 ps, 348.7 and 348.6 ps at TT,
+registers, hold cells, SLVT    20.4 ps, 5.21%, 0%
+Scan shift, four-state check   pass, 16 chains, no unknown output
+Clock gate check               pass on the patched RTL with the release 1.0
+                               testbench, 252 gates
+Bench, coverage, mutants,      fail, since the testbench and the reference model
+gate-level simulation,         do not yet follow the clear-on-read rule
+power ratio
+=============================  ====================================================
+
+The testbench cases that the rule needs are a read in the cycle of an
+increment, back-to-back reads of one counter under full traffic whose sum
+accounts for every grant, a write and a read of one counter in turn, a read
+in the first cycle after each reset and the decided reset cases of the
+Siquijor-HVX Interface, section 7.4. They are not written yet, so release
+1.1 is not signed off.
+

@@ -181,6 +181,14 @@ rerouting passes.
 |                 |         | function   |          |          |          |          |       |           |
 |                 |         | checks     |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-7501a4f | 7501a4f | clean      | +40.8    | 0        | +6.3     | 0        | 0     | 7,347.8   |
+|                 |         | rebuild,   |          |          |          |          |       |           |
+|                 |         | release    |          |          |          |          |       |           |
+|                 |         | 1.0 PASS,  |          |          |          |          |       |           |
+|                 |         | release    |          |          |          |          |       |           |
+|                 |         | 1.1 FAIL   |          |          |          |          |       |           |
+|                 |         | on bench   |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========

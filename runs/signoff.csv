@@ -9,8 +9,23 @@ hvx,exceptions,18
 hvx,hold_slack_ns,0.00672
 hvx,max_delays_ns,0.941
 hvx,period_ns,0.941
-hvx,power_mw,42.2442
+hvx,power_mw,42.2399
 hvx,setup_slack_ns,0.071449
 hvx,synth_cells,28736
 hvx,timed_endpoints,50254
 hvx,wire_length_um,323690
+hvx_eco,bench_uncontended_latency_cycles,8
+hvx_eco,bench_vectors_per_kilocycle,3773
+hvx_eco,cell_area_um2,7347.77
+hvx_eco,core_area_um2,16037.4
+hvx_eco,die_area_um2,16593.9
+hvx_eco,excepted_endpoints,248
+hvx_eco,exceptions,18
+hvx_eco,hold_slack_ns,0.006318
+hvx_eco,max_delays_ns,0.941
+hvx_eco,period_ns,0.941
+hvx_eco,power_mw,42.2648
+hvx_eco,setup_slack_ns,0.04078
+hvx_eco,synth_cells,28847
+hvx_eco,timed_endpoints,50254
+hvx_eco,wire_length_um,332281

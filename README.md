@@ -34,11 +34,11 @@ cells.
 
 ## Status
 
-The design is signed off. The sign-off command gave SIGNOFF PASS in run
+Release 1.0 is signed off; release 1.1 is not (section below). The sign-off command gave SIGNOFF PASS in run
 signoff-9106a95, a clean rebuild of commit 9106a95 by `make signoff` with `--record`
 (record "Clean rebuild and sign-off of release 1.0" in `runs/`), and every
 project script passed after it. The run `--release` on the same build gave
-SIGNOFF PASS as well, with the locked limits and the recorded figures compared. `signoff/pending` lists no open target of the sign-off command; it holds the testbench weakness below.
+SIGNOFF PASS as well, with the locked limits and the recorded figures compared. `signoff/pending` holds no item of release 1.0; its rows are the open items of release 1.1.
 
 - Closed: every check of the sign-off command in both modes at SS, TT and FF,
   with DRC, LVS, IR drop, power, gate-level simulation, coverage and mutants.
@@ -51,10 +51,10 @@ SIGNOFF PASS as well, with the locked limits and the recorded figures compared. 
 
 Still open or weak, each written down where named:
 
-- At sign-off's mutant seed 3, two functional mutants survive the testbench
-  (the merge's `landing_match_next` held at 1, a bit of the stager's
-  outstanding count inverted); the check passes at 86.7%, and they have no
-  better test yet (specification, section 10.4, and `signoff/pending`).
+- At sign-off's mutant seed 3 the testbench now catches every functional
+  mutant (28 of 30, 18 of 20); the survivors act on clock gating alone and
+  fail the clock gate check (record "Testbench cases for the seed 3
+  mutants").
 - The bridge mutant that loads the held write flag one edge earlier changes
   no port and no clock activity, only the time its flag has to cross; no
   check covers that timing effect.
@@ -70,6 +70,47 @@ Still open or weak, each written down where named:
   cell without its conditional arc, as sign-off does (integration notes,
   section 4.3). 107 port checks of each corner have no figure of their own
   in sign-off's records and are not compared with the timing views.
+
+## Release 1.1 (not signed off)
+
+Release 1.1 makes each `COUNT[s][d]` clear on read (interface, section 6.6;
+specification, section 12). It is built as an ECO on the routed layout of
+release 1.0: `make eco-final` applies the patches in `eco/` to a copy of the
+sources, synthesizes it, and gates each counter's old next state with the
+kept read strobe in the release layout (615 cells added, 16 removed, none
+moved, 1,280 nets rerouted). The RTL, constraints and scripts of release 1.0
+are unchanged, so `make final` still builds release 1.0, and `make signoff`
+signs off both (`signoff/hvx.toml`, then `signoff/hvx_eco.toml`).
+
+Release 1.1 is **not signed off**. In run signoff-7501a4f, a clean rebuild of
+commit 7501a4f by `make signoff` with `--record`, release 1.0 gave SIGNOFF
+PASS again and release 1.1 passed every layout, timing, equivalence and
+frozen check of its configuration, but its bench, coverage, mutants and
+gate-level simulation fail: the testbench and the reference model do not
+follow the new rule yet, since their patch is not written. The release run
+of release 1.1 failed for the same checks. `signoff/pending` lists each item.
+
+| Release 1.1 figure | Measured (signoff-7501a4f) | Release 1.0 |
+|---|---|---|
+| Setup, func SS / TT / FF | +40.8 / +191.3 / +256.7 ps | +71.4 / +193.3 / +256.8 ps |
+| Hold, func SS / TT / FF | +22.5 / +15.0 / +6.9 ps | same |
+| Hold, shift SS / TT / FF | +6.3 / +7.5 / +6.9 ps | +6.7 / +7.8 / +6.9 ps |
+| Skew `iclk`, `eclk` (func SS) | 31.9, 49.8 ps | 31.9, 49.7 ps |
+| Insertion `iclk`, `eclk` (TT) | 348.7, 348.6 ps | 348.5, 348.1 ps |
+| Hold cells | 5.21% of 7,347.8 um2 | 5.25% of 7,296.4 um2 |
+| IR drop, SLVT | 1.46% (estimate), 0% | same |
+| Scan shift, four-state check | 16 chains pass, no unknown output | same |
+| Frozen start, size bounds | ports, pins, outline, placement and clock tree kept; 615 of 677 cells, 16 of 18 removed, 0 moved, 1,280 of 1,464 nets | - |
+
+Open for release 1.1: the testbench and model patch with its tests and
+mutant runs, the idle-over-full-load power ratio (its idle run checks the
+counters), the hand-off timing check, which cannot find `iclk`'s reference
+arrival in the ECO run's setup report, and the renewal of
+`runs/power_report.txt` and `runs/hold_buffers.txt` from a signed-off ECO
+database. The hand-off views of release 1.1 are written by `make
+eco-handoff`, and their layout check passes. The layout is shown in
+`doc/img/hvx_eco_layout.png` (record "Release 1.1 ECO on the release
+layout").
 
 ## Release 1.0
 
@@ -128,6 +169,7 @@ and hand-off checks. Other targets:
 | `make final` | clock tree, repair, routing, insertion trim, ECO and finish at `build/hvx/final/` |
 | `make signoff` | every level rebuilt, the full sign-off run and the project's checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF per corner, netlist and both modes' SDC at `build/hvx/handoff/`, with their checks |
+| `make eco-final`, `make eco-checks`, `make eco-handoff` | release 1.1: the ECO layout at `build/hvx-eco/final/`, the project's checks on it, and its hand-off views |
 | `make measure`, `make measure-skew-table` | skew, insertion delay, port registers, utilization, SLVT share, hold cells, and skew by pin pair |
 | `make scan-shift`, `make xcheck-final`, `make power-ratio` | scan shift simulation, four-state reset check, idle over full-load power |
 | `make hold-report power-report RUN_NAME=...` | the two reports of the statement of work, in `runs/` |
