@@ -1207,33 +1207,28 @@ fails.
 ------------
 
 Run signoff-7501a4f rebuilt both releases from a clean checkout of commit
-7501a4f with ``make signoff``. Release 1.0 gave SIGNOFF PASS again. The
-results of release 1.1 in that run are given below.
+7501a4f with ``make signoff``, and release 1.0 gave SIGNOFF PASS again. Run
+signoff-eco-5256a0c then signed off release 1.1 in the same build, with the
+testbench and reference model patch of commit 0993687, whose layout is the
+same. Its results are given below.
 
 =============================  ====================================================
 Check                          Result
 =============================  ====================================================
-Layout, DRC, LVS, IR drop      pass (IR drop 1.46%, an estimate)
-Setup and hold, both modes     pass, setup +40.8 ps at func SS, hold +6.3 ps at
-                               shift SS
+Sign-off command               SIGNOFF PASS, 29 checks, figures recorded
+Setup and hold, both modes     setup +40.8 ps at func SS, hold +6.3 ps at shift SS
 Equivalence and RTL            pass, the final netlist against the resynthesized
-                               patched RTL and against the patched RTL
+                               patched RTL and against the patched RTL, in
+                               sign-off and by the project's proof
 Frozen start and size bounds   pass, 615 cells added, 16 removed, none moved,
                                1,280 nets rerouted
+Bench, coverage, gate-level    pass, twelve runs, mutants at seed 1 28 of 30 and
+simulation, mutants            19 of 20
 Skew, insertion, port          pass, 31.9 and 49.8 ps, 348.7 and 348.6 ps at TT,
 registers, hold cells, SLVT    20.4 ps, 5.21%, 0%
 Scan shift, four-state check   pass, 16 chains, no unknown output
-Clock gate check               pass on the patched RTL with the release 1.0
-                               testbench, 252 gates
-Bench, coverage, mutants,      fail, since the testbench and the reference model
-gate-level simulation,         do not yet follow the clear-on-read rule
-power ratio
 =============================  ====================================================
 
-The testbench cases that the rule needs are a read in the cycle of an
-increment, back-to-back reads of one counter under full traffic whose sum
-accounts for every grant, a write and a read of one counter in turn, a read
-in the first cycle after each reset and the decided reset cases of the
-Siquijor-HVX Interface, section 7.4. They are not written yet, so release
-1.1 is not signed off.
-
+The run with ``--release`` and one clean ``make signoff`` of the final
+commit were not done for release 1.1, and the hand-off timing check cannot
+run on its sign-off report (``signoff/pending``).

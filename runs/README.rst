@@ -189,6 +189,15 @@ rerouting passes.
 |                 |         | 1.1 FAIL   |          |          |          |          |       |           |
 |                 |         | on bench   |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-eco-    | 5256a0c | release    | +40.8    | 0        | +6.3     | 0        | 0     | 7,347.8   |
+| 5256a0c         |         | 1.1 full   |          |          |          |          |       |           |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | in the     |          |          |          |          |       |           |
+|                 |         | build of   |          |          |          |          |       |           |
+|                 |         | 7501a4f,   |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | recorded   |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========

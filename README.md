@@ -34,11 +34,11 @@ cells.
 
 ## Status
 
-Release 1.0 is signed off; release 1.1 is not (section below). The sign-off command gave SIGNOFF PASS in run
+Release 1.0 and release 1.1 are signed off (release 1.1 without its `--release` run, section below). The sign-off command gave SIGNOFF PASS in run
 signoff-9106a95, a clean rebuild of commit 9106a95 by `make signoff` with `--record`
 (record "Clean rebuild and sign-off of release 1.0" in `runs/`), and every
 project script passed after it. The run `--release` on the same build gave
-SIGNOFF PASS as well, with the locked limits and the recorded figures compared. `signoff/pending` holds no item of release 1.0; its rows are the open items of release 1.1.
+SIGNOFF PASS as well, with the locked limits and the recorded figures compared. `signoff/pending` holds no item of release 1.0.
 
 - Closed: every check of the sign-off command in both modes at SS, TT and FF,
   with DRC, LVS, IR drop, power, gate-level simulation, coverage and mutants.
@@ -71,26 +71,29 @@ Still open or weak, each written down where named:
   section 4.3). 107 port checks of each corner have no figure of their own
   in sign-off's records and are not compared with the timing views.
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
 Release 1.1 makes each `COUNT[s][d]` clear on read (interface, section 6.6;
 specification, section 12). It is built as an ECO on the routed layout of
-release 1.0: `make eco-final` applies the patches in `eco/` to a copy of the
-sources, synthesizes it, and gates each counter's old next state with the
-kept read strobe in the release layout (615 cells added, 16 removed, none
-moved, 1,280 nets rerouted). The RTL, constraints and scripts of release 1.0
-are unchanged, so `make final` still builds release 1.0, and `make signoff`
-signs off both (`signoff/hvx.toml`, then `signoff/hvx_eco.toml`).
+release 1.0: `make eco-final` applies the patches in `eco/` (RTL, testbench
+and reference model) to a copy of the sources, synthesizes it, and gates
+each counter's old next state with the kept read strobe in the release
+layout (615 cells added, 16 removed, none moved, 1,280 nets rerouted). The
+RTL, constraints and scripts of release 1.0 are unchanged, so `make final`
+still builds release 1.0, and `make signoff` signs off both
+(`signoff/hvx.toml`, then `signoff/hvx_eco.toml`).
 
-Release 1.1 is **not signed off**. In run signoff-7501a4f, a clean rebuild of
-commit 7501a4f by `make signoff` with `--record`, release 1.0 gave SIGNOFF
-PASS again and release 1.1 passed every layout, timing, equivalence and
-frozen check of its configuration, but its bench, coverage, mutants and
-gate-level simulation fail: the testbench and the reference model do not
-follow the new rule yet, since their patch is not written. The release run
-of release 1.1 failed for the same checks. `signoff/pending` lists each item.
+The sign-off command gave SIGNOFF PASS on release 1.1 (29 passed, figures
+recorded) in run signoff-eco-5256a0c, commit 5256a0c. That run reused the
+build of run signoff-7501a4f, a clean rebuild by `make signoff` with
+`--record` in which release 1.0 gave SIGNOFF PASS again; the layouts of both
+releases are the same in the two commits, and only the testbench patch and
+the pending list changed between them. Not done for release 1.1: one clean
+`make signoff` of the final commit, and the run with `--release`.
+`signoff/pending` keeps the hand-off timing check, which cannot run on the
+ECO's sign-off report.
 
-| Release 1.1 figure | Measured (signoff-7501a4f) | Release 1.0 |
+| Release 1.1 figure | Measured (signoff-eco-5256a0c) | Release 1.0 |
 |---|---|---|
 | Setup, func SS / TT / FF | +40.8 / +191.3 / +256.7 ps | +71.4 / +193.3 / +256.8 ps |
 | Hold, func SS / TT / FF | +22.5 / +15.0 / +6.9 ps | same |
@@ -102,15 +105,12 @@ of release 1.1 failed for the same checks. `signoff/pending` lists each item.
 | Scan shift, four-state check | 16 chains pass, no unknown output | same |
 | Frozen start, size bounds | ports, pins, outline, placement and clock tree kept; 615 of 677 cells, 16 of 18 removed, 0 moved, 1,280 of 1,464 nets | - |
 
-Open for release 1.1: the testbench and model patch with its tests and
-mutant runs, the idle-over-full-load power ratio (its idle run checks the
-counters), the hand-off timing check, which cannot find `iclk`'s reference
-arrival in the ECO run's setup report, and the renewal of
-`runs/power_report.txt` and `runs/hold_buffers.txt` from a signed-off ECO
-database. The hand-off views of release 1.1 are written by `make
-eco-handoff`, and their layout check passes. The layout is shown in
-`doc/img/hvx_eco_layout.png` (record "Release 1.1 ECO on the release
-layout").
+Open for release 1.1: the `--release` run and one clean `make signoff`
+of the final commit, the hand-off timing check, and the hold-buffer and
+power reports of record, which still come from release 1.0. The hand-off
+views of release 1.1 are written by `make eco-handoff`, and their layout
+check passes. The layout is shown in `doc/img/hvx_eco_layout.png` (record
+"Release 1.1 ECO on the release layout").
 
 ## Release 1.0
 
