@@ -188,15 +188,16 @@ The findings are listed below.
      - medium
      - The erst_n row of the Siquijor-HVX Interface, section 7.4, gives the
        late count.
-     - No testbench case yet (release 1.1 is not signed off).
+     - The release 1.1 testbench's reads met by erst_n (run resets,
+       passes in run signoff-eco-5256a0c).
    * - R14
      - Capture mode gave a counter three different next values in sections
        2.3 and 12.2 and in the interface, with no case for a pending read.
      - medium
      - One capture table in section 12.2, keyed by access_valid and the
        registered grant.
-     - No testbench case yet; the four-state check and scan shift pass on the
-       release 1.1 netlist in run signoff-7501a4f.
+     - The four-state check and scan shift on the release 1.1 netlist (pass
+       in run signoff-eco-5256a0c); capture with a read pending has no case.
    * - R15
      - Whether a read caught by rrst_n is performed hinged on an event that
        no port shows, so a model had to accept both outcomes.
@@ -204,7 +205,8 @@ The findings are listed below.
      - The interface derives that a read taken before rrst_n acts is always
        performed (3.76 ns against 4.0 ns) and leaves one rclk edge open
        (section 7.4).
-     - No testbench case yet.
+     - The release 1.1 testbench's reads met by rrst_n at decided offsets
+       (run resets, passes in run signoff-eco-5256a0c).
    * - R16
      - Software could not tell release 1.0 from 1.1, so a read-only driver on
        release 1.0 would sum running totals.
@@ -223,8 +225,7 @@ The findings are listed below.
      - medium
      - Section 12.3 states the ECO's sign-off configuration, frozen start and
        size bounds; section 12.4 lists the cases the testbench needs.
-     - Run signoff-7501a4f (layout and timing checks pass; the bench cases
-       are open).
+     - Run signoff-eco-5256a0c (SIGNOFF PASS on release 1.1).
    * - R19
      - A read takes counts from any other agent, and a read lost to a reset
        is not shown at any port.
