@@ -8,11 +8,13 @@ the patched RTL, and write the edit that brings the patch into the layout.
 Both netlists are simulated in functional mode on the same random values at
 their ports and register outputs, so each net gets a signature of 1,024
 bits. A register input or output port whose signature differs between the
-two is a changed end, and its fan-in cone is copied from the patched
-netlist down to registers and ports. With --reuse, the copy stops at a net
-whose signature the layout already has, unless that signature is nearly
-constant. The equivalence proofs of the result decide; the signatures only
-choose the edit."""
+two is a changed end, as is one whose cone holds a changed module's gate
+and that an SMT solver does not prove equal. With --rectify, an end whose
+new value is one gate over its old net and a proved net of the patched
+netlist takes that gate. Otherwise its fan-in cone is copied from the
+patched netlist down to registers and ports, and with --reuse the copy
+stops at a layout net that the solver proves equal. The equivalence proofs
+of the result decide; the signatures only choose the candidates."""
 
 import argparse
 import gzip
