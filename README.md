@@ -84,7 +84,8 @@ still builds release 1.0, and `make signoff` signs off both
 (`signoff/hvx.toml`, then `signoff/hvx_eco.toml`).
 
 The sign-off command gave SIGNOFF PASS on release 1.1 (29 passed, figures
-recorded) in run signoff-eco-5256a0c, commit 5256a0c. That run reused the
+recorded) in run signoff-eco-5256a0c, commit 5256a0c, and every project
+script passed on its database (`make eco-checks`). That run reused the
 build of run signoff-7501a4f, a clean rebuild by `make signoff` with
 `--record` in which release 1.0 gave SIGNOFF PASS again; the layouts of both
 releases are the same in the two commits, and only the testbench patch and
@@ -103,6 +104,8 @@ ECO's sign-off report.
 | Hold cells | 5.21% of 7,347.8 um2 | 5.25% of 7,296.4 um2 |
 | IR drop, SLVT | 1.46% (estimate), 0% | same |
 | Scan shift, four-state check | 16 chains pass, no unknown output | same |
+| Idle over full-load power | 9.8% (1.843 over 18.766 mW, tclk stopped) | 9.9% |
+| Clock gate check | 252 gates pass, counters' root gate closed while idle | same |
 | Frozen start, size bounds | ports, pins, outline, placement and clock tree kept; 615 of 677 cells, 16 of 18 removed, 0 moved, 1,280 of 1,464 nets | - |
 
 Open for release 1.1: the `--release` run and one clean `make signoff`
