@@ -207,5 +207,6 @@ without a verdict after both netlists had been compiled, and it was not
 run again. The testbench is therefore not yet seen to pass on release
 1.1's netlists. ``make eco-checks SIGNOFF_SCRIPTS=power-ratio``, the
 hand-off timing check and a whole sign-off run of release 1.1 were not run.
-The four-state check's bench reads counters only at reset values, so it
-does not exercise the clear on read.
+The four-state check's bench reads one counter once (``COUNT[0][0]``)
+while its vectors start, and judges only that no control output is unknown,
+not the value read.
