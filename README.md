@@ -108,9 +108,14 @@ ECO's sign-off report.
 | Clock gate check | 252 gates pass, counters' root gate closed while idle | same |
 | Frozen start, size bounds | ports, pins, outline, placement and clock tree kept; 615 of 677 cells, 16 of 18 removed, 0 moved, 1,280 of 1,464 nets | - |
 
-Open for release 1.1: the `--release` run and one clean `make signoff`
-of the final commit, the hand-off timing check, and the hold-buffer and
-power reports of record, which still come from release 1.0. The hand-off
+Open or weak for release 1.1: the `--release` run and one clean `make
+signoff` of the final commit, the hand-off timing check, a capture with a
+counter read pending (no case), and the `irst_n` read cases, which cannot
+tell the releases apart. Its mutants at seeds 1, 2 and 3 are killed 29/30,
+29/30 and 28/30 (record "Release 1.1 testbench"); every survivor acts on
+clock gating alone and fails the clock gate check. `runs/hold_buffers.txt`
+comes from the release 1.1 database; `runs/power_report.txt` is still
+release 1.0's. The hand-off
 views of release 1.1 are written by `make eco-handoff`, and their layout
 check passes. The layout is shown in `doc/img/hvx_eco_layout.png` (record
 "Release 1.1 ECO on the release layout").
