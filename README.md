@@ -112,7 +112,7 @@ Open or weak for release 1.1: the `--release` run and one clean `make
 signoff` of the final commit, the hand-off timing check, a capture with a
 counter read pending (no case), and the `irst_n` read cases, which cannot
 tell the releases apart. Its mutants at seeds 1, 2 and 3 are killed 29/30,
-29/30 and 28/30 (record "Release 1.1 testbench"); every survivor acts on
+29/30 and 28/30 (record "Testbench of release 1.1 and its results"); every survivor acts on
 clock gating alone and fails the clock gate check. `runs/hold_buffers.txt`
 comes from the release 1.1 database; `runs/power_report.txt` is still
 release 1.0's. The hand-off
