@@ -114,8 +114,8 @@ counter read pending (no case), and the `irst_n` read cases, which cannot
 tell the releases apart. Its mutants at seeds 1, 2 and 3 are killed 29/30,
 29/30 and 28/30 (record "Testbench of release 1.1 and its results"); every survivor acts on
 clock gating alone and fails the clock gate check. `runs/hold_buffers.txt`
-comes from the release 1.1 database; `runs/power_report.txt` is still
-release 1.0's. The hand-off
+and `runs/power_report.txt` come from the release 1.1 database (run
+signoff-eco-5256a0c). The hand-off
 views of release 1.1 are written by `make eco-handoff`, and their layout
 check passes. The layout is shown in `doc/img/hvx_eco_layout.png` (record
 "Release 1.1 ECO on the release layout").
