@@ -112,7 +112,7 @@ given below.
    ERROR 3834.490 ns: register 0030 reads 00000009, expected 00000000      (idle run)
 
 The wording of the two ``rrst_n`` messages was changed after this run and
-now names the lead. The ``irst_n`` cases cannot fail on release 1.0 as they
+now names the offset. The ``irst_n`` cases cannot fail on release 1.0 as they
 stand. The read there ran before the first grant after the reset or
 returned the value from before it, so a cleared counter and a kept one
 read the same.
