@@ -60,9 +60,10 @@ release 1.0, and are marked with it.
 ``make eco-handoff`` writes the same files for release 1.1 from the ECO's
 layout and its sign-off run into ``build/hvx-eco/handoff``. Its pins,
 outline and abstract are those of release 1.0, which the ECO keeps, and its
-timing views and netlist are its own. In run signoff-7501a4f the layout
-check of these views passes, and the timing check cannot run (section 8).
-Release 1.1 is not signed off, so its views are not for tape-out.
+timing views and netlist are its own. Release 1.1 is signed off in run
+signoff-eco-5256a0c. Its views were written and checked on the layout and
+sign-off run of signoff-7501a4f, which is the same layout, before that run:
+the layout check passes, and the timing check cannot run (section 8).
 
 
 2 Pins
