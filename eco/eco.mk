@@ -173,5 +173,7 @@ ECO_LAYOUT_IMAGE = doc/img/$(DESIGN)_eco_layout.png
 eco-image:
 	@$(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) layout-image BUILD=$(ECO_BUILD) \
 	    LAYOUT_IMAGE=$(ECO_LAYOUT_IMAGE) LAYOUT_IMAGE_SMALL=$(ECO_LAYOUT_IMAGE:.png=_small.png)
+	@$(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) layout-cells-image BUILD=$(ECO_BUILD) \
+	    LAYOUT_CELLS_IMAGE=doc/img/$(DESIGN)_eco_cells_small.png
 
 .PHONY: eco-image

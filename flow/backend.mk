@@ -24,6 +24,7 @@ LAYOUT_IMAGE        = doc/img/$(DESIGN)_layout.png
 LAYOUT_IMAGE_SMALL  = doc/img/$(DESIGN)_layout_small.png
 LAYOUT_IMAGE_LAYERS = M2 M3 M4 M5 M6 M7
 LAYOUT_SMALL_WIDTH  = 560
+LAYOUT_CELLS_IMAGE  = doc/img/$(DESIGN)_cells_small.png
 
 # Hooks that hold the router's own commands
 CTS_HOOK        = tools/hooks/cts.tcl
@@ -204,4 +205,18 @@ $(LAYOUT_IMAGE): $(FINAL_ODB) flow/image.tcl
 $(LAYOUT_IMAGE_SMALL): $(LAYOUT_IMAGE)
 	convert $< -resize $(LAYOUT_SMALL_WIDTH)x -colors 128 -strip PNG8:$@
 
-.PHONY: cts repair route insertion eco final views signoff-slack layout-image
+# The README's picture draws the final layout as the placed one is drawn,
+# cells coloured by unit and macro outlines without wires, so that the
+# units stay apart. It is drawn full size and kept only scaled down.
+layout-cells-image: $(LAYOUT_CELLS_IMAGE)
+
+$(LAYOUT_CELLS_IMAGE): $(FINAL_ODB) flow/image.tcl
+	@mkdir -p $(@D)
+	env $(call settings,TECH_LEF CELL_LEFS MACRO_LEF) IMAGE_DEF='$(FINAL_DEF)' \
+	    IMAGE_PNG='$(FINAL_DIR)/cells_full.png' IMAGE_RESOLUTION='$(IMAGE_RESOLUTION)' \
+	    QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_init -no_splash -exit flow/image.tcl > $(FINAL_DIR)/cells_image.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/cells_image.log; exit 1; }
+	convert $(FINAL_DIR)/cells_full.png -resize $(LAYOUT_SMALL_WIDTH)x -colors 64 -strip PNG8:$@
+
+.PHONY: cts repair route insertion eco final views signoff-slack layout-image layout-cells-image
