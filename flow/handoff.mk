@@ -69,8 +69,20 @@ VIEW_LAYOUT_CHECK = $(VIEW_KLAYOUT_PYTHON) scripts/handoff_check_layout.py --lay
 VIEW_TIMING_TOLERANCE = 5
 VIEW_TIMING_MODE      = func
 
+# Each port delay stands on a reference pin, whose late and early arrival
+# are read from port paths timed on sign-off's netlist, parasitics and
+# constraints, one session a corner. The session must give those paths
+# sign-off's own slack, which it does to 0.001 ps on both releases.
+VIEW_SESSION_TOLERANCE = 0.5
+VIEW_NETLIST          ?= $(FINAL_NETLIST)
+
 VIEW_TIMING_CHECK = $(VIEW_CHECK_PYTHON) scripts/handoff_check_timing.py --sta $(VIEW_CHECK_STA) \
-                    --mode $(VIEW_TIMING_MODE) --tolerance $(VIEW_TIMING_TOLERANCE)
+                    --mode $(VIEW_TIMING_MODE) --tolerance $(VIEW_TIMING_TOLERANCE) \
+                    --session-tolerance $(VIEW_SESSION_TOLERANCE) --top $(DESIGN) \
+                    --netlist $(VIEW_NETLIST) --signoff $(HANDOFF_SIGNOFF)
+
+view_timing_arguments = --view $(1) $(VIEW_SIGNOFF_CORNER_$(1)) $(2) \
+                        --cells $(1) $(call signoff_libs,$(VIEW_LIBRARIES_$(1)))
 
 handoff-check-layout:
 	@mkdir -p $(VIEW_CHECK_DIR)
@@ -80,10 +92,8 @@ handoff-check-layout:
 
 handoff-check-timing:
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@$(VIEW_TIMING_CHECK) --signoff $(HANDOFF_SIGNOFF) --work $(VIEW_CHECK_DIR)/timing \
-	    $(foreach corner,$(VIEW_CORNERS),--view $(corner) $(VIEW_SIGNOFF_CORNER_$(corner)) \
-	      $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib --cells $(corner) $(VIEW_LIBRARIES_$(corner))) \
-	    --out $(VIEW_CHECK_DIR)/timing.json
+	@$(VIEW_TIMING_CHECK) --work $(VIEW_CHECK_DIR)/timing --out $(VIEW_CHECK_DIR)/timing.json \
+	    $(foreach corner,$(VIEW_CORNERS),$(call view_timing_arguments,$(corner),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
 
 # Both checks run, and either failing fails the whole.
 handoff-check:
@@ -97,13 +107,9 @@ handoff-check:
 # ----------------------------------------------------------------------------
 
 # A small block is written with one planted fault per case, and the layout
-# check must name each fault. The consistent block must pass. The timing
-# case is a view whose output and hold arcs disagree with its sign-off
-# figures, which were worked out by hand from the consistent view.
+# check must name each fault. The consistent block must pass.
 VIEW_CASES                = $(VIEW_CHECK_DIR)/cases
 VIEW_LAYOUT_CASE_EXPECTED = tests/cases/handoff_layout_expected
-VIEW_TIMING_CASE          = tests/cases/handoff_timing
-VIEW_TIMING_CASE_CELLS    = $(filter %INVBUF_RVT_SS_nldm_220122.lib.gz,$(SLOW_LIB_FILES))
 
 view_layout_case = $(VIEW_LAYOUT_CHECK) --lef $(VIEW_CASES)/layout/$(1)/handoff_case.lef \
                    --def $(VIEW_CASES)/layout/$(1)/handoff_case.def \
@@ -111,12 +117,7 @@ view_layout_case = $(VIEW_LAYOUT_CHECK) --lef $(VIEW_CASES)/layout/$(1)/handoff_
                    --netlist $(VIEW_CASES)/layout/$(1)/handoff_case.v \
                    --out $(VIEW_CASES)/layout/$(1)/result.json
 
-view_timing_case = $(VIEW_TIMING_CHECK) --signoff $(VIEW_TIMING_CASE)/signoff \
-                   --view $(1) SS $(VIEW_TIMING_CASE)/$(1).lib --cells $(1) $(VIEW_TIMING_CASE_CELLS) \
-                   --work $(VIEW_CASES)/timing --out $(VIEW_CASES)/timing/$(1).json
-
 handoff-check-bad:
-	@mkdir -p $(VIEW_CASES)/timing
 	@$(VIEW_KLAYOUT_PYTHON) tests/cases/handoff_layout_case.py --layer-map $(GDS_TECH) \
 	    --out $(VIEW_CASES)/layout
 	@$(call view_layout_case,good) > $(VIEW_CASES)/layout/good.log 2>&1 \
@@ -125,12 +126,26 @@ handoff-check-bad:
 	    scripts/expect_failure.sh "handoff-check-bad:$$fault" "$$symptom" \
 	        $(call view_layout_case,$$fault) || exit 1; \
 	done < $(VIEW_LAYOUT_CASE_EXPECTED)
-	@$(call view_timing_case,good) > $(VIEW_CASES)/timing/good.log 2>&1 \
-	    || { cat $(VIEW_CASES)/timing/good.log; echo "handoff-check-bad: the consistent view failed"; exit 1; }
-	@scripts/expect_failure.sh handoff-check-bad:timing "FAIL  bad q output_setup" \
-	    $(call view_timing_case,bad)
 
-.PHONY: handoff handoff-views handoff-check handoff-check-layout handoff-check-timing handoff-check-bad
+# The timing check needs the routed netlist and sign-off's run, so its bad
+# view is made from the delivered slow view, with the setup arc of one
+# input moved 20 ps later. That port alone must fail.
+VIEW_TIMING_BAD_DIR  = $(VIEW_CHECK_DIR)/timing_bad
+VIEW_TIMING_BAD_VIEW = $(VIEW_TIMING_BAD_DIR)/$(DESIGN)_slow.lib
+VIEW_TIMING_BAD_PIN  = in0_vector[0]
+
+handoff-check-timing-bad:
+	@mkdir -p $(VIEW_TIMING_BAD_DIR)
+	@$(VIEW_CHECK_PYTHON) tests/cases/handoff_timing_arc.py --view $(HANDOFF_DIR)/$(DESIGN)_slow.lib \
+	    --pin '$(VIEW_TIMING_BAD_PIN)' --type setup_rising --shift-ps 20 --out $(VIEW_TIMING_BAD_VIEW)
+	@scripts/expect_failure.sh handoff-check-timing-bad "FAIL  slow $(VIEW_TIMING_BAD_PIN) setup:" \
+	    $(VIEW_TIMING_CHECK) --work $(VIEW_TIMING_BAD_DIR) --out $(VIEW_TIMING_BAD_DIR)/timing.json \
+	    $(call view_timing_arguments,slow,$(VIEW_TIMING_BAD_VIEW))
+	@grep -q '"over": 1,' $(VIEW_TIMING_BAD_DIR)/timing.json \
+	    || { echo "handoff-check-timing-bad: arcs other than the moved one failed"; exit 1; }
+
+.PHONY: handoff handoff-views handoff-check handoff-check-layout handoff-check-timing handoff-check-bad \
+        handoff-check-timing-bad
 
 # The constraints of both modes, written by their own make file. It is read
 # here unless the top make file has read it already.

@@ -10,6 +10,7 @@ import re
 import subprocess
 import sys
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 
 PS_PER_NS = 1000.0
 
@@ -35,7 +36,8 @@ def read_facts(path):
     facts = {
         "clocks": {}, "uncertainty": defaultdict(dict), "ports": {},
         "delays": defaultdict(dict), "drivers": {}, "loads": {},
-        "references": {}, "slack": defaultdict(dict), "ended": False, "derates": [],
+        "references": {}, "slack": defaultdict(dict), "records": defaultdict(dict),
+        "ended": False, "derates": [],
     }
     slack_lines = []
     with open(path) as handle:
@@ -73,14 +75,16 @@ def read_facts(path):
         if len(fields) != 7:
             raise CheckError(f"{path}:{number}: slack record of {len(fields)} fields")
         _, side, check, on_port, value, end, start = fields
-        port = end if on_port == "1" else start
+        port, other = (end, start) if on_port == "1" else (start, end)
         if port not in facts["ports"]:
             continue
         key = {"max": "setup", "min": "hold"}[side]
         if check.startswith("output"):
             key = "output_" + key
         previous = facts["slack"][port].get(key)
-        facts["slack"][port][key] = float(value) if previous is None else min(previous, float(value))
+        if previous is None or float(value) < previous:
+            facts["slack"][port][key] = float(value)
+            facts["records"][port][side] = (float(value), other)
     return facts
 
 
@@ -109,29 +113,130 @@ def read_constraint(facts, words):
         facts["loads"][port_of(words[-1])] = float(words[-2])
 
 
-def late_reference_arrivals(path, facts):
-    """Late arrival of each clock's reference pin, read from the launch of
-    a reported input port path."""
-    if not os.path.isfile(path):
-        raise CheckError(f"no setup report at {path}")
+# ----------------------------------------------------------------------------
+# Reference arrivals from a timing session on sign-off's inputs
+# ----------------------------------------------------------------------------
+
+def reference_paths(facts):
+    """For each clock and side, a port constrained against the clock's
+    reference pin, and the far end of its worst path in sign-off's records."""
+    used = {c for sides in facts["delays"].values() for (_, c, _, _) in sides.values()}
+    paths = {}
+    for clock in sorted(used):
+        if clock not in facts["references"]:
+            raise CheckError(f"sign-off names no reference pin for {clock}")
+        pin = facts["references"][clock][0]
+        for side in ("max", "min"):
+            candidates = []
+            for port, sides in facts["delays"].items():
+                entry = sides.get(side)
+                if not entry or entry[1] != clock or entry[3] != pin:
+                    continue
+                if side in facts["records"].get(port, {}):
+                    candidates.append((entry[0] != "input", port, entry[0]))
+            if not candidates:
+                raise CheckError(f"no port constrained against {pin} has a {side} slack "
+                                 f"record of its own in sign-off's timing of {clock}")
+            _, port, direction = min(candidates)
+            slack, other = facts["records"][port][side]
+            paths[(clock, side)] = {"port": port, "direction": direction, "other": other,
+                                    "pin": pin, "signoff_ns": slack}
+    return paths
+
+
+def object_of(name):
+    return f"[get_pins {{{name}}}]" if "/" in name else f"[get_ports {{{name}}}]"
+
+
+def session_script(cell_libraries, netlist, top, parasitics, constraints, paths):
+    lines = [f"read_liberty {{{library}}}" for library in cell_libraries]
+    lines += [f"read_verilog {{{netlist}}}", f"link_design {top}", f"read_spef {{{parasitics}}}",
+              "report_parasitic_annotation"]
+
+    # Sign-off's constraints are written in ns and fF, while the kit's
+    # libraries set ps. Read in ps, every delay would be a thousand times
+    # too small.
+    lines += ["set_cmd_units -time ns -capacitance fF", f"read_sdc {{{constraints}}}"]
+
+    for (clock, side), path in sorted(paths.items()):
+        if path["direction"] == "input":
+            ends = f"-from {object_of(path['port'])} -to {object_of(path['other'])}"
+        else:
+            ends = f"-through {object_of(path['other'])} -to {object_of(path['port'])}"
+        lines += [f"puts \"REFERENCE PATH {clock} {side}\"",
+                  f"report_checks {ends} -path_delay {side} -format full_clock_expanded -digits 6"]
+    lines.append("puts \"SCRIPT FINISHED\"")
+    return "\n".join(lines) + "\n"
+
+
+REPORT_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v]\s+)?(\S.*)$")
+
+
+def reference_time(lines, path, where):
+    """Arrival at the reference pin: the launch of an input path, or the
+    capture of an output path, just ahead of the external delay."""
+    arrival = next((i for i, line in enumerate(lines) if "data arrival time" in line), None)
+    if arrival is None:
+        raise CheckError(f"{where}: the path report has no data arrival time")
+    if path["direction"] == "input":
+        section, marker = lines[:arrival], "input external delay"
+    else:
+        section, marker = lines[arrival + 1:], "output external delay"
+    delay = next((i for i, line in enumerate(section) if line.endswith(marker)), None)
+    if delay is None:
+        raise CheckError(f"{where}: the path report shows no {marker}")
+    for line in reversed(section[:delay]):
+        match = REPORT_LINE.match(line)
+        if match and match.group(4).split()[0] == path["pin"]:
+            return float(match.group(2))
+        if match and path["direction"] == "input":
+            break
+    raise CheckError(f"{where}: the {marker} does not stand on {path['pin']}")
+
+
+def read_session(log_path, status, paths):
+    text = open(log_path).read() if os.path.isfile(log_path) else ""
+    if status != 0 or "SCRIPT FINISHED" not in text:
+        raise CheckError(f"the reference session failed (status {status}), see {log_path}")
+    errors = [line for line in text.splitlines() if line.startswith("Error")]
+    if errors:
+        raise CheckError(f"the reference session reported errors, see {log_path}: {errors[0]}")
+    if not re.search(r"Found 0 unannotated drivers", text) or \
+       not re.search(r"Found 0 partially unannotated drivers", text):
+        raise CheckError(f"sign-off's parasitics do not cover the netlist, see {log_path}")
+
+    blocks = re.split(r"^REFERENCE PATH (\S+) (max|min)\n", text, flags=re.M)
+    reports = {(blocks[i], blocks[i + 1]): blocks[i + 2].splitlines()
+               for i in range(1, len(blocks) - 2, 3)}
     found = {}
-    clock = None
-    previous = ""
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"Startpoint: (\S+) \(input port clocked by (\S+)\)", line)
-            if match:
-                clock = match.group(2)
-            elif line.startswith("Startpoint:"):
-                clock = None
-            if clock and "input external delay" in line:
-                words = previous.split()
-                pin = words[-2] if words and words[-1].startswith("(") else words[-1]
-                reference = facts["references"].get(clock)
-                if reference and pin == reference[0]:
-                    found[clock] = float(words[words.index(pin) - 2])
-            previous = line
+    for key, path in sorted(paths.items()):
+        where = f"{log_path}, {key[0]} {key[1]} path of {path['port']}"
+        lines = [line.rstrip() for line in reports.get(key, [])]
+        slack = [line for line in lines if line.strip().endswith(("slack (MET)", "slack (VIOLATED)"))]
+        if len(slack) != 1:
+            raise CheckError(f"{where}: expected one path, found {len(slack)}")
+        found[key] = {**path, "arrival_ns": reference_time(lines, path, where),
+                      "session_ns": float(slack[0].split()[0])}
     return found
+
+
+def reference_session(name, corner, args, cell_libraries, facts):
+    paths = reference_paths(facts)
+    parasitics = os.path.join(args.signoff, "parasitics", f"{corner}.spef")
+    constraints = os.path.join(args.signoff, "timing", args.mode, corner, "effective.sdc")
+    for path in (args.netlist, parasitics, constraints):
+        if not os.path.isfile(path):
+            raise CheckError(f"no input of the reference session at {path}")
+    work = os.path.join(args.work, name)
+    os.makedirs(work, exist_ok=True)
+    script = os.path.join(work, "reference.tcl")
+    with open(script, "w") as handle:
+        handle.write(session_script(cell_libraries, args.netlist, args.top, parasitics, constraints, paths))
+    log_path = os.path.join(work, "reference.log")
+    with open(log_path, "w") as log:
+        status = subprocess.run([args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", script],
+                                stdout=log, stderr=subprocess.STDOUT).returncode
+    return read_session(log_path, status, paths)
 
 
 # ----------------------------------------------------------------------------
@@ -265,25 +370,34 @@ def time_wrapper(sta, script_path, log_path, out_path, unit):
 # Comparison
 # ----------------------------------------------------------------------------
 
-def compare_view(name, corner, liberty, args, cell_libraries):
-    timing_dir = os.path.join(args.signoff, "timing", args.mode, corner)
-    facts = read_facts(os.path.join(timing_dir, "sta.tsv"))
-    late = late_reference_arrivals(os.path.join(timing_dir, "setup.rpt"), facts)
+def reference_arrivals(name, facts, session, tolerance):
+    """Late and early arrival of each reference pin, once the session has
+    given sign-off's slack on the paths that they were read from."""
+    arrivals, summary, failures = {}, {}, []
+    for (clock, side), path in sorted(session.items()):
+        difference = (path["session_ns"] - path["signoff_ns"]) * PS_PER_NS
+        print(f"INFO  {name} {clock} {side}: {path['port']} slack {path['session_ns'] * PS_PER_NS:.1f} ps "
+              f"in the session, {path['signoff_ns'] * PS_PER_NS:.1f} ps at sign-off; reference pin "
+              f"at {path['arrival_ns'] * PS_PER_NS:.1f} ps")
+        if abs(difference) > tolerance:
+            failures.append(f"{name}: the reference session gives {path['port']} {side} slack "
+                            f"{difference:+.2f} ps off sign-off's (more than {tolerance:g} ps)")
+        entry = summary.setdefault(clock, {"pin": path["pin"]})
+        entry[side] = {"port": path["port"], "arrival_ps": round(path["arrival_ns"] * PS_PER_NS, 2),
+                       "session_slack_ps": round(path["session_ns"] * PS_PER_NS, 2),
+                       "signoff_slack_ps": round(path["signoff_ns"] * PS_PER_NS, 2)}
+    for clock, entry in summary.items():
+        late, early = entry["max"]["arrival_ps"], entry["min"]["arrival_ps"]
+        middle = facts["references"][clock][1] * PS_PER_NS
+        entry["signoff_middle_ps"] = round(middle, 2)
+        entry["midpoint_minus_middle_ps"] = round((late + early) / 2 - middle, 2)
+        arrivals[clock] = (late / PS_PER_NS, early / PS_PER_NS)
+        print(f"INFO  {name} {clock}: reference late {late:.1f} ps, early {early:.1f} ps, "
+              f"midpoint {(late + early) / 2:.1f} ps against sign-off's middle {middle:.1f} ps")
+    return arrivals, summary, failures
 
-    used_clocks = {c for sides in facts["delays"].values() for (_, c, _, _) in sides.values()}
-    arrivals = {}
-    spreads = {}
-    for clock in sorted(used_clocks):
-        if clock not in facts["references"]:
-            raise CheckError(f"{name}: sign-off names no reference pin for {clock}")
-        if clock not in late:
-            raise CheckError(f"{name}: sign-off's setup report shows no input path launched "
-                             f"at {clock}'s reference pin, so its late arrival is not known")
-        middle = facts["references"][clock][1]
-        # The reference arrival is midway between early and late.
-        arrivals[clock] = (late[clock], 2 * middle - late[clock])
-        spreads[clock] = late[clock] - middle
 
+def compare_view(name, liberty, args, cell_libraries, facts, arrivals):
     cell, pins, unit = liberty_pins(liberty)
     missing = sorted(p for p in facts["delays"] if p not in pins)
     if missing:
@@ -315,65 +429,101 @@ def compare_view(name, corner, liberty, args, cell_libraries):
                 unmatched.append(f"{port} {kind}")
                 continue
             rows.append((port, kind, signoff * PS_PER_NS, view))
-    return {"rows": rows, "unmatched": unmatched, "unreported": unreported,
-            "spreads": {c: s * PS_PER_NS for c, s in spreads.items()}}
+    return {"rows": rows, "unmatched": unmatched, "unreported": unreported}
+
+
+def check_view(name, corner, liberty, args, cell_libraries, facts, session):
+    arrivals, references, failures = reference_arrivals(name, facts, session, args.session_tolerance)
+    entry = {"corner": corner, "references": references}
+    if failures:
+        return entry, failures
+
+    found = compare_view(name, liberty, args, cell_libraries, facts, arrivals)
+    rows = found["rows"]
+    if not rows:
+        raise CheckError(f"{name}: no port arc could be compared")
+    worst = max(rows, key=lambda row: abs(row[3] - row[2]))
+    over = [row for row in rows if abs(row[3] - row[2]) > args.tolerance]
+    entry.update({
+        "compared": len(rows),
+        "worst": {"port": worst[0], "check": worst[1], "signoff_ps": round(worst[2], 2),
+                  "view_ps": round(worst[3], 2), "difference_ps": round(worst[3] - worst[2], 2)},
+        "over": len(over), "no_arc_in_view": found["unmatched"],
+        "not_reported_by_signoff": found["unreported"],
+    })
+    print(f"INFO  {name} ({corner}): {len(rows)} port arcs compared, worst "
+          f"{worst[3] - worst[2]:+.1f} ps at {worst[0]} {worst[1]} "
+          f"(sign-off {worst[2]:.1f} ps, view {worst[3]:.1f} ps)")
+    for kind in ("setup", "hold", "output_setup", "output_hold"):
+        differences = [row[3] - row[2] for row in rows if row[1] == kind]
+        if differences:
+            print(f"INFO  {name} {kind}: {len(differences)} arcs, difference "
+                  f"{min(differences):+.1f} to {max(differences):+.1f} ps")
+    print(f"INFO  {name}: {len(found['unreported'])} port checks have no path of their own "
+          f"in sign-off's records and are not compared")
+    for row in over[:10]:
+        print(f"FAIL  {name} {row[0]} {row[1]}: view {row[3]:.1f} ps, sign-off {row[2]:.1f} ps")
+    if over:
+        failures.append(f"{name}: {len(over)} port arcs differ from sign-off by more "
+                        f"than {args.tolerance:g} ps")
+    if found["unmatched"]:
+        failures.append(f"{name}: {len(found['unmatched'])} port checks of sign-off have "
+                        f"no arc in the view, first {found['unmatched'][0]}")
+    return entry, failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", required=True, help="sign-off's output folder of the block")
+    parser.add_argument("--netlist", required=True, help="routed netlist that sign-off timed")
+    parser.add_argument("--top", required=True)
     parser.add_argument("--mode", default="func")
     parser.add_argument("--view", nargs=3, action="append", required=True,
                         metavar=("NAME", "CORNER", "LIBERTY"))
     parser.add_argument("--cells", nargs="+", action="append", required=True,
-                        metavar="NAME FILE", help="view name, then the cell libraries of its corner")
+                        metavar="NAME FILE", help="view name, then the cell and macro libraries of its corner")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--session-tolerance", type=float, required=True, help="ps")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     libraries = {entry[0]: entry[1:] for entry in args.cells}
-    result = {"tolerance_ps": args.tolerance, "views": {}}
+    result = {"tolerance_ps": args.tolerance, "session_tolerance_ps": args.session_tolerance, "views": {}}
     failures = []
-    try:
-        for name, corner, liberty in args.view:
+
+    # Sign-off's facts of each view's corner
+    facts = {}
+    for name, corner, liberty in args.view:
+        try:
             if not libraries.get(name):
                 raise CheckError(f"no cell libraries given for view {name}")
-            found = compare_view(name, corner, liberty, args, libraries[name])
-            rows = found["rows"]
-            if not rows:
-                raise CheckError(f"{name}: no port arc could be compared")
-            worst = max(rows, key=lambda row: abs(row[3] - row[2]))
-            over = [row for row in rows if abs(row[3] - row[2]) > args.tolerance]
-            result["views"][name] = {
-                "corner": corner, "compared": len(rows),
-                "worst": {"port": worst[0], "check": worst[1], "signoff_ps": round(worst[2], 2),
-                          "view_ps": round(worst[3], 2), "difference_ps": round(worst[3] - worst[2], 2)},
-                "over": len(over), "no_arc_in_view": found["unmatched"],
-                "not_reported_by_signoff": found["unreported"],
-                "reference_spread_ps": {c: round(s, 2) for c, s in found["spreads"].items()},
-            }
-            print(f"INFO  {name} ({corner}): {len(rows)} port arcs compared, worst "
-                  f"{worst[3] - worst[2]:+.1f} ps at {worst[0]} {worst[1]} "
-                  f"(sign-off {worst[2]:.1f} ps, view {worst[3]:.1f} ps)")
-            for kind in ("setup", "hold", "output_setup", "output_hold"):
-                differences = [row[3] - row[2] for row in rows if row[1] == kind]
-                if differences:
-                    print(f"INFO  {name} {kind}: {len(differences)} arcs, difference "
-                          f"{min(differences):+.1f} to {max(differences):+.1f} ps")
-            print(f"INFO  {name}: {len(found['unreported'])} port checks have no path of their own "
-                  f"in sign-off's records and are not compared")
-            for row in over[:10]:
-                print(f"FAIL  {name} {row[0]} {row[1]}: view {row[3]:.1f} ps, sign-off {row[2]:.1f} ps")
-            if over:
-                failures.append(f"{name}: {len(over)} port arcs differ from sign-off by more "
-                                f"than {args.tolerance:g} ps")
-            if found["unmatched"]:
-                failures.append(f"{name}: {len(found['unmatched'])} port checks of sign-off have "
-                                f"no arc in the view, first {found['unmatched'][0]}")
-    except CheckError as error:
-        failures.append(str(error))
+            facts[name] = read_facts(os.path.join(args.signoff, "timing", args.mode, corner, "sta.tsv"))
+        except CheckError as error:
+            failures.append(f"{name}: {error}")
+
+    # Reference sessions, one a corner, at most three at once
+    sessions = {}
+    views = [(name, corner) for name, corner, _ in args.view if name in facts]
+    with ThreadPoolExecutor(max_workers=3) as pool:
+        jobs = {name: pool.submit(reference_session, name, corner, args, libraries[name], facts[name])
+                for name, corner in views}
+        for name, job in jobs.items():
+            try:
+                sessions[name] = job.result()
+            except CheckError as error:
+                failures.append(f"{name}: {error}")
+
+    for name, corner, liberty in args.view:
+        if name not in sessions:
+            continue
+        try:
+            entry, found = check_view(name, corner, liberty, args, libraries[name], facts[name], sessions[name])
+            result["views"][name] = entry
+            failures += found
+        except CheckError as error:
+            failures.append(str(error))
 
     result["failures"] = failures
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
