@@ -26,7 +26,28 @@
                  return ingress_limit[address[1:0]];
 --- a/tb/hvx_tb.sv
 +++ b/tb/hvx_tb.sv
-@@ -667,6 +667,9 @@
+@@ -54,6 +54,7 @@
+     int           rclk_phase_ps;
+     int unsigned  watchdog_us;
+     int unsigned  error_count;
++    int unsigned  error_limit = ERROR_LIMIT;
+     bit           monitor_active;
+     bit           finishing;
+     bit [31:0]    random_state;
+@@ -136,10 +137,10 @@
+ 
+     function automatic void report_error(string text);
+         error_count++;
+-        if (error_count <= ERROR_LIMIT) begin
++        if (error_count <= error_limit) begin
+             $display("ERROR %0.3f ns: %s", $realtime, text);
+         end
+-        if (error_count == ERROR_LIMIT && !finishing) begin
++        if (error_count == error_limit && !finishing) begin
+             finishing = 1'b1;
+             $display("BENCH FAIL: %s stopped after %0d errors", test_name, error_count);
+             $error("bench failed");
+@@ -667,6 +668,9 @@
      task automatic reg_read_from(bit [15:0] address, output bit [31:0] data);
          int status;
          register_access(1'b0, address, 32'd0, 1'b0, data, status);
@@ -36,7 +57,7 @@
      endtask
  
      task automatic reg_check(bit [15:0] address);
-@@ -677,10 +680,11 @@
+@@ -677,10 +681,11 @@
          if (status != ACCESS_DONE) begin
              return;
          end
@@ -49,7 +70,7 @@
          if (data !== expected) begin
              report_error($sformatf("register %h reads %h, expected %h", address, data, expected));
          end
-@@ -1686,6 +1690,13 @@
+@@ -1686,6 +1691,13 @@
          reg_check(address);
          check_all_registers();
  
@@ -63,17 +84,22 @@
          // Accesses back to back with the request held high
          for (int i = 0; i < 6; i++) begin
              bit [15:0] target;
-@@ -1718,7 +1729,8 @@
+@@ -1718,7 +1730,13 @@
          drain(2000);
          check_at_rest();
          test_count_write_race();
 -        test_count_write_exact();
 +        test_count_exact();
 +        test_count_read_pairs();
++        // A counter read in flight when a capture starts. Raised up to three
++        // rclk cycles before the clocks stop, its reg_ack cannot come before.
++        for (int trial = 0; trial < 8; trial++) begin
++            test_capture(1'b0, trial % 4);
++        end
          reg_write_to(count_address(1, 3), 32'hFFFF_FFFE);
          set_source(1, 1'b1, 5, 100, 4'b1000);
          wait_sources_idle();
-@@ -1763,22 +1775,24 @@
+@@ -1763,22 +1781,24 @@
                                         s, d, written, data, model.accepted[s][d] - after_ack,
                                         model.accepted[s][d] - upper + at_request));
              end
@@ -105,7 +131,7 @@
          int              status;
          int              s;
          int              d;
-@@ -1797,23 +1811,98 @@
+@@ -1797,23 +1817,98 @@
              sent_start  = sent_total[s];
              cycle_start = iclk_cycle;
              start_tick  = rclk_cycle;
@@ -212,7 +238,7 @@
          end
      endtask
  
-@@ -1947,11 +2036,14 @@
+@@ -1947,11 +2042,14 @@
              wait_iclk(300);
              irst_garbage = (which == 0);
              wait_rclk(1);
@@ -232,7 +258,7 @@
              for (int s = 0; s < 4; s++) begin
                  source_percent[s] = 100;
              end
-@@ -1962,6 +2054,8 @@
+@@ -1962,6 +2060,8 @@
              check_at_rest();
          end
  
@@ -241,7 +267,7 @@
          // Minimum lengths at each cycle offset of a transfer
          for (int offset = 0; offset < 12; offset++) begin
              for (int index = 0; index < 4; index++) begin
-@@ -2002,6 +2096,210 @@
+@@ -2002,6 +2102,220 @@
          check_at_rest();
      endtask
  
@@ -257,7 +283,17 @@
 +            1:       @(posedge erst_n);
 +            default: @(posedge rrst_n);
 +        endcase
++
++        // irst_n has just cleared the counter, so the read can only tell
++        // the releases apart when a grant is counted ahead of it. Source s
++        // therefore streams into it from the first credit.
++        if (which == 0) begin
++            set_source(s, 1'b1, 32'hFFFF_FFFF, 100, 4'(1 << d));
++        end
 +        register_access(1'b0, count_address(s, d), 32'd0, 1'b0, data, status);
++        if (which == 0) begin
++            $display("IRST READ counter %0d-%0d returns %0d", s, d, data);
++        end
 +        if (status != ACCESS_DONE) begin
 +            report_error($sformatf("counter %0d-%0d read in the first cycle after a reset not acknowledged", s, d));
 +            return;
@@ -452,7 +488,7 @@
      // Resets from random states with gating on
      task automatic test_reset_states();
          for (int trial = 0; trial < 12; trial++) begin
-@@ -2402,6 +2700,9 @@
+@@ -2402,6 +2716,9 @@
          bit [31:0] data;
          int        status;
          register_access(1'b0, address, random_word(), 1'b0, data, status);
@@ -462,17 +498,149 @@
          if (status == ACCESS_DONE && data !== expected) begin
              report_error($sformatf("register %h reads %h after %s, expected %h", address, data, cause, expected));
          end
-@@ -2501,8 +2802,8 @@
+@@ -2427,13 +2744,67 @@
+         return 1'b1;
+     endfunction
+ 
++    // A counter read pending when a capture starts. The capture advances
++    // the counter at every tclk edge and clears it at the edge at which the
++    // read is performed, but the Siquijor-HVX Interface does not say whether
++    // that edge falls in the capture or after it, nor whether a read whose
++    // acknowledge passes while rclk is stopped is taken again. Each outcome
++    // is therefore accepted, and the value returned must fit the one that it
++    // shows. A value of the base plus every edge means a read after the
++    // capture, which leaves 0. A smaller one above the base means a read at
++    // an edge of the capture, which leaves the later edges, plus 1 where the
++    // read met an increment, or a read just before it. A value below the base means a second read,
++    // after which the counter holds 0. Two reads at rest then follow.
++    task automatic check_capture_read(int counter, bit [31:0] base, int unsigned edges, int lead,
++                                      bit [31:0] value, int status);
++        bit [15:0]   address;
++        bit [31:0]   first;
++        bit [31:0]   second;
++        int unsigned taken;
++        int unsigned low;
++        int unsigned high;
++        string       outcome;
++        address = ADDRESS_COUNT + 16'(counter);
++        if (status != ACCESS_DONE) begin
++            report_error($sformatf("counter %h read pending %0d rclk cycles before a capture not acknowledged",
++                                   address, lead));
++            return;
++        end
++        if (value - base <= edges) begin
++            taken = value - base;
++            low   = taken == edges ? 0 : edges - taken - 1;
++            high  = taken == edges ? 0 : edges - taken;
++            outcome = taken == edges ? "after the capture" : $sformatf("at or before capture edge %0d", taken + 1);
++        end else if (value <= edges + 1) begin
++            low     = 0;
++            high    = edges + 1;
++            outcome = "again after the capture";
++        end else begin
++            report_error($sformatf("counter %h written %h, read pending %0d rclk cycles before %0d capture edges, returns %h",
++                                   address, base, lead, edges, value));
++            low     = 0;
++            high    = edges + 1;
++            outcome = "nowhere";
++        end
++        wait_rclk(1);
++        reg_read_from(address, first);
++        reg_read_from(address, second);
++        if (first < low || first > high || second != 0) begin
++            report_error($sformatf("counter %h read %s (%h) over %0d capture edges then reads %0d and %0d, expected %0d to %0d and 0",
++                                   address, outcome, value, edges, first, second, low, high));
++        end
++        $display("CAPTURE READ counter %h raised %0d rclk cycles ahead, %0d edges: read %s, returns %h over %h, then %0d and %0d",
++                 address, lead, edges, outcome, value, base, first, second);
++        model.read_at_rest(address);
++    endtask
++
+     // A capture in test mode, with every stager full behind erst_n or with
+     // the block idle. Every gate is held open, so a register behind a leaf
+     // gate is written at every tclk edge. The FIFO entries and heads then
+     // hold the vector at the pins, the limit and gate-enable registers the
+     // write data of the last access, and each counter has counted every
+     // edge.
+-    task automatic test_capture(bit stagers_full);
++    task automatic test_capture(bit stagers_full, int read_lead = -1);
+         int unsigned edges;
+         int unsigned held         [4];
+         bit [53:0]   pattern      [4];
+@@ -2442,6 +2813,9 @@
+         bit [31:0]   written;
+         bit [8:0]    field;
+         int          last_counter;
++        int          read_counter;
++        bit [31:0]   read_value;
++        int          read_status;
+         string       cause;
+ 
+         // Every entry of every FIFO holds a vector
+@@ -2476,19 +2850,37 @@
+         count_base[last_counter] = written;
+         reg_write_to(ADDRESS_COUNT + 16'(last_counter), written);
+ 
+-        // Capture
+-        edges = random_range(4, 12);
+-        enter_test_mode();
+-        for (int s = 0; s < 4; s++) begin
+-            pattern[s]      = random_vector();
+-            pattern_dest[s] = random_below(4);
+-            in_valid[s]     = 1'b0;
+-            in_vector[s]    = pattern[s];
+-            in_dest[s]      = 2'(pattern_dest[s]);
+-        end
+-        repeat (edges) @(posedge tclk);
+-        leave_test_mode();
++        // Capture, with a counter read raised read_lead rclk cycles before
++        // the clocks stop. The read carries the same write data, so that the
++        // limit fields taken in the capture are the same whichever access
++        // was the last.
++        edges        = random_range(4, 12);
++        read_counter = 1 + random_below(15);
++        read_status  = ACCESS_DONE;
++        fork
++            if (read_lead >= 0) begin
++                register_access(1'b0, ADDRESS_COUNT + 16'(read_counter), written, 1'b0, read_value, read_status);
++            end
++            begin
++                if (read_lead > 0) begin
++                    wait_rclk(read_lead);
++                end
++                enter_test_mode();
++                for (int s = 0; s < 4; s++) begin
++                    pattern[s]      = random_vector();
++                    pattern_dest[s] = random_below(4);
++                    in_valid[s]     = 1'b0;
++                    in_vector[s]    = pattern[s];
++                    in_dest[s]      = 2'(pattern_dest[s]);
++                end
++                repeat (edges) @(posedge tclk);
++                leave_test_mode();
++            end
++        join
+         cause = $sformatf("%0d capture edges", edges);
++        if (read_lead >= 0) begin
++            check_capture_read(read_counter, count_base[read_counter], edges, read_lead, read_value, read_status);
++        end
+ 
+         // Registers as the capture left them
+         wait_rclk(1);
+@@ -2501,8 +2893,11 @@
          expect_register(ADDRESS_GATE_ENABLE, 32'(written[4:0]), cause);
          expect_register(ADDRESS_OVERFLOW, 32'(model.overflow), cause);
          for (int i = 0; i < 16; i++) begin
 -            expect_register(ADDRESS_COUNT + 16'(i), count_base[i] + edges, cause);
++            if (read_lead >= 0 && i == read_counter) begin
++                continue;
++            end
              model.count[i / 4][i % 4] = count_base[i] + edges;
 +            expect_register(ADDRESS_COUNT + 16'(i), count_base[i] + edges, cause);
          end
  
          // Limits and gate enables as before the capture
-@@ -2559,6 +2860,14 @@
+@@ -2559,6 +2954,14 @@
          wait_sources_idle();
          drain(2000);
          heads_counted = 1'b0;
@@ -487,3 +655,14 @@
          check_at_rest();
  
          // Every gate opened by a capture in test mode
+@@ -2648,6 +3051,10 @@
+         if (!$value$plusargs("rclk_phase_ps=%d", rclk_phase_ps)) begin
+             rclk_phase_ps = 1117 + random_below(2000);
+         end
++        // A higher limit shows every failing case of a faulty design
++        if (!$value$plusargs("error_limit=%d", error_limit)) begin
++            error_limit = ERROR_LIMIT;
++        end
+         if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
+             watchdog_us = 400;
+         end
