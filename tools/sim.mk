@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk  Simulator settings of the gate-level checks
+# sim.mk  Simulator settings of the bench and gate-level checks
 # ============================================================================
 
 SIM_THREADS        = 1
@@ -17,3 +17,6 @@ GATESIM_ENV        = env GATESIM_RUN='$(GATESIM_RUN)' \
 
 # One bench run: top and file list
 gatesim_command = $(GATESIM_RUN) $(GATESIM_TOP_FLAG) $(1) $(GATESIM_FILES_FLAG) $(2)
+
+# One run of the RTL testbench: top, file list, plusargs
+bench_command = $(call gatesim_command,$(1),$(2)) --timescale 1ns/1ps $(3)
