@@ -177,3 +177,47 @@ eco-image:
 	    LAYOUT_CELLS_IMAGE=doc/img/$(DESIGN)_eco_cells_small.png
 
 .PHONY: eco-image
+
+# ----------------------------------------------------------------------------
+# Patched testbench on release 1.0
+# ----------------------------------------------------------------------------
+
+# The patched testbench and model run against the release 1.0 RTL in rtl/,
+# once for each run that the design file lists. Runs whose counter reads
+# follow release 1.1 must fail there. The target fails when none does, or
+# when a run ends without the bench's verdict.
+ECO_ON_RELEASE_DIR = build/sim-eco/bench-on-release
+ECO_BENCH_TOP      = hvx_tb
+
+ECO_BENCH_RUNS = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+    [print(arguments + " +period_ns=%g" % design["clocks"][0]["period_ns"]) \
+     for arguments in design["bench"]["plusargs"]]' design.json
+
+eco-bench-on-release: $(ECO_DESIGN_JSON) $(CELL_MODEL_LIST)
+	@mkdir -p $(ECO_ON_RELEASE_DIR)
+	@printf '%s\n' +incdir+$(ECO_SOURCE)/tb +incdir+$(ECO_SOURCE)/model $(RTL_FILES) $(MACRO_MODEL) \
+	    $(ECO_BENCH_FILES) > $(ECO_ON_RELEASE_DIR)/files.f
+	@cat $(CELL_MODEL_LIST) >> $(ECO_ON_RELEASE_DIR)/files.f
+	@$(ECO_BENCH_RUNS) > $(ECO_ON_RELEASE_DIR)/runs.txt
+	@total=0; failed=0; unjudged=0; \
+	while read -r arguments; do \
+	    name=$$(echo "$$arguments" | sed -e 's/^+//' -e 's/ +period_ns=.*//' -e 's/ +/,/g'); \
+	    log=$(ECO_ON_RELEASE_DIR)/$$name.log; \
+	    $(call bench_command,$(ECO_BENCH_TOP),$(ECO_ON_RELEASE_DIR)/files.f,$$arguments) > $$log 2>&1 < /dev/null; \
+	    status=$$?; \
+	    total=$$((total + 1)); \
+	    if grep -q '^BENCH FAIL' $$log; then \
+	        failed=$$((failed + 1)); \
+	        echo "FAIL $$name"; \
+	        grep -m 3 '^ERROR' $$log | sed 's/^/    /'; \
+	    elif [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "pass $$name"; \
+	    else \
+	        unjudged=$$((unjudged + 1)); \
+	        echo "NO VERDICT $$name (exit status $$status), see $$log"; \
+	    fi; \
+	done < $(ECO_ON_RELEASE_DIR)/runs.txt; \
+	echo "$$failed of $$total runs fail on the release 1.0 RTL"; \
+	test $$unjudged -eq 0 && test $$failed -gt 0
+
+.PHONY: eco-bench-on-release
