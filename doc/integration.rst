@@ -62,8 +62,9 @@ layout and its sign-off run into ``build/hvx-eco/handoff``. Its pins,
 outline and abstract are those of release 1.0, which the ECO keeps, and its
 timing views and netlist are its own. Release 1.1 is signed off in run
 signoff-eco-5256a0c. Its views were written and checked on the layout and
-sign-off run of signoff-7501a4f, which is the same layout, before that run:
-the layout check passes, and the timing check cannot run (section 8).
+sign-off run of signoff-7501a4f, which is the same layout, before that run.
+The layout check passed on them then, and the timing check of section 8
+passes on them against run signoff-eco-5256a0c.
 
 
 2 Pins
@@ -334,9 +335,11 @@ so the timing views' port arcs do not rest on the macro model.
 8 Hand-off checks
 =================
 
-``make handoff`` runs two checks on the delivered files, and ``make
-handoff-check-bad`` shows each of them failing on planted faults in a small
-block of the project's own. The comparisons are listed below.
+``make handoff`` runs two checks on the delivered files. ``make
+handoff-check-bad`` shows the layout check failing on planted faults in a
+small block of the project's own, and ``make handoff-check-timing-bad``
+shows the timing check failing on a delivered view with one arc moved. The
+comparisons are listed below.
 
 =================  ================================================================
 Check              Compares
@@ -359,6 +362,29 @@ Port timing        Each view is timed in a bare wrapper with sign-off's drivers,
                    corner, within 5 ps.
 =================  ================================================================
 
+The port delays of the constraints stand on a reference pin of each clock,
+the clock pin of a register, so the wrapper needs that pin's late and
+early arrival. Sign-off records only their mean. The check therefore times
+port paths in OpenSTA on sign-off's own inputs, one session a corner: the
+routed netlist, sign-off's extraction of that corner, the cell and macro
+libraries that sign-off read and the constraints as sign-off's session of
+that mode and corner held them. For each clock and each of setup and hold
+it takes a port constrained against the reference pin whose worst path
+sign-off records, an input where one exists and otherwise an output. The
+reference pin's arrival is read from that path's report, at the launch of
+an input path or the capture of an output path. The session must give the
+same path sign-off's slack within 0.5 ps, or the check fails without
+comparing the view. The ports so taken are listed below. They are the same
+in both releases and at every corner.
+
+=======  ===================  ===================
+Clock    Setup (late)         Hold (early)
+=======  ===================  ===================
+iclk     ``in0_dest[0]``      ``in0_dest[0]``
+eclk     ``out0_ready``       ``out0_source[0]``
+rclk     ``reg_req``          ``reg_ack``
+=======  ===================  ===================
+
 Sign-off records a port's own slack only where that port starts or ends the
 worst path of an endpoint. In run signoff-9106a95 that leaves 107 of the
 1,094 port checks of each corner without a figure to compare: the hold of
@@ -378,12 +404,28 @@ layout                       the LEF, the DEF and the GDS. M1 to M9 are drawn an
                              instances.
 Port timing        pass      987 port checks compared at each corner. The views
                              differ from sign-off by at most 2.9 ps at SS, 2.0 ps
-                             at TT and 2.1 ps at FF.
+                             at TT and 2.1 ps at FF. The reference sessions give
+                             sign-off's slack on all 18 paths within 0.001 ps.
 Constraints        pass      OpenSTA with the netlist, sign-off's extraction and
                              the delivered SDC gives sign-off's worst setup and
                              hold at SS and FF in both modes, all 8 within 1 ps
                              (record "Self-contained hand-off constraints").
 =================  ========  =====================================================
+
+Release 1.1's views give the same port timing figures against run
+signoff-eco-5256a0c (987 checks at each corner, at most 2.9 ps at SS, 2.0 ps
+at TT and 2.1 ps at FF), and its reference sessions give sign-off's slack
+within 0.001 ps. Its delivered constraints give sign-off's worst setup and
+hold at SS and FF in both modes exactly, to 0.001 ps. In both releases the
+mean of the late and early reference arrivals equals sign-off's recorded
+mean arrival within 0.01 ps at every corner.
+
+The slow view with the setup arc of ``in0_vector[0]`` moved 20 ps later
+fails on that port alone (release 1.1, run signoff-eco-5256a0c)::
+
+    FAIL  slow in0_vector[0] setup: view 317.6 ps, sign-off 337.3 ps
+    FAIL  slow: 1 port arcs differ from sign-off by more than 5 ps
+    HANDOFF TIMING FAIL
 
 The views of the earlier run signoff-3a778df were written before the final
 stage had read its extraction back, so their arcs held no wire delay, and
