@@ -28,6 +28,7 @@ include flow/config.mk
 -include scripts/checks.mk
 -include scripts/measure.mk
 -include eco/eco.mk
+-include eco/spare.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
