@@ -95,11 +95,13 @@ handoff-check-timing:
 	@$(VIEW_TIMING_CHECK) --work $(VIEW_CHECK_DIR)/timing --out $(VIEW_CHECK_DIR)/timing.json \
 	    $(foreach corner,$(VIEW_CORNERS),$(call view_timing_arguments,$(corner),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib))
 
-# Both checks run, and either failing fails the whole.
+# Both checks run, and either failing fails the whole. The timing check's
+# planted view runs with them, so that each hand-off shows it can fail.
 handoff-check:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-check-layout || status=1; echo; \
-	$(MAKE) --no-print-directory handoff-check-timing || status=1; \
+	$(MAKE) --no-print-directory handoff-check-timing || status=1; echo; \
+	$(MAKE) --no-print-directory handoff-check-timing-bad || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
