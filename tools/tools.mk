@@ -55,6 +55,20 @@ EQUIV_RUN = env EQUIV_TOP='$(DESIGN)' \
                 EQUIVALENCE='$(EQUIVALENCE)' \
             bash $(EQUIV_SCRIPT)
 
+# Netlist against netlist. Arguments: run folder, golden netlist, candidate
+# netlist, register rule (paired or free), stages folder or nothing. The
+# scan outputs leave both netlists where EQUIV_SCAN_OUTPUTS names them.
+EQUIV_NETLISTS_SCRIPT = tools/eqcheck_netlists.sh
+
+EQUIV_NETLISTS_RUN = env EQUIV_TOP='$(DESIGN)' \
+                         EQUIV_LIBS='$(SYNTH_LIBS)' \
+                         EQUIV_CLOCKS='$(CLOCK_PORTS)' \
+                         EQUIV_SCAN_ENABLE='$(SCAN_ENABLE_PORT)' \
+                         EQUIV_THREADS='$(EQUIV_THREADS)' \
+                         EQUIV_BUDGET_S='$(EQUIV_BUDGET_S)' \
+                         EQUIVALENCE='$(EQUIVALENCE)' \
+                     bash $(EQUIV_NETLISTS_SCRIPT)
+
 # ----------------------------------------------------------------------------
 # Layout and simulation
 # ----------------------------------------------------------------------------
