@@ -79,7 +79,7 @@ def main():
         for line in details:
             print("      %s" % line)
         if not ok:
-            failed.append(figure)
+            failed.append((figure, text, list(details)[:1]))
 
     def stop(reason):
         result.fail(reason)
@@ -351,20 +351,27 @@ def main():
     # Spare flop clocks
     # ------------------------------------------------------------------------
 
-    # A leaf net clocks function flops of the same clock, so that a spare
-    # flop sits on the tree as built and never on a net of its own.
+    # A leaf net is a clock net that also clocks function registers (flops
+    # or lockup latches) of the same clock, so that a spare flop sits on
+    # the tree as built and never on a branch of its own.
     leaf_clock = {}
-    for flop in function_flops:
-        port, net, gates = domain[flop.name]
-        leaf_clock.setdefault(net, set()).add(port)
+    for component in layout.components.values():
+        pin = component.master.clock_pin()
+        if pin is None or layout.is_spare(component) or fnmatch.fnmatch(component.master.name, "ICG*"):
+            continue
+        net = layout.net_of.get((component.name, pin))
+        if net is not None:
+            leaf_clock.setdefault(net, set()).add(layout.clock_of(net, arguments.test_clock)[0])
     wrong = []
     spare_rows = []
     for flop in spare_flops:
         port, net, gates = domain[flop.name]
         if port not in arguments.clocks:
             wrong.append("%s has no functional clock" % flop.label)
+        elif layout.nets[net].use != "CLOCK":
+            wrong.append("%s on %s, which the layout does not mark as a clock net" % (flop.label, layout.nets[net].label))
         elif leaf_clock.get(net) != {port}:
-            wrong.append("%s on %s, which clocks no %s flop" % (flop.label, layout.nets[net].label, port))
+            wrong.append("%s on %s, which clocks no function register of %s" % (flop.label, layout.nets[net].label, port))
         spare_rows.append([flop.label, port or "-", layout.nets[net].label if net else "-",
                            gates[0] if gates else "-"])
     judge("spare_flop_clocks", bool(spare_flops) and not wrong,
@@ -394,7 +401,11 @@ def main():
                                 "masters": sorted(component.master.name for component in groups[group])}
                         for group in names}
     print()
-    print("SPARE COVERAGE %s%s" % ("FAIL: " if failed else "PASS", ", ".join(failed)))
+    for figure, text, details in failed:
+        print("Failed %s: %s" % (figure, text))
+        for line in details:
+            print("      %s" % line)
+    print("SPARE COVERAGE %s%s" % ("FAIL: " if failed else "PASS", ", ".join(figure for figure, _, _ in failed)))
     result.finish(record)
 
 

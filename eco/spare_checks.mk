@@ -1,0 +1,69 @@
+# ============================================================================
+# spare_checks.mk  Checks and report of the release 1.2 spare cells
+# ============================================================================
+
+# The targets read the layout, netlist and sign-off run as they stand and
+# never rebuild them, so a missing input fails.
+
+SPARE_BUILD         ?= build/$(DESIGN)-spare
+SPARE_FINAL_DEF     ?= $(SPARE_BUILD)/final/$(DESIGN)_final.def
+SPARE_FINAL_NETLIST ?= $(SPARE_BUILD)/final/$(DESIGN)_final.v
+SPARE_SIGNOFF_DIR   ?= build/signoff/$(DESIGN)_spare
+SPARE_CHECK_DIR     ?= $(SPARE_BUILD)/spare_checks
+
+SPARE_LEFS          = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
+
+# ----------------------------------------------------------------------------
+# Rules of the spare cells
+# ----------------------------------------------------------------------------
+
+SPARE_GROUP_DISTANCE = 20
+SPARE_FLOP_DISTANCE  = 30
+SPARE_AREA_MIN_PCT   = 1
+SPARE_AREA_MAX_PCT   = 3
+
+# Flops that need a spare flop of their own clock nearby, as CLOCK=PATTERN
+SPARE_FLOP_SCOPE     = iclk=* eclk=* rclk=u_reg_bridge.*
+SPARE_FLOP_MASTERS   = DFF* SDF*
+SPARE_CLOCKS         = $(filter-out $(TEST_CLOCK),$(CLOCK_PORTS))
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# Layout and sign-off run to judge. An empty SPARE_COVERAGE_SIGNOFF leaves
+# out the comparison of clock domains with sign-off's timing.
+SPARE_COVERAGE_DEF     ?= $(SPARE_FINAL_DEF)
+SPARE_COVERAGE_SIGNOFF ?= $(SPARE_SIGNOFF_DIR)
+
+SPARE_COVERAGE = python3 scripts/spare_coverage.py --lef $(SPARE_LEFS) \
+                 --group-distance $(SPARE_GROUP_DISTANCE) --flop-distance $(SPARE_FLOP_DISTANCE) \
+                 --area-min-pct $(SPARE_AREA_MIN_PCT) --area-max-pct $(SPARE_AREA_MAX_PCT) \
+                 --clocks $(SPARE_CLOCKS) --test-clock $(TEST_CLOCK) \
+                 --flop-masters $(foreach pattern,$(SPARE_FLOP_MASTERS),'$(pattern)') \
+                 --flop-scope $(foreach rule,$(SPARE_FLOP_SCOPE),'$(rule)')
+
+spare-coverage:
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@$(SPARE_COVERAGE) --def $(SPARE_COVERAGE_DEF) \
+	    $(if $(SPARE_COVERAGE_SIGNOFF),--signoff $(SPARE_COVERAGE_SIGNOFF)) \
+	    --out $(SPARE_CHECK_DIR)/spare_coverage.json
+
+# Bad layouts written from the judged one, each with the failure that it
+# must show: a hole of removed groups around one function cell, a spare
+# gate input on the ground rail and the same input floating, and a spare
+# flop clocked from its tie
+SPARE_CASES = $(SPARE_CHECK_DIR)/cases
+
+spare-coverage-bad:
+	@test -r '$(SPARE_COVERAGE_DEF)' || { echo "spare-coverage-bad: no layout at '$(SPARE_COVERAGE_DEF)'"; exit 1; }
+	@mkdir -p $(SPARE_CASES)
+	@python3 tests/cases/spare_bad_layouts.py --def $(SPARE_COVERAGE_DEF) --lef $(SPARE_LEFS) \
+	    --group-distance $(SPARE_GROUP_DISTANCE) \
+	    --flop-masters $(foreach pattern,$(SPARE_FLOP_MASTERS),'$(pattern)') --out $(SPARE_CASES)
+	@while IFS='	' read case symptom; do \
+	    scripts/expect_failure.sh "spare-coverage-bad:$$case" "$$symptom" \
+	        $(SPARE_COVERAGE) --def $(SPARE_CASES)/$$case.def --out $(SPARE_CASES)/$$case.json || exit 1; \
+	done < $(SPARE_CASES)/cases.txt
+
+.PHONY: spare-coverage spare-coverage-bad
