@@ -67,3 +67,25 @@ spare-coverage-bad:
 	done < $(SPARE_CASES)/cases.txt
 
 .PHONY: spare-coverage spare-coverage-bad
+
+# ----------------------------------------------------------------------------
+# Report for chip integration
+# ----------------------------------------------------------------------------
+
+SPARE_REPORT_DEF ?= $(SPARE_FINAL_DEF)
+SPARE_REPORT     ?= $(HANDOFF_DIR)/$(DESIGN)_spares.csv
+
+spare-report:
+	@mkdir -p $(dir $(SPARE_REPORT))
+	@python3 scripts/spare_report.py --def $(SPARE_REPORT_DEF) --lef $(SPARE_LEFS) \
+	    --clocks $(SPARE_CLOCKS) --test-clock $(TEST_CLOCK) \
+	    --flop-masters $(foreach pattern,$(SPARE_FLOP_MASTERS),'$(pattern)') \
+	    --generator 'make spare-report' --out $(SPARE_REPORT)
+
+# The hand-off of release 1.2 runs in its own build folder and carries
+# the report with its views.
+ifeq ($(BUILD),$(SPARE_BUILD))
+handoff: spare-report
+endif
+
+.PHONY: spare-report
