@@ -102,8 +102,15 @@ cd "$run_folder"
 status=0
 $EQUIVALENCE --config job.yaml > eqcheck.out 2>&1 || status=$?
 tail -15 eqcheck.out
+case $status in
+    0) outcome="proved equal to" ;;
+    1) outcome="differs from" ;;
+    2) outcome="has no answer against" ;;
+    *) outcome="was refused against" ;;
+esac
 if [ $status -ne 0 ]; then
-    echo "eqcheck_netlists.sh: $candidate is not proved equal to $golden (exit $status)" >&2
+    echo "EQUIVALENCE FAIL: $candidate $outcome $golden (exit $status)"
     exit 1
 fi
 grep -i -m1 -E 'equivalent|pass' eqcheck.out > pass || echo "exit 0" > pass
+echo "EQUIVALENCE PASS: $candidate $outcome $golden"
