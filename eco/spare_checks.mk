@@ -89,3 +89,47 @@ handoff: spare-report
 endif
 
 .PHONY: spare-report
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The final netlist of release 1.2 against the patched RTL of release 1.1,
+# as release 1.1's own final netlist is proved, then against release 1.1's
+# synthesized netlist with registers matched freely, and against release
+# 1.1's final netlist register by register with the scan chains compared.
+SPARE_EQUIV_DIR = $(SPARE_BUILD)/equivalence
+
+spare-equivalence: $(ECO_DESIGN_JSON)
+	@test -r $(SPARE_FINAL_NETLIST) || { echo "spare-equivalence: no netlist at $(SPARE_FINAL_NETLIST)"; exit 1; }
+	@test -r $(ECO_SYNTH_NETLIST) || { echo "spare-equivalence: no netlist at $(ECO_SYNTH_NETLIST)"; exit 1; }
+	@test -r $(ECO_FINAL_NETLIST) || { echo "spare-equivalence: no netlist at $(ECO_FINAL_NETLIST)"; exit 1; }
+	@echo "equivalence of $(SPARE_FINAL_NETLIST) with the patched RTL"
+	@$(MAKE) --no-print-directory spare-equivalence-rtl RTL_FILES='$(ECO_RTL_FILES)'
+	@echo "equivalence of $(SPARE_FINAL_NETLIST) with $(ECO_SYNTH_NETLIST)"
+	@EQUIV_SCAN_OUTPUTS='$(SCAN_OUTPUT_PORTS)' $(EQUIV_NETLISTS_RUN) $(SPARE_EQUIV_DIR)/synth \
+	    $(ECO_SYNTH_NETLIST) $(SPARE_FINAL_NETLIST) free $(ECO_BUILD)/synth/stages
+	@echo "equivalence of $(SPARE_FINAL_NETLIST) with $(ECO_FINAL_NETLIST)"
+	@EQUIV_SCAN_OUTPUTS= $(EQUIV_NETLISTS_RUN) $(SPARE_EQUIV_DIR)/release \
+	    $(ECO_FINAL_NETLIST) $(SPARE_FINAL_NETLIST) paired
+
+spare-equivalence-rtl:
+	@$(EQUIV_RUN) $(SPARE_EQUIV_DIR)/final $(SPARE_FINAL_NETLIST) scanned $(ECO_BUILD)/synth/stages
+
+# A spare inverter spliced before an output port must make both netlist
+# proofs fail for a difference.
+SPARE_EQUIV_BAD_PORT = out0_valid
+
+spare-equivalence-bad:
+	@test -r $(SPARE_FINAL_NETLIST) || { echo "spare-equivalence-bad: no netlist at $(SPARE_FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(SPARE_EQUIV_DIR)/bad
+	@python3 tests/cases/spare_bad_netlist.py --netlist $(SPARE_FINAL_NETLIST) --port $(SPARE_EQUIV_BAD_PORT) \
+	    --out $(SPARE_EQUIV_DIR)/bad/$(DESIGN)_spliced.v
+	@EQUIV_SCAN_OUTPUTS='$(SCAN_OUTPUT_PORTS)' scripts/expect_failure.sh spare-equivalence-bad:synth "differs from" \
+	    $(EQUIV_NETLISTS_RUN) $(SPARE_EQUIV_DIR)/bad/synth $(ECO_SYNTH_NETLIST) \
+	    $(SPARE_EQUIV_DIR)/bad/$(DESIGN)_spliced.v free $(ECO_BUILD)/synth/stages
+	@EQUIV_SCAN_OUTPUTS= scripts/expect_failure.sh spare-equivalence-bad:release "differs from" \
+	    $(EQUIV_NETLISTS_RUN) $(SPARE_EQUIV_DIR)/bad/release $(ECO_FINAL_NETLIST) \
+	    $(SPARE_EQUIV_DIR)/bad/$(DESIGN)_spliced.v paired
+
+.PHONY: spare-equivalence spare-equivalence-rtl spare-equivalence-bad
