@@ -101,8 +101,8 @@ Value returned                  Read performed       First read at rest
 base plus every capture edge    after the capture    0
 base plus k, k below the edges  at capture edge k+1  edges minus k, or one
                                 or just before it    less
-at most the edges plus 1        a second time, after  at most the edges
-                                the first was lost   plus 1
+at most the edges plus 1        again, the first     at most the edges
+                                value lost           plus 1
 ==============================  ===================  ======================
 
 The second read at rest must return 0 in every outcome. A value that fits
