@@ -133,6 +133,14 @@ unused and ``scan_out`` is tied to 0.
 With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures
 (Siquijor-HVX Specification, section 2.3).
 
+Register accesses are not ordered with a capture. An access whose request
+is sampled before the functional clocks stop can be performed at any
+``tclk`` edge of the capture or after it, and a request still held at 1
+when the capture ends can be taken as a new access. A read of
+``COUNT[s][d]`` caught that way in release 1.1 can therefore be performed
+twice, and the count returned by the first performance is lost. Every
+register access must be complete before ``test_mode`` rises.
+
 
 3 Ingress link
 ==============
