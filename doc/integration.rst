@@ -459,3 +459,140 @@ other identification, the release is found with the traffic from one
 source stopped: write 1 to a counter of that source and read it twice.
 Release 1.0 returns 1 both times, and release 1.1 returns 1 and then 0.
 
+
+
+10 Spare cells
+==============
+
+Release 1.2 adds spare gates and flip-flops to the layout of release 1.1,
+so that a later change of function can be made in the metal layers alone.
+The spare cells are placed in sites that fill and decap held before, and
+no cell of release 1.1 is moved or changed. The function is release 1.1's.
+The final netlist of release 1.2 is proved equal to release 1.1's patched
+RTL, to its synthesized netlist, and register by register with the scan
+chains to its final netlist (``make spare-equivalence``, all three pass).
+
+10.1 Groups
+-----------
+
+The spare cells form 110 groups, ``spare_g000`` to ``spare_g109``, of 13 to
+15 cells. Each cell is named after its group, function and index (for
+example ``spare_g047_nand2_1``), and every master is of the RVT flavour.
+Every group holds the cells below, and 25 groups also hold one or two spare
+flip-flops.
+
+======================================  =========  ==============  =============
+Cells                                   Per group  Master          Inputs tied
+======================================  =========  ==============  =============
+``spare_gNNN_inv_0``, ``_inv_1``        2          ``INVx2``       low
+``spare_gNNN_nand2_0``, ``_nand2_1``    2          ``NAND2x1``     high
+``spare_gNNN_nor2_0``, ``_nor2_1``      2          ``NOR2x1``      low
+``spare_gNNN_ao22_0``                   1          ``AO22x1``      low
+``spare_gNNN_aoi22_0``                  1          ``AOI22x1``     low
+``spare_gNNN_oai22_0``                  1          ``OAI22x1``     high
+``spare_gNNN_xnor2_0``                  1          ``XNOR2x1``     low
+``spare_gNNN_buf_0``                    1          ``BUFx4``       low
+``spare_gNNN_flop_0``, ``_flop_1``      0 to 2     ``DFFHQNx1``    D low
+``spare_gNNN_tielo``, ``_tiehi``        1 each     ``TIELOx1``,    none
+                                                   ``TIEHIx1``
+======================================  =========  ==============  =============
+
+Every input of a spare cell is driven by its own group's tie cell, through
+the nets ``spare_gNNN_tie_lo`` and ``spare_gNNN_tie_hi``. No input lies on
+a supply rail or floats, and every output is unconnected.
+
+10.2 Spare flip-flops
+---------------------
+
+The 31 spare flip-flops are ``DFFHQNx1`` without scan. Each is clocked from an
+existing leaf clock net of its own clock near it, with D tied low and QN
+open. They load the clock tree as built, so that sign-off has timed the
+tree with them, and taking one into use changes no clock load. They belong
+to no scan chain. In shift mode the test clock reaches them through the
+clock mux as it reaches every flip-flop, but scan neither loads nor
+observes them.
+
+Most spare flip-flops sit on a leaf below a clock gate, as the table below
+shows. Such a flip-flop is clocked only while that gate's enable or its
+test input is asserted, so logic that needs a free-running clock must take
+an ungated one. The report of section 10.4 names the gate of each.
+
+=========  ===========  =============  ===========
+Clock      Spare flops  Behind a gate  Ungated
+=========  ===========  =============  ===========
+``iclk``   19           18             1
+``eclk``   10           9              1
+``rclk``   2            0              2
+=========  ===========  =============  ===========
+
+10.3 Use in an ECO
+------------------
+
+A spare cell is taken into use by moving its inputs from the tie net to
+the new signals and connecting its output, in the metal layers and vias
+alone. The tie cells stay, because they still hold the unused cells of
+their group. A spare flip-flop keeps its clock connection. Where the new
+logic must be clocked from another gate or clock, the flip-flop's clock pin
+is connected to that leaf net instead, and the tree's skew must then be
+timed again. Every
+changed path must be timed at the sign-off corners in both modes.
+
+10.4 Spare cell report
+----------------------
+
+``make spare-handoff`` writes ``hvx_spares.csv`` beside the views of
+release 1.2, through ``make spare-report``. Its header lines name the
+generator and the layout, and it holds one row a spare cell with the
+columns below.
+
+==================  ============================================================
+Column              Contents
+==================  ============================================================
+``cell``            instance name
+``master``          cell master
+``x_um``, ``y_um``  placement origin, the lower left corner of the placed cell
+``orientation``     placement orientation
+``group``           group name
+``function``        function part of the name (``nand2``, ``flop``, ``tielo``)
+``inputs``          each input pin and the tie cell that drives it
+``clock``           clock of a spare flip-flop, traced in the functional mode
+``leaf_clock_net``  net on the spare flip-flop's clock pin
+``clock_gate``      nearest clock gate upstream of that net, or ``none``
+==================  ============================================================
+
+10.5 Coverage
+-------------
+
+``make spare-coverage`` holds the layout to the rules below. A function
+cell is any standard cell other than fill, decap, taps, tie cells and
+spare cells (38,393 cells). Distances are Manhattan, between cell
+centres, and a group's distance is that to its farthest cell, ties and
+flip-flops included. Each flip-flop's clock is traced from its clock pin
+through buffers, inverters, clock gates and the test clock mux (its
+functional input) to a clock port, and must agree with sign-off's
+functional timing at SS. The register bridge's flops are those of
+``u_reg_bridge`` on ``rclk``. The spare area is counted against the
+standard-cell area of the hold-buffer report (every standard cell other
+than fill, decap and taps), with the spare cells and ties in both.
+
+The figures below were measured on the release 1.2 layout of commit
+5846b60, with the sign-off timing of the same layout.
+
+================================================  ==========  ===============================  ======
+Rule                                              Limit       Measured                         Result
+================================================  ==========  ===============================  ======
+Function cell to a whole group                    20 um       23.14 um, 7 cells beyond         fail
+``iclk`` flop to an ``iclk`` spare flop           30 um       29.67 um                         pass
+``eclk`` flop to an ``eclk`` spare flop           30 um       28.32 um                         pass
+Bridge ``rclk`` flop to an ``rclk`` spare flop    30 um       29.62 um                         pass
+Spare area of standard-cell area                  1 to 3%     1.96% (146.97 of 7,494.73 um2)   pass
+Spare inputs on own ties, outputs open            every cell  1,461 cells                      pass
+Spare flop on a leaf net of its clock             every flop  31 flops, as sign-off            pass
+================================================  ==========  ===============================  ======
+
+The group rule is not met. Seven cells at the east edge of destination 3's
+merge, between y = 30.1 um and 36.6 um (five inverters, one output flop and
+one clock buffer), lie 20.2 um to 23.1 um from the farthest cell of their
+nearest group (``spare_g008`` or ``spare_g047``). The spare cells raise the
+core utilization from 59.83% to 60.74% (standard cells and macros over the
+core).
