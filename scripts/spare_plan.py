@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import gzip
 import json
 import math
@@ -257,7 +258,7 @@ class Layout:
                                    "orient": span["orient"]})
             span["right"] = first
         if todo:
-            raise RuntimeError("no room for group at %.1f %.1f" % site)
+            raise RuntimeError("no room for group at %.1f %.1f" % (site[0], site[1]))
         self.spans = [span for span in self.spans if span["right"] - span["left"] >= self.site]
         for member in placed:
             width = self.width(member["master"])
@@ -293,22 +294,23 @@ def clock_leaves(layout, nets, sinks):
         leaf = leaves.setdefault(net, {"net": net, "clock": clock, "sinks": [], "driver": driver.get(net)})
         leaf["sinks"].append(inst)
 
-    # First clock gate upstream, through buffers and inverters
+    # Clock gates upstream, nearest first, through buffers and inverters
     for leaf in leaves.values():
-        gate = None
+        gates = []
         inst = leaf["driver"]
-        for _ in range(40):
+        for _ in range(60):
             if inst is None:
                 break
             master = layout.cells[inst]["master"]
             if master.startswith("ICG"):
-                gate = inst
+                gates.append(inst)
+                upstream = net_of.get((inst, "CLK"))
+            elif re.match(r"(BUF|INV|CKINV|HB)", master):
+                upstream = net_of.get((inst, "A"))
+            else:
                 break
-            if not re.match(r"(BUF|INV|CKINV|HB)", master):
-                break
-            upstream = net_of.get((inst, "A"))
             inst = driver.get(upstream) if upstream else None
-        leaf["gate"] = gate
+        leaf["gates"] = gates
         leaf["fanout"] = sum(1 for inst, pin in nets[leaf["net"]] if inst != "PIN"
                              and pin not in output_pin(layout, inst))
     return leaves
@@ -334,7 +336,9 @@ def main():
     parser.add_argument("--grid", type=float, default=2.16)
     parser.add_argument("--halo", type=float, nargs=2, default=[2.0, 1.08])
     parser.add_argument("--hold-guard", type=float, default=0.015, help="ns of hold slack kept off spare leaves")
-    parser.add_argument("--gated-bonus", type=float, default=6.0, help="um that a gated leaf may lie further")
+    parser.add_argument("--root-gates", default="u_*root_gate", help="instance pattern of the units' root clock gates")
+    parser.add_argument("--ungated-weight", type=float, default=0.8, help="weight of a free-running leaf's reach")
+    parser.add_argument("--narrow-weight", type=float, default=0.3, help="weight of a leaf behind an entry, bank or port gate")
     parser.add_argument("--flop-clocks", nargs="+", default=["iclk", "eclk", "rclk"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--edit", required=True)
@@ -393,23 +397,32 @@ def main():
         groups.append(group)
         return group
 
-    # Leaf clock net of each spare flop: the leaf of its clock nearest the
-    # group that has no hold-critical flop and whose fanout stays within the
-    # largest that the same driver already has. The flop is placed at that
-    # leaf's nearest sink, so that its clock branch stays short. A leaf
-    # behind a clock gate counts as nearer by the gated bonus, so that idle
-    # clock power stays as it was wherever such a leaf is close.
+    # Leaf clock nets for the spare flops: leaves with no hold-critical flop
+    # whose fanout stays within the largest that the same driver already
+    # has. A leaf whose nearest gate is a unit's root gate comes first,
+    # since its flops are clocked whenever the unit is. A free-running leaf
+    # costs idle clock power, and a leaf behind an entry, bank or port gate
+    # is clocked under one narrow enable, so both weigh less. The flop is
+    # placed beside the leaf's middle sink, so that its clock branch stays
+    # short.
     leaves = clock_leaves(layout, design["nets"], sinks)
     largest = {}
     for leaf in leaves.values():
         if leaf["driver"]:
             master = layout.cells[leaf["driver"]]["master"]
             largest[master] = max(largest.get(master, 0), leaf["fanout"])
+        if not leaf["gates"]:
+            leaf["tier"] = 1
+        elif fnmatch.fnmatch(leaf["gates"][0].rsplit(".", 2)[-2], arguments.root_gates):
+            leaf["tier"] = 0
+        else:
+            leaf["tier"] = 2
     taken = {}
 
-    def add_flop(group, clock):
-        x, y = numpy.mean([member["centre"] for member in group["cells"] if member["kind"] != "flop"], axis=0)
-        best, best_distance, best_sink = None, None, None
+    flops_placed = []
+
+    def leaf_choices(clock, every_sink):
+        choices = []
         for leaf in leaves.values():
             if leaf["clock"] != clock or leaf["driver"] is None:
                 continue
@@ -417,25 +430,27 @@ def main():
                 continue
             if leaf["fanout"] + taken.get(leaf["net"], 0) + 1 > largest[layout.cells[leaf["driver"]]["master"]]:
                 continue
-            for sink in leaf["sinks"]:
-                distance = abs(layout.centre[sink][0] - x) + abs(layout.centre[sink][1] - y)
-                if leaf["gate"] is not None:
-                    distance -= arguments.gated_bonus
-                if best is None or distance < best_distance:
-                    best, best_distance, best_sink = leaf, distance, sink
-        if best is None:
-            sys.exit("spare_plan: no leaf of %s near %.1f %.1f" % (clock, x, y))
-        taken[best["net"]] = taken.get(best["net"], 0) + 1
+            if every_sink:
+                choices += [(leaf, sink) for sink in leaf["sinks"]]
+                continue
+            middle = numpy.median([layout.centre[sink] for sink in leaf["sinks"]], axis=0)
+            sink = min(leaf["sinks"], key=lambda name: abs(layout.centre[name][0] - middle[0])
+                       + abs(layout.centre[name][1] - middle[1]))
+            choices.append((leaf, sink))
+        return choices
+
+    def place_flop(leaf, sink, clock):
+        taken[leaf["net"]] = taken.get(leaf["net"], 0) + 1
         member = {"kind": "flop", "master": FLOP[1], "ties": FLOP[2], "clock": clock}
-        layout.pack(layout.centre[best_sink], [member])
-        sink_x, sink_y = layout.centre[best_sink]
-        member["leaf"] = {"net": best["net"], "driver": best["driver"],
-                          "driver_master": layout.cells[best["driver"]]["master"],
-                          "gate": best["gate"], "fanout_before": best["fanout"],
-                          "sink": best_sink,
+        layout.pack(layout.centre[sink], [member])
+        sink_x, sink_y = layout.centre[sink]
+        member["leaf"] = {"net": leaf["net"], "driver": leaf["driver"],
+                          "driver_master": layout.cells[leaf["driver"]]["master"],
+                          "gate": leaf["gates"][0] if leaf["gates"] else None,
+                          "gates": leaf["gates"], "fanout_before": leaf["fanout"], "sink": sink,
                           "sink_um": round(abs(member["centre"][0] - sink_x) + abs(member["centre"][1] - sink_y), 2)}
-        group["cells"].append(member)
-        group["flops"].append(clock)
+        flops_placed.append(member)
+        return member
 
     def group_reach(targets):
         worst = numpy.full(len(targets), numpy.inf)
@@ -489,35 +504,35 @@ def main():
             break
         new_group(best_candidate(points, short, arguments.reach - 2 * spread), "coverage")
 
-    # Spare flops of each clock within reach of that clock's flops
+    # Spare flops of each clock within reach of that clock's flops, each at
+    # the middle sink of a leaf, with the leaf's tier weighing its count
+    weights = [1.0, arguments.ungated_weight, arguments.narrow_weight]
     for clock, where in sorted(flop_points.items()):
         covered = numpy.zeros(len(where), dtype=bool)
         while not covered.all():
-            best, best_count = None, 0
-            for group in groups:
-                if clock in group["flops"]:
-                    continue
-                x, y = group["site"]
-                count = int(numpy.count_nonzero(~covered & (manhattan_to(where, x, y) <= arguments.flop_reach - spread)))
-                if count > best_count:
-                    best, best_count = group, count
+            # Middle sinks first; every sink of a leaf where none of those reaches
+            best, best_score = None, 0.0
+            for every_sink, margin in ((False, spread), (True, 0.5)):
+                for leaf, sink in leaf_choices(clock, every_sink):
+                    x, y = layout.centre[sink]
+                    count = numpy.count_nonzero(~covered & (manhattan_to(where, x, y) <= arguments.flop_reach - margin))
+                    if count * weights[leaf["tier"]] > best_score:
+                        best, best_score = (leaf, sink), count * weights[leaf["tier"]]
+                if best is not None:
+                    break
             if best is None:
-                best = new_group(best_candidate(where, ~covered, arguments.flop_reach - spread), "flop " + clock)
-            add_flop(best, clock)
-            covered |= manhattan_to(where, *best["cells"][-1]["centre"]) <= arguments.flop_reach
-        for attempt in range(20):
-            short = flop_reach(where, clock) > arguments.flop_reach
-            if not short.any():
-                break
-            site = best_candidate(where, short, arguments.flop_reach - 2 * spread)
-            group = min(groups, key=lambda g: abs(g["site"][0] - site[0]) + abs(g["site"][1] - site[1]))
-            add_flop(group, clock)
+                sys.exit("spare_plan: %d %s flops have no spare flop within reach" % (int((~covered).sum()), clock))
+            member = place_flop(best[0], best[1], clock)
+            gained = ~covered & (manhattan_to(where, *member["centre"]) <= arguments.flop_reach)
+            if not gained.any():
+                sys.exit("spare_plan: the spare flop at %.1f %.1f reaches no %s flop" % (tuple(member["centre"]) + (clock,)))
+            covered |= gained
 
     # Further groups where the logic is densest against the spares already
     # near it, until the spare area reaches its share
     def spare_area():
         return sum(masters[m["master"]]["width"] * masters[m["master"]]["height"]
-                   for group in groups for m in group["cells"])
+                   for m in [m for group in groups for m in group["cells"]] + flops_placed)
 
     group_area = sum(masters[master]["width"] * masters[master]["height"] for _, master, _ in GROUP_GATES) \
         + masters[TIE_LO]["width"] * masters[TIE_LO]["height"] + masters[TIE_HI]["width"] * masters[TIE_HI]["height"]
@@ -528,6 +543,13 @@ def main():
         spares_near = numpy.array([numpy.count_nonzero(manhattan_to(sites, x, y) <= arguments.reach)
                                    for x, y in candidates])
         new_group(candidates[int(numpy.argmax(near_logic / (1.0 + spares_near)))], "density")
+
+    # Each spare flop belongs to the group nearest it
+    for member in flops_placed:
+        group = min(groups, key=lambda g: sum(abs(numpy.mean([m["centre"] for m in g["cells"] if m["kind"] != "flop"], axis=0)
+                                                  - member["centre"])))
+        group["cells"].append(member)
+        group["flops"].append(member["clock"])
 
     # Number the groups from the south-west, row of sites by row of sites
     groups.sort(key=lambda group: (round(group["site"][1] / 10.0), group["site"][0]))
