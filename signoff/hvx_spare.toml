@@ -26,23 +26,23 @@ gds   = "build/hvx-spare/final/hvx_final.gds"
 start  = "build/hvx-eco/final/hvx_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The spare flops of the plan, each a new sink on an existing leaf net
-except = ["spare_g002_flop_0", "spare_g003_flop_0", "spare_g005_flop_0", "spare_g006_flop_0",
-          "spare_g008_flop_0", "spare_g009_flop_0", "spare_g013_flop_0", "spare_g013_flop_1",
-          "spare_g014_flop_0", "spare_g021_flop_0", "spare_g031_flop_0", "spare_g035_flop_0",
-          "spare_g045_flop_0", "spare_g045_flop_1", "spare_g048_flop_0", "spare_g055_flop_0",
-          "spare_g055_flop_1", "spare_g057_flop_0", "spare_g072_flop_0", "spare_g072_flop_1",
-          "spare_g074_flop_0", "spare_g081_flop_0", "spare_g084_flop_0", "spare_g088_flop_0",
-          "spare_g101_flop_0", "spare_g102_flop_0", "spare_g103_flop_0", "spare_g103_flop_1",
-          "spare_g104_flop_0", "spare_g104_flop_1", "spare_g109_flop_0"]
+except = ["spare_g002_flop_0", "spare_g002_flop_1", "spare_g003_flop_0", "spare_g005_flop_0",
+          "spare_g009_flop_0", "spare_g011_flop_0", "spare_g013_flop_0", "spare_g015_flop_0",
+          "spare_g020_flop_0", "spare_g021_flop_0", "spare_g024_flop_0", "spare_g045_flop_0",
+          "spare_g047_flop_0", "spare_g049_flop_0", "spare_g054_flop_0", "spare_g060_flop_0",
+          "spare_g062_flop_0", "spare_g073_flop_0", "spare_g080_flop_0", "spare_g081_flop_0",
+          "spare_g084_flop_0", "spare_g089_flop_0", "spare_g090_flop_0", "spare_g101_flop_0",
+          "spare_g102_flop_0", "spare_g103_flop_0", "spare_g104_flop_0", "spare_g105_flop_0",
+          "spare_g107_flop_0"]
 reason = "release 1.2 adds spare cells only; each spare flop joins an existing leaf clock net as a new sink, and no clock tree cell, released cell or pin changes"
 
-# Bounds from the spare plan: 1,461 cells in 110 groups, no cell removed
-# or moved, and 251 nets routed (220 tie nets and 31 leaf clock nets). The
+# Bounds from the spare plan: 1,459 cells in 110 groups, no cell removed
+# or moved, and 249 nets routed (220 tie nets and 29 leaf clock nets). The
 # cells get 1% and the nets 10% for the neighbours that the router rewires.
 
 [[goal]]
 figure = "cells_added"
-max    = 1475
+max    = 1473
 
 [[goal]]
 figure = "cells_removed"
@@ -54,7 +54,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 276
+max    = 273
 
 # Modes
 
