@@ -455,7 +455,7 @@ def main():
     def group_reach(targets):
         worst = numpy.full(len(targets), numpy.inf)
         for group in groups:
-            cells = numpy.array([member["centre"] for member in group["cells"] if member["kind"] != "flop"])
+            cells = numpy.array([member["centre"] for member in group["cells"]])
             far = numpy.max(numpy.abs(targets[:, None, 0] - cells[None, :, 0])
                             + numpy.abs(targets[:, None, 1] - cells[None, :, 1]), axis=1)
             worst = numpy.minimum(worst, far)
@@ -528,6 +528,21 @@ def main():
                 sys.exit("spare_plan: the spare flop at %.1f %.1f reaches no %s flop" % (tuple(member["centre"]) + (clock,)))
             covered |= gained
 
+    # Each spare flop belongs to the group nearest it, and counts in that
+    # group's reach, so groups are added again where a flop stretched one
+    # beyond it
+    for member in flops_placed:
+        group = min(groups, key=lambda g: sum(abs(numpy.mean([m["centre"] for m in g["cells"] if m["kind"] != "flop"], axis=0)
+                                                  - member["centre"])))
+        group["cells"].append(member)
+        group["flops"].append(member["clock"])
+    flops_placed = []
+    for attempt in range(20):
+        short = group_reach(points) > arguments.reach
+        if not short.any():
+            break
+        new_group(best_candidate(points, short, arguments.reach - 2 * spread), "coverage")
+
     # Further groups where the logic is densest against the spares already
     # near it, until the spare area reaches its share
     def spare_area():
@@ -543,13 +558,6 @@ def main():
         spares_near = numpy.array([numpy.count_nonzero(manhattan_to(sites, x, y) <= arguments.reach)
                                    for x, y in candidates])
         new_group(candidates[int(numpy.argmax(near_logic / (1.0 + spares_near)))], "density")
-
-    # Each spare flop belongs to the group nearest it
-    for member in flops_placed:
-        group = min(groups, key=lambda g: sum(abs(numpy.mean([m["centre"] for m in g["cells"] if m["kind"] != "flop"], axis=0)
-                                                  - member["centre"])))
-        group["cells"].append(member)
-        group["flops"].append(member["clock"])
 
     # Number the groups from the south-west, row of sites by row of sites
     groups.sort(key=lambda group: (round(group["site"][1] / 10.0), group["site"][0]))

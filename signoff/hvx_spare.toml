@@ -27,11 +27,11 @@ start  = "build/hvx-eco/final/hvx_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The spare flops of the plan, each a new sink on an existing leaf net
 except = ["spare_g002_flop_0", "spare_g002_flop_1", "spare_g003_flop_0", "spare_g005_flop_0",
-          "spare_g009_flop_0", "spare_g011_flop_0", "spare_g013_flop_0", "spare_g015_flop_0",
-          "spare_g020_flop_0", "spare_g021_flop_0", "spare_g024_flop_0", "spare_g045_flop_0",
-          "spare_g047_flop_0", "spare_g049_flop_0", "spare_g054_flop_0", "spare_g060_flop_0",
-          "spare_g062_flop_0", "spare_g073_flop_0", "spare_g080_flop_0", "spare_g081_flop_0",
-          "spare_g084_flop_0", "spare_g089_flop_0", "spare_g090_flop_0", "spare_g101_flop_0",
+          "spare_g010_flop_0", "spare_g014_flop_0", "spare_g014_flop_1", "spare_g017_flop_0",
+          "spare_g025_flop_0", "spare_g026_flop_0", "spare_g031_flop_0", "spare_g046_flop_0",
+          "spare_g048_flop_0", "spare_g050_flop_0", "spare_g055_flop_0", "spare_g055_flop_1",
+          "spare_g059_flop_0", "spare_g079_flop_0", "spare_g082_flop_0", "spare_g082_flop_1",
+          "spare_g085_flop_0", "spare_g089_flop_0", "spare_g098_flop_0", "spare_g101_flop_0",
           "spare_g102_flop_0", "spare_g103_flop_0", "spare_g104_flop_0", "spare_g105_flop_0",
           "spare_g107_flop_0"]
 reason = "release 1.2 adds spare cells only; each spare flop joins an existing leaf clock net as a new sink, and no clock tree cell, released cell or pin changes"
