@@ -504,7 +504,7 @@ a supply rail or floats, and every output is unconnected.
 10.2 Spare flip-flops
 ---------------------
 
-The 31 spare flip-flops are ``DFFHQNx1`` without scan. Each is clocked from an
+The 29 spare flip-flops are ``DFFHQNx1`` without scan. Each is clocked from an
 existing leaf clock net of its own clock near it, with D tied low and QN
 open. They load the clock tree as built, so that sign-off has timed the
 tree with them, and taking one into use changes no clock load. They belong
@@ -520,8 +520,8 @@ an ungated one. The report of section 10.4 names the gate of each.
 =========  ===========  =============  ===========
 Clock      Spare flops  Behind a gate  Ungated
 =========  ===========  =============  ===========
-``iclk``   19           18             1
-``eclk``   10           9              1
+``iclk``   18           16             2
+``eclk``   9            8              1
 ``rclk``   2            0              2
 =========  ===========  =============  ===========
 
@@ -576,23 +576,19 @@ standard-cell area of the hold-buffer report (every standard cell other
 than fill, decap and taps), with the spare cells and ties in both.
 
 The figures below were measured on the release 1.2 layout of commit
-5846b60, with the sign-off timing of the same layout.
+072f93d, with the sign-off timing of the same layout.
 
 ================================================  ==========  ===============================  ======
 Rule                                              Limit       Measured                         Result
 ================================================  ==========  ===============================  ======
-Function cell to a whole group                    20 um       23.14 um, 7 cells beyond         fail
-``iclk`` flop to an ``iclk`` spare flop           30 um       29.67 um                         pass
-``eclk`` flop to an ``eclk`` spare flop           30 um       28.32 um                         pass
+Function cell to a whole group                    20 um       19.95 um                         pass
+``iclk`` flop to an ``iclk`` spare flop           30 um       29.78 um                         pass
+``eclk`` flop to an ``eclk`` spare flop           30 um       28.59 um                         pass
 Bridge ``rclk`` flop to an ``rclk`` spare flop    30 um       29.62 um                         pass
-Spare area of standard-cell area                  1 to 3%     1.96% (146.97 of 7,494.73 um2)   pass
-Spare inputs on own ties, outputs open            every cell  1,461 cells                      pass
-Spare flop on a leaf net of its clock             every flop  31 flops, as sign-off            pass
+Spare area of standard-cell area                  1 to 3%     1.95% (146.38 of 7,494.15 um2)   pass
+Spare inputs on own ties, outputs open            every cell  1,459 cells                      pass
+Spare flop on a leaf net of its clock             every flop  29 flops, as sign-off            pass
 ================================================  ==========  ===============================  ======
 
-The group rule is not met. Seven cells at the east edge of destination 3's
-merge, between y = 30.1 um and 36.6 um (five inverters, one output flop and
-one clock buffer), lie 20.2 um to 23.1 um from the farthest cell of their
-nearest group (``spare_g008`` or ``spare_g047``). The spare cells raise the
-core utilization from 59.83% to 60.74% (standard cells and macros over the
-core).
+The spare cells raise the core utilization from 59.83% to 60.74%
+(standard cells and macros over the core).
