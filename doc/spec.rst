@@ -1232,3 +1232,254 @@ Scan shift, four-state check   pass, 16 chains, no unknown output
 The run with ``--release`` and one clean ``make signoff`` of the final
 commit were not done for release 1.1, and the hand-off timing check cannot
 run on its sign-off report (``signoff/pending``).
+
+
+13 Spare cells
+==============
+
+Release 1.2 adds spare gates and flops to the final layout of release 1.1,
+so that a later change of function can be made in the metal and via layers
+alone. It has no RTL change and no patch, so its function is release 1.1's.
+The spares take sites that fill and decap held in release 1.1. Every
+released cell, pin and clock tree cell stays where it was, and only the
+spares' own nets and the leaf clock nets that they join are routed anew.
+
+13.1 Group mix
+--------------
+
+The spares stand in groups. Each group holds the gates below, chosen for
+the changes that the block's logic is most likely to need, and two tie
+cells. Every gate is of the RVT flavour, like the block's logic.
+
+====================  =====  ===========================================================
+Cell                  Count  Use in an ECO
+====================  =====  ===========================================================
+``INVx2``             2      polarity of a signal, inversion of a select
+``NAND2x1``           2      decode terms, a status bit, an inverter with one input tied
+``NOR2x1``            2      decode terms, a status bit, an inverter with one input tied
+``AOI22x1``           1      and-or term of a comparator bound or a decode
+``OAI22x1``           1      or-and term of a comparator bound or a decode
+``AO22x1``            1      a 2:1 mux with one of the inverters, a change of mux select
+``XNOR2x1``           1      one bit of an equality bound (tag or limit compare)
+``BUFx4``             1      drive of a local net that an ECO loads further
+``TIELOx1``           1      constant 0 of the group
+``TIEHIx1``           1      constant 1 of the group
+====================  =====  ===========================================================
+
+The eleven gates take 1.166 um2 and the two ties 0.087 um2 of cell area.
+``XNOR2x1`` is the kit's smallest XNOR that the repair list allows (the
+``xp5`` size is barred).
+
+13.2 Ties and names
+-------------------
+
+Every spare input is driven by a tie cell of its own group, never by a
+rail, and every spare output is unconnected. Each input is tied to the
+value that leaves the gate usable with fewer inputs, so an ECO rewires only
+the pins that it uses. The ties are listed below.
+
+=================================  ==========================  ======================================
+Inputs                             Tie                         Effect
+=================================  ==========================  ======================================
+``NAND2``, ``OAI22``               ``TIEHIx1`` (high)          an unused input or term passes
+``NOR2``, ``AOI22``, ``AO22``      ``TIELOx1`` (low)           an unused input or AND term passes
+``INV``, ``BUF``, ``XNOR2``        ``TIELOx1`` (low)           defined output at rest
+flop ``D``                         ``TIELOx1`` (low)           the flop holds 0
+=================================  ==========================  ======================================
+
+Every spare cell and tie is named after its group, as the table below
+gives. ``NN`` is the group's number, of two digits or more (three for the
+110 groups of this release), and ``K`` the index of the cell within its
+group and function.
+
+============================  ==========================  ==============================
+Object                        Name                        Example
+============================  ==========================  ==============================
+group                         ``spare_gNN``               ``spare_g047``
+gate or flop                  ``spare_gNN_<function>_K``  ``spare_g047_nand2_1``
+tie cell                      ``spare_gNN_tielo``,        ``spare_g047_tiehi``
+                              ``spare_gNN_tiehi``
+tie net                       ``spare_gNN_tie_lo``,       ``spare_g047_tie_hi``
+                              ``spare_gNN_tie_hi``
+============================  ==========================  ==============================
+
+13.3 Spare flops
+----------------
+
+A spare flop is a ``DFFHQNx1`` with D tied low and QN unconnected. It has
+no set or reset pin. The block's resets are synchronous logic, so a new
+state bit that needs a reset takes it through a spare gate ahead of D (for
+example an ``AO22`` or ``NAND2`` term with the domain's synchronized
+reset). The spare flops stay out of the 16 scan chains, which keep their
+flops and lengths, and scan neither loads nor observes them.
+
+Each spare flop is clocked in the base layers. Its clock pin joins an
+existing leaf net of its own clock, beside one of that leaf's sinks, so a
+metal change needs no new clock tree cell and the tree is timed with the
+spare loads in place. A leaf is taken only if none of its flops has less
+than 15 ps of hold slack in any mode and corner of release 1.1's sign-off,
+and only if its fanout stays within the largest that the same driver type
+already has in the tree. Leaves are weighed by the gate nearest above them:
+
+1. a leaf whose nearest clock gate is a unit's root gate, since its flops
+   are clocked whenever the unit is and close with it in idle cycles,
+2. a free-running leaf behind the clock mux alone, weighted 0.8, since it
+   adds clock power in idle cycles,
+3. a leaf behind an entry, bank or port gate, weighted 0.3, since it is
+   clocked only under that one enable.
+
+The plan places 29 spare flops. The table below gives their clocks.
+
+=========  ===========  ================  ==============  ==============
+Clock      Spare flops  Behind root gate  Free-running    Narrow gate
+=========  ===========  ================  ==============  ==============
+``iclk``   18           13                2               3
+``eclk``   9            6                 1               2
+``rclk``   2            0                 2               0
+=========  ===========  ================  ==============  ==============
+
+A spare flop is clocked only while every gate upstream of its leaf is open
+(or in shift mode, where every gate is held open and ``tclk`` reaches it
+through the clock mux). An ECO that needs another clock or gate moves the
+flop's clock pin to another leaf net and times the tree again. Each spare
+flop's leaf net and nearest gate are listed below.
+
+=====================  ========  ==============================================  =================================================
+Spare flop             Clock     Leaf clock net                                  Nearest clock gate upstream
+=====================  ========  ==============================================  =================================================
+``spare_g002_flop_0``  ``iclk``  ``clknet_leaf_18__2785_``                       none (free-running)
+``spare_g002_flop_1``  ``rclk``  ``clknet_leaf_0__2786_``                        none (free-running)
+``spare_g003_flop_0``  ``eclk``  ``clknet_leaf_2_g_dest_3__u_merge__0488_``      ``g_dest[3].u_merge.g_bank[0].g_entry[0].u_gate``
+``spare_g005_flop_0``  ``iclk``  ``clknet_leaf_8_g_stager_2__u_stager__1932_``   ``g_stager[2].u_stager.g_entry[0].u_gate``
+``spare_g010_flop_0``  ``eclk``  ``clknet_leaf_7_g_dest_2__u_merge__0481_``      ``g_dest[2].u_merge.u_root_gate``
+``spare_g014_flop_0``  ``eclk``  ``clknet_leaf_7_g_dest_3__u_merge__0483_``      ``g_dest[3].u_merge.u_root_gate``
+``spare_g014_flop_1``  ``eclk``  ``clknet_leaf_17_g_dest_3__u_merge__0483_``     ``g_dest[3].u_merge.u_root_gate``
+``spare_g017_flop_0``  ``iclk``  ``clknet_leaf_5_g_dest_2__u_queue__054_``       ``g_dest[2].u_queue.u_write_root_gate``
+``spare_g025_flop_0``  ``iclk``  ``clknet_leaf_5_g_dest_3__u_queue__054_``       ``g_dest[3].u_queue.u_write_root_gate``
+``spare_g026_flop_0``  ``iclk``  ``clknet_leaf_9_u_allocator__0066_``            ``u_allocator.u_root_gate``
+``spare_g031_flop_0``  ``rclk``  ``clknet_leaf_3__2786_``                        none (free-running)
+``spare_g046_flop_0``  ``iclk``  ``clknet_leaf_17__2785_``                       none (free-running)
+``spare_g048_flop_0``  ``eclk``  ``clknet_leaf_11_g_dest_2__u_merge__0481_``     ``g_dest[2].u_merge.u_root_gate``
+``spare_g050_flop_0``  ``iclk``  ``clknet_leaf_30_g_stager_2__u_stager__1930_``  ``g_stager[2].u_stager.u_root_gate``
+``spare_g055_flop_0``  ``eclk``  ``clknet_leaf_19__2787_``                       none (free-running)
+``spare_g055_flop_1``  ``iclk``  ``clknet_leaf_32_g_stager_2__u_stager__1930_``  ``g_stager[2].u_stager.u_root_gate``
+``spare_g059_flop_0``  ``iclk``  ``clknet_leaf_18_g_stager_0__u_stager__1930_``  ``g_stager[0].u_stager.u_root_gate``
+``spare_g079_flop_0``  ``iclk``  ``clknet_leaf_30_g_stager_0__u_stager__1930_``  ``g_stager[0].u_stager.u_root_gate``
+``spare_g082_flop_0``  ``iclk``  ``clknet_leaf_33_g_stager_1__u_stager__1930_``  ``g_stager[1].u_stager.u_root_gate``
+``spare_g082_flop_1``  ``iclk``  ``clknet_leaf_2_g_stager_1__u_stager__1943_``   ``g_stager[1].u_stager.g_entry[11].u_gate``
+``spare_g085_flop_0``  ``iclk``  ``clknet_leaf_4_g_stager_0__u_stager__1932_``   ``g_stager[0].u_stager.g_entry[0].u_gate``
+``spare_g089_flop_0``  ``iclk``  ``clknet_leaf_11_u_allocator__0066_``           ``u_allocator.u_root_gate``
+``spare_g098_flop_0``  ``iclk``  ``clknet_leaf_8_u_allocator__0066_``            ``u_allocator.u_root_gate``
+``spare_g101_flop_0``  ``eclk``  ``clknet_leaf_1_g_dest_0__u_merge__0488_``      ``g_dest[0].u_merge.u_port_data_gate``
+``spare_g102_flop_0``  ``iclk``  ``clknet_leaf_7_u_allocator__0066_``            ``u_allocator.u_root_gate``
+``spare_g103_flop_0``  ``eclk``  ``clknet_leaf_8_g_dest_1__u_merge__0481_``      ``g_dest[1].u_merge.u_root_gate``
+``spare_g104_flop_0``  ``eclk``  ``clknet_leaf_8_g_dest_0__u_merge__0481_``      ``g_dest[0].u_merge.u_root_gate``
+``spare_g105_flop_0``  ``iclk``  ``clknet_leaf_4_g_dest_1__u_queue__054_``       ``g_dest[1].u_queue.u_write_root_gate``
+``spare_g107_flop_0``  ``iclk``  ``clknet_leaf_1_g_dest_0__u_queue__054_``       ``g_dest[0].u_queue.u_write_root_gate``
+=====================  ========  ==============================================  =================================================
+
+13.4 Place and amount
+---------------------
+
+The spares must reach the logic that an ECO may change. Distances are
+Manhattan, between cell centres. A function cell is any standard cell
+other than fill, decap, taps, ties and spares (38,393 cells in release
+1.1). The rules are given below.
+
+==============================================  ==============================================  =======
+Rule                                            Measured from                                   Limit
+==============================================  ==============================================  =======
+every cell of one group near each function      each function cell to the farthest cell of      20 um
+cell                                            its nearest group, ties and flops included
+a spare flop of its own clock near each flop    each ``iclk`` and ``eclk`` flop, and each       30 um
+                                                ``rclk`` flop of the register bridge
+spare area                                      share of the standard-cell area                 1 to 3%
+==============================================  ==============================================  =======
+
+The plan is made by ``make spare-plan`` from release 1.1's final layout and
+the clock sinks and hold slacks of its sign-off timing. Group sites lie on
+a 2.16 um grid where the gaps nearby hold two groups. Sites are chosen
+greedily, each covering the most function cells not yet covered, with 2 um
+left for the group's spread, and each group's cells are packed into the
+fill gaps nearest its site. Spare flops are then chosen leaf by leaf for
+each clock, each at the middle sink of its leaf, and each joins the group
+nearest it. Groups are added where a packed group or a joined flop left a
+cell beyond 20 um. Further groups then go where the logic cells within
+20 um are most numerous for the spares already near them, until the spare
+area reaches 2% of the standard-cell area. Gaps inside a unit region are
+used whole, and a spare there joins the region's group, since the
+legalizer keeps every other cell out of a region.
+
+The plan gives 110 groups. The table below counts them by the unit with
+the most logic cells within 10 um of each group.
+
+===================================  ===========  ======
+Unit                                 Logic cells  Groups
+===================================  ===========  ======
+Stagers                              14,617       53
+Egress merges                        6,002        23
+Repair, clock and top-level cells    10,880       19
+Register file and bridge             3,095        10
+Allocator                            2,251        5
+Destination queues                   1,548        0
+===================================  ===========  ======
+
+The queues' logic stands in the macro channels among the merges' logic, so
+the channel groups count as merge groups. The area and reach figures of the
+plan are given below.
+
+==========================================================  =================================
+Figure                                                      Plan
+==========================================================  =================================
+Groups, for coverage and for density                        110, 64 and 46
+Spare cells                                                 1,459 (1,430 gates and ties, 29
+                                                            flops)
+Cells per group                                             13 to 15
+Spare area                                                  146.38 um2
+Share of release 1.1's standard-cell area (7,347.77 um2)    1.99%
+Share of release 1.2's standard-cell area (7,494.15 um2)    1.95%
+Worst function cell to a whole group                        19.95 um
+Worst ``iclk``, ``eclk`` and ``rclk`` flop to a spare flop  29.78, 28.86 and 29.62 um
+of its clock
+Group spread, median and largest                            4.5 and 29.4 um
+Core utilization, without and with the spares               59.83% and 60.74%
+==========================================================  =================================
+
+The standard-cell area is counted as the hold-buffer report counts it:
+every core cell other than fill, decap and taps, ties included. The spares
+are standard cells, so they are counted in release 1.2's area, and the
+hold cells' share of it falls from 5.21% to 5.11% with no hold cell
+changed. The flop distances count every clock sink of sign-off's timing,
+lockup latches included. A group whose flop sits at a distant leaf spreads
+up to 29.4 um, and the reach rule still holds for it. Utilization counts
+standard cells, taps excluded, and macros over the core of 16,037.4 um2.
+
+13.5 Build
+----------
+
+Release 1.2 is built by ``make spare-final`` in ``build/hvx-spare``, on
+release 1.1's final layout taken as it stands, with at most four threads a
+session. The spare stage takes these steps.
+
+1. Fill and decap are removed, and every released cell is locked.
+2. The planned spares are created at their sites, those in a unit region
+   joining its group, and legalized with every released cell locked. The
+   stage fails if a released cell moves.
+3. The tie nets and the spare flops' clock pins are connected, and the
+   supplies by the global connection rules.
+4. Only the new tie nets and the joined leaf nets are routed, with every
+   cell locked, and the layout is filled and its views written as for the
+   release.
+
+On the release 1.1 layout the stage held 42,117 released cells, created
+1,459 spares (453 of them in unit regions) with none off its planned site,
+and routed 249 nets (220 tie nets and 29 leaf clock nets) with no router
+marker or wiring fault left. Fill then closed every row.
+
+Sign-off judges release 1.2 under its own configuration with the locked
+limits unchanged. It freezes the ports, pin shapes and order, outline,
+placement and clock tree of release 1.1, with the 29 spare flops excepted
+as new sinks of the tree, and bounds the cells added (1,473), removed (0)
+and moved (0) and the nets rerouted (273). The bounds are the plan's 1,459
+cells with 1% and its 249 nets with 10% for neighbours that the router
+rewires, so a larger change fails.
