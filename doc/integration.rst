@@ -61,10 +61,9 @@ release 1.0, and are marked with it.
 layout and its sign-off run into ``build/hvx-eco/handoff``. Its pins,
 outline and abstract are those of release 1.0, which the ECO keeps, and its
 timing views and netlist are its own. Release 1.1 is signed off in run
-signoff-eco-5256a0c. Its views were written and checked on the layout and
-sign-off run of signoff-7501a4f, which is the same layout, before that run.
-The layout check passed on them then, and the timing check of section 8
-passes on them against run signoff-eco-5256a0c.
+signoff-d5e43b0, a clean rebuild of both releases with ``--release`` runs
+after it, and its views were written from that run's database after the
+run. The layout, timing and constraint checks of section 8 pass on them.
 
 
 2 Pins
@@ -413,7 +412,7 @@ Constraints        pass      OpenSTA with the netlist, sign-off's extraction and
 =================  ========  =====================================================
 
 Release 1.1's views give the same port timing figures against run
-signoff-eco-5256a0c (987 checks at each corner, at most 2.9 ps at SS, 2.0 ps
+signoff-d5e43b0 (987 checks at each corner, at most 2.9 ps at SS, 2.0 ps
 at TT and 2.1 ps at FF), and its reference sessions give sign-off's slack
 within 0.001 ps. Its delivered constraints give sign-off's worst setup and
 hold at SS and FF in both modes exactly, to 0.001 ps. In both releases the
@@ -421,7 +420,7 @@ mean of the late and early reference arrivals equals sign-off's recorded
 mean arrival within 0.01 ps at every corner.
 
 The slow view with the setup arc of ``in0_vector[0]`` moved 20 ps later
-fails on that port alone (release 1.1, run signoff-eco-5256a0c)::
+fails on that port alone (release 1.1, run signoff-d5e43b0)::
 
     FAIL  slow in0_vector[0] setup: view 317.6 ps, sign-off 337.3 ps
     FAIL  slow: 1 port arcs differ from sign-off by more than 5 ps

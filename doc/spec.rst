@@ -1206,32 +1206,33 @@ fails.
 12.4 Results
 ------------
 
-Run signoff-7501a4f rebuilt both releases from a clean checkout of commit
-7501a4f with ``make signoff``, and release 1.0 gave SIGNOFF PASS again. Run
-signoff-eco-5256a0c then signed off release 1.1 in the same build, with the
-testbench and reference model patch of commit 0993687, whose layout is the
-same. Its results are given below.
+Run signoff-d5e43b0 rebuilt both releases from a clean checkout of commit
+d5e43b0 with an empty build folder, by ``make signoff`` with ``--record``,
+and the runs with ``--release`` followed on the same build. Release 1.1's
+results are given below.
 
 =============================  ====================================================
 Check                          Result
 =============================  ====================================================
-Sign-off command               SIGNOFF PASS, 29 checks, figures recorded
+Sign-off command               SIGNOFF PASS, 29 checks, figures recorded; with
+                               ``--release`` SIGNOFF PASS, 30 checks
 Setup and hold, both modes     setup +40.8 ps at func SS, hold +6.3 ps at shift SS
 Equivalence and RTL            pass, the final netlist against the resynthesized
                                patched RTL and against the patched RTL, in
                                sign-off and by the project's proof
 Frozen start and size bounds   pass, 615 cells added, 16 removed, none moved,
                                1,280 nets rerouted
-Bench, coverage, gate-level    pass, twelve runs, mutants at seed 1 28 of 30 and
-simulation, mutants            19 of 20
+Bench, coverage, gate-level    pass, twelve runs, mutants at sign-off's seed 28
+simulation, mutants            of 30 and 19 of 20
 Skew, insertion, port          pass, 31.9 and 49.8 ps, 348.7 and 348.6 ps at TT,
 registers, hold cells, SLVT    20.4 ps, 5.21%, 0%
 Scan shift, four-state check   pass, 16 chains, no unknown output
+Hand-off views                 layout, timing (987 port checks a corner, at most
+                               2.9 ps) and constraint checks pass
 =============================  ====================================================
 
-The run with ``--release`` and one clean ``make signoff`` of the final
-commit were not done for release 1.1, and the hand-off timing check cannot
-run on its sign-off report (``signoff/pending``).
+The same figures came from the earlier run signoff-eco-5256a0c, whose
+layout is the same.
 
 
 13 Spare cells

@@ -36,7 +36,9 @@ wait for synthesis. From rows-7a6ab00 on, the netlist is synthesized from
 the RTL of its commit (28,736 cells). The runs named signoff and a commit
 from 5d5ddc9 on are clean rebuilds in a fresh checkout with an empty build
 folder, by ``make signoff`` with ``--record`` and then the release run of
-the sign-off command. Run signoff-9106a95 is the sign-off of release 1.0.
+the sign-off command. Run signoff-9106a95 is the first sign-off of release
+1.0. Run signoff-d5e43b0 signed off releases 1.0 and 1.1 from one clean
+rebuild, and its row gives release 1.1's slack and area.
 The eco runs are release 1.1, an ECO on that layout, with the flow's own
 extracted timing for the failed cone copy and sign-off's for the others.
 Their overflow is that of the incremental global route before its own
@@ -197,6 +199,16 @@ rerouting passes.
 |                 |         | 7501a4f,   |          |          |          |          |       |           |
 |                 |         | PASS,      |          |          |          |          |       |           |
 |                 |         | recorded   |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-d5e43b0 | d5e43b0 | clean      | +40.8    | 0        | +6.3     | 0        | 0     | 7,347.8   |
+|                 |         | rebuild,   |          |          |          |          |       |           |
+|                 |         | releases   |          |          |          |          |       |           |
+|                 |         | 1.0 and    |          |          |          |          |       |           |
+|                 |         | 1.1 PASS,  |          |          |          |          |       |           |
+|                 |         | recorded,  |          |          |          |          |       |           |
+|                 |         | release    |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | views      |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records

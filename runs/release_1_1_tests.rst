@@ -313,22 +313,25 @@ counters' root gate stays closed while idle although it now also opens on
 a read.
 
 
-5 Not run
+5 Whole sign-off run
+====================
+
+Run signoff-d5e43b0 signed off release 1.1 from a clean checkout of commit
+d5e43b0, whose testbench patch is that of commit 7c61df1, by ``make
+signoff`` with ``--record``. Sign-off's bench passed all 18 items, its
+gate-level simulation all 24 (the testbench on the synthesized and the
+final netlist), and its mutant check 28 of 30 and 19 of 20 at its own seed.
+``make eco-checks`` then ran the clock gate check, the four-state check,
+the scan shift and the power ratio with this testbench, and all passed.
+
+
+6 Not run
 =========
 
-Sign-off's gate-level simulation of release 1.1 (``--only gatesim`` on the
-synthesized and the final netlist) was started on commit 0993687 and ended
-without a verdict after both netlists had been compiled, and it was not
-run again. The testbench is therefore not yet seen to pass on release
-1.1's netlists. ``make eco-checks SIGNOFF_SCRIPTS=power-ratio``, the
-hand-off timing check and a whole sign-off run of release 1.1 were not run.
 The four-state check's bench reads one counter once (``COUNT[0][0]``)
 while its vectors start, and judges only that no control output is unknown,
-not the value read.
-
-The new testbench was not run in the clock gate check, the gate-level
-simulation or the four-state check, and the read across a capture was
-tried only with the stagers empty and no traffic. Mutant 7 (seed 2)
-changes the ports only in a capture with vectors in the ``eclk`` domain,
-which no run drives. It is caught only by the clock gate check, and no
-testbench case was added for it.
+not the value read. The read across a capture was tried only with the
+stagers empty and no traffic. Mutant 7 (seed 2) changes the ports only in
+a capture with vectors in the ``eclk`` domain, which no run drives. It is
+caught only by the clock gate check, and no testbench case was added for
+it.
