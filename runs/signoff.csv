@@ -29,3 +29,18 @@ hvx_eco,setup_slack_ns,0.04078
 hvx_eco,synth_cells,28847
 hvx_eco,timed_endpoints,50254
 hvx_eco,wire_length_um,332281
+hvx_spare,bench_uncontended_latency_cycles,8
+hvx_spare,bench_vectors_per_kilocycle,3773
+hvx_spare,cell_area_um2,7494.15
+hvx_spare,core_area_um2,16037.4
+hvx_spare,die_area_um2,16593.9
+hvx_spare,excepted_endpoints,248
+hvx_spare,exceptions,18
+hvx_spare,hold_slack_ns,0.006435
+hvx_spare,max_delays_ns,0.941
+hvx_spare,period_ns,0.941
+hvx_spare,power_mw,42.2932
+hvx_spare,setup_slack_ns,0.040755
+hvx_spare,synth_cells,28847
+hvx_spare,timed_endpoints,50254
+hvx_spare,wire_length_um,333519
