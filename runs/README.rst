@@ -42,7 +42,9 @@ rebuild, and its row gives release 1.1's slack and area.
 The eco runs are release 1.1, an ECO on that layout, with the flow's own
 extracted timing for the failed cone copy and sign-off's for the others.
 Their overflow is that of the incremental global route before its own
-rerouting passes.
+rerouting passes. The spare runs are release 1.2, spare cells on the
+release 1.1 layout, with sign-off's timing. Their incremental global
+route printed no overflow figure, so that column reads n/a.
 
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | Run             | Commit  | Stage      | WNS (ps) | TNS (ps) | Hold WNS | Overflow | DRC   | Area      |
@@ -200,6 +202,27 @@ rerouting passes.
 |                 |         | PASS,      |          |          |          |          |       |           |
 |                 |         | recorded   |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| spare-try1      | 5846b60 | spares     | +40.1    | 0        | +6.5     | n/a      | n/a   | not kept  |
+|                 |         | final,     |          |          |          |          |       |           |
+|                 |         | sign-off   |          |          |          |          |       |           |
+|                 |         | stopped    |          |          |          |          |       |           |
+|                 |         | after      |          |          |          |          |       |           |
+|                 |         | slack      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| spare-072f93d   | 072f93d | spares     | +40.8    | 0        | +6.4     | n/a      | 0     | 7,494.1   |
+|                 |         | final,     |          |          |          |          |       |           |
+|                 |         | full       |          |          |          |          |       |           |
+|                 |         | sign-off,  |          |          |          |          |       |           |
+|                 |         | FAIL on    |          |          |          |          |       |           |
+|                 |         | rerouted   |          |          |          |          |       |           |
+|                 |         | nets       |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-spare-  | adfaaf1 | release    | +40.8    | 0        | +6.4     | n/a      | 0     | 7,494.1   |
+| adfaaf1         |         | 1.2 full   |          |          |          |          |       |           |
+|                 |         | sign-off,  |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | recorded   |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | signoff-d5e43b0 | d5e43b0 | clean      | +40.8    | 0        | +6.3     | 0        | 0     | 7,347.8   |
 |                 |         | rebuild,   |          |          |          |          |       |           |
 |                 |         | releases   |          |          |          |          |       |           |
@@ -272,4 +295,10 @@ Each run that decided something has a short record, listed below by title.
 | layout                             | its old next state with the kept read strobe,  |
 |                                    | 615 cells and 1,220 nets, released cells       |
 |                                    | locked; setup +40.8 ps at SS in run eco-try2   |
++------------------------------------+------------------------------------------------+
+| Release 1.2 Spare Cells on Release | spares in a unit region join its group, spare  |
+| 1.1                                | flops sit on leaves of a unit's root gate,     |
+|                                    | flops count in their group's reach, and the    |
+|                                    | rerouted nets get 20%; SIGNOFF PASS in run     |
+|                                    | signoff-spare-adfaaf1                          |
 +------------------------------------+------------------------------------------------+
