@@ -1484,3 +1484,43 @@ as new sinks of the tree, and bounds the cells added (1,473), removed (0)
 and moved (0) and the nets rerouted (273). The bounds are the plan's 1,459
 cells with 1% and its 249 nets with 10% for neighbours that the router
 rewires, so a larger change fails.
+
+13.6 Results
+------------
+
+Run signoff-spare-adfaaf1 signed off release 1.2 on the layout that ``make
+spare-final`` built from commit 072f93d, under the configuration of commit
+adfaaf1, and recorded its figures. Its results are given below, beside
+those of release 1.1 in run signoff-eco-5256a0c.
+
+=============================  ===========================  ===========================
+Check                          Release 1.1                  Release 1.2
+=============================  ===========================  ===========================
+Sign-off command               SIGNOFF PASS, 29 checks      SIGNOFF PASS, 29 checks
+Setup, worst of both modes     +40.8 ps, func SS            +40.8 ps, func SS
+Hold, worst of both modes      +6.3 ps, shift SS            +6.4 ps, shift SS
+Frozen start                   pass                         pass, 29 new clock sinks
+                                                            excepted
+Cells added, removed, moved    615, 16, 0                   1,459, 0, 0
+Nets rerouted                  1,280                        285 (at most 298)
+Worst clock slew at TT         46.61 ps                     46.63 ps
+Power, sustained workload      42.26 mW                     42.29 mW
+Static IR drop                 1.460%                       1.461%
+Utilization, sign-off          60.41%                       61.32%
+DRC and LVS                    pass                         pass
+=============================  ===========================  ===========================
+
+Every worst path of setup and hold, in both modes and at every corner, is
+the same path in both releases and moves by 0.12 ps at most. Sign-off's
+utilization counts taps with the standard cells and macros.
+
+The project's own checks ran on the same layout and sign-off extraction
+(``make spare-checks``). The scan shift through all 16 chains, the
+four-state check of the final netlist and the clock gate check pass as for
+release 1.1. The clock measurements and the power ratio fail before they
+measure anything, because both require parasitics on every driver pin and
+the 1,239 open outputs of the spare gates and flops have no net to
+extract. Skew, insertion delay and the idle power ratio of release 1.2 are
+therefore not measured by the project's scripts. The spare coverage check
+(``make spare-coverage``) passes on this layout with the figures of
+section 13.4.
