@@ -47,12 +47,10 @@ foreach lib [require_env MEASURE_LIB_FILES] {
 read_def $def_file
 read_spef $spef_file
 
-with_output_to_variable annotation {
-    report_parasitic_annotation
-}
-if {!([regexp {Found 0 unannotated drivers} $annotation]
-      && [regexp {Found 0 partially unannotated drivers} $annotation])} {
-    error "parasitics do not cover the layout:\n$annotation"
+source [file join [file dirname [file normalize [info script]]] parasitic_cover.tcl]
+lassign [parasitic_cover] open missing
+if {[llength $missing]} {
+    error "parasitics do not cover the layout: [llength $missing] drivers, first [lindex $missing 0]"
 }
 
 # ----------------------------------------------------------------------------

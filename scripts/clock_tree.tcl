@@ -59,13 +59,13 @@ if {$spef_file ne "" && [file readable $spef_file] && [file mtime $spef_file] >=
 }
 
 # Every driven net must carry parasitics, or the arrivals are guesses.
-with_output_to_variable annotation {
-    report_parasitic_annotation
-}
-if {$parasitics ne "placement estimate"
-    && !([regexp {Found 0 unannotated drivers} $annotation]
-         && [regexp {Found 0 partially unannotated drivers} $annotation])} {
-    error "parasitics do not cover the layout:\n$annotation"
+if {$parasitics ne "placement estimate"} {
+    source [file join [file dirname [file normalize [info script]]] parasitic_cover.tcl]
+    lassign [parasitic_cover] open missing
+    if {[llength $missing]} {
+        error "parasitics do not cover the layout: [llength $missing] drivers, first [lindex $missing 0]"
+    }
+    puts "parasitics: every driven net annotated, $open open outputs"
 }
 
 # ----------------------------------------------------------------------------

@@ -150,8 +150,10 @@ def object_of(name):
 
 def session_script(cell_libraries, netlist, top, parasitics, constraints, paths):
     lines = [f"read_liberty {{{library}}}" for library in cell_libraries]
+    cover = os.path.join(os.path.dirname(os.path.abspath(__file__)), "parasitic_cover.tcl")
     lines += [f"read_verilog {{{netlist}}}", f"link_design {top}", f"read_spef {{{parasitics}}}",
-              "report_parasitic_annotation"]
+              f"source {{{cover}}}", "lassign [parasitic_cover] open missing",
+              "puts \"PARASITICS open $open missing [llength $missing]\""]
 
     # Sign-off's constraints are written in ns and fF, while the kit's
     # libraries set ps. Read in ps, every delay would be a thousand times
@@ -201,8 +203,8 @@ def read_session(log_path, status, paths):
     errors = [line for line in text.splitlines() if line.startswith("Error")]
     if errors:
         raise CheckError(f"the reference session reported errors, see {log_path}: {errors[0]}")
-    if not re.search(r"Found 0 unannotated drivers", text) or \
-       not re.search(r"Found 0 partially unannotated drivers", text):
+    cover = re.search(r"^PARASITICS open (\d+) missing (\d+)$", text, re.M)
+    if not cover or cover.group(2) != "0":
         raise CheckError(f"sign-off's parasitics do not cover the netlist, see {log_path}")
 
     blocks = re.split(r"^REFERENCE PATH (\S+) (max|min)\n", text, flags=re.M)

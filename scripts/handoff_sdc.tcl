@@ -13,6 +13,8 @@ proc require_env {name} {
     return $::env($name)
 }
 
+source [file join [file dirname [file normalize [info script]]] parasitic_cover.tcl]
+
 set step            [require_env HANDOFF_STEP]
 set sdc_file        [require_env HANDOFF_SDC]
 set arrival_script  [file normalize [require_env HANDOFF_ARRIVAL_SCRIPT]]
@@ -418,12 +420,9 @@ if {$step eq "session"} {
     foreach corner $corners {
         read_spef -corner $corner [require_env HANDOFF_SPEF_$corner]
     }
-    with_output_to_variable annotation {
-        report_parasitic_annotation
-    }
-    if {![regexp {Found 0 unannotated drivers} $annotation]
-        || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-        error "parasitics do not cover the layout:\n$annotation"
+    lassign [parasitic_cover] open missing
+    if {[llength $missing]} {
+        error "parasitics do not cover the layout: [llength $missing] drivers, first [lindex $missing 0]"
     }
 
     # The SDC is read as sign-off reads it, and its text is then walked for

@@ -40,12 +40,10 @@ set sta_gated_clock_checks_enabled 1
 
 # Parasitics, which must cover every driven net
 read_spef [require_env CHECK_SPEF]
-with_output_to_variable annotation {
-    report_parasitic_annotation
-}
-if {![regexp {Found 0 unannotated drivers} $annotation]
-    || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    error "parasitics do not cover the netlist:\n$annotation"
+source [file join [file dirname [file normalize [info script]]] parasitic_cover.tcl]
+lassign [parasitic_cover] open missing
+if {[llength $missing]} {
+    error "parasitics do not cover the netlist: [llength $missing] drivers, first [lindex $missing 0]"
 }
 
 # Worst slack

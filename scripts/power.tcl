@@ -31,7 +31,9 @@ read_sdc [require_env POWER_SDC]
 # Parasitics of the sign-off extraction
 if {$layout} {
     read_spef [require_env POWER_SPEF]
-    report_parasitic_annotation
+    source [file join [file dirname [file normalize [info script]]] parasitic_cover.tcl]
+    lassign [parasitic_cover] open missing
+    puts "parasitics open [expr {$open}] missing [llength $missing]"
     puts "nets [llength [get_nets *]]"
 }
 

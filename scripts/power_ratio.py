@@ -197,12 +197,11 @@ for mode in MODES:
 
     # A routed layout leaves only a few nets, such as ties, without wires
     if arguments.layout:
-        nets    = re.search(r"^nets (\d+)$", text, re.M)
-        missing = re.search(r"Found (\d+) unannotated drivers", text)
-        partial = re.search(r"Found (\d+) partially unannotated drivers", text)
-        if not nets or not missing or not partial:
+        nets  = re.search(r"^nets (\d+)$", text, re.M)
+        cover = re.search(r"^parasitics open (\d+) missing (\d+)$", text, re.M)
+        if not nets or not cover:
             fail("%s power run gave no parasitic annotation, see %s" % (mode, log_file))
-        unextracted = int(missing.group(1)) + int(partial.group(1))
+        unextracted = int(cover.group(2))
         if unextracted > arguments.most_unextracted / 100.0 * int(nets.group(1)):
             fail("%s power run has %d of %d nets without full parasitics, see %s"
                  % (mode, unextracted, int(nets.group(1)), log_file))
