@@ -136,8 +136,9 @@ SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio gate-check
 # SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv, or --release.
 SIGNOFF_FLAGS =
 
-# Release 1.0 is signed off first, since the ECO of release 1.1 starts from
-# its layout and sign-off's extraction of it.
+# Each release is signed off before the next, since release 1.1 starts
+# from release 1.0's layout and sign-off's extraction of it, and release
+# 1.2 from release 1.1's layout and sign-off's timing of it.
 signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -145,6 +146,9 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	$(MAKE) eco-final eco-equivalence || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) spare-final spare-equivalence || status=1; \
+	signoff run signoff/$(SPARE_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) spare-checks || status=1; \
 	exit $$status
 
 clean:

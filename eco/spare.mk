@@ -103,10 +103,18 @@ SPARE_CHECK_VARS = BUILD=$(SPARE_BUILD) RTL_FILES='$(ECO_RTL_FILES)' \
                    GATE_BENCH=$(ECO_SOURCE)/tb/hvx_gate_check.sv \
                    POWER_BENCH='$(ECO_BENCH_FILES) $(ECO_SOURCE)/tb/hvx_activity_window.sv'
 
+# The spare coverage check and its planted layouts run with them.
 spare-checks: $(ECO_DESIGN_JSON)
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) $(SPARE_CHECK_VARS)
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) $(SPARE_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory spare-coverage spare-coverage-bad || status=1; \
+	exit $$status
 
-.PHONY: spare-checks
+# Reports of record, from the release 1.2 database once it is signed off
+spare-reports: $(ECO_DESIGN_JSON)
+	@$(MAKE) --no-print-directory hold-report power-report $(SPARE_CHECK_VARS)
+
+.PHONY: spare-checks spare-reports
 
 # ----------------------------------------------------------------------------
 # Hand-off views of release 1.2
@@ -126,6 +134,8 @@ SPARE_LAYOUT_IMAGE = doc/img/$(DESIGN)_spare_layout.png
 spare-image:
 	@$(MAKE) --no-print-directory -o $(SPARE_FINAL_ODB) layout-image BUILD=$(SPARE_BUILD) \
 	    LAYOUT_IMAGE=$(SPARE_LAYOUT_IMAGE) LAYOUT_IMAGE_SMALL=$(SPARE_LAYOUT_IMAGE:.png=_small.png)
+	@$(MAKE) --no-print-directory -o $(SPARE_FINAL_ODB) layout-cells-image BUILD=$(SPARE_BUILD) \
+	    LAYOUT_CELLS_IMAGE=doc/img/$(DESIGN)_spare_cells_small.png
 
 .PHONY: spare-handoff spare-image
 
