@@ -574,8 +574,8 @@ functional timing at SS. The register bridge's flops are those of
 standard-cell area of the hold-buffer report (every standard cell other
 than fill, decap and taps), with the spare cells and ties in both.
 
-The figures below were measured on the release 1.2 layout of commit
-072f93d, with the sign-off timing of the same layout.
+The figures below were measured on the release 1.2 layout of run
+signoff-2fa237e, with that run's sign-off timing of the same layout.
 
 ================================================  ==========  ===============================  ======
 Rule                                              Limit       Measured                         Result

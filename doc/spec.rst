@@ -1488,10 +1488,10 @@ rewires, so a larger change fails.
 13.6 Results
 ------------
 
-Run signoff-spare-adfaaf1 signed off release 1.2 on the layout that ``make
-spare-final`` built from commit 072f93d, under the configuration of commit
-adfaaf1, and recorded its figures. Its results are given below, beside
-those of release 1.1 in run signoff-eco-5256a0c.
+Run signoff-2fa237e built releases 1.0, 1.1 and 1.2 from a clean checkout
+of commit 2fa237e by ``make signoff`` with ``--record``, and the run with
+``--release`` on release 1.2 followed on the same build. Release 1.2's
+results are given below, beside those of release 1.1 in the same run.
 
 =============================  ===========================  ===========================
 Check                          Release 1.1                  Release 1.2
@@ -1503,6 +1503,17 @@ Frozen start                   pass                         pass, 29 new clock s
                                                             excepted
 Cells added, removed, moved    615, 16, 0                   1,459, 0, 0
 Nets rerouted                  1,280                        285 (at most 298)
+Equivalence                    pass                         pass, against release 1.1's
+                                                            patched RTL, synthesized
+                                                            netlist and final netlist
+Skew ``iclk``, ``eclk``        31.9, 49.8 ps                31.9, 49.8 ps
+Insertion at TT                348.7, 348.6 ps              348.8, 348.7 ps
+Port registers                 20.4 ps                      20.3 ps
+Hold cells                     5.21%                        5.11%
+Idle over full-load power      9.8%                         9.8% (1.849 over 18.804 mW)
+Scan shift, four-state check,  pass                         pass
+clock gate check
+Spare coverage                 -                            pass, figures of section 13.4
 Worst clock slew at TT         46.61 ps                     46.63 ps
 Power, sustained workload      42.26 mW                     42.29 mW
 Static IR drop                 1.460%                       1.461%
@@ -1512,15 +1523,7 @@ DRC and LVS                    pass                         pass
 
 Every worst path of setup and hold, in both modes and at every corner, is
 the same path in both releases and moves by 0.12 ps at most. Sign-off's
-utilization counts taps with the standard cells and macros.
-
-The project's own checks ran on the same layout and sign-off extraction
-(``make spare-checks``). The scan shift through all 16 chains, the
-four-state check of the final netlist and the clock gate check pass as for
-release 1.1. The clock measurements and the power ratio fail before they
-measure anything, because both require parasitics on every driver pin and
-the 1,239 open outputs of the spare gates and flops have no net to
-extract. Skew, insertion delay and the idle power ratio of release 1.2 are
-therefore not measured by the project's scripts. The spare coverage check
-(``make spare-coverage``) passes on this layout with the figures of
-section 13.4.
+utilization counts taps with the standard cells and macros. The spare
+flops add 6 uW of clock power on sign-off's workload. In the runs of the
+power ratio the idle power rises by 6 uW and the full-load power by 38 uW,
+so the ratio stays at 9.8%.

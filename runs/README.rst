@@ -38,7 +38,9 @@ from 5d5ddc9 on are clean rebuilds in a fresh checkout with an empty build
 folder, by ``make signoff`` with ``--record`` and then the release run of
 the sign-off command. Run signoff-9106a95 is the first sign-off of release
 1.0. Run signoff-d5e43b0 signed off releases 1.0 and 1.1 from one clean
-rebuild, and its row gives release 1.1's slack and area.
+rebuild, and its row gives release 1.1's slack and area. Run
+signoff-2fa237e signed off releases 1.0, 1.1 and 1.2 from one clean
+rebuild, and its row gives release 1.2's slack and area.
 The eco runs are release 1.1, an ECO on that layout, with the flow's own
 extracted timing for the failed cone copy and sign-off's for the others.
 Their overflow is that of the incremental global route before its own
@@ -229,6 +231,17 @@ route printed no overflow figure, so that column reads n/a.
 |                 |         | 1.0 and    |          |          |          |          |       |           |
 |                 |         | 1.1 PASS,  |          |          |          |          |       |           |
 |                 |         | recorded,  |          |          |          |          |       |           |
+|                 |         | release    |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | views      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-2fa237e | 2fa237e | clean      | +40.8    | 0        | +6.4     | n/a      | 0     | 7,494.1   |
+|                 |         | rebuild,   |          |          |          |          |       |           |
+|                 |         | releases   |          |          |          |          |       |           |
+|                 |         | 1.0, 1.1,  |          |          |          |          |       |           |
+|                 |         | 1.2 PASS,  |          |          |          |          |       |           |
+|                 |         | recorded,  |          |          |          |          |       |           |
+|                 |         | 1.2        |          |          |          |          |       |           |
 |                 |         | release    |          |          |          |          |       |           |
 |                 |         | PASS,      |          |          |          |          |       |           |
 |                 |         | views      |          |          |          |          |       |           |

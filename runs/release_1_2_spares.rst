@@ -127,3 +127,52 @@ DRC, router markers                0, 0                 0, 0
 Sign-off's utilization counts taps with the standard cells and macros. The
 project's own checks on the release 1.2 layout (``make spare-checks``) are
 recorded in the Siquijor-HVX Specification, section 13.6.
+
+
+6 Clean rebuild
+===============
+
+Run signoff-2fa237e rebuilt releases 1.0, 1.1 and 1.2 from a clean checkout
+of commit 2fa237e with an empty build folder, by ``make signoff`` with
+``--record``. The spare stage gave the same layout as the layout of
+section 5 (1,459 cells added, 285 nets rerouted), and sign-off gave
+SIGNOFF PASS on all three configurations, and then with ``--release`` on
+``signoff/hvx_spare.toml``. Its figures equal those of section 5.
+
+The project's clock measurements and power ratio first stopped on release
+1.2, since they required parasitics on every driver pin and the 1,239 open
+outputs of the spares have no net. They now count an output pin without a
+net apart and fail on every other unannotated driver (39,952 of them
+without the extraction). The project's checks of the clean run on release
+1.2 are given below.
+
+==========================  =========================================================
+Check                       Result
+==========================  =========================================================
+``measure``                 skew 31.9 and 49.8 ps, insertion 348.8 and 348.7 ps at
+                            TT, port registers 20.3 ps, hold cells 5.11%, SLVT 0%
+``scan-shift``              16 chains, 11,977 flops, 13,015 bits compared
+``xcheck-final``            no unknown output
+``power-ratio``             9.8%, idle 1.849 over full 18.804 mW
+``gate-check``              252 gates, 140,000 edges while idle
+``spare-coverage``          group reach 19.95 um, flop reach 29.78, 28.59 and
+                            29.62 um, spare area 1.95%, every input tied, every
+                            output open, 29 spare flops on leaves of their clocks
+``spare-coverage-bad``      each planted layout fails: 208 cells beyond a group
+                            with one group removed, an input on VSS, an input
+                            floating, a spare flop off the clock tree
+``spare-equivalence``       pass against release 1.1's patched RTL, synthesized
+                            netlist and final netlist
+==========================  =========================================================
+
+
+7 Not checked
+=============
+
+No testbench drives a spare cell, and no ECO has yet been made with them,
+so their use is not shown. The coverage check measures reach to the
+farthest cell of a group, not the wire a metal change would need, and it
+does not check that each spare flop sits on the nearest suitable leaf. The
+spare flops that run free or sit behind a single entry's gate were not
+simulated. The spare cell report gives each cell's placement origin, not
+its centre, and is not in the hand-off checksum file.

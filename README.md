@@ -14,13 +14,14 @@ port on `rclk` holds the credit limits, gate enables and counters. The block
 is one flat level, `hvx`, built on ASAP7 at 1.0625 GHz (941 ps) in the modes
 `func` and `shift`.
 
-![Layout of hvx, release 1.1](doc/img/hvx_eco_cells_small.png)
+![Layout of hvx, release 1.2](doc/img/hvx_spare_cells_small.png)
 
-The picture shows the final layout of release 1.1 from run signoff-d5e43b0,
+The picture shows the final layout of release 1.2 from run signoff-2fa237e,
 with the standard cells coloured by unit as listed below and no wires. The
 eight bank macros stand in a north and a south row, drawn as outlines, with
-each destination's pair of banks around a channel. The same layout with the
-signal wires of M2 to M7 is `doc/img/hvx_eco_layout.png`.
+each destination's pair of banks around a channel. The spare cells are
+drawn grey among the units. The same layout with the signal wires of M2 to
+M7 is `doc/img/hvx_spare_layout.png`.
 
 | Colour | Unit |
 |---|---|
@@ -30,36 +31,43 @@ signal wires of M2 to M7 is `doc/img/hvx_eco_layout.png`.
 | red | egress merges (`u_merge`) |
 | dark green | skid buffers and output registers of the merges |
 | cyan | register file and register bridge (`u_regs`, `u_reg_bridge`) |
-| grey | clock tree, port buffers and other cells outside the units |
+| grey | clock tree, port buffers, spare cells and other cells outside the units |
 
 ## Status
 
-Release 1.0 and release 1.1 are signed off. Run signoff-d5e43b0 rebuilt
-both from a clean checkout of commit d5e43b0 with an empty build folder, by
-`make signoff` with `--record`. The sign-off command gave SIGNOFF PASS on
-`signoff/hvx.toml` (release 1.0, 28 passed) and on `signoff/hvx_eco.toml`
-(release 1.1, 29 passed), and every project script passed on both
-databases. The runs with `--release` on the same build then gave SIGNOFF
-PASS on both configurations, with the locked limits and the recorded
-figures compared (29 and 30 passed). Release 1.1's hand-off views were
-written from that run's database after it, and their layout, timing and
-constraint checks pass (integration notes, section 8). `signoff/pending` is
-empty.
+Releases 1.0, 1.1 and 1.2 are signed off. Run signoff-2fa237e rebuilt all
+three from a clean checkout of commit 2fa237e with an empty build folder,
+by `make signoff` with `--record`. The sign-off command gave SIGNOFF PASS on
+`signoff/hvx.toml` (release 1.0, 28 passed), `signoff/hvx_eco.toml`
+(release 1.1, 29 passed) and `signoff/hvx_spare.toml` (release 1.2, 29
+passed), and every project script passed on all three databases. The run
+with `--release` on release 1.2 then gave SIGNOFF PASS, with the locked
+limits and the recorded figures compared, and release 1.2's hand-off views
+were written from that build with their layout, timing and constraint
+checks passing. Releases 1.0 and 1.1 had their runs with `--release` and
+their views in the earlier clean rebuild signoff-d5e43b0, whose layouts
+are the same. `signoff/pending` is empty.
 
 - Closed: every check of the sign-off command in both modes at SS, TT and FF,
   with DRC, LVS, IR drop, power, gate-level simulation, coverage and mutants,
-  on both releases.
+  on all three releases.
 - Closed: the project's own checks (skew, insertion delay both ways, port
   registers, SLVT share, hold cells by cause, scan shift simulation through
   all 16 chains, four-state reset check, idle over full-load power, clock
-  gate check) on both releases.
+  gate check) on all three releases, and the spare coverage check of
+  release 1.2.
 - Closed: the hand-off timing check of release 1.1, which now finds each
   clock's reference arrival from port paths timed on sign-off's inputs, and
   fails on a slow view with one arc moved by 20 ps.
 
 Still open or weak, each written down where named:
 
-- Release 1.2 (spare cells) is not signed off yet (section below).
+- Release 1.2's bound on rerouted nets (298) was set after its first
+  sign-off run had failed the earlier bound of 273 at 285 nets, 36 of them
+  neighbours that the router rewired (record "Release 1.2 spare cells on
+  release 1.1"). Five spare flops run free of any clock gate and five sit
+  behind a single entry's, bank's or port's gate (specification, section
+  13.3).
 - The testbench's mutant survivors act on clock gating alone and fail the
   clock gate check (record "Testbench of release 1.1 and its results"). The
   test clock inverted at the `eclk` root mux (seed 2, mutant 7) survives
@@ -84,6 +92,60 @@ Still open or weak, each written down where named:
   in sign-off's records and are not compared with the timing views. The
   timing check's planted view needs the build, so CI runs only the layout
   check's planted faults.
+
+## Release 1.2
+
+Release 1.2 adds spare gates and flops to release 1.1's final layout, so
+that a later change of function can be made in the metal layers alone
+(specification, section 13; integration notes, section 10). It has no RTL
+change. `make spare-final` plans 110 groups of eleven RVT gates (inverters,
+NAND2, NOR2, AOI22, OAI22, AO22, XNOR2 and a buffer) with a tie-low and a
+tie-high cell, and 29 spare `DFFHQNx1` flops on leaf clock nets of their
+own clock (18 `iclk`, 9 `eclk`, 2 `rclk`), places them in the gaps that
+fill held with every released cell locked, and routes only their tie nets
+and the 29 leaf nets that they join. Every spare cell and tie is named
+`spare_*`, every spare input is on its group's tie cell, every output is
+open, and the spare flops stay out of the scan chains. `make spare-handoff`
+writes release 1.2's views and `hvx_spares.csv`, the list of every spare
+cell with its master, location and, for a flop, its clock, leaf net and
+clock gate.
+
+Run signoff-2fa237e signed off release 1.2 together with releases 1.0 and 1.1, from
+a clean checkout of commit 2fa237e by `make signoff` with `--record`, and the
+run with `--release` on `signoff/hvx_spare.toml` followed. The table below
+gives release 1.2's figures against release 1.1's, both from that run.
+
+| Figure | Release 1.2 | Release 1.1 |
+|---|---|---|
+| Setup, func SS / TT / FF | +40.8 / +191.3 / +256.7 ps | same |
+| Setup, shift SS | +826.4 ps | same |
+| Hold, func SS / TT / FF | +22.5 / +15.0 / +6.9 ps | same |
+| Hold, shift SS / TT / FF | +6.4 / +7.6 / +6.9 ps | +6.3 / +7.5 / +6.9 ps |
+| Skew `iclk`, `eclk` (func SS) | 31.9, 49.8 ps | same |
+| Insertion `iclk`, `eclk` (TT) | 348.8, 348.7 ps | 348.7, 348.6 ps |
+| Port registers | 20.3 ps | 20.4 ps |
+| Hold cells | 5.11% of 7,494.1 um2 (spare cells counted in the area) | 5.21% of 7,347.8 um2 |
+| IR drop, SLVT | 1.46% (estimate), 0% | same |
+| Scan shift, four-state, clock gate check | 16 chains pass, no unknown output, 252 gates pass | same |
+| Idle over full-load power | 9.8% (1.849 over 18.804 mW, spare flops' clock load counted) | 9.8% (1.843 over 18.766 mW) |
+| Spare reach | every function cell within 19.95 um of a whole group (limit 20); `iclk`, `eclk`, bridge `rclk` flops within 29.78, 28.59, 29.62 um of a spare flop of their clock (limit 30) | - |
+| Spare area | 1.95% of standard-cell area (146.38 um2; limits 1 to 3%), core utilization 60.74% against 59.83% | - |
+| Frozen start, size bounds | ports, pins, outline, placement and clock tree kept (the 29 spare flops excepted); 1,459 of 1,473 cells, 0 removed, 0 moved, 285 of 298 nets | - |
+
+The final netlist of release 1.2 is proved equal to release 1.1's patched
+RTL, to its synthesized netlist, and register by register to its final
+netlist (`make spare-equivalence`). The spare coverage check
+(`make spare-coverage`) fails on each of its planted layouts: a hole of
+removed groups, a spare input on a rail or floating, and a spare flop off
+the clock tree. The build is described in the record "Release 1.2 spare
+cells on release 1.1". `runs/hold_buffers.txt` and `runs/power_report.txt`
+come from release 1.2's database of run signoff-2fa237e.
+
+Releases 1.0 and 1.1 stay buildable: `make final` builds release 1.0,
+`make eco-final` release 1.1, and `make spare-final` release 1.2 on it.
+`make signoff` builds and signs off all three, each under its own
+configuration (`signoff/hvx.toml`, `signoff/hvx_eco.toml`,
+`signoff/hvx_spare.toml`).
 
 ## Release 1.1
 
@@ -142,32 +204,31 @@ chip integration (doc/integration.rst).
 ## Targets and results
 
 The targets of the statement of work are listed below against the measured
-figures of release 1.1, the current signed-off release, in run
-signoff-d5e43b0. Release 1.0's figures are in the table of the section
-above.
+figures of release 1.2, the current release, in run signoff-2fa237e. The
+figures of releases 1.1 and 1.0 are in the tables of their sections.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func | SS, 941 ps | +40.8 ps (TT +191.3, FF +256.7) | signoff-d5e43b0 |
-| Setup, shift | SS, 10 ns | +826.4 ps | signoff-d5e43b0 |
-| Hold, func | SS, TT, FF | +22.5, +15.0, +6.9 ps | signoff-d5e43b0 |
-| Hold, shift | SS, TT, FF | +6.3, +7.5, +6.9 ps | signoff-d5e43b0 |
-| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9 ps, 49.8 ps (worst, func SS) | signoff-d5e43b0, `make eco-checks` |
-| Insertion delay | 350 ps at TT, not below 328 ps | `iclk` 348.7 ps, `eclk` 348.6 ps | signoff-d5e43b0, `make eco-checks` |
-| Port registers | 25 ps from their interface's mean | 20.4 ps worst | signoff-d5e43b0, `make eco-checks` |
-| Hold buffers and delay cells | under 8% of standard-cell area | 5.21% (4,481 cells, 382.8 um2) | signoff-d5e43b0, `make eco-reports` |
-| Idle over full-load power | at most 14% of standard-cell power | 9.8% (1.843 over 18.766 mW of standard cells at TT; macros 22.7 mW apart, an estimate) | signoff-d5e43b0, `make eco-reports` |
-| SLVT cells | at most 32% | 0% | signoff-d5e43b0, `make eco-checks` |
-| Static IR drop | 3% per rail | VSS 1.46%, VDD 1.10% (estimate, each macro at its model's power plus 1.5 mW) | signoff-d5e43b0 |
-| Scan chains | 16 | 16 chains of 748 to 749 flops, shift simulation passes | signoff-d5e43b0, `make eco-checks` |
-| Uncontended latency | at most 10 cycles | 8 cycles | signoff-d5e43b0, bench run latency |
-| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | signoff-d5e43b0, bench run workload |
-| Outline | 1.3 times as tall as wide, 54% utilization, die at most 16,594 um2 | die 113.184 x 146.610 um (16,594 um2), core 111.024 x 144.450 um, 53.7% at the floorplan | signoff-d5e43b0 |
+| Setup, func | SS, 941 ps | +40.8 ps (TT +191.3, FF +256.7) | signoff-2fa237e |
+| Setup, shift | SS, 10 ns | +826.4 ps | signoff-2fa237e |
+| Hold, func | SS, TT, FF | +22.5, +15.0, +6.9 ps | signoff-2fa237e |
+| Hold, shift | SS, TT, FF | +6.4, +7.6, +6.9 ps | signoff-2fa237e |
+| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9 ps, 49.8 ps (worst, func SS) | signoff-2fa237e, `make spare-checks` |
+| Insertion delay | 350 ps at TT, not below 328 ps | `iclk` 348.8 ps, `eclk` 348.7 ps | signoff-2fa237e, `make spare-checks` |
+| Port registers | 25 ps from their interface's mean | 20.3 ps worst | signoff-2fa237e, `make spare-checks` |
+| Hold buffers and delay cells | under 8% of standard-cell area | 5.11% (4,481 cells, 382.8 um2) | signoff-2fa237e, `make spare-reports` |
+| Idle over full-load power | at most 14% of standard-cell power | 9.8% (1.849 over 18.804 mW of standard cells at TT; macros 22.7 mW apart, an estimate) | signoff-2fa237e, `make spare-reports` |
+| SLVT cells | at most 32% | 0% | signoff-2fa237e, `make spare-checks` |
+| Static IR drop | 3% per rail | VSS 1.46%, VDD 1.10% (estimate, each macro at its model's power plus 1.5 mW) | signoff-2fa237e |
+| Scan chains | 16 | 16 chains of 748 to 749 flops, shift simulation passes | signoff-2fa237e, `make spare-checks` |
+| Uncontended latency | at most 10 cycles | 8 cycles | signoff-2fa237e, bench run latency |
+| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | signoff-2fa237e, bench run workload |
+| Outline | 1.3 times as tall as wide, 54% utilization, die at most 16,594 um2 | die 113.184 x 146.610 um (16,594 um2), core 111.024 x 144.450 um, 53.7% at the floorplan | signoff-2fa237e |
 
-Sign-off's own `clock_skew_ns` reads 106 ps. It is not a skew within `iclk`
+Sign-off's own `clock_skew_ns` reads 107 ps (106 ps in release 1.1). It is not a skew within `iclk`
 or `eclk` but the spread of `tclk` over all three trees in shift mode at SS,
 lockup latches included (record "Sign-off's skew figure and skew by pin
-pair"). Sign-off's `power_mw` of 42.3 mW averages the whole workload run
+pair"). Sign-off's `power_mw` of 42.3 mW (release 1.2) averages the whole workload run
 and adds 1.5 mW to each macro's model (record "Power figures of sign-off
 and of the ratio").
 
@@ -192,6 +253,7 @@ and hand-off checks. Other targets:
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF per corner, netlist and both modes' SDC at `build/hvx/handoff/`, with their checks |
 | `make eco-final`, `make eco-checks`, `make eco-handoff` | release 1.1: the ECO layout at `build/hvx-eco/final/`, the project's checks on it, and its hand-off views |
 | `make eco-reports RUN_NAME=...`, `make eco-image`, `make eco-bench-on-release` | release 1.1: the two reports in `runs/`, the layout pictures, and its testbench run on release 1.0's RTL, which must fail |
+| `make spare-final`, `make spare-checks`, `make spare-equivalence`, `make spare-handoff`, `make spare-reports RUN_NAME=...`, `make spare-image` | release 1.2: the spare layout at `build/hvx-spare/final/`, the project's checks with the spare coverage check, the equivalence proofs, the views with `hvx_spares.csv`, the two reports and the pictures |
 | `make measure`, `make measure-skew-table` | skew, insertion delay, port registers, utilization, SLVT share, hold cells, and skew by pin pair |
 | `make scan-shift`, `make xcheck-final`, `make power-ratio` | scan shift simulation, four-state reset check, idle over full-load power |
 | `make hold-report power-report RUN_NAME=...` | the two reports of the statement of work, in `runs/` |
