@@ -33,7 +33,7 @@ if {$layout} {
     read_spef [require_env POWER_SPEF]
     source [file join [file dirname [file normalize [info script]]] parasitic_cover.tcl]
     lassign [parasitic_cover] open missing
-    puts "parasitics open [expr {$open}] missing [llength $missing]"
+    puts "parasitics open $open missing [llength $missing]"
     puts "nets [llength [get_nets *]]"
 }
 
