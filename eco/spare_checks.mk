@@ -47,6 +47,7 @@ spare-coverage:
 	@mkdir -p $(SPARE_CHECK_DIR)
 	@$(SPARE_COVERAGE) --def $(SPARE_COVERAGE_DEF) \
 	    $(if $(SPARE_COVERAGE_SIGNOFF),--signoff $(SPARE_COVERAGE_SIGNOFF)) \
+	    $(if $(SPARE_COVERAGE_UNUSED),--unused-only) \
 	    --out $(SPARE_CHECK_DIR)/spare_coverage.json
 
 # Bad layouts written from the judged one, each with the failure that it

@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--flop-masters", nargs="+", required=True)
     parser.add_argument("--flop-scope", nargs="+", type=scope_rule, required=True,
                         help="CLOCK=PATTERN: flops of that clock that need a spare flop of it")
+    parser.add_argument("--unused-only", action="store_true",
+                        help="after a change made with spares: judge the unused ones, report reach")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -117,8 +119,31 @@ def main():
             return
         if layout.is_spare(component):
             spares.append(component)
+    # A spare is used once an input leaves the spare ties or an output
+    # drives a load. Used spares count as function cells from then on.
+    used = set()
+    if arguments.unused_only:
+        for component in spares:
+            if layout.is_tie(component):
+                continue
+            for pin in component.master.pins_of("OUTPUT"):
+                net = layout.net_of.get((component.name, pin))
+                if net is not None and (len(layout.nets[net].pins) > 1 or layout.nets[net].ports):
+                    used.add(component.name)
+            for pin in component.master.pins_of("INPUT"):
+                if pin == component.master.clock_pin():
+                    continue
+                net = layout.net_of.get((component.name, pin))
+                driver = layout.driver(net) if net is not None else None
+                if driver is not None and driver[0] != "PIN" and not (
+                        layout.is_tie(layout.components[driver[0]]) and layout.is_spare(layout.components[driver[0]])):
+                    used.add(component.name)
+        if not used:
+            stop("--unused-only given, but no spare cell is used")
+            return
+        record["used"] = sorted(layout.components[name].label for name in used)
     functional = [component for component in standard
-                  if not layout.is_spare(component) and not layout.is_tie(component)]
+                  if (not layout.is_spare(component) or component.name in used) and not layout.is_tie(component)]
     ties = sum(1 for component in standard if layout.is_tie(component) and not layout.is_spare(component))
     print("Layout %s: %d standard cells, of them %d spare cells and %d ties outside the spares;"
           % (arguments.def_path, len(standard), len(spares), ties))
@@ -131,6 +156,7 @@ def main():
     # ------------------------------------------------------------------------
 
     groups = {}
+    partial = set()
     misnamed = []
     unplaced = []
     for component in spares:
@@ -147,6 +173,9 @@ def main():
         if component.center is None:
             unplaced.append(component.label)
             continue
+        if component.name in used:
+            partial.add(group)
+            continue
         groups.setdefault(group, []).append(component)
     judge("spare_cells", bool(groups) and not misnamed and not unplaced,
           "%d spare cells in %d groups%s%s" % (len(spares), len(groups),
@@ -158,6 +187,14 @@ def main():
         print("SPARE COVERAGE FAIL: the layout holds no spare group")
         result.finish(record)
         return
+    if used:
+        result.report("spare_cells_used", "%d spare cells used in %d groups: %s"
+                      % (len(used), len(partial), ", ".join(sorted(partial))), len(used))
+        print("      %s" % examples(record["used"]))
+
+    # A group with a used gate has lost part of its mix, so reach is
+    # measured to whole groups only
+    whole = {group: cells for group, cells in groups.items() if group not in partial}
 
     # ------------------------------------------------------------------------
     # Clock domains
@@ -200,24 +237,33 @@ def main():
     # Groups within reach of every function cell
     # ------------------------------------------------------------------------
 
-    names = sorted(groups)
+    names = sorted(whole)
     points = numpy.array([component.center for component in functional])
     best = numpy.full(len(functional), numpy.inf)
     nearest = numpy.zeros(len(functional), dtype=int)
     for index, group in enumerate(names):
-        reach = manhattan(points, numpy.array([component.center for component in groups[group]]))
+        reach = manhattan(points, numpy.array([component.center for component in whole[group]]))
         closer = reach < best
         best[closer] = reach[closer]
         nearest[closer] = index
     worst = int(best.argmax())
     far = [index for index in numpy.argsort(-best) if best[index] > arguments.group_distance]
-    judge("group_distance", not far,
-          "worst %.2f um, %s to every cell of %s (limit %.0f um); %d of %d function cells beyond"
-          % (best[worst], functional[worst].label, names[nearest[worst]], arguments.group_distance,
-             len(far), len(functional)),
-          float(best[worst]), arguments.group_distance,
-          ["%s  %.2f um from %s" % (functional[index].label, best[index], names[nearest[index]])
-           for index in far[:EXAMPLES]])
+    # After a change the distance rules are those of the plan, so reach is
+    # reported with the cells it no longer covers
+    reach_text = ("worst %.2f um, %s to every cell of %s (limit %.0f um); %d of %d function cells beyond"
+                  % (best[worst], functional[worst].label, names[nearest[worst]], arguments.group_distance,
+                     len(far), len(functional)))
+    reach_details = ["%s  %.2f um from %s" % (functional[index].label, best[index], names[nearest[index]])
+                     for index in far[:EXAMPLES]]
+    if used:
+        result.report("group_distance", reach_text + " (whole unused groups only)", float(best[worst]))
+        for line in reach_details:
+            print("      %s" % line)
+        record["group_reach_lost"] = [[functional[index].label, float(best[index]), names[nearest[index]]]
+                                      for index in far]
+    else:
+        judge("group_distance", not far, reach_text, float(best[worst]), arguments.group_distance,
+              reach_details)
     record["group_reach_um"] = {"worst": float(best[worst]), "cell": functional[worst].label,
                                 "group": names[nearest[worst]], "mean": float(best.mean()),
                                 "beyond": len(far)}
@@ -226,8 +272,9 @@ def main():
     # Spare flops within reach of the flops of their clock
     # ------------------------------------------------------------------------
 
-    spare_flops = [flop for flop in flops if layout.is_spare(flop) and flop.center is not None]
-    function_flops = [flop for flop in flops if not layout.is_spare(flop)]
+    spare_flops = [flop for flop in flops if layout.is_spare(flop) and flop.center is not None
+                   and flop.name not in used]
+    function_flops = [flop for flop in flops if not layout.is_spare(flop) or flop.name in used]
     domain_rows = []
     record["domains"] = {}
     for clock, pattern in arguments.flop_scope:
@@ -250,12 +297,18 @@ def main():
         worst = int(closest.argmax())
         partner = spare_own[int(reach[worst].argmin())]
         far = [index for index in numpy.argsort(-closest) if closest[index] > arguments.flop_distance]
-        judge("flop_distance_%s" % clock, not far,
-              "worst %.2f um, %s to %s (limit %.0f um); %d of %d %s flops (%s) beyond"
-              % (closest[worst], own[worst].label, partner.label, arguments.flop_distance,
-                 len(far), len(own), clock, pattern),
-              float(closest[worst]), arguments.flop_distance,
-              ["%s  %.2f um" % (own[index].label, closest[index]) for index in far[:EXAMPLES]])
+        flop_text = ("worst %.2f um, %s to %s (limit %.0f um); %d of %d %s flops (%s) beyond"
+                     % (closest[worst], own[worst].label, partner.label, arguments.flop_distance,
+                        len(far), len(own), clock, pattern))
+        flop_details = ["%s  %.2f um" % (own[index].label, closest[index]) for index in far[:EXAMPLES]]
+        if used:
+            result.report("flop_distance_%s" % clock, flop_text + " (unused spare flops only)",
+                          float(closest[worst]))
+            for line in flop_details:
+                print("      %s" % line)
+        else:
+            judge("flop_distance_%s" % clock, not far, flop_text, float(closest[worst]),
+                  arguments.flop_distance, flop_details)
         domain_rows.append([clock, pattern, len(own), len(spare_own), "%.2f" % closest[worst], own[worst].label])
         record["domains"][clock] = {"pattern": pattern, "flops": len(own), "spare_flops": len(spare_own),
                                     "worst_um": float(closest[worst]), "worst_flop": own[worst].label,
@@ -295,7 +348,7 @@ def main():
     untied = []
     driving = []
     tie_loads = []
-    for group in names:
+    for group in sorted(groups):
         for component in groups[group]:
             if layout.is_tie(component):
                 for pin in component.master.pins_of("OUTPUT"):

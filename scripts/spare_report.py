@@ -12,7 +12,7 @@ import spare_layout
 from spare_layout import LayoutError, spare_parts
 
 COLUMNS = ["cell", "master", "x_um", "y_um", "orientation", "group", "function",
-           "inputs", "clock", "leaf_clock_net", "clock_gate"]
+           "inputs", "clock", "leaf_clock_net", "clock_gate", "use"]
 
 
 def main():
@@ -65,9 +65,22 @@ def main():
             clock = port
             leaf = layout.nets[net].label
             gate = gates[0] if gates else "none"
+        # A used spare drives a net with loads; the column names the net and
+        # its loads, so that the next change knows what the cell now does
+        drives = []
+        for pin in [] if layout.is_tie(component) else component.master.pins_of("OUTPUT"):
+            net = layout.net_of.get((component.name, pin))
+            if net is None:
+                continue
+            loads = ["%s/%s" % (spare_layout.display(name), other) for name, other in layout.loads(net)]
+            loads += layout.nets[net].ports
+            if loads:
+                drives.append("%s:%s -> %s" % (pin, layout.nets[net].label, " ".join(sorted(loads))))
         rows.append([component.label, component.master.name,
                      "%.3f" % (component.x / layout.units), "%.3f" % (component.y / layout.units),
-                     component.orient, parts[0], parts[1], " ".join(inputs), clock, leaf, gate])
+                     component.orient, parts[0], parts[1], " ".join(inputs), clock, leaf, gate,
+                     "used, drives " + "; ".join(drives) if drives else
+                     "tie" if layout.is_tie(component) else "spare"])
 
     if problems:
         for problem in problems:
@@ -83,7 +96,8 @@ def main():
         out.write("# %s  Spare cells of %s, written by scripts/spare_report.py through %s\n"
                   % (name, os.path.basename(arguments.def_path), arguments.generator))
         out.write("# Location: placement origin (lower left of the placed cell) in um. Inputs: each input pin "
-                  "and the tie cell that drives it. Clock gate: the nearest clock gate upstream of the leaf net.\n")
+                  "and the cell that drives it (a tie while unused). Clock gate: the nearest clock gate upstream "
+                  "of the leaf net. Use: spare, tie, or the nets and loads that a used cell drives.\n")
         writer = csv.writer(out, lineterminator="\n")
         writer.writerow(COLUMNS)
         writer.writerows(rows)
@@ -91,9 +105,10 @@ def main():
     by_clock = {}
     for row in flops:
         by_clock[row[8]] = by_clock.get(row[8], 0) + 1
-    print("spare report: %d cells in %d groups, %d flops (%s), in %s"
+    used = sum(1 for row in rows if row[11].startswith("used"))
+    print("spare report: %d cells in %d groups, %d flops (%s), %d used, in %s"
           % (len(rows), len(groups), len(flops),
-             ", ".join("%s %d" % item for item in sorted(by_clock.items())), arguments.out))
+             ", ".join("%s %d" % item for item in sorted(by_clock.items())), used, arguments.out))
 
 
 if __name__ == "__main__":
