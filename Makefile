@@ -29,6 +29,7 @@ include flow/config.mk
 -include scripts/measure.mk
 -include eco/eco.mk
 -include eco/spare.mk
+-include eco/metal.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -137,8 +138,9 @@ SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio gate-check
 SIGNOFF_FLAGS =
 
 # Each release is signed off before the next, since release 1.1 starts
-# from release 1.0's layout and sign-off's extraction of it, and release
-# 1.2 from release 1.1's layout and sign-off's timing of it.
+# from release 1.0's layout and sign-off's extraction of it, release 1.2
+# from release 1.1's layout and sign-off's timing of it, and release 1.3
+# from release 1.2's layout.
 signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -149,6 +151,9 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	$(MAKE) spare-final spare-equivalence || status=1; \
 	signoff run signoff/$(SPARE_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) spare-checks || status=1; \
+	$(MAKE) metal-final metal-equivalence || status=1; \
+	signoff run signoff/$(METAL_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
 clean:
