@@ -193,3 +193,26 @@ metal-equivalence-bad:
 	    $(METAL_EQUIV_DIR)/bad/$(DESIGN)_flag_moved.v free $(METAL_BUILD)/synth/stages
 
 .PHONY: metal-equivalence-bad
+
+# ----------------------------------------------------------------------------
+# New paths of release 1.3
+# ----------------------------------------------------------------------------
+
+# Routed length and the worst setup and hold slack through each added net,
+# in the functional mode on sign-off's extraction of the final layout
+METAL_PATH_CORNERS = SS TT FF
+METAL_PATH_FILES   = $(foreach corner,$(METAL_PATH_CORNERS),$(METAL_DIR)/paths_$(corner).tsv)
+
+metal-paths: $(METAL_PATH_FILES)
+
+$(METAL_DIR)/paths_%.tsv: $(PAIR_LIBS) FORCE
+	@test -r $(METAL_DIR)/changed_wiring.txt || { echo "metal-paths: run make metal-nets first"; exit 1; }
+	@$(MEASURE_ENV) MEASURE_DEF='$(METAL_FINAL_DEF)' MEASURE_CORNER='$*' MEASURE_OUT='$@' \
+	    MEASURE_SDC='$(FUNC_SDC)' MEASURE_SPEF='$(METAL_SIGNOFF_DIR)/parasitics/$*.spef' \
+	    MEASURE_LIB_FILES='$(strip $(call pair_libs,$(LIB_FILES_$*)))' \
+	    METAL_NETS='$(METAL_DIR)/changed_wiring.txt' \
+	    $(PAIR_RUN) scripts/metal_paths.tcl > $(basename $@).log 2>&1 \
+	    || { tail -20 $(basename $@).log; exit 1; }
+	@tail -1 $(basename $@).log
+
+.PHONY: metal-paths

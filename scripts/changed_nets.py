@@ -11,8 +11,41 @@ import re
 import sys
 
 
+def wire_length(wiring):
+    """Manhattan length of the routed segments, in DEF units"""
+    length = 0
+    previous = None
+    tokens = wiring.replace("(", " ( ").replace(")", " ) ").split()
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "(":
+            x, y = tokens[index + 1], tokens[index + 2]
+            close = tokens.index(")", index)
+            if previous is None:
+                point = (int(x), int(y))
+            else:
+                point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+                length += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
+            index = close + 1
+            continue
+        if token in ("NEW", "ROUTED", "FIXED", "COVER", "NOSHIELD", "RECT", "VIRTUAL"):
+            previous = None
+            if token == "RECT":
+                # A patch is one box of four offsets, not a wire
+                index = tokens.index(")", index) + 1
+                continue
+        index += 1
+    return length
+
+
 def read_nets(path):
     text = open(path).read()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        raise SystemExit(f"{path}: no UNITS DISTANCE MICRONS")
+    read_nets.units = int(units.group(1))
     start = re.search(r"^NETS\s+(\d+)\s*;", text, re.M)
     end = text.find("\nEND NETS", start.end() if start else 0)
     if not start or end < 0:
@@ -55,7 +88,8 @@ def main():
         for label, names in (("added", added), ("removed", removed), ("rewired", rewired),
                              ("reconnected", reconnected), ("unrouted", unrouted)):
             for name in names:
-                handle.write(f"{label}\t{name}\n")
+                wiring = final[name][0] if name in final else ""
+                handle.write(f"{label}\t{name}\t{wire_length(wiring) / read_nets.units:.2f}\n")
     untouched = sorted(set(rewired) - set(reconnected))
     print(f"nets added {len(added)}, removed {len(removed)}, wiring changed {len(rewired)} "
           f"(pins changed {len(reconnected)}, neighbours {len(untouched)}), unrouted {len(unrouted)}")
