@@ -135,9 +135,17 @@ METAL_SPARE_VARS = SPARE_BUILD=$(METAL_BUILD) SPARE_FINAL_DEF=$(METAL_FINAL_DEF)
                    SPARE_FINAL_NETLIST=$(METAL_FINAL_NETLIST) SPARE_SIGNOFF_DIR=$(METAL_SIGNOFF_DIR) \
                    SPARE_COVERAGE_UNUSED=1
 
+# The clock gate check of release 1.3 must also fail with the access term
+# taken off the stager root gates, and with the bridge's iclk copy of the
+# held write flag loaded at every edge but the start of an access
+METAL_GATE_CASES = $(GATE_CASES) \
+                   flag_gate_closed:misses%an%edge%with%a%clear%pending \
+                   bridge_copy_early:copies%a%held%word%outside%the%start
+
 metal-checks: $(METAL_DESIGN_JSON)
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) $(METAL_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory gate-check-bad $(METAL_CHECK_VARS) GATE_CASES='$(METAL_GATE_CASES)' || status=1; \
 	$(MAKE) --no-print-directory spare-coverage $(METAL_SPARE_VARS) || status=1; \
 	$(MAKE) --no-print-directory metal-equivalence-bad || status=1; \
 	exit $$status
@@ -172,11 +180,12 @@ metal-image:
 -include eco/metal_bench.mk
 
 # A spare inverter spliced before an output port of the final netlist, and
-# read bit 4 taking flag 1, must each make the proof against the
-# synthesized netlist find a difference
+# the flags of read bits 4 and 5 swapped, must each make the proof against
+# the synthesized netlist find a difference. Moving one flag alone leaves
+# the other unread, and the proof then ends without an answer.
 METAL_EQUIV_DIR      = $(METAL_BUILD)/equivalence
 METAL_EQUIV_BAD_PORT = out0_valid
-METAL_EQUIV_BAD_PIN  = --instance spare_g040_oai22_0 --pin B2 --net no_credit_1_n
+METAL_EQUIV_BAD_PIN  = --move spare_g040_oai22_0 B2 no_credit_1_n --move spare_g040_nor2_0 B no_credit_0_n
 
 metal-equivalence-bad:
 	@test -r $(METAL_FINAL_NETLIST) || { echo "metal-equivalence-bad: no netlist at $(METAL_FINAL_NETLIST)"; exit 1; }

@@ -1,6 +1,6 @@
-diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
---- a/tb/hvx_gate_check.sv	2026-12-24 22:02:37.000000000 +0000
-+++ b/tb/hvx_gate_check.sv	2026-12-24 22:41:17.779559332 +0000
+diff -ru base/tb/hvx_gate_check.sv new/tb/hvx_gate_check.sv
+--- a/tb/hvx_gate_check.sv
++++ b/tb/hvx_gate_check.sv
 @@ -1,5 +1,5 @@
  // ============================================================================
 -// hvx_gate_check.sv  Clock gate rules checked at every gate cell
@@ -8,7 +8,7 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
  // ============================================================================
  
  package hvx_gate_check_pkg;
-@@ -11,6 +11,13 @@
+@@ -11,6 +11,14 @@
      int unsigned faults;
      int unsigned head_gates;
      int unsigned head_checks;
@@ -19,10 +19,11 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
 +    int unsigned flag_clears_closed [4];
 +    int unsigned bridge_probes;
 +    int unsigned handshakes;
++    int unsigned copies;
  
      function automatic bit contains(string text, string part);
          for (int i = 0; i + part.len() <= text.len(); i++) begin
-@@ -27,6 +34,7 @@
+@@ -27,6 +35,7 @@
  module hvx_gate_probe (
      input wire clock,
      input wire enable,
@@ -30,7 +31,7 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
      input wire gated_clock
  );
  
-@@ -39,7 +47,9 @@
+@@ -39,7 +48,9 @@
      bit          tied_open;
      int          head_of;
      int unsigned head_edges;
@@ -40,7 +41,7 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
  
      // The gates that stand in for ungated port registers keep running
      initial begin
-@@ -55,6 +65,13 @@
+@@ -55,6 +66,13 @@
              end
          end
          head_edges = 0;
@@ -54,7 +55,7 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
      end
  
      // A stager head is written once for each vector that enters it, so its
-@@ -71,9 +88,10 @@
+@@ -71,9 +89,10 @@
      end
  
      // Enable as the cell's latch holds it through the high phase
@@ -66,7 +67,7 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
          end
      end
  
-@@ -87,6 +105,20 @@
+@@ -87,6 +106,20 @@
              if (gated_clock !== 1'b1) begin
                  fault("stops an edge of its root in test mode");
              end
@@ -87,7 +88,7 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
          end else if (hvx_tb.test_mode === 1'b0 && enable_seen !== 1'bx) begin
              if (gated_clock !== enable_seen) begin
                  fault($sformatf("passes %b with its enable at %b in functional mode", gated_clock, enable_seen));
-@@ -112,6 +144,141 @@
+@@ -112,6 +145,173 @@
  
  endmodule
  
@@ -175,7 +176,12 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
 +    input wire [31:0] reg_wdata,
 +    input wire        held_write,
 +    input wire [15:0] held_address,
-+    input wire [31:0] held_write_data
++    input wire [31:0] held_write_data,
++    input wire        iclk,
++    input wire        access_start,
++    input wire        access_write,
++    input wire [15:0] access_address,
++    input wire [31:0] access_write_data
 +);
 +
 +    timeunit      1ns;
@@ -211,6 +217,33 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
 +        end
 +    end
 +
++    // The iclk side copies the held words only at the edge that starts an
++    // access, while the request level holds them stable. A copy at any
++    // other edge can catch a word as the rclk side changes it.
++    always @(posedge iclk) begin
++        logic        start;
++        logic        level;
++        logic [48:0] copy;
++        start = access_start;
++        level = request_level;
++        copy  = {access_write, access_address, access_write_data};
++        #0.001;
++        if (start === 1'b1) begin
++            copies++;
++            if (level !== 1'b1) begin
++                fault("starts an access with the request level at 0");
++            end
++            if ({access_write, access_address, access_write_data} !== {held_write, held_address, held_write_data}) begin
++                fault($sformatf("copies %h at the start of an access, not the held %h",
++                                {access_write, access_address, access_write_data},
++                                {held_write, held_address, held_write_data}));
++            end
++        end else if ({access_write, access_address, access_write_data} !== copy) begin
++            fault($sformatf("copies a held word outside the start of an access, %h to %h",
++                            copy, {access_write, access_address, access_write_data}));
++        end
++    end
++
 +    task automatic check_word(string word, logic [31:0] earlier, logic [31:0] later);
 +        if (later !== earlier) begin
 +            fault($sformatf("held %s changed from %h to %h with the request level at 1", word, earlier, later));
@@ -229,17 +262,17 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
  // Verdict at the end of the run
  module hvx_gate_report;
  
-@@ -126,6 +293,9 @@
+@@ -126,6 +326,9 @@
          string reason;
          totals = $sformatf("%0d gates (%0d port gates), %0d edges while idle, %0d in test mode, %0d stager heads counted, %0d faults",
                             gates, port_gates, resting_edges, test_edges, head_checks, faults);
-+        totals = $sformatf("%s, %0d flag gates passed %0d edges by their test input, %0d flag edges due, %0d and %0d flag clears at stagers 1 and 2 with the root enable at 0, %0d register handshakes held",
++        totals = $sformatf("%s, %0d flag gates passed %0d edges by their test input, %0d flag edges due, %0d and %0d flag clears at stagers 1 and 2 with the root enable at 0, %0d register handshakes held, %0d held copies taken",
 +                           totals, flag_gates, access_edges, flag_edges, flag_clears_closed[1], flag_clears_closed[2],
-+                           handshakes);
++                           handshakes, copies);
          reason = "";
          if (gates == 0) begin
              reason = "no clock gate cell to watch";
-@@ -137,6 +307,13 @@
+@@ -137,6 +340,13 @@
              reason = "no edge in test mode seen";
          end else if ($test$plusargs("gate_check_heads") && (head_gates != 4 || head_checks != 4)) begin
              reason = $sformatf("%0d stager head gates found by name and %0d counted, expected 4", head_gates, head_checks);
@@ -248,12 +281,12 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
 +                               flag_probes, flag_gates, bridge_probes);
 +        end else if (flag_clears_closed[1] == 0 || flag_clears_closed[2] == 0) begin
 +            reason = "no flag clear of stager 1 or 2 seen with its root gate enable at 0";
-+        end else if (handshakes == 0) begin
-+            reason = "no register handshake seen";
++        end else if (handshakes == 0 || copies == 0) begin
++            reason = "no register handshake or held copy seen";
          end else if (faults > 0) begin
              reason = "faults found";
          end
-@@ -155,7 +332,31 @@
+@@ -155,7 +365,36 @@
  bind ICGx1_ASAP7_75t_R hvx_gate_probe u_gate_probe (
      .clock       (CLK),
      .enable      (ENA),
@@ -274,20 +307,25 @@ diff -ru a/tb/hvx_gate_check.sv b/tb/hvx_gate_check.sv
 +);
 +
 +bind hvx_reg_bridge hvx_bridge_hold_probe u_hold_probe (
-+    .rclk            (rclk),
-+    .request_level   (request_level),
-+    .reg_write       (reg_write),
-+    .reg_addr        (reg_addr),
-+    .reg_wdata       (reg_wdata),
-+    .held_write      (held_write),
-+    .held_address    (held_address),
-+    .held_write_data (held_write_data)
++    .rclk              (rclk),
++    .request_level     (request_level),
++    .reg_write         (reg_write),
++    .reg_addr          (reg_addr),
++    .reg_wdata         (reg_wdata),
++    .held_write        (held_write),
++    .held_address      (held_address),
++    .held_write_data   (held_write_data),
++    .iclk              (iclk),
++    .access_start      (access_start),
++    .access_write      (access_write),
++    .access_address    (access_address),
++    .access_write_data (access_write_data)
 +);
 +
  bind hvx_tb hvx_gate_report u_gate_report ();
-diff -ru a/tb/hvx_tb.sv b/tb/hvx_tb.sv
---- a/tb/hvx_tb.sv	2026-12-24 22:41:10.627024516 +0000
-+++ b/tb/hvx_tb.sv	2026-12-24 22:41:17.979998100 +0000
+diff -ru base/tb/hvx_tb.sv new/tb/hvx_tb.sv
+--- a/tb/hvx_tb.sv
++++ b/tb/hvx_tb.sv
 @@ -3478,6 +3478,138 @@
          check_at_rest();
      endtask

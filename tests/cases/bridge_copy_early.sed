@@ -1,0 +1,1 @@
+s/^        if (access_start) begin$/        if (!access_start) begin/

@@ -1,0 +1,1 @@
+s/\.test_enable (test_enable | flag_open)/.test_enable (test_enable)/
