@@ -18,7 +18,14 @@ R11 come from a second reading of the plan. Finding R12 comes from the global
 route of the first floorplan, and its fix changes the floorplan of the plan.
 Findings R13 to R20 come from a review of release 1.1, the clear-on-read
 counters, worked through the requirements, the specification and the change
-before its RTL patch was written.
+before its RTL patch was written. Findings R21 to R32 come from a review of
+release 1.3, the credit-violation flags, worked through the requirements,
+the specification, the RTL patch and the spare cell mapping before the
+first sign-off run of the final mapping. That review found the flag
+clocks, the meetings of set, clear and drop, each reset alone, a
+test-mode capture, the read path's function and every tapped net as the
+specification gives them, and a truth-table check of each gate network of
+the mapping against the RTL found no mismatch.
 Section numbers refer to the Siquijor-HVX Specification, which now holds
 every fix.
 
@@ -240,3 +247,90 @@ The findings are listed below.
      - The table names irst_n, the range 0x0030 to 0x003F with all 16 bits
        decoded, and one table in the interface.
      - None needed.
+   * - R21
+     - The root gates of stagers 1 and 2 now open for a register access
+       through their test input. The clock gate check compared each gated
+       clock with the enable pin alone and failed on the release 1.3 RTL
+       with 444 faults, and no check required the flags' own clocks to run
+       at a set, clear or reset.
+     - fault
+     - The check follows enable OR test input at those two gates, and a
+       probe on each stager requires the flag's clock at every edge with a
+       set, clear or reset pending (section 14.4).
+     - ``make metal-checks`` gate check (passes), and fails with the
+       access term removed from the gate's test input.
+   * - R22
+     - The reason for taking the access term through the test input had no
+       figure, and the new path to stager 2's root gate, clocked at the
+       earliest point of the tree, had no timing.
+     - medium
+     - Section 14.2 gives the figures of the trials, and the term is taken
+       from the pending flop without the reset's buffer tree.
+     - Sign-off slack of release 1.3, run @RUN@ (passes).
+   * - R23
+     - Several new nets of 48 to 80 um carry no buffer, among them the
+       stagers' unpaid-arrival taps on the credit count path.
+     - medium
+     - Routed length and slack of each new path are given in section 14.5.
+     - Sign-off slack and electrical checks, run @RUN@ (pass).
+   * - R24
+     - Read data bits 4 to 7 gain two gates in series ahead of the
+       bridge's capture.
+     - low
+     - Slack given in section 14.5.
+     - Sign-off slack, run @RUN@ (passes).
+   * - R25
+     - The new short paths into the flags have no hold figure, and a metal
+       change cannot add a hold cell.
+     - low
+     - Hold of the new paths given in section 14.5.
+     - Sign-off hold at SS, TT and FF, run @RUN@ (passes).
+   * - R26
+     - The specification and the sign-off configuration gave counts of
+       cells, pins and nets that the mapping no longer had.
+     - low
+     - Counts taken from the patch stage's report and ``make metal-nets``.
+     - Frozen check, run @RUN@ (passes).
+   * - R27
+     - Section 14.3 said that each tapped net gains one to three loads,
+       while the ``OVERFLOW`` decode gains four.
+     - low
+     - Corrected to one to four.
+     - None needed.
+   * - R28
+     - Section 2.3 said that ``OVERFLOW`` keeps its flags in a capture,
+       which neither field does.
+     - low
+     - Each flag takes its next value from the scanned state.
+     - Testbench run egress_reset checks the registers after its captures
+       (passes).
+   * - R29
+     - Every dropped vector arrives without a credit, so ``dropped[s]``
+       always comes with ``no_credit[s]``, which the documents gave as a
+       special case.
+     - low
+     - Interface, section 6.5, and Integration Notes, section 11.1.
+     - Testbench runs limits and registers, drop-and-violation case
+       (pass).
+   * - R30
+     - Section 8 of the interface lacked three meetings: violations of
+       several sources in one cycle, a read in the cycle of a set, and a
+       clear performed twice.
+     - medium
+     - Rows added.
+     - Testbench runs limits and registers, set-cycle case (pass). The
+       clear performed twice is a rule for software.
+   * - R31
+     - Section 14.2 left out ``erst_n`` among the cycles that open the
+       root gate, section 7 called every flop a scan flop, and the
+       integration notes did not mention release 1.3.
+     - low
+     - Corrected, and Integration Notes, section 11, added.
+     - None needed.
+   * - R32
+     - The equivalence proof is the only gate-level check of the flag
+       mapping, and no planted fault showed that it sees a flag.
+     - medium
+     - A netlist with read bit 4 moved to flag 1 must fail the proof.
+     - ``make metal-equivalence-bad`` (fails as planted), and sign-off's
+       gate-level simulation of the bench on the final netlist, run @RUN@.

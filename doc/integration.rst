@@ -557,6 +557,8 @@ Column              Contents
 ``clock``           clock of a spare flip-flop, traced in the functional mode
 ``leaf_clock_net``  net on the spare flip-flop's clock pin
 ``clock_gate``      nearest clock gate upstream of that net, or ``none``
+``use``             ``spare``, ``tie``, or for a cell taken into use from release
+                    1.3 on, the net that each output drives and its loads
 ==================  ============================================================
 
 10.5 Coverage
@@ -591,3 +593,42 @@ Spare flop on a leaf net of its clock             every flop  29 flops, as sign-
 
 The spare cells raise the core utilization from 59.83% to 60.74%
 (standard cells and macros over the core).
+
+
+11 Release 1.3
+==============
+
+Release 1.3 adds the credit-violation flags ``no_credit`` in bits [7:4] of
+``OVERFLOW`` (Siquijor-HVX Interface, section 6.5). The change is made in
+the metal and via layers of release 1.2's layout with 35 of its spare
+cells, so the base layers, the ports, the pins, the clock tree and the
+scan chains are those of release 1.2 (Siquijor-HVX Specification, section
+14).
+
+11.1 Software
+-------------
+
+Bit 4+s reads 1 once pipe s has sent a vector while it held no credit,
+since the bit was last cleared or since ``irst_n``. The block still takes
+such a vector and counts it as held, and delivers it unless the stager was
+full. A pipe that keeps the credit rule never sets its bit, and a stager
+never fills while its pipe keeps the rule, so a set ``dropped[s]`` always
+comes with a set ``no_credit[s]``. A set ``no_credit[s]`` alone means that
+the pipe broke the rule and the stager absorbed it. Software clears both
+fields by writing back the value it read, as for ``dropped``.
+
+Releases 1.0 to 1.2 read bits [7:4] as 0 and ignore writes to them. Two
+habits of release 1.2 software change meaning in release 1.3:
+
+- A test of ``OVERFLOW`` against zero for drops must mask bits [3:0], or a
+  credit violation without a drop is taken for a drop.
+- A write of all ones to clear the drop flags now clears the
+  ``no_credit`` flags as well, so a violation between the read and that
+  write is not seen.
+
+No register names the release. Where the chip gives no other
+identification, release 1.3 is told apart only by a ``no_credit`` bit read
+as 1 after a pipe has sent without a credit.
+
+After a test-mode capture or shift the ``no_credit`` flags hold arbitrary
+values until ``irst_n``, as they are not in the scan chains.

@@ -173,6 +173,20 @@ held. If the stager has room it is accepted and delivered. A pipe that
 breaks the credit rule therefore cannot stall its link for good, and it gets
 credits again once H falls below the limit.
 
+The stager counts the pipe's credits as H does. A credit is counted from the
+cycle in which ``in<s>_credit`` shows it, and a vector from the cycle in
+which it leaves the input register, which is the cycle after the pipe sent
+it. A vector therefore takes no credit when, in the cycle in which it leaves
+the input register, every credit shown so far, that cycle's included, has
+been taken by earlier vectors. A vector sent one cycle before a credit
+appears takes that credit, and the pipe's next vector may then be the one
+that finds none.
+
+From release 1.3 on, a vector that takes no credit sets ``OVERFLOW[4+s]``
+(``no_credit``, section 6.5), whether the stager accepts or drops it. A pipe
+that obeys its credits never sets it. In releases 1.0 to 1.2 such a vector
+leaves no trace in any register.
+
 
 4 Egress link
 =============
@@ -260,7 +274,7 @@ Address              Name                      Access  Contents
 0x0000 + s           ``ING_LIMIT[s]``          RW      ingress credit limit of source s
 0x0010 + 4 x s + d   ``DEST_LIMIT[s][d]``      RW      destination credit limit from s to d
 0x0020               ``GATE_ENABLE``           RW      clock gate enables by group
-0x0021               ``OVERFLOW``              RW1C    sticky drop flags by source
+0x0021               ``OVERFLOW``              RW1C    sticky drop and credit flags by source
 0x0030 + 4 x s + d   ``COUNT[s][d]``           RW, RC  vectors granted from s to d
 ===================  ========================  ======  ==========================================
 
@@ -334,9 +348,28 @@ Bits   Field           Access  Reset  Description
 =====  ==============  ======  =====  ==================================================
 [3:0]  ``dropped``     RW1C    0      bit s is set when a vector from s is dropped at a
                                       full stager, and cleared by writing 1 to it
+[7:4]  ``no_credit``   RW1C    0      from release 1.3: bit 4+s is set when a vector
+                                      from s takes no credit (section 3), and cleared
+                                      by writing 1 to it. Reads 0 in releases 1.0 to 1.2
 =====  ==============  ======  =====  ==================================================
 
-Writing 0 to a bit leaves it unchanged.
+Writing 0 to a bit leaves it unchanged. Both fields are reset by ``irst_n``
+alone; ``erst_n`` and ``rrst_n`` leave them as they are. A bit set in a
+cycle reads 1 from the next cycle on: a vector that leaves the input
+register in cycle k (the cycle after ``in<s>_valid`` is sampled) makes
+``no_credit[s]`` read 1 for an access performed in cycle k+1 or later. A
+clear and a set of the same bit in one cycle leave the bit set, for either
+field. A stager never fills while its pipe keeps the credit rule, because
+``ING_LIMIT[s]`` cannot exceed the stager's depth, so every dropped vector
+is also one without a credit and sets both ``dropped[s]`` and
+``no_credit[s]``. ``no_credit[s]`` alone shows violations that the stager
+absorbed. A write of 1 to bit n
+clears bit n, and bits written with 0 are unchanged. Bits [31:8] are
+ignored and read 0.
+
+A test-mode capture or shift clocks the ``no_credit`` flags, which are not
+in the scan chains, from the scanned state of the stagers and the register
+bridge. After test mode they hold arbitrary values until ``irst_n``.
 
 6.6 COUNT
 ---------
@@ -577,7 +610,20 @@ the FIFO full                                  head is granted in that cycle, an
                                                credit state nor ``COUNT`` changes
 An ``OVERFLOW`` clear and a drop of the same   the bit stays set
 source in the same cycle
+An ``OVERFLOW`` clear of ``no_credit[s]`` in   the bit stays set (release 1.3 on). A clear in
+the cycle in which a vector of s without a     the next cycle clears it
+credit leaves the input register
+A drop and a vector without a credit of the    both ``dropped[s]`` and ``no_credit[s]`` are set
+same source, in one cycle (the same vector)    (release 1.3 on)
 Drops of several sources in one cycle          each of their bits is set
+Vectors without a credit from several sources  each of their ``no_credit`` bits is set (release
+in one cycle                                   1.3 on)
+A read of ``OVERFLOW`` performed in the cycle  the read returns ``no_credit[s]`` as it was before
+in which a vector of s without a credit        that cycle. An access performed in the next cycle
+leaves the input register                      or later reads the bit set
+A clear of ``OVERFLOW`` performed twice, by    a bit set between the two performances is cleared
+an access held across ``rrst_n`` (section      by the second one, so that drop or violation is
+7.3) or caught by a capture (section 2.5)      not seen
 Two register accesses                          they cannot meet, because accesses run one at a time
 A ``GATE_ENABLE`` write and traffic            no functional effect in any cycle
 Vectors of different sources to one            their order is free

@@ -118,8 +118,10 @@ Each FIFO entry takes its stager's input register, which takes the vector
 and destination at the pins, and each stager head takes the front of its
 FIFO. Each limit register and ``GATE_ENABLE`` take their field of the write
 data presented with the last register access, whether or not it lies in the
-legal range. Each counter advances by one, and ``OVERFLOW`` keeps its flags.
-Section 12.2 gives the counters' capture in release 1.1. ``test_mode``
+legal range. Each counter advances by one, and each ``OVERFLOW`` flag
+takes its next value from the scanned state of its stager and of the
+bridge. Section 12.2 gives the counters' capture in release 1.1, and
+section 14.2 that of the ``no_credit`` flags of release 1.3. ``test_mode``
 changes only while ``iclk``, ``eclk``, ``rclk`` and ``tclk`` are low.
 Capture is not timed (Siquijor-HVX Integration Notes, section 6).
 
@@ -505,7 +507,9 @@ sign-off and of the ratio".
 ======
 
 Every flop except the first stage of each synchronizer is an ``SDFH`` scan
-flop. The flops are stitched into 16 chains of equal length, within 5%, after
+flop. The spare flops of release 1.2 (section 13), four of which hold the
+``no_credit`` flags from release 1.3 on, are plain flops outside the
+chains. The flops are stitched into 16 chains of equal length, within 5%, after
 the first global placement. A chain stays in one clock domain where it can,
 and a lockup latch (``DLLx1``) is placed where it crosses. Within a domain
 the flops are ordered by gating branch and then by location, which keeps most
@@ -1529,3 +1533,300 @@ utilization counts taps with the standard cells and macros. The spare
 flops add 6 uW of clock power on sign-off's workload. In the runs of the
 power ratio the idle power rises by 6 uW and the full-load power by 38 uW,
 so the ratio stays at 9.8%.
+
+
+14 Release 1.3
+==============
+
+Release 1.3 adds the credit-violation flags ``no_credit`` in ``OVERFLOW``
+bits [7:4] (Siquijor-HVX Interface, sections 3 and 6.5). The change is made
+in the metal and via layers of release 1.2's final layout, with spare cells
+of release 1.2 alone. No cell is added, removed, moved or resized, and fill
+and decap stay as they are.
+
+14.1 Function
+-------------
+
+Stager s sets its flag in the cycle in which it counts a vector that took
+no credit, the term that section 5.1 counts as held (``unpaid_arrival``).
+The flag is cleared by a write of 1 to bit 4+s of ``OVERFLOW`` and reset by
+the ``iclk`` reset alone. Its next value is given below, with the set
+winning over a clear of the same cycle, as for ``dropped``.
+
+==========================================================  ==================
+Condition at the ``iclk`` edge                              Next value
+==========================================================  ==================
+``iclk`` reset active                                       0
+a vector without a credit leaves the input register          1
+a write to ``OVERFLOW`` with bit 4+s at 1                   0
+otherwise                                                   unchanged
+==========================================================  ==================
+
+A vector that takes no credit at a full stager is also dropped, so both
+flags of the source are set. Each flag is read in bits [7:4] of
+``OVERFLOW`` beside the drop flags, through the bridge's read-data register
+as before.
+
+14.2 Clocks of the flags
+------------------------
+
+A flag held by a flop on a gated leaf is lost if a set, a clear or a reset
+falls in a cycle in which that gate is closed. The ``OVERFLOW`` gate of the
+drop flags is of no use, since its enable does not see an arrival without a
+drop, and no spare flop sits behind it. The spare flops of ``iclk`` near the
+stagers and the bridge offer two kinds of leaf (section 13.3), as given
+below. The free-running leaves of flags 0 and 3 also clock the bridge, so
+those flops stand between it and their stagers.
+
+=========  ============================================  ============================================
+Flag       Leaf                                          Clock runs
+=========  ============================================  ============================================
+0 and 3    free-running leaf of ``iclk``                 in every cycle
+1 and 2    leaf of the stager's root gate                in reset, with an arrival or a held vector,
+                                                         with the gate enable bit at 0, and from
+                                                         release 1.3 in every register access cycle
+=========  ============================================  ============================================
+
+A set needs an arrival and a reset needs the reset, and both already open
+the root gate, which also opens during ``erst_n``. A clear needs a write to
+``OVERFLOW``, so the root gates of stagers 1 and 2 also open in every cycle
+in which the bridge has a register access pending (``access_pending``,
+which is ``access_valid`` without its reset term). The write decode arrives
+too late for a root gate, whose clock is taken close to the root, so the
+term is the bridge's pending flag itself. Its reset term is left out
+because the reset opens the gate anyway, and it would bring the reset's
+buffer tree into the path, which missed setup at stager 2's gate by 25 ps.
+The term enters through the gate's test input, which carries only
+``test_mode``, so that the enable's own cone keeps its gates and timing.
+An OR on the enable pin would add a gate to that cone in every cycle, and a
+trial of it missed setup at stager 2's gate as well (record "Release 1.3
+Metal ECO on Release 1.2"). The two stagers' clocks then run one more cycle
+for each register access, which adds no measurable power, and they still
+close in every idle cycle.
+
+In shift and capture every gate is held open and ``tclk`` reaches the flags
+through the root muxes. They are not in the scan chains, so a capture or a
+shift gives them their functional next value from the scanned state of the
+stagers and the bridge, and after test mode they hold arbitrary values
+until ``irst_n``. A capture into the bridge's read-data register observes
+them, and nothing else does.
+
+14.3 Mapping on the spare cells
+-------------------------------
+
+Each flag is a ``DFFHQNx1`` spare flop, which holds the flag inverted on
+QN and has no reset pin, with four gates of its own group ahead of D. The
+flops and groups are given below.
+
+=====  =====================  ===================================================  ==============
+Flag   Spare flop             Leaf clock net                                       Group
+=====  =====================  ===================================================  ==============
+0      ``spare_g046_flop_0``  ``clknet_leaf_17__2785_`` (free-running)             ``spare_g046``
+1      ``spare_g082_flop_0``  ``clknet_leaf_33_g_stager_1__u_stager__1930_``       ``spare_g082``
+2      ``spare_g055_flop_1``  ``clknet_leaf_32_g_stager_2__u_stager__1930_``       ``spare_g055``
+3      ``spare_g002_flop_0``  ``clknet_leaf_18__2785_`` (free-running)             ``spare_g002``
+=====  =====================  ===================================================  ==============
+
+The gates of each flag are given below, with ``ow`` a write to ``OVERFLOW``
+and ``wd`` the bridge's write data.
+
+=========  ============================================  ==============================
+Gate       Function                                      Result
+=========  ============================================  ==============================
+``NOR2``   ~ow, ~wd[4+s]                                 clear
+``NOR2``   ~flag, clear                                  hold = flag & ~clear
+``AOI22``  hold & 1, unpaid & 1                          ~(hold | unpaid)
+``OAI22``  ~reset, ~(hold | unpaid), B terms tied high   D = reset_n & (hold | unpaid)
+=========  ============================================  ==============================
+
+The read data of bit 4+s gets ``select & flag`` ORed in ahead of the
+bridge's capture gate, where ``select`` is the ``OVERFLOW`` address. Bits 4
+and 6 use an inverter and an ``OAI22`` (``~(~data & (~select | ~flag))``),
+bits 5 and 7 a ``NOR2`` and an ``AO22`` (``data | (~select NOR ~flag)``),
+so that two bits fit the gates of one group: ``spare_g040`` for bits 4 and
+5, ``spare_g031`` for bits 6 and 7. Each root gate of stagers 1 and 2 takes
+``SE = NAND2(~test_mode, ~access_pending)`` from an inverter and a ``NAND2``
+of ``spare_g082`` and ``spare_g033``. Three spare buffers drive the long
+new nets: ``spare_g040_buf_0`` and ``spare_g031_buf_0`` carry ``~ow`` to the
+western and eastern flag groups, and ``spare_g041_buf_0`` carries
+``~access_pending`` to both root gates. The change uses 35 spare cells in 8
+groups, and the tie cells of those groups hold the unused inputs.
+
+The existing nets that the change taps are given below. Each gains one to
+four loads and keeps its driver, function and every other load, so no
+existing register or port changes its function. Only the bridge's read
+data capture and the two root gates lose a pin from their old net.
+
+==========================================  ==========================  ==========================================
+Net                                         Function                    Taken by
+==========================================  ==========================  ==========================================
+``u_regs._0181_``                           ~ow                         two buffers
+``_0612_`` to ``_0615_``                    ~wd[4] to ~wd[7] (flop QN)  clear ``NOR2`` of flags 0 to 3
+``g_stager[s].u_stager._3276_``             unpaid arrival of stager s  ``AOI22`` of flag s
+``net2560``, ``net7482``,                   ~reset_n of ``iclk``        ``OAI22`` of each flag
+``g_stager[1].u_stager._2053_``
+``_3494_``                                  ~select                     read gates
+``u_reg_bridge._0359_``, ``._0380_``,       read data bits 4 to 7       read gates, which take the capture pins
+``._0398_``, ``._0416_``
+``_1993_``                                   ~access_pending (flop QN)   one buffer
+``net1055``                                 ``test_mode``               inverters at the two root gates
+==========================================  ==========================  ==========================================
+
+Each tapped net was identified by simulating the release 1.2 netlist on
+random values at its ports and register outputs against the function above,
+and the equivalence checks of the result against the release 1.3 RTL prove
+the whole mapping. The release 1.3 RTL mirrors the mapping: stagers 1 and 2
+clock their flags from the root gate (``NO_CREDIT_GATED``) and add the
+bridge's ``access_pending``, now a port of the bridge, to the gate's test
+input.
+
+14.4 Test
+---------
+
+The four flag flops stay out of the 16 scan chains, as every spare flop
+does, so the chains keep their flops and lengths. A tester therefore cannot
+load or read a flag, and the flags' D logic is observed only through the
+read-data capture. Stuck-at faults on the four flag flops and on the
+gates ahead of their D pins are not tested by scan, and are left to the
+functional test of the register after ``irst_n``.
+
+From release 1.3 the runs ``limits`` and ``registers`` end with the cases
+below, and ``workload`` checks after its drain that no flag was set by
+pipes that keep the credit rule. The reference model carries the field.
+An access is placed in a known ``iclk`` cycle by first finding the cycle
+of an ``ING_LIMIT`` write from the credit it returns, and a vector in a
+known cycle by the testbench's credit ledger.
+
+=========================  ===========================================  ==============================================
+Case                       Stimulus                                     Checked
+=========================  ===========================================  ==============================================
+Obeying pipes              limits 1 to 3, each credit spent in the      ``OVERFLOW`` reads 0 after the drain
+                           cycle that shows it, random ready
+Own bit                    one pipe sends a cycle ahead of its only     exactly the first pipe's bit is set
+                           credit, another in the cycle of it
+Set cycle                  violations in the cycle of a read and in     the read shows only the earlier ones, and the
+                           the cycle before                             next read all
+Set and clear in a cycle   a clear of every bit performed in the        only the bits set in the clear's cycle stay
+                           cycle of two violations and after two more
+Drop and violation         pipes without credit into a full stager      ``dropped[s]`` and ``no_credit[s]`` both set
+Write of 0                 ``OVERFLOW`` written with [7:4] at 0         ``no_credit`` unchanged
+Clear by 1                 one bit written at a time, also with every   only that bit clears, and a new violation sets
+                           gate closed                                  it again
+``erst_n``, ``rrst_n``     each alone, then a read at once after it     the flags are kept
+``irst_n``                 flags set, then the reset, then a read       every flag reads 0
+Violation during           one pipe without credits during a long       the read during the reset shows exactly its bit
+``erst_n``                 ``erst_n``
+=========================  ===========================================  ==============================================
+
+The run ``egress_reset`` also captures with vectors moving through the
+``eclk`` domain. Sixteen vectors a source wait behind stalled outputs, and
+two captures of six to ten ``tclk`` edges follow. The outputs and
+``in_credit`` may change only just after a rising ``tclk`` edge, the first
+edge must issue the model's next vector at each ready output, and every
+output must change in the capture. Later vectors of a capture are checked
+for their timing only, because a capture rewrites the prefetch, skid and
+port words. Both functional resets then end the capture, and traffic is
+delivered and checked. The inverted test clock at the ``eclk`` root mux
+(seed 2, mutant 7) fails this case at the first falling edge.
+
+The clock gate check of release 1.3 takes the test input of the root gates
+of stagers 1 and 2 into their rule, so that their clock must follow enable
+OR test input in functional mode, while every other gate still follows its
+enable alone. A probe on each stager requires the flag's own clock to rise
+at every ``iclk`` edge with a set, a clear or a reset of the flag pending,
+and at least one clear at stagers 1 and 2 with the root enable at 0, which
+the idle run makes by writing ``OVERFLOW``. A probe on the register bridge
+requires each held word to stay stable at every ``rclk`` edge while the
+request level is 1, and to equal the request taken at the edge where the
+level rises. The check runs on the RTL, since the probes bind to the
+stager and bridge modules.
+
+14.5 Build
+----------
+
+Release 1.3 is built by ``make metal-final`` in ``build/hvx-metal``, on
+release 1.2's final layout taken as it stands, with eight threads. The
+sources are release 1.1's patched sources with the patches of
+``eco/metal`` applied in name order. The patch stage takes these steps.
+
+1. Every placed cell is locked, and its master, place and orientation are
+   kept for comparison.
+2. The pins that ``eco/metal/edit.tcl`` lists are moved to their nets, and
+   the new nets are created. A released cell's output never moves, and
+   each touched net must keep one driver and a load.
+3. The wiring of every touched net is removed and the touched nets are
+   routed again, incrementally, with every other net left in place.
+4. The stage fails if any cell was added, removed, moved or resized. The
+   views are then written as for the release, and fill places nothing,
+   since every row is full.
+
+Sign-off judges release 1.3 under its own configuration with the locked
+limits unchanged. Its design is the release 1.3 sources, so that the
+equivalence checks prove the final netlist against release 1.3's RTL and
+its synthesized netlist. It keeps the base layers, the ports, the pin
+shapes and order, the outline and the clock tree of release 1.2, allows
+no cell to be added, removed, moved or resized, and bounds the nets
+rerouted at 77. The bound is the 70 nets that ``make metal-nets`` measured
+on the patched layout ahead of the first sign-off run of the final
+mapping, with 10%.
+
+14.6 Results
+------------
+
+The figures below come from sign-off's extraction of the final layout and
+the project's checks of it (record "Release 1.3 Metal ECO on Release 1.2").
+``make metal-paths`` times each added and reconnected net, and the worst
+new paths are given first.
+
+=======================================  ===========================  ============================
+Figure                                   Release 1.3                  Release 1.2
+=======================================  ===========================  ============================
+Worst new path, setup at SS              +43.5 ps (flag 1 D, through  -
+                                         the western ``~ow`` buffer)
+Worst new path, hold at FF               +34.9 ps (flag 2 D)          -
+Setup, func SS / TT / FF                 +40.7 / +191.2 / +256.7 ps   +40.8 / +191.3 / +256.7 ps
+Setup, shift SS                          +826.4 ps                    +826.4 ps
+Hold, func SS / TT / FF                  +22.5 / +15.0 / +6.7 ps      +22.5 / +15.0 / +6.9 ps
+Hold, shift SS / TT / FF                 +6.7 / +7.8 / +6.7 ps        +6.4 / +7.6 / +6.9 ps
+Skew ``iclk``, ``eclk`` (func SS)        31.9, 49.8 ps                31.9, 49.8 ps
+Insertion ``iclk``, ``eclk`` (TT)        348.9, 348.7 ps              348.8, 348.7 ps
+Port registers                           20.3 ps                      20.3 ps
+Hold cells                               5.11% of 7,494.1 um2         5.11% of 7,494.1 um2
+IR drop (estimate), SLVT                 1.45%, 0%                    1.46%, 0%
+Idle over full-load power                9.8% (1.849 over 18.807 mW)  9.8% (1.849 over 18.804 mW)
+Cells added, removed, moved, resized     0, 0, 0, 0                   -
+Nets rerouted                            70 (bound 77)                -
+=======================================  ===========================  ============================
+
+The 16 scan chains keep their 11,977 flops and pass the shift simulation,
+the four-state check finds no unknown output, and the clock gate check
+passes with the two flag gates and the bridge probe. Sign-off's mutant
+check caught 28 of 30 and 19 of 20 on control at its default draw.
+
+14.7 Spare reach after the change
+---------------------------------
+
+The reach rules of section 13.4 belong to release 1.2's plan. On release
+1.3 the spare coverage check counts only the spares left unused: each
+used spare becomes a function cell, and a group with a used cell no longer
+counts as whole. The change used 35 of 1,459 spare cells, in 8 of 110
+groups, and 4 of 29 spare flops, all of ``iclk``.
+
+=======================================  ==========  ==============================================
+Reach                                    Release     Release 1.3, unused spares only
+                                         1.2
+=======================================  ==========  ==============================================
+Function cell to a whole group           19.95 um    26.24 um, 100 of 38,428 cells beyond 20 um
+``iclk`` flop to a spare flop            29.78 um    45.36 um, 853 of 9,450 flops beyond 30 um
+``eclk`` flop to a spare flop            28.59 um    28.59 um
+Bridge ``rclk`` flop to a spare flop     29.62 um    29.62 um
+=======================================  ==========  ==============================================
+
+The reach of ``eclk`` and ``rclk`` is kept. Gate reach is lost around the
+register bridge and the ports beside it, whose nearest groups
+(``spare_g031``, ``spare_g040``, ``spare_g041``) now hold the read and
+access terms, and the worst cell lies 26.24 um from ``spare_g003``.
+``iclk`` flop reach is lost in the bridge and the west stagers, whose
+nearest free-running spare flops now hold flags 0 and 3, and the bridge's
+``access_address`` flops lie up to 44.7 um from an unused ``iclk`` spare
+flop.
