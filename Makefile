@@ -129,6 +129,9 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j 8 --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) floorplan-check-bad floorplan-check-overfull handoff-check-bad gate-check gate-check-bad
+	$(MAKE) metal-source
+	signoff run signoff/$(METAL_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-metal
+	$(MAKE) metal-bench-on-release
 
 # The project's own checks of what sign-off does not measure. They run after
 # sign-off, which leaves the parasitics that the clock measurements read.
