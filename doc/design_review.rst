@@ -266,31 +266,31 @@ The findings are listed below.
      - medium
      - Section 14.2 gives the figures of the trials, and the term is taken
        from the pending flop without the reset's buffer tree.
-     - Sign-off slack of release 1.3, the release 1.3 run named in the README (passes).
+     - Sign-off slack of release 1.3, run signoff-16b0337 (passes).
    * - R23
      - Several new nets of 48 to 80 um carry no buffer, among them the
        stagers' unpaid-arrival taps on the credit count path.
      - medium
      - Routed length and slack of each new path are given in section 14.5.
-     - Sign-off slack and electrical checks, the release 1.3 run named in the README (pass).
+     - Sign-off slack and electrical checks, run signoff-16b0337 (pass).
    * - R24
      - Read data bits 4 to 7 gain two gates in series ahead of the
        bridge's capture.
      - low
      - Slack given in section 14.5.
-     - Sign-off slack, the release 1.3 run named in the README (passes).
+     - Sign-off slack, run signoff-16b0337 (passes).
    * - R25
      - The new short paths into the flags have no hold figure, and a metal
        change cannot add a hold cell.
      - low
      - Hold of the new paths given in section 14.5.
-     - Sign-off hold at SS, TT and FF, the release 1.3 run named in the README (passes).
+     - Sign-off hold at SS, TT and FF, run signoff-16b0337 (passes).
    * - R26
      - The specification and the sign-off configuration gave counts of
        cells, pins and nets that the mapping no longer had.
      - low
      - Counts taken from the patch stage's report and ``make metal-nets``.
-     - Frozen check, the release 1.3 run named in the README (passes).
+     - Frozen check, run signoff-16b0337 (passes).
    * - R27
      - Section 14.3 said that each tapped net gains one to three loads,
        while the ``OVERFLOW`` decode gains four.
@@ -333,4 +333,4 @@ The findings are listed below.
      - medium
      - A netlist with read bit 4 moved to flag 1 must fail the proof.
      - ``make metal-equivalence-bad`` (fails as planted), and sign-off's
-       gate-level simulation of the bench on the final netlist, the release 1.3 run named in the README.
+       gate-level simulation of the bench on the final netlist, run signoff-16b0337.

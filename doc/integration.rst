@@ -632,3 +632,15 @@ as 1 after a pipe has sent without a credit.
 
 After a test-mode capture or shift the ``no_credit`` flags hold arbitrary
 values until ``irst_n``, as they are not in the scan chains.
+
+11.2 Spare cells left
+---------------------
+
+``make metal-handoff`` writes release 1.3's views and ``hvx_spares.csv``,
+whose ``use`` column names the net and loads that each used spare now
+drives. Of the 1,459 spare cells, 35 in 8 groups are used, 4 of them
+flip-flops of ``iclk``, and 25 spare flip-flops remain (14 ``iclk``, 9
+``eclk``, 2 ``rclk``). A later change near the register bridge finds its
+nearest whole group up to 26.24 um away, and an ``iclk`` flop there its
+nearest unused spare flop up to 45.4 um away (Siquijor-HVX Specification,
+section 14.7).

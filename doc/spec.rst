@@ -1672,10 +1672,9 @@ Net                                         Function                    Taken by
 ``net1055``                                 ``test_mode``               inverters at the two root gates
 ==========================================  ==========================  ==========================================
 
-Each tapped net was identified by simulating the release 1.2 netlist on
-random values at its ports and register outputs against the function above,
-and the equivalence checks of the result against the release 1.3 RTL prove
-the whole mapping. The release 1.3 RTL mirrors the mapping: stagers 1 and 2
+The tapped nets were found in the release 1.2 netlist from their drivers
+and loads, and the equivalence checks of the result against the release
+1.3 RTL prove the whole mapping. The release 1.3 RTL mirrors the mapping: stagers 1 and 2
 clock their flags from the root gate (``NO_CREDIT_GATED``) and add the
 bridge's ``access_pending``, now a port of the bridge, to the gate's test
 input.

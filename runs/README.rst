@@ -40,12 +40,18 @@ the sign-off command. Run signoff-9106a95 is the first sign-off of release
 1.0. Run signoff-d5e43b0 signed off releases 1.0 and 1.1 from one clean
 rebuild, and its row gives release 1.1's slack and area. Run
 signoff-2fa237e signed off releases 1.0, 1.1 and 1.2 from one clean
-rebuild, and its row gives release 1.2's slack and area.
+rebuild, and its row gives release 1.2's slack and area. Run
+signoff-16b0337 signed off releases 1.0 to 1.3 from one clean rebuild, and
+its row gives release 1.3's slack and area.
 The eco runs are release 1.1, an ECO on that layout, with the flow's own
 extracted timing for the failed cone copy and sign-off's for the others.
 Their overflow is that of the incremental global route before its own
-rerouting passes. The spare runs are release 1.2, spare cells on the
-release 1.1 layout, with sign-off's timing. Their incremental global
+rerouting passes. The metal runs are release 1.3, a change in the metal layers of the
+release 1.2 layout, with sign-off's timing. The three trials ran from the
+working tree ahead of commit 74558af, and their layouts and logs were not
+kept, so only the figures that the sign-off command printed stand. Run
+metal-74558af passed every check but the record, which needs a row from a
+run with ``--record``. Their incremental global
 route printed no overflow figure, so that column reads n/a.
 
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
@@ -246,6 +252,34 @@ route printed no overflow figure, so that column reads n/a.
 |                 |         | PASS,      |          |          |          |          |       |           |
 |                 |         | views      |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| metal-trial-1   | working | metal ECO, | -324     | not kept | not kept | n/a      | n/a   | 7,494.1   |
+|                 |         | setup      |          |          |          |          |       |           |
+|                 |         | missed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| metal-trial-2   | working | metal ECO, | -92.7    | not kept | not kept | n/a      | n/a   | 7,494.1   |
+|                 |         | setup      |          |          |          |          |       |           |
+|                 |         | missed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| metal-trial-3   | working | metal ECO, | -24.5    | -24.5    | not kept | n/a      | 0     | 7,494.1   |
+|                 |         | setup      |          |          |          |          |       |           |
+|                 |         | missed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| metal-74558af   | 74558af | metal ECO, | +40.7    | 0        | +6.7     | n/a      | 0     | 7,494.1   |
+|                 |         | all checks |          |          |          |          |       |           |
+|                 |         | PASS but   |          |          |          |          |       |           |
+|                 |         | record     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-16b0337 | 16b0337 | clean      | +40.7    | 0        | +6.7     | n/a      | 0     | 7,494.1   |
+|                 |         | rebuild,   |          |          |          |          |       |           |
+|                 |         | releases   |          |          |          |          |       |           |
+|                 |         | 1.0 to 1.3 |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | recorded,  |          |          |          |          |       |           |
+|                 |         | 1.3        |          |          |          |          |       |           |
+|                 |         | release    |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | views      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -308,6 +342,12 @@ Each run that decided something has a short record, listed below by title.
 | layout                             | its old next state with the kept read strobe,  |
 |                                    | 615 cells and 1,220 nets, released cells       |
 |                                    | locked; setup +40.8 ps at SS in run eco-try2   |
++------------------------------------+------------------------------------------------+
+| Release 1.3 Metal ECO on Release   | the flags take 35 spares in 8 groups, and the  |
+| 1.2                                | root gate term is the bridge's pending flag    |
+|                                    | through the gate's test input, without the     |
+|                                    | reset term; 70 nets rerouted, setup +43.5 ps   |
+|                                    | on the new paths                               |
 +------------------------------------+------------------------------------------------+
 | Release 1.2 Spare Cells on Release | spares in a unit region join its group, spare  |
 | 1.1                                | flops sit on leaves of a unit's root gate,     |

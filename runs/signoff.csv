@@ -29,6 +29,21 @@ hvx_eco,setup_slack_ns,0.04078
 hvx_eco,synth_cells,28847
 hvx_eco,timed_endpoints,50254
 hvx_eco,wire_length_um,332281
+hvx_metal,bench_uncontended_latency_cycles,8
+hvx_metal,bench_vectors_per_kilocycle,3773
+hvx_metal,cell_area_um2,7494.15
+hvx_metal,core_area_um2,16037.4
+hvx_metal,die_area_um2,16593.9
+hvx_metal,excepted_endpoints,248
+hvx_metal,exceptions,18
+hvx_metal,hold_slack_ns,0.006659
+hvx_metal,max_delays_ns,0.941
+hvx_metal,period_ns,0.941
+hvx_metal,power_mw,42.0721
+hvx_metal,setup_slack_ns,0.040702
+hvx_metal,synth_cells,28781
+hvx_metal,timed_endpoints,50264
+hvx_metal,wire_length_um,334652
 hvx_spare,bench_uncontended_latency_cycles,8
 hvx_spare,bench_vectors_per_kilocycle,3773
 hvx_spare,cell_area_um2,7494.15

@@ -14,14 +14,15 @@ port on `rclk` holds the credit limits, gate enables and counters. The block
 is one flat level, `hvx`, built on ASAP7 at 1.0625 GHz (941 ps) in the modes
 `func` and `shift`.
 
-![Layout of hvx, release 1.2](doc/img/hvx_spare_cells_small.png)
+![Layout of hvx, release 1.3](doc/img/hvx_metal_cells_small.png)
 
-The picture shows the final layout of release 1.2 from run signoff-2fa237e,
+The picture shows the final layout of release 1.3 from run signoff-16b0337,
 with the standard cells coloured by unit as listed below and no wires. The
 eight bank macros stand in a north and a south row, drawn as outlines, with
 each destination's pair of banks around a channel. The spare cells are
-drawn grey among the units. The same layout with the signal wires of M2 to
-M7 is `doc/img/hvx_spare_layout.png`.
+drawn grey among the units. Release 1.3 changed only the metal and via
+layers of release 1.2, so its cells stand where release 1.2's did. The same
+layout with the signal wires of M2 to M7 is `doc/img/hvx_metal_layout.png`.
 
 | Colour | Unit |
 |---|---|
@@ -35,30 +36,37 @@ M7 is `doc/img/hvx_spare_layout.png`.
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off. Run signoff-2fa237e rebuilt all
-three from a clean checkout of commit 2fa237e with an empty build folder,
-by `make signoff` with `--record`. The sign-off command gave SIGNOFF PASS on
-`signoff/hvx.toml` (release 1.0, 28 passed), `signoff/hvx_eco.toml`
-(release 1.1, 29 passed) and `signoff/hvx_spare.toml` (release 1.2, 29
-passed), and every project script passed on all three databases. The run
-with `--release` on release 1.2 then gave SIGNOFF PASS, with the locked
-limits and the recorded figures compared, and release 1.2's hand-off views
-were written from that build with their layout, timing and constraint
-checks passing. Releases 1.0 and 1.1 had their runs with `--release` and
-their views in the earlier clean rebuild signoff-d5e43b0, whose layouts
-are the same. `signoff/pending` is empty.
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off. Run signoff-16b0337 rebuilt
+all four from a clean checkout of commit 16b0337 with an empty build
+folder, by `make signoff` with `--record`. The sign-off command gave
+SIGNOFF PASS on `signoff/hvx.toml` (release 1.0), `signoff/hvx_eco.toml`
+(release 1.1), `signoff/hvx_spare.toml` (release 1.2) and
+`signoff/hvx_metal.toml` (release 1.3), and every project script passed on
+all four databases. The run with `--release` on release 1.3 then gave
+SIGNOFF PASS, with the locked limits and the recorded figures compared,
+and release 1.3's hand-off views and spare cell report were written from
+that build with their checks passing. Releases 1.0 to 1.2 had their runs
+with `--release` and their views in earlier clean rebuilds
+(signoff-d5e43b0, signoff-2fa237e), whose layouts are the same.
+`signoff/pending` is empty.
 
 - Closed: every check of the sign-off command in both modes at SS, TT and FF,
   with DRC, LVS, IR drop, power, gate-level simulation, coverage and mutants,
-  on all three releases.
+  on all four releases, and the frozen check of release 1.3 against release
+  1.2 (no cell added, removed, moved or resized, 70 of at most 77 nets
+  rerouted, base layers, pins and clock tree unchanged).
 - Closed: the project's own checks (skew, insertion delay both ways, port
   registers, SLVT share, hold cells by cause, scan shift simulation through
   all 16 chains, four-state reset check, idle over full-load power, clock
-  gate check) on all three releases, and the spare coverage check of
-  release 1.2.
-- Closed: the hand-off timing check of release 1.1, which now finds each
-  clock's reference arrival from port paths timed on sign-off's inputs, and
-  fails on a slow view with one arc moved by 20 ps.
+  gate check) on all four releases, the spare coverage check of release
+  1.2, and on release 1.3 the equivalence proofs with their two planted
+  netlists, the clock gate check's four planted cases and the spare
+  coverage of the unused spares.
+- Closed: the two testbench weaknesses of release 1.2. The inverted test
+  clock at the `eclk` root mux (seed 2, mutant 7) is caught by a capture
+  with vectors moving through `eclk`, and the bridge mutant that loads the
+  iclk copy of the held write flag early is caught by the clock gate
+  check's bridge probe.
 
 Still open or weak, each written down where named:
 
@@ -69,12 +77,21 @@ Still open or weak, each written down where named:
   behind a single entry's, bank's or port's gate (specification, section
   13.3).
 - The testbench's mutant survivors act on clock gating alone and fail the
-  clock gate check (record "Testbench of release 1.1 and its results"). The
-  test clock inverted at the `eclk` root mux (seed 2, mutant 7) survives
-  because no run moves vectors through `eclk` during a capture.
-- The bridge mutant that loads the held write flag one edge earlier changes
-  no port and no clock activity, only the time its flag has to cross; no
-  check covers that timing effect.
+  clock gate check (record "Testbench of release 1.1 and its results"). In
+  release 1.3 the bridge mutant that loads the iclk copy of the held write
+  flag one edge early (mutant 15 of the default draw) still passes every
+  bench run, since the early copy equals the held word, and only the clock
+  gate check's bridge probe, which runs on the RTL, catches it.
+- Release 1.3 uses 35 spare cells in 8 groups and 4 of the 29 spare
+  flops. Counting only unused spares, the gate reach around the register
+  bridge grows to 26.24 um (100 function cells beyond release 1.2's 20 um)
+  and the `iclk` flop reach to 45.36 um (853 flops beyond 30 um); the
+  `eclk` and `rclk` reach is kept (specification, section 14.7).
+- The `no_credit` flags are outside the scan chains, so the tester can
+  neither load nor observe them, and their gates are tested only by the
+  functional test of the register (specification, section 14.4). The
+  figures of the ECO's first three mappings come from trials whose layouts
+  and logs were not kept (record "Release 1.3 Metal ECO on Release 1.2").
 - A register access in flight at a test-mode capture has no ordered outcome
   (interface, section 2.5). The testbench accepts each of the outcomes that
   section allows, so its check of a read taken twice is loose.
@@ -92,6 +109,55 @@ Still open or weak, each written down where named:
   in sign-off's records and are not compared with the timing views. The
   timing check's planted view needs the build, so CI runs only the layout
   check's planted faults.
+
+## Release 1.3
+
+Release 1.3 adds the credit-violation flags `no_credit` in bits [7:4] of
+`OVERFLOW`: bit 4+s is set when pipe s sends a vector while it holds no
+credit, and cleared by writing 1 (interface, sections 6.5 and 8;
+integration notes, section 11). The change is made in the metal and via
+layers of release 1.2's final layout with 35 of its spare cells, and no
+cell is added, removed, moved or resized (specification, section 14). The
+RTL, reference model and testbench changes are the patches in
+`eco/metal/`, applied by make to a copy of release 1.1's patched sources,
+and `eco/metal/edit.tcl` lists every spare pin that the layout stage
+connects. `make metal-final` builds the layout on release 1.2's,
+`make metal-equivalence` proves its netlist equal to the release 1.3 RTL
+and to its synthesized netlist, and `make metal-checks` runs the project's
+checks with the clock gate check's planted cases, the planted netlists of
+the equivalence proof and the spare coverage of the unused spares.
+
+Run signoff-16b0337 signed off release 1.3 together with releases 1.0 to
+1.2, and the run with `--release` on `signoff/hvx_metal.toml` followed. The
+table below gives release 1.3's figures against release 1.2's, both from
+that run.
+
+| Figure | Release 1.3 | Release 1.2 |
+|---|---|---|
+| Worst new path, setup SS / hold FF | +43.5 / +34.9 ps (`make metal-paths`) | - |
+| Setup, func SS / TT / FF | +40.7 / +191.2 / +256.7 ps | +40.8 / +191.3 / +256.7 ps |
+| Setup, shift SS | +826.4 ps | same |
+| Hold, func SS / TT / FF | +22.5 / +15.0 / +6.7 ps | +22.5 / +15.0 / +6.9 ps |
+| Hold, shift SS / TT / FF | +6.7 / +7.8 / +6.7 ps | +6.4 / +7.6 / +6.9 ps |
+| Skew `iclk`, `eclk` (func SS) | 31.9, 49.8 ps | same |
+| Insertion `iclk`, `eclk` (TT) | 348.9, 348.7 ps | 348.8, 348.7 ps |
+| Port registers | 20.3 ps | same |
+| Hold cells | 5.11% of 7,494.1 um2 | same |
+| IR drop, SLVT | 1.45% (estimate), 0% | 1.46% (estimate), 0% |
+| Scan shift, four-state, clock gate check | 16 chains pass, no unknown output, 252 gates and the flag clocks pass | 16 chains pass, no unknown output, 252 gates pass |
+| Idle over full-load power | 9.8% (1.849 over 18.807 mW) | 9.8% (1.849 over 18.804 mW) |
+| Frozen start, size bounds | 0 cells added, removed, moved or resized; 70 of 77 nets rerouted; base layers, ports, pins, outline and clock tree kept | - |
+| Mutants (default draw) | 28 of 30, 19 of 20 on control | - |
+
+The release 1.3 testbench fails on release 1.2's RTL in 2 of its 12 runs,
+the two that expect a flag set (`make metal-bench-on-release`). The build,
+the trials of the clock gate term and the results are described in the
+record "Release 1.3 Metal ECO on Release 1.2".
+
+Releases 1.0 to 1.2 stay buildable and unchanged: `make final` builds
+release 1.0, `make eco-final` release 1.1, `make spare-final` release 1.2
+and `make metal-final` release 1.3 on it. `make signoff` builds and signs
+off all four, each under its own configuration.
 
 ## Release 1.2
 
@@ -204,31 +270,31 @@ chip integration (doc/integration.rst).
 ## Targets and results
 
 The targets of the statement of work are listed below against the measured
-figures of release 1.2, the current release, in run signoff-2fa237e. The
-figures of releases 1.1 and 1.0 are in the tables of their sections.
+figures of release 1.3, the current release, in run signoff-16b0337. The
+figures of releases 1.2, 1.1 and 1.0 are in the tables of their sections.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func | SS, 941 ps | +40.8 ps (TT +191.3, FF +256.7) | signoff-2fa237e |
-| Setup, shift | SS, 10 ns | +826.4 ps | signoff-2fa237e |
-| Hold, func | SS, TT, FF | +22.5, +15.0, +6.9 ps | signoff-2fa237e |
-| Hold, shift | SS, TT, FF | +6.4, +7.6, +6.9 ps | signoff-2fa237e |
-| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9 ps, 49.8 ps (worst, func SS) | signoff-2fa237e, `make spare-checks` |
-| Insertion delay | 350 ps at TT, not below 328 ps | `iclk` 348.8 ps, `eclk` 348.7 ps | signoff-2fa237e, `make spare-checks` |
-| Port registers | 25 ps from their interface's mean | 20.3 ps worst | signoff-2fa237e, `make spare-checks` |
-| Hold buffers and delay cells | under 8% of standard-cell area | 5.11% (4,481 cells, 382.8 um2) | signoff-2fa237e, `make spare-reports` |
-| Idle over full-load power | at most 14% of standard-cell power | 9.8% (1.849 over 18.804 mW of standard cells at TT; macros 22.7 mW apart, an estimate) | signoff-2fa237e, `make spare-reports` |
-| SLVT cells | at most 32% | 0% | signoff-2fa237e, `make spare-checks` |
-| Static IR drop | 3% per rail | VSS 1.46%, VDD 1.10% (estimate, each macro at its model's power plus 1.5 mW) | signoff-2fa237e |
-| Scan chains | 16 | 16 chains of 748 to 749 flops, shift simulation passes | signoff-2fa237e, `make spare-checks` |
-| Uncontended latency | at most 10 cycles | 8 cycles | signoff-2fa237e, bench run latency |
-| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | signoff-2fa237e, bench run workload |
-| Outline | 1.3 times as tall as wide, 54% utilization, die at most 16,594 um2 | die 113.184 x 146.610 um (16,594 um2), core 111.024 x 144.450 um, 53.7% at the floorplan | signoff-2fa237e |
+| Setup, func | SS, 941 ps | +40.7 ps (TT +191.2, FF +256.7) | signoff-16b0337 |
+| Setup, shift | SS, 10 ns | +826.4 ps | signoff-16b0337 |
+| Hold, func | SS, TT, FF | +22.5, +15.0, +6.7 ps | signoff-16b0337 |
+| Hold, shift | SS, TT, FF | +6.7, +7.8, +6.7 ps | signoff-16b0337 |
+| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9 ps, 49.8 ps (worst, func SS) | signoff-16b0337, `make metal-checks` |
+| Insertion delay | 350 ps at TT, not below 328 ps | `iclk` 348.9 ps, `eclk` 348.7 ps | signoff-16b0337, `make metal-checks` |
+| Port registers | 25 ps from their interface's mean | 20.3 ps worst | signoff-16b0337, `make metal-checks` |
+| Hold buffers and delay cells | under 8% of standard-cell area | 5.11% (4,481 cells, 382.8 um2) | signoff-16b0337, `make metal-reports` |
+| Idle over full-load power | at most 14% of standard-cell power | 9.8% (1.849 over 18.807 mW of standard cells at TT; macros 22.7 mW apart, an estimate) | signoff-16b0337, `make metal-reports` |
+| SLVT cells | at most 32% | 0% | signoff-16b0337, `make metal-checks` |
+| Static IR drop | 3% per rail | VSS 1.45%, VDD 1.10% (estimate, each macro at its model's power plus 1.5 mW) | signoff-16b0337 |
+| Scan chains | 16 | 16 chains of 748 to 749 flops, shift simulation passes | signoff-16b0337, `make metal-checks` |
+| Uncontended latency | at most 10 cycles | 8 cycles | signoff-16b0337, bench run latency |
+| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | signoff-16b0337, bench run workload |
+| Outline | 1.3 times as tall as wide, 54% utilization, die at most 16,594 um2 | die 113.184 x 146.610 um (16,594 um2), core 111.024 x 144.450 um, 53.7% at the floorplan | signoff-16b0337 |
 
 Sign-off's own `clock_skew_ns` reads 107 ps (106 ps in release 1.1). It is not a skew within `iclk`
 or `eclk` but the spread of `tclk` over all three trees in shift mode at SS,
 lockup latches included (record "Sign-off's skew figure and skew by pin
-pair"). Sign-off's `power_mw` of 42.3 mW (release 1.2) averages the whole workload run
+pair"). Sign-off's `power_mw` of 42.1 mW (release 1.3; 42.3 mW in release 1.2) averages the whole workload run
 and adds 1.5 mW to each macro's model (record "Power figures of sign-off
 and of the ratio").
 
@@ -241,8 +307,10 @@ The test command, run by CI through `.ci/run`, is
 It runs the sign-off command's function checks (lock, design, bench, coverage
 and mutants), the flow through legal placement with the equivalence proof of
 the placed netlist, the early sign-off of the placed layout in both modes, the
-floorplan and scan check, and the planted faults of the floorplan, outline
-and hand-off checks. Other targets:
+floorplan and scan check, the planted faults of the floorplan, outline
+and hand-off checks, the clock gate check with its planted cases, and
+release 1.3's bench in the sign-off command and on release 1.2's RTL.
+Other targets:
 
 | Target | Result |
 |---|---|
@@ -253,6 +321,7 @@ and hand-off checks. Other targets:
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF per corner, netlist and both modes' SDC at `build/hvx/handoff/`, with their checks |
 | `make eco-final`, `make eco-checks`, `make eco-handoff` | release 1.1: the ECO layout at `build/hvx-eco/final/`, the project's checks on it, and its hand-off views |
 | `make eco-reports RUN_NAME=...`, `make eco-image`, `make eco-bench-on-release` | release 1.1: the two reports in `runs/`, the layout pictures, and its testbench run on release 1.0's RTL, which must fail |
+| `make metal-final`, `make metal-equivalence`, `make metal-checks`, `make metal-nets`, `make metal-paths`, `make metal-handoff`, `make metal-reports RUN_NAME=...`, `make metal-image`, `make metal-bench-on-release` | release 1.3: the ECO layout at `build/hvx-metal/final/`, the equivalence proofs, the project's checks with their planted cases, the rerouted nets and the new paths' lengths and slack, the views with `hvx_spares.csv`, the two reports, the pictures, and its testbench on release 1.2's RTL, which must fail in the runs that expect a flag |
 | `make spare-final`, `make spare-checks`, `make spare-equivalence`, `make spare-handoff`, `make spare-reports RUN_NAME=...`, `make spare-image` | release 1.2: the spare layout at `build/hvx-spare/final/`, the project's checks with the spare coverage check, the equivalence proofs, the views with `hvx_spares.csv`, the two reports and the pictures |
 | `make measure`, `make measure-skew-table` | skew, insertion delay, port registers, utilization, SLVT share, hold cells, and skew by pin pair |
 | `make scan-shift`, `make xcheck-final`, `make power-ratio` | scan shift simulation, four-state reset check, idle over full-load power |
