@@ -150,7 +150,9 @@ that run.
 | Mutants (default draw) | 28 of 30, 19 of 20 on control | - |
 
 The release 1.3 testbench fails on release 1.2's RTL in 2 of its 12 runs,
-the two that expect a flag set (`make metal-bench-on-release`). The build,
+the two that expect a flag set (`make metal-bench-on-release`).
+`runs/hold_buffers.txt` and `runs/power_report.txt` come from release
+1.3's database of run signoff-16b0337 (`make metal-reports`). The build,
 the trials of the clock gate term and the results are described in the
 record "Release 1.3 Metal ECO on Release 1.2".
 
@@ -205,13 +207,8 @@ netlist (`make spare-equivalence`). The spare coverage check
 removed groups, a spare input on a rail or floating, and a spare flop off
 the clock tree. The build is described in the record "Release 1.2 spare
 cells on release 1.1". `runs/hold_buffers.txt` and `runs/power_report.txt`
-come from release 1.2's database of run signoff-2fa237e.
-
-Releases 1.0 and 1.1 stay buildable: `make final` builds release 1.0,
-`make eco-final` release 1.1, and `make spare-final` release 1.2 on it.
-`make signoff` builds and signs off all three, each under its own
-configuration (`signoff/hvx.toml`, `signoff/hvx_eco.toml`,
-`signoff/hvx_spare.toml`).
+now come from release 1.3's database of run signoff-16b0337, and
+`make spare-reports` writes release 1.2's.
 
 ## Release 1.1
 
@@ -254,9 +251,8 @@ seed 3 mutants").
 The testbench of release 1.1 fails on release 1.0's RTL in 7 of its 12
 runs (`make eco-bench-on-release`), and every counter-read case whose
 outcome differs between the releases is among the failures (record
-"Testbench of release 1.1 and its results"). `runs/hold_buffers.txt` and
-`runs/power_report.txt` come from the release 1.1 database of run
-signoff-d5e43b0 (`make eco-reports`). The ECO itself is described in the
+"Testbench of release 1.1 and its results"). `make eco-reports` writes
+release 1.1's hold and power reports (run signoff-d5e43b0). The ECO itself is described in the
 record "Release 1.1 ECO on the release layout".
 
 ## Release 1.0
