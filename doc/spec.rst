@@ -1772,8 +1772,9 @@ mapping, with 10%.
 14.6 Results
 ------------
 
-The figures below come from sign-off's extraction of the final layout and
-the project's checks of it (record "Release 1.3 Metal ECO on Release 1.2").
+The figures below come from run signoff-16b0337, with sign-off's
+extraction of the final layout and the project's checks of it (record
+"Release 1.3 Metal ECO on Release 1.2").
 ``make metal-paths`` times each added and reconnected net, and the worst
 new paths are given first.
 
@@ -1806,7 +1807,8 @@ check caught 28 of 30 and 19 of 20 on control at its default draw.
 ---------------------------------
 
 The reach rules of section 13.4 belong to release 1.2's plan. On release
-1.3 the spare coverage check counts only the spares left unused: each
+1.3 (run signoff-16b0337) the spare coverage check counts only the spares
+left unused: each
 used spare becomes a function cell, and a group with a used cell no longer
 counts as whole. The change used 35 of 1,459 spare cells, in 8 of 110
 groups, and 4 of 29 spare flops, all of ``iclk``.

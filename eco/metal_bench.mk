@@ -2,9 +2,6 @@
 # metal_bench.mk  Release 1.3 testbench on the release 1.2 RTL
 # ============================================================================
 
-METAL_SOURCE      ?= build/hvx-metal/source
-METAL_BENCH_FILES ?= $(addprefix $(METAL_SOURCE)/,$(BENCH_FILES))
-
 # The release 1.3 testbench and model run against the release 1.2 RTL, once
 # for each run that the release 1.3 design file lists. Release 1.2 changed
 # no RTL, so its RTL is release 1.1's patched RTL. A run that expects a

@@ -40,6 +40,13 @@ foreach lib [require_env MEASURE_LIB_FILES] {
 read_def $def_file
 read_spef $spef_file
 
+# A driver without extracted parasitics would be timed as if it had no wire
+source [file join [file dirname [file normalize [info script]]] parasitic_cover.tcl]
+lassign [parasitic_cover] open missing
+if {[llength $missing]} {
+    error "parasitics do not cover the layout: [llength $missing] drivers, first [lindex $missing 0]"
+}
+
 set ::clock_tree_built 1
 read_sdc [require_env MEASURE_SDC]
 set_propagated_clock [all_clocks]
