@@ -30,6 +30,7 @@ include flow/config.mk
 -include eco/eco.mk
 -include eco/spare.mk
 -include eco/metal.mk
+-include fast/fast.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

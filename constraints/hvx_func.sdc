@@ -6,8 +6,13 @@
 # Clocks
 # ============================================================================
 
-create_clock -name iclk -period  941 [get_ports iclk]
-create_clock -name eclk -period  941 [get_ports eclk]
+# Pipe period (ps). The 1.25 GHz grade sets it before it reads this file.
+if {![info exists pipe_period]} {
+    set pipe_period 941
+}
+
+create_clock -name iclk -period $pipe_period [get_ports iclk]
+create_clock -name eclk -period $pipe_period [get_ports eclk]
 create_clock -name rclk -period 4000 [get_ports rclk]
 
 set_clock_uncertainty -setup 30 [get_clocks {iclk eclk rclk}]
@@ -87,10 +92,10 @@ set_output_delay {*}$rclk_mean -min    0 $register_outputs
 # held while the handshake is open. Each crossing is bounded by one iclk
 # period without clock latency, so a held word settles a cycle before the
 # synchronised level that qualifies it is used.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks iclk]
+set_max_delay $pipe_period -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks iclk]
 
 # Same bound from the iclk side: the acknowledge level and the held read data
-set_max_delay 941 -ignore_clock_latency -from [get_clocks iclk] -to [get_clocks rclk]
+set_max_delay $pipe_period -ignore_clock_latency -from [get_clocks iclk] -to [get_clocks rclk]
 
 # Asynchronous crossing into iclk, which has no hold relation
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks iclk]
@@ -109,14 +114,14 @@ if {[llength [get_pins -quiet -hierarchical */SI]]} {
     # scan_in reaches only scan inputs, which scan_en = 0 deselects in this
     # mode, and no functional clock launches it. It is bounded like an
     # asynchronous input, by the same one-period bound as the crossings.
-    set_max_delay 941 -ignore_clock_latency -from $scan_inputs
+    set_max_delay $pipe_period -ignore_clock_latency -from $scan_inputs
 
     # scan_in has no hold relation to a functional clock
     set_false_path -hold -from $scan_inputs
 
     # scan_out follows the last flop of its chain, and nothing samples it
     # outside shift. The same bound keeps its wire short.
-    set_max_delay 941 -ignore_clock_latency -to $scan_outputs
+    set_max_delay $pipe_period -ignore_clock_latency -to $scan_outputs
 
     # scan_out has no hold relation to a functional clock
     set_false_path -hold -to $scan_outputs
@@ -130,11 +135,11 @@ if {[llength [get_pins -quiet -hierarchical */SI]]} {
 # synchronisers, one of them through their combination into both pipe
 # domains. One pipe period bounds them, so both domains see a reset edge
 # within one cycle of each other.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {irst_n erst_n}]
+set_max_delay $pipe_period -ignore_clock_latency -from [get_ports {irst_n erst_n}]
 
 # rrst_n is asynchronous and reaches only the rclk reset synchroniser. The
 # same bound keeps it a short wire in the south strip.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rrst_n]
+set_max_delay $pipe_period -ignore_clock_latency -from [get_ports rrst_n]
 
 # Asynchronous resets have no hold relation to any clock
 set_false_path -hold -from $reset_ports

@@ -8,6 +8,12 @@
 
 create_clock -name tclk -period 10000 [get_ports tclk]
 
+# Pipe period (ps), for the bounds of the resets. The 1.25 GHz grade sets
+# it before it reads this file.
+if {![info exists pipe_period]} {
+    set pipe_period 941
+}
+
 set_clock_uncertainty -setup 30 [get_clocks tclk]
 set_clock_uncertainty -hold   8 [get_clocks tclk]
 
@@ -75,11 +81,11 @@ set_output_delay {*}$tclk_mean -min    0 $register_outputs
 # irst_n and erst_n are asynchronous at the pins and reach only reset
 # synchronisers, now clocked by tclk. They keep their functional bound of
 # one pipe period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {irst_n erst_n}]
+set_max_delay $pipe_period -ignore_clock_latency -from [get_ports {irst_n erst_n}]
 
 # rrst_n is asynchronous and reaches only its reset synchroniser, with the
 # same bound as in functional mode
-set_max_delay 941 -ignore_clock_latency -from [get_ports rrst_n]
+set_max_delay $pipe_period -ignore_clock_latency -from [get_ports rrst_n]
 
 # Asynchronous resets have no hold relation to tclk
 set_false_path -hold -from $reset_ports

@@ -117,6 +117,7 @@ POWER_BENCH   = $(BENCH_FILES) tb/hvx_activity_window.sv
 POWER_CLOCKS  = iclk eclk rclk tclk
 POWER_SPEF   ?= $(MEASURE_SPEF_DIR)/$(POWER_CORNER).spef
 POWER_REPORT  = runs/power_report.txt
+POWER_DESIGN  = design.json
 RUN_NAME     ?= $(shell git describe --always --dirty 2>/dev/null)
 
 # Typical corner, with the activity taken inside the bench's instance
@@ -134,7 +135,7 @@ power_env = env POWER_RUN='$(POWER_RUN)' \
 define power_ratio
 	$(call file_list,$(1),$(POWER_BENCH),$(2))
 	@$(GATESIM_ENV) $(call power_env,$(2)) scripts/power_ratio.py --files $(1)/files.f \
-	    --work $(1) --tcl scripts/power.tcl --layout '$(3)' --spef '$(4)' --limit $(POWER_LIMIT) \
+	    --work $(1) --design $(POWER_DESIGN) --tcl scripts/power.tcl --layout '$(3)' --spef '$(4)' --limit $(POWER_LIMIT) \
 	    --corner $(POWER_CORNER) --clock-ports '$(POWER_CLOCKS)' $(5)
 endef
 

@@ -3,15 +3,23 @@
 # eco_design.py  Design file of the patched source copy
 # ============================================================================
 """Rewrite a copied design file so that its RTL, testbench and model paths
-name the copies under the given folder."""
+name the copies under the given folder. A speed grade also gives the pipe
+clocks their period and every bench run the period that the bench clocks."""
 
+import argparse
 import json
 import os
-import sys
 
 
 def main():
-    path, folder = sys.argv[1], sys.argv[2]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("path")
+    parser.add_argument("folder")
+    parser.add_argument("--pipe-period-ns", type=float)
+    parser.add_argument("--pipe-clocks", nargs="+", default=["iclk", "eclk"])
+    parser.add_argument("--bench-period-ns", type=float)
+    arguments = parser.parse_args()
+    path, folder = arguments.path, arguments.folder
     design = json.load(open(path))
 
     def moved(name):
@@ -26,6 +34,17 @@ def main():
     design["bench"]["inc"] = [moved(name) for name in design["bench"]["inc"]]
     if design.get("model"):
         design["model"] = moved(design["model"])
+
+    # Speed grade
+    if arguments.pipe_period_ns is not None:
+        for clock in design["clocks"]:
+            if clock["port"] in arguments.pipe_clocks:
+                clock["period_ns"] = arguments.pipe_period_ns
+                clock["target_ns"] = arguments.pipe_period_ns
+    if arguments.bench_period_ns is not None:
+        design["bench"]["plusargs"] = [f"{run} +period_ns={arguments.bench_period_ns}"
+                                       for run in design["bench"]["plusargs"]]
+
     with open(path, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -37,7 +37,7 @@ LIB_FILES_SS     = $(SLOW_LIB_FILES)
 LIB_FILES_TT     = $(TYPICAL_LIB_FILES)
 LIB_FILES_FF     = $(FAST_LIB_FILES)
 SDC_func         = $(FUNC_SDC)
-SDC_shift        = constraints/hvx_shift.sdc
+SDC_shift        = $(SHIFT_SDC)
 
 # Interface name and its port pattern
 MEASURE_INTERFACES = ingress0 in0_*  ingress1 in1_*  ingress2 in2_*  ingress3 in3_* \
