@@ -1,0 +1,433 @@
+..
+   ============================================================================
+   release_notes.rst  Build, results and limitations of each release
+   ============================================================================
+
+==========================
+Siquijor-HVX Release Notes
+==========================
+
+
+1 Releases
+==========
+
+Siquijor-HVX is delivered as the hard macro ``hvx``, and every release
+keeps the outline, ports and pins of release 1.0. Each later release starts
+from the layout or the sources of the one before it and is built in a
+folder of its own, so every release can still be built. The releases are
+listed below with the run of record of each.
+
+=======  ================================  ===================================  ===============
+Release  Change                            Built on                             Run of record
+=======  ================================  ===================================  ===============
+1.0      first release                     the sources of commit 9106a95        signoff-16b0337
+1.1      ``COUNT[s][d]`` cleared on read   ECO on the routed layout of 1.0      signoff-16b0337
+1.2      spare gates and flops             the final layout of 1.1              signoff-16b0337
+1.3      ``no_credit`` flags in            metal and via layers of 1.2, on its  signoff-16b0337
+         ``OVERFLOW[7:4]``                 spare cells
+2.0      1.25 GHz grade of release 1.3     release 1.3's sources at 800 ps      not signed off
+=======  ================================  ===================================  ===============
+
+Run signoff-16b0337 is the sign-off of record of releases 1.0 to 1.3. It
+rebuilt all four from a clean checkout of commit 16b0337 with an empty
+build folder, by ``make signoff`` with ``--record``. The sign-off command
+gave SIGNOFF PASS on ``signoff/hvx.toml`` (release 1.0),
+``signoff/hvx_eco.toml`` (release 1.1), ``signoff/hvx_spare.toml``
+(release 1.2) and ``signoff/hvx_metal.toml`` (release 1.3), with every
+check in both modes at SS, TT and FF, DRC, LVS, IR drop, power, gate-level
+simulation, coverage and mutants. Every project script passed on all four
+databases. These are the checks of skew, insertion delay both ways, port
+registers, SLVT share and hold cells by cause, the scan shift simulation
+through all 16 chains, the four-state reset check, the idle over full-load
+power ratio and the clock gate check, with the spare coverage check on
+release 1.2 and the checks of section 5.1 on release 1.3.
+
+The run with ``--release`` on release 1.3 then gave SIGNOFF PASS, with the
+locked limits and the recorded figures compared, and release 1.3's
+hand-off views and spare cell report were written from that build with
+their checks passing. Releases 1.0 to 1.2 had their runs with
+``--release`` and their views in the earlier clean rebuilds
+signoff-d5e43b0 and signoff-2fa237e, whose layouts are the same.
+
+The figures that rest on the bank macro's typical-only timing and power
+views (paths through the macros, macro power, IR drop) are estimates in
+every release (Siquijor-HVX Integration Notes, section 7). Sign-off counts
+each macro at its model's power plus 1.5 mW, so its IR drop is
+conservative.
+
+
+2 Release 1.0
+=============
+
+Release 1.0 is the layout and sources of commit 9106a95, first signed off
+in run signoff-9106a95 (Siquijor-HVX Specification, section 10.4). Later
+commits leave its RTL and layout scripts as they were, and its constraints
+differ only in taking the pipe period as a Tcl variable, which is 941 ps
+unless release 2.0 sets it. Run signoff-d5e43b0 rebuilt it with the same
+figures. ``make final`` builds it, and ``make handoff`` writes its views
+for chip integration (Siquijor-HVX Integration Notes, section 1). Its
+figures are given beside release 1.1's in section 3.2.
+
+
+3 Release 1.1
+=============
+
+3.1 Change and build
+--------------------
+
+Release 1.1 makes each ``COUNT[s][d]`` clear on read (Siquijor-HVX
+Interface, section 6.6, and Siquijor-HVX Specification, section 12). It is
+built as an ECO on the routed layout of release 1.0. ``make eco-final``
+applies the patches in ``eco/`` (RTL, testbench and reference model) to a
+copy of the sources and synthesizes it. Each counter's old next state is
+then gated with the kept read strobe in the release layout, which adds 615
+cells, removes 16, moves none and reroutes 1,280 nets. The ECO works on a
+copy, so ``make final`` still builds release 1.0, and ``make signoff``
+signs off both
+(``signoff/hvx.toml``, then ``signoff/hvx_eco.toml``). The ECO is
+described in the record "Release 1.1 ECO on the Release Layout".
+
+The targets of release 1.1 are listed below.
+
+=================================  ==============================================================
+Target                             Result
+=================================  ==============================================================
+``make eco-final``                 the ECO layout at ``build/hvx-eco/final/``
+``make eco-checks``                the project's checks on the ECO layout
+``make eco-handoff``               release 1.1's views in ``build/hvx-eco/handoff``
+``make eco-reports RUN_NAME=...``  release 1.1's hold-buffer and power reports in ``runs/``
+``make eco-image``                 the layout pictures of release 1.1
+``make eco-bench-on-release``      the release 1.1 testbench on release 1.0's RTL, which must
+                                   fail
+=================================  ==============================================================
+
+3.2 Results
+-----------
+
+The table below gives release 1.1's figures against release 1.0's, both
+from run signoff-d5e43b0. No figure moved from the earlier runs
+signoff-eco-5256a0c (release 1.1) and signoff-9106a95 (release 1.0),
+because the flow rebuilt both final layouts bit for bit (the same DEF apart
+from its date). The one exception is the idle ratio of release 1.0, which
+fell from 9.9% to 9.8% once the idle run stopped ``tclk`` (record
+"Testbench cases for the seed 3 mutants").
+
+=================================  ========================================  ==============================
+Figure                             Release 1.1                               Release 1.0
+=================================  ========================================  ==============================
+Setup, func SS / TT / FF           +40.8 / +191.3 / +256.7 ps                +71.4 / +193.3 / +256.8 ps
+Setup, shift SS                    +826.4 ps                                 +826.4 ps
+Hold, func SS / TT / FF            +22.5 / +15.0 / +6.9 ps                   same
+Hold, shift SS / TT / FF           +6.3 / +7.5 / +6.9 ps                     +6.7 / +7.8 / +6.9 ps
+Skew ``iclk``, ``eclk`` (func SS)  31.9, 49.8 ps                             31.9, 49.7 ps
+Insertion ``iclk``, ``eclk`` (TT)  348.7, 348.6 ps                           348.5, 348.1 ps
+Port registers                     20.4 ps                                   20.4 ps
+Hold cells                         5.21% of 7,347.8 um2                      5.25% of 7,296.4 um2
+IR drop, SLVT                      1.46% (estimate), 0%                      same
+Scan shift, four-state check       16 chains pass, no unknown output         same
+Idle over full-load power          9.8% (1.843 over 18.766 mW, ``tclk``      9.8% (1.842 over 18.731 mW)
+                                   stopped)
+Clock gate check                   252 gates pass, counters' root gate       same
+                                   closed while idle
+Mutants (sign-off's seed)          28 of 30, 19 of 20                        same
+Frozen start, size bounds          ports, pins, outline, placement and       n/a
+                                   clock tree kept; 615 of 677 cells, 16 of
+                                   18 removed, 0 moved, 1,280 of 1,464 nets
+=================================  ========================================  ==============================
+
+The testbench of release 1.1 fails on release 1.0's RTL in 7 of its 12
+runs (``make eco-bench-on-release``), and every counter-read case whose
+outcome differs between the releases is among the failures (record
+"Testbench of Release 1.1 and its Results"). ``make eco-reports`` writes
+release 1.1's hold and power reports from run signoff-d5e43b0.
+
+3.3 Known limitations
+---------------------
+
+The testbench's mutant survivors act on clock gating alone, and each fails
+the clock gate check (record "Testbench of Release 1.1 and its Results").
+
+A register access in flight at a test-mode capture has no ordered outcome,
+so a read of ``COUNT[s][d]`` can be performed twice (Siquijor-HVX
+Interface, section 2.5). The testbench accepts each of the outcomes that
+section allows, so its check of a read taken twice is loose.
+
+
+4 Release 1.2
+=============
+
+4.1 Change and build
+--------------------
+
+Release 1.2 adds spare gates and flops to release 1.1's final layout, so
+that a later change of function can be made in the metal layers alone
+(Siquijor-HVX Specification, section 13, and Siquijor-HVX Integration
+Notes, section 10). It has no RTL change. ``make spare-final`` plans 110
+groups of eleven RVT gates (inverters, NAND2, NOR2, AOI22, OAI22, AO22,
+XNOR2 and a buffer) with a tie-low and a tie-high cell, and 29 spare
+``DFFHQNx1`` flops on leaf clock nets of their own clock (18 ``iclk``, 9
+``eclk``, 2 ``rclk``). It places them in the gaps that fill held, with
+every released cell locked, and routes only their tie nets and the 29 leaf
+nets that they join. Every spare cell and tie is named ``spare_*``, every
+spare input is on its group's tie cell, every output is open, and the
+spare flops stay out of the scan chains. ``make spare-handoff`` writes
+release 1.2's views and ``hvx_spares.csv``, the list of every spare cell
+with its master and location and, for a flop, its clock, leaf net and
+clock gate. The build is described in the record "Release 1.2 Spare Cells
+on Release 1.1".
+
+The targets of release 1.2 are listed below.
+
+===================================  ==============================================================
+Target                               Result
+===================================  ==============================================================
+``make spare-final``                 the spare layout at ``build/hvx-spare/final/``
+``make spare-checks``                the project's checks with the spare coverage check
+``make spare-equivalence``           the equivalence proofs of the final netlist
+``make spare-handoff``               release 1.2's views with ``hvx_spares.csv``
+``make spare-reports RUN_NAME=...``  release 1.2's hold-buffer and power reports
+``make spare-image``                 the layout pictures of release 1.2
+===================================  ==============================================================
+
+4.2 Results
+-----------
+
+Run signoff-2fa237e signed off release 1.2 together with releases 1.0 and
+1.1, from a clean checkout of commit 2fa237e by ``make signoff`` with
+``--record``, and the run with ``--release`` on ``signoff/hvx_spare.toml``
+followed. The table below gives release 1.2's figures against release
+1.1's, both from that run.
+
+========================================  ============================================  ============================
+Figure                                    Release 1.2                                   Release 1.1
+========================================  ============================================  ============================
+Setup, func SS / TT / FF                  +40.8 / +191.3 / +256.7 ps                    same
+Setup, shift SS                           +826.4 ps                                     same
+Hold, func SS / TT / FF                   +22.5 / +15.0 / +6.9 ps                       same
+Hold, shift SS / TT / FF                  +6.4 / +7.6 / +6.9 ps                         +6.3 / +7.5 / +6.9 ps
+Skew ``iclk``, ``eclk`` (func SS)         31.9, 49.8 ps                                 same
+Insertion ``iclk``, ``eclk`` (TT)         348.8, 348.7 ps                               348.7, 348.6 ps
+Port registers                            20.3 ps                                       20.4 ps
+Hold cells                                5.11% of 7,494.1 um2 (spare cells counted in  5.21% of 7,347.8 um2
+                                          the area)
+IR drop, SLVT                             1.46% (estimate), 0%                          same
+Scan shift, four-state, clock gate check  16 chains pass, no unknown output, 252 gates  same
+                                          pass
+Idle over full-load power                 9.8% (1.849 over 18.804 mW, spare flops'      9.8% (1.843 over 18.766 mW)
+                                          clock load counted)
+Spare reach                               every function cell within 19.95 um of a      n/a
+                                          whole group (limit 20); ``iclk``, ``eclk``,
+                                          bridge ``rclk`` flops within 29.78, 28.59,
+                                          29.62 um of a spare flop of their clock
+                                          (limit 30)
+Spare area                                1.95% of standard-cell area (146.38 um2;      n/a
+                                          limits 1 to 3%), core utilization 60.74%
+                                          against 59.83%
+Frozen start, size bounds                 ports, pins, outline, placement and clock     n/a
+                                          tree kept (the 29 spare flops excepted);
+                                          1,459 of 1,473 cells, 0 removed, 0 moved,
+                                          285 of 298 nets
+========================================  ============================================  ============================
+
+The final netlist of release 1.2 is proved equal to release 1.1's patched
+RTL, to its synthesized netlist, and register by register to its final
+netlist (``make spare-equivalence``). The spare coverage check
+(``make spare-coverage``) fails on each of its planted layouts: a hole of
+removed groups, a spare input on a rail or floating, and a spare flop off
+the clock tree. ``make spare-reports`` writes release 1.2's hold and power
+reports.
+
+4.3 Known limitations
+---------------------
+
+The bound of 298 rerouted nets was set after the first sign-off run of the
+spare layout had failed the earlier bound of 273 at 285 nets, 36 of them
+neighbours that the router rewired (record "Release 1.2 Spare Cells on
+Release 1.1"). Five spare flops run free of any clock gate, and five sit
+behind a single entry's, bank's or port's gate (Siquijor-HVX
+Specification, section 13.3).
+
+
+5 Release 1.3
+=============
+
+5.1 Change and build
+--------------------
+
+Release 1.3 adds the credit-violation flags ``no_credit`` in bits [7:4] of
+``OVERFLOW``. Bit 4+s is set when pipe s sends a vector while it holds no
+credit, and cleared by writing 1 (Siquijor-HVX Interface, sections 6.5 and
+8, and Siquijor-HVX Integration Notes, section 11). The change is made in
+the metal and via layers of release 1.2's final layout with 35 of its
+spare cells, and no cell is added, removed, moved or resized (Siquijor-HVX
+Specification, section 14). The RTL, reference model and testbench changes
+are the patches in ``eco/metal/``, which make applies to a copy of release
+1.1's patched sources, and ``eco/metal/edit.tcl`` lists every spare pin
+that the layout stage connects. The build, the trials of the clock gate
+term and the results are described in the record "Release 1.3 Metal ECO on
+Release 1.2".
+
+The targets of release 1.3 are listed below.
+
+===================================  ==============================================================
+Target                               Result
+===================================  ==============================================================
+``make metal-final``                 the ECO layout at ``build/hvx-metal/final/``, built on release
+                                     1.2's
+``make metal-equivalence``           proofs of the final netlist against the release 1.3 RTL and
+                                     against its synthesized netlist
+``make metal-checks``                the project's checks with the clock gate check's four planted
+                                     cases, the two planted netlists of the equivalence proof and
+                                     the spare coverage of the unused spares
+``make metal-nets``                  the rerouted nets
+``make metal-paths``                 routed length and setup and hold slack of the new paths
+``make metal-handoff``               release 1.3's views with ``hvx_spares.csv``
+``make metal-reports RUN_NAME=...``  release 1.3's hold-buffer and power reports
+``make metal-image``                 the layout pictures of release 1.3
+``make metal-bench-on-release``      the release 1.3 testbench on release 1.2's RTL, which must
+                                     fail in the runs that expect a flag
+===================================  ==============================================================
+
+5.2 Results
+-----------
+
+Run signoff-16b0337 signed off release 1.3 together with releases 1.0 to
+1.2, and the run with ``--release`` on ``signoff/hvx_metal.toml``
+followed. The table below gives release 1.3's figures against release
+1.2's, both from that run.
+
+========================================  ============================================  ============================
+Figure                                    Release 1.3                                   Release 1.2
+========================================  ============================================  ============================
+Worst new path, setup SS / hold FF        +43.5 / +34.9 ps (``make metal-paths``)       n/a
+Setup, func SS / TT / FF                  +40.7 / +191.2 / +256.7 ps                    +40.8 / +191.3 / +256.7 ps
+Setup, shift SS                           +826.4 ps                                     same
+Hold, func SS / TT / FF                   +22.5 / +15.0 / +6.7 ps                       +22.5 / +15.0 / +6.9 ps
+Hold, shift SS / TT / FF                  +6.7 / +7.8 / +6.7 ps                         +6.4 / +7.6 / +6.9 ps
+Skew ``iclk``, ``eclk`` (func SS)         31.9, 49.8 ps                                 same
+Insertion ``iclk``, ``eclk`` (TT)         348.9, 348.7 ps                               348.8, 348.7 ps
+Port registers                            20.3 ps                                       same
+Hold cells                                5.11% of 7,494.1 um2                          same
+IR drop, SLVT                             1.45% (estimate), 0%                          1.46% (estimate), 0%
+Scan shift, four-state, clock gate check  16 chains pass, no unknown output, 252 gates  16 chains pass, no unknown
+                                          and the flag clocks pass                      output, 252 gates pass
+Idle over full-load power                 9.8% (1.849 over 18.807 mW)                   9.8% (1.849 over 18.804 mW)
+Frozen start, size bounds                 0 cells added, removed, moved or resized; 70  n/a
+                                          of 77 nets rerouted; base layers, ports,
+                                          pins, outline and clock tree kept
+Mutants (default draw)                    28 of 30, 19 of 20 on control                 n/a
+========================================  ============================================  ============================
+
+The release 1.3 testbench fails on release 1.2's RTL in 2 of its 12 runs,
+the two that expect a flag set (``make metal-bench-on-release``). The
+hold-buffer and power reports, ``runs/hold_buffers.txt`` and
+``runs/power_report.txt``, come from release 1.3's database of run
+signoff-16b0337 (``make metal-reports``).
+
+5.3 Targets
+-----------
+
+The targets of the statement of work are listed below against release
+1.3's figures, each with the run and the check that made it.
+
+==============================  ==============================  ==================================  ========================
+Target                          Limit                           Measured                            Run
+==============================  ==============================  ==================================  ========================
+Setup, func                     SS, 941 ps                      +40.7 ps (TT +191.2, FF +256.7)     signoff-16b0337
+Setup, shift                    SS, 10 ns                       +826.4 ps                           signoff-16b0337
+Hold, func                      SS, TT, FF                      +22.5, +15.0, +6.7 ps               signoff-16b0337
+Hold, shift                     SS, TT, FF                      +6.7, +7.8, +6.7 ps                 signoff-16b0337
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        31.9 ps, 49.8 ps (worst, func SS)   signoff-16b0337,
+                                corner                                                              ``make metal-checks``
+Insertion delay                 350 ps at TT, not below 328 ps  ``iclk`` 348.9 ps, ``eclk`` 348.7   signoff-16b0337,
+                                                                ps                                  ``make metal-checks``
+Port registers                  25 ps from their interface's    20.3 ps worst                       signoff-16b0337,
+                                mean                                                                ``make metal-checks``
+Hold buffers and delay cells    under 8% of standard-cell area  5.11% (4,481 cells, 382.8 um2)      signoff-16b0337,
+                                                                                                    ``make metal-reports``
+Idle over full-load power       at most 14% of standard-cell    9.8% (1.849 over 18.807 mW of       signoff-16b0337,
+                                power                           standard cells at TT; macros 22.7   ``make metal-reports``
+                                                                mW apart, an estimate)
+SLVT cells                      at most 32%                     0%                                  signoff-16b0337,
+                                                                                                    ``make metal-checks``
+Static IR drop                  3% per rail                     VSS 1.45%, VDD 1.10% (estimate,     signoff-16b0337
+                                                                each macro at its model's power
+                                                                plus 1.5 mW)
+Scan chains                     16                              16 chains of 748 to 749 flops,      signoff-16b0337,
+                                                                shift simulation passes             ``make metal-checks``
+Uncontended latency             at most 10 cycles               8 cycles                            signoff-16b0337, bench
+                                                                                                    run latency
+Sustained throughput            at least 3.6 vectors a cycle    3.773                               signoff-16b0337, bench
+                                                                                                    run workload
+Outline                         1.3 times as tall as wide, 54%  die 113.184 x 146.610 um (16,594    signoff-16b0337
+                                utilization, die at most        um2), core 111.024 x 144.450 um,
+                                16,594 um2                      53.7% at the floorplan
+==============================  ==============================  ==================================  ========================
+
+Sign-off's own ``clock_skew_ns`` reads 107 ps (106 ps in release 1.1). It
+is not a skew within ``iclk`` or ``eclk`` but the spread of ``tclk`` over
+all three trees in shift mode at SS, lockup latches included (record
+"Sign-off's skew figure and skew by pin pair"). Sign-off's ``power_mw`` of
+42.1 mW (42.3 mW in release 1.2) averages the whole workload run and adds
+1.5 mW to each macro's model (record "Power figures of sign-off and of the
+ratio").
+
+5.4 Layout picture
+------------------
+
+The small layout picture of the block
+(``doc/img/hvx_metal_cells_small.png``) shows the final layout of release
+1.3 from run signoff-16b0337, with the standard cells coloured by unit and
+no wires. The eight bank macros stand in a north and a south row, drawn as
+outlines, with each destination's pair of banks around a channel. The spare
+cells are drawn grey among the units. Release 1.3 changed only the metal
+and via layers of release 1.2, so its cells stand where release 1.2's did.
+The same layout with the signal wires of M2 to M7 is
+``doc/img/hvx_metal_layout.png``. The colours are listed below.
+
+==============  ===============================================================
+Colour          Unit
+==============  ===============================================================
+green           ingress stagers (``g_stager``)
+yellow          bank allocator and write crossbar (``u_allocator``)
+magenta         destination queues (``u_queue``)
+red             egress merges (``u_merge``)
+dark green      skid buffers and output registers of the merges
+cyan            register file and register bridge (``u_regs``, ``u_reg_bridge``)
+grey            clock tree, port buffers, spare cells and other cells outside
+                the units
+==============  ===============================================================
+
+5.5 Known limitations
+---------------------
+
+The bridge mutant that loads the ``iclk`` copy of the held write flag one
+edge early (mutant 15 of the default draw) still passes every bench run,
+because the early copy equals the held word. Only the clock gate check's
+bridge probe, which runs on the RTL, catches it (record "Release 1.3 Metal
+ECO on Release 1.2").
+
+Release 1.3 uses 35 spare cells in 8 groups and 4 of the 29 spare flops.
+Counting only unused spares, the gate reach around the register bridge
+grows to 26.24 um (100 function cells beyond release 1.2's 20 um) and the
+``iclk`` flop reach to 45.36 um (853 flops beyond 30 um). The ``eclk`` and
+``rclk`` reach is kept (Siquijor-HVX Specification, section 14.7).
+
+The ``no_credit`` flags are outside the scan chains, so the tester can
+neither load nor observe them, and their gates are tested only by the
+functional test of the register (Siquijor-HVX Specification, section
+14.4).
+
+The figures of the ECO's first three mappings come from trials whose
+layouts and logs were not kept (record "Release 1.3 Metal ECO on Release
+1.2").
+
+
+6 Release 2.0
+=============
+
+Release 2.0 is a 1.25 GHz speed grade of release 1.3, with ``iclk`` and
+``eclk`` at 800 ps, on the same outline and pins. ``make fast-final``
+builds it in ``build/hvx-fast`` from release 1.3's sources, and it is
+signed off under ``signoff/hvx_fast.toml``. The release is in progress
+and not signed off, and its results will be given here once it is.
