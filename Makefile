@@ -133,6 +133,7 @@ ci:
 	$(MAKE) metal-source
 	signoff run signoff/$(METAL_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-metal
 	$(MAKE) metal-bench-on-release
+	$(MAKE) fast-ci
 
 # The project's own checks of what sign-off does not measure. They run after
 # sign-off, which leaves the parasitics that the clock measurements read.

@@ -631,3 +631,51 @@ destination
 Vectors of one source to different             their order is free, because each egress link is
 destinations                                   independent
 =============================================  =====================================================
+
+
+9 Release 2.0
+=============
+
+Release 2.0 runs ``iclk`` and ``eclk`` at 800 ps (1.25 GHz) instead of
+941 ps (1.0625 GHz). Its ports, pins, registers, reset values, protocols
+and every rule of this document are those of release 1.3, and the cycle
+counts of every step are unchanged. Nothing that the pipes or software
+see changes beyond the clock rate. The figures that follow the clock rate
+are given below, with ``iclk`` and ``eclk`` counted in cycles or rising
+edges.
+
+================================================================  ===================  ===============  ===============
+Figure                                                            In cycles            1.0625 GHz       1.25 GHz
+================================================================  ===================  ===============  ===============
+``iclk`` and ``eclk`` period                                      1 cycle              941 ps           800 ps
+Peak vector rate                                                  4 vectors a cycle    4.25 G/s         5.0 G/s
+Sustained vector rate required                                    3.6 vectors a cycle  3.83 G/s         4.50 G/s
+Uncontended latency (Specification, section 4.3)                  8 cycles             7.53 ns          6.40 ns
+Latency limit                                                     10 cycles            9.41 ns          8.00 ns
+``COUNT[s][d]`` wrap at one grant a cycle (section 6.6)           2^32 cycles          4.04 s           3.44 s
+``irst_n`` minimum length (Specification, section 3.2)            32 cycles            30.1 ns          25.6 ns
+``erst_n`` minimum length                                         8 cycles             7.53 ns          6.40 ns
+Reset acting or ending at the ports, after its pin (section 7.1)  3rd or 4th edge      at most 3.76 ns  at most 3.20 ns
+Access performed after the request level rises (section 7.4)      at most 4 edges      at most 3.76 ns  at most 3.20 ns
+================================================================  ===================  ===============  ===============
+
+The figures below do not depend on the rate of ``iclk`` and ``eclk`` and
+stay as they are.
+
+==============================================================  =====================
+Figure                                                          Value
+==============================================================  =====================
+Ingress and egress budgets outside the block (section 2)        425 ps and 470 ps
+Offset between ``iclk`` and ``eclk``                            within 40 ps
+``rclk`` and the register port budget                           4.0 ns, 1.6 ns
+``tclk`` and the scan port budget                               10.0 ns, 3.0 ns
+``rrst_n`` minimum length                                       4 ``rclk`` cycles
+``reg_ack`` after ``reg_req`` (section 5.2)                     cycle 5 to 7, within
+                                                                16 ``rclk`` cycles
+==============================================================  =====================
+
+An access is still performed within one ``rclk`` cycle (4.0 ns) of the
+request level rising, so the outcome of ``rrst_n`` during a ``COUNT``
+read in section 7.4 is unchanged. The ``iclk`` steps of an access in
+section 5.2 take less time at 800 ps, so ``reg_ack`` can come no later
+in ``rclk`` cycles than in release 1.3.

@@ -43,7 +43,8 @@ standard cells with 5,448 um2 of cell area, and the eight macros add
 2,201.5 um2. The planned size is corrected to about 29,400 standard cells
 and eight macros. Nothing was added or removed to reach a size. The frozen
 RTL of section 11 synthesizes to 28,736 standard cells (run
-signoff-9106a95).
+signoff-9106a95). Release 2.0, a grade of release 1.3 at 1.25 GHz,
+is planned in section 15.
 
 
 2 Clocks and modes
@@ -1831,3 +1832,344 @@ access terms, and the worst cell lies 26.24 um from ``spare_g003``.
 nearest free-running spare flops now hold flags 0 and 3, and the bridge's
 ``access_address`` flops lie up to 44.7 um from an unused ``iclk`` spare
 flop.
+
+
+15 Release 2.0, the 1.25 GHz grade
+==================================
+
+Release 2.0 is a speed grade of release 1.3 with ``iclk`` and ``eclk`` at
+800 ps (1.25 GHz). It has release 1.3's function, ports, registers and
+``STAGE_DEPTH`` of 32, and it is implemented anew from synthesis on, at
+release 1.3's die outline (113.184 um x 146.610 um) and pins. ``rclk``
+stays at 4.0 ns and ``tclk`` at 10.0 ns. Every target of section 9.1 must
+hold at the new clock, under limits that differ from the released ones only in
+the two periods.
+
+15.1 Build
+----------
+
+Release 2.0 is built in ``build/hvx-fast``. Its sources are a copy of the
+release sources with release 1.1's and release 1.3's patches applied, as
+for release 1.3, and then the grade's own RTL patches in ``fast/``, of
+which there are none. Its constraints (``constraints/hvx_fast_func.sdc``
+and ``constraints/hvx_fast_shift.sdc``) set the pipe period to 800 ps and
+read the shared constraint files, so every one-period bound of the
+crossings, the scan ports and the resets becomes 800 ps. Its sign-off
+configuration is ``signoff/hvx_fast.toml``.
+
+The floorplan, macro rows, pins, power grid, 16 scan chains and clock tree
+method (pads ahead of the root muxes, trimmed on the routed layout) are
+release 1.0's scripts, unchanged but for the period. Speed is bought by
+threshold flavour first, since the RVT, LVT and SLVT cells of a function
+share one footprint, and by sizing only within the area that the floorplan
+allows. The floorplan check fails a netlist outside 54% plus or minus 1
+point of the core, and the released netlist reads 53.7%, so the grade's
+netlist may grow by at most about 208 um2 (1.3% of 16,037 um2).
+
+15.2 Budgets at 800 ps
+----------------------
+
+The budgets of the grade are given below beside those of the release.
+Port delays outside the block keep their values in picoseconds, so the
+time inside the block shrinks by the whole 141 ps.
+
+================================================================  =============  =============
+Budget                                                            941 ps         800 ps
+================================================================  =============  =============
+Cycle within ``iclk`` or ``eclk``, after 30 ps setup uncertainty  911 ps         770 ps
+Cycle between ``iclk`` and ``eclk``, after 70 ps                  871 ps         730 ps
+Ingress pins to input registers (425 ps outside)                  486 ps         345 ps
+``in<p>_credit`` register to its pin (425 ps outside)             486 ps         345 ps
+Egress registers to pins (470 ps outside)                         441 ps         300 ps
+``out<p>_ready`` to the skid buffer (470 ps outside)              441 ps         300 ps
+Register port, both ways (1.6 ns outside)                         2.37 ns        2.37 ns
+``rclk`` and ``iclk`` crossings, scan ports in func mode, resets  941 ps         800 ps
+Port register from its interface's mean (5% of the period)        47.05 ps       40 ps
+Insertion delay at TT (section 15.7)                              328 to 350 ps  335 to 350 ps
+Hold uncertainty within a clock                                   8 ps           8 ps
+Hold uncertainty between ``iclk`` and ``eclk``                    48 ps          48 ps
+Uncontended latency, at most 10 cycles                            9.41 ns        8.00 ns
+================================================================  =============  =============
+
+With the flop's setup and clock-to-output time of section 9.7 taken out,
+about 310 ps remain for wire and buffering on the ingress inputs and about
+210 ps on the egress outputs.
+
+The reset minimums of section 3.2 are counted in cycles and stay. The
+bound on a register handshake overtaken by ``irst_n`` becomes 14.40 ns,
+since its last step takes 2.40 ns at 800 ps. That is 18 ``iclk`` cycles,
+so the ``iclk`` side needs about 18 cycles in reset and 19 at the pin, and
+the 32-cycle minimum (25.6 ns) leaves about 13 cycles of margin.
+
+15.3 Paths of release 1.3 at 800 ps
+-----------------------------------
+
+The grade's needs are measured on release 1.3's signed-off database (run
+signoff-16b0337). A timing session read that database, sign-off's SS
+extraction and the functional constraints at 941 ps, with propagated
+clocks, OCV and the sign-off libraries, and reported the worst path of
+each class. The timer's slacks agree with sign-off's to 0.1 ps. Every
+path of ``iclk`` and ``eclk`` and every one-period bound loses 141 ps at
+800 ps with the same delays. Of sign-off's 25,214 setup endpoints at func
+SS in that run, 241 would then fail, with a worst slack of -100.3 ps and a
+total of -9.45 ns. The worst path of each class is given below. Paths
+through the macro pins rest on the typical-only model and are estimates.
+Slacks are in picoseconds, at 941 ps as measured and at 800 ps with the
+same delays.
+
+==============================  ===========================================  =======  =======  ==========
+Class                           Worst path at func SS                        941 ps   800 ps   Means
+==============================  ===========================================  =======  =======  ==========
+Ready input to merge gates      ``out1_ready`` to the skid gate enable of    +71.3    -69.7    RTL
+                                merge 1
+..                              ``out1_ready`` to the port data gate         +74.2    -66.8    RTL
+                                enable of merge 1
+Count incrementer and clear     ``COUNT[8]`` bit 0 to bit 26                 +40.7    -100.3   flavour,
+                                                                                               synthesis
+..                              ``iclk`` reset synchronizer to a counter     +53.9    -87.1    placement,
+                                bit (60 endpoints below 141 ps)                                flavour
+Egress pick loop                issued count to the match flag of a bank     +127.7   -13.3    flavour
+                                head
+..                              bank occupancy to issued count               +209.9   +68.9    none
+..                              to the last-bank register                    +308.4   +167.4   none
+Macro paths (estimate)          read data of bank 1, destination 1, to its   +117.1   -23.9    flavour
+                                match flag
+..                              read pointer to the macro pins               +378.8   +237.8   none
+Register bridge crossings       held write data to ``access_write_data``     +652.0   +511.0   none
+                                (``rclk`` to ``iclk``, one-period bound)
+..                              ``read_data`` to ``reg_rdata`` (``iclk`` to  +723.6   +582.6   none
+                                ``rclk``, one-period bound)
+..                              ``access_address`` to ``read_data``          +129.4   -11.6    flavour
+..                              ``access_address`` to flag 1 of release 1.3  +43.5    -97.5    placement
+                                (spare flop, through the western ``~ow``
+                                buffer)
+Scan                            ``scan_in[9]`` to the first flop of its      +108.0   -33.0    hold
+                                chain (func mode, one-period bound)                            repair
+..                              shift mode, ``tclk`` at 10 ns                +826.4   +826.4   none
+Stager and allocator            read pointer to the stager head (158         +140.6   -0.4     flavour
+                                endpoints)
+..                              captured issued count to ``fits_two``        +128.1   -12.9    flavour
+..                              grant pointer to ``prefer_bank1``            +135.2   -5.8     flavour
+==============================  ===========================================  =======  =======  ==========
+
+The ready paths are short. From the pin to the enable of the skid gate
+they take 95.7 ps through an input buffer, a ``NOR2`` and an ``AO21``, all
+three LVT already. The gate's setup time is 113.8 ps at SS, and its clock
+pin sits under the merge's root gate, about 160 ps ahead of the output
+registers against whose mean the input delay is set. SLVT can take about
+13 ps off those cells (estimate, from the delay ratio of section 15.4), so
+the 69.7 ps cannot be found in flavour or placement. The ingress valid
+inputs reach the port data gates of stagers 0 and 3 in the same way
+(+108.8 ps and +120.4 ps, so -32.2 ps and -20.6 ps at 800 ps).
+
+The counter path is 827.6 ps from clock to D, through 17 cells on the
+carry of the 32-bit incrementer, 13 of them LVT. It must shrink by 12%.
+SLVT on the 13 LVT cells gives about 99 ps, and on the four RVT cells and
+the launching flop about 100 ps more (estimate, from the delay ratios of
+section 15.4). Synthesis at 800 ps is also expected to build a shorter
+carry. The reset path into the counters' root gate runs 587.5 ps through
+three levels of the reset's buffer tree, which the new placement and
+repair build anew.
+
+The path into flag 1 exists only because release 1.3 was mapped on spare
+cells with 104 um of new wire. The grade synthesizes release 1.3's RTL, in
+which the flags are ordinary flops beside their stagers, and the path is
+expected to vanish. The scan inputs of six of the 16 chains miss the
+800 ps bound. The worst runs through 20 hold buffers (814.7 ps at SS), but
+its shift hold slack at FF is +43.4 ps, and every chain keeps more than
+20 ps, so hold repair built them longer than shift needs. A chain cut to
+just meet shift hold at FF loses about 80 ps at SS (estimate) and meets
+the bound.
+
+15.4 Threshold flavours
+-----------------------
+
+Synthesis reads the LVT, RVT and SLVT libraries at SS and chooses a
+flavour for each cell by timing, with a small price on leakage, and timing
+repair in layout may use all three. The clock tree buffers, clock gates,
+clock muxes and insertion pads keep release 1.3's cells, which are RVT
+except the ``iclk`` and ``eclk`` root muxes (``AO22`` LVT). The tree then
+keeps release 1.3's ratio of SS to TT delay and tracks the pipes' trees
+at SS and FF as before, and a faster tree cell would buy no setup. Hold
+repair uses RVT buffers and the spare cells stay RVT, as in release 1.3.
+
+The delay and leakage of a few common cells are given below. Delay is the
+middle entry of the rise table at SS, and leakage the mean over input
+states at TT, from the kit's Liberty files.
+
+============  ==============  =============  ==================  ===================
+Cell          Delay SS, RVT   LVT, SLVT      Leakage TT, RVT     LVT, SLVT
+============  ==============  =============  ==================  ===================
+``INVx1``     29.3 ps         23.7, 20.0 ps  51 pW               503, 5,104 pW
+``NAND2x1``   34.5 ps         27.9, 23.7 ps  91 pW               853, 8,539 pW
+``NOR2x1``    32.4 ps         24.7, 19.8 ps  82 pW               807, 8,269 pW
+``OR3x1``     38.6 ps         30.2, 24.6 ps  99 pW               953, 9,568 pW
+``AO21x1``    43.0 ps         32.7, 26.6 ps  121 pW              1,174, 11,860 pW
+``BUFx4``     55.1 ps         43.4, 36.4 ps  239 pW              2,348, 23,828 pW
+``SDFHx1``    96.6 ps         72.9, 59.1 ps  271 pW              2,605, 26,414 pW
+============  ==============  =============  ==================  ===================
+
+LVT is about 0.78 of RVT's delay and SLVT about 0.64 (0.82 of LVT's), for
+about 10 and 100 times RVT's leakage. Release 1.3's netlist holds 2,809
+LVT cells of 40,372 (7.0%) and no SLVT. Its leakage summed from these
+files is 10.9 uW, against 0.010 mW in its power report.
+
+The SLVT limit is 32% of the standard cells, about 12,900 of release 1.3's
+count. The clock tree (about 2,240 cells), the hold cells (4,481) and the
+spares (1,459) are never SLVT, so SLVT can stand only on logic and flops.
+Synthesis is held to 20% of the final cell count (about 8,000 cells), and
+repair may take the share to 30%, which leaves two points below the limit
+for the cells that the tree and hold repair add. Flops change flavour only
+where a setup path needs it, because each changes its hold (section 15.6).
+
+15.5 Idle power
+---------------
+
+Full-load power at 1.25 GHz is estimated from release 1.3's power report
+(run signoff-16b0337) by scaling every dynamic term by 941/800 = 1.176,
+since the workload moves the same vectors in each cycle. The ``rclk``
+domain does not scale, and its share is small. Leakage is taken from the
+Liberty sums of section 15.4, which count each cell at its mean leakage
+over input states. All figures below are estimates at TT.
+
+====================================================  =========  ========  =====
+Case                                                  Full load  Idle      Ratio
+====================================================  =========  ========  =====
+Release 1.3 at 941 ps (measured)                      18.807 mW  1.849 mW  9.8%
+800 ps, release 1.3's flavours                        22.121 mW  2.173 mW  9.8%
+800 ps, every cell LVT                                22.187 mW  2.239 mW  10.1%
+800 ps, 32% SLVT on the leakiest cells, the rest LVT  22.527 mW  2.579 mW  11.4%
+====================================================  =========  ========  =====
+
+The idle limit of 14% holds while standard-cell leakage stays below
+1.09 mW at TT. An SLVT cell adds 18.8 nW on average over release 1.3's
+cells and an LVT cell 1.7 nW, so the budget would allow about 57,000 SLVT
+cells, more than the block holds. Every function cell at SLVT would leak
+0.79 mW, so no mix within the SLVT limit can break the idle target, and
+the SLVT share is bounded by its own limit alone.
+
+15.6 Hold
+---------
+
+Hold does not depend on the period. The 8 ps uncertainty and the 40 ps
+offset between ``iclk`` and ``eclk`` stay, and the clock tree keeps its
+cells and method, so the skew stays as well. What changes is the speed
+of the data paths at FF. The clock-to-output time of an ``SDFHx1`` at FF
+is 47.6 ps in RVT, 38.9 ps in LVT and 33.5 ps in SLVT, so a flop that
+changes flavour brings its short paths 9 to 14 ps closer to a hold miss.
+That is less than the delay of one ``BUFx2`` at FF (23.5 ps), so each
+such flop costs at most one more hold buffer on its scan hop and on each
+short functional path that it launches.
+
+At func FF in run signoff-16b0337, 15 endpoints had less than 10 ps of
+hold slack, 106 less than 15 ps and 899 less than 20 ps, and nearly all
+were scan hops with no logic (460 of the 899 between stager FIFO
+entries). The hold cells took 5.11% of the standard-cell area, as shown
+below (hold-buffer report of that run).
+
+===================  =====  ==========  ==================
+Cause                Cells  Area        Share of 7,494 um2
+===================  =====  ==========  ==================
+Macro pin            2,846  241.67 um2  3.22%
+Cross-domain         948    81.55 um2   1.09%
+Scan                 403    37.18 um2   0.50%
+Other                284    22.37 um2   0.30%
+All                  4,481  382.76 um2  5.11%
+===================  =====  ==========  ==================
+
+The limit of 8% leaves 216.8 um2, or about 2,970 ``BUFx2``. The macro pin
+cells rest on the macro's hold time and on the bank write registers, whose
+paths keep +237.8 ps at 800 ps and stay RVT, so that share is expected to
+stay (estimate). If 1,000 flops changed flavour, about 73 um2 would be
+added and the share would reach about 6.0% (estimate). The grade keeps the
+share within 8% by leaving flops RVT unless a setup path needs them.
+
+15.7 Clock tree and IR drop
+---------------------------
+
+The trees keep the insertion delay of 350 ps at TT with release 1.3's
+cells. By the method of section 2.4, sign-off allows a port register 5%
+of 800 ps (40 ps) from its interface's mean, and the registers are held
+within 25 ps of it. The block's mean may therefore lead the pipes' trees
+by at most 15 ps, so a tree matches them between 335 ps and 350 ps at TT.
+Release 1.3's trees stood at 348.9 ps and 348.7 ps, with skews of 31.9 ps
+and 49.8 ps at SS against the limit of 80 ps.
+
+Sign-off's static IR drop of release 1.3 was 1.45% (10.17 mV), with the
+macros counted at their model's power plus 1.5 mW each. Of its 42.07 mW,
+13.85 mW were standard cells. Scaled by the clock rate, they give
+16.29 mW and a drop of about 1.54%. If the macros' modelled power scales
+as well, the drop is about 1.64%. Both are estimates, made by scaling the
+drop with the total current, and both lie well within 3%. The added
+leakage of LVT and SLVT cells is not counted in them.
+
+15.8 Clock gate enables
+-----------------------
+
+A gate-enable path is timed to the gate's clock pin, which the tree places
+ahead of the flops behind the gate. In release 1.3 the setup of a root
+gate is taken about 360 ps before that of its flops (record "Release 1.3
+Metal ECO on Release 1.2", trial 3). A gate-enable path that reads +320 ps
+with ideal clocks and no uncertainty at placement therefore fails by about
+70 ps after the tree at 800 ps.
+
+The session of section 15.3 timed the enables of the 244 gates whose
+enable is not tied high. The worst is +48.3 ps at SS, from the ``iclk``
+reset synchronizer to the counters' root gate, whose clock pin is reached
+about 197 ps before the synchronizer's. The RVT gates need about 113 ps of
+setup at SS. With the same delays at 800 ps, 31 gates fail, as given
+below.
+
+=========================================================  =====  ===================  =================
+Enable                                                     Gates  Slack at 941 ps      At 800 ps
+=========================================================  =====  ===================  =================
+``iclk`` reset to the counters' root and leaf gates        17     +48.3 to +103.0 ps   -92.7 to -38.0 ps
+``out<p>_ready`` to the skid and port data gates           8      +71.3 to +111.2 ps   -69.7 to -29.8 ps
+``in<p>_valid`` to the port data gates of stagers 0 and 3  2      +108.8, +120.4 ps    -32.2, -20.6 ps
+Bridge address to the ``OVERFLOW`` gate                    1      +128.3 ps            -12.7 ps
+Stager head destination to the head gates                  3      +136.2 to +140.4 ps  -4.8 to -0.6 ps
+=========================================================  =====  ===================  =================
+
+The grade judges a placement at SS with the scan flops, the clock gates,
+OCV and the setup uncertainty in place. Each gate and flop clock pin takes
+release 1.3's routed arrival at SS as its clock latency, by instance name,
+or else the placement is judged after a trial clock tree. A placement
+whose worst slack lies within 5% of the period (40 ps) is carried on to
+the tree, since the tree, routing and repair are expected to recover that
+much.
+
+15.9 RTL changes
+----------------
+
+No RTL change is planned before the trial placement. An RTL change is
+made only for a path that the placed or routed timing report shows the
+layout cannot meet. It keeps every cycle that the Siquijor-HVX Interface
+specifies, and the uncontended latency is measured again after it. The
+ready paths into the skid and port data gates of the merges are the one
+class that section 15.3 already shows beyond flavour and placement. A
+change that opens those gates on the skid fill and the pick alone, with
+``out<p>_ready`` moved into the registers' own load select, keeps the
+port behaviour and removes the ready input from every gate enable. It is
+made only if the placed report confirms the miss.
+
+15.10 Testbench at 0.799 ns
+---------------------------
+
+The locked testbench runs unchanged for the grade, with ``+period_ns=0.799``
+added to each run. The testbench spaces the register accesses of the
+limits and registers runs by the period over which ``rclk`` and ``iclk``
+edges repeat at the same phase. At exactly 800 ps that period is one
+``rclk`` cycle (4.0 ns = 5 x 800 ps), shorter than an access, so those
+runs fail at 0.8 ns. At 0.799 ns the edges repeat only after 799 ``rclk``
+cycles, and ``rclk`` moves 5 ps against ``iclk`` in every cycle, so it
+sweeps every ``iclk`` phase as an asynchronous clock does. The bench then
+clocks the logic 1 ps faster than the grade. Sign-off's design and bench
+checks on the grade's sources (run fast-bench-b7092d2) pass all 18 items
+at 0.799 ns, with 3.780 vectors a cycle and an uncontended latency of
+8 cycles, against 3.773 and 8 for release 1.3.
+
+The dependence of the bench on the ratio of the periods is a weakness. A
+period that divides 4.0 ns into a few cycles breaks the spacing of the
+register runs, and a period chosen only to avoid that (here 1 ps faster)
+means the bench never runs at the grade's exact clock. A bench that spaced
+its accesses by a measured count of ``iclk`` cycles would remove both.

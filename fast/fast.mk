@@ -27,11 +27,13 @@ FAST_INSERTION_LEAST = 335
 
 # Every setting that differs from the release. The clock tree, gate, mux
 # and pad cells are named in the RVT flavour, so they keep it.
+FAST_VT_LIST = LVT RVT SLVT
+
 FAST_VARS = BUILD=$(FAST_BUILD) \
             RTL_FILES='$(FAST_RTL_FILES)' \
             BENCH_FILES='$(FAST_BENCH_FILES)' \
             ICLK_PERIOD=$(FAST_PERIOD) ECLK_PERIOD=$(FAST_PERIOD) \
-            VT_LIST='LVT RVT SLVT' \
+            VT_LIST='$(FAST_VT_LIST)' \
             FUNC_SDC=constraints/hvx_fast_func.sdc \
             SHIFT_SDC=constraints/hvx_fast_shift.sdc \
             CLOCK_INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
@@ -79,7 +81,161 @@ $(addprefix fast-,$(FAST_STAGES)): fast-%: $(FAST_DESIGN_JSON)
 fast-floorplan-check: $(FAST_DESIGN_JSON)
 	@$(MAKE) --no-print-directory floorplan-check $(FAST_VARS)
 
-fast-early: fast-place
+.PHONY: $(addprefix fast-,$(FAST_STAGES)) fast-floorplan-check
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Release 1.2's plan of groups and flops, placed on the grade's final
+# layout. The plan reads sign-off's timing of that layout, so the grade is
+# judged twice: its slack before the spares, then whole with them.
+FAST_BASE_SIGNOFF_DIR = build/signoff/$(FAST_NAME)_base
+FAST_VARS += SPARE_TIMING=$(FAST_BASE_SIGNOFF_DIR)/timing
+
+fast-spare-final fast-base-timing: $(FAST_DESIGN_JSON)
+	@$(MAKE) --no-print-directory $@-stage $(FAST_VARS)
+
+.PHONY: fast-spare-final fast-base-timing
+
+ifeq ($(BUILD),$(FAST_BUILD))
+
+FAST_SPARE_DIR        = $(BUILD)/spare
+FAST_SPARE_EDIT       = $(FAST_SPARE_DIR)/edit.tcl
+FAST_SPARE_ODB        = $(FAST_SPARE_DIR)/$(DESIGN)_spare_patch.odb
+FAST_RELEASE_DIR      = $(BUILD)/release
+FAST_RELEASE_ODB      = $(FAST_RELEASE_DIR)/$(DESIGN)_final.odb
+FAST_RELEASE_DEF      = $(FAST_RELEASE_DIR)/$(DESIGN)_final.def
+FAST_RELEASE_GDS      = $(FAST_RELEASE_DIR)/$(DESIGN)_final.gds
+FAST_RELEASE_NETLIST  = $(FAST_RELEASE_DIR)/$(DESIGN)_final.v
+FAST_RELEASE_LEF      = $(FAST_RELEASE_DIR)/$(DESIGN).lef
+
+# Sign-off's slack of the layout before the spares, judged as it stands
+$(FAST_STAMPS)/base_timing.sha: $(FINAL_DEF) FORCE | $(FAST_STAMPS)
+	$(call content_stamp,$(FINAL_DEF) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(BACKEND_SDC) signoff/$(FAST_NAME).toml,)
+
+$(FAST_BASE_SIGNOFF_DIR)/report.json: $(FAST_STAMPS)/base_timing.sha
+	-signoff run signoff/$(FAST_NAME).toml -D layout=final --only slack -j 8 --out $(FAST_BASE_SIGNOFF_DIR)
+	@test -s $(SPARE_TIMING)/func/SS/sta.tsv || { echo "fast-base-timing: no timing in $(SPARE_TIMING)"; exit 1; }
+
+fast-base-timing-stage: $(FAST_BASE_SIGNOFF_DIR)/report.json
+
+$(FAST_STAMPS)/spare_plan.sha: $(FAST_BASE_SIGNOFF_DIR)/report.json FORCE | $(FAST_STAMPS)
+	$(call content_stamp,$(FINAL_DEF) $(SPARE_TIMING_FILES) scripts/spare_plan.py,$(SPARE_PLAN_RUN))
+
+$(FAST_SPARE_EDIT): $(FAST_STAMPS)/spare_plan.sha
+	@mkdir -p $(FAST_SPARE_DIR)
+	$(SPARE_PLAN_RUN) --def $(FINAL_DEF) --out $(FAST_SPARE_DIR)/plan.json --edit $@ \
+	    > $(FAST_SPARE_DIR)/plan.log || { cat $(FAST_SPARE_DIR)/plan.log; exit 1; }
+
+$(FAST_SPARE_ODB) $(FAST_RELEASE_ODB): PNR_THREADS = $(SPARE_THREADS)
+
+$(FAST_STAMPS)/spare_patch.sha: $(FAST_SPARE_EDIT) $(FINAL_ODB) FORCE | $(FAST_STAMPS)
+	$(call backend_stamp,$(FAST_SPARE_EDIT) $(FINAL_ODB),flow/spare_patch.tcl $(ROUTE_HOOK))
+
+$(FAST_SPARE_ODB): $(FAST_STAMPS)/spare_patch.sha
+	$(call layout_stage,flow/spare_patch.tcl,$(FINAL_ODB),$(FAST_SPARE_DIR),$(DESIGN)_spare_patch,$(BACKEND_ENV) \
+	    SPARE_EDIT='$(FAST_SPARE_EDIT)')
+
+$(FAST_STAMPS)/release.sha: $(FAST_SPARE_ODB) FORCE | $(FAST_STAMPS)
+	$(call backend_stamp,$(FAST_SPARE_ODB),flow/finish.tcl flow/gds_pins.py $(GDS_HOOK))
+
+$(FAST_RELEASE_ODB): $(FAST_STAMPS)/release.sha
+	$(call layout_stage,flow/finish.tcl,$(FAST_SPARE_ODB),$(FAST_RELEASE_DIR),$(DESIGN)_final,$(BACKEND_ENV) \
+	    FINAL_NETLIST='$(FAST_RELEASE_NETLIST)' FINAL_LEF='$(FAST_RELEASE_LEF)' \
+	    FINAL_GDS='$(FAST_RELEASE_GDS)')
+
+$(FAST_RELEASE_DEF) $(FAST_RELEASE_GDS) $(FAST_RELEASE_NETLIST) $(FAST_RELEASE_LEF): $(FAST_RELEASE_ODB)
+
+fast-spare-final-stage: $(FAST_RELEASE_DEF) $(FAST_RELEASE_GDS)
+
+.PHONY: fast-base-timing-stage fast-spare-final-stage
+
+endif
+
+# ----------------------------------------------------------------------------
+# Sign-off and the project's checks
+# ----------------------------------------------------------------------------
+
+FAST_RELEASE_BUILD_DEF     = $(FAST_BUILD)/release/$(DESIGN)_final.def
+FAST_RELEASE_BUILD_NETLIST = $(FAST_BUILD)/release/$(DESIGN)_final.v
+
+fast-signoff-run:
+	signoff run signoff/$(FAST_NAME).toml -j 8 $(SIGNOFF_FLAGS)
+
+# The final netlist with its spares against the grade's RTL, and against
+# the synthesized netlist with the registers paired freely
+fast-equivalence: fast-equivalence-placed
+	@test -r $(FAST_RELEASE_BUILD_NETLIST) || { echo "fast-equivalence: no netlist at $(FAST_RELEASE_BUILD_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory equivalence $(FAST_VARS)
+	@echo "equivalence of $(FAST_RELEASE_BUILD_NETLIST) with the grade's RTL"
+	@$(MAKE) --no-print-directory fast-equivalence-release $(FAST_VARS)
+
+fast-equivalence-release:
+	@$(EQUIV_RUN) $(FAST_BUILD)/equivalence/release $(FAST_RELEASE_BUILD_NETLIST) scanned $(FAST_BUILD)/synth/stages
+
+# The bench's idle run of the clock gate check, on the grade's bench clock
+FAST_GATE_RUN = $(GATE_RUN) +period_ns=$(FAST_BENCH_PERIOD)
+
+FAST_CHECK_VARS = $(FAST_VARS) \
+                  FINAL_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) SCAN_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) \
+                  FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) MEASURE_DEF=$(FAST_RELEASE_BUILD_DEF) \
+                  SCAN_CHAINS_JSON=$(FAST_BUILD)/scan/chains.json \
+                  SIM_DIR=build/sim-fast MEASURE_SCRATCH=build/measure-fast \
+                  XCHECK_BENCH=$(FAST_SOURCE)/tb/hvx_xcheck_tb.sv \
+                  SHIFT_BENCH=$(FAST_SOURCE)/tb/hvx_shift_tb.sv \
+                  GATE_BENCH=$(FAST_SOURCE)/tb/hvx_gate_check.sv \
+                  GATE_RUN='$(FAST_GATE_RUN)' \
+                  POWER_BENCH='$(FAST_BENCH_FILES) $(FAST_SOURCE)/tb/hvx_activity_window.sv'
+
+FAST_SPARE_VARS = SPARE_BUILD=$(FAST_BUILD) SPARE_FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) \
+                  SPARE_FINAL_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) SPARE_SIGNOFF_DIR=$(FAST_SIGNOFF_DIR) \
+                  BUILD=$(FAST_BUILD) VT_LIST='$(FAST_VT_LIST)'
+
+fast-checks: $(FAST_DESIGN_JSON)
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) $(FAST_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory gate-check-bad $(FAST_CHECK_VARS) GATE_CASES='$(METAL_GATE_CASES)' || status=1; \
+	$(MAKE) --no-print-directory spare-coverage $(FAST_SPARE_VARS) || status=1; \
+	exit $$status
+
+# Reports of record of the grade, beside release 1.3's
+fast-reports: $(FAST_DESIGN_JSON)
+	@$(MAKE) --no-print-directory hold-report power-report $(FAST_CHECK_VARS) \
+	    HOLD_REPORT=runs/fast_hold_buffers.txt POWER_REPORT=runs/fast_power_report.txt
+
+.PHONY: fast-signoff-run fast-equivalence fast-equivalence-release fast-checks fast-reports
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The grade's function checks on its bench clock, then its flow through
+# placement with the floorplan check, the proof of the placed netlist and
+# the early sign-off
+fast-ci: $(FAST_DESIGN_JSON)
+	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-fast
+	@$(MAKE) --no-print-directory fast-place fast-equivalence-placed fast-floorplan-check
 	signoff run signoff/$(FAST_NAME).toml --early $(FAST_BUILD)/place/$(DESIGN)_place.def
 
-.PHONY: $(addprefix fast-,$(FAST_STAGES)) fast-floorplan-check fast-early
+.PHONY: fast-ci
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views of the signed-off layout with its spares, written as release
+# 1.3's are and taken from the grade's sign-off run
+FAST_HANDOFF_VARS = $(FAST_VARS) \
+                    FINAL_DIR=$(FAST_BUILD)/release FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) \
+                    FINAL_GDS=$(FAST_BUILD)/release/$(DESIGN)_final.gds \
+                    FINAL_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) \
+                    HANDOFF_SIGNOFF=$(FAST_SIGNOFF_DIR) \
+                    SPARE_BUILD=$(FAST_BUILD) SPARE_REPORT_DEF=$(FAST_RELEASE_BUILD_DEF)
+
+fast-handoff:
+	@test -r $(FAST_BUILD)/release/$(DESIGN)_final.odb || { echo "fast-handoff: no layout in $(FAST_BUILD)/release"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(FAST_BUILD)/release/$(DESIGN)_final.odb handoff $(FAST_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory -o $(FAST_BUILD)/release/$(DESIGN)_final.odb handoff-sdc-check $(FAST_HANDOFF_VARS)
+
+.PHONY: fast-handoff

@@ -13,10 +13,15 @@ patience = 3
 # iclk and eclk come from one PLL within 40 ps of each other
 related_clocks = [["iclk", "eclk"]]
 
+# The signed-off layout carries the spare cells. The spare plan reads the
+# timing of the layout before them, judged with layout = "final".
+[vars]
+layout = "release"
+
 [files]
 synth = "build/hvx-fast/synth/hvx_synth.v"
-def   = "build/hvx-fast/final/hvx_final.def"
-gds   = "build/hvx-fast/final/hvx_final.gds"
+def   = "build/hvx-fast/$layout/hvx_final.def"
+gds   = "build/hvx-fast/$layout/hvx_final.gds"
 
 # Modes
 
