@@ -145,7 +145,8 @@ SIGNOFF_FLAGS =
 # Each release is signed off before the next, since release 1.1 starts
 # from release 1.0's layout and sign-off's extraction of it, release 1.2
 # from release 1.1's layout and sign-off's timing of it, and release 1.3
-# from release 1.2's layout.
+# from release 1.2's layout. The 1.25 GHz grade is built anew from release
+# 1.3's sources and comes last.
 signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -159,6 +160,9 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	$(MAKE) metal-final metal-equivalence || status=1; \
 	signoff run signoff/$(METAL_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) metal-checks || status=1; \
+	$(MAKE) fast-final fast-base-timing fast-spare-final fast-equivalence || status=1; \
+	signoff run signoff/$(FAST_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) fast-checks || status=1; \
 	exit $$status
 
 clean:

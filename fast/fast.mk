@@ -73,7 +73,7 @@ $(FAST_DESIGN_JSON): $(FAST_STAMPS)/fast_source.sha
 # ----------------------------------------------------------------------------
 
 # The release's own stages, in the grade's build folder
-FAST_STAGES = synth floorplan place cts route final equivalence equivalence-placed
+FAST_STAGES = synth floorplan place cts route final equivalence-placed
 
 $(addprefix fast-,$(FAST_STAGES)): fast-%: $(FAST_DESIGN_JSON)
 	@$(MAKE) --no-print-directory $* $(FAST_VARS)
@@ -239,3 +239,18 @@ fast-handoff:
 	@$(MAKE) --no-print-directory -o $(FAST_BUILD)/release/$(DESIGN)_final.odb handoff-sdc-check $(FAST_HANDOFF_VARS)
 
 .PHONY: fast-handoff
+
+# The grade's abstract must have release 1.3's size and pins, so that it
+# drops into the same chip floorplan. A copy with one pin moved must fail.
+FAST_LEF_RELEASED = $(METAL_BUILD)/final/$(DESIGN).lef
+FAST_LEF          = $(FAST_BUILD)/release/$(DESIGN).lef
+FAST_LEF_BAD      = $(FAST_BUILD)/release/$(DESIGN)_pin_moved.lef
+
+fast-lef-compare:
+	@python3 scripts/lef_compare.py --released $(FAST_LEF_RELEASED) --candidate $(FAST_LEF)
+	@sed -f tests/cases/lef_pin_moved.sed $(FAST_LEF) > $(FAST_LEF_BAD)
+	@cmp -s $(FAST_LEF) $(FAST_LEF_BAD) && { echo "fast-lef-compare: the planted move changed nothing"; exit 1; } || true
+	@scripts/expect_failure.sh fast-lef-compare-bad "pin in0_vector[0] shapes" \
+	    python3 scripts/lef_compare.py --released $(FAST_LEF_RELEASED) --candidate $(FAST_LEF_BAD)
+
+.PHONY: fast-lef-compare
