@@ -21,7 +21,12 @@ counters, worked through the requirements, the specification and the change
 before its RTL patch was written. Findings R21 to R32 come from a review of
 release 1.3, the credit-violation flags, worked through the requirements,
 the specification, the RTL patch and the spare cell mapping before the
-first sign-off run of the final mapping. That review found the flag
+first sign-off run of the final mapping. Findings R33 to R41 come from a review of
+the plan of release 2.0, the 1.25 GHz grade (specification, section 15),
+worked through the requirements, the specification and the plan before
+the grade's first synthesis, on timing sessions of release 1.3's database
+with the grade's constraints. Findings G1 to G5 were given with the
+grade's statement of work and are kept with their covering runs. That review found the flag
 clocks, the meetings of set, clear and drop, each reset alone, a
 test-mode capture, the read path's function and every tapped net as the
 specification gives them, and a truth-table check of each gate network of
@@ -334,3 +339,118 @@ The findings are listed below.
      - A netlist with read bit 4 moved to flag 1 must fail the proof.
      - ``make metal-equivalence-bad`` (fails as planted), and sign-off's
        gate-level simulation of the bench on the final netlist, run signoff-16b0337.
+   * - R33
+     - ``in0_valid`` into the port data gate of stager 0 at 800 ps: 425 ps
+       outside, 88.2 ps after the pin, and a gate clocked about 172 ps
+       ahead of the reference register with 117.4 ps of setup, so -32.2 ps
+       (stager 3, -20.6 ps). Even no delay after the pin keeps only about
+       +27 ps, and the plan named the ready paths as the one class beyond
+       flavour.
+     - high
+     - Section 15.3 and 15.9: the stagers' input word registers may take the
+       tied-high port gate and load every cycle, made only if the placed
+       report confirms the miss, with the idle ratio measured again.
+     - Trial placement of the grade and its first routed sign-off run.
+   * - R34
+     - The ready change of section 15.9 keeps ``out<p>_ready`` in D-pin
+       logic that already fails: ``out1_ready`` to ``skid_valid`` of merge 1
+       reads -7.7 ps at 800 ps, to ``output_valid`` +5.8 ps, and the change
+       adds 56 output word endpoints a merge behind a fan-out tree.
+     - medium
+     - Rows added to section 15.3, and the change is timed with its real
+       fan-out at the trial placement before it is made.
+     - Trial placement of the grade, then the bench's backpressure run
+       after any change.
+   * - R35
+     - ``input_valid`` to ``credit_held`` of stager 3 reads -7.8 ps at
+       800 ps and was missing from section 15.3.
+     - low
+     - Row added; flavour is expected to close it.
+     - Trial placement and the first routed sign-off run.
+   * - R36
+     - Section 15.3 gave shift mode +826.4 ps at 800 ps, but its worst path
+       is ``erst_n`` into the queue reset synchronizer under the one-period
+       bound, which becomes +685.4 ps.
+     - low
+     - Row corrected.
+     - Sign-off timing in shift mode of the grade.
+   * - R37
+     - Section 15.6 quoted +237.8 ps for the bank write registers, which is
+       the read pointer's path to ``ren``. The write paths keep +282.2 ps
+       and more, and the least macro-pin hold at FF is on the read address
+       (+16.5 ps).
+     - low
+     - Figures corrected; the conclusion stands.
+     - Hold-buffer report of the grade by cause.
+   * - R38
+     - The insertion bound of 335 ps takes the 25 ps spread from each
+       interface's mean at TT, while sign-off's 5% window counts from the
+       clock's mean at SS, where release 1.3's farthest port register
+       already stood 27.9 ps away. 12.1 ps of lead at SS is about 8.5 ps at
+       TT.
+     - medium
+     - Section 15.7: the grade takes 342 ps as the lower bound.
+     - Insertion script with the bound of 342 ps, and sign-off's clocks
+       check at every corner.
+   * - R39
+     - The bench clocks ``eclk`` at 799 ps against 800 ps in the
+       constraints, and sign-off's power check lets a clock other than the
+       one with the most registers run slower, not faster.
+     - medium
+     - Section 15.10 states it. The bench and its period are fixed for the
+       grade, so no change is made ahead of the check.
+     - Sign-off's power check on the grade's first routed run.
+   * - R40
+     - Section 15.4 capped synthesis at 20% of a final count not known at
+       synthesis, and kept a reserve for tree and hold cells that are never
+       SLVT.
+     - low
+     - Each stage judged on its own count, the limit on the final layout's
+       placed standard cells.
+     - The cell count script on the grade's final layout.
+   * - R41
+     - ``test_mode`` is held by case analysis in both modes and reaches the
+       ``iclk`` root mux about 170 ps after the clock at SS, so a change
+       inside a running clock's low phase is safe only in its first 230 ps
+       at 800 ps.
+     - low
+     - Interface, section 2.5: ``test_mode`` changes only with the clocks
+       stopped low.
+     - None needed.
+   * - G1
+     - The locked bench at exactly 800 ps fails its limits and registers
+       runs, since one ``rclk`` cycle is then the whole period over which
+       ``rclk`` and ``iclk`` edges repeat.
+     - high
+     - Every bench run of the grade takes ``+period_ns=0.799`` from the
+       grade's design description (section 15.10).
+     - Sign-off's design and bench checks on the grade, run
+       fast-bench-b7092d2 (18 of 18 pass).
+   * - G2
+     - At placement the clocks are ideal, so a clock gate enable path that
+       reads +320 ps there fails by about 70 ps after the tree at 800 ps.
+     - medium
+     - Section 15.8: the placement is judged on propagated clocks of a
+       trial tree.
+     - Trial placement and clock tree of the grade, and its first routed
+       sign-off run.
+   * - G3
+     - A netlist 5% larger reads about 55.7% and fails the floorplan check
+       in the fixed outline.
+     - medium
+     - Section 15.1: speed is bought by flavour, and sizing stays within
+       about 208 um2.
+     - Trial synthesis report and the CI floorplan check of the grade.
+   * - G4
+     - An SLVT tree trimmed to 348.5 ps at TT reaches about 472 ps at SS,
+       about 29.5 ps ahead of the trees that release 1.3 matches, and in
+       shift the drift eats the +6.7 ps hold at SS.
+     - medium
+     - Section 15.4: the tree keeps release 1.3's cells.
+     - Insertion and skew scripts at every corner, and sign-off timing in
+       shift mode.
+   * - G5
+     - The counter wrap time is given at 1.0625 GHz.
+     - low
+     - Interface, section 9: 3.44 s at 1.25 GHz.
+     - None needed.

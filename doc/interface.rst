@@ -141,6 +141,12 @@ when the capture ends can be taken as a new access. A read of
 twice, and the count returned by the first performance is lost. Every
 register access must be complete before ``test_mode`` rises.
 
+``test_mode`` changes only while ``iclk``, ``eclk`` and ``rclk`` are
+stopped low. It is held by case analysis in both modes, so no timing
+check bounds it. At SS it reaches the ``iclk`` root mux about 170 ps after
+the clock does (release 1.3), which inside a running clock's low phase
+would leave 230 ps at 800 ps and 300 ps at 941 ps.
+
 
 3 Ingress link
 ==============

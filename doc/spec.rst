@@ -1885,7 +1885,7 @@ Egress registers to pins (470 ps outside)                         441 ps        
 Register port, both ways (1.6 ns outside)                         2.37 ns        2.37 ns
 ``rclk`` and ``iclk`` crossings, scan ports in func mode, resets  941 ps         800 ps
 Port register from its interface's mean (5% of the period)        47.05 ps       40 ps
-Insertion delay at TT (section 15.7)                              328 to 350 ps  335 to 350 ps
+Insertion delay at TT (section 15.7)                              328 to 350 ps  342 to 350 ps
 Hold uncertainty within a clock                                   8 ps           8 ps
 Hold uncertainty between ``iclk`` and ``eclk``                    48 ps          48 ps
 Uncontended latency, at most 10 cycles                            9.41 ns        8.00 ns
@@ -1945,11 +1945,17 @@ Register bridge crossings       held write data to ``access_write_data``     +65
                                 buffer)
 Scan                            ``scan_in[9]`` to the first flop of its      +108.0   -33.0    hold
                                 chain (func mode, one-period bound)                            repair
-..                              shift mode, ``tclk`` at 10 ns                +826.4   +826.4   none
+..                              shift mode, ``erst_n`` to the queue reset    +826.4   +685.4   none
+                                synchronizer (one-period bound)
 Stager and allocator            read pointer to the stager head (158         +140.6   -0.4     flavour
                                 endpoints)
 ..                              captured issued count to ``fits_two``        +128.1   -12.9    flavour
 ..                              grant pointer to ``prefer_bank1``            +135.2   -5.8     flavour
+..                              ``input_valid`` to ``credit_held`` of        +133.2   -7.8     flavour
+                                stager 3
+Ready input to merge registers  ``out1_ready`` to ``skid_valid`` of merge 1  +133.3   -7.7     flavour
+..                              ``out1_ready`` to ``output_valid`` of        +146.8   +5.8     none
+                                merge 1
 ==============================  ===========================================  =======  =======  ==========
 
 The ready paths are short. From the pin to the enable of the skid gate
@@ -1960,7 +1966,12 @@ registers against whose mean the input delay is set. SLVT can take about
 13 ps off those cells (estimate, from the delay ratio of section 15.4), so
 the 69.7 ps cannot be found in flavour or placement. The ingress valid
 inputs reach the port data gates of stagers 0 and 3 in the same way
-(+108.8 ps and +120.4 ps, so -32.2 ps and -20.6 ps at 800 ps).
+(+108.8 ps and +120.4 ps, so -32.2 ps and -20.6 ps at 800 ps). There the
+path after the pin is 88.2 ps, and the gate's clock pin stands about
+172 ps ahead of the reference register, with 117.4 ps of setup, so even a
+path of no delay after the pin would keep only about +27 ps. Neither class
+can be closed by flavour or placement while the gate stands that far ahead
+of its flops, and section 15.9 gives the means.
 
 The counter path is 827.6 ps from clock to D, through 17 cells on the
 carry of the 32-bit incrementer, 13 of them LVT. It must shrink by 12%.
@@ -2017,10 +2028,15 @@ files is 10.9 uW, against 0.010 mW in its power report.
 The SLVT limit is 32% of the standard cells, about 12,900 of release 1.3's
 count. The clock tree (about 2,240 cells), the hold cells (4,481) and the
 spares (1,459) are never SLVT, so SLVT can stand only on logic and flops.
-Synthesis is held to 20% of the final cell count (about 8,000 cells), and
-repair may take the share to 30%, which leaves two points below the limit
-for the cells that the tree and hold repair add. Flops change flavour only
-where a setup path needs it, because each changes its hold (section 15.6).
+The limit is judged on the final layout alone, over its placed standard
+cells without fill, decap and taps, as the project's cell count reports
+them (40,372 cells in release 1.3, so 32% would be about 12,900). Each
+stage is held to a share of its own count: synthesis reports its flavours
+over its own netlist, and the flavour report of the final layout gives the
+share that the limit judges. Tree, hold and spare cells are never SLVT, so
+the cells that later stages add only lower the share. Flops change flavour
+only where a setup path needs it, because each changes its hold (section
+15.6).
 
 15.5 Idle power
 ---------------
@@ -2078,9 +2094,11 @@ All                  4,481  382.76 um2  5.11%
 ===================  =====  ==========  ==================
 
 The limit of 8% leaves 216.8 um2, or about 2,970 ``BUFx2``. The macro pin
-cells rest on the macro's hold time and on the bank write registers, whose
-paths keep +237.8 ps at 800 ps and stay RVT, so that share is expected to
-stay (estimate). If 1,000 flops changed flavour, about 73 um2 would be
+cells rest on the macro's hold time. The write paths into the macros keep
++282.2 ps (``wdata``), +295.1 ps (``waddr``) and +306.2 ps (``wen``) of
+setup at 800 ps, so their registers can stay RVT and that share is
+expected to stay (estimate). The least macro-pin hold at FF lies on the
+read address from the read pointer (+16.5 ps). If 1,000 flops changed flavour, about 73 um2 would be
 added and the share would reach about 6.0% (estimate). The grade keeps the
 share within 8% by leaving flops RVT unless a setup path needs them.
 
@@ -2091,9 +2109,15 @@ The trees keep the insertion delay of 350 ps at TT with release 1.3's
 cells. By the method of section 2.4, sign-off allows a port register 5%
 of 800 ps (40 ps) from its interface's mean, and the registers are held
 within 25 ps of it. The block's mean may therefore lead the pipes' trees
-by at most 15 ps, so a tree matches them between 335 ps and 350 ps at TT.
-Release 1.3's trees stood at 348.9 ps and 348.7 ps, with skews of 31.9 ps
-and 49.8 ps at SS against the limit of 80 ps.
+by at most 15 ps, which gives 335 ps at TT. Sign-off measures that window
+from the clock's mean arrival at SS, however, and there release 1.3's
+farthest port register stood 27.9 ps from it (``eclk``, an output word
+register of merge 1). That leaves 12.1 ps of lead at SS, or 8.5 ps at TT
+with the trees' SS to TT ratio of 1.42, if the pipes' trees scale alike.
+The grade therefore takes the stricter bound, and a tree matches the
+pipes' between 342 ps and 350 ps at TT. Release 1.3's trees stood at
+348.9 ps and 348.7 ps, with skews of 31.9 ps and 49.8 ps at SS against the
+limit of 80 ps.
 
 Sign-off's static IR drop of release 1.3 was 1.45% (10.17 mV), with the
 macros counted at their model's power plus 1.5 mW each. Of its 42.07 mW,
@@ -2144,13 +2168,28 @@ much.
 No RTL change is planned before the trial placement. An RTL change is
 made only for a path that the placed or routed timing report shows the
 layout cannot meet. It keeps every cycle that the Siquijor-HVX Interface
-specifies, and the uncontended latency is measured again after it. The
-ready paths into the skid and port data gates of the merges are the one
-class that section 15.3 already shows beyond flavour and placement. A
-change that opens those gates on the skid fill and the pick alone, with
-``out<p>_ready`` moved into the registers' own load select, keeps the
-port behaviour and removes the ready input from every gate enable. It is
-made only if the placed report confirms the miss.
+specifies, and the uncontended latency is measured again after it.
+
+Two classes of section 15.3 already lie beyond flavour and placement: the
+ready inputs into the skid and port data gates of the merges, and the
+ingress valid inputs into the port data gates of the stagers. In both the
+port's own input drives a gate enable, whose setup is taken at a clock
+pin that stands 160 ps to 172 ps ahead of the reference register. The
+candidates are given below. Each is made only if the placed report
+confirms the miss, and each is timed there with its real fan-out.
+
+- Merges: the skid gate opens on a pick alone, since the skid word is read
+  only while the skid is valid, and a pick needs the skid empty. The output
+  word keeps its gate on a pick or a valid skid, with ``out<p>_ready``
+  moved into the registers' own load select. The ready input then reaches
+  only the D pins of the skid valid, the output valid and the 56 output
+  word registers of its merge, whose clocks stand about 100 ps ahead of the
+  reference, so those endpoints must be timed with their fan-out tree.
+- Stagers: the input word registers take the tied-high port gate of their
+  valid register, and load every cycle, since the word is read only under
+  ``input_valid``. The valid input then reaches only D pins. The registers
+  no longer stop while the pipe is idle, which costs idle power (section
+  15.5; about 224 flops in all, to be measured again).
 
 15.10 Testbench at 0.799 ns
 ---------------------------
@@ -2167,6 +2206,12 @@ clocks the logic 1 ps faster than the grade. Sign-off's design and bench
 checks on the grade's sources (run fast-bench-b7092d2) pass all 18 items
 at 0.799 ns, with 3.780 vectors a cycle and an uncontended latency of
 8 cycles, against 3.773 and 8 for release 1.3.
+
+Sign-off's power check runs the clock with the most registers at the
+period of the constraints within 1%, and lets the other clocks run slower
+but not faster. The bench clocks ``iclk`` and ``eclk`` alike at 799 ps,
+0.125% faster than the constraints, so that check is watched on the first
+routed sign-off run of the grade.
 
 The dependence of the bench on the ratio of the periods is a weakness. A
 period that divides 4.0 ns into a few cycles breaks the spacing of the

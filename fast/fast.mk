@@ -21,9 +21,10 @@ FAST_PERIOD        = 800
 FAST_PERIOD_NS     = 0.8
 FAST_BENCH_PERIOD  = 0.799
 
-# Lowest insertion that still matches the pipes' trees: 5% of the period
-# less the 25 ps port spread below 350 ps
-FAST_INSERTION_LEAST = 335
+# Lowest insertion that still matches the pipes' trees. The section 2.4
+# method gives 335 ps; sign-off's port window, taken from the clock's mean
+# at SS, leaves less lead and gives 342 ps.
+FAST_INSERTION_LEAST = 342
 
 # Every setting that differs from the release. The clock tree, gate, mux
 # and pad cells are named in the RVT flavour, so they keep it.
