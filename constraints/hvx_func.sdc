@@ -111,17 +111,23 @@ set_false_path -hold -from [get_clocks iclk] -to [get_clocks rclk]
 # scan flops stand in the netlist.
 if {[llength [get_pins -quiet -hierarchical */SI]]} {
 
+    # Bound of the scan ports (ps). The 1.25 GHz grade sets its own.
+    if {![info exists scan_port_bound]} {
+        set scan_port_bound $pipe_period
+    }
+
     # scan_in reaches only scan inputs, which scan_en = 0 deselects in this
     # mode, and no functional clock launches it. It is bounded like an
-    # asynchronous input, by the same one-period bound as the crossings.
-    set_max_delay $pipe_period -ignore_clock_latency -from $scan_inputs
+    # asynchronous input, by default with the one-period bound of the
+    # crossings.
+    set_max_delay $scan_port_bound -ignore_clock_latency -from $scan_inputs
 
     # scan_in has no hold relation to a functional clock
     set_false_path -hold -from $scan_inputs
 
     # scan_out follows the last flop of its chain, and nothing samples it
     # outside shift. The same bound keeps its wire short.
-    set_max_delay $pipe_period -ignore_clock_latency -to $scan_outputs
+    set_max_delay $scan_port_bound -ignore_clock_latency -to $scan_outputs
 
     # scan_out has no hold relation to a functional clock
     set_false_path -hold -to $scan_outputs

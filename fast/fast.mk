@@ -26,6 +26,17 @@ FAST_BENCH_PERIOD  = 0.799
 # at SS, leaves less lead and gives 342 ps.
 FAST_INSERTION_LEAST = 342
 
+# The port budgets count from the registers' mean clock arrival, so
+# synthesis must not credit the tree's depth to the inputs, as it does by
+# default for ports on a real clock. At 941 ps the release met its ports
+# with that credit; at 800 ps the ready inputs then missed by 30 ps after
+# the tree.
+FAST_SYNTH_FIGURES = derate 0.05 latency 0
+
+# Detailed routing starts within 5% of the period on the global routes,
+# the bar of the grade's trial placement
+FAST_ROUTE_SETUP_LIMIT = 40
+
 # Every setting that differs from the release. The clock tree, gate, mux
 # and pad cells are named in the RVT flavour, so they keep it.
 FAST_VT_LIST = LVT RVT SLVT
@@ -35,9 +46,11 @@ FAST_VARS = BUILD=$(FAST_BUILD) \
             BENCH_FILES='$(FAST_BENCH_FILES)' \
             ICLK_PERIOD=$(FAST_PERIOD) ECLK_PERIOD=$(FAST_PERIOD) \
             VT_LIST='$(FAST_VT_LIST)' \
+            SYNTH_FIGURES='$(FAST_SYNTH_FIGURES)' \
             FUNC_SDC=constraints/hvx_fast_func.sdc \
             SHIFT_SDC=constraints/hvx_fast_shift.sdc \
             CLOCK_INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
+            ROUTE_SETUP_LIMIT=$(FAST_ROUTE_SETUP_LIMIT) \
             INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
             SIGNOFF_RUN_DIR=$(FAST_SIGNOFF_DIR) \
             MEASURE_SPEF_DIR=$(FAST_SIGNOFF_DIR)/parasitics \
