@@ -268,3 +268,24 @@ fast-lef-compare:
 	    python3 scripts/lef_compare.py --released $(FAST_LEF_RELEASED) --candidate $(FAST_LEF_BAD)
 
 .PHONY: fast-lef-compare
+
+# The clock gate check and its planted cases on the grade's RTL alone
+fast-gate-check: $(FAST_DESIGN_JSON)
+	@$(MAKE) --no-print-directory gate-check gate-check-bad $(FAST_CHECK_VARS) GATE_CASES='$(METAL_GATE_CASES)'
+
+.PHONY: fast-gate-check
+
+# The grade's netlist against release 1.3's RTL: the ready change moves a
+# select from the merges' gate enables to their registers' inputs and must
+# leave every register's next state as it was
+fast-equivalence-release13: $(FAST_DESIGN_JSON) $(METAL_DESIGN_JSON)
+	@echo "equivalence of $(FAST_BUILD)/synth/$(DESIGN)_synth.v with the release 1.3 RTL"
+	@$(MAKE) --no-print-directory fast-equivalence-release13-run $(FAST_VARS) RTL_FILES='$(METAL_RTL_FILES)'
+
+# The gates are read as the enables they stand for, since the change moves
+# a term between a gate's enable and its registers' load select.
+fast-equivalence-release13-run:
+	@EQUIV_CLOCK_GATES=as_enables $(EQUIV_RUN) $(FAST_BUILD)/equivalence/release13 \
+	    $(FAST_BUILD)/synth/$(DESIGN)_synth.v synth $(FAST_BUILD)/synth/stages
+
+.PHONY: fast-equivalence-release13 fast-equivalence-release13-run
