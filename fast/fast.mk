@@ -51,6 +51,7 @@ FAST_VARS = BUILD=$(FAST_BUILD) \
             SHIFT_SDC=constraints/hvx_fast_shift.sdc \
             CLOCK_INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
             ROUTE_SETUP_LIMIT=$(FAST_ROUTE_SETUP_LIMIT) \
+            HOLD_TEST_NETS=1 \
             INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
             SIGNOFF_RUN_DIR=$(FAST_SIGNOFF_DIR) \
             MEASURE_SPEF_DIR=$(FAST_SIGNOFF_DIR)/parasitics \

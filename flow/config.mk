@@ -163,6 +163,9 @@ PLACE_SEED               = 1
 PLACE_BUFFER_PORTS       = 1
 PLACE_REPORT_PATHS       = 30
 
+# Hold the scan_en and test_mode trees as placement builds them
+HOLD_TEST_NETS           = 0
+
 # ============================================================================
 # Clock tree, timing repair, routing and finishing
 # ============================================================================

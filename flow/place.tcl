@@ -30,6 +30,38 @@ if {[require_env PLACE_BUFFER_PORTS]} {
 # Slew, load and fanout, which also builds the scan enable tree
 repair_design
 
+# Test nets
+# scan_en and test_mode are held by case analysis in every session, so no
+# later repair sees their slew, and in the 1.25 GHz grade setup and power
+# repair sized their trees down until sign-off found 47 enable pins over
+# the limit. There the trees are held as this repair builds them.
+set held_nets 0
+set pending {}
+if {[require_env HOLD_TEST_NETS]} {
+    foreach port {scan_en test_mode} {
+        lappend pending [[ord::get_db_block] findNet $port]
+    }
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    $net setDoNotTouch 1
+    incr held_nets
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+puts "test nets held: $held_nets"
+
 detailed_placement
 improve_placement
 check_placement -verbose
