@@ -33,6 +33,11 @@ FAST_INSERTION_LEAST = 342
 # the tree.
 FAST_SYNTH_FIGURES = derate 0.05 latency 0
 
+# The grade's routed trees came 7.6 ps and 8.2 ps below the placement
+# estimate at which the tree stage sizes its pads, below the 342 ps bound,
+# and the routed trim can only shorten them. The pads are sized 4 ps high.
+FAST_PAD_AIM = 354
+
 # Detailed routing starts within 5% of the period on the global routes,
 # the bar of the grade's trial placement
 FAST_ROUTE_SETUP_LIMIT = 40
@@ -52,6 +57,7 @@ FAST_VARS = BUILD=$(FAST_BUILD) \
             CLOCK_INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
             ROUTE_SETUP_LIMIT=$(FAST_ROUTE_SETUP_LIMIT) \
             HOLD_TEST_NETS=1 \
+            CLOCK_PAD_AIM=$(FAST_PAD_AIM) \
             INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
             SIGNOFF_RUN_DIR=$(FAST_SIGNOFF_DIR) \
             MEASURE_SPEF_DIR=$(FAST_SIGNOFF_DIR)/parasitics \

@@ -195,6 +195,9 @@ CLOCK_PAD_TRIM_BUFFERS    = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_
                             BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 CLOCK_MAX_PADS            = 12
 
+# Placement estimate at which the tree stage sizes the pads
+CLOCK_PAD_AIM             = $(CLOCK_INSERTION)
+
 # Routed trim of the pads: the lowest insertion that still matches the
 # pipes' trees, and the bounds of the search
 CLOCK_INSERTION_LEAST     = 328

@@ -122,7 +122,7 @@ estimate_parasitics -placement
 # The pipe clocks must reach their registers at the insertion of the pipes'
 # own trees, at the typical corner. A short tree is padded ahead of its root
 # mux, which leaves the tree's skew and the tclk branch as they are.
-set insertion [require_env CLOCK_INSERTION]
+set insertion [require_env CLOCK_PAD_AIM]
 note $out ""
 note $out [format "%-8s %9s %9s %6s  %s" clock before after pads "last pad"]
 foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
