@@ -108,11 +108,6 @@ sed -e "s|@TOP@|$EQUIV_TOP|" \
 if [ "$mode" = scanned ]; then
     echo "constants: {$EQUIV_SCAN_ENABLE: 0}" >> "$run_folder/job.yaml"
 fi
-# A netlist of other RTL whose registers load under other gate enables
-# is compared with each clock gate read as the enable that it stands for.
-if [ -n "${EQUIV_CLOCK_GATES:-}" ]; then
-    echo "clock_gates: $EQUIV_CLOCK_GATES" >> "$run_folder/job.yaml"
-fi
 if [ -n "$EQUIV_IGNORED_CELLS" ]; then
     echo "ignored_cells: [$(quote_list $EQUIV_IGNORED_CELLS)]" >> "$run_folder/job.yaml"
 fi
