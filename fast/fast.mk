@@ -184,6 +184,15 @@ FAST_RELEASE_BUILD_NETLIST = $(FAST_BUILD)/release/$(DESIGN)_final.v
 fast-signoff-run:
 	signoff run signoff/$(FAST_NAME).toml -j 8 $(SIGNOFF_FLAGS)
 
+# The grade's part of make signoff: its layout with the spares, the proofs,
+# the sign-off run and the project's checks
+fast-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory fast-final fast-base-timing fast-spare-final fast-equivalence || status=1; \
+	signoff run signoff/$(FAST_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	exit $$status
+
 # The final netlist with its spares against the grade's RTL, and against
 # the synthesized netlist with the registers paired freely
 fast-equivalence: fast-equivalence-placed
@@ -218,6 +227,7 @@ fast-checks: $(FAST_DESIGN_JSON)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) $(FAST_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory gate-check-bad $(FAST_CHECK_VARS) GATE_CASES='$(METAL_GATE_CASES)' || status=1; \
 	$(MAKE) --no-print-directory spare-coverage $(FAST_SPARE_VARS) || status=1; \
+	$(MAKE) --no-print-directory fast-prove-changes fast-prove-changes-bad || status=1; \
 	exit $$status
 
 # Reports of record of the grade, beside release 1.3's
@@ -225,7 +235,7 @@ fast-reports: $(FAST_DESIGN_JSON)
 	@$(MAKE) --no-print-directory hold-report power-report $(FAST_CHECK_VARS) \
 	    HOLD_REPORT=runs/fast_hold_buffers.txt POWER_REPORT=runs/fast_power_report.txt
 
-.PHONY: fast-signoff-run fast-equivalence fast-equivalence-release fast-checks fast-reports
+.PHONY: fast-signoff-run fast-signoff fast-equivalence fast-equivalence-release fast-checks fast-reports
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -236,6 +246,7 @@ fast-reports: $(FAST_DESIGN_JSON)
 # the early sign-off
 fast-ci: $(FAST_DESIGN_JSON)
 	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-fast
+	@$(MAKE) --no-print-directory fast-prove-changes fast-prove-changes-bad
 	@$(MAKE) --no-print-directory fast-place fast-equivalence-placed fast-floorplan-check
 	signoff run signoff/$(FAST_NAME).toml --early $(FAST_BUILD)/place/$(DESIGN)_place.def
 
@@ -282,17 +293,27 @@ fast-gate-check: $(FAST_DESIGN_JSON)
 
 .PHONY: fast-gate-check
 
-# The grade's netlist against release 1.3's RTL: the ready change moves a
-# select from the merges' gate enables to their registers' inputs and must
-# leave every register's next state as it was
-fast-equivalence-release13: $(FAST_DESIGN_JSON) $(METAL_DESIGN_JSON)
-	@echo "equivalence of $(FAST_BUILD)/synth/$(DESIGN)_synth.v with the release 1.3 RTL"
-	@$(MAKE) --no-print-directory fast-equivalence-release13-run $(FAST_VARS) RTL_FILES='$(METAL_RTL_FILES)'
+# ----------------------------------------------------------------------------
+# Proof of the grade's RTL changes
+# ----------------------------------------------------------------------------
 
-# The gates are read as the enables they stand for, since the change moves
-# a term between a gate's enable and its registers' load select.
-fast-equivalence-release13-run:
-	@EQUIV_CLOCK_GATES=as_enables $(EQUIV_RUN) $(FAST_BUILD)/equivalence/release13 \
-	    $(FAST_BUILD)/synth/$(DESIGN)_synth.v synth $(FAST_BUILD)/synth/stages
+# Every register of the merges and stagers must load exactly as in release
+# 1.3, with each clock gate read as the enable it stands for. The planted
+# case takes the test input out of the skid word's load select, so that a
+# capture no longer loads it, and must fail.
+FAST_PROVE_DIR  = $(FAST_BUILD)/prove
+FAST_PROVE_CASE = merge_skid_load_no_test
+FAST_PROVE_BAD  = $(FAST_PROVE_DIR)/bad
 
-.PHONY: fast-equivalence-release13 fast-equivalence-release13-run
+fast-prove-changes: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
+	@fast/prove_changes.sh $(METAL_SOURCE)/rtl $(FAST_SOURCE)/rtl $(FAST_PROVE_DIR)/grade
+
+fast-prove-changes-bad: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
+	@rm -rf $(FAST_PROVE_BAD) && mkdir -p $(FAST_PROVE_BAD)/rtl
+	@cp $(FAST_SOURCE)/rtl/*.v $(FAST_PROVE_BAD)/rtl/
+	@sed -f tests/cases/$(FAST_PROVE_CASE).sed $(FAST_SOURCE)/rtl/hvx_merge.v > $(FAST_PROVE_BAD)/rtl/hvx_merge.v
+	@cmp -s $(FAST_SOURCE)/rtl/hvx_merge.v $(FAST_PROVE_BAD)/rtl/hvx_merge.v && { echo "fast-prove-changes-bad: the case changed nothing"; exit 1; } || true
+	@scripts/expect_failure.sh fast-prove-changes-bad "merge: unproven skid_word" \
+	    fast/prove_changes.sh $(METAL_SOURCE)/rtl $(FAST_PROVE_BAD)/rtl $(FAST_PROVE_BAD)/work merge
+
+.PHONY: fast-prove-changes fast-prove-changes-bad

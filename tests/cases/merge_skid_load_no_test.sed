@@ -1,0 +1,1 @@
+/wire *skid_load *=/ s/ | test_enable//
