@@ -10,6 +10,9 @@ from measure_report import Measurement, table
 
 EXCLUDED_CLASSES = {"CORE SPACER": "fill and decap", "CORE WELLTAP": "tap"}
 
+# Threshold flavour by the kit's suffix of a cell name
+FLAVOURS = (("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT"))
+
 
 def read_lef(path, masters, sites):
     """Class and size of each macro, and the size of each site"""
@@ -99,6 +102,8 @@ def main():
     # Cells by kind
     standard = {"count": 0, "area": 0.0}
     slvt = {"count": 0, "area": 0.0}
+    flavours = dict((label, {"count": 0, "area": 0.0}) for suffix, label in FLAVOURS)
+    flavours["other"] = {"count": 0, "area": 0.0}
     macros = {"count": 0, "area": 0.0}
     excluded = {}
     unknown = set()
@@ -116,6 +121,9 @@ def main():
             if master.endswith(arguments.slvt_suffix):
                 slvt["count"] += 1
                 slvt["area"] += area
+            label = next((label for suffix, label in FLAVOURS if master.endswith(suffix)), "other")
+            flavours[label]["count"] += 1
+            flavours[label]["area"] += area
         else:
             result.fail("%s (%s) has class %s, neither a standard cell nor a macro" % (name, master, kind))
             continue
@@ -145,6 +153,15 @@ def main():
     table(["kind", "cells", "area um2"], rows_out)
     print()
 
+    print("Standard cells by threshold flavour:")
+    flavour_rows = []
+    for label in [label for suffix, label in FLAVOURS] + ["other"]:
+        entry = flavours[label]
+        flavour_rows.append([label, entry["count"], "%.1f %%" % (100.0 * entry["count"] / standard["count"]),
+                             "%.2f" % entry["area"], "%.1f %%" % (100.0 * entry["area"] / standard["area"])])
+    table(["flavour", "cells", "share", "area um2", "share"], flavour_rows)
+    print()
+
     result.report("utilization_core", "%.2f %% (standard cells and macros over the core, %.1f um2)"
                   % (utilization, core_area), utilization)
     result.report("utilization_free", "%.2f %% (standard cells over the core less macros, %.1f um2)"
@@ -155,7 +172,7 @@ def main():
                  % (slvt_share, slvt["count"], standard["count"], arguments.slvt_limit_pct),
                  slvt_share, arguments.slvt_limit_pct)
     result.finish({"database": arguments.def_path, "core_um": core, "core_area_um2": core_area,
-                   "free_area_um2": free_area, "standard": standard, "slvt": slvt,
+                   "free_area_um2": free_area, "standard": standard, "slvt": slvt, "flavours": flavours,
                    "macros": macros, "excluded": excluded})
 
 
