@@ -644,3 +644,54 @@ flip-flops of ``iclk``, and 25 spare flip-flops remain (14 ``iclk``, 9
 nearest whole group up to 26.24 um away, and an ``iclk`` flop there its
 nearest unused spare flop up to 45.4 um away (Siquijor-HVX Specification,
 section 14.7).
+
+
+12 Release 2.0
+==============
+
+Release 2.0 is the 1.25 GHz grade of release 1.3: the same function,
+ports, registers and reset rules, with ``iclk`` and ``eclk`` at 800 ps,
+implemented anew on release 1.3's outline and pins (Siquijor-HVX
+Specification, section 15). It replaces release 1.3 in a chip whose pipes
+run at 1.25 GHz, with no change to the chip's floorplan.
+
+12.1 Views and pins
+-------------------
+
+``make fast-handoff`` writes the grade's views into
+``build/hvx-fast/handoff`` from the signed-off layout with its spare
+cells, as section 8 describes for the releases: GDS, LEF, netlist,
+Liberty and SPEF at each corner, and the constraints of both modes.
+``make fast-lef-compare`` holds the grade's abstract to release 1.3's: the
+same macro size and the same pins, each with its direction, use, layer and
+shape, while the obstructions follow the new layout. It fails on a copy
+with one pin moved.
+
+12.2 Clocks and constraints
+---------------------------
+
+The grade's constraints are ``hvx_fast_func.sdc`` and
+``hvx_fast_shift.sdc``, which set the pipe period to 800 ps and read the
+release's files. Every bound of one pipe period (the ``rclk`` and
+``iclk`` crossings and the resets) is 800 ps. The scan ports are bounded
+by 1,600 ps in functional mode, where nothing reads them. The port budgets
+in picoseconds, the 40 ps offset between ``iclk`` and ``eclk``, the
+uncertainty and the reference registers of section 4.3 are as for the
+releases. The insertion delay matches the pipes' trees at 350 ps at TT
+and stands no lower than 342 ps, the grade's bound (Siquijor-HVX
+Specification, section 15.7), and the clock tree, gates, muxes and pads
+keep release 1.3's cells, so the tree follows the pipes' trees at SS and
+FF as release 1.3's does.
+
+12.3 Differences a chip sees
+----------------------------
+
+The grade's logic uses LVT and SLVT cells where its paths need them, so
+its leakage at TT is higher than release 1.3's, and its hold buffers and
+spare cells sit elsewhere in the core. The stagers' input word registers
+are clocked in every cycle and select their load by ``in<p>_valid``, and
+the merges' output and skid registers select theirs by ``out<p>_ready``,
+where release 1.3 gated their clocks by those inputs. The ports behave
+alike in every cycle, in functional mode and in a test-mode capture. The
+spare cells follow release 1.2's plan on the grade's own layout and are
+listed in the grade's ``hvx_spares.csv``.

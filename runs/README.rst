@@ -53,6 +53,11 @@ kept, so only the figures that the sign-off command printed stand. Run
 metal-74558af passed every check but the record, which needs a row from a
 run with ``--record``. Their incremental global
 route printed no overflow figure, so that column reads n/a.
+The fast runs are release 2.0, the 1.25 GHz grade, built anew from
+release 1.3's sources (record "Release 2.0, the 1.25 GHz Grade"). The
+trials show the flow's own timing at SS on global-route estimates or on
+its extraction of the routed layout, and the hvx_fast passes show
+sign-off's, with the area of sign-off's standard cells.
 
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | Run             | Commit  | Stage      | WNS (ps) | TNS (ps) | Hold WNS | Overflow | DRC   | Area      |
@@ -280,6 +285,56 @@ route printed no overflow figure, so that column reads n/a.
 |                 |         | PASS,      |          |          |          |          |       |           |
 |                 |         | views      |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-trial-1    | 08b2659 | grade,     | -70.4    | -282.1   | +8.9     | 0        | n/a   | not kept  |
+|                 |         | global     |          |          |          |          |       |           |
+|                 |         | route,     |          |          |          |          |       |           |
+|                 |         | setup      |          |          |          |          |       |           |
+|                 |         | missed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-trial-2    | working | grade,     | -261.0   | -1,181.1 | +9.4     | 0        | 0     | not kept  |
+|                 |         | routed     |          |          |          |          |       |           |
+|                 |         | ECO, scan- |          |          |          |          |       |           |
+|                 |         | in bound   |          |          |          |          |       |           |
+|                 |         | missed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-trial-3    | working | grade,     | -33.0    | -3,232.5 | +8.8     | 0        | n/a   | not kept  |
+|                 |         | global     |          |          |          |          |       |           |
+|                 |         | route,     |          |          |          |          |       |           |
+|                 |         | setup      |          |          |          |          |       |           |
+|                 |         | missed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-trial-4    | working | grade,     | -23.4    | -41.1    | +9.7     | 0        | n/a   | not kept  |
+|                 |         | global     |          |          |          |          |       |           |
+|                 |         | route,     |          |          |          |          |       |           |
+|                 |         | setup      |          |          |          |          |       |           |
+|                 |         | missed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-trial-5    | c73b344 | grade,     | -12.6    | -13.9    | +9.9     | 0        | 0     | not kept  |
+|                 |         | final      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| hvx_fast_pass1  | c73b344 | grade,     | -21.6    | -552.9   | +9.8     | n/a      | 0     | 7,528.5   |
+|                 |         | full sign- |          |          |          |          |       |           |
+|                 |         | off before |          |          |          |          |       |           |
+|                 |         | spares,    |          |          |          |          |       |           |
+|                 |         | FAIL       |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-trial-6    | working | grade,     | -9.5     | -119.1   | +8.3     | 0        | 0     | not kept  |
+|                 |         | final      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| hvx_fast_pass2  | a1062d6 | grade,     | +7.2     | 0        | +11.1    | n/a      | 0     | 7,252.3   |
+|                 |         | full sign- |          |          |          |          |       |           |
+|                 |         | off before |          |          |          |          |       |           |
+|                 |         | spares,    |          |          |          |          |       |           |
+|                 |         | FAIL on    |          |          |          |          |       |           |
+|                 |         | slew       |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| hvx_fast_pass3  | b398612 | grade,     | +8.9     | 0        | +7.3     | n/a      | 0     | 7,619.6   |
+|                 |         | full sign- |          |          |          |          |       |           |
+|                 |         | off with   |          |          |          |          |       |           |
+|                 |         | spares,    |          |          |          |          |       |           |
+|                 |         | FAIL on    |          |          |          |          |       |           |
+|                 |         | record     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -348,6 +403,12 @@ Each run that decided something has a short record, listed below by title.
 |                                    | through the gate's test input, without the     |
 |                                    | reset term; 70 nets rerouted, setup +43.5 ps   |
 |                                    | on the new paths                               |
++------------------------------------+------------------------------------------------+
+| Release 2.0, the 1.25 GHz Grade    | out_ready and in_valid move from gate enables  |
+|                                    | into their registers' load selects, synthesis  |
+|                                    | takes no tree credit at the ports, the scan    |
+|                                    | ports are bounded by two periods, the test     |
+|                                    | trees are held and the pads aim at 354 ps      |
 +------------------------------------+------------------------------------------------+
 | Release 1.2 Spare Cells on Release | spares in a unit region join its group, spare  |
 | 1.1                                | flops sit on leaves of a unit's root gate,     |
