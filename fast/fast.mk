@@ -38,6 +38,11 @@ FAST_SYNTH_FIGURES = derate 0.05 latency 0
 # and the routed trim can only shorten them. The pads are sized 4 ps high.
 FAST_PAD_AIM = 354
 
+# The spare flops on the leaf nets and sign-off's extraction put eclk
+# 0.3 ps above the trim's 349.9 ps (run hvx_fast_pass4), so the routed trim
+# lands below 348 ps.
+FAST_TRIM_UPPER = 348
+
 # Detailed routing starts within 5% of the period on the global routes,
 # the bar of the grade's trial placement
 FAST_ROUTE_SETUP_LIMIT = 40
@@ -58,6 +63,7 @@ FAST_VARS = BUILD=$(FAST_BUILD) \
             ROUTE_SETUP_LIMIT=$(FAST_ROUTE_SETUP_LIMIT) \
             HOLD_TEST_NETS=1 \
             CLOCK_PAD_AIM=$(FAST_PAD_AIM) \
+            CLOCK_TRIM_UPPER=$(FAST_TRIM_UPPER) \
             INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
             SIGNOFF_RUN_DIR=$(FAST_SIGNOFF_DIR) \
             MEASURE_SPEF_DIR=$(FAST_SIGNOFF_DIR)/parasitics \
@@ -317,3 +323,19 @@ fast-prove-changes-bad: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
 	    fast/prove_changes.sh $(METAL_SOURCE)/rtl $(FAST_PROVE_BAD)/rtl $(FAST_PROVE_BAD)/work merge
 
 .PHONY: fast-prove-changes fast-prove-changes-bad
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+FAST_LAYOUT_IMAGE = doc/img/$(DESIGN)_fast_layout.png
+
+fast-image:
+	@$(MAKE) --no-print-directory -o $(FAST_BUILD)/release/$(DESIGN)_final.odb layout-image \
+	    BUILD=$(FAST_BUILD) FINAL_DIR=$(FAST_BUILD)/release FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) \
+	    VT_LIST='$(FAST_VT_LIST)' LAYOUT_IMAGE=$(FAST_LAYOUT_IMAGE) LAYOUT_IMAGE_SMALL=$(FAST_LAYOUT_IMAGE:.png=_small.png)
+	@$(MAKE) --no-print-directory -o $(FAST_BUILD)/release/$(DESIGN)_final.odb layout-cells-image \
+	    BUILD=$(FAST_BUILD) FINAL_DIR=$(FAST_BUILD)/release FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) \
+	    VT_LIST='$(FAST_VT_LIST)' LAYOUT_CELLS_IMAGE=doc/img/$(DESIGN)_fast_cells_small.png
+
+.PHONY: fast-image

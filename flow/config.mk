@@ -201,6 +201,7 @@ CLOCK_PAD_AIM             = $(CLOCK_INSERTION)
 # Routed trim of the pads: the lowest insertion that still matches the
 # pipes' trees, and the bounds of the search
 CLOCK_INSERTION_LEAST     = 328
+CLOCK_TRIM_UPPER          = $(CLOCK_INSERTION)
 CLOCK_TRIM_MAX_SWAPS      = 3
 CLOCK_TRIM_ROUNDS         = 3
 

@@ -43,7 +43,7 @@ proc extract {} {
 }
 
 set clocks    [require_env CLOCK_INSERTION_CLOCKS]
-set upper     [require_env CLOCK_INSERTION]
+set upper     [require_env CLOCK_TRIM_UPPER]
 set least     [require_env CLOCK_INSERTION_LEAST]
 set trim_list [require_env CLOCK_PAD_TRIM_BUFFERS]
 set max_swaps [require_env CLOCK_TRIM_MAX_SWAPS]
