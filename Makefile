@@ -146,9 +146,12 @@ SIGNOFF_FLAGS =
 # from release 1.0's layout and sign-off's extraction of it, release 1.2
 # from release 1.1's layout and sign-off's timing of it, and release 1.3
 # from release 1.2's layout. The 1.25 GHz grade is built anew from release
-# 1.3's sources and comes last.
+# 1.3's sources, so it runs beside that chain, with its log shown at the
+# end.
 signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	@status=0; \
+	mkdir -p build/signoff; \
+	$(MAKE) fast-signoff > build/signoff/$(FAST_NAME).log 2>&1 & grade=$$!; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	$(MAKE) eco-final eco-equivalence || status=1; \
@@ -160,9 +163,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	$(MAKE) metal-final metal-equivalence || status=1; \
 	signoff run signoff/$(METAL_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) metal-checks || status=1; \
-	$(MAKE) fast-final fast-base-timing fast-spare-final fast-equivalence || status=1; \
-	signoff run signoff/$(FAST_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) fast-checks || status=1; \
+	wait $$grade || status=1; \
+	cat build/signoff/$(FAST_NAME).log; \
 	exit $$status
 
 clean:

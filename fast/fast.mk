@@ -339,3 +339,9 @@ fast-image:
 	    VT_LIST='$(FAST_VT_LIST)' LAYOUT_CELLS_IMAGE=doc/img/$(DESIGN)_fast_cells_small.png
 
 .PHONY: fast-image
+
+# The clock, cell and hold-cell measurements of the grade alone
+fast-measure: $(FAST_DESIGN_JSON)
+	@$(MAKE) --no-print-directory measure $(FAST_CHECK_VARS)
+
+.PHONY: fast-measure
