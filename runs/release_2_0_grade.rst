@@ -104,8 +104,44 @@ Trial 9 kept the stagers' word gate with its enable tied high, so that
 the gates pair one to one with release 1.3's.
 
 Pass hvx_fast_pass3 judged trial 9's layout with its spare cells (commit
-b398612). Its routed trees had come 8 ps below the placement estimate on
-which the tree stage sizes its pads, at 341.7 ps for ``iclk`` against the
-grade's bound of 342 ps, and the routed trim, which only swaps pad sizes,
-could not raise them. The tree stage now sizes the pads to 354 ps, and
-the trim lands both clocks between 348 ps and 350 ps (commit 7bd82fe).
+b398612) and passed every check but the record, which needs a row written
+by a run with ``--record``. Setup held +8.9 ps and hold +7.3 ps. Its
+routed trees had come 8 ps below the placement estimate on which the tree
+stage sizes its pads, at 341.7 ps for ``iclk`` against the grade's bound
+of 342 ps, and the routed trim, which only swaps pad sizes, could not
+raise them. The tree stage now sizes the pads to 354 ps (commit 7bd82fe),
+and pass hvx_fast_pass4 gave SIGNOFF PASS on that layout with ``--record``
+(28 checks, setup +6.3 ps, hold +5.2 ps). The project's checks on it then
+failed only the insertion of ``eclk``, at 350.2 ps against 350 ps, since
+the spare flops on its leaf nets and sign-off's extraction put it 0.3 ps
+above the trim's own figure. The trim now lands below 348 ps (commit
+5731b21), and pass hvx_fast_pass5 (slack, electrical and clocks) with the
+measurements on its extraction read 346.1 ps and 347.5 ps.
+
+The table below gives the project's checks on the layout of pass
+hvx_fast_pass4, with the insertion of pass hvx_fast_pass5.
+
+==================================  ======================================
+Check                               Result
+==================================  ======================================
+Skew within ``iclk``, ``eclk``      54.1 ps, 44.9 ps (shift SS)
+Port registers                      21.0 ps from their interface's mean
+Insertion at TT, pass 4             ``iclk`` 346.5 ps, ``eclk`` 350.2 ps
+                                    (FAIL)
+Insertion at TT, pass 5             ``iclk`` 346.1 ps, ``eclk`` 347.5 ps
+SLVT share                          8.22% (3,370 of 41,020 cells)
+Hold cells                          5.36% of standard-cell area
+Scan shift, four-state check        16 chains pass, no unknown output
+Idle over full-load power           13.0% (3.018 over 23.230 mW)
+Clock gate check                    252 gates pass, planted cases fail
+Spare coverage                      group reach 19.74 um, flop reach
+                                    29.46, 29.78 and 25.95 um, 1.96% of
+                                    standard-cell area
+==================================  ======================================
+
+The idle ratio rose from release 1.3's 9.8% to 13.0%. The ratio scales
+both runs alike with the clock, so the rise comes from the leakage of the
+LVT and SLVT cells and from the 224 stager word registers, whose clock now
+runs in every cycle while the pipes are idle. The merges' registers open
+wider only under traffic. The ratio leaves one point below the limit of
+14%.
