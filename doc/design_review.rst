@@ -347,10 +347,12 @@ The findings are listed below.
        +27 ps, and the plan named the ready paths as the one class beyond
        flavour.
      - high
-     - Section 15.3 and 15.9: the stagers' input word registers may take the
-       tied-high port gate and load every cycle, made only if the placed
-       report confirms the miss, with the idle ratio measured again.
-     - Trial placement of the grade and its first routed sign-off run.
+     - Section 15.3 and 15.9: ``in<p>_valid`` moves into the stagers' word
+       registers' load select, made once the routed report confirmed the
+       miss, with the idle ratio measured again.
+     - Sign-off run hvx_fast_pass1 (-21.6 ps, confirmed), then every later
+       sign-off run of the grade (met), ``make fast-prove-changes`` and the
+       power ratio (13.0% in run hvx_fast_pass4).
    * - R34
      - The ready change of section 15.9 keeps ``out<p>_ready`` in D-pin
        logic that already fails: ``out1_ready`` to ``skid_valid`` of merge 1
@@ -359,8 +361,9 @@ The findings are listed below.
      - medium
      - Rows added to section 15.3, and the change is timed with its real
        fan-out at the trial placement before it is made.
-     - Trial placement of the grade, then the bench's backpressure run
-       after any change.
+     - Trial fast-trial-3 (the registers' D pins missed by 33.0 ps until
+       synthesis took no tree credit at the ports), every later sign-off
+       run of the grade, and the bench's backpressure run (passes).
    * - R35
      - ``input_valid`` to ``credit_held`` of stager 3 reads -7.8 ps at
        800 ps and was missing from section 15.3.
@@ -399,7 +402,8 @@ The findings are listed below.
      - medium
      - Section 15.10 states it. The bench and its period are fixed for the
        grade, so no change is made ahead of the check.
-     - Sign-off's power check on the grade's first routed run.
+     - Sign-off's power check on the grade's routed runs (passes in runs
+       hvx_fast_pass2 to hvx_fast_pass4).
    * - R40
      - Section 15.4 capped synthesis at 20% of a final count not known at
        synthesis, and kept a reserve for tree and hold cells that are never

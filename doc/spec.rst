@@ -2191,6 +2191,22 @@ confirms the miss, and each is timed there with its real fan-out.
   no longer stop while the pipe is idle, which costs idle power (section
   15.5; about 224 flops in all, to be measured again).
 
+Both misses were confirmed, the merges' at the trial placement's tree and
+global route (-70.4 ps, run fast-trial-1) and the stagers' in the first
+routed sign-off run (-21.6 ps, run hvx_fast_pass1), and both changes were
+made, as the patches ``merge_ready.patch`` and ``stager_valid.patch`` of
+the grade's folder. Each keeps every register loading exactly when it did
+in release 1.3 rather than loading at will. The gates of the merges open
+on a pick (skid word) or on a pick or a valid skid (output word), and
+``out<p>_ready`` selects the load at the registers. The stagers' word
+gate keeps its place with its enable tied high, and ``in<p>_valid``
+selects the load. Every new load select also opens on the test input, as
+the gates did, so a test-mode capture loads as before. ``make
+fast-prove-changes`` proves, with each clock gate read as the enable it
+stands for, that every register and output of both modules has the same
+next state as in release 1.3, and fails on a planted merge whose skid word
+lacks the test input. The bench's uncontended latency stays at 8 cycles.
+
 15.10 Testbench at 0.799 ns
 ---------------------------
 
