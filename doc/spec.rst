@@ -1850,17 +1850,37 @@ the two periods.
 
 Release 2.0 is built in ``build/hvx-fast``. Its sources are a copy of the
 release sources with release 1.1's and release 1.3's patches applied, as
-for release 1.3, and then the grade's own RTL patches in ``fast/``, of
-which there are none. Its constraints (``constraints/hvx_fast_func.sdc``
-and ``constraints/hvx_fast_shift.sdc``) set the pipe period to 800 ps and
-read the shared constraint files, so every one-period bound of the
-crossings, the scan ports and the resets becomes 800 ps. Its sign-off
-configuration is ``signoff/hvx_fast.toml``.
+for release 1.3, and then the grade's own patches in ``fast/``: the two RTL
+changes of section 15.9 and the clock gate check's count of the stagers'
+word gates. Its constraints (``constraints/hvx_fast_func.sdc`` and
+``constraints/hvx_fast_shift.sdc``) set the pipe period to 800 ps and read
+the shared constraint files, so every one-period bound of the crossings
+and the resets becomes 800 ps. The scan ports are bounded by two periods
+in functional mode (record "Release 2.0, the 1.25 GHz Grade"). Its
+sign-off configuration is ``signoff/hvx_fast.toml``.
 
 The floorplan, macro rows, pins, power grid, 16 scan chains and clock tree
 method (pads ahead of the root muxes, trimmed on the routed layout) are
-release 1.0's scripts, unchanged but for the period. Speed is bought by
-threshold flavour first, since the RVT, LVT and SLVT cells of a function
+release 1.0's scripts. The settings in which the grade differs are listed
+below. Each shared setting defaults to the released value, and release
+1.0's final DEF, rebuilt from synthesis after each of them was added, was
+byte for byte the one before.
+
+==========================  ===============  ===============  ==========================================
+Setting                     Releases         Grade            Reason
+==========================  ===============  ===============  ==========================================
+Pipe period                 941 ps           800 ps           the grade's clock
+Flavours                    LVT, RVT         LVT, RVT, SLVT   speed by flavour (section 15.4)
+Synthesis tree credit       default          none             port budgets count from the registers
+Scan port bound, func mode  one period       1,600 ps         shift hold chains at the chain heads
+Detailed routing starts     within 20 ps     within 40 ps     5% of the period, as at placement
+Test nets held              no               yes              case analysis hides their slew
+Pad aim at the tree stage   350 ps           354 ps           routed trees fell 8 ps below the estimate
+Routed trim, upper bound    350 ps           348 ps           spare flops and sign-off's extraction
+Insertion, lower bound      328 ps           342 ps           section 15.7
+==========================  ===============  ===============  ==========================================
+
+Speed is bought by threshold flavour first, since the RVT, LVT and SLVT cells of a function
 share one footprint, and by sizing only within the area that the floorplan
 allows. The floorplan check fails a netlist outside 54% plus or minus 1
 point of the core, and the released netlist reads 53.7%, so the grade's
