@@ -91,7 +91,8 @@ Open or weak, each written in full where named:
 Each release has its own target and sign-off configuration, listed below,
 and the release notes list its other targets. `make signoff` rebuilds and
 signs off releases 1.0 to 1.3 in order, since each starts from the layout
-of the one before.
+of the one before, and builds and signs off release 2.0 beside them from
+release 1.3's sources.
 
 | Release | Build | Sign-off configuration |
 |---|---|---|
@@ -99,7 +100,7 @@ of the one before.
 | 1.1 | `make eco-final` | `signoff/hvx_eco.toml` |
 | 1.2 | `make spare-final` | `signoff/hvx_spare.toml` |
 | 1.3 | `make metal-final` | `signoff/hvx_metal.toml` |
-| 2.0 (in progress) | `make fast-final`, in `build/hvx-fast` | `signoff/hvx_fast.toml` |
+| 2.0 | `make fast-final fast-base-timing fast-spare-final`, in `build/hvx-fast` | `signoff/hvx_fast.toml` |
 
 The test command, run by CI through `.ci/run`, is `make ci`. It runs the
 sign-off command's function checks (lock, design, bench, coverage and
@@ -107,8 +108,13 @@ mutants), the flow through legal placement with the equivalence proof of
 the placed netlist, the early sign-off of the placed layout in both modes,
 the floorplan and scan check, the planted faults of the floorplan, outline
 and hand-off checks, the clock gate check with its planted cases, and
-release 1.3's bench in the sign-off command and on release 1.2's RTL.
-Other targets are listed below.
+release 1.3's bench in the sign-off command and on release 1.2's RTL. For
+release 2.0 it runs the lock, design and bench checks of the sign-off
+command on its configuration, the proof of its two RTL changes with its
+planted case, its flow through legal placement with the proof of the
+placed netlist and the floorplan and scan check, and its early sign-off.
+It took 12 minutes in a fresh clone of commit b0b10f1. Other targets are
+listed below.
 
 | Target | Result |
 |---|---|
@@ -119,6 +125,8 @@ Other targets are listed below.
 | `make scan-shift`, `make xcheck-final`, `make power-ratio` | scan shift simulation, four-state reset check, idle over full-load power |
 | `make hold-report power-report RUN_NAME=...` | the two reports of the statement of work, in `runs/` |
 | `make model` | the two protocol models (outside CI) |
+| `make fast-checks`, `make fast-measure`, `make fast-reports` | release 2.0's own checks, measurements and the two reports |
+| `make fast-handoff`, `make fast-lef-compare` | release 2.0's views with their checks, and its abstract held to release 1.3's size and pins |
 
 The build needs the machine's `signoff` command (the project's sign-off),
 the ASAP7 platform of the installed flow scripts, OpenROAD, OpenSTA,
