@@ -21,16 +21,16 @@ counters, worked through the requirements, the specification and the change
 before its RTL patch was written. Findings R21 to R32 come from a review of
 release 1.3, the credit-violation flags, worked through the requirements,
 the specification, the RTL patch and the spare cell mapping before the
-first sign-off run of the final mapping. Findings R33 to R41 come from a review of
-the plan of release 2.0, the 1.25 GHz grade (specification, section 15),
-worked through the requirements, the specification and the plan before
-the grade's first synthesis, on timing sessions of release 1.3's database
-with the grade's constraints. Findings G1 to G5 were given with the
-grade's statement of work and are kept with their covering runs. That review found the flag
+first sign-off run of the final mapping. That review found the flag
 clocks, the meetings of set, clear and drop, each reset alone, a
 test-mode capture, the read path's function and every tapped net as the
 specification gives them, and a truth-table check of each gate network of
-the mapping against the RTL found no mismatch.
+the mapping against the RTL found no mismatch. Findings R33 to R41 come
+from a review of the plan of release 2.0, the 1.25 GHz grade (section 15),
+worked through the requirements, the specification and the plan before
+the grade's first synthesis, on timing sessions of release 1.3's database
+with the grade's constraints. Findings G1 to G5 were given with the
+grade's statement of work and are kept with their covering runs.
 Section numbers refer to the Siquijor-HVX Specification, which now holds
 every fix.
 
@@ -340,22 +340,22 @@ The findings are listed below.
      - ``make metal-equivalence-bad`` (fails as planted), and sign-off's
        gate-level simulation of the bench on the final netlist, run signoff-16b0337.
    * - R33
-     - ``in0_valid`` into the port data gate of stager 0 at 800 ps: 425 ps
-       outside, 88.2 ps after the pin, and a gate clocked about 172 ps
-       ahead of the reference register with 117.4 ps of setup, so -32.2 ps
-       (stager 3, -20.6 ps). Even no delay after the pin keeps only about
+     - ``in0_valid`` into the port data gate of stager 0 reads -32.2 ps at
+       800 ps (stager 3, -20.6 ps), with 425 ps outside, 88.2 ps after the
+       pin, and a gate clocked about 172 ps ahead of the reference register
+       with 117.4 ps of setup. Even no delay after the pin keeps only about
        +27 ps, and the plan named the ready paths as the one class beyond
        flavour.
      - high
-     - Section 15.3 and 15.9: ``in<p>_valid`` moves into the stagers' word
-       registers' load select, made once the routed report confirmed the
-       miss, with the idle ratio measured again.
+     - ``in<p>_valid`` moves into the load select of the stagers' word
+       registers (sections 15.3 and 15.9). The change was made once the routed
+       report confirmed the miss, and the idle ratio was measured again.
      - Sign-off run hvx_fast_pass1 (-21.6 ps, confirmed), then every later
        sign-off run of the grade (met), ``make fast-prove-changes`` and the
        power ratio (13.0% in run hvx_fast_pass4).
    * - R34
      - The ready change of section 15.9 keeps ``out<p>_ready`` in D-pin
-       logic that already fails: ``out1_ready`` to ``skid_valid`` of merge 1
+       logic that already fails. ``out1_ready`` to ``skid_valid`` of merge 1
        reads -7.7 ps at 800 ps, to ``output_valid`` +5.8 ps, and the change
        adds 56 output word endpoints a merge behind a fan-out tree.
      - medium
@@ -368,7 +368,7 @@ The findings are listed below.
      - ``input_valid`` to ``credit_held`` of stager 3 reads -7.8 ps at
        800 ps and was missing from section 15.3.
      - low
-     - Row added; flavour is expected to close it.
+     - Row added. Flavour is expected to close it.
      - Trial placement and the first routed sign-off run.
    * - R36
      - Section 15.3 gave shift mode +826.4 ps at 800 ps, but its worst path
@@ -383,7 +383,7 @@ The findings are listed below.
        and more, and the least macro-pin hold at FF is on the read address
        (+16.5 ps).
      - low
-     - Figures corrected; the conclusion stands.
+     - Figures corrected, and the conclusion stands.
      - Hold-buffer report of the grade by cause.
    * - R38
      - The insertion bound of 335 ps takes the 25 ps spread from each
@@ -392,7 +392,7 @@ The findings are listed below.
        already stood 27.9 ps away. 12.1 ps of lead at SS is about 8.5 ps at
        TT.
      - medium
-     - Section 15.7: the grade takes 342 ps as the lower bound.
+     - The grade takes 342 ps as the lower bound (section 15.7).
      - Insertion script with the bound of 342 ps, and sign-off's clocks
        check at every corner.
    * - R39
@@ -418,43 +418,43 @@ The findings are listed below.
        inside a running clock's low phase is safe only in its first 230 ps
        at 800 ps.
      - low
-     - Interface, section 2.5: ``test_mode`` changes only with the clocks
-       stopped low.
+     - The Siquijor-HVX Interface, section 2.5, states that ``test_mode``
+       changes only with the clocks stopped low.
      - None needed.
    * - G1
      - The locked bench at exactly 800 ps fails its limits and registers
        runs, since one ``rclk`` cycle is then the whole period over which
        ``rclk`` and ``iclk`` edges repeat.
      - high
-     - Every bench run of the grade takes ``+period_ns=0.799`` from the
-       grade's design description (section 15.10).
+     - Every bench run of the grade takes ``+period_ns=0.799`` (section
+       15.10).
      - Sign-off's design and bench checks on the grade, run
        fast-bench-b7092d2 (18 of 18 pass).
    * - G2
      - At placement the clocks are ideal, so a clock gate enable path that
        reads +320 ps there fails by about 70 ps after the tree at 800 ps.
      - medium
-     - Section 15.8: the placement is judged on propagated clocks of a
-       trial tree.
+     - The placement is judged on propagated clocks of a trial tree
+       (section 15.8).
      - Trial placement and clock tree of the grade, and its first routed
        sign-off run.
    * - G3
      - A netlist 5% larger reads about 55.7% and fails the floorplan check
        in the fixed outline.
      - medium
-     - Section 15.1: speed is bought by flavour, and sizing stays within
-       about 208 um2.
+     - Speed is bought by flavour, and sizing stays within about 208 um2
+       (section 15.1).
      - Trial synthesis report and the CI floorplan check of the grade.
    * - G4
      - An SLVT tree trimmed to 348.5 ps at TT reaches about 472 ps at SS,
        about 29.5 ps ahead of the trees that release 1.3 matches, and in
        shift the drift eats the +6.7 ps hold at SS.
      - medium
-     - Section 15.4: the tree keeps release 1.3's cells.
+     - The tree keeps release 1.3's cells (section 15.4).
      - Insertion and skew scripts at every corner, and sign-off timing in
        shift mode.
    * - G5
      - The counter wrap time is given at 1.0625 GHz.
      - low
-     - Interface, section 9: 3.44 s at 1.25 GHz.
+     - The Siquijor-HVX Interface, section 9, gives 3.44 s at 1.25 GHz.
      - None needed.

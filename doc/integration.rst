@@ -649,10 +649,10 @@ section 14.7).
 12 Release 2.0
 ==============
 
-Release 2.0 is the 1.25 GHz grade of release 1.3: the same function,
-ports, registers and reset rules, with ``iclk`` and ``eclk`` at 800 ps,
-implemented anew on release 1.3's outline and pins (Siquijor-HVX
-Specification, section 15). It replaces release 1.3 in a chip whose pipes
+Release 2.0 is the 1.25 GHz grade of release 1.3. It has the same
+function, ports, registers and reset rules, with ``iclk`` and ``eclk`` at
+800 ps, and is implemented anew on release 1.3's outline and pins
+(Siquijor-HVX Specification, section 15). It replaces release 1.3 in a chip whose pipes
 run at 1.25 GHz, with no change to the chip's floorplan.
 
 12.1 Views and pins
@@ -662,9 +662,10 @@ run at 1.25 GHz, with no change to the chip's floorplan.
 ``build/hvx-fast/handoff`` from the signed-off layout with its spare
 cells, as section 8 describes for the releases: GDS, LEF, netlist,
 Liberty and SPEF at each corner, and the constraints of both modes.
-``make fast-lef-compare`` holds the grade's abstract to release 1.3's: the
-same macro size and the same pins, each with its direction, use, layer and
-shape, while the obstructions follow the new layout. It fails on a copy
+``make fast-lef-compare`` holds the grade's abstract to release 1.3's. The
+two must have the same macro size and the same pins, each with its
+direction, use, layer and shape, while the obstructions follow the new
+layout. It fails on a copy
 with one pin moved.
 
 12.2 Clocks and constraints

@@ -650,20 +650,20 @@ see changes beyond the clock rate. The figures that follow the clock rate
 are given below, with ``iclk`` and ``eclk`` counted in cycles or rising
 edges.
 
-================================================================  ===================  ===============  ===============
-Figure                                                            In cycles            1.0625 GHz       1.25 GHz
-================================================================  ===================  ===============  ===============
-``iclk`` and ``eclk`` period                                      1 cycle              941 ps           800 ps
-Peak vector rate                                                  4 vectors a cycle    4.25 G/s         5.0 G/s
-Sustained vector rate required                                    3.6 vectors a cycle  3.83 G/s         4.50 G/s
-Uncontended latency (Specification, section 4.3)                  8 cycles             7.53 ns          6.40 ns
-Latency limit                                                     10 cycles            9.41 ns          8.00 ns
-``COUNT[s][d]`` wrap at one grant a cycle (section 6.6)           2^32 cycles          4.04 s           3.44 s
-``irst_n`` minimum length (Specification, section 3.2)            32 cycles            30.1 ns          25.6 ns
-``erst_n`` minimum length                                         8 cycles             7.53 ns          6.40 ns
-Reset acting or ending at the ports, after its pin (section 7.1)  3rd or 4th edge      at most 3.76 ns  at most 3.20 ns
-Access performed after the request level rises (section 7.4)      at most 4 edges      at most 3.76 ns  at most 3.20 ns
-================================================================  ===================  ===============  ===============
+======================================================================  ===================  ===============  ===============
+Figure                                                                  In cycles            1.0625 GHz       1.25 GHz
+======================================================================  ===================  ===============  ===============
+``iclk`` and ``eclk`` period                                            1 cycle              941 ps           800 ps
+Peak vector rate                                                        4 vectors a cycle    4.25 G/s         5.0 G/s
+Sustained vector rate required                                          3.6 vectors a cycle  3.83 G/s         4.50 G/s
+Uncontended latency (Siquijor-HVX Specification, section 4.3)           8 cycles             7.53 ns          6.40 ns
+Latency limit                                                           10 cycles            9.41 ns          8.00 ns
+``COUNT[s][d]`` wrap at one grant a cycle (section 6.6)                 2^32 cycles          4.04 s           3.44 s
+``irst_n`` minimum length (Siquijor-HVX Specification, section 3.2)     32 cycles            30.1 ns          25.6 ns
+``erst_n`` minimum length                                               8 cycles             7.53 ns          6.40 ns
+Reset acting or ending at the ports, after its pin (section 7.1)        3rd or 4th edge      at most 3.76 ns  at most 3.20 ns
+Access performed after the request level rises (section 7.4)            at most 4 edges      at most 3.76 ns  at most 3.20 ns
+======================================================================  ===================  ===============  ===============
 
 The figures below do not depend on the rate of ``iclk`` and ``eclk`` and
 stay as they are.

@@ -83,9 +83,8 @@ copy of the sources and synthesizes it. Each counter's old next state is
 then gated with the kept read strobe in the release layout, which adds 615
 cells, removes 16, moves none and reroutes 1,280 nets. The ECO works on a
 copy, so ``make final`` still builds release 1.0, and ``make signoff``
-signs off both
-(``signoff/hvx.toml``, then ``signoff/hvx_eco.toml``). The ECO is
-described in the record "Release 1.1 ECO on the Release Layout".
+signs off both (``signoff/hvx.toml``, then ``signoff/hvx_eco.toml``). The
+ECO is described in the record "Release 1.1 ECO on the Release Layout".
 
 The targets of release 1.1 are listed below.
 
@@ -131,8 +130,9 @@ Clock gate check                   252 gates pass, counters' root gate       sam
                                    closed while idle
 Mutants (sign-off's seed)          28 of 30, 19 of 20                        same
 Frozen start, size bounds          ports, pins, outline, placement and       n/a
-                                   clock tree kept; 615 of 677 cells, 16 of
-                                   18 removed, 0 moved, 1,280 of 1,464 nets
+                                   clock tree kept, with 615 of 677 cells,
+                                   16 of 18 removed, 0 moved and 1,280 of
+                                   1,464 nets
 =================================  ========================================  ==============================
 
 The testbench of release 1.1 fails on release 1.0's RTL in 7 of its 12
@@ -216,17 +216,17 @@ Scan shift, four-state, clock gate check  16 chains pass, no unknown output, 252
 Idle over full-load power                 9.8% (1.849 over 18.804 mW, spare flops'      9.8% (1.843 over 18.766 mW)
                                           clock load counted)
 Spare reach                               every function cell within 19.95 um of a      n/a
-                                          whole group (limit 20); ``iclk``, ``eclk``,
-                                          bridge ``rclk`` flops within 29.78, 28.59,
-                                          29.62 um of a spare flop of their clock
-                                          (limit 30)
-Spare area                                1.95% of standard-cell area (146.38 um2;      n/a
+                                          whole group (limit 20), and ``iclk``,
+                                          ``eclk`` and bridge ``rclk`` flops within
+                                          29.78, 28.59 and 29.62 um of a spare flop
+                                          of their clock (limit 30)
+Spare area                                1.95% of standard-cell area (146.38 um2,      n/a
                                           limits 1 to 3%), core utilization 60.74%
                                           against 59.83%
 Frozen start, size bounds                 ports, pins, outline, placement and clock     n/a
-                                          tree kept (the 29 spare flops excepted);
-                                          1,459 of 1,473 cells, 0 removed, 0 moved,
-                                          285 of 298 nets
+                                          tree kept (the 29 spare flops excepted),
+                                          with 1,459 of 1,473 cells, 0 removed, 0
+                                          moved and 285 of 298 nets
 ========================================  ============================================  ============================
 
 The final netlist of release 1.2 is proved equal to release 1.1's patched
@@ -312,9 +312,9 @@ IR drop, SLVT                             1.45% (estimate), 0%                  
 Scan shift, four-state, clock gate check  16 chains pass, no unknown output, 252 gates  16 chains pass, no unknown
                                           and the flag clocks pass                      output, 252 gates pass
 Idle over full-load power                 9.8% (1.849 over 18.807 mW)                   9.8% (1.849 over 18.804 mW)
-Frozen start, size bounds                 0 cells added, removed, moved or resized; 70  n/a
-                                          of 77 nets rerouted; base layers, ports,
-                                          pins, outline and clock tree kept
+Frozen start, size bounds                 0 cells added, removed, moved or resized, 70  n/a
+                                          of 77 nets rerouted, and base layers,
+                                          ports, pins, outline and clock tree kept
 Mutants (default draw)                    28 of 30, 19 of 20 on control                 n/a
 ========================================  ============================================  ============================
 
@@ -346,8 +346,9 @@ Port registers                  25 ps from their interface's    20.3 ps worst   
 Hold buffers and delay cells    under 8% of standard-cell area  5.11% (4,481 cells, 382.8 um2)      signoff-16b0337,
                                                                                                     ``make metal-reports``
 Idle over full-load power       at most 14% of standard-cell    9.8% (1.849 over 18.807 mW of       signoff-16b0337,
-                                power                           standard cells at TT; macros 22.7   ``make metal-reports``
-                                                                mW apart, an estimate)
+                                power                           standard cells at TT, with the      ``make metal-reports``
+                                                                macros' 22.7 mW apart as an
+                                                                estimate)
 SLVT cells                      at most 32%                     0%                                  signoff-16b0337,
                                                                                                     ``make metal-checks``
 Static IR drop                  3% per rail                     VSS 1.45%, VDD 1.10% (estimate,     signoff-16b0337

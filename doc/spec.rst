@@ -43,8 +43,8 @@ standard cells with 5,448 um2 of cell area, and the eight macros add
 2,201.5 um2. The planned size is corrected to about 29,400 standard cells
 and eight macros. Nothing was added or removed to reach a size. The frozen
 RTL of section 11 synthesizes to 28,736 standard cells (run
-signoff-9106a95). Release 2.0, a grade of release 1.3 at 1.25 GHz,
-is planned in section 15.
+signoff-9106a95). Release 2.0, a grade of release 1.3 at 1.25 GHz, is
+planned in section 15.
 
 
 2 Clocks and modes
@@ -1850,9 +1850,9 @@ the two periods.
 
 Release 2.0 is built in ``build/hvx-fast``. Its sources are a copy of the
 release sources with release 1.1's and release 1.3's patches applied, as
-for release 1.3, and then the grade's own patches in ``fast/``: the two RTL
-changes of section 15.9 and the clock gate check's count of the stagers'
-word gates. Its constraints (``constraints/hvx_fast_func.sdc`` and
+for release 1.3, and then the grade's own patches in ``fast/``, which hold
+the two RTL changes of section 15.9 and the clock gate check's count of the
+stagers' word gates. Its constraints (``constraints/hvx_fast_func.sdc`` and
 ``constraints/hvx_fast_shift.sdc``) set the pipe period to 800 ps and read
 the shared constraint files, so every one-period bound of the crossings
 and the resets becomes 800 ps. The scan ports are bounded by two periods
@@ -1861,10 +1861,10 @@ sign-off configuration is ``signoff/hvx_fast.toml``.
 
 The floorplan, macro rows, pins, power grid, 16 scan chains and clock tree
 method (pads ahead of the root muxes, trimmed on the routed layout) are
-release 1.0's scripts. The settings in which the grade differs are listed
-below. Each shared setting defaults to the released value, and release
-1.0's final DEF, rebuilt from synthesis after each of them was added, was
-byte for byte the one before.
+release 1.0's scripts. Each shared setting defaults to the released
+value, and release 1.0's final DEF, rebuilt from synthesis after each of
+them was added, was byte for byte the one before. The settings in which
+the grade differs are listed below.
 
 ==========================  ===============  ===============  ==========================================
 Setting                     Releases         Grade            Reason
@@ -1880,11 +1880,11 @@ Routed trim, upper bound    350 ps           348 ps           spare flops and si
 Insertion, lower bound      328 ps           342 ps           section 15.7
 ==========================  ===============  ===============  ==========================================
 
-Speed is bought by threshold flavour first, since the RVT, LVT and SLVT cells of a function
-share one footprint, and by sizing only within the area that the floorplan
-allows. The floorplan check fails a netlist outside 54% plus or minus 1
-point of the core, and the released netlist reads 53.7%, so the grade's
-netlist may grow by at most about 208 um2 (1.3% of 16,037 um2).
+Speed is bought by threshold flavour first, since the RVT, LVT and SLVT
+cells of a function share one footprint, and by sizing only within the area
+that the floorplan allows. The floorplan check fails a netlist outside 54%
+plus or minus 1 point of the core, and the released netlist reads 53.7%, so
+the grade's netlist may grow by at most about 208 um2 (1.3% of 16,037 um2).
 
 15.2 Budgets at 800 ps
 ----------------------
@@ -1903,7 +1903,8 @@ Ingress pins to input registers (425 ps outside)                  486 ps        
 Egress registers to pins (470 ps outside)                         441 ps         300 ps
 ``out<p>_ready`` to the skid buffer (470 ps outside)              441 ps         300 ps
 Register port, both ways (1.6 ns outside)                         2.37 ns        2.37 ns
-``rclk`` and ``iclk`` crossings, scan ports in func mode, resets  941 ps         800 ps
+``rclk`` and ``iclk`` crossings, resets                           941 ps         800 ps
+Scan ports in func mode                                           941 ps         1,600 ps
 Port register from its interface's mean (5% of the period)        47.05 ps       40 ps
 Insertion delay at TT (section 15.7)                              328 to 350 ps  342 to 350 ps
 Hold uncertainty within a clock                                   8 ps           8 ps
@@ -1932,9 +1933,9 @@ each class. The timer's slacks agree with sign-off's to 0.1 ps. Every
 path of ``iclk`` and ``eclk`` and every one-period bound loses 141 ps at
 800 ps with the same delays. Of sign-off's 25,214 setup endpoints at func
 SS in that run, 241 would then fail, with a worst slack of -100.3 ps and a
-total of -9.45 ns. The worst path of each class is given below. Paths
-through the macro pins rest on the typical-only model and are estimates.
-Slacks are in picoseconds, at 941 ps as measured and at 800 ps with the
+total of -9.45 ns. Paths through the macro pins rest on the typical-only
+model and are estimates. The worst path of each class is given below,
+with its slack in picoseconds at 941 ps as measured and at 800 ps with the
 same delays.
 
 ==============================  ===========================================  =======  =======  ==========
@@ -2045,16 +2046,15 @@ about 10 and 100 times RVT's leakage. Release 1.3's netlist holds 2,809
 LVT cells of 40,372 (7.0%) and no SLVT. Its leakage summed from these
 files is 10.9 uW, against 0.010 mW in its power report.
 
-The SLVT limit is 32% of the standard cells, about 12,900 of release 1.3's
-count. The clock tree (about 2,240 cells), the hold cells (4,481) and the
-spares (1,459) are never SLVT, so SLVT can stand only on logic and flops.
-The limit is judged on the final layout alone, over its placed standard
-cells without fill, decap and taps, as the project's cell count reports
-them (40,372 cells in release 1.3, so 32% would be about 12,900). Each
-stage is held to a share of its own count: synthesis reports its flavours
-over its own netlist, and the flavour report of the final layout gives the
-share that the limit judges. Tree, hold and spare cells are never SLVT, so
-the cells that later stages add only lower the share. Flops change flavour
+The SLVT limit is 32% of the standard cells. It is judged on the final
+layout alone, over its placed standard cells without fill, decap and taps,
+as the project's cell count reports them (40,372 cells in release 1.3, so
+32% would be about 12,900). The clock tree (about 2,240 cells), the hold
+cells (4,481) and the spares (1,459) are never SLVT, so SLVT can stand
+only on logic and flops, and the cells that later stages add only lower
+the share. Each stage is held to a share of its own count. Synthesis
+reports its flavours over its own netlist, and the flavour report of the
+final layout gives the share that the limit judges. Flops change flavour
 only where a setup path needs it, because each changes its hold (section
 15.6).
 
@@ -2118,9 +2118,10 @@ cells rest on the macro's hold time. The write paths into the macros keep
 +282.2 ps (``wdata``), +295.1 ps (``waddr``) and +306.2 ps (``wen``) of
 setup at 800 ps, so their registers can stay RVT and that share is
 expected to stay (estimate). The least macro-pin hold at FF lies on the
-read address from the read pointer (+16.5 ps). If 1,000 flops changed flavour, about 73 um2 would be
-added and the share would reach about 6.0% (estimate). The grade keeps the
-share within 8% by leaving flops RVT unless a setup path needs them.
+read address from the read pointer (+16.5 ps). If 1,000 flops changed
+flavour, about 73 um2 would be added and the share would reach about 6.0%
+(estimate). The grade keeps the share within 8% by leaving flops RVT unless
+a setup path needs them.
 
 15.7 Clock tree and IR drop
 ---------------------------
@@ -2180,7 +2181,9 @@ release 1.3's routed arrival at SS as its clock latency, by instance name,
 or else the placement is judged after a trial clock tree. A placement
 whose worst slack lies within 5% of the period (40 ps) is carried on to
 the tree, since the tree, routing and repair are expected to recover that
-much.
+much. The grade's trials were judged after the flow's own tree stage,
+which is fast enough to serve as the trial tree (record "Release 2.0, the
+1.25 GHz Grade").
 
 15.9 RTL changes
 ----------------
@@ -2190,42 +2193,45 @@ made only for a path that the placed or routed timing report shows the
 layout cannot meet. It keeps every cycle that the Siquijor-HVX Interface
 specifies, and the uncontended latency is measured again after it.
 
-Two classes of section 15.3 already lie beyond flavour and placement: the
-ready inputs into the skid and port data gates of the merges, and the
-ingress valid inputs into the port data gates of the stagers. In both the
-port's own input drives a gate enable, whose setup is taken at a clock
+Two classes of section 15.3 already lie beyond flavour and placement. These
+are the ready inputs into the skid and port data gates of the merges and
+the ingress valid inputs into the port data gates of the stagers. In both
+the port's own input drives a gate enable, whose setup is taken at a clock
 pin that stands 160 ps to 172 ps ahead of the reference register. The
-candidates are given below. Each is made only if the placed report
-confirms the miss, and each is timed there with its real fan-out.
+candidates are given below. Each is made only if the placed report confirms
+the miss, and each is timed there with its real fan-out.
 
-- Merges: the skid gate opens on a pick alone, since the skid word is read
-  only while the skid is valid, and a pick needs the skid empty. The output
-  word keeps its gate on a pick or a valid skid, with ``out<p>_ready``
-  moved into the registers' own load select. The ready input then reaches
-  only the D pins of the skid valid, the output valid and the 56 output
-  word registers of its merge, whose clocks stand about 100 ps ahead of the
-  reference, so those endpoints must be timed with their fan-out tree.
-- Stagers: the input word registers take the tied-high port gate of their
-  valid register, and load every cycle, since the word is read only under
-  ``input_valid``. The valid input then reaches only D pins. The registers
-  no longer stop while the pipe is idle, which costs idle power (section
-  15.5; about 224 flops in all, to be measured again).
+- In the merges, the skid gate opens on a pick alone, since the skid word
+  is read only while the skid is valid, and a pick needs the skid empty.
+  The output word keeps its gate on a pick or a valid skid, with
+  ``out<p>_ready`` moved into the registers' own load select. The ready
+  input then reaches only the D pins of the skid valid, the output valid
+  and the 56 output word registers of its merge, whose clocks stand about
+  100 ps ahead of the reference, so those endpoints must be timed with
+  their fan-out tree.
+- In the stagers, the input word registers take the tied-high port gate of
+  their valid register, and load every cycle, since the word is read only
+  under ``input_valid``. The valid input then reaches only D pins. The
+  registers no longer stop while the pipe is idle, which costs idle power
+  (section 15.5) on about 224 flops in all.
 
 Both misses were confirmed, the merges' at the trial placement's tree and
 global route (-70.4 ps, run fast-trial-1) and the stagers' in the first
 routed sign-off run (-21.6 ps, run hvx_fast_pass1), and both changes were
 made, as the patches ``merge_ready.patch`` and ``stager_valid.patch`` of
 the grade's folder. Each keeps every register loading exactly when it did
-in release 1.3 rather than loading at will. The gates of the merges open
-on a pick (skid word) or on a pick or a valid skid (output word), and
-``out<p>_ready`` selects the load at the registers. The stagers' word
-gate keeps its place with its enable tied high, and ``in<p>_valid``
-selects the load. Every new load select also opens on the test input, as
-the gates did, so a test-mode capture loads as before. ``make
-fast-prove-changes`` proves, with each clock gate read as the enable it
-stands for, that every register and output of both modules has the same
+in release 1.3 rather than loading at will. The gates of the merges open on
+a pick (skid word) or on a pick or a valid skid (output word), and
+``out<p>_ready`` selects the load at the registers. The stagers' word gate
+keeps its place with its enable tied high, and ``in<p>_valid`` selects the
+load. Every new load select also opens on the test input, as the gates did,
+so a test-mode capture loads as before. The target
+``make fast-prove-changes`` proves, with each clock gate read as the enable
+it stands for, that every register and output of both modules has the same
 next state as in release 1.3, and fails on a planted merge whose skid word
-lacks the test input. The bench's uncontended latency stays at 8 cycles.
+lacks the test input. The bench's uncontended latency stays at 8 cycles,
+and the idle ratio, measured again with the stagers' word registers
+clocked in every cycle, is 13.0% in run hvx_fast_pass4.
 
 15.10 Testbench at 0.799 ns
 ---------------------------
@@ -2246,8 +2252,8 @@ at 0.799 ns, with 3.780 vectors a cycle and an uncontended latency of
 Sign-off's power check runs the clock with the most registers at the
 period of the constraints within 1%, and lets the other clocks run slower
 but not faster. The bench clocks ``iclk`` and ``eclk`` alike at 799 ps,
-0.125% faster than the constraints, so that check is watched on the first
-routed sign-off run of the grade.
+0.125% faster than the constraints. The check accepted it in every routed
+sign-off run of the grade (runs hvx_fast_pass2 to hvx_fast_pass4).
 
 The dependence of the bench on the ratio of the periods is a weakness. A
 period that divides 4.0 ns into a few cycles breaks the spacing of the

@@ -335,6 +335,30 @@ sign-off's, with the area of sign-off's standard cells.
 |                 |         | FAIL on    |          |          |          |          |       |           |
 |                 |         | record     |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-trial-7    | a1062d6 | grade,     | +2.7     | 0        | +11.0    | 0        | 0     | not kept  |
+|                 |         | final      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-trial-8    | working | grade,     | +1.8     | 0        | +10.8    | 0        | 0     | not kept  |
+|                 |         | final      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-trial-9    | b398612 | grade,     | +3.6     | 0        | +9.9     | 0        | 0     | not kept  |
+|                 |         | final      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| hvx_fast_pass4  | 7bd82fe | grade,     | +6.3     | 0        | +5.2     | n/a      | 0     | 7,605.9   |
+|                 |         | full sign- |          |          |          |          |       |           |
+|                 |         | off with   |          |          |          |          |       |           |
+|                 |         | spares,    |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | recorded   |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| hvx_fast_pass5  | 5731b21 | grade,     | met      | 0        | met      | n/a      | n/a   | not kept  |
+|                 |         | slack,     |          |          |          |          |       |           |
+|                 |         | electrical |          |          |          |          |       |           |
+|                 |         | and clocks |          |          |          |          |       |           |
+|                 |         | with       |          |          |          |          |       |           |
+|                 |         | spares,    |          |          |          |          |       |           |
+|                 |         | PASS       |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -404,15 +428,15 @@ Each run that decided something has a short record, listed below by title.
 |                                    | reset term; 70 nets rerouted, setup +43.5 ps   |
 |                                    | on the new paths                               |
 +------------------------------------+------------------------------------------------+
-| Release 2.0, the 1.25 GHz Grade    | out_ready and in_valid move from gate enables  |
-|                                    | into their registers' load selects, synthesis  |
-|                                    | takes no tree credit at the ports, the scan    |
-|                                    | ports are bounded by two periods, the test     |
-|                                    | trees are held and the pads aim at 354 ps      |
-+------------------------------------+------------------------------------------------+
 | Release 1.2 Spare Cells on Release | spares in a unit region join its group, spare  |
 | 1.1                                | flops sit on leaves of a unit's root gate,     |
 |                                    | flops count in their group's reach, and the    |
 |                                    | rerouted nets get 20%; SIGNOFF PASS in run     |
 |                                    | signoff-spare-adfaaf1                          |
++------------------------------------+------------------------------------------------+
+| Release 2.0, the 1.25 GHz Grade    | out_ready and in_valid move from gate enables  |
+|                                    | into their registers' load selects, synthesis  |
+|                                    | takes no tree credit at the ports, the scan    |
+|                                    | ports are bounded by two periods, the test     |
+|                                    | trees are held and the pads aim at 354 ps      |
 +------------------------------------+------------------------------------------------+

@@ -43,15 +43,14 @@ fast-trial-9   the stagers' word gate kept with its enable tied high       final
 =============  ==========================================================  ===================  ==========
 
 Trial 1 placed release 1.3's RTL within 19.0 ps at SS with ideal clocks,
-inside the plan's 40 ps, but after the tree the eight ready paths into the
-merges' skid and port data gate enables missed by up to 97.2 ps, and by
-70.4 ps after the repair on the global routes. This is the class that the
-plan gave to the RTL (section 15.9), and the placed report confirmed it.
+inside the 40 ps of the Siquijor-HVX Specification, section 15.8, but
+after the tree the eight ready paths into the merges' skid and port data
+gate enables missed by up to 97.2 ps, and by 70.4 ps after the repair on
+the global routes. This is the class that the specification gives to the
+RTL (section 15.9), and the placed report confirmed it.
 
-.. code-block:: text
-
-   The worst path runs from out2_ready to g_dest\[2\].u_merge.u_skid_gate.u_cell/ENA,
-   with slack -70.955.
+The worst of them ran from ``out2_ready`` to the enable of the skid gate
+of merge 2.
 
 Trial 2 moved ``out_ready`` into the registers' own load selects. The
 routed ECO then failed at -261 ps on ``scan_in[7]``, whose path to the
@@ -84,16 +83,17 @@ all, and two other checks failed, as given below.
         with 16 vectors queued
 
 The stager path has 57 ps after the pin, but the gate's clock pin stands
-187 ps ahead of the reference register and takes 113 ps of setup, which
-is the review's finding R33. Trial 6 moved ``in_valid`` into the word
-registers' load select. The bench failure showed that a capture loaded the
-merges' registers through their gates, which the test input holds open,
-and no longer through the new load selects, so trial 7 added the test
-input to every new select.
+187 ps ahead of the reference register and takes 113 ps of setup, which is
+finding R33 of the Siquijor-HVX Design Review. Trial 6 moved ``in_valid``
+into the word registers' load select. The bench failure showed that a
+capture loaded the merges' registers through their gates, which the test
+input holds open, and no longer through the new load selects, so trial 7
+added the test input to every new select.
 
 Pass hvx_fast_pass2 judged trial 7's layout (commit a1062d6) and passed
-every check it reached but electrical: the slack of all 36 items met, and
-the power check accepted the bench's 799 ps clocks (review finding R39).
+every check it reached except the electrical one. The slack of all 36
+items met, and the power check accepted the bench's 799 ps clocks
+(Siquijor-HVX Design Review, finding R39).
 The 47 pins over the slew limit were enable pins of the ``scan_en`` and
 ``test_mode`` trees. Both nets are held by case analysis in every session,
 so the flow saw no slew on them, and repair had sized the trees' inverters

@@ -16,15 +16,15 @@ is one flat level, `hvx`, built on ASAP7 at 1.0625 GHz (941 ps) in the modes
 
 ![Layout of hvx, release 1.3](doc/img/hvx_metal_cells_small.png)
 
-Release 1.3, final layout of run signoff-16b0337, cells coloured by unit (release notes, section 5.4).
+Release 1.3, final layout of run signoff-16b0337, cells coloured by unit (Siquijor-HVX Release Notes, section 5.4).
 
 ## Targets and results
 
-The targets of the statement of work are listed below against release
-1.3's figures, from run signoff-16b0337 at commit 16b0337, and against
-release 2.0, the 1.25 GHz grade, which is not yet signed off. The release
-notes, section 5.3, name the check behind each figure. The limits are
-release 1.3's, and release 2.0's locked limits set `iclk` and `eclk` to
+The targets of the statement of work are listed below against release 1.3's
+figures, from run signoff-16b0337 at commit 16b0337, and against release
+2.0, the 1.25 GHz grade, which is not yet signed off. The Siquijor-HVX
+Release Notes, section 5.3, name the check behind each figure. The limits
+are release 1.3's, and release 2.0's locked limits set `iclk` and `eclk` to
 800 ps.
 
 | Target | Limit | Release 1.3 | Release 2.0 |
@@ -37,7 +37,7 @@ release 1.3's, and release 2.0's locked limits set `iclk` and `eclk` to
 | Insertion delay | 350 ps at TT, not below 328 ps | `iclk` 348.9 ps, `eclk` 348.7 ps | pending |
 | Port registers | 25 ps from their interface's mean | 20.3 ps worst | pending |
 | Hold buffers and delay cells | under 8% of standard-cell area | 5.11% (4,481 cells, 382.8 um2) | pending |
-| Idle over full-load power | at most 14% of standard-cell power | 9.8% (1.849 over 18.807 mW of standard cells at TT; macros 22.7 mW apart, an estimate) | pending |
+| Idle over full-load power | at most 14% of standard-cell power | 9.8% (1.849 over 18.807 mW of standard cells at TT, with the macros' 22.7 mW apart as an estimate) | pending |
 | SLVT cells | at most 32% | 0% | pending |
 | Static IR drop | 3% per rail | VSS 1.45%, VDD 1.10% (estimate, each macro at its model's power plus 1.5 mW) | pending |
 | Scan chains | 16 | 16 chains of 748 to 749 flops, shift simulation passes | pending |
@@ -59,8 +59,8 @@ Closed on releases 1.0 to 1.3:
   DRC, LVS, IR drop, power, gate-level simulation, coverage and mutants,
   and the frozen check of each later release against the one before it.
 - The project's own checks, with release 1.2's spare coverage and release
-  1.3's equivalence proofs and planted cases (release notes, sections 1
-  and 5.1).
+  1.3's equivalence proofs and planted cases (Siquijor-HVX Release Notes,
+  sections 1 and 5.1).
 - The two testbench weaknesses of release 1.2, the inverted `eclk` test
   clock (seed 2, mutant 7) and the early bridge copy, now caught by a
   capture with vectors in flight and by the clock gate check's bridge probe.
@@ -68,31 +68,34 @@ Closed on releases 1.0 to 1.3:
 Open or weak, each written in full where named:
 
 - Release 1.2's rerouted-net bound was raised after a failed run, and ten
-  spare flops have no gate or a narrow one (release notes, section 4.3).
+  spare flops have no gate or a narrow one (Siquijor-HVX Release Notes,
+  section 4.3).
 - Mutant survivors act on clock gating alone, and mutant 15 of release 1.3
-  passes every bench run (release notes, sections 3.3 and 5.5).
+  passes every bench run (Siquijor-HVX Release Notes, sections 3.3 and
+  5.5).
 - Release 1.3's used spares stretch the bridge's gate reach to 26.24 um and
   the `iclk` flop reach to 45.36 um, its `no_credit` flags are outside the
-  scan chains, and its first three ECO trials were not kept (release notes,
-  section 5.5).
+  scan chains, and its first three ECO trials were not kept (Siquijor-HVX
+  Release Notes, section 5.5).
 - A read taken twice across a test-mode capture is checked loosely by the
-  testbench (release notes, section 3.3).
+  testbench (Siquijor-HVX Release Notes, section 3.3).
 - The planned size was corrected from about 48,000 to about 29,400 cells
   (record "Stage depth and the synthesis size").
-- Figures resting on the macro model are estimates (release notes, section 1).
+- Figures resting on the macro model are estimates (Siquijor-HVX Release
+  Notes, section 1).
 - The hand-off constraints need `hvx_corner` per corner and a timer that
   drops the clock gate's conditional arc, and 107 port checks a corner have
-  no sign-off figure to compare (integration notes, sections 4.3 and 8).
-  The timing check's planted view needs the build, so CI runs only the
-  layout check's planted faults.
+  no sign-off figure to compare (Siquijor-HVX Integration Notes, sections
+  4.3 and 8). The timing check's planted view needs the build, so CI runs
+  only the layout check's planted faults.
 
 ## Building and testing
 
 Each release has its own target and sign-off configuration, listed below,
-and the release notes list its other targets. `make signoff` rebuilds and
-signs off releases 1.0 to 1.3 in order, since each starts from the layout
-of the one before, and builds and signs off release 2.0 beside them from
-release 1.3's sources.
+and the Siquijor-HVX Release Notes list its other targets. `make signoff`
+rebuilds and signs off releases 1.0 to 1.3 in order, since each starts from
+the layout of the one before, and builds and signs off release 2.0 beside
+them from release 1.3's sources.
 
 | Release | Build | Sign-off configuration |
 |---|---|---|
