@@ -125,7 +125,7 @@ proc banner_lines {items} {
 
 # Facts are noted in the session and read back in the write step, so that
 # both steps walk the same commands in the same way.
-set facts [dict create conditions {} references {}]
+set facts [dict create conditions {} references {} values {}]
 set objects [dict create]
 set output {}
 set pending {}
@@ -259,10 +259,23 @@ proc walk_command {command file line} {
             set pending {}
             return
         }
-        error "$place: value of $name is not an object query"
+        if {[string is double -strict $value]} {
+            set pending {}
+            return
+        }
+        error "$place: value of $name is not an object query or a number"
     }
 
+    # A number that a command takes from a variable is written as the value
+    # that the session held, such as a grade's pipe period.
     if {$step eq "session"} {
+        foreach pair $words {
+            set word [lindex $pair 1]
+            if {[regexp {^\$(\w+)$} $word -> name] && ![dict exists $objects $name]
+                && [info exists ::$name] && [string is double -strict [set ::$name]]} {
+                dict set facts values $name [set ::$name]
+            }
+        }
         return
     }
 
@@ -309,10 +322,13 @@ proc resolved_command {words place} {
             }
             set word [reference_words $name]
         } elseif {[regexp {^\$(\w+)$} $word -> name]} {
-            if {![dict exists $objects $name]} {
-                error "$place: $name is not set by an object query"
+            if {[dict exists $objects $name]} {
+                set word [dict get $objects $name]
+            } elseif {[dict exists $facts values $name]} {
+                set word [dict get $facts values $name]
+            } else {
+                error "$place: $name is not set by an object query or a number"
             }
-            set word [dict get $objects $name]
         } elseif {$word eq {[all_clocks]}} {
             set word "\[get_clocks {[dict get $facts clocks]}\]"
         } elseif {[string index $word 0] ne "\{" && [string first "\$" $word] >= 0} {
@@ -469,7 +485,7 @@ if {![dict exists $sessions any]} {
 # Every session must have walked the same commands to the same ends.
 set first [lindex [dict values $sessions] 0]
 dict for {label found} $sessions {
-    foreach key {conditions clocks units arrival_commands} {
+    foreach key {conditions clocks units arrival_commands values} {
         if {[dict get $found $key] ne [dict get $first $key]} {
             error "sessions differ in $key: $label gives [dict get $found $key]"
         }
@@ -478,7 +494,7 @@ dict for {label found} $sessions {
         error "sessions differ in their clock references: $label"
     }
 }
-foreach key {conditions clocks units arrival_commands} {
+foreach key {conditions clocks units arrival_commands values} {
     dict set facts $key [dict get $first $key]
 }
 dict for {name reference} [dict get $first references] {
