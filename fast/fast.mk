@@ -210,8 +210,12 @@ fast-equivalence: fast-equivalence-placed
 fast-equivalence-release:
 	@$(EQUIV_RUN) $(FAST_BUILD)/equivalence/release $(FAST_RELEASE_BUILD_NETLIST) scanned $(FAST_BUILD)/synth/stages
 
-# The bench's idle run of the clock gate check, on the grade's bench clock
-FAST_GATE_RUN = $(GATE_RUN) +period_ns=$(FAST_BENCH_PERIOD)
+# The bench's idle run of the clock gate check, on the grade's bench clock.
+# Its planted cases add the survivor of sign-off's mutant draw that inverts
+# the gating enable in the stagers' root gate term.
+FAST_GATE_RUN   = $(GATE_RUN) +period_ns=$(FAST_BENCH_PERIOD)
+FAST_GATE_CASES = $(METAL_GATE_CASES) \
+                  stager_root_enable_inverted:passes%an%edge%while%the%block%is%idle
 
 FAST_CHECK_VARS = $(FAST_VARS) \
                   FINAL_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) SCAN_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) \
@@ -231,7 +235,7 @@ FAST_SPARE_VARS = SPARE_BUILD=$(FAST_BUILD) SPARE_FINAL_DEF=$(FAST_RELEASE_BUILD
 fast-checks: $(FAST_DESIGN_JSON)
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) $(FAST_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory gate-check-bad $(FAST_CHECK_VARS) GATE_CASES='$(METAL_GATE_CASES)' || status=1; \
+	$(MAKE) --no-print-directory gate-check-bad $(FAST_CHECK_VARS) GATE_CASES='$(FAST_GATE_CASES)' || status=1; \
 	$(MAKE) --no-print-directory spare-coverage $(FAST_SPARE_VARS) || status=1; \
 	$(MAKE) --no-print-directory fast-prove-changes fast-prove-changes-bad || status=1; \
 	exit $$status
@@ -252,7 +256,7 @@ fast-reports: $(FAST_DESIGN_JSON)
 # the early sign-off
 fast-ci: $(FAST_DESIGN_JSON)
 	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-fast
-	@$(MAKE) --no-print-directory fast-prove-changes fast-prove-changes-bad
+	@$(MAKE) --no-print-directory fast-prove-changes fast-prove-changes-bad fast-gate-check
 	@$(MAKE) --no-print-directory fast-place fast-equivalence-placed fast-floorplan-check
 	signoff run signoff/$(FAST_NAME).toml --early $(FAST_BUILD)/place/$(DESIGN)_place.def
 
@@ -263,13 +267,17 @@ fast-ci: $(FAST_DESIGN_JSON)
 # ----------------------------------------------------------------------------
 
 # The views of the signed-off layout with its spares, written as release
-# 1.3's are and taken from the grade's sign-off run
+# 1.3's are and taken from the grade's sign-off run. The planted view of the
+# timing check moves in0_valid, since in the grade the worst path into each
+# input word register starts at its valid input, so sign-off's records hold
+# no path of the vector inputs to compare with the view.
 FAST_HANDOFF_VARS = $(FAST_VARS) \
                     FINAL_DIR=$(FAST_BUILD)/release FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) \
                     FINAL_GDS=$(FAST_BUILD)/release/$(DESIGN)_final.gds \
                     FINAL_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) \
                     HANDOFF_SIGNOFF=$(FAST_SIGNOFF_DIR) \
-                    SPARE_BUILD=$(FAST_BUILD) SPARE_REPORT_DEF=$(FAST_RELEASE_BUILD_DEF)
+                    SPARE_BUILD=$(FAST_BUILD) SPARE_REPORT_DEF=$(FAST_RELEASE_BUILD_DEF) \
+                    VIEW_TIMING_BAD_PIN=in0_valid
 
 fast-handoff:
 	@test -r $(FAST_BUILD)/release/$(DESIGN)_final.odb || { echo "fast-handoff: no layout in $(FAST_BUILD)/release"; exit 1; }
@@ -295,7 +303,7 @@ fast-lef-compare:
 
 # The clock gate check and its planted cases on the grade's RTL alone
 fast-gate-check: $(FAST_DESIGN_JSON)
-	@$(MAKE) --no-print-directory gate-check gate-check-bad $(FAST_CHECK_VARS) GATE_CASES='$(METAL_GATE_CASES)'
+	@$(MAKE) --no-print-directory gate-check gate-check-bad $(FAST_CHECK_VARS) GATE_CASES='$(FAST_GATE_CASES)'
 
 .PHONY: fast-gate-check
 
