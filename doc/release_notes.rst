@@ -427,8 +427,124 @@ layouts and logs were not kept (record "Release 1.3 Metal ECO on Release
 6 Release 2.0
 =============
 
-Release 2.0 is a 1.25 GHz speed grade of release 1.3, with ``iclk`` and
-``eclk`` at 800 ps, on the same outline and pins. ``make fast-final``
-builds it in ``build/hvx-fast`` from release 1.3's sources, and it is
-signed off under ``signoff/hvx_fast.toml``. The release is in progress
-and not signed off, and its results will be given here once it is.
+Release 2.0 is the 1.25 GHz grade of release 1.3, with ``iclk`` and
+``eclk`` at 800 ps, on release 1.3's outline and pins. Its function,
+ports, registers and reset rules are release 1.3's (Siquijor-HVX
+Interface, section 9), and every layer is built anew. The plan, its
+budgets and the two RTL changes are given in the Siquijor-HVX
+Specification, section 15, and the trials in the record "Release 2.0, the
+1.25 GHz Grade".
+
+6.1 Change and build
+--------------------
+
+``make fast-final`` copies the sources with release 1.1's, release 1.3's
+and the grade's own patches applied, synthesizes them at 800 ps with the
+LVT, RVT and SLVT libraries, and takes them through release 1.0's layout
+scripts in ``build/hvx-fast``. ``make fast-base-timing`` judges the slack
+of that layout, from which ``make fast-spare-final`` plans and places
+release 1.2's spare groups and flops, and the layout with the spares is
+the one signed off under ``signoff/hvx_fast.toml``. The two RTL changes
+move ``out<p>_ready`` and ``in<p>_valid`` from clock gate enables into
+their registers' load selects, so that the late port inputs reach only D
+pins. Each register still loads exactly when it did in release 1.3, which
+``make fast-prove-changes`` proves module by module.
+
+The settings in which the grade differs from the releases (period,
+flavours, the port credit of synthesis, the scan port bound, held test
+nets, pad aim and trim) default to the released values, and release 1.0's
+final DEF rebuilt after each of them was added was byte for byte the one
+before (Siquijor-HVX Specification, section 15.1).
+
+6.2 Results
+-----------
+
+Run signoff-ae65749 is ``make signoff`` with ``--record`` from a clean
+checkout of commit ae65749 with an empty build folder. It gave SIGNOFF
+PASS on ``signoff/hvx_fast.toml`` (28 checks) beside releases 1.0 to 1.3,
+and every project script passed on the grade's database. The slack of
+that run is given below by mode and corner. Paths through the macro pins
+rest on the typical-only model and are estimates.
+
+=====  ======  ==========  ========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  ========
+func   SS      +7.0 ps     +27.0 ps
+func   TT      +90.7 ps    +16.7 ps
+func   FF      +130.7 ps   +9.9 ps
+shift  SS      +676.3 ps   +5.1 ps
+shift  TT      +719.1 ps   +6.5 ps
+shift  FF      +742.9 ps   +6.7 ps
+=====  ======  ==========  ========
+
+The final layout holds 41,020 standard cells, 8.2% of them SLVT and 6.9%
+LVT by count (Siquijor-HVX Specification, section 15.11).
+
+6.3 Targets
+-----------
+
+The targets of the statement of work are listed below against release
+2.0's figures, all from run signoff-ae65749 and the project's checks of
+``make signoff`` on its database.
+
+==============================  ==============================  ==================================
+Target                          Limit                           Measured
+==============================  ==============================  ==================================
+Setup, func                     SS, 800 ps                      +7.0 ps (TT +90.7, FF +130.7)
+Setup, shift                    SS, 10 ns                       +676.3 ps
+Hold, func                      SS, TT, FF                      +27.0, +16.7, +9.9 ps
+Hold, shift                     SS, TT, FF                      +5.1, +6.5, +6.7 ps
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        54.1 ps, 44.9 ps (worst, shift SS)
+                                corner
+Insertion delay                 350 ps at TT, not below 342 ps  ``iclk`` 346.1 ps, ``eclk`` 347.5
+                                                                ps
+Port registers                  25 ps from their interface's    21.0 ps worst (egress 1, shift SS)
+                                mean
+Hold buffers and delay cells    under 8% of standard-cell area  5.35% (4,800 cells, 407.3 um2 of
+                                                                7,606.2 um2)
+Idle over full-load power       at most 14% of standard-cell    13.0% (3.026 over 23.239 mW of
+                                power                           standard cells at TT, both runs on
+                                                                the 799 ps bench clock)
+SLVT cells                      at most 32%                     8.2% (3,370 of 41,020 cells)
+Static IR drop                  3% per rail                     VSS 1.66%, VDD 1.49% (estimate,
+                                                                each macro at its model's power
+                                                                plus 1.5 mW)
+Scan chains                     16                              16 chains of 748 to 749 flops,
+                                                                shift simulation passes
+Uncontended latency             at most 10 cycles               8 cycles
+Sustained throughput            at least 3.6 vectors a cycle    3.780 on the 799 ps bench clock
+Outline                         release 1.3's die, core and     die 113.184 x 146.610 um, core
+                                pins, 54% utilization           111.024 x 144.450 um, 54.1% at the
+                                                                floorplan, abstract equal to
+                                                                release 1.3's in size and pins
+==============================  ==============================  ==================================
+
+Sign-off's mutant draw caught 28 of 30 and 19 of 20 in control logic, and
+its coverage reached 100% of lines and branches. The survivors are mutants
+14 and 15, as in release 1.3, and mutant 97, which inverts the gating
+enable in the stagers' root gate term. The clock gate check catches 97
+and 15 by their planted cases, and 14 acts on a gate's test input alone.
+Sign-off's ``power_mw`` is 46.6 mW, of which 30.0 mW are the macros' model
+power plus 1.5 mW each.
+
+6.4 Known limitations
+---------------------
+
+- The bench runs at 799 ps, 1 ps faster than the grade's clock, because it
+  spaces register accesses by the period over which ``rclk`` and ``iclk``
+  edges repeat, which at exactly 800 ps is one ``rclk`` cycle. The bench's
+  dependence on the ratio of the periods is a weakness (Siquijor-HVX
+  Specification, section 15.10).
+- The idle ratio of 13.0% leaves one point below the limit. The stagers'
+  input word registers are clocked in every cycle, which their new load
+  select needs, and the LVT and SLVT cells add leakage.
+- Setup at SS holds +7.0 ps on the ready paths into the merges' registers,
+  whose clocks stand ahead of the reference register by the tree's skew.
+- In the hand-off timing check, sign-off's records hold no path of the
+  ingress vector inputs, whose word registers' worst path starts at the
+  valid input, so 555 port checks a corner are not compared with the
+  views, against 107 in release 1.3.
+- The functional bound of the scan ports is two periods (1,600 ps), where
+  the releases use one, because shift hold needs long chains at the chain
+  heads.
+- Figures that rest on the macro's typical-only model are estimates.

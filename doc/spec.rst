@@ -2260,3 +2260,34 @@ period that divides 4.0 ns into a few cycles breaks the spacing of the
 register runs, and a period chosen only to avoid that (here 1 ps faster)
 means the bench never runs at the grade's exact clock. A bench that spaced
 its accesses by a measured count of ``iclk`` cycles would remove both.
+
+15.11 Results
+-------------
+
+Run signoff-ae65749, ``make signoff`` with ``--record`` from a clean
+checkout of commit ae65749, signed off the grade with SIGNOFF PASS beside
+releases 1.0 to 1.3, and every project script passed on its database.
+Setup at SS holds +7.0 ps in functional mode and hold +5.1 ps in shift
+mode at SS. The Siquijor-HVX Release Notes, section 6, give every figure
+against its target.
+
+The standard cells of the grade's final layout are given below by
+threshold flavour, as the project's cell count reports them, fill, decap
+and taps excluded. Synthesis alone took 2.1% SLVT and 8.0% LVT of its
+29,281 cells, and repair in layout took the rest.
+
+=======  ======  ======  ========  ======
+Flavour  Cells   Share   Area um2  Share
+=======  ======  ======  ========  ======
+SLVT     3,370   8.2%    381.6     5.0%
+LVT      2,841   6.9%    323.0     4.2%
+RVT      34,809  84.9%   6,901.4   90.7%
+=======  ======  ======  ========  ======
+
+The SLVT share stays far below the limit of 32%. The idle ratio measures
+13.0% against the plan's estimate of 11.4% with 32% SLVT (section 15.5),
+because the stagers' word registers now run in every idle cycle. The hold
+cells take 5.35% of the standard-cell area against 5.11% in release 1.3,
+within the estimate of section 15.6. The grade's synthesized netlist holds
+5,471.7 um2 of standard cells against release 1.3's 5,402.1 um2, 69.5 um2
+of the 208 um2 that the outline allows, and reads 54.1% at the floorplan.

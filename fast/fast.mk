@@ -125,7 +125,10 @@ fast-spare-final fast-base-timing: $(FAST_DESIGN_JSON)
 
 .PHONY: fast-spare-final fast-base-timing
 
+# The hand-off reads the release folder as its final one, and takes the
+# layout there as it stands.
 ifeq ($(BUILD),$(FAST_BUILD))
+ifneq ($(FINAL_DIR),$(FAST_BUILD)/release)
 
 FAST_SPARE_DIR        = $(BUILD)/spare
 FAST_SPARE_EDIT       = $(FAST_SPARE_DIR)/edit.tcl
@@ -178,6 +181,7 @@ fast-spare-final-stage: $(FAST_RELEASE_DEF) $(FAST_RELEASE_GDS)
 
 .PHONY: fast-base-timing-stage fast-spare-final-stage
 
+endif
 endif
 
 # ----------------------------------------------------------------------------
@@ -276,7 +280,7 @@ FAST_HANDOFF_VARS = $(FAST_VARS) \
                     FINAL_GDS=$(FAST_BUILD)/release/$(DESIGN)_final.gds \
                     FINAL_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) \
                     HANDOFF_SIGNOFF=$(FAST_SIGNOFF_DIR) \
-                    SPARE_BUILD=$(FAST_BUILD) SPARE_REPORT_DEF=$(FAST_RELEASE_BUILD_DEF) \
+                    SPARE_REPORT_DEF=$(FAST_RELEASE_BUILD_DEF) \
                     VIEW_TIMING_BAD_PIN=in0_valid
 
 fast-handoff:

@@ -11,8 +11,9 @@ two banks per destination (eight `fakeregfile_128x64` macros), and each
 destination's egress merge reads both banks on `eclk` and issues the vectors
 in per-source order on a valid/ready link. A request/acknowledge register
 port on `rclk` holds the credit limits, gate enables and counters. The block
-is one flat level, `hvx`, built on ASAP7 at 1.0625 GHz (941 ps) in the modes
-`func` and `shift`.
+is one flat level, `hvx`, built on ASAP7 in the modes `func` and `shift`, at
+1.0625 GHz (941 ps) in releases 1.0 to 1.3 and at 1.25 GHz (800 ps) in
+release 2.0, a speed grade of release 1.3 on the same outline and pins.
 
 ![Layout of hvx, release 1.3](doc/img/hvx_metal_cells_small.png)
 
@@ -22,28 +23,28 @@ Release 1.3, final layout of run signoff-16b0337, cells coloured by unit (Siquij
 
 The targets of the statement of work are listed below against release 1.3's
 figures, from run signoff-16b0337 at commit 16b0337, and against release
-2.0, the 1.25 GHz grade, which is not yet signed off. The Siquijor-HVX
-Release Notes, section 5.3, name the check behind each figure. The limits
+2.0's, from run signoff-ae65749 at commit ae65749. The Siquijor-HVX Release
+Notes, sections 5.3 and 6.3, name the check behind each figure. The limits
 are release 1.3's, and release 2.0's locked limits set `iclk` and `eclk` to
 800 ps.
 
 | Target | Limit | Release 1.3 | Release 2.0 |
 |---|---|---|---|
-| Setup, func | SS, 941 ps | +40.7 ps (TT +191.2, FF +256.7) | pending |
-| Setup, shift | SS, 10 ns | +826.4 ps | pending |
-| Hold, func | SS, TT, FF | +22.5, +15.0, +6.7 ps | pending |
-| Hold, shift | SS, TT, FF | +6.7, +7.8, +6.7 ps | pending |
-| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9 ps, 49.8 ps (worst, func SS) | pending |
-| Insertion delay | 350 ps at TT, not below 328 ps | `iclk` 348.9 ps, `eclk` 348.7 ps | pending |
-| Port registers | 25 ps from their interface's mean | 20.3 ps worst | pending |
-| Hold buffers and delay cells | under 8% of standard-cell area | 5.11% (4,481 cells, 382.8 um2) | pending |
-| Idle over full-load power | at most 14% of standard-cell power | 9.8% (1.849 over 18.807 mW of standard cells at TT, with the macros' 22.7 mW apart as an estimate) | pending |
-| SLVT cells | at most 32% | 0% | pending |
-| Static IR drop | 3% per rail | VSS 1.45%, VDD 1.10% (estimate, each macro at its model's power plus 1.5 mW) | pending |
-| Scan chains | 16 | 16 chains of 748 to 749 flops, shift simulation passes | pending |
-| Uncontended latency | at most 10 cycles | 8 cycles | pending |
-| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | pending |
-| Outline | 1.3 times as tall as wide, 54% utilization, die at most 16,594 um2 | die 113.184 x 146.610 um (16,594 um2), core 111.024 x 144.450 um, 53.7% at the floorplan | pending |
+| Setup, func | SS, 941 ps (2.0: 800 ps) | +40.7 ps (TT +191.2, FF +256.7) | +7.0 ps (TT +90.7, FF +130.7) |
+| Setup, shift | SS, 10 ns | +826.4 ps | +676.3 ps |
+| Hold, func | SS, TT, FF | +22.5, +15.0, +6.7 ps | +27.0, +16.7, +9.9 ps |
+| Hold, shift | SS, TT, FF | +6.7, +7.8, +6.7 ps | +5.1, +6.5, +6.7 ps |
+| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9 ps, 49.8 ps (worst, func SS) | 54.1 ps, 44.9 ps (worst, shift SS) |
+| Insertion delay | 350 ps at TT, not below 328 ps (2.0: 342 ps) | `iclk` 348.9 ps, `eclk` 348.7 ps | `iclk` 346.1 ps, `eclk` 347.5 ps |
+| Port registers | 25 ps from their interface's mean | 20.3 ps worst | 21.0 ps worst |
+| Hold buffers and delay cells | under 8% of standard-cell area | 5.11% (4,481 cells, 382.8 um2) | 5.35% (4,800 cells, 407.3 um2) |
+| Idle over full-load power | at most 14% of standard-cell power | 9.8% (1.849 over 18.807 mW of standard cells at TT, with the macros' 22.7 mW apart as an estimate) | 13.0% (3.026 over 23.239 mW at TT, both runs on the 799 ps bench clock) |
+| SLVT cells | at most 32% | 0% | 8.2% (3,370 of 41,020 cells) |
+| Static IR drop | 3% per rail | VSS 1.45%, VDD 1.10% (estimate, each macro at its model's power plus 1.5 mW) | VSS 1.66%, VDD 1.49% (estimate, as for 1.3) |
+| Scan chains | 16 | 16 chains of 748 to 749 flops, shift simulation passes | the same |
+| Uncontended latency | at most 10 cycles | 8 cycles | 8 cycles |
+| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | 3.780 (bench clock 799 ps) |
+| Outline | 1.3 times as tall as wide, 54% utilization, die at most 16,594 um2 | die 113.184 x 146.610 um (16,594 um2), core 111.024 x 144.450 um, 53.7% at the floorplan | the same die, core and pins, 54.1% at the floorplan |
 
 ## Status
 
