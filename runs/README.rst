@@ -57,7 +57,9 @@ The fast runs are release 2.0, the 1.25 GHz grade, built anew from
 release 1.3's sources (record "Release 2.0, the 1.25 GHz Grade"). The
 trials show the flow's own timing at SS on global-route estimates or on
 its extraction of the routed layout, and the hvx_fast passes show
-sign-off's, with the area of sign-off's standard cells.
+sign-off's, with the area of sign-off's standard cells. Run
+signoff-ae65749 signed off releases 1.0 to 2.0 from one clean rebuild, and
+its row gives release 2.0's slack and area.
 
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | Run             | Commit  | Stage      | WNS (ps) | TNS (ps) | Hold WNS | Overflow | DRC   | Area      |
@@ -358,6 +360,17 @@ sign-off's, with the area of sign-off's standard cells.
 |                 |         | with       |          |          |          |          |       |           |
 |                 |         | spares,    |          |          |          |          |       |           |
 |                 |         | PASS       |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-ae65749 | ae65749 | clean      | +7.0     | 0        | +5.1     | n/a      | 0     | 7,606.2   |
+|                 |         | rebuild,   |          |          |          |          |       |           |
+|                 |         | releases   |          |          |          |          |       |           |
+|                 |         | 1.0 to 2.0 |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | recorded,  |          |          |          |          |       |           |
+|                 |         | 2.0        |          |          |          |          |       |           |
+|                 |         | release    |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | views      |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records

@@ -145,3 +145,44 @@ LVT and SLVT cells and from the 224 stager word registers, whose clock now
 runs in every cycle while the pipes are idle. The merges' registers open
 wider only under traffic. The ratio leaves one point below the limit of
 14%.
+
+3 Clean rebuild and release
+===========================
+
+Run signoff-ae65749 is ``make signoff`` with ``--record`` from a clean
+checkout of commit ae65749 with an empty build folder. The grade's chain
+ran beside that of releases 1.0 to 1.3 and gave SIGNOFF PASS on
+``signoff/hvx_fast.toml`` (28 checks), and every project script passed
+on its database. Its final DEF is byte for byte that of pass
+hvx_fast_pass5, so the checks of that pass stand for it too. The run with
+``--release`` on the grade's configuration then gave SIGNOFF PASS (29
+checks, the record included). Sign-off's lines for the grade are given
+below.
+
+.. code-block:: text
+
+   SIGNOFF PASS hvx_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=7606.2 wire_length_um=3.2701e+05 power_mw=46.622 period_ns=0.8
+            setup_slack_ns=0.007013 hold_slack_ns=0.005133 ...
+   POWER RATIO PASS: idle 3.026 mW over full 23.239 mW of standard cells is 13.0%, limit 14.0%
+   SIGNOFF PASS hvx_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures of the run before and after the trials are compared below,
+release 1.3's from run signoff-16b0337 at 941 ps.
+
+==============================  ===================  ===================
+Figure                          Release 1.3, 941 ps  Release 2.0, 800 ps
+==============================  ===================  ===================
+Setup, func SS                  +40.7 ps             +7.0 ps
+Hold, worst                     +6.7 ps              +5.1 ps
+Synthesized cells               28,781               29,281
+Standard-cell area, final       7,494.1 um2          7,606.2 um2
+LVT, SLVT cells                 7.0%, 0%             6.9%, 8.2%
+Hold cells                      5.11%                5.35%
+Idle over full-load power       9.8%                 13.0%
+IR drop, worst rail             1.45%                1.66%
+==============================  ===================  ===================
+
+Not run: a second seed of the mutant draw on the grade, and the
+protocol models, whose function the grade does not change.
+
