@@ -25,7 +25,7 @@ Release  Change                            Built on                             
 1.2      spare gates and flops             the final layout of 1.1              signoff-16b0337
 1.3      ``no_credit`` flags in            metal and via layers of 1.2, on its  signoff-16b0337
          ``OVERFLOW[7:4]``                 spare cells
-2.0      1.25 GHz grade of release 1.3     release 1.3's sources at 800 ps      not signed off
+2.0      1.25 GHz grade of release 1.3     release 1.3's sources at 800 ps      signoff-ae65749
 =======  ================================  ===================================  ===============
 
 Run signoff-16b0337 is the sign-off of record of releases 1.0 to 1.3. It
@@ -518,6 +518,13 @@ Outline                         release 1.3's die, core and     die 113.184 x 14
                                                                 floorplan, abstract equal to
                                                                 release 1.3's in size and pins
 ==============================  ==============================  ==================================
+
+The run with ``--release`` on ``signoff/hvx_fast.toml`` gave SIGNOFF PASS
+(29 checks, the record included). ``make fast-handoff`` then wrote the
+views from that build, with the scripts of commit 1d849a2, and its checks
+passed: the layout check, the timing check of 539 port arcs a corner
+(worst -3.8 ps at SS against a tolerance of 5 ps, the planted view
+failing), and the constraints check (8 figures within 1 ps of sign-off).
 
 Sign-off's mutant draw caught 28 of 30 and 19 of 20 in control logic, and
 its coverage reached 100% of lines and branches. The survivors are mutants

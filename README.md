@@ -15,9 +15,11 @@ is one flat level, `hvx`, built on ASAP7 in the modes `func` and `shift`, at
 1.0625 GHz (941 ps) in releases 1.0 to 1.3 and at 1.25 GHz (800 ps) in
 release 2.0, a speed grade of release 1.3 on the same outline and pins.
 
-![Layout of hvx, release 1.3](doc/img/hvx_metal_cells_small.png)
+![Layout of hvx, release 2.0](doc/img/hvx_fast_cells_small.png)
 
-Release 1.3, final layout of run signoff-16b0337, cells coloured by unit (Siquijor-HVX Release Notes, section 5.4).
+Release 2.0, final layout of run signoff-ae65749 with its spare cells,
+cells coloured by unit as for release 1.3 (Siquijor-HVX Release Notes,
+section 5.4), macros drawn as outlines.
 
 ## Targets and results
 
@@ -48,11 +50,25 @@ are release 1.3's, and release 2.0's locked limits set `iclk` and `eclk` to
 
 ## Status
 
-Releases 1.0 to 1.3 are signed off. Run signoff-16b0337, a clean rebuild of
-commit 16b0337, gave SIGNOFF PASS on all four and on release 1.3 with
-`--release`, every project script passed, and `signoff/pending` is empty.
-Release 2.0, a 1.25 GHz grade of release 1.3 with `iclk` and `eclk` at
-800 ps on the same outline and pins, is in progress and not signed off.
+Releases 1.0 to 2.0 are signed off. Run signoff-ae65749, `make signoff`
+with `--record` from a clean checkout of commit ae65749 with an empty build
+folder, gave SIGNOFF PASS on all five configurations, and every project
+script passed on all five databases. The run with `--release` on
+`signoff/hvx_fast.toml` then gave SIGNOFF PASS, and release 2.0's views and
+spare cell report were written from that build with their checks passing
+(scripts of commit 1d849a2, with the hand-off constraints' fix for the
+grade's period variable). Its abstract has release 1.3's size and pins.
+The final DEFs of releases 1.0 to 1.3 in that run are those of run
+signoff-16b0337, whose figures stand. `signoff/pending` is empty.
+
+Closed on release 2.0:
+
+- Every check of the sign-off command in both modes at SS, TT and FF at
+  800 ps, with the locked bench at 799 ps, and the project's checks,
+  including the spare coverage, the clock gate check with its planted
+  cases and the proof of the two RTL changes against release 1.3.
+- The plan and its review before the first synthesis (Siquijor-HVX
+  Specification, section 15, and Siquijor-HVX Design Review, R33 to G5).
 
 Closed on releases 1.0 to 1.3:
 
@@ -67,6 +83,12 @@ Closed on releases 1.0 to 1.3:
   capture with vectors in flight and by the clock gate check's bridge probe.
 
 Open or weak, each written in full where named:
+
+- Release 2.0's bench runs at 799 ps and depends on the ratio of the
+  periods, its idle ratio of 13.0% leaves one point below the limit, its
+  setup holds +7.0 ps at SS, its scan ports are bounded by two periods in
+  functional mode, and its hand-off timing check compares no path of the
+  ingress vector inputs (Siquijor-HVX Release Notes, section 6.4).
 
 - Release 1.2's rerouted-net bound was raised after a failed run, and ten
   spare flops have no gate or a narrow one (Siquijor-HVX Release Notes,
@@ -149,4 +171,5 @@ versions. `build/` may be a link to a cache folder.
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
 | [runs/hold_buffers.txt](runs/hold_buffers.txt), [runs/power_report.txt](runs/power_report.txt) | the hold-buffer report by cause and the idle over full-load power report, from release 1.3's database of run signoff-16b0337 |
+| [runs/fast_hold_buffers.txt](runs/fast_hold_buffers.txt), [runs/fast_power_report.txt](runs/fast_power_report.txt) | the same two reports of release 2.0, from its database of run signoff-ae65749 |
 | [signoff/pending](signoff/pending) | every open item with its figure |
