@@ -29,6 +29,21 @@ hvx_eco,setup_slack_ns,0.04078
 hvx_eco,synth_cells,28847
 hvx_eco,timed_endpoints,50254
 hvx_eco,wire_length_um,332281
+hvx_fast,bench_uncontended_latency_cycles,8
+hvx_fast,bench_vectors_per_kilocycle,3780
+hvx_fast,cell_area_um2,7606.2
+hvx_fast,core_area_um2,16037.4
+hvx_fast,die_area_um2,16593.9
+hvx_fast,excepted_endpoints,248
+hvx_fast,exceptions,18
+hvx_fast,hold_slack_ns,0.005133
+hvx_fast,max_delays_ns,2.4
+hvx_fast,period_ns,0.8
+hvx_fast,power_mw,46.6221
+hvx_fast,setup_slack_ns,0.007013
+hvx_fast,synth_cells,29281
+hvx_fast,timed_endpoints,50264
+hvx_fast,wire_length_um,327014
 hvx_metal,bench_uncontended_latency_cycles,8
 hvx_metal,bench_vectors_per_kilocycle,3773
 hvx_metal,cell_area_um2,7494.15
