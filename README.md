@@ -136,11 +136,11 @@ the floorplan and scan check, the planted faults of the floorplan, outline
 and hand-off checks, the clock gate check with its planted cases, and
 release 1.3's bench in the sign-off command and on release 1.2's RTL. For
 release 2.0 it runs the lock, design and bench checks of the sign-off
-command on its configuration, the proof of its two RTL changes with its
-planted case, its flow through legal placement with the proof of the
-placed netlist and the floorplan and scan check, and its early sign-off.
-It took 12 minutes in a fresh clone of commit b0b10f1. Other targets are
-listed below.
+command on its configuration, the proof of its two RTL changes and its
+clock gate check with their planted cases, its flow through legal
+placement with the proof of the placed netlist and the floorplan and scan
+check, and its early sign-off. It took 9 minutes in a fresh clone of
+commit 98e7d46 with an empty home folder. Other targets are listed below.
 
 | Target | Result |
 |---|---|
