@@ -11,8 +11,14 @@ FAST_DESIGN_JSON   = $(FAST_SOURCE)/design.json
 FAST_RTL_FILES     = $(addprefix $(FAST_SOURCE)/,$(RTL_FILES))
 FAST_BENCH_FILES   = $(addprefix $(FAST_SOURCE)/,$(BENCH_FILES))
 FAST_SIGNOFF_DIR   = build/signoff/$(FAST_NAME)
-FAST_FINAL_DEF     = $(FAST_BUILD)/final/$(DESIGN)_final.def
-FAST_FINAL_NETLIST = $(FAST_BUILD)/final/$(DESIGN)_final.v
+
+# The signed-off layout, with the spare cells
+FAST_RELEASE_DIR     = $(FAST_BUILD)/release
+FAST_RELEASE_ODB     = $(FAST_RELEASE_DIR)/$(DESIGN)_final.odb
+FAST_RELEASE_DEF     = $(FAST_RELEASE_DIR)/$(DESIGN)_final.def
+FAST_RELEASE_GDS     = $(FAST_RELEASE_DIR)/$(DESIGN)_final.gds
+FAST_RELEASE_NETLIST = $(FAST_RELEASE_DIR)/$(DESIGN)_final.v
+FAST_RELEASE_LEF     = $(FAST_RELEASE_DIR)/$(DESIGN).lef
 
 # Pipe clocks (ps). The bench clocks the logic 1 ps faster, since at exactly
 # 800 ps one rclk cycle is the whole period over which rclk and iclk edges
@@ -128,21 +134,18 @@ fast-spare-final fast-base-timing: $(FAST_DESIGN_JSON)
 # The hand-off reads the release folder as its final one, and takes the
 # layout there as it stands.
 ifeq ($(BUILD),$(FAST_BUILD))
-ifneq ($(FINAL_DIR),$(FAST_BUILD)/release)
+ifneq ($(FINAL_DIR),$(FAST_RELEASE_DIR))
 
-FAST_SPARE_DIR        = $(BUILD)/spare
-FAST_SPARE_EDIT       = $(FAST_SPARE_DIR)/edit.tcl
-FAST_SPARE_ODB        = $(FAST_SPARE_DIR)/$(DESIGN)_spare_patch.odb
-FAST_RELEASE_DIR      = $(BUILD)/release
-FAST_RELEASE_ODB      = $(FAST_RELEASE_DIR)/$(DESIGN)_final.odb
-FAST_RELEASE_DEF      = $(FAST_RELEASE_DIR)/$(DESIGN)_final.def
-FAST_RELEASE_GDS      = $(FAST_RELEASE_DIR)/$(DESIGN)_final.gds
-FAST_RELEASE_NETLIST  = $(FAST_RELEASE_DIR)/$(DESIGN)_final.v
-FAST_RELEASE_LEF      = $(FAST_RELEASE_DIR)/$(DESIGN).lef
+FAST_SPARE_DIR  = $(FAST_BUILD)/spare
+FAST_SPARE_EDIT = $(FAST_SPARE_DIR)/edit.tcl
+FAST_SPARE_ODB  = $(FAST_SPARE_DIR)/$(DESIGN)_spare_patch.odb
 
-# Sign-off's slack of the layout before the spares, judged as it stands
+# Sign-off's slack of the layout before the spares, judged as it stands.
+# The plan needs only its timing records, and the whole sign-off run of
+# the layout with the spares judges the slack, so a miss here stops
+# nothing; records that are missing do.
 $(FAST_STAMPS)/base_timing.sha: $(FINAL_DEF) FORCE | $(FAST_STAMPS)
-	$(call content_stamp,$(FINAL_DEF) $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(BACKEND_SDC) signoff/$(FAST_NAME).toml,)
+	$(call content_stamp,$(FINAL_DEF) $(FINAL_GDS) $(BACKEND_SDC) signoff/$(FAST_NAME).toml,)
 
 $(FAST_BASE_SIGNOFF_DIR)/report.json: $(FAST_STAMPS)/base_timing.sha
 	-signoff run signoff/$(FAST_NAME).toml -D layout=final --only slack -j 8 --out $(FAST_BASE_SIGNOFF_DIR)
@@ -188,12 +191,6 @@ endif
 # Sign-off and the project's checks
 # ----------------------------------------------------------------------------
 
-FAST_RELEASE_BUILD_DEF     = $(FAST_BUILD)/release/$(DESIGN)_final.def
-FAST_RELEASE_BUILD_NETLIST = $(FAST_BUILD)/release/$(DESIGN)_final.v
-
-fast-signoff-run:
-	signoff run signoff/$(FAST_NAME).toml -j 8 $(SIGNOFF_FLAGS)
-
 # The grade's part of make signoff: its layout with the spares, the proofs,
 # the sign-off run and the project's checks
 fast-signoff:
@@ -206,13 +203,13 @@ fast-signoff:
 # The final netlist with its spares against the grade's RTL, and against
 # the synthesized netlist with the registers paired freely
 fast-equivalence: fast-equivalence-placed
-	@test -r $(FAST_RELEASE_BUILD_NETLIST) || { echo "fast-equivalence: no netlist at $(FAST_RELEASE_BUILD_NETLIST)"; exit 1; }
+	@test -r $(FAST_RELEASE_NETLIST) || { echo "fast-equivalence: no netlist at $(FAST_RELEASE_NETLIST)"; exit 1; }
 	@$(MAKE) --no-print-directory equivalence $(FAST_VARS)
-	@echo "equivalence of $(FAST_RELEASE_BUILD_NETLIST) with the grade's RTL"
+	@echo "equivalence of $(FAST_RELEASE_NETLIST) with the grade's RTL"
 	@$(MAKE) --no-print-directory fast-equivalence-release $(FAST_VARS)
 
 fast-equivalence-release:
-	@$(EQUIV_RUN) $(FAST_BUILD)/equivalence/release $(FAST_RELEASE_BUILD_NETLIST) scanned $(FAST_BUILD)/synth/stages
+	@$(EQUIV_RUN) $(FAST_BUILD)/equivalence/release $(FAST_RELEASE_NETLIST) scanned $(FAST_BUILD)/synth/stages
 
 # The bench's idle run of the clock gate check, on the grade's bench clock.
 # Its planted cases add the survivor of sign-off's mutant draw that inverts
@@ -222,8 +219,8 @@ FAST_GATE_CASES = $(METAL_GATE_CASES) \
                   stager_root_enable_inverted:passes%an%edge%while%the%block%is%idle
 
 FAST_CHECK_VARS = $(FAST_VARS) \
-                  FINAL_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) SCAN_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) \
-                  FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) MEASURE_DEF=$(FAST_RELEASE_BUILD_DEF) \
+                  FINAL_NETLIST=$(FAST_RELEASE_NETLIST) SCAN_NETLIST=$(FAST_RELEASE_NETLIST) \
+                  FINAL_DEF=$(FAST_RELEASE_DEF) MEASURE_DEF=$(FAST_RELEASE_DEF) \
                   SCAN_CHAINS_JSON=$(FAST_BUILD)/scan/chains.json \
                   SIM_DIR=build/sim-fast MEASURE_SCRATCH=build/measure-fast \
                   XCHECK_BENCH=$(FAST_SOURCE)/tb/hvx_xcheck_tb.sv \
@@ -232,8 +229,8 @@ FAST_CHECK_VARS = $(FAST_VARS) \
                   GATE_RUN='$(FAST_GATE_RUN)' \
                   POWER_BENCH='$(FAST_BENCH_FILES) $(FAST_SOURCE)/tb/hvx_activity_window.sv'
 
-FAST_SPARE_VARS = SPARE_BUILD=$(FAST_BUILD) SPARE_FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) \
-                  SPARE_FINAL_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) SPARE_SIGNOFF_DIR=$(FAST_SIGNOFF_DIR) \
+FAST_SPARE_VARS = SPARE_BUILD=$(FAST_BUILD) SPARE_FINAL_DEF=$(FAST_RELEASE_DEF) \
+                  SPARE_FINAL_NETLIST=$(FAST_RELEASE_NETLIST) SPARE_SIGNOFF_DIR=$(FAST_SIGNOFF_DIR) \
                   BUILD=$(FAST_BUILD) VT_LIST='$(FAST_VT_LIST)'
 
 fast-checks: $(FAST_DESIGN_JSON)
@@ -249,7 +246,7 @@ fast-reports: $(FAST_DESIGN_JSON)
 	@$(MAKE) --no-print-directory hold-report power-report $(FAST_CHECK_VARS) \
 	    HOLD_REPORT=runs/fast_hold_buffers.txt POWER_REPORT=runs/fast_power_report.txt
 
-.PHONY: fast-signoff-run fast-signoff fast-equivalence fast-equivalence-release fast-checks fast-reports
+.PHONY: fast-signoff fast-equivalence fast-equivalence-release fast-checks fast-reports
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -276,25 +273,25 @@ fast-ci: $(FAST_DESIGN_JSON)
 # input word register starts at its valid input, so sign-off's records hold
 # no path of the vector inputs to compare with the view.
 FAST_HANDOFF_VARS = $(FAST_VARS) \
-                    FINAL_DIR=$(FAST_BUILD)/release FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) \
-                    FINAL_GDS=$(FAST_BUILD)/release/$(DESIGN)_final.gds \
-                    FINAL_NETLIST=$(FAST_RELEASE_BUILD_NETLIST) \
+                    FINAL_DIR=$(FAST_RELEASE_DIR) FINAL_DEF=$(FAST_RELEASE_DEF) \
+                    FINAL_GDS=$(FAST_RELEASE_GDS) \
+                    FINAL_NETLIST=$(FAST_RELEASE_NETLIST) \
                     HANDOFF_SIGNOFF=$(FAST_SIGNOFF_DIR) \
-                    SPARE_REPORT_DEF=$(FAST_RELEASE_BUILD_DEF) \
+                    SPARE_REPORT_DEF=$(FAST_RELEASE_DEF) \
                     VIEW_TIMING_BAD_PIN=in0_valid
 
 fast-handoff:
-	@test -r $(FAST_BUILD)/release/$(DESIGN)_final.odb || { echo "fast-handoff: no layout in $(FAST_BUILD)/release"; exit 1; }
-	@$(MAKE) --no-print-directory -o $(FAST_BUILD)/release/$(DESIGN)_final.odb handoff $(FAST_HANDOFF_VARS)
-	@$(MAKE) --no-print-directory -o $(FAST_BUILD)/release/$(DESIGN)_final.odb handoff-sdc-check $(FAST_HANDOFF_VARS)
+	@test -r $(FAST_RELEASE_ODB) || { echo "fast-handoff: no layout in $(FAST_RELEASE_DIR)"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) handoff $(FAST_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) handoff-sdc-check $(FAST_HANDOFF_VARS)
 
 .PHONY: fast-handoff
 
 # The grade's abstract must have release 1.3's size and pins, so that it
 # drops into the same chip floorplan. A copy with one pin moved must fail.
 FAST_LEF_RELEASED = $(METAL_BUILD)/final/$(DESIGN).lef
-FAST_LEF          = $(FAST_BUILD)/release/$(DESIGN).lef
-FAST_LEF_BAD      = $(FAST_BUILD)/release/$(DESIGN)_pin_moved.lef
+FAST_LEF          = $(FAST_RELEASE_LEF)
+FAST_LEF_BAD      = $(FAST_RELEASE_DIR)/$(DESIGN)_pin_moved.lef
 
 fast-lef-compare:
 	@python3 scripts/lef_compare.py --released $(FAST_LEF_RELEASED) --candidate $(FAST_LEF)
@@ -343,12 +340,10 @@ fast-prove-changes-bad: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
 FAST_LAYOUT_IMAGE = doc/img/$(DESIGN)_fast_layout.png
 
 fast-image:
-	@$(MAKE) --no-print-directory -o $(FAST_BUILD)/release/$(DESIGN)_final.odb layout-image \
-	    BUILD=$(FAST_BUILD) FINAL_DIR=$(FAST_BUILD)/release FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) \
-	    VT_LIST='$(FAST_VT_LIST)' LAYOUT_IMAGE=$(FAST_LAYOUT_IMAGE) LAYOUT_IMAGE_SMALL=$(FAST_LAYOUT_IMAGE:.png=_small.png)
-	@$(MAKE) --no-print-directory -o $(FAST_BUILD)/release/$(DESIGN)_final.odb layout-cells-image \
-	    BUILD=$(FAST_BUILD) FINAL_DIR=$(FAST_BUILD)/release FINAL_DEF=$(FAST_RELEASE_BUILD_DEF) \
-	    VT_LIST='$(FAST_VT_LIST)' LAYOUT_CELLS_IMAGE=doc/img/$(DESIGN)_fast_cells_small.png
+	@$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) layout-image $(FAST_HANDOFF_VARS) \
+	    LAYOUT_IMAGE=$(FAST_LAYOUT_IMAGE) LAYOUT_IMAGE_SMALL=$(FAST_LAYOUT_IMAGE:.png=_small.png)
+	@$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) layout-cells-image $(FAST_HANDOFF_VARS) \
+	    LAYOUT_CELLS_IMAGE=doc/img/$(DESIGN)_fast_cells_small.png
 
 .PHONY: fast-image
 

@@ -92,7 +92,8 @@ BACKEND_ENV = TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
               FINAL_GDS='$(FINAL_GDS)'
 
 BACKEND_SCRIPTS = $(LAYOUT_SCRIPTS) flow/backend.tcl
-BACKEND_SDC     = $(FUNC_SDC) $(SHIFT_SDC) constraints/hvx_common.sdc
+# The mode files and every file beside them, which they source
+BACKEND_SDC     = $(sort $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 
 backend_stamp = $(call content_stamp,$(1) $(BACKEND_SCRIPTS) $(BACKEND_SDC) $(2),$(LAYOUT_ENV) $(BACKEND_ENV))
 
