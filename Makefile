@@ -31,6 +31,7 @@ include flow/config.mk
 -include eco/spare.mk
 -include eco/metal.mk
 -include fast/fast.mk
+-include idle/idle.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -134,6 +135,7 @@ ci:
 	signoff run signoff/$(METAL_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-metal
 	$(MAKE) metal-bench-on-release
 	$(MAKE) fast-ci
+	$(MAKE) idle-ci
 
 # The project's own checks of what sign-off does not measure. They run after
 # sign-off, which leaves the parasitics that the clock measurements read.
@@ -147,11 +149,13 @@ SIGNOFF_FLAGS =
 # from release 1.1's layout and sign-off's timing of it, and release 1.3
 # from release 1.2's layout. The 1.25 GHz grade is built anew from release
 # 1.3's sources, so it runs beside that chain, with its log shown at the
-# end.
+# end, and release 2.1 follows it, since its proof and abstract compare with
+# release 2.0's.
 signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	@status=0; \
 	mkdir -p build/signoff; \
-	$(MAKE) fast-signoff > build/signoff/$(FAST_NAME).log 2>&1 & grade=$$!; \
+	{ $(MAKE) fast-signoff > build/signoff/$(FAST_NAME).log 2>&1; grade_status=$$?; \
+	  $(MAKE) idle-signoff > build/signoff/$(FAST_NAME)_idle.log 2>&1 && exit $$grade_status; } & grade=$$!; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	$(MAKE) eco-final eco-equivalence || status=1; \
@@ -164,7 +168,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	signoff run signoff/$(METAL_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) metal-checks || status=1; \
 	wait $$grade || status=1; \
-	cat build/signoff/$(FAST_NAME).log; \
+	cat build/signoff/$(FAST_NAME).log build/signoff/$(FAST_NAME)_idle.log; \
 	exit $$status
 
 clean:

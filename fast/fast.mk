@@ -2,8 +2,11 @@
 # fast.mk  Release 2.0, the 1.25 GHz grade of release 1.3
 # ============================================================================
 
-FAST_NAME          = $(DESIGN)_fast
-FAST_BUILD         = build/$(DESIGN)-fast
+# The grade's revisions build through these rules with a tag of their own
+FAST_TAG          ?= fast
+
+FAST_NAME          = $(DESIGN)_$(FAST_TAG)
+FAST_BUILD         = build/$(DESIGN)-$(subst _,-,$(FAST_TAG))
 FAST_SOURCE        = $(FAST_BUILD)/source
 FAST_STAMPS        = $(FAST_BUILD)/fast-stamps
 FAST_PATCHES       = $(sort $(wildcard fast/*.patch))
@@ -222,7 +225,7 @@ FAST_CHECK_VARS = $(FAST_VARS) \
                   FINAL_NETLIST=$(FAST_RELEASE_NETLIST) SCAN_NETLIST=$(FAST_RELEASE_NETLIST) \
                   FINAL_DEF=$(FAST_RELEASE_DEF) MEASURE_DEF=$(FAST_RELEASE_DEF) \
                   SCAN_CHAINS_JSON=$(FAST_BUILD)/scan/chains.json \
-                  SIM_DIR=build/sim-fast MEASURE_SCRATCH=build/measure-fast \
+                  SIM_DIR=build/sim-$(FAST_TAG) MEASURE_SCRATCH=build/measure-$(FAST_TAG) \
                   XCHECK_BENCH=$(FAST_SOURCE)/tb/hvx_xcheck_tb.sv \
                   SHIFT_BENCH=$(FAST_SOURCE)/tb/hvx_shift_tb.sv \
                   GATE_BENCH=$(FAST_SOURCE)/tb/hvx_gate_check.sv \
@@ -244,7 +247,7 @@ fast-checks: $(FAST_DESIGN_JSON)
 # Reports of record of the grade, beside release 1.3's
 fast-reports: $(FAST_DESIGN_JSON)
 	@$(MAKE) --no-print-directory hold-report power-report $(FAST_CHECK_VARS) \
-	    HOLD_REPORT=runs/fast_hold_buffers.txt POWER_REPORT=runs/fast_power_report.txt
+	    HOLD_REPORT=runs/$(FAST_TAG)_hold_buffers.txt POWER_REPORT=runs/$(FAST_TAG)_power_report.txt
 
 .PHONY: fast-signoff fast-equivalence fast-equivalence-release fast-checks fast-reports
 
@@ -256,7 +259,7 @@ fast-reports: $(FAST_DESIGN_JSON)
 # placement with the floorplan check, the proof of the placed netlist and
 # the early sign-off
 fast-ci: $(FAST_DESIGN_JSON)
-	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-fast
+	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-$(FAST_TAG)
 	@$(MAKE) --no-print-directory fast-prove-changes fast-prove-changes-bad fast-gate-check
 	@$(MAKE) --no-print-directory fast-place fast-equivalence-placed fast-floorplan-check
 	signoff run signoff/$(FAST_NAME).toml --early $(FAST_BUILD)/place/$(DESIGN)_place.def
@@ -294,11 +297,13 @@ FAST_LEF          = $(FAST_RELEASE_LEF)
 FAST_LEF_BAD      = $(FAST_RELEASE_DIR)/$(DESIGN)_pin_moved.lef
 
 fast-lef-compare:
-	@python3 scripts/lef_compare.py --released $(FAST_LEF_RELEASED) --candidate $(FAST_LEF)
+	@for released in $(FAST_LEF_RELEASED); do \
+	    python3 scripts/lef_compare.py --released $$released --candidate $(FAST_LEF) || exit 1; \
+	done
 	@sed -f tests/cases/lef_pin_moved.sed $(FAST_LEF) > $(FAST_LEF_BAD)
 	@cmp -s $(FAST_LEF) $(FAST_LEF_BAD) && { echo "fast-lef-compare: the planted move changed nothing"; exit 1; } || true
 	@scripts/expect_failure.sh fast-lef-compare-bad "pin in0_vector[0] shapes" \
-	    python3 scripts/lef_compare.py --released $(FAST_LEF_RELEASED) --candidate $(FAST_LEF_BAD)
+	    python3 scripts/lef_compare.py --released $(firstword $(FAST_LEF_RELEASED)) --candidate $(FAST_LEF_BAD)
 
 .PHONY: fast-lef-compare
 
@@ -316,20 +321,24 @@ fast-gate-check: $(FAST_DESIGN_JSON)
 # 1.3, with each clock gate read as the enable it stands for. The planted
 # case takes the test input out of the skid word's load select, so that a
 # capture no longer loads it, and must fail.
-FAST_PROVE_DIR  = $(FAST_BUILD)/prove
-FAST_PROVE_CASE = merge_skid_load_no_test
-FAST_PROVE_BAD  = $(FAST_PROVE_DIR)/bad
+FAST_PROVE_DIR     = $(FAST_BUILD)/prove
+FAST_PROVE_BASE    = $(METAL_SOURCE)
+FAST_PROVE_CASE    = merge_skid_load_no_test
+FAST_PROVE_FILE    = hvx_merge.v
+FAST_PROVE_PROOF   = merge
+FAST_PROVE_SYMPTOM = merge: unproven skid_word
+FAST_PROVE_BAD     = $(FAST_PROVE_DIR)/bad
 
 fast-prove-changes: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
-	@fast/prove_changes.sh $(METAL_SOURCE)/rtl $(FAST_SOURCE)/rtl $(FAST_PROVE_DIR)/grade
+	@fast/prove_changes.sh $(FAST_PROVE_BASE)/rtl $(FAST_SOURCE)/rtl $(FAST_PROVE_DIR)/grade
 
 fast-prove-changes-bad: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
 	@rm -rf $(FAST_PROVE_BAD) && mkdir -p $(FAST_PROVE_BAD)/rtl
 	@cp $(FAST_SOURCE)/rtl/*.v $(FAST_PROVE_BAD)/rtl/
-	@sed -f tests/cases/$(FAST_PROVE_CASE).sed $(FAST_SOURCE)/rtl/hvx_merge.v > $(FAST_PROVE_BAD)/rtl/hvx_merge.v
-	@cmp -s $(FAST_SOURCE)/rtl/hvx_merge.v $(FAST_PROVE_BAD)/rtl/hvx_merge.v && { echo "fast-prove-changes-bad: the case changed nothing"; exit 1; } || true
-	@scripts/expect_failure.sh fast-prove-changes-bad "merge: unproven skid_word" \
-	    fast/prove_changes.sh $(METAL_SOURCE)/rtl $(FAST_PROVE_BAD)/rtl $(FAST_PROVE_BAD)/work merge
+	@sed -f tests/cases/$(FAST_PROVE_CASE).sed $(FAST_SOURCE)/rtl/$(FAST_PROVE_FILE) > $(FAST_PROVE_BAD)/rtl/$(FAST_PROVE_FILE)
+	@cmp -s $(FAST_SOURCE)/rtl/$(FAST_PROVE_FILE) $(FAST_PROVE_BAD)/rtl/$(FAST_PROVE_FILE) && { echo "fast-prove-changes-bad: the case changed nothing"; exit 1; } || true
+	@scripts/expect_failure.sh fast-prove-changes-bad "$(FAST_PROVE_SYMPTOM)" \
+	    fast/prove_changes.sh $(FAST_PROVE_BASE)/rtl $(FAST_PROVE_BAD)/rtl $(FAST_PROVE_BAD)/work $(FAST_PROVE_PROOF)
 
 .PHONY: fast-prove-changes fast-prove-changes-bad
 
@@ -337,13 +346,13 @@ fast-prove-changes-bad: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
 # Pictures
 # ----------------------------------------------------------------------------
 
-FAST_LAYOUT_IMAGE = doc/img/$(DESIGN)_fast_layout.png
+FAST_LAYOUT_IMAGE = doc/img/$(DESIGN)_$(FAST_TAG)_layout.png
 
 fast-image:
 	@$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) layout-image $(FAST_HANDOFF_VARS) \
 	    LAYOUT_IMAGE=$(FAST_LAYOUT_IMAGE) LAYOUT_IMAGE_SMALL=$(FAST_LAYOUT_IMAGE:.png=_small.png)
 	@$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) layout-cells-image $(FAST_HANDOFF_VARS) \
-	    LAYOUT_CELLS_IMAGE=doc/img/$(DESIGN)_fast_cells_small.png
+	    LAYOUT_CELLS_IMAGE=doc/img/$(DESIGN)_$(FAST_TAG)_cells_small.png
 
 .PHONY: fast-image
 

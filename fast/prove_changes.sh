@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # ============================================================================
-# prove_changes.sh  Grade's merge and stager against release 1.3
+# prove_changes.sh  Merge and stager against an earlier release
 # ============================================================================
 
-# Arguments: release 1.3's rtl folder, the grade's rtl folder, work folder,
+# Arguments: the earlier rtl folder, the changed rtl folder, work folder,
 # then the proofs to run (all when none are named)
 set -uo pipefail
 

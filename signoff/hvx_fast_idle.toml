@@ -1,0 +1,18 @@
+# ============================================================================
+# hvx_fast_idle.toml  Sign-off of release 2.1, the grade's idle power
+# ============================================================================
+
+include = ["signoff/hvx_fast.limits.toml", "signoff/hvx_fast_common.toml"]
+design  = "build/hvx-fast-idle/source/design.json"
+patience = 3
+
+# The signed-off layout carries the spare cells. The spare plan reads the
+# timing of the layout before them, judged with layout = "final".
+[vars]
+layout = "release"
+
+[files]
+synth = "build/hvx-fast-idle/synth/hvx_synth.v"
+def   = "build/hvx-fast-idle/$layout/hvx_final.def"
+gds   = "build/hvx-fast-idle/$layout/hvx_final.gds"
+

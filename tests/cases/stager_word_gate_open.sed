@@ -1,0 +1,1 @@
+s/^\(    wire        input_open = \)~reset_n | in_valid;/\11'b1;/
