@@ -149,6 +149,23 @@ power-report: $(CELL_MODEL_LIST)
 
 .PHONY: power-report
 
+# Power by unit and clock branch, on the dumps of power-report where they exist
+POWER_UNITS_VCDS   ?= $(SIM_DIR)/power_report
+POWER_UNITS_DIR    ?= $(SIM_DIR)/power_units
+POWER_UNITS_REPORT ?= runs/power_units.txt
+
+# The dump runs of power-ratio, made only where no dump is found
+$(POWER_UNITS_VCDS)/full.vcd:
+	@$(MAKE) --no-print-directory $(CELL_MODEL_LIST)
+	$(call power_ratio,$(POWER_UNITS_VCDS),$(FINAL_NETLIST),$(FINAL_DEF),$(POWER_SPEF))
+
+power-units: $(POWER_UNITS_VCDS)/full.vcd
+	@$(call power_env,$(FINAL_NETLIST)) scripts/power_units.py --tcl scripts/power_units.tcl \
+	    --work $(POWER_UNITS_DIR) --vcds $(POWER_UNITS_VCDS) --layout '$(FINAL_DEF)' --spef '$(POWER_SPEF)' \
+	    --corner $(POWER_CORNER) --report $(POWER_UNITS_REPORT) --run-name '$(RUN_NAME)' --generator 'make power-units'
+
+.PHONY: power-units
+
 # Without a layout the figure has no parasitics and is only an estimate
 power-ratio-synth: $(CELL_MODEL_LIST)
 	$(call power_ratio,$(SIM_DIR)/power_synth,$(SYNTH_NETLIST),,)
