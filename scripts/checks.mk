@@ -109,16 +109,17 @@ scan-shift-bad: $(CELL_MODEL_LIST)
 # Idle over full-load power
 # ----------------------------------------------------------------------------
 
-POWER_LIMIT   = 14
-POWER_CORNER  = TT
-POWER_THREADS = 1
-POWER_RUN     = openroad -no_init -no_splash -exit -threads $(POWER_THREADS)
-POWER_BENCH   = $(BENCH_FILES) tb/hvx_activity_window.sv
-POWER_CLOCKS  = iclk eclk rclk tclk
-POWER_SPEF   ?= $(MEASURE_SPEF_DIR)/$(POWER_CORNER).spef
-POWER_REPORT  = runs/power_report.txt
-POWER_DESIGN  = design.json
-RUN_NAME     ?= $(shell git describe --always --dirty 2>/dev/null)
+POWER_LIMIT       = 14
+POWER_FULL_LIMIT  =
+POWER_CORNER      = TT
+POWER_THREADS     = 1
+POWER_RUN         = openroad -no_init -no_splash -exit -threads $(POWER_THREADS)
+POWER_BENCH       = $(BENCH_FILES) tb/hvx_activity_window.sv
+POWER_CLOCKS      = iclk eclk rclk tclk
+POWER_SPEF       ?= $(MEASURE_SPEF_DIR)/$(POWER_CORNER).spef
+POWER_REPORT      = runs/power_report.txt
+POWER_DESIGN      = design.json
+RUN_NAME         ?= $(shell git describe --always --dirty 2>/dev/null)
 
 # Typical corner, with the activity taken inside the bench's instance
 # Arguments: netlist
@@ -136,6 +137,7 @@ define power_ratio
 	$(call file_list,$(1),$(POWER_BENCH),$(2))
 	@$(GATESIM_ENV) $(call power_env,$(2)) scripts/power_ratio.py --files $(1)/files.f \
 	    --work $(1) --design $(POWER_DESIGN) --tcl scripts/power.tcl --layout '$(3)' --spef '$(4)' --limit $(POWER_LIMIT) \
+	    $(if $(POWER_FULL_LIMIT),--full-limit $(POWER_FULL_LIMIT)) \
 	    --corner $(POWER_CORNER) --clock-ports '$(POWER_CLOCKS)' $(5)
 endef
 
@@ -185,6 +187,17 @@ power-ratio-bad: $(CELL_MODEL_LIST)
 	    scripts/power_ratio.py --files $(SIM_DIR)/power_bad/files.f --work $(SIM_DIR)/power_bad/$(case) \
 	    --tcl scripts/power.tcl --limit $(POWER_LIMIT) --corner $(POWER_CORNER) \
 	    --clock-ports '$(POWER_CLOCKS)' --runs tests/cases/$(case).json && ) true
+
+# A full-load bound below any real design's power must fail the ratio check,
+# with the ratio limit opened so that only the bound can fail it
+power-bound-bad: $(CELL_MODEL_LIST)
+	$(call file_list,$(SIM_DIR)/power_bound_bad,$(POWER_BENCH),$(SYNTH_NETLIST))
+	@scripts/expect_failure.sh power-bound-bad "limit 1.000 mW" $(GATESIM_ENV) $(call power_env,$(SYNTH_NETLIST)) \
+	    scripts/power_ratio.py --files $(SIM_DIR)/power_bound_bad/files.f --work $(SIM_DIR)/power_bound_bad \
+	    --design $(POWER_DESIGN) --tcl scripts/power.tcl --limit 100 --full-limit 1 --corner $(POWER_CORNER) \
+	    --clock-ports '$(POWER_CLOCKS)'
+
+.PHONY: power-bound-bad
 
 # ----------------------------------------------------------------------------
 # Clock gate check

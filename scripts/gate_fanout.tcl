@@ -38,6 +38,7 @@ proc below {net depth} {
 
 puts [format "%-48s %-24s %7s %7s %7s" gate cell flops buffers levels]
 set found 0
+set gates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match ICG* $master]} {
@@ -55,9 +56,32 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm GCLK] getNet]
     lassign [below $net 0] flops buffers levels
     puts [format "%-48s %-24s %7d %7d %7d" [$inst getName] $master $flops $buffers $levels]
+    lappend gates [list [$inst getName] $flops $levels]
     incr found
 }
 if {$found == 0} {
     error "no clock gate matches $names"
 }
+
+# Expected gate count, least flops below each and most buffer levels
+set faults 0
+if {[info exists ::env(GATE_FANOUT_EXPECT)] && $::env(GATE_FANOUT_EXPECT) ne ""} {
+    lassign $::env(GATE_FANOUT_EXPECT) count least_flops most_levels
+    if {$found != $count} {
+        puts "gate_fanout: $found gates match, expected $count"
+        incr faults
+    }
+    foreach gate $gates {
+        lassign $gate name flops levels
+        if {$flops < $least_flops || $levels > $most_levels} {
+            puts "gate_fanout: $name drives $flops flops through $levels buffer levels, expected at least $least_flops through at most $most_levels"
+            incr faults
+        }
+    }
+}
+if {$faults} {
+    puts "GATE FANOUT FAIL: $faults faults"
+    exit 1
+}
 puts "gate_fanout: $found gates"
+puts "GATE FANOUT PASS"

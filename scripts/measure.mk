@@ -283,14 +283,16 @@ measure-bad:
 # ----------------------------------------------------------------------------
 
 # Cell, flops and buffer levels below the gates whose names match
-GATE_FANOUT_NAMES = *.u_port_gate.u_cell *.u_port_data_gate.u_cell *.u_word_gate.u_cell
+GATE_FANOUT_NAMES  = *.u_port_gate.u_cell *.u_port_data_gate.u_cell *.u_word_gate.u_cell
+GATE_FANOUT_EXPECT =
 
 gate-fanout:
 	@test -r '$(MEASURE_DEF)' || { echo "gate-fanout: no layout to read ('$(MEASURE_DEF)')"; exit 1; }
 	@mkdir -p $(MEASURE_SCRATCH)
 	@$(MEASURE_ENV) MEASURE_DEF='$(MEASURE_DEF)' MEASURE_LIB_FILES='$(strip $(LIB_FILES_TT))' \
-	    GATE_FANOUT_NAMES='$(GATE_FANOUT_NAMES)' $(PNR_RUN) scripts/gate_fanout.tcl \
+	    GATE_FANOUT_NAMES='$(GATE_FANOUT_NAMES)' GATE_FANOUT_EXPECT='$(GATE_FANOUT_EXPECT)' \
+	    $(PNR_RUN) scripts/gate_fanout.tcl \
 	    > $(MEASURE_SCRATCH)/gate_fanout.log 2>&1; status=$$?; \
-	grep -E '^(gate|g_|gate_fanout|Error)' $(MEASURE_SCRATCH)/gate_fanout.log; exit $$status
+	grep -E '^(gate|g_|gate_fanout|GATE FANOUT|Error)' $(MEASURE_SCRATCH)/gate_fanout.log; exit $$status
 
 .PHONY: gate-fanout

@@ -21,6 +21,7 @@ parser.add_argument("--spef", default="", help="extracted parasitics of the rout
 parser.add_argument("--design", default="design.json", help="bench runs, of which the workload and idle ones are taken")
 parser.add_argument("--runs", default="", help="JSON with the plusargs of the full and idle runs, instead of the bench's")
 parser.add_argument("--limit", type=float, default=14.0, help="largest ratio in percent")
+parser.add_argument("--full-limit", type=float, default=0.0, help="largest full-load power of standard cells in mW")
 parser.add_argument("--corner", default="TT")
 parser.add_argument("--clock-ports", default="iclk eclk rclk tclk")
 parser.add_argument("--bench", default="hvx_tb")
@@ -268,6 +269,13 @@ basis = "sign-off parasitics %s" % os.path.basename(arguments.spef) if arguments
         else "netlist without parasitics, an estimate"
 summary = "idle %.3f mW over full %.3f mW of standard cells is %.1f%%, limit %.1f%% (%s, %s)" % (
     idle["cells"], full["cells"], ratio, arguments.limit, corner, basis)
+
+# A release held to a full-load bound must not buy its ratio with a larger
+# full load
+if arguments.full_limit > 0:
+    if full["cells"] > arguments.full_limit:
+        verdict = "FAIL"
+    summary += "; full load %.3f mW, limit %.3f mW" % (full["cells"], arguments.full_limit)
 
 rule = "=" * 76
 lines = []
