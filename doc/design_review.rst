@@ -30,7 +30,13 @@ from a review of the plan of release 2.0, the 1.25 GHz grade (section 15),
 worked through the requirements, the specification and the plan before
 the grade's first synthesis, on timing sessions of release 1.3's database
 with the grade's constraints. Findings G1 to G5 were given with the
-grade's statement of work and are kept with their covering runs.
+grade's statement of work and are kept with their covering runs. Findings
+R42 to R48 come from a review of the plan of release 2.1, the grade's idle
+power (section 16), worked through the requirements, the specification,
+the plan and its RTL patch before release 2.1's first synthesis, on timing
+and power sessions of release 2.0's database. Findings H1 to H5 were given
+with release 2.1's statement of work and are kept with their covering
+runs.
 Section numbers refer to the Siquijor-HVX Specification, which now holds
 every fix.
 
@@ -458,3 +464,107 @@ The findings are listed below.
      - low
      - The Siquijor-HVX Interface, section 9, gives 3.44 s at 1.25 GHz.
      - None needed.
+   * - R42
+     - The plan's enable budget took ICGx4's 65 ps of setup and 45 ps of
+       delay, but the tree builder leaves a DC gate (245 of 252 gates in
+       release 2.0), whose enable setup at SS is 119.5 ps. With reset in
+       the enable, one buffer below a 14-flop gate leaves +1.9 to -16 ps.
+     - high
+     - Reset moves to the gates' test input, so ``in<p>_valid`` drives the
+       enables with no logic between, and the budget takes the DC cells'
+       setup: +38.8 ps with two buffer levels below a gate (section 16.4).
+     - ``make idle-word-gates`` (at most two levels, planted cases) and
+       sign-off's SS setup on release 2.1's layout.
+   * - R43
+     - Slices cut by bit index spread over their stager's word area (15 to
+       59 um for 14 flops in release 2.0's placement), so a slice loads its
+       gate with 10 to 22 fF, not 10 fF, and the tree builder is likely to
+       put a buffer below it.
+     - high
+     - The plan counts on buffers below each gate and budgets up to two
+       levels (section 16.4). Two slices of 28 flops replace four of 14.
+     - ``make idle-word-gates`` and the port register script at every
+       corner.
+   * - R44
+     - Each new gate is fed by a private chain of two buffers, as release
+       2.0's port data gates were (11.4 uW each in idle), so 16 gates bring
+       idle to about 2.565 mW, 11.04%, over the goal.
+     - medium
+     - Eight gates, whose feeds cost about 0.05 mW more than release 2.0's
+       four, give about 2.47 mW, 10.6% (section 16.8).
+     - The power ratio script with its 11.0% limit, and ``make
+       power-units`` on release 2.1's layout.
+   * - R45
+     - By the plan's own figure 16 gates add about 0.06 mW at full load,
+       over the ceiling of 23.239 mW, with no saving to offset them.
+     - medium
+     - Eight gates, and the cycles without a vector, leave the full load
+       near release 2.0's (section 16.8). The ceiling stays and is checked.
+     - The power ratio script's full-load bound of 23.239 mW.
+   * - R46
+     - No check holds release 2.1 to its goals, since the ratio limit stays
+       14% and nothing reads the full-load ceiling, so a layout at 13.9%
+       passes.
+     - medium
+     - Release 2.1 runs the ratio check with a limit of 11.0% and a
+       full-load bound of 23.239 mW (``--full-limit``).
+     - ``make idle-checks``, with ``power-bound-bad`` failing a 1 mW bound.
+   * - R47
+     - The gate check and the proof read the RTL, so a word gate left as a
+       weak cell, or behind too many buffers in layout, passes every project
+       check.
+     - low
+     - ``make gate-fanout`` judges the word gates' count, flops and buffer
+       levels on the signed-off layout.
+     - ``make idle-word-gates``, which fails on release 2.0's port data gates
+       read as word gates (count, and levels at a bound of one).
+   * - R48
+     - Plan text: the muxes were said to be removed, the D-path margin was
+       release 2.0's, and 0.36 mW was called the tree's where it is the
+       clock group's.
+     - low
+     - Sections 16.1 to 16.4 are corrected.
+     - None needed.
+   * - H1
+     - A 10.5% goal is out of reach with leaf gates, since the wiring from
+       the branch to the gates still toggles (about 10.9% expected).
+     - high
+     - The goal is 11.0%. The plan's breakdown by unit and branch (section
+       16.2) attributes release 2.0's extra tree power.
+     - The power ratio script on release 2.1's signed-off database, and the
+       before-and-after table by unit.
+   * - H2
+     - One ICGx1 over 14 scan flops gives a 61 to 90 ps clock edge at TT,
+       over sign-off's 60 ps limit, and the enable budget is about +44 ps,
+       not +125 ps.
+     - medium
+     - The plan names the cells that the tree builder leaves and derives the
+       budget with their setup and the buffers below the gate (sections
+       16.3 and 16.4).
+     - Sign-off's clocks and slack checks, and the clock slew figures at
+       every corner.
+   * - H3
+     - Leakage recovery that swaps the root muxes after the routed trim
+       takes both trees past 350 ps and moves one domain 14 to 26 ps at SS
+       against +5.1 ps of shift hold.
+     - medium
+     - No leakage recovery (section 16.7). In release 2.0 the ``iclk`` and
+       ``rclk`` muxes are SLVT and the ``eclk`` mux RVT (section 15.4).
+     - The insertion, skew and port register scripts at every corner, and
+       sign-off timing in shift mode.
+   * - H4
+     - Lifting the tree stage's ban on gate copies changes the trees of
+       releases 1.0 to 2.0, and cloned gates fall outside the proof and the
+       gate check.
+     - low
+     - The gates are split in the RTL (section 16.3).
+     - Release 1.0's final DEF byte for byte, the proof and the gate check
+       with planted cases.
+   * - H5
+     - Release 2.0's ingress port registers already spread 21.0 ps of the
+       25 ps allowed, and a leaf gate moves about 5 ps across corners.
+     - low
+     - The word flops keep release 2.0's arrangement behind gates with
+       buffers below them (section 16.5).
+     - The port register script and sign-off's clocks check at every
+       corner.

@@ -2024,6 +2024,10 @@ except the ``iclk`` and ``eclk`` root muxes (``AO22`` LVT). The tree then
 keeps release 1.3's ratio of SS to TT delay and tracks the pipes' trees
 at SS and FF as before, and a faster tree cell would buy no setup. Hold
 repair uses RVT buffers and the spare cells stay RVT, as in release 1.3.
+Repair in layout may still change a root mux's flavour, since the muxes
+are logic cells of the wrapper. In the grade's final layout (run
+signoff-ae65749) the ``iclk`` and ``rclk`` muxes are SLVT and the ``eclk``
+mux RVT, where release 1.3's are LVT, LVT and RVT.
 
 The delay and leakage of a few common cells are given below. Delay is the
 middle entry of the rise table at SS, and leakage the mean over input
@@ -2291,3 +2295,222 @@ cells take 5.35% of the standard-cell area against 5.11% in release 1.3,
 within the estimate of section 15.6. The grade's synthesized netlist holds
 5,471.7 um2 of standard cells against release 1.3's 5,402.1 um2, 69.5 um2
 of the 208 um2 that the outline allows, and reads 54.1% at the floorplan.
+
+
+16 Release 2.1, idle power of the grade
+=======================================
+
+Release 2.1 is a power revision of release 2.0. It keeps release 2.0's
+function, interface, registers, clocks (``iclk`` and ``eclk`` at 800 ps),
+die outline and pins, and takes back the idle power that release 2.0 gave
+up when the stagers' word registers lost their clock gate (section 15.9).
+The idle ratio must fall to 11.0% or less at TT with full-load power not
+above release 2.0's 23.239 mW, and every other target of release 2.0 holds
+under the same limits.
+
+16.1 Build
+----------
+
+Release 2.1 is implemented anew from synthesis, in ``build/hvx-fast-idle``,
+through the grade's make rules under its own tag (``make idle-<target>``).
+Its sources are release 2.0's with the patches of ``idle/`` applied on top,
+and its sign-off configuration is ``signoff/hvx_fast_idle.toml``, which
+shares release 2.0's modes, ports and crossings.
+
+An ECO on release 2.0's routed database was rejected. The change replaces
+each stager's port data gate and its buffer tree by two gates with trees
+of their own, and the enable budget rests on how the tree builder places
+those gates (section 16.4), so it is a clock tree change and not a metal
+change, and a ``[frozen]`` table would cover little. The grade's flow runs
+from synthesis to sign-off in about 40 minutes, and every release 2.0
+setting stays as it is.
+
+16.2 Power of release 2.0 by unit and clock branch
+--------------------------------------------------
+
+The standard-cell power of release 2.0's signed-off layout (run
+signoff-ae65749) was split by instance with ``make power-units``, from the
+dumps and parasitics of its ratio check, and release 1.3's layout was
+split the same way from its own dumps. Each instance is given to the top
+unit of its name, or to the flow's group of cells that it belongs to. The
+sums match report_power within 0.001 mW. The main units are given below,
+with release 1.3's figures scaled by 941/800 to the grade's clock. The
+register file and bridge run partly on ``rclk``, which does not scale, so
+their scaled figures are slightly high.
+
+=================================  ========  ========  ========  ========
+Unit                               2.0 full  1.3 full  2.0 idle  1.3 idle
+                                   (mW)      scaled    (mW)      scaled
+=================================  ========  ========  ========  ========
+Clock tree buffers                 5.579     5.275     1.500     1.152
+Stagers (4)                        5.867     5.841     0.511     0.177
+Merges (4)                         3.673     3.284     0.057     0.046
+Allocator                          2.441     1.838     0.034     0.032
+Repair buffers                     1.750     2.361     0.014     0.001
+Queues (4)                         1.362     1.340     0.427     0.431
+Hold buffers                       0.981     0.967     0.001     0.001
+Port buffers                       0.610     0.379     0.249     0.111
+Top-level logic                    0.391     0.238     0.004     0.000
+Register file and bridge           0.499     0.490     0.174     0.175
+Other                              0.085     0.108     0.056     0.050
+Standard cells                     23.239    22.122    3.026     2.175
+=================================  ========  ========  ========  ========
+
+The idle clock tree is given below by branch. A branch holds the tree
+cells and nets from a gate or root mux down to the next gate.
+
+==================================================  ========  ========  ========
+Branch                                              2.0 idle  1.3 idle  Change
+                                                    (mW)      scaled    (mW)
+==================================================  ========  ========  ========
+Stagers' four port data gates and their 28 buffers  0.268     0.003     +0.265
+``iclk`` root mux down to the first gates           0.890     0.714     +0.176
+``eclk`` root mux down to the first gates           0.332     0.395     -0.062
+Clock ports, input buffers and insertion pads       0.064     0.056     +0.009
+Every other gate's branch                           0.089     0.074     +0.015
+``rclk`` root mux                                   0.024     0.024     0.000
+Clock tree                                          1.668     1.265     +0.403
+==================================================  ========  ========  ========
+
+Of the 0.851 mW that release 2.0 adds in idle, the word registers and
+their open gate account for 0.536 mW. The 224 word flops draw
+0.343 mW against 0.072 mW scaled, and their gate's branch 0.265 mW more.
+The cells on their D pins draw 0.003 mW, against 0.111 mW for release
+1.3's buffers there, since the load select masks the changing pins. The
+port buffers draw 0.138 mW more, because repair at 800 ps made them larger
+and faster. The ``iclk`` tree above the gates holds 124 buffers against
+77 and draws 0.176 mW more, in idle and at full load alike, which is half
+of the 0.364 mW that release 2.0's clock group draws over release 1.3's at
+full load. Its size comes from the grade's tree stage and is not changed by
+this release.
+
+16.3 Gating of the word registers
+---------------------------------
+
+Each stager's 56-bit word register (``input_data``) is split into two
+slices of 28 flops, and each slice has a gate of its own
+(``g_word[0..1].u_word_gate``), which replaces release 2.0's port data
+gate, whose enable was tied high. The gate's enable is ``in<p>_valid``
+alone. Reset opens the gate through its test input, together with
+``test_enable``, so the gate opens on ``~reset_n | in_valid | test_enable``
+as release 1.3's gate did, but the late input meets no logic before the
+gate (section 16.4). Release 2.0's load select stays. It opens exactly
+when the gates do, so it changes no load, but it stops the pins of an idle
+pipe ahead of the flops. Without it the changing ``in<p>_vector`` of the
+idle run would toggle the 224 flops' D pins and the cells before them,
+which cost release 1.3 about 0.18 mW (0.072 mW in the flops and 0.111 mW
+in the buffers on their D pins, scaled, section 16.2), while the 224 load
+selects of release 2.0 draw 0.003 mW in idle.
+
+Two slices a stager were chosen over four because each gate is a sink of
+its own to the tree builder, which feeds it through a private chain of
+buffers that runs in every idle cycle. Release 2.0's tree fed each port
+data gate through two buffers of fan-out one, which draw 9.4 to 13.3 uW
+in idle, 11.4 uW on average. The word flops of a stager are not placed
+by bit index (on release 2.0's layout the flops of bits 0 to 13 spread
+over 15 to 59 um), so a slice's clock net is long whatever its width,
+and the tree builder puts buffers below the gate, as it did below release
+2.0's port data gates (one or two levels, ``make gate-fanout``). The
+builder sizes every clock gate among the RVT ICG cells, as in every
+release, and in release 2.0 it left a DC cell (ICGx2p67DC to ICGx8DC) on
+245 of 252 gates.
+
+16.4 Enable budget at SS
+------------------------
+
+The enable of a word gate is timed to the gate's clock pin, which stands
+ahead of its flops by the buffers below the gate and the gate's own delay.
+The budget below takes release 2.0's routed layout at SS (run
+signoff-ae65749, sign-off's extraction and constraints, read with
+OpenROAD's timer). The valid input arrives 425 ps after the mean clock
+arrival, which is 515.5 ps at SS, and reaches its input buffer's output at
+969.6 ps. The word flops of stager 0 take the capture clock 449.6 ps after
+the edge (early derate applied), and the word flops of all four stagers
+lie within 13 ps of each other. The DC gate cells need 119.5 ps of enable
+setup at SS for a rising enable, with a 40 ps enable edge and a 45 ps clock
+edge, against about 72 ps for ICGx4.
+
+The clock pin of the gate is given below for each depth of the tree below
+it, with the slack that follows. Release 2.0's port data gate of stager 0,
+with two buffer levels below it, stood 81.7 ps ahead of its flops (clock
+pin at 1,167.9 ps against 1,249.6 ps). The enable arrives at about
+979.6 ps, the buffer's output plus about 10 ps of wire to the two gates
+and the load select's OR.
+
+=========================  ====================  ===================  =========
+Buffer levels below gate   Gate clock pin (ps)   Required time (ps)   Slack
+=========================  ====================  ===================  =========
+None                       about 1,205           about 1,055.5        +76 ps
+One                        about 1,194           about 1,044.5        +65 ps
+Two                        1,167.9               1,018.4              +38.8 ps
+=========================  ====================  ===================  =========
+
+The required time is the clock pin less 30 ps of uncertainty and the
+setup. With reset in the enable, as planned first, the OR after the input
+buffer took 34.2 ps in release 2.0 and the slack with two levels would be
+about +5 ps, and release 2.0's first routed pass, whose single gate stood
+187 ps ahead of its flops, missed by 21.6 ps (run hvx_fast_pass1). The
+check ``make idle-word-gates`` therefore fails a layout in which a word
+gate drives its flops through more than two buffer levels, and sign-off's
+slack check at SS judges every path. The D inputs of the word flops keep
+a path through the load select, which now decodes ``~reset_n | in_valid |
+test_enable`` as in release 2.0 (87.6 ps to spare at SS in release 2.0).
+
+16.5 Port registers
+-------------------
+
+The ingress port registers (valid, credit and word) of each stager must
+arrive within 25 ps of the interface's mean at every corner. In release
+2.0 they spread 21.0 ps at worst, the egress ones included, with each
+stager's word flops behind one or two buffer levels of the port data gate
+and the valid and credit registers on their tied-high gate alone. Release
+2.1 keeps that arrangement, with two gates in place of one, so the word
+flops track the valid and credit registers across corners as they did
+(review H5). The port register script and sign-off's clocks check at
+every corner judge the result, and a miss is mended by the routed trim of
+the tree, never by moving the valid or credit registers off their gate.
+
+16.6 Hold, shift and reset
+--------------------------
+
+The enable and D paths start at the ingress inputs, whose minimum input
+delay is 425 ps, so the enable changes in the gate's low phase at FF, while
+its latch is open, and hold is far from binding. In shift mode
+``test_mode`` holds every gate's test input high, so every word flop takes
+each ``tclk`` edge, as the clock gate check confirms in its test-mode run.
+Each reset opens the gates through their test input (review R4), so the
+word registers load the pins during reset, as in releases 1.3 and 2.0,
+and the four-state check sees no unknown after reset. The reset term at
+the test input starts at the ``iclk`` reset synchronizer, which reached
+the stagers' root gates with +141.4 ps or more at SS in release 2.0.
+
+16.7 Leakage recovery
+---------------------
+
+Leakage is not worth recovering. Standard-cell leakage is 0.060 mW idle
+and 0.048 mW at full load in release 2.0 (run signoff-ae65749), 2.0% of the
+idle power. Swapping every LVT and SLVT data-path cell back to RVT would
+save well under 0.06 mW, or about 0.2 point of the ratio, and would take
+setup margin from the paths that repair sped up (+7.0 ps at SS). No cell
+of the clock network is swapped (review H3), and release 2.1 keeps the
+flavours that its own repair chooses.
+
+16.8 Expected result and checks
+-------------------------------
+
+The expected idle power is release 2.0's 3.026 mW less the word flops'
+clocks (0.343 mW, which fall to their leakage with D held) and the port
+data gates' branch (0.265 mW), plus eight private feed chains of 11.4 uW
+each less release 2.0's four (0.046 mW) and eight closed gates of 0.65 uW
+each. That gives about 2.47 mW, or 10.6% of an unchanged full load,
+against the goal of 11.0%, and about 2.42 mW (10.4%) where the gates of a
+stager share their feed. The full load changes by the four more gates and
+their feeds (about +0.05 mW) less the cycles in which a pipe carries no
+vector (about 5.5% of the word flops' 0.652 mW), so it is expected to stay
+at release 2.0's 23.24 mW within the spread that a new layout's repair and
+tree bring, which the trial measures.
+
+Both goals are judged on the signed-off database by the power ratio
+script, with a limit of 11.0% and a full-load bound of 23.239 mW for
+release 2.1 alone. The placed and routed power of each trial is read by
+unit and branch (``make power-units``) before the layout is carried on.

@@ -35,4 +35,32 @@ $(IDLE_BASE_SOURCE)/design.json: FORCE
 # Release 2.1 keeps release 2.0's abstract, itself release 1.3's
 FAST_LEF_RELEASED += $(IDLE_BASE_BUILD)/release/$(DESIGN).lef
 
+# The release's goals: idle at most 11.0% of full load, and full load not
+# above release 2.0's 23.239 mW (run signoff-ae65749)
+FAST_VARS += POWER_LIMIT=11.0 POWER_FULL_LIMIT=23.239
+
+# Two word gates a stager, each over 28 flops through at most two buffer
+# levels, which the enable budget allows. Release 2.0's port data gates,
+# read as word gates, must fail on their count and on their levels.
+IDLE_WORD_GATES = 8 28 2
+IDLE_WORD_CHECK = $(MAKE) --no-print-directory gate-fanout $(FAST_CHECK_VARS) \
+                  GATE_FANOUT_NAMES='*.u_word_gate.u_cell'
+IDLE_WORD_BAD   = $(MAKE) --no-print-directory gate-fanout $(FAST_CHECK_VARS) \
+                  MEASURE_DEF=$(IDLE_BASE_BUILD)/release/$(DESIGN)_final.def \
+                  GATE_FANOUT_NAMES='*u_stager.u_port_data_gate.u_cell'
+
+fast-word-gates:
+	@$(IDLE_WORD_CHECK) GATE_FANOUT_EXPECT='$(IDLE_WORD_GATES)'
+	@scripts/expect_failure.sh fast-word-gates-bad:count "4 gates match, expected 8" \
+	    $(IDLE_WORD_BAD) GATE_FANOUT_EXPECT='$(IDLE_WORD_GATES)'
+	@scripts/expect_failure.sh fast-word-gates-bad:levels "through 2 buffer levels" \
+	    $(IDLE_WORD_BAD) GATE_FANOUT_EXPECT='4 28 1'
+
+fast-power-bound-bad:
+	@$(MAKE) --no-print-directory power-bound-bad $(FAST_CHECK_VARS)
+
+fast-checks: fast-word-gates fast-power-bound-bad
+
+.PHONY: fast-word-gates fast-power-bound-bad
+
 endif

@@ -1,1 +1,1 @@
-s/^\(    wire        input_open = \)~reset_n | in_valid;/\1in_valid;/
+s/^\(    wire        word_test  = \)test_enable | ~reset_n;/\1test_enable;/

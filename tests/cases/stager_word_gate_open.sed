@@ -1,1 +1,1 @@
-s/^\(    wire        input_open = \)~reset_n | in_valid;/\11'b1;/
+s/^\(                \.enable      (\)in_valid),/\11'b1),/
