@@ -246,8 +246,9 @@ fast-checks: $(FAST_DESIGN_JSON)
 
 # Reports of record of the grade, beside release 1.3's
 fast-reports: $(FAST_DESIGN_JSON)
-	@$(MAKE) --no-print-directory hold-report power-report $(FAST_CHECK_VARS) \
-	    HOLD_REPORT=runs/$(FAST_TAG)_hold_buffers.txt POWER_REPORT=runs/$(FAST_TAG)_power_report.txt
+	@$(MAKE) --no-print-directory hold-report power-report power-units $(FAST_CHECK_VARS) \
+	    HOLD_REPORT=runs/$(FAST_TAG)_hold_buffers.txt POWER_REPORT=runs/$(FAST_TAG)_power_report.txt \
+	    POWER_UNITS_REPORT=runs/$(FAST_TAG)_power_units.txt
 
 .PHONY: fast-signoff fast-equivalence fast-equivalence-release fast-checks fast-reports
 

@@ -81,6 +81,7 @@ BACKEND_ENV = TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
               ECO_CORNERS='$(ECO_CORNERS)' \
               ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' \
               ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' \
+              REPAIR_AREA_PER_PERIOD='$(REPAIR_AREA_PER_PERIOD)' \
               FILL_CELLS='$(strip $(FILL_CELLS))' \
               GDS_HOOK='$(GDS_HOOK)' \
               GDS_TECH='$(GDS_TECH)' \

@@ -235,6 +235,10 @@ REPAIR_CORNERS            = slow typical fast
 SETUP_MARGIN              = 10
 HOLD_MARGIN               = 5
 
+# Area that setup repair may spend for 1% of the period (percent), empty
+# for the repair's own price
+REPAIR_AREA_PER_PERIOD    =
+
 # Routing (ps)
 ROUTE_CORNERS             = slow typical fast
 ROUTE_LAYER_ADJUSTMENT    = M2-M3 0.25 M4-M7 0.10

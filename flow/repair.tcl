@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] backend.tcl]
 load_corners $::env(REPAIR_CORNERS)
 
 read_db [require_env IN_ODB]
+repair_pricing
 
 # The tree is built, so the constraints give propagated clocks and port
 # budgets against the registers' mean arrival.

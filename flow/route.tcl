@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] backend.tcl]
 load_corners $::env(ROUTE_CORNERS)
 
 read_db [require_env IN_ODB]
+repair_pricing
 
 set ::clock_tree_built 1
 read_sdc [require_env FUNC_SDC]

@@ -16,6 +16,11 @@ IDLE_BASE_SOURCE = $(IDLE_BASE_BUILD)/source
 
 FAST_PATCHES += $(sort $(wildcard idle/*.patch))
 
+# Setup repair may spend 10% of area for 1% of the period. At its own price
+# the repair stopped 45.6 ps short on the global routes, on the ready paths
+# into merges 1 and 2, with area to spare (run fast-idle-trial-1).
+FAST_VARS += REPAIR_AREA_PER_PERIOD=10
+
 # A word gate held open must pass edges in the idle run
 FAST_GATE_CASES += stager_word_gate_open:g_word[0].u_word_gate.u_cell.u_gate_probe%passes%an%edge%while%the%block%is%idle
 
