@@ -82,6 +82,7 @@ BACKEND_ENV = TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
               ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' \
               ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' \
               REPAIR_AREA_PER_PERIOD='$(REPAIR_AREA_PER_PERIOD)' \
+              CLOCK_MUX_CELLS='$(CLOCK_MUX_CELLS)' \
               FILL_CELLS='$(strip $(FILL_CELLS))' \
               GDS_HOOK='$(GDS_HOOK)' \
               GDS_TECH='$(GDS_TECH)' \

@@ -185,6 +185,10 @@ CTS_NDR                   = half
 CTS_MAX_SKEW              = 40
 CTS_MAX_SLEW              = 70
 
+# Root mux cell of each clock, held through the later stages, or empty to
+# let the tree's repair size them
+CLOCK_MUX_CELLS           =
+
 # Insertion at the typical corner (ps)
 CLOCK_INSERTION           = 350
 CLOCK_INSERTION_CLOCKS    = iclk eclk

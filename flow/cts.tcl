@@ -67,6 +67,17 @@ foreach iterm $mux_iterms {
 }
 note $out "root muxes: [dict keys $root_muxes]"
 
+# A release may name each root mux's cell. The tree is built with those
+# cells, and they are held once the pads and the tclk feed are in.
+set mux_cells {}
+if {[info exists ::env(CLOCK_MUX_CELLS)]} {
+    set mux_cells $::env(CLOCK_MUX_CELLS)
+}
+foreach {clock cell} $mux_cells {
+    set mux [[$block findITerm [lindex [dict get $root_muxes $clock] 0]] getInst]
+    $mux swapMaster [$db findMaster $cell]
+}
+
 # ----------------------------------------------------------------------------
 # Bank macro clock gates
 # ----------------------------------------------------------------------------
@@ -266,6 +277,18 @@ dict for {clock pins} $root_muxes {
         [shift_arrival $clock] $pads]
 }
 delete_clock [get_clocks tclk]
+
+# Root mux cells that the release names, as the tree's repair may have
+# sized them
+foreach {clock cell} $mux_cells {
+    set mux [[$block findITerm [lindex [dict get $root_muxes $clock] 0]] getInst]
+    if {[[$mux getMaster] getName] ne $cell} {
+        note $out "root mux of $clock: [[$mux getMaster] getName] set back to $cell"
+        $mux swapMaster [$db findMaster $cell]
+    }
+    set_dont_touch [get_cells [$mux getName]]
+    note $out "root mux of $clock: $cell, held"
+}
 
 # Feed cells and nets stay as built.
 set_dont_touch [get_cells [$feed_root getName]]
