@@ -29,6 +29,7 @@ LAYOUT_CELLS_IMAGE  = doc/img/$(DESIGN)_cells_small.png
 # Hooks that hold the router's own commands
 CTS_HOOK        = tools/hooks/cts.tcl
 ROUTE_HOOK      = tools/hooks/route.tcl
+REPAIR_HOOK     = tools/hooks/repair.tcl
 GDS_HOOK        = tools/hooks/gds.tcl
 
 # ----------------------------------------------------------------------------
@@ -77,12 +78,14 @@ BACKEND_ENV = TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
               ROUTE_SETUP_LIMIT='$(ROUTE_SETUP_LIMIT)' \
               ROUTE_HOLD_LIMIT='$(ROUTE_HOLD_LIMIT)' \
               ROUTE_HOOK='$(ROUTE_HOOK)' \
+              REPAIR_HOOK='$(REPAIR_HOOK)' \
               RCX_RULES='$(RCX_RULES)' \
               ECO_CORNERS='$(ECO_CORNERS)' \
               ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' \
               ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' \
               REPAIR_AREA_PER_PERIOD='$(REPAIR_AREA_PER_PERIOD)' \
               CLOCK_MUX_CELLS='$(CLOCK_MUX_CELLS)' \
+              TEST_NETS_AFTER_TREE='$(TEST_NETS_AFTER_TREE)' \
               FILL_CELLS='$(strip $(FILL_CELLS))' \
               GDS_HOOK='$(GDS_HOOK)' \
               GDS_TECH='$(GDS_TECH)' \
@@ -93,7 +96,7 @@ BACKEND_ENV = TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
               FINAL_LEF='$(FINAL_LEF)' \
               FINAL_GDS='$(FINAL_GDS)'
 
-BACKEND_SCRIPTS = $(LAYOUT_SCRIPTS) flow/backend.tcl
+BACKEND_SCRIPTS = $(LAYOUT_SCRIPTS) flow/backend.tcl $(REPAIR_HOOK)
 # The mode files and every file beside them, which they source
 BACKEND_SDC     = $(sort $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
 

@@ -25,18 +25,6 @@ proc load_corners {corners} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair pricing
-# ----------------------------------------------------------------------------
-
-# Area that timing repair may spend for 1% of the period, where a release
-# sets it; otherwise the repair's own price
-proc repair_pricing {} {
-    if {[info exists ::env(REPAIR_AREA_PER_PERIOD)] && $::env(REPAIR_AREA_PER_PERIOD) ne ""} {
-        set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Netlist walks
 # ----------------------------------------------------------------------------
 

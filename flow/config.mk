@@ -189,6 +189,10 @@ CTS_MAX_SLEW              = 70
 # let the tree's repair size them
 CLOCK_MUX_CELLS           =
 
+# With 1, the held scan_en and test_mode trees are repaired again once the
+# tree has sized the clock gates
+TEST_NETS_AFTER_TREE      = 0
+
 # Insertion at the typical corner (ps)
 CLOCK_INSERTION           = 350
 CLOCK_INSERTION_CLOCKS    = iclk eclk

@@ -345,6 +345,53 @@ note $out ""
 note $out "tree buffers held to their sinks' region: $joined in $passes passes"
 
 # ----------------------------------------------------------------------------
+# Test nets after the tree
+# ----------------------------------------------------------------------------
+
+# The tree sizes the clock gates, whose test inputs the held scan_en and
+# test_mode trees drive. A release may repair those trees again here, with
+# case analysis lifted so that their slew is seen, and hold them anew.
+proc test_net_trees {block} {
+    set nets    {}
+    set cells   {}
+    set pending [list [$block findNet scan_en] [$block findNet test_mode]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend cells $inst
+            set output [output_iterm $inst]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return [list $nets $cells]
+}
+
+if {[info exists ::env(TEST_NETS_AFTER_TREE)] && $::env(TEST_NETS_AFTER_TREE)} {
+    lassign [test_net_trees $block] nets cells
+    foreach object [concat $nets $cells] {
+        $object setDoNotTouch 0
+    }
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_design
+    set_case_analysis 0 $test_ports
+    lassign [test_net_trees $block] nets cells
+    foreach object [concat $nets $cells] {
+        $object setDoNotTouch 1
+    }
+    note $out ""
+    note $out "test nets repaired after the tree: [llength $nets] nets, [llength $cells] buffers, held"
+}
+
+# ----------------------------------------------------------------------------
 # Legal placement and figures
 # ----------------------------------------------------------------------------
 

@@ -6,7 +6,9 @@ source [file join [file dirname [info script]] backend.tcl]
 load_corners $::env(ECO_CORNERS)
 
 read_db [require_env IN_ODB]
-repair_pricing
+
+# Settings of the router's own repair come from its hook.
+source [require_env REPAIR_HOOK]
 
 set ::clock_tree_built 1
 set mode [require_env ECO_MODE]

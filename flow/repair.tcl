@@ -6,7 +6,9 @@ source [file join [file dirname [info script]] backend.tcl]
 load_corners $::env(REPAIR_CORNERS)
 
 read_db [require_env IN_ODB]
-repair_pricing
+
+# Settings of the router's own repair come from its hook.
+source [require_env REPAIR_HOOK]
 
 # The tree is built, so the constraints give propagated clocks and port
 # budgets against the registers' mean arrival.

@@ -26,6 +26,11 @@ FAST_VARS += REPAIR_AREA_PER_PERIOD=10
 # (fast-idle-trial-2).
 FAST_VARS += CLOCK_MUX_CELLS='iclk AO22x2_ASAP7_75t_SL eclk AO22x2_ASAP7_75t_R rclk AO22x2_ASAP7_75t_SL'
 
+# The held test-net trees are repaired again after the tree, which sized
+# the clock gates on them (hvx_fast_idle_pass1: 56 test inputs over the
+# slew limit behind a BUFx2 on test_mode)
+FAST_VARS += TEST_NETS_AFTER_TREE=1
+
 # A word gate held open must pass edges in the idle run
 FAST_GATE_CASES += stager_word_gate_open:g_word[0].u_word_gate.u_cell.u_gate_probe%passes%an%edge%while%the%block%is%idle
 
