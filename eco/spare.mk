@@ -33,7 +33,10 @@ SPARE_TIMING_FILES  = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(SPAR
 # standard-cell area.
 SPARE_PLAN_RUN = python3 scripts/spare_plan.py \
     --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --timing $(SPARE_TIMING) \
-    --reach 20 --flop-reach 30 --share 2.0 --flop-clocks iclk eclk rclk
+    --reach 20 --flop-reach 30 --share 2.0 --flop-clocks iclk eclk rclk $(SPARE_PLAN_OPTIONS)
+
+# Further plan options of a release, none in release 1.2
+SPARE_PLAN_OPTIONS =
 
 spare-plan: $(SPARE_EDIT)
 

@@ -340,6 +340,9 @@ def main():
     parser.add_argument("--ungated-weight", type=float, default=0.8, help="weight of a free-running leaf's reach")
     parser.add_argument("--narrow-weight", type=float, default=0.3, help="weight of a leaf behind an entry, bank or port gate")
     parser.add_argument("--flop-clocks", nargs="+", default=["iclk", "eclk", "rclk"])
+    parser.add_argument("--fanout-allowance", type=int, default=0,
+                        help="sinks a leaf may take beyond the largest fanout of its driver's cell, "
+                             "where no leaf reaches a flop otherwise")
     parser.add_argument("--out", required=True)
     parser.add_argument("--edit", required=True)
     arguments = parser.parse_args()
@@ -421,14 +424,14 @@ def main():
 
     flops_placed = []
 
-    def leaf_choices(clock, every_sink):
+    def leaf_choices(clock, every_sink, allowance):
         choices = []
         for leaf in leaves.values():
             if leaf["clock"] != clock or leaf["driver"] is None:
                 continue
             if any(sink in critical for sink in leaf["sinks"]):
                 continue
-            if leaf["fanout"] + taken.get(leaf["net"], 0) + 1 > largest[layout.cells[leaf["driver"]]["master"]]:
+            if leaf["fanout"] + taken.get(leaf["net"], 0) + 1 > largest[layout.cells[leaf["driver"]]["master"]] + allowance:
                 continue
             if every_sink:
                 choices += [(leaf, sink) for sink in leaf["sinks"]]
@@ -510,10 +513,13 @@ def main():
     for clock, where in sorted(flop_points.items()):
         covered = numpy.zeros(len(where), dtype=bool)
         while not covered.all():
-            # Middle sinks first; every sink of a leaf where none of those reaches
+            # Middle sinks first; every sink of a leaf where none of those
+            # reaches; a leaf beyond its driver's largest fanout only where
+            # no other leaf reaches
             best, best_score = None, 0.0
-            for every_sink, margin in ((False, spread), (True, 0.5)):
-                for leaf, sink in leaf_choices(clock, every_sink):
+            for allowance, every_sink, margin in ((0, False, spread), (0, True, 0.5),
+                                                  (arguments.fanout_allowance, True, 0.5)):
+                for leaf, sink in leaf_choices(clock, every_sink, allowance):
                     x, y = layout.centre[sink]
                     count = numpy.count_nonzero(~covered & (manhattan_to(where, x, y) <= arguments.flop_reach - margin))
                     if count * weights[leaf["tier"]] > best_score:
@@ -609,6 +615,10 @@ def main():
         "flop_coverage": flop_worst,
         "leaves_used": len(taken),
     }
+    if arguments.fanout_allowance:
+        summary["leaves_beyond_largest_fanout"] = sum(
+            1 for leaf in leaves.values()
+            if leaf["driver"] and leaf["fanout"] + taken.get(leaf["net"], 0) > largest[layout.cells[leaf["driver"]]["master"]])
     problems = []
     if summary["worst_cell_to_group_um"] > arguments.reach:
         problems.append("a function cell lies %.2f um from its nearest whole group" % summary["worst_cell_to_group_um"])
