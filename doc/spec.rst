@@ -2322,8 +2322,25 @@ each stager's port data gate and its buffer tree by two gates with trees
 of their own, and the enable budget rests on how the tree builder places
 those gates (section 16.4), so it is a clock tree change and not a metal
 change, and a ``[frozen]`` table would cover little. The grade's flow runs
-from synthesis to sign-off in about 40 minutes, and every release 2.0
-setting stays as it is.
+from synthesis to sign-off in about 40 minutes.
+
+Release 2.1 keeps every release 2.0 setting and adds the four below, each
+a shared setting whose default leaves the earlier releases as they were
+(record "Release 2.1, Idle Power of the Grade").
+
+============================  ===========================  =================================================
+Setting                       Release 2.1                  Reason
+============================  ===========================  =================================================
+``REPAIR_AREA_PER_PERIOD``    10% of area for 1% of the    At its own price the repair stopped 45.6 ps short
+                              period                       on the global routes with area to spare
+``CLOCK_MUX_CELLS``           release 2.0's root mux       The tree stage's repair left the ``eclk`` mux
+                              cells, held                  SLVT, where release 2.0 has it RVT
+``TEST_NETS_AFTER_TREE``      on                           The gates that the tree enlarged left 56 test
+                                                           inputs over the slew limit behind held buffers
+``SPARE_PLAN_OPTIONS``        one sink beyond a leaf's     One ``iclk`` flop had no leaf within reach that
+                              largest fanout, as a last    could take a spare flop
+                              resort
+============================  ===========================  =================================================
 
 16.2 Power of release 2.0 by unit and clock branch
 --------------------------------------------------
