@@ -44,6 +44,21 @@ hvx_fast,setup_slack_ns,0.007013
 hvx_fast,synth_cells,29281
 hvx_fast,timed_endpoints,50264
 hvx_fast,wire_length_um,327014
+hvx_fast_idle,bench_uncontended_latency_cycles,8
+hvx_fast_idle,bench_vectors_per_kilocycle,3780
+hvx_fast_idle,cell_area_um2,7530.58
+hvx_fast_idle,core_area_um2,16037.4
+hvx_fast_idle,die_area_um2,16593.9
+hvx_fast_idle,excepted_endpoints,248
+hvx_fast_idle,exceptions,18
+hvx_fast_idle,hold_slack_ns,0.007381
+hvx_fast_idle,max_delays_ns,2.4
+hvx_fast_idle,period_ns,0.8
+hvx_fast_idle,power_mw,45.9526
+hvx_fast_idle,setup_slack_ns,0.006561
+hvx_fast_idle,synth_cells,29299
+hvx_fast_idle,timed_endpoints,50288
+hvx_fast_idle,wire_length_um,331504
 hvx_metal,bench_uncontended_latency_cycles,8
 hvx_metal,bench_vectors_per_kilocycle,3773
 hvx_metal,cell_area_um2,7494.15
