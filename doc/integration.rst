@@ -680,9 +680,11 @@ in picoseconds, the 40 ps offset between ``iclk`` and ``eclk``, the
 uncertainty and the reference registers of section 4.3 are as for the
 releases. The insertion delay matches the pipes' trees at 350 ps at TT
 and stands no lower than 342 ps, the grade's bound (Siquijor-HVX
-Specification, section 15.7), and the clock tree, gates, muxes and pads
+Specification, section 15.7), and the clock tree buffers, gates and pads
 keep release 1.3's cells, so the tree follows the pipes' trees at SS and
-FF as release 1.3's does.
+FF as release 1.3's does. The layout's repair chose the root muxes'
+flavours, SLVT for ``iclk`` and ``rclk`` and RVT for ``eclk``
+(Siquijor-HVX Specification, section 15.4).
 
 12.3 Differences a chip sees
 ----------------------------
@@ -696,3 +698,30 @@ where release 1.3 gated their clocks by those inputs. The ports behave
 alike in every cycle, in functional mode and in a test-mode capture. The
 spare cells follow release 1.2's plan on the grade's own layout and are
 listed in the grade's ``hvx_spares.csv``.
+
+
+13 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with the stagers' input word registers gated
+again, and it replaces release 2.0 with no change to a chip's floorplan,
+clocks or constraints (Siquijor-HVX Specification, section 16). Its
+function, ports, registers and reset rules are release 2.0's.
+
+13.1 Views and pins
+-------------------
+
+``make idle-handoff`` writes release 2.1's views into
+``build/hvx-fast-idle/handoff`` as section 12.1 describes for release
+2.0, and ``make idle-lef-compare`` holds its abstract to both release
+1.3's and release 2.0's, with the same size and pins.
+
+13.2 Differences a chip sees
+----------------------------
+
+The constraints, port budgets, insertion delay bounds and root mux cells
+are release 2.0's. In an idle cycle the block draws about a fifth less
+standard-cell power than release 2.0 at TT, since the word registers'
+clock stops while ``in<p>_valid`` is low. The spare cells follow release
+1.2's plan on release 2.1's own layout and are listed in its
+``hvx_spares.csv``.

@@ -685,3 +685,14 @@ request level rising, so the outcome of ``rrst_n`` during a ``COUNT``
 read in section 7.4 is unchanged. The ``iclk`` steps of an access in
 section 5.2 take less time at 800 ps, so ``reg_ack`` can come no later
 in ``rclk`` cycles than in release 1.3.
+
+
+10 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with lower idle power. Its ports, pins,
+registers, reset values, protocols, clock rates and cycle counts are those
+of release 2.0 (section 9), so nothing that the pipes or software see
+changes. The stagers' input word registers are again clocked only in a
+cycle with ``in<p>_valid`` high, during reset and in test mode, and they
+load in exactly the cycles in which release 2.0's loaded.

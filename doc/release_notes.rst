@@ -26,6 +26,7 @@ Release  Change                            Built on                             
 1.3      ``no_credit`` flags in            metal and via layers of 1.2, on its  signoff-16b0337
          ``OVERFLOW[7:4]``                 spare cells
 2.0      1.25 GHz grade of release 1.3     release 1.3's sources at 800 ps      signoff-ae65749
+2.1      idle power of the grade           release 2.0's sources                signoff-ba7109b
 =======  ================================  ===================================  ===============
 
 Run signoff-16b0337 is the sign-off of record of releases 1.0 to 1.3. It
@@ -554,4 +555,143 @@ power plus 1.5 mW each.
 - The functional bound of the scan ports is two periods (1,600 ps), where
   the releases use one, because shift hold needs long chains at the chain
   heads.
+- Figures that rest on the macro's typical-only model are estimates.
+
+
+7 Release 2.1
+=============
+
+Release 2.1 is release 2.0 with its idle power taken back. Its function,
+ports, registers, clocks, outline and pins are release 2.0's
+(Siquijor-HVX Interface, section 10), and every layer is built anew. The
+plan, its power breakdown of release 2.0 and the budgets are given in the
+Siquijor-HVX Specification, section 16, and the trials in the record
+"Release 2.1, Idle Power of the Grade".
+
+7.1 Change and build
+--------------------
+
+``make idle-final`` copies release 2.0's sources with release 2.1's patch
+applied, which splits each stager's word register over two clock gates
+behind ``in<p>_valid`` and keeps release 2.0's load select, and takes
+them through the grade's flow in ``build/hvx-fast-idle``.
+``make idle-base-timing`` and ``make idle-spare-final`` then place release
+1.2's spares on that layout, and the layout with the spares is the one
+signed off under ``signoff/hvx_fast_idle.toml``. Every register loads
+exactly when it did in release 2.0, which ``make idle-prove-changes``
+proves for the changed module, with each gate read as the enable it
+stands for. Four settings of the shared flow differ from release 2.0, each
+defaulting to the released value (Siquijor-HVX Specification, section
+16.1).
+
+7.2 Results
+-----------
+
+Run signoff-ba7109b is ``make signoff`` with ``--record`` from a clean
+checkout of commit ba7109b with an empty build folder. It gave SIGNOFF
+PASS on ``signoff/hvx_fast_idle.toml`` (28 checks) beside releases 1.0 to
+2.0, and every project script passed on release 2.1's database. The
+slack of that run is given below by mode and corner, beside release
+2.0's. Paths through the macro pins rest on the typical-only model and
+are estimates.
+
+=====  ======  =============  ============  =============  ============
+Mode   Corner  Setup, 2.0     Setup, 2.1    Hold, 2.0      Hold, 2.1
+=====  ======  =============  ============  =============  ============
+func   SS      +7.0 ps        +6.6 ps       +27.0 ps       +25.6 ps
+func   TT      +90.7 ps       +85.5 ps      +16.7 ps       +16.5 ps
+func   FF      +130.7 ps      +128.8 ps     +9.9 ps        +9.7 ps
+shift  SS      +676.3 ps      +657.9 ps     +5.1 ps        +7.4 ps
+shift  TT      +719.1 ps      +707.5 ps     +6.5 ps        +7.6 ps
+shift  FF      +742.9 ps      +733.1 ps     +6.7 ps        +8.3 ps
+=====  ======  =============  ============  =============  ============
+
+Setup at SS gives up 0.4 ps against release 2.0. The worst path is again
+``out1_ready`` into a skid word of merge 1, the class that limits the
+grade, and its margin follows the layout's repair of the ready select
+rather than the stagers' change. Shift setup is lower because the new
+layout's scan paths are longer, with more than 650 ps left. The word
+gates' enables meet with +35.2 ps to +86.7 ps at SS.
+
+7.3 Targets
+-----------
+
+The targets of the statement of work are listed below against release
+2.1's figures, all from run signoff-ba7109b and the project's checks of
+``make signoff`` on its database.
+
+==============================  ==============================  ==================================
+Target                          Limit                           Measured
+==============================  ==============================  ==================================
+Idle over full-load power       at most 11.0% of standard-cell  10.4% (2.348 over 22.553 mW of
+                                power, full load not above      standard cells at TT, both runs on
+                                23.239 mW                       the 799 ps bench clock)
+Setup, func                     SS, 800 ps                      +6.6 ps (TT +85.5, FF +128.8)
+Setup, shift                    SS, 10 ns                       +657.9 ps
+Hold, func                      SS, TT, FF                      +25.6, +16.5, +9.7 ps
+Hold, shift                     SS, TT, FF                      +7.4, +7.6, +8.3 ps
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        64.6 ps (shift SS), 39.7 ps (func
+                                corner                          SS)
+Insertion delay                 350 ps at TT, not below 342 ps  ``iclk`` 348.8 ps, ``eclk`` 346.7
+                                                                ps
+Port registers                  25 ps from their interface's    18.0 ps worst (egress 1, func SS)
+                                mean
+Hold buffers and delay cells    under 8% of standard-cell area  4.50% (3,903 cells, 338.7 um2 of
+                                                                7,530.6 um2)
+SLVT cells                      at most 32%                     8.52% (3,468 of 40,711 cells)
+Static IR drop                  3% per rail                     VSS 1.65%, VDD 1.16% (estimate,
+                                                                each macro at its model's power
+                                                                plus 1.5 mW)
+Scan chains                     16                              16 chains of 748 to 749 flops,
+                                                                shift simulation passes
+Uncontended latency             at most 10 cycles               8 cycles
+Sustained throughput            at least 3.6 vectors a cycle    3.780 on the 799 ps bench clock
+Outline                         release 2.0's die, core and     die 113.184 x 146.610 um, core
+                                pins, 54% utilization           111.024 x 144.450 um, 54.5% at the
+                                                                floorplan, abstract equal to
+                                                                releases 2.0 and 1.3 in size and
+                                                                pins
+==============================  ==============================  ==================================
+
+The run with ``--release`` on ``signoff/hvx_fast_idle.toml`` gave SIGNOFF
+PASS (29 checks, the record included). ``make idle-handoff`` then wrote
+the views from that build, and the spare cell report (1,463 cells in 110
+groups, with 33 flops) was written beside them. The layout check and the
+constraints check (8 figures within 1 ps of sign-off) passed, and
+``make idle-lef-compare`` found the abstract equal to release 2.0's and
+release 1.3's in size and all 590 pins. The timing check of the views
+failed on four arcs (section 7.4).
+
+Sign-off's mutant draw caught 28 of 30 and 19 of 20 in control logic, with
+the survivors of release 2.0 (mutants 14, 15 and 97), and its coverage
+reached 100% of lines and 99.4% of branches. Sign-off's ``power_mw`` is
+46.0 mW, of which 30.0 mW are the macros' model power plus 1.5 mW each.
+
+7.4 Known limitations
+---------------------
+
+- Setup at SS holds +6.6 ps on the ready paths into the merges, the class
+  that limits the grade, and closing it took a higher repair price than
+  release 2.0's (Siquijor-HVX Specification, section 16.1).
+- The word gate of stager 3, slice 1 (ICGx4DC, one buffer level below
+  it), meets its enable with +35.2 ps at SS, below the plan's +38.8 ps for
+  two levels, which was derived from release 2.0's layout. The path was
+  not analysed further.
+- The load select's hold branch in the stagers can no longer be taken,
+  since the gates open exactly when the select does, so sign-off's branch
+  coverage reads 99.4% (169 of 170). The select stays to keep the flops'
+  D pins still while a pipe is idle (Siquijor-HVX Specification, section
+  16.3).
+- One spare flop sits on a clock leaf one sink beyond the largest fanout
+  of its driver's cell, the only leaf within reach of the register
+  bridge's ``read_data[31]`` that could take it.
+- The hand-off timing check fails on the hold arcs of the four
+  ``in<p>_valid`` inputs, whose worst hold check is now the clock gating
+  check at a word gate's enable. The views give 20 to 33 ps less hold
+  slack than sign-off at FF, 26 to 44 ps at TT and 38 to 64 ps at SS, so
+  they are pessimistic there, with at least 394 ps of hold slack left.
+  Setup and every other compared arc agree within 2.9 ps. The cause in
+  the view writer was not traced, and the check's planted view fails for
+  the same four arcs as well as its own.
+- The bench runs at 799 ps, as for release 2.0 (section 6.4).
 - Figures that rest on the macro's typical-only model are estimates.

@@ -2531,3 +2531,59 @@ Both goals are judged on the signed-off database by the power ratio
 script, with a limit of 11.0% and a full-load bound of 23.239 mW for
 release 2.1 alone. The placed and routed power of each trial is read by
 unit and branch (``make power-units``) before the layout is carried on.
+
+16.9 Results
+------------
+
+Run signoff-ba7109b, ``make signoff`` with ``--record`` from a clean
+checkout of commit ba7109b, signed off release 2.1 with SIGNOFF PASS
+beside releases 1.0 to 2.0, and every project script passed on its
+database. Setup at SS holds +6.6 ps in functional mode, against release
+2.0's +7.0 ps, on the same class of ready paths into the merges, and the
+word gates' enables meet with +35.2 ps to +86.7 ps at SS. The
+Siquijor-HVX Release Notes, section 7, give every figure against its
+target.
+
+The power of both signed-off databases is given below by unit, from
+``make power-units`` on each (runs signoff-ae65749 and signoff-ba7109b,
+TT, sign-off extraction, the bench at 799 ps).
+
+============================  ========  ========  ========  ========
+Unit                          2.0 full  2.1 full  2.0 idle  2.1 idle
+                              (mW)      (mW)      (mW)      (mW)
+============================  ========  ========  ========  ========
+Clock tree buffers            5.579     4.964     1.500     1.208
+Stagers (4)                   5.867     5.859     0.511     0.121
+Merges (4)                    3.673     3.521     0.057     0.055
+Allocator                     2.441     2.427     0.034     0.036
+Repair buffers                1.750     2.191     0.014     0.027
+Queues (4)                    1.362     1.343     0.427     0.427
+Hold buffers                  0.981     0.769     0.001     0.001
+Port buffers                  0.610     0.579     0.249     0.240
+Top-level logic               0.391     0.315     0.004     0.003
+Register file and bridge      0.499     0.493     0.174     0.171
+Other                         0.085     0.091     0.056     0.059
+Standard cells                23.239    22.553    3.026     2.348
+============================  ========  ========  ========  ========
+
+The same power is given below by cell class, as report_power groups it.
+
+============================  ========  ========  ========  ========
+Class                         2.0 full  2.1 full  2.0 idle  2.1 idle
+============================  ========  ========  ========  ========
+Clock gates                   0.942     0.896     0.122     0.075
+Clock tree                    5.624     5.009     1.544     1.253
+Registers                     8.677     8.641     1.056     0.715
+Logic                         7.948     7.956     0.243     0.241
+Leakage                       0.048     0.051     0.060     0.065
+============================  ========  ========  ========  ========
+
+The idle ratio falls from 13.0% to 10.4% (2.348 over 22.553 mW), and the
+full load from 23.239 mW to 22.553 mW. The stagers' 224 word flops draw
+0.0001 mW in idle against 0.343 mW, and the eight word gates 0.0007 mW
+each. The plan expected about 2.47 mW. The idle tree came out 0.29 mW
+lower than release 2.0's rather than about 0.22 mW, because the ``iclk``
+tree that the builder made above the gates is smaller (0.741 mW against
+0.890 mW, with 1,731 tree buffers against 1,851), and that also lowers
+the full load. The repair spent more area on the ready paths (repair
+buffers +0.44 mW at full load), and hold repair less (-0.21 mW).

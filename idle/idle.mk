@@ -41,8 +41,8 @@ FAST_VARS += SPARE_PLAN_OPTIONS='--fanout-allowance 1'
 # A word gate held open must pass edges in the idle run
 FAST_GATE_CASES += stager_word_gate_open:g_word[0].u_word_gate.u_cell.u_gate_probe%passes%an%edge%while%the%block%is%idle
 
-# Every register loads as in release 2.0. The planted case leaves reset out
-# of the word gates' enable.
+# Every register loads as in release 2.0. The planted case leaves reset off
+# the word gates' test input.
 FAST_PROVE_BASE    = $(IDLE_BASE_SOURCE)
 FAST_PROVE_CASE    = stager_word_gate_no_reset
 FAST_PROVE_FILE    = hvx_stager.v

@@ -60,6 +60,11 @@ its extraction of the routed layout, and the hvx_fast passes show
 sign-off's, with the area of sign-off's standard cells. Run
 signoff-ae65749 signed off releases 1.0 to 2.0 from one clean rebuild, and
 its row gives release 2.0's slack and area.
+The fast-idle runs are release 2.1, the grade's idle power, built anew
+from release 2.0's sources (record "Release 2.1, Idle Power of the
+Grade"), with the same columns. Trial 3 ran in a separate checkout of the
+working tree that became commits 5022b88 to a46f91a, and its layout is the
+one that run signoff-ba7109b rebuilt.
 
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 | Run             | Commit  | Stage      | WNS (ps) | TNS (ps) | Hold WNS | Overflow | DRC   | Area      |
@@ -372,6 +377,41 @@ its row gives release 2.0's slack and area.
 |                 |         | PASS,      |          |          |          |          |       |           |
 |                 |         | views      |          |          |          |          |       |           |
 +-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-idle-      | 90976f9 | 2.1,       | -45.6    | -6,440.0 | +11.2    | 0        | n/a   | not kept  |
+| trial-1         |         | global     |          |          |          |          |       |           |
+|                 |         | route,     |          |          |          |          |       |           |
+|                 |         | setup      |          |          |          |          |       |           |
+|                 |         | missed     |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-idle-      | working | 2.1,       | -5.7     | -11.5    | +9.3     | 0        | 0     | not kept  |
+| trial-2         |         | routed ECO |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| hvx_fast_idle\_ | 739dea7 | 2.1, sign- | -6.7     | -171.7   | +9.8     | n/a      | 0     | not kept  |
+| pass1           |         | off with   |          |          |          |          |       |           |
+|                 |         | spares,    |          |          |          |          |       |           |
+|                 |         | slack and  |          |          |          |          |       |           |
+|                 |         | electrical |          |          |          |          |       |           |
+|                 |         | FAIL       |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| fast-idle-      | working | 2.1, full  | +6.6     | 0        | +7.4     | n/a      | 0     | 7,530.6   |
+| trial-3         |         | sign-off   |          |          |          |          |       |           |
+|                 |         | with       |          |          |          |          |       |           |
+|                 |         | spares,    |          |          |          |          |       |           |
+|                 |         | all but    |          |          |          |          |       |           |
+|                 |         | the record |          |          |          |          |       |           |
+|                 |         | PASS       |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
+| signoff-ba7109b | ba7109b | clean      | +6.6     | 0        | +7.4     | n/a      | 0     | 7,530.6   |
+|                 |         | rebuild,   |          |          |          |          |       |           |
+|                 |         | releases   |          |          |          |          |       |           |
+|                 |         | 1.0 to 2.1 |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | recorded,  |          |          |          |          |       |           |
+|                 |         | 2.1        |          |          |          |          |       |           |
+|                 |         | release    |          |          |          |          |       |           |
+|                 |         | PASS,      |          |          |          |          |       |           |
+|                 |         | views      |          |          |          |          |       |           |
++-----------------+---------+------------+----------+----------+----------+----------+-------+-----------+
 
 2. Records
 ==========
@@ -452,4 +492,10 @@ Each run that decided something has a short record, listed below by title.
 |                                    | takes no tree credit at the ports, the scan    |
 |                                    | ports are bounded by two periods, the test     |
 |                                    | trees are held and the pads aim at 354 ps      |
++------------------------------------+------------------------------------------------+
+| Release 2.1, Idle Power of the     | two word gates a stager behind in_valid, the   |
+| Grade                              | repair spends 10% of area for 1% of the        |
+|                                    | period, release 2.0's root mux cells are held, |
+|                                    | the test trees are repaired after the tree and |
+|                                    | one spare leaf may pass its largest fanout     |
 +------------------------------------+------------------------------------------------+

@@ -64,3 +64,85 @@ the routed layout +9.2 ps and the ECO +11.2 ps. Sign-off's slack,
 electrical and clocks checks on its layout before the spares passed, with
 +6.0 ps of setup and +7.4 ps of hold. A trial with the repair's high
 effort in addition reached only +3.0 ps after the ECO and was not taken.
+
+2 Run of record
+===============
+
+Run signoff-ba7109b, ``make signoff`` with ``--record`` from a clean
+checkout of commit ba7109b with an empty build folder, rebuilt releases
+1.0 to 2.1 and gave SIGNOFF PASS on release 2.1's configuration with 28
+checks, every project script passing on its database. The tree stage set
+the ``eclk`` root mux back from SLVT to RVT and repaired the test-net
+trees (616 nets, 614 buffers), as in trial 3, whose synthesized netlist
+and tree report the run reproduced exactly. The sign-off figures are
+given below.
+
+::
+
+    setup_slack_func_SS_ns 0.006561    hold_slack_func_SS_ns  0.025594
+    setup_slack_func_TT_ns 0.085479    hold_slack_func_TT_ns  0.016531
+    setup_slack_func_FF_ns 0.128803    hold_slack_func_FF_ns  0.009687
+    setup_slack_shift_SS_ns 0.657923   hold_slack_shift_SS_ns 0.007381
+    drop/VDD pass 1.1626 % (at most 3)  drop/VSS pass 1.6484 % (at most 3)
+    branches 99.412 % (at least 90), 169 of 170 covered; not hvx_stager.v:85 (else)
+
+The word gates' enables meet at SS with +35.2 ps to +86.7 ps (sign-off's
+endpoint records), and their reset terms at the test input with
++152.6 ps or more. The gates were left as follows by the tree builder,
+from ``make gate-fanout`` on the final layout.
+
+=========================  ============  =====  =======  ======
+Gate                       Cell          Flops  Buffers  Levels
+=========================  ============  =====  =======  ======
+stager 0, slice 0          ICGx8DC       28     3        1
+stager 0, slice 1          ICGx1         28     6        2
+stager 1, slices 0 and 1   ICGx4DC       28     0        0
+stager 2, slice 0          ICGx6p67DC    28     0        0
+stager 2, slice 1          ICGx8DC       28     0        0
+stager 3, slice 0          ICGx6p67DC    28     0        0
+stager 3, slice 1          ICGx4DC       29     4        1
+=========================  ============  =====  =======  ======
+
+The 29th sink below stager 3's second gate is a scan lockup latch
+(``scan_lockup_5_547``), which the fan-out report counts with the flops.
+
+3 Power before and after
+========================
+
+The standard-cell power of release 2.0's and release 2.1's signed-off
+databases is given below by report_power's classes, from
+``make power-units`` (runs signoff-ae65749 and signoff-ba7109b, TT,
+sign-off extraction, the bench at 799 ps). The Siquijor-HVX
+Specification, section 16.9, gives it by unit.
+
+============  ========  ========  ========  ========
+Class         2.0 full  2.1 full  2.0 idle  2.1 idle
+============  ========  ========  ========  ========
+Clock gates   0.942     0.896     0.122     0.075
+Clock tree    5.624     5.009     1.544     1.253
+Registers     8.677     8.641     1.056     0.715
+Logic         7.948     7.956     0.243     0.241
+Leakage       0.048     0.051     0.060     0.065
+Total (mW)    23.239    22.553    3.026     2.348
+============  ========  ========  ========  ========
+
+::
+
+    POWER RATIO PASS: idle 2.348 mW over full 22.553 mW of standard cells is 10.4%,
+    limit 11.0% (TT, 0.70 V, 25 C, sign-off parasitics TT.spef); full load 22.553 mW,
+    limit 23.239 mW
+
+The registers lost 0.341 mW of idle power, nearly all of it the word
+flops' clock pins (0.343 mW to 0.0001 mW), and the tree 0.291 mW, of which
+0.265 mW was the port data gates' branch. The ``iclk`` branch above the
+gates drew 0.741 mW against 0.890 mW, as the builder made a smaller tree
+(1,731 buffers against 1,851), which also took 0.615 mW off the full
+load. Leakage rose by 0.005 mW in idle.
+
+4 Not run
+=========
+
+No second mutant seed was drawn on release 2.1. The protocol models were
+not run, since the function is unchanged. The word gate enable with the
+least slack (stager 3, slice 1, +35.2 ps) was not traced against the
+plan's budget term by term.
