@@ -4,13 +4,14 @@
 # ============================================================================
 
 import argparse
-import gzip
 import json
 import os
 import re
 import shlex
 import subprocess
 import sys
+
+from liberty_corner import nominal_corner
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--files", required=True, help="file list of benches, netlist and models")
@@ -82,14 +83,9 @@ power_run = shlex.split(os.environ["POWER_RUN"])
 libraries = os.environ["POWER_LIBS"].split()
 
 # Supply and temperature of the first cell library
-opener = gzip.open if libraries[0].endswith(".gz") else open
-with opener(libraries[0], "rt", errors="replace") as library:
-    header = library.read(20000)
-voltage     = re.search(r"nom_voltage\s*:\s*([\d.]+)", header)
-temperature = re.search(r"nom_temperature\s*:\s*(-?[\d.]+)", header)
-if not voltage or not temperature:
+corner = nominal_corner(libraries[0], arguments.corner)
+if corner is None:
     fail("no nominal conditions in %s" % libraries[0])
-corner = "%s, %.2f V, %g C" % (arguments.corner, float(voltage.group(1)), float(temperature.group(1)))
 
 
 # Toggles of the named scalars in the dump's scope, its time unit and first stamp

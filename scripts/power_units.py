@@ -11,6 +11,8 @@ import shlex
 import subprocess
 import sys
 
+from liberty_corner import nominal_corner
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--tcl", required=True)
 parser.add_argument("--work", required=True, help="folder of the tables and logs")
@@ -51,17 +53,9 @@ os.makedirs(arguments.work, exist_ok=True)
 libraries = os.environ.get("POWER_LIBS", "").split()
 if not libraries:
     fail("POWER_LIBS is not set")
-opener = open
-if libraries[0].endswith(".gz"):
-    import gzip
-    opener = gzip.open
-with opener(libraries[0], "rt", errors="replace") as library:
-    header = library.read(20000)
-voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", header)
-temperature = re.search(r"nom_temperature\s*:\s*(-?[\d.]+)", header)
-if not voltage or not temperature:
+corner = nominal_corner(libraries[0], arguments.corner)
+if corner is None:
     fail("no nominal conditions in %s" % libraries[0])
-corner = "%s, %.2f V, %g C" % (arguments.corner, float(voltage.group(1)), float(temperature.group(1)))
 
 
 # Plusargs and window of each dump, from the bench logs beside it
