@@ -685,13 +685,14 @@ reached 100% of lines and 99.4% of branches. Sign-off's ``power_mw`` is
 - One spare flop sits on a clock leaf one sink beyond the largest fanout
   of its driver's cell, the only leaf within reach of the register
   bridge's ``read_data[31]`` that could take it.
-- The hand-off timing check fails on the hold arcs of the four
-  ``in<p>_valid`` inputs, whose worst hold check is now the clock gating
-  check at a word gate's enable. The views give 20 to 33 ps less hold
+- The hand-off timing check of run signoff-ba7109b's views fails on the
+  hold arcs of the four ``in<p>_valid`` inputs, whose worst hold check is
+  now the clock gating check at a word gate's enable. The views give 20 to 33 ps less hold
   slack than sign-off at FF, 26 to 44 ps at TT and 38 to 64 ps at SS, so
   they are pessimistic there, with at least 394 ps of hold slack left.
   Setup and every other compared arc agree within 2.9 ps. The cause in
   the view writer was not traced, and the check's planted view fails for
-  the same four arcs as well as its own.
+  the same four arcs as well as its own. The miss stands in
+  ``signoff/pending`` as a row of the project's own.
 - The bench runs at 799 ps, as for release 2.0 (section 6.4).
 - Figures that rest on the macro's typical-only model are estimates.

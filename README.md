@@ -61,7 +61,8 @@ views' layout and constraints checks pass, and the abstract has release
 2.0's and release 1.3's size and pins, but the timing check of the views
 fails on four hold arcs (below). The final DEFs of releases 1.0 to 2.0 in
 that run are byte for byte those of run signoff-ae65749, whose figures
-stand. `signoff/pending` is empty.
+stand. `signoff/pending` holds one row of the project's own, the hand-off
+timing check's four arcs.
 
 Closed on release 2.1:
 
@@ -101,7 +102,8 @@ Open or weak, each written in full where named:
   64 ps less hold slack than sign-off, where the worst hold check is now a
   word gate's enable, so the timing check of the views fails on those
   arcs (pessimistic, at least 394 ps of hold slack left, cause in the view
-  writer not traced).
+  writer not traced; views of run signoff-ba7109b, listed in
+  `signoff/pending`).
 - Release 2.1's setup holds +6.6 ps at SS on the ready paths, one word
   gate's enable meets with +35.2 ps against +38.8 ps planned, and the
   stagers' load select leaves one branch that can no longer be taken
