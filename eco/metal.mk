@@ -164,8 +164,10 @@ METAL_HANDOFF_VARS = BUILD=$(METAL_BUILD) SIGNOFF_RUN_DIR=$(METAL_SIGNOFF_DIR) H
 
 metal-handoff:
 	@test -r $(METAL_FINAL_ODB) || { echo "metal-handoff: no layout at $(METAL_FINAL_ODB)"; exit 1; }
-	@$(MAKE) --no-print-directory -o $(METAL_FINAL_ODB) handoff $(METAL_HANDOFF_VARS)
-	@$(MAKE) --no-print-directory -o $(METAL_FINAL_ODB) handoff-sdc-check $(METAL_HANDOFF_VARS)
+	@status=0; \
+	$(MAKE) --no-print-directory -o $(METAL_FINAL_ODB) handoff $(METAL_HANDOFF_VARS) || status=1; \
+	$(MAKE) --no-print-directory -o $(METAL_FINAL_ODB) handoff-sdc-check $(METAL_HANDOFF_VARS) || status=1; \
+	exit $$status
 
 METAL_LAYOUT_IMAGE = doc/img/$(DESIGN)_metal_layout.png
 

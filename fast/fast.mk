@@ -272,22 +272,20 @@ fast-ci: $(FAST_DESIGN_JSON)
 # ----------------------------------------------------------------------------
 
 # The views of the signed-off layout with its spares, written as release
-# 1.3's are and taken from the grade's sign-off run. The planted view of the
-# timing check moves in0_valid, since in the grade the worst path into each
-# input word register starts at its valid input, so sign-off's records hold
-# no path of the vector inputs to compare with the view.
+# 1.3's are and taken from the grade's sign-off run
 FAST_HANDOFF_VARS = $(FAST_VARS) \
                     FINAL_DIR=$(FAST_RELEASE_DIR) FINAL_DEF=$(FAST_RELEASE_DEF) \
                     FINAL_GDS=$(FAST_RELEASE_GDS) \
                     FINAL_NETLIST=$(FAST_RELEASE_NETLIST) \
                     HANDOFF_SIGNOFF=$(FAST_SIGNOFF_DIR) \
-                    SPARE_REPORT_DEF=$(FAST_RELEASE_DEF) \
-                    VIEW_TIMING_BAD_PIN=in0_valid
+                    SPARE_REPORT_DEF=$(FAST_RELEASE_DEF)
 
 fast-handoff:
 	@test -r $(FAST_RELEASE_ODB) || { echo "fast-handoff: no layout in $(FAST_RELEASE_DIR)"; exit 1; }
-	@$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) handoff $(FAST_HANDOFF_VARS)
-	@$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) handoff-sdc-check $(FAST_HANDOFF_VARS)
+	@status=0; \
+	$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) handoff $(FAST_HANDOFF_VARS) || status=1; \
+	$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) handoff-sdc-check $(FAST_HANDOFF_VARS) || status=1; \
+	exit $$status
 
 .PHONY: fast-handoff
 

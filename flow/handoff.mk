@@ -76,10 +76,16 @@ VIEW_TIMING_MODE      = func
 VIEW_SESSION_TOLERANCE = 0.5
 VIEW_NETLIST          ?= $(FINAL_NETLIST)
 
+# The resets, scan and test pins (tclk among them) carry bounds or constants in functional
+# mode and no port delay, so they have no port check to compare. Any other
+# port without a port delay fails the check.
+VIEW_TIMING_EXEMPT    = irst_n erst_n rrst_n scan_en scan_in* scan_out* test_mode tclk
+
 VIEW_TIMING_CHECK = $(VIEW_CHECK_PYTHON) scripts/handoff_check_timing.py --sta $(VIEW_CHECK_STA) \
                     --mode $(VIEW_TIMING_MODE) --tolerance $(VIEW_TIMING_TOLERANCE) \
                     --session-tolerance $(VIEW_SESSION_TOLERANCE) --top $(DESIGN) \
-                    --netlist $(VIEW_NETLIST) --signoff $(HANDOFF_SIGNOFF)
+                    --netlist $(VIEW_NETLIST) --signoff $(HANDOFF_SIGNOFF) \
+                    --exempt $(foreach port,$(VIEW_TIMING_EXEMPT),'$(port)')
 
 view_timing_arguments = --view $(1) $(VIEW_SIGNOFF_CORNER_$(1)) $(2) \
                         --cells $(1) $(call signoff_libs,$(VIEW_LIBRARIES_$(1)))
@@ -130,21 +136,29 @@ handoff-check-bad:
 	done < $(VIEW_LAYOUT_CASE_EXPECTED)
 
 # The timing check needs the routed netlist and sign-off's run, so its bad
-# view is made from the delivered slow view, with the setup arc of one
-# input moved 20 ps later. That port alone must fail.
-VIEW_TIMING_BAD_DIR  = $(VIEW_CHECK_DIR)/timing_bad
-VIEW_TIMING_BAD_VIEW = $(VIEW_TIMING_BAD_DIR)/$(DESIGN)_slow.lib
-VIEW_TIMING_BAD_PIN  = in0_vector[0]
+# views are made from the delivered slow view, each with one arc moved 20 ps
+# tighter: the setup arc of a port that sign-off records, and the hold arc
+# of a port that it does not. The moved check must fail, and every other
+# check must fail or pass as on the delivered view.
+VIEW_TIMING_BAD_DIR        = $(VIEW_CHECK_DIR)/timing_bad
+VIEW_TIMING_BAD_PIN        = in0_valid
+VIEW_TIMING_BAD_HOLD_PIN   = out3_ready
+VIEW_TIMING_BAD_CASES      = recorded:$(VIEW_TIMING_BAD_PIN):setup:yes \
+                             unrecorded:$(VIEW_TIMING_BAD_HOLD_PIN):hold:no
 
 handoff-check-timing-bad:
-	@mkdir -p $(VIEW_TIMING_BAD_DIR)
-	@$(VIEW_CHECK_PYTHON) tests/cases/handoff_timing_arc.py --view $(HANDOFF_DIR)/$(DESIGN)_slow.lib \
-	    --pin '$(VIEW_TIMING_BAD_PIN)' --type setup_rising --shift-ps 20 --out $(VIEW_TIMING_BAD_VIEW)
-	@scripts/expect_failure.sh handoff-check-timing-bad "FAIL  slow $(VIEW_TIMING_BAD_PIN) setup:" \
-	    $(VIEW_TIMING_CHECK) --work $(VIEW_TIMING_BAD_DIR) --out $(VIEW_TIMING_BAD_DIR)/timing.json \
-	    $(call view_timing_arguments,slow,$(VIEW_TIMING_BAD_VIEW))
-	@grep -q '"over": 1,' $(VIEW_TIMING_BAD_DIR)/timing.json \
-	    || { echo "handoff-check-timing-bad: arcs other than the moved one failed"; exit 1; }
+	@for case in $(VIEW_TIMING_BAD_CASES); do \
+	    name=$$(echo "$$case" | cut -d: -f1); pin=$$(echo "$$case" | cut -d: -f2); \
+	    check=$$(echo "$$case" | cut -d: -f3); figure=$$(echo "$$case" | cut -d: -f4); \
+	    work=$(VIEW_TIMING_BAD_DIR)/$$name; mkdir -p $$work; \
+	    $(VIEW_CHECK_PYTHON) tests/cases/handoff_timing_arc.py --view $(HANDOFF_DIR)/$(DESIGN)_slow.lib \
+	        --pin "$$pin" --type $${check}_rising --shift-ps 20 --out $$work/$(DESIGN)_slow.lib || exit 1; \
+	    scripts/expect_failure.sh "handoff-check-timing-bad:$$name" "FAIL  slow $$pin $$check:" \
+	        $(VIEW_TIMING_CHECK) --work $$work --out $$work/timing.json \
+	        $(call view_timing_arguments,slow,$$work/$(DESIGN)_slow.lib) || exit 1; \
+	    $(VIEW_CHECK_PYTHON) tests/cases/handoff_timing_planted.py --good $(VIEW_CHECK_DIR)/timing.json \
+	        --planted $$work/timing.json --check "$$pin $$check" --signoff-figure $$figure || exit 1; \
+	done
 
 .PHONY: handoff handoff-views handoff-check handoff-check-layout handoff-check-timing handoff-check-bad \
         handoff-check-timing-bad

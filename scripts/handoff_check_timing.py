@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# handoff_check_timing.py  Liberty port arcs against sign-off's port slack
+# handoff_check_timing.py  Liberty port arcs against sign-off's timing
 # ============================================================================
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -37,6 +38,7 @@ def read_facts(path):
         "clocks": {}, "uncertainty": defaultdict(dict), "ports": {},
         "delays": defaultdict(dict), "drivers": {}, "loads": {},
         "references": {}, "slack": defaultdict(dict), "records": defaultdict(dict),
+        "port_records": defaultdict(lambda: defaultdict(list)),
         "ended": False, "derates": [],
     }
     slack_lines = []
@@ -69,8 +71,10 @@ def read_facts(path):
         raise CheckError(f"{constraints} sets no derate on cells and nets")
 
     # Each port's own worst path. An endpoint's record names the start of
-    # its worst path alone, so a port whose paths all end where another
-    # start is worse gets no figure here.
+    # its worst path alone, so sign-off holds a port's path only to the
+    # endpoints where that port starts the worst path. Its figure for a port
+    # can then be better than the port's worst over all of its endpoints,
+    # which is what a view's arc gives.
     for number, fields in slack_lines:
         if len(fields) != 7:
             raise CheckError(f"{path}:{number}: slack record of {len(fields)} fields")
@@ -81,6 +85,7 @@ def read_facts(path):
         key = {"max": "setup", "min": "hold"}[side]
         if check.startswith("output"):
             key = "output_" + key
+        facts["port_records"][port][key].append((other, float(value)))
         previous = facts["slack"][port].get(key)
         if previous is None or float(value) < previous:
             facts["slack"][port][key] = float(value)
@@ -148,7 +153,7 @@ def object_of(name):
     return f"[get_pins {{{name}}}]" if "/" in name else f"[get_ports {{{name}}}]"
 
 
-def session_script(cell_libraries, netlist, top, parasitics, constraints, paths):
+def session_script(cell_libraries, netlist, top, parasitics, constraints, paths, ports, ports_out):
     lines = [f"read_liberty {{{library}}}" for library in cell_libraries]
     cover = os.path.join(os.path.dirname(os.path.abspath(__file__)), "parasitic_cover.tcl")
     lines += [f"read_verilog {{{netlist}}}", f"link_design {top}", f"read_spef {{{parasitics}}}",
@@ -167,7 +172,30 @@ def session_script(cell_libraries, netlist, top, parasitics, constraints, paths)
             ends = f"-through {object_of(path['other'])} -to {object_of(path['port'])}"
         lines += [f"puts \"REFERENCE PATH {clock} {side}\"",
                   f"report_checks {ends} -path_delay {side} -format full_clock_expanded -digits 6"]
-    lines.append("puts \"SCRIPT FINISHED\"")
+
+    # Worst path of each port to each of its endpoints, slack in seconds
+    lines += [
+        f"set out [open {{{ports_out}}} w]",
+        "foreach {port direction} {",
+        *(f"    {{{port}}} {direction}" for port, direction in ports),
+        "} {",
+        "    foreach side {max min} {",
+        "        if {$direction eq \"input\"} {",
+        "            set found [find_timing_paths -from [get_ports $port] -path_delay $side "
+        "-group_path_count 1000000 -endpoint_path_count 1]",
+        "        } else {",
+        "            set found [find_timing_paths -to [get_ports $port] -path_delay $side "
+        "-group_path_count 1 -endpoint_path_count 1]",
+        "        }",
+        "        foreach path $found {",
+        "            puts $out \"$port\\t$side\\t[get_full_name [get_property $path endpoint]]\\t[$path slack]\"",
+        "        }",
+        "    }",
+        "}",
+        "puts $out end",
+        "close $out",
+        "puts \"SCRIPT FINISHED\"",
+    ]
     return "\n".join(lines) + "\n"
 
 
@@ -196,6 +224,33 @@ def reference_time(lines, path, where):
     raise CheckError(f"{where}: the {marker} does not stand on {path['pin']}")
 
 
+def read_port_paths(path, ports):
+    """Slack in ns of each port's worst path to each endpoint, by check."""
+    if not os.path.isfile(path):
+        raise CheckError(f"the reference session wrote no port paths at {path}")
+    directions = dict(ports)
+    found = defaultdict(lambda: defaultdict(dict))
+    ended = False
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if fields == ["end"]:
+            ended = True
+            continue
+        if ended or len(fields) != 4 or fields[0] not in directions or fields[1] not in ("max", "min"):
+            raise CheckError(f"{path}:{number}: unparsed line")
+        port, side, endpoint, value = fields
+        kind = {"max": "setup", "min": "hold"}[side]
+        if directions[port] == "output":
+            kind = "output_" + kind
+        slack = float(value) * 1e9
+        if abs(slack) > 1e9:
+            continue
+        found[port][kind][endpoint] = slack
+    if not ended:
+        raise CheckError(f"{path} ends early (no end record)")
+    return found
+
+
 def read_session(log_path, status, paths):
     text = open(log_path).read() if os.path.isfile(log_path) else ""
     if status != 0 or "SCRIPT FINISHED" not in text:
@@ -222,7 +277,30 @@ def read_session(log_path, status, paths):
     return found
 
 
-def reference_session(name, corner, args, cell_libraries, facts):
+def compared_ports(facts, exempt):
+    """Every port with a functional port delay, and the exempt ones, which
+    must have none. Any other port but a clock fails the check."""
+    ports, failures = [], []
+    matched = {pattern: 0 for pattern in exempt}
+    for port in sorted(facts["ports"]):
+        patterns = [p for p in exempt if fnmatch.fnmatchcase(port, p)]
+        for pattern in patterns:
+            matched[pattern] += 1
+        delays = facts["delays"].get(port)
+        if delays and patterns:
+            failures.append(f"port {port} is exempt ({patterns[0]}) but has a port delay")
+        elif delays:
+            ports.append((port, next(iter(delays.values()))[0]))
+        elif not patterns and port not in facts["clocks"]:
+            failures.append(f"port {port} has no port delay and is not exempt")
+    for pattern, count in matched.items():
+        if not count:
+            failures.append(f"the exempt pattern {pattern} matches no port")
+    exempt_ports = sorted(p for p in facts["ports"] if any(fnmatch.fnmatchcase(p, q) for q in exempt))
+    return ports, exempt_ports, failures
+
+
+def reference_session(name, corner, args, cell_libraries, facts, ports):
     paths = reference_paths(facts)
     parasitics = os.path.join(args.signoff, "parasitics", f"{corner}.spef")
     constraints = os.path.join(args.signoff, "timing", args.mode, corner, "effective.sdc")
@@ -232,13 +310,18 @@ def reference_session(name, corner, args, cell_libraries, facts):
     work = os.path.join(args.work, name)
     os.makedirs(work, exist_ok=True)
     script = os.path.join(work, "reference.tcl")
+    ports_out = os.path.join(work, "port_paths.tsv")
+    if os.path.exists(ports_out):
+        os.remove(ports_out)
     with open(script, "w") as handle:
-        handle.write(session_script(cell_libraries, args.netlist, args.top, parasitics, constraints, paths))
+        handle.write(session_script(cell_libraries, args.netlist, args.top, parasitics, constraints,
+                                    paths, ports, ports_out))
     log_path = os.path.join(work, "reference.log")
     with open(log_path, "w") as log:
         status = subprocess.run([args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", script],
                                 stdout=log, stderr=subprocess.STDOUT).returncode
-    return read_session(log_path, status, paths)
+    found = read_session(log_path, status, paths)
+    return found, read_port_paths(ports_out, ports)
 
 
 # ----------------------------------------------------------------------------
@@ -399,9 +482,25 @@ def reference_arrivals(name, facts, session, tolerance):
     return arrivals, summary, failures
 
 
-def compare_view(name, liberty, args, cell_libraries, facts, arrivals):
+def compare_session(facts, ports, port_paths):
+    """Sign-off's record of each port path against the session's slack of
+    the same port at the same endpoint."""
+    rows, missing = [], []
+    for port, direction in ports:
+        for kind, records in sorted(facts["port_records"].get(port, {}).items()):
+            for other, value in records:
+                endpoint = port if direction == "output" else other
+                session = port_paths.get(port, {}).get(kind, {}).get(endpoint)
+                if session is None:
+                    missing.append(f"{port} {kind} at {endpoint}")
+                else:
+                    rows.append((port, kind, endpoint, value * PS_PER_NS, session * PS_PER_NS))
+    return rows, missing
+
+
+def compare_view(name, liberty, args, cell_libraries, facts, arrivals, ports, port_paths):
     cell, pins, unit = liberty_pins(liberty)
-    missing = sorted(p for p in facts["delays"] if p not in pins)
+    missing = sorted(p for p, _ in ports if p not in pins)
     if missing:
         raise CheckError(f"{name}: ports constrained at sign-off are missing from {liberty}: {missing[:5]}")
 
@@ -417,60 +516,106 @@ def compare_view(name, liberty, args, cell_libraries, facts, arrivals):
         handle.write(wrapper_script(cell_libraries, liberty, verilog, facts, arrivals, scale, out))
     model = time_wrapper(args.sta, script, os.path.join(work, "wrapper.log"), out, unit)
 
-    rows, unmatched, unreported = [], [], []
-    for port in sorted(facts["delays"]):
-        direction = next(iter(facts["delays"][port].values()))[0]
+    # Each port's worst path over all of its endpoints against the view
+    rows, no_arc, no_path, unused = [], [], [], []
+    for port, direction in ports:
         kinds = ("setup", "hold") if direction == "input" else ("output_setup", "output_hold")
         for kind in kinds:
-            signoff = facts["slack"].get(port, {}).get(kind)
+            endpoints = port_paths.get(port, {}).get(kind, {})
             view = model.get(port, {}).get(kind)
-            if signoff is None:
-                unreported.append(f"{port} {kind}")
-                continue
-            if view is None:
-                unmatched.append(f"{port} {kind}")
-                continue
-            rows.append((port, kind, signoff * PS_PER_NS, view))
-    return {"rows": rows, "unmatched": unmatched, "unreported": unreported}
+            if endpoints and view is None:
+                no_arc.append(f"{port} {kind}")
+            elif view is not None and not endpoints:
+                no_path.append(f"{port} {kind}")
+            elif view is None:
+                unused.append(f"{port} {kind}")
+            else:
+                endpoint = min(endpoints, key=endpoints.get)
+                signoff = facts["slack"].get(port, {}).get(kind)
+                rows.append((port, kind, endpoints[endpoint] * PS_PER_NS, view, endpoint,
+                             None if signoff is None else signoff * PS_PER_NS))
+    return {"rows": rows, "no_arc": no_arc, "no_path": no_path, "unused": unused}
 
 
-def check_view(name, corner, liberty, args, cell_libraries, facts, session):
-    arrivals, references, failures = reference_arrivals(name, facts, session, args.session_tolerance)
-    entry = {"corner": corner, "references": references}
+def check_view(name, corner, liberty, args, cell_libraries, facts, session, ports, exempt_ports):
+    paths, port_paths = session
+    arrivals, references, failures = reference_arrivals(name, facts, paths, args.session_tolerance)
+    entry = {"corner": corner, "references": references, "exempt": exempt_ports}
     if failures:
         return entry, failures
 
-    found = compare_view(name, liberty, args, cell_libraries, facts, arrivals)
+    # The session must give every port path that sign-off records its own slack
+    session_rows, session_missing = compare_session(facts, ports, port_paths)
+    if not session_rows:
+        raise CheckError(f"{name}: no port path of sign-off's records could be timed in the session")
+    session_worst = max(session_rows, key=lambda row: abs(row[4] - row[3]))
+    session_over = [row for row in session_rows if abs(row[4] - row[3]) > args.session_tolerance]
+    entry["session"] = {
+        "compared": len(session_rows), "over": len(session_over), "missing": session_missing,
+        "worst": {"port": session_worst[0], "check": session_worst[1], "endpoint": session_worst[2],
+                  "signoff_ps": round(session_worst[3], 3), "session_ps": round(session_worst[4], 3),
+                  "difference_ps": round(session_worst[4] - session_worst[3], 3)},
+    }
+    print(f"INFO  {name} ({corner}): {len(session_rows)} port paths of sign-off's records timed in the "
+          f"session, worst {session_worst[4] - session_worst[3]:+.3f} ps at {session_worst[0]} "
+          f"{session_worst[1]} to {session_worst[2]}")
+    for row in session_over[:10]:
+        print(f"FAIL  {name} session {row[0]} {row[1]} to {row[2]}: session {row[4]:.2f} ps, "
+              f"sign-off {row[3]:.2f} ps")
+    if session_over:
+        failures.append(f"{name}: {len(session_over)} port paths of the session differ from sign-off's "
+                        f"records by more than {args.session_tolerance:g} ps")
+    if session_missing:
+        failures.append(f"{name}: {len(session_missing)} port paths of sign-off's records have no "
+                        f"path in the session, first {session_missing[0]}")
+
+    # Every port check of the view against the session's worst of that port
+    found = compare_view(name, liberty, args, cell_libraries, facts, arrivals, ports, port_paths)
     rows = found["rows"]
     if not rows:
         raise CheckError(f"{name}: no port arc could be compared")
     worst = max(rows, key=lambda row: abs(row[3] - row[2]))
     over = [row for row in rows if abs(row[3] - row[2]) > args.tolerance]
+    with_figure = [row for row in rows if row[5] is not None]
+    apart = [row for row in with_figure if row[5] - row[2] > args.session_tolerance]
     entry.update({
         "compared": len(rows),
-        "worst": {"port": worst[0], "check": worst[1], "signoff_ps": round(worst[2], 2),
-                  "view_ps": round(worst[3], 2), "difference_ps": round(worst[3] - worst[2], 2)},
-        "over": len(over), "no_arc_in_view": found["unmatched"],
-        "not_reported_by_signoff": found["unreported"],
+        "with_signoff_figure": len(with_figure),
+        "signoff_figure_above_port_worst": len(apart),
+        "worst": {"port": worst[0], "check": worst[1], "endpoint": worst[4],
+                  "session_ps": round(worst[2], 2), "view_ps": round(worst[3], 2),
+                  "difference_ps": round(worst[3] - worst[2], 2)},
+        "over": len(over), "over_checks": [f"{row[0]} {row[1]}" for row in over],
+        "no_arc_in_view": found["no_arc"],
+        "view_arc_without_path": found["no_path"], "no_path_and_no_arc": found["unused"],
+        "checks": [{"port": row[0], "check": row[1], "endpoint": row[4], "session_ps": round(row[2], 2),
+                    "view_ps": round(row[3], 2),
+                    "signoff_ps": None if row[5] is None else round(row[5], 2)} for row in rows],
     })
-    print(f"INFO  {name} ({corner}): {len(rows)} port arcs compared, worst "
+    print(f"INFO  {name} ({corner}): {len(rows)} port checks compared, worst "
           f"{worst[3] - worst[2]:+.1f} ps at {worst[0]} {worst[1]} "
-          f"(sign-off {worst[2]:.1f} ps, view {worst[3]:.1f} ps)")
+          f"(session {worst[2]:.1f} ps, view {worst[3]:.1f} ps)")
     for kind in ("setup", "hold", "output_setup", "output_hold"):
         differences = [row[3] - row[2] for row in rows if row[1] == kind]
         if differences:
-            print(f"INFO  {name} {kind}: {len(differences)} arcs, difference "
+            print(f"INFO  {name} {kind}: {len(differences)} checks, difference "
                   f"{min(differences):+.1f} to {max(differences):+.1f} ps")
-    print(f"INFO  {name}: {len(found['unreported'])} port checks have no path of their own "
-          f"in sign-off's records and are not compared")
-    for row in over[:10]:
-        print(f"FAIL  {name} {row[0]} {row[1]}: view {row[3]:.1f} ps, sign-off {row[2]:.1f} ps")
+    print(f"INFO  {name}: {len(with_figure)} of the {len(rows)} checks have a sign-off figure, "
+          f"{len(apart)} of them above the port's worst over all endpoints")
+    print(f"INFO  {name}: {len(exempt_ports)} ports exempt, {len(found['unused'])} port checks "
+          f"without a path in the block or an arc in the view")
+    for row in over:
+        print(f"FAIL  {name} {row[0]} {row[1]}: view {row[3]:.1f} ps, session {row[2]:.1f} ps "
+              f"at {row[4]}")
     if over:
-        failures.append(f"{name}: {len(over)} port arcs differ from sign-off by more "
+        failures.append(f"{name}: {len(over)} port checks of the view differ from the session by more "
                         f"than {args.tolerance:g} ps")
-    if found["unmatched"]:
-        failures.append(f"{name}: {len(found['unmatched'])} port checks of sign-off have "
-                        f"no arc in the view, first {found['unmatched'][0]}")
+    if found["no_arc"]:
+        failures.append(f"{name}: {len(found['no_arc'])} port checks with a path in the block have "
+                        f"no arc in the view, first {found['no_arc'][0]}")
+    if found["no_path"]:
+        failures.append(f"{name}: {len(found['no_path'])} arcs of the view have no path in the block, "
+                        f"first {found['no_path'][0]}")
     return entry, failures
 
 
@@ -486,6 +631,8 @@ def main():
                         metavar="NAME FILE", help="view name, then the cell and macro libraries of its corner")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--session-tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--exempt", nargs="*", default=[],
+                        help="ports without functional port delays, such as resets, scan and test pins")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
@@ -496,12 +643,16 @@ def main():
     failures = []
 
     # Sign-off's facts of each view's corner
-    facts = {}
+    facts, ports, exempt = {}, {}, {}
     for name, corner, liberty in args.view:
         try:
             if not libraries.get(name):
                 raise CheckError(f"no cell libraries given for view {name}")
             facts[name] = read_facts(os.path.join(args.signoff, "timing", args.mode, corner, "sta.tsv"))
+            ports[name], exempt[name], found = compared_ports(facts[name], args.exempt)
+            if found:
+                del facts[name]
+                failures += [f"{name}: {failure}" for failure in found]
         except CheckError as error:
             failures.append(f"{name}: {error}")
 
@@ -509,7 +660,8 @@ def main():
     sessions = {}
     views = [(name, corner) for name, corner, _ in args.view if name in facts]
     with ThreadPoolExecutor(max_workers=3) as pool:
-        jobs = {name: pool.submit(reference_session, name, corner, args, libraries[name], facts[name])
+        jobs = {name: pool.submit(reference_session, name, corner, args, libraries[name], facts[name],
+                                  ports[name])
                 for name, corner in views}
         for name, job in jobs.items():
             try:
@@ -521,7 +673,8 @@ def main():
         if name not in sessions:
             continue
         try:
-            entry, found = check_view(name, corner, liberty, args, libraries[name], facts[name], sessions[name])
+            entry, found = check_view(name, corner, liberty, args, libraries[name], facts[name],
+                                      sessions[name], ports[name], exempt[name])
             result["views"][name] = entry
             failures += found
         except CheckError as error:
