@@ -26,15 +26,15 @@
                  return ingress_limit[address[1:0]];
 --- a/tb/hvx_tb.sv
 +++ b/tb/hvx_tb.sv
-@@ -54,6 +54,7 @@
-     int           rclk_phase_ps;
+@@ -55,6 +55,7 @@
+     int           rclk_period_ps;
      int unsigned  watchdog_us;
      int unsigned  error_count;
 +    int unsigned  error_limit = ERROR_LIMIT;
      bit           monitor_active;
      bit           finishing;
      bit [31:0]    random_state;
-@@ -136,10 +137,10 @@
+@@ -137,10 +138,10 @@
  
      function automatic void report_error(string text);
          error_count++;
@@ -47,7 +47,7 @@
              finishing = 1'b1;
              $display("BENCH FAIL: %s stopped after %0d errors", test_name, error_count);
              $error("bench failed");
-@@ -667,6 +668,9 @@
+@@ -672,6 +673,9 @@
      task automatic reg_read_from(bit [15:0] address, output bit [31:0] data);
          int status;
          register_access(1'b0, address, 32'd0, 1'b0, data, status);
@@ -57,7 +57,7 @@
      endtask
  
      task automatic reg_check(bit [15:0] address);
-@@ -677,10 +681,11 @@
+@@ -682,10 +686,11 @@
          if (status != ACCESS_DONE) begin
              return;
          end
@@ -70,7 +70,7 @@
          if (data !== expected) begin
              report_error($sformatf("register %h reads %h, expected %h", address, data, expected));
          end
-@@ -1686,6 +1691,13 @@
+@@ -1710,6 +1715,13 @@
          reg_check(address);
          check_all_registers();
  
@@ -84,7 +84,7 @@
          // Accesses back to back with the request held high
          for (int i = 0; i < 6; i++) begin
              bit [15:0] target;
-@@ -1718,7 +1730,13 @@
+@@ -1742,7 +1754,13 @@
          drain(2000);
          check_at_rest();
          test_count_write_race();
@@ -99,7 +99,7 @@
          reg_write_to(count_address(1, 3), 32'hFFFF_FFFE);
          set_source(1, 1'b1, 5, 100, 4'b1000);
          wait_sources_idle();
-@@ -1763,22 +1781,24 @@
+@@ -1787,22 +1805,24 @@
                                         s, d, written, data, model.accepted[s][d] - after_ack,
                                         model.accepted[s][d] - upper + at_request));
              end
@@ -109,11 +109,11 @@
      endtask
  
 -    // A counter write meets an increment in every cycle of a steady stream.
--    // A read one phase period later is performed exactly that many iclk
+-    // A read one access period later is performed exactly that many iclk
 -    // cycles after the write, and returns the written value plus the
 -    // increments of the cycles between the two.
 -    task automatic test_count_write_exact();
-+    // Counter accesses one phase period apart under a steady stream of one
++    // Counter accesses one access period apart under a steady stream of one
 +    // grant a cycle. Each is performed exactly period_iclk cycles after the
 +    // one before and meets an increment in its own cycle, which a write
 +    // loses and a read keeps: write, read, read, write, read.
@@ -131,7 +131,7 @@
          int              status;
          int              s;
          int              d;
-@@ -1797,23 +1817,98 @@
+@@ -1821,23 +1841,98 @@
              sent_start  = sent_total[s];
              cycle_start = iclk_cycle;
              start_tick  = rclk_cycle;
@@ -238,7 +238,7 @@
          end
      endtask
  
-@@ -1947,11 +2042,14 @@
+@@ -1971,11 +2066,14 @@
              wait_iclk(300);
              irst_garbage = (which == 0);
              wait_rclk(1);
@@ -258,7 +258,7 @@
              for (int s = 0; s < 4; s++) begin
                  source_percent[s] = 100;
              end
-@@ -1962,6 +2060,8 @@
+@@ -1986,6 +2084,8 @@
              check_at_rest();
          end
  
@@ -267,7 +267,7 @@
          // Minimum lengths at each cycle offset of a transfer
          for (int offset = 0; offset < 12; offset++) begin
              for (int index = 0; index < 4; index++) begin
-@@ -2002,6 +2102,220 @@
+@@ -2026,6 +2126,220 @@
          check_at_rest();
      endtask
  
@@ -488,7 +488,7 @@
      // Resets from random states with gating on
      task automatic test_reset_states();
          for (int trial = 0; trial < 12; trial++) begin
-@@ -2402,6 +2716,9 @@
+@@ -2426,6 +2740,9 @@
          bit [31:0] data;
          int        status;
          register_access(1'b0, address, random_word(), 1'b0, data, status);
@@ -498,7 +498,7 @@
          if (status == ACCESS_DONE && data !== expected) begin
              report_error($sformatf("register %h reads %h after %s, expected %h", address, data, cause, expected));
          end
-@@ -2427,13 +2744,67 @@
+@@ -2451,13 +2768,67 @@
          return 1'b1;
      endfunction
  
@@ -567,7 +567,7 @@
          int unsigned edges;
          int unsigned held         [4];
          bit [53:0]   pattern      [4];
-@@ -2442,6 +2813,9 @@
+@@ -2466,6 +2837,9 @@
          bit [31:0]   written;
          bit [8:0]    field;
          int          last_counter;
@@ -577,7 +577,7 @@
          string       cause;
  
          // Every entry of every FIFO holds a vector
-@@ -2476,19 +2850,37 @@
+@@ -2500,19 +2874,37 @@
          count_base[last_counter] = written;
          reg_write_to(ADDRESS_COUNT + 16'(last_counter), written);
  
@@ -627,7 +627,7 @@
  
          // Registers as the capture left them
          wait_rclk(1);
-@@ -2501,8 +2893,11 @@
+@@ -2525,8 +2917,11 @@
          expect_register(ADDRESS_GATE_ENABLE, 32'(written[4:0]), cause);
          expect_register(ADDRESS_OVERFLOW, 32'(model.overflow), cause);
          for (int i = 0; i < 16; i++) begin
@@ -640,7 +640,7 @@
          end
  
          // Limits and gate enables as before the capture
-@@ -2559,6 +2954,14 @@
+@@ -2583,6 +2978,14 @@
          wait_sources_idle();
          drain(2000);
          heads_counted = 1'b0;
@@ -655,7 +655,7 @@
          check_at_rest();
  
          // Every gate opened by a capture in test mode
-@@ -2648,6 +3051,10 @@
+@@ -2681,6 +3084,10 @@
          if (!$value$plusargs("rclk_phase_ps=%d", rclk_phase_ps)) begin
              rclk_phase_ps = 1117 + random_below(2000);
          end

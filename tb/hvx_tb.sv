@@ -14,7 +14,6 @@ module hvx_tb;
     // ------------------------------------------------------------------------
 
     localparam real         DRIVE_DELAY       = 0.150;
-    localparam real         RCLK_PERIOD       = 4.0;
     localparam real         TCLK_PERIOD       = 10.0;
     localparam int unsigned IRST_MINIMUM      = 32;
     localparam int unsigned ERST_MINIMUM      = 8;
@@ -23,6 +22,7 @@ module hvx_tb;
     localparam int unsigned RCLK_RESET_GRACE  = 4;
     localparam int unsigned IRST_ACK_GRACE    = 6;
     localparam int unsigned ACK_TIMEOUT       = 16;
+    localparam int unsigned ACCESS_CYCLES     = ACK_TIMEOUT + 3;
     localparam int unsigned LATENCY_LIMIT     = 10;
     localparam int unsigned THROUGHPUT_GOAL   = 3600;
     localparam int unsigned SKID_DEPTH        = 2;
@@ -52,6 +52,7 @@ module hvx_tb;
     real          period_ns;
     int           eclk_offset_ps;
     int           rclk_phase_ps;
+    int           rclk_period_ps;
     int unsigned  watchdog_us;
     int unsigned  error_count;
     bit           monitor_active;
@@ -210,6 +211,8 @@ module hvx_tb;
     int           eclk_start_ps;
     int           iclk_high_ps;
     int           iclk_low_ps;
+    int           rclk_high_ps;
+    int           rclk_low_ps;
     bit           clocks_configured = 1'b0;
 
     // Functional clocks parked low, each at the end of a whole cycle
@@ -223,6 +226,8 @@ module hvx_tb;
         period_ps     = $rtoi(period_ns * 1000.0 + 0.5);
         iclk_high_ps  = period_ps / 2;
         iclk_low_ps   = period_ps - iclk_high_ps;
+        rclk_high_ps  = rclk_period_ps / 2;
+        rclk_low_ps   = rclk_period_ps - rclk_high_ps;
         iclk_start_ps = 100;
         eclk_start_ps = 100 + eclk_offset_ps;
         clocks_configured = 1'b1;
@@ -273,9 +278,9 @@ module hvx_tb;
                 #(rclk_phase_ps / 1000.0);
             end
             rclk = 1'b1;
-            #(RCLK_PERIOD / 2.0);
+            #(rclk_high_ps / 1000.0);
             rclk = 1'b0;
-            #(RCLK_PERIOD / 2.0);
+            #(rclk_low_ps / 1000.0);
         end
     end
 
@@ -709,7 +714,7 @@ module hvx_tb;
         int unsigned a;
         int unsigned b;
         int unsigned swap;
-        a = $rtoi(RCLK_PERIOD * 1000.0 + 0.5);
+        a = rclk_period_ps;
         b = $rtoi(period_ns * 1000.0 + 0.5);
         while (b != 0) begin
             swap = a % b;
@@ -717,8 +722,24 @@ module hvx_tb;
             b    = swap;
         end
         rclk_cycles = $rtoi(period_ns * 1000.0 + 0.5) / a;
-        iclk_cycles = $rtoi(RCLK_PERIOD * 1000.0 + 0.5) / a;
+        iclk_cycles = rclk_period_ps / a;
     endtask
+
+    // Fewest whole phase periods that hold one access. At a period that
+    // divides rclk's into a few cycles, one phase period is shorter than an
+    // access, so accesses spaced by it would start late.
+    task automatic access_period(output int unsigned rclk_cycles, output int unsigned iclk_cycles);
+        int unsigned repeats;
+        phase_period(rclk_cycles, iclk_cycles);
+        repeats      = (ACCESS_CYCLES + rclk_cycles - 1) / rclk_cycles;
+        rclk_cycles *= repeats;
+        iclk_cycles *= repeats;
+    endtask
+
+    // First start at least two rclk cycles away on the grid of one access period
+    function automatic longint unsigned next_access_tick(longint unsigned grid_tick, int unsigned period_rclk);
+        return grid_tick + (rclk_cycle + 2 - grid_tick + period_rclk - 1) / period_rclk * period_rclk;
+    endfunction
 
     // Accesses started a whole phase period apart meet iclk at the same
     // phase, so each is performed the same number of iclk cycles after its
@@ -1520,14 +1541,15 @@ module hvx_tb;
         check_at_rest();
     endtask
 
-    // Single drops swept across a read and, one phase period later, across a
-    // clear. A read shows a drop of an earlier cycle, and a clear leaves set
-    // the bit of a drop in its own cycle or later, so each drop shows in
-    // exactly one of the two.
+    // Single drops swept across a read and, whole access periods later,
+    // across a clear. A read shows a drop of an earlier cycle, and a clear
+    // leaves set the bit of a drop in its own cycle or later, so each drop
+    // shows in exactly one of the two.
     task automatic test_overflow_clear_exact();
         int unsigned     period_rclk;
         int unsigned     period_iclk;
         longint unsigned start_tick;
+        longint unsigned tick;
         bit [31:0]       data;
         bit [31:0]       after_clear;
         int              status;
@@ -1538,7 +1560,7 @@ module hvx_tb;
         bit              any_seen;
         bit              any_unseen;
 
-        phase_period(period_rclk, period_iclk);
+        access_period(period_rclk, period_iclk);
         if (period_rclk > 4000) begin
             report_error($sformatf("rclk and iclk meet at one phase only every %0d rclk cycles", period_rclk));
             return;
@@ -1576,15 +1598,17 @@ module hvx_tb;
             if (trial > 0) begin
                 reg_write_to(ADDRESS_OVERFLOW, 32'hF);
             end
+            tick = next_access_tick(start_tick, period_rclk);
             fork
-                access_at_tick(start_tick + 2 * trial * period_rclk, 1'b0, ADDRESS_OVERFLOW, 32'd0, data, status);
-                schedule_drops(start_tick + 2 * trial * period_rclk, d, offset);
+                access_at_tick(tick, 1'b0, ADDRESS_OVERFLOW, 32'd0, data, status);
+                schedule_drops(tick, d, offset);
             join
             wait_iclk(30);
 
+            tick = next_access_tick(start_tick, period_rclk);
             fork
-                access_at_tick(start_tick + (2 * trial + 1) * period_rclk, 1'b1, ADDRESS_OVERFLOW, 32'hF, after_clear, status);
-                schedule_drops(start_tick + (2 * trial + 1) * period_rclk, d, offset);
+                access_at_tick(tick, 1'b1, ADDRESS_OVERFLOW, 32'hF, after_clear, status);
+                schedule_drops(tick, d, offset);
             join
             wait_iclk(30);
             wait_rclk(1);
@@ -1768,7 +1792,7 @@ module hvx_tb;
     endtask
 
     // A counter write meets an increment in every cycle of a steady stream.
-    // A read one phase period later is performed exactly that many iclk
+    // A read one access period later is performed exactly that many iclk
     // cycles after the write, and returns the written value plus the
     // increments of the cycles between the two.
     task automatic test_count_write_exact();
@@ -1782,7 +1806,7 @@ module hvx_tb;
         int              status;
         int              s;
         int              d;
-        phase_period(period_rclk, period_iclk);
+        access_period(period_rclk, period_iclk);
         if (period_rclk > 4000) begin
             report_error($sformatf("rclk and iclk meet at one phase only every %0d rclk cycles", period_rclk));
             return;
@@ -2643,6 +2667,15 @@ module hvx_tb;
         if (eclk_offset_ps > 40 || eclk_offset_ps < -40) begin
             report_error($sformatf("eclk offset %0d ps is outside 40 ps", eclk_offset_ps));
         end
+
+        // rclk up to 1% slow, so that its edges drift against iclk at any period
+        if (!$value$plusargs("rclk_period_ps=%d", rclk_period_ps)) begin
+            rclk_period_ps = 4000;
+        end
+        if (rclk_period_ps < 4000 || rclk_period_ps > 4040) begin
+            report_error($sformatf("rclk period %0d ps is outside 4000 to 4040 ps", rclk_period_ps));
+        end
+
         random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
         void'(random_word());
         if (!$value$plusargs("rclk_phase_ps=%d", rclk_phase_ps)) begin
@@ -2658,8 +2691,8 @@ module hvx_tb;
         end
         tclk_running = tclk_functional;
         configure_clocks();
-        $display("RUN %s seed %0d period %0.3f ns eclk offset %0d ps rclk phase %0d ps",
-                 test_name, seed, period_ns, eclk_offset_ps, rclk_phase_ps);
+        $display("RUN %s seed %0d period %0.3f ns eclk offset %0d ps rclk phase %0d ps rclk period %0d ps",
+                 test_name, seed, period_ns, eclk_offset_ps, rclk_phase_ps, rclk_period_ps);
 
         fork
             begin

@@ -50,9 +50,9 @@ diff -ru a/model/hvx_ref_model.sv b/model/hvx_ref_model.sv
                  return count[address[3:2]][address[1:0]];
              end
 diff -ru a/tb/hvx_tb.sv b/tb/hvx_tb.sv
---- a/tb/hvx_tb.sv	2026-12-24 22:15:37.336982036 +0000
-+++ b/tb/hvx_tb.sv	2026-12-24 22:24:57.569324317 +0000
-@@ -82,6 +82,7 @@
+--- a/tb/hvx_tb.sv
++++ b/tb/hvx_tb.sv
+@@ -83,6 +83,7 @@
      int unsigned  source_percent    [4];
      bit [3:0]     source_dest_mask  [4];
      bit           source_misbehave  [4];
@@ -60,7 +60,7 @@ diff -ru a/tb/hvx_tb.sv b/tb/hvx_tb.sv
      int           stager_room       [4];
      bit           irst_garbage;
      int unsigned  credits           [4];
-@@ -401,14 +402,72 @@
+@@ -406,14 +407,72 @@
                  irst_low_iclk = 0;
              end
              for (int s = 0; s < 4; s++) begin
@@ -135,7 +135,7 @@ diff -ru a/tb/hvx_tb.sv b/tb/hvx_tb.sv
      // Egress sinks and link checks (eclk)
      // ------------------------------------------------------------------------
  
-@@ -683,6 +742,9 @@
+@@ -688,6 +747,9 @@
          end
          expected = model.read_register(address);
          model.read_performed(address, data);
@@ -145,7 +145,7 @@ diff -ru a/tb/hvx_tb.sv b/tb/hvx_tb.sv
          if (model.is_count(address) && !count_exact) begin
              return;
          end
-@@ -691,6 +753,17 @@
+@@ -696,6 +758,17 @@
          end
      endtask
  
@@ -163,7 +163,7 @@ diff -ru a/tb/hvx_tb.sv b/tb/hvx_tb.sv
      // A lowered ingress limit lets the pipe keep what it holds
      function automatic void note_limit_write(bit [15:0] address);
          int s;
-@@ -1023,6 +1096,7 @@
+@@ -1044,6 +1117,7 @@
      // Sustained uniform workload and its throughput figure
      task automatic test_workload();
          int unsigned per_kilocycle;
@@ -171,7 +171,7 @@ diff -ru a/tb/hvx_tb.sv b/tb/hvx_tb.sv
          realtime     window_start;
          set_all_ready(READY_HIGH, 100);
          set_all_sources(1'b1, 32'hFFFF_FFFF, 100, 4'hF);
-@@ -1040,6 +1114,14 @@
+@@ -1061,6 +1135,14 @@
          per_kilocycle = window_transfers * 1000 / window_cycles;
          stop_sources();
          drain(4000);
@@ -186,7 +186,7 @@ diff -ru a/tb/hvx_tb.sv b/tb/hvx_tb.sv
          check_at_rest();
          $display("FIGURE vectors_per_kilocycle %0d", per_kilocycle);
          if (per_kilocycle < THROUGHPUT_GOAL) begin
-@@ -1644,6 +1726,478 @@
+@@ -1668,6 +1750,478 @@
          end
      endtask
  
@@ -665,7 +665,7 @@ diff -ru a/tb/hvx_tb.sv b/tb/hvx_tb.sv
      // Register map, handshake and the resets that meet an access
      task automatic test_registers();
          bit [31:0] data;
-@@ -3012,6 +3566,7 @@
+@@ -3036,6 +3590,7 @@
              source_percent[s]   = 100;
              source_dest_mask[s] = 4'hF;
              source_misbehave[s] = 1'b0;
@@ -673,7 +673,7 @@ diff -ru a/tb/hvx_tb.sv b/tb/hvx_tb.sv
              stager_room[s]      = 0;
              credits[s]          = 0;
              credit_ceiling[s]   = STAGE_DEPTH_MAXIMUM;
-@@ -3084,8 +3639,14 @@
+@@ -3117,8 +3672,14 @@
              "latency":       test_latency();
              "order":         test_order();
              "backpressure":  test_backpressure();

@@ -326,7 +326,7 @@ diff -ru base/tb/hvx_gate_check.sv new/tb/hvx_gate_check.sv
 diff -ru base/tb/hvx_tb.sv new/tb/hvx_tb.sv
 --- a/tb/hvx_tb.sv
 +++ b/tb/hvx_tb.sv
-@@ -3478,6 +3478,138 @@
+@@ -3502,6 +3502,138 @@
          check_at_rest();
      endtask
  
@@ -465,7 +465,7 @@ diff -ru base/tb/hvx_tb.sv new/tb/hvx_tb.sv
      // Clocks running, no traffic
      task automatic test_idle();
          realtime window_start;
-@@ -3518,6 +3650,11 @@
+@@ -3542,6 +3674,11 @@
          end
          check_at_rest();
  
@@ -477,7 +477,7 @@ diff -ru base/tb/hvx_tb.sv new/tb/hvx_tb.sv
          // Every gate opened by a capture in test mode
          test_capture(1'b0);
      endtask
-@@ -3651,7 +3788,10 @@
+@@ -3684,7 +3821,10 @@
              "reset_states":  test_reset_states();
              "bank_fill":     test_bank_fill();
              "credit_return": test_credit_return();
