@@ -39,7 +39,7 @@
       "+test=order +seed=3 +eclk_offset_ps=40",
       "+test=backpressure +seed=4 +eclk_offset_ps=-13",
       "+test=limits +seed=5 +eclk_offset_ps=7",
-      "+test=registers +seed=6 +eclk_offset_ps=-29",
+      "+test=registers +seed=6 +eclk_offset_ps=-29 +rclk_period_ps=4001",
       "+test=resets +seed=7 +eclk_offset_ps=33",
       "+test=reset_states +seed=8 +eclk_offset_ps=-7",
       "+test=bank_fill +seed=9 +eclk_offset_ps=0",

@@ -23,12 +23,9 @@ FAST_RELEASE_GDS     = $(FAST_RELEASE_DIR)/$(DESIGN)_final.gds
 FAST_RELEASE_NETLIST = $(FAST_RELEASE_DIR)/$(DESIGN)_final.v
 FAST_RELEASE_LEF     = $(FAST_RELEASE_DIR)/$(DESIGN).lef
 
-# Pipe clocks (ps). The bench clocks the logic 1 ps faster, since at exactly
-# 800 ps one rclk cycle is the whole period over which rclk and iclk edges
-# repeat, and the bench spaces register accesses by that period.
+# Pipe clocks (ps)
 FAST_PERIOD        = 800
 FAST_PERIOD_NS     = 0.8
-FAST_BENCH_PERIOD  = 0.799
 
 # Lowest insertion that still matches the pipes' trees. The section 2.4
 # method gives 335 ps; sign-off's port window, taken from the clock's mean
@@ -89,7 +86,7 @@ $(FAST_STAMPS):
 	@mkdir -p $@
 
 $(FAST_STAMPS)/fast_source.sha: FORCE | $(FAST_STAMPS)
-	$(call content_stamp,$(ECO_COPIED) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES) scripts/eco_design.py,$(FAST_PERIOD_NS) $(FAST_BENCH_PERIOD))
+	$(call content_stamp,$(ECO_COPIED) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES) scripts/eco_design.py,$(FAST_PERIOD_NS))
 
 $(FAST_DESIGN_JSON): $(FAST_STAMPS)/fast_source.sha
 	@rm -rf $(FAST_SOURCE) && mkdir -p $(FAST_SOURCE)
@@ -99,8 +96,7 @@ $(FAST_DESIGN_JSON): $(FAST_STAMPS)/fast_source.sha
 	    patch -p1 -s --no-backup-if-mismatch -d $(FAST_SOURCE) < $$patch || exit 1; \
 	done
 	@python3 scripts/eco_design.py $(FAST_SOURCE)/design.json $(FAST_SOURCE) \
-	    --pipe-period-ns $(FAST_PERIOD_NS) \
-	    --bench-period-ns $(FAST_BENCH_PERIOD)
+	    --pipe-period-ns $(FAST_PERIOD_NS)
 
 .PHONY: fast-source
 
@@ -214,10 +210,10 @@ fast-equivalence: fast-equivalence-placed
 fast-equivalence-release:
 	@$(EQUIV_RUN) $(FAST_BUILD)/equivalence/release $(FAST_RELEASE_NETLIST) scanned $(FAST_BUILD)/synth/stages
 
-# The bench's idle run of the clock gate check, on the grade's bench clock.
+# The bench's idle run of the clock gate check, on the grade's clock.
 # Its planted cases add the survivor of sign-off's mutant draw that inverts
 # the gating enable in the stagers' root gate term.
-FAST_GATE_RUN   = $(GATE_RUN) +period_ns=$(FAST_BENCH_PERIOD)
+FAST_GATE_RUN   = $(GATE_RUN) +period_ns=$(FAST_PERIOD_NS)
 FAST_GATE_CASES = $(METAL_GATE_CASES) \
                   stager_root_enable_inverted:passes%an%edge%while%the%block%is%idle
 

@@ -4,7 +4,7 @@
 # ============================================================================
 """Rewrite a copied design file so that its RTL, testbench and model paths
 name the copies under the given folder. A speed grade also gives the pipe
-clocks their period and every bench run the period that the bench clocks."""
+clocks their period."""
 
 import argparse
 import json
@@ -17,7 +17,6 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--pipe-period-ns", type=float)
     parser.add_argument("--pipe-clocks", nargs="+", default=["iclk", "eclk"])
-    parser.add_argument("--bench-period-ns", type=float)
     arguments = parser.parse_args()
     path, folder = arguments.path, arguments.folder
     design = json.load(open(path))
@@ -41,9 +40,6 @@ def main():
             if clock["port"] in arguments.pipe_clocks:
                 clock["period_ns"] = arguments.pipe_period_ns
                 clock["target_ns"] = arguments.pipe_period_ns
-    if arguments.bench_period_ns is not None:
-        design["bench"]["plusargs"] = [f"{run} +period_ns={arguments.bench_period_ns}"
-                                       for run in design["bench"]["plusargs"]]
 
     with open(path, "w") as handle:
         json.dump(design, handle, indent=2)
