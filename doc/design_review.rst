@@ -406,10 +406,11 @@ The findings are listed below.
        constraints, and sign-off's power check lets a clock other than the
        one with the most registers run slower, not faster.
      - medium
-     - Section 15.10 states it. The bench and its period are fixed for the
-       grade, so no change is made ahead of the check.
-     - Sign-off's power check on the grade's routed runs (passes in runs
-       hvx_fast_pass2 to hvx_fast_pass4).
+     - The bench runs the grade at 800 ps, the period of the constraints,
+       from commit 64a7f7d on (section 15.10).
+     - Sign-off's power check on the grade's routed runs, passed at 799 ps
+       in runs hvx_fast_pass2 to hvx_fast_pass4. No routed run has used the
+       bench at 800 ps yet.
    * - R40
      - Section 15.4 capped synthesis at 20% of a final count not known at
        synthesis, and kept a reserve for tree and hold cells that are never
@@ -432,10 +433,14 @@ The findings are listed below.
        runs, since one ``rclk`` cycle is then the whole period over which
        ``rclk`` and ``iclk`` edges repeat.
      - high
-     - Every bench run of the grade takes ``+period_ns=0.799`` (section
-       15.10).
-     - Sign-off's design and bench checks on the grade, run
-       fast-bench-b7092d2 (18 of 18 pass).
+     - The bench starts its timed register accesses on a grid of access
+       periods, each the fewest whole phase periods that hold one access,
+       and its registers run drifts with ``rclk`` at 4.001 ns. The grade's
+       bench runs at 800 ps (sections 10.1 and 15.10).
+     - Sign-off's design, bench, coverage and mutant checks of every
+       configuration, run bench-64a7f7d (18 of 18 bench items pass on both
+       grade configurations at 800 ps). The bench of commit 231275b fails
+       the limits and registers runs there.
    * - G2
      - At placement the clocks are ideal, so a clock gate enable path that
        reads +320 ps there fails by about 70 ps after the tree at 800 ps.

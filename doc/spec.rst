@@ -896,6 +896,37 @@ Reset driver           changes each reset pin at a random phase of its clock, at
                        minimum length of section 3.2 or longer
 =====================  ======================================================================
 
+The testbench clocks ``iclk`` and ``eclk`` at the period of the run and
+``rclk`` at 4.0 ns, asynchronous to both. Each seed starts ``rclk`` at its
+own time, 1.117 ns to 3.116 ns into the run, and so at its own phase
+against ``iclk``. Where 4.0 ns is a whole number of ``iclk`` periods, as at
+0.8 ns, the ``rclk`` edges keep that one phase for the whole run. At
+0.941 ns they move 236 ps against ``iclk`` in every ``rclk`` cycle. The
+registers run clocks ``rclk`` at 4.001 ns, so that at 0.8 ns its edges
+drift by 1 ps against ``iclk`` in every ``rclk`` cycle and pass through
+every phase, coincident edges included. A run may slow ``rclk`` by at most
+1%, which no constraint forbids.
+
+Some accesses of the limits and registers runs are timed to the ``iclk``
+cycle in which they are performed. They start on a grid of access periods.
+An access period is the smallest whole number of phase periods, the
+periods over which the ``rclk`` and ``iclk`` edges repeat at the same
+phase, that is at least 19 ``rclk`` cycles long, the longest access that
+the testbench allows from the request through its acknowledge timeout of
+16 cycles to the release. Accesses started a whole number of access
+periods apart meet ``iclk`` at the same phase and cannot overlap, at any
+ratio of the periods. An access due on the grid that starts late fails the
+run. The access periods of the runs are listed below.
+
+======================  ===============  ===============  ===================
+Runs                    ``iclk`` period  ``rclk`` period  Access period
+======================  ===============  ===============  ===================
+others, 1.0 to 1.3      0.941 ns         4.0 ns           941 ``rclk`` cycles
+registers, 1.0 to 1.3   0.941 ns         4.001 ns         941 ``rclk`` cycles
+others, 2.0 and 2.1     0.8 ns           4.0 ns           19 ``rclk`` cycles
+registers, 2.0 and 2.1  0.8 ns           4.001 ns         800 ``rclk`` cycles
+======================  ===============  ===============  ===================
+
 10.2 Runs
 ---------
 
@@ -922,7 +953,7 @@ limits             limits at their bounds and changed under traffic, writes
                    overflow clear in the cycle of a drop
 registers          every address, unmapped addresses, a counter write against its
                    increment, back-to-back accesses, ``rrst_n`` and ``irst_n``
-                   overtaking an access at each offset
+                   overtaking an access at each offset, with ``rclk`` at 4.001 ns
 resets             each reset alone in mid-traffic, then the resets alone and
                    together at their minimum length at each cycle offset of a
                    transfer, with an access in the first cycle after each
@@ -1107,6 +1138,33 @@ Five checks of the sign-off command do not apply to this block (frozen,
 rebuilt, levels and faults, and antenna, for which the kit has no rules).
 The recording run wrote its figures to sign-off's run table and compared
 none, and the release run compared them.
+
+The testbench with the access period and the drifting registers run of
+section 10.1 was judged by sign-off's design, bench, coverage and mutant
+checks of every configuration (run bench-64a7f7d), with the results below.
+Every check passed in each.
+
+=================  =======  ========  ========  =====  ========  ========  ========
+Configuration      Release  Period    Runs      Lines  Branches  Mutants   Control
+=================  =======  ========  ========  =====  ========  ========  ========
+``hvx``            1.0      0.941 ns  12 of 12  100%   100%      28 of 30  19 of 20
+``hvx_eco``        1.1      0.941 ns  12 of 12  100%   100%      28 of 30  19 of 20
+``hvx_spare``      1.2      0.941 ns  12 of 12  100%   100%      28 of 30  19 of 20
+``hvx_metal``      1.3      0.941 ns  12 of 12  100%   100%      28 of 30  19 of 20
+``hvx_fast``       2.0      0.8 ns    12 of 12  100%   100%      28 of 30  19 of 20
+``hvx_fast_idle``  2.1      0.8 ns    12 of 12  100%   99.4%     28 of 30  19 of 20
+=================  =======  ========  ========  =====  ========  ========  ========
+
+The survivors are those of the testbench before the change. Mutants 14 and
+15 survive in every configuration, and the inverted root gate enable of
+stager 1 is mutant 96 in releases 1.0 to 1.3 and mutant 97 in releases 2.0
+and 2.1. The testbench of commit 231275b leaves the same three in
+releases 1.0, 1.1, 1.2, 2.0 and 2.1, the last two at 0.799 ns (run
+bench-231275b), and the record of release 1.3 lists the same. The branch missed in release 2.1 is the hold branch of the
+stagers' load select, which can no longer be taken (section 16.3). The
+twelve runs take 4.8 s in sequence on one thread for release 1.0, 8.3 s
+for release 1.3 and 7.7 s for release 2.1, of which 2.9 s is the registers
+run.
 
 
 11 RTL freeze
@@ -2237,33 +2295,42 @@ lacks the test input. The bench's uncontended latency stays at 8 cycles,
 and the idle ratio, measured again with the stagers' word registers
 clocked in every cycle, is 13.0% in run hvx_fast_pass4.
 
-15.10 Testbench at 0.799 ns
----------------------------
+15.10 Testbench at 800 ps
+-------------------------
 
-The locked testbench runs unchanged for the grade, with ``+period_ns=0.799``
-added to each run. The testbench spaces the register accesses of the
-limits and registers runs by the period over which ``rclk`` and ``iclk``
-edges repeat at the same phase. At exactly 800 ps that period is one
-``rclk`` cycle (4.0 ns = 5 x 800 ps), shorter than an access, so those
-runs fail at 0.8 ns. At 0.799 ns the edges repeat only after 799 ``rclk``
-cycles, and ``rclk`` moves 5 ps against ``iclk`` in every cycle, so it
-sweeps every ``iclk`` phase as an asynchronous clock does. The bench then
-clocks the logic 1 ps faster than the grade. Sign-off's design and bench
-checks on the grade's sources (run fast-bench-b7092d2) pass all 18 items
-at 0.799 ns, with 3.780 vectors a cycle and an uncontended latency of
-8 cycles, against 3.773 and 8 for release 1.3.
+The grade's testbench runs at exactly 0.8 ns, the period of its
+constraints, which sign-off adds to every run. Up to commit 231275b it ran
+at 0.799 ns, because it spaced the timed register accesses of the limits
+and registers runs by one phase period of ``rclk`` and ``iclk``. At 0.8 ns
+that period is one ``rclk`` cycle (4.0 ns = 5 x 800 ps), shorter than an
+access, and the testbench of commit 231275b at 0.8 ns fails those two runs
+of sign-off's bench check on the grade's sources and passes the other ten.
+Its first failing lines are listed below.
+
+.. code-block:: text
+
+   fail run/test=limits,seed=5,eclk_offset_ps=7,period_ns=0.8: BENCH FAIL: limits, 7 errors
+   ERROR 22949.050 ns: register access due at rclk cycle 5727 started late, at 5737
+   fail run/test=registers,seed=6,eclk_offset_ps=-29,period_ns=0.8: BENCH FAIL: registers, 14 errors
+   ERROR 9854.930 ns: register access due at rclk cycle 2459 started late, at 2464
+   ERROR 9878.930 ns: counter 2-3 under one increment a cycle reads 78c8228f 5 iclk cycles
+     after a write of 78c82272, expected 78c82276
+
+The accesses now start on the grid of access periods of section 10.1,
+19 ``rclk`` cycles at 0.8 ns, which holds at any ratio of the periods. Both
+failures were the testbench's, and the RTL is unchanged. At 0.8 ns the runs
+other than registers hold ``rclk`` at their own fixed phase against
+``iclk``, and the registers run, with ``rclk`` at 4.001 ns, drifts through
+every phase as every run did at 0.799 ns. Run bench-64a7f7d, sign-off's
+design, bench, coverage and mutant checks of both grade configurations,
+passes at 0.8 ns with 3.780 vectors a cycle and an uncontended latency of
+8 cycles (section 10.4).
 
 Sign-off's power check runs the clock with the most registers at the
-period of the constraints within 1%, and lets the other clocks run slower
-but not faster. The bench clocks ``iclk`` and ``eclk`` alike at 799 ps,
-0.125% faster than the constraints. The check accepted it in every routed
-sign-off run of the grade (runs hvx_fast_pass2 to hvx_fast_pass4).
-
-The dependence of the bench on the ratio of the periods is a weakness. A
-period that divides 4.0 ns into a few cycles breaks the spacing of the
-register runs, and a period chosen only to avoid that (here 1 ps faster)
-means the bench never runs at the grade's exact clock. A bench that spaced
-its accesses by a measured count of ``iclk`` cycles would remove both.
+period of the constraints within 1%. The routed sign-off runs of the grade
+up to signoff-ba7109b measured power with the testbench at 799 ps, 0.125%
+faster than the constraints, and the check accepted it. No routed sign-off
+run has used the testbench at 800 ps yet.
 
 15.11 Results
 -------------
