@@ -1160,11 +1160,11 @@ The survivors are those of the testbench before the change. Mutants 14 and
 stager 1 is mutant 96 in releases 1.0 to 1.3 and mutant 97 in releases 2.0
 and 2.1. The testbench of commit 231275b leaves the same three in
 releases 1.0, 1.1, 1.2, 2.0 and 2.1, the last two at 0.799 ns (run
-bench-231275b), and the record of release 1.3 lists the same. The branch missed in release 2.1 is the hold branch of the
-stagers' load select, which can no longer be taken (section 16.3). The
-twelve runs take 4.8 s in sequence on one thread for release 1.0, 8.3 s
-for release 1.3 and 7.7 s for release 2.1, of which 2.9 s is the registers
-run.
+bench-231275b), and the record of release 1.3 lists the same. The branch
+missed in release 2.1 is the hold branch of the stagers' load select,
+which can no longer be taken (section 16.3). The twelve runs take 4.8 s in
+sequence on one thread for release 1.0, 8.3 s for release 1.3 and 7.7 s
+for release 2.1, of which 2.9 s is the registers run.
 
 
 11 RTL freeze
