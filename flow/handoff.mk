@@ -160,8 +160,20 @@ handoff-check-timing-bad:
 	        --planted $$work/timing.json --check "$$pin $$check" --signoff-figure $$figure || exit 1; \
 	done
 
+# The view writer's timer and sign-off's timer on one AO32 whose A2 and A3
+# share a net, beside the same cell on separate inputs
+VIEW_TIMER_CASE_DIR = $(VIEW_CHECK_DIR)/shared_input_gate
+
+view-timer-case:
+	@mkdir -p $(VIEW_TIMER_CASE_DIR)
+	@cd $(VIEW_TIMER_CASE_DIR) && CASE_LIBRARIES='$(SLOW_LIB_FILES)' \
+	    CASE_NETLIST=$(CURDIR)/tests/cases/shared_input_gate.v \
+	    $(VIEW_CHECK_PYTHON) $(CURDIR)/tests/cases/shared_input_gate.py \
+	    --script $(CURDIR)/tests/cases/shared_input_gate.tcl \
+	    --view-timer '$(PNR_RUN)' --signoff-timer '$(VIEW_CHECK_STA) -no_init -no_splash -exit'
+
 .PHONY: handoff handoff-views handoff-check handoff-check-layout handoff-check-timing handoff-check-bad \
-        handoff-check-timing-bad
+        handoff-check-timing-bad view-timer-case
 
 # The constraints of both modes, written by their own make file. It is read
 # here unless the top make file has read it already.
