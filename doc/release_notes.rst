@@ -69,6 +69,36 @@ figures. ``make final`` builds it, and ``make handoff`` writes its views
 for chip integration (Siquijor-HVX Integration Notes, section 1). Its
 figures are given beside release 1.1's in section 3.2.
 
+2.1 Known limitations
+---------------------
+
+- The 48,000 cells first planned cannot be reached at any legal staging
+  depth. Synthesis gave 23,171 cells at a depth of 20 and 27,968 cells at
+  32, so ``STAGE_DEPTH`` is 32 and the planned size was corrected to about
+  29,400 standard cells and eight macros. Nothing was added or removed to
+  reach a size (Siquijor-HVX Specification, section 1, and record "Stage
+  depth and the synthesis size").
+- The port delays of the hand-off constraints stand on a reference
+  register that differs by corner, so a timing session of one corner must
+  set ``hvx_corner`` to ``SS``, ``TT`` or ``FF`` before it reads them.
+  Without it, the setup slack of ``out1_ready`` at SS reads 3.1 ps short
+  of sign-off's (Siquijor-HVX Integration Notes, section 4.3). This holds
+  for every release.
+- The chip's timer must read the sequential libraries with the
+  conditional arc of the kit's integrated clock gate removed, as sign-off
+  does. Otherwise the gated registers go unclocked in shift mode, and hold
+  in shift mode at FF reads 0.8 ps better than sign-off's.
+- Sign-off records a port's own slack only where that port starts or ends
+  the worst path of an endpoint. The hand-off timing check therefore has
+  no sign-off figure for 107 of the 1,094 port checks of each corner
+  (Siquijor-HVX Integration Notes, section 8). Releases 1.1 and 1.3 leave
+  the same 107, and release 2.0 leaves 555 (section 6.4).
+- The planted view of the hand-off timing check is made from the
+  delivered slow view and timed on sign-off's routed netlist, so it needs
+  the full build and runs only with the views (``make handoff`` and each
+  release's hand-off target). CI runs the planted faults of the layout
+  check alone.
+
 
 3 Release 1.1
 =============
@@ -325,6 +355,13 @@ hold-buffer and power reports, ``runs/hold_buffers.txt`` and
 ``runs/power_report.txt``, come from release 1.3's database of run
 signoff-16b0337 (``make metal-reports``).
 
+The two testbench weaknesses of release 1.2 are closed. The inverted test
+clock at the ``eclk`` root mux (seed 2, mutant 7) fails the capture with
+vectors in flight of the ``egress_reset`` run, and the bridge's ``iclk``
+copy of a held word taken one edge early fails the clock gate check's
+bridge probe (section 5.5, and record "Release 1.3 Metal ECO on Release
+1.2").
+
 5.3 Targets
 -----------
 
@@ -478,6 +515,12 @@ shift  TT      +719.1 ps   +6.5 ps
 shift  FF      +742.9 ps   +6.7 ps
 =====  ======  ==========  ========
 
+The project's checks of that run include the spare coverage check, the
+clock gate check with its planted cases failing, and the proof of the two
+RTL changes against release 1.3 with its planted merge failing. The plan
+of the grade was reviewed before its first synthesis (Siquijor-HVX Design
+Review, findings R33 to R41 and G1 to G5).
+
 The final layout holds 41,020 standard cells, 8.2% of them SLVT and 6.9%
 LVT by count (Siquijor-HVX Specification, section 15.11).
 
@@ -612,6 +655,16 @@ grade, and its margin follows the layout's repair of the ready select
 rather than the stagers' change. Shift setup is lower because the new
 layout's scan paths are longer, with more than 650 ps left. The word
 gates' enables meet with +35.2 ps to +86.7 ps at SS.
+
+The project's checks of that run include the clock gate check, which
+fails on a planted word gate held open in the idle run, the proof that
+every register loads as in release 2.0, which fails on a planted stager
+without reset at the word gates' test input, and the word gates' fan-out
+check (two gates a stager, each over 28 flops through at most two buffer
+levels), which fails on release 2.0's port data gates. The plan, with
+release 2.0's power by unit and clock branch, was reviewed before release
+2.1's first synthesis (Siquijor-HVX Design Review, findings R42 to R48 and
+H1 to H5).
 
 7.3 Targets
 -----------
