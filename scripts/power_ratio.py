@@ -76,6 +76,11 @@ else:
 if set(RUNS) != set(MODES):
     fail("the runs %s lack one of %s" % (",".join(sorted(RUNS)), ",".join(MODES)))
 
+# Each run gets the first clock's period last, as sign-off's bench runs do,
+# so that an earlier period in its own plusargs still wins
+first_period = json.load(open(arguments.design))["clocks"][0]["period_ns"]
+RUNS = {mode: "%s +period_ns=%g" % (plusargs, first_period) for mode, plusargs in RUNS.items()}
+
 simulator = shlex.split(os.environ["GATESIM_RUN"])
 top_flag  = os.environ["GATESIM_TOP_FLAG"]
 file_flag = os.environ["GATESIM_FILES_FLAG"]
