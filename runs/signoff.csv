@@ -39,7 +39,7 @@ hvx_fast,exceptions,18
 hvx_fast,hold_slack_ns,0.005133
 hvx_fast,max_delays_ns,2.4
 hvx_fast,period_ns,0.8
-hvx_fast,power_mw,46.6221
+hvx_fast,power_mw,46.5766
 hvx_fast,setup_slack_ns,0.007013
 hvx_fast,synth_cells,29281
 hvx_fast,timed_endpoints,50264
@@ -54,7 +54,7 @@ hvx_fast_idle,exceptions,18
 hvx_fast_idle,hold_slack_ns,0.007381
 hvx_fast_idle,max_delays_ns,2.4
 hvx_fast_idle,period_ns,0.8
-hvx_fast_idle,power_mw,45.9526
+hvx_fast_idle,power_mw,45.908
 hvx_fast_idle,setup_slack_ns,0.006561
 hvx_fast_idle,synth_cells,29299
 hvx_fast_idle,timed_endpoints,50288
