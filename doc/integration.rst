@@ -63,7 +63,8 @@ outline and abstract are those of release 1.0, which the ECO keeps, and its
 timing views and netlist are its own. Release 1.1 is signed off in run
 signoff-d5e43b0, a clean rebuild of both releases with ``--release`` runs
 after it, and its views were written from that run's database after the
-run. The layout, timing and constraint checks of section 8 pass on them.
+run. The layout, timing and constraint checks of section 8, as the timing
+check stood then, passed on them.
 
 
 2 Pins
@@ -337,8 +338,8 @@ so the timing views' port arcs do not rest on the macro model.
 ``make handoff`` runs two checks on the delivered files. ``make
 handoff-check-bad`` shows the layout check failing on planted faults in a
 small block of the project's own, and ``make handoff-check-timing-bad``
-shows the timing check failing on a delivered view with one arc moved. The
-comparisons are listed below.
+shows the timing check failing on two delivered views, each with one arc
+moved. The comparisons are listed below.
 
 =================  ================================================================
 Check              Compares
@@ -357,81 +358,102 @@ Port timing        Each view is timed in a bare wrapper with sign-off's drivers,
                    loads, uncertainty and derates, with propagated clocks, and
                    with each port delay placed where sign-off's reference register
                    put it. The setup and hold slack of every input and output port
-                   is compared with sign-off's slack of the same port at the view's
-                   corner, within 5 ps.
+                   is compared with the worst path of that port over all of its
+                   endpoints in a reference session at the view's corner, within
+                   5 ps. The reference session is compared with every port path
+                   that sign-off records, within 0.5 ps.
 =================  ================================================================
+
+The reference session is OpenSTA on sign-off's own inputs, one session a
+corner: the routed netlist, sign-off's extraction of that corner, the cell
+and macro libraries that sign-off read and the constraints as sign-off's
+session of that mode and corner held them. Sign-off records, for each
+endpoint, the slack and the start of its worst path only, so its records
+hold a port's path only to the endpoints where that port starts the worst
+path. The session times every port to every endpoint, so that a view's
+arc, which is the port's worst over all its endpoints, has a figure to
+compare, and it must give each path of sign-off's records sign-off's slack
+within 0.5 ps, or the check fails.
 
 The port delays of the constraints stand on a reference pin of each clock,
 the clock pin of a register, so the wrapper needs that pin's late and
-early arrival. Sign-off records only their mean. The check therefore times
-port paths in OpenSTA on sign-off's own inputs, one session a corner: the
-routed netlist, sign-off's extraction of that corner, the cell and macro
-libraries that sign-off read and the constraints as sign-off's session of
-that mode and corner held them. For each clock and each of setup and hold
-it takes a port constrained against the reference pin whose worst path
-sign-off records, an input where one exists and otherwise an output. The
-reference pin's arrival is read from that path's report, at the launch of
-an input path or the capture of an output path. The session must give the
-same path sign-off's slack within 0.5 ps, or the check fails without
-comparing the view. The ports so taken are listed below. They are the same
-in both releases and at every corner.
+early arrival. For each clock and each of setup and hold the session takes
+a port constrained against the reference pin whose worst path sign-off
+records, an input where one exists and otherwise an output, and reads the
+reference pin's arrival from that path's report. The ports so taken in
+releases 1.3, 2.0 and 2.1 are listed below. They are the same at every
+corner.
 
-=======  ===================  ===================
-Clock    Setup (late)         Hold (early)
-=======  ===================  ===================
-iclk     ``in0_dest[0]``      ``in0_dest[0]``
-eclk     ``out0_ready``       ``out0_source[0]``
-rclk     ``reg_req``          ``reg_ack``
-=======  ===================  ===================
+=======  =================================  ==================================
+Clock    Setup (late)                       Hold (early)
+=======  =================================  ==================================
+iclk     ``in0_dest[0]`` (1.3),             ``in0_dest[0]`` (1.3),
+         ``in0_valid`` (2.0, 2.1)           ``in0_credit[0]`` (2.0),
+                                            ``in0_valid`` (2.1)
+eclk     ``out0_ready``                     ``out0_source[0]``
+rclk     ``reg_req``                        ``reg_ack``
+=======  =================================  ==================================
 
-Sign-off records a port's own slack only where that port starts or ends the
-worst path of an endpoint. In run signoff-9106a95 that leaves 107 of the
-1,094 port checks of each corner without a figure to compare: the hold of
-the ``in<p>_valid`` and ``out<p>_ready`` pins and of ``reg_req``, and both
-checks of ``reg_write``, ``reg_addr`` and ``reg_wdata``. The reset, scan
-and test pins carry bounds or constants rather than budgets in functional
-mode and are not compared.
+Every input and output port with a port delay is compared, 1,094 checks at
+each corner. The reset pins (``irst_n``, ``erst_n``, ``rrst_n``), the scan
+pins (``scan_en``, ``scan_in*``, ``scan_out*``) and the test pins
+(``test_mode``, ``tclk``) carry bounds or constants in functional mode and
+no port delay, so they have no port check and are not compared. Any other
+port without a port delay fails the check.
 
-The results on run signoff-9106a95 are given below.
+The results on the views of releases 1.3, 2.0 and 2.1, written from the
+build of run signoff-4027733, are given below. A difference is the view's
+slack less the session's. On the same views the layout check passes, and
+the delivered constraints give sign-off's worst setup and hold at SS and
+FF in both modes within 1 ps (8 figures a release).
 
-=================  ========  =====================================================
-Check              Result    Figures
-=================  ========  =====================================================
-Abstract and       pass      588 signal and 2 supply pins with 609 shapes agree in
-layout                       the LEF, the DEF and the GDS. M1 to M9 are drawn and
-                             blocked. The netlist and the DEF hold the same 80,381
-                             instances.
-Port timing        pass      987 port checks compared at each corner. The views
-                             differ from sign-off by at most 2.9 ps at SS, 2.0 ps
-                             at TT and 2.1 ps at FF. The reference sessions give
-                             sign-off's slack on all 18 paths within 0.001 ps.
-Constraints        pass      OpenSTA with the netlist, sign-off's extraction and
-                             the delivered SDC gives sign-off's worst setup and
-                             hold at SS and FF in both modes, all 8 within 1 ps
-                             (record "Self-contained hand-off constraints").
-=================  ========  =====================================================
+=======  ======  ========  ============  ===================  ==========================
+Release  Corner  Compared  Over 5 ps     View - session       Worst
+=======  ======  ========  ============  ===================  ==========================
+1.3      SS      1,094     11            -16.4 to +3.2 ps     ``reg_write`` hold
+1.3      TT      1,094     8             -11.4 to +2.5 ps     ``reg_write`` hold
+1.3      FF      1,094     7             -8.3 to +2.5 ps      ``reg_write`` hold
+2.0      SS      1,094     132           -14.3 to +1.6 ps     ``reg_wdata[2]`` hold
+2.0      TT      1,094     103           -10.1 to +0.7 ps     ``reg_wdata[2]`` hold
+2.0      FF      1,094     47            -7.3 to +0.5 ps      ``reg_wdata[2]`` hold
+2.1      SS      1,094     213           -15.6 to +1.1 ps     ``reg_write`` hold
+2.1      TT      1,094     179           -11.2 to +0.7 ps     ``reg_write`` hold
+2.1      FF      1,094     163           -7.9 to +0.5 ps      ``reg_write`` hold
+=======  ======  ========  ============  ===================  ==========================
 
-Release 1.1's views give the same port timing figures against run
-signoff-d5e43b0 (987 checks at each corner, at most 2.9 ps at SS, 2.0 ps
-at TT and 2.1 ps at FF), and its reference sessions give sign-off's slack
-within 0.001 ps. Its delivered constraints give sign-off's worst setup and
-hold at SS and FF in both modes exactly, to 0.001 ps. In both releases the
-mean of the late and early reference arrivals equals sign-off's recorded
-mean arrival within 0.01 ps at every corner.
+Every check that differs by more than 5 ps is pessimistic, in setup as in
+hold. These checks pass through an AO32x1 whose A2 and A3 share one net,
+which synthesis left at each input word bit of the stagers and each held
+word bit of the register bridge. The view writer's timer takes such a
+cell's window wider on both sides than sign-off's timer, which ``make
+view-timer-case`` shows on one cell (17.85 ps early and 8.20 ps late at
+SS), and no setting of the view writer changes it (record "Port timing of
+the hand-off views"). The failing checks are those of ``in<p>_vector``,
+``reg_addr``, ``reg_wdata`` and ``reg_write``, and the hold of some
+``in<p>_valid`` and ``out<p>_ready`` pins and of ``reg_req``. Each is
+listed with its difference in the check's ``timing.json``, and the miss
+stands in ``signoff/pending``.
 
-The slow view with the setup arc of ``in0_vector[0]`` moved 20 ps later
-fails on that port alone (release 1.1, run signoff-d5e43b0)::
+A chip timer can use the views as they stand, since none of these arcs is
+optimistic. Where a chip path through one of the listed ports misses by
+less than its listed difference, it is timed flat with the delivered
+netlist and the SPEF of that corner, which give sign-off's slack.
 
-    FAIL  slow in0_vector[0] setup: view 317.6 ps, sign-off 337.3 ps
-    FAIL  slow: 1 port arcs differ from sign-off by more than 5 ps
-    HANDOFF TIMING FAIL
+The slow view with the setup arc of ``in0_valid`` moved 20 ps tighter, a
+port that sign-off records, and the slow view with the hold arc of
+``out3_ready`` moved 20 ps tighter, a port that it does not, each fail on
+the moved check, while every other check fails or passes as on the
+delivered view.
 
-The views of the earlier run signoff-3a778df were written before the final
-stage had read its extraction back, so their arcs held no wire delay, and
-the input driver of the constraints was counted into every input and clock
-arc. They differed from sign-off's port slack by up to 244.4 ps. The views
-are now written on sign-off's extraction from constraints without the
-driving cell, after the sign-off run.
+The views of run signoff-3a778df were written before the final stage had
+read its extraction back, so their arcs held no wire delay, and the input
+driver of the constraints was counted into every input and clock arc. They
+differed from sign-off's port slack by up to 244.4 ps. The views are
+written on sign-off's extraction from constraints without the driving
+cell, after the sign-off run. The check of commit 231275b compared each
+view with sign-off's records alone, 987 checks a corner in release 1.3 and
+539 to 543 in the grade, and took sign-off's hold figure of
+``in<p>_valid`` in release 2.1 from the word gates' enables.
 
 
 9 Counter software

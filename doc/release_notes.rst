@@ -27,6 +27,8 @@ Release  Change                            Built on                             
          ``OVERFLOW[7:4]``                 spare cells
 2.0      1.25 GHz grade of release 1.3     release 1.3's sources at 800 ps      signoff-ae65749
 2.1      idle power of the grade           release 2.0's sources                signoff-ba7109b
+2.1.1    testbench at 800 ps, every port   releases 1.0 to 2.1 as they stand    signoff-4027733
+         of the views checked
 =======  ================================  ===================================  ===============
 
 Run signoff-16b0337 is the sign-off of record of releases 1.0 to 1.3. It
@@ -92,9 +94,12 @@ figures are given beside release 1.1's in section 3.2.
   the worst path of an endpoint. The hand-off timing check therefore has
   no sign-off figure for 107 of the 1,094 port checks of each corner
   (Siquijor-HVX Integration Notes, section 8). Releases 1.1 and 1.3 leave
-  the same 107, and release 2.0 leaves 555 (section 6.4).
-- The planted view of the hand-off timing check is made from the
-  delivered slow view and timed on sign-off's routed netlist, so it needs
+  the same 107, and release 2.0 leaves 555 (section 6.4). From release
+  2.1.1 on, the check compares every port with a timing session that
+  gives sign-off's figures, and finds the views pessimistic on some ports
+  (section 8.4).
+- The planted views of the hand-off timing check are made from the
+  delivered slow view and timed on sign-off's routed netlist, so they need
   the full build and runs only with the views (``make handoff`` and each
   release's hand-off target). CI runs the planted faults of the layout
   check alone.
@@ -585,7 +590,8 @@ power plus 1.5 mW each.
   spaces register accesses by the period over which ``rclk`` and ``iclk``
   edges repeat, which at exactly 800 ps is one ``rclk`` cycle. The bench's
   dependence on the ratio of the periods is a weakness (Siquijor-HVX
-  Specification, section 15.10).
+  Specification, section 15.10). Release 2.1.1 runs it at 800 ps
+  (section 8).
 - The idle ratio of 13.0% leaves one point below the limit. The stagers'
   input word registers are clocked in every cycle, which their new load
   select needs, and the LVT and SLVT cells add leakage.
@@ -594,7 +600,8 @@ power plus 1.5 mW each.
 - In the hand-off timing check, sign-off's records hold no path of the
   ingress vector inputs, whose word registers' worst path starts at the
   valid input, so 555 port checks a corner are not compared with the
-  views, against 107 in release 1.3.
+  views, against 107 in release 1.3. Release 2.1.1 compares every port
+  (section 8).
 - The functional bound of the scan ports is two periods (1,600 ps), where
   the releases use one, because shift hold needs long chains at the chain
   heads.
@@ -745,7 +752,157 @@ reached 100% of lines and 99.4% of branches. Sign-off's ``power_mw`` is
   they are pessimistic there, with at least 394 ps of hold slack left.
   Setup and every other compared arc agree within 2.9 ps. The cause in
   the view writer was not traced, and the check's planted view fails for
-  the same four arcs as well as its own. The miss stands in
-  ``signoff/pending`` as a row of the project's own.
-- The bench runs at 799 ps, as for release 2.0 (section 6.4).
+  the same four arcs as well as its own. Release 2.1.1 found the cause in
+  the comparison, not in the views (section 8.3).
+- The bench runs at 799 ps, as for release 2.0 (section 6.4), and at
+  800 ps from release 2.1.1 on.
+- Figures that rest on the macro's typical-only model are estimates.
+
+
+8 Release 2.1.1
+===============
+
+Release 2.1.1 changes no layout. Its testbench runs the grade at exactly
+800 ps, its hand-off timing check compares every port of the views, and
+releases 1.0 to 2.1 are signed off again from one clean rebuild with their
+final DEFs unchanged.
+
+8.1 Change and build
+--------------------
+
+The testbench starts its timed register accesses on a grid of access
+periods, the fewest whole periods over which the ``rclk`` and ``iclk``
+edges repeat that hold one access of 19 ``rclk`` cycles, so that no two
+accesses overlap at any ratio of the periods. At exactly 800 ps that
+period is one ``rclk`` cycle, and the limits and registers runs of the
+testbench of release 2.1 started accesses late and failed there
+(Siquijor-HVX Design Review, finding G1). Each seed still starts ``rclk``
+at its own phase, and the registers run now clocks ``rclk`` at 4.001 ns,
+so that its edges drift through every phase against ``iclk``
+(Siquijor-HVX Specification, section 10.1). The grade's configurations
+``signoff/hvx_fast.toml`` and ``signoff/hvx_fast_idle.toml`` run the bench
+at sign-off's 0.8 ns, and releases 1.0 to 1.3 keep 0.941 ns. The power
+ratio check gives each bench run the first clock's period last, as
+sign-off does. The testbench patches of releases 1.1 and 1.3 are rebased
+and change only one comment.
+
+The hand-off timing check compares each view with a timing session on
+sign-off's netlist, extraction and constraints, which gives every port
+path that sign-off records sign-off's slack within 0.5 ps. Every input and
+output port with a port delay is compared at every corner in setup and
+hold, 1,094 checks a view, against the port's worst path over all its
+endpoints (Siquijor-HVX Integration Notes, section 8). Two planted views
+must each fail on their moved arc alone, one at a port that sign-off
+records and one at a port that it does not. ``make view-timer-case``
+shows on one cell why the views differ where they still do.
+
+8.2 Results
+-----------
+
+Run signoff-4027733 is ``make signoff`` with ``--record`` from a clean
+checkout of commit 4027733 with an empty build folder. It gave SIGNOFF
+PASS on all six configurations, with the check counts listed below, and
+every project script passed on all six databases. The final DEFs of
+releases 1.0 to 2.1, release 2.0's and 2.1's layouts with the spares
+included, are byte for byte those of run signoff-ba7109b, so every figure
+of that run's layouts stands. Only the figures that come from the
+testbench differ, and only for the grade, whose bench now runs at 800 ps.
+
+==============  ===============================  ======  ============  ===========  ==============
+Release         Configuration                    Checks  Bench period  Coverage     Mutants caught
+==============  ===============================  ======  ============  ===========  ==============
+1.0             ``signoff/hvx.toml``             28      0.941 ns      100%, 100%   28/30, 19/20
+1.1             ``signoff/hvx_eco.toml``         29      0.941 ns      100%, 100%   28/30, 19/20
+1.2             ``signoff/hvx_spare.toml``       29      0.941 ns      100%, 100%   28/30, 19/20
+1.3             ``signoff/hvx_metal.toml``       29      0.941 ns      100%, 100%   28/30, 19/20
+2.0             ``signoff/hvx_fast.toml``        28      0.8 ns        100%, 100%   28/30, 19/20
+2.1             ``signoff/hvx_fast_idle.toml``   28      0.8 ns        100%, 99.4%  28/30, 19/20
+==============  ===============================  ======  ============  ===========  ==============
+
+Coverage gives lines, then branches, and the mutants are those of the
+whole draw, then those in control logic. The survivors are those of the
+earlier runs (mutants 14, 15 and 96 in releases 1.0 to 1.3, and 14, 15
+and 97 in the grade), and no new one appeared. Every run of every
+configuration passed, the registers run with ``rclk`` at 4.001 ns. The
+grade's figures that come from its bench are listed below against run
+signoff-ba7109b.
+
+=======  ============================  ==============================  ==============================
+Release  Figure                        Bench at 799 ps                 Bench at 800 ps
+=======  ============================  ==============================  ==============================
+2.0      idle over full-load power     13.0% (3.026 of 23.239 mW)      13.0% (3.023 of 23.209 mW)
+2.1      idle over full-load power     10.4% (2.348 of 22.553 mW)      10.4% (2.346 of 22.525 mW)
+2.0      sign-off power                46.62 mW                        46.58 mW
+2.1      sign-off power                45.95 mW                        45.91 mW
+2.0      throughput, latency           3.780 vectors a cycle, 8        3.780 vectors a cycle, 8
+2.1      throughput, latency           3.780 vectors a cycle, 8        3.780 vectors a cycle, 8
+=======  ============================  ==============================  ==============================
+
+The idle ratios are within their limits (14% and 11.0%), and release
+2.1's full load stays under its bound of 23.239 mW. Releases 1.0 to 1.3
+keep every figure, release 1.3's idle ratio included (9.8%, 1.849 of
+18.807 mW). The first attempt, from commit 675cd77, stopped after
+releases 1.0, 1.1 and 2.0 had passed sign-off, since the power ratio
+check ran release 2.0's workload at the bench's own default of 0.941 ns
+once the grade's design file no longer named the period. The check now
+gives each run the first clock's period, as sign-off does. Release 2.0's
+and 2.1's hold-buffer, power and power-by-unit reports were written again
+from run signoff-4027733 (``make fast-reports``, ``make idle-reports``),
+and release 1.3's stand, as its figures are unchanged.
+
+8.3 Hand-off views
+------------------
+
+The old check's four ``in<p>_valid`` hold misses of release 2.1 were the
+comparison's. Sign-off's figure for ``in0_valid`` came from the word gate's
+enable, its only hold endpoint whose worst path starts at that input,
+while the view's arc is the input's worst path over all its endpoints,
+into ``input_valid``. At SS the session gives that path 411.5 ps and the
+view 412.4 ps, against sign-off's 476.8 ps at the enable (record "Port
+timing of the hand-off views").
+
+The views of releases 1.3, 2.0 and 2.1 were written by ``make
+metal-handoff``, ``make fast-handoff`` and ``make idle-handoff`` from the
+build of run signoff-4027733 at its commit. Their Liberty, LEF, netlist
+and constraints are those written from run signoff-ba7109b's build, byte
+for byte, their SPEF differs only in its date line and their GDS only in
+its time stamps, so the release runs of record of releases 1.3 and 2.0
+stand. The run with ``--release`` on
+``signoff/hvx_fast_idle.toml`` gave SIGNOFF PASS (29 checks). The results
+of the hand-off checks are listed below.
+
+=======  ===============  ==============  =============================================
+Release  Layout check     Constraints     Port timing, checks over 5 ps at SS, TT, FF
+=======  ===============  ==============  =============================================
+1.3      pass             pass, 8 within  fail, 11, 8 and 7 of 1,094 (worst -16.4 ps,
+                          1 ps            ``reg_write`` hold at SS)
+2.0      pass             pass, 8 within  fail, 132, 103 and 47 of 1,094 (worst -14.3
+                          1 ps            ps, ``reg_wdata[2]`` hold at SS)
+2.1      pass             pass, 8 within  fail, 213, 179 and 163 of 1,094 (worst -15.6
+                          1 ps            ps, ``reg_write`` hold at SS)
+=======  ===============  ==============  =============================================
+
+In every reference session the paths of sign-off's records came within
+0.001 ps of sign-off. Every view arc that differs from the session by more
+than 5 ps is pessimistic, and no arc is more than 3.2 ps optimistic. These
+arcs pass through an AO32x1 whose A2 and A3 share one net, which the view
+writer's timer times more widely than sign-off's timer (``make
+view-timer-case``, Siquijor-HVX Integration Notes, section 8). Both planted
+views fail on their moved check alone in all three releases.
+
+8.4 Known limitations
+---------------------
+
+- The hand-off views of releases 1.3, 2.0 and 2.1 are pessimistic by up
+  to 16.4 ps on the ports whose worst path passes an AO32x1 with two
+  inputs on one net, because the view writer's timer takes such a cell's
+  window wider than sign-off's timer, so the hand-off timing check fails
+  on them. The miss stands in ``signoff/pending``, and the Siquijor-HVX
+  Integration Notes, section 8, say how a chip timer treats those arcs.
+  The hold differences of ``in<p>_valid``, ``out<p>_ready`` and
+  ``reg_req`` enter those cells at another input, where the small case
+  shows no difference, so their mechanism is not established.
+- At 800 ps every run but the registers run keeps ``rclk`` at one phase
+  against ``iclk`` for the whole run, so only the registers run passes
+  through every phase.
 - Figures that rest on the macro's typical-only model are estimates.

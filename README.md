@@ -12,24 +12,22 @@ destination's egress merge reads both banks on `eclk` and issues the vectors
 in per-source order on a valid/ready link. A request/acknowledge register
 port on `rclk` holds the credit limits, gate enables and counters. The block
 is one flat level, `hvx`, built on ASAP7 in the modes `func` and `shift`, at
-1.0625 GHz (941 ps) in releases 1.0 to 1.3 and at 1.25 GHz (800 ps) in
-release 2.0, a speed grade of release 1.3 on the same outline and pins, and
-in release 2.1, the grade with its idle power taken back.
+1.0625 GHz (941 ps) in releases 1.0 to 1.3, and at 1.25 GHz (800 ps) on the
+same outline and pins in release 2.0 and in release 2.1, which takes back
+its idle power. Release 2.1.1 changes no layout.
 
 ![Layout of hvx, release 2.1](doc/img/hvx_fast_idle_cells_small.png)
 
-Release 2.1, final layout of run signoff-ba7109b with its spare cells,
-cells coloured by unit as for release 1.3 (Siquijor-HVX Release Notes,
-section 5.4), macros drawn as outlines.
+Release 2.1 in run signoff-4027733, cells coloured by unit (Siquijor-HVX
+Release Notes, section 5.4), macros drawn as outlines.
 
 ## Targets and results
 
-The targets of the statement of work are listed below against the figures
-of release 1.3 (run signoff-16b0337 at commit 16b0337), release 2.0 (run
-signoff-ae65749 at commit ae65749) and release 2.1 (run signoff-ba7109b at
-commit ba7109b). The Siquijor-HVX Release Notes, sections 5.3, 6.3 and
-7.3, name the check behind each figure and give its detail. Releases 2.0
-and 2.1 run `iclk` and `eclk` at 800 ps under their locked limits.
+The targets of the statement of work are listed below against run
+signoff-4027733 at commit 4027733, whose layouts are byte for byte those
+of the earlier runs of record. Only the grade's power figures moved, as
+its testbench now runs at 800 ps. The Siquijor-HVX Release Notes, sections
+5.3, 6.3, 7.3 and 8.2, name the check behind each figure.
 
 | Target | Limit | Release 1.3 | Release 2.0 | Release 2.1 |
 |---|---|---|---|---|
@@ -41,48 +39,47 @@ and 2.1 run `iclk` and `eclk` at 800 ps under their locked limits.
 | Insertion delay, `iclk`, `eclk` | 350 ps at TT, not below 328 ps (2.0 and 2.1: 342 ps) | 348.9, 348.7 ps | 346.1, 347.5 ps | 348.8, 346.7 ps |
 | Port registers | 25 ps from their interface's mean | 20.3 ps | 21.0 ps | 18.0 ps |
 | Hold buffers and delay cells | under 8% of standard-cell area | 5.11% | 5.35% | 4.50% |
-| Idle over full-load power, TT | at most 14% (2.1: 11.0%, full load not above 23.239 mW) | 9.8% (1.849 of 18.807 mW) | 13.0% (3.026 of 23.239 mW) | 10.4% (2.348 of 22.553 mW) |
+| Idle over full-load power, TT | at most 14% (2.1: 11.0%, full load not above 23.239 mW) | 9.8% (1.849 of 18.807 mW) | 13.0% (3.023 of 23.209 mW) | 10.4% (2.346 of 22.525 mW) |
 | SLVT cells | at most 32% | 0% | 8.2% | 8.5% |
 | Static IR drop (estimate) | 3% per rail | VSS 1.45%, VDD 1.10% | VSS 1.66%, VDD 1.49% | VSS 1.65%, VDD 1.16% |
 | Scan chains | 16 | 16, shift simulation passes | the same | the same |
 | Uncontended latency | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles |
-| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | 3.780 (bench at 799 ps) | 3.780 (bench at 799 ps) |
+| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | 3.780 | 3.780 |
 | Outline | die 113.184 x 146.610 um, 54% utilization | 53.7% at the floorplan | same die, core and pins, 54.1% | same die, core and pins, 54.5% |
 
 ## Status
 
-Releases 1.0 to 2.1 are signed off. Run signoff-ba7109b, `make signoff`
-with `--record` from a clean checkout of commit ba7109b with an empty build
-folder, gave SIGNOFF PASS on all six configurations, and every project
-script passed on all six databases. The run with `--release` on
-`signoff/hvx_fast_idle.toml` then gave SIGNOFF PASS, and release 2.1's
-views, spare cell report and reports were written from that build. The
-views' layout and constraints checks pass, and the abstract has release
-2.0's and release 1.3's size and pins, but the timing check of the views
-fails on four hold arcs, the one row of the project's own in
-`signoff/pending`. The final DEFs of releases 1.0 to 2.0 in that run are
-byte for byte those of run signoff-ae65749, whose figures stand.
+Releases 1.0 to 2.1 are signed off again in release 2.1.1. Run
+signoff-4027733, `make signoff` with `--record` from a clean checkout of
+commit 4027733 with an empty build folder, gave SIGNOFF PASS on all six
+configurations, with the grade's testbench at exactly 800 ps, and every
+project script passed on all six databases. The final DEFs of releases 1.0
+to 2.1 are byte for byte those of run signoff-ba7109b. The run with
+`--release` on `signoff/hvx_fast_idle.toml` then gave SIGNOFF PASS. The
+views of releases 1.3, 2.0 and 2.1 were written from that build. Their
+layout and constraints checks pass, and the timing check, which now
+compares every port, fails on arcs where the views are pessimistic, the
+one row of the project's own in `signoff/pending`.
 
 ## Open and weak items
 
-- Release 2.1's hand-off views give the four `in<p>_valid` inputs 20 to 64 ps less hold slack than sign-off, so the views' timing check fails there (Siquijor-HVX Release Notes, section 7.4).
+- The hand-off views are up to 16.4 ps pessimistic, in setup and hold, on the ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on 7 to 213 checks a corner (Siquijor-HVX Release Notes, section 8.4).
+- At 800 ps only the testbench's registers run moves `rclk` through every phase against `iclk` (Siquijor-HVX Release Notes, section 8.4).
 - Release 2.1's setup holds +6.6 ps at SS, one word gate's enable meets with +35.2 ps against +38.8 ps planned, and one stager branch can no longer be taken (Siquijor-HVX Release Notes, section 7.4).
-- Release 2.0's bench runs at 799 ps, its idle ratio is 13.0%, its setup holds +7.0 ps at SS, its scan ports are bounded by two periods and its hand-off check compares no ingress vector path (Siquijor-HVX Release Notes, section 6.4).
+- Release 2.0's idle ratio is 13.0%, its setup holds +7.0 ps at SS and its scan ports are bounded by two periods (Siquijor-HVX Release Notes, section 6.4).
 - Release 1.3's used spares stretch the gate and flop reach, its `no_credit` flags are outside the scan chains, and its first three ECO trials were not kept (Siquijor-HVX Release Notes, section 5.5).
 - Release 1.2's rerouted-net bound was raised after a failed run, and ten spare flops have no gate or a narrow one (Siquijor-HVX Release Notes, section 4.3).
 - Mutant survivors act on clock gating alone, and mutant 15 of release 1.3 passes every bench run (Siquijor-HVX Release Notes, sections 3.3 and 5.5).
 - A read taken twice across a test-mode capture is checked loosely by the testbench (Siquijor-HVX Release Notes, section 3.3).
-- The hand-off constraints need `hvx_corner` per corner and a timer without the clock gate's conditional arc, 107 port checks a corner have no sign-off figure, and CI runs only the layout check's planted faults (Siquijor-HVX Release Notes, section 2.1).
+- The hand-off constraints need `hvx_corner` per corner and a timer without the clock gate's conditional arc, and CI runs only the layout check's planted faults (Siquijor-HVX Release Notes, section 2.1).
 - The planned size was corrected from about 48,000 to about 29,400 cells (Siquijor-HVX Release Notes, section 2.1).
 - Figures resting on the macro's typical-only model are estimates (Siquijor-HVX Release Notes, section 1).
 
 ## Building and testing
 
-Each release has its own build and sign-off configuration, listed below,
-and the Siquijor-HVX Release Notes list its other targets. `make signoff`
-rebuilds and signs off releases 1.0 to 1.3 in order, each on the layout of
-the one before, and release 2.0 beside them from release 1.3's sources,
-then release 2.1 from release 2.0's.
+Each release has its own build and sign-off configuration, listed below.
+`make signoff` rebuilds and signs off all six, releases 1.0 to 1.3 in
+order and the grade's two beside them.
 
 | Release | Build | Sign-off configuration |
 |---|---|---|
@@ -127,5 +124,5 @@ versions. `build/` may be a link to a cache folder.
 | [doc/release_notes.rst](doc/release_notes.rst) | each release's change, build, figures, limits and closed items |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
-| [runs/fast_idle_hold_buffers.txt](runs/fast_idle_hold_buffers.txt), [runs/fast_idle_power_report.txt](runs/fast_idle_power_report.txt) | release 2.1's hold-buffer report by cause and idle over full-load power report, from run signoff-ba7109b, with those of releases 1.3 and 2.0 beside them |
-| [signoff/pending](signoff/pending) | every sign-off miss still open, with its figure |
+| [runs/fast_idle_hold_buffers.txt](runs/fast_idle_hold_buffers.txt), [runs/fast_idle_power_report.txt](runs/fast_idle_power_report.txt) | release 2.1's hold-buffer report by cause and idle over full-load power report, from run signoff-4027733, with those of releases 1.3 and 2.0 beside them |
+| [signoff/pending](signoff/pending) | every miss still open, with its figure |
