@@ -93,12 +93,11 @@ order and the grade's two beside them.
 The test command, run by CI through `.ci/run`, is `make ci`. It runs the
 sign-off command's function checks with coverage and mutants, the flow
 through legal placement with the proof of the placed netlist, the early
-sign-off and the floorplan and scan check, the clock gate check, the
-planted faults of the project's checks and release 1.3's bench. Releases
-2.0 and 2.1 get the lock, design and bench checks, the proof of their RTL
-changes, the clock gate check and the flow with its checks. It took 14
-minutes in a fresh clone of commit 94006c2 with an empty home folder. The
-main targets are listed below.
+sign-off, the floorplan and scan check, the clock gate check and the
+planted faults of the project's checks, and the same checks in short for
+releases 1.3, 2.0 and 2.1. It passed in 16 minutes in a fresh clone of
+commit 8bf69bd with an empty home folder. The main targets are listed
+below.
 
 | Target | Result |
 |---|---|
