@@ -409,8 +409,8 @@ The findings are listed below.
      - The bench runs the grade at 800 ps, the period of the constraints,
        from commit 64a7f7d on (section 15.10).
      - Sign-off's power check on the grade's routed runs, passed at 799 ps
-       in runs hvx_fast_pass2 to hvx_fast_pass4. No routed run has used the
-       bench at 800 ps yet.
+       in runs hvx_fast_pass2 to hvx_fast_pass4, and at 800 ps on both
+       grade configurations in run signoff-4027733.
    * - R40
      - Section 15.4 capped synthesis at 20% of a final count not known at
        synthesis, and kept a reserve for tree and hold cells that are never

@@ -2329,8 +2329,9 @@ passes at 0.8 ns with 3.780 vectors a cycle and an uncontended latency of
 Sign-off's power check runs the clock with the most registers at the
 period of the constraints within 1%. The routed sign-off runs of the grade
 up to signoff-ba7109b measured power with the testbench at 799 ps, 0.125%
-faster than the constraints, and the check accepted it. No routed sign-off
-run has used the testbench at 800 ps yet.
+faster than the constraints, and the check accepted it. Run
+signoff-4027733 is the first routed sign-off with the testbench at 800 ps,
+and its power check passed on both grade configurations.
 
 15.11 Results
 -------------
