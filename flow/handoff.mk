@@ -76,9 +76,9 @@ VIEW_TIMING_MODE      = func
 VIEW_SESSION_TOLERANCE = 0.5
 VIEW_NETLIST          ?= $(FINAL_NETLIST)
 
-# The resets, scan and test pins (tclk among them) carry bounds or constants in functional
-# mode and no port delay, so they have no port check to compare. Any other
-# port without a port delay fails the check.
+# The resets, scan and test pins (tclk among them) carry bounds or constants
+# in functional mode and no port delay, so they have no port check to
+# compare. Any other port without a port delay fails the check.
 VIEW_TIMING_EXEMPT    = irst_n erst_n rrst_n scan_en scan_in* scan_out* test_mode tclk
 
 VIEW_TIMING_CHECK = $(VIEW_CHECK_PYTHON) scripts/handoff_check_timing.py --sta $(VIEW_CHECK_STA) \

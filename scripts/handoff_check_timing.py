@@ -37,8 +37,7 @@ def read_facts(path):
     facts = {
         "clocks": {}, "uncertainty": defaultdict(dict), "ports": {},
         "delays": defaultdict(dict), "drivers": {}, "loads": {},
-        "references": {}, "slack": defaultdict(dict), "records": defaultdict(dict),
-        "port_records": defaultdict(lambda: defaultdict(list)),
+        "references": {}, "port_records": defaultdict(lambda: defaultdict(list)),
         "ended": False, "derates": [],
     }
     slack_lines = []
@@ -86,11 +85,21 @@ def read_facts(path):
         if check.startswith("output"):
             key = "output_" + key
         facts["port_records"][port][key].append((other, float(value)))
-        previous = facts["slack"][port].get(key)
-        if previous is None or float(value) < previous:
-            facts["slack"][port][key] = float(value)
-            facts["records"][port][side] = (float(value), other)
     return facts
+
+
+def signoff_worst(facts, port, kind):
+    """Sign-off's figure of a port check, as (slack in ns, far end), or None."""
+    records = facts["port_records"].get(port, {}).get(kind)
+    if not records:
+        return None
+    other, value = min(records, key=lambda record: record[1])
+    return value, other
+
+
+def check_kind(direction, side):
+    kind = {"max": "setup", "min": "hold"}[side]
+    return kind if direction == "input" else "output_" + kind
 
 
 def read_constraint(facts, words):
@@ -137,13 +146,13 @@ def reference_paths(facts):
                 entry = sides.get(side)
                 if not entry or entry[1] != clock or entry[3] != pin:
                     continue
-                if side in facts["records"].get(port, {}):
+                if signoff_worst(facts, port, check_kind(entry[0], side)):
                     candidates.append((entry[0] != "input", port, entry[0]))
             if not candidates:
                 raise CheckError(f"no port constrained against {pin} has a {side} slack "
                                  f"record of its own in sign-off's timing of {clock}")
             _, port, direction = min(candidates)
-            slack, other = facts["records"][port][side]
+            slack, other = signoff_worst(facts, port, check_kind(direction, side))
             paths[(clock, side)] = {"port": port, "direction": direction, "other": other,
                                     "pin": pin, "signoff_ns": slack}
     return paths
@@ -239,9 +248,7 @@ def read_port_paths(path, ports):
         if ended or len(fields) != 4 or fields[0] not in directions or fields[1] not in ("max", "min"):
             raise CheckError(f"{path}:{number}: unparsed line")
         port, side, endpoint, value = fields
-        kind = {"max": "setup", "min": "hold"}[side]
-        if directions[port] == "output":
-            kind = "output_" + kind
+        kind = check_kind(directions[port], side)
         slack = float(value) * 1e9
         if abs(slack) > 1e9:
             continue
@@ -280,12 +287,14 @@ def read_session(log_path, status, paths):
 def compared_ports(facts, exempt):
     """Every port with a functional port delay, and the exempt ones, which
     must have none. Any other port but a clock fails the check."""
-    ports, failures = [], []
+    ports, exempt_ports, failures = [], [], []
     matched = {pattern: 0 for pattern in exempt}
     for port in sorted(facts["ports"]):
         patterns = [p for p in exempt if fnmatch.fnmatchcase(port, p)]
         for pattern in patterns:
             matched[pattern] += 1
+        if patterns:
+            exempt_ports.append(port)
         delays = facts["delays"].get(port)
         if delays and patterns:
             failures.append(f"port {port} is exempt ({patterns[0]}) but has a port delay")
@@ -296,7 +305,6 @@ def compared_ports(facts, exempt):
     for pattern, count in matched.items():
         if not count:
             failures.append(f"the exempt pattern {pattern} matches no port")
-    exempt_ports = sorted(p for p in facts["ports"] if any(fnmatch.fnmatchcase(p, q) for q in exempt))
     return ports, exempt_ports, failures
 
 
@@ -531,9 +539,9 @@ def compare_view(name, liberty, args, cell_libraries, facts, arrivals, ports, po
                 unused.append(f"{port} {kind}")
             else:
                 endpoint = min(endpoints, key=endpoints.get)
-                signoff = facts["slack"].get(port, {}).get(kind)
+                signoff = signoff_worst(facts, port, kind)
                 rows.append((port, kind, endpoints[endpoint] * PS_PER_NS, view, endpoint,
-                             None if signoff is None else signoff * PS_PER_NS))
+                             None if signoff is None else signoff[0] * PS_PER_NS))
     return {"rows": rows, "no_arc": no_arc, "no_path": no_path, "unused": unused}
 
 

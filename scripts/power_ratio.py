@@ -65,11 +65,12 @@ if arguments.report and not arguments.run_name:
 os.makedirs(arguments.work, exist_ok=True)
 
 # The bench's own workload and idle runs, with their seeds and clock offsets
+design = json.load(open(arguments.design))
 if arguments.runs:
     RUNS = json.load(open(arguments.runs))
 else:
     RUNS = {}
-    for plusargs in json.load(open(arguments.design))["bench"]["plusargs"]:
+    for plusargs in design["bench"]["plusargs"]:
         for mode, test in TESTS.items():
             if "+test=%s" % test in shlex.split(plusargs):
                 RUNS.setdefault(mode, plusargs)
@@ -78,7 +79,7 @@ if set(RUNS) != set(MODES):
 
 # Each run gets the first clock's period last, as sign-off's bench runs do,
 # so that an earlier period in its own plusargs still wins
-first_period = json.load(open(arguments.design))["clocks"][0]["period_ns"]
+first_period = design["clocks"][0]["period_ns"]
 RUNS = {mode: "%s +period_ns=%g" % (plusargs, first_period) for mode, plusargs in RUNS.items()}
 
 simulator = shlex.split(os.environ["GATESIM_RUN"])
