@@ -93,12 +93,12 @@ its endpoints, and the session with every port path that sign-off records.
 ======================
 
 With every input and output port compared at every corner (1,094 checks a
-view), the views of releases 1.3, 2.0 and 2.1 fail on 7 to 213 checks a
-corner. Every failing check is pessimistic, in setup and hold alike, and
+view), the views of releases 1.3, 2.0 and 2.1, written from the build of
+run signoff-ba7109b, fail on 7 to 213 checks a corner. Every failing check is pessimistic, in setup and hold alike, and
 the view of ``in0_vector[13]`` at SS reads 9.6 ps under the session on
 both sides (setup 141.1 ps against 150.7 ps, hold 396.4 ps against 406.0
 ps). The path was timed in the view writer's own session, on the same
-layout, extraction and constraints, with the port's delay at zero and the
+layout of run signoff-ba7109b, its extraction and its constraints, with the port's delay at zero and the
 view's slews:
 
 ::
@@ -125,7 +125,7 @@ of release 2.0 mostly have one (354 of 358), so the count shows the class but no
 difference.
 
 ``make view-timer-case`` times one AO32x1 with A2 and A3 on one input
-beside the same cell on separate inputs. The view writer's timer and
+beside the same cell on separate inputs (run at commit 30f8f4e). The view writer's timer and
 OpenSTA agree on the separate cell and differ on the shared one by -17.85
 ps (fall, early) and +8.20 ps (rise, late) at SS. The paths of
 ``in<p>_valid``, ``out<p>_ready`` and ``reg_req`` that fail in hold enter
@@ -137,7 +137,8 @@ there, so their mechanism is not established.
 ========
 
 Three other ways of writing the views were tried on release 2.1's layout
-and compared with the session by the new check at SS. None was kept.
+of run signoff-ba7109b and compared with the session by the new check at
+SS. None was kept.
 
 ==============================================  =================  ================
 View                                            Checks over 5 ps   View - session

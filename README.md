@@ -18,7 +18,8 @@ its idle power. Release 2.1.1 changes no layout.
 
 ![Layout of hvx, release 2.1](doc/img/hvx_fast_idle_cells_small.png)
 
-Release 2.1 in run signoff-4027733, cells coloured by unit (Siquijor-HVX
+Release 2.1, drawn from run signoff-ba7109b's layout, which run
+signoff-4027733 rebuilt byte for byte, cells coloured by unit (Siquijor-HVX
 Release Notes, section 5.4), macros drawn as outlines.
 
 ## Targets and results
@@ -63,12 +64,12 @@ one row of the project's own in `signoff/pending`.
 
 ## Open and weak items
 
-- The hand-off views are up to 16.4 ps pessimistic, in setup and hold, on the ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on 7 to 213 checks a corner (Siquijor-HVX Release Notes, section 8.4).
+- The hand-off views are up to 16.4 ps pessimistic, in setup and hold, on the ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on 7 to 213 checks a corner (run signoff-4027733, Siquijor-HVX Release Notes, section 8.4).
 - At 800 ps only the testbench's registers run moves `rclk` through every phase against `iclk` (Siquijor-HVX Release Notes, section 8.4).
-- Release 2.1's setup holds +6.6 ps at SS, one word gate's enable meets with +35.2 ps against +38.8 ps planned, and one stager branch can no longer be taken (Siquijor-HVX Release Notes, section 7.4).
-- Release 2.0's idle ratio is 13.0%, its setup holds +7.0 ps at SS and its scan ports are bounded by two periods (Siquijor-HVX Release Notes, section 6.4).
+- Release 2.1's setup holds +6.6 ps at SS (run signoff-4027733), one word gate's enable meets with +35.2 ps (run signoff-ba7109b) against +38.8 ps planned, and one stager branch can no longer be taken (Siquijor-HVX Release Notes, section 7.4).
+- Release 2.0's idle ratio is 13.0% and its setup holds +7.0 ps at SS (run signoff-4027733), and its scan ports are bounded by two periods (Siquijor-HVX Release Notes, section 6.4).
 - Release 1.3's used spares stretch the gate and flop reach, its `no_credit` flags are outside the scan chains, and its first three ECO trials were not kept (Siquijor-HVX Release Notes, section 5.5).
-- Release 1.2's rerouted-net bound was raised after a failed run, and ten spare flops have no gate or a narrow one (Siquijor-HVX Release Notes, section 4.3).
+- Release 1.2's rerouted-net bound was raised after a failed run, and ten spare flops have no gate or a narrow one (release 1.2's layout of run signoff-2fa237e, Siquijor-HVX Release Notes, section 4.3).
 - Mutant survivors act on clock gating alone, and mutant 15 of release 1.3 passes every bench run (Siquijor-HVX Release Notes, sections 3.3 and 5.5).
 - A read taken twice across a test-mode capture is checked loosely by the testbench (Siquijor-HVX Release Notes, section 3.3).
 - The hand-off constraints need `hvx_corner` per corner and a timer without the clock gate's conditional arc, and CI runs only the layout check's planted faults (Siquijor-HVX Release Notes, section 2.1).
@@ -123,5 +124,5 @@ versions. `build/` may be a link to a cache folder.
 | [doc/release_notes.rst](doc/release_notes.rst) | each release's change, build, figures, limits and closed items |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
-| [runs/fast_idle_hold_buffers.txt](runs/fast_idle_hold_buffers.txt), [runs/fast_idle_power_report.txt](runs/fast_idle_power_report.txt) | release 2.1's hold-buffer report by cause and idle over full-load power report, from run signoff-4027733, with those of releases 1.3 and 2.0 beside them |
+| [runs/fast_idle_hold_buffers.txt](runs/fast_idle_hold_buffers.txt), [runs/fast_idle_power_report.txt](runs/fast_idle_power_report.txt) | release 2.1's hold-buffer report by cause and idle over full-load power report, from run signoff-4027733, beside release 2.0's of the same run and release 1.3's of run signoff-16b0337 |
 | [signoff/pending](signoff/pending) | every miss still open, with its figure |
