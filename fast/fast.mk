@@ -57,14 +57,21 @@ FAST_ROUTE_SETUP_LIMIT = 40
 # and pad cells are named in the RVT flavour, so they keep it.
 FAST_VT_LIST = LVT RVT SLVT
 
+# Constraint files of the grade's modes
+FAST_FUNC_SDC  = constraints/hvx_fast_func.sdc
+FAST_SHIFT_SDC = constraints/hvx_fast_shift.sdc
+
+# Checks that the grade's RTL changes load every register as release 1.3
+FAST_PROVE_TARGETS = fast-prove-changes fast-prove-changes-bad
+
 FAST_VARS = BUILD=$(FAST_BUILD) \
             RTL_FILES='$(FAST_RTL_FILES)' \
             BENCH_FILES='$(FAST_BENCH_FILES)' \
             ICLK_PERIOD=$(FAST_PERIOD) ECLK_PERIOD=$(FAST_PERIOD) \
             VT_LIST='$(FAST_VT_LIST)' \
             SYNTH_FIGURES='$(FAST_SYNTH_FIGURES)' \
-            FUNC_SDC=constraints/hvx_fast_func.sdc \
-            SHIFT_SDC=constraints/hvx_fast_shift.sdc \
+            FUNC_SDC=$(FAST_FUNC_SDC) \
+            SHIFT_SDC=$(FAST_SHIFT_SDC) \
             CLOCK_INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
             ROUTE_SETUP_LIMIT=$(FAST_ROUTE_SETUP_LIMIT) \
             HOLD_TEST_NETS=1 \
@@ -237,7 +244,7 @@ fast-checks: $(FAST_DESIGN_JSON)
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) $(FAST_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory gate-check-bad $(FAST_CHECK_VARS) GATE_CASES='$(FAST_GATE_CASES)' || status=1; \
 	$(MAKE) --no-print-directory spare-coverage $(FAST_SPARE_VARS) || status=1; \
-	$(MAKE) --no-print-directory fast-prove-changes fast-prove-changes-bad || status=1; \
+	$(MAKE) --no-print-directory $(FAST_PROVE_TARGETS) || status=1; \
 	exit $$status
 
 # Reports of record of the grade, beside release 1.3's
@@ -257,7 +264,7 @@ fast-reports: $(FAST_DESIGN_JSON)
 # the early sign-off
 fast-ci: $(FAST_DESIGN_JSON)
 	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-$(FAST_TAG)
-	@$(MAKE) --no-print-directory fast-prove-changes fast-prove-changes-bad fast-gate-check
+	@$(MAKE) --no-print-directory $(FAST_PROVE_TARGETS) fast-gate-check
 	@$(MAKE) --no-print-directory fast-place fast-equivalence-placed fast-floorplan-check
 	signoff run signoff/$(FAST_NAME).toml --early $(FAST_BUILD)/place/$(DESIGN)_place.def
 

@@ -1,0 +1,81 @@
+# ============================================================================
+# compact.mk  Release 3.0, the area-recovery derivative of release 1.3
+# ============================================================================
+
+# Release 3.0 builds release 1.3's function anew on a smaller outline,
+# through the grade's rules under a tag of its own (make compact-signoff,
+# compact-place, ...). Its settings are the release's but for those below;
+# the Siquijor-HVX Specification, section 17, gives their reasons.
+COMPACT_TAG = compact
+
+compact-%:
+	@$(MAKE) --no-print-directory fast-$* FAST_TAG=$(COMPACT_TAG)
+
+ifeq ($(FAST_TAG),$(COMPACT_TAG))
+
+# Release 1.3's sources, patches and bench, with no patch of the grade's
+FAST_PATCHES =
+
+# Release 1.3's clocks, constraints and flavours
+FAST_PERIOD     = 941
+FAST_PERIOD_NS  = 0.941
+FAST_FUNC_SDC   = constraints/hvx_func.sdc
+FAST_SHIFT_SDC  = constraints/hvx_shift.sdc
+FAST_VT_LIST    = LVT RVT
+FAST_SYNTH_FIGURES = $(SYNTH_FIGURES)
+
+# Outline (um): 1.3 times as tall as wide on the site and row grid, at most
+# 14,000 um2 of die, with release 1.3's 1.08 um between die and core
+COMPACT_DIE_AREA  = 0 0 103.680 135.000
+COMPACT_CORE_AREA = 1.08 1.08 102.600 133.920
+
+# Utilization at the floorplan and its band, for this release alone
+COMPACT_UTILIZATION = 64
+COMPACT_UTILIZATION_TOLERANCE = 1.5
+
+# Channels narrowed at a higher local density, so that the cut of the
+# outline falls on the rows outside them
+COMPACT_CHANNEL_DENSITY = 0.66
+
+# Placement density over the whole core
+COMPACT_PLACE_DENSITY = 0.74
+
+# Insertion at TT: 350 ps at most, not below the bound that sign-off's
+# port window at SS leaves, and the routed trim below 348 ps so that the
+# spare flops and sign-off's extraction stay under 350 ps
+FAST_INSERTION_LEAST = 337
+FAST_PAD_AIM         = 352
+FAST_TRIM_UPPER      = 348
+
+# Detailed routing starts within 5% of the period on the global routes
+FAST_ROUTE_SETUP_LIMIT = 47
+
+FAST_VARS += DIE_AREA='$(COMPACT_DIE_AREA)' CORE_AREA='$(COMPACT_CORE_AREA)' \
+             CORE_UTILIZATION=$(COMPACT_UTILIZATION) \
+             CHECK_UTILIZATION_TOLERANCE=$(COMPACT_UTILIZATION_TOLERANCE) \
+             CHANNEL_DENSITY=$(COMPACT_CHANNEL_DENSITY) \
+             PLACE_DENSITY=$(COMPACT_PLACE_DENSITY)
+
+# The bench's idle run of the clock gate check with release 1.3's cases
+FAST_GATE_CASES = $(METAL_GATE_CASES)
+
+# No RTL change: the derivative's sources must be release 1.3's, file for
+# file
+FAST_PROVE_TARGETS = compact-same-source
+
+compact-same-source-check: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
+	@status=0; \
+	for file in $(RTL_FILES) $(BENCH_FILES); do \
+	    cmp -s $(METAL_SOURCE)/$$file $(FAST_SOURCE)/$$file || { echo "compact-same-source: $$file differs from release 1.3's"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "compact-same-source: RTL and bench are release 1.3's"; \
+	exit $$status
+
+.PHONY: compact-same-source-check
+
+endif
+
+compact-same-source:
+	@$(MAKE) --no-print-directory compact-same-source-check FAST_TAG=$(COMPACT_TAG)
+
+.PHONY: compact-same-source
