@@ -2655,3 +2655,308 @@ tree that the builder made above the gates is smaller (0.741 mW against
 0.890 mW, with 1,731 tree buffers against 1,851), and that also lowers
 the full load. The repair spent more area on the ready paths (repair
 buffers +0.44 mW at full load), and hold repair less (-0.21 mW).
+
+17 Release 3.0, the compact derivative
+======================================
+
+Release 3.0 is release 1.3's function, interface, registers and clocks
+(``iclk`` and ``eclk`` at 941 ps, stage depth 32) on a smaller outline. The
+die is at most 14,000 um2 against 16,594 um2, still 1.3 times as tall as
+wide, with release 1.3's 590 pins on the same edges in the same order. It is
+an area-recovery derivative and departs on purpose from the starting
+utilization of 54% of the statement of work. It starts at about 64% over the
+whole core, for release 3.0 alone. Every other target holds as written, and
+the block gets an abstract of its own.
+
+The figures of release 1.3 below are measured on the databases of run
+signoff-4027733, whose layouts are byte for byte those of run
+signoff-16b0337. Release 1.3's cells stand where release 1.0 placed them,
+so its placed figures are release 1.0's.
+
+17.1 Build
+----------
+
+Release 3.0 is implemented anew from synthesis in ``build/hvx-compact``,
+through the grade's make rules under its own tag (``make compact-<target>``).
+Its sources are release 1.3's, file for file, which ``make
+compact-same-source`` checks, and its bench is release 1.3's, run unchanged
+at 0.941 ns. Its sign-off configuration is ``signoff/hvx_compact.toml``,
+whose limits are release 1.0's with the die goal at 14,000 um2.
+
+The derivative keeps release 1.3's settings except those listed below. Each
+is a variable of the shared flow whose default is the released value, so
+releases 1.0 to 2.1 build as before.
+
+==================================  ========================  ========================  ===========================================
+Setting                             Releases 1.0 to 1.3       Release 3.0               Reason
+==================================  ========================  ========================  ===========================================
+``DIE_AREA``                        113.184 x 146.610 um      103.680 x 135.000 um      at most 14,000 um2, 1.302 times as tall
+                                                                                        as wide (section 17.2)
+``CORE_AREA``                       1.08 um margin            1.08 um margin            release 1.3's margin, as no reason to
+                                                                                        change it was found
+``CORE_UTILIZATION`` and its band   54% plus or minus 1       64% plus or minus 1.5     section 17.2
+``CHANNEL_DENSITY``                 0.60                      0.66       the cut falls outside the channels
+                                                                                        (section 17.3)
+``PLACE_DENSITY``                   0.65                      0.74         section 17.8
+Insertion bounds at TT              328 to 350 ps             337 to 350 ps             section 17.6
+Pad aim, routed trim upper bound    350 ps, 350 ps            352 ps, 348 ps            section 17.6
+Route setup limit                   20 ps                     47 ps                     5% of the period on the global routes,
+                                                                                        the trial's bar
+Synthesis of joined inputs          as released               no cell with two inputs   section 17.9
+                                                              on one net
+==================================  ========================  ========================  ===========================================
+
+17.2 Outline
+------------
+
+The outline is derived below from release 1.3's measured areas.
+
+=============================================  ==========================  ==============================
+Item                                           Release 1.3                 Release 3.0 (estimate)
+=============================================  ==========================  ==============================
+Standard cells at synthesis                    5,402 um2, 28,781 cells     about 5,400 um2 before the change of section 17.9
+Standard cells at the floorplan (scan twins,   6,270 um2                   about 6,270 um2
+ties)
+Standard cells placed, with taps               6,526 um2                   about 6,530 um2
+Standard cells routed, spares included         7,494 um2                   about 7,500 um2
+Macros, 8 x 8.36 um x 33.6 um                  2,247 um2                   2,247 um2
+Die                                            113.184 x 146.610 um        103.680 x 135.000 um
+                                               (16,594 um2)                (13,997 um2)
+Core                                           111.024 x 144.450 um        101.520 x 132.840 um
+                                               (16,037 um2)                (13,486 um2)
+Utilization at the floorplan                   53.7%                       about 63.9%
+Utilization routed                             60.7%                       about 72%
+=============================================  ==========================  ==============================
+
+The die is 1,920 sites wide and 500 rows tall (13,997 um2). Its core width
+of 101.52 um is 1,880 sites and its height of 132.84 um is 492 rows, so the
+core is 1.309 times as tall as wide and the die 1.302 times. A die one row
+taller would pass 14,000 um2. The core loses 2,552 um2, as 9.5 um of width
+and 11.6 um of height.
+
+17.3 Density by region
+----------------------
+
+The channels and the east strips are sized by their own cells, so the
+whole cut falls on the rows outside them: the stagers' west pockets, the
+middle band, the gap between the pairs and the south strip. The widths
+follow from the floorplan script's rule (section 9.3) and are given below.
+
+=============================================  =============  ==============
+Width or height                                Release 1.3    Release 3.0
+=============================================  =============  ==============
+Channel, bank edge to bank edge                24.73 um       22.90 um
+East strip                                     7.78 um        7.78 um
+West end of the rows                           19.76 um       13.93 um
+Middle band, between the macro rows            72.93 um       61.32 um
+South strip                                    4.32 um        4.32 um
+=============================================  =============  ==============
+
+At the released density of 0.60 the channels would keep their 24.73 um, and
+the west end of the rows would fall to 10.26 um, which leaves the west
+pockets half their rows. Each 1 um taken off the four channels gives about
+134 um2 of rows elsewhere. The channels are therefore sized at a local
+density of 0.66, which makes them 22.90 um wide and leaves 13.93 um at the
+west end. The east strips are held at the least row width of 5.4 um and
+are a quarter full, so a narrower strip would give about 290 um2 more. It
+needs a row width under the tap rule's least, and is kept as the second
+means if the trial runs short of rows outside the channels.
+
+The density by region is planned below beside release 1.3's measured
+figures. Density is the area of standard cells and taps over the area of
+the rows in the region, without fill.
+
+================================  =========  ============  ============  =========  =========  =========
+Region                            Rows,      Release 1.3   Release 1.3   Rows,      3.0        3.0
+                                  1.3        placed        routed        3.0        placed     routed
+                                  (um2)                                  (um2)      (plan)     (plan)
+================================  =========  ============  ============  =========  =========  =========
+Channels (4)                      2,792      58.4%         74.7%         2,540      63%        81%
+East strips (4)                   831        25.2%         27.0%         767        27%        29%
+West pockets (2)                  1,196      52%           55%           854        (in the    (in the
+                                                                                    rows       rows
+                                                                                    outside)   outside)
+Middle band                       7,544      54.2%         60.1%         5,664      (same)     (same)
+South strip                       405        18.3%         21.9%         414        (same)     (same)
+Rows outside channels and strips  9,145      52.2%         57.7%         6,930      68%        76%
+Whole core                        12,768     51.8%         59.4%         10,237     64%        73%
+================================  =========  ============  ============  =========  =========  =========
+
+Release 1.3's figures are those of ``make region-density`` on release 1.0's
+placed layout and release 1.3's routed layout of run signoff-4027733 (the
+placed figure is release 1.0's, since release 1.3 keeps its cells). The
+rows of release 3.0 follow from the floorplan rule (section 9.3) and the
+halos, and the cells are release 1.3's placed and routed area, region by
+region.
+
+The channels rise from 74.7% to about 81% routed. Their cells have short,
+fixed connections to the macro pins beside them, and in release 1.3 they
+routed without a marker at 74.7%. About 60 um2 of each channel's routed
+cells are the hold cells at the macro pins, which the inclusive regions let
+the repair put outside the channel where it is full. The rows outside the
+channels rise from 57.7% to about 76% routed, which is the figure the trial
+is judged on. The middle band takes most of it. If the trial's global route
+shows overflow there, the east strips are narrowed next, and the outline is
+grown only after that.
+
+17.4 Routing across the band and the channels
+---------------------------------------------
+
+The nets that cross each macro row's inner edge reach the channels through
+their open ends, and very few pass over the macros. The counts of ``make
+band-crossings`` on release 1.3's routed layout (run signoff-4027733) are
+given below.
+
+=======================================================  ===========
+Nets                                                     Release 1.3
+=======================================================  ===========
+Crossing into the north row (signal and clock)           1,335
+Crossing into the south row (signal and clock)           1,394
+With pins on both sides of the band                      7
+Spanning a south-row macro                               42
+=======================================================  ===========
+
+About 340 nets a channel pass its open end. In release 3.0 the mouth is
+18.9 um wide, which offers 525 tracks on M3, 394 on M5 less the straps and
+295 on M7, about 1,100 in all, so the mouths stay near a third full. The
+middle band's tracks shrink with its size, as shown below. The free tracks
+are those that the grid leaves.
+
+=====  =========  ===================  ===================
+Layer  Direction  Release 1.3 free     Release 3.0 free
+                                       (estimate)
+=====  =========  ===================  ===================
+M2     across     1,619                1,350
+M3     along      2,924                2,670
+M4     across     1,518                1,270
+M5     along      2,043                1,870
+M6     across     970                  810
+M7     along      1,546                1,410
+=====  =========  ===================  ===================
+
+Vertical layers are counted across the band's width and horizontal layers
+across its height. The demand across the band grows with its cells, about
+the same count of nets in 16% less area, so the band's routed density and
+the global route's overflow are what the trial checks. Release 1.3's global
+route ended without overflow.
+
+17.5 Pins
+---------
+
+Release 1.3's pins keep their edges, their order along each edge and the
+quarter of the edge that each pipe owns. The floorplan script spreads each
+group over its share of the shorter edge, so the pitch follows from the
+core, as given below.
+
+==========  =====  =====  ==================  ==================
+Edge        Pins   Layer  Release 1.3 pitch   Release 3.0 pitch
+                          (median)            (median, estimate)
+==========  =====  =====  ==================  ==================
+West        234    M4     0.624 um            0.573 um
+East        234    M4     0.624 um            0.573 um
+South       120    M5     0.912 um            0.83 um
+==========  =====  =====  ==================  ==================
+
+The 588 signal pins and the two supply pins make 590. Each pipe's 58 pins
+share a quarter of its edge, 33.2 um, so about 12 M4 tracks lie between
+two pins, and the clock and reset pins keep their place at the middle of
+the west and east edges.
+
+The pins stay on M4 on the west and east edges and on M5 on the south,
+with the M5 tracks under the grid's straps left free as before. Release
+3.0's abstract is compared with release 1.3's by the resized mode of the
+LEF comparison: the same pin names, directions, use and layers, each pin
+on the same side and in the same order along its edge, and a smaller size
+at the same aspect. Planted abstracts with two pins swapped on one edge,
+one pin on another edge and one pin on another layer must each fail it.
+
+17.6 Power grid and IR drop
+---------------------------
+
+The grid keeps release 1.3's straps, widths and pitches (section 8.3). The
+power is the same, so the current per area of core rises by the ratio of
+the cores, 16,037 over 13,486 um2, or 1.19. Release 1.3's static drop of
+1.45% on VSS and 1.10% on VDD (run signoff-4027733, each macro at its
+model's power plus 1.5 mW) scales to about 1.73% and 1.31%, if the drop
+follows the current per area, as it does in a grid fed over its whole top
+mesh. Both stay well within 3%. The figures rest on the macro's
+typical-only model and are estimates.
+
+17.7 Clock trees
+----------------
+
+The trees keep release 1.3's cells and structure (section 2.4). Before the
+pads, release 1.3's routed trees reached 266.9 ps on ``iclk`` and 282.6 ps
+on ``eclk`` at TT, and four and three pads brought them to 349.6 ps and
+349.8 ps. The shorter outline shortens the root's wires by about 8% of the
+die's half perimeter, about 5 ps at TT, which one more ``BUFx4`` pad on
+each clock restores, about 0.6 um2 in all.
+
+The lower bound is derived again from sign-off's port window at SS (5% of
+941 ps, 47.05 ps from the clock's mean arrival). Release 1.3's farthest
+port register stood 27.9 ps from its clock's mean at SS, which leaves
+19.15 ps of lead at SS, or 13.5 ps at TT with the trees' SS to TT ratio of
+1.42. A tree therefore matches the pipes' between 337 ps and 350 ps at TT,
+judged at every corner by the insertion, skew and port-register scripts and
+by sign-off's clocks check. The pads are sized at 352 ps on the placement
+estimate, since the grade's routed trees came 7.6 ps and 8.2 ps below it,
+and the routed trim lands below 348 ps, because the spare flops and
+sign-off's extraction put release 2.0's ``eclk`` 0.3 ps above its trim.
+
+17.8 Placement settings
+-----------------------
+
+The placer's target density must lie above the local density that the rows
+outside the channels need, or it spreads those cells into the channels and
+the east strips. With about 68% planned there, the place density is set to
+0.74, which leaves room for the repair buffers that follow. Release 1.3
+placed with 0.65 at 52%. No placement blockage or padding is added. The
+channel and east strip regions stay inclusive, as in release 1.3, so that
+repair and hold cells may go where they are needed.
+
+17.9 Cells with two inputs on one net
+-------------------------------------
+
+Release 1.3's synthesized netlist holds 3,007 cells with two or more
+inputs on one net (run signoff-4027733), among them 1,658 ``AO32x1`` with
+A2 and A3 joined and 842 ``OA332x1`` with A2, A3, B2 and B3 joined, in the
+stagers' input words and the register bridge's held words. Such a cell
+does the work of a smaller one at the area and input load of the larger,
+and its timing arcs from the joined pins are taken apart by the view
+writer's timer, which makes the hand-off views pessimistic (Siquijor-HVX
+Release Notes, section 8.4). Release 3.0's synthesis is set so that its
+netlist holds no such cell, and a check of the project's own counts them in
+the synthesized and final netlists and fails on any. Release 1.3's netlist
+must fail it. The equivalence proof covers the changed netlist, and the
+released builds keep their netlists.
+
+17.10 Hold at FF
+----------------
+
+Release 1.3's hold cells take 5.11% of the standard-cell area (382.8 um2,
+run signoff-4027733), of which 3.22% at the macro input pins, 1.09% on the
+crossings between ``iclk`` and ``eclk``, 0.50% on scan hops and 0.30%
+other. The macro pins' share rests on the macro's hold time and the pins'
+count, which do not change. The shorter wires of a denser layout take a
+little delay off the short paths, and a path that was met by its wire alone
+may need a cell. The plan allows 6% (about 400 um2 of the routed area),
+with about 130 um2 of room below the limit of 8%. The hold cells at the
+macro pins stand in the channels, where the floorplan reserves five cells a
+pin as before.
+
+17.11 Expected result and checks
+--------------------------------
+
+The trial is synthesis, floorplan and placement with a trial tree, judged at
+placement and global route. It must end without overflow, with setup at SS
+within 5% of the period (47 ps) once the scan flops, clock gates, OCV and
+uncertainty are in and the clock arrives by the trial tree. The density by
+region of the trial is read against the table of section 17.3 before the
+layout is carried on, and the congestion map and the layout picture are
+read for a cause in the floorplan, the pins or the placement settings
+before the outline is grown.
+
+Release 3.0 is then judged on its signed-off database with spares by every
+check of release 1.3 and by the resized LEF comparison and the joined-input
+check. A die goal that three different floorplans miss stays open, with the
+smallest outline that meets every other target.
