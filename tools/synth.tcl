@@ -12,7 +12,9 @@ set_thread_count $threads
 
 # Libraries
 # The first library sets the units (ps, fF), so the macro view comes last.
-read_liberty -dont_use $env(SYNTH_DONT_USE) $env(SYNTH_LIBS)
+# The mapper may tie two inputs of a wide AND-OR cell to one net where that
+# cover is smaller; a build that must avoid it bars those cells as well.
+read_liberty -dont_use [concat $env(SYNTH_DONT_USE) $env(SYNTH_EXTRA_DONT_USE)] $env(SYNTH_LIBS)
 
 # Sources
 set rtl_options [list -top $top]

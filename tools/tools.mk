@@ -17,6 +17,9 @@ EQUIVALENCE  = eqcheck
 
 SYNTH_SCRIPT = tools/synth.tcl
 
+# Cells barred beside SYNTH_DONT_USE, empty for the released builds
+SYNTH_EXTRA_DONT_USE ?=
+
 # Lines of the synthesis log worth showing: a clock relaxed by one far path
 SYNTH_LOG_NOTES = grep -h -E 'FLOW-04[0-2]'
 
@@ -28,6 +31,7 @@ SYNTH_RUN = env SYNTH_TOP='$(DESIGN)' \
                 SYNTH_RTL='$(RTL_FILES)' \
                 SYNTH_LIBS='$(SYNTH_LIBS)' \
                 SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+                SYNTH_EXTRA_DONT_USE='$(SYNTH_EXTRA_DONT_USE)' \
                 SYNTH_FIGURES='$(SYNTH_FIGURES)' \
                 SYNTH_SDC='$(SYNTH_SDC)' \
                 SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
