@@ -35,6 +35,7 @@ include flow/config.mk
 -include compact/compact.mk
 -include compact/lef_compare.mk
 -include scripts/region_density.mk
+-include scripts/joined_inputs.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

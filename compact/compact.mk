@@ -38,23 +38,46 @@ COMPACT_UTILIZATION_TOLERANCE = 1.5
 COMPACT_CHANNEL_DENSITY = 0.66
 
 # Placement density over the whole core
-COMPACT_PLACE_DENSITY = 0.74
+COMPACT_PLACE_DENSITY = 0.76
 
 # Insertion at TT: 350 ps at most, not below the bound that sign-off's
-# port window at SS leaves, and the routed trim below 348 ps so that the
-# spare flops and sign-off's extraction stay under 350 ps
-FAST_INSERTION_LEAST = 337
-FAST_PAD_AIM         = 352
+# port window at SS leaves on the trial tree, and the routed trim below
+# 348 ps so that the spare flops and sign-off's extraction stay under
+# 350 ps. Release 1.0's routed trees came up to 4.7 ps above the tree
+# stage's figure, so the pads aim below the trim's bound.
+FAST_INSERTION_LEAST = 339
+FAST_PAD_AIM         = 345
 FAST_TRIM_UPPER      = 348
 
 # Detailed routing starts within 5% of the period on the global routes
 FAST_ROUTE_SETUP_LIMIT = 47
 
+# Each pipe's input and credit registers in a strip along its quarter of
+# the west edge, since release 1.3 left 17 of them over 20 um from their
+# pins
+COMPACT_INGRESS_CELLS = g_stager\[@\].u_stager.input_* g_stager\[@\].u_stager.credit?_*
+COMPACT_INGRESS_WIDTH = 10.8
+
+# The AND-OR and OR-AND cells of five inputs and more are barred, because
+# the mapper takes them with inputs tied together wherever they are the
+# smaller cover, and the views time such cells pessimistically
+COMPACT_EXTRA_DONT_USE = AO32x*_ASAP7* AO33x*_ASAP7* AO331x*_ASAP7* AO332x*_ASAP7* \
+                         AO333x*_ASAP7* AO221x*_ASAP7* AO222x*_ASAP7* AO322x*_ASAP7* \
+                         OA33x*_ASAP7* OA331x*_ASAP7* OA332x*_ASAP7* OA333x*_ASAP7* \
+                         OA221x*_ASAP7*
+
 FAST_VARS += DIE_AREA='$(COMPACT_DIE_AREA)' CORE_AREA='$(COMPACT_CORE_AREA)' \
              CORE_UTILIZATION=$(COMPACT_UTILIZATION) \
              CHECK_UTILIZATION_TOLERANCE=$(COMPACT_UTILIZATION_TOLERANCE) \
              CHANNEL_DENSITY=$(COMPACT_CHANNEL_DENSITY) \
-             PLACE_DENSITY=$(COMPACT_PLACE_DENSITY)
+             PLACE_DENSITY=$(COMPACT_PLACE_DENSITY) \
+             INGRESS_CELLS='$(COMPACT_INGRESS_CELLS)' \
+             INGRESS_WIDTH=$(COMPACT_INGRESS_WIDTH) \
+             SYNTH_EXTRA_DONT_USE='$(strip $(COMPACT_EXTRA_DONT_USE))'
+
+# Release 1.3 builds with the test nets' trees free, where the grade holds
+# them
+FAST_VARS := $(filter-out HOLD_TEST_NETS=1,$(FAST_VARS)) HOLD_TEST_NETS=0
 
 # The bench's idle run of the clock gate check with release 1.3's cases
 FAST_GATE_CASES = $(METAL_GATE_CASES)

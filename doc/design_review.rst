@@ -37,6 +37,11 @@ the plan and its RTL patch before release 2.1's first synthesis, on timing
 and power sessions of release 2.0's database. Findings H1 to H5 were given
 with release 2.1's statement of work and are kept with their covering
 runs.
+Findings C1 to C4 were given with release 3.0's statement of work, the
+compact derivative, and are kept with their covering runs. Findings C5 to
+C10 come from a review of its plan (section 17), worked through the
+requirements, the specification and the plan before release 3.0's first
+layout, on sessions of release 1.3's databases of run signoff-4027733.
 Section numbers refer to the Siquijor-HVX Specification, which now holds
 every fix.
 
@@ -573,3 +578,93 @@ The findings are listed below.
        buffers below them (section 16.5).
      - The port register script and sign-off's clocks check at every
        corner.
+   * - C1
+     - The statement of work starts the block at 54%, and a die of
+       14,000 um2 starts it at about 64%.
+     - high
+     - The departure is stated for release 3.0 alone, and every other
+       target holds as written (section 17).
+     - The README's targets table and the Siquijor-HVX Release Notes,
+       section 9.
+   * - C2
+     - The cut falls on the rows outside the channels, which would run at
+       about 72% after placement against release 1.3's 53%, with the place
+       density at 0.65.
+     - high
+     - Density budgeted by region, the channels narrowed at a local density
+       of 0.66, and the place density raised to 0.76 (sections 17.3 and
+       17.8).
+     - The trial's density by region (``make region-density``) and its
+       global route.
+   * - C3
+     - An insertion trimmed to 333 ps passes a 328 ps bound but puts the
+       farthest port register about 52 ps from its clock's mean at SS, over
+       sign-off's 47.05 ps window, and a trim at 349.9 ps ends over 350 ps
+       after the spares.
+     - medium
+     - The bound is derived again from the window, and the trim is kept
+       below 348 ps (section 17.7).
+     - The insertion, skew and port register scripts at every corner and
+       sign-off's clocks check.
+   * - C4
+     - The LEF comparison fails every resized abstract on its size and on
+       every signal pin, so it cannot see a swapped pin.
+     - low
+     - A resized mode with three planted abstracts (section 17.5).
+     - ``make compact-lef-compare`` on release 3.0's abstract and its
+       planted abstracts.
+   * - C5
+     - Release 1.3's routed layout puts 13 of pipe 0's 56 input registers
+       over 20 um from their pins (``input_data[17]`` at 96.7 um), two of
+       pipe 1's and two of pipe 3's. The south-west pocket holds 398.6 um2
+       of stager 2 and 23.3 um2 of stager 3, whose pins face it, and release
+       3.0's pocket of about 427 um2 would be 95% full with those cells.
+     - medium
+     - Each pipe's input and credit registers are held to a strip of
+       10.8 um along its quarter of the west edge, the pockets are budgeted
+       apart, and the distance is checked (section 17.3).
+     - ``make port-reach`` on release 3.0's placed and final layouts, which
+       fails on release 1.3's routed layout.
+   * - C6
+     - The 337 ps bound mixes sign-off's mean with the insertion scripts'
+       mean. Measured as the scripts measure, release 1.3's farthest port
+       register stood 30.1 ps from the ``eclk`` mean at SS, which gives
+       338.1 ps, and a tree at 337.5 ps would put it about 48.6 ps from
+       the pipes' trees.
+     - low
+     - The bound is derived with the scripts' own measure and set at
+       339 ps, and derived again on the trial tree (section 17.7).
+     - The insertion and port register scripts on the trial tree and the
+       final layout, and sign-off's clocks check.
+   * - C7
+     - A pad aim of 352 ps follows the grade, whose routed trees came
+       lower, while release 1.0's came 4.7 ps and 0.8 ps higher, so the
+       routed trees would land at 352.8 ps to 356.7 ps.
+     - low
+     - The pads aim at 345 ps, and the drift is measured on the trial tree
+       (section 17.7).
+     - The tree stage's and the routed trim's reports of the trial and the
+       final layout.
+   * - C8
+     - The plan counted about 340 nets a channel mouth, halving 2,729 nets
+       over eight, while four channels take 402 to 487 each and the M5
+       tracks were counted before the straps, so a mouth is about 45% full.
+     - low
+     - The figures are corrected (section 17.4).
+     - The trial's global route and its congestion report at the mouths.
+   * - C9
+     - The grade's rules hold the test nets' trees (``HOLD_TEST_NETS``),
+       which release 1.3 leaves free, and the plan did not list it.
+     - low
+     - Release 3.0 sets release 1.3's value back (section 17.1).
+     - The settings of ``compact/compact.mk``, and sign-off's electrical
+       check on the test nets.
+   * - C10
+     - The hold figures did not add up (6% of 7,500 um2 is 450 um2, not
+       400), and the floorplan reserves 46.7 um2 a channel at the macro
+       pins against the 60.4 um2 that release 1.3 used.
+     - low
+     - The figures are corrected, and the rest is placed at the channel's
+       open end (sections 17.3 and 17.10).
+     - The hold-buffer report of release 3.0 and the trial's density by
+       region.

@@ -2695,16 +2695,24 @@ Setting                             Releases 1.0 to 1.3       Release 3.0       
 ``CORE_AREA``                       1.08 um margin            1.08 um margin            release 1.3's margin, as no reason to
                                                                                         change it was found
 ``CORE_UTILIZATION`` and its band   54% plus or minus 1       64% plus or minus 1.5     section 17.2
-``CHANNEL_DENSITY``                 0.60                      0.66       the cut falls outside the channels
+``CHANNEL_DENSITY``                 0.60                      0.66                      the cut falls outside the channels
                                                                                         (section 17.3)
-``PLACE_DENSITY``                   0.65                      0.74         section 17.8
-Insertion bounds at TT              328 to 350 ps             337 to 350 ps             section 17.6
-Pad aim, routed trim upper bound    350 ps, 350 ps            352 ps, 348 ps            section 17.6
+``INGRESS_CELLS`` and width         none                      input and credit          registers beside their pins (section 17.3)
+                                                              registers in a 10.8 um
+                                                              strip a pipe
+``PLACE_DENSITY``                   0.65                      0.76                      section 17.8
+Insertion bounds at TT              328 to 350 ps             339 to 350 ps             section 17.7
+Pad aim, routed trim upper bound    350 ps, 350 ps            345 ps, 348 ps            section 17.7
 Route setup limit                   20 ps                     47 ps                     5% of the period on the global routes,
                                                                                         the trial's bar
-Synthesis of joined inputs          as released               no cell with two inputs   section 17.9
-                                                              on one net
+``SYNTH_EXTRA_DONT_USE``            none                      the AND-OR and OR-AND     no cell with two inputs on one net
+                                                              cells of five inputs      (section 17.9)
+                                                              and more
 ==================================  ========================  ========================  ===========================================
+
+The grade's rules hold the ``scan_en`` and ``test_mode`` trees as placement
+builds them (``HOLD_TEST_NETS``). Release 3.0 sets that back to release
+1.3's free trees.
 
 17.2 Outline
 ------------
@@ -2714,18 +2722,19 @@ The outline is derived below from release 1.3's measured areas.
 =============================================  ==========================  ==============================
 Item                                           Release 1.3                 Release 3.0 (estimate)
 =============================================  ==========================  ==============================
-Standard cells at synthesis                    5,402 um2, 28,781 cells     about 5,400 um2 before the change of section 17.9
-Standard cells at the floorplan (scan twins,   6,270 um2                   about 6,270 um2
+Standard cells at synthesis                    5,402 um2, 28,781 cells     5,632 um2, 30,951 cells
+                                                                           (section 17.9)
+Standard cells at the floorplan (scan twins,   6,270 um2                   about 6,500 um2
 ties)
-Standard cells placed, with taps               6,526 um2                   about 6,530 um2
-Standard cells routed, spares included         7,494 um2                   about 7,500 um2
+Standard cells placed, with taps               6,526 um2                   about 6,760 um2
+Standard cells routed, spares included         7,494 um2                   about 7,730 um2
 Macros, 8 x 8.36 um x 33.6 um                  2,247 um2                   2,247 um2
 Die                                            113.184 x 146.610 um        103.680 x 135.000 um
                                                (16,594 um2)                (13,997 um2)
 Core                                           111.024 x 144.450 um        101.520 x 132.840 um
                                                (16,037 um2)                (13,486 um2)
-Utilization at the floorplan                   53.7%                       about 63.9%
-Utilization routed                             60.7%                       about 72%
+Utilization at the floorplan                   53.7%                       about 65.5%
+Utilization routed                             60.7%                       about 74%
 =============================================  ==========================  ==============================
 
 The die is 1,920 sites wide and 500 rows tall (13,997 um2). Its core width
@@ -2773,13 +2782,14 @@ Region                            Rows,      Release 1.3   Release 1.3   Rows,  
 ================================  =========  ============  ============  =========  =========  =========
 Channels (4)                      2,792      58.4%         74.7%         2,540      63%        81%
 East strips (4)                   831        25.2%         27.0%         767        27%        29%
-West pockets (2)                  1,196      52%           55%           854        (in the    (in the
+West pocket, north                598        39.5%         41.8%         427        (in the    (in the
                                                                                     rows       rows
                                                                                     outside)   outside)
+West pocket, south                598        63.7%         67.9%         427        (same)     (same)
 Middle band                       7,544      54.2%         60.1%         5,664      (same)     (same)
 South strip                       405        18.3%         21.9%         414        (same)     (same)
-Rows outside channels and strips  9,145      52.2%         57.7%         6,930      68%        76%
-Whole core                        12,768     51.8%         59.4%         10,237     64%        73%
+Rows outside channels and strips  9,145      52.2%         57.7%         6,930      72%        79%
+Whole core                        12,768     51.8%         59.4%         10,237     66%        76%
 ================================  =========  ============  ============  =========  =========  =========
 
 Release 1.3's figures are those of ``make region-density`` on release 1.0's
@@ -2787,17 +2797,33 @@ placed layout and release 1.3's routed layout of run signoff-4027733 (the
 placed figure is release 1.0's, since release 1.3 keeps its cells). The
 rows of release 3.0 follow from the floorplan rule (section 9.3) and the
 halos, and the cells are release 1.3's placed and routed area, region by
-region.
+region, with the 230 um2 that the change of section 17.9 adds to the
+stagers and the bridge counted outside the channels.
 
 The channels rise from 74.7% to about 81% routed. Their cells have short,
 fixed connections to the macro pins beside them, and in release 1.3 they
-routed without a marker at 74.7%. About 60 um2 of each channel's routed
-cells are the hold cells at the macro pins, which the inclusive regions let
-the repair put outside the channel where it is full. The rows outside the
-channels rise from 57.7% to about 76% routed, which is the figure the trial
-is judged on. The middle band takes most of it. If the trial's global route
-shows overflow there, the east strips are narrowed next, and the outline is
-grown only after that.
+routed without a marker at 74.7%. The floorplan reserves five hold cells a
+macro pin, 46.7 um2 a channel, where release 1.3 used 60.4 um2. The rest
+goes to the rows at the channel's open end, which the inclusive regions
+allow, and the channel is not widened for it. The rows outside the
+channels rise from 57.7% to about 79% routed, which is the figure the
+trial is judged on. The middle band takes most of it. If the trial's
+global route shows overflow there, the east strips are narrowed next, and
+the outline is grown only after that.
+
+The west pockets are budgeted apart. Release 1.3's south pocket held
+398.6 um2, mostly of stager 2, and its north pocket 242.5 um2, mostly of
+stager 1, while stagers 0 and 3, whose pins face the pockets, held under
+25 um2 there. In release 1.3, 17 input registers stood over 20 um from
+their pins, 13 of them in pipe 0 (up to 96.7 um). Release 3.0's pockets
+keep about 427 um2 of rows each, which the south pocket's present cells
+would fill to 95%. Each pipe's input and credit registers are therefore
+held to a strip 10.8 um wide along its quarter of the west edge
+(``INGRESS_CELLS``), an inclusive region as the egress strips are, and the
+other stager cells spill into the middle band. A check of the project's
+own (``make port-reach``) measures each ingress, credit and egress port's
+distance to its register on the placed and final layouts and fails over
+20 um. Release 1.3's routed layout must fail it.
 
 17.4 Routing across the band and the channels
 ---------------------------------------------
@@ -2816,9 +2842,12 @@ With pins on both sides of the band                      7
 Spanning a south-row macro                               42
 =======================================================  ===========
 
-About 340 nets a channel pass its open end. In release 3.0 the mouth is
-18.9 um wide, which offers 525 tracks on M3, 394 on M5 less the straps and
-295 on M7, about 1,100 in all, so the mouths stay near a third full. The
+The nets entering each channel's span by pin location in release 1.3's
+routed layout are 402, 473, 487 and 416 for destinations 0 to 3, and a
+further 77 (north row) and 100 (south row) reach the macro pins. In release
+3.0 the mouth is 18.9 um wide, which offers 525 tracks on M3, about 350 on
+M5 after the straps and about 280 on M7, about 1,150 in all, so a mouth is
+up to 45% full. The trial's congestion map is read at the mouths. The
 middle band's tracks shrink with its size, as shown below. The free tracks
 are those that the grid leaves.
 
@@ -2893,14 +2922,25 @@ die's half perimeter, about 5 ps at TT, which one more ``BUFx4`` pad on
 each clock restores, about 0.6 um2 in all.
 
 The lower bound is derived again from sign-off's port window at SS (5% of
-941 ps, 47.05 ps from the clock's mean arrival). Release 1.3's farthest
-port register stood 27.9 ps from its clock's mean at SS, which leaves
-19.15 ps of lead at SS, or 13.5 ps at TT with the trees' SS to TT ratio of
-1.42. A tree therefore matches the pipes' between 337 ps and 350 ps at TT,
-judged at every corner by the insertion, skew and port-register scripts and
-by sign-off's clocks check. The pads are sized at 352 ps on the placement
-estimate, since the grade's routed trees came 7.6 ps and 8.2 ps below it,
-and the routed trim lands below 348 ps, because the spare flops and
+941 ps, 47.05 ps from the clock's mean arrival). It is measured as the
+insertion scripts measure, the late rising arrival at the flops without
+derates. Sign-off's own mean, the midpoint of early and late arrival with
+derates, reads lower (339.3 ps against 348.7 ps for release 1.3's ``eclk``
+at TT). On release 1.3's routed tree the farthest port register
+(``g_dest[1].u_merge.output_word[48]``) stood 30.1 ps from the ``eclk``
+flops' mean at SS (465.9 ps against 496.0 ps), which leaves 16.9 ps of
+lead at SS, or 11.9 ps at TT with the tree's SS to TT ratio of 1.4225. A
+tree therefore matches the pipes' between 338.1 ps and 350 ps at TT, and
+the bound is set at 339 ps. It is derived again on the trial tree in the
+same way and the run records it. Both clocks are judged at every corner by
+the insertion, skew and port-register scripts and by sign-off's clocks
+check.
+
+Release 1.0's routed trees, which release 1.3 keeps, came 4.7 ps
+(``iclk``) and 0.8 ps (``eclk``) above the tree stage's figure, where the
+grade's came 7.6 ps and 8.2 ps below it. The pads are therefore sized at
+345 ps on the placement estimate, and the drift is measured on the trial
+tree. The routed trim lands below 348 ps, because the spare flops and
 sign-off's extraction put release 2.0's ``eclk`` 0.3 ps above its trim.
 
 17.8 Placement settings
@@ -2908,27 +2948,40 @@ sign-off's extraction put release 2.0's ``eclk`` 0.3 ps above its trim.
 
 The placer's target density must lie above the local density that the rows
 outside the channels need, or it spreads those cells into the channels and
-the east strips. With about 68% planned there, the place density is set to
-0.74, which leaves room for the repair buffers that follow. Release 1.3
+the east strips. With about 72% planned there, the place density is set to
+0.76, which leaves room for the repair buffers that follow. Release 1.3
 placed with 0.65 at 52%. No placement blockage or padding is added. The
-channel and east strip regions stay inclusive, as in release 1.3, so that
-repair and hold cells may go where they are needed.
+channel, east strip and ingress regions are inclusive, as in release 1.3,
+so that repair and hold cells may go where they are needed.
 
 17.9 Cells with two inputs on one net
 -------------------------------------
 
 Release 1.3's synthesized netlist holds 3,007 cells with two or more
 inputs on one net (run signoff-4027733), among them 1,658 ``AO32x1`` with
-A2 and A3 joined and 842 ``OA332x1`` with A2, A3, B2 and B3 joined, in the
-stagers' input words and the register bridge's held words. Such a cell
-does the work of a smaller one at the area and input load of the larger,
-and its timing arcs from the joined pins are taken apart by the view
-writer's timer, which makes the hand-off views pessimistic (Siquijor-HVX
-Release Notes, section 8.4). Release 3.0's synthesis is set so that its
-netlist holds no such cell, and a check of the project's own counts them in
-the synthesized and final netlists and fails on any. Release 1.3's netlist
-must fail it. The equivalence proof covers the changed netlist, and the
-released builds keep their netlists.
+A2 and A3 joined and 842 ``OA332x1`` with two pairs joined, in the
+stagers' input words and the register bridge's held words. The views'
+timer takes the arcs of the joined pins apart, which makes the hand-off
+views pessimistic (Siquijor-HVX Release Notes, section 8.4).
+
+The mapper ties inputs of a wider cell together wherever that cell is the
+smaller cover. In the kit an ``AO32x1`` (0.117 um2) is smaller than an
+``AO22x1`` (0.131 um2), so a two-by-two AND-OR is built as an ``AO32x1``
+with A2 and A3 on one net, and the same holds for the other AND-OR and
+OR-AND cells of five inputs and more. The synthesis tool has no setting
+that forbids tied inputs. Release 3.0 therefore bars those cells in its
+synthesis (``SYNTH_EXTRA_DONT_USE``), all but ``OA222x2``, which the mapper
+did not tie. The netlist then holds no such cell, against 137 left with
+only the cells of the 1.3 netlist's largest groups barred, at 30,951 cells
+and 5,632 um2 against 28,781 cells and 5,402 um2 (+4.3%), and the
+synthesis estimate meets 941 ps with no slack to spare against 1 ps. The smaller cells cost area here, and the
+outline of section 17.2 carries it.
+
+A check of the project's own (``make joined-inputs``) counts such cells in
+a netlist by the Liberty pin directions and fails on any. It passes on
+release 3.0's synthesized and final netlists and must fail on release
+1.3's. The equivalence proof covers the changed netlist, and the released
+builds keep their netlists.
 
 17.10 Hold at FF
 ----------------
@@ -2939,10 +2992,10 @@ crossings between ``iclk`` and ``eclk``, 0.50% on scan hops and 0.30%
 other. The macro pins' share rests on the macro's hold time and the pins'
 count, which do not change. The shorter wires of a denser layout take a
 little delay off the short paths, and a path that was met by its wire alone
-may need a cell. The plan allows 6% (about 400 um2 of the routed area),
-with about 130 um2 of room below the limit of 8%. The hold cells at the
-macro pins stand in the channels, where the floorplan reserves five cells a
-pin as before.
+may need a cell. The plan allows 6% (about 465 um2 of the routed area of
+about 7,730 um2), with about 155 um2 of room below the limit of 8%
+(620 um2). The hold cells at the macro pins stand in the channels and at
+their open ends (section 17.3).
 
 17.11 Expected result and checks
 --------------------------------

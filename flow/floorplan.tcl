@@ -595,6 +595,19 @@ for {set destination 0} {$destination < 4} {incr destination} {
         $core_ux $quarter_high $east_cells($destination)
 }
 
+# Where a release names them, each pipe's input and credit registers are
+# held to a strip along the quarter of the west edge that its pins own,
+# because the placer otherwise drew some of them up to 97 um from their
+# pins (release 1.3, pipe 0).
+if {[info exists ::env(INGRESS_CELLS)] && [string trim $::env(INGRESS_CELLS)] ne ""} {
+    set ingress_width [require_env INGRESS_WIDTH]
+    for {set pipe 0} {$pipe < 4} {incr pipe} {
+        set quarter_high [expr {$core_uy - $pipe * $core_height / 4.0}]
+        region_box ingress_$pipe $core_lx [expr {$quarter_high - $core_height / 4.0}] \
+            [expr {$core_lx + $ingress_width}] $quarter_high [unit_cells $::env(INGRESS_CELLS) {} $pipe]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
