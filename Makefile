@@ -36,6 +36,7 @@ include flow/config.mk
 -include compact/lef_compare.mk
 -include scripts/region_density.mk
 -include scripts/joined_inputs.mk
+-include scripts/port_reach.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

@@ -30,7 +30,7 @@ COMPACT_DIE_AREA  = 0 0 103.680 135.000
 COMPACT_CORE_AREA = 1.08 1.08 102.600 133.920
 
 # Utilization at the floorplan and its band, for this release alone
-COMPACT_UTILIZATION = 64
+COMPACT_UTILIZATION = 66
 COMPACT_UTILIZATION_TOLERANCE = 1.5
 
 # Channels narrowed at a higher local density, so that the cut of the
@@ -56,7 +56,7 @@ FAST_ROUTE_SETUP_LIMIT = 47
 # the west edge, since release 1.3 left 17 of them over 20 um from their
 # pins
 COMPACT_INGRESS_CELLS = g_stager\[@\].u_stager.input_* g_stager\[@\].u_stager.credit?_*
-COMPACT_INGRESS_WIDTH = 10.8
+COMPACT_INGRESS_WIDTH = 2.7
 
 # The AND-OR and OR-AND cells of five inputs and more are barred, because
 # the mapper takes them with inputs tied together wherever they are the
@@ -77,7 +77,7 @@ FAST_VARS += DIE_AREA='$(COMPACT_DIE_AREA)' CORE_AREA='$(COMPACT_CORE_AREA)' \
 
 # Release 1.3 builds with the test nets' trees free, where the grade holds
 # them
-FAST_VARS := $(filter-out HOLD_TEST_NETS=1,$(FAST_VARS)) HOLD_TEST_NETS=0
+FAST_HOLD_TEST_NETS = 0
 
 # The bench's idle run of the clock gate check with release 1.3's cases
 FAST_GATE_CASES = $(METAL_GATE_CASES)
@@ -95,6 +95,31 @@ compact-same-source-check: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
 	exit $$status
 
 .PHONY: compact-same-source-check
+
+# Checks of release 3.0's own: no cell with two inputs on one net in the
+# synthesized and signed-off netlists, the ingress registers within 20 um
+# of their pins and the credit and egress registers within a quarter of
+# their edge on the signed-off layout, each with its planted case
+FAST_CHECKS_OWN = compact-joined-inputs compact-port-reach
+FAST_CI_OWN     = compact-ci-own
+
+compact-joined-inputs:
+	@$(MAKE) --no-print-directory joined-inputs NETLIST=$(FAST_BUILD)/synth/$(DESIGN)_synth.v $(FAST_VARS)
+	@$(MAKE) --no-print-directory joined-inputs NETLIST=$(FAST_RELEASE_NETLIST) $(FAST_VARS)
+	@$(MAKE) --no-print-directory joined-inputs-bad $(FAST_VARS)
+
+compact-port-reach:
+	@$(MAKE) --no-print-directory port-reach port-beside $(FAST_CHECK_VARS) PORT_REACH_DEF=$(FAST_RELEASE_DEF)
+	@$(MAKE) --no-print-directory port-reach-bad $(FAST_VARS)
+
+# In CI, the same checks on the synthesized netlist and the placed layout
+compact-ci-own:
+	@$(MAKE) --no-print-directory joined-inputs NETLIST=$(FAST_BUILD)/synth/$(DESIGN)_synth.v $(FAST_VARS)
+	@$(MAKE) --no-print-directory joined-inputs-bad $(FAST_VARS)
+	@$(MAKE) --no-print-directory port-reach port-beside $(FAST_VARS) PORT_REACH_DEF=$(FAST_BUILD)/place/$(DESIGN)_place.def
+	@$(MAKE) --no-print-directory port-reach-bad $(FAST_VARS)
+
+.PHONY: compact-joined-inputs compact-port-reach compact-ci-own
 
 endif
 

@@ -57,12 +57,20 @@ FAST_ROUTE_SETUP_LIMIT = 40
 # and pad cells are named in the RVT flavour, so they keep it.
 FAST_VT_LIST = LVT RVT SLVT
 
+# The scan_en and test_mode trees are held as placement builds them
+FAST_HOLD_TEST_NETS = 1
+
 # Constraint files of the grade's modes
 FAST_FUNC_SDC  = constraints/hvx_fast_func.sdc
 FAST_SHIFT_SDC = constraints/hvx_fast_shift.sdc
 
 # Checks that the grade's RTL changes load every register as release 1.3
 FAST_PROVE_TARGETS = fast-prove-changes fast-prove-changes-bad
+
+# A revision's own checks after the sign-off scripts, and in CI after the
+# early sign-off
+FAST_CHECKS_OWN =
+FAST_CI_OWN     =
 
 FAST_VARS = BUILD=$(FAST_BUILD) \
             RTL_FILES='$(FAST_RTL_FILES)' \
@@ -74,7 +82,7 @@ FAST_VARS = BUILD=$(FAST_BUILD) \
             SHIFT_SDC=$(FAST_SHIFT_SDC) \
             CLOCK_INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
             ROUTE_SETUP_LIMIT=$(FAST_ROUTE_SETUP_LIMIT) \
-            HOLD_TEST_NETS=1 \
+            HOLD_TEST_NETS=$(FAST_HOLD_TEST_NETS) \
             CLOCK_PAD_AIM=$(FAST_PAD_AIM) \
             CLOCK_TRIM_UPPER=$(FAST_TRIM_UPPER) \
             INSERTION_LEAST=$(FAST_INSERTION_LEAST) \
@@ -245,6 +253,7 @@ fast-checks: $(FAST_DESIGN_JSON)
 	$(MAKE) --no-print-directory gate-check-bad $(FAST_CHECK_VARS) GATE_CASES='$(FAST_GATE_CASES)' || status=1; \
 	$(MAKE) --no-print-directory spare-coverage $(FAST_SPARE_VARS) || status=1; \
 	$(MAKE) --no-print-directory $(FAST_PROVE_TARGETS) || status=1; \
+	$(if $(FAST_CHECKS_OWN),$(MAKE) --no-print-directory $(FAST_CHECKS_OWN) || status=1;) \
 	exit $$status
 
 # Reports of record of the grade, beside release 1.3's
@@ -267,6 +276,7 @@ fast-ci: $(FAST_DESIGN_JSON)
 	@$(MAKE) --no-print-directory $(FAST_PROVE_TARGETS) fast-gate-check
 	@$(MAKE) --no-print-directory fast-place fast-equivalence-placed fast-floorplan-check
 	signoff run signoff/$(FAST_NAME).toml --early $(FAST_BUILD)/place/$(DESIGN)_place.def
+	$(if $(FAST_CI_OWN),@$(MAKE) --no-print-directory $(FAST_CI_OWN))
 
 .PHONY: fast-ci
 
