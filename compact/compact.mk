@@ -100,7 +100,7 @@ compact-same-source-check: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
 # synthesized and signed-off netlists, the ingress registers within 20 um
 # of their pins and the credit and egress registers within a quarter of
 # their edge on the signed-off layout, each with its planted case
-FAST_CHECKS_OWN = compact-joined-inputs compact-port-reach
+FAST_CHECKS_OWN = compact-joined-inputs compact-port-reach compact-insertion-bound
 FAST_CI_OWN     = compact-ci-own
 
 compact-joined-inputs:
@@ -112,6 +112,21 @@ compact-port-reach:
 	@$(MAKE) --no-print-directory port-reach port-beside $(FAST_CHECK_VARS) PORT_REACH_DEF=$(FAST_RELEASE_DEF)
 	@$(MAKE) --no-print-directory port-reach-bad $(FAST_VARS)
 
+# The insertion bound derived again on the signed-off tree from sign-off's
+# port window at SS (5% of the period) must lie at or below the build's.
+# Records cut short, and a bound set below the derived one, must fail.
+COMPACT_TREE_RECORDS = build/measure-$(COMPACT_TAG)/clock_tree_func
+COMPACT_BOUND_RUN    = python3 scripts/insertion_bound.py --window 47.05 --insertion 350
+
+compact-insertion-bound:
+	@$(COMPACT_BOUND_RUN) --slow $(COMPACT_TREE_RECORDS)_SS.txt --typical $(COMPACT_TREE_RECORDS)_TT.txt \
+	    --least $(FAST_INSERTION_LEAST)
+	@head -n 200 $(COMPACT_TREE_RECORDS)_SS.txt > $(FAST_BUILD)/tree_records_cut.txt
+	@scripts/expect_failure.sh compact-insertion-bound-bad:cut "has no flops or no port registers" \
+	    $(COMPACT_BOUND_RUN) --slow $(FAST_BUILD)/tree_records_cut.txt --typical $(COMPACT_TREE_RECORDS)_TT.txt
+	@scripts/expect_failure.sh compact-insertion-bound-bad:low "lies below" \
+	    $(COMPACT_BOUND_RUN) --slow $(COMPACT_TREE_RECORDS)_SS.txt --typical $(COMPACT_TREE_RECORDS)_TT.txt --least 328
+
 # In CI, the same checks on the synthesized netlist and the placed layout
 compact-ci-own:
 	@$(MAKE) --no-print-directory joined-inputs NETLIST=$(FAST_BUILD)/synth/$(DESIGN)_synth.v $(FAST_VARS)
@@ -119,7 +134,7 @@ compact-ci-own:
 	@$(MAKE) --no-print-directory port-reach port-beside $(FAST_VARS) PORT_REACH_DEF=$(FAST_BUILD)/place/$(DESIGN)_place.def
 	@$(MAKE) --no-print-directory port-reach-bad $(FAST_VARS)
 
-.PHONY: compact-joined-inputs compact-port-reach compact-ci-own
+.PHONY: compact-joined-inputs compact-port-reach compact-insertion-bound compact-ci-own
 
 endif
 

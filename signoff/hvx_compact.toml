@@ -6,17 +6,17 @@ include = "signoff/hvx_compact.limits.toml"
 design  = "build/hvx-compact/source/design.json"
 patience = 3
 
-# The signed-off layout carries the spare cells. The spare plan reads the
-# timing of the layout before them, judged with layout = "final".
-[vars]
-layout = "release"
-
 # ----------------------------------------------------------------------------
 # Clock relations
 # ----------------------------------------------------------------------------
 
 # iclk and eclk come from one PLL within 40 ps of each other
 related_clocks = [["iclk", "eclk"]]
+
+# The signed-off layout carries the spare cells. The spare plan reads the
+# timing of the layout before them, judged with layout = "final".
+[vars]
+layout = "release"
 
 [files]
 synth = "build/hvx-compact/synth/hvx_synth.v"
