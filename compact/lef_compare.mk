@@ -17,7 +17,14 @@ COMPACT_LEF_EDGE        = west
 COMPACT_LEF_LAYER_PIN   = reg_ack
 COMPACT_LEF_LAYER       = M7
 
-COMPACT_LEF_COMPARE     = python3 scripts/lef_compare.py --resized --released $(COMPACT_LEF_RELEASED)
+# The statement of work asks for 1.3 times as tall as wide, which the
+# floorplan check holds to 0.01 (0.77%). Release 1.3's die reads 1.2953 and
+# release 3.0's 1.3021 on the site and row grid, 0.52% apart, so the two
+# aspects may differ by up to 1%.
+COMPACT_LEF_ASPECT      = 0.01
+
+COMPACT_LEF_COMPARE     = python3 scripts/lef_compare.py --resized --released $(COMPACT_LEF_RELEASED) \
+                          --aspect-tolerance $(COMPACT_LEF_ASPECT)
 
 compact-lef-compare:
 	@$(COMPACT_LEF_COMPARE) --candidate $(COMPACT_LEF)
