@@ -14,6 +14,21 @@ hvx,setup_slack_ns,0.071449
 hvx,synth_cells,28736
 hvx,timed_endpoints,50254
 hvx,wire_length_um,323690
+hvx_compact,bench_uncontended_latency_cycles,8
+hvx_compact,bench_vectors_per_kilocycle,3773
+hvx_compact,cell_area_um2,7669.17
+hvx_compact,core_area_um2,13485.9
+hvx_compact,die_area_um2,13996.8
+hvx_compact,excepted_endpoints,248
+hvx_compact,exceptions,18
+hvx_compact,hold_slack_ns,0.004949
+hvx_compact,max_delays_ns,0.941
+hvx_compact,period_ns,0.941
+hvx_compact,power_mw,42.0102
+hvx_compact,setup_slack_ns,0.074009
+hvx_compact,synth_cells,30951
+hvx_compact,timed_endpoints,50272
+hvx_compact,wire_length_um,306457
 hvx_eco,bench_uncontended_latency_cycles,8
 hvx_eco,bench_vectors_per_kilocycle,3773
 hvx_eco,cell_area_um2,7347.77
