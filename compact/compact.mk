@@ -83,18 +83,23 @@ FAST_HOLD_TEST_NETS = 0
 FAST_GATE_CASES = $(METAL_GATE_CASES)
 
 # No RTL change: the derivative's sources must be release 1.3's, file for
-# file
+# file. A copy with one stager register renamed must fail.
 FAST_PROVE_TARGETS = compact-same-source
 
-compact-same-source-check: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
-	@status=0; \
-	for file in $(RTL_FILES) $(BENCH_FILES); do \
-	    cmp -s $(METAL_SOURCE)/$$file $(FAST_SOURCE)/$$file || { echo "compact-same-source: $$file differs from release 1.3's"; status=1; }; \
-	done; \
-	test $$status = 0 && echo "compact-same-source: RTL and bench are release 1.3's"; \
-	exit $$status
+COMPACT_SOURCE_CHECKED ?= $(FAST_SOURCE)
+COMPACT_SOURCE_BAD      = $(FAST_BUILD)/source_bad
 
-.PHONY: compact-same-source-check
+compact-same-source-check: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
+	@scripts/same_source.sh $(METAL_SOURCE) $(COMPACT_SOURCE_CHECKED) $(RTL_FILES) $(BENCH_FILES)
+
+compact-same-source-bad: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
+	@rm -rf $(COMPACT_SOURCE_BAD) && mkdir -p $(COMPACT_SOURCE_BAD)
+	@cp -r $(FAST_SOURCE)/. $(COMPACT_SOURCE_BAD)/
+	@sed -i 's/input_valid/input_valid_renamed/' $(COMPACT_SOURCE_BAD)/rtl/hvx_stager.v
+	@scripts/expect_failure.sh compact-same-source-bad "rtl/hvx_stager.v differs from" \
+	    scripts/same_source.sh $(METAL_SOURCE) $(COMPACT_SOURCE_BAD) $(RTL_FILES) $(BENCH_FILES)
+
+.PHONY: compact-same-source-check compact-same-source-bad
 
 # Checks of release 3.0's own: no cell with two inputs on one net in the
 # synthesized and signed-off netlists, the ingress registers within 20 um
@@ -139,6 +144,6 @@ compact-ci-own:
 endif
 
 compact-same-source:
-	@$(MAKE) --no-print-directory compact-same-source-check FAST_TAG=$(COMPACT_TAG)
+	@$(MAKE) --no-print-directory compact-same-source-check compact-same-source-bad FAST_TAG=$(COMPACT_TAG)
 
 .PHONY: compact-same-source
