@@ -585,7 +585,7 @@ The findings are listed below.
      - The departure is stated for release 3.0 alone, and every other
        target holds as written (section 17).
      - The README's targets table and the Siquijor-HVX Release Notes,
-       section 9.
+       section 9 (stated, run signoff-dd6d21a).
    * - C2
      - The cut falls on the rows outside the channels, which would run at
        about 72% after placement against release 1.3's 53%, with the place
@@ -595,7 +595,8 @@ The findings are listed below.
        of 0.66, and the place density raised to 0.76 (sections 17.3 and
        17.8).
      - The trial's density by region (``make region-density``) and its
-       global route.
+       global route (trial 2: 72.4% placed outside the channels, no
+       overflow; run signoff-dd6d21a: 79.2% routed).
    * - C3
      - An insertion trimmed to 333 ps passes a 328 ps bound but puts the
        farthest port register about 52 ps from its clock's mean at SS, over
@@ -605,14 +606,15 @@ The findings are listed below.
      - The bound is derived again from the window, and the trim is kept
        below 348 ps (section 17.7).
      - The insertion, skew and port register scripts at every corner and
-       sign-off's clocks check.
+       sign-off's clocks check (pass, run signoff-dd6d21a: 347.8 ps and
+       347.3 ps at TT).
    * - C4
      - The LEF comparison fails every resized abstract on its size and on
        every signal pin, so it cannot see a swapped pin.
      - low
      - A resized mode with three planted abstracts (section 17.5).
      - ``make compact-lef-compare`` on release 3.0's abstract and its
-       planted abstracts.
+       planted abstracts (passes, and each planted abstract fails).
    * - C5
      - Release 1.3's routed layout puts 13 of pipe 0's 56 input registers
        over 20 um from their pins (``input_data[17]`` at 96.7 um), two of
@@ -624,7 +626,7 @@ The findings are listed below.
        10.8 um along its quarter of the west edge, the pockets are budgeted
        apart, and the distance is checked (section 17.3).
      - ``make port-reach`` on release 3.0's placed and final layouts, which
-       fails on release 1.3's routed layout.
+       fails on release 1.3's routed layout (passes, worst 13.9 um).
    * - C6
      - The 337 ps bound mixes sign-off's mean with the insertion scripts'
        mean. Measured as the scripts measure, release 1.3's farthest port
@@ -635,7 +637,8 @@ The findings are listed below.
      - The bound is derived with the scripts' own measure and set at
        339 ps, and derived again on the trial tree (section 17.7).
      - The insertion and port register scripts on the trial tree and the
-       final layout, and sign-off's clocks check.
+       final layout, and sign-off's clocks check (``make
+       compact-insertion-bound``: 330.7 ps on release 3.0's tree, passes).
    * - C7
      - A pad aim of 352 ps follows the grade, whose routed trees came
        lower, while release 1.0's came 4.7 ps and 0.8 ps higher, so the
@@ -644,21 +647,23 @@ The findings are listed below.
      - The pads aim at 345 ps, and the drift is measured on the trial tree
        (section 17.7).
      - The tree stage's and the routed trim's reports of the trial and the
-       final layout.
+       final layout (344.1 ps at the tree stage, 347.6 ps and 348.1 ps
+       routed, trimmed to 347.6 ps and 347.0 ps).
    * - C8
      - The plan counted about 340 nets a channel mouth, halving 2,729 nets
        over eight, while four channels take 402 to 487 each and the M5
        tracks were counted before the straps, so a mouth is about 45% full.
      - low
      - The figures are corrected (section 17.4).
-     - The trial's global route and its congestion report at the mouths.
+     - The trial's global route and its congestion report at the mouths
+       (no overflow in both trials).
    * - C9
      - The grade's rules hold the test nets' trees (``HOLD_TEST_NETS``),
        which release 1.3 leaves free, and the plan did not list it.
      - low
      - Release 3.0 sets release 1.3's value back (section 17.1).
      - The settings of ``compact/compact.mk``, and sign-off's electrical
-       check on the test nets.
+       check on the test nets (passes, run signoff-dd6d21a).
    * - C10
      - The hold figures did not add up (6% of 7,500 um2 is 450 um2, not
        400), and the floorplan reserves 46.7 um2 a channel at the macro
@@ -667,4 +672,4 @@ The findings are listed below.
      - The figures are corrected, and the rest is placed at the channel's
        open end (sections 17.3 and 17.10).
      - The hold-buffer report of release 3.0 and the trial's density by
-       region.
+       region (4.33% of standard-cell area, run signoff-dd6d21a).

@@ -747,3 +747,63 @@ standard-cell power than release 2.0 at TT, since the word registers'
 clock stops while ``in<p>_valid`` is low. The spare cells follow release
 1.2's plan on release 2.1's own layout and are listed in its
 ``hvx_spares.csv``.
+
+
+14 Release 3.0
+==============
+
+Release 3.0 is release 1.3 on a smaller outline. Its function, ports,
+registers, clocks, constraints and reset rules are release 1.3's, and it is
+implemented anew on a die of 103.680 x 135.000 um (13,997 um2) against
+release 1.3's 113.184 x 146.610 um (Siquijor-HVX Specification, section
+17). It needs a new place in the chip floorplan, and its abstract is its
+own.
+
+14.1 Views and pins
+-------------------
+
+``make compact-handoff`` writes release 3.0's views into
+``build/hvx-compact/handoff`` from the signed-off layout with its spare
+cells, as section 8 describes for the releases: GDS, LEF, netlist,
+Liberty and SPEF at each corner, and the constraints of both modes. The
+590 pins keep release 1.3's names, directions, layers and edges, and their
+order along each edge, so the nets of the four pipes, the register port
+and the tester reach the block in the same sequence. Their positions and
+pitch follow the shorter edges, as listed below from release 3.0's
+abstract.
+
+=====  =====  =====  ==================  ==================
+Edge   Pins   Layer  Pitch, release 1.3  Pitch, release 3.0
+                     (median)            (median)
+=====  =====  =====  ==================  ==================
+West   234    M4     0.624 um            0.576 um
+East   234    M4     0.624 um            0.576 um
+South  120    M5     0.912 um            0.816 um
+=====  =====  =====  ==================  ==================
+
+Each pipe's pins still fill its quarter of the west or east edge from the
+north, ``iclk`` and ``eclk`` with their resets stand at the middle of the
+west and east edges, and ``rclk`` and ``tclk`` at the middle of the south
+edge. ``make compact-lef-compare`` holds the abstract to release 1.3's:
+the same pin names, directions, use and layers, each signal pin on the
+same edge in the same order, and a smaller size whose aspect lies within
+1% of the released one. It fails on planted abstracts with two pins
+swapped on one edge, one pin moved to another edge and one pin on another
+layer.
+
+The supply pins are the M8 and M9 straps of the block's grid at release
+1.3's widths and pitches, so fewer of them cross the smaller core (section
+3).
+
+14.2 Differences a chip sees
+----------------------------
+
+The insertion delay matches the pipes' trees at 350 ps at TT and stands no
+lower than 339 ps, which sign-off's port window at SS gives on release
+1.3's tree. On release 3.0's own tree the same derivation gives 330.7 ps.
+Every ingress register stands within 20 um of its pin, where release 1.3
+left some up to 97 um away. The views time the ports within 5 ps of
+sign-off's timer at every corner, since synthesis left no cell with two
+inputs on one net, so a chip timer can use them as they stand. The spare
+cells follow release 1.2's plan on release 3.0's own layout and are
+listed in its ``hvx_spares.csv``.

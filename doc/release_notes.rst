@@ -11,11 +11,13 @@ Siquijor-HVX Release Notes
 1 Releases
 ==========
 
-Siquijor-HVX is delivered as the hard macro ``hvx``, and every release
-keeps the outline, ports and pins of release 1.0. Each later release starts
-from the layout or the sources of the one before it and is built in a
-folder of its own, so every release can still be built. The releases are
-listed below with the run of record of each.
+Siquijor-HVX is delivered as the hard macro ``hvx``. Releases 1.0 to 2.1
+keep the outline, ports and pins of release 1.0, and release 3.0 keeps its
+ports and the order of its pins on a smaller outline with an abstract of
+its own. Each later release starts from the layout or the sources of the
+one before it and is built in a folder of its own, so every release can
+still be built. The releases are listed below with the run of record of
+each.
 
 =======  ================================  ===================================  ===============
 Release  Change                            Built on                             Run of record
@@ -29,6 +31,8 @@ Release  Change                            Built on                             
 2.1      idle power of the grade           release 2.0's sources                signoff-ba7109b
 2.1.1    testbench at 800 ps, every port   releases 1.0 to 2.1 as they stand    signoff-4027733
          of the views checked
+3.0      compact derivative of release     release 1.3's sources on a die of    signoff-dd6d21a
+         1.3                               13,997 um2
 =======  ================================  ===================================  ===============
 
 Run signoff-16b0337 is the sign-off of record of releases 1.0 to 1.3. It
@@ -905,4 +909,150 @@ views fail on their moved check alone in all three releases.
 - At 800 ps every run but the registers run keeps ``rclk`` at one phase
   against ``iclk`` for the whole run, so only the registers run passes
   through every phase.
+- Figures that rest on the macro's typical-only model are estimates.
+
+
+9 Release 3.0
+=============
+
+Release 3.0 is release 1.3's function, interface and registers, at
+1.0625 GHz, on a die of 103.680 x 135.000 um (13,997 um2) in place of
+113.184 x 146.610 um (16,594 um2). Every layer is built anew from release
+1.3's sources, and the block gets an abstract of its own with release 1.3's
+590 pins on the same edges in the same order (Siquijor-HVX Integration
+Notes, section 14). The plan, its density budget by region and its review
+are given in the Siquijor-HVX Specification, section 17, and the trials in
+the record "Release 3.0, the Compact Derivative".
+
+Release 3.0 departs on purpose from the statement of work's starting
+utilization of 54%. It is an area-recovery derivative and starts at 65.7%
+of the core at the floorplan. This departure holds for release 3.0 alone,
+and every other target of the statement of work holds as written.
+
+9.1 Change and build
+--------------------
+
+``make compact-final`` copies release 1.3's sources, file for file (``make
+compact-same-source``), and takes them through the grade's flow in
+``build/hvx-compact`` at 941 ps with release 1.3's flavours.
+``make compact-base-timing`` and ``make compact-spare-final`` then place
+release 1.2's spares on that layout, and the layout with the spares is the
+one signed off under ``signoff/hvx_compact.toml``, whose limits are release
+1.0's with the die goal at 14,000 um2. The settings that differ from
+release 1.3 are the outline, the floorplan band at 66% plus or minus 1.5,
+the channels at a local density of 0.66, the ingress strips, the place
+density of 0.76, the insertion bounds and the cells barred in synthesis,
+each a variable of the shared flow whose default is the released value
+(Siquijor-HVX Specification, section 17.1). Releases 1.0 to 2.1 build as
+before, and their final DEFs are byte for byte those of run
+signoff-4027733.
+
+Synthesis bars the AND-OR and OR-AND cells of five inputs and more, so
+that no cell has two inputs on one net, where release 1.3's netlist holds
+3,007. The synthesized netlist has 30,951 cells and 5,632 um2, 4.3% more
+area than release 1.3's, and the equivalence proof covers it.
+
+9.2 Results
+-----------
+
+Run signoff-dd6d21a is ``make signoff`` with ``--record`` from a clean
+checkout of commit dd6d21a with an empty build folder. It gave SIGNOFF
+PASS on ``signoff/hvx_compact.toml`` beside releases 1.0 to 2.1, and every
+project script passed on release 3.0's database. The run with
+``--release`` on ``signoff/hvx_compact.toml`` then gave SIGNOFF PASS. The
+slack of that run is given below by mode and corner, beside release
+1.3's. Paths through the macro pins rest on the typical-only model and
+are estimates.
+
+=====  ======  =============  ============  =============  ============
+Mode   Corner  Setup, 1.3     Setup, 3.0    Hold, 1.3      Hold, 3.0
+=====  ======  =============  ============  =============  ============
+func   SS      +40.7 ps       +74.0 ps      +22.5 ps       +35.8 ps
+func   TT      +191.2 ps      +190.2 ps     +15.0 ps       +19.7 ps
+func   FF      +256.7 ps      +257.7 ps     +6.7 ps        +8.7 ps
+shift  SS      +826.4 ps      +793.3 ps     +6.7 ps        +4.9 ps
+shift  TT      +865.9 ps      +844.7 ps     +7.8 ps        +5.8 ps
+shift  FF      +888.2 ps      +869.6 ps     +6.7 ps        +8.7 ps
+=====  ======  =============  ============  =============  ============
+
+Setup at SS gains 33.3 ps on release 1.3, as the shorter outline shortens
+the wires between the stagers, the spine and the channels. Shift setup is
+lower by 33 ps and keeps over 790 ps. The least hold lies in shift mode at
+SS, as in release 1.3.
+
+The density by region of the routed layout is given in the Siquijor-HVX
+Specification, section 17.12, beside the plan. The project's checks of
+that run include the joined-input check on the synthesized and final
+netlists, which fails on release 1.3's netlist, the port reach checks,
+which hold every ingress register within 20 um of its pin and the credit
+and egress registers within 40 um and fail on release 1.3's layout, and
+the insertion bound derived again on the signed-off tree, which gives
+330.7 ps against the build's 339 ps.
+
+9.3 Targets
+-----------
+
+The targets of the statement of work are listed below against release
+3.0's figures, all from run signoff-dd6d21a and the project's checks of
+``make signoff`` on its database.
+
+==============================  ==============================  ==================================
+Target                          Limit                           Measured
+==============================  ==============================  ==================================
+Setup, func                     SS, 941 ps                      +74.0 ps (TT +190.2, FF +257.7)
+Setup, shift                    SS, 10 ns                       +793.3 ps
+Hold, func                      SS, TT, FF                      +35.8, +19.7, +8.7 ps
+Hold, shift                     SS, TT, FF                      +4.9, +5.8, +8.7 ps
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        37.2 ps (shift SS), 48.3 ps (func
+                                corner                          SS)
+Insertion delay                 350 ps at TT, not below 339 ps  ``iclk`` 347.8 ps, ``eclk`` 347.3
+                                                                ps
+Port registers                  25 ps from their interface's    25.0 ps worst (24.97 ps, ingress
+                                mean                            2, shift SS)
+Hold buffers and delay cells    under 8% of standard-cell area  4.33% (3,827 cells, 332.5 um2 of
+                                                                7,669.2 um2)
+Idle over full-load power       at most 14% of standard-cell    10.0% (1.870 over 18.717 mW of
+                                power                           standard cells at TT)
+SLVT cells                      at most 32%                     0%
+Static IR drop                  3% per rail                     VDD 1.64%, VSS 1.42% (estimate,
+                                                                each macro at its model's power
+                                                                plus 1.5 mW)
+Scan chains                     16                              16 chains of 748 to 749 flops,
+                                                                shift simulation passes
+Uncontended latency             at most 10 cycles               8 cycles
+Sustained throughput            at least 3.6 vectors a cycle    3.773
+Outline                         1.3 times as tall as wide, die  die 103.680 x 135.000 um (13,997
+                                at most 14,000 um2, 66% at the  um2, 1.302), core 101.520 x
+                                floorplan for release 3.0       132.840 um, 65.7% at the floorplan
+==============================  ==============================  ==================================
+
+9.4 Hand-off
+------------
+
+The views of release 3.0 were written from run signoff-dd6d21a's build
+(``make compact-handoff``): GDS, LEF, Liberty at SS, TT and FF, SPEF per
+corner, netlist and both modes' SDC. Their layout, constraint and timing
+checks pass. The timing check compares 1,094 port checks a corner with a
+session on sign-off's netlist, extraction and constraints, and every view
+arc lies within 5 ps of it (worst -4.8 ps, ``reg_req`` hold at SS), where
+release 1.3's views differed by up to 16.4 ps on the cells with two inputs
+on one net that release 3.0 no longer has. Both planted views fail on
+their moved check alone. The abstract passes the resized LEF comparison
+with release 1.3's (``make compact-lef-compare``), and the three planted
+abstracts fail on the pin that each names.
+
+9.5 Known limitations
+---------------------
+
+- The ``in2_credit`` and ``in2_valid`` registers stand 24.97 ps from their
+  interface's mean at SS, 0.03 ps inside the 25 ps limit. The tree
+  builder balanced the clock pin of stager 2's port gate, which clocks
+  only those two registers, as a sink at the flops' arrival (517.2 ps at
+  SS), while the input word's gate takes its clock at 454.5 ps and its
+  flops arrive at 492.4 ps, so the two registers come about 26 ps after
+  the input word.
+- The barred cells cost 230 um2 (4.3%) of synthesized area, which the
+  outline carries.
+- The ingress strips keep about 300 um2 of the west pockets' rows from
+  other cells in global placement.
 - Figures that rest on the macro's typical-only model are estimates.

@@ -3013,3 +3013,59 @@ Release 3.0 is then judged on its signed-off database with spares by every
 check of release 1.3 and by the resized LEF comparison and the joined-input
 check. A die goal that three different floorplans miss stays open, with the
 smallest outline that meets every other target.
+
+17.12 Results
+-------------
+
+Run signoff-dd6d21a, ``make signoff`` with ``--record`` from a clean
+checkout of commit dd6d21a, signed off release 3.0 with SIGNOFF PASS beside
+releases 1.0 to 2.1, and every project script passed on its database. Its
+layout is the one of trial 2 and pass 1 (record "Release 3.0, the Compact
+Derivative"). The final figures are given below beside the plan's
+estimates.
+
+=============================================  ========================  ========================
+Item                                           Plan                      Release 3.0
+=============================================  ========================  ========================
+Standard cells at synthesis                    5,632 um2, 30,951 cells   5,632 um2, 30,951 cells
+Standard cells at the floorplan                about 6,500 um2           6,529 um2
+Utilization at the floorplan                   about 65.5%               65.7% (check), 65.9%
+                                                                         (floorplan's estimate)
+Standard cells placed, with taps               about 6,760 um2           6,856 um2
+Standard cells routed, spares included         about 7,730 um2           7,669 um2
+Utilization routed                             about 74%                 73.5%
+Channel width                                  22.90 um                  23.60 um
+West end of the rows                           13.93 um                  12.53 um
+Channels, placed and routed                    63%, 81%                  64.7%, 81.0%
+Rows outside the channels and strips,          72%, 79%                  72.4%, 79.2%
+placed and routed
+West pockets, routed                           (outside)                 68.3% north, 71.4% south
+Middle band, routed                            (outside)                 80.2%
+Whole core, placed and routed                  66%, 76%                  67.1%, 75.9%
+Nets into the north and south rows             1,335 and 1,394 (1.3)     1,244 and 1,241
+Global route overflow                          none                      none
+Setup at SS, func                              within 47 ps on the       +74.0 ps
+                                               global routes
+Hold cells                                     6%                        4.33%
+Insertion at TT                                339 to 350 ps, trim       ``iclk`` 347.8 ps,
+                                               below 348 ps              ``eclk`` 347.3 ps
+Insertion bound on the signed-off tree         339 ps (release 1.3's     330.7 ps
+                                               tree: 338.1 ps)
+Static IR drop                                 about 1.73% (VSS)         VDD 1.64%, VSS 1.42%
+                                                                         (estimate)
+Idle over full-load power                      as release 1.3 (9.8%)     10.0%
+Cells with two inputs on one net               none                      none
+=============================================  ========================  ========================
+
+The channels came 0.70 um wider than planned, because the barred cells
+added about 15 um2 to each channel's queue and merge, which left 1.40 um
+less at the west end of the rows. The ingress strips were planned 10.8 um
+wide and are 2.7 um, because an inclusive region keeps other cells out in
+global placement, and the wide strips emptied the pockets (trial 1). Setup
+at SS gained 33.3 ps on release 1.3, as the wires between the stagers, the
+spine and the channels are shorter. The least hold lies in shift mode at
+SS (+4.9 ps). One port interface stands at the edge of its limit. The
+tree builder balanced the clock pin of stager 2's port gate as a sink at
+the flops' arrival (517.2 ps at SS), so the ``in2_credit`` and
+``in2_valid`` registers behind it stand 24.97 ps from their interface's
+mean at SS against the limit of 25 ps.
