@@ -291,7 +291,7 @@ FAST_HANDOFF_VARS = $(FAST_VARS) \
                     FINAL_GDS=$(FAST_RELEASE_GDS) \
                     FINAL_NETLIST=$(FAST_RELEASE_NETLIST) \
                     HANDOFF_SIGNOFF=$(FAST_SIGNOFF_DIR) \
-                    SPARE_REPORT_DEF=$(FAST_RELEASE_DEF)
+                    SPARE_BUILD=$(FAST_BUILD) SPARE_REPORT_DEF=$(FAST_RELEASE_DEF)
 
 fast-handoff:
 	@test -r $(FAST_RELEASE_ODB) || { echo "fast-handoff: no layout in $(FAST_RELEASE_DIR)"; exit 1; }
@@ -300,7 +300,12 @@ fast-handoff:
 	$(MAKE) --no-print-directory -o $(FAST_RELEASE_ODB) handoff-sdc-check $(FAST_HANDOFF_VARS) || status=1; \
 	exit $$status
 
-.PHONY: fast-handoff
+# The spare cell report alone, as the hand-off writes it with the views
+fast-spare-report:
+	@test -r $(FAST_RELEASE_DEF) || { echo "fast-spare-report: no layout in $(FAST_RELEASE_DIR)"; exit 1; }
+	@$(MAKE) --no-print-directory spare-report $(FAST_HANDOFF_VARS)
+
+.PHONY: fast-handoff fast-spare-report
 
 # The grade's abstract must have release 1.3's size and pins, so that it
 # drops into the same chip floorplan. A copy with one pin moved must fail.
