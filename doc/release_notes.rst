@@ -952,6 +952,11 @@ that no cell has two inputs on one net, where release 1.3's netlist holds
 3,007. The synthesized netlist has 30,951 cells and 5,632 um2, 4.3% more
 area than release 1.3's, and the equivalence proof covers it.
 
+The grade's make rules, which release 3.0 shares, now write the spare cell
+report (``hvx_spares.csv``) with the views, as release 1.3's do. The views
+of releases 2.0 and 2.1 of run signoff-4027733 were written without it,
+and their spare reports were not written again.
+
 9.2 Results
 -----------
 
@@ -1031,7 +1036,8 @@ Outline                         1.3 times as tall as wide, die  die 103.680 x 13
 
 The views of release 3.0 were written from run signoff-dd6d21a's build
 (``make compact-handoff``): GDS, LEF, Liberty at SS, TT and FF, SPEF per
-corner, netlist and both modes' SDC. Their layout, constraint and timing
+corner, netlist, both modes' SDC and the spare cell report, which lists
+1,497 spare cells in 113 groups with 28 spare flops. Their layout, constraint and timing
 checks pass. The timing check compares 1,094 port checks a corner with a
 session on sign-off's netlist, extraction and constraints, and every view
 arc lies within 5 ps of it (worst -4.8 ps, ``reg_req`` hold at SS), where

@@ -143,3 +143,20 @@ a corner came within 5 ps of the session on sign-off's inputs (worst
 moved check alone. The abstract passed the resized LEF comparison once
 the aspect tolerance was set at 1% (release 3.0's 1.3021 against release
 1.3's 1.2953, 0.52% apart, failed the first tolerance of 0.5%).
+
+3 Run of record
+===============
+
+Run signoff-dd6d21a, ``make signoff`` with ``--record`` from a clean
+checkout of commit dd6d21a with an empty build folder, rebuilt releases
+1.0 to 3.0 in 88 minutes (19:04 to 20:32) and gave SIGNOFF PASS on all
+seven configurations, with every project script passing on all seven
+databases. Release 3.0 ran after release 2.1 in the grade's chain, beside
+releases 1.0 to 1.3, so that no more than two sign-off runs of eight
+threads shared the machine. The six configurations alone had taken 94
+minutes in run signoff-4027733. The final DEFs of releases 1.0 to 2.1,
+with the spares layouts of releases 2.0 and 2.1, are byte for byte those
+of run signoff-4027733, and release 3.0's synthesized netlist and final
+DEFs are byte for byte those of pass 1, so its figures are pass 1's. The
+run with ``--release`` on ``signoff/hvx_compact.toml`` then gave SIGNOFF
+PASS with 29 checks, the record among them.
