@@ -626,7 +626,8 @@ The findings are listed below.
        10.8 um along its quarter of the west edge, the pockets are budgeted
        apart, and the distance is checked (section 17.3).
      - ``make port-reach`` on release 3.0's placed and final layouts, which
-       fails on release 1.3's routed layout (passes, worst 13.9 um).
+       fails on release 1.0's placed layout, whose cells release 1.3 keeps
+       (passes, worst 13.9 um).
    * - C6
      - The 337 ps bound mixes sign-off's mean with the insertion scripts'
        mean. Measured as the scripts measure, release 1.3's farthest port

@@ -988,11 +988,13 @@ SS, as in release 1.3.
 The density by region of the routed layout is given in the Siquijor-HVX
 Specification, section 17.12, beside the plan. The project's checks of
 that run include the joined-input check on the synthesized and final
-netlists, which fails on release 1.3's netlist, the port reach checks,
+netlists, which failed on release 1.3's netlist, the port reach checks,
 which hold every ingress register within 20 um of its pin and the credit
-and egress registers within 40 um and fail on release 1.3's layout, and
+and egress registers within 40 um and failed on release 1.3's layout, and
 the insertion bound derived again on the signed-off tree, which gives
-330.7 ps against the build's 339 ps.
+330.7 ps against the build's 339 ps. The two checks now take their
+planted cases from release 1.0's netlist (3,535 such cells) and placement,
+which release 1.3 keeps, since CI builds those and not release 1.3's.
 
 9.3 Targets
 -----------

@@ -2823,7 +2823,8 @@ held to a strip 10.8 um wide along its quarter of the west edge
 other stager cells spill into the middle band. A check of the project's
 own (``make port-reach``) measures each ingress, credit and egress port's
 distance to its register on the placed and final layouts and fails over
-20 um. Release 1.3's routed layout must fail it.
+20 um. Release 1.0's placed layout, whose cells release 1.3 keeps, must
+fail it.
 
 17.4 Routing across the band and the channels
 ---------------------------------------------
@@ -2980,7 +2981,8 @@ outline of section 17.2 carries it.
 A check of the project's own (``make joined-inputs``) counts such cells in
 a netlist by the Liberty pin directions and fails on any. It passes on
 release 3.0's synthesized and final netlists and must fail on release
-1.3's. The equivalence proof covers the changed netlist, and the released
+1.0's (3,535 such cells), which CI builds, as it fails on release 1.3's.
+The equivalence proof covers the changed netlist, and the released
 builds keep their netlists.
 
 17.10 Hold at FF

@@ -5,8 +5,9 @@
 JOINED_INPUTS_NETLIST ?= $(SYNTH_NETLIST)
 JOINED_INPUTS_MAX     ?= 0
 
-# Release 1.3's netlist holds such cells, so the check must fail on it
-JOINED_INPUTS_BAD     = build/hvx-metal/synth/$(DESIGN)_synth.v
+# Release 1.0's netlist, which CI builds, holds such cells, so the check
+# must fail on it
+JOINED_INPUTS_BAD     = build/$(DESIGN)/synth/$(DESIGN)_synth.v
 
 joined-inputs:
 	@scripts/joined_inputs.py $(or $(NETLIST),$(JOINED_INPUTS_NETLIST)) \

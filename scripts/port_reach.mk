@@ -43,10 +43,10 @@ port-beside:
 # Bad input
 # ----------------------------------------------------------------------------
 
-# Release 1.3's routed layout left ingress registers of pipe 0 and every
-# credit register far from their pins, so both checks must fail on it and
-# name one of them.
-PORT_REACH_BAD_DEF    = build/hvx-metal/final/hvx_final.def
+# Release 1.0's placement, which release 1.3 keeps and CI builds, left
+# ingress registers of pipe 0 and every credit register far from their
+# pins, so both checks must fail on it and name one of them.
+PORT_REACH_BAD_DEF    = build/hvx/place/hvx_place.def
 PORT_REACH_BAD_REPORT ?= $(BUILD)/check/bad/port_reach.txt
 PORT_BESIDE_BAD_REPORT ?= $(BUILD)/check/bad/port_beside.txt
 
