@@ -14,57 +14,62 @@ port on `rclk` holds the credit limits, gate enables and counters. The block
 is one flat level, `hvx`, built on ASAP7 in the modes `func` and `shift`, at
 1.0625 GHz (941 ps) in releases 1.0 to 1.3, and at 1.25 GHz (800 ps) on the
 same outline and pins in release 2.0 and in release 2.1, which takes back
-its idle power. Release 2.1.1 changes no layout.
+its idle power. Release 2.1.1 changes no layout. Release 3.0 is release
+1.3's function at 941 ps on a die 16% smaller, 103.680 x 135.000 um, with
+the same pins in the same order and an abstract of its own.
 
-![Layout of hvx, release 2.1](doc/img/hvx_fast_idle_cells_small.png)
+![Layout of hvx, release 3.0](doc/img/hvx_compact_cells_small.png)
 
-Release 2.1, drawn from run signoff-ba7109b's layout, which run
-signoff-4027733 rebuilt byte for byte, cells coloured by unit (Siquijor-HVX
-Release Notes, section 5.4), macros drawn as outlines.
+Release 3.0, drawn from run signoff-dd6d21a's layout, cells coloured by
+unit (Siquijor-HVX Release Notes, section 5.4), macros drawn as outlines.
 
 ## Targets and results
 
-The targets of the statement of work are listed below against run
-signoff-4027733 at commit 4027733, whose layouts are byte for byte those
-of the earlier runs of record. Only the grade's power figures moved, as
-its testbench now runs at 800 ps. The Siquijor-HVX Release Notes, sections
-5.3, 6.3, 7.3 and 8.2, name the check behind each figure.
+The targets of the statement of work are listed below. Release 3.0's
+figures come from run signoff-dd6d21a at commit dd6d21a, and the others
+from run signoff-4027733, whose layouts run signoff-dd6d21a rebuilt byte
+for byte. The Siquijor-HVX Release Notes, sections 5.3, 6.3, 7.3, 8.2 and
+9.3, name the check behind each figure. Release 3.0 starts at 66% utilization at the floorplan, a stated
+departure from the statement of work's 54% for that release alone, and
+every other target holds as written.
 
-| Target | Limit | Release 1.3 | Release 2.0 | Release 2.1 |
-|---|---|---|---|---|
-| Setup, func, SS | 941 ps (2.0 and 2.1: 800 ps) | +40.7 ps | +7.0 ps | +6.6 ps |
-| Setup, shift, SS | 10 ns | +826.4 ps | +676.3 ps | +657.9 ps |
-| Hold, func | SS, TT, FF | +22.5, +15.0, +6.7 ps | +27.0, +16.7, +9.9 ps | +25.6, +16.5, +9.7 ps |
-| Hold, shift | SS, TT, FF | +6.7, +7.8, +6.7 ps | +5.1, +6.5, +6.7 ps | +7.4, +7.6, +8.3 ps |
-| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9, 49.8 ps | 54.1, 44.9 ps | 64.6, 39.7 ps |
-| Insertion delay, `iclk`, `eclk` | 350 ps at TT, not below 328 ps (2.0 and 2.1: 342 ps) | 348.9, 348.7 ps | 346.1, 347.5 ps | 348.8, 346.7 ps |
-| Port registers | 25 ps from their interface's mean | 20.3 ps | 21.0 ps | 18.0 ps |
-| Hold buffers and delay cells | under 8% of standard-cell area | 5.11% | 5.35% | 4.50% |
-| Idle over full-load power, TT | at most 14% (2.1: 11.0%, full load not above 23.239 mW) | 9.8% (1.849 of 18.807 mW) | 13.0% (3.023 of 23.209 mW) | 10.4% (2.346 of 22.525 mW) |
-| SLVT cells | at most 32% | 0% | 8.2% | 8.5% |
-| Static IR drop (estimate) | 3% per rail | VSS 1.45%, VDD 1.10% | VSS 1.66%, VDD 1.49% | VSS 1.65%, VDD 1.16% |
-| Scan chains | 16 | 16, shift simulation passes | the same | the same |
-| Uncontended latency | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles |
-| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | 3.780 | 3.780 |
-| Outline | die 113.184 x 146.610 um, 54% utilization | 53.7% at the floorplan | same die, core and pins, 54.1% | same die, core and pins, 54.5% |
+| Target | Limit | Release 1.3 | Release 2.0 | Release 2.1 | Release 3.0 |
+|---|---|---|---|---|---|
+| Setup, func, SS | 941 ps (2.0 and 2.1: 800 ps) | +40.7 ps | +7.0 ps | +6.6 ps | +74.0 ps |
+| Setup, shift, SS | 10 ns | +826.4 ps | +676.3 ps | +657.9 ps | +793.3 ps |
+| Hold, func | SS, TT, FF | +22.5, +15.0, +6.7 ps | +27.0, +16.7, +9.9 ps | +25.6, +16.5, +9.7 ps | +35.8, +19.7, +8.7 ps |
+| Hold, shift | SS, TT, FF | +6.7, +7.8, +6.7 ps | +5.1, +6.5, +6.7 ps | +7.4, +7.6, +8.3 ps | +4.9, +5.8, +8.7 ps |
+| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9, 49.8 ps | 54.1, 44.9 ps | 64.6, 39.7 ps | 37.2, 48.3 ps |
+| Insertion delay, `iclk`, `eclk` | 350 ps at TT, not below 328 ps (2.0 and 2.1: 342 ps, 3.0: 339 ps) | 348.9, 348.7 ps | 346.1, 347.5 ps | 348.8, 346.7 ps | 347.8, 347.3 ps |
+| Port registers | 25 ps from their interface's mean | 20.3 ps | 21.0 ps | 18.0 ps | 25.0 ps (24.97) |
+| Hold buffers and delay cells | under 8% of standard-cell area | 5.11% | 5.35% | 4.50% | 4.33% |
+| Idle over full-load power, TT | at most 14% (2.1: 11.0%, full load not above 23.239 mW) | 9.8% (1.849 of 18.807 mW) | 13.0% (3.023 of 23.209 mW) | 10.4% (2.346 of 22.525 mW) | 10.0% (1.870 of 18.717 mW) |
+| SLVT cells | at most 32% | 0% | 8.2% | 8.5% | 0% |
+| Static IR drop (estimate) | 3% per rail | VSS 1.45%, VDD 1.10% | VSS 1.66%, VDD 1.49% | VSS 1.65%, VDD 1.16% | VSS 1.42%, VDD 1.64% |
+| Scan chains | 16 | 16, shift simulation passes | the same | the same | the same |
+| Uncontended latency | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles |
+| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | 3.780 | 3.780 | 3.773 |
+| Outline | 1.3 times as tall as wide; die 113.184 x 146.610 um at 54% (3.0: at most 14,000 um2, 66%) | 16,594 um2, 53.7% at the floorplan | same die, core and pins, 54.1% | same die, core and pins, 54.5% | 103.680 x 135.000 um, 13,997 um2, 65.7% at the floorplan, 73.5% routed |
 
 ## Status
 
-Releases 1.0 to 2.1 are signed off again in release 2.1.1. Run
-signoff-4027733, `make signoff` with `--record` from a clean checkout of
-commit 4027733 with an empty build folder, gave SIGNOFF PASS on all six
-configurations, with the grade's testbench at exactly 800 ps, and every
-project script passed on all six databases. The final DEFs of releases 1.0
-to 2.1 are byte for byte those of run signoff-ba7109b. The run with
-`--release` on `signoff/hvx_fast_idle.toml` then gave SIGNOFF PASS. The
-views of releases 1.3, 2.0 and 2.1 were written from that build. Their
-layout and constraints checks pass, and the timing check, which now
-compares every port, fails on arcs where the views are pessimistic, the
-one row of the project's own in `signoff/pending`.
+Release 3.0 is signed off. Run signoff-dd6d21a, `make signoff` with
+`--record` from a clean checkout of commit dd6d21a with an empty build
+folder, gave SIGNOFF PASS on all seven configurations, and every project
+script passed on all seven databases. The final DEFs of releases 1.0 to
+2.1 are byte for byte those of run signoff-4027733. The run with
+`--release` on `signoff/hvx_compact.toml` then gave SIGNOFF PASS, and
+release 3.0's views, spare report and both reports were written from that
+build. Its views pass their layout, constraints and timing checks, the
+timing check within 5 ps on every port, since its netlist holds no cell
+with two inputs on one net. The views of releases 1.3, 2.0 and 2.1 still
+fail the timing check on arcs where they are pessimistic, the one row of
+the project's own in `signoff/pending`.
 
 ## Open and weak items
 
-- The hand-off views are up to 16.4 ps pessimistic, in setup and hold, on the ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on 7 to 213 checks a corner (run signoff-4027733, Siquijor-HVX Release Notes, section 8.4).
+- Release 3.0's `in2_credit` and `in2_valid` registers stand 24.97 ps from their interface's mean against the 25 ps limit, the barred cells cost 4.3% of synthesized area, and the ingress strips keep about 300 um2 of rows from other cells (run signoff-dd6d21a, Siquijor-HVX Release Notes, section 9.5).
+- The hand-off views of releases 1.3 to 2.1 are up to 16.4 ps pessimistic, in setup and hold, on the ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on 7 to 213 checks a corner (run signoff-4027733, Siquijor-HVX Release Notes, section 8.4).
 - At 800 ps only the testbench's registers run moves `rclk` through every phase against `iclk` (Siquijor-HVX Release Notes, section 8.4).
 - Release 2.1's setup holds +6.6 ps at SS (run signoff-4027733), one word gate's enable meets with +35.2 ps (run signoff-ba7109b) against +38.8 ps planned, and one stager branch can no longer be taken (Siquijor-HVX Release Notes, section 7.4).
 - Release 2.0's idle ratio is 13.0% and its setup holds +7.0 ps at SS (run signoff-4027733), and its scan ports are bounded by two periods (Siquijor-HVX Release Notes, section 6.4).
@@ -79,8 +84,8 @@ one row of the project's own in `signoff/pending`.
 ## Building and testing
 
 Each release has its own build and sign-off configuration, listed below.
-`make signoff` rebuilds and signs off all six, releases 1.0 to 1.3 in
-order and the grade's two beside them.
+`make signoff` rebuilds and signs off all seven, releases 1.0 to 1.3 in
+order, and beside them the grade's two and then release 3.0.
 
 | Release | Build | Sign-off configuration |
 |---|---|---|
@@ -90,14 +95,19 @@ order and the grade's two beside them.
 | 1.3 | `make metal-final` | `signoff/hvx_metal.toml` |
 | 2.0 | `make fast-final fast-base-timing fast-spare-final`, in `build/hvx-fast` | `signoff/hvx_fast.toml` |
 | 2.1 | `make idle-final idle-base-timing idle-spare-final`, in `build/hvx-fast-idle` | `signoff/hvx_fast_idle.toml` |
+| 3.0 | `make compact-final compact-base-timing compact-spare-final`, in `build/hvx-compact` | `signoff/hvx_compact.toml` |
 
 The test command, run by CI through `.ci/run`, is `make ci`. It runs the
 sign-off command's function checks with coverage and mutants, the flow
 through legal placement with the proof of the placed netlist, the early
 sign-off, the floorplan and scan check, the clock gate check and the
 planted faults of the project's checks, and the same checks in short for
-releases 1.3, 2.0 and 2.1. It passed in 16 minutes in a fresh clone of
-commit 8bf69bd with an empty home folder. The main targets are listed
+releases 1.3, 2.0, 2.1 and 3.0. For release 3.0 that is sign-off's lock,
+design and bench checks, its flow through placement with the proof of the
+placed netlist, the floorplan check, the early sign-off, the joined-input
+check and the port reach checks, each with its planted case. It passed in
+17 minutes (1,010 s) in a fresh clone of commit cd1b6ee with an empty home
+folder. The main targets are listed
 below.
 
 | Target | Result |
@@ -124,5 +134,6 @@ versions. `build/` may be a link to a cache folder.
 | [doc/release_notes.rst](doc/release_notes.rst) | each release's change, build, figures, limits and closed items |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
+| [runs/compact_hold_buffers.txt](runs/compact_hold_buffers.txt), [runs/compact_power_report.txt](runs/compact_power_report.txt) | release 3.0's hold-buffer report by cause and idle over full-load power report, from run signoff-dd6d21a |
 | [runs/fast_idle_hold_buffers.txt](runs/fast_idle_hold_buffers.txt), [runs/fast_idle_power_report.txt](runs/fast_idle_power_report.txt) | release 2.1's hold-buffer report by cause and idle over full-load power report, from run signoff-4027733, beside release 2.0's of the same run and release 1.3's of run signoff-16b0337 |
 | [signoff/pending](signoff/pending) | every miss still open, with its figure |
