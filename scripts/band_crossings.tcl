@@ -2,32 +2,15 @@
 # band_crossings.tcl  Nets and tracks across the middle band and macro rows
 # ============================================================================
 
-proc fail {text} {
-    puts "BAND CROSSINGS FAIL  $text"
-    exit 1
-}
-
-proc require_env {name} {
-    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-        fail "setting $name is not given"
-    }
-    return $::env($name)
-}
+set check_name "BAND CROSSINGS"
+source [file join [file dirname [info script]] check_layout.tcl]
 
 set def_file    [require_env CROSSING_DEF]
 set report_file [require_env CROSSING_REPORT]
 set layer_range [require_env CROSSING_LAYERS]
-if {![file readable $def_file]} {
-    fail "layout '$def_file' cannot be read"
-}
 
 # Views
-read_lef [require_env TECH_LEF]
-foreach lef [require_env CELL_LEFS] {
-    read_lef $lef
-}
-read_lef [require_env MACRO_LEF]
-read_def $def_file
+read_layout $def_file
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]

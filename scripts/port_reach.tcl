@@ -2,17 +2,8 @@
 # port_reach.tcl  Distance from each port pin to its register
 # ============================================================================
 
-proc fail {text} {
-    puts "PORT REACH FAIL  $text"
-    exit 1
-}
-
-proc require_env {name} {
-    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-        fail "setting $name is not given"
-    }
-    return $::env($name)
-}
+set check_name "PORT REACH"
+source [file join [file dirname [info script]] check_layout.tcl]
 
 set def_file    [require_env PORT_REACH_DEF]
 set report_file [require_env PORT_REACH_REPORT]
@@ -24,19 +15,9 @@ if {![string is double -strict $limit] || $limit <= 0} {
 if {[catch {llength $groups} group_words] || $group_words == 0 || $group_words % 2} {
     fail "PORT_REACH_GROUPS must pair each group name with its port patterns"
 }
-if {![file readable $def_file]} {
-    fail "layout '$def_file' cannot be read"
-}
 
 # Views
-read_lef [require_env TECH_LEF]
-foreach lef [require_env CELL_LEFS] {
-    read_lef $lef
-}
-read_lef [require_env MACRO_LEF]
-if {[catch {read_def $def_file} message]} {
-    fail "layout '$def_file' cannot be read: $message"
-}
+read_layout $def_file
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} {

@@ -2,31 +2,14 @@
 # region_density.tcl  Row area and cell density by floorplan region
 # ============================================================================
 
-proc fail {text} {
-    puts "REGION DENSITY FAIL  $text"
-    exit 1
-}
-
-proc require_env {name} {
-    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-        fail "setting $name is not given"
-    }
-    return $::env($name)
-}
+set check_name "REGION DENSITY"
+source [file join [file dirname [info script]] check_layout.tcl]
 
 set def_file    [require_env REGION_DEF]
 set report_file [require_env REGION_REPORT]
-if {![file readable $def_file]} {
-    fail "layout '$def_file' cannot be read"
-}
 
 # Views
-read_lef [require_env TECH_LEF]
-foreach lef [require_env CELL_LEFS] {
-    read_lef $lef
-}
-read_lef [require_env MACRO_LEF]
-read_def $def_file
+read_layout $def_file
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
