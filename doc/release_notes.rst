@@ -1063,4 +1063,9 @@ abstracts fail on the pin that each names.
   outline carries.
 - The ingress strips keep about 300 um2 of the west pockets' rows from
   other cells in global placement.
+- The port reach checks judge release 3.0 alone. Release 1.0's placement,
+  which releases 1.1 to 1.3 keep, leaves 18 input registers over 20 um
+  from their pins (``in0_vector[17]`` at 96.4 um) and every credit
+  register over 40 um, and the trace does not reach the input word
+  registers of releases 2.0 and 2.1 through their load select.
 - Figures that rest on the macro's typical-only model are estimates.
