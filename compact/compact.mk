@@ -108,13 +108,17 @@ compact-same-source-bad: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
 FAST_CHECKS_OWN = compact-joined-inputs compact-port-reach compact-insertion-bound
 FAST_CI_OWN     = compact-ci-own
 
+COMPACT_JOINED_NETLISTS ?= $(FAST_BUILD)/synth/$(DESIGN)_synth.v $(FAST_RELEASE_NETLIST)
+COMPACT_REACH_DEF       ?= $(FAST_RELEASE_DEF)
+
 compact-joined-inputs:
-	@$(MAKE) --no-print-directory joined-inputs NETLIST=$(FAST_BUILD)/synth/$(DESIGN)_synth.v $(FAST_VARS)
-	@$(MAKE) --no-print-directory joined-inputs NETLIST=$(FAST_RELEASE_NETLIST) $(FAST_VARS)
+	@for netlist in $(COMPACT_JOINED_NETLISTS); do \
+	    $(MAKE) --no-print-directory joined-inputs NETLIST=$$netlist $(FAST_VARS) || exit 1; \
+	done
 	@$(MAKE) --no-print-directory joined-inputs-bad $(FAST_VARS)
 
 compact-port-reach:
-	@$(MAKE) --no-print-directory port-reach port-beside $(FAST_CHECK_VARS) PORT_REACH_DEF=$(FAST_RELEASE_DEF)
+	@$(MAKE) --no-print-directory port-reach port-beside $(FAST_VARS) PORT_REACH_DEF=$(COMPACT_REACH_DEF)
 	@$(MAKE) --no-print-directory port-reach-bad $(FAST_VARS)
 
 # The insertion bound derived again on the signed-off tree from sign-off's
@@ -134,10 +138,9 @@ compact-insertion-bound:
 
 # In CI, the same checks on the synthesized netlist and the placed layout
 compact-ci-own:
-	@$(MAKE) --no-print-directory joined-inputs NETLIST=$(FAST_BUILD)/synth/$(DESIGN)_synth.v $(FAST_VARS)
-	@$(MAKE) --no-print-directory joined-inputs-bad $(FAST_VARS)
-	@$(MAKE) --no-print-directory port-reach port-beside $(FAST_VARS) PORT_REACH_DEF=$(FAST_BUILD)/place/$(DESIGN)_place.def
-	@$(MAKE) --no-print-directory port-reach-bad $(FAST_VARS)
+	@$(MAKE) --no-print-directory compact-joined-inputs compact-port-reach \
+	    COMPACT_JOINED_NETLISTS=$(FAST_BUILD)/synth/$(DESIGN)_synth.v \
+	    COMPACT_REACH_DEF=$(FAST_BUILD)/place/$(DESIGN)_place.def
 
 .PHONY: compact-joined-inputs compact-port-reach compact-insertion-bound compact-ci-own
 

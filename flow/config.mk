@@ -121,14 +121,14 @@ CHANNEL_CELLS            = g_dest\[@\].u_queue.* g_dest\[@\].u_merge.*
 EAST_CELLS               = g_dest\[@\].u_merge.skid_* g_dest\[@\].u_merge.output_*
 CHANNEL_CROSSBAR_DEPTH   = 0
 SOUTH_STRIP              = 4.32
+HOLD_CELL                = BUFx2_ASAP7_75t_R
+MACRO_HOLD_CELLS_PER_PIN = 5
 
 # Input and credit registers held beside their pins, by patterns in which @
 # stands for the pipe, and the width of their strip (um). Empty leaves them
 # free, as in releases 1.0 to 2.1.
 INGRESS_CELLS            =
 INGRESS_WIDTH            =
-HOLD_CELL                = BUFx2_ASAP7_75t_R
-MACRO_HOLD_CELLS_PER_PIN = 5
 
 # Taps
 TAP_CELL                 = TAPCELL_ASAP7_75t_R

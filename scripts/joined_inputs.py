@@ -15,9 +15,6 @@ INSTANCE = re.compile(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s)?[^()]*?)\s*\)")
 CONSTANT = re.compile(r"^\d*'[bhdo][0-9a-fxz_]+$", re.I)
 
-# Output pins of the kit when no Liberty is given
-OUTPUT_NAMES = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
-
 
 class CheckError(Exception):
     pass
@@ -147,12 +144,14 @@ def read_netlist(path):
 # Check
 # ----------------------------------------------------------------------------
 
-def input_pins(cell, pins, directions, module_ports, by_name):
+def input_pins(cell, pins, directions, module_ports):
     if cell in module_ports:
         kinds = module_ports[cell]
         return [(pin, net) for pin, net in pins if kinds.get(pin) == "input"]
-    if by_name or not pins:
-        return [(pin, net) for pin, net in pins if pin not in OUTPUT_NAMES]
+
+    # Fill, decap and tap cells carry no signal pins and no Liberty view
+    if not pins:
+        return []
     if cell not in directions:
         raise CheckError("cell %s is in no Liberty file" % cell)
     inputs = []
@@ -168,7 +167,7 @@ def input_pins(cell, pins, directions, module_ports, by_name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--liberty", nargs="+", default=[], help="pin directions; else by pin name")
+    parser.add_argument("--liberty", nargs="+", required=True, help="pin directions")
     parser.add_argument("--max", type=int, default=0, help="instances allowed")
     arguments = parser.parse_args()
 
@@ -185,8 +184,7 @@ def main():
         groups = Counter()
         examples = {}
         for line, cell, name, pins in instances:
-            inputs = [(pin, net) for pin, net in input_pins(cell, pins, directions, module_ports,
-                                                            not arguments.liberty)
+            inputs = [(pin, net) for pin, net in input_pins(cell, pins, directions, module_ports)
                       if net and not CONSTANT.match(net) and net not in tied]
             loads = Counter(net for pin, net in inputs)
             shared = [net for net in loads if loads[net] > 1]

@@ -76,6 +76,16 @@ def read_abstract(path):
     return macro, size, pins, closed
 
 
+def verdict(faults, passing):
+    for fault in faults:
+        print("FAIL  " + fault)
+    if faults:
+        print("LEF COMPARE FAIL: %d differences" % len(faults))
+        return 1
+    print("LEF COMPARE PASS: " + passing)
+    return 0
+
+
 # ----------------------------------------------------------------------------
 # Resized outline
 # ----------------------------------------------------------------------------
@@ -239,13 +249,7 @@ def compare_resized(arguments):
               % ((edge, len(released_all[edge])) + pitch(released_all[edge])
                  + (len(candidate_all[edge]),) + pitch(candidate_all[edge])))
 
-    for fault in faults:
-        print("FAIL  " + fault)
-    if faults:
-        print("LEF COMPARE FAIL: %d differences" % len(faults))
-        return 1
-    print("LEF COMPARE PASS: smaller outline at the released aspect, every pin on its edge in its order")
-    return 0
+    return verdict(faults, "smaller outline at the released aspect, every pin on its edge in its order")
 
 
 # ----------------------------------------------------------------------------
@@ -293,13 +297,7 @@ def main():
         compared += 1
 
     print("macro %s, size %s x %s um, %d pins compared" % (macro, size[0], size[1], compared))
-    for fault in faults:
-        print("FAIL  " + fault)
-    if faults:
-        print("LEF COMPARE FAIL: %d differences" % len(faults))
-        return 1
-    print("LEF COMPARE PASS: size and every pin agree with the released abstract")
-    return 0
+    return verdict(faults, "size and every pin agree with the released abstract")
 
 
 if __name__ == "__main__":
