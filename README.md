@@ -63,13 +63,14 @@ release 3.0's views, spare report and both reports were written from that
 build. Its views pass their layout, constraints and timing checks, the
 timing check within 5 ps on every port, since its netlist holds no cell
 with two inputs on one net. The views of releases 1.3, 2.0 and 2.1 still
-fail the timing check on arcs where they are pessimistic, the one row of
-the project's own in `signoff/pending`.
+fail the timing check on arcs where they are pessimistic, and
+`signoff/pending` holds that miss with two more of the earlier releases,
+listed below.
 
 ## Open and weak items
 
 - Release 3.0's `in2_credit` and `in2_valid` registers stand 24.97 ps from their interface's mean against the 25 ps limit, the barred cells cost 4.3% of synthesized area, and the ingress strips keep about 300 um2 of rows from other cells (run signoff-dd6d21a, Siquijor-HVX Release Notes, section 9.5).
-- Releases 1.0 to 1.3 leave 18 input registers over 20 um from their pins and every credit register over 40 um, and the views of releases 2.0 and 2.1 of run signoff-4027733 lack the spare report (Siquijor-HVX Release Notes, sections 9.1 and 9.5).
+- Releases 1.0 to 1.3 leave 18 input registers over 20 um from their pins and every credit register over 40 um (release 1.0's placed layout of run signoff-dd6d21a), and the views of releases 2.0 and 2.1 of run signoff-4027733 lack the spare report; both stand in `signoff/pending` (Siquijor-HVX Release Notes, sections 9.1 and 9.5).
 - The hand-off views of releases 1.3 to 2.1 are up to 16.4 ps pessimistic, in setup and hold, on the ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on 7 to 213 checks a corner (run signoff-4027733, Siquijor-HVX Release Notes, section 8.4).
 - At 800 ps only the testbench's registers run moves `rclk` through every phase against `iclk` (Siquijor-HVX Release Notes, section 8.4).
 - Release 2.1's setup holds +6.6 ps at SS (run signoff-4027733), one word gate's enable meets with +35.2 ps (run signoff-ba7109b) against +38.8 ps planned, and one stager branch can no longer be taken (Siquijor-HVX Release Notes, section 7.4).
