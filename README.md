@@ -108,7 +108,7 @@ releases 1.3, 2.0, 2.1 and 3.0. For release 3.0 that is sign-off's lock,
 design and bench checks, its flow through placement with the proof of the
 placed netlist, the floorplan check, the early sign-off, the joined-input
 check and the port reach checks, each with its planted case. It passed in
-16 minutes (952 s) in a fresh clone of commit 965bbef with an empty home
+16 minutes (968 s) in a fresh clone of commit b547604 with an empty home
 folder. The main targets are listed
 below.
 
