@@ -26,27 +26,32 @@ COMPACT_LEF_ASPECT      = 0.01
 COMPACT_LEF_COMPARE     = python3 scripts/lef_compare.py --resized --released $(COMPACT_LEF_RELEASED) \
                           --aspect-tolerance $(COMPACT_LEF_ASPECT)
 
-compact-lef-compare:
-	@$(COMPACT_LEF_COMPARE) --candidate $(COMPACT_LEF)
-
-	@mkdir -p $(COMPACT_LEF_PLANTED)
+# The candidate and its planted copies: two pins swapped, a pin moved to
+# another edge and a pin moved to another layer, each of which must fail
+# Arguments: name of the target, comparison, candidate, folder of the copies
+define resized_lef_compare
+	@$(2) --candidate $(3)
+	@mkdir -p $(4)
 	@python3 tests/cases/lef_plant.py --case swap \
 	    --pins '$(word 1,$(COMPACT_LEF_SWAP_PINS))' '$(word 2,$(COMPACT_LEF_SWAP_PINS))' \
-	    --input $(COMPACT_LEF) --output $(COMPACT_LEF_PLANTED)/swap.lef
+	    --input $(3) --output $(4)/swap.lef
 	@python3 tests/cases/lef_plant.py --case edge --pins '$(COMPACT_LEF_EDGE_PIN)' --edge $(COMPACT_LEF_EDGE) \
-	    --input $(COMPACT_LEF) --output $(COMPACT_LEF_PLANTED)/edge.lef
+	    --input $(3) --output $(4)/edge.lef
 	@python3 tests/cases/lef_plant.py --case layer --pins '$(COMPACT_LEF_LAYER_PIN)' --layer $(COMPACT_LEF_LAYER) \
-	    --input $(COMPACT_LEF) --output $(COMPACT_LEF_PLANTED)/layer.lef
-
+	    --input $(3) --output $(4)/layer.lef
 	@for pin in $(foreach pin,$(COMPACT_LEF_SWAP_PINS),'$(pin)'); do \
-	    scripts/expect_failure.sh compact-lef-compare-swap "pin $$pin out of order on the" \
-	        $(COMPACT_LEF_COMPARE) --candidate $(COMPACT_LEF_PLANTED)/swap.lef || exit 1; \
+	    scripts/expect_failure.sh $(1)-swap "pin $$pin out of order on the" \
+	        $(2) --candidate $(4)/swap.lef || exit 1; \
 	done
-	@scripts/expect_failure.sh compact-lef-compare-edge \
+	@scripts/expect_failure.sh $(1)-edge \
 	    "pin $(COMPACT_LEF_EDGE_PIN) on the $(COMPACT_LEF_EDGE) edge, released" \
-	    $(COMPACT_LEF_COMPARE) --candidate $(COMPACT_LEF_PLANTED)/edge.lef
-	@scripts/expect_failure.sh compact-lef-compare-layer \
+	    $(2) --candidate $(4)/edge.lef
+	@scripts/expect_failure.sh $(1)-layer \
 	    "pin $(COMPACT_LEF_LAYER_PIN) on layer $(COMPACT_LEF_LAYER), released" \
-	    $(COMPACT_LEF_COMPARE) --candidate $(COMPACT_LEF_PLANTED)/layer.lef
+	    $(2) --candidate $(4)/layer.lef
+endef
+
+compact-lef-compare:
+	$(call resized_lef_compare,compact-lef-compare,$(COMPACT_LEF_COMPARE),$(COMPACT_LEF),$(COMPACT_LEF_PLANTED))
 
 .PHONY: compact-lef-compare

@@ -7,9 +7,11 @@ set of pins, and each pin's direction, use and port shapes must agree.
 Obstructions and supply pins' straps may differ. Exits 1 on any difference
 and 2 on an abstract that cannot be read.
 
-With --resized the candidate is a smaller outline of the released block: its
+With --resized the candidate is a resized outline of the released block: its
 pins keep their names, directions, use, layers, edges and order along each
-edge, and its size keeps the released aspect ratio."""
+edge, and its size keeps the released aspect ratio. Both its width and its
+height must lie below the released ones, or above them with --direction
+larger."""
 
 import argparse
 import re
@@ -191,10 +193,12 @@ def compare_resized(arguments):
     if mismatch > arguments.aspect_tolerance:
         faults.append("aspect %.4f, released %.4f, %.2f%% apart where %.2f%% is allowed"
                       % (aspect, released_aspect, 100 * mismatch, 100 * arguments.aspect_tolerance))
-    if width >= released_width:
-        faults.append("width %.3f um is not below the released %.3f um" % (width, released_width))
-    if height >= released_height:
-        faults.append("height %.3f um is not below the released %.3f um" % (height, released_height))
+    for label, candidate_size, released_size in (("width", width, released_width),
+                                                 ("height", height, released_height)):
+        if arguments.direction == "smaller" and candidate_size >= released_size:
+            faults.append("%s %.3f um is not below the released %.3f um" % (label, candidate_size, released_size))
+        if arguments.direction == "larger" and candidate_size <= released_size:
+            faults.append("%s %.3f um is not above the released %.3f um" % (label, candidate_size, released_size))
 
     # Names, direction, use and layers
     for name in sorted(set(released_pins) - set(pins)):
@@ -249,7 +253,8 @@ def compare_resized(arguments):
               % ((edge, len(released_all[edge])) + pitch(released_all[edge])
                  + (len(candidate_all[edge]),) + pitch(candidate_all[edge])))
 
-    return verdict(faults, "smaller outline at the released aspect, every pin on its edge in its order")
+    return verdict(faults, "%s outline at the released aspect, every pin on its edge in its order"
+                   % arguments.direction)
 
 
 # ----------------------------------------------------------------------------
@@ -263,11 +268,16 @@ def main():
     parser.add_argument("--supply", nargs="*", default=["VDD", "VSS"],
                         help="supply pins, whose straps may differ")
     parser.add_argument("--resized", action="store_true",
-                        help="candidate is a smaller outline of the released block")
+                        help="candidate is a resized outline of the released block")
+    parser.add_argument("--direction", choices=("smaller", "larger"),
+                        help="way the outline is resized with --resized, smaller by default")
     parser.add_argument("--aspect-tolerance", type=float, default=0.005,
                         help="relative aspect ratio difference allowed with --resized")
     arguments = parser.parse_args()
+    if arguments.direction and not arguments.resized:
+        parser.error("--direction takes --resized")
     if arguments.resized:
+        arguments.direction = arguments.direction or "smaller"
         return compare_resized(arguments)
 
     try:

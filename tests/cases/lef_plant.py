@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# lef_plant.py  Planted pin faults in a block abstract
+# lef_plant.py  Planted pin and outline faults in a block abstract
 # ============================================================================
 
 import argparse
@@ -11,10 +11,12 @@ EDGES    = ("west", "east", "south", "north")
 OPPOSITE = {"west": "east", "east": "west", "south": "north", "north": "south"}
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--case", required=True, choices=("swap", "edge", "layer"))
-parser.add_argument("--pins", required=True, nargs="+", help="two pins to swap, or the pin to move")
+parser.add_argument("--case", required=True, choices=("swap", "edge", "layer", "scale"))
+parser.add_argument("--pins", nargs="+", help="two pins to swap, or the pin to move")
 parser.add_argument("--edge", choices=EDGES, help="edge the pin moves to, the opposite one by default")
 parser.add_argument("--layer", help="layer the pin moves to, two layers up by default")
+parser.add_argument("--factor", type=float, nargs="+",
+                    help="scale of the outline, one for both axes or one for x and one for y")
 parser.add_argument("--input", required=True)
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
@@ -23,6 +25,12 @@ args = parser.parse_args()
 def fail(message):
     sys.exit("lef_plant: " + message)
 
+
+if args.case == "scale":
+    if not args.factor or len(args.factor) > 2 or min(args.factor) <= 0:
+        fail("a scale takes one or two positive factors")
+elif not args.pins:
+    fail("the %s case takes --pins" % args.case)
 
 try:
     lines = open(args.input).read().splitlines()
@@ -126,7 +134,7 @@ elif args.case == "edge":
     summary = "pin %s moved from the %s edge to the %s edge" % (name, source, target)
 
 # Move one pin to another layer
-else:
+elif args.case == "layer":
     if len(args.pins) != 1:
         fail("a layer move takes one pin")
     name = args.pins[0]
@@ -146,6 +154,47 @@ else:
             fail("pin %s is already on %s" % (name, new))
         lines[index] = lines[index].replace(old, new, 1)
     summary = "pin %s moved from %s to %s" % (name, old, new)
+
+# Scale the outline
+else:
+    x_factor, y_factor = args.factor[0], args.factor[-1]
+    new_width, new_height = round(width * x_factor, 3), round(height * y_factor, 3)
+
+    # Signal pins keep their depth and width at their own edge and move
+    # along it in proportion; supply straps and obstructions are scaled.
+    pin = None
+    supply = False
+    for index, line in enumerate(lines):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            indent = line[:len(line) - len(line.lstrip())]
+            lines[index] = "%sSIZE %.3f BY %.3f ;" % (indent, new_width, new_height)
+        elif words[0] == "PIN":
+            pin = words[1]
+            supply = False
+        elif words[0] == "USE" and pin is not None:
+            supply = words[1] in ("POWER", "GROUND")
+        elif words[0] == "END" and pin is not None and words[1:] == [pin]:
+            pin = None
+        elif words[0] == "RECT":
+            x1, y1, x2, y2 = [float(word) for word in words[1:5]]
+            if pin is None or supply:
+                corners = (x1 * x_factor, y1 * y_factor, x2 * x_factor, y2 * y_factor)
+            else:
+                distances = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
+                edge = min(EDGES, key=distances.get)
+                if edge in ("west", "east"):
+                    shift = 0 if edge == "west" else new_width - width
+                    middle, across = (y1 + y2) / 2 * y_factor, (y2 - y1) / 2
+                    corners = (x1 + shift, middle - across, x2 + shift, middle + across)
+                else:
+                    shift = 0 if edge == "south" else new_height - height
+                    middle, across = (x1 + x2) / 2 * x_factor, (x2 - x1) / 2
+                    corners = (middle - across, y1 + shift, middle + across, y2 + shift)
+            lines[index] = rectangle_line(line, corners)
+    summary = "outline scaled from %.3f x %.3f um to %.3f x %.3f um" % (width, height, new_width, new_height)
 
 open(args.output, "w").write("\n".join(lines) + "\n")
 print("lef_plant: " + summary)
