@@ -32,6 +32,11 @@ include flow/config.mk
 -include eco/metal.mk
 -include fast/fast.mk
 -include idle/idle.mk
+-include split/split.mk
+-include split/bank_proof.mk
+-include split/bench_identity.mk
+-include split/lef_compare.mk
+-include split/floorplan_check.mk
 -include compact/compact.mk
 -include compact/lef_compare.mk
 -include scripts/region_density.mk

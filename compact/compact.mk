@@ -11,6 +11,14 @@ COMPACT_TAG = compact
 compact-%:
 	@$(MAKE) --no-print-directory fast-$* FAST_TAG=$(COMPACT_TAG)
 
+# The AND-OR and OR-AND cells of five inputs and more are barred, because
+# the mapper takes them with inputs tied together wherever they are the
+# smaller cover, and the views time such cells pessimistically
+COMPACT_EXTRA_DONT_USE = AO32x*_ASAP7* AO33x*_ASAP7* AO331x*_ASAP7* AO332x*_ASAP7* \
+                         AO333x*_ASAP7* AO221x*_ASAP7* AO222x*_ASAP7* AO322x*_ASAP7* \
+                         OA33x*_ASAP7* OA331x*_ASAP7* OA332x*_ASAP7* OA333x*_ASAP7* \
+                         OA221x*_ASAP7*
+
 ifeq ($(FAST_TAG),$(COMPACT_TAG))
 
 # Release 1.3's sources, patches and bench, with no patch of the grade's
@@ -58,14 +66,6 @@ FAST_ROUTE_SETUP_LIMIT = 47
 COMPACT_INGRESS_CELLS = g_stager\[@\].u_stager.input_* g_stager\[@\].u_stager.credit?_*
 COMPACT_INGRESS_WIDTH = 2.7
 
-# The AND-OR and OR-AND cells of five inputs and more are barred, because
-# the mapper takes them with inputs tied together wherever they are the
-# smaller cover, and the views time such cells pessimistically
-COMPACT_EXTRA_DONT_USE = AO32x*_ASAP7* AO33x*_ASAP7* AO331x*_ASAP7* AO332x*_ASAP7* \
-                         AO333x*_ASAP7* AO221x*_ASAP7* AO222x*_ASAP7* AO322x*_ASAP7* \
-                         OA33x*_ASAP7* OA331x*_ASAP7* OA332x*_ASAP7* OA333x*_ASAP7* \
-                         OA221x*_ASAP7*
-
 FAST_VARS += DIE_AREA='$(COMPACT_DIE_AREA)' CORE_AREA='$(COMPACT_CORE_AREA)' \
              CORE_UTILIZATION=$(COMPACT_UTILIZATION) \
              CHECK_UTILIZATION_TOLERANCE=$(COMPACT_UTILIZATION_TOLERANCE) \
@@ -101,12 +101,17 @@ compact-same-source-bad: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
 
 .PHONY: compact-same-source-check compact-same-source-bad
 
+endif
+
+# Checks of the derivatives of release 1.3 (releases 3.0 and 4.0)
+ifneq ($(filter $(FAST_TAG),$(COMPACT_TAG) $(SPLIT_TAG)),)
+
 # Checks of release 3.0's own: no cell with two inputs on one net in the
 # synthesized and signed-off netlists, the ingress registers within 20 um
 # of their pins and the credit and egress registers within a quarter of
 # their edge on the signed-off layout, each with its planted case
-FAST_CHECKS_OWN = compact-joined-inputs compact-port-reach compact-insertion-bound
-FAST_CI_OWN     = compact-ci-own
+FAST_CHECKS_OWN += compact-joined-inputs compact-port-reach compact-insertion-bound
+FAST_CI_OWN     += compact-ci-own
 
 COMPACT_JOINED_NETLISTS ?= $(FAST_BUILD)/synth/$(DESIGN)_synth.v $(FAST_RELEASE_NETLIST)
 COMPACT_REACH_DEF       ?= $(FAST_RELEASE_DEF)
@@ -124,7 +129,7 @@ compact-port-reach:
 # The insertion bound derived again on the signed-off tree from sign-off's
 # port window at SS (5% of the period) must lie at or below the build's.
 # Records cut short, and a bound set below the derived one, must fail.
-COMPACT_TREE_RECORDS = build/measure-$(COMPACT_TAG)/clock_tree_func
+COMPACT_TREE_RECORDS = build/measure-$(FAST_TAG)/clock_tree_func
 COMPACT_BOUND_RUN    = python3 scripts/insertion_bound.py --window 47.05 --insertion 350
 
 compact-insertion-bound:

@@ -22,7 +22,12 @@ set_load         4                                 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The bank macro has only a typical view, so its own delays carry 10% of
-# variation in place of the 5% of the standard cells.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+# The bank macros have only a typical view, so their own delays carry 10%
+# of variation in place of the 5% of the standard cells. The pattern takes
+# the register file of every release, and a build without one must stop.
+set bank_macros [get_lib_cells -quiet */fakeregfile_*]
+if {[llength $bank_macros] == 0} {
+    error "no bank macro among the libraries"
+}
+set_timing_derate -cell_delay -early 0.90 $bank_macros
+set_timing_derate -cell_delay -late  1.10 $bank_macros

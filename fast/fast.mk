@@ -60,6 +60,9 @@ FAST_VT_LIST = LVT RVT SLVT
 # The scan_en and test_mode trees are held as placement builds them
 FAST_HOLD_TEST_NETS = 1
 
+# Design file options of a revision, such as its macro set
+FAST_DESIGN_OPTIONS =
+
 # Constraint files of the grade's modes
 FAST_FUNC_SDC  = constraints/hvx_fast_func.sdc
 FAST_SHIFT_SDC = constraints/hvx_fast_shift.sdc
@@ -101,7 +104,7 @@ $(FAST_STAMPS):
 	@mkdir -p $@
 
 $(FAST_STAMPS)/fast_source.sha: FORCE | $(FAST_STAMPS)
-	$(call content_stamp,$(ECO_COPIED) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES) scripts/eco_design.py,$(FAST_PERIOD_NS))
+	$(call content_stamp,$(ECO_COPIED) $(ECO_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES) scripts/eco_design.py,$(FAST_PERIOD_NS)$(if $(FAST_DESIGN_OPTIONS), $(FAST_DESIGN_OPTIONS)))
 
 $(FAST_DESIGN_JSON): $(FAST_STAMPS)/fast_source.sha
 	@rm -rf $(FAST_SOURCE) && mkdir -p $(FAST_SOURCE)
@@ -111,7 +114,7 @@ $(FAST_DESIGN_JSON): $(FAST_STAMPS)/fast_source.sha
 	    patch -p1 -s --no-backup-if-mismatch -d $(FAST_SOURCE) < $$patch || exit 1; \
 	done
 	@python3 scripts/eco_design.py $(FAST_SOURCE)/design.json $(FAST_SOURCE) \
-	    --pipe-period-ns $(FAST_PERIOD_NS)
+	    --pipe-period-ns $(FAST_PERIOD_NS) $(FAST_DESIGN_OPTIONS)
 
 .PHONY: fast-source
 

@@ -103,7 +103,8 @@ DIE_AREA                 = 0 0 113.184 146.610
 CORE_AREA                = 1.08 1.08 112.104 145.530
 
 # Macro rows
-# Destination and bank come from the bank macro's instance path. In the
+# Destination and bank, and the half where a bank takes two macros, come
+# from the bank macro's instance path. In the
 # unit patterns, @ stands for the destination. The crossbar depth is how
 # many levels of gates that feed only one destination's write registers
 # are held in its channel. At 0 the crossbar stays in the spine. Held in
@@ -111,6 +112,9 @@ CORE_AREA                = 1.08 1.08 112.104 145.530
 # routed layout had 1,581 nets over the macros against 1,047 and 11 ps
 # less setup slack at SS.
 MACRO_SLOT_REGEXP        = g_dest\[([0-3])\]\..*g_bank\[([01])\]\.
+MACRO_COUNT              = 8
+MACROS_PER_BANK          = 1
+MACRO_STACK_GAP          = 0.54
 MACRO_HALO_X             = 2.0
 MACRO_HALO_Y             = 1.08
 MACRO_BACK_GAP           = 0.54

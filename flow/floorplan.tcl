@@ -54,8 +54,9 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-if {[llength $macros] != 8} {
-    error "expected 8 instances of $macro_master, found [llength $macros]"
+set macro_count [require_env MACRO_COUNT]
+if {[llength $macros] != $macro_count} {
+    error "expected $macro_count instances of $macro_master, found [llength $macros]"
 }
 
 # Each load of a tie cell gets its own tie below.
@@ -150,10 +151,14 @@ foreach tie [dict keys $tie_pins] {
 # east end and destination 1 west of it; the south row, above the strip of
 # the south pins, holds destination 3 at the east end and destination 2
 # west of it. Pairs meet back to back, and an east strip beside both rows
-# holds the egress registers by their pins.
+# holds the egress registers by their pins. Where a bank takes more than
+# one macro, they stand in a column with the first at the core edge.
 set macro_master_db [$db findMaster $macro_master]
 set macro_width  [um [$macro_master_db getWidth]]
 set macro_height [um [$macro_master_db getHeight]]
+set per_bank     [require_env MACROS_PER_BANK]
+set stack_gap    [require_env MACRO_STACK_GAP]
+set column_height [expr {$per_bank * $macro_height + ($per_bank - 1) * $stack_gap}]
 
 set halo_x          [require_env MACRO_HALO_X]
 set halo_y          [require_env MACRO_HALO_Y]
@@ -321,13 +326,18 @@ proc macro_ties {macros} {
     return [dict values $ties]
 }
 
-# Destination and bank from the instance path
+# Destination, bank and half from the instance path. A bank of one macro
+# has no half in its path.
 proc macro_slot {name} {
     set path [string map {\\ ""} $name]
-    if {![regexp [require_env MACRO_SLOT_REGEXP] $path -> destination bank]} {
+    set half 0
+    if {![regexp [require_env MACRO_SLOT_REGEXP] $path -> destination bank half]} {
         error "cannot tell destination and bank of macro $name"
     }
-    return [list $destination $bank]
+    if {$half eq ""} {
+        set half 0
+    }
+    return [list $destination $bank $half]
 }
 
 # Inverters and buffers between registers and output ports, which
@@ -404,7 +414,8 @@ foreach macro $macros {
         }
     }
 }
-set hold_area [expr {$hold_cell_area * $hold_pins / 4 * [require_env MACRO_HOLD_CELLS_PER_PIN]}]
+# The macros of one bank share their address and data nets.
+set hold_area [expr {$hold_cell_area * $hold_pins / 4 / $per_bank * [require_env MACRO_HOLD_CELLS_PER_PIN]}]
 
 # The widest need sets every channel, so that the pairs match.
 set channel_area 0.0
@@ -423,7 +434,7 @@ proc snap_up {width} {
 proc sites {width} {
     return [expr {[snap_up $width] + 6 * $::site_width}]
 }
-set channel_rows  [expr {max($channel_area / ($channel_density * $macro_height), $row_min_width)}]
+set channel_rows  [expr {max($channel_area / ($channel_density * $column_height), $row_min_width)}]
 set east_rows     [expr {max($east_area / ($channel_density * $macro_height), $row_min_width)}]
 set channel_width [sites [expr {$channel_rows + 2 * $halo_x}]]
 set east_width    [sites [expr {$east_rows + $halo_x}]]
@@ -457,12 +468,12 @@ note [format "%-28s %10.3f um" "channel width" $channel_width]
 note [format "%-28s %10.3f um" "east strip width" $east_width]
 note [format "%-28s %10.3f um" "south strip height" $south_strip]
 note [format "%-28s %10.3f um" "west end of the rows" $west_end]
-note [format "%-28s %10.3f um" "core between the rows" [expr {$north_y - $south_y - $macro_height}]]
+note [format "%-28s %10.3f um" "core between the rows" [expr {$core_uy - $south_y - 2 * $column_height}]]
 
 if {$west_end < $row_min_width + $halo_x} {
     error [format "the macro rows leave %.3f um at their west end, under a row piece" $west_end]
 }
-if {$north_y - $halo_y < $south_y + $macro_height + $halo_y + $row_height} {
+if {$core_uy - $column_height - $halo_y < $south_y + $column_height + $halo_y + $row_height} {
     error "the macro rows overlap"
 }
 
@@ -470,17 +481,21 @@ set orientation_of_bank {MY R0}
 set taken [dict create]
 foreach macro $macros {
     set name [$macro getName]
-    lassign [macro_slot $name] destination bank
-    if {$destination < 0 || $destination > 3 || $bank < 0 || $bank > 1} {
-        error "macro $name has slot $destination/$bank"
+    lassign [macro_slot $name] destination bank half
+    if {$destination < 0 || $destination > 3 || $bank < 0 || $bank > 1 || $half < 0 || $half >= $per_bank} {
+        error "macro $name has slot $destination/$bank/$half"
     }
-    if {[dict exists $taken $destination/$bank]} {
-        error "macros [dict get $taken $destination/$bank] and $name share slot $destination/$bank"
+    if {[dict exists $taken $destination/$bank/$half]} {
+        error "macros [dict get $taken $destination/$bank/$half] and $name share slot $destination/$bank/$half"
     }
-    dict set taken $destination/$bank $name
+    dict set taken $destination/$bank/$half $name
 
     set x [set [lindex $slot_x($destination) $bank]]
-    set y [expr {$destination == 0 || $destination == 1 ? $north_y : $south_y}]
+    if {$destination == 0 || $destination == 1} {
+        set y [expr {$north_y - $half * ($macro_height + $stack_gap)}]
+    } else {
+        set y [expr {$south_y + $half * ($macro_height + $stack_gap)}]
+    }
     set orientation [lindex $orientation_of_bank $bank]
 
     # Without -exact the macro is snapped in y so that its pins lie on the
@@ -542,7 +557,7 @@ foreach macro $macros {
 set legal_orientations {R0 R180 MX MY}
 foreach macro $macros {
     set name [$macro getName]
-    lassign [macro_slot $name] destination bank
+    lassign [macro_slot $name] destination bank half
     set orientation [$macro getOrient]
     if {[lsearch -exact $legal_orientations $orientation] < 0} {
         error "macro $name is $orientation, which the process forbids"
@@ -555,8 +570,24 @@ foreach macro $macros {
     if {[$box xMin] < [$core_box xMin] || [$box yMax] > [$core_box yMax]} {
         error "macro $name lies outside the core after snapping"
     }
-    note [format "%-44s d%d b%d %-4s %8.3f %8.3f %8.3f %8.3f" $name $destination $bank $orientation \
+    note [format "%-56s d%d b%d h%d %-4s %8.3f %8.3f %8.3f %8.3f" $name $destination $bank $half $orientation \
         [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Column check
+# The y snap of each macro to the pin tracks must leave the macros of a
+# column apart and in one line.
+for {set destination 0} {$destination < 4} {incr destination} {
+    for {set bank 0} {$bank < 2} {incr bank} {
+        for {set half 1} {$half < $per_bank} {incr half} {
+            set inner [[$block findInst [dict get $taken $destination/$bank/$half]] getBBox]
+            set outer [[$block findInst [dict get $taken $destination/$bank/[expr {$half - 1}]]] getBBox]
+            set apart [expr {$destination < 2 ? [$outer yMin] - [$inner yMax] : [$inner yMin] - [$outer yMax]}]
+            if {$apart <= 0 || [$inner xMin] != [$outer xMin]} {
+                error "macros of bank $destination/$bank overlap or leave their column"
+            }
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -585,11 +616,18 @@ foreach macro $macros {
     set strip_x [expr {max($strip_x, [um [[$macro getBBox] xMax]] + $halo_x)}]
 }
 for {set destination 0} {$destination < 4} {incr destination} {
-    set bank0 [$block findInst [dict get $taken $destination/0]]
-    set bank1 [$block findInst [dict get $taken $destination/1]]
+    set column_low  {}
+    set column_high {}
+    for {set half 0} {$half < $per_bank} {incr half} {
+        set box [[$block findInst [dict get $taken $destination/0/$half]] getBBox]
+        lappend column_low  [um [$box yMin]]
+        lappend column_high [um [$box yMax]]
+    }
+    set bank0 [$block findInst [dict get $taken $destination/0/0]]
+    set bank1 [$block findInst [dict get $taken $destination/1/0]]
     region_box channel_$destination [expr {[um [[$bank0 getBBox] xMax]] + $halo_x}] \
-        [um [[$bank0 getBBox] yMin]] [expr {[um [[$bank1 getBBox] xMin]] - $halo_x}] \
-        [um [[$bank0 getBBox] yMax]] $channel_cells($destination)
+        [tcl::mathfunc::min {*}$column_low] [expr {[um [[$bank1 getBBox] xMin]] - $halo_x}] \
+        [tcl::mathfunc::max {*}$column_high] $channel_cells($destination)
     set quarter_high [expr {$core_uy - $destination * $core_height / 4.0}]
     region_box egress_$destination $strip_x [expr {$quarter_high - $core_height / 4.0}] \
         $core_ux $quarter_high $east_cells($destination)

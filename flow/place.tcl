@@ -8,12 +8,8 @@ read_db  [require_env IN_ODB]
 read_sdc [require_env PLACE_SDC]
 set_routing_layers -signal [require_env SIGNAL_LAYERS] -clock [require_env CLOCK_LAYERS]
 
-# On-chip variation, as at sign-off: 5% on cells and wires, 10% on the
-# macro, whose only view is typical
-set_timing_derate -early 0.95
-set_timing_derate -late  1.05
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */[require_env MACRO]]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells */[require_env MACRO]]
+# On-chip variation comes with the constraints, as at sign-off: 5% on
+# cells and wires, 10% on the bank macros, whose only view is typical
 
 set report_dir [require_env REPORT_DIR]
 

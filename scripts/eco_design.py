@@ -4,7 +4,7 @@
 # ============================================================================
 """Rewrite a copied design file so that its RTL, testbench and model paths
 name the copies under the given folder. A speed grade also gives the pipe
-clocks their period."""
+clocks their period, and a derivative its macro set."""
 
 import argparse
 import json
@@ -17,6 +17,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--pipe-period-ns", type=float)
     parser.add_argument("--pipe-clocks", nargs="+", default=["iclk", "eclk"])
+    parser.add_argument("--macros", nargs="+")
     arguments = parser.parse_args()
     path, folder = arguments.path, arguments.folder
     design = json.load(open(path))
@@ -40,6 +41,10 @@ def main():
             if clock["port"] in arguments.pipe_clocks:
                 clock["period_ns"] = arguments.pipe_period_ns
                 clock["target_ns"] = arguments.pipe_period_ns
+
+    # Macro set of a derivative
+    if arguments.macros:
+        design["macros"] = arguments.macros
 
     with open(path, "w") as handle:
         json.dump(design, handle, indent=2)
