@@ -131,18 +131,27 @@ result [expr {$outline_match && abs($aspect - [setting CORE_ASPECT]) <= 0.01}] o
 # Macros
 # ----------------------------------------------------------------------------
 
-set macro_name [setting MACRO]
+set macro_name  [setting MACRO]
+set macro_count [setting MACRO_COUNT]
+set per_bank    [setting MACROS_PER_BANK]
+if {![string is integer -strict $macro_count] || ![string is integer -strict $per_bank] || $per_bank < 1} {
+    result 0 settings "MACRO_COUNT $macro_count and MACROS_PER_BANK $per_bank must be whole numbers"
+    finish
+}
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $macro_name} {
         lappend macros $inst
     }
 }
-result [expr {[llength $macros] == 8}] macro_count "[llength $macros] instances of $macro_name"
+result [expr {[llength $macros] == $macro_count}] macro_count \
+    [expr {[llength $macros] == $macro_count ? "[llength $macros] instances of $macro_name" : \
+        "[llength $macros] instances of $macro_name, $macro_count planned"}]
 
 # FinFET devices keep one direction: only R0, R180, MX and MY are legal.
 # The plan turns bank 0 to MY and leaves bank 1 at R0, so both pin edges
-# face the channel.
+# face the channel. Each macro has a slot of its own: destination, bank
+# and, where a bank takes more than one macro, its half.
 set planned {MY R0}
 set illegal {}
 set unplanned {}
@@ -154,72 +163,144 @@ foreach macro $macros {
     if {[lsearch -exact {R0 R180 MX MY} $orientation] < 0} {
         lappend illegal "$name $orientation"
     }
-    if {![regexp [setting MACRO_SLOT_REGEXP] [string map {\\ ""} $name] -> destination bank]} {
+    set half ""
+    if {![regexp [setting MACRO_SLOT_REGEXP] [string map {\\ ""} $name] -> destination bank half]} {
         lappend unknown $name
+        continue
+    }
+    if {$half eq "" && $per_bank == 1} {
+        set half 0
+    }
+    if {$destination ni {0 1 2 3} || $bank ni {0 1} || ![string is integer -strict $half] || $half >= $per_bank} {
+        lappend unknown "$name slot $destination/$bank/$half"
+        continue
+    }
+    if {[info exists box_of($destination,$bank,$half)]} {
+        lappend unknown "$name in the taken slot $destination/$bank/$half"
         continue
     }
     if {$orientation ne [lindex $planned $bank]} {
         lappend unplanned "$name $orientation"
     }
     set box [$macro getBBox]
-    set box_of($destination,$bank) [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set box_of($destination,$bank,$half) [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set empty {}
+for {set destination 0} {$destination < 4} {incr destination} {
+    foreach bank {0 1} {
+        for {set half 0} {$half < $per_bank} {incr half} {
+            if {![info exists box_of($destination,$bank,$half)]} {
+                lappend empty "slot $destination/$bank/$half empty"
+            }
+        }
+    }
 }
 result [expr {[llength $illegal] == 0}] macro_orientation \
     [expr {[llength $illegal] ? "illegal: [join $illegal {, }]" : "all R0, R180, MX or MY"}]
-result [expr {[llength $unplanned] == 0 && [llength $unknown] == 0}] macro_plan \
-    [expr {[llength $unplanned] || [llength $unknown] ? \
-        "off plan: [join [concat $unplanned $unknown] {, }]" : "bank 0 MY, bank 1 R0"}]
+set off_plan [concat $unplanned $unknown $empty]
+result [expr {[llength $off_plan] == 0}] macro_plan \
+    [expr {[llength $off_plan] ? "off plan: [join $off_plan {, }]" : "bank 0 MY, bank 1 R0"}]
 
 # Rows: destinations 0 and 1 flush with the north core edge, 2 and 3 on
-# one line above the strip of the south pins
+# one line above the strip of the south pins. Further macros of a bank
+# stack toward the middle band, each half on a line of its own.
 set south_strip [setting SOUTH_STRIP]
 set rows_ok     1
-set south_y     {}
 set south_uy    {}
 set north_y     {}
+array set line_y {}
 for {set destination 0} {$destination < 4} {incr destination} {
     foreach bank {0 1} {
-        if {![info exists box_of($destination,$bank)]} {
-            set rows_ok 0
-            continue
-        }
-        lassign $box_of($destination,$bank) lx ly ux uy
-        if {$destination < 2} {
-            lappend north_y $ly
-            if {abs($uy - $core_uy) > 0.05} {
+        for {set half 0} {$half < $per_bank} {incr half} {
+            if {![info exists box_of($destination,$bank,$half)]} {
                 set rows_ok 0
+                continue
             }
-        } else {
-            lappend south_y $ly
-            lappend south_uy $uy
+            lassign $box_of($destination,$bank,$half) lx ly ux uy
+            if {$destination < 2} {
+                lappend north_y $ly
+                if {$half == 0 && abs($uy - $core_uy) > 0.05} {
+                    set rows_ok 0
+                }
+                if {$half > 0} {
+                    lappend line_y(north,$half) $ly
+                }
+            } else {
+                lappend south_uy $uy
+                lappend line_y(south,$half) $ly
+            }
         }
     }
 }
 if {$rows_ok} {
-    set south_low [tcl::mathfunc::min {*}$south_y]
+    foreach line [array names line_y] {
+        if {[tcl::mathfunc::max {*}$line_y($line)] - [tcl::mathfunc::min {*}$line_y($line)] >= 0.001} {
+            set rows_ok 0
+        }
+    }
+    set south_low [tcl::mathfunc::min {*}$line_y(south,0)]
     set south_top [tcl::mathfunc::max {*}$south_uy]
-    set rows_ok [expr {[tcl::mathfunc::max {*}$south_y] - $south_low < 0.001
-        && $south_low - $core_ly >= $south_strip - 0.01
+    set rows_ok [expr {$rows_ok && $south_low - $core_ly >= $south_strip - 0.01
         && $south_top < [tcl::mathfunc::min {*}$north_y]}]
 }
 result $rows_ok macro_rows \
     [expr {$rows_ok ? [format "north row flush with the core edge, south row on a %.2f um strip" \
         [expr {$south_low - $core_ly}]] : "banks not in a north and a south row"}]
 
+# Columns: the macros of a bank share x and stack from the core edge
+# toward the middle band, each MACRO_STACK_GAP from the one before. The
+# floorplan snaps each macro's y to the M4 tracks and lowers a north macro
+# that the snap pushed past the core edge, so a gap may stray by 0.2 um.
+if {$per_bank > 1} {
+    set stack_gap   [setting MACRO_STACK_GAP]
+    set stack_slack 0.2
+    set gaps        {}
+    set strays      {}
+    for {set destination 0} {$destination < 4} {incr destination} {
+        foreach bank {0 1} {
+            for {set half 1} {$half < $per_bank} {incr half} {
+                set previous [expr {$half - 1}]
+                if {![info exists box_of($destination,$bank,$half)] || ![info exists box_of($destination,$bank,$previous)]} {
+                    lappend strays "bank $destination/$bank without half $previous or $half"
+                    continue
+                }
+                lassign $box_of($destination,$bank,$previous) outer_lx outer_ly outer_ux outer_uy
+                lassign $box_of($destination,$bank,$half) inner_lx inner_ly inner_ux inner_uy
+                set gap [expr {$destination < 2 ? $outer_ly - $inner_uy : $inner_ly - $outer_uy}]
+                lappend gaps $gap
+                if {abs($inner_lx - $outer_lx) > 0.001} {
+                    lappend strays [format "bank %d/%d half %d at x %.3f um, half %d at %.3f um" \
+                        $destination $bank $half $inner_lx $previous $outer_lx]
+                }
+                if {$gap <= 0 || abs($gap - $stack_gap) > $stack_slack} {
+                    lappend strays [format "bank %d/%d half %d %.3f um from half %d toward the middle, planned %s" \
+                        $destination $bank $half $gap $previous $stack_gap]
+                }
+            }
+        }
+    }
+    result [expr {[llength $strays] == 0}] macro_columns \
+        [expr {[llength $strays] ? "off column: [join $strays {, }]" : \
+            [format "%d macros a bank in one column, gaps %.3f to %.3f um" $per_bank \
+                [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]}]
+}
+
 # Pairs: bank 0 west of bank 1 on one line, with a channel between them
 set pairs_ok 1
 set widths {}
 for {set destination 0} {$destination < 4} {incr destination} {
-    if {![info exists box_of($destination,0)] || ![info exists box_of($destination,1)]} {
-        set pairs_ok 0
-        continue
-    }
-    lassign $box_of($destination,0) lx0 ly0 ux0 uy0
-    lassign $box_of($destination,1) lx1 ly1 ux1 uy1
-    set channel [expr {$lx1 - $ux0}]
-    lappend widths [format %.2f $channel]
-    if {abs($ly1 - $ly0) > 0.001 || $channel < 2 * [setting MACRO_HALO_X] + 1.0} {
-        set pairs_ok 0
+    for {set half 0} {$half < $per_bank} {incr half} {
+        if {![info exists box_of($destination,0,$half)] || ![info exists box_of($destination,1,$half)]} {
+            set pairs_ok 0
+            continue
+        }
+        lassign $box_of($destination,0,$half) lx0 ly0 ux0 uy0
+        lassign $box_of($destination,1,$half) lx1 ly1 ux1 uy1
+        set channel [expr {$lx1 - $ux0}]
+        lappend widths [format %.2f $channel]
+        if {abs($ly1 - $ly0) > 0.001 || $channel < 2 * [setting MACRO_HALO_X] + 1.0} {
+            set pairs_ok 0
+        }
     }
 }
 result $pairs_ok macro_pairs \
@@ -228,10 +309,12 @@ result $pairs_ok macro_pairs \
 # Order: east to west, destinations 0 then 1 in the north row and 3 then
 # 2 in the south row
 set order_ok 1
-foreach {east west} {0 1 3 2} {
-    if {![info exists box_of($east,0)] || ![info exists box_of($west,1)]
-        || [lindex $box_of($east,0) 0] < [lindex $box_of($west,1) 2]} {
-        set order_ok 0
+for {set half 0} {$half < $per_bank} {incr half} {
+    foreach {east west} {0 1 3 2} {
+        if {![info exists box_of($east,0,$half)] || ![info exists box_of($west,1,$half)]
+            || [lindex $box_of($east,0,$half) 0] < [lindex $box_of($west,1,$half) 2]} {
+            set order_ok 0
+        }
     }
 }
 result $order_ok macro_order "destinations 1 and 0 west to east in the north row, 2 and 3 in the south"
