@@ -510,6 +510,7 @@ def main():
     # Spare flops of each clock within reach of that clock's flops, each at
     # the middle sink of a leaf, with the leaf's tier weighing its count
     weights = [1.0, arguments.ungated_weight, arguments.narrow_weight]
+    refused = set()
     for clock, where in sorted(flop_points.items()):
         covered = numpy.zeros(len(where), dtype=bool)
         while not covered.all():
@@ -520,6 +521,8 @@ def main():
             for allowance, every_sink, margin in ((0, False, spread), (0, True, 0.5),
                                                   (arguments.fanout_allowance, True, 0.5)):
                 for leaf, sink in leaf_choices(clock, every_sink, allowance):
+                    if (leaf["net"], sink) in refused:
+                        continue
                     x, y = layout.centre[sink]
                     count = numpy.count_nonzero(~covered & (manhattan_to(where, x, y) <= arguments.flop_reach - margin))
                     if count * weights[leaf["tier"]] > best_score:
@@ -530,8 +533,20 @@ def main():
                 sys.exit("spare_plan: %d %s flops have no spare flop within reach" % (int((~covered).sum()), clock))
             member = place_flop(best[0], best[1], clock)
             gained = ~covered & (manhattan_to(where, *member["centre"]) <= arguments.flop_reach)
+
+            # Where the rows beside the sink are full, the flop lands too far
+            # from the flops that it was chosen for. Its place is given back
+            # and the next leaf or sink is tried.
             if not gained.any():
-                sys.exit("spare_plan: the spare flop at %.1f %.1f reaches no %s flop" % (tuple(member["centre"]) + (clock,)))
+                print("spare_plan: the spare flop at %.1f %.1f reaches no %s flop, leaf %s refused"
+                      % (tuple(member["centre"]) + (clock, best[0]["net"])))
+                refused.add((best[0]["net"], best[1]))
+                flops_placed.remove(member)
+                taken[best[0]["net"]] -= 1
+                layout.spans.append({"y": member["y"], "left": member["x"],
+                                     "right": member["x"] + layout.width(member["master"]),
+                                     "orient": member["orient"]})
+                continue
             covered |= gained
 
     # Each spare flop belongs to the group nearest it, and counts in that
