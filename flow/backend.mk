@@ -62,6 +62,7 @@ BACKEND_ENV = TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
               CLOCK_TRIM_MAX_SWAPS='$(CLOCK_TRIM_MAX_SWAPS)' \
               CLOCK_TRIM_ROUNDS='$(CLOCK_TRIM_ROUNDS)' \
               PORT_GROUPS='$(strip $(PORT_GROUPS))' \
+              PORT_REGISTER_AIM='$(PORT_REGISTER_AIM)' \
               MACRO_CLOCK_PINS='$(MACRO_CLOCK_PINS)' \
               MACRO_CLOCK_GATE='$(MACRO_CLOCK_GATE)' \
               TCLK_PORT='$(TCLK_PORT)' \

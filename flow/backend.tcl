@@ -158,31 +158,36 @@ proc clock_figures {out clocks} {
     }
 }
 
+# Register clock pins behind a port group
+proc port_group_pins {ports} {
+    set pins {}
+    foreach port [get_ports $ports] {
+        if {[get_property $port direction] eq "input"} {
+            set ends [get_fanout -from $port -endpoints_only]
+        } else {
+            set ends [get_fanin -to $port -startpoints_only]
+        }
+        foreach end $ends {
+            if {[get_property $end is_port]} {
+                continue
+            }
+            set cell [get_cells -of_objects $end]
+            if {![get_property $cell is_sequential] || [get_property $cell ref_name] eq $::env(MACRO)} {
+                continue
+            }
+            foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+                lappend pins [get_full_name $clock_pin]
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 # Registers behind each port group, and how far they lie from their mean
 proc port_register_figures {out groups} {
     note $out [format "%-18s %-10s %6s %9s %9s" interface scene regs mean "off mean"]
     foreach {name ports} $groups {
-        set pins {}
-        foreach port [get_ports $ports] {
-            if {[get_property $port direction] eq "input"} {
-                set ends [get_fanout -from $port -endpoints_only]
-            } else {
-                set ends [get_fanin -to $port -startpoints_only]
-            }
-            foreach end $ends {
-                if {[get_property $end is_port]} {
-                    continue
-                }
-                set cell [get_cells -of_objects $end]
-                if {![get_property $cell is_sequential] || [get_property $cell ref_name] eq $::env(MACRO)} {
-                    continue
-                }
-                foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
-                    lappend pins [get_full_name $clock_pin]
-                }
-            }
-        }
-        set pins [lsort -unique $pins]
+        set pins [port_group_pins $ports]
         foreach scene [sta::scenes] {
             set spread [arrival_spread $pins [$scene name]]
             if {![llength $spread]} {

@@ -236,6 +236,10 @@ PORT_GROUPS               = ingress0 {in0_valid in0_vector* in0_dest*} \
                             ready    {out*_ready} \
                             register {reg_*}
 
+# Largest distance of a port register from its interface's mean at SS
+# that the tree stage leaves (ps), or empty to leave the tree as built
+PORT_REGISTER_AIM         =
+
 # Bank macro clocks
 MACRO_CLOCK_PINS          = wclk rclk
 MACRO_CLOCK_GATE          = ICGx4_ASAP7_75t_R

@@ -392,12 +392,131 @@ if {[info exists ::env(TEST_NETS_AFTER_TREE)] && $::env(TEST_NETS_AFTER_TREE)} {
 }
 
 # ----------------------------------------------------------------------------
-# Legal placement and figures
+# Legal placement
 # ----------------------------------------------------------------------------
 
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers against their interface's mean
+# ----------------------------------------------------------------------------
+
+# The tree builder balances a port gate whose enable is tied high as a sink
+# at its flops' arrival, so the one or two registers behind it come a gate
+# delay late, and a register on the root clock comes early. Where a
+# release sets an aim, each register further than the aim from its
+# interface's mean at SS is moved: a late one (or its own gate) is tapped
+# one tree level higher, and an early one gets pads ahead of its clock pin,
+# each pad the size that leaves it nearest the mean. It runs on the legal
+# placement, and the pads are legalized after it.
+proc port_pad {pin_name name} {
+    set pad [insert_buffer -buffer_cell [lindex [require_env CLOCK_PAD_TRIM_BUFFERS] 0] \
+        -load_pins [get_pins $pin_name] -location [location_um [$::block findITerm $pin_name]] \
+        -buffer_name $name -net_name $name]
+    estimate_parasitics -placement
+    return $pad
+}
+
+if {[info exists ::env(PORT_REGISTER_AIM)] && $::env(PORT_REGISTER_AIM) ne ""} {
+    set aim [require_env PORT_REGISTER_AIM]
+
+    # A register of two interfaces, such as a valid register that the
+    # ready input also reaches, aims midway between their means.
+    set pin_means {}
+    foreach {name ports} [require_env PORT_GROUPS] {
+        set pins [port_group_pins $ports]
+        set mean [lindex [arrival_spread $pins slow] 1]
+        foreach pin_name $pins {
+            dict lappend pin_means $pin_name $mean
+        }
+    }
+    set port_pins [dict keys $pin_means]
+
+    note $out ""
+    note $out [format "%-48s %8s %8s %8s  %s" register aim before after move]
+    foreach pin_name [lsort $port_pins] {
+        set low       [tcl::mathfunc::min {*}[dict get $pin_means $pin_name]]
+        set high      [tcl::mathfunc::max {*}[dict get $pin_means $pin_name]]
+        set target    [expr {($low + $high) / 2.0}]
+        set tolerance [expr {max($aim - ($high - $low) / 2.0, 2.0)}]
+        set before    [clock_arrival $pin_name slow]
+        if {abs($before - $target) <= $tolerance} {
+            continue
+        }
+
+        # The register's own gate moves with it where it clocks only port
+        # registers. A register behind a shared gate stays.
+        set moved $pin_name
+        set driver [driver_iterm [[$block findITerm $pin_name] getNet]]
+        if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+            foreach load [[$driver getNet] getITerms] {
+                set load_name [string map {\\ ""} [iterm_name $load]]
+                if {[$load isInputSignal] && [lsearch -exact $port_pins $load_name] < 0} {
+                    set moved ""
+                }
+            }
+            if {$moved eq ""} {
+                note $out [format "%-48s %8.1f %8.1f %8s  %s" $pin_name $target $before - \
+                    "behind the shared gate [[$driver getInst] getName], left"]
+                continue
+            }
+            set moved [string map {\\ ""} [iterm_name [[$driver getInst] findITerm CLK]]]
+        }
+
+        set action ""
+        if {$before > $target + $tolerance} {
+            set leaf   [driver_iterm [[$block findITerm $moved] getNet]]
+            set parent [[[$leaf getInst] findITerm A] getNet]
+            if {![is_buffer [$leaf getInst]] || $parent eq "NULL"} {
+                error "$moved is late by [format %.1f [expr {$before - $target}]] ps behind no tree buffer"
+            }
+            set iterm [$block findITerm $moved]
+            $iterm disconnect
+            $iterm connect $parent
+            estimate_parasitics -placement
+            set action "tapped above [[$leaf getInst] getName]"
+        }
+        # A pad stays only where it brings the register nearer its aim.
+        set pads 0
+        while {[clock_arrival $pin_name slow] < $target - $tolerance && $pads < [require_env CLOCK_MAX_PADS]} {
+            set miss_before [expr {$target - [clock_arrival $pin_name slow]}]
+            set pad [port_pad $moved port_pad_[incr ::port_pad_count]]
+            set best_miss ""
+            foreach cell [require_env CLOCK_PAD_TRIM_BUFFERS] {
+                replace_cell $pad $cell
+                estimate_parasitics -placement
+                set miss [expr {abs([clock_arrival $pin_name slow] - $target)}]
+                if {$best_miss eq "" || $miss < $best_miss} {
+                    set best_miss $miss
+                    set best_cell $cell
+                }
+            }
+            if {$best_miss >= $miss_before} {
+                remove_buffers [get_full_name $pad]
+                estimate_parasitics -placement
+                break
+            }
+            replace_cell $pad $best_cell
+            set_dont_touch $pad
+            estimate_parasitics -placement
+            incr pads
+        }
+        if {$pads} {
+            append action [expr {$action eq "" ? "" : ", "}] "$pads pads"
+        }
+        note $out [format "%-48s %8.1f %8.1f %8.1f  %s" $pin_name $target $before \
+            [clock_arrival $pin_name slow] $action]
+    }
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
 
 note $out ""
 clock_figures $out {iclk eclk rclk}

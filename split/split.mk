@@ -53,6 +53,10 @@ FAST_INSERTION_LEAST = 339
 FAST_PAD_AIM         = 345
 FAST_TRIM_UPPER      = 348
 
+# Port registers within 12 ps of their interface's mean at SS after the
+# tree stage, so that the routed layout keeps them within 20 ps
+SPLIT_PORT_REGISTER_AIM = 12
+
 # Detailed routing starts within 5% of the period on the global routes
 FAST_ROUTE_SETUP_LIMIT = 47
 
@@ -65,6 +69,7 @@ SPLIT_INGRESS_WIDTH = 2.7
 SPLIT_EXTRA_DONT_USE = $(COMPACT_EXTRA_DONT_USE)
 
 FAST_VARS += MACRO=$(SPLIT_MACRO) MACRO_COUNT=$(SPLIT_MACRO_COUNT) \
+             PORT_REGISTER_AIM=$(SPLIT_PORT_REGISTER_AIM) \
              MACROS_PER_BANK=$(SPLIT_MACROS_PER_BANK) \
              MACRO_SLOT_REGEXP='$(SPLIT_MACRO_SLOT)' \
              MACRO_STACK_GAP=$(SPLIT_MACRO_STACK_GAP) \
