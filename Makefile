@@ -42,6 +42,7 @@ include flow/config.mk
 -include scripts/region_density.mk
 -include scripts/joined_inputs.mk
 -include scripts/port_reach.mk
+-include scripts/bank_pin_access.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -147,6 +148,7 @@ ci:
 	$(MAKE) fast-ci
 	$(MAKE) idle-ci
 	$(MAKE) compact-ci
+	$(MAKE) split-ci
 
 # The project's own checks of what sign-off does not measure. They run after
 # sign-off, which leaves the parasitics that the clock measurements read.
@@ -161,15 +163,16 @@ SIGNOFF_FLAGS =
 # from release 1.2's layout. The 1.25 GHz grade is built anew from release
 # 1.3's sources, so it runs beside that chain, with its log shown at the
 # end, and release 2.1 follows it, since its proof and abstract compare with
-# release 2.0's. Release 3.0 is also built anew from release 1.3's sources,
-# and follows release 2.1 in the same chain, so that no more than two
-# sign-off runs share the machine.
+# release 2.0's. Releases 3.0 and 4.0 are also built anew from release
+# 1.3's sources, and follow release 2.1 in the same chain, so that no more
+# than two sign-off runs share the machine.
 signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	@status=0; \
 	mkdir -p build/signoff; \
 	{ $(MAKE) fast-signoff > build/signoff/$(FAST_NAME).log 2>&1; grade_status=$$?; \
 	  $(MAKE) idle-signoff > build/signoff/$(FAST_NAME)_idle.log 2>&1 || grade_status=1; \
 	  $(MAKE) compact-signoff > build/signoff/$(DESIGN)_compact.log 2>&1 || grade_status=1; \
+	  $(MAKE) split-signoff > build/signoff/$(DESIGN)_split.log 2>&1 || grade_status=1; \
 	  exit $$grade_status; } & grade=$$!; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
@@ -183,7 +186,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	signoff run signoff/$(METAL_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) metal-checks || status=1; \
 	wait $$grade || status=1; \
-	cat build/signoff/$(FAST_NAME).log build/signoff/$(FAST_NAME)_idle.log build/signoff/$(DESIGN)_compact.log; \
+	cat build/signoff/$(FAST_NAME).log build/signoff/$(FAST_NAME)_idle.log build/signoff/$(DESIGN)_compact.log \
+	    build/signoff/$(DESIGN)_split.log; \
 	exit $$status
 
 clean:

@@ -42,8 +42,14 @@ compact derivative, and are kept with their covering runs. Findings C5 to
 C10 come from a review of its plan (section 17), worked through the
 requirements, the specification and the plan before release 3.0's first
 layout, on sessions of release 1.3's databases of run signoff-4027733.
-Section numbers refer to the Siquijor-HVX Specification, which now holds
-every fix.
+Findings S1 to S5 were given with release 4.0's statement of work, the
+derivative on the 64-word register file, and are kept with their covering
+checks. Findings S6 to S9 come from a review of its plan (section 18),
+worked through the requirements, the specification, the plan and the bank
+wrapper, on the trial's synthesized, placed and routed layouts. The trial
+layout was built while the plan was written, so the review read its
+reports, and the full pass followed the fixes. Section numbers refer to
+the Siquijor-HVX Specification, which now holds every fix.
 
 Each finding is covered by a testbench run, named as the testbench names it,
 or by a check of the flow. The state of each is given in brackets, and the
@@ -674,3 +680,91 @@ The findings are listed below.
        open end (sections 17.3 and 17.10).
      - The hold-buffer report of release 3.0 and the trial's density by
        region (4.33% of standard-cell area, run signoff-dd6d21a).
+   * - S1
+     - The macro derate of the constraints names ``fakeregfile_128x64``
+       alone, so in release 4.0 it matches nothing and fails the check for
+       names that match nothing, or, let through, times the read data about
+       11 ps better at SS than the 10% derate gives.
+     - high
+     - The derate takes every bank macro by pattern and stops on an empty
+       match, and placement takes it from the constraints (section 18.2).
+     - Sign-off's sdc check on every release, release 1.0's synthesized
+       netlist and placed DEF byte for byte as before, and sign-off's setup
+       at SS from the macros' read data.
+   * - S2
+     - A planted wrapper that swaps the halves is equivalent, so a proof
+       whose only planted case it is cannot fail.
+     - medium
+     - Three planted wrappers that are faults (read select inverted alone,
+       a write enable that reaches both macros, a select with no register),
+       and the read data compared in every read-clock cycle (section
+       18.11).
+     - ``make split-bank-proof split-bank-proof-bad``.
+   * - S3
+     - The LEF comparison's resized mode fails any abstract not smaller
+       than release 1.3's, the floorplan check requires eight macros with
+       one box a bank, so a misplaced partner passes, and the floorplan
+       gives both macros of a bank one slot.
+     - medium
+     - A direction for the resized mode, and the macro count, the macros a
+       bank and the stack gap as settings with released defaults (sections
+       18.1 and 18.6).
+     - ``make split-lef-compare`` with its wrong-direction abstract, ``make
+       split-floorplan-check-bad`` with a partner moved 5 um and one moved to
+       the other row, and release 1.0's floorplan and placed DEF byte for
+       byte as before.
+   * - S4
+     - The 64-word macro's pins stand on every second M4 track, so the pin
+       groups are about 50% denser than release 1.3's, where half the pins
+       already took the M5 track over the halo.
+     - low
+     - The channel width from the column's cells, and the router's ways of
+       reaching the pins counted on the trial (section 18.4).
+     - ``make bank-pin-access`` on the trial's routed layout (3,060 of 3,328
+       pins along M4, 268 from the halo track, none from a track over a
+       macro, none unreached) and the router's markers (none).
+   * - S5
+     - Both macros of a pair on the bank's gated clocks take every edge, and
+       the Liberty charges 1.345 pJ a clock pin an edge, so sixteen macros
+       draw about 56 mW against release 1.3's 28.22 mW.
+     - low
+     - A clock gate for each macro clock pin in the wrapper (section 18.2).
+     - The power by unit report and sign-off's IR check of the signed-off
+       layout, and the clock gate check's macro rule (finding S7).
+   * - S6
+     - The plan held the port registers within 20 ps of their mean but
+       nothing in the flow did so: the trial's routed layout left
+       ``g_dest[0].u_merge.output_valid`` 28.3 ps after the ``egress0`` mean
+       and ``g_dest[3].u_merge.skid_valid`` 25.8 ps before the ``ready``
+       mean at SS, over the limit of 25 ps.
+     - high
+     - The tree stage moves each port register further than 12 ps from its
+       mean, a register of two interfaces aiming between their means
+       (section 18.8).
+     - The tree stage's port table, the port register script and sign-off's
+       clocks check on the signed-off layout.
+   * - S7
+     - No check fails if the macros' own gates open on the bank's enable:
+       the function, the proof and the bench identity stay, the clock gate
+       check passes, and the IR drop (about 2.1%) stays under 3%.
+     - medium
+     - The clock gate check counts each macro clock pin's edges against its
+       own accesses, with a planted wrapper whose half gates open on the
+       bank's enable.
+     - ``make split-gate-check`` and its planted case.
+   * - S8
+     - The plan counted two gates before a macro clock where there are
+       three, and budgeted only the select path, while the macro's read data
+       is the tighter path through the wrapper (+73.4 ps on the trial's
+       routed layout at SS against release 1.3's +117.1 ps).
+     - low
+     - The text and the budget are corrected (sections 18.2 and 18.8).
+     - Sign-off's setup at SS from the macros' read data to the match flags.
+   * - S9
+     - The die area read 20,122.8 um2 for 20,121.8 um2, the wrappers'
+       gates were counted as sixteen for 32, and the density table set
+       regions of different sizes side by side as if alike.
+     - low
+     - The figures are corrected and the table gives each release's rows
+       (sections 18.3 and 18.5).
+     - The floorplan report and ``make region-density`` on the trial.

@@ -3071,3 +3071,309 @@ tree builder balanced the clock pin of stager 2's port gate as a sink at
 the flops' arrival (517.2 ps at SS), so the ``in2_credit`` and
 ``in2_valid`` registers behind it stand 24.97 ps from their interface's
 mean at SS against the limit of 25 ps.
+
+18 Release 4.0, the derivative on the 64-word register file
+===========================================================
+
+Release 4.0 is release 1.3's function, interface, registers and clocks
+(``iclk`` and ``eclk`` at 941 ps, stage depth 32) built for a chip whose
+memory set holds only the kit's 64-word two-clock register file,
+``fakeregfile_64x64`` (8.36 x 28.0 um, 234.08 um2, signal pins on its west
+edge on M4, with the timing arcs and values of ``fakeregfile_128x64``).
+Each destination bank is two such macros, so the block holds sixteen, and
+every bank still holds 128 vectors. The statement of work names eight
+128x64 macros, so the sixteen 64-word macros are a departure for release
+4.0 alone. The block starts at the statement of work's 54% utilization, so
+its die grows with the macro area, and it gets an abstract of its own with
+release 1.3's 590 pins on the same edges in the same order. Every target
+holds as written.
+
+The figures of releases 1.3 and 3.0 below are measured on the databases of
+run signoff-dd6d21a. Release 4.0's are those of its trial, synthesis and
+floorplan at commit 26da6c4 (run split-trial-1), unless a section says
+otherwise.
+
+18.1 Build
+----------
+
+Release 4.0 is implemented anew from synthesis in ``build/hvx-split``,
+through the grade's make rules under its own tag (``make split-<target>``).
+Its sources are release 1.3's with one patch, ``split/bank_halves.patch``,
+which rewrites the bank wrapper and gives its instance in the destination
+queue the test enable. The macro's model is the project's own
+(``macros/fakeregfile_64x64.v``), written from the Liberty and LEF pin
+lists, because the kit's model has a single-port pin list and merges the
+written data into the stored word. ``make split-same-source`` holds every
+other RTL and bench file to release 1.3's and fails on any other
+difference. The sign-off configuration is ``signoff/hvx_split.toml``,
+whose limits are release 1.0's with the macro power key for the 64-word
+macro and the die goal at 20,500 um2.
+
+The derivative keeps release 1.3's settings except those listed below.
+Each is a variable of the shared flow whose default is the released value,
+so releases 1.0 to 3.0 build as before.
+
+==================================  ========================  ========================  ===========================================
+Setting                             Releases 1.0 to 1.3       Release 4.0               Reason
+==================================  ========================  ========================  ===========================================
+``MACRO``                           ``fakeregfile_128x64``    ``fakeregfile_64x64``     the chip's memory set
+``MACRO_COUNT``,                    8, 1                      16, 2                     two macros a bank (section 18.2)
+``MACROS_PER_BANK``
+``MACRO_STACK_GAP``                 (unused)                  0.54 um                   the back-to-back gap of section 9.3,
+                                                                                        between the macros of a column
+``DIE_AREA``                        113.184 x 146.610 um      124.416 x 161.730 um      54% at the floorplan (section 18.3)
+``CORE_AREA``                       1.08 um margin            1.08 um margin            release 1.3's margin
+``INGRESS_CELLS`` and width         none                      input and credit          release 3.0's port reach rule
+                                                              registers in a 2.7 um     (section 17.3)
+                                                              strip a pipe
+Insertion bounds at TT              328 to 350 ps             339 to 350 ps             section 18.8
+Pad aim, routed trim upper bound    350 ps, 350 ps            345 ps, 348 ps            section 18.8
+Route setup limit                   20 ps                     47 ps                     5% of the period on the global routes
+``SYNTH_EXTRA_DONT_USE``            none                      release 3.0's list        no cell with two inputs on one net
+                                                                                        (section 17.9)
+==================================  ========================  ========================  ===========================================
+
+18.2 The bank from two macros
+-----------------------------
+
+``hvx_bank_ram`` keeps its ports and gains the test enable. Address bit 6
+picks the macro: half 0 holds words 0 to 63 and half 1 words 64 to 127.
+Each macro's write enable is the bank's write enable with that bit, and its
+read enable the bank's read enable with it, so only one macro of a pair
+reads or writes in a cycle. A select register on the read clock takes read
+address bit 6 when the read enable is high and holds otherwise, so the
+bank's read data holds between reads exactly as one macro's does, and a
+2:1 select on the read data gives the word. No stage is added, so the
+latency stays 8 cycles.
+
+Each macro clock pin stands behind a gate of its own in the wrapper, after
+the bank's gate, opened by that macro's write or read enable and by the
+test enable. The macro's Liberty charges 1.345 pJ a clock pin an edge
+whatever its enables, so a pair on the bank's gated clocks would draw about
+56 mW against release 1.3's 28.22 mW for eight macros. With a gate a macro,
+each access clocks one macro, as release 1.3's bank gate clocks one, and
+the macro clock power stays at release 1.3's.
+
+The read data path gains the select. Release 1.3's read data reached the
+match flag with +117.1 ps at SS. In release 4.0 the macro's clock passes
+one more gate, and its read data passes the select, so on the trial's
+routed layout at SS the read data of ``g_dest[3]``, bank 0, half 1 reaches
+the match flag with +73.4 ps: the macro clock arrives at 505.7 ps, 79 ps
+after the match flag's, and its clock-to-output is 239.8 ps (218 ps with
+the 10% derate). The select register drives 64 select inputs and the
+compare behind them with +102.6 ps routed (+46.3 ps at placement with
+ideal clocks). Both paths are budgeted with sign-off's setup at SS. The
+macro's own clock-to-output keeps its 10% derate in both the flow and
+sign-off, because the derate of the constraints takes every bank macro by
+pattern and stops on an empty match.
+
+18.3 Outline
+------------
+
+The outline is derived below from the trial's synthesis and floorplan
+against the measured areas of release 1.3.
+
+=============================================  ==========================  ==============================
+Item                                           Release 1.3                 Release 4.0 (trial)
+=============================================  ==========================  ==============================
+Standard cells at synthesis                    5,402 um2, 28,781 cells     5,713 um2, 31,617 cells
+Standard cells at the floorplan (scan twins,   6,270 um2                   6,633 um2
+ties)
+Macros                                         8 x 280.90 um2, 2,247 um2   16 x 234.08 um2, 3,745 um2
+Die                                            113.184 x 146.610 um        124.416 x 161.730 um
+                                               (16,594 um2)                (20,121.8 um2)
+Core                                           111.024 x 144.450 um        122.256 x 159.570 um
+                                               (16,037 um2)                (19,508.4 um2)
+Utilization at the floorplan                   53.7%                       53.9%
+=============================================  ==========================  ==============================
+
+The cells grow 311 um2 at synthesis, about 230 um2 from release 3.0's
+barred cells and about 80 um2 from the wrappers (32 macro gates, a write
+and a read gate a macro, eight select registers and the read data
+select). The die is 2,304 sites wide and 599 rows tall, 1.300 times as
+tall as wide, and its 20,121.8 um2 stay under the 20,500 um2 goal by
+378.2 um2. One row less on each side of the
+core would put the floorplan at about 54.5%, and the next size up at about
+53.3%, so this outline lies nearest 54%.
+
+18.4 Macro columns and channels
+-------------------------------
+
+Each bank is a column of its two macros on its channel, half 0 at the core
+edge and half 1 toward the middle band, 0.54 um apart. Bank 0 stands at MY
+and bank 1 at R0, so both pin edges face the channel, and the rows keep
+release 1.3's destination order. The column is 56.54 um tall against
+33.6 um, so the middle band shrinks from 72.93 um to 42.17 um on a core
+11.2 um wider. The floorplan script sizes the channel by the floorplan rule
+of section 9.3 over the column's height. The widths are given below.
+
+=============================================  =============  ==============
+Width or height                                Release 1.3    Release 4.0
+=============================================  =============  ==============
+Channel cells, largest, with the hold reserve  417.6 um2      454.8 um2
+Channel, bank edge to bank edge                24.73 um       17.77 um
+East strip                                     7.78 um        7.78 um
+West end of the rows                           19.76 um       44.93 um
+Middle band, between the macro rows            72.93 um       42.17 um
+South strip                                    4.32 um        4.32 um
+=============================================  =============  ==============
+
+The hold reserve counts five cells a net rather than a pin, because the
+macros of a bank share their address and data nets (78 pins a macro, 80
+nets a bank). The write and read address registers are drawn to the middle
+of each column by their two loads, and a hold cell on a write net is best
+placed on its stem before the net splits between the macros.
+
+The 64-word macro's pins stand every 96 nm, every second M4 track, against
+every 144 nm, and both banks of a channel have their pins at the same
+heights, so the pin groups take about 20.8 pins a micrometre from both
+sides against 13.9 in release 1.3. In release 1.3 about half the pins took
+the M5 track over the halo (record "Bank pin access and the last insertion
+pad"). The router's ways of reaching the pins are counted on the trial's
+routed layout (``make bank-pin-access``) before the full pass, and the
+channel is widened if the trial leaves a marker at a pin.
+
+18.5 Density and routing across the band
+----------------------------------------
+
+The trial's placed density by region (``make region-density``) is given
+below beside release 1.3's over its own regions. Density is the area of
+standard cells and taps over the area of the rows in the region, without
+fill. The regions differ in size, since the columns move the band's edges,
+so only the channels, the east strips and the totals compare directly.
+
+================================  =========  ============  =========  ============
+Region                            Rows,      Release 4.0   Rows,      Release 1.3
+                                  4.0 (um2)  placed        1.3 (um2)  placed
+================================  =========  ============  =========  ============
+Channels (4)                      3,097      59.7%         2,792      58.4%
+East strips (4)                   916        23.0%         831        25.2%
+West pocket, north                2,423      49.5%         598        39.5%
+West pocket, south                2,434      54.5%         598        63.7%
+Middle band                       4,794      49.9%         7,544      54.2%
+South strip                       453        16.2%         405        18.3%
+Rows outside channels and strips  10,104     49.4%         9,145      52.2%
+Whole core                        14,117     50.0%         12,768     51.8%
+================================  =========  ============  =========  ============
+
+The west pockets grow with the macro columns' span, about four times
+release 1.3's, and take the stagers' cells that stood in release 1.3's
+middle band. The band is 42.17 um tall
+and 116.5 um wide, and every net between the stagers and the channels
+enters a channel at its open end, which faces the band. Each mouth is
+13.8 um wide between the halos, about 380 tracks on M3, 250 on M5 after
+the straps and 210 on M7. Release 1.3's channels took about 400 to 490
+nets each at their span, so a mouth is up to 60% full. The trial's global
+route is read for overflow at the mouths and across the band.
+
+18.6 Pins
+---------
+
+Release 1.3's pins keep their edges, their order along each edge and the
+quarter of the edge that each pipe owns. Each pipe's 58 pins share a
+quarter of the west or east edge, 39.9 um, at a pitch of about 0.69 um
+against 0.62 um, and the 120 south pins spread over 120.3 um at about
+1.0 um. The abstract is compared with release 1.3's by the resized mode of
+the LEF comparison in the larger direction: the same pin names, directions,
+use and layers, each pin on the same side and in the same order along its
+edge, and a larger size at the same aspect. Planted abstracts with two pins
+swapped, one pin on another edge, one pin on another layer and one of the
+wrong direction must each fail it.
+
+18.7 Power grid and IR drop
+---------------------------
+
+The grid keeps release 1.3's straps, widths and pitches, with an M5 macro
+grid over each of the sixteen macros. The 64-word macro has 19 VSS and 18
+VDD stripes on M4 against 44 of each, so each macro takes fewer vias from
+the straps above it, and each carries its own model power plus the 1.5 mW
+that the statement of work assumes. Release 1.3's 42.07 mW with 12 mW for
+eight macros drew 3.37 uW/um2 over its core. With the same logic, the
+same macro clock power (section 18.2) and 24 mW for sixteen macros,
+release 4.0 draws about 66.5 mW over 19,508 um2, or 3.41 uW/um2. Release
+1.3's static drop of 1.45% on VSS and 1.10% on VDD then scales to about
+1.5% and 1.1%, and the macros' thinner M4 stripes may add a few tenths
+near each column. Both stay within 3%. The figures rest on the macro's
+typical-only model and are estimates.
+
+18.8 Clock trees
+----------------
+
+The trees keep release 1.3's cells and structure (section 2.4), with 32
+macro clock pins behind their own gates where release 1.3 had 16. Each
+macro gate stands behind its bank's gate, which stands behind the queue's
+root gate, so a macro clock passes three gates in series, with a tree
+buffer between the bank's gate and the macro's. The tree builder balances
+a gate and its macro as one sink, and the trial's tree stage reported the
+write clocks of the macros up to 32.3 ps after the registers that feed
+them, against 15 ps at most in release 3.0, while the read clocks stand
+within 20 ps either way. A late macro clock costs hold cells at its write
+pins (section 18.9). The half gates cannot take the root gate's clock in
+place of the bank's, because the destination queue keeps release 1.3's
+source. Each macro gate's enable is timed at SS against its own clock
+pin, which leads its macro's (on the trial's routed layout +149.3 ps on
+the read gates and +266.5 ps on the write gates).
+
+The insertion bounds are release 3.0's: 350 ps at most at TT, the lower
+bound of 339 ps from sign-off's port window at SS (5% of 941 ps), derived
+again on the signed-off tree by ``scripts/insertion_bound.py``, the pads
+aimed at 345 ps on the placement estimate and the routed trim below
+348 ps. Release 3.0's port gate of stager 2 was balanced as a sink at its
+flops' arrival and left its two registers 24.97 ps from their interface's
+mean. The trial's tree left ``g_dest[0].u_merge.output_valid`` 28.3 ps
+after the ``egress0`` mean at SS and ``g_dest[3].u_merge.skid_valid``
+25.8 ps before the ``ready`` mean on the routed layout, the same fault as
+release 3.0's. The plan holds every port register within 20 ps of its
+interface's mean at SS. The tree stage therefore moves each port register
+further than 12 ps from its mean (``PORT_REGISTER_AIM``): a late register,
+or its own port gate, is tapped one tree level higher, and an early one is
+padded ahead of its clock pin. A valid register that the ready input also
+reaches aims midway between both interfaces' means, which lie up to 37 ps
+apart at SS.
+
+18.9 Hold at FF
+---------------
+
+Release 1.3's hold cells took 5.11% of the standard-cell area, 3.22% of it
+at the macro input pins. The pins double, but the macros of a bank share
+their address and data nets, so a hold cell on a net's stem serves both
+macros. The late write clocks of section 18.8 add to the macro pins' need.
+The plan allows 6.5% of the routed area (about 520 um2 of about 8,000 um2)
+against the limit of 8%, and the hold cells by cause are read on the trial.
+
+18.10 Placement settings
+------------------------
+
+The place density stays at release 1.3's 0.65 over a core at 54%. No
+placement blockage or padding is added. The channel, east strip and
+ingress regions are inclusive, as in release 3.0.
+
+18.11 Checks of the derivative
+------------------------------
+
+Beside every check of release 1.3, release 4.0 is held to the following.
+
+- A proof that the two-macro bank equals one 128-word bank with the same
+  ports, for any sequence of writes and reads on the two clocks, comparing
+  the read data in every read-clock cycle (``make split-bank-proof``), with
+  three planted wrappers that must each fail it: the read select inverted
+  alone, a write enable that reaches both macros, and a select taken from
+  the present read address with no register. A wrapper that swaps the
+  halves consistently is equivalent and is no fault.
+- Bench identity: release 1.3's RTL and release 4.0's RTL run the same
+  bench runs and seeds, and their port traces and bench figures must be
+  identical (``make split-bench-identity``). A wrapper with one more cycle
+  of read latency must fail.
+- The source check, the floorplan check with sixteen macros in columns and
+  a planted layout with one macro of a column misplaced, the resized LEF
+  comparison in the larger direction, release 3.0's joined-input and port
+  reach checks, and the insertion bound derived on the signed-off tree.
+
+18.12 Expected result
+---------------------
+
+The trial is synthesis, floorplan and placement with a trial tree, judged
+at placement and global route. It must end without overflow, with setup at
+SS within 5% of the period (47 ps) once the scan flops, clock gates, OCV
+and uncertainty are in. A die goal that three different floorplans miss
+stays open, with the smallest outline that meets every other target.

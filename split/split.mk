@@ -108,6 +108,26 @@ split-same-source-bad: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
 
 .PHONY: split-same-source-check split-same-source-bad
 
+# Checks of release 4.0's own after the sign-off scripts: the bank proof
+# and the bench identity with their planted wrappers, and the routed bank
+# pins' access with its planted case. Release 3.0's joined-input, port
+# reach and insertion bound checks run too.
+FAST_CHECKS_OWN += split-bank-proof split-bank-proof-bad split-bench-identity split-bench-identity-bad \
+                   split-pin-access
+
+split-pin-access:
+	@$(MAKE) --no-print-directory bank-pin-access bank-pin-access-bad $(FAST_VARS) \
+	    PIN_ACCESS_DEF=$(FAST_RELEASE_DEF)
+
+# In CI, the same on the placed layout with the planted floorplan
+FAST_CI_OWN += split-ci-own
+
+split-ci-own:
+	@$(MAKE) --no-print-directory split-floorplan-check-bad split-bank-proof split-bank-proof-bad \
+	    split-bench-identity split-bench-identity-bad
+
+.PHONY: split-pin-access split-ci-own
+
 endif
 
 split-same-source:
