@@ -21,7 +21,132 @@ package hvx_gate_check_pkg;
         return 1'b0;
     endfunction
 
+    // Bank macro clock pins
+    int unsigned macro_probes;
+    bit [7:0]    macro_banks;
+    int unsigned macro_write_edges;
+    int unsigned macro_writes;
+    int unsigned macro_read_edges;
+    int unsigned macro_reads;
+    int unsigned macro_reset_edges;
+    int unsigned macro_unused_edges;
+
 endpackage
+
+// One per bank macro. The macro's Liberty charges each clock pin an edge
+// whatever the enables, so a pin may rise only for its own write or read.
+module hvx_macro_clock_probe (
+    input wire write_clock,
+    input wire write_enable,
+    input wire write_reset_n,
+    input wire read_clock,
+    input wire read_enable,
+    input wire read_reset_n
+);
+
+    timeunit      1ns;
+    timeprecision 1ps;
+
+    import hvx_gate_check_pkg::*;
+
+    string       macro;
+    int unsigned edges [2];
+    int unsigned accesses [2];
+    int unsigned reset_edges [2];
+
+    initial begin
+        string name;
+        name  = $sformatf("%m");
+        macro = name;
+        for (int i = name.len() - 1; i > 0; i--) begin
+            if (name[i] == ".") begin
+                macro = name.substr(0, i - 1);
+                break;
+            end
+        end
+        macro_probes++;
+        for (int d = 0; d < 4; d++) begin
+            for (int b = 0; b < 2; b++) begin
+                if (contains(name, $sformatf("g_dest[%0d].", d)) && contains(name, $sformatf("g_bank[%0d].", b))) begin
+                    macro_banks[2 * d + b] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Enables as the macro samples them at its edge
+    always @(posedge write_clock) begin
+        count(0, write_enable, write_reset_n);
+    end
+
+    always @(posedge read_clock) begin
+        count(1, read_enable, read_reset_n);
+    end
+
+    // Edges in test mode and in the domain's reset need no access. Scan
+    // forces every gate open, and the bank gates open in reset, which up to
+    // release 1.3 clocks the single macro directly.
+    function automatic void count(int pin, logic enable, logic reset_n);
+        if (hvx_tb.test_mode === 1'b0) begin
+            edges[pin]++;
+            if (pin == 0) begin
+                macro_write_edges++;
+            end else begin
+                macro_read_edges++;
+            end
+
+            if (enable === 1'b1) begin
+                accesses[pin]++;
+                if (pin == 0) begin
+                    macro_writes++;
+                end else begin
+                    macro_reads++;
+                end
+            end else if (reset_n !== 1'b1) begin
+                reset_edges[pin]++;
+                macro_reset_edges++;
+            end else begin
+                macro_unused_edges++;
+                fault($sformatf("macro %s clocked without an access at %s, %s at %b",
+                                macro, pin == 0 ? "wclk" : "rclk", pin == 0 ? "wen_in" : "ren_in", enable));
+            end
+        end
+    endfunction
+
+    final begin
+        $display("MACRO CLOCK %s: wclk %0d edges for %0d writes, rclk %0d edges for %0d reads, %0d and %0d in reset",
+                 macro, edges[0], accesses[0], edges[1], accesses[1], reset_edges[0], reset_edges[1]);
+    end
+
+    function automatic void fault(string text);
+        faults++;
+        if (faults <= 20) begin
+            $display("GATE FAULT %0.3f ns: %s", $realtime, text);
+        end
+    endfunction
+
+endmodule
+
+// Each release compiles one macro model, so one of these binds finds no
+// target. The resets are those of the destination queue above the macro,
+// so the probes watch the RTL alone.
+bind fakeregfile_128x64 hvx_macro_clock_probe u_clock_probe (
+    .write_clock   (wclk),
+    .write_enable  (wen_in),
+    .write_reset_n (hvx_dest_queue.write_reset_n),
+    .read_clock    (rclk),
+    .read_enable   (ren_in),
+    .read_reset_n  (hvx_dest_queue.read_reset_n)
+);
+
+bind fakeregfile_64x64 hvx_macro_clock_probe u_clock_probe (
+    .write_clock   (wclk),
+    .write_enable  (wen_in),
+    .write_reset_n (hvx_dest_queue.write_reset_n),
+    .read_clock    (rclk),
+    .read_enable   (ren_in),
+    .read_reset_n  (hvx_dest_queue.read_reset_n)
+);
 
 // One per clock gate cell of the block
 module hvx_gate_probe (
@@ -140,6 +265,17 @@ module hvx_gate_report;
         end else if (faults > 0) begin
             reason = "faults found";
         end
+
+        // Bank macros
+        totals = $sformatf("%s, %0d bank macros took %0d wclk edges for %0d writes and %0d rclk edges for %0d reads, %0d in reset, %0d without an access",
+                           totals, macro_probes, macro_write_edges, macro_writes, macro_read_edges, macro_reads,
+                           macro_reset_edges, macro_unused_edges);
+        if (reason == "" && macro_banks != 8'hff) begin
+            reason = $sformatf("bank macros found in banks %b by name, expected all 8", macro_banks);
+        end else if (reason == "" && (macro_writes == 0 || macro_reads == 0)) begin
+            reason = "no bank macro write or read seen";
+        end
+
         if (reason == "") begin
             $display("GATE PASS: %s", totals);
         end else begin
