@@ -3359,7 +3359,9 @@ Beside every check of release 1.3, release 4.0 is held to the following.
   three planted wrappers that must each fail it: the read select inverted
   alone, a write enable that reaches both macros, and a select taken from
   the present read address with no register. A wrapper that swaps the
-  halves consistently is equivalent and is no fault.
+  halves consistently is equivalent at its ports and is no fault, but the
+  proof holds the words to the map of section 18.2 and fails it, so it is
+  no planted case.
 - Bench identity: release 1.3's RTL and release 4.0's RTL run the same
   bench runs and seeds, and their port traces and bench figures must be
   identical (``make split-bench-identity``). A wrapper with one more cycle

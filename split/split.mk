@@ -84,8 +84,10 @@ FAST_VARS += MACRO=$(SPLIT_MACRO) MACRO_COUNT=$(SPLIT_MACRO_COUNT) \
 # Release 1.3 builds with the test nets' trees free
 FAST_HOLD_TEST_NETS = 0
 
-# The bench's idle run of the clock gate check with release 1.3's cases
+# The bench's idle run of the clock gate check with release 1.3's cases,
+# and a wrapper whose macro gates open on the bank's enables
 FAST_GATE_CASES = $(METAL_GATE_CASES)
+FAST_GATE_CASES += bank_half_gate_on_bank_enable:u_macro%clocked%without%an%access
 
 # The sources are release 1.3's but for the bank wrapper and its instance
 FAST_PROVE_TARGETS = split-same-source
