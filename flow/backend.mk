@@ -63,6 +63,7 @@ BACKEND_ENV = TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
               CLOCK_TRIM_ROUNDS='$(CLOCK_TRIM_ROUNDS)' \
               PORT_GROUPS='$(strip $(PORT_GROUPS))' \
               PORT_REGISTER_AIM='$(PORT_REGISTER_AIM)' \
+              PORT_REGISTER_GROUPS='$(strip $(PORT_REGISTER_GROUPS))' \
               MACRO_CLOCK_PINS='$(MACRO_CLOCK_PINS)' \
               MACRO_CLOCK_GATE='$(MACRO_CLOCK_GATE)' \
               TCLK_PORT='$(TCLK_PORT)' \

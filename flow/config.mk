@@ -237,8 +237,12 @@ PORT_GROUPS               = ingress0 {in0_valid in0_vector* in0_dest*} \
                             register {reg_*}
 
 # Largest distance of a port register from its interface's mean at SS
-# that the tree stage leaves (ps), or empty to leave the tree as built
+# that the tree stage leaves (ps), or empty to leave the tree as built, and
+# the interfaces as the port register script takes them
 PORT_REGISTER_AIM         =
+PORT_REGISTER_GROUPS      = ingress0 in0_* ingress1 in1_* ingress2 in2_* ingress3 in3_* \
+                            egress0 out0_* egress1 out1_* egress2 out2_* egress3 out3_* \
+                            register reg_*
 
 # Bank macro clocks
 MACRO_CLOCK_PINS          = wclk rclk

@@ -422,11 +422,16 @@ proc port_pad {pin_name name} {
 if {[info exists ::env(PORT_REGISTER_AIM)] && $::env(PORT_REGISTER_AIM) ne ""} {
     set aim [require_env PORT_REGISTER_AIM]
 
-    # A register of two interfaces, such as a valid register that the
-    # ready input also reaches, aims midway between their means.
+    # The interfaces are those of the port register script. A register of
+    # two interfaces aims midway between their means.
     set pin_means {}
-    foreach {name ports} [require_env PORT_GROUPS] {
-        set pins [port_group_pins $ports]
+    foreach {name ports} [require_env PORT_REGISTER_GROUPS] {
+        set pins {}
+        foreach pin_name [port_group_pins $ports] {
+            if {![is_clock_gate [[$block findITerm $pin_name] getInst]]} {
+                lappend pins $pin_name
+            }
+        }
         set mean [lindex [arrival_spread $pins slow] 1]
         foreach pin_name $pins {
             dict lappend pin_means $pin_name $mean
