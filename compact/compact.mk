@@ -116,15 +116,18 @@ FAST_CI_OWN     += compact-ci-own
 COMPACT_JOINED_NETLISTS ?= $(FAST_BUILD)/synth/$(DESIGN)_synth.v $(FAST_RELEASE_NETLIST)
 COMPACT_REACH_DEF       ?= $(FAST_RELEASE_DEF)
 
+# The planted cases read release 1.0's netlist and layout, with its macro
+PLANTED_MACRO = MACRO=$(MACRO)
+
 compact-joined-inputs:
 	@for netlist in $(COMPACT_JOINED_NETLISTS); do \
 	    $(MAKE) --no-print-directory joined-inputs NETLIST=$$netlist $(FAST_VARS) || exit 1; \
 	done
-	@$(MAKE) --no-print-directory joined-inputs-bad $(FAST_VARS)
+	@$(MAKE) --no-print-directory joined-inputs-bad $(FAST_VARS) $(PLANTED_MACRO)
 
 compact-port-reach:
 	@$(MAKE) --no-print-directory port-reach port-beside $(FAST_VARS) PORT_REACH_DEF=$(COMPACT_REACH_DEF)
-	@$(MAKE) --no-print-directory port-reach-bad $(FAST_VARS)
+	@$(MAKE) --no-print-directory port-reach-bad $(FAST_VARS) $(PLANTED_MACRO)
 
 # The insertion bound derived again on the signed-off tree from sign-off's
 # port window at SS (5% of the period) must lie at or below the build's.

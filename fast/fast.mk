@@ -256,7 +256,7 @@ fast-checks: $(FAST_DESIGN_JSON)
 	$(MAKE) --no-print-directory gate-check-bad $(FAST_CHECK_VARS) GATE_CASES='$(FAST_GATE_CASES)' || status=1; \
 	$(MAKE) --no-print-directory spare-coverage $(FAST_SPARE_VARS) || status=1; \
 	$(MAKE) --no-print-directory $(FAST_PROVE_TARGETS) || status=1; \
-	$(if $(FAST_CHECKS_OWN),$(MAKE) --no-print-directory $(FAST_CHECKS_OWN) || status=1;) \
+	$(if $(FAST_CHECKS_OWN),$(MAKE) --no-print-directory -k $(FAST_CHECKS_OWN) || status=1;) \
 	exit $$status
 
 # Reports of record of the grade, beside release 1.3's

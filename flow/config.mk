@@ -134,6 +134,10 @@ MACRO_HOLD_CELLS_PER_PIN = 5
 INGRESS_CELLS            =
 INGRESS_WIDTH            =
 
+# With 1, the strips' port registers are set at their pins' height before
+# the legal placement
+PORT_REGISTERS_AT_PINS   =
+
 # Taps
 TAP_CELL                 = TAPCELL_ASAP7_75t_R
 TAP_DISTANCE             = 25

@@ -58,6 +58,57 @@ while {[llength $pending]} {
 }
 puts "test nets held: $held_nets"
 
+# Port registers beside their pins
+# Where a release asks, each flop of a unit strip that a pipe's port reaches
+# through buffers and inverters (forward from an input, back from an
+# output) is set at its pin's height before legalization. The placer
+# otherwise draws a register toward its logic along the strip, up to 23 um
+# from its pin on release 4.0's quarter of 39.9 um, and up to 43 um for a
+# credit or an egress valid register.
+proc strip_flop {inst} {
+    return [expr {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && [$inst getGroup] ne "NULL"}]
+}
+
+if {[info exists ::env(PORT_REGISTERS_AT_PINS)] && $::env(PORT_REGISTERS_AT_PINS) eq "1"} {
+    set block [ord::get_db_block]
+    set moved {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(in|out)[0-9]+_} [$bterm getName]]} {
+            continue
+        }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set found   {}
+        set pending [list [$bterm getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set input_side [expr {[$bterm getIoType] eq "INPUT"}]
+                if {$input_side != [$iterm isInputSignal]} {
+                    continue
+                }
+                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    foreach next [$inst getITerms] {
+                        if {($input_side ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                            lappend pending [$next getNet]
+                        }
+                    }
+                } elseif {[strip_flop $inst]} {
+                    lappend found $inst
+                }
+            }
+        }
+        foreach inst $found {
+            lassign [$inst getLocation] x y
+            $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+            lappend moved [$inst getName]
+        }
+    }
+    puts "port registers set at their pins' height: [llength [lsort -unique $moved]]"
+}
+
 detailed_placement
 improve_placement
 check_placement -verbose
