@@ -480,8 +480,16 @@ if {[info exists ::env(PORT_REGISTER_AIM)] && $::env(PORT_REGISTER_AIM) ne ""} {
             set iterm [$block findITerm $moved]
             $iterm disconnect
             $iterm connect $parent
-            estimate_parasitics -placement
             set action "tapped above [[$leaf getInst] getName]"
+
+            # A tree buffer left with no load is taken out with its net.
+            set leaf_net [$leaf getNet]
+            if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
+                append action ", removed"
+                odb::dbInst_destroy [$leaf getInst]
+                odb::dbNet_destroy $leaf_net
+            }
+            estimate_parasitics -placement
         }
         # A pad stays only where it brings the register nearer its aim.
         set pads 0
