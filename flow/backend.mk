@@ -64,6 +64,7 @@ BACKEND_ENV = TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
               PORT_GROUPS='$(strip $(PORT_GROUPS))' \
               PORT_REGISTER_AIM='$(PORT_REGISTER_AIM)' \
               PORT_REGISTER_GROUPS='$(strip $(PORT_REGISTER_GROUPS))' \
+              GATED_FLOP_AIM='$(GATED_FLOP_AIM)' \
               MACRO_CLOCK_PINS='$(MACRO_CLOCK_PINS)' \
               MACRO_CLOCK_GATE='$(MACRO_CLOCK_GATE)' \
               TCLK_PORT='$(TCLK_PORT)' \

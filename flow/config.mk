@@ -248,6 +248,10 @@ PORT_REGISTER_GROUPS      = ingress0 in0_* ingress1 in1_* ingress2 in2_* ingress
                             egress0 out0_* egress1 out1_* egress2 out2_* egress3 out3_* \
                             register reg_*
 
+# Latest arrival of a flop behind a clock gate after its clock's mean at
+# SS that the tree stage leaves (ps), or empty to leave the gates as built
+GATED_FLOP_AIM            =
+
 # Bank macro clocks
 MACRO_CLOCK_PINS          = wclk rclk
 MACRO_CLOCK_GATE          = ICGx4_ASAP7_75t_R

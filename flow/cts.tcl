@@ -409,8 +409,10 @@ estimate_parasitics -placement
 # release sets an aim, each register further than the aim from its
 # interface's mean at SS is moved: a late one (or its own gate) is tapped
 # one tree level higher, and an early one gets pads ahead of its clock pin,
-# each pad the size that leaves it nearest the mean. It runs on the legal
-# placement, and the pads are legalized after it.
+# each pad the size that leaves it nearest the mean. No move may take a
+# register outside its clock's range of flop arrivals, which would widen
+# the skew. It runs on the legal placement, and the pads are legalized
+# after it.
 proc port_pad {pin_name name} {
     set pad [insert_buffer -buffer_cell [lindex [require_env CLOCK_PAD_TRIM_BUFFERS] 0] \
         -load_pins [get_pins $pin_name] -location [location_um [$::block findITerm $pin_name]] \
@@ -419,8 +421,47 @@ proc port_pad {pin_name name} {
     return $pad
 }
 
+# Tap a clock pin onto the input net of the tree buffer that drives it, and
+# return the buffer, or NULL where no buffer drives it
+proc tap_above {pin_name} {
+    set iterm  [$::block findITerm $pin_name]
+    set leaf   [driver_iterm [$iterm getNet]]
+    if {$leaf eq "NULL" || ![is_buffer [$leaf getInst]]} {
+        return NULL
+    }
+    set parent [[[$leaf getInst] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    estimate_parasitics -placement
+    return $leaf
+}
+
+proc tap_back {pin_name leaf} {
+    set iterm [$::block findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect [$leaf getNet]
+    estimate_parasitics -placement
+}
+
+# A tree buffer left with no load is taken out with its net.
+proc drop_if_empty {leaf} {
+    set net [$leaf getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy [$leaf getInst]
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        return ", removed"
+    }
+    return ""
+}
+
 if {[info exists ::env(PORT_REGISTER_AIM)] && $::env(PORT_REGISTER_AIM) ne ""} {
     set aim [require_env PORT_REGISTER_AIM]
+
+    # Range of flop arrivals of each clock
+    foreach clock {iclk eclk rclk} {
+        set clock_range($clock) [lrange [arrival_spread [clock_sinks $clock] slow] 0 2]
+    }
 
     # The interfaces are those of the port register script. A register of
     # two interfaces aims midway between their means.
@@ -450,6 +491,7 @@ if {[info exists ::env(PORT_REGISTER_AIM)] && $::env(PORT_REGISTER_AIM) ne ""} {
         if {abs($before - $target) <= $tolerance} {
             continue
         }
+        lassign $clock_range([get_name [lindex [get_property [get_pins $pin_name] clocks] 0]]) least - largest
 
         # The register's own gate moves with it where it clocks only port
         # registers. A register behind a shared gate stays.
@@ -471,28 +513,18 @@ if {[info exists ::env(PORT_REGISTER_AIM)] && $::env(PORT_REGISTER_AIM) ne ""} {
         }
 
         set action ""
+        set leaf   NULL
         if {$before > $target + $tolerance} {
-            set leaf   [driver_iterm [[$block findITerm $moved] getNet]]
-            set parent [[[$leaf getInst] findITerm A] getNet]
-            if {![is_buffer [$leaf getInst]] || $parent eq "NULL"} {
+            set leaf [tap_above $moved]
+            if {$leaf eq "NULL"} {
                 error "$moved is late by [format %.1f [expr {$before - $target}]] ps behind no tree buffer"
             }
-            set iterm [$block findITerm $moved]
-            $iterm disconnect
-            $iterm connect $parent
             set action "tapped above [[$leaf getInst] getName]"
-
-            # A tree buffer left with no load is taken out with its net.
-            set leaf_net [$leaf getNet]
-            if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
-                append action ", removed"
-                odb::dbInst_destroy [$leaf getInst]
-                odb::dbNet_destroy $leaf_net
-            }
-            estimate_parasitics -placement
         }
+
         # A pad stays only where it brings the register nearer its aim.
-        set pads 0
+        set pads      0
+        set pad_names {}
         while {[clock_arrival $pin_name slow] < $target - $tolerance && $pads < [require_env CLOCK_MAX_PADS]} {
             set miss_before [expr {$target - [clock_arrival $pin_name slow]}]
             set pad [port_pad $moved port_pad_[incr ::port_pad_count]]
@@ -512,15 +544,157 @@ if {[info exists ::env(PORT_REGISTER_AIM)] && $::env(PORT_REGISTER_AIM) ne ""} {
                 break
             }
             replace_cell $pad $best_cell
-            set_dont_touch $pad
             estimate_parasitics -placement
+            lappend pad_names [get_full_name $pad]
             incr pads
+        }
+
+        # The move is undone where it leaves the clock's range.
+        set after [clock_arrival $pin_name slow]
+        if {$after < $least || $after > $largest} {
+            if {[llength $pad_names]} {
+                remove_buffers {*}$pad_names
+            }
+            if {$leaf ne "NULL"} {
+                tap_back $moved $leaf
+            }
+            estimate_parasitics -placement
+            note $out [format "%-48s %8.1f %8.1f %8.1f  %s" $pin_name $target $before \
+                [clock_arrival $pin_name slow] "left, a move leaves the clock's range at [format %.1f $after]"]
+            continue
+        }
+        foreach pad_name $pad_names {
+            set_dont_touch [get_cells $pad_name]
+        }
+        if {$leaf ne "NULL"} {
+            append action [drop_if_empty $leaf]
         }
         if {$pads} {
             append action [expr {$action eq "" ? "" : ", "}] "$pads pads"
         }
         note $out [format "%-48s %8.1f %8.1f %8.1f  %s" $pin_name $target $before \
             [clock_arrival $pin_name slow] $action]
+    }
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Late flops behind a clock gate
+# ----------------------------------------------------------------------------
+
+# A flop that shares its gate with bank macro gates, as the read select of
+# release 4.0's bank does, takes that gate's arrival, which the tree builder
+# sets for the macros behind it. Where a release sets an aim, such a gate
+# all of whose flops come later than the aim after their clock's mean at SS
+# is tapped one tree level higher, unless that puts one of its flops before
+# the clock's earliest flop.
+proc gate_above {pin_name} {
+    set driver [driver_iterm [[$::block findITerm $pin_name] getNet]]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set driver [driver_iterm [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver eq "NULL" || ![is_clock_gate [$driver getInst]]} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
+# Whether a gate clocks a bank macro's own gate, through buffers
+proc feeds_macro_gate {gate} {
+    set pending [list [[output_iterm $gate] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[is_buffer $inst]} {
+                lappend pending [[output_iterm $inst] getNet]
+            } elseif {[is_clock_gate $inst]} {
+                foreach load [[[output_iterm $inst] getNet] getITerms] {
+                    if {[[$load getInst] getMaster] eq [$::db findMaster [require_env MACRO]]} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc gate_flops {gate sinks} {
+    set found   {}
+    set pending [list [[output_iterm $gate] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend pending [[output_iterm $inst] getNet]
+                continue
+            }
+            set name [string map {\\ ""} [iterm_name $iterm]]
+            if {[lsearch -exact $sinks $name] >= 0} {
+                lappend found $name
+            }
+        }
+    }
+    return $found
+}
+
+if {[info exists ::env(GATED_FLOP_AIM)] && $::env(GATED_FLOP_AIM) ne ""} {
+    set aim [require_env GATED_FLOP_AIM]
+    note $out ""
+    note $out [format "%-48s %8s %8s %8s  %s" "gate" mean before after move]
+    foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
+        set sinks [clock_sinks $clock]
+        lassign [arrival_spread $sinks slow] least mean largest
+        set gates [dict create]
+        foreach pin_name $sinks {
+            if {[clock_arrival $pin_name slow] > $mean + $aim} {
+                set gate [gate_above $pin_name]
+                if {$gate ne "NULL" && [feeds_macro_gate $gate]} {
+                    dict set gates [$gate getName] $gate
+                }
+            }
+        }
+        dict for {name gate} $gates {
+            set flops [gate_flops $gate $sinks]
+            set late 1
+            foreach flop $flops {
+                if {[clock_arrival $flop slow] <= $mean + $aim} {
+                    set late 0
+                }
+            }
+            if {!$late || ![llength $flops]} {
+                continue
+            }
+            set clock_pin [string map {\\ ""} "$name/CLK"]
+            set before [lindex [arrival_spread $flops slow] 2]
+            set leaf   [tap_above $clock_pin]
+            if {$leaf eq "NULL"} {
+                note $out [format "%-48s %8.1f %8.1f %8s  %s" $name $mean $before - "behind no tree buffer, left"]
+                continue
+            }
+            set after [lindex [arrival_spread $flops slow] 0]
+            if {$after < $least} {
+                tap_back $clock_pin $leaf
+                note $out [format "%-48s %8.1f %8.1f %8.1f  %s" $name $mean $before $after \
+                    "left, one level higher lies before the clock's earliest flop"]
+                continue
+            }
+            note $out [format "%-48s %8.1f %8.1f %8.1f  %s" $name $mean $before \
+                [lindex [arrival_spread $flops slow] 2] \
+                "[llength $flops] flops, tapped above [[$leaf getInst] getName][drop_if_empty $leaf]"]
+        }
     }
     detailed_placement
     check_placement -verbose

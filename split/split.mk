@@ -57,6 +57,11 @@ FAST_TRIM_UPPER      = 348
 # tree stage, so that the routed layout keeps them within 20 ps
 SPLIT_PORT_REGISTER_AIM = 12
 
+# The bank's read select flop shares the bank's read gate with the macro
+# gates, and the second pass clocked it 50 ps after the eclk flops' mean at
+# SS, which with the port register aim took eclk's skew to 92.6 ps
+SPLIT_GATED_FLOP_AIM = 30
+
 # Detailed routing starts within 5% of the period on the global routes
 FAST_ROUTE_SETUP_LIMIT = 47
 
@@ -75,6 +80,7 @@ SPLIT_EXTRA_DONT_USE = $(COMPACT_EXTRA_DONT_USE)
 
 FAST_VARS += MACRO=$(SPLIT_MACRO) MACRO_COUNT=$(SPLIT_MACRO_COUNT) \
              PORT_REGISTER_AIM=$(SPLIT_PORT_REGISTER_AIM) \
+             GATED_FLOP_AIM=$(SPLIT_GATED_FLOP_AIM) \
              MACROS_PER_BANK=$(SPLIT_MACROS_PER_BANK) \
              MACRO_SLOT_REGEXP='$(SPLIT_MACRO_SLOT)' \
              MACRO_STACK_GAP=$(SPLIT_MACRO_STACK_GAP) \
