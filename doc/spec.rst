@@ -3126,6 +3126,12 @@ Setting                             Releases 1.0 to 1.3       Release 4.0       
 ``INGRESS_CELLS`` and width         none                      input and credit          release 3.0's port reach rule
                                                               registers in a 2.7 um     (section 17.3)
                                                               strip a pipe
+``PORT_REGISTERS_AT_PINS``          off                       on                        the strips run 39.9 um a pipe
+                                                                                        (section 18.4)
+``PORT_REGISTER_AIM``               none                      12 ps                     port registers within 20 ps
+                                                                                        of their mean (section 18.8)
+``GATED_FLOP_AIM``                  none                      30 ps                     the read select behind the
+                                                                                        bank's gate (section 18.8)
 Insertion bounds at TT              328 to 350 ps             339 to 350 ps             section 18.8
 Pad aim, routed trim upper bound    350 ps, 350 ps            345 ps, 348 ps            section 18.8
 Route setup limit                   20 ps                     47 ps                     5% of the period on the global routes
@@ -3217,6 +3223,14 @@ West end of the rows                           19.76 um       44.93 um
 Middle band, between the macro rows            72.93 um       42.17 um
 South strip                                    4.32 um        4.32 um
 =============================================  =============  ==============
+
+Each pipe's strip runs along its quarter of the west edge, 39.9 um, so
+the placer can draw an input register up to that far from its pin along
+the strip, and the first full pass left ``in1_dest[1]`` 23.1 um, and
+``in3_credit`` and ``out2_valid`` 42.0 um and 43.4 um, from their
+registers. Each flop of a strip that a pipe's port reaches through
+buffers and inverters is therefore set at its pin's height before the
+legal placement (``PORT_REGISTERS_AT_PINS``).
 
 The hold reserve counts five cells a net rather than a pin, because the
 macros of a bank share their address and data nets (78 pins a macro, 80
@@ -3327,9 +3341,16 @@ release 3.0's. The plan holds every port register within 20 ps of its
 interface's mean at SS. The tree stage therefore moves each port register
 further than 12 ps from its mean (``PORT_REGISTER_AIM``): a late register,
 or its own port gate, is tapped one tree level higher, and an early one is
-padded ahead of its clock pin. A valid register that the ready input also
-reaches aims midway between both interfaces' means, which lie up to 37 ps
-apart at SS.
+padded ahead of its clock pin, unless the move leaves its clock's range of
+flop arrivals. The interfaces are those of the port register script, each
+pipe's ports with its ready input. The bank's read select flop shares the
+bank's read gate with the two macro gates, so it takes the arrival that
+the tree builder sets for the macros, and the third pass clocked it 50 ps
+after the ``eclk`` flops' mean at SS, which took ``eclk``'s skew to
+92.6 ps. A gate that clocks a macro gate, all of whose flops come more
+than 30 ps after their clock's mean, is therefore tapped one tree level
+higher (``GATED_FLOP_AIM``), which also brings its macros' read clocks
+earlier.
 
 18.9 Hold at FF
 ---------------
@@ -3379,3 +3400,59 @@ at placement and global route. It must end without overflow, with setup at
 SS within 5% of the period (47 ps) once the scan flops, clock gates, OCV
 and uncertainty are in. A die goal that three different floorplans miss
 stays open, with the smallest outline that meets every other target.
+
+18.13 Results
+-------------
+
+Run signoff-169d3cf, ``make signoff`` with ``--record`` from a clean
+checkout of commit 169d3cf, rebuilt release 4.0 beside releases 1.0 to 3.0.
+Its layout is the one of pass 4 (record "Release 4.0, the Derivative on
+the 64-Word Macro"). The final figures are given below beside the plan's
+estimates.
+
+=============================================  ========================  ========================
+Item                                           Plan                      Release 4.0
+=============================================  ========================  ========================
+Standard cells at synthesis                    5,713 um2, 31,617 cells   5,713 um2, 31,617 cells
+Utilization at the floorplan                   54%                       53.9% (floorplan's
+                                                                         estimate)
+Die                                            124.416 x 161.730 um      124.416 x 161.730 um
+                                               (20,121.8 um2)            (20,121.8 um2)
+Standard cells routed, spares included         about 8,000 um2           7,835.6 um2
+Utilization routed                             (not planned)             60.0%
+Channel width                                  17.77 um                  17.77 um
+Channels, placed and routed                    59.7% (trial), (none)     72.7% routed
+Rows outside the channels and strips, routed   (not planned)             54.3%
+Nets into the north and south rows             1,335 and 1,394 (1.3)     1,456 and 1,476
+Bank pins reached along M4, from the halo      3,060 and 268 (trial)     3,036 and 292
+track, from over a macro, unreached            0 and 0                   0 and 0
+Global route overflow                          none                      none
+Setup at SS, func                              within 47 ps on the       +16.5 ps (a scan input's
+                                               global routes             bound), +31.3 ps on
+                                                                         register paths
+Match flags at SS                              read data +73.4 ps        +43.9 ps at the least,
+                                               (trial)                   from the sequence
+                                                                         count; the read data's
+                                                                         own worst +95.4 ps
+Hold cells                                     6.5%                      4.33%
+Port registers from their interface's mean     20 ps                     16.1 ps (``egress2``,
+                                                                         func SS)
+Insertion at TT                                339 to 350 ps, trim       ``iclk`` 345.6 ps,
+                                               below 348 ps              ``eclk`` 340.3 ps
+Insertion bound on the signed-off tree         339 ps                    337.8 ps
+Static IR drop                                 about 1.5% (VSS), 1.1%    VDD 1.46%, VSS 1.40%
+                                               (VDD)                     (estimate)
+Idle over full-load power                      as release 1.3 (9.8%)     9.7%
+=============================================  ========================  ========================
+
+The channels route at 72.7% against 81% in release 3.0, since the plan
+kept release 1.3's channel density over a column 56.5 um tall. The
+64-word macro's pins are reached along M4 for 91% of them, where release
+1.3's split about evenly with the M5 track over the halo, and the router
+left no marker. Setup at SS falls from release 1.3's +40.7 ps to +16.5 ps
+on a scan input's bound, which the shift mode's hold cells on the longer
+wires from the south pins fill, while the register paths keep +31.3 ps.
+The tree stage aims the port registers and taps the read select's bank
+gate, both new in release 4.0 (section 18.8, design review finding S6 and
+the record's pass 3), and the ``eclk`` insertion stands 1.3 ps above its
+339 ps bound after the routed trim.
