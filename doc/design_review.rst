@@ -699,7 +699,8 @@ The findings are listed below.
        a write enable that reaches both macros, a select with no register),
        and the read data compared in every read-clock cycle (section
        18.11).
-     - ``make split-bank-proof split-bank-proof-bad``.
+     - ``make split-bank-proof split-bank-proof-bad`` (k-induction at depth
+       3 passes, and each planted wrapper fails on its own assertion).
    * - S3
      - The LEF comparison's resized mode fails any abstract not smaller
        than release 1.3's, the floorplan check requires eight macros with
@@ -742,7 +743,8 @@ The findings are listed below.
        mean, a register of two interfaces aiming between their means
        (section 18.8).
      - The tree stage's port table, the port register script and sign-off's
-       clocks check on the signed-off layout.
+       clocks check on the signed-off layout (16.1 ps worst, run
+       signoff-169d3cf).
    * - S7
      - No check fails if the macros' own gates open on the bank's enable:
        the function, the proof and the bench identity stay, the clock gate
@@ -751,7 +753,9 @@ The findings are listed below.
      - The clock gate check counts each macro clock pin's edges against its
        own accesses, with a planted wrapper whose half gates open on the
        bank's enable.
-     - ``make split-gate-check`` and its planted case.
+     - ``make split-gate-check`` and its planted case (the wrapper passes
+       with no macro edge without an access, and the planted wrapper fails
+       on 256 such edges).
    * - S8
      - The plan counted two gates before a macro clock where there are
        three, and budgeted only the select path, while the macro's read data

@@ -16,40 +16,48 @@ is one flat level, `hvx`, built on ASAP7 in the modes `func` and `shift`, at
 same outline and pins in release 2.0 and in release 2.1, which takes back
 its idle power. Release 2.1.1 changes no layout. Release 3.0 is release
 1.3's function at 941 ps on a die 16% smaller, 103.680 x 135.000 um, with
-the same pins in the same order and an abstract of its own.
+the same pins in the same order and an abstract of its own. Release 4.0 is
+release 1.3's function at 941 ps built from the 64-word register file,
+each bank in two `fakeregfile_64x64` macros behind their own clock gates,
+sixteen in all, on a die of 124.416 x 161.730 um at 54%, with the same pins
+in the same order and an abstract of its own.
 
-![Layout of hvx, release 3.0](doc/img/hvx_compact_cells_small.png)
+![Layout of hvx, release 4.0](doc/img/hvx_split_cells_small.png)
 
-Release 3.0, drawn from run signoff-dd6d21a's layout, cells coloured by
-unit (Siquijor-HVX Release Notes, section 5.4), macros drawn as outlines.
+Release 4.0, drawn from run signoff-169d3cf's layout, cells coloured by
+unit (Siquijor-HVX Release Notes, section 5.4), macros drawn as outlines,
+each bank a column of two macros.
 
 ## Targets and results
 
-The targets of the statement of work are listed below. Release 3.0's
-figures come from run signoff-dd6d21a at commit dd6d21a, and the others
-from run signoff-4027733, whose layouts run signoff-dd6d21a rebuilt byte
-for byte. The Siquijor-HVX Release Notes, sections 5.3, 6.3, 7.3, 8.2 and
-9.3, name the check behind each figure. Release 3.0 starts at 66% utilization at the floorplan, a stated
-departure from the statement of work's 54% for that release alone, and
+The targets of the statement of work are listed below. Release 4.0's
+figures come from run signoff-169d3cf at commit 169d3cf, release 3.0's
+from run signoff-dd6d21a, and the others from run signoff-4027733, whose
+layouts both later runs rebuilt byte for byte. The Siquijor-HVX Release
+Notes, sections 5.3, 6.3, 7.3, 8.2, 9.3 and 10.3, name the check behind
+each figure. Release 3.0 starts at 66% utilization at the floorplan, and
+release 4.0 holds sixteen 64-word macros where the statement of work names
+eight 128x64 macros, each a stated departure for that release alone, and
 every other target holds as written.
 
-| Target | Limit | Release 1.3 | Release 2.0 | Release 2.1 | Release 3.0 |
-|---|---|---|---|---|---|
-| Setup, func, SS | 941 ps (2.0 and 2.1: 800 ps) | +40.7 ps | +7.0 ps | +6.6 ps | +74.0 ps |
-| Setup, shift, SS | 10 ns | +826.4 ps | +676.3 ps | +657.9 ps | +793.3 ps |
-| Hold, func | SS, TT, FF | +22.5, +15.0, +6.7 ps | +27.0, +16.7, +9.9 ps | +25.6, +16.5, +9.7 ps | +35.8, +19.7, +8.7 ps |
-| Hold, shift | SS, TT, FF | +6.7, +7.8, +6.7 ps | +5.1, +6.5, +6.7 ps | +7.4, +7.6, +8.3 ps | +4.9, +5.8, +8.7 ps |
-| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9, 49.8 ps | 54.1, 44.9 ps | 64.6, 39.7 ps | 37.2, 48.3 ps |
-| Insertion delay, `iclk`, `eclk` | 350 ps at TT, not below 328 ps (2.0 and 2.1: 342 ps, 3.0: 339 ps) | 348.9, 348.7 ps | 346.1, 347.5 ps | 348.8, 346.7 ps | 347.8, 347.3 ps |
-| Port registers | 25 ps from their interface's mean | 20.3 ps | 21.0 ps | 18.0 ps | 25.0 ps (24.97) |
-| Hold buffers and delay cells | under 8% of standard-cell area | 5.11% | 5.35% | 4.50% | 4.33% |
-| Idle over full-load power, TT | at most 14% (2.1: 11.0%, full load not above 23.239 mW) | 9.8% (1.849 of 18.807 mW) | 13.0% (3.023 of 23.209 mW) | 10.4% (2.346 of 22.525 mW) | 10.0% (1.870 of 18.717 mW) |
-| SLVT cells | at most 32% | 0% | 8.2% | 8.5% | 0% |
-| Static IR drop (estimate) | 3% per rail | VSS 1.45%, VDD 1.10% | VSS 1.66%, VDD 1.49% | VSS 1.65%, VDD 1.16% | VSS 1.42%, VDD 1.64% |
-| Scan chains | 16 | 16, shift simulation passes | the same | the same | the same |
-| Uncontended latency | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles |
-| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | 3.780 | 3.780 | 3.773 |
-| Outline | 1.3 times as tall as wide; die 113.184 x 146.610 um at 54% (3.0: at most 14,000 um2, 66%) | 16,594 um2, 53.7% at the floorplan | same die, core and pins, 54.1% | same die, core and pins, 54.5% | 103.680 x 135.000 um, 13,997 um2, 65.7% at the floorplan, 73.5% routed |
+| Target | Limit | Release 1.3 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0 |
+|---|---|---|---|---|---|---|
+| Setup, func, SS | 941 ps (2.0 and 2.1: 800 ps) | +40.7 ps | +7.0 ps | +6.6 ps | +74.0 ps | +16.5 ps (a scan input's bound; register paths +31.3 ps) |
+| Setup, shift, SS | 10 ns | +826.4 ps | +676.3 ps | +657.9 ps | +793.3 ps | +810.7 ps |
+| Hold, func | SS, TT, FF | +22.5, +15.0, +6.7 ps | +27.0, +16.7, +9.9 ps | +25.6, +16.5, +9.7 ps | +35.8, +19.7, +8.7 ps | +36.7, +20.2, +8.6 ps |
+| Hold, shift | SS, TT, FF | +6.7, +7.8, +6.7 ps | +5.1, +6.5, +6.7 ps | +7.4, +7.6, +8.3 ps | +4.9, +5.8, +8.7 ps | +36.2, +20.2, +8.6 ps |
+| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9, 49.8 ps | 54.1, 44.9 ps | 64.6, 39.7 ps | 37.2, 48.3 ps | 67.9, 58.7 ps |
+| Insertion delay, `iclk`, `eclk` | 350 ps at TT, not below 328 ps (2.0 and 2.1: 342 ps, 3.0 and 4.0: 339 ps) | 348.9, 348.7 ps | 346.1, 347.5 ps | 348.8, 346.7 ps | 347.8, 347.3 ps | 345.6, 340.3 ps |
+| Port registers | 25 ps from their interface's mean | 20.3 ps | 21.0 ps | 18.0 ps | 25.0 ps (24.97) | 16.1 ps |
+| Hold buffers and delay cells | under 8% of standard-cell area | 5.11% | 5.35% | 4.50% | 4.33% | 4.33% |
+| Idle over full-load power, TT | at most 14% (2.1: 11.0%, full load not above 23.239 mW) | 9.8% (1.849 of 18.807 mW) | 13.0% (3.023 of 23.209 mW) | 10.4% (2.346 of 22.525 mW) | 10.0% (1.870 of 18.717 mW) | 9.7% (1.940 of 19.977 mW) |
+| SLVT cells | at most 32% | 0% | 8.2% | 8.5% | 0% | 0% |
+| Static IR drop (estimate) | 3% per rail | VSS 1.45%, VDD 1.10% | VSS 1.66%, VDD 1.49% | VSS 1.65%, VDD 1.16% | VSS 1.42%, VDD 1.64% | VSS 1.40%, VDD 1.46% |
+| Scan chains | 16 | 16, shift simulation passes | the same | the same | the same | the same |
+| Uncontended latency | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles |
+| Sustained throughput | at least 3.6 vectors a cycle | 3.773 | 3.780 | 3.780 | 3.773 | 3.773 |
+| Outline | 1.3 times as tall as wide; die 113.184 x 146.610 um at 54% (3.0: at most 14,000 um2, 66%; 4.0: at most 20,500 um2, 54%) | 16,594 um2, 53.7% at the floorplan | same die, core and pins, 54.1% | same die, core and pins, 54.5% | 103.680 x 135.000 um, 13,997 um2, 65.7% at the floorplan, 73.5% routed | 124.416 x 161.730 um, 20,122 um2, 53.8% at the floorplan, 60.0% routed |
+| Bank macros | eight `fakeregfile_128x64` | 8 | 8 | 8 | 8 | 16 `fakeregfile_64x64`, two a bank (stated departure) |
 
 ## Status
 
