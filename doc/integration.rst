@@ -807,3 +807,62 @@ sign-off's timer at every corner, since synthesis left no cell with two
 inputs on one net, so a chip timer can use them as they stand. The spare
 cells follow release 1.2's plan on release 3.0's own layout and are
 listed in its ``hvx_spares.csv``.
+
+15 Release 4.0
+==============
+
+Release 4.0 is release 1.3 built from the 64-word register file. Its
+function, ports, registers, clocks, constraints and reset rules are
+release 1.3's, and each bank holds its 128 vectors in two
+``fakeregfile_64x64`` macros, sixteen in all, on a die of 124.416 x
+161.730 um (20,121.8 um2) against release 1.3's 113.184 x 146.610 um
+(Siquijor-HVX Specification, section 18). It needs a new place in the chip
+floorplan and a memory set that holds the 64-word macro, and its abstract
+is its own.
+
+15.1 Views and pins
+-------------------
+
+``make split-handoff`` writes release 4.0's views into
+``build/hvx-split/handoff`` from the signed-off layout with its spare
+cells, as section 8 describes for the releases: GDS, LEF, netlist,
+Liberty and SPEF at each corner, the constraints of both modes and the
+spare cell report. The 590 pins keep release 1.3's names, directions,
+layers and edges, and their order along each edge. Their positions and
+pitch follow the longer edges, as listed below from release 4.0's
+abstract.
+
+=====  =====  =====  ==================  ==================
+Edge   Pins   Layer  Pitch, release 1.3  Pitch, release 4.0
+                     (median)            (median)
+=====  =====  =====  ==================  ==================
+West   234    M4     0.624 um            0.672 um
+East   234    M4     0.624 um            0.672 um
+South  120    M5     0.912 um            1.008 um
+=====  =====  =====  ==================  ==================
+
+Each pipe's pins still fill its quarter of the west or east edge from the
+north, ``iclk`` and ``eclk`` with their resets stand at the middle of the
+west and east edges, and ``rclk`` and ``tclk`` at the middle of the south
+edge. ``make split-lef-compare`` holds the abstract to release 1.3's: the
+same pin names, directions, use and layers, each signal pin on the same
+edge in the same order, and a larger size whose aspect lies within 1% of
+the released one. It fails on planted abstracts with two pins swapped on
+one edge, one pin moved to another edge, one pin on another layer, and
+one shrunk to 80%, which is of the wrong direction.
+
+15.2 Differences a chip sees
+----------------------------
+
+The sixteen macros are the kit's ``fakeregfile_64x64``, whose GDS the
+chip's memory set supplies, as it supplies release 1.3's macro.
+Each macro clock pin stands behind a gate of its own, so each access
+clocks one macro, and the sixteen macros draw 16.6 mW in sign-off's power
+check at TT against release 1.3's 16.2 mW for eight, beside the 1.5 mW a
+macro that the statement of work assumes for the IR estimate (run
+signoff-169d3cf). The read data of a bank passes a 2:1 select after the macro, which
+the Liberty views include, and the latency stays 8 cycles. Every ingress
+register stands within 20 um of its pin and every credit and egress
+register within 40 um, and every port register within 25 ps of its
+interface's mean, since the tree stage aims them. The insertion delay
+matches the pipes' trees at 350 ps at TT and stands no lower than 339 ps.

@@ -3387,6 +3387,13 @@ Beside every check of release 1.3, release 4.0 is held to the following.
   bench runs and seeds, and their port traces and bench figures must be
   identical (``make split-bench-identity``). A wrapper with one more cycle
   of read latency must fail.
+- The clock gate check counts each macro clock pin's rising edges against
+  its own write or read enable in the bench's idle run, and fails on an
+  edge without an access outside test mode and its domain's reset. A
+  wrapper whose macro gates open on the bank's enables must fail it.
+- The router's access to the bank pins is counted on the routed layout
+  (``make bank-pin-access``), which fails on an unreached pin, with a
+  planted layout whose one pin has lost its wiring.
 - The source check, the floorplan check with sixteen macros in columns and
   a planted layout with one macro of a column misplaced, the resized LEF
   comparison in the larger direction, release 3.0's joined-input and port
@@ -3443,6 +3450,8 @@ Insertion bound on the signed-off tree         339 ps                    337.8 p
 Static IR drop                                 about 1.5% (VSS), 1.1%    VDD 1.46%, VSS 1.40%
                                                (VDD)                     (estimate)
 Idle over full-load power                      as release 1.3 (9.8%)     9.7%
+Macros' own power in sign-off's power check,   release 1.3's 16.2 mW     16.6 mW
+TT
 =============================================  ========================  ========================
 
 The channels route at 72.7% against 81% in release 3.0, since the plan

@@ -61,24 +61,25 @@ every other target holds as written.
 
 ## Status
 
-Release 3.0 is signed off. Run signoff-dd6d21a, `make signoff` with
-`--record` from a clean checkout of commit dd6d21a with an empty build
-folder, gave SIGNOFF PASS on all seven configurations, and every project
-script passed on all seven databases. The final DEFs of releases 1.0 to
-2.1 are byte for byte those of run signoff-4027733. The run with
-`--release` on `signoff/hvx_compact.toml` then gave SIGNOFF PASS, and
-release 3.0's views, spare report and both reports were written from that
-build. Its views pass their layout, constraints and timing checks, the
-timing check within 5 ps on every port, since its netlist holds no cell
-with two inputs on one net. The views of releases 1.3, 2.0 and 2.1 still
-fail the timing check on arcs where they are pessimistic, and
-`signoff/pending` holds that miss with two more of the earlier releases,
-listed below.
+Release 4.0 is signed off. Run signoff-169d3cf, `make signoff` with
+`--record` from a clean checkout of commit 169d3cf with an empty build
+folder, gave SIGNOFF PASS on all eight configurations, and every project
+script passed on all eight databases. The final DEFs of releases 1.0 to
+3.0 are byte for byte those of run signoff-dd6d21a. The run with
+`--release` on `signoff/hvx_split.toml` then gave SIGNOFF PASS, and
+release 4.0's views, spare report and both reports were written from that
+build. Its views pass their layout, constraints and timing checks, and its
+abstract passes the resized LEF comparison with release 1.3's. The views
+of releases 2.0 and 2.1 were written again from that build with their
+spare reports. The views of releases 1.3, 2.0 and 2.1 still fail the
+timing check on arcs where they are pessimistic, and `signoff/pending`
+holds that miss with one more of the earlier releases, listed below.
 
 ## Open and weak items
 
+- Release 4.0's least setup slack at SS, +16.5 ps, lies on a scan input's bound that the shift mode's hold cells fill, its `eclk` insertion stands 1.3 ps above its 339 ps bound, its macros' write clocks come up to 32 ps after the registers that feed them, and its plan was written while its trial layout was built (run signoff-169d3cf, Siquijor-HVX Release Notes, section 10.5).
 - Release 3.0's `in2_credit` and `in2_valid` registers stand 24.97 ps from their interface's mean against the 25 ps limit, the barred cells cost 4.3% of synthesized area, and the ingress strips keep about 300 um2 of rows from other cells (run signoff-dd6d21a, Siquijor-HVX Release Notes, section 9.5).
-- Releases 1.0 to 1.3 leave 18 input registers over 20 um from their pins and every credit register over 40 um (release 1.0's placed layout of run signoff-dd6d21a), and the views of releases 2.0 and 2.1 of run signoff-4027733 lack the spare report; both stand in `signoff/pending` (Siquijor-HVX Release Notes, sections 9.1 and 9.5).
+- Releases 1.0 to 1.3 leave 18 input registers over 20 um from their pins and every credit register over 40 um (release 1.0's placed layout of run signoff-169d3cf), which stands in `signoff/pending` (Siquijor-HVX Release Notes, section 9.5).
 - The hand-off views of releases 1.3 to 2.1 are up to 16.4 ps pessimistic, in setup and hold, on the ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on 7 to 213 checks a corner (run signoff-4027733, Siquijor-HVX Release Notes, section 8.4).
 - At 800 ps only the testbench's registers run moves `rclk` through every phase against `iclk` (Siquijor-HVX Release Notes, section 8.4).
 - Release 2.1's setup holds +6.6 ps at SS (run signoff-4027733), one word gate's enable meets with +35.2 ps (run signoff-ba7109b) against +38.8 ps planned, and one stager branch can no longer be taken (Siquijor-HVX Release Notes, section 7.4).
@@ -94,8 +95,8 @@ listed below.
 ## Building and testing
 
 Each release has its own build and sign-off configuration, listed below.
-`make signoff` rebuilds and signs off all seven, releases 1.0 to 1.3 in
-order, and beside them the grade's two and then release 3.0.
+`make signoff` rebuilds and signs off all eight, releases 1.0 to 1.3 in
+order, and beside them the grade's two and then releases 3.0 and 4.0.
 
 | Release | Build | Sign-off configuration |
 |---|---|---|
@@ -106,6 +107,7 @@ order, and beside them the grade's two and then release 3.0.
 | 2.0 | `make fast-final fast-base-timing fast-spare-final`, in `build/hvx-fast` | `signoff/hvx_fast.toml` |
 | 2.1 | `make idle-final idle-base-timing idle-spare-final`, in `build/hvx-fast-idle` | `signoff/hvx_fast_idle.toml` |
 | 3.0 | `make compact-final compact-base-timing compact-spare-final`, in `build/hvx-compact` | `signoff/hvx_compact.toml` |
+| 4.0 | `make split-final split-base-timing split-spare-final`, in `build/hvx-split` | `signoff/hvx_split.toml` |
 
 The test command, run by CI through `.ci/run`, is `make ci`. It runs the
 sign-off command's function checks with coverage and mutants, the flow
@@ -144,6 +146,7 @@ versions. `build/` may be a link to a cache folder.
 | [doc/release_notes.rst](doc/release_notes.rst) | each release's change, build, figures, limits and closed items |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
+| [runs/split_hold_buffers.txt](runs/split_hold_buffers.txt), [runs/split_power_report.txt](runs/split_power_report.txt) | release 4.0's hold-buffer report by cause and idle over full-load power report, from run signoff-169d3cf |
 | [runs/compact_hold_buffers.txt](runs/compact_hold_buffers.txt), [runs/compact_power_report.txt](runs/compact_power_report.txt) | release 3.0's hold-buffer report by cause and idle over full-load power report, from run signoff-dd6d21a |
 | [runs/fast_idle_hold_buffers.txt](runs/fast_idle_hold_buffers.txt), [runs/fast_idle_power_report.txt](runs/fast_idle_power_report.txt) | release 2.1's hold-buffer report by cause and idle over full-load power report, from run signoff-4027733, beside release 2.0's of the same run and release 1.3's of run signoff-16b0337 |
 | [signoff/pending](signoff/pending) | every miss still open, with its figure |
