@@ -3431,7 +3431,7 @@ Channel width                                  17.77 um                  17.77 u
 Channels, placed and routed                    59.7% (trial), (none)     72.7% routed
 Rows outside the channels and strips, routed   (not planned)             54.3%
 Nets into the north and south rows             1,335 and 1,394 (1.3)     1,456 and 1,476
-Bank pins reached along M4, from the halo      3,060 and 268 (trial)     3,036 and 292
+Bank pins reached along M4, from the halo      3,060 and 268 (trial)     3,060 and 268
 track, from over a macro, unreached            0 and 0                   0 and 0
 Global route overflow                          none                      none
 Setup at SS, func                              within 47 ps on the       +16.5 ps (a scan input's
@@ -3456,7 +3456,7 @@ TT
 
 The channels route at 72.7% against 81% in release 3.0, since the plan
 kept release 1.3's channel density over a column 56.5 um tall. The
-64-word macro's pins are reached along M4 for 91% of them, where release
+64-word macro's pins are reached along M4 for 92% of them, where release
 1.3's split about evenly with the M5 track over the halo, and the router
 left no marker. Setup at SS falls from release 1.3's +40.7 ps to +16.5 ps
 on a scan input's bound, which the shift mode's hold cells on the longer

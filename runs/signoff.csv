@@ -104,3 +104,18 @@ hvx_spare,setup_slack_ns,0.040755
 hvx_spare,synth_cells,28847
 hvx_spare,timed_endpoints,50254
 hvx_spare,wire_length_um,333519
+hvx_split,bench_uncontended_latency_cycles,8
+hvx_split,bench_vectors_per_kilocycle,3773
+hvx_split,cell_area_um2,7835.55
+hvx_split,core_area_um2,19508.4
+hvx_split,die_area_um2,20121.8
+hvx_split,excepted_endpoints,248
+hvx_split,exceptions,18
+hvx_split,hold_slack_ns,0.008553
+hvx_split,max_delays_ns,0.941
+hvx_split,period_ns,0.941
+hvx_split,power_mw,55.1771
+hvx_split,setup_slack_ns,0.016527
+hvx_split,synth_cells,31617
+hvx_split,timed_endpoints,51584
+hvx_split,wire_length_um,359147
