@@ -194,3 +194,20 @@ first flop in the functional mode (+16.5 ps), a path that only the shift
 mode's hold cells fill. The register paths meet with +31.3 ps, the worst
 being ``out2_ready`` into the port data gate's enable of ``g_dest[2]``, and
 the match flags with +43.9 ps. The least hold lies at FF (+8.6 ps).
+
+3 Run of record
+===============
+
+Run signoff-169d3cf, ``make signoff`` with ``--record`` from a clean
+checkout of commit 169d3cf with an empty build folder, rebuilt releases
+1.0 to 4.0 in 114 minutes (01:02 to 02:56) and gave SIGNOFF PASS on all
+eight configurations, with every project script passing on all eight
+databases. Release 4.0 ran after release 3.0 in the grade's chain, beside
+releases 1.0 to 1.3, so that no more than two sign-off runs of eight
+threads shared the machine. The seven configurations alone had taken 88
+minutes in run signoff-dd6d21a. The final DEFs of releases 1.0 to 3.0,
+with the spares layouts of releases 2.0, 2.1 and 3.0, are byte for byte
+those of run signoff-dd6d21a, and release 4.0's synthesized netlist and
+final DEFs are byte for byte those of pass 4, so its figures are pass 4's.
+The record check, the only one that pass 4 failed, passed with the row
+that the run wrote.
