@@ -279,8 +279,10 @@ proc walk_command {command file line} {
         return
     }
 
-    # A derate without objects is the chip's own on-chip variation
-    if {$verb eq "set_timing_derate" && [string first "\[" $command] < 0} {
+    # A derate without objects, in brackets or in a variable, is the chip's
+    # own on-chip variation
+    if {$verb eq "set_timing_derate" && [string first "\[" $command] < 0
+        && ![regexp {\$\w} $command]} {
         emit_chip_derate $command
         return
     }
