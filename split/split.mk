@@ -136,12 +136,13 @@ split-pin-access:
 	@$(MAKE) --no-print-directory bank-pin-access bank-pin-access-bad $(FAST_VARS) \
 	    PIN_ACCESS_DEF=$(FAST_RELEASE_DEF)
 
-# In CI, the same on the placed layout with the planted floorplan
+# In CI, the planted floorplan, the bank proof and the bench identity. The
+# planted wrappers of both run in make signoff alone, which keeps CI near
+# its 20 minutes (1,230 s with them at commit c96d82a).
 FAST_CI_OWN += split-ci-own
 
 split-ci-own:
-	@$(MAKE) --no-print-directory split-floorplan-check-bad split-bank-proof split-bank-proof-bad \
-	    split-bench-identity split-bench-identity-bad
+	@$(MAKE) --no-print-directory split-floorplan-check-bad split-bank-proof split-bench-identity
 
 .PHONY: split-pin-access split-ci-own
 
