@@ -954,8 +954,9 @@ area than release 1.3's, and the equivalence proof covers it.
 
 The grade's make rules, which release 3.0 shares, now write the spare cell
 report (``hvx_spares.csv``) with the views, as release 1.3's do. The views
-of releases 2.0 and 2.1 of run signoff-4027733 were written without it,
-and their spare reports were not written again.
+of releases 2.0 and 2.1 of run signoff-4027733 were written without it.
+They were written again with their spare reports from run
+signoff-169d3cf's build (section 10.4).
 
 9.2 Results
 -----------
@@ -1069,3 +1070,196 @@ abstracts fail on the pin that each names.
   register over 40 um, and the trace does not reach the input word
   registers of releases 2.0 and 2.1 through their load select.
 - Figures that rest on the macro's typical-only model are estimates.
+
+10 Release 4.0
+==============
+
+Release 4.0 is release 1.3's function, interface and registers, at
+1.0625 GHz, built from the kit's 64-word two-clock register file,
+``fakeregfile_64x64``, for a chip whose memory set holds only that part.
+Each bank holds its 128 vectors in two such macros, so the block holds
+sixteen, on a die of 124.416 x 161.730 um (20,121.8 um2) that starts at
+the statement of work's 54% utilization. The block gets an abstract of its
+own with release 1.3's 590 pins on the same edges in the same order
+(Siquijor-HVX Integration Notes, section 15). The plan, its review and
+the final figures beside the estimates are given in the Siquijor-HVX
+Specification, section 18, and the trial and passes in the record
+"Release 4.0, the Derivative on the 64-Word Macro".
+
+The statement of work names eight 128x64 macros. Release 4.0's sixteen
+64-word macros are a departure for release 4.0 alone, and every target of
+the statement of work holds as written.
+
+10.1 Change and build
+---------------------
+
+``make split-final`` copies release 1.3's sources with one patch, which
+rewrites the bank wrapper and gives its instance the test enable, and
+takes them through the grade's flow in ``build/hvx-split`` at 941 ps with
+release 1.3's flavours. ``make split-same-source`` holds every other RTL
+and bench file to release 1.3's and fails on any other difference. ``make
+split-base-timing`` and ``make split-spare-final`` then place release
+1.2's spares on that layout, and the layout with the spares is the one
+signed off under ``signoff/hvx_split.toml``, whose limits are release
+1.0's with the 64-word macro's power key and the die goal at 20,500 um2.
+
+The wrapper picks a macro by address bit 6, gives each macro its own write
+and read enables and its own two clock gates after the bank's gates, and
+selects the read data by a register of the read address bit that loads
+only on a read, so that the read data holds between reads as one macro's
+does. The derivative's settings are the macro, its count, the macros a
+bank and the stack gap, the outline, the ingress strips with their port
+registers set at their pins, release 3.0's barred cells and insertion
+bounds, and two aims of the tree stage, each a variable of the shared flow
+whose default is the released value (Siquijor-HVX Specification, section
+18.1). The macro derate of the constraints takes every bank macro by
+pattern and stops on an empty match. Releases 1.0 to 3.0 build as before.
+
+The derivative is held to four checks of its own beside release 1.3's: a
+proof that the two-macro bank equals one 128-word bank in every read-clock
+cycle (``make split-bank-proof``), the bench identity of its RTL with
+release 1.3's over the twelve bench runs (``make split-bench-identity``),
+the clock gate check's count of each macro clock edge against its own
+accesses, and the count of the router's access to the bank pins (``make
+bank-pin-access``). Each has planted cases that must fail.
+
+10.2 Results
+------------
+
+Run signoff-169d3cf is ``make signoff`` with ``--record`` from a clean
+checkout of commit 169d3cf with an empty build folder. It gave SIGNOFF
+PASS on ``signoff/hvx_split.toml`` beside releases 1.0 to 3.0, and every
+project script passed on release 4.0's database. The run with
+``--release`` on ``signoff/hvx_split.toml`` then gave SIGNOFF PASS. The
+slack of that run is given below by mode and corner, beside release
+1.3's. Paths through the macro pins rest on the typical-only model and
+are estimates.
+
+=====  ======  =============  ============  =============  ============
+Mode   Corner  Setup, 1.3     Setup, 4.0    Hold, 1.3      Hold, 4.0
+=====  ======  =============  ============  =============  ============
+func   SS      +40.7 ps       +16.5 ps      +22.5 ps       +36.7 ps
+func   TT      +191.2 ps      +165.4 ps     +15.0 ps       +20.2 ps
+func   FF      +256.7 ps      +235.8 ps     +6.7 ps        +8.6 ps
+shift  SS      +826.4 ps      +810.7 ps     +6.7 ps        +36.2 ps
+shift  TT      +865.9 ps      +856.0 ps     +7.8 ps        +20.2 ps
+shift  FF      +888.2 ps      +880.2 ps     +6.7 ps        +8.6 ps
+=====  ======  =============  ============  =============  ============
+
+The least setup slack at SS lies on a scan input's bound in the functional
+mode, ``scan_in[2]`` into its chain's first flop (+16.5 ps), which the
+shift mode's hold cells on the longer wire from the south pins fill. The
+register paths meet with +31.3 ps at SS (``out2_ready`` into the port
+data gate's enable of destination 2), and the match flags with +43.9 ps,
+the read data's own worst path +95.4 ps. Release 1.3's least was +40.7 ps
+on a register path.
+
+The project's checks of that run include release 3.0's joined-input,
+port reach and insertion bound checks (ingress registers within 8.9 um of
+their pins, credit and egress registers within 16.6 um, least insertion
+337.8 ps against the build's 339 ps), the bank proof and the bench
+identity with their planted wrappers, the clock gate check, whose 16 bank
+macros take 176 write and 160 read clock edges for 128 writes and 128
+reads in its idle run with none without an access, and the bank pin
+access count (3,060 pins along M4, 268 from the M5 track over the halo,
+none from a track over a macro and none unreached).
+
+10.3 Targets
+------------
+
+The targets of the statement of work are listed below against release
+4.0's figures, all from run signoff-169d3cf and the project's checks of
+``make signoff`` on its database.
+
+==============================  ==============================  ==================================
+Target                          Limit                           Measured
+==============================  ==============================  ==================================
+Setup, func                     SS, 941 ps                      +16.5 ps (TT +165.4, FF +235.8)
+Setup, shift                    SS, 10 ns                       +810.7 ps
+Hold, func                      SS, TT, FF                      +36.7, +20.2, +8.6 ps
+Hold, shift                     SS, TT, FF                      +36.2, +20.2, +8.6 ps
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        67.9 ps (func SS), 58.7 ps (shift
+                                corner                          SS)
+Insertion delay                 350 ps at TT, not below 339 ps  ``iclk`` 345.6 ps, ``eclk`` 340.3
+                                                                ps
+Port registers                  25 ps from their interface's    16.1 ps worst (egress 2, func SS)
+                                mean
+Hold buffers and delay cells    under 8% of standard-cell area  4.33% (3,967 cells, 339.1 um2 of
+                                                                7,835.6 um2)
+Idle over full-load power       at most 14% of standard-cell    9.7% (1.940 over 19.977 mW of
+                                power                           standard cells at TT)
+SLVT cells                      at most 32%                     0%
+Static IR drop                  3% per rail                     VDD 1.46%, VSS 1.40% (estimate,
+                                                                each macro at its model's power
+                                                                plus 1.5 mW)
+Scan chains                     16                              16 chains of 749 to 750 flops,
+                                                                shift simulation passes
+Uncontended latency             at most 10 cycles               8 cycles
+Sustained throughput            at least 3.6 vectors a cycle    3.773
+Outline                         1.3 times as tall as wide, 54%  die 124.416 x 161.730 um (20,122
+                                at the floorplan, die at most   um2, 1.300), core 122.256 x
+                                20,500 um2 for release 4.0      159.570 um, 53.8% at the floorplan
+Bank macros                     eight ``fakeregfile_128x64``    sixteen ``fakeregfile_64x64``, two
+                                                                a bank, a stated departure
+==============================  ==============================  ==================================
+
+10.4 Hand-off
+-------------
+
+The views of release 4.0 were written from run signoff-169d3cf's build
+(``make split-handoff``): GDS, LEF, Liberty at SS, TT and FF, SPEF per
+corner, netlist, both modes' SDC and the spare cell report, which lists
+1,517 spare cells in 114 groups with 35 spare flops. Their layout,
+constraint and timing checks pass. The timing check compares 1,094 port
+checks a corner with a session on sign-off's netlist, extraction and
+constraints, and every view arc lies within 5 ps of it (worst -4.0 ps,
+``reg_req`` hold at SS), since the netlist holds no cell with two inputs
+on one net. Both planted views fail on their moved check alone. The
+constraints' check first failed on the macro derate, which the constraints
+now give through a variable and the hand-off writer took for the chip's
+global derate and left out, with every slack figure equal to sign-off's.
+The writer now keeps a derate whose objects come in a variable, and the
+views were written again from the same build.
+The abstract passes the resized LEF comparison with release 1.3's in the
+larger direction (``make split-lef-compare``), and the three planted
+abstracts of release 3.0 and one shrunk to 80% fail on the pin or the
+outline that each names. The views of releases 2.0 and 2.1 were written
+again from the same build with their spare reports (``make
+fast-handoff``, ``make idle-handoff``), whose layouts are byte for byte
+those of run signoff-4027733. Their layout and constraint checks pass, and
+their timing check fails as before on the arcs of the cells with two
+inputs on one net (release 2.1: 213, 179 and 163 of 1,094 checks at SS,
+TT and FF, worst -15.6 ps), which ``signoff/pending`` keeps open.
+
+10.5 Known limitations
+----------------------
+
+- The least setup slack at SS, +16.5 ps, lies on ``scan_in[2]``'s bound of
+  one period into its chain's first flop in the functional mode. The hold
+  repair of the shift mode strings about 30 hold cells on each scan input,
+  sized for the tester clock's arrival at SS, and on release 4.0's longer
+  wires from the south pins they fill the bound. In pass 1 the same chain
+  of ``scan_in[5]`` kept +93 ps of hold at FF, so it holds more than the
+  shift mode needs. No trim of those chains was tried.
+- The ``eclk`` insertion stands at 340.3 ps at TT, 1.3 ps above its bound
+  of 339 ps, and the bound derived on the signed-off tree is 337.8 ps.
+- The macros' write clocks pass the queue's root gate, the bank's gate and
+  their own gate, and the tree stage placed them up to 32 ps after the
+  registers that feed them on the trial. The hold cells at the macro pins
+  take their share of the 4.33%.
+- The tree stage's two aims move single registers and gates after the
+  tree builder, by tapping them one level higher or padding them. They
+  hold every port register within 16.1 ps and the skew within 67.9 ps, but
+  they act on the tree that the builder leaves, not in its balancing.
+- The bank proof covers the wrapper's function with the test enable low.
+  The timing of the gate enables is left to sign-off, and a wrapper that
+  swaps the halves, which is equivalent at its ports, fails it, since it
+  holds the words to the wrapper's map.
+- The bench identity compares each port's value at the end of each time
+  step, so a pulse within one step is not compared, and its planted
+  wrapper also fails the bench itself.
+- The plan of section 18 was written while the trial layout was built, and
+  its review read the trial's reports, so the review came before the full
+  passes but not before the first layout.
+- The clock gate check's macro rule reads the macros' enables in the RTL
+  bench run alone.

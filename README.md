@@ -114,13 +114,14 @@ sign-off command's function checks with coverage and mutants, the flow
 through legal placement with the proof of the placed netlist, the early
 sign-off, the floorplan and scan check, the clock gate check and the
 planted faults of the project's checks, and the same checks in short for
-releases 1.3, 2.0, 2.1 and 3.0. For release 3.0 that is sign-off's lock,
-design and bench checks, its flow through placement with the proof of the
-placed netlist, the floorplan check, the early sign-off, the joined-input
-check and the port reach checks, each with its planted case. It passed in
-16 minutes (968 s) in a fresh clone of commit b547604 with an empty home
-folder. The main targets are listed
-below.
+releases 1.3, 2.0, 2.1, 3.0 and 4.0. For release 4.0 that is sign-off's
+lock, design and bench checks, the source check, the clock gate check with
+its planted wrapper, its flow through placement with the proof of the
+placed netlist, the floorplan check and its planted misplaced macro, the
+early sign-off, the joined-input and port reach checks, the bank proof and
+the bench identity. The planted wrappers of the bank proof and the bench
+identity run in `make signoff` alone, since CI took 1,230 s with them at
+commit c96d82a. CI_RESULT The main targets are listed below.
 
 | Target | Result |
 |---|---|
