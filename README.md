@@ -68,8 +68,10 @@ script passed on all eight databases. The final DEFs of releases 1.0 to
 3.0 are byte for byte those of run signoff-dd6d21a. The run with
 `--release` on `signoff/hvx_split.toml` then gave SIGNOFF PASS, and
 release 4.0's views, spare report and both reports were written from that
-build. Its views pass their layout, constraints and timing checks, and its
-abstract passes the resized LEF comparison with release 1.3's. The views
+build. Its views pass their layout, constraints and timing checks, the
+constraints check once the hand-off writer kept the macro derate that the
+constraints now give through a variable (commit dfc6dc5), and its abstract
+passes the resized LEF comparison with release 1.3's. The views
 of releases 2.0 and 2.1 were written again from that build with their
 spare reports. The views of releases 1.3, 2.0 and 2.1 still fail the
 timing check on arcs where they are pessimistic, and `signoff/pending`
@@ -121,7 +123,8 @@ placed netlist, the floorplan check and its planted misplaced macro, the
 early sign-off, the joined-input and port reach checks, the bank proof and
 the bench identity. The planted wrappers of the bank proof and the bench
 identity run in `make signoff` alone, since CI took 1,230 s with them at
-commit c96d82a. CI_RESULT The main targets are listed below.
+commit c96d82a. It passed in 19 minutes (1,130 s) in a fresh clone of commit
+e8c1309 with an empty home folder. The main targets are listed below.
 
 | Target | Result |
 |---|---|
