@@ -601,32 +601,8 @@ proc gate_above {pin_name} {
     return [$driver getInst]
 }
 
-# Whether a gate clocks a bank macro's own gate, through buffers
-proc feeds_macro_gate {gate} {
-    set pending [list [[output_iterm $gate] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[is_buffer $inst]} {
-                lappend pending [[output_iterm $inst] getNet]
-            } elseif {[is_clock_gate $inst]} {
-                foreach load [[[output_iterm $inst] getNet] getITerms] {
-                    if {[[$load getInst] getMaster] eq [$::db findMaster [require_env MACRO]]} {
-                        return 1
-                    }
-                }
-            }
-        }
-    }
-    return 0
-}
-
-proc gate_flops {gate sinks} {
+# Input pins that a gate clocks, through tree buffers
+proc clock_loads {gate} {
     set found   {}
     set pending [list [[output_iterm $gate] getNet]]
     while {[llength $pending]} {
@@ -636,15 +612,39 @@ proc gate_flops {gate sinks} {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
-                lappend pending [[output_iterm $inst] getNet]
-                continue
+            if {[is_buffer [$iterm getInst]]} {
+                lappend pending [[output_iterm [$iterm getInst]] getNet]
+            } else {
+                lappend found $iterm
             }
-            set name [string map {\\ ""} [iterm_name $iterm]]
-            if {[lsearch -exact $sinks $name] >= 0} {
-                lappend found $name
+        }
+    }
+    return $found
+}
+
+# Whether a gate clocks a bank macro's own gate
+proc feeds_macro_gate {gate} {
+    foreach iterm [clock_loads $gate] {
+        set inst [$iterm getInst]
+        if {![is_clock_gate $inst]} {
+            continue
+        }
+        foreach load [[[output_iterm $inst] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] getName] eq [require_env MACRO]} {
+                return 1
             }
+        }
+    }
+    return 0
+}
+
+# Flop clock pins among the given sinks that a gate clocks
+proc gate_flops {gate sinks} {
+    set found {}
+    foreach iterm [clock_loads $gate] {
+        set name [string map {\\ ""} [iterm_name $iterm]]
+        if {[lsearch -exact $sinks $name] >= 0} {
+            lappend found $name
         }
     }
     return $found
@@ -668,13 +668,7 @@ if {[info exists ::env(GATED_FLOP_AIM)] && $::env(GATED_FLOP_AIM) ne ""} {
         }
         dict for {name gate} $gates {
             set flops [gate_flops $gate $sinks]
-            set late 1
-            foreach flop $flops {
-                if {[clock_arrival $flop slow] <= $mean + $aim} {
-                    set late 0
-                }
-            }
-            if {!$late || ![llength $flops]} {
+            if {![llength $flops] || [lindex [arrival_spread $flops slow] 0] <= $mean + $aim} {
                 continue
             }
             set clock_pin [string map {\\ ""} "$name/CLK"]
