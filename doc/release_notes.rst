@@ -1244,9 +1244,12 @@ TT and FF, worst -15.6 ps), which ``signoff/pending`` keeps open.
 - The ``eclk`` insertion stands at 340.3 ps at TT, 1.3 ps above its bound
   of 339 ps, and the bound derived on the signed-off tree is 337.8 ps.
 - The macros' write clocks pass the queue's root gate, the bank's gate and
-  their own gate, and the tree stage placed them up to 32 ps after the
-  registers that feed them on the trial. The hold cells at the macro pins
-  take their share of the 4.33%.
+  their own gate. The tree stage placed them up to 32.3 ps after the
+  registers that feed them on the trial, and up to 61.1 ps in run
+  signoff-169d3cf, whose signed-off layout clocks the macros up to 57 ps
+  after the ``iclk`` flops' mean at SS. Hold at the macro pins is met, and
+  its cells take 2.23% of the standard-cell area, below release 1.3's
+  3.22%.
 - The tree stage's two aims move single registers and gates after the
   tree builder, by tapping them one level higher or padding them. They
   hold every port register within 16.1 ps and the skew within 67.9 ps, but

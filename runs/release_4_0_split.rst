@@ -117,8 +117,8 @@ cells for the shift mode fills (``scan_in[5]`` to its chain's first flop,
 
 Pass 2 (``hvx_split_pass2``) ran at commit 55f4169 from synthesis on, with
 both fixes in the flow. Sign-off again passed 28 checks and failed the
-record. The port reach checks passed (ingress within 8.9 um, credits
-4.5 um, egress 16.6 um at placement), and so did the power ratio (9.7%,
+record. The port reach checks passed on its final layout (ingress within
+8.9 um, credits 4.5 um, egress 16.6 um), and so did the power ratio (9.7%,
 1.936 of 20.009 mW), the clock gate check with its macro rule, the spare
 coverage, the scan shift and the four-state check. The clock measurement
 stopped: the port register aim had tapped ``g_dest[2].u_merge.output_valid``
@@ -161,8 +161,8 @@ builder sets for the macros, 23 ps after the next ``eclk`` flop. The aim
 now undoes a move that leaves its clock's range of flop arrivals, and the
 tree stage taps a gate that clocks a macro gate one level higher where all
 its flops come more than 30 ps after their clock's mean (``GATED_FLOP_AIM``,
-commit 169d3cf). The tree stage then gave 52.8 ps of ``eclk`` spread at SS
-against 77.2 ps.
+commit 169d3cf). The tree stage of pass 4, and of run signoff-169d3cf,
+then gave 52.8 ps of ``eclk`` spread at SS against pass 3's 77.2 ps.
 
 2.4 Pass 4
 ----------

@@ -79,7 +79,7 @@ holds that miss with one more of the earlier releases, listed below.
 
 ## Open and weak items
 
-- Release 4.0's least setup slack at SS, +16.5 ps, lies on a scan input's bound that the shift mode's hold cells fill, its `eclk` insertion stands 1.3 ps above its 339 ps bound, its macros' write clocks come up to 32 ps after the registers that feed them, and its plan was written while its trial layout was built (run signoff-169d3cf, Siquijor-HVX Release Notes, section 10.5).
+- Release 4.0's least setup slack at SS, +16.5 ps, lies on a scan input's bound that the shift mode's hold cells fill, its `eclk` insertion stands 1.3 ps above its 339 ps bound, its macros' write clocks come up to 61.1 ps after the registers that feed them at the tree stage and up to 57 ps after the `iclk` flops' mean at SS on the signed-off layout, and its plan was written while its trial layout was built (run signoff-169d3cf, Siquijor-HVX Release Notes, section 10.5).
 - Release 3.0's `in2_credit` and `in2_valid` registers stand 24.97 ps from their interface's mean against the 25 ps limit, the barred cells cost 4.3% of synthesized area, and the ingress strips keep about 300 um2 of rows from other cells (run signoff-dd6d21a, Siquijor-HVX Release Notes, section 9.5).
 - Releases 1.0 to 1.3 leave 18 input registers over 20 um from their pins and every credit register over 40 um (release 1.0's placed layout of run signoff-169d3cf), which stands in `signoff/pending` (Siquijor-HVX Release Notes, section 9.5).
 - The hand-off views of releases 1.3 to 2.1 are up to 16.4 ps pessimistic, in setup and hold, on the ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on 7 to 213 checks a corner (run signoff-4027733, Siquijor-HVX Release Notes, section 8.4).
