@@ -63,9 +63,9 @@ module hvx_stager #(
         input_data <= {in_dest, in_vector};
     end
 
-    // Credit decision
+    // Credit decision, on the count of the ingress credit state below
     reg  [5:0] credit_held;
-    wire       credit_issue = credit_held < ingress_limit;
+    wire       credit_issue;
 
     always @(posedge port_clock) begin
         if (!reset_n) begin
@@ -265,11 +265,16 @@ module hvx_stager #(
 
     // credit_held counts credits at the pipe plus vectors held here. A vector
     // that arrives while the pipe holds no credit is counted as held, so a
-    // pipe that breaks the credit rule cannot leave the count short.
+    // pipe that breaks the credit rule cannot leave the count short. Such a
+    // vector enters credit_held at the edge that ends its cycle in the input
+    // register, so the credit decision of that cycle adds it.
     reg  [5:0] pipe_credits;
     wire       pipe_has_credit = pipe_credits != 6'd0;
     wire       spent_credit    = input_valid & pipe_has_credit;
     wire       unpaid_arrival  = input_valid & ~pipe_has_credit;
+
+    assign credit_issue = ({1'b0, credit_held} + {6'd0, unpaid_arrival}) < {1'b0, ingress_limit};
+
     wire [5:0] held_base       = credit_held + {5'd0, credit_issue} + {5'd0, unpaid_arrival} - {5'd0, drop};
     wire [5:0] held_granted    = held_base - 6'd1;
 
