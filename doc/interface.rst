@@ -67,6 +67,11 @@ Port        Direction  Width  Edge   Use
 ``rrst_n``  in         1      south  register port reset, asynchronous
 ==========  =========  =====  =====  ============================================
 
+In functional mode ``iclk``, ``eclk`` and ``rclk`` may be stopped low
+together and restarted, ``iclk`` and ``eclk`` together and ``rclk`` at any
+phase, and the block resumes where it stopped, with nothing lost, repeated
+or delayed beyond the pause.
+
 2.2 Ingress pipes
 -----------------
 
@@ -162,7 +167,8 @@ vector, plus the vectors held in stager s (input register, FIFO and head).
 ``in<s>_credit`` is driven from a register and is 1 in a cycle only if H is
 below ``ING_LIMIT[s]`` (section 6.2), evaluated on the registered state.
 After ``irst_n`` the stager therefore returns ``ING_LIMIT[s]`` credits, one a
-cycle. A credit is returned again for each vector that leaves the stager.
+cycle, the first in the first cycle after the reset ends. A credit is
+returned again for each vector that leaves the stager.
 
 A stager holds ``STAGE_DEPTH`` vectors in its FIFO and registered head. Its
 input register holds one more in passing, which is not part of that
@@ -259,10 +265,12 @@ Step  Clock     Event
 varies with the phase between ``rclk`` and ``iclk``. Counting the first
 cycle with ``reg_req`` at 1 as cycle 1, ``reg_ack`` is 1 in cycle 5 at best
 and in cycle 6 at worst, or in cycle 7 when a synchronizer flop resolves
-late. With ``reg_req`` held at 1, the next access starts 3 or 4 cycles after
-``reg_ack``. While no reset is active, ``reg_ack`` therefore always follows
-within 16 ``rclk`` cycles after ``reg_req`` rises, or after the previous
-``reg_ack`` when ``reg_req`` stays at 1.
+late. With ``reg_req`` held at 1, the bridge takes the next access (step 1)
+at the third ``rclk`` edge after the one that raised ``reg_ack``, or at the
+fourth when a synchronizer flop resolves late. While no reset is active,
+``reg_ack`` therefore always follows within 16 ``rclk`` cycles after
+``reg_req`` rises, or after the previous ``reg_ack`` when ``reg_req`` stays
+at 1.
 
 
 6 Registers
