@@ -31,6 +31,7 @@ include flow/config.mk
 -include eco/spare.mk
 -include eco/metal.mk
 -include fast/fast.mk
+-include eco/metal_layout.mk
 -include idle/idle.mk
 -include split/split.mk
 -include split/bank_proof.mk
@@ -158,9 +159,9 @@ SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio gate-check
 SIGNOFF_FLAGS =
 
 # Each release is signed off before the next, since release 1.1 starts
-# from release 1.0's layout and sign-off's extraction of it, release 1.2
-# from release 1.1's layout and sign-off's timing of it, and release 1.3
-# from release 1.2's layout. The 1.25 GHz grade is built anew from release
+# from release 1.0's layout and sign-off's extraction of it, and release
+# 1.2 from release 1.1's layout and sign-off's timing of it. Release 1.3 is
+# laid out anew after them. The 1.25 GHz grade is built anew from release
 # 1.3's sources, so it runs beside that chain, with its log shown at the
 # end, and release 2.1 follows it, since its proof and abstract compare with
 # release 2.0's. Releases 3.0 and 4.0 are also built anew from release
@@ -182,9 +183,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	$(MAKE) spare-final spare-equivalence || status=1; \
 	signoff run signoff/$(SPARE_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) spare-checks || status=1; \
-	$(MAKE) metal-final metal-equivalence || status=1; \
-	signoff run signoff/$(METAL_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) metal-checks || status=1; \
+	$(MAKE) metal-signoff || status=1; \
 	wait $$grade || status=1; \
 	cat build/signoff/$(FAST_NAME).log build/signoff/$(FAST_NAME)_idle.log build/signoff/$(DESIGN)_compact.log \
 	    build/signoff/$(DESIGN)_split.log; \

@@ -7,7 +7,7 @@
 # rather than to their shapes. This target takes precedence over the
 # compact-% route to the grade's comparison, which expects equal shapes.
 COMPACT_LEF            ?= build/$(DESIGN)-$(COMPACT_TAG)/release/$(DESIGN).lef
-COMPACT_LEF_RELEASED   ?= $(METAL_BUILD)/final/$(DESIGN).lef
+COMPACT_LEF_RELEASED   ?= $(METAL_RELEASE_LEF)
 COMPACT_LEF_PLANTED    ?= build/$(DESIGN)-$(COMPACT_TAG)/lef-planted
 
 # Planted faults

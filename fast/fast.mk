@@ -312,7 +312,7 @@ fast-spare-report:
 
 # The grade's abstract must have release 1.3's size and pins, so that it
 # drops into the same chip floorplan. A copy with one pin moved must fail.
-FAST_LEF_RELEASED = $(METAL_BUILD)/final/$(DESIGN).lef
+FAST_LEF_RELEASED = $(METAL_RELEASE_LEF)
 FAST_LEF          = $(FAST_RELEASE_LEF)
 FAST_LEF_BAD      = $(FAST_RELEASE_DIR)/$(DESIGN)_pin_moved.lef
 

@@ -1,9 +1,9 @@
 # ============================================================================
-# hvx_metal.toml  Sign-off of release 1.3, a metal-only ECO
+# hvx_metal.toml  Sign-off of release 1.3
 # ============================================================================
 
 include = "signoff/hvx.limits.toml"
-design  = "build/hvx-metal/source/design.json"
+design  = "build/hvx-metal-layout/source/design.json"
 patience = 3
 
 # ----------------------------------------------------------------------------
@@ -13,43 +13,15 @@ patience = 3
 # iclk and eclk come from one PLL within 40 ps of each other
 related_clocks = [["iclk", "eclk"]]
 
+# The signed-off layout carries the spare cells. The spare plan reads the
+# timing of the layout before them, judged with layout = "final".
+[vars]
+layout = "release"
+
 [files]
-synth = "build/hvx-metal/synth/hvx_synth.v"
-def   = "build/hvx-metal/final/hvx_final.def"
-gds   = "build/hvx-metal/final/hvx_final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen release 1.2 layout
-# ----------------------------------------------------------------------------
-
-[frozen]
-start = "build/hvx-spare/final/hvx_final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-
-# The ECO moves 116 pins, creates 35 nets and changes the pins of 34
-# (changed_nets.txt of the patch stage). On the patched layout make
-# metal-nets counts 70 nets wired anew, those 69 and one neighbour that the
-# router rewired. The bound gives that figure 10%.
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 77
+synth = "build/hvx-metal-layout/synth/hvx_synth.v"
+def   = "build/hvx-metal-layout/$layout/hvx_final.def"
+gds   = "build/hvx-metal-layout/$layout/hvx_final.gds"
 
 # Modes
 

@@ -6,7 +6,7 @@
 # a larger outline, so its abstract is held to release 1.3's as release
 # 3.0's is, with the outline grown instead of shrunk.
 SPLIT_LEF            ?= build/$(DESIGN)-$(SPLIT_TAG)/release/$(DESIGN).lef
-SPLIT_LEF_RELEASED   ?= $(METAL_BUILD)/final/$(DESIGN).lef
+SPLIT_LEF_RELEASED   ?= $(METAL_RELEASE_LEF)
 SPLIT_LEF_PLANTED    ?= build/$(DESIGN)-$(SPLIT_TAG)/lef-planted
 
 SPLIT_LEF_COMPARE     = python3 scripts/lef_compare.py --resized --direction larger \
