@@ -28,9 +28,11 @@ timing_figures $out
 # ----------------------------------------------------------------------------
 
 # Only ends that still fail are mended, with the routes of the nets that
-# change rebuilt around the rest.
+# change rebuilt around the rest. Hold is mended below its margin, not
+# below zero, since sign-off's extraction reads short paths up to a few ps
+# faster than this one.
 set setup_ends [sta::endpoint_violation_count max]
-set hold_ends  [sta::endpoint_violation_count min]
+set hold_ends  [expr {[worst_slack -min] < [require_env ECO_HOLD_MARGIN]}]
 if {$setup_ends || $hold_ends} {
     global_route -start_incremental
     if {$mode eq "func" && $setup_ends} {
