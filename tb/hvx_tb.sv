@@ -28,6 +28,7 @@ module hvx_tb;
     localparam int unsigned SKID_DEPTH        = 2;
     localparam int unsigned PREFETCH_DEPTH    = 3;
     localparam int unsigned BANK_WORDS        = 128;
+    localparam int unsigned GRANT_TO_OUTPUT   = 6;
     localparam int unsigned ERROR_LIMIT       = 20;
 
     typedef enum int {
@@ -2283,6 +2284,254 @@ module hvx_tb;
         check_at_rest();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Ingress credit state at a full stager
+    // ------------------------------------------------------------------------
+
+    // The watch rebuilds H of one source from the ports alone: credits shown
+    // and not yet taken, the vector in the input register, and the vectors in
+    // the FIFO and head. A vector leaves the stager at its grant, which the
+    // egress port of a lone source with ready high shows GRANT_TO_OUTPUT
+    // cycles later, so each cycle is judged that many cycles late.
+    bit              watch_running;
+    bit              pipe_running;
+    int unsigned     stray_offset;
+    int unsigned     strays_sent;
+    int unsigned     strays_skipped;
+    int unsigned     strays_in_grant;
+    int unsigned     strays_accepted;
+    bit              stray_cycles [longint unsigned];
+
+    // Position of a vector among those of s to d that the model holds, or -1
+    function automatic int outstanding_index(int s, int d, bit [53:0] vector);
+        for (int i = model.expected[s][d].size() - 1; i >= 0; i--) begin
+            if (model.expected[s][d][i].vector == vector) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
+    task automatic watch_credit_state(int s, int d);
+        bit              credit_of [longint unsigned];
+        bit              sent_in   [longint unsigned];
+        bit [53:0]       vector_of [longint unsigned];
+        bit              taken_in  [longint unsigned];
+        int unsigned     unused_in [longint unsigned];
+        bit              shown_in  [longint unsigned];
+        longint unsigned start;
+        longint unsigned first_send;
+        longint unsigned t;
+        longint unsigned k;
+        int unsigned     delay;
+        int unsigned     limit;
+        int unsigned     staged;
+        int unsigned     h;
+        int unsigned     grants;
+        int unsigned     drops;
+        int              index;
+        bit              accepted;
+        bit              arriving;
+        bit              grant;
+        bit              drop;
+
+        // Start from rest
+        start            = iclk_cycle;
+        limit            = model.ingress_limit[s];
+        credit_of[start] = in_credit[s] === 1'b1;
+        sent_in[start]   = in_valid[s] === 1'b1;
+        taken_in[start]  = 1'b0;
+        unused_in[start] = credits[s];
+        first_send       = 0;
+        delay            = 0;
+        k                = start + 1;
+        staged           = 0;
+        accepted         = 1'b0;
+        grants           = 0;
+        drops            = 0;
+
+        while (watch_running) begin
+            wait_iclk(1);
+            t = iclk_cycle;
+
+            // Credits shown and taken
+            credit_of[t] = in_credit[s] === 1'b1;
+            sent_in[t]   = in_valid[s] === 1'b1;
+            vector_of[t] = in_vector[s];
+            shown_in[t]  = out_valid[d] === 1'b1 && out_source[d] === 2'(s);
+            taken_in[t]  = sent_in[t - 1] && unused_in[t - 1] + credit_of[t] > 0;
+            unused_in[t] = unused_in[t - 1] + credit_of[t] - taken_in[t];
+            if (out_ready[d] !== 1'b1) begin
+                report_error($sformatf("out%0d_ready fell while the credit state of source %0d is watched", d, s));
+            end
+
+            // Grant to output. In a simulation without delays, an eclk edge
+            // that lags iclk takes what iclk launched at its own edge, a
+            // cycle early. The first vector into the idle stager, granted in
+            // the cycle after its input register, therefore sets the delay.
+            if (first_send == 0 && sent_in[t]) begin
+                first_send = t;
+            end
+            if (delay == 0 && shown_in[t]) begin
+                if (first_send == 0 || (t - first_send != GRANT_TO_OUTPUT + 2 && t - first_send != GRANT_TO_OUTPUT + 1)) begin
+                    report_error($sformatf("first vector of source %0d into an idle stager reaches out%0d in iclk cycle %0d, sent in %0d",
+                                           s, d, t, first_send));
+                end
+                delay = t - first_send - 2;
+            end
+            if (delay == 0) begin
+                continue;
+            end
+
+            // Cycle k, its grant seen
+            while (k + delay <= t + 1) begin
+                grant = shown_in[k - 1 + delay];
+                if (grant && staged == 0) begin
+                    report_error($sformatf("out%0d shows a vector of source %0d granted in iclk cycle %0d from an empty stager",
+                                           d, s, k - 1));
+                end
+                if (grant && stray_cycles.exists(k - 1)) begin
+                    strays_in_grant++;
+                end
+                staged   = staged + accepted - grant;
+                grants  += grant;
+                arriving = sent_in[k - 1];
+                drop     = arriving && staged >= stage_depth;
+                accepted = arriving && !drop;
+                h        = unused_in[k] + arriving + staged;
+                if (credit_of[k + 1] != (h < limit)) begin
+                    report_error($sformatf("in%0d_credit is %0d in iclk cycle %0d, with H at %0d in the cycle before and ING_LIMIT at %0d",
+                                           s, credit_of[k + 1], k + 1, h, limit));
+                end
+
+                // The model took every vector at its send. One dropped on a
+                // credit is reported and then let go, so that the vectors
+                // behind it are still checked.
+                if (drop) begin
+                    index = outstanding_index(s, d, vector_of[k - 1]);
+                    if (index < 0) begin
+                        report_error($sformatf("vector %h of source %0d dropped in iclk cycle %0d is not outstanding",
+                                               vector_of[k - 1], s, k));
+                    end else if (taken_in[k]) begin
+                        report_error($sformatf("vector %h of source %0d on a credit meets a full stager in iclk cycle %0d",
+                                               vector_of[k - 1], s, k));
+                        model.expected[s][d][index].droppable = 1'b1;
+                    end else begin
+                        model.expected[s][d].delete(index);
+                        model.accepted[s][d]--;
+                        model.count[s][d]--;
+                        model.drop(s);
+                        drops++;
+                    end
+                end
+                if (accepted && !taken_in[k] && stray_cycles.exists(k - 1)) begin
+                    strays_accepted++;
+                end
+                k++;
+            end
+        end
+        if (delay == 0) begin
+            report_error($sformatf("no vector of source %0d reached out%0d, so no cycle of its credit state was judged", s, d));
+        end
+        $display("CREDIT WATCH source %0d to destination %0d: %0d cycles judged, grant to output %0d cycles, %0d grants, %0d drops",
+                 s, d, k - start - 1, delay, grants, drops);
+    endtask
+
+    // The pipe spends each credit in the cycle after it shows. Asked for a
+    // stray, it sends one more vector stray_offset cycles after its next
+    // paid one, while it holds no credit.
+    task automatic run_strict_pipe(int s, int d);
+        longint unsigned stray_cycle;
+        bit              send;
+        stray_cycle = 0;
+        while (pipe_running) begin
+            send = credits[s] > 0;
+            if (send && stray_offset > 0) begin
+                stray_cycle  = iclk_cycle + 1 + stray_offset;
+                stray_offset = 0;
+            end else if (iclk_cycle + 1 == stray_cycle) begin
+                if (send) begin
+                    strays_skipped++;
+                end else begin
+                    send = 1'b1;
+                    strays_sent++;
+                    stray_cycles[stray_cycle] = 1'b1;
+                end
+                stray_cycle = 0;
+            end
+            set_source(s, 1'b1, send ? 1 : 0, 100, 4'(1 << d));
+            wait_iclk(1);
+        end
+        set_source(s, 1'b0, 0, 100, 4'(1 << d));
+    endtask
+
+    // Source s fills its stager behind a destination limit of one or two,
+    // then breaks the credit rule once at each offset after a paid vector,
+    // one of which falls in the cycle of a grant. The credit follows H in
+    // every cycle, only vectors without a credit are dropped, and OVERFLOW
+    // shows exactly those.
+    task automatic stray_sweep(int s, int d, int unsigned dest_limit);
+        int unsigned done;
+        int unsigned waited;
+
+        set_all_ready(READY_HIGH, 100);
+        wait_rclk(1);
+        reg_write_to(dest_limit_address(s, d), dest_limit);
+        wait_iclk(10);
+
+        strays_sent     = 0;
+        strays_skipped  = 0;
+        strays_in_grant = 0;
+        strays_accepted = 0;
+        stray_offset    = 0;
+        stray_cycles.delete();
+        source_misbehave[s] = 1'b1;
+        stager_room[s]      = 1 << 30;
+        watch_running       = 1'b1;
+        pipe_running        = 1'b1;
+        fork
+            watch_credit_state(s, d);
+            run_strict_pipe(s, d);
+        join_none
+        wait_iclk(120);
+
+        for (int offset = 1; offset <= 12; offset++) begin
+            done         = strays_sent + strays_skipped;
+            stray_offset = offset;
+            waited       = 0;
+            while (strays_sent + strays_skipped == done && waited < 100) begin
+                wait_iclk(1);
+                waited++;
+            end
+            if (waited >= 100) begin
+                report_error($sformatf("source %0d sent no stray vector at offset %0d", s, offset));
+            end
+            wait_iclk(2 * GRANT_TO_OUTPUT + 10);
+            wait_rclk(1);
+            reg_check(ADDRESS_OVERFLOW);
+            reg_write_to(ADDRESS_OVERFLOW, 32'hFF);
+        end
+
+        // Stop the pipe, then the watch once its last vector is judged
+        pipe_running = 1'b0;
+        wait_iclk(2 * GRANT_TO_OUTPUT + 10);
+        watch_running = 1'b0;
+        wait_iclk(2);
+        $display("STRAY VECTORS source %0d at destination limit %0d: %0d sent, %0d in the cycle of a grant, %0d accepted, %0d left out at a paid vector",
+                 s, dest_limit, strays_sent, strays_in_grant, strays_accepted, strays_skipped);
+        if (strays_in_grant == 0) begin
+            report_error($sformatf("no stray vector of source %0d fell in the cycle of a grant", s));
+        end
+        source_misbehave[s] = 1'b0;
+        stager_room[s]      = 0;
+
+        wait_rclk(1);
+        reg_write_to(dest_limit_address(s, d), DEST_LIMIT_RESET);
+        drain(2000);
+        wait_rclk(1);
+        reg_check(ADDRESS_OVERFLOW);
+    endtask
+
     // Isolated vectors with gating on, then a full-rate burst
     task automatic test_credit_return();
         int unsigned grants [4][4];
@@ -2326,6 +2575,13 @@ module hvx_tb;
             report_error($sformatf("full-rate burst of 1600 vectors took %0d cycles", burst_cycles));
         end
         drain(2000);
+        check_at_rest();
+
+        // A pipe that breaks the credit rule once at a full stager. Behind
+        // a limit of two, grants come in pairs, so a stray vector also meets
+        // a grant in its own cycle in the input register.
+        stray_sweep(random_below(4), random_below(4), 1);
+        stray_sweep(random_below(4), random_below(4), 2);
         check_at_rest();
     endtask
 
