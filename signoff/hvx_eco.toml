@@ -27,20 +27,20 @@ start  = "build/hvx/final/hvx_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The sixteen cells that formed bit 0 of each counter's next value; the
 # patch gives that bit the read's increment through a new cone.
-except = ["u_regs._1822_", "u_regs._1913_", "u_regs._2005_", "u_regs._2084_",
-          "u_regs._2176_", "u_regs._2268_", "u_regs._2360_", "u_regs._2441_",
-          "u_regs._2533_", "u_regs._2607_", "u_regs._2697_", "u_regs._2779_",
-          "u_regs._2851_", "u_regs._2935_", "u_regs._3028_", "u_regs._3118_"]
+except = ["u_regs._1766_", "u_regs._1854_", "u_regs._1944_", "u_regs._2035_",
+          "u_regs._2126_", "u_regs._2215_", "u_regs._2306_", "u_regs._2383_",
+          "u_regs._2474_", "u_regs._2566_", "u_regs._2658_", "u_regs._2747_",
+          "u_regs._2839_", "u_regs._2916_", "u_regs._3008_", "u_regs._3090_"]
 reason = "release 1.1 changes the counters' next state and gate enables only; every other cell, the clock tree and the pins stay as released"
 
-# Bounds from the edit of the synthesized patch: 615 cells over 529 changed
+# Bounds from the edit of the synthesized patch: 621 cells over 529 changed
 # register and gate inputs, 16 cells of the old counter bit 0 removed, and
-# 1,220 nets rerouted. Cells and nets get 10% and 20% for repair and for
+# 1,231 nets rerouted. Cells and nets get 10% and 20% for repair and for
 # the neighbours that the router rewires.
 
 [[goal]]
 figure = "cells_added"
-max    = 677
+max    = 683
 
 [[goal]]
 figure = "cells_removed"
@@ -52,7 +52,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1464
+max    = 1477
 
 # Modes
 
