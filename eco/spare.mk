@@ -35,8 +35,10 @@ SPARE_PLAN_RUN = python3 scripts/spare_plan.py \
     --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --timing $(SPARE_TIMING) \
     --reach 20 --flop-reach 30 --share 2.0 --flop-clocks iclk eclk rclk $(SPARE_PLAN_OPTIONS)
 
-# Further plan options of a release, none in release 1.2
-SPARE_PLAN_OPTIONS =
+# Where no clock leaf within reach of a flop can take a spare flop, one
+# leaf may take a sink beyond the largest fanout of its driver's cell. A
+# plan that finds a leaf for every flop without it is the same with it.
+SPARE_PLAN_OPTIONS = --fanout-allowance 1
 
 spare-plan: $(SPARE_EDIT)
 

@@ -93,11 +93,11 @@ FAST_VARS = BUILD=$(FAST_BUILD) \
             MEASURE_SPEF_DIR=$(FAST_SIGNOFF_DIR)/parasitics \
             POWER_DESIGN=$(FAST_DESIGN_JSON)
 
-# At 800 ps repair may spend up to 10% of cell area for 1% of the period.
-# At its own price it took no step on the ready inputs into the egress
-# registers, which held at -7.4 ps on release 2.0's routed layout, since
+# Repair may spend up to 10% of cell area for 1% of the period, as in
+# release 2.1. At its own price it took no step on the ready inputs into
+# the egress registers, which held at -7.4 ps on the routed layout, since
 # each step gained less than its area cost, though the die leaves room.
-ifneq ($(filter $(FAST_TAG),fast fast_idle),)
+ifeq ($(FAST_TAG),fast)
 FAST_VARS += REPAIR_AREA_PER_PERIOD=10
 endif
 

@@ -31,13 +31,6 @@ FAST_VARS += CLOCK_MUX_CELLS='iclk AO22x2_ASAP7_75t_SL eclk AO22x2_ASAP7_75t_R r
 # slew limit behind a BUFx2 on test_mode)
 FAST_VARS += TEST_NETS_AFTER_TREE=1
 
-# Where no clock leaf within reach of a flop can take a spare flop, one
-# leaf may take a sink beyond the largest fanout of its driver's cell. In
-# the trial layout the register bridge's read_data[31] had only its own
-# leaf, a BUFx8 at 23 sinks (that cell's largest), and one with a
-# hold-critical flop within 30 um (fast-idle-trial-3).
-FAST_VARS += SPARE_PLAN_OPTIONS='--fanout-allowance 1'
-
 # A word gate held open must pass edges in the idle run
 FAST_GATE_CASES += stager_word_gate_open:g_word[0].u_word_gate.u_cell.u_gate_probe%passes%an%edge%while%the%block%is%idle
 
