@@ -79,6 +79,12 @@ FAST_VARS += DIE_AREA='$(COMPACT_DIE_AREA)' CORE_AREA='$(COMPACT_CORE_AREA)' \
 # them
 FAST_HOLD_TEST_NETS = 0
 
+# The test nets' trees are repaired once the tree has sized the clock gates,
+# and held from then on. Case analysis hides their slew from every later
+# repair, and sign-off found 34 enable pins of stager 1's entry gates up to
+# 353 ps against the 320 ps limit.
+FAST_VARS += TEST_NETS_AFTER_TREE=1
+
 # The bench's idle run of the clock gate check with release 1.3's cases
 FAST_GATE_CASES = $(METAL_GATE_CASES)
 

@@ -27,7 +27,7 @@ gds   = "build/hvx-split/$layout/hvx_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/hvx_func.sdc"]
+sdc  = ["constraints/hvx_split_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -18,10 +18,11 @@ ifeq ($(FAST_TAG),$(SPLIT_TAG))
 FAST_PATCHES        = split/bank_halves.patch
 FAST_DESIGN_OPTIONS = --macros fakeregfile_64x64
 
-# Release 1.3's clocks, constraints and flavours
+# Release 1.3's clocks, constraints and flavours, with the scan ports'
+# functional bound at two periods
 FAST_PERIOD     = 941
 FAST_PERIOD_NS  = 0.941
-FAST_FUNC_SDC   = constraints/hvx_func.sdc
+FAST_FUNC_SDC   = constraints/hvx_split_func.sdc
 FAST_SHIFT_SDC  = constraints/hvx_shift.sdc
 FAST_VT_LIST    = LVT RVT
 FAST_SYNTH_FIGURES = $(SYNTH_FIGURES)
