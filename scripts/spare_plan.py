@@ -472,8 +472,9 @@ def main():
         return numpy.min(numpy.abs(targets[:, None, 0] - spares[None, :, 0])
                          + numpy.abs(targets[:, None, 1] - spares[None, :, 1]), axis=1)
 
-    def best_candidate(targets, wanted, reach):
-        counts = [int(numpy.count_nonzero(wanted & (manhattan_to(targets, x, y) <= reach))) for x, y in candidates]
+    def best_candidate(targets, wanted, reach, refused=()):
+        counts = [0 if (x, y) in refused else int(numpy.count_nonzero(wanted & (manhattan_to(targets, x, y) <= reach)))
+                  for x, y in candidates]
         index = int(numpy.argmax(counts))
         if counts[index] == 0:
             sys.exit("spare_plan: %d cells cannot be reached" % int(wanted.sum()))
@@ -493,9 +494,27 @@ def main():
         room[near] += (span["right"] - span["left"])
     candidates = candidates[room >= 2 * (group_width + layout.width(FLOP[1]))]
 
+    # Where the rows near a site are full, its group packs too far away to
+    # reach any cell that it was placed for. Its place is given back, and
+    # the site is not taken again.
+    def cover_short(refused):
+        short = group_reach(points) > arguments.reach
+        site = best_candidate(points, short, arguments.reach - 2 * spread, refused)
+        group = new_group(site, "coverage")
+        if (group_reach(points[short]) > arguments.reach).all():
+            print("spare_plan: the group at %.1f %.1f reaches none of the cells it was placed for, site refused"
+                  % (site[0], site[1]))
+            groups.remove(group)
+            for member in group["cells"]:
+                layout.spans.append({"y": member["y"], "left": member["x"],
+                                     "right": member["x"] + layout.width(member["master"]),
+                                     "orient": member["orient"]})
+            refused.add((site[0], site[1]))
+
     # Cover every function cell, greedily, with margin for the group's
     # spread, then again where a packed group spread further
     groups = []
+    refused_sites = set()
     covered = numpy.zeros(len(points), dtype=bool)
     while not covered.all():
         site = best_candidate(points, ~covered, arguments.reach - spread)
@@ -505,7 +524,7 @@ def main():
         short = group_reach(points) > arguments.reach
         if not short.any():
             break
-        new_group(best_candidate(points, short, arguments.reach - 2 * spread), "coverage")
+        cover_short(refused_sites)
 
     # Spare flops of each clock within reach of that clock's flops, each at
     # the middle sink of a leaf, with the leaf's tier weighing its count
@@ -562,7 +581,7 @@ def main():
         short = group_reach(points) > arguments.reach
         if not short.any():
             break
-        new_group(best_candidate(points, short, arguments.reach - 2 * spread), "coverage")
+        cover_short(refused_sites)
 
     # Further groups where the logic is densest against the spares already
     # near it, until the spare area reaches its share
