@@ -85,6 +85,11 @@ FAST_HOLD_TEST_NETS = 0
 # 353 ps against the 320 ps limit.
 FAST_VARS += TEST_NETS_AFTER_TREE=1
 
+# Port registers within 12 ps of their interface's mean after the tree, as
+# in release 4.0. The new layout left egress 0 and 2 at 33.9 ps and 30.9 ps
+# from their means in shift mode at SS, against 25 ps.
+FAST_VARS += PORT_REGISTER_AIM=12
+
 # The bench's idle run of the clock gate check with release 1.3's cases
 FAST_GATE_CASES = $(METAL_GATE_CASES)
 

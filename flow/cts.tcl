@@ -141,11 +141,13 @@ foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
     set mux_pin [lindex [dict get $root_muxes $clock] 1]
     set before  [lindex [arrival_spread $sinks typical] 1]
     set pads    0
+    set pad_list {}
     while {[lindex [arrival_spread $sinks typical] 1] < $insertion - [require_env CLOCK_INSERTION_TOLERANCE]} {
         set pad [insert_buffer -buffer_cell [require_env CLOCK_PAD_BUFFER] -load_pins [get_pins $mux_pin] \
             -location [location_um [$block findITerm $mux_pin]] \
             -buffer_name ${clock}_insertion_pad -net_name ${clock}_insertion_pad]
         set_dont_touch $pad
+        lappend pad_list $pad
         estimate_parasitics -placement
         incr pads
         if {$pads > [require_env CLOCK_MAX_PADS]} {
@@ -171,6 +173,39 @@ foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
         replace_cell $pad $last_cell
         set_dont_touch $pad
         estimate_parasitics -placement
+    }
+
+    # A clock left below the middle of its least insertion and the aim
+    # takes one more pad, and every pad is then sized in turn to land
+    # nearest the aim, since the sizes of one pad alone cannot close a gap
+    # of nearly a whole pad.
+    set middle [expr {([require_env CLOCK_INSERTION_LEAST] + $insertion) / 2.0}]
+    if {$pads > 0 && [lindex [arrival_spread $sinks typical] 1] < $middle} {
+        set pad [insert_buffer -buffer_cell [require_env CLOCK_PAD_BUFFER] -load_pins [get_pins $mux_pin] \
+            -location [location_um [$block findITerm $mux_pin]] \
+            -buffer_name ${clock}_insertion_pad -net_name ${clock}_insertion_pad]
+        lappend pad_list $pad
+        incr pads
+        estimate_parasitics -placement
+        foreach pad $pad_list {
+            unset_dont_touch $pad
+            set original  [get_property $pad ref_name]
+            set best_cell $original
+            set best_miss [expr {abs([lindex [arrival_spread $sinks typical] 1] - $insertion)}]
+            foreach cell [require_env CLOCK_PAD_TRIM_BUFFERS] {
+                replace_cell $pad $cell
+                estimate_parasitics -placement
+                set miss [expr {abs([lindex [arrival_spread $sinks typical] 1] - $insertion)}]
+                if {$miss < $best_miss} {
+                    set best_miss $miss
+                    set best_cell $cell
+                }
+            }
+            replace_cell $pad $best_cell
+            set_dont_touch $pad
+            estimate_parasitics -placement
+        }
+        set last_cell "$best_cell, all $pads sized"
     }
     note $out [format "%-8s %9.1f %9.1f %6d  %s" $clock $before [lindex [arrival_spread $sinks typical] 1] \
         $pads $last_cell]
