@@ -26,25 +26,24 @@ gds   = "build/hvx-spare/final/hvx_final.gds"
 start  = "build/hvx-eco/final/hvx_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The spare flops of the plan, each a new sink on an existing leaf net
-except = ["spare_g002_flop_0", "spare_g002_flop_1", "spare_g003_flop_0", "spare_g005_flop_0",
-          "spare_g010_flop_0", "spare_g014_flop_0", "spare_g014_flop_1", "spare_g017_flop_0",
-          "spare_g025_flop_0", "spare_g026_flop_0", "spare_g031_flop_0", "spare_g046_flop_0",
-          "spare_g048_flop_0", "spare_g050_flop_0", "spare_g055_flop_0", "spare_g055_flop_1",
-          "spare_g059_flop_0", "spare_g079_flop_0", "spare_g082_flop_0", "spare_g082_flop_1",
-          "spare_g085_flop_0", "spare_g089_flop_0", "spare_g098_flop_0", "spare_g101_flop_0",
-          "spare_g102_flop_0", "spare_g103_flop_0", "spare_g104_flop_0", "spare_g105_flop_0",
-          "spare_g107_flop_0"]
+except = ["spare_g002_flop_0", "spare_g006_flop_0", "spare_g006_flop_1", "spare_g006_flop_2",
+          "spare_g008_flop_0", "spare_g011_flop_0", "spare_g014_flop_0", "spare_g014_flop_1",
+          "spare_g021_flop_0", "spare_g021_flop_1", "spare_g023_flop_0", "spare_g027_flop_0",
+          "spare_g028_flop_0", "spare_g030_flop_0", "spare_g031_flop_0", "spare_g049_flop_0",
+          "spare_g059_flop_0", "spare_g067_flop_0", "spare_g069_flop_0", "spare_g072_flop_0",
+          "spare_g074_flop_0", "spare_g076_flop_0", "spare_g078_flop_0", "spare_g080_flop_0",
+          "spare_g091_flop_0", "spare_g092_flop_0", "spare_g093_flop_0", "spare_g097_flop_0",
+          "spare_g101_flop_0", "spare_g104_flop_0", "spare_g105_flop_0", "spare_g105_flop_1"]
 reason = "release 1.2 adds spare cells only; each spare flop joins an existing leaf clock net as a new sink, and no clock tree cell, released cell or pin changes"
 
-# Bounds from the spare plan: 1,459 cells in 110 groups, no cell removed
-# or moved, and 249 nets routed (220 tie nets and 29 leaf clock nets). The
-# cells get 1%. The nets get 20%, as in release 1.1, for the neighbours
-# that the router rewires to reach the new pins (36 nets, 14%, on this
-# layout).
+# Bounds from the spare plan: 1,423 cells in 107 groups, no cell removed
+# or moved, and 245 nets routed (214 tie nets and the leaf clock nets of
+# 32 spare flops). The cells get 1%. The nets get 20%, as in release 1.1,
+# for the neighbours that the router rewires to reach the new pins.
 
 [[goal]]
 figure = "cells_added"
-max    = 1473
+max    = 1438
 
 [[goal]]
 figure = "cells_removed"
@@ -56,7 +55,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 298
+max    = 294
 
 # Modes
 
