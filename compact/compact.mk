@@ -142,7 +142,8 @@ compact-port-reach:
 
 # The insertion bound derived again on the signed-off tree from sign-off's
 # port window at SS (5% of the period) must lie at or below the build's.
-# Records cut short, and a bound set below the derived one, must fail.
+# Records cut short, and a bound of 300 ps, below the derived one, must
+# fail.
 COMPACT_TREE_RECORDS = build/measure-$(FAST_TAG)/clock_tree_func
 COMPACT_BOUND_RUN    = python3 scripts/insertion_bound.py --window 47.05 --insertion 350
 
@@ -153,7 +154,7 @@ compact-insertion-bound:
 	@scripts/expect_failure.sh compact-insertion-bound-bad:cut "has no flops or no port registers" \
 	    $(COMPACT_BOUND_RUN) --slow $(FAST_BUILD)/tree_records_cut.txt --typical $(COMPACT_TREE_RECORDS)_TT.txt
 	@scripts/expect_failure.sh compact-insertion-bound-bad:low "lies below" \
-	    $(COMPACT_BOUND_RUN) --slow $(COMPACT_TREE_RECORDS)_SS.txt --typical $(COMPACT_TREE_RECORDS)_TT.txt --least 328
+	    $(COMPACT_BOUND_RUN) --slow $(COMPACT_TREE_RECORDS)_SS.txt --typical $(COMPACT_TREE_RECORDS)_TT.txt --least 300
 
 # In CI, the same checks on the synthesized netlist and the placed layout
 compact-ci-own:

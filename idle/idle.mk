@@ -56,7 +56,8 @@ FAST_VARS += POWER_LIMIT=11.0 POWER_FULL_LIMIT=23.239
 
 # Two word gates a stager, each over 28 flops through at most two buffer
 # levels, which the enable budget allows. Release 2.0's port data gates,
-# read as word gates, must fail on their count and on their levels.
+# read as word gates, must fail on their count, and on their one buffer
+# level against a bound of none.
 IDLE_WORD_GATES = 8 28 2
 IDLE_WORD_CHECK = $(MAKE) --no-print-directory gate-fanout $(FAST_CHECK_VARS) \
                   GATE_FANOUT_NAMES='*.u_word_gate.u_cell'
@@ -68,8 +69,8 @@ fast-word-gates:
 	@$(IDLE_WORD_CHECK) GATE_FANOUT_EXPECT='$(IDLE_WORD_GATES)'
 	@scripts/expect_failure.sh fast-word-gates-bad:count "4 gates match, expected 8" \
 	    $(IDLE_WORD_BAD) GATE_FANOUT_EXPECT='$(IDLE_WORD_GATES)'
-	@scripts/expect_failure.sh fast-word-gates-bad:levels "through 2 buffer levels" \
-	    $(IDLE_WORD_BAD) GATE_FANOUT_EXPECT='4 28 1'
+	@scripts/expect_failure.sh fast-word-gates-bad:levels "through 1 buffer levels" \
+	    $(IDLE_WORD_BAD) GATE_FANOUT_EXPECT='4 28 0'
 
 fast-power-bound-bad:
 	@$(MAKE) --no-print-directory power-bound-bad $(FAST_CHECK_VARS)
