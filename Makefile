@@ -143,7 +143,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j 8 --out build/signoff/ci
 	$(MAKE) flow-ci
 	$(MAKE) floorplan-check-bad floorplan-check-overfull handoff-check-bad gate-check gate-check-bad
-	$(MAKE) metal-source
+	$(MAKE) metal-source metal-layout-source
 	signoff run signoff/$(METAL_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-metal
 	$(MAKE) metal-bench-on-release
 	$(MAKE) fast-ci

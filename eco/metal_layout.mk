@@ -39,6 +39,9 @@ endif
 # Release 1.3 targets
 # ----------------------------------------------------------------------------
 
+metal-layout-source:
+	@$(MAKE) --no-print-directory fast-source $(METAL_LAYOUT_VARS)
+
 metal-final:
 	@$(MAKE) --no-print-directory fast-final fast-base-timing fast-spare-final $(METAL_LAYOUT_VARS)
 
@@ -70,5 +73,5 @@ metal-reports:
 metal-reports-stage: $(FAST_DESIGN_JSON)
 	@$(MAKE) --no-print-directory hold-report power-report $(FAST_CHECK_VARS)
 
-.PHONY: metal-final metal-equivalence metal-signoff metal-checks metal-handoff metal-spare-report \
+.PHONY: metal-layout-source metal-final metal-equivalence metal-signoff metal-checks metal-handoff metal-spare-report \
         metal-image metal-measure metal-reports metal-reports-stage
