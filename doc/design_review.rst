@@ -25,7 +25,10 @@ first sign-off run of the final mapping. That review found the flag
 clocks, the meetings of set, clear and drop, each reset alone, a
 test-mode capture, the read path's function and every tapped net as the
 specification gives them, and a truth-table check of each gate network of
-the mapping against the RTL found no mismatch. Findings R33 to R41 come
+the mapping against the RTL found no mismatch. Release 1.3 is laid out
+from its own sources (Siquijor-HVX Specification, section 14.5), and the
+covering checks of the mapping below ran with the metal-only ECO's rules,
+which built release 1.3 up to commit 169d3cf. Findings R33 to R41 come
 from a review of the plan of release 2.0, the 1.25 GHz grade (section 15),
 worked through the requirements, the specification and the plan before
 the grade's first synthesis, on timing sessions of release 1.3's database
@@ -279,40 +282,57 @@ The findings are listed below.
      - The check follows enable OR test input at those two gates, and a
        probe on each stager requires the flag's clock at every edge with a
        set, clear or reset pending (section 14.4).
-     - ``make metal-checks`` gate check (passes), and fails with the
-       access term removed from the gate's test input.
+     - The clock gate check of ``make metal-checks`` (passes), and its
+       planted cases ``flag_gate_closed``, with the access term removed
+       from the gate's test input, and ``bridge_copy_early`` (each fails
+       as planted). Release 1.3's checks run the same planted cases
+       (``FAST_GATE_CASES``), and they fail as planted on its layout of
+       run signoff-a19b36c.
    * - R22
      - The reason for taking the access term through the test input had no
        figure, and the new path to stager 2's root gate, clocked at the
        earliest point of the tree, had no timing.
      - medium
-     - Section 14.2 gives the figures of the trials, and the term is taken
+     - Section 14.2 gave the figures of the trials, and the term is taken
        from the pending flop without the reset's buffer tree.
-     - Sign-off slack of release 1.3, run signoff-16b0337 (passes).
+     - Sign-off slack of release 1.3 on the metal-only ECO (run
+       signoff-16b0337, passes), and on its layout from its sources (run
+       signoff-a19b36c, passes).
    * - R23
      - Several new nets of 48 to 80 um carry no buffer, among them the
        stagers' unpaid-arrival taps on the credit count path.
      - medium
-     - Routed length and slack of each new path are given in section 14.5.
-     - Sign-off slack and electrical checks, run signoff-16b0337 (pass).
+     - Routed length and slack of each new path were given in section
+       14.5 while the metal-only ECO built release 1.3.
+     - Sign-off slack and electrical checks of the metal-only ECO (run
+       signoff-16b0337, pass). Release 1.3 laid out from its sources has no
+       such nets.
    * - R24
      - Read data bits 4 to 7 gain two gates in series ahead of the
        bridge's capture.
      - low
-     - Slack given in section 14.5.
-     - Sign-off slack, run signoff-16b0337 (passes).
+     - Slack given in section 14.5 while the metal-only ECO built release
+       1.3.
+     - Sign-off slack of the metal-only ECO (run signoff-16b0337,
+       passes).
    * - R25
      - The new short paths into the flags have no hold figure, and a metal
        change cannot add a hold cell.
      - low
-     - Hold of the new paths given in section 14.5.
-     - Sign-off hold at SS, TT and FF, run signoff-16b0337 (passes).
+     - Hold of the new paths given in section 14.5 while the metal-only
+       ECO built release 1.3.
+     - Sign-off hold at SS, TT and FF of the metal-only ECO (run
+       signoff-16b0337, passes). Release 1.3 laid out from its sources
+       takes hold cells as every release does (run signoff-a19b36c,
+       passes).
    * - R26
      - The specification and the sign-off configuration gave counts of
        cells, pins and nets that the mapping no longer had.
      - low
      - Counts taken from the patch stage's report and ``make metal-nets``.
-     - Frozen check, run signoff-16b0337 (passes).
+     - ``make metal-nets`` and the frozen check of the metal-only ECO (run
+       signoff-16b0337, passes). Release 1.3's configuration has no frozen
+       comparison.
    * - R27
      - Section 14.3 said that each tapped net gains one to three loads,
        while the ``OVERFLOW`` decode gains four.
@@ -354,8 +374,11 @@ The findings are listed below.
        mapping, and no planted fault showed that it sees a flag.
      - medium
      - A netlist with read bit 4 moved to flag 1 must fail the proof.
-     - ``make metal-equivalence-bad`` (fails as planted), and sign-off's
-       gate-level simulation of the bench on the final netlist, run signoff-16b0337.
+     - ``make metal-equivalence-bad`` (failed as planted) and sign-off's
+       gate-level simulation of the bench on the final netlist, on the
+       metal-only ECO (run signoff-16b0337). Release 1.3's flags are
+       synthesized from its RTL, and sign-off's equivalence and gate-level
+       simulation check its final netlist (run signoff-a19b36c, pass).
    * - R33
      - ``in0_valid`` into the port data gate of stager 0 reads -32.2 ps at
        800 ps (stager 3, -20.6 ps), with 425 ps outside, 88.2 ps after the
@@ -490,7 +513,8 @@ The findings are listed below.
        enables with no logic between, and the budget takes the DC cells'
        setup: +38.8 ps with two buffer levels below a gate (section 16.4).
      - ``make idle-word-gates`` (at most two levels, planted cases) and
-       sign-off's SS setup on release 2.1's layout.
+       sign-off's SS setup on release 2.1's layout (the enables meet with
+       +55.6 ps at least, run signoff-a19b36c).
    * - R43
      - Slices cut by bit index spread over their stager's word area (15 to
        59 um for 14 flops in release 2.0's placement), so a slice loads its
@@ -533,7 +557,8 @@ The findings are listed below.
      - ``make gate-fanout`` judges the word gates' count, flops and buffer
        levels on the signed-off layout.
      - ``make idle-word-gates``, which fails on release 2.0's port data gates
-       read as word gates (count, and levels at a bound of one).
+       read as word gates (count, and levels at a bound of no buffer
+       level).
    * - R48
      - Plan text: the muxes were said to be removed, the D-path margin was
        release 2.0's, and 0.36 mW was called the tree's where it is the
@@ -547,8 +572,8 @@ The findings are listed below.
      - high
      - The goal is 11.0%. The plan's breakdown by unit and branch (section
        16.2) attributes release 2.0's extra tree power.
-     - The power ratio script on release 2.1's signed-off database, and the
-       before-and-after table by unit.
+     - The power ratio script on release 2.1's layout (run signoff-a19b36c,
+       10.3%), and the before-and-after table by unit.
    * - H2
      - One ICGx1 over 14 scan flops gives a 61 to 90 ps clock edge at TT,
        over sign-off's 60 ps limit, and the enable budget is about +44 ps,
@@ -564,10 +589,14 @@ The findings are listed below.
        takes both trees past 350 ps and moves one domain 14 to 26 ps at SS
        against +5.1 ps of shift hold.
      - medium
-     - No leakage recovery (section 16.7). In release 2.0 the ``iclk`` and
-       ``rclk`` muxes are SLVT and the ``eclk`` mux RVT (section 15.4).
+     - No leakage recovery (section 16.7). In release 2.0's layout of run
+       signoff-ae65749 the ``iclk`` and ``rclk`` muxes were SLVT and the
+       ``eclk`` mux RVT, the cells that release 2.1 holds (section 16.1).
      - The insertion, skew and port register scripts at every corner, and
-       sign-off timing in shift mode.
+       sign-off timing in shift mode. In run signoff-a19b36c release 2.1's
+       ``iclk`` insertion fails at 331.7 ps at TT against 342 ps, and its
+       ``egress0`` and ``egress3`` port registers fail at 30.3 ps and
+       29.8 ps at SS (section 16.9).
    * - H4
      - Lifting the tree stage's ban on gate copies changes the trees of
        releases 1.0 to 2.0, and cloned gates fall outside the proof and the
@@ -583,7 +612,8 @@ The findings are listed below.
      - The word flops keep release 2.0's arrangement behind gates with
        buffers below them (section 16.5).
      - The port register script and sign-off's clocks check at every
-       corner.
+       corner (release 2.1's ingress registers within 14.1 ps, run
+       signoff-a19b36c).
    * - C1
      - The statement of work starts the block at 54%, and a die of
        14,000 um2 starts it at about 64%.
@@ -613,7 +643,8 @@ The findings are listed below.
        below 348 ps (section 17.7).
      - The insertion, skew and port register scripts at every corner and
        sign-off's clocks check (pass, run signoff-dd6d21a: 347.8 ps and
-       347.3 ps at TT).
+       347.3 ps at TT). In run signoff-a19b36c both pass, the port register
+       script with 23.3 ps on ``egress3`` at SS.
    * - C4
      - The LEF comparison fails every resized abstract on its size and on
        every signal pin, so it cannot see a swapped pin.
@@ -632,8 +663,10 @@ The findings are listed below.
        10.8 um along its quarter of the west edge, the pockets are budgeted
        apart, and the distance is checked (section 17.3).
      - ``make port-reach`` on release 3.0's placed and final layouts, which
-       fails on release 1.0's placed layout, whose cells release 1.3 keeps
-       (passes, worst 13.9 um).
+       fails on release 1.0's placed layout, whose cells release 1.3 then
+       kept (passes, worst 13.9 um, run signoff-dd6d21a). In run
+       signoff-a19b36c it passes with the port registers set at their
+       pins' height, worst 7.9 um.
    * - C6
      - The 337 ps bound mixes sign-off's mean with the insertion scripts'
        mean. Measured as the scripts measure, release 1.3's farthest port
@@ -645,7 +678,8 @@ The findings are listed below.
        339 ps, and derived again on the trial tree (section 17.7).
      - The insertion and port register scripts on the trial tree and the
        final layout, and sign-off's clocks check (``make
-       compact-insertion-bound``: 330.7 ps on release 3.0's tree, passes).
+       compact-insertion-bound``: 334.2 ps on release 3.0's tree, passes,
+       run signoff-a19b36c).
    * - C7
      - A pad aim of 352 ps follows the grade, whose routed trees came
        lower, while release 1.0's came 4.7 ps and 0.8 ps higher, so the
@@ -743,8 +777,8 @@ The findings are listed below.
        mean, a register of two interfaces aiming between their means
        (section 18.8).
      - The tree stage's port table, the port register script and sign-off's
-       clocks check on the signed-off layout (16.1 ps worst, run
-       signoff-169d3cf).
+       clocks check on the final layout (14.2 ps worst, run
+       signoff-a19b36c).
    * - S7
      - No check fails if the macros' own gates open on the bank's enable:
        the function, the proof and the bench identity stay, the clock gate

@@ -54,17 +54,16 @@ resistance. The final stage's extraction leaves every via without
 resistance, and views written from it on the database of run
 signoff-3a778df differ from sign-off's port slack by up to 11.7 ps at SS.
 
-Figures in these notes come from run signoff-9106a95, the sign-off of
-release 1.0, and are marked with it.
+Figures in these notes come from run signoff-a19b36c, the run of record of
+every release, and are marked with it.
 
 ``make eco-handoff`` writes the same files for release 1.1 from the ECO's
 layout and its sign-off run into ``build/hvx-eco/handoff``. Its pins,
 outline and abstract are those of release 1.0, which the ECO keeps, and its
-timing views and netlist are its own. Release 1.1 is signed off in run
-signoff-d5e43b0, a clean rebuild of both releases with ``--release`` runs
-after it, and its views were written from that run's database after the
-run. The layout, timing and constraint checks of section 8, as the timing
-check stood then, passed on them.
+timing views and netlist are its own. The views of every release are
+written from the database of run signoff-a19b36c after the run. The layout,
+timing and constraint checks of section 8, as the timing check stood then,
+passed on release 1.1's views of run signoff-d5e43b0.
 
 
 2 Pins
@@ -140,23 +139,23 @@ exactly on these, or by vias from the layer above them.
 Sign-off computed the block's static drop with every strap held at the
 ideal supply over its whole length, at the workload's activity. The chip's
 grid must therefore hold each strap at that voltage within what remains of
-the specification's 3% per rail, as given below (run signoff-9106a95, TT,
+the specification's 3% per rail, as given below (run signoff-a19b36c, TT,
 0.70 V). The drop of each level adds to the other's.
 
 =======  ==================  =========================  ======================
 Net      Block's drop        Left to the chip           Estimate
 =======  ==================  =========================  ======================
-VDD      1.10% (7.72 mV)     1.90% (13.3 mV)            yes, macro power
-VSS      1.46% (10.2 mV)     1.54% (10.8 mV)            yes, macro power
+VDD      1.10% (7.68 mV)     1.90% (13.3 mV)            yes, macro power
+VSS      1.44% (10.1 mV)     1.56% (10.9 mV)            yes, macro power
 =======  ==================  =========================  ======================
 
-The block draws 42.24 mW on the sustained workload at TT (run
-signoff-9106a95), about 60 mA from 0.70 V, averaged over the whole
+The block draws 41.74 mW on the sustained workload at TT (run
+signoff-a19b36c), about 60 mA from 0.70 V, averaged over the whole
 workload run. The sign-off command counts each bank macro at its Liberty
 power plus 1.5 mW, above the 1.5 mW that the specification assumes for
 the IR analysis, so the figure and both drops are conservative estimates.
-Over the full-load window alone the standard cells draw 18.7 mW and the
-macros' model 22.7 mW (``runs/power_report.txt``).
+Over the full-load window alone the standard cells draw 18.0 mW and the
+macros' model 22.7 mW (the power ratio check of run signoff-a19b36c).
 
 
 4 Clocks
@@ -195,23 +194,23 @@ clock pins together reaches their registers together. The insertion delay below 
 rising arrival at the flip-flops of the clock, from an edge at the pin
 driven by a ``BUFx4_ASAP7_75t_R`` cell, on sign-off's extraction and
 without on-chip derates. The skew is the spread of that arrival over the
-same flip-flops (run signoff-9106a95, ``make measure``).
+same flip-flops (run signoff-a19b36c, ``make measure``).
 
 =========  ======  ======  ==========  ========
 Clock      Mode    Corner  Insertion   Skew
 =========  ======  ======  ==========  ========
-``iclk``   func    SS      501.5 ps    31.9 ps
-``iclk``   func    TT      348.5 ps    22.9 ps
-``iclk``   func    FF      261.9 ps    22.3 ps
-``eclk``   func    SS      495.3 ps    49.7 ps
-``eclk``   func    TT      348.1 ps    40.5 ps
-``eclk``   func    FF      265.8 ps    35.9 ps
-``rclk``   func    SS      179.7 ps    2.4 ps
-``rclk``   func    TT      124.6 ps    5.7 ps
-``rclk``   func    FF      93.7 ps     7.3 ps
-``tclk``   shift   SS      453.5 ps    78.3 ps
-``tclk``   shift   TT      318.4 ps    46.2 ps
-``tclk``   shift   FF      241.2 ps    35.9 ps
+``iclk``   func    SS      495.8 ps    21.7 ps
+``iclk``   func    TT      348.3 ps    16.9 ps
+``iclk``   func    FF      265.1 ps    15.4 ps
+``eclk``   func    SS      495.7 ps    53.5 ps
+``eclk``   func    TT      348.9 ps    31.5 ps
+``eclk``   func    FF      266.1 ps    24.0 ps
+``rclk``   func    SS      136.4 ps    3.8 ps
+``rclk``   func    TT      96.9 ps     3.6 ps
+``rclk``   func    FF      74.5 ps     3.4 ps
+``tclk``   shift   SS      411.4 ps    67.4 ps
+``tclk``   shift   TT      291.3 ps    35.1 ps
+``tclk``   shift   FF      223.0 ps    24.0 ps
 =========  ======  ======  ==========  ========
 
 Both trees lie between 328 ps and 350 ps at TT, the range within which
@@ -230,19 +229,20 @@ source nothing. Each port budget is a figure (425 ps, 470 ps or 1.6 ns)
 counted from the clock arrival at one named reference register near its
 interface's mean. That register differs by corner, so a timing session of
 one corner must set the Tcl variable ``hvx_corner`` to ``SS``, ``TT`` or
-``FF`` before it reads the file. Without it, the file takes the register of
-a session with all three corners, which leaves the setup slack of
-``out1_ready`` at SS 3.1 ps short of sign-off's. The files use
-``-reference_pin`` and ``-ignore_clock_latency`` and have been read by
-OpenSTA only.
+``FF`` before it reads the file. Without it, the file takes the register
+of a session with all three corners, which left the setup slack of
+``out1_ready`` at SS 3.1 ps short of sign-off's on the layout of run
+signoff-9106a95. The files use ``-reference_pin`` and
+``-ignore_clock_latency`` and have been read by OpenSTA only.
 
 The global 5% early and late derates are left to the chip's own setup and
 listed in a comment. The 10% derate of the bank macro stays in the files.
 The kit's integrated clock gate passes no rising edge in OpenSTA where its
 enable or test input is held at 1, so the chip's timer must read the
 sequential libraries with that arc's condition removed, as sign-off does.
-Otherwise the gated registers go unclocked in shift mode and the hold of
-shift at FF reads 0.8 ps better than sign-off's.
+Otherwise the gated registers go unclocked in shift mode, and the hold of
+shift at FF read 0.8 ps better than sign-off's on the layout of run
+signoff-9106a95.
 
 The timing views give the tree of each clock as clock tree path arcs at its
 pin. A chip timer must propagate the block's clocks to count them, and
@@ -294,21 +294,21 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan ports are
 timed at the pins against ``tclk``, with up to 3.0 ns outside the block on
 each side. Every flip-flop of a chain drives the next from its inverted
 output, so a chain of odd length inverts the data and one of even length
-does not. The chains are listed below (run signoff-9106a95).
+does not. The chains of release 1.0 are listed below (run signoff-a19b36c).
 
 =======  ======  ===========  ============  ======================================
 Chains   Flops   Output       Domains       Lockup latch
 =======  ======  ===========  ============  ======================================
-0, 1,    749     inverted     ``iclk``      none
-5, 6, 8
-2, 3,    748     true         ``iclk``      none
-4, 10,
+0, 5,    749     inverted     ``iclk``      none
+6, 8, 9
+1, 2,    748     true         ``iclk``      none
+3, 10,
 12, 13
 7, 11,   749     inverted     ``eclk``      none
 15
-9        749     inverted     ``eclk``,     ``scan_lockup_9_202``, after the 202nd
-                              ``iclk``      flip-flop, where the chain passes from
-                                            the ``eclk`` to the ``iclk`` branch
+4        749     inverted     ``iclk``,     ``scan_lockup_4_547``, after the 547th
+                              ``eclk``      flip-flop, where the chain passes from
+                                            the ``iclk`` to the ``eclk`` branch
 14       748     true         ``rclk``,     ``scan_lockup_14_85``, after the 85th
                               ``iclk``      flip-flop, where the chain passes from
                                             the ``rclk`` to the ``iclk`` branch
@@ -381,14 +381,14 @@ early arrival. For each clock and each of setup and hold the session takes
 a port constrained against the reference pin whose worst path sign-off
 records, an input where one exists and otherwise an output, and reads the
 reference pin's arrival from that path's report. The ports so taken in
-releases 1.3, 2.0 and 2.1 are listed below. They are the same at every
-corner.
+releases 1.3, 2.0 and 2.1, on their views written from the layouts of run
+signoff-a19b36c, are listed below. They are the same at every corner.
 
 =======  =================================  ==================================
 Clock    Setup (late)                       Hold (early)
 =======  =================================  ==================================
 iclk     ``in0_dest[0]`` (1.3),             ``in0_dest[0]`` (1.3),
-         ``in0_valid`` (2.0, 2.1)           ``in0_credit[0]`` (2.0),
+         ``in0_valid`` (2.0, 2.1)           ``in0_credit`` (2.0),
                                             ``in0_valid`` (2.1)
 eclk     ``out0_ready``                     ``out0_source[0]``
 rclk     ``reg_req``                        ``reg_ack``
@@ -402,7 +402,7 @@ no port delay, so they have no port check and are not compared. Any other
 port without a port delay fails the check.
 
 The results on the views of releases 1.3, 2.0 and 2.1, written from the
-build of run signoff-4027733, are given below. A difference is the view's
+layouts of run signoff-a19b36c, are given below. A difference is the view's
 slack less the session's. On the same views the layout check passes, and
 the delivered constraints give sign-off's worst setup and hold at SS and
 FF in both modes within 1 ps (8 figures a release).
@@ -410,34 +410,37 @@ FF in both modes within 1 ps (8 figures a release).
 =======  ======  ========  ============  ===================  ==========================
 Release  Corner  Compared  Over 5 ps     View - session       Worst
 =======  ======  ========  ============  ===================  ==========================
-1.3      SS      1,094     11            -16.4 to +3.2 ps     ``reg_write`` hold
-1.3      TT      1,094     8             -11.4 to +2.5 ps     ``reg_write`` hold
-1.3      FF      1,094     7             -8.3 to +2.5 ps      ``reg_write`` hold
-2.0      SS      1,094     132           -14.3 to +1.6 ps     ``reg_wdata[2]`` hold
-2.0      TT      1,094     103           -10.1 to +0.7 ps     ``reg_wdata[2]`` hold
-2.0      FF      1,094     47            -7.3 to +0.5 ps      ``reg_wdata[2]`` hold
-2.1      SS      1,094     213           -15.6 to +1.1 ps     ``reg_write`` hold
-2.1      TT      1,094     179           -11.2 to +0.7 ps     ``reg_write`` hold
-2.1      FF      1,094     163           -7.9 to +0.5 ps      ``reg_write`` hold
+1.3      SS      1,094     3             -15.6 to +0.8 ps     ``reg_write`` hold
+1.3      TT      1,094     2             -11.1 to +0.6 ps     ``reg_write`` hold
+1.3      FF      1,094     1             -8.1 to +0.5 ps      ``reg_write`` hold
+2.0      SS      1,094     200           -8.7 to +1.7 ps      ``in3_vector[32]`` hold
+2.0      TT      1,094     170           -8.4 to +0.7 ps      ``in0_vector[19]`` hold
+2.0      FF      1,094     44            -6.4 to +0.5 ps      ``in0_vector[19]`` hold
+2.1      SS      1,094     135           -13.4 to +1.2 ps     ``reg_addr[12]`` hold
+2.1      TT      1,094     115           -9.2 to +0.6 ps      ``reg_addr[12]`` hold
+2.1      FF      1,094     37            -6.8 to +0.4 ps      ``reg_addr[12]`` hold
 =======  ======  ========  ============  ===================  ==========================
 
 Every check that differs by more than 5 ps is pessimistic, in setup as in
-hold. These checks pass through an AO32x1 whose A2 and A3 share one net,
-which synthesis left at each input word bit of the stagers and each held
-word bit of the register bridge. The view writer's timer takes such a
-cell's window wider on both sides than sign-off's timer, which ``make
-view-timer-case`` shows on one cell (17.85 ps early and 8.20 ps late at
-SS), and no setting of the view writer changes it (record "Port timing of
-the hand-off views"). The failing checks are those of ``in<p>_vector``,
-``reg_addr``, ``reg_wdata`` and ``reg_write``, and the hold of some
-``in<p>_valid`` and ``out<p>_ready`` pins and of ``reg_req``. Each is
-listed with its difference in the check's ``timing.json``, and the miss
-stands in ``signoff/pending``.
+hold. These checks pass through cells with two inputs on one net, such as
+an ``AO32x1`` whose A2 and A3 share a net, which synthesis leaves in the
+stagers' input words and the register bridge's held words. The view
+writer's timer takes such a cell's window wider on both sides than
+sign-off's timer, which ``make view-timer-case`` shows on one cell
+(17.85 ps early and 8.20 ps late at SS), and no setting of the view writer
+changes it (record "Port timing of the hand-off views"). The failing
+checks are those of ``reg_write`` and the hold of ``reg_req`` in release
+1.3, of ``in<p>_vector`` and ``in<p>_dest`` and the hold of ``reg_req`` in
+release 2.0, and in release 2.1 of ``in<p>_vector`` and ``in<p>_dest``
+and the hold of ``reg_addr[12]``, ``reg_req``, ``in2_valid``,
+``out1_ready`` and ``out2_ready``. Each is listed with its difference in
+the check's ``timing.json``, and the miss stands in ``signoff/pending``.
 
-A chip timer can use the views as they stand, since none of these arcs is
-optimistic. Where a chip path through one of the listed ports misses by
-less than its listed difference, it is timed flat with the delivered
-netlist and the SPEF of that corner, which give sign-off's slack.
+A chip timer can use the views as they stand, since no view arc is more
+than 1.7 ps optimistic. Where a chip path through one of the listed ports
+misses by less than its listed difference, it is timed flat with the
+delivered netlist and the SPEF of that corner, which give sign-off's
+slack.
 
 The slow view with the setup arc of ``in0_valid`` moved 20 ps tighter, a
 port that sign-off records, and the slow view with the hold arc of
@@ -496,11 +499,11 @@ chains to its final netlist (``make spare-equivalence``, all three pass).
 10.1 Groups
 -----------
 
-The spare cells form 110 groups, ``spare_g000`` to ``spare_g109``, of 13 to
-15 cells. Each cell is named after its group, function and index (for
+The spare cells form 107 groups, ``spare_g000`` to ``spare_g106``, of 13 to
+16 cells. Each cell is named after its group, function and index (for
 example ``spare_g047_nand2_1``), and every master is of the RVT flavour.
-Every group holds the cells below, and 25 groups also hold one or two spare
-flip-flops.
+Every group holds the cells below, and 27 groups also hold one to three
+spare flip-flops.
 
 ======================================  =========  ==============  =============
 Cells                                   Per group  Master          Inputs tied
@@ -513,7 +516,7 @@ Cells                                   Per group  Master          Inputs tied
 ``spare_gNNN_oai22_0``                  1          ``OAI22x1``     high
 ``spare_gNNN_xnor2_0``                  1          ``XNOR2x1``     low
 ``spare_gNNN_buf_0``                    1          ``BUFx4``       low
-``spare_gNNN_flop_0``, ``_flop_1``      0 to 2     ``DFFHQNx1``    D low
+``spare_gNNN_flop_0`` to ``_flop_2``    0 to 3     ``DFFHQNx1``    D low
 ``spare_gNNN_tielo``, ``_tiehi``        1 each     ``TIELOx1``,    none
                                                    ``TIEHIx1``
 ======================================  =========  ==============  =============
@@ -525,7 +528,7 @@ a supply rail or floats, and every output is unconnected.
 10.2 Spare flip-flops
 ---------------------
 
-The 29 spare flip-flops are ``DFFHQNx1`` without scan. Each is clocked from an
+The 32 spare flip-flops are ``DFFHQNx1`` without scan. Each is clocked from an
 existing leaf clock net of its own clock near it, with D tied low and QN
 open. They load the clock tree as built, so that sign-off has timed the
 tree with them, and taking one into use changes no clock load. They belong
@@ -541,7 +544,7 @@ an ungated one. The report of section 10.4 names the gate of each.
 =========  ===========  =============  ===========
 Clock      Spare flops  Behind a gate  Ungated
 =========  ===========  =============  ===========
-``iclk``   18           16             2
+``iclk``   21           18             3
 ``eclk``   9            8              1
 ``rclk``   2            0              2
 =========  ===========  =============  ===========
@@ -579,8 +582,8 @@ Column              Contents
 ``clock``           clock of a spare flip-flop, traced in the functional mode
 ``leaf_clock_net``  net on the spare flip-flop's clock pin
 ``clock_gate``      nearest clock gate upstream of that net, or ``none``
-``use``             ``spare``, ``tie``, or for a cell taken into use from release
-                    1.3 on, the net that each output drives and its loads
+``use``             ``spare``, ``tie``, or for a cell taken into use by a later
+                    change, the net that each output drives and its loads
 ==================  ============================================================
 
 10.5 Coverage
@@ -588,7 +591,7 @@ Column              Contents
 
 ``make spare-coverage`` holds the layout to the rules below. A function
 cell is any standard cell other than fill, decap, taps, tie cells and
-spare cells (38,393 cells). Distances are Manhattan, between cell
+spare cells (36,492 cells). Distances are Manhattan, between cell
 centres, and a group's distance is that to its farthest cell, ties and
 flip-flops included. Each flip-flop's clock is traced from its clock pin
 through buffers, inverters, clock gates and the test clock mux (its
@@ -599,21 +602,21 @@ standard-cell area of the hold-buffer report (every standard cell other
 than fill, decap and taps), with the spare cells and ties in both.
 
 The figures below were measured on the release 1.2 layout of run
-signoff-2fa237e, with that run's sign-off timing of the same layout.
+signoff-a19b36c, with that run's sign-off timing of the same layout.
 
 ================================================  ==========  ===============================  ======
 Rule                                              Limit       Measured                         Result
 ================================================  ==========  ===============================  ======
-Function cell to a whole group                    20 um       19.95 um                         pass
-``iclk`` flop to an ``iclk`` spare flop           30 um       29.78 um                         pass
-``eclk`` flop to an ``eclk`` spare flop           30 um       28.59 um                         pass
-Bridge ``rclk`` flop to an ``rclk`` spare flop    30 um       29.62 um                         pass
-Spare area of standard-cell area                  1 to 3%     1.95% (146.38 of 7,494.15 um2)   pass
-Spare inputs on own ties, outputs open            every cell  1,459 cells                      pass
-Spare flop on a leaf net of its clock             every flop  29 flops, as sign-off            pass
+Function cell to a whole group                    20 um       19.82 um                         pass
+``iclk`` flop to an ``iclk`` spare flop           30 um       28.97 um                         pass
+``eclk`` flop to an ``eclk`` spare flop           30 um       29.94 um                         pass
+Bridge ``rclk`` flop to an ``rclk`` spare flop    30 um       27.68 um                         pass
+Spare area of standard-cell area                  1 to 3%     1.96% (143.50 of 7,322.43 um2)   pass
+Spare inputs on own ties, outputs open            every cell  1,423 cells                      pass
+Spare flop on a leaf net of its clock             every flop  32 flops, as sign-off            pass
 ================================================  ==========  ===============================  ======
 
-The spare cells raise the core utilization from 59.83% to 60.74%
+The spare cells raise the core utilization from 58.78% to 59.67%
 (standard cells and macros over the core).
 
 
@@ -621,11 +624,12 @@ The spare cells raise the core utilization from 59.83% to 60.74%
 ==============
 
 Release 1.3 adds the credit-violation flags ``no_credit`` in bits [7:4] of
-``OVERFLOW`` (Siquijor-HVX Interface, section 6.5). The change is made in
-the metal and via layers of release 1.2's layout with 35 of its spare
-cells, so the base layers, the ports, the pins, the clock tree and the
-scan chains are those of release 1.2 (Siquijor-HVX Specification, section
-14).
+``OVERFLOW`` (Siquijor-HVX Interface, section 6.5). It is synthesized and
+laid out anew from its own sources with release 1.0's flow settings, on
+release 1.0's outline, pins and floorplan, and carries spare cells of its
+own (Siquijor-HVX Specification, section 14). Its abstract has release
+1.0's size and pins, and its netlist, clock tree, scan chains and timing
+views are its own.
 
 11.1 Software
 -------------
@@ -652,20 +656,31 @@ No register names the release. Where the chip gives no other
 identification, release 1.3 is told apart only by a ``no_credit`` bit read
 as 1 after a pipe has sent without a credit.
 
-After a test-mode capture or shift the ``no_credit`` flags hold arbitrary
-values until ``irst_n``, as they are not in the scan chains.
+The ``no_credit`` flags are scan flip-flops in the chains, so after a
+test-mode capture or shift they hold what the chains left in them until
+``irst_n``, as every other register does. Release 1.3's 16 chains hold
+11,981 flip-flops, 748 or 749 a chain (run signoff-a19b36c). Chains 12 to
+14 hold 748 and keep their data true, the others invert it. Chain 9 passes
+from the ``eclk`` to the ``iclk`` branch through ``scan_lockup_9_202``,
+after its 202nd flip-flop, and chain 14 from the ``rclk`` to the ``iclk``
+branch through ``scan_lockup_14_85``, after its 85th.
 
-11.2 Spare cells left
----------------------
+11.2 Views and spare cells
+--------------------------
 
-``make metal-handoff`` writes release 1.3's views and ``hvx_spares.csv``,
-whose ``use`` column names the net and loads that each used spare now
-drives. Of the 1,459 spare cells, 35 in 8 groups are used, 4 of them
-flip-flops of ``iclk``, and 25 spare flip-flops remain (14 ``iclk``, 9
-``eclk``, 2 ``rclk``). A later change near the register bridge finds its
-nearest whole group up to 26.24 um away, and an ``iclk`` flop there its
-nearest unused spare flop up to 45.4 um away (Siquijor-HVX Specification,
-section 14.7).
+``make metal-handoff`` writes release 1.3's views into
+``build/hvx-metal-layout/handoff`` from the layout with its spare cells in
+``build/hvx-metal-layout/release`` and from its sign-off run, as section 8
+describes for the releases, with ``hvx_spares.csv``. On these views the
+layout check and the constraints check pass, and the timing check fails
+on 3, 2 and 1 of the 1,094 port checks at SS, TT and FF, each pessimistic,
+the worst the hold of ``reg_write`` by 15.6 ps at SS (section 8). The
+spare cells follow release 1.2's rules on release 1.3's own layout. The
+spare report lists 1,447 cells in 109 groups, 30 of them flip-flops (19
+``iclk``, 9 ``eclk``, 2 ``rclk``), and none is used. Every function cell
+has a whole group within 19.95 um, and every ``iclk`` and ``eclk`` flop a
+spare flip-flop of its clock within 29.73 um (Siquijor-HVX Specification,
+section 14.7, run signoff-a19b36c).
 
 
 12 Release 2.0
@@ -681,14 +696,17 @@ run at 1.25 GHz, with no change to the chip's floorplan.
 -------------------
 
 ``make fast-handoff`` writes the grade's views into
-``build/hvx-fast/handoff`` from the signed-off layout with its spare
-cells, as section 8 describes for the releases: GDS, LEF, netlist,
-Liberty and SPEF at each corner, and the constraints of both modes.
-``make fast-lef-compare`` holds the grade's abstract to release 1.3's. The
-two must have the same macro size and the same pins, each with its
-direction, use, layer and shape, while the obstructions follow the new
-layout. It fails on a copy
-with one pin moved.
+``build/hvx-fast/handoff`` from the layout with its spare cells and its
+sign-off run, as section 8 describes for the releases: GDS, LEF, netlist,
+Liberty and SPEF at each corner, and the constraints of both modes. On
+these views the layout check and the constraints check pass, and the
+timing check fails on 200, 170 and 44 of the 1,094 port checks at SS, TT
+and FF, each pessimistic, the worst the hold of ``in3_vector[32]`` by 8.7
+ps at SS (section 8, run signoff-a19b36c). ``make fast-lef-compare`` holds
+the grade's abstract to release 1.3's. The two must have the same macro
+size and the same pins, each with its direction, use, layer and shape,
+while the obstructions follow the new layout. It fails on a copy with one
+pin moved.
 
 12.2 Clocks and constraints
 ---------------------------
@@ -705,8 +723,17 @@ and stands no lower than 342 ps, the grade's bound (Siquijor-HVX
 Specification, section 15.7), and the clock tree buffers, gates and pads
 keep release 1.3's cells, so the tree follows the pipes' trees at SS and
 FF as release 1.3's does. The layout's repair chose the root muxes'
-flavours, SLVT for ``iclk`` and ``rclk`` and RVT for ``eclk``
-(Siquijor-HVX Specification, section 15.4).
+flavours, SLVT for ``iclk`` and ``eclk`` and LVT for ``rclk`` (run
+signoff-a19b36c, Siquijor-HVX Specification, section 15.4).
+
+Release 2.0 is not signed off. In shift mode at SS its ``out1_valid``
+register (``g_dest[1].u_merge.output_valid``) stands 30.4 ps from the
+mean of its interface, over the specification's 25 ps, although sign-off
+gives SIGNOFF PASS (run signoff-a19b36c, Siquijor-HVX Specification,
+section 15.11). The miss stands in ``signoff/pending``. The tree
+stage's port register aim of releases 3.0 and 4.0 is not applied to the
+grade, because it would rebuild a layout whose setup at SS stands within
+2 ps.
 
 12.3 Differences a chip sees
 ----------------------------
@@ -718,8 +745,9 @@ are clocked in every cycle and select their load by ``in<p>_valid``, and
 the merges' output and skid registers select theirs by ``out<p>_ready``,
 where release 1.3 gated their clocks by those inputs. The ports behave
 alike in every cycle, in functional mode and in a test-mode capture. The
-spare cells follow release 1.2's plan on the grade's own layout and are
-listed in the grade's ``hvx_spares.csv``.
+spare cells follow release 1.2's rules on the grade's own layout. The
+grade's ``hvx_spares.csv`` lists 1,448 cells in 109 groups, 31 of them
+flip-flops (20 ``iclk``, 9 ``eclk``, 2 ``rclk``), and none is used.
 
 
 13 Release 2.1
@@ -736,17 +764,37 @@ function, ports, registers and reset rules are release 2.0's.
 ``make idle-handoff`` writes release 2.1's views into
 ``build/hvx-fast-idle/handoff`` as section 12.1 describes for release
 2.0, and ``make idle-lef-compare`` holds its abstract to both release
-1.3's and release 2.0's, with the same size and pins.
+1.3's and release 2.0's, with the same size and pins. On the views written
+from the layout of run signoff-a19b36c the layout check and the constraints
+check pass, and the timing check fails on 135, 115 and 37 of the 1,094
+port checks at SS, TT and FF, each pessimistic, the worst the hold of
+``reg_addr[12]`` by 13.4 ps at SS (section 8).
 
 13.2 Differences a chip sees
 ----------------------------
 
-The constraints, port budgets, insertion delay bounds and root mux cells
-are release 2.0's. In an idle cycle the block draws about a fifth less
-standard-cell power than release 2.0 at TT, since the word registers'
-clock stops while ``in<p>_valid`` is low. The spare cells follow release
-1.2's plan on release 2.1's own layout and are listed in its
-``hvx_spares.csv``.
+The constraints, port budgets and insertion delay bounds are release
+2.0's. Its root muxes are held at SLVT for ``iclk`` and ``rclk`` and RVT
+for ``eclk`` (Siquijor-HVX Specification, section 16.1). The word
+registers' clock stops while ``in<p>_valid`` is low, so an idle cycle
+draws less standard-cell power than in release 2.0. At TT the idle ratio
+is 10.3% against release 2.0's 12.6% (run signoff-a19b36c).
+The spare cells follow release 1.2's rules on release 2.1's own layout,
+and release 2.1's ``hvx_spares.csv`` lists 1,458 cells in 110 groups, 28
+of them flip-flops (19 ``iclk``, 8 ``eclk``, 1 ``rclk``), and none is
+used.
+
+Release 2.1 is not signed off (run signoff-a19b36c, Siquijor-HVX
+Specification, section 16.9). Its layout misses setup at SS in functional
+mode by up to 5.0 ps on 25 endpoints, the ready inputs ``out1_ready`` and
+``out2_ready`` into merges 1 and 2, and this miss stands in
+``signoff/pending``. Its ``iclk`` tree reaches the flops at 331.7 ps at
+TT, below the grade's lower bound of 342 ps, so it leads the pipes' trees
+by about 18 ps. The ``out0_valid`` register stands 30.3 ps from the mean
+of its interface in functional mode at SS, and the skid register of
+egress pipe 3 (``g_dest[3].u_merge.skid_valid``) 29.8 ps in shift mode at
+SS, over the specification's 25 ps, while sign-off's clocks check, which
+allows 40 ps, passes.
 
 
 14 Release 3.0
@@ -763,8 +811,8 @@ own.
 -------------------
 
 ``make compact-handoff`` writes release 3.0's views into
-``build/hvx-compact/handoff`` from the signed-off layout with its spare
-cells, as section 8 describes for the releases: GDS, LEF, netlist,
+``build/hvx-compact/handoff`` from the layout with its spare cells and its
+sign-off run, as section 8 describes for the releases: GDS, LEF, netlist,
 Liberty and SPEF at each corner, and the constraints of both modes. The
 590 pins keep release 1.3's names, directions, layers and edges, and their
 order along each edge, so the nets of the four pipes, the register port
@@ -800,13 +848,22 @@ The supply pins are the M8 and M9 straps of the block's grid at release
 
 The insertion delay matches the pipes' trees at 350 ps at TT and stands no
 lower than 339 ps, which sign-off's port window at SS gives on release
-1.3's tree. On release 3.0's own tree the same derivation gives 330.7 ps.
-Every ingress register stands within 20 um of its pin, where release 1.3
-left some up to 97 um away. The views time the ports within 5 ps of
-sign-off's timer at every corner, since synthesis left no cell with two
-inputs on one net, so a chip timer can use them as they stand. The spare
-cells follow release 1.2's plan on release 3.0's own layout and are
-listed in its ``hvx_spares.csv``.
+1.3's tree. On release 3.0's own tree the same derivation gives 334.2 ps
+(run signoff-a19b36c). Every ingress register stands within 7.9 um of its
+pin and every credit and egress register within 12.1 um, where release
+1.3's layout of run signoff-4027733 left some input registers up to 97 um
+away. The views of run
+signoff-dd6d21a timed the ports within 5 ps of sign-off's timer at every
+corner, since synthesis left no cell with two inputs on one net, so a chip
+timer can use them as they stand. The spare cells follow release 1.2's
+rules on release 3.0's own layout and are listed in its
+``hvx_spares.csv``.
+
+Release 3.0 is signed off. Run signoff-a19b36c gives SIGNOFF PASS on its
+layout, and every project check passes (Siquijor-HVX Specification,
+section 17.12). The port registers stand within 23.3 ps of their
+interface's mean at every corner, the farthest in ``egress3`` at SS,
+against the specification's 25 ps.
 
 15 Release 4.0
 ==============
@@ -824,8 +881,8 @@ is its own.
 -------------------
 
 ``make split-handoff`` writes release 4.0's views into
-``build/hvx-split/handoff`` from the signed-off layout with its spare
-cells, as section 8 describes for the releases: GDS, LEF, netlist,
+``build/hvx-split/handoff`` from the layout with its spare cells and its
+sign-off run, as section 8 describes for the releases: GDS, LEF, netlist,
 Liberty and SPEF at each corner, the constraints of both modes and the
 spare cell report. The 590 pins keep release 1.3's names, directions,
 layers and edges, and their order along each edge. Their positions and
@@ -855,14 +912,15 @@ one shrunk to 80%, which is of the wrong direction.
 ----------------------------
 
 The sixteen macros are the kit's ``fakeregfile_64x64``, whose GDS the
-chip's memory set supplies, as it supplies release 1.3's macro.
-Each macro clock pin stands behind a gate of its own, so each access
-clocks one macro, and the sixteen macros draw 16.6 mW in sign-off's power
-check at TT against release 1.3's 16.2 mW for eight, beside the 1.5 mW a
-macro that the statement of work assumes for the IR estimate (run
-signoff-169d3cf). The read data of a bank passes a 2:1 select after the macro, which
-the Liberty views include, and the latency stays 8 cycles. Every ingress
+chip's memory set supplies, as it supplies release 1.3's macro. Each macro
+clock pin stands behind a gate of its own, so each access clocks one
+macro, and the sixteen macros draw 16.6 mW in sign-off's power check at TT
+against release 1.3's 16.2 mW for eight, beside the 1.5 mW a macro that
+the statement of work assumes for the IR estimate (run signoff-a19b36c).
+The read data of a bank passes a 2:1 select after the macro, which the
+Liberty views include, and the latency stays 8 cycles. Every ingress
 register stands within 20 um of its pin and every credit and egress
 register within 40 um, and every port register within 25 ps of its
-interface's mean, since the tree stage aims them. The insertion delay
-matches the pipes' trees at 350 ps at TT and stands no lower than 339 ps.
+interface's mean, since the tree stage aims them (6.2 um, 18.8 um and 14.2
+ps at worst, run signoff-a19b36c). The insertion delay matches the pipes'
+trees at 350 ps at TT and stands no lower than 339 ps.

@@ -12,49 +12,57 @@ Siquijor-HVX Release Notes
 ==========
 
 Siquijor-HVX is delivered as the hard macro ``hvx``. Releases 1.0 to 2.1
-keep the outline, ports and pins of release 1.0, and release 3.0 keeps its
-ports and the order of its pins on a smaller outline with an abstract of
-its own. Each later release starts from the layout or the sources of the
-one before it and is built in a folder of its own, so every release can
-still be built. The releases are listed below with the run of record of
-each.
+keep the outline, ports and pins of release 1.0. Releases 3.0 and 4.0 keep
+its ports and the order of its pins on outlines of their own, each with an
+abstract of its own. Each later release starts from the layout or the
+sources of the one before it and is built in a folder of its own, so every
+release can still be built. The releases are listed below with the run of
+record of each.
 
 =======  ================================  ===================================  ===============
 Release  Change                            Built on                             Run of record
 =======  ================================  ===================================  ===============
-1.0      first release                     the sources of commit 9106a95        signoff-16b0337
-1.1      ``COUNT[s][d]`` cleared on read   ECO on the routed layout of 1.0      signoff-16b0337
-1.2      spare gates and flops             the final layout of 1.1              signoff-16b0337
-1.3      ``no_credit`` flags in            metal and via layers of 1.2, on its  signoff-16b0337
+1.0      first release                     its own sources                      signoff-a19b36c
+1.1      ``COUNT[s][d]`` cleared on read   ECO on the routed layout of 1.0      signoff-a19b36c
+1.2      spare gates and flops             the final layout of 1.1              signoff-a19b36c
+1.3      ``no_credit`` flags in            its own sources, laid out anew with  signoff-a19b36c
          ``OVERFLOW[7:4]``                 spare cells
-2.0      1.25 GHz grade of release 1.3     release 1.3's sources at 800 ps      signoff-ae65749
-2.1      idle power of the grade           release 2.0's sources                signoff-ba7109b
-2.1.1    testbench at 800 ps, every port   releases 1.0 to 2.1 as they stand    signoff-4027733
-         of the views checked
-3.0      compact derivative of release     release 1.3's sources on a die of    signoff-dd6d21a
+2.0      1.25 GHz grade of release 1.3     release 1.3's sources at 800 ps      signoff-a19b36c
+2.1      idle power of the grade           release 2.0's sources                signoff-a19b36c
+2.1.1    testbench at 800 ps, every port   no layout of its own, the bench and  signoff-a19b36c
+         of the views checked              checks of releases 1.0 to 2.1
+3.0      compact derivative of release     release 1.3's sources on a die of    signoff-a19b36c
          1.3                               13,997 um2
+4.0      derivative on the 64-word         release 1.3's sources on a die of    signoff-a19b36c
+         register file                     20,122 um2
 =======  ================================  ===================================  ===============
 
-Run signoff-16b0337 is the sign-off of record of releases 1.0 to 1.3. It
-rebuilt all four from a clean checkout of commit 16b0337 with an empty
-build folder, by ``make signoff`` with ``--record``. The sign-off command
-gave SIGNOFF PASS on ``signoff/hvx.toml`` (release 1.0),
-``signoff/hvx_eco.toml`` (release 1.1), ``signoff/hvx_spare.toml``
-(release 1.2) and ``signoff/hvx_metal.toml`` (release 1.3), with every
-check in both modes at SS, TT and FF, DRC, LVS, IR drop, power, gate-level
-simulation, coverage and mutants. Every project script passed on all four
-databases. These are the checks of skew, insertion delay both ways, port
-registers, SLVT share and hold cells by cause, the scan shift simulation
-through all 16 chains, the four-state reset check, the idle over full-load
-power ratio and the clock gate check, with the spare coverage check on
-release 1.2 and the checks of section 5.1 on release 1.3.
+Every release carries the stager whose credit decision counts a vector
+that sits in the input register without a credit in its own cycle
+(Siquijor-HVX Interface, section 3). Run signoff-a19b36c is the run of
+record of every release. It built every release by ``make signoff`` and
+ran the sign-off command on each configuration, with every check in both
+modes at SS, TT and FF, DRC, LVS, IR drop, power, gate-level simulation,
+coverage and mutants. The project's scripts then check skew, insertion
+delay both ways, port registers, SLVT share and hold cells by cause, the
+scan shift simulation through all 16 chains, the four-state reset check,
+the idle over full-load power ratio and the clock gate check, with the
+spare coverage check on every release that carries spare cells.
 
-The run with ``--release`` on release 1.3 then gave SIGNOFF PASS, with the
-locked limits and the recorded figures compared, and release 1.3's
-hand-off views and spare cell report were written from that build with
-their checks passing. Releases 1.0 to 1.2 had their runs with
-``--release`` and their views in the earlier clean rebuilds
-signoff-d5e43b0 and signoff-2fa237e, whose layouts are the same.
+The run started from a clean checkout of commit a19b36c with an empty
+build folder. After the machine's disk filled, it was completed in the
+same build folder at commit c914e2c, whose only change to a build is that
+release 3.0 sets each port register at its pin's height within its strip,
+as release 4.0 does. That part ran the project's checks of releases 1.2
+and 2.1 and built and signed off releases 1.3, 3.0 and 4.0.
+
+Run signoff-a19b36c signs off every release but 2.1, with SIGNOFF PASS on
+the configurations of releases 1.0, 1.1, 1.2, 1.3, 2.0, 3.0 and 4.0.
+Release 2.1 misses setup at SS by 5.0 ps on the ready inputs into
+merges 1 and 2, so it is not signed off, and that miss stands open in
+``signoff/pending`` (section 7.4). The misses of the project's checks on
+release 2.0 (port registers, section 6.4) and on release 2.1 (port
+registers and insertion delay, section 7.4) stand open there too.
 
 The figures that rest on the bank macro's typical-only timing and power
 views (paths through the macros, macro power, IR drop) are estimates in
@@ -66,14 +74,24 @@ conservative.
 2 Release 1.0
 =============
 
-Release 1.0 is the layout and sources of commit 9106a95, first signed off
-in run signoff-9106a95 (Siquijor-HVX Specification, section 10.4). Later
-commits leave its RTL and layout scripts as they were, and its constraints
-differ only in taking the pipe period as a Tcl variable, which is 941 ps
-unless release 2.0 sets it. Run signoff-d5e43b0 rebuilt it with the same
-figures. ``make final`` builds it, and ``make handoff`` writes its views
-for chip integration (Siquijor-HVX Integration Notes, section 1). Its
-figures are given beside release 1.1's in section 3.2.
+Release 1.0 is built from the sources first signed off in run
+signoff-9106a95 (Siquijor-HVX Specification, section 10.4), with the
+stager's credit decision of section 1. Its constraints differ from that
+run's only in taking the pipe period as a Tcl variable, which is 941 ps
+unless release 2.0 sets it. ``make final`` builds it, and ``make handoff``
+writes its views for chip integration (Siquijor-HVX Integration Notes,
+section 1). Its figures are given beside release 1.1's in section 3.2.
+
+Four rules of the shared flow hold for every release. Routed repair mends
+hold wherever the worst hold slack lies under the stage's margin of 3 ps,
+not only where it is negative, because sign-off's extraction reads short
+paths a few ps faster than the router's. The tree stage gives a clock
+whose insertion stops below the middle of its least insertion and the aim
+one more pad, and then sizes every pad in turn to land nearest the aim. The
+spare plan may give one clock leaf a sink beyond its driver's largest
+fanout where no leaf within reach of a flop can otherwise take a spare
+flop. A coverage group of the plan that reaches none of the cells it was
+placed for gives its place back, and its site is not taken again.
 
 2.1 Known limitations
 ---------------------
@@ -87,21 +105,12 @@ figures are given beside release 1.1's in section 3.2.
 - The port delays of the hand-off constraints stand on a reference
   register that differs by corner, so a timing session of one corner must
   set ``hvx_corner`` to ``SS``, ``TT`` or ``FF`` before it reads them.
-  Without it, the setup slack of ``out1_ready`` at SS reads 3.1 ps short
-  of sign-off's (Siquijor-HVX Integration Notes, section 4.3). This holds
-  for every release.
+  Without it, the port slacks at SS read short of sign-off's (Siquijor-HVX
+  Integration Notes, section 4.3). This holds for every release.
 - The chip's timer must read the sequential libraries with the
   conditional arc of the kit's integrated clock gate removed, as sign-off
   does. Otherwise the gated registers go unclocked in shift mode, and hold
-  in shift mode at FF reads 0.8 ps better than sign-off's.
-- Sign-off records a port's own slack only where that port starts or ends
-  the worst path of an endpoint. The hand-off timing check therefore has
-  no sign-off figure for 107 of the 1,094 port checks of each corner
-  (Siquijor-HVX Integration Notes, section 8). Releases 1.1 and 1.3 leave
-  the same 107, and release 2.0 leaves 555 (section 6.4). From release
-  2.1.1 on, the check compares every port with a timing session that
-  gives sign-off's figures, and finds the views pessimistic on some ports
-  (section 8.4).
+  in shift mode reads better than sign-off's.
 - The planted views of the hand-off timing check are made from the
   delivered slow view and timed on sign-off's routed netlist, so they need
   the full build and runs only with the views (``make handoff`` and each
@@ -120,11 +129,12 @@ Interface, section 6.6, and Siquijor-HVX Specification, section 12). It is
 built as an ECO on the routed layout of release 1.0. ``make eco-final``
 applies the patches in ``eco/`` (RTL, testbench and reference model) to a
 copy of the sources and synthesizes it. Each counter's old next state is
-then gated with the kept read strobe in the release layout, which adds 615
-cells, removes 16, moves none and reroutes 1,280 nets. The ECO works on a
-copy, so ``make final`` still builds release 1.0, and ``make signoff``
-signs off both (``signoff/hvx.toml``, then ``signoff/hvx_eco.toml``). The
-ECO is described in the record "Release 1.1 ECO on the Release Layout".
+then gated with the kept read strobe in the release layout. The edit adds
+621 cells over 529 changed register and gate inputs, removes 16, moves
+none and reroutes 1,231 nets at the patch stage. The ECO works on a copy,
+so ``make final`` still builds release 1.0, and ``make signoff`` signs off
+both (``signoff/hvx.toml``, then ``signoff/hvx_eco.toml``). The ECO is
+described in the record "Release 1.1 ECO on the Release Layout".
 
 The targets of release 1.1 are listed below.
 
@@ -144,48 +154,50 @@ Target                             Result
 -----------
 
 The table below gives release 1.1's figures against release 1.0's, both
-from run signoff-d5e43b0. No figure moved from the earlier runs
-signoff-eco-5256a0c (release 1.1) and signoff-9106a95 (release 1.0),
-because the flow rebuilt both final layouts bit for bit (the same DEF apart
-from its date). The one exception is the idle ratio of release 1.0, which
-fell from 9.9% to 9.8% once the idle run stopped ``tclk`` (record
-"Testbench cases for the seed 3 mutants").
+from run signoff-a19b36c.
 
 =================================  ========================================  ==============================
 Figure                             Release 1.1                               Release 1.0
 =================================  ========================================  ==============================
-Setup, func SS / TT / FF           +40.8 / +191.3 / +256.7 ps                +71.4 / +193.3 / +256.8 ps
-Setup, shift SS                    +826.4 ps                                 +826.4 ps
-Hold, func SS / TT / FF            +22.5 / +15.0 / +6.9 ps                   same
-Hold, shift SS / TT / FF           +6.3 / +7.5 / +6.9 ps                     +6.7 / +7.8 / +6.9 ps
-Skew ``iclk``, ``eclk`` (func SS)  31.9, 49.8 ps                             31.9, 49.7 ps
-Insertion ``iclk``, ``eclk`` (TT)  348.7, 348.6 ps                           348.5, 348.1 ps
-Port registers                     20.4 ps                                   20.4 ps
-Hold cells                         5.21% of 7,347.8 um2                      5.25% of 7,296.4 um2
-IR drop, SLVT                      1.46% (estimate), 0%                      same
+Setup, func SS / TT / FF           +17.8 / +180.7 / +248.7 ps                +56.0 / +182.2 / +249.0 ps
+Setup, shift SS                    +798.6 ps                                 +798.6 ps
+Hold, func SS / TT / FF            +31.4 / +21.2 / +11.9 ps                  +31.7 / +21.2 / +11.9 ps
+Hold, shift SS / TT / FF           +31.4 / +21.2 / +11.9 ps                  +31.7 / +21.2 / +11.9 ps
+Skew ``iclk``, ``eclk`` (func SS)  22.7, 53.6 ps                             21.7, 53.5 ps
+Insertion ``iclk``, ``eclk`` (TT)  348.5, 349.1 ps                           348.3, 348.9 ps
+Port registers                     15.3 ps                                   15.3 ps
+Hold cells                         4.40% of 7,178.9 um2                      4.44% of 7,127.3 um2
+IR drop, SLVT                      1.44% (estimate), 0%                      same
 Scan shift, four-state check       16 chains pass, no unknown output         same
-Idle over full-load power          9.8% (1.843 over 18.766 mW, ``tclk``      9.8% (1.842 over 18.731 mW)
-                                   stopped)
-Clock gate check                   252 gates pass, counters' root gate       same
-                                   closed while idle
+Idle over full-load power          10.1% (1.832 over 18.082 mW)              10.1% (1.831 over 18.047 mW)
+Clock gate check                   252 gates pass                            same
 Mutants (sign-off's seed)          28 of 30, 19 of 20                        same
 Frozen start, size bounds          ports, pins, outline, placement and       n/a
-                                   clock tree kept, with 615 of 677 cells,
-                                   16 of 18 removed, 0 moved and 1,280 of
-                                   1,464 nets
+                                   clock tree kept, with 621 of 683 cells,
+                                   16 of 18 removed, 0 moved and 1,297 of
+                                   1,477 nets
 =================================  ========================================  ==============================
 
-The testbench of release 1.1 fails on release 1.0's RTL in 7 of its 12
-runs (``make eco-bench-on-release``), and every counter-read case whose
-outcome differs between the releases is among the failures (record
-"Testbench of Release 1.1 and its Results"). ``make eco-reports`` writes
-release 1.1's hold and power reports from run signoff-d5e43b0.
+Setup at SS is least on the counters' increment, ``COUNT[4]`` bit 2 into
+bit 31, at +17.8 ps. The same path holds +78.0 ps in release 1.0, and the
+edit changes each counter's next state on the routed layout. Sign-off
+counts 1,297 rerouted nets, where the patch stage reroutes 1,231.
+
+``make eco-bench-on-release`` runs the testbench of release 1.1 on release
+1.0's RTL, where every counter-read case whose outcome differs between the
+releases must fail (record "Testbench of Release 1.1 and its Results").
+It is not part of ``make signoff`` and was not run on the sources of run
+signoff-a19b36c. ``make eco-reports`` writes release 1.1's hold and power
+reports from the build of run signoff-a19b36c.
 
 3.3 Known limitations
 ---------------------
 
-The testbench's mutant survivors act on clock gating alone, and each fails
-the clock gate check (record "Testbench of Release 1.1 and its Results").
+Sign-off's mutant draw leaves mutants 14, 15 and 96. Mutants 14 and 96
+act on clock gating (record "Testbench of Release 1.1 and its Results").
+Mutant 15 loads the bridge's ``iclk`` copy of the held write flag one edge
+early, which the checks of release 1.1 do not catch. Release 1.3's clock
+gate check adds a bridge probe for it (section 5.5).
 
 A register access in flight at a test-mode capture has no ordered outcome,
 so a read of ``COUNT[s][d]`` can be performed twice (Siquijor-HVX
@@ -202,19 +214,26 @@ section allows, so its check of a read taken twice is loose.
 Release 1.2 adds spare gates and flops to release 1.1's final layout, so
 that a later change of function can be made in the metal layers alone
 (Siquijor-HVX Specification, section 13, and Siquijor-HVX Integration
-Notes, section 10). It has no RTL change. ``make spare-final`` plans 110
+Notes, section 10). It has no RTL change. ``make spare-final`` plans 107
 groups of eleven RVT gates (inverters, NAND2, NOR2, AOI22, OAI22, AO22,
-XNOR2 and a buffer) with a tie-low and a tie-high cell, and 29 spare
-``DFFHQNx1`` flops on leaf clock nets of their own clock (18 ``iclk``, 9
+XNOR2 and a buffer) with a tie-low and a tie-high cell, and 32 spare
+``DFFHQNx1`` flops on leaf clock nets of their own clock (21 ``iclk``, 9
 ``eclk``, 2 ``rclk``). It places them in the gaps that fill held, with
-every released cell locked, and routes only their tie nets and the 29 leaf
-nets that they join. Every spare cell and tie is named ``spare_*``, every
-spare input is on its group's tie cell, every output is open, and the
-spare flops stay out of the scan chains. ``make spare-handoff`` writes
-release 1.2's views and ``hvx_spares.csv``, the list of every spare cell
-with its master and location and, for a flop, its clock, leaf net and
-clock gate. The build is described in the record "Release 1.2 Spare Cells
-on Release 1.1".
+every released cell locked, and routes only their 214 tie nets and the 31
+leaf nets that the flops join, 245 nets in all. Every spare cell and tie is
+named ``spare_*``, every spare input is on its group's tie cell, every
+output is open, and the spare flops stay out of the scan chains.
+
+The plan puts a whole group within 20 um of every function cell and a
+spare flop within 30 um of every flop of its clock. Where no leaf within
+reach can take a spare flop, one leaf may take a sink beyond its driver's
+largest fanout, and a coverage group that reaches none of the cells it was
+placed for gives its place back. Releases 1.3, 2.0, 2.1, 3.0 and 4.0 place
+their spares by the same rules on their own final layouts. ``make
+spare-handoff`` writes release 1.2's views and ``hvx_spares.csv``, the list
+of every spare cell with its master and location and, for a flop, its
+clock, leaf net and clock gate. The build is described in the record
+"Release 1.2 Spare Cells on Release 1.1".
 
 The targets of release 1.2 are listed below.
 
@@ -232,41 +251,39 @@ Target                               Result
 4.2 Results
 -----------
 
-Run signoff-2fa237e signed off release 1.2 together with releases 1.0 and
-1.1, from a clean checkout of commit 2fa237e by ``make signoff`` with
-``--record``, and the run with ``--release`` on ``signoff/hvx_spare.toml``
-followed. The table below gives release 1.2's figures against release
+Run signoff-a19b36c signed off release 1.2 together with the other
+releases. The table below gives release 1.2's figures against release
 1.1's, both from that run.
 
 ========================================  ============================================  ============================
 Figure                                    Release 1.2                                   Release 1.1
 ========================================  ============================================  ============================
-Setup, func SS / TT / FF                  +40.8 / +191.3 / +256.7 ps                    same
-Setup, shift SS                           +826.4 ps                                     same
-Hold, func SS / TT / FF                   +22.5 / +15.0 / +6.9 ps                       same
-Hold, shift SS / TT / FF                  +6.4 / +7.6 / +6.9 ps                         +6.3 / +7.5 / +6.9 ps
-Skew ``iclk``, ``eclk`` (func SS)         31.9, 49.8 ps                                 same
-Insertion ``iclk``, ``eclk`` (TT)         348.8, 348.7 ps                               348.7, 348.6 ps
-Port registers                            20.3 ps                                       20.4 ps
-Hold cells                                5.11% of 7,494.1 um2 (spare cells counted in  5.21% of 7,347.8 um2
+Setup, func SS / TT / FF                  +17.8 / +179.6 / +250.7 ps                    +17.8 / +180.7 / +248.7 ps
+Setup, shift SS                           +798.6 ps                                     same
+Hold, func SS / TT / FF                   +31.4 / +21.2 / +11.9 ps                      same
+Hold, shift SS / TT / FF                  +31.4 / +21.2 / +11.9 ps                      same
+Skew ``iclk``, ``eclk`` (func SS)         22.7, 53.6 ps                                 same
+Insertion ``iclk``, ``eclk`` (TT)         348.7, 349.1 ps                               348.5, 349.1 ps
+Port registers                            15.4 ps                                       15.3 ps
+Hold cells                                4.32% of 7,322.4 um2 (spare cells counted in  4.40% of 7,178.9 um2
                                           the area)
-IR drop, SLVT                             1.46% (estimate), 0%                          same
+IR drop, SLVT                             1.44% (estimate), 0%                          same
 Scan shift, four-state, clock gate check  16 chains pass, no unknown output, 252 gates  same
                                           pass
-Idle over full-load power                 9.8% (1.849 over 18.804 mW, spare flops'      9.8% (1.843 over 18.766 mW)
+Idle over full-load power                 10.2% (1.840 over 18.125 mW, spare flops'     10.1% (1.832 over 18.082 mW)
                                           clock load counted)
-Spare reach                               every function cell within 19.95 um of a      n/a
+Spare reach                               every function cell within 19.82 um of a      n/a
                                           whole group (limit 20), and ``iclk``,
                                           ``eclk`` and bridge ``rclk`` flops within
-                                          29.78, 28.59 and 29.62 um of a spare flop
+                                          28.97, 29.94 and 27.68 um of a spare flop
                                           of their clock (limit 30)
-Spare area                                1.95% of standard-cell area (146.38 um2,      n/a
-                                          limits 1 to 3%), core utilization 60.74%
-                                          against 59.83%
+Spare area                                1.96% of standard-cell area (143.50 um2,      n/a
+                                          limits 1 to 3%), core utilization 59.67%
+                                          against 58.78%
 Frozen start, size bounds                 ports, pins, outline, placement and clock     n/a
-                                          tree kept (the 29 spare flops excepted),
-                                          with 1,459 of 1,473 cells, 0 removed, 0
-                                          moved and 285 of 298 nets
+                                          tree kept (the 32 spare flops excepted),
+                                          with 1,423 of 1,438 cells, 0 removed, 0
+                                          moved and 295 of 298 nets
 ========================================  ============================================  ============================
 
 The final netlist of release 1.2 is proved equal to release 1.1's patched
@@ -280,11 +297,14 @@ reports.
 4.3 Known limitations
 ---------------------
 
-The bound of 298 rerouted nets was set after the first sign-off run of the
-spare layout had failed the earlier bound of 273 at 285 nets, 36 of them
-neighbours that the router rewired (record "Release 1.2 Spare Cells on
-Release 1.1"). Five spare flops run free of any clock gate, and five sit
-behind a single entry's, bank's or port's gate (Siquijor-HVX
+Sign-off counts 295 rerouted nets, where the spare stage routes 245. The
+other 50 are neighbours that the router rewires to reach the new pins,
+20.4% of the plan's nets. The bound of 298 in ``signoff/hvx_spare.toml``
+allows for them, where 20% of the plan's nets would be 294.
+
+Which clock gate each spare flop sits behind is listed in
+``hvx_spares.csv``. The views and that list were not written from the build
+of run signoff-a19b36c, so the flops' gates are not given here (Siquijor-HVX
 Specification, section 13.3).
 
 
@@ -297,30 +317,34 @@ Specification, section 13.3).
 Release 1.3 adds the credit-violation flags ``no_credit`` in bits [7:4] of
 ``OVERFLOW``. Bit 4+s is set when pipe s sends a vector while it holds no
 credit, and cleared by writing 1 (Siquijor-HVX Interface, sections 6.5 and
-8, and Siquijor-HVX Integration Notes, section 11). The change is made in
-the metal and via layers of release 1.2's final layout with 35 of its
-spare cells, and no cell is added, removed, moved or resized (Siquijor-HVX
-Specification, section 14). The RTL, reference model and testbench changes
-are the patches in ``eco/metal/``, which make applies to a copy of release
-1.1's patched sources, and ``eco/metal/edit.tcl`` lists every spare pin
-that the layout stage connects. The build, the trials of the clock gate
-term and the results are described in the record "Release 1.3 Metal ECO on
-Release 1.2".
+8, and Siquijor-HVX Integration Notes, section 11). Its sources are release
+1.1's patched sources with the patches in ``eco/metal/`` (RTL, reference
+model and testbench) applied on top. ``make metal-final`` lays them out
+anew through the grade's make rules under the tag ``metal``, with release
+1.0's flow settings (``eco/metal_layout.mk``), in
+``build/hvx-metal-layout``. Spare cells are then placed on that final layout
+by release 1.2's plan rules, as for releases 2.0, 2.1, 3.0 and 4.0, and the
+layout with the spares is the one signed off under
+``signoff/hvx_metal.toml``. ``make metal-same-source`` holds the layout's
+sources to release 1.3's, file for file.
+
+The ``no_credit`` flags are ordinary synthesized flops and stand in the
+scan chains, which hold 11,981 flops. The flags' clock gate term and its
+trials are described in the record "Release 1.3 Metal ECO on Release 1.2".
+The rules of the metal-only ECO that built release 1.3 on release 1.2's
+spare cells stay in ``eco/metal/layout.mk``, outside the build and CI, and
+ran up to commit 169d3cf.
 
 The targets of release 1.3 are listed below.
 
 ===================================  ==============================================================
 Target                               Result
 ===================================  ==============================================================
-``make metal-final``                 the ECO layout at ``build/hvx-metal/final/``, built on release
-                                     1.2's
-``make metal-equivalence``           proofs of the final netlist against the release 1.3 RTL and
-                                     against its synthesized netlist
+``make metal-final``                 the layout with its spares at ``build/hvx-metal-layout/release/``
+``make metal-equivalence``           proofs of the synthesized, placed and final netlists against
+                                     the release 1.3 RTL
 ``make metal-checks``                the project's checks with the clock gate check's four planted
-                                     cases, the two planted netlists of the equivalence proof and
-                                     the spare coverage of the unused spares
-``make metal-nets``                  the rerouted nets
-``make metal-paths``                 routed length and setup and hold slack of the new paths
+                                     cases, the spare coverage check and the source check
 ``make metal-handoff``               release 1.3's views with ``hvx_spares.csv``
 ``make metal-reports RUN_NAME=...``  release 1.3's hold-buffer and power reports
 ``make metal-image``                 the layout pictures of release 1.3
@@ -331,45 +355,49 @@ Target                               Result
 5.2 Results
 -----------
 
-Run signoff-16b0337 signed off release 1.3 together with releases 1.0 to
-1.2, and the run with ``--release`` on ``signoff/hvx_metal.toml``
-followed. The table below gives release 1.3's figures against release
+Run signoff-a19b36c signed off release 1.3 together with the other
+releases. The table below gives release 1.3's figures against release
 1.2's, both from that run.
 
 ========================================  ============================================  ============================
 Figure                                    Release 1.3                                   Release 1.2
 ========================================  ============================================  ============================
-Worst new path, setup SS / hold FF        +43.5 / +34.9 ps (``make metal-paths``)       n/a
-Setup, func SS / TT / FF                  +40.7 / +191.2 / +256.7 ps                    +40.8 / +191.3 / +256.7 ps
-Setup, shift SS                           +826.4 ps                                     same
-Hold, func SS / TT / FF                   +22.5 / +15.0 / +6.7 ps                       +22.5 / +15.0 / +6.9 ps
-Hold, shift SS / TT / FF                  +6.7 / +7.8 / +6.7 ps                         +6.4 / +7.6 / +6.9 ps
-Skew ``iclk``, ``eclk`` (func SS)         31.9, 49.8 ps                                 same
-Insertion ``iclk``, ``eclk`` (TT)         348.9, 348.7 ps                               348.8, 348.7 ps
-Port registers                            20.3 ps                                       same
-Hold cells                                5.11% of 7,494.1 um2                          same
-IR drop, SLVT                             1.45% (estimate), 0%                          1.46% (estimate), 0%
+Setup, func SS / TT / FF                  +18.6 / +165.2 / +238.9 ps                    +17.8 / +179.6 / +250.7 ps
+Setup, shift SS                           +802.4 ps                                     +798.6 ps
+Hold, func SS / TT / FF                   +35.1 / +22.4 / +10.8 ps                      +31.4 / +21.2 / +11.9 ps
+Hold, shift SS / TT / FF                  +35.1 / +22.4 / +10.8 ps                      +31.4 / +21.2 / +11.9 ps
+Skew ``iclk``, ``eclk`` (func SS)         40.5, 46.4 ps                                 22.7, 53.6 ps
+Insertion ``iclk``, ``eclk`` (TT)         347.9, 348.3 ps                               348.7, 349.1 ps
+Port registers                            15.8 ps                                       15.4 ps
+Hold cells                                4.27% of 7,445.3 um2                          4.32% of 7,322.4 um2
+IR drop, SLVT                             1.46% (estimate), 0%                          1.44% (estimate), 0%
 Scan shift, four-state, clock gate check  16 chains pass, no unknown output, 252 gates  16 chains pass, no unknown
                                           and the flag clocks pass                      output, 252 gates pass
-Idle over full-load power                 9.8% (1.849 over 18.807 mW)                   9.8% (1.849 over 18.804 mW)
-Frozen start, size bounds                 0 cells added, removed, moved or resized, 70  n/a
-                                          of 77 nets rerouted, and base layers,
-                                          ports, pins, outline and clock tree kept
-Mutants (default draw)                    28 of 30, 19 of 20 on control                 n/a
+Idle over full-load power                 10.2% (1.866 over 18.373 mW)                  10.2% (1.840 over 18.125 mW)
+Spare cells                               1,447 in 109 groups, with 30 flops (19        1,423 in 107 groups, with 32
+                                          ``iclk``, 9 ``eclk``, 2 ``rclk``)             flops
+Spare reach                               19.95 um to a whole group, and 29.73, 29.65   19.82 um, and 28.97, 29.94
+                                          and 22.27 um from an ``iclk``, ``eclk`` and   and 27.68 um
+                                          bridge ``rclk`` flop to a spare flop
+Spare area                                1.95% of standard-cell area (145.42 um2),     1.96% (143.50 um2), 59.67%
+                                          core utilization 60.44% against 59.53%        against 58.78%
+Mutants (default draw)                    28 of 30, 19 of 20 on control                 same
 ========================================  ============================================  ============================
 
-The release 1.3 testbench fails on release 1.2's RTL in 2 of its 12 runs,
-the two that expect a flag set (``make metal-bench-on-release``). The
-hold-buffer and power reports, ``runs/hold_buffers.txt`` and
-``runs/power_report.txt``, come from release 1.3's database of run
-signoff-16b0337 (``make metal-reports``).
+The final netlist with its spares is proved equal to the release 1.3 RTL
+(``make metal-equivalence``). The clock gate check fails on each of its
+four planted cases, and the spare coverage check passes with every spare
+input tied and every output open. ``make metal-bench-on-release`` is not
+part of ``make signoff`` and was not run on the sources of run
+signoff-a19b36c. The hold-buffer and power reports, ``runs/hold_buffers.txt``
+and ``runs/power_report.txt``, come from release 1.3's database of run
+signoff-a19b36c (``make metal-reports``).
 
 The two testbench weaknesses of release 1.2 are closed. The inverted test
 clock at the ``eclk`` root mux (seed 2, mutant 7) fails the capture with
 vectors in flight of the ``egress_reset`` run, and the bridge's ``iclk``
 copy of a held word taken one edge early fails the clock gate check's
-bridge probe (section 5.5, and record "Release 1.3 Metal ECO on Release
-1.2").
+bridge probe (section 5.5).
 
 5.3 Targets
 -----------
@@ -380,58 +408,59 @@ The targets of the statement of work are listed below against release
 ==============================  ==============================  ==================================  ========================
 Target                          Limit                           Measured                            Run
 ==============================  ==============================  ==================================  ========================
-Setup, func                     SS, 941 ps                      +40.7 ps (TT +191.2, FF +256.7)     signoff-16b0337
-Setup, shift                    SS, 10 ns                       +826.4 ps                           signoff-16b0337
-Hold, func                      SS, TT, FF                      +22.5, +15.0, +6.7 ps               signoff-16b0337
-Hold, shift                     SS, TT, FF                      +6.7, +7.8, +6.7 ps                 signoff-16b0337
-Skew within ``iclk``, ``eclk``  80 ps among flops, every        31.9 ps, 49.8 ps (worst, func SS)   signoff-16b0337,
+Setup, func                     SS, 941 ps                      +18.6 ps (TT +165.2, FF +238.9)     signoff-a19b36c
+Setup, shift                    SS, 10 ns                       +802.4 ps                           signoff-a19b36c
+Hold, func                      SS, TT, FF                      +35.1, +22.4, +10.8 ps              signoff-a19b36c
+Hold, shift                     SS, TT, FF                      +35.1, +22.4, +10.8 ps              signoff-a19b36c
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        40.5 ps, 46.4 ps (worst, func SS)   signoff-a19b36c,
                                 corner                                                              ``make metal-checks``
-Insertion delay                 350 ps at TT, not below 328 ps  ``iclk`` 348.9 ps, ``eclk`` 348.7   signoff-16b0337,
+Insertion delay                 350 ps at TT, not below 328 ps  ``iclk`` 347.9 ps, ``eclk`` 348.3   signoff-a19b36c,
                                                                 ps                                  ``make metal-checks``
-Port registers                  25 ps from their interface's    20.3 ps worst                       signoff-16b0337,
+Port registers                  25 ps from their interface's    15.8 ps worst (egress 1, func SS)   signoff-a19b36c,
                                 mean                                                                ``make metal-checks``
-Hold buffers and delay cells    under 8% of standard-cell area  5.11% (4,481 cells, 382.8 um2)      signoff-16b0337,
+Hold buffers and delay cells    under 8% of standard-cell area  4.27% (3,622 cells, 318.2 um2)      signoff-a19b36c,
                                                                                                     ``make metal-reports``
-Idle over full-load power       at most 14% of standard-cell    9.8% (1.849 over 18.807 mW of       signoff-16b0337,
+Idle over full-load power       at most 14% of standard-cell    10.2% (1.866 over 18.373 mW of      signoff-a19b36c,
                                 power                           standard cells at TT, with the      ``make metal-reports``
                                                                 macros' 22.7 mW apart as an
                                                                 estimate)
-SLVT cells                      at most 32%                     0%                                  signoff-16b0337,
+SLVT cells                      at most 32%                     0%                                  signoff-a19b36c,
                                                                                                     ``make metal-checks``
-Static IR drop                  3% per rail                     VSS 1.45%, VDD 1.10% (estimate,     signoff-16b0337
+Static IR drop                  3% per rail                     VSS 1.46%, VDD 1.07% (estimate,     signoff-a19b36c
                                                                 each macro at its model's power
                                                                 plus 1.5 mW)
-Scan chains                     16                              16 chains of 748 to 749 flops,      signoff-16b0337,
+Scan chains                     16                              16 chains of 748 to 749 flops,      signoff-a19b36c,
                                                                 shift simulation passes             ``make metal-checks``
-Uncontended latency             at most 10 cycles               8 cycles                            signoff-16b0337, bench
+Uncontended latency             at most 10 cycles               8 cycles                            signoff-a19b36c, bench
                                                                                                     run latency
-Sustained throughput            at least 3.6 vectors a cycle    3.773                               signoff-16b0337, bench
+Sustained throughput            at least 3.6 vectors a cycle    3.773                               signoff-a19b36c, bench
                                                                                                     run workload
-Outline                         1.3 times as tall as wide, 54%  die 113.184 x 146.610 um (16,594    signoff-16b0337
+Outline                         1.3 times as tall as wide, 54%  die 113.184 x 146.610 um (16,594    signoff-a19b36c
                                 utilization, die at most        um2), core 111.024 x 144.450 um,
-                                16,594 um2                      53.7% at the floorplan
+                                16,594 um2                      54.1% at the floorplan
 ==============================  ==============================  ==================================  ========================
 
-Sign-off's own ``clock_skew_ns`` reads 107 ps (106 ps in release 1.1). It
-is not a skew within ``iclk`` or ``eclk`` but the spread of ``tclk`` over
-all three trees in shift mode at SS, lockup latches included (record
-"Sign-off's skew figure and skew by pin pair"). Sign-off's ``power_mw`` of
-42.1 mW (42.3 mW in release 1.2) averages the whole workload run and adds
-1.5 mW to each macro's model (record "Power figures of sign-off and of the
-ratio").
+In run signoff-a19b36c sign-off's own ``clock_skew_ns`` reads 96 ps (105 ps
+in release 1.1). It is not a skew within ``iclk`` or ``eclk`` but the
+spread of ``tclk`` over all three trees in shift mode at SS, lockup latches
+included (record "Sign-off's skew figure and skew by pin pair"). Sign-off's
+``power_mw`` of 41.8 mW, as in release 1.2, averages the whole workload run
+and adds 1.5 mW to each macro's model (record "Power figures of sign-off
+and of the ratio").
 
 5.4 Layout picture
 ------------------
 
 The small layout picture of the block
-(``doc/img/hvx_metal_cells_small.png``) shows the final layout of release
-1.3 from run signoff-16b0337, with the standard cells coloured by unit and
-no wires. The eight bank macros stand in a north and a south row, drawn as
-outlines, with each destination's pair of banks around a channel. The spare
-cells are drawn grey among the units. Release 1.3 changed only the metal
-and via layers of release 1.2, so its cells stand where release 1.2's did.
-The same layout with the signal wires of M2 to M7 is
-``doc/img/hvx_metal_layout.png``. The colours are listed below.
+(``doc/img/hvx_metal_cells_small.png``) shows release 1.3 with the
+standard cells coloured by unit and no wires. The eight bank macros stand
+in a north and a south row, drawn as outlines, with each destination's pair
+of banks around a channel. The same layout with the signal wires of M2 to
+M7 is ``doc/img/hvx_metal_layout.png``. ``make metal-image`` draws both
+from the final layout. The pictures in the tree were drawn from the layout
+of run signoff-16b0337 and have not been drawn again from the layout of run
+signoff-a19b36c, so they do not show where its cells stand. The colours are
+listed below.
 
 ==============  ===============================================================
 Colour          Unit
@@ -455,20 +484,11 @@ because the early copy equals the held word. Only the clock gate check's
 bridge probe, which runs on the RTL, catches it (record "Release 1.3 Metal
 ECO on Release 1.2").
 
-Release 1.3 uses 35 spare cells in 8 groups and 4 of the 29 spare flops.
-Counting only unused spares, the gate reach around the register bridge
-grows to 26.24 um (100 function cells beyond release 1.2's 20 um) and the
-``iclk`` flop reach to 45.36 um (853 flops beyond 30 um). The ``eclk`` and
-``rclk`` reach is kept (Siquijor-HVX Specification, section 14.7).
-
-The ``no_credit`` flags are outside the scan chains, so the tester can
-neither load nor observe them, and their gates are tested only by the
-functional test of the register (Siquijor-HVX Specification, section
-14.4).
-
-The figures of the ECO's first three mappings come from trials whose
-layouts and logs were not kept (record "Release 1.3 Metal ECO on Release
-1.2").
+In run signoff-a19b36c the least setup slack at SS, +18.6 ps, lies on
+``scan_in[14]``'s bound of one period into the scan input of
+``u_reg_bridge.reg_rdata[24]`` in the functional mode. The register paths
+keep +36.6 ps at SS (``out1_ready`` into the skid gate's enable of merge
+1).
 
 
 6 Release 2.0
@@ -499,116 +519,114 @@ pins. Each register still loads exactly when it did in release 1.3, which
 
 The settings in which the grade differs from the releases (period,
 flavours, the port credit of synthesis, the scan port bound, held test
-nets, pad aim and trim) default to the released values, and release 1.0's
-final DEF rebuilt after each of them was added was byte for byte the one
-before (Siquijor-HVX Specification, section 15.1).
+nets, pad aim and trim) default to the released values, so they leave the
+layouts of releases 1.0 to 1.3 as they are (Siquijor-HVX Specification,
+section 15.1). Repair may spend up to
+10% of cell area for 1% of the period (``REPAIR_AREA_PER_PERIOD`` 10), as
+in release 2.1, so that it takes steps on the ready paths into the merges.
 
 6.2 Results
 -----------
 
-Run signoff-ae65749 is ``make signoff`` with ``--record`` from a clean
-checkout of commit ae65749 with an empty build folder. It gave SIGNOFF
-PASS on ``signoff/hvx_fast.toml`` (28 checks) beside releases 1.0 to 1.3,
-and every project script passed on the grade's database. The slack of
-that run is given below by mode and corner. Paths through the macro pins
-rest on the typical-only model and are estimates.
+In run signoff-a19b36c every sign-off check passed on
+``signoff/hvx_fast.toml`` (28 checks), and every project script passed on
+the grade's database but the port register check (section 6.4). The slack
+of that run is given below by mode and corner. Paths through the macro
+pins rest on the typical-only model and are estimates.
 
 =====  ======  ==========  ========
 Mode   Corner  Setup       Hold
 =====  ======  ==========  ========
-func   SS      +7.0 ps     +27.0 ps
-func   TT      +90.7 ps    +16.7 ps
-func   FF      +130.7 ps   +9.9 ps
-shift  SS      +676.3 ps   +5.1 ps
-shift  TT      +719.1 ps   +6.5 ps
-shift  FF      +742.9 ps   +6.7 ps
+func   SS      +1.8 ps     +30.3 ps
+func   TT      +87.2 ps    +18.7 ps
+func   FF      +125.9 ps   +9.9 ps
+shift  SS      +667.9 ps   +28.2 ps
+shift  TT      +713.4 ps   +18.4 ps
+shift  FF      +738.9 ps   +9.9 ps
 =====  ======  ==========  ========
 
 The project's checks of that run include the spare coverage check, the
-clock gate check with its planted cases failing, and the proof of the two
-RTL changes against release 1.3 with its planted merge failing. The plan
-of the grade was reviewed before its first synthesis (Siquijor-HVX Design
-Review, findings R33 to R41 and G1 to G5).
+clock gate check with its five planted cases failing, and the proof of the
+two RTL changes against release 1.3 with its planted merge failing. The
+plan of the grade was reviewed before its first synthesis (Siquijor-HVX
+Design Review, findings R33 to R41 and G1 to G5).
 
-The final layout holds 41,020 standard cells, 8.2% of them SLVT and 6.9%
-LVT by count (Siquijor-HVX Specification, section 15.11).
+The final layout holds 39,489 standard cells, 10.4% of them SLVT and 7.1%
+LVT by count. Its spares are 1,448 cells in 109 groups with 31 flops (20
+``iclk``, 9 ``eclk``, 2 ``rclk``), 1.96% of the standard-cell area, with
+every function cell within 19.60 um of a whole group and every flop within
+29.94 um of a spare flop of its clock.
 
 6.3 Targets
 -----------
 
 The targets of the statement of work are listed below against release
-2.0's figures, all from run signoff-ae65749 and the project's checks of
+2.0's figures, all from run signoff-a19b36c and the project's checks of
 ``make signoff`` on its database.
 
 ==============================  ==============================  ==================================
 Target                          Limit                           Measured
 ==============================  ==============================  ==================================
-Setup, func                     SS, 800 ps                      +7.0 ps (TT +90.7, FF +130.7)
-Setup, shift                    SS, 10 ns                       +676.3 ps
-Hold, func                      SS, TT, FF                      +27.0, +16.7, +9.9 ps
-Hold, shift                     SS, TT, FF                      +5.1, +6.5, +6.7 ps
-Skew within ``iclk``, ``eclk``  80 ps among flops, every        54.1 ps, 44.9 ps (worst, shift SS)
+Setup, func                     SS, 800 ps                      +1.8 ps (TT +87.2, FF +125.9)
+Setup, shift                    SS, 10 ns                       +667.9 ps
+Hold, func                      SS, TT, FF                      +30.3, +18.7, +9.9 ps
+Hold, shift                     SS, TT, FF                      +28.2, +18.4, +9.9 ps
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        24.6 ps, 41.3 ps (worst, shift SS)
                                 corner
-Insertion delay                 350 ps at TT, not below 342 ps  ``iclk`` 346.1 ps, ``eclk`` 347.5
+Insertion delay                 350 ps at TT, not below 342 ps  ``iclk`` 347.4 ps, ``eclk`` 347.4
                                                                 ps
-Port registers                  25 ps from their interface's    21.0 ps worst (egress 1, shift SS)
-                                mean
-Hold buffers and delay cells    under 8% of standard-cell area  5.35% (4,800 cells, 407.3 um2 of
-                                                                7,606.2 um2)
-Idle over full-load power       at most 14% of standard-cell    13.0% (3.026 over 23.239 mW of
+Port registers                  25 ps from their interface's    30.4 ps worst (egress 1, shift
+                                mean                            SS), over the limit
+Hold buffers and delay cells    under 8% of standard-cell area  4.34% (3,685 cells, 323.2 um2 of
+                                                                7,449.0 um2)
+Idle over full-load power       at most 14% of standard-cell    12.6% (2.858 over 22.602 mW of
                                 power                           standard cells at TT, both runs on
-                                                                the 799 ps bench clock)
-SLVT cells                      at most 32%                     8.2% (3,370 of 41,020 cells)
-Static IR drop                  3% per rail                     VSS 1.66%, VDD 1.49% (estimate,
+                                                                the 800 ps clock)
+SLVT cells                      at most 32%                     10.4% (4,115 of 39,489 cells)
+Static IR drop                  3% per rail                     VSS 1.67%, VDD 1.21% (estimate,
                                                                 each macro at its model's power
                                                                 plus 1.5 mW)
 Scan chains                     16                              16 chains of 748 to 749 flops,
                                                                 shift simulation passes
 Uncontended latency             at most 10 cycles               8 cycles
-Sustained throughput            at least 3.6 vectors a cycle    3.780 on the 799 ps bench clock
+Sustained throughput            at least 3.6 vectors a cycle    3.780
 Outline                         release 1.3's die, core and     die 113.184 x 146.610 um, core
-                                pins, 54% utilization           111.024 x 144.450 um, 54.1% at the
-                                                                floorplan, abstract equal to
-                                                                release 1.3's in size and pins
+                                pins, 54% utilization           111.024 x 144.450 um, 54.5% at the
+                                                                floorplan
 ==============================  ==============================  ==================================
 
-The run with ``--release`` on ``signoff/hvx_fast.toml`` gave SIGNOFF PASS
-(29 checks, the record included). ``make fast-handoff`` then wrote the
-views from that build, with the scripts of commit 1d849a2, and its checks
-passed: the layout check, the timing check of 539 port arcs a corner
-(worst -3.8 ps at SS against a tolerance of 5 ps, the planted view
-failing), and the constraints check (8 figures within 1 ps of sign-off).
+``make fast-handoff`` wrote the views of release 2.0 and its spare cell
+report from the layout of run signoff-a19b36c, and their checks are given
+in section 8.3. ``make fast-lef-compare``, which holds the abstract to
+release 1.3's size and pins, was not run on that layout.
 
-Sign-off's mutant draw caught 28 of 30 and 19 of 20 in control logic, and
-its coverage reached 100% of lines and branches. The survivors are mutants
-14 and 15, as in release 1.3, and mutant 97, which inverts the gating
-enable in the stagers' root gate term. The clock gate check catches 97
-and 15 by their planted cases, and 14 acts on a gate's test input alone.
-Sign-off's ``power_mw`` is 46.6 mW, of which 30.0 mW are the macros' model
-power plus 1.5 mW each.
+In run signoff-a19b36c sign-off's mutant draw caught 28 of 30 and 19 of 20
+in control logic, and its coverage reached 100% of lines and branches. The
+survivors are mutants 14 and 15, as in release 1.3, and mutant 97, which
+inverts the gating enable in the stagers' root gate term. The clock gate
+check catches 97 and 15 by their planted cases, and 14 acts on a gate's
+test input alone. Sign-off's ``power_mw`` is 46.1 mW, of which 30.0 mW are
+the macros' model power plus 1.5 mW each.
 
 6.4 Known limitations
 ---------------------
 
-- The bench runs at 799 ps, 1 ps faster than the grade's clock, because it
-  spaces register accesses by the period over which ``rclk`` and ``iclk``
-  edges repeat, which at exactly 800 ps is one ``rclk`` cycle. The bench's
-  dependence on the ratio of the periods is a weakness (Siquijor-HVX
-  Specification, section 15.10). Release 2.1.1 runs it at 800 ps
-  (section 8).
-- The idle ratio of 13.0% leaves one point below the limit. The stagers'
+- The port register check fails on release 2.0. In run signoff-a19b36c the
+  output registers of egress 1 (``g_dest[1].u_merge.output_valid``) stand
+  30.4 ps from their interface's mean in shift mode at SS, against the
+  limit of 25 ps. The miss stands open in ``signoff/pending``. The
+  tree-stage aim of 12 ps that releases 3.0 and 4.0 put on their port
+  registers is not applied to release 2.0, because it would rebuild a
+  layout whose setup at SS keeps only +1.8 ps.
+- Setup at SS keeps +1.8 ps on the ready paths into the merges' registers
+  (``out2_ready`` into a skid word of merge 2), the class that limits the
+  grade.
+- The idle ratio of 12.6% leaves 1.4 points below the limit. The stagers'
   input word registers are clocked in every cycle, which their new load
   select needs, and the LVT and SLVT cells add leakage.
-- Setup at SS holds +7.0 ps on the ready paths into the merges' registers,
-  whose clocks stand ahead of the reference register by the tree's skew.
-- In the hand-off timing check, sign-off's records hold no path of the
-  ingress vector inputs, whose word registers' worst path starts at the
-  valid input, so 555 port checks a corner are not compared with the
-  views, against 107 in release 1.3. Release 2.1.1 compares every port
-  (section 8).
 - The functional bound of the scan ports is two periods (1,600 ps), where
-  the releases use one, because shift hold needs long chains at the chain
-  heads.
+  releases 1.0 to 1.3 and 3.0 use one, because shift hold needs long chains
+  at the chain heads.
 - Figures that rest on the macro's typical-only model are estimates.
 
 
@@ -634,132 +652,143 @@ them through the grade's flow in ``build/hvx-fast-idle``.
 signed off under ``signoff/hvx_fast_idle.toml``. Every register loads
 exactly when it did in release 2.0, which ``make idle-prove-changes``
 proves for the changed module, with each gate read as the enable it
-stands for. Four settings of the shared flow differ from release 2.0, each
-defaulting to the released value (Siquijor-HVX Specification, section
-16.1).
+stands for. Two settings of the shared flow differ from release 2.0, the
+cells of the root muxes and the test nets' trees repaired after the clock
+tree, each defaulting to the released value (Siquijor-HVX Specification,
+section 16.1).
 
 7.2 Results
 -----------
 
-Run signoff-ba7109b is ``make signoff`` with ``--record`` from a clean
-checkout of commit ba7109b with an empty build folder. It gave SIGNOFF
-PASS on ``signoff/hvx_fast_idle.toml`` (28 checks) beside releases 1.0 to
-2.0, and every project script passed on release 2.1's database. The
-slack of that run is given below by mode and corner, beside release
-2.0's. Paths through the macro pins rest on the typical-only model and
-are estimates.
+In run signoff-a19b36c the sign-off command passed every check of
+``signoff/hvx_fast_idle.toml`` but setup, so release 2.1 is not signed off
+in that run. The slack of that run is given below by mode and corner,
+beside release 2.0's. Paths through the macro pins rest on the
+typical-only model and are estimates.
 
 =====  ======  =============  ============  =============  ============
 Mode   Corner  Setup, 2.0     Setup, 2.1    Hold, 2.0      Hold, 2.1
 =====  ======  =============  ============  =============  ============
-func   SS      +7.0 ps        +6.6 ps       +27.0 ps       +25.6 ps
-func   TT      +90.7 ps       +85.5 ps      +16.7 ps       +16.5 ps
-func   FF      +130.7 ps      +128.8 ps     +9.9 ps        +9.7 ps
-shift  SS      +676.3 ps      +657.9 ps     +5.1 ps        +7.4 ps
-shift  TT      +719.1 ps      +707.5 ps     +6.5 ps        +7.6 ps
-shift  FF      +742.9 ps      +733.1 ps     +6.7 ps        +8.3 ps
+func   SS      +1.8 ps        -5.0 ps       +30.3 ps       +28.5 ps
+func   TT      +87.2 ps       +81.4 ps      +18.7 ps       +16.9 ps
+func   FF      +125.9 ps      +123.9 ps     +9.9 ps        +9.9 ps
+shift  SS      +667.9 ps      +669.5 ps     +28.2 ps       +28.5 ps
+shift  TT      +713.4 ps      +714.6 ps     +18.4 ps       +16.9 ps
+shift  FF      +738.9 ps      +739.0 ps     +9.9 ps        +9.9 ps
 =====  ======  =============  ============  =============  ============
 
-Setup at SS gives up 0.4 ps against release 2.0. The worst path is again
-``out1_ready`` into a skid word of merge 1, the class that limits the
-grade, and its margin follows the layout's repair of the ready select
-rather than the stagers' change. Shift setup is lower because the new
-layout's scan paths are longer, with more than 650 ps left. The word
-gates' enables meet with +35.2 ps to +86.7 ps at SS.
+Setup at SS misses on 25 of 24,868 endpoints, all on the ready paths into
+the merges. Of these, 23 are output and skid words of merge 1 behind
+``out1_ready`` and two are skid words of merge 2 behind ``out2_ready``.
+The worst is ``out1_ready`` into ``output_word[48]`` of merge 1 at -5.0
+ps, and the misses add up to -41.0 ps. The word gates' enables meet with
++55.6 ps to +95.6 ps at SS.
 
-The project's checks of that run include the clock gate check, which
-fails on a planted word gate held open in the idle run, the proof that
-every register loads as in release 2.0, which fails on a planted stager
-without reset at the word gates' test input, and the word gates' fan-out
-check (two gates a stager, each over 28 flops through at most two buffer
-levels), which fails on release 2.0's port data gates. The plan, with
-release 2.0's power by unit and clock branch, was reviewed before release
-2.1's first synthesis (Siquijor-HVX Design Review, findings R42 to R48 and
-H1 to H5).
+The project's checks of release 2.1 in run signoff-a19b36c beside the
+targets of section 7.3 are listed below.
+
+=====================  ======================================================
+Check                  Result
+=====================  ======================================================
+Word gates' fan-out    pass, eight gates, two a stager, planted cases failing
+Full-load bound        pass, 22.793 mW against 23.239 mW, planted case failing
+Clock gate check       pass, 256 gates (8 port gates, 8 word gates), six
+                       planted cases failing
+Proof of the changes   pass, merge and stager proven, planted case failing
+Four-state check       pass, no control output unknown after reset
+Spare coverage         pass, 1,458 spare cells in 110 groups
+Clock insertion        fail, ``iclk`` 331.7 ps at TT against 342 ps
+Port registers         fail, ``egress0`` 30.3 ps (func SS) and ``egress3``
+                       29.8 ps (shift SS) against 25 ps
+=====================  ======================================================
+
+The word gates' fan-out check asks for two gates a stager, each over 28
+flops through at most two buffer levels. Seven word gates reach 28 flops
+directly, and the second gate of stager 3 reaches 29 flops through three
+buffers on one level. Its planted case reads release 2.0's port data gates
+as word gates and must fail on their count of four and on their one buffer
+level against a bound of none. The clock gate check adds a word gate held
+open in the idle run to release 2.0's five planted cases, the proof of the
+changes must fail on a stager without reset at the word gates' test input,
+and the power ratio check must fail on a full-load bound of 1 mW.
+
+The plan, with release 2.0's power by unit and clock branch, was reviewed
+before release 2.1's first synthesis (Siquijor-HVX Design Review, findings
+R42 to R48 and H1 to H5).
 
 7.3 Targets
 -----------
 
 The targets of the statement of work are listed below against release
-2.1's figures, all from run signoff-ba7109b and the project's checks of
+2.1's figures, all from run signoff-a19b36c and the project's checks of
 ``make signoff`` on its database.
 
 ==============================  ==============================  ==================================
 Target                          Limit                           Measured
 ==============================  ==============================  ==================================
-Idle over full-load power       at most 11.0% of standard-cell  10.4% (2.348 over 22.553 mW of
-                                power, full load not above      standard cells at TT, both runs on
-                                23.239 mW                       the 799 ps bench clock)
-Setup, func                     SS, 800 ps                      +6.6 ps (TT +85.5, FF +128.8)
-Setup, shift                    SS, 10 ns                       +657.9 ps
-Hold, func                      SS, TT, FF                      +25.6, +16.5, +9.7 ps
-Hold, shift                     SS, TT, FF                      +7.4, +7.6, +8.3 ps
-Skew within ``iclk``, ``eclk``  80 ps among flops, every        64.6 ps (shift SS), 39.7 ps (func
-                                corner                          SS)
-Insertion delay                 350 ps at TT, not below 342 ps  ``iclk`` 348.8 ps, ``eclk`` 346.7
-                                                                ps
-Port registers                  25 ps from their interface's    18.0 ps worst (egress 1, func SS)
-                                mean
-Hold buffers and delay cells    under 8% of standard-cell area  4.50% (3,903 cells, 338.7 um2 of
-                                                                7,530.6 um2)
-SLVT cells                      at most 32%                     8.52% (3,468 of 40,711 cells)
-Static IR drop                  3% per rail                     VSS 1.65%, VDD 1.16% (estimate,
+Idle over full-load power       at most 11.0% of standard-cell  10.3% (2.338 over 22.793 mW of
+                                power, full load not above      standard cells at TT)
+                                23.239 mW
+Setup, func                     SS, 800 ps                      -5.0 ps, a miss (TT +81.4, FF
+                                                                +123.9)
+Setup, shift                    SS, 10 ns                       +669.5 ps
+Hold, func                      SS, TT, FF                      +28.5, +16.9, +9.9 ps
+Hold, shift                     SS, TT, FF                      +28.5, +16.9, +9.9 ps
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        33.7 ps, 51.6 ps (worst, shift SS)
+                                corner
+Insertion delay                 350 ps at TT, not below 342 ps  ``iclk`` 331.7 ps, a miss,
+                                                                ``eclk`` 347.2 ps
+Port registers                  25 ps from their interface's    30.3 ps (egress 0, func SS) and
+                                mean                            29.8 ps (egress 3, shift SS), a
+                                                                miss
+Hold buffers and delay cells    under 8% of standard-cell area  4.11% (3,448 cells, 306.8 um2 of
+                                                                7,459.4 um2)
+SLVT cells                      at most 32%                     10.27% (4,050 of 39,449 cells)
+Static IR drop                  3% per rail                     VSS 1.68%, VDD 1.39% (estimate,
                                                                 each macro at its model's power
                                                                 plus 1.5 mW)
 Scan chains                     16                              16 chains of 748 to 749 flops,
                                                                 shift simulation passes
 Uncontended latency             at most 10 cycles               8 cycles
-Sustained throughput            at least 3.6 vectors a cycle    3.780 on the 799 ps bench clock
+Sustained throughput            at least 3.6 vectors a cycle    3.780
 Outline                         release 2.0's die, core and     die 113.184 x 146.610 um, core
-                                pins, 54% utilization           111.024 x 144.450 um, 54.5% at the
-                                                                floorplan, abstract equal to
-                                                                releases 2.0 and 1.3 in size and
-                                                                pins
+                                pins, 54% utilization           111.024 x 144.450 um, 54.6% at the
+                                                                floorplan
 ==============================  ==============================  ==================================
 
-The run with ``--release`` on ``signoff/hvx_fast_idle.toml`` gave SIGNOFF
-PASS (29 checks, the record included). ``make idle-handoff`` then wrote
-the views from that build, and the spare cell report (1,463 cells in 110
-groups, with 33 flops) was written beside them. The layout check and the
-constraints check (8 figures within 1 ps of sign-off) passed, and
-``make idle-lef-compare`` found the abstract equal to release 2.0's and
-release 1.3's in size and all 590 pins. The timing check of the views
-failed on four arcs (section 7.4).
+The final layout holds 39,449 standard cells. Its spares are 1,458 cells
+in 110 groups with 28 flops (19 ``iclk``, 8 ``eclk``, 1 ``rclk``), by the
+plan every function cell within 19.93 um of a whole group and every flop
+within 29.51 um of a spare flop of its clock, and no clock leaf takes a
+sink beyond its driver's largest fanout. ``make idle-handoff`` wrote the
+views and the spare cell report from the layout of run signoff-a19b36c,
+and their checks are given in section 8.3. ``make idle-lef-compare``,
+which holds the abstract to release 2.0's and release 1.3's, was not run
+on that layout.
 
-Sign-off's mutant draw caught 28 of 30 and 19 of 20 in control logic, with
-the survivors of release 2.0 (mutants 14, 15 and 97), and its coverage
-reached 100% of lines and 99.4% of branches. Sign-off's ``power_mw`` is
-46.0 mW, of which 30.0 mW are the macros' model power plus 1.5 mW each.
+In run signoff-a19b36c sign-off's mutant draw caught 28 of 30 and 19 of 20
+in control logic, with the survivors of release 2.0 (mutants 14, 15 and
+97), and its coverage reached 100% of lines and 99.4% of branches. Sign-off's ``power_mw`` is
+46.1 mW, of which 30.0 mW are the macros' model power plus 1.5 mW each.
 
 7.4 Known limitations
 ---------------------
 
-- Setup at SS holds +6.6 ps on the ready paths into the merges, the class
-  that limits the grade, and closing it took a higher repair price than
-  release 2.0's (Siquijor-HVX Specification, section 16.1).
-- The word gate of stager 3, slice 1 (ICGx4DC, one buffer level below
-  it), meets its enable with +35.2 ps at SS, below the plan's +38.8 ps for
-  two levels, which was derived from release 2.0's layout. The path was
-  not analysed further.
-- The load select's hold branch in the stagers can no longer be taken,
-  since the gates open exactly when the select does, so sign-off's branch
-  coverage reads 99.4% (169 of 170). The select stays to keep the flops'
-  D pins still while a pipe is idle (Siquijor-HVX Specification, section
-  16.3).
-- One spare flop sits on a clock leaf one sink beyond the largest fanout
-  of its driver's cell, the only leaf within reach of the register
-  bridge's ``read_data[31]`` that could take it.
-- The hand-off timing check of run signoff-ba7109b's views fails on the
-  hold arcs of the four ``in<p>_valid`` inputs, whose worst hold check is
-  now the clock gating check at a word gate's enable. The views give 20 to 33 ps less hold
-  slack than sign-off at FF, 26 to 44 ps at TT and 38 to 64 ps at SS, so
-  they are pessimistic there, with at least 394 ps of hold slack left.
-  Setup and every other compared arc agree within 2.9 ps. The cause in
-  the view writer was not traced, and the check's planted view fails for
-  the same four arcs as well as its own. Release 2.1.1 found the cause in
-  the comparison, not in the views (section 8.3).
-- The bench runs at 799 ps, as for release 2.0 (section 6.4), and at
-  800 ps from release 2.1.1 on.
+- Setup at SS misses by up to 5.0 ps on 25 endpoints of the ready paths
+  into merges 1 and 2, so release 2.1 is not signed off. The miss stands
+  open in ``signoff/pending``. Repair here may spend up to 10% of cell
+  area for 1% of the period (Siquijor-HVX Specification, section 16.1).
+- The ``iclk`` tree's insertion at TT is 331.7 ps, below its least of
+  342 ps, while ``eclk`` stands at 347.2 ps. The miss stands open in
+  ``signoff/pending`` (row ``clock_insertion``).
+- The port registers of egress 0 stand 30.3 ps from their interface's mean
+  in the functional mode at SS, and those of egress 3 29.8 ps in shift
+  mode at SS, against 25 ps. The miss stands open in ``signoff/pending``
+  (row ``port_register_spread``).
+- The load select's hold branch in the stagers cannot be taken, since the
+  gates open exactly when the select does, so sign-off's branch coverage
+  reads 99.4% (169 of 170). The select stays to keep the flops' D pins
+  still while a pipe is idle (Siquijor-HVX Specification, section 16.3).
 - Figures that rest on the macro's typical-only model are estimates.
 
 
@@ -767,9 +796,9 @@ reached 100% of lines and 99.4% of branches. Sign-off's ``power_mw`` is
 ===============
 
 Release 2.1.1 changes no layout. Its testbench runs the grade at exactly
-800 ps, its hand-off timing check compares every port of the views, and
-releases 1.0 to 2.1 are signed off again from one clean rebuild with their
-final DEFs unchanged.
+800 ps, and its hand-off timing check compares every port of the views.
+Both are part of every later build, so releases 1.0 to 2.1 carry them in
+run signoff-a19b36c.
 
 8.1 Change and build
 --------------------
@@ -787,8 +816,7 @@ so that its edges drift through every phase against ``iclk``
 ``signoff/hvx_fast.toml`` and ``signoff/hvx_fast_idle.toml`` run the bench
 at sign-off's 0.8 ns, and releases 1.0 to 1.3 keep 0.941 ns. The power
 ratio check gives each bench run the first clock's period last, as
-sign-off does. The testbench patches of releases 1.1 and 1.3 are rebased
-and change only one comment.
+sign-off does.
 
 The hand-off timing check compares each view with a timing session on
 sign-off's netlist, extraction and constraints, which gives every port
@@ -798,19 +826,14 @@ hold, 1,094 checks a view, against the port's worst path over all its
 endpoints (Siquijor-HVX Integration Notes, section 8). Two planted views
 must each fail on their moved arc alone, one at a port that sign-off
 records and one at a port that it does not. ``make view-timer-case``
-shows on one cell why the views differ where they still do.
+shows on one cell why the views differ from the session on some ports.
 
 8.2 Results
 -----------
 
-Run signoff-4027733 is ``make signoff`` with ``--record`` from a clean
-checkout of commit 4027733 with an empty build folder. It gave SIGNOFF
-PASS on all six configurations, with the check counts listed below, and
-every project script passed on all six databases. The final DEFs of
-releases 1.0 to 2.1, release 2.0's and 2.1's layouts with the spares
-included, are byte for byte those of run signoff-ba7109b, so every figure
-of that run's layouts stands. Only the figures that come from the
-testbench differ, and only for the grade, whose bench now runs at 800 ps.
+The sign-off configurations of releases 1.0 to 2.1 in run signoff-a19b36c
+are listed below, with the checks that apply to each (the record aside),
+the bench period, coverage and the mutants caught.
 
 ==============  ===============================  ======  ============  ===========  ==============
 Release         Configuration                    Checks  Bench period  Coverage     Mutants caught
@@ -818,94 +841,61 @@ Release         Configuration                    Checks  Bench period  Coverage 
 1.0             ``signoff/hvx.toml``             28      0.941 ns      100%, 100%   28/30, 19/20
 1.1             ``signoff/hvx_eco.toml``         29      0.941 ns      100%, 100%   28/30, 19/20
 1.2             ``signoff/hvx_spare.toml``       29      0.941 ns      100%, 100%   28/30, 19/20
-1.3             ``signoff/hvx_metal.toml``       29      0.941 ns      100%, 100%   28/30, 19/20
+1.3             ``signoff/hvx_metal.toml``       28      0.941 ns      100%, 100%   28/30, 19/20
 2.0             ``signoff/hvx_fast.toml``        28      0.8 ns        100%, 100%   28/30, 19/20
 2.1             ``signoff/hvx_fast_idle.toml``   28      0.8 ns        100%, 99.4%  28/30, 19/20
 ==============  ===============================  ======  ============  ===========  ==============
 
 Coverage gives lines, then branches, and the mutants are those of the
-whole draw, then those in control logic. The survivors are those of the
-earlier runs (mutants 14, 15 and 96 in releases 1.0 to 1.3, and 14, 15
-and 97 in the grade), and no new one appeared. Every run of every
-configuration passed, the registers run with ``rclk`` at 4.001 ns. The
-grade's figures that come from its bench are listed below against run
-signoff-ba7109b.
-
-=======  ============================  ==============================  ==============================
-Release  Figure                        Bench at 799 ps                 Bench at 800 ps
-=======  ============================  ==============================  ==============================
-2.0      idle over full-load power     13.0% (3.026 of 23.239 mW)      13.0% (3.023 of 23.209 mW)
-2.1      idle over full-load power     10.4% (2.348 of 22.553 mW)      10.4% (2.346 of 22.525 mW)
-2.0      sign-off power                46.62 mW                        46.58 mW
-2.1      sign-off power                45.95 mW                        45.91 mW
-2.0      throughput, latency           3.780 vectors a cycle, 8        3.780 vectors a cycle, 8
-2.1      throughput, latency           3.780 vectors a cycle, 8        3.780 vectors a cycle, 8
-=======  ============================  ==============================  ==============================
-
-The idle ratios are within their limits (14% and 11.0%), and release
-2.1's full load stays under its bound of 23.239 mW. Releases 1.0 to 1.3
-keep every figure, release 1.3's idle ratio included (9.8%, 1.849 of
-18.807 mW). The first attempt, from commit 675cd77, stopped after
-releases 1.0, 1.1 and 2.0 had passed sign-off, since the power ratio
-check ran release 2.0's workload at the bench's own default of 0.941 ns
-once the grade's design file no longer named the period. The check now
-gives each run the first clock's period, as sign-off does. Release 2.0's
-and 2.1's hold-buffer, power and power-by-unit reports were written again
-from run signoff-4027733 (``make fast-reports``, ``make idle-reports``),
-and release 1.3's stand, as its figures are unchanged.
+whole draw, then those in control logic. The survivors are mutants 14, 15
+and 96 in releases 1.0 to 1.3, and 14, 15 and 97 in the grade. Every
+check passed but setup of release 2.1 (section 7.4). All twelve bench runs
+of every configuration passed, the ``credit_return`` run included, and the
+registers run with ``rclk`` at 4.001 ns. Release 1.3 is laid out from its
+own sources and has no frozen comparison, so it has one check less than
+releases 1.1 and 1.2.
 
 8.3 Hand-off views
 ------------------
 
-The old check's four ``in<p>_valid`` hold misses of release 2.1 were the
-comparison's. Sign-off's figure for ``in0_valid`` came from the word gate's
-enable, its only hold endpoint whose worst path starts at that input,
-while the view's arc is the input's worst path over all its endpoints,
-into ``input_valid``. At SS the session gives that path 411.5 ps and the
-view 412.4 ps, against sign-off's 476.8 ps at the enable (record "Port
-timing of the hand-off views").
-
-The views of releases 1.3, 2.0 and 2.1 were written by ``make
+The hand-off views of releases 1.3, 2.0 and 2.1 were written by ``make
 metal-handoff``, ``make fast-handoff`` and ``make idle-handoff`` from the
-build of run signoff-4027733 at its commit. Their Liberty, LEF, netlist
-and constraints are those written from run signoff-ba7109b's build, byte
-for byte, their SPEF differs only in its date line and their GDS only in
-its time stamps, so the release runs of record of releases 1.3 and 2.0
-stand. The run with ``--release`` on
-``signoff/hvx_fast_idle.toml`` gave SIGNOFF PASS (29 checks). The results
-of the hand-off checks are listed below.
+layouts of run signoff-a19b36c, with the layout check, the constraints
+check and the timing check of every port. The results of those checks are
+listed below.
 
-=======  ===============  ==============  =============================================
-Release  Layout check     Constraints     Port timing, checks over 5 ps at SS, TT, FF
-=======  ===============  ==============  =============================================
-1.3      pass             pass, 8 within  fail, 11, 8 and 7 of 1,094 (worst -16.4 ps,
-                          1 ps            ``reg_write`` hold at SS)
-2.0      pass             pass, 8 within  fail, 132, 103 and 47 of 1,094 (worst -14.3
-                          1 ps            ps, ``reg_wdata[2]`` hold at SS)
-2.1      pass             pass, 8 within  fail, 213, 179 and 163 of 1,094 (worst -15.6
-                          1 ps            ps, ``reg_write`` hold at SS)
-=======  ===============  ==============  =============================================
+=======  ============  ==============  ==============================================
+Release  Layout check  Constraints     Port timing, checks over 5 ps at SS, TT, FF
+=======  ============  ==============  ==============================================
+1.3      pass          pass, 8 within  fail, 3, 2 and 1 of 1,094 (worst -15.6 ps,
+                       1 ps            ``reg_write`` hold at SS)
+2.0      pass          pass, 8 within  fail, 200, 170 and 44 of 1,094 (worst -8.7 ps,
+                       1 ps            ``in3_vector[32]`` hold at SS)
+2.1      pass          pass, 8 within  fail, 135, 115 and 37 of 1,094 (worst -13.4
+                       1 ps            ps, ``reg_addr[12]`` hold at SS)
+=======  ============  ==============  ==============================================
 
 In every reference session the paths of sign-off's records came within
 0.001 ps of sign-off. Every view arc that differs from the session by more
-than 5 ps is pessimistic, and no arc is more than 3.2 ps optimistic. These
-arcs pass through an AO32x1 whose A2 and A3 share one net, which the view
-writer's timer times more widely than sign-off's timer (``make
-view-timer-case``, Siquijor-HVX Integration Notes, section 8). Both planted
-views fail on their moved check alone in all three releases.
+than 5 ps is pessimistic, and no arc is more than 1.7 ps optimistic. Both
+planted views fail on their moved check alone in all three releases. The
+spare cell reports written with the views list 1,447 cells in 109 groups
+with 30 flops for release 1.3, 1,448 cells in 109 groups with 31 flops for
+release 2.0, and 1,458 cells in 110 groups with 28 flops for release 2.1,
+as sections 5.2, 6.2 and 7.3 give.
 
 8.4 Known limitations
 ---------------------
 
-- The hand-off views of releases 1.3, 2.0 and 2.1 are pessimistic by up
-  to 16.4 ps on the ports whose worst path passes an AO32x1 with two
-  inputs on one net, because the view writer's timer takes such a cell's
-  window wider than sign-off's timer, so the hand-off timing check fails
-  on them. The miss stands in ``signoff/pending``, and the Siquijor-HVX
-  Integration Notes, section 8, say how a chip timer treats those arcs.
-  The hold differences of ``in<p>_valid``, ``out<p>_ready`` and
-  ``reg_req`` enter those cells at another input, where the small case
-  shows no difference, so their mechanism is not established.
+- The view writer's timer takes the window of an AO32x1 whose A2 and A3
+  share one net wider than sign-off's timer does (``make
+  view-timer-case``), so views whose ports pass such a cell are
+  pessimistic there, and the hand-off timing check fails on those arcs
+  (Siquijor-HVX Integration Notes, section 8). The views of releases 1.3,
+  2.0 and 2.1 from run signoff-a19b36c differ from sign-off's timer by up
+  to 15.6 ps (section 8.3). The miss stands in ``signoff/pending``.
+  Releases 3.0 and 4.0 bar those cells in synthesis, and the releases
+  before them do not.
 - At 800 ps every run but the registers run keeps ``rclk`` at one phase
   against ``iclk`` for the whole run, so only the registers run passes
   through every phase.
@@ -925,7 +915,7 @@ are given in the Siquijor-HVX Specification, section 17, and the trials in
 the record "Release 3.0, the Compact Derivative".
 
 Release 3.0 departs on purpose from the statement of work's starting
-utilization of 54%. It is an area-recovery derivative and starts at 65.7%
+utilization of 54%. It is an area-recovery derivative and starts at 66.0%
 of the core at the floorplan. This departure holds for release 3.0 alone,
 and every other target of the statement of work holds as written.
 
@@ -940,89 +930,97 @@ release 1.2's spares on that layout, and the layout with the spares is the
 one signed off under ``signoff/hvx_compact.toml``, whose limits are release
 1.0's with the die goal at 14,000 um2. The settings that differ from
 release 1.3 are the outline, the floorplan band at 66% plus or minus 1.5,
-the channels at a local density of 0.66, the ingress strips, the place
-density of 0.76, the insertion bounds and the cells barred in synthesis,
-each a variable of the shared flow whose default is the released value
-(Siquijor-HVX Specification, section 17.1). Releases 1.0 to 2.1 build as
-before, and their final DEFs are byte for byte those of run
-signoff-4027733.
+the channels at a local density of 0.66, the ingress strips, the port
+registers set at their pins, the place density of 0.76, the insertion
+bounds and the cells barred in synthesis, each a variable of the shared
+flow whose default is the released value (Siquijor-HVX Specification,
+section 17.1).
+
+Three settings come from the other derivatives. The test
+nets' trees are repaired once the tree has sized the clock gates and are
+held from then on (``TEST_NETS_AFTER_TREE``, as in release 2.1), since
+case analysis hides their slew from every later repair. In the build of
+run signoff-a19b36c the tree stage repaired 529 such nets with 527 buffers.
+The port registers are held within 12 ps of their interface's mean at the
+tree stage (``PORT_REGISTER_AIM`` 12, as in release 4.0). Placement
+sets each port register at its pin's height within its strip
+(``PORT_REGISTERS_AT_PINS``, as in release 4.0).
 
 Synthesis bars the AND-OR and OR-AND cells of five inputs and more, so
 that no cell has two inputs on one net, where release 1.3's netlist holds
-3,007. The synthesized netlist has 30,951 cells and 5,632 um2, 4.3% more
-area than release 1.3's, and the equivalence proof covers it.
-
-The grade's make rules, which release 3.0 shares, now write the spare cell
-report (``hvx_spares.csv``) with the views, as release 1.3's do. The views
-of releases 2.0 and 2.1 of run signoff-4027733 were written without it.
-They were written again with their spare reports from run
-signoff-169d3cf's build (section 10.4).
+such cells. In run signoff-a19b36c the synthesized netlist has 30,898 cells
+and 5,635.0 um2, 4.3% more area than release 1.3's 5,402.7 um2, and the
+equivalence proof covers it. The grade's
+make rules, which release 3.0 shares, write the spare cell report
+(``hvx_spares.csv``) with the views.
 
 9.2 Results
 -----------
 
-Run signoff-dd6d21a is ``make signoff`` with ``--record`` from a clean
-checkout of commit dd6d21a with an empty build folder. It gave SIGNOFF
-PASS on ``signoff/hvx_compact.toml`` beside releases 1.0 to 2.1, and every
-project script passed on release 3.0's database. The run with
-``--release`` on ``signoff/hvx_compact.toml`` then gave SIGNOFF PASS. The
-slack of that run is given below by mode and corner, beside release
-1.3's. Paths through the macro pins rest on the typical-only model and
-are estimates.
+In run signoff-a19b36c sign-off gave SIGNOFF PASS on
+``signoff/hvx_compact.toml``, with 28 checks passed, and every project
+check passed. The slack of that run is given below by mode and corner,
+beside release 1.3's. Paths through the macro pins rest on the
+typical-only model and are estimates.
 
 =====  ======  =============  ============  =============  ============
 Mode   Corner  Setup, 1.3     Setup, 3.0    Hold, 1.3      Hold, 3.0
 =====  ======  =============  ============  =============  ============
-func   SS      +40.7 ps       +74.0 ps      +22.5 ps       +35.8 ps
-func   TT      +191.2 ps      +190.2 ps     +15.0 ps       +19.7 ps
-func   FF      +256.7 ps      +257.7 ps     +6.7 ps        +8.7 ps
-shift  SS      +826.4 ps      +793.3 ps     +6.7 ps        +4.9 ps
-shift  TT      +865.9 ps      +844.7 ps     +7.8 ps        +5.8 ps
-shift  FF      +888.2 ps      +869.6 ps     +6.7 ps        +8.7 ps
+func   SS      +18.6 ps       +54.7 ps      +35.1 ps       +31.4 ps
+func   TT      +165.2 ps      +181.5 ps     +22.4 ps       +17.9 ps
+func   FF      +238.9 ps      +249.1 ps     +10.8 ps       +8.5 ps
+shift  SS      +802.4 ps      +794.7 ps     +35.1 ps       +4.3 ps
+shift  TT      +849.8 ps      +846.0 ps     +22.4 ps       +8.5 ps
+shift  FF      +875.7 ps      +872.3 ps     +10.8 ps       +8.5 ps
 =====  ======  =============  ============  =============  ============
 
-Setup at SS gains 33.3 ps on release 1.3, as the shorter outline shortens
-the wires between the stagers, the spine and the channels. Shift setup is
-lower by 33 ps and keeps over 790 ps. The least hold lies in shift mode at
-SS, as in release 1.3.
+The least setup slack of release 3.0 at SS, +54.7 ps, lies on
+``out2_ready`` into the port data gate's enable of merge 2, and release
+1.3's on a scan input's bound (section 5.5). The least hold lies in shift
+mode at SS, +4.3 ps, on the register bridge's read data (``read_data[15]``
+into ``reg_rdata[15]``).
 
-The density by region of the routed layout is given in the Siquijor-HVX
-Specification, section 17.12, beside the plan. The project's checks of
-that run include the joined-input check on the synthesized and final
-netlists, which failed on release 1.3's netlist, the port reach checks,
-which hold every ingress register within 20 um of its pin and the credit
-and egress registers within 40 um and failed on release 1.3's layout, and
-the insertion bound derived again on the signed-off tree, which gives
-330.7 ps against the build's 339 ps. The two checks now take their
-planted cases from release 1.0's netlist (3,535 such cells) and placement,
-which release 1.3 keeps, since CI builds those and not release 1.3's.
+The final figures are given beside the plan in the Siquijor-HVX
+Specification, section 17.12, and the density by region was not measured
+on this layout. The project's checks of that run include the joined-input
+check, which finds no such cell in the synthesized and final netlists,
+and the port reach checks, which hold the input registers within 7.9 um
+of their pins and the credit and egress registers within 12.1 um. The insertion bound derived from the signed-off
+tree is 334.2 ps, within the build's bound of 339 ps. Release 3.0's spares
+are 1,474 cells in 111 groups with 31 flops (20 ``iclk``, 10 ``eclk``, 1
+``rclk``), 1.97% of the standard-cell area, and the spare coverage check
+passes.
+
+Sign-off's mutant draw caught 28 of 30 and 19 of 20 in control logic, with
+the survivors of release 1.3 (mutants 14, 15 and 96), and its coverage
+reached 100% of lines and branches.
 
 9.3 Targets
 -----------
 
 The targets of the statement of work are listed below against release
-3.0's figures, all from run signoff-dd6d21a and the project's checks of
+3.0's figures, all from run signoff-a19b36c and the project's checks of
 ``make signoff`` on its database.
 
 ==============================  ==============================  ==================================
 Target                          Limit                           Measured
 ==============================  ==============================  ==================================
-Setup, func                     SS, 941 ps                      +74.0 ps (TT +190.2, FF +257.7)
-Setup, shift                    SS, 10 ns                       +793.3 ps
-Hold, func                      SS, TT, FF                      +35.8, +19.7, +8.7 ps
-Hold, shift                     SS, TT, FF                      +4.9, +5.8, +8.7 ps
-Skew within ``iclk``, ``eclk``  80 ps among flops, every        37.2 ps (shift SS), 48.3 ps (func
-                                corner                          SS)
-Insertion delay                 350 ps at TT, not below 339 ps  ``iclk`` 347.8 ps, ``eclk`` 347.3
+Setup, func                     SS, 941 ps                      +54.7 ps (TT +181.5, FF +249.1)
+Setup, shift                    SS, 10 ns                       +794.7 ps
+Hold, func                      SS, TT, FF                      +31.4, +17.9, +8.5 ps
+Hold, shift                     SS, TT, FF                      +4.3, +8.5, +8.5 ps
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        25.8 ps, 43.0 ps (worst, func SS)
+                                corner
+Insertion delay                 350 ps at TT, not below 339 ps  ``iclk`` 347.1 ps, ``eclk`` 341.1
                                                                 ps
-Port registers                  25 ps from their interface's    25.0 ps worst (24.97 ps, ingress
-                                mean                            2, shift SS)
-Hold buffers and delay cells    under 8% of standard-cell area  4.33% (3,827 cells, 332.5 um2 of
-                                                                7,669.2 um2)
-Idle over full-load power       at most 14% of standard-cell    10.0% (1.870 over 18.717 mW of
+Port registers                  25 ps from their interface's    23.3 ps worst (egress 3, SS)
+                                mean
+Hold buffers and delay cells    under 8% of standard-cell area  4.48% (3,906 cells, 337.8 um2 of
+                                                                7,540.8 um2)
+Idle over full-load power       at most 14% of standard-cell    9.7% (1.751 over 18.122 mW of
                                 power                           standard cells at TT)
 SLVT cells                      at most 32%                     0%
-Static IR drop                  3% per rail                     VDD 1.64%, VSS 1.42% (estimate,
+Static IR drop                  3% per rail                     VDD 1.65%, VSS 1.55% (estimate,
                                                                 each macro at its model's power
                                                                 plus 1.5 mW)
 Scan chains                     16                              16 chains of 748 to 749 flops,
@@ -1031,45 +1029,38 @@ Uncontended latency             at most 10 cycles               8 cycles
 Sustained throughput            at least 3.6 vectors a cycle    3.773
 Outline                         1.3 times as tall as wide, die  die 103.680 x 135.000 um (13,997
                                 at most 14,000 um2, 66% at the  um2, 1.302), core 101.520 x
-                                floorplan for release 3.0       132.840 um, 65.7% at the floorplan
+                                floorplan for release 3.0       132.840 um, 66.0% at the floorplan
 ==============================  ==============================  ==================================
 
 9.4 Hand-off
 ------------
 
-The views of release 3.0 were written from run signoff-dd6d21a's build
-(``make compact-handoff``): GDS, LEF, Liberty at SS, TT and FF, SPEF per
-corner, netlist, both modes' SDC and the spare cell report, which lists
-1,497 spare cells in 113 groups with 28 spare flops. Their layout, constraint and timing
-checks pass. The timing check compares 1,094 port checks a corner with a
-session on sign-off's netlist, extraction and constraints, and every view
-arc lies within 5 ps of it (worst -4.8 ps, ``reg_req`` hold at SS), where
-release 1.3's views differed by up to 16.4 ps on the cells with two inputs
-on one net that release 3.0 no longer has. Both planted views fail on
-their moved check alone. The abstract passes the resized LEF comparison
-with release 1.3's (``make compact-lef-compare``), and the three planted
-abstracts fail on the pin that each names.
+``make compact-handoff`` writes the views of release 3.0 from its build:
+GDS, LEF, Liberty at SS, TT and FF, SPEF per corner, netlist, both modes'
+SDC and the spare cell report. ``make compact-lef-compare`` holds the
+abstract to release 1.3's pins on the resized outline. Neither was run on
+the layout of run signoff-a19b36c, so the results of the layout,
+constraint and timing checks of the views are not given here.
 
 9.5 Known limitations
 ---------------------
 
-- The ``in2_credit`` and ``in2_valid`` registers stand 24.97 ps from their
-  interface's mean at SS, 0.03 ps inside the 25 ps limit. The tree
-  builder balanced the clock pin of stager 2's port gate, which clocks
-  only those two registers, as a sink at the flops' arrival (517.2 ps at
-  SS), while the input word's gate takes its clock at 454.5 ps and its
-  flops arrive at 492.4 ps, so the two registers come about 26 ps after
-  the input word.
-- The barred cells cost 230 um2 (4.3%) of synthesized area, which the
+- In run signoff-a19b36c the port registers of egress 3 stand 23.3 ps
+  from their interface's mean at SS, within the limit of 25 ps by 1.7 ps.
+- The barred cells cost 232 um2 (4.3%) of synthesized area, which the
   outline carries.
-- The ingress strips keep about 300 um2 of the west pockets' rows from
-  other cells in global placement.
-- The port reach checks judge release 3.0 alone. Release 1.0's placement,
-  which releases 1.1 to 1.3 keep, leaves 18 input registers over 20 um
-  from their pins (``in0_vector[17]`` at 96.4 um) and every credit
-  register over 40 um, and the trace does not reach the input word
-  registers of releases 2.0 and 2.1 through their load select.
+- The ingress strips keep part of the west pockets' rows from other cells
+  in global placement.
+- The port reach checks judge releases 3.0 and 4.0 alone. On the placed
+  layouts of run signoff-a19b36c, release 1.0's placement, which releases
+  1.1 and 1.2 keep, leaves 46 input registers over 20 um from their pins
+  (``in0_vector[8]`` at 89.0 um), every credit register and one egress
+  register over 40 um. Release 1.3's placement leaves 24 input registers
+  over 20 um (``in0_vector[2]`` at 112.8 um) and every credit register
+  over 40 um. The trace does not reach the input word registers of
+  releases 2.0 and 2.1 through their load select.
 - Figures that rest on the macro's typical-only model are estimates.
+
 
 10 Release 4.0
 ==============
@@ -1083,8 +1074,8 @@ the statement of work's 54% utilization. The block gets an abstract of its
 own with release 1.3's 590 pins on the same edges in the same order
 (Siquijor-HVX Integration Notes, section 15). The plan, its review and
 the final figures beside the estimates are given in the Siquijor-HVX
-Specification, section 18, and the trial and passes in the record
-"Release 4.0, the Derivative on the 64-Word Macro".
+Specification, section 18, and its trial layout in the record "Release
+4.0, the Derivative on the 64-Word Macro".
 
 The statement of work names eight 128x64 macros. Release 4.0's sixteen
 64-word macros are a departure for release 4.0 alone, and every target of
@@ -1113,7 +1104,13 @@ registers set at their pins, release 3.0's barred cells and insertion
 bounds, and two aims of the tree stage, each a variable of the shared flow
 whose default is the released value (Siquijor-HVX Specification, section
 18.1). The macro derate of the constraints takes every bank macro by
-pattern and stops on an empty match. Releases 1.0 to 3.0 build as before.
+pattern and stops on an empty match.
+
+The functional constraints of release 4.0, ``constraints/hvx_split_func.sdc``,
+bound the scan ports at two periods (1,882 ps), as the grade's do. On the
+taller die ``tclk`` reaches the chain heads late, so shift hold needs delay
+chains on the scan inputs longer than one period at SS, and nothing reads
+``scan_in`` in the functional mode.
 
 The derivative is held to four checks of its own beside release 1.3's: a
 proof that the two-macro bank equals one 128-word bank in every read-clock
@@ -1126,70 +1123,71 @@ bank-pin-access``). Each has planted cases that must fail.
 10.2 Results
 ------------
 
-Run signoff-169d3cf is ``make signoff`` with ``--record`` from a clean
-checkout of commit 169d3cf with an empty build folder. It gave SIGNOFF
-PASS on ``signoff/hvx_split.toml`` beside releases 1.0 to 3.0, and every
-project script passed on release 4.0's database. The run with
-``--release`` on ``signoff/hvx_split.toml`` then gave SIGNOFF PASS. The
-slack of that run is given below by mode and corner, beside release
-1.3's. Paths through the macro pins rest on the typical-only model and
-are estimates.
+In run signoff-a19b36c every sign-off check passed on
+``signoff/hvx_split.toml``. The slack of that run is given below by mode
+and corner, beside release 1.3's. Paths through the macro pins rest on the
+typical-only model and are estimates.
 
 =====  ======  =============  ============  =============  ============
 Mode   Corner  Setup, 1.3     Setup, 4.0    Hold, 1.3      Hold, 4.0
 =====  ======  =============  ============  =============  ============
-func   SS      +40.7 ps       +16.5 ps      +22.5 ps       +36.7 ps
-func   TT      +191.2 ps      +165.4 ps     +15.0 ps       +20.2 ps
-func   FF      +256.7 ps      +235.8 ps     +6.7 ps        +8.6 ps
-shift  SS      +826.4 ps      +810.7 ps     +6.7 ps        +36.2 ps
-shift  TT      +865.9 ps      +856.0 ps     +7.8 ps        +20.2 ps
-shift  FF      +888.2 ps      +880.2 ps     +6.7 ps        +8.6 ps
+func   SS      +18.6 ps       +40.6 ps      +35.1 ps       +26.1 ps
+func   TT      +165.2 ps      +169.5 ps     +22.4 ps       +19.4 ps
+func   FF      +238.9 ps      +236.5 ps     +10.8 ps       +9.4 ps
+shift  SS      +802.4 ps      +810.0 ps     +35.1 ps       +23.4 ps
+shift  TT      +849.8 ps      +855.6 ps     +22.4 ps       +15.9 ps
+shift  FF      +875.7 ps      +879.8 ps     +10.8 ps       +9.4 ps
 =====  ======  =============  ============  =============  ============
 
-The least setup slack at SS lies on a scan input's bound in the functional
-mode, ``scan_in[2]`` into its chain's first flop (+16.5 ps), which the
-shift mode's hold cells on the longer wire from the south pins fill. The
-register paths meet with +31.3 ps at SS (``out2_ready`` into the port
-data gate's enable of destination 2), and the match flags with +43.9 ps,
-the read data's own worst path +95.4 ps. Release 1.3's least was +40.7 ps
-on a register path.
+The least setup slack at SS, +40.6 ps, lies on ``out2_ready`` into the
+port data gate's enable of destination 2. The scan inputs keep more than
+1,020 ps at SS under their bound of two periods.
 
-The project's checks of that run include release 3.0's joined-input,
-port reach and insertion bound checks (ingress registers within 8.9 um of
-their pins, credit and egress registers within 16.6 um, least insertion
-337.8 ps against the build's 339 ps), the bank proof and the bench
-identity with their planted wrappers, the clock gate check, whose 16 bank
-macros take 176 write and 160 read clock edges for 128 writes and 128
-reads in its idle run with none without an access, and the bank pin
-access count (3,060 pins along M4, 268 from the M5 track over the halo,
-none from a track over a macro and none unreached).
+The project's checks of that run include release 3.0's joined-input, port
+reach and insertion bound checks (no cell with two inputs on one net,
+ingress registers within 6.2 um of their pins, credit and egress registers
+within 18.8 um, least insertion 325.5 ps against the build's 339 ps), the
+bank proof and the bench identity with their planted wrappers failing, the
+clock gate check, whose 16 bank macros take 176 write and 160 read clock
+edges for 128 writes and 128 reads in its idle run with none without an
+access, and the bank pin access count (3,328 pins, 3,039 along M4 and 289
+from the M5 track over the halo, none from a track over a macro and none
+unreached). Release 4.0's spares are 1,516 cells in 114 groups with 34
+flops (18 ``iclk``, 12 ``eclk``, 4 ``rclk``), 1.96% of the standard-cell
+area.
+
+Sign-off's mutant draw caught 28 of 30 and 18 of 20 in control logic, and
+its coverage reached 100% of lines and branches. The survivors are mutants
+14 (the bridge's access start inverted), 16 (a macro read gate's test
+input stuck at 1), 96 (a bank's half read enable stuck at 1) and 97 (the
+stagers' root gate enable inverted).
 
 10.3 Targets
 ------------
 
 The targets of the statement of work are listed below against release
-4.0's figures, all from run signoff-169d3cf and the project's checks of
+4.0's figures, all from run signoff-a19b36c and the project's checks of
 ``make signoff`` on its database.
 
 ==============================  ==============================  ==================================
 Target                          Limit                           Measured
 ==============================  ==============================  ==================================
-Setup, func                     SS, 941 ps                      +16.5 ps (TT +165.4, FF +235.8)
-Setup, shift                    SS, 10 ns                       +810.7 ps
-Hold, func                      SS, TT, FF                      +36.7, +20.2, +8.6 ps
-Hold, shift                     SS, TT, FF                      +36.2, +20.2, +8.6 ps
-Skew within ``iclk``, ``eclk``  80 ps among flops, every        67.9 ps (func SS), 58.7 ps (shift
-                                corner                          SS)
-Insertion delay                 350 ps at TT, not below 339 ps  ``iclk`` 345.6 ps, ``eclk`` 340.3
+Setup, func                     SS, 941 ps                      +40.6 ps (TT +169.5, FF +236.5)
+Setup, shift                    SS, 10 ns                       +810.0 ps
+Hold, func                      SS, TT, FF                      +26.1, +19.4, +9.4 ps
+Hold, shift                     SS, TT, FF                      +23.4, +15.9, +9.4 ps
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        65.1 ps, 69.1 ps (worst, func SS)
+                                corner
+Insertion delay                 350 ps at TT, not below 339 ps  ``iclk`` 343.0 ps, ``eclk`` 343.9
                                                                 ps
-Port registers                  25 ps from their interface's    16.1 ps worst (egress 2, func SS)
+Port registers                  25 ps from their interface's    14.2 ps worst (egress 0, func SS)
                                 mean
-Hold buffers and delay cells    under 8% of standard-cell area  4.33% (3,967 cells, 339.1 um2 of
-                                                                7,835.6 um2)
-Idle over full-load power       at most 14% of standard-cell    9.7% (1.940 over 19.977 mW of
+Hold buffers and delay cells    under 8% of standard-cell area  4.55% (4,138 cells, 355.3 um2 of
+                                                                7,809.7 um2)
+Idle over full-load power       at most 14% of standard-cell    9.8% (1.926 over 19.685 mW of
                                 power                           standard cells at TT)
 SLVT cells                      at most 32%                     0%
-Static IR drop                  3% per rail                     VDD 1.46%, VSS 1.40% (estimate,
+Static IR drop                  3% per rail                     VDD 1.45%, VSS 1.25% (estimate,
                                                                 each macro at its model's power
                                                                 plus 1.5 mW)
 Scan chains                     16                              16 chains of 749 to 750 flops,
@@ -1198,7 +1196,7 @@ Uncontended latency             at most 10 cycles               8 cycles
 Sustained throughput            at least 3.6 vectors a cycle    3.773
 Outline                         1.3 times as tall as wide, 54%  die 124.416 x 161.730 um (20,122
                                 at the floorplan, die at most   um2, 1.300), core 122.256 x
-                                20,500 um2 for release 4.0      159.570 um, 53.8% at the floorplan
+                                20,500 um2 for release 4.0      159.570 um, 53.9% at the floorplan
 Bank macros                     eight ``fakeregfile_128x64``    sixteen ``fakeregfile_64x64``, two
                                                                 a bank, a stated departure
 ==============================  ==============================  ==================================
@@ -1206,54 +1204,30 @@ Bank macros                     eight ``fakeregfile_128x64``    sixteen ``fakere
 10.4 Hand-off
 -------------
 
-The views of release 4.0 were written from run signoff-169d3cf's build
-(``make split-handoff``): GDS, LEF, Liberty at SS, TT and FF, SPEF per
-corner, netlist, both modes' SDC and the spare cell report, which lists
-1,517 spare cells in 114 groups with 35 spare flops. Their layout,
-constraint and timing checks pass. The timing check compares 1,094 port
-checks a corner with a session on sign-off's netlist, extraction and
-constraints, and every view arc lies within 5 ps of it (worst -4.0 ps,
-``reg_req`` hold at SS), since the netlist holds no cell with two inputs
-on one net. Both planted views fail on their moved check alone. The
-constraints' check first failed on the macro derate, which the constraints
-now give through a variable and the hand-off writer took for the chip's
-global derate and left out, with every slack figure equal to sign-off's.
-The writer now keeps a derate whose objects come in a variable, and the
-views were written again from the same build.
-The abstract passes the resized LEF comparison with release 1.3's in the
-larger direction (``make split-lef-compare``), and the three planted
-abstracts of release 3.0 and one shrunk to 80% fail on the pin or the
-outline that each names. The views of releases 2.0 and 2.1 were written
-again from the same build with their spare reports (``make
-fast-handoff``, ``make idle-handoff``), whose layouts are byte for byte
-those of run signoff-4027733. Their layout and constraint checks pass, and
-their timing check fails as before on the arcs of the cells with two
-inputs on one net (release 2.1: 213, 179 and 163 of 1,094 checks at SS,
-TT and FF, worst -15.6 ps), which ``signoff/pending`` keeps open.
+``make split-handoff`` writes the views of release 4.0 from its build:
+GDS, LEF, Liberty at SS, TT and FF, SPEF per corner, netlist, both modes'
+SDC and the spare cell report. ``make split-lef-compare`` holds the
+abstract to release 1.3's pins in the larger direction. Neither was run on
+the layout of run signoff-a19b36c, so the results of the layout,
+constraint and timing checks of the views are not given here.
 
 10.5 Known limitations
 ----------------------
 
-- The least setup slack at SS, +16.5 ps, lies on ``scan_in[2]``'s bound of
-  one period into its chain's first flop in the functional mode. The hold
-  repair of the shift mode strings about 30 hold cells on each scan input,
-  sized for the tester clock's arrival at SS, and on release 4.0's longer
-  wires from the south pins they fill the bound. In pass 1 the same chain
-  of ``scan_in[5]`` kept +93 ps of hold at FF, so it holds more than the
-  shift mode needs. No trim of those chains was tried.
-- The ``eclk`` insertion stands at 340.3 ps at TT, 1.3 ps above its bound
-  of 339 ps, and the bound derived on the signed-off tree is 337.8 ps.
 - The macros' write clocks pass the queue's root gate, the bank's gate and
-  their own gate. The tree stage placed them up to 32.3 ps after the
-  registers that feed them on the trial, and up to 61.1 ps in run
-  signoff-169d3cf, whose signed-off layout clocks the macros up to 57 ps
-  after the ``iclk`` flops' mean at SS. Hold at the macro pins is met, and
-  its cells take 2.23% of the standard-cell area, below release 1.3's
-  3.22%.
+  their own gate. In the build of run signoff-a19b36c the tree stage placed
+  them up to 44.6 ps after the registers that feed them, and the
+  signed-off layout clocks the macros up to 36 ps after the ``iclk``
+  flops' mean at SS. Hold at the macro pins is met, and its cells take
+  2.54% of the standard-cell area, against release 1.3's 2.24%.
 - The tree stage's two aims move single registers and gates after the
   tree builder, by tapping them one level higher or padding them. They
-  hold every port register within 16.1 ps and the skew within 67.9 ps, but
+  hold every port register within 14.2 ps and the skew within 69.1 ps, but
   they act on the tree that the builder leaves, not in its balancing.
+- Sign-off's mutant draw leaves two survivors in control logic, where the
+  releases before it leave one. Mutant 96 holds one half's read enable of
+  a bank at 1 and mutant 97 inverts the stagers' root gate enable. The 18
+  of 20 caught meet sign-off's bar of 70% on control logic.
 - The bank proof covers the wrapper's function with the test enable low.
   The timing of the gate enables is left to sign-off, and a wrapper that
   swaps the halves, which is equivalent at its ports, fails it, since it
@@ -1261,8 +1235,8 @@ TT and FF, worst -15.6 ps), which ``signoff/pending`` keeps open.
 - The bench identity compares each port's value at the end of each time
   step, so a pulse within one step is not compared, and its planted
   wrapper also fails the bench itself.
-- The plan of section 18 was written while the trial layout was built, and
-  its review read the trial's reports, so the review came before the full
-  passes but not before the first layout.
+- The plan of the Siquijor-HVX Specification, section 18, was written
+  while the trial layout was built, and its review read the trial's
+  reports, so the review did not come before the first layout.
 - The clock gate check's macro rule reads the macros' enables in the RTL
   bench run alone.
