@@ -21,9 +21,9 @@ FAST_PATCHES += $(sort $(wildcard idle/*.patch))
 # into merges 1 and 2, with area to spare (run fast-idle-trial-1).
 FAST_VARS += REPAIR_AREA_PER_PERIOD=10
 
-# The root muxes keep release 2.0's cells. The tree's repair is free to size
-# them, and left the eclk mux SLVT where release 2.0 has it RVT
-# (fast-idle-trial-2).
+# The root muxes keep the cells of release 2.0's first layout. The tree's
+# repair is free to size them, and left the eclk mux SLVT where that
+# layout had it RVT (fast-idle-trial-2).
 FAST_VARS += CLOCK_MUX_CELLS='iclk AO22x2_ASAP7_75t_SL eclk AO22x2_ASAP7_75t_R rclk AO22x2_ASAP7_75t_SL'
 
 # The held test-net trees are repaired again after the tree, which sized
