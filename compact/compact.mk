@@ -102,6 +102,11 @@ FAST_GATE_CASES = $(METAL_GATE_CASES)
 # file. A copy with one stager register renamed must fail.
 FAST_PROVE_TARGETS = compact-same-source
 
+# CI runs release 1.3's bench, and the same-source check proves this
+# release's bench and RTL equal to it, so CI leaves out the bench run here
+# to stay within its 20 minutes. make signoff runs it.
+FAST_CI_CHECKS = lock,design
+
 COMPACT_SOURCE_CHECKED ?= $(FAST_SOURCE)
 COMPACT_SOURCE_BAD      = $(FAST_BUILD)/source_bad
 

@@ -70,6 +70,9 @@ FAST_SHIFT_SDC = constraints/hvx_fast_shift.sdc
 # Checks that the grade's RTL changes load every register as release 1.3
 FAST_PROVE_TARGETS = fast-prove-changes fast-prove-changes-bad
 
+# Sign-off's checks of a revision in CI
+FAST_CI_CHECKS = lock,design,bench
+
 # A revision's own checks after the sign-off scripts, and in CI after the
 # early sign-off
 FAST_CHECKS_OWN =
@@ -283,7 +286,7 @@ fast-reports: $(FAST_DESIGN_JSON)
 # placement with the floorplan check, the proof of the placed netlist and
 # the early sign-off
 fast-ci: $(FAST_DESIGN_JSON)
-	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench -j 8 --out build/signoff/ci-$(FAST_TAG)
+	signoff run signoff/$(FAST_NAME).toml --only $(FAST_CI_CHECKS) -j 8 --out build/signoff/ci-$(FAST_TAG)
 	@$(MAKE) --no-print-directory $(FAST_PROVE_TARGETS) fast-gate-check
 	@$(MAKE) --no-print-directory fast-place fast-equivalence-placed fast-floorplan-check
 	signoff run signoff/$(FAST_NAME).toml --early $(FAST_BUILD)/place/$(DESIGN)_place.def

@@ -137,13 +137,13 @@ split-pin-access:
 	@$(MAKE) --no-print-directory bank-pin-access bank-pin-access-bad $(FAST_VARS) \
 	    PIN_ACCESS_DEF=$(FAST_RELEASE_DEF)
 
-# In CI, the planted floorplan, the bank proof and the bench identity. The
-# planted wrappers of both run in make signoff alone, which keeps CI near
-# its 20 minutes (1,230 s with them at commit c96d82a).
+# In CI, the planted floorplan and the bank proof. The bench identity and
+# the planted wrappers of both run in make signoff alone, which keeps CI
+# within its 20 minutes (1,235 s with the identity at commit c914e2c).
 FAST_CI_OWN += split-ci-own
 
 split-ci-own:
-	@$(MAKE) --no-print-directory split-floorplan-check-bad split-bank-proof split-bench-identity
+	@$(MAKE) --no-print-directory split-floorplan-check-bad split-bank-proof
 
 .PHONY: split-pin-access split-ci-own
 
