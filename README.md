@@ -24,71 +24,72 @@ in the same order and an abstract of its own.
 
 ![Layout of hvx, release 4.0](doc/img/hvx_split_cells_small.png)
 
-Release 4.0, drawn from run signoff-169d3cf's layout, cells coloured by
+Release 4.0, drawn from run signoff-a19b36c's layout, cells coloured by
 unit (Siquijor-HVX Release Notes, section 5.4), macros drawn as outlines,
 each bank a column of two macros.
 
 ## Targets and results
 
-The targets of the statement of work are listed below. Release 4.0's
-figures come from run signoff-169d3cf at commit 169d3cf, release 3.0's
-from run signoff-dd6d21a, and the others from run signoff-4027733, whose
-layouts both later runs rebuilt byte for byte. The Siquijor-HVX Release
-Notes, sections 5.3, 6.3, 7.3, 8.2, 9.3 and 10.3, name the check behind
-each figure. Release 3.0 starts at 66% utilization at the floorplan, and
-release 4.0 holds sixteen 64-word macros where the statement of work names
-eight 128x64 macros, each a stated departure for that release alone, and
-every other target holds as written.
+Every release's stager counts a vector that took no credit in the credit
+decision of its own cycle (Siquijor-HVX Interface, section 3), so every
+release was synthesized and laid out again. The targets of the statement of
+work are listed below against the figures of run signoff-a19b36c, `make
+signoff` with `--record` from a clean checkout of commit a19b36c, completed
+at commit c914e2c in its own build folder after the disk filled (the
+Siquijor-HVX Release Notes, section 1, give the split and name the check
+behind each figure). Release 3.0 starts at 66% utilization at the
+floorplan, and release 4.0 holds sixteen 64-word macros where the statement
+of work names eight 128x64 macros, each a stated departure for that release
+alone, and every other target holds as written. A figure in bold misses its
+target and stands in `signoff/pending`.
 
 | Target | Limit | Release 1.3 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0 |
 |---|---|---|---|---|---|---|
-| Setup, func, SS | 941 ps (2.0 and 2.1: 800 ps) | +40.7 ps | +7.0 ps | +6.6 ps | +74.0 ps | +16.5 ps (a scan input's bound; register paths +31.3 ps) |
-| Setup, shift, SS | 10 ns | +826.4 ps | +676.3 ps | +657.9 ps | +793.3 ps | +810.7 ps |
-| Hold, func | SS, TT, FF | +22.5, +15.0, +6.7 ps | +27.0, +16.7, +9.9 ps | +25.6, +16.5, +9.7 ps | +35.8, +19.7, +8.7 ps | +36.7, +20.2, +8.6 ps |
-| Hold, shift | SS, TT, FF | +6.7, +7.8, +6.7 ps | +5.1, +6.5, +6.7 ps | +7.4, +7.6, +8.3 ps | +4.9, +5.8, +8.7 ps | +36.2, +20.2, +8.6 ps |
-| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 31.9, 49.8 ps | 54.1, 44.9 ps | 64.6, 39.7 ps | 37.2, 48.3 ps | 67.9, 58.7 ps |
-| Insertion delay, `iclk`, `eclk` | 350 ps at TT, not below 328 ps (2.0 and 2.1: 342 ps, 3.0 and 4.0: 339 ps) | 348.9, 348.7 ps | 346.1, 347.5 ps | 348.8, 346.7 ps | 347.8, 347.3 ps | 345.6, 340.3 ps |
-| Port registers | 25 ps from their interface's mean | 20.3 ps | 21.0 ps | 18.0 ps | 25.0 ps (24.97) | 16.1 ps |
-| Hold buffers and delay cells | under 8% of standard-cell area | 5.11% | 5.35% | 4.50% | 4.33% | 4.33% |
-| Idle over full-load power, TT | at most 14% (2.1: 11.0%, full load not above 23.239 mW) | 9.8% (1.849 of 18.807 mW) | 13.0% (3.023 of 23.209 mW) | 10.4% (2.346 of 22.525 mW) | 10.0% (1.870 of 18.717 mW) | 9.7% (1.940 of 19.977 mW) |
-| SLVT cells | at most 32% | 0% | 8.2% | 8.5% | 0% | 0% |
-| Static IR drop (estimate) | 3% per rail | VSS 1.45%, VDD 1.10% | VSS 1.66%, VDD 1.49% | VSS 1.65%, VDD 1.16% | VSS 1.42%, VDD 1.64% | VSS 1.40%, VDD 1.46% |
+| Setup, func, SS | 941 ps (2.0 and 2.1: 800 ps) | +18.6 ps | +1.8 ps | **-5.0 ps** | +54.7 ps | +40.6 ps |
+| Setup, shift, SS | 10 ns | +802.4 ps | +667.9 ps | +669.5 ps | +794.7 ps | +810.0 ps |
+| Hold, func | SS, TT, FF | +35.1, +22.4, +10.8 ps | +30.3, +18.7, +9.9 ps | +28.5, +16.9, +9.9 ps | +31.4, +17.9, +8.5 ps | +26.1, +19.4, +9.4 ps |
+| Hold, shift | SS, TT, FF | +35.1, +22.4, +10.8 ps | +28.2, +18.4, +9.9 ps | +28.5, +16.9, +9.9 ps | +4.3, +8.5, +8.5 ps | +23.4, +15.9, +9.4 ps |
+| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 40.5, 46.4 ps | 24.6, 41.3 ps | 33.7, 51.6 ps | 25.8, 43.0 ps | 65.1, 69.1 ps |
+| Insertion delay, `iclk`, `eclk` | 350 ps at TT, not below 328 ps (2.0 and 2.1: 342 ps, 3.0 and 4.0: 339 ps) | 347.9, 348.3 ps | 347.4, 347.4 ps | **331.7**, 347.2 ps | 347.1, 341.1 ps | 343.0, 343.9 ps |
+| Port registers | 25 ps from their interface's mean | 15.8 ps | **30.4 ps** | **30.3 ps** | 23.3 ps | 14.2 ps |
+| Hold buffers and delay cells | under 8% of standard-cell area | 4.27% | 4.34% | 4.11% | 4.48% | 4.55% |
+| Idle over full-load power, TT | at most 14% (2.1: 11.0%, full load not above 23.239 mW) | 10.2% (1.866 of 18.373 mW) | 12.6% (2.858 of 22.602 mW) | 10.3% (2.338 of 22.793 mW) | 9.7% (1.751 of 18.122 mW) | 9.8% (1.926 of 19.685 mW) |
+| SLVT cells | at most 32% | 0% | 10.4% | 10.3% | 0% | 0% |
+| Static IR drop (estimate) | 3% per rail | VSS 1.46%, VDD 1.07% | VSS 1.67%, VDD 1.21% | VSS 1.68%, VDD 1.39% | VSS 1.55%, VDD 1.65% | VSS 1.25%, VDD 1.45% |
 | Scan chains | 16 | 16, shift simulation passes | the same | the same | the same | the same |
 | Uncontended latency | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles |
 | Sustained throughput | at least 3.6 vectors a cycle | 3.773 | 3.780 | 3.780 | 3.773 | 3.773 |
-| Outline | 1.3 times as tall as wide; die 113.184 x 146.610 um at 54% (3.0: at most 14,000 um2, 66%; 4.0: at most 20,500 um2, 54%) | 16,594 um2, 53.7% at the floorplan | same die, core and pins, 54.1% | same die, core and pins, 54.5% | 103.680 x 135.000 um, 13,997 um2, 65.7% at the floorplan, 73.5% routed | 124.416 x 161.730 um, 20,122 um2, 53.8% at the floorplan, 60.0% routed |
+| Outline | 1.3 times as tall as wide; die 113.184 x 146.610 um at 54% (3.0: at most 14,000 um2, 66%; 4.0: at most 20,500 um2, 54%) | 16,594 um2, 54.1% at the floorplan | same die, core and pins, 54.5% | same die, core and pins, 54.6% | 103.680 x 135.000 um, 13,997 um2, 66.0% at the floorplan, 72.6% routed | 124.416 x 161.730 um, 20,122 um2, 53.9% at the floorplan, 59.2% routed |
 | Bank macros | eight `fakeregfile_128x64` | 8 | 8 | 8 | 8 | 16 `fakeregfile_64x64`, two a bank (stated departure) |
 
 ## Status
 
-Release 4.0 is signed off. Run signoff-169d3cf, `make signoff` with
-`--record` from a clean checkout of commit 169d3cf with an empty build
-folder, gave SIGNOFF PASS on all eight configurations, and every project
-script passed on all eight databases. The final DEFs of releases 1.0 to
-3.0 are byte for byte those of run signoff-dd6d21a. The run with
-`--release` on `signoff/hvx_split.toml` then gave SIGNOFF PASS, and
-release 4.0's views, spare report and both reports were written from that
-build. Its views pass their layout, constraints and timing checks, the
-constraints check once the hand-off writer kept the macro derate that the
-constraints now give through a variable (commit dfc6dc5), and its abstract
-passes the resized LEF comparison with release 1.3's. The views
-of releases 2.0 and 2.1 were written again from that build with their
-spare reports. The views of releases 1.3, 2.0 and 2.1 still fail the
-timing check on arcs where they are pessimistic, and `signoff/pending`
-holds that miss with one more of the earlier releases, listed below.
+Releases 1.0, 1.1, 1.2, 1.3, 2.0, 3.0 and 4.0 are signed off by the
+sign-off command, and release 2.1 is not. Run signoff-a19b36c gave SIGNOFF
+PASS, with the record, on `signoff/hvx.toml` (28 checks),
+`hvx_eco.toml` (29), `hvx_spare.toml` (29), `hvx_metal.toml` (28),
+`hvx_fast.toml` (28), `hvx_compact.toml` (28) and `hvx_split.toml` (28),
+and SIGNOFF OPEN on `hvx_fast_idle.toml`, whose setup at SS misses by
+5.0 ps on the ready inputs into the merges. Every project script passed on
+releases 1.0 to 1.3, 3.0 and 4.0. On release 2.0 the port register check
+fails (egress 1 at 30.4 ps), and on release 2.1 the port register check
+(30.3 ps) and the `iclk` insertion (331.7 ps against 342 ps) fail. Each
+miss stands in `signoff/pending` with its figure and what was tried. The
+views of releases 1.3, 2.0 and 2.1 were written from the run's layouts:
+they pass their layout and constraints checks and fail the timing check on
+arcs where they are pessimistic, as before. The runs with `--release`, the
+views of the other releases and the abstract comparisons were not run on
+the new layouts.
 
 ## Open and weak items
 
-- Release 4.0's least setup slack at SS, +16.5 ps, lies on a scan input's bound that the shift mode's hold cells fill, its `eclk` insertion stands 1.3 ps above its 339 ps bound, its macros' write clocks come up to 61.1 ps after the registers that feed them at the tree stage and up to 57 ps after the `iclk` flops' mean at SS on the signed-off layout, and its plan was written while its trial layout was built (run signoff-169d3cf, Siquijor-HVX Release Notes, section 10.5).
-- Release 3.0's `in2_credit` and `in2_valid` registers stand 24.97 ps from their interface's mean against the 25 ps limit, the barred cells cost 4.3% of synthesized area, and the ingress strips keep about 300 um2 of rows from other cells (run signoff-dd6d21a, Siquijor-HVX Release Notes, section 9.5).
-- Releases 1.0 to 1.3 leave 18 input registers over 20 um from their pins and every credit register over 40 um (release 1.0's placed layout of run signoff-169d3cf), which stands in `signoff/pending` (Siquijor-HVX Release Notes, section 9.5).
-- The hand-off views of releases 1.3 to 2.1 are up to 16.4 ps pessimistic, in setup and hold, on the ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on 7 to 213 checks a corner (run signoff-4027733, Siquijor-HVX Release Notes, section 8.4).
+- Release 2.1 misses setup at SS by 5.0 ps on 25 endpoints (the ready inputs into merges 1 and 2), its `iclk` insertion reads 331.7 ps against 342 ps, and its port registers stand up to 30.3 ps from their interface's mean; release 2.0 holds setup at +1.8 ps at SS and leaves egress 1 at 30.4 ps (run signoff-a19b36c, `signoff/pending`, Siquijor-HVX Release Notes, sections 6.4 and 7.4).
+- Releases 1.0 to 1.3 leave up to 46 input registers over 20 um from their pins and every credit register over 40 um (run signoff-a19b36c, `signoff/pending`).
+- The hand-off views of releases 1.3, 2.0 and 2.1 are up to 15.6 ps pessimistic, in setup and hold, on ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on up to 200 checks a corner (run signoff-a19b36c, Siquijor-HVX Release Notes, section 8.3).
+- Release 3.0's shift hold stands +4.3 ps at SS, and release 4.0's mutant draw catches 18 of 20 on control, against 19 in the other releases (run signoff-a19b36c).
+- The RTL comment of release 1.3's stager instance still says that spare flops hold the `no_credit` flags, which is true only of the metal-only layouts that ran up to commit 169d3cf.
 - At 800 ps only the testbench's registers run moves `rclk` through every phase against `iclk` (Siquijor-HVX Release Notes, section 8.4).
-- Release 2.1's setup holds +6.6 ps at SS (run signoff-4027733), one word gate's enable meets with +35.2 ps (run signoff-ba7109b) against +38.8 ps planned, and one stager branch can no longer be taken (Siquijor-HVX Release Notes, section 7.4).
-- Release 2.0's idle ratio is 13.0% and its setup holds +7.0 ps at SS (run signoff-4027733), and its scan ports are bounded by two periods (Siquijor-HVX Release Notes, section 6.4).
-- Release 1.3's used spares stretch the gate and flop reach, its `no_credit` flags are outside the scan chains, and its first three ECO trials were not kept (Siquijor-HVX Release Notes, section 5.5).
-- Release 1.2's rerouted-net bound was raised after a failed run, and ten spare flops have no gate or a narrow one (release 1.2's layout of run signoff-2fa237e, Siquijor-HVX Release Notes, section 4.3).
-- Mutant survivors act on clock gating alone, and mutant 15 of release 1.3 passes every bench run (Siquijor-HVX Release Notes, sections 3.3 and 5.5).
+- Mutant 15 of the default draw acts on the register bridge and passes every bench run; the clock gate check's bridge probe, which runs on the RTL, catches it (Siquijor-HVX Release Notes, sections 3.3 and 5.5).
 - A read taken twice across a test-mode capture is checked loosely by the testbench (Siquijor-HVX Release Notes, section 3.3).
 - The hand-off constraints need `hvx_corner` per corner and a timer without the clock gate's conditional arc, and CI runs only the layout check's planted faults (Siquijor-HVX Release Notes, section 2.1).
 - The planned size was corrected from about 48,000 to about 29,400 cells (Siquijor-HVX Release Notes, section 2.1).
@@ -99,13 +100,17 @@ holds that miss with one more of the earlier releases, listed below.
 Each release has its own build and sign-off configuration, listed below.
 `make signoff` rebuilds and signs off all eight, releases 1.0 to 1.3 in
 order, and beside them the grade's two and then releases 3.0 and 4.0.
+Release 1.3 is laid out from its own sources in `build/hvx-metal-layout`.
+The rules that made it a metal-only change on release 1.2's spare cells
+stay in `eco/metal/layout.mk`, outside the build and CI, and ran up to
+commit 169d3cf.
 
 | Release | Build | Sign-off configuration |
 |---|---|---|
 | 1.0 | `make final` | `signoff/hvx.toml` |
 | 1.1 | `make eco-final` | `signoff/hvx_eco.toml` |
 | 1.2 | `make spare-final` | `signoff/hvx_spare.toml` |
-| 1.3 | `make metal-final` | `signoff/hvx_metal.toml` |
+| 1.3 | `make metal-final`, in `build/hvx-metal-layout` | `signoff/hvx_metal.toml` |
 | 2.0 | `make fast-final fast-base-timing fast-spare-final`, in `build/hvx-fast` | `signoff/hvx_fast.toml` |
 | 2.1 | `make idle-final idle-base-timing idle-spare-final`, in `build/hvx-fast-idle` | `signoff/hvx_fast_idle.toml` |
 | 3.0 | `make compact-final compact-base-timing compact-spare-final`, in `build/hvx-compact` | `signoff/hvx_compact.toml` |
@@ -116,15 +121,18 @@ sign-off command's function checks with coverage and mutants, the flow
 through legal placement with the proof of the placed netlist, the early
 sign-off, the floorplan and scan check, the clock gate check and the
 planted faults of the project's checks, and the same checks in short for
-releases 1.3, 2.0, 2.1, 3.0 and 4.0. For release 4.0 that is sign-off's
+releases 1.3, 2.0, 2.1, 3.0 and 4.0. Release 3.0's bench run is left to
+`make signoff`, since its same-source check proves its RTL and bench equal
+to release 1.3's, whose bench CI runs. For release 4.0 CI runs sign-off's
 lock, design and bench checks, the source check, the clock gate check with
 its planted wrapper, its flow through placement with the proof of the
 placed netlist, the floorplan check and its planted misplaced macro, the
-early sign-off, the joined-input and port reach checks, the bank proof and
-the bench identity. The planted wrappers of the bank proof and the bench
-identity run in `make signoff` alone, since CI took 1,230 s with them at
-commit c96d82a. It passed in 19 minutes (1,130 s) in a fresh clone of commit
-e8c1309 with an empty home folder. The main targets are listed below.
+early sign-off, the joined-input and port reach checks and the bank proof.
+The bench identity and the planted wrappers of the bank proof and the
+bench identity run in `make signoff` alone, to keep CI within its 20
+minutes: with them it took 1,235 s in a fresh clone of commit c914e2c
+with an empty home folder, and passed. Without them it passed in 1,210 s
+in a fresh clone of commit 9e4485e, still over those 20 minutes. The main targets are listed below.
 
 | Target | Result |
 |---|---|
@@ -150,7 +158,6 @@ versions. `build/` may be a link to a cache folder.
 | [doc/release_notes.rst](doc/release_notes.rst) | each release's change, build, figures, limits and closed items |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
-| [runs/split_hold_buffers.txt](runs/split_hold_buffers.txt), [runs/split_power_report.txt](runs/split_power_report.txt) | release 4.0's hold-buffer report by cause and idle over full-load power report, from run signoff-169d3cf |
-| [runs/compact_hold_buffers.txt](runs/compact_hold_buffers.txt), [runs/compact_power_report.txt](runs/compact_power_report.txt) | release 3.0's hold-buffer report by cause and idle over full-load power report, from run signoff-dd6d21a |
-| [runs/fast_idle_hold_buffers.txt](runs/fast_idle_hold_buffers.txt), [runs/fast_idle_power_report.txt](runs/fast_idle_power_report.txt) | release 2.1's hold-buffer report by cause and idle over full-load power report, from run signoff-4027733, beside release 2.0's of the same run and release 1.3's of run signoff-16b0337 |
+| [runs/credit_decision.rst](runs/credit_decision.rst) | the stager's credit decision, its test, and the passes and results of the new layouts |
+| `runs/*_hold_buffers.txt`, `runs/*_power_report.txt` | each release's hold-buffer report by cause and idle over full-load power report, from run signoff-a19b36c (release 1.3's without a prefix) |
 | [signoff/pending](signoff/pending) | every miss still open, with its figure |
