@@ -70,8 +70,9 @@ FAST_SHIFT_SDC = constraints/hvx_fast_shift.sdc
 # Checks that the grade's RTL changes load every register as release 1.3
 FAST_PROVE_TARGETS = fast-prove-changes fast-prove-changes-bad
 
-# Sign-off's checks of a revision in CI
+# Sign-off's checks of a revision in CI, and its early sign-off there
 FAST_CI_CHECKS = lock,design,bench
+FAST_CI_EARLY  = 1
 
 # A revision's own checks after the sign-off scripts, and in CI after the
 # early sign-off
@@ -289,7 +290,7 @@ fast-ci: $(FAST_DESIGN_JSON)
 	signoff run signoff/$(FAST_NAME).toml --only $(FAST_CI_CHECKS) -j 8 --out build/signoff/ci-$(FAST_TAG)
 	@$(MAKE) --no-print-directory $(FAST_PROVE_TARGETS) fast-gate-check
 	@$(MAKE) --no-print-directory fast-place fast-equivalence-placed fast-floorplan-check
-	signoff run signoff/$(FAST_NAME).toml --early $(FAST_BUILD)/place/$(DESIGN)_place.def
+	$(if $(filter 1,$(FAST_CI_EARLY)),signoff run signoff/$(FAST_NAME).toml --early $(FAST_BUILD)/place/$(DESIGN)_place.def)
 	$(if $(FAST_CI_OWN),@$(MAKE) --no-print-directory $(FAST_CI_OWN))
 
 .PHONY: fast-ci

@@ -50,6 +50,11 @@ $(IDLE_BASE_SOURCE)/design.json: FORCE
 # Release 2.1 keeps release 2.0's abstract, itself release 1.3's
 FAST_LEF_RELEASED += $(IDLE_BASE_BUILD)/release/$(DESIGN).lef
 
+# CI leaves release 2.1's early sign-off to make signoff, to stay within
+# its 20 minutes. Its placement takes release 2.0's constraints, outline,
+# pins and tap rules, whose early sign-off CI runs.
+FAST_CI_EARLY = 0
+
 # The release's goals: idle at most 11.0% of full load, and full load not
 # above release 2.0's 23.239 mW (run signoff-ae65749)
 FAST_VARS += POWER_LIMIT=11.0 POWER_FULL_LIMIT=23.239
