@@ -123,16 +123,17 @@ sign-off, the floorplan and scan check, the clock gate check and the
 planted faults of the project's checks, and the same checks in short for
 releases 1.3, 2.0, 2.1, 3.0 and 4.0. Release 3.0's bench run is left to
 `make signoff`, since its same-source check proves its RTL and bench equal
-to release 1.3's, whose bench CI runs. For release 4.0 CI runs sign-off's
-lock, design and bench checks, the source check, the clock gate check with
-its planted wrapper, its flow through placement with the proof of the
-placed netlist, the floorplan check and its planted misplaced macro, the
-early sign-off, the joined-input and port reach checks and the bank proof.
-The bench identity and the planted wrappers of the bank proof and the
-bench identity run in `make signoff` alone, to keep CI within its 20
-minutes: with them it took 1,235 s in a fresh clone of commit c914e2c
-with an empty home folder, and passed. Without them it passed in 1,210 s
-in a fresh clone of commit 9e4485e, still over those 20 minutes. The main targets are listed below.
+to release 1.3's, whose bench CI runs, and so is release 2.1's early
+sign-off, since its placement takes release 2.0's constraints, outline,
+pins and tap rules. For release 4.0 CI runs sign-off's lock, design and
+bench checks, the source check, the clock gate check with its planted
+wrapper, its flow through placement with the proof of the placed netlist,
+the floorplan check and its planted misplaced macro, the early sign-off,
+the joined-input and port reach checks and the bank proof. The bench
+identity and the planted wrappers of the bank proof and the bench identity
+run in `make signoff` alone. CI passed in 1,055 s (17.6 minutes) in a
+fresh clone of commit bff6576 with an empty home folder; with those runs
+it had taken 1,235 s at commit c914e2c. The main targets are listed below.
 
 | Target | Result |
 |---|---|
