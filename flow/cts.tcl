@@ -134,45 +134,55 @@ estimate_parasitics -placement
 # own trees, at the typical corner. A short tree is padded ahead of its root
 # mux, which leaves the tree's skew and the tclk branch as they are.
 set insertion [require_env CLOCK_PAD_AIM]
+
+# A pad ahead of the root mux, held against repair
+proc insertion_pad {clock mux_pin} {
+    set pad [insert_buffer -buffer_cell [require_env CLOCK_PAD_BUFFER] -load_pins [get_pins $mux_pin] \
+        -location [location_um [$::block findITerm $mux_pin]] \
+        -buffer_name ${clock}_insertion_pad -net_name ${clock}_insertion_pad]
+    set_dont_touch $pad
+    estimate_parasitics -placement
+    return $pad
+}
+
+# The size of a pad that leaves the clock's mean insertion nearest the aim
+proc size_pad {pad sinks aim} {
+    unset_dont_touch $pad
+    set best_miss ""
+    foreach cell [require_env CLOCK_PAD_TRIM_BUFFERS] {
+        replace_cell $pad $cell
+        estimate_parasitics -placement
+        set miss [expr {abs([lindex [arrival_spread $sinks typical] 1] - $aim)}]
+        if {$best_miss eq "" || $miss < $best_miss} {
+            set best_miss $miss
+            set best_cell $cell
+        }
+    }
+    replace_cell $pad $best_cell
+    set_dont_touch $pad
+    estimate_parasitics -placement
+    return $best_cell
+}
+
 note $out ""
 note $out [format "%-8s %9s %9s %6s  %s" clock before after pads "last pad"]
 foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
-    set sinks   [clock_sinks $clock]
-    set mux_pin [lindex [dict get $root_muxes $clock] 1]
-    set before  [lindex [arrival_spread $sinks typical] 1]
-    set pads    0
+    set sinks    [clock_sinks $clock]
+    set mux_pin  [lindex [dict get $root_muxes $clock] 1]
+    set before   [lindex [arrival_spread $sinks typical] 1]
     set pad_list {}
     while {[lindex [arrival_spread $sinks typical] 1] < $insertion - [require_env CLOCK_INSERTION_TOLERANCE]} {
-        set pad [insert_buffer -buffer_cell [require_env CLOCK_PAD_BUFFER] -load_pins [get_pins $mux_pin] \
-            -location [location_um [$block findITerm $mux_pin]] \
-            -buffer_name ${clock}_insertion_pad -net_name ${clock}_insertion_pad]
-        set_dont_touch $pad
-        lappend pad_list $pad
-        estimate_parasitics -placement
-        incr pads
-        if {$pads > [require_env CLOCK_MAX_PADS]} {
-            error "$clock still short of $insertion ps after $pads pads"
+        lappend pad_list [insertion_pad $clock $mux_pin]
+        if {[llength $pad_list] > [require_env CLOCK_MAX_PADS]} {
+            error "$clock still short of $insertion ps after [llength $pad_list] pads"
         }
     }
 
     # A whole pad is about 22 ps, so the last one is sized to leave the mean
     # nearest the target. The sizes span about 7 ps in this place.
     set last_cell [require_env CLOCK_PAD_BUFFER]
-    if {$pads > 0} {
-        unset_dont_touch $pad
-        set best_miss ""
-        foreach cell [require_env CLOCK_PAD_TRIM_BUFFERS] {
-            replace_cell $pad $cell
-            estimate_parasitics -placement
-            set miss [expr {abs([lindex [arrival_spread $sinks typical] 1] - $insertion)}]
-            if {$best_miss eq "" || $miss < $best_miss} {
-                set best_miss $miss
-                set last_cell  $cell
-            }
-        }
-        replace_cell $pad $last_cell
-        set_dont_touch $pad
-        estimate_parasitics -placement
+    if {[llength $pad_list]} {
+        set last_cell [size_pad [lindex $pad_list end] $sinks $insertion]
     }
 
     # A clock left below the middle of its least insertion and the aim
@@ -180,35 +190,15 @@ foreach clock [require_env CLOCK_INSERTION_CLOCKS] {
     # nearest the aim, since the sizes of one pad alone cannot close a gap
     # of nearly a whole pad.
     set middle [expr {([require_env CLOCK_INSERTION_LEAST] + $insertion) / 2.0}]
-    if {$pads > 0 && [lindex [arrival_spread $sinks typical] 1] < $middle} {
-        set pad [insert_buffer -buffer_cell [require_env CLOCK_PAD_BUFFER] -load_pins [get_pins $mux_pin] \
-            -location [location_um [$block findITerm $mux_pin]] \
-            -buffer_name ${clock}_insertion_pad -net_name ${clock}_insertion_pad]
-        lappend pad_list $pad
-        incr pads
-        estimate_parasitics -placement
+    if {[llength $pad_list] && [lindex [arrival_spread $sinks typical] 1] < $middle} {
+        lappend pad_list [insertion_pad $clock $mux_pin]
         foreach pad $pad_list {
-            unset_dont_touch $pad
-            set original  [get_property $pad ref_name]
-            set best_cell $original
-            set best_miss [expr {abs([lindex [arrival_spread $sinks typical] 1] - $insertion)}]
-            foreach cell [require_env CLOCK_PAD_TRIM_BUFFERS] {
-                replace_cell $pad $cell
-                estimate_parasitics -placement
-                set miss [expr {abs([lindex [arrival_spread $sinks typical] 1] - $insertion)}]
-                if {$miss < $best_miss} {
-                    set best_miss $miss
-                    set best_cell $cell
-                }
-            }
-            replace_cell $pad $best_cell
-            set_dont_touch $pad
-            estimate_parasitics -placement
+            set last_cell [size_pad $pad $sinks $insertion]
         }
-        set last_cell "$best_cell, all $pads sized"
+        append last_cell ", all [llength $pad_list] sized"
     }
     note $out [format "%-8s %9.1f %9.1f %6d  %s" $clock $before [lindex [arrival_spread $sinks typical] 1] \
-        $pads $last_cell]
+        [llength $pad_list] $last_cell]
 }
 
 # ----------------------------------------------------------------------------
