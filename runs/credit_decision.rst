@@ -30,11 +30,13 @@ every cycle, the delivery of every vector sent on a credit and the bits of
 12 after a paid send, at destination limits 1 and 2, so that one stray
 falls in the cycle of a grant.
 
-On the stager before the mend 1 of the 12 bench runs failed on release
-1.0's RTL and on release 1.3's (``credit_return``), with the lines below.
-After it all 12 pass on releases 1.0, 1.1, 1.3, 2.0, 2.1, 3.0 and 4.0,
-coverage stays at 100% of lines and branches, and sign-off's mutant draw
-catches 28 of 30 (19 of 20 on control), as before.
+In run credit-bench-before (sign-off's lock, design and bench checks on
+commit 443969e's bench with the stager of commit fe6f619) 1 of the 12
+bench runs failed on release 1.0's RTL and on release 1.3's
+(``credit_return``), with the lines below. In run credit-bench-after, on
+commit 443969e itself, all 12 pass on releases 1.0, 1.1, 1.3, 2.0, 2.1,
+3.0 and 4.0, coverage stays at 100% of lines and branches, and sign-off's
+mutant draw catches 28 of 30 (19 of 20 on control), as before.
 
 .. code-block:: text
 
@@ -91,17 +93,20 @@ credit-2.0-aim  c914e2c  release 2.0 with the port register aim of 12 ps: setup 
                          spares
 ==============  =======  ==========================================================  =============================================
 
-Release 2.0's repair price was weighed on the routed layout first: at its
-own price the routed repair took no step on the ready paths (-7.4 ps by
-the router's extraction), at 10 it ended at -1.7 ps and sign-off read
-+1.8 ps at SS on the layout before the spares. A price of 30 at every stage
-left -18.6 ps, and a tree-stage aim of the port registers at ``eclk``'s
-mean instead of their interface's mean padded single registers 25 ps
-past it and left -43.5 ps at global route; neither was kept. On release
-2.1, which has the price of 10 already, the routed repair with 15 ps kept
-in hand, at a price of 10 or 30, took no step on the ready paths into
-merge 1 (+8.7 ps by the router's extraction, where sign-off reads
--3.0 ps), so release 2.1's miss stands open in ``signoff/pending``.
+Release 2.0's repair price was weighed on pass credit-pass2's layout, in
+scratch runs from commit 303e5b4, the settings given on the command line, whose layouts were not kept. At its own
+price the routed repair took no step on the ready paths (-7.4 ps by the
+router's extraction). In run credit-2.0-price-10 the price of 10 at every
+stage ended the routed repair at -1.7 ps, and sign-off read +1.8 ps at SS
+on the layout before the spares. In run credit-2.0-price-30 a price of 30
+left -18.6 ps, and in run credit-2.0-clock-mean a tree-stage aim of the
+port registers at ``eclk``'s mean instead of their interface's mean padded
+single registers 25 ps past it and left -43.5 ps at global route; neither
+was kept. On release 2.1, which has the price of 10 already, run
+credit-2.1-margin repaired pass credit-pass3's routed layout with 15 ps
+kept in hand, at a price of 10 and then 30, and took no step on the ready
+paths into merge 1 (+8.7 ps by the router's extraction, where sign-off
+reads -3.0 ps), so release 2.1's miss stands open in ``signoff/pending``.
 
 
 3 Results

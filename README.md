@@ -75,7 +75,8 @@ releases 1.0 to 1.3, 3.0 and 4.0. On release 2.0 the port register check
 fails (egress 1 at 30.4 ps), and on release 2.1 the port register check
 (30.3 ps) and the `iclk` insertion (331.7 ps against 342 ps) fail. Each
 miss stands in `signoff/pending` with its figure and what was tried. The
-views of releases 1.3, 2.0 and 2.1 were written from the run's layouts:
+views of releases 1.3, 2.0 and 2.1 were written from final layouts byte
+for byte those of the run:
 they pass their layout and constraints checks and fail the timing check on
 arcs where they are pessimistic, as before. The runs with `--release`, the
 views of the other releases and the abstract comparisons were not run on
