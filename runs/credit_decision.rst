@@ -94,19 +94,20 @@ credit-2.0-aim  c914e2c  release 2.0 with the port register aim of 12 ps: setup 
 ==============  =======  ==========================================================  =============================================
 
 Release 2.0's repair price was weighed on pass credit-pass2's layout, in
-scratch runs from commit 303e5b4, the settings given on the command line, whose layouts were not kept. At its own
-price the routed repair took no step on the ready paths (-7.4 ps by the
-router's extraction). In run credit-2.0-price-10 the price of 10 at every
-stage ended the routed repair at -1.7 ps, and sign-off read +1.8 ps at SS
-on the layout before the spares. In run credit-2.0-price-30 a price of 30
-left -18.6 ps, and in run credit-2.0-clock-mean a tree-stage aim of the
-port registers at ``eclk``'s mean instead of their interface's mean padded
-single registers 25 ps past it and left -43.5 ps at global route; neither
-was kept. On release 2.1, which has the price of 10 already, run
-credit-2.1-margin repaired pass credit-pass3's routed layout with 15 ps
-kept in hand, at a price of 10 and then 30, and took no step on the ready
-paths into merge 1 (+8.7 ps by the router's extraction, where sign-off
-reads -3.0 ps), so release 2.1's miss stands open in ``signoff/pending``.
+scratch runs from commit 303e5b4, the settings given on the command line,
+whose layouts were not kept. At its own price the routed repair took no
+step on the ready paths (-7.4 ps by the router's extraction). In run
+credit-2.0-price-10 the price of 10 at every stage ended the routed repair
+at -1.7 ps, and sign-off read +1.8 ps at SS on the layout before the
+spares. In run credit-2.0-price-30 a price of 30 left -18.6 ps, and in run
+credit-2.0-clock-mean a tree-stage aim of the port registers at ``eclk``'s
+mean instead of their interface's mean padded single registers 25 ps past
+it and left -43.5 ps at global route; neither was kept. On release 2.1,
+which has the price of 10 already, run credit-2.1-margin repaired pass
+credit-pass3's routed layout with 15 ps kept in hand, at a price of 10 and
+then 30, and took no step on the ready paths into merge 1 (+8.7 ps by the
+router's extraction, where sign-off reads -3.0 ps), so release 2.1's miss
+stands open in ``signoff/pending``.
 
 
 3 Results
