@@ -381,9 +381,9 @@ absorbed. A write of 1 to bit n
 clears bit n, and bits written with 0 are unchanged. Bits [31:8] are
 ignored and read 0.
 
-A test-mode capture or shift clocks the ``no_credit`` flags, which are not
-in the scan chains, from the scanned state of the stagers and the register
-bridge. After test mode they hold arbitrary values until ``irst_n``.
+The ``no_credit`` flags are scan flops in the chains. A test-mode capture
+clocks them from the scanned state of the stagers and the register bridge,
+and after test mode they hold arbitrary values until ``irst_n``.
 
 6.6 COUNT
 ---------
