@@ -39,9 +39,9 @@ diff -ru base/rtl/hvx.v new/rtl/hvx.v
                  assign issued_count[9*dest +: 9] = issued_seen[36*dest+9*source +: 9];
              end
  
-+            // From release 1.3 the flags of stagers 1 and 2 are clocked by
-+            // their root gates, those of stagers 0 and 3 by the free-running
-+            // clock, as the spare flops that hold them are (Siquijor-HVX
++            // From release 1.3 the no_credit flags, scan flops like every
++            // other register, are clocked by the root gates of stagers 1 and
++            // 2 and by the free-running clock in stagers 0 and 3 (Siquijor-HVX
 +            // Specification, section 14.3)
              hvx_stager #(
 -                .STAGE_DEPTH (STAGE_DEPTH)
