@@ -68,7 +68,7 @@ foreach iterm $mux_iterms {
 note $out "root muxes: [dict keys $root_muxes]"
 
 # A release may name each root mux's cell. The tree is built with those
-# cells, and they are held once the pads and the tclk feed are in.
+# cells, and they are held from the end of the tree on.
 set mux_cells {}
 if {[info exists ::env(CLOCK_MUX_CELLS)]} {
     set mux_cells $::env(CLOCK_MUX_CELLS)
@@ -122,6 +122,28 @@ set cts_options {}
 source [require_env CTS_HOOK]
 clock_tree_synthesis {*}$cts_options
 
+# The tree builder may size a root mux. A mux that the release names is set
+# back to its cell and held before the insertion pads are sized on its delay.
+# A buffer goes ahead of a held mux through mux_buffer, which frees the mux
+# for the insertion alone.
+proc mux_buffer {mux_pin args} {
+    set mux  [[$::block findITerm $mux_pin] getInst]
+    set held [$mux isDoNotTouch]
+    $mux setDoNotTouch 0
+    set buffer [insert_buffer {*}$args -load_pins [get_pins $mux_pin]]
+    $mux setDoNotTouch $held
+    return $buffer
+}
+
+foreach {clock cell} $mux_cells {
+    set mux [[$block findITerm [lindex [dict get $root_muxes $clock] 0]] getInst]
+    if {[[$mux getMaster] getName] ne $cell} {
+        note $out "root mux of $clock: [[$mux getMaster] getName] set back to $cell"
+        $mux swapMaster [$db findMaster $cell]
+    }
+    $mux setDoNotTouch 1
+}
+
 set ::clock_tree_built 1
 read_sdc [require_env FUNC_SDC]
 estimate_parasitics -placement
@@ -137,7 +159,7 @@ set insertion [require_env CLOCK_PAD_AIM]
 
 # A pad ahead of the root mux, held against repair
 proc insertion_pad {clock mux_pin} {
-    set pad [insert_buffer -buffer_cell [require_env CLOCK_PAD_BUFFER] -load_pins [get_pins $mux_pin] \
+    set pad [mux_buffer $mux_pin -buffer_cell [require_env CLOCK_PAD_BUFFER] \
         -location [location_um [$::block findITerm $mux_pin]] \
         -buffer_name ${clock}_insertion_pad -net_name ${clock}_insertion_pad]
     set_dont_touch $pad
@@ -253,7 +275,7 @@ $feed_root swapMaster [$db findMaster [require_env TCLK_ROOT_BUFFER]]
 
 dict for {clock pins} $root_muxes {
     lassign $pins tclk_pin
-    insert_buffer -buffer_cell [require_env TCLK_BRANCH_BUFFER] -load_pins [get_pins $tclk_pin] \
+    mux_buffer $tclk_pin -buffer_cell [require_env TCLK_BRANCH_BUFFER] \
         -location [location_um [$block findITerm $tclk_pin]] \
         -buffer_name tclk_branch_$clock -net_name tclk_branch_$clock
 }
@@ -289,7 +311,7 @@ dict for {clock pins} $root_muxes {
     set before [shift_arrival $clock]
     set pads   0
     while {[shift_arrival $clock] < $latest - [require_env TCLK_MATCH]} {
-        insert_buffer -buffer_cell [require_env TCLK_PAD_BUFFER] -load_pins [get_pins $tclk_pin] \
+        mux_buffer $tclk_pin -buffer_cell [require_env TCLK_PAD_BUFFER] \
             -location [location_um [$block findITerm $tclk_pin]] \
             -buffer_name tclk_pad_$clock -net_name tclk_pad_$clock
         estimate_parasitics -placement
@@ -303,15 +325,12 @@ dict for {clock pins} $root_muxes {
 }
 delete_clock [get_clocks tclk]
 
-# Root mux cells that the release names, as the tree's repair may have
-# sized them
+# Root mux cells that the release names, held since the tree
 foreach {clock cell} $mux_cells {
     set mux [[$block findITerm [lindex [dict get $root_muxes $clock] 0]] getInst]
-    if {[[$mux getMaster] getName] ne $cell} {
-        note $out "root mux of $clock: [[$mux getMaster] getName] set back to $cell"
-        $mux swapMaster [$db findMaster $cell]
+    if {[[$mux getMaster] getName] ne $cell || ![$mux isDoNotTouch]} {
+        error "root mux of $clock is [[$mux getMaster] getName], not the held $cell"
     }
-    set_dont_touch [get_cells [$mux getName]]
     note $out "root mux of $clock: $cell, held"
 }
 
