@@ -90,11 +90,6 @@ FAST_VARS += TEST_NETS_AFTER_TREE=1
 # from their means in shift mode at SS, against 25 ps.
 FAST_VARS += PORT_REGISTER_AIM=12
 
-# Each port register is set at its pin's height within its strip, as in
-# release 4.0. The new placement left three input registers of pipe 2 up
-# to 20.75 um from their pins along the strip, against 20 um.
-FAST_VARS += PORT_REGISTERS_AT_PINS=1
-
 # The bench's idle run of the clock gate check with release 1.3's cases
 FAST_GATE_CASES = $(METAL_GATE_CASES)
 

@@ -134,9 +134,13 @@ MACRO_HOLD_CELLS_PER_PIN = 5
 INGRESS_CELLS            =
 INGRESS_WIDTH            =
 
-# With 1, the strips' port registers are set at their pins' height before
-# the legal placement
-PORT_REGISTERS_AT_PINS   =
+# With 1, each port register is set beside its pin before the legal
+# placement: in its strip at its pin's height, or at the core's edge by its
+# pin where no strip holds it. The specification holds the input registers
+# within 20 um of their pins and the credit and egress registers beside
+# theirs; left to the placer, release 1.0's input registers came up to
+# 89 um from their pins and its credit registers up to 114 um.
+PORT_REGISTERS_AT_PINS   = 1
 
 # Taps
 TAP_CELL                 = TAPCELL_ASAP7_75t_R

@@ -71,11 +71,6 @@ FAST_ROUTE_SETUP_LIMIT = 47
 SPLIT_INGRESS_CELLS = g_stager\[@\].u_stager.input_* g_stager\[@\].u_stager.credit?_*
 SPLIT_INGRESS_WIDTH = 2.7
 
-# The strips run 39.9 um a pipe, and the first pass left in1_dest[1] 23.1 um
-# from its register and in3_credit 42.0 um, so the port registers of the
-# strips are set at their pins' height
-SPLIT_PORT_REGISTERS_AT_PINS = 1
-
 # Release 3.0's synthesis rule: no cell with two inputs on one net
 SPLIT_EXTRA_DONT_USE = $(COMPACT_EXTRA_DONT_USE)
 
@@ -91,7 +86,6 @@ FAST_VARS += MACRO=$(SPLIT_MACRO) MACRO_COUNT=$(SPLIT_MACRO_COUNT) \
              PLACE_DENSITY=$(SPLIT_PLACE_DENSITY) \
              INGRESS_CELLS='$(SPLIT_INGRESS_CELLS)' \
              INGRESS_WIDTH=$(SPLIT_INGRESS_WIDTH) \
-             PORT_REGISTERS_AT_PINS=$(SPLIT_PORT_REGISTERS_AT_PINS) \
              SYNTH_EXTRA_DONT_USE='$(strip $(SPLIT_EXTRA_DONT_USE))'
 
 # The spare coverage reads the derivative's macro
