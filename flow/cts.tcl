@@ -507,15 +507,30 @@ if {[info exists ::env(PORT_REGISTER_AIM)] && $::env(PORT_REGISTER_AIM) ne ""} {
         set clock_range($clock) [lrange [arrival_spread [clock_sinks $clock] slow] 0 2]
     }
 
-    # The interfaces are those of the port register script. A register of
-    # two interfaces aims midway between their means.
-    set pin_means {}
-    foreach {name ports} [require_env PORT_REGISTER_GROUPS] {
-        set pins {}
-        foreach pin_name [port_group_pins $ports] {
-            if {![is_clock_gate [[$block findITerm $pin_name] getInst]]} {
-                lappend pins $pin_name
+    # The interfaces are those of the port register script, in each mode:
+    # in shift, with test_mode and scan_en at 1, an interface may hold fewer
+    # registers, and its mean moves. The means are taken on the functional
+    # arrivals, since shift moves every register of a clock alike. A
+    # register of two interfaces or of one whose mean differs by mode aims
+    # midway between its means, with the aim narrowed by half their gap.
+    set test_ports [get_ports {test_mode scan_en}]
+    set members {}
+    foreach case_value {1 0} {
+        set_case_analysis $case_value $test_ports
+        foreach {name ports} [require_env PORT_REGISTER_GROUPS] {
+            set pins {}
+            foreach pin_name [port_group_pins $ports] {
+                if {![is_clock_gate [[$block findITerm $pin_name] getInst]]} {
+                    lappend pins $pin_name
+                }
             }
+            lappend members $pins
+        }
+    }
+    set pin_means {}
+    foreach pins $members {
+        if {![llength $pins]} {
+            continue
         }
         set mean [lindex [arrival_spread $pins slow] 1]
         foreach pin_name $pins {
