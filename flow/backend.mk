@@ -11,6 +11,7 @@ REPAIR_FUNC_ODB = $(CTS_DIR)/$(DESIGN)_repair_func.odb
 REPAIR_ODB      = $(CTS_DIR)/$(DESIGN)_repair_shift.odb
 ROUTE_ODB       = $(ROUTE_DIR)/$(DESIGN)_route.odb
 INSERTION_ODB   = $(ROUTE_DIR)/$(DESIGN)_insertion.odb
+FLAVOR_ODB      = $(ROUTE_DIR)/$(DESIGN)_flavor.odb
 ECO_SHIFT_ODB   = $(ROUTE_DIR)/$(DESIGN)_eco_shift.odb
 ECO_ODB         = $(ROUTE_DIR)/$(DESIGN)_eco_func.odb
 FINAL_ODB       = $(FINAL_DIR)/$(DESIGN)_final.odb
@@ -148,14 +149,26 @@ $(STAMPS)/insertion.sha: $(ROUTE_ODB) FORCE | $(STAMPS)
 $(INSERTION_ODB): $(STAMPS)/insertion.sha
 	$(call layout_stage,flow/insertion.tcl,$(ROUTE_ODB),$(ROUTE_DIR),$(DESIGN)_insertion,$(BACKEND_ENV))
 
+# Where a release sets a flop flavour margin, the flops that capture the
+# closest paths take the SLVT flavour ahead of the ECO, which then mends
+# their hold in both modes.
+$(STAMPS)/flavor.sha: $(INSERTION_ODB) FORCE | $(STAMPS)
+	$(call content_stamp,$(INSERTION_ODB) $(BACKEND_SCRIPTS) $(BACKEND_SDC) flow/flavor.tcl,$(LAYOUT_ENV) $(BACKEND_ENV) FLOP_FLAVOR_MARGIN=$(FLOP_FLAVOR_MARGIN))
+
+$(FLAVOR_ODB): $(STAMPS)/flavor.sha
+	$(call layout_stage,flow/flavor.tcl,$(INSERTION_ODB),$(ROUTE_DIR),$(DESIGN)_flavor,$(BACKEND_ENV) \
+	    FLOP_FLAVOR_MARGIN='$(FLOP_FLAVOR_MARGIN)')
+
+ECO_SHIFT_INPUT = $(if $(strip $(FLOP_FLAVOR_MARGIN)),$(FLAVOR_ODB),$(INSERTION_ODB))
+
 # The functional ECO comes last. Shift hold buffers on a scan input once
 # ran past the functional bound of that port, which only a functional
 # session sees, and its setup repair then shortens them.
-$(STAMPS)/eco_shift.sha: $(INSERTION_ODB) FORCE | $(STAMPS)
-	$(call backend_stamp,$(INSERTION_ODB),flow/eco.tcl $(ROUTE_HOOK))
+$(STAMPS)/eco_shift.sha: $(ECO_SHIFT_INPUT) FORCE | $(STAMPS)
+	$(call backend_stamp,$(ECO_SHIFT_INPUT),flow/eco.tcl $(ROUTE_HOOK))
 
 $(ECO_SHIFT_ODB): $(STAMPS)/eco_shift.sha
-	$(call layout_stage,flow/eco.tcl,$(INSERTION_ODB),$(ROUTE_DIR),$(DESIGN)_eco_shift,$(BACKEND_ENV) ECO_MODE=shift)
+	$(call layout_stage,flow/eco.tcl,$(ECO_SHIFT_INPUT),$(ROUTE_DIR),$(DESIGN)_eco_shift,$(BACKEND_ENV) ECO_MODE=shift)
 
 $(STAMPS)/eco_func.sha: $(ECO_SHIFT_ODB) FORCE | $(STAMPS)
 	$(call backend_stamp,$(ECO_SHIFT_ODB),flow/eco.tcl $(ROUTE_HOOK))

@@ -289,6 +289,11 @@ ECO_CORNERS               = slow typical fast
 ECO_SETUP_MARGIN          = 5
 ECO_HOLD_MARGIN           = 3
 
+# Functional setup slack at SS on the routed layout below which a path's
+# capturing flop takes the SLVT flavour of its cell (ps), or empty to keep
+# every flop as synthesized
+FLOP_FLAVOR_MARGIN        =
+
 # Fill and stream
 FILL_CELLS                = $(foreach vt,$(call vt_tag,$(VT_LIST)), \
                               $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
