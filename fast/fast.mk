@@ -97,12 +97,22 @@ FAST_VARS = BUILD=$(FAST_BUILD) \
             MEASURE_SPEF_DIR=$(FAST_SIGNOFF_DIR)/parasitics \
             POWER_DESIGN=$(FAST_DESIGN_JSON)
 
-# Repair may spend up to 10% of cell area for 1% of the period, as in
-# release 2.1. At its own price it took no step on the ready inputs into
-# the egress registers, which held at -7.4 ps on the routed layout, since
-# each step gained less than its area cost, though the die leaves room.
+# Release 2.0's own repair and tree settings:
+# - Repair may spend up to 10% of cell area for 1% of the period, as in
+#   release 2.1. At its own price it took no step on the ready inputs into
+#   the egress registers, which held at -7.4 ps on the routed layout, since
+#   each step gained less than its area cost, though the die leaves room.
+# - Port registers within 20 ps of their interface's mean at SS after the
+#   tree stage, in either mode. The valid and skid valid registers each sit
+#   on a branch of their own, and the tree left them up to 30.4 ps from
+#   their interface's mean at SS in shift mode, against 25 ps.
+# - The ready inputs into the merges' egress registers are the grade's
+#   closest paths at 800 ps. The routed repair, which changes gates alone,
+#   finds no step on them, and the router's extraction reads them up to
+#   13 ps above sign-off's, so the flops that capture paths within 20 ps of
+#   failing at SS on the routed layout take the SLVT flavour.
 ifeq ($(FAST_TAG),fast)
-FAST_VARS += REPAIR_AREA_PER_PERIOD=10
+FAST_VARS += REPAIR_AREA_PER_PERIOD=10 PORT_REGISTER_AIM=20 FLOP_FLAVOR_MARGIN=20
 endif
 
 # ----------------------------------------------------------------------------
