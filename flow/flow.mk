@@ -43,7 +43,7 @@ SCAN_SWAP_SETTINGS = SCAN_ENABLE_PORT SYNC_INSTANCE_PATTERN
 PDN_SETTINGS       = PDN_M5 PDN_M6 PDN_M7 PDN_M8 PDN_M9 PDN_MACRO_M5
 GPLACE_SETTINGS    = PLACE_SDC PLACE_DENSITY PLACE_SEED
 SCAN_SETTINGS      = SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_PORT_BUFFER \
-                     SCAN_DOMAIN_CLOCKS SCAN_ENABLE_PORT
+                     SCAN_DOMAIN_CLOCKS SCAN_ENABLE_PORT PORT_REGISTERS_AT_PINS
 PLACE_SETTINGS     = PLACE_SDC PLACE_BUFFER_PORTS PLACE_REPORT_PATHS HOLD_TEST_NETS PORT_REGISTERS_AT_PINS
 
 settings   = $(foreach name,$(1),$(name)='$(strip $($(name)))')
@@ -101,13 +101,13 @@ $(GPLACE_ODB): $(STAMPS)/gplace.sha
 	$(call layout_stage,flow/global_place.tcl,$(PDN_ODB),$(GPLACE_DIR),$(DESIGN)_gplace)
 
 $(STAMPS)/scan.sha: $(GPLACE_ODB) FORCE
-	$(call content_stamp,$(GPLACE_ODB) $(LAYOUT_SCRIPTS) flow/scan_stitch.tcl,$(call settings,$(COMMON_SETTINGS) $(SCAN_SETTINGS)))
+	$(call content_stamp,$(GPLACE_ODB) $(LAYOUT_SCRIPTS) flow/scan_stitch.tcl flow/port_registers.tcl,$(call settings,$(COMMON_SETTINGS) $(SCAN_SETTINGS)))
 
 $(SCAN_ODB): $(STAMPS)/scan.sha
 	$(call layout_stage,flow/scan_stitch.tcl,$(GPLACE_ODB),$(SCAN_DIR),$(DESIGN)_scan)
 
 $(STAMPS)/place.sha: $(SCAN_ODB) FORCE
-	$(call content_stamp,$(SCAN_ODB) $(PLACE_SDC_FILES) $(LAYOUT_SCRIPTS) flow/place.tcl,$(call settings,$(COMMON_SETTINGS) $(PLACE_SETTINGS)))
+	$(call content_stamp,$(SCAN_ODB) $(PLACE_SDC_FILES) $(LAYOUT_SCRIPTS) flow/place.tcl flow/port_registers.tcl,$(call settings,$(COMMON_SETTINGS) $(PLACE_SETTINGS)))
 
 $(PLACE_ODB): $(STAMPS)/place.sha
 	$(call layout_stage,flow/place.tcl,$(SCAN_ODB),$(PLACE_DIR),$(DESIGN)_place)

@@ -59,70 +59,24 @@ while {[llength $pending]} {
 puts "test nets held: $held_nets"
 
 # Port registers beside their pins
-# Where a release asks, each flop that a pipe's port reaches through
-# buffers and inverters (forward from an input, back from an output) is set
-# beside its pin before legalization: a flop of a unit strip at its pin's
-# height in the strip, any other at the core's edge by its pin. The placer
-# otherwise draws a register toward its logic, up to 23 um from its pin
-# along release 4.0's quarter of 39.9 um, up to 43 um for a credit or an
-# egress valid register, and up to 114 um for an ingress or credit
-# register of release 1.0, which has no ingress strips.
-proc port_flop {inst} {
-    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
-}
-
-if {[info exists ::env(PORT_REGISTERS_AT_PINS)] && $::env(PORT_REGISTERS_AT_PINS) eq "1"} {
-    set block [ord::get_db_block]
-    set core  [$block getCoreArea]
-    set moved {}
-    set edge  {}
-    foreach bterm [$block getBTerms] {
-        if {![regexp {^(in|out)[0-9]+_} [$bterm getName]]} {
-            continue
-        }
-        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-        set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set found   {}
-        set pending [list [$bterm getNet]]
-        while {[llength $pending]} {
-            set net [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set input_side [expr {[$bterm getIoType] eq "INPUT"}]
-                if {$input_side != [$iterm isInputSignal]} {
-                    continue
-                }
-                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                    foreach next [$inst getITerms] {
-                        if {($input_side ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
-                            lappend pending [$next getNet]
-                        }
-                    }
-                } elseif {[port_flop $inst]} {
-                    lappend found $inst
-                }
-            }
-        }
-        foreach inst $found {
-            lassign [$inst getLocation] x y
-            set width  [[$inst getMaster] getWidth]
-            set height [[$inst getMaster] getHeight]
-            set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-            if {[$inst getGroup] eq "NULL"} {
-                set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-                lappend edge [$inst getName]
-            }
-            $inst setLocation $x $y
-            lappend moved [$inst getName]
-        }
-    }
-    puts "port registers set beside their pins: [llength [lsort -unique $moved]], [llength [lsort -unique $edge]] of them at the core's edge"
-}
-
+# The scan stage set them there. Legalization puts them on their rows, and
+# they are held while the placement is improved, which would draw them
+# back toward their logic.
+source [file join [file dirname [info script]] port_registers.tcl]
 detailed_placement
+set held_port_registers {}
+if {[port_registers_wanted]} {
+    foreach entry [port_registers [ord::get_db_block]] {
+        set inst [lindex $entry 0]
+        $inst setPlacementStatus FIRM
+        lappend held_port_registers $inst
+    }
+    puts "port registers held beside their pins: [llength $held_port_registers]"
+}
 improve_placement
+foreach inst $held_port_registers {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

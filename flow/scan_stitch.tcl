@@ -8,6 +8,13 @@ read_db [require_env IN_ODB]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
+
+# Port registers beside their pins, before the chains are ordered by place
+source [file join [file dirname [info script]] port_registers.tcl]
+if {[port_registers_wanted]} {
+    lassign [set_port_registers $block] count edge
+    puts "port registers set beside their pins: $count, $edge of them at the core's edge"
+}
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set chain_count  [require_env SCAN_CHAINS]

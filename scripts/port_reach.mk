@@ -43,10 +43,11 @@ port-beside:
 # Bad input
 # ----------------------------------------------------------------------------
 
-# Release 1.0's placement, which release 1.3 keeps and CI builds, left
-# ingress registers of pipe 0 and every credit register far from their
-# pins, so both checks must fail on it and name one of them.
-PORT_REACH_BAD_DEF    = build/hvx/place/hvx_place.def
+# Release 1.0's global placement, which CI builds, holds its port
+# registers where the placer drew them, before they are set beside their
+# pins: ingress registers of pipe 0 and every credit register lie far from
+# their pins, so both checks must fail on it and name one of them.
+PORT_REACH_BAD_DEF    = build/hvx/gplace/hvx_gplace.def
 PORT_REACH_BAD_REPORT ?= $(BUILD)/check/bad/port_reach.txt
 PORT_BESIDE_BAD_REPORT ?= $(BUILD)/check/bad/port_beside.txt
 
