@@ -153,7 +153,7 @@ ci:
 
 # The project's own checks of what sign-off does not measure. They run after
 # sign-off, which leaves the parasitics that the clock measurements read.
-SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio gate-check
+SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio gate-check port-reach port-beside port-reach-bad
 
 # SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv, or --release.
 SIGNOFF_FLAGS =

@@ -28,6 +28,15 @@ FAST_HOLD_TEST_NETS    = $(HOLD_TEST_NETS)
 FAST_GATE_CASES    = $(METAL_GATE_CASES)
 FAST_PROVE_TARGETS = metal-same-source
 
+# Port registers beside their pins on release 1.3's own placement
+FAST_CHECKS_OWN += metal-port-reach
+
+metal-port-reach:
+	@$(MAKE) --no-print-directory port-reach port-beside $(FAST_VARS) \
+	    PORT_REACH_DEF=$(FAST_BUILD)/place/$(DESIGN)_place.def
+
+.PHONY: metal-port-reach
+
 metal-same-source: $(METAL_DESIGN_JSON) $(FAST_DESIGN_JSON)
 	@scripts/same_source.sh $(METAL_SOURCE) $(FAST_SOURCE) $(RTL_FILES) $(BENCH_FILES)
 
