@@ -1403,8 +1403,17 @@ than 15 ps of hold slack in any mode and corner of release 1.1's sign-off,
 and only if its fanout stays within the largest that the same driver type
 already has in the tree. Where no leaf within reach of a flop can otherwise
 take a spare flop, one leaf may take one sink beyond its driver's largest
-fanout. This rule holds for the plans of every release, and release 1.2's
-plan needs no such leaf. Leaves are weighed by the gate nearest above them:
+fanout. Where no leaf passes even then, a leaf may take a spare flop whose
+flops fall under 15 ps only at a pin that their mode does not capture: a
+scan flop takes SI alone in shift and D alone in functional mode, and
+sign-off still times the new load on every pin. These rules hold for the
+plans of every release. Release 1.2's plan needs no leaf beyond its
+driver's largest fanout, and gives ``u_reg_bridge.u_acknowledge_sync``'s
+first stage its ``rclk`` spare flop on ``clknet_leaf_5__2786_``, whose
+``reg_rdata[1]`` and ``reg_rdata[2]`` hold 5.5 ps and 1.9 ps at D in shift
+at SS and at least 21.8 ps at SI, since every other ``rclk`` leaf lies 38
+um or more from that flop. Leaves are weighed by the gate nearest above
+them:
 
 1. a leaf whose nearest clock gate is a unit's root gate, since its flops
    are clocked whenever the unit is and close with it in idle cycles,

@@ -375,8 +375,12 @@ def main():
             flop_points.setdefault(clock, []).append(layout.centre[inst])
     flop_points = {clock: numpy.array(values) for clock, values in flop_points.items()}
 
-    # Hold-critical capture flops, whose leaves take no spare flop
+    # Hold-critical capture flops, whose leaves take no spare flop. A scan
+    # flop captures SI alone in shift and D alone in functional mode, so the
+    # second set leaves out the pin that the mode does not capture; it serves
+    # only where no leaf within reach of a flop passes the first.
     critical = set()
+    critical_captured = set()
     for mode in ("func", "shift"):
         for corner in ("SS", "TT", "FF"):
             path = os.path.join(arguments.timing, mode, corner, "sta.tsv")
@@ -384,7 +388,11 @@ def main():
                 sys.exit("spare_plan: %s is missing" % path)
             for fields in read_tsv(path):
                 if fields[0] == "slack" and fields[1] == "min" and float(fields[4]) < arguments.hold_guard:
-                    critical.add(fields[5].rsplit("/", 1)[0])
+                    inst, pin = fields[5].rsplit("/", 1)
+                    critical.add(inst)
+                    scan_flop = inst in layout.cells and layout.cells[inst]["master"].startswith("SDF")
+                    if not (scan_flop and pin == ("D" if mode == "shift" else "SI")):
+                        critical_captured.add(inst)
 
     # Group footprint, for the first estimate of its spread
     dbu = layout.dbu
@@ -424,12 +432,12 @@ def main():
 
     flops_placed = []
 
-    def leaf_choices(clock, every_sink, allowance):
+    def leaf_choices(clock, every_sink, allowance, guarded):
         choices = []
         for leaf in leaves.values():
             if leaf["clock"] != clock or leaf["driver"] is None:
                 continue
-            if any(sink in critical for sink in leaf["sinks"]):
+            if any(sink in guarded for sink in leaf["sinks"]):
                 continue
             if leaf["fanout"] + taken.get(leaf["net"], 0) + 1 > largest[layout.cells[leaf["driver"]]["master"]] + allowance:
                 continue
@@ -451,6 +459,7 @@ def main():
                           "driver_master": layout.cells[leaf["driver"]]["master"],
                           "gate": leaf["gates"][0] if leaf["gates"] else None,
                           "gates": leaf["gates"], "fanout_before": leaf["fanout"], "sink": sink,
+                          "captured_rule": leaf.get("captured_rule", False),
                           "sink_um": round(abs(member["centre"][0] - sink_x) + abs(member["centre"][1] - sink_y), 2)}
         flops_placed.append(member)
         return member
@@ -535,11 +544,14 @@ def main():
         while not covered.all():
             # Middle sinks first; every sink of a leaf where none of those
             # reaches; a leaf beyond its driver's largest fanout only where
-            # no other leaf reaches
+            # no other leaf reaches; last, a leaf whose flops fall under the
+            # hold guard only at pins that their mode does not capture
             best, best_score = None, 0.0
-            for allowance, every_sink, margin in ((0, False, spread), (0, True, 0.5),
-                                                  (arguments.fanout_allowance, True, 0.5)):
-                for leaf, sink in leaf_choices(clock, every_sink, allowance):
+            tiers = ((0, False, spread, critical), (0, True, 0.5, critical),
+                     (arguments.fanout_allowance, True, 0.5, critical),
+                     (arguments.fanout_allowance, True, 0.5, critical_captured))
+            for allowance, every_sink, margin, guarded in tiers:
+                for leaf, sink in leaf_choices(clock, every_sink, allowance, guarded):
                     if (leaf["net"], sink) in refused:
                         continue
                     x, y = layout.centre[sink]
@@ -547,6 +559,10 @@ def main():
                     if count * weights[leaf["tier"]] > best_score:
                         best, best_score = (leaf, sink), count * weights[leaf["tier"]]
                 if best is not None:
+                    if guarded is critical_captured:
+                        best[0]["captured_rule"] = True
+                        print("spare_plan: leaf %s takes a spare flop, its flops under the hold guard only at "
+                              "pins their mode does not capture" % best[0]["net"])
                     break
             if best is None:
                 sys.exit("spare_plan: %d %s flops have no spare flop within reach" % (int((~covered).sum()), clock))

@@ -26,25 +26,25 @@ gds   = "build/hvx-spare/final/hvx_final.gds"
 start  = "build/hvx-eco/final/hvx_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The spare flops of the plan, each a new sink on an existing leaf net
-except = ["spare_g002_flop_0", "spare_g006_flop_0", "spare_g006_flop_1", "spare_g006_flop_2",
-          "spare_g008_flop_0", "spare_g011_flop_0", "spare_g014_flop_0", "spare_g014_flop_1",
-          "spare_g021_flop_0", "spare_g021_flop_1", "spare_g023_flop_0", "spare_g027_flop_0",
-          "spare_g028_flop_0", "spare_g030_flop_0", "spare_g031_flop_0", "spare_g049_flop_0",
-          "spare_g059_flop_0", "spare_g067_flop_0", "spare_g069_flop_0", "spare_g072_flop_0",
-          "spare_g074_flop_0", "spare_g076_flop_0", "spare_g078_flop_0", "spare_g080_flop_0",
-          "spare_g091_flop_0", "spare_g092_flop_0", "spare_g093_flop_0", "spare_g097_flop_0",
-          "spare_g101_flop_0", "spare_g104_flop_0", "spare_g105_flop_0", "spare_g105_flop_1"]
+except = ["spare_g000_flop_0", "spare_g003_flop_0", "spare_g003_flop_1", "spare_g017_flop_0",
+          "spare_g017_flop_1", "spare_g019_flop_0", "spare_g019_flop_1", "spare_g019_flop_2",
+          "spare_g023_flop_0", "spare_g026_flop_0", "spare_g027_flop_0", "spare_g027_flop_1",
+          "spare_g027_flop_2", "spare_g031_flop_0", "spare_g043_flop_0", "spare_g045_flop_0",
+          "spare_g050_flop_0", "spare_g060_flop_0", "spare_g062_flop_0", "spare_g065_flop_0",
+          "spare_g066_flop_0", "spare_g067_flop_0", "spare_g081_flop_0", "spare_g083_flop_0",
+          "spare_g084_flop_0", "spare_g085_flop_0", "spare_g090_flop_0", "spare_g095_flop_0",
+          "spare_g098_flop_0", "spare_g103_flop_0", "spare_g103_flop_1", "spare_g106_flop_0",
+          "spare_g107_flop_0"]
 reason = "release 1.2 adds spare cells only; each spare flop joins an existing leaf clock net as a new sink, and no clock tree cell, released cell or pin changes"
 
-# Bounds from the spare plan: 1,423 cells in 107 groups, no cell removed
-# or moved, and 245 nets routed (214 tie nets and the leaf clock nets of
-# 32 spare flops). The cells get 1%. The nets keep the bound of 298 set on
-# release 1.1's earlier layout, for the neighbours that the router rewires
-# to reach the new pins (50 nets, 20.4%, on this layout).
+# Bounds from the spare plan: 1,437 cells in 108 groups, no cell removed
+# or moved, and 249 nets routed (216 tie nets and the leaf clock nets of
+# 33 spare flops). The cells get 1%, and the nets 20% for the neighbours
+# that the router rewires to reach the new pins.
 
 [[goal]]
 figure = "cells_added"
-max    = 1438
+max    = 1451
 
 [[goal]]
 figure = "cells_removed"
