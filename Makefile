@@ -153,7 +153,11 @@ ci:
 
 # The project's own checks of what sign-off does not measure. They run after
 # sign-off, which leaves the parasitics that the clock measurements read.
-SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio gate-check port-reach port-beside port-reach-bad
+SIGNOFF_SCRIPTS = measure scan-shift xcheck-final power-ratio gate-check
+
+# Release 1.0's own placement, which releases 1.1 and 1.2 keep, holds its
+# port registers beside their pins
+SIGNOFF_PLACE_CHECKS = port-reach port-beside port-reach-bad
 
 # SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv, or --release.
 SIGNOFF_FLAGS =
@@ -176,7 +180,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) equivalence
 	  $(MAKE) split-signoff > build/signoff/$(DESIGN)_split.log 2>&1 || grade_status=1; \
 	  exit $$grade_status; } & grade=$$!; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) $(SIGNOFF_PLACE_CHECKS) || status=1; \
 	$(MAKE) eco-final eco-equivalence || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
