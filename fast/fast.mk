@@ -111,8 +111,12 @@ FAST_VARS = BUILD=$(FAST_BUILD) \
 #   finds no step on them, and the router's extraction reads them up to
 #   13 ps above sign-off's, so the flops that capture paths within 20 ps of
 #   failing at SS on the routed layout take the SLVT flavour.
+# - The SLVT flops hold their scan inputs under 15 ps in shift at FF, which
+#   bars their leaves from the spare flops, and left an egress register
+#   with no spare flop of its clock within reach. The shift ECO mends hold
+#   below 18 ps, the spare plan's 15 ps with room for sign-off's reading.
 ifeq ($(FAST_TAG),fast)
-FAST_VARS += REPAIR_AREA_PER_PERIOD=10 PORT_REGISTER_AIM=20 FLOP_FLAVOR_MARGIN=20
+FAST_VARS += REPAIR_AREA_PER_PERIOD=10 PORT_REGISTER_AIM=20 FLOP_FLAVOR_MARGIN=20 ECO_SHIFT_HOLD_MARGIN=18
 endif
 
 # ----------------------------------------------------------------------------

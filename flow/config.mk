@@ -288,6 +288,7 @@ RCX_RULES                 = $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_CORNERS               = slow typical fast
 ECO_SETUP_MARGIN          = 5
 ECO_HOLD_MARGIN           = 3
+ECO_SHIFT_HOLD_MARGIN     =
 
 # Functional setup slack at SS on the routed layout below which a path's
 # capturing flop takes the SLVT flavour of its cell (ps), or empty to keep

@@ -30,16 +30,20 @@ timing_figures $out
 # Only ends that still fail are mended, with the routes of the nets that
 # change rebuilt around the rest. Hold is mended below its margin, not
 # below zero, since sign-off's extraction reads short paths up to a few ps
-# faster than this one.
+# faster than this one. A release may keep a wider margin in shift.
+set hold_margin [require_env ECO_HOLD_MARGIN]
+if {$mode eq "shift" && [info exists ::env(ECO_SHIFT_HOLD_MARGIN)] && $::env(ECO_SHIFT_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
+}
 set setup_ends [sta::endpoint_violation_count max]
-set hold_ends  [expr {[worst_slack -min] < [require_env ECO_HOLD_MARGIN]}]
+set hold_ends  [expr {[worst_slack -min] < $hold_margin}]
 if {$setup_ends || $hold_ends} {
     global_route -start_incremental
     if {$mode eq "func" && $setup_ends} {
         repair_timing -setup -setup_margin [require_env ECO_SETUP_MARGIN]
     }
     if {$hold_ends} {
-        repair_timing -hold -hold_margin [require_env ECO_HOLD_MARGIN]
+        repair_timing -hold -hold_margin $hold_margin
     }
     detailed_placement
     global_route -end_incremental

@@ -26,9 +26,10 @@ FAST_VARS += REPAIR_AREA_PER_PERIOD=10
 # layout had it RVT (fast-idle-trial-2).
 FAST_VARS += CLOCK_MUX_CELLS='iclk AO22x2_ASAP7_75t_SL eclk AO22x2_ASAP7_75t_R rclk AO22x2_ASAP7_75t_SL'
 
-# Port registers within 20 ps of their interface's mean, and the flops of
-# the closest paths in the SLVT flavour, as in release 2.0
-FAST_VARS += PORT_REGISTER_AIM=20 FLOP_FLAVOR_MARGIN=20
+# Port registers within 20 ps of their interface's mean, the flops of the
+# closest paths in the SLVT flavour, and shift hold mended below 18 ps, as
+# in release 2.0
+FAST_VARS += PORT_REGISTER_AIM=20 FLOP_FLAVOR_MARGIN=20 ECO_SHIFT_HOLD_MARGIN=18
 
 # The held test-net trees are repaired again after the tree, which sized
 # the clock gates on them (hvx_fast_idle_pass1: 56 test inputs over the
