@@ -26,10 +26,13 @@ FAST_VARS += REPAIR_AREA_PER_PERIOD=10
 # layout had it RVT (fast-idle-trial-2).
 FAST_VARS += CLOCK_MUX_CELLS='iclk AO22x2_ASAP7_75t_SL eclk AO22x2_ASAP7_75t_R rclk AO22x2_ASAP7_75t_SL'
 
-# Port registers within 20 ps of their interface's mean, the flops of the
-# closest paths in the SLVT flavour, and shift hold mended below 18 ps, as
-# in release 2.0
-FAST_VARS += PORT_REGISTER_AIM=20 FLOP_FLAVOR_MARGIN=20 ECO_SHIFT_HOLD_MARGIN=18
+# Port registers within 12 ps of their interface's mean after the tree
+# stage, as in releases 3.0 and 4.0. At 20 ps the stage left merge 1's
+# valid and skid valid registers 14 ps late by its estimate, and the routed
+# layout put the skid valid register 25.8 ps from egress 1's mean at SS.
+# The flops of the closest paths take the SLVT flavour and shift hold is
+# mended below 18 ps, as in release 2.0.
+FAST_VARS += PORT_REGISTER_AIM=12 FLOP_FLAVOR_MARGIN=20 ECO_SHIFT_HOLD_MARGIN=18
 
 # The held test-net trees are repaired again after the tree, which sized
 # the clock gates on them (hvx_fast_idle_pass1: 56 test inputs over the
