@@ -25,6 +25,12 @@ FAST_TRIM_UPPER        = $(CLOCK_TRIM_UPPER)
 FAST_ROUTE_SETUP_LIMIT = $(ROUTE_SETUP_LIMIT)
 FAST_HOLD_TEST_NETS    = $(HOLD_TEST_NETS)
 
+# Port registers within 12 ps of their interface's mean after the tree
+# stage, as in releases 2.1, 3.0 and 4.0. Without the aim, the layout with
+# the port registers beside their pins left merge 1's skid valid register
+# 34.7 ps from egress 1's mean at SS, against 25 ps.
+FAST_VARS += PORT_REGISTER_AIM=12
+
 FAST_GATE_CASES    = $(METAL_GATE_CASES)
 FAST_PROVE_TARGETS = metal-same-source
 
