@@ -54,16 +54,19 @@ resistance. The final stage's extraction leaves every via without
 resistance, and views written from it on the database of run
 signoff-3a778df differ from sign-off's port slack by up to 11.7 ps at SS.
 
-Figures in these notes come from run signoff-a19b36c, the run of record of
-every release, and are marked with it.
+Figures in these notes come from run signoff-a787ec9, the run of record of
+every release, and are marked with it. That run laid out releases 1.3 and
+2.1 again in its own build folder at commits 2b40638 and a30a95d, which
+give both a port register aim of 12 ps, and signed them off there. Their
+figures are those of the later layouts.
 
 ``make eco-handoff`` writes the same files for release 1.1 from the ECO's
 layout and its sign-off run into ``build/hvx-eco/handoff``. Its pins,
 outline and abstract are those of release 1.0, which the ECO keeps, and its
-timing views and netlist are its own. The views of every release are
-written from the database of run signoff-a19b36c after the run. The layout,
-timing and constraint checks of section 8, as the timing check stood then,
-passed on release 1.1's views of run signoff-d5e43b0.
+timing views and netlist are its own. The views of every release were
+written from the databases of run signoff-a787ec9 after the run. The
+layout, timing and constraint checks of section 8, as the timing check
+stood then, passed on release 1.1's views of run signoff-d5e43b0.
 
 
 2 Pins
@@ -115,6 +118,15 @@ driven by a ``BUFx4_ASAP7_75t_R`` cell and every output loading 4 fF. The
 timing views carry those port paths as arcs at the pins, so the chip times
 them against its own clocks at the block's clock pins.
 
+Each register that a port reaches through buffers and inverters is placed
+beside its pin. In release 1.0 every input register stands within 2.39 um
+of its pin, the credit registers within 1.93 um and the egress registers
+within 6.21 um, against bounds of 20 um for inputs and 40 um for the others
+(Siquijor-HVX Specification, section 9.7). The registers of each of its
+interfaces stand within 20.8 ps of that interface's mean clock arrival at
+every corner in both modes, against the specification's 25 ps (run
+signoff-a787ec9). Releases 1.1 and 1.2 keep release 1.0's placement.
+
 
 3 Supplies and power grid
 =========================
@@ -139,23 +151,23 @@ exactly on these, or by vias from the layer above them.
 Sign-off computed the block's static drop with every strap held at the
 ideal supply over its whole length, at the workload's activity. The chip's
 grid must therefore hold each strap at that voltage within what remains of
-the specification's 3% per rail, as given below (run signoff-a19b36c, TT,
+the specification's 3% per rail, as given below (run signoff-a787ec9, TT,
 0.70 V). The drop of each level adds to the other's.
 
 =======  ==================  =========================  ======================
 Net      Block's drop        Left to the chip           Estimate
 =======  ==================  =========================  ======================
 VDD      1.10% (7.68 mV)     1.90% (13.3 mV)            yes, macro power
-VSS      1.44% (10.1 mV)     1.56% (10.9 mV)            yes, macro power
+VSS      1.42% (9.94 mV)     1.58% (11.1 mV)            yes, macro power
 =======  ==================  =========================  ======================
 
-The block draws 41.74 mW on the sustained workload at TT (run
-signoff-a19b36c), about 60 mA from 0.70 V, averaged over the whole
+The block draws 41.83 mW on the sustained workload at TT (run
+signoff-a787ec9), about 60 mA from 0.70 V, averaged over the whole
 workload run. The sign-off command counts each bank macro at its Liberty
 power plus 1.5 mW, above the 1.5 mW that the specification assumes for
 the IR analysis, so the figure and both drops are conservative estimates.
-Over the full-load window alone the standard cells draw 18.0 mW and the
-macros' model 22.7 mW (the power ratio check of run signoff-a19b36c).
+Over the full-load window alone the standard cells draw 18.1 mW (the power
+ratio check of run signoff-a787ec9).
 
 
 4 Clocks
@@ -190,34 +202,28 @@ the register bridge, through two-flop synchronizers. In functional mode
 
 The ``iclk`` and ``eclk`` trees were built to the 350 ps of the pipes'
 trees at TT, so that a clock that reaches the block's pin and the pipes'
-clock pins together reaches their registers together. The insertion delay below is the mean
-rising arrival at the flip-flops of the clock, from an edge at the pin
-driven by a ``BUFx4_ASAP7_75t_R`` cell, on sign-off's extraction and
-without on-chip derates. The skew is the spread of that arrival over the
-same flip-flops (run signoff-a19b36c, ``make measure``).
+clock pins together reaches their registers together. The insertion delay
+below is the mean rising arrival at the flip-flops of the clock at TT, from
+an edge at the pin driven by a ``BUFx4_ASAP7_75t_R`` cell, on sign-off's
+extraction and without on-chip derates. The skew is the spread of that
+arrival over the same flip-flops, given in the mode and at the corner where
+it is largest (run signoff-a787ec9, ``make measure``). ``rclk`` and
+``tclk`` have no insertion target.
 
-=========  ======  ======  ==========  ========
-Clock      Mode    Corner  Insertion   Skew
-=========  ======  ======  ==========  ========
-``iclk``   func    SS      495.8 ps    21.7 ps
-``iclk``   func    TT      348.3 ps    16.9 ps
-``iclk``   func    FF      265.1 ps    15.4 ps
-``eclk``   func    SS      495.7 ps    53.5 ps
-``eclk``   func    TT      348.9 ps    31.5 ps
-``eclk``   func    FF      266.1 ps    24.0 ps
-``rclk``   func    SS      136.4 ps    3.8 ps
-``rclk``   func    TT      96.9 ps     3.6 ps
-``rclk``   func    FF      74.5 ps     3.4 ps
-``tclk``   shift   SS      411.4 ps    67.4 ps
-``tclk``   shift   TT      291.3 ps    35.1 ps
-``tclk``   shift   FF      223.0 ps    24.0 ps
-=========  ======  ======  ==========  ========
+=========  ==============  ========  ============
+Clock      Insertion, TT   Skew      Worst at
+=========  ==============  ========  ============
+``iclk``   349.1 ps        41.9 ps   func, SS
+``eclk``   347.6 ps        49.2 ps   func, SS
+``rclk``                   3.1 ps    func, SS
+``tclk``                   78.4 ps   shift, SS
+=========  ==============  ========  ============
 
 Both trees lie between 328 ps and 350 ps at TT, the range within which
 they match the pipes' trees (Siquijor-HVX Specification, section 2.4). The
 skew limit of the specification, 80 ps within ``iclk`` and within ``eclk``,
-holds at every corner. The ``tclk`` figures cover every flip-flop of the block, on all
-three branches of the tree.
+holds at every corner. The ``tclk`` figure covers every flip-flop of the
+block, on all three branches of the tree.
 
 4.3 Constraints
 ---------------
@@ -294,31 +300,16 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan ports are
 timed at the pins against ``tclk``, with up to 3.0 ns outside the block on
 each side. Every flip-flop of a chain drives the next from its inverted
 output, so a chain of odd length inverts the data and one of even length
-does not. The chains of release 1.0 are listed below (run signoff-a19b36c).
+does not. Release 1.0's chains hold 11,977 flip-flops, in nine chains of
+749 that invert the data and seven of 748 that keep it true (run
+signoff-a787ec9).
 
-=======  ======  ===========  ============  ======================================
-Chains   Flops   Output       Domains       Lockup latch
-=======  ======  ===========  ============  ======================================
-0, 5,    749     inverted     ``iclk``      none
-6, 8, 9
-1, 2,    748     true         ``iclk``      none
-3, 10,
-12, 13
-7, 11,   749     inverted     ``eclk``      none
-15
-4        749     inverted     ``iclk``,     ``scan_lockup_4_547``, after the 547th
-                              ``eclk``      flip-flop, where the chain passes from
-                                            the ``iclk`` to the ``eclk`` branch
-14       748     true         ``rclk``,     ``scan_lockup_14_85``, after the 85th
-                              ``iclk``      flip-flop, where the chain passes from
-                                            the ``rclk`` to the ``iclk`` branch
-=======  ======  ===========  ============  ======================================
-
-The chains hold 11,977 flip-flops. A lockup latch is a ``DLLx1`` cell,
-holds its bit for half a ``tclk`` period and does not invert it. The first
-flip-flop of each synchronizer is not on a chain. A reset pin that changes
-during shift leaves the chains intact, because every scan flip-flop takes
-its scan input while ``scan_en`` is 1.
+Where a chain passes from one clock's branch to another's, a lockup latch
+``scan_lockup_<chain>_<index>`` stands between the two flip-flops. It is a
+``DLLx1`` cell, holds its bit for half a ``tclk`` period and does not
+invert it. The first flip-flop of each synchronizer is not on a chain. A
+reset pin that changes during shift leaves the chains intact, because every
+scan flip-flop takes its scan input while ``scan_en`` is 1.
 
 
 7 Estimates
@@ -380,19 +371,7 @@ the clock pin of a register, so the wrapper needs that pin's late and
 early arrival. For each clock and each of setup and hold the session takes
 a port constrained against the reference pin whose worst path sign-off
 records, an input where one exists and otherwise an output, and reads the
-reference pin's arrival from that path's report. The ports so taken in
-releases 1.3, 2.0 and 2.1, on their views written from the layouts of run
-signoff-a19b36c, are listed below. They are the same at every corner.
-
-=======  =================================  ==================================
-Clock    Setup (late)                       Hold (early)
-=======  =================================  ==================================
-iclk     ``in0_dest[0]`` (1.3),             ``in0_dest[0]`` (1.3),
-         ``in0_valid`` (2.0, 2.1)           ``in0_credit`` (2.0),
-                                            ``in0_valid`` (2.1)
-eclk     ``out0_ready``                     ``out0_source[0]``
-rclk     ``reg_req``                        ``reg_ack``
-=======  =================================  ==================================
+reference pin's arrival from that path's report.
 
 Every input and output port with a port delay is compared, 1,094 checks at
 each corner. The reset pins (``irst_n``, ``erst_n``, ``rrst_n``), the scan
@@ -401,46 +380,56 @@ pins (``scan_en``, ``scan_in*``, ``scan_out*``) and the test pins
 no port delay, so they have no port check and are not compared. Any other
 port without a port delay fails the check.
 
-The results on the views of releases 1.3, 2.0 and 2.1, written from the
-layouts of run signoff-a19b36c, are given below. A difference is the view's
-slack less the session's. On the same views the layout check passes, and
-the delivered constraints give sign-off's worst setup and hold at SS and
-FF in both modes within 1 ps (8 figures a release).
+The results on the views of every release, written from the layouts of
+run signoff-a787ec9, are given below. Releases 1.0 to 1.2 give the same
+figures. A difference is the view's slack less the session's. On the
+same views the layout check passes, and the delivered constraints give
+sign-off's worst setup and hold at SS and FF in both modes within 1 ps (8
+figures a release).
 
-=======  ======  ========  ============  ===================  ==========================
-Release  Corner  Compared  Over 5 ps     View - session       Worst
-=======  ======  ========  ============  ===================  ==========================
-1.3      SS      1,094     3             -15.6 to +0.8 ps     ``reg_write`` hold
-1.3      TT      1,094     2             -11.1 to +0.6 ps     ``reg_write`` hold
-1.3      FF      1,094     1             -8.1 to +0.5 ps      ``reg_write`` hold
-2.0      SS      1,094     200           -8.7 to +1.7 ps      ``in3_vector[32]`` hold
-2.0      TT      1,094     170           -8.4 to +0.7 ps      ``in0_vector[19]`` hold
-2.0      FF      1,094     44            -6.4 to +0.5 ps      ``in0_vector[19]`` hold
-2.1      SS      1,094     135           -13.4 to +1.2 ps     ``reg_addr[12]`` hold
-2.1      TT      1,094     115           -9.2 to +0.6 ps      ``reg_addr[12]`` hold
-2.1      FF      1,094     37            -6.8 to +0.4 ps      ``reg_addr[12]`` hold
-=======  ======  ========  ============  ===================  ==========================
+==========  ======  ========  =========  ===================  ==========================
+Release     Corner  Compared  Over 5 ps  View - session       Worst
+==========  ======  ========  =========  ===================  ==========================
+1.0 to 1.2  SS      1,094     6          -14.7 to +5.0 ps     ``reg_addr[0]`` hold
+1.0 to 1.2  TT      1,094     3          -10.5 to +4.2 ps     ``reg_addr[0]`` hold
+1.0 to 1.2  FF      1,094     3          -7.4 to +3.3 ps      ``reg_addr[0]`` hold
+1.3         SS      1,094     3          -15.5 to +1.1 ps     ``reg_write`` hold
+1.3         TT      1,094     2          -11.0 to +0.7 ps     ``reg_write`` hold
+1.3         FF      1,094     1          -7.8 to +0.4 ps      ``reg_write`` hold
+2.0         SS      1,094     222        -10.8 to +1.3 ps     ``in3_vector[19]`` hold
+2.0         TT      1,094     175        -8.3 to +0.6 ps      ``in3_vector[19]`` hold
+2.0         FF      1,094     64         -6.5 to +0.6 ps      ``in3_vector[19]`` hold
+2.1         SS      1,094     141        -14.1 to +2.0 ps     ``reg_addr[12]`` hold
+2.1         TT      1,094     116        -9.8 to +0.9 ps      ``reg_addr[12]`` hold
+2.1         FF      1,094     70         -7.3 to +0.7 ps      ``in1_vector[44]`` hold
+3.0         SS      1,094     0          -4.0 to +1.6 ps      ``reg_req`` hold
+3.0         TT      1,094     0          -2.6 to +0.8 ps      ``reg_req`` hold
+3.0         FF      1,094     0          -1.9 to +0.6 ps      ``reg_req`` hold
+4.0         SS      1,094     0          -4.0 to +1.7 ps      ``reg_req`` hold
+4.0         TT      1,094     0          -2.8 to +0.9 ps      ``reg_req`` hold
+4.0         FF      1,094     0          -2.1 to +0.6 ps      ``reg_req`` hold
+==========  ======  ========  =========  ===================  ==========================
 
-Every check that differs by more than 5 ps is pessimistic, in setup as in
-hold. These checks pass through cells with two inputs on one net, such as
-an ``AO32x1`` whose A2 and A3 share a net, which synthesis leaves in the
-stagers' input words and the register bridge's held words. The view
-writer's timer takes such a cell's window wider on both sides than
-sign-off's timer, which ``make view-timer-case`` shows on one cell
-(17.85 ps early and 8.20 ps late at SS), and no setting of the view writer
-changes it (record "Port timing of the hand-off views"). The failing
-checks are those of ``reg_write`` and the hold of ``reg_req`` in release
-1.3, of ``in<p>_vector`` and ``in<p>_dest`` and the hold of ``reg_req`` in
-release 2.0, and in release 2.1 of ``in<p>_vector`` and ``in<p>_dest``
-and the hold of ``reg_addr[12]``, ``reg_req``, ``in2_valid``,
-``out1_ready`` and ``out2_ready``. Each is listed with its difference in
-the check's ``timing.json``, and the miss stands in ``signoff/pending``.
+The timing check fails on releases 1.0 to 2.1 and passes on releases 3.0
+and 4.0.
+The checks that differ most are pessimistic, in setup as in hold. They
+pass through cells with two inputs on one net, such as an ``AO32x1`` whose
+A2 and A3 share a net, which synthesis leaves in the stagers' input words
+and the register bridge's held words, and which the synthesis of releases
+3.0 and 4.0 bars. The view writer's timer takes such a cell's window wider on both
+sides than sign-off's timer, which ``make view-timer-case`` shows on one
+cell (17.85 ps early and 8.20 ps late at SS), and no setting of the view
+writer changes it (record "Port timing of the hand-off views"). Each
+failing check is listed with its difference in the check's
+``timing.json``, and the miss stands in ``signoff/pending``.
 
-A chip timer can use the views as they stand, since no view arc is more
-than 1.7 ps optimistic. Where a chip path through one of the listed ports
-misses by less than its listed difference, it is timed flat with the
-delivered netlist and the SPEF of that corner, which give sign-off's
-slack.
+The views of releases 2.0, 2.1 and 3.0 are at most 2.0 ps optimistic. In
+releases 1.0 to 1.2 the hold arc of ``in0_valid`` is the most optimistic,
+by 5.0 ps, 4.2 ps and 3.3 ps at SS, TT and FF. A chip path through one of
+the failing ports that misses by less than its listed difference, or a
+hold path from ``in0_valid`` in releases 1.0 to 1.2 that passes by less
+than that arc's optimism, is timed flat with the delivered netlist and the
+SPEF of that corner, which give sign-off's slack.
 
 The slow view with the setup arc of ``in0_valid`` moved 20 ps tighter, a
 port that sign-off records, and the slow view with the hold arc of
@@ -499,11 +488,11 @@ chains to its final netlist (``make spare-equivalence``, all three pass).
 10.1 Groups
 -----------
 
-The spare cells form 107 groups, ``spare_g000`` to ``spare_g106``, of 13 to
-16 cells. Each cell is named after its group, function and index (for
-example ``spare_g047_nand2_1``), and every master is of the RVT flavour.
-Every group holds the cells below, and 27 groups also hold one to three
-spare flip-flops.
+The spare cells form 108 groups, ``spare_g000`` to ``spare_g107`` (run
+signoff-a787ec9). Each cell is named after its group, function and index
+(for example ``spare_g047_nand2_1``), and every master is of the RVT
+flavour. Every group holds the 13 cells below, and each spare flip-flop
+joins the group nearest it (section 10.2).
 
 ======================================  =========  ==============  =============
 Cells                                   Per group  Master          Inputs tied
@@ -516,7 +505,6 @@ Cells                                   Per group  Master          Inputs tied
 ``spare_gNNN_oai22_0``                  1          ``OAI22x1``     high
 ``spare_gNNN_xnor2_0``                  1          ``XNOR2x1``     low
 ``spare_gNNN_buf_0``                    1          ``BUFx4``       low
-``spare_gNNN_flop_0`` to ``_flop_2``    0 to 3     ``DFFHQNx1``    D low
 ``spare_gNNN_tielo``, ``_tiehi``        1 each     ``TIELOx1``,    none
                                                    ``TIEHIx1``
 ======================================  =========  ==============  =============
@@ -528,26 +516,32 @@ a supply rail or floats, and every output is unconnected.
 10.2 Spare flip-flops
 ---------------------
 
-The 32 spare flip-flops are ``DFFHQNx1`` without scan. Each is clocked from an
-existing leaf clock net of its own clock near it, with D tied low and QN
-open. They load the clock tree as built, so that sign-off has timed the
-tree with them, and taking one into use changes no clock load. They belong
-to no scan chain. In shift mode the test clock reaches them through the
-clock mux as it reaches every flip-flop, but scan neither loads nor
-observes them.
+The 33 spare flip-flops (``spare_gNNN_flop_K``) are ``DFFHQNx1`` without
+scan, 19 of them on ``iclk``, 12 on ``eclk`` and 2 on ``rclk`` (run
+signoff-a787ec9). Each is clocked from an existing leaf clock net of its
+own clock near it, with D tied low and QN open.
 
-Most spare flip-flops sit on a leaf below a clock gate, as the table below
-shows. Such a flip-flop is clocked only while that gate's enable or its
-test input is asserted, so logic that needs a free-running clock must take
-an ungated one. The report of section 10.4 names the gate of each.
+A leaf takes a spare flip-flop only where each of its flops keeps 15 ps of
+hold slack in every mode and corner of release 1.1's sign-off. Where no
+leaf within reach passes, a leaf may take one whose flops fall under 15 ps
+only at a pin that their mode does not capture, since a scan flop takes SI
+alone in shift mode and D alone in functional mode. Release 1.2 uses this
+once. The spare flip-flop of the register bridge's acknowledge
+synchronizer (``u_reg_bridge.u_acknowledge_sync``) is on
+``clknet_leaf_5__2786_``, the only ``rclk`` leaf within 30 um of it. The
+``reg_rdata[2]`` flop on that leaf holds 1.9 ps at D in shift mode at SS in
+release 1.1 and 0.5 ps in release 1.2 (run signoff-a787ec9).
 
-=========  ===========  =============  ===========
-Clock      Spare flops  Behind a gate  Ungated
-=========  ===========  =============  ===========
-``iclk``   21           18             3
-``eclk``   9            8              1
-``rclk``   2            0              2
-=========  ===========  =============  ===========
+The spare flip-flops load the clock tree as built, so that sign-off has
+timed the tree with them, and taking one into use changes no clock load.
+They belong to no scan chain. In shift mode the test clock reaches them
+through the clock mux as it reaches every flip-flop, but scan neither loads
+nor observes them.
+
+A spare flip-flop on a leaf below a clock gate is clocked only while that
+gate's enable or its test input is asserted, so logic that needs a
+free-running clock must take an ungated one. The report of section 10.4
+names the gate of each.
 
 10.3 Use in an ECO
 ------------------
@@ -590,34 +584,36 @@ Column              Contents
 -------------
 
 ``make spare-coverage`` holds the layout to the rules below. A function
-cell is any standard cell other than fill, decap, taps, tie cells and
-spare cells (36,492 cells). Distances are Manhattan, between cell
-centres, and a group's distance is that to its farthest cell, ties and
-flip-flops included. Each flip-flop's clock is traced from its clock pin
-through buffers, inverters, clock gates and the test clock mux (its
-functional input) to a clock port, and must agree with sign-off's
-functional timing at SS. The register bridge's flops are those of
-``u_reg_bridge`` on ``rclk``. The spare area is counted against the
-standard-cell area of the hold-buffer report (every standard cell other
-than fill, decap and taps), with the spare cells and ties in both.
+cell is any standard cell other than fill, decap, taps, tie cells and spare
+cells. Distances are Manhattan, between cell centres, and a group's
+distance is that to its farthest cell, ties and flip-flops included. Each
+flip-flop's clock is traced from its clock pin through buffers, inverters,
+clock gates and the test clock mux (its functional input) to a clock port,
+and must agree with sign-off's functional timing at SS. The register
+bridge's flops are those of ``u_reg_bridge`` on ``rclk``. The spare area is
+counted against the standard-cell area of the hold-buffer report (every
+standard cell other than fill, decap and taps), with the spare cells and
+ties in both. Every spare input must be driven by its own group's ties and
+every output left open, and every spare flip-flop must sit on a leaf net of
+its own clock as sign-off traces it.
 
-The figures below were measured on the release 1.2 layout of run
-signoff-a19b36c, with that run's sign-off timing of the same layout.
+The figures below are those of release 1.2's spare plan in run
+signoff-a787ec9, made on release 1.1's layout and that run's sign-off
+timing of it. The spare area is release 1.2's standard-cell area less
+release 1.1's.
 
-================================================  ==========  ===============================  ======
-Rule                                              Limit       Measured                         Result
-================================================  ==========  ===============================  ======
-Function cell to a whole group                    20 um       19.82 um                         pass
-``iclk`` flop to an ``iclk`` spare flop           30 um       28.97 um                         pass
-``eclk`` flop to an ``eclk`` spare flop           30 um       29.94 um                         pass
-Bridge ``rclk`` flop to an ``rclk`` spare flop    30 um       27.68 um                         pass
-Spare area of standard-cell area                  1 to 3%     1.96% (143.50 of 7,322.43 um2)   pass
-Spare inputs on own ties, outputs open            every cell  1,423 cells                      pass
-Spare flop on a leaf net of its clock             every flop  32 flops, as sign-off            pass
-================================================  ==========  ===============================  ======
+================================================  ==========  ===============================
+Rule                                              Limit       Plan
+================================================  ==========  ===============================
+Function cell to a whole group                    20 um       19.82 um
+``iclk`` flop to an ``iclk`` spare flop           30 um       29.30 um
+``eclk`` flop to an ``eclk`` spare flop           30 um       29.84 um
+Bridge ``rclk`` flop to an ``rclk`` spare flop    30 um       27.08 um
+Spare area of standard-cell area                  1 to 3%     1.97% (145.04 of 7,367.19 um2)
+================================================  ==========  ===============================
 
-The spare cells raise the core utilization from 58.78% to 59.67%
-(standard cells and macros over the core).
+The 1,437 spare cells raise the core utilization from 59.05% to 59.95%
+(standard cells and macros over the core, run signoff-a787ec9).
 
 
 11 Release 1.3
@@ -625,11 +621,11 @@ The spare cells raise the core utilization from 58.78% to 59.67%
 
 Release 1.3 adds the credit-violation flags ``no_credit`` in bits [7:4] of
 ``OVERFLOW`` (Siquijor-HVX Interface, section 6.5). It is synthesized and
-laid out anew from its own sources with release 1.0's flow settings, on
-release 1.0's outline, pins and floorplan, and carries spare cells of its
-own (Siquijor-HVX Specification, section 14). Its abstract has release
-1.0's size and pins, and its netlist, clock tree, scan chains and timing
-views are its own.
+laid out anew from its own sources with release 1.0's flow settings and a
+port register aim of 12 ps, on release 1.0's outline, pins and floorplan,
+and carries spare cells of its own (Siquijor-HVX Specification, section
+14). Its abstract has release 1.0's size and pins, and its netlist, clock
+tree, scan chains and timing views are its own.
 
 11.1 Software
 -------------
@@ -659,11 +655,10 @@ as 1 after a pipe has sent without a credit.
 The ``no_credit`` flags are scan flip-flops in the chains, so after a
 test-mode capture or shift they hold what the chains left in them until
 ``irst_n``, as every other register does. Release 1.3's 16 chains hold
-11,981 flip-flops, 748 or 749 a chain (run signoff-a19b36c). Chains 12 to
-14 hold 748 and keep their data true, the others invert it. Chain 9 passes
-from the ``eclk`` to the ``iclk`` branch through ``scan_lockup_9_202``,
-after its 202nd flip-flop, and chain 14 from the ``rclk`` to the ``iclk``
-branch through ``scan_lockup_14_85``, after its 85th.
+11,981 flip-flops, in thirteen chains of 749 that invert the data and three
+of 748 that keep it true (run signoff-a787ec9). A chain that passes from
+one clock's branch to another's takes a lockup latch there, as in release
+1.0 (section 6).
 
 11.2 Views and spare cells
 --------------------------
@@ -671,16 +666,16 @@ branch through ``scan_lockup_14_85``, after its 85th.
 ``make metal-handoff`` writes release 1.3's views into
 ``build/hvx-metal-layout/handoff`` from the layout with its spare cells in
 ``build/hvx-metal-layout/release`` and from its sign-off run, as section 8
-describes for the releases, with ``hvx_spares.csv``. On these views the
-layout check and the constraints check pass, and the timing check fails
-on 3, 2 and 1 of the 1,094 port checks at SS, TT and FF, each pessimistic,
-the worst the hold of ``reg_write`` by 15.6 ps at SS (section 8). The
-spare cells follow release 1.2's rules on release 1.3's own layout. The
-spare report lists 1,447 cells in 109 groups, 30 of them flip-flops (19
-``iclk``, 9 ``eclk``, 2 ``rclk``), and none is used. Every function cell
-has a whole group within 19.95 um, and every ``iclk`` and ``eclk`` flop a
-spare flip-flop of its clock within 29.73 um (Siquijor-HVX Specification,
-section 14.7, run signoff-a19b36c).
+describes for the releases, with ``hvx_spares.csv``. On the layout of run
+signoff-a787ec9 these views pass the layout and constraints checks and
+fail the timing check on 3, 2 and 1 port checks at SS, TT and FF (worst
+``reg_write`` hold, -15.5 ps at SS), where they are pessimistic. The spare
+cells follow release 1.2's rules on release 1.3's own layout. Its spare
+plan places 1,434 cells in 108 groups, 30 of them flip-flops (19 ``iclk``,
+9 ``eclk``, 2 ``rclk``), and none is used. Every function cell has a whole
+group within 19.84 um, and every ``iclk`` and ``eclk`` flop a spare
+flip-flop of its clock within 29.40 um (Siquijor-HVX Specification,
+section 14.7, run signoff-a787ec9).
 
 
 12 Release 2.0
@@ -700,9 +695,9 @@ run at 1.25 GHz, with no change to the chip's floorplan.
 sign-off run, as section 8 describes for the releases: GDS, LEF, netlist,
 Liberty and SPEF at each corner, and the constraints of both modes. On
 these views the layout check and the constraints check pass, and the
-timing check fails on 200, 170 and 44 of the 1,094 port checks at SS, TT
-and FF, each pessimistic, the worst the hold of ``in3_vector[32]`` by 8.7
-ps at SS (section 8, run signoff-a19b36c). ``make fast-lef-compare`` holds
+timing check fails on 222, 175 and 64 of the 1,094 port checks at SS, TT
+and FF, the worst the hold of ``in3_vector[19]``, pessimistic by 10.8 ps
+at SS (section 8, run signoff-a787ec9). ``make fast-lef-compare`` holds
 the grade's abstract to release 1.3's. The two must have the same macro
 size and the same pins, each with its direction, use, layer and shape,
 while the obstructions follow the new layout. It fails on a copy with one
@@ -722,32 +717,34 @@ releases. The insertion delay matches the pipes' trees at 350 ps at TT
 and stands no lower than 342 ps, the grade's bound (Siquijor-HVX
 Specification, section 15.7), and the clock tree buffers, gates and pads
 keep release 1.3's cells, so the tree follows the pipes' trees at SS and
-FF as release 1.3's does. The layout's repair chose the root muxes'
-flavours, SLVT for ``iclk`` and ``eclk`` and LVT for ``rclk`` (run
-signoff-a19b36c, Siquijor-HVX Specification, section 15.4).
+FF as release 1.3's does. The layout's repair chooses the root muxes'
+flavours (Siquijor-HVX Specification, section 15.4).
 
-Release 2.0 is not signed off. In shift mode at SS its ``out1_valid``
-register (``g_dest[1].u_merge.output_valid``) stands 30.4 ps from the
-mean of its interface, over the specification's 25 ps, although sign-off
-gives SIGNOFF PASS (run signoff-a19b36c, Siquijor-HVX Specification,
-section 15.11). The miss stands in ``signoff/pending``. The tree
-stage's port register aim of releases 3.0 and 4.0 is not applied to the
-grade, because it would rebuild a layout whose setup at SS stands within
-2 ps.
+Release 2.0 is signed off. Run signoff-a787ec9 gives SIGNOFF PASS on its
+layout, with setup at +7.9 ps at SS, and every project check passes
+(Siquijor-HVX Specification, section 15.11). The tree stage aims the port
+registers at 20 ps from their interface's mean, taking each interface in
+both modes, because the merges' skid words leave their egress interface in
+shift mode and move its mean there. The port registers stand within
+18.9 ps of their interface's mean, against the specification's 25 ps.
 
 12.3 Differences a chip sees
 ----------------------------
 
-The grade's logic uses LVT and SLVT cells where its paths need them, so
-its leakage at TT is higher than release 1.3's, and its hold buffers and
-spare cells sit elsewhere in the core. The stagers' input word registers
-are clocked in every cycle and select their load by ``in<p>_valid``, and
-the merges' output and skid registers select theirs by ``out<p>_ready``,
-where release 1.3 gated their clocks by those inputs. The ports behave
-alike in every cycle, in functional mode and in a test-mode capture. The
-spare cells follow release 1.2's rules on the grade's own layout. The
-grade's ``hvx_spares.csv`` lists 1,448 cells in 109 groups, 31 of them
-flip-flops (20 ``iclk``, 9 ``eclk``, 2 ``rclk``), and none is used.
+The grade's logic uses LVT and SLVT cells where its paths need them, and
+each flop that captures a functional path with less than 20 ps of setup
+slack at SS takes the SLVT twin of its cell, with the same footprint and
+pins (200 flops in run signoff-a787ec9). Its leakage at TT is therefore
+higher than release 1.3's, and its hold buffers and spare cells sit
+elsewhere in the core. The stagers' input word registers are clocked in
+every cycle and select their load by ``in<p>_valid``, and the merges'
+output and skid registers select theirs by ``out<p>_ready``, where release
+1.3 gated their clocks by those inputs. The ports behave alike in every
+cycle, in functional mode and in a test-mode capture. The spare cells
+follow release 1.2's rules on the grade's own layout, and its
+``hvx_spares.csv`` lists them. The grade's spare plan places 1,472 cells in
+111 groups, 29 of them flip-flops (19 ``iclk``, 8 ``eclk``, 2 ``rclk``),
+and none is used (run signoff-a787ec9).
 
 
 13 Release 2.1
@@ -765,10 +762,10 @@ function, ports, registers and reset rules are release 2.0's.
 ``build/hvx-fast-idle/handoff`` as section 12.1 describes for release
 2.0, and ``make idle-lef-compare`` holds its abstract to both release
 1.3's and release 2.0's, with the same size and pins. On the views written
-from the layout of run signoff-a19b36c the layout check and the constraints
-check pass, and the timing check fails on 135, 115 and 37 of the 1,094
-port checks at SS, TT and FF, each pessimistic, the worst the hold of
-``reg_addr[12]`` by 13.4 ps at SS (section 8).
+from the layout of run signoff-a787ec9 the layout check and the constraints
+check pass, and the timing check fails on 141, 116 and 70 of the 1,094
+port checks at SS, TT and FF, the worst the hold of ``reg_addr[12]``,
+pessimistic by 14.1 ps at SS (section 8).
 
 13.2 Differences a chip sees
 ----------------------------
@@ -778,23 +775,21 @@ The constraints, port budgets and insertion delay bounds are release
 for ``eclk`` (Siquijor-HVX Specification, section 16.1). The word
 registers' clock stops while ``in<p>_valid`` is low, so an idle cycle
 draws less standard-cell power than in release 2.0. At TT the idle ratio
-is 10.3% against release 2.0's 12.6% (run signoff-a19b36c).
-The spare cells follow release 1.2's rules on release 2.1's own layout,
-and release 2.1's ``hvx_spares.csv`` lists 1,458 cells in 110 groups, 28
-of them flip-flops (19 ``iclk``, 8 ``eclk``, 1 ``rclk``), and none is
-used.
+is 10.0% against release 2.0's 12.2% (run signoff-a787ec9). As in release
+2.0, flops that capture a functional path with less than 20 ps of setup
+slack at SS take the SLVT twin of their cells, 72 flops in that run. The
+spare cells follow release 1.2's rules on release 2.1's own layout, and
+its ``hvx_spares.csv`` lists them. Its spare plan places 1,471 cells in
+111 groups, 28 of them flip-flops (19 ``iclk``, 8 ``eclk``, 1 ``rclk``),
+and none is used.
 
-Release 2.1 is not signed off (run signoff-a19b36c, Siquijor-HVX
-Specification, section 16.9). Its layout misses setup at SS in functional
-mode by up to 5.0 ps on 25 endpoints, the ready inputs ``out1_ready`` and
-``out2_ready`` into merges 1 and 2, and this miss stands in
-``signoff/pending``. Its ``iclk`` tree reaches the flops at 331.7 ps at
-TT, below the grade's lower bound of 342 ps, so it leads the pipes' trees
-by about 18 ps. The ``out0_valid`` register stands 30.3 ps from the mean
-of its interface in functional mode at SS, and the skid register of
-egress pipe 3 (``g_dest[3].u_merge.skid_valid``) 29.8 ps in shift mode at
-SS, over the specification's 25 ps, while sign-off's clocks check, which
-allows 40 ps, passes.
+Release 2.1 is signed off. Run signoff-a787ec9 gives SIGNOFF PASS on its
+layout, with setup at +5.7 ps at SS in functional mode, and every project
+check passes (Siquijor-HVX Specification, section 16.9). Its ``iclk`` and
+``eclk`` trees reach their flops at 346.6 ps and 346.8 ps at TT, within
+the grade's bounds of 342 ps and 350 ps. The tree stage aims the port
+registers at 12 ps from their interface's mean in both modes, and they
+stand within 17.2 ps of it, against the specification's 25 ps.
 
 
 14 Release 3.0
@@ -848,21 +843,19 @@ The supply pins are the M8 and M9 straps of the block's grid at release
 
 The insertion delay matches the pipes' trees at 350 ps at TT and stands no
 lower than 339 ps, which sign-off's port window at SS gives on release
-1.3's tree. On release 3.0's own tree the same derivation gives 334.2 ps
-(run signoff-a19b36c). Every ingress register stands within 7.9 um of its
-pin and every credit and egress register within 12.1 um, where release
-1.3's layout of run signoff-4027733 left some input registers up to 97 um
-away. The views of run
-signoff-dd6d21a timed the ports within 5 ps of sign-off's timer at every
+1.3's tree. On release 3.0's own tree the same derivation gives 335.5 ps
+(run signoff-a787ec9). Every ingress register stands within 3.19 um of its
+pin and every credit and egress register within 6.22 um. The views of run
+signoff-a787ec9 time every port within 4.0 ps of sign-off's timer at every
 corner, since synthesis left no cell with two inputs on one net, so a chip
 timer can use them as they stand. The spare cells follow release 1.2's
 rules on release 3.0's own layout and are listed in its
 ``hvx_spares.csv``.
 
-Release 3.0 is signed off. Run signoff-a19b36c gives SIGNOFF PASS on its
+Release 3.0 is signed off. Run signoff-a787ec9 gives SIGNOFF PASS on its
 layout, and every project check passes (Siquijor-HVX Specification,
-section 17.12). The port registers stand within 23.3 ps of their
-interface's mean at every corner, the farthest in ``egress3`` at SS,
+section 17.12). The port registers stand within 17.2 ps of their
+interface's mean at every corner, the farthest in ``egress2`` at SS,
 against the specification's 25 ps.
 
 15 Release 4.0
@@ -913,14 +906,15 @@ one shrunk to 80%, which is of the wrong direction.
 
 The sixteen macros are the kit's ``fakeregfile_64x64``, whose GDS the
 chip's memory set supplies, as it supplies release 1.3's macro. Each macro
-clock pin stands behind a gate of its own, so each access clocks one
-macro, and the sixteen macros draw 16.6 mW in sign-off's power check at TT
-against release 1.3's 16.2 mW for eight, beside the 1.5 mW a macro that
-the statement of work assumes for the IR estimate (run signoff-a19b36c).
-The read data of a bank passes a 2:1 select after the macro, which the
-Liberty views include, and the latency stays 8 cycles. Every ingress
-register stands within 20 um of its pin and every credit and egress
-register within 40 um, and every port register within 25 ps of its
-interface's mean, since the tree stage aims them (6.2 um, 18.8 um and 14.2
-ps at worst, run signoff-a19b36c). The insertion delay matches the pipes'
-trees at 350 ps at TT and stands no lower than 339 ps.
+clock pin stands behind a gate of its own, so each access clocks one macro,
+and the sixteen macros draw 16.6 mW in sign-off's power check at TT against
+release 1.3's 16.2 mW for eight, beside the 1.5 mW a macro that the
+statement of work assumes for the IR estimate (run signoff-a787ec9,
+estimates on the macro's typical model). The read data of a bank passes a
+2:1 select after the macro, which the Liberty views include, and the
+latency stays 8 cycles. Every ingress register stands within 20 um of its
+pin and every credit and egress register within 40 um, and every port
+register within 25 ps of its interface's mean, since the tree stage aims
+them (3.29 um, 6.63 um and 10.4 ps at worst, run signoff-a787ec9). The
+insertion delay matches the pipes' trees at 350 ps at TT and stands no
+lower than 339 ps.

@@ -42,7 +42,7 @@ RTL at that depth (run synth-f29f605 of the table of runs) gives 29,366
 standard cells with 5,448 um2 of cell area, and the eight macros add
 2,201.5 um2. The planned size is corrected to about 29,400 standard cells
 and eight macros. Nothing was added or removed to reach a size. Release
-1.0's RTL synthesizes to 29,024 standard cells (run signoff-a19b36c).
+1.0's RTL synthesizes to 29,024 standard cells (run signoff-a787ec9).
 Release 2.0, a grade of release 1.3 at 1.25 GHz, is
 planned in section 15.
 
@@ -166,6 +166,26 @@ pad size whose forecast lands nearest below 350 ps, routes the pad's nets
 again and measures anew, up to three rounds. The flow's extraction reads
 about 20% more wire capacitance than sign-off's, so the trimmed tree lies
 about 1.5 ps lower at sign-off.
+
+A release may name the cell of each root mux (``CLOCK_MUX_CELLS``). The
+tree stage sets the named cell back and holds it right after the tree
+builder, before the pads are sized on its delay. A pad or a ``tclk``
+branch buffer is placed ahead of a held mux by one procedure, which frees
+the mux for that insertion alone.
+
+A release may also set an aim for its port registers
+(``PORT_REGISTER_AIM``). The tree stage then moves each port register that
+stands further than the aim from its interface's mean at SS. A late
+register, or its own port gate where that gate clocks only port registers,
+is tapped one tree level higher, and an early one is padded ahead of its
+clock pin, unless the move takes it outside its clock's range of flop
+arrivals. The interfaces are those of the port register script, and each
+is taken in both modes. In shift mode (``test_mode`` and ``scan_en`` at 1)
+the merges' skid words drop out of their egress interface, so the mean of
+that interface moves. A register whose means differ by mode, or that
+belongs to two interfaces, aims midway between its means, with the aim
+narrowed by half their gap. Releases 1.3, 2.1, 3.0 and 4.0 aim at 12 ps,
+and release 2.0 at 20 ps.
 
 
 3 Resets
@@ -515,7 +535,8 @@ Every flop except the first stage of each synchronizer is an ``SDFH`` scan
 flop. The spare flops (section 13) are plain flops outside the chains,
 and the ``no_credit`` flags of release 1.3 are scan flops in them (section
 14.3). The flops are stitched into 16 chains of equal length, within 5%,
-after the first global placement. A chain stays in one clock domain where
+after the first global placement, once the port registers stand beside
+their pins (section 8.3). A chain stays in one clock domain where
 it can, and a lockup latch (``DLLx1``) is placed where it crosses. Within a
 domain the flops are ordered by gating branch and then by location, which
 keeps most hops under one leaf gate. ``SDFH`` has only an inverted output,
@@ -524,8 +545,7 @@ and every hop of a chain inverts. The shift simulation accounts for it.
 Synthesis at a depth of 32 holds 11,879 flops (record "Stage depth and the
 synthesis size"), which gives chains of about 740 flops. The final netlist
 of release 1.0 holds 11,977 scan flops in chains of 748 or 749 (run
-signoff-a19b36c). Chains 4 and 14 cross between clock domains, each through
-one lockup latch.
+signoff-a787ec9).
 
 
 8 Floorplan
@@ -600,7 +620,7 @@ write data, pointers and issued counts reach the channel through its open
 end, and the pick output leaves the same way toward the output registers
 on the east edge. In the layout of run rows-a4adc7e 1,235 routed nets pass
 over the macros, and global routing ends without overflow. The final
-layout of release 1.0 in run signoff-a19b36c keeps that floorplan, and its
+layout of release 1.0 in run signoff-a787ec9 keeps that floorplan, and its
 router leaves no marker. The floorplan script finds the macros by query
 and places them, and the CI floorplan check requires bank-0 macros at MY
 and bank-1 macros at R0.
@@ -615,9 +635,23 @@ reached along M4 or from the track over the halo.
 -----------------------
 
 The pins are placed on the edges given in the Siquijor-HVX Interface, section
-2. The ingress input registers stand within 20 um of their pins, and the
-egress output registers beside theirs. ``iclk`` enters on the west, ``eclk``
-on the east, and ``rclk`` and ``tclk`` on the south.
+2. ``iclk`` enters on the west, ``eclk`` on the east, and ``rclk`` and
+``tclk`` on the south.
+
+Each flop that a pipe's port reaches through buffers and inverters,
+forward from an input or back from an output, is set beside its pin in
+the scan stage, before the chains are ordered by place. A flop of a unit
+strip goes to its pin's height in the strip, and any other to the core's
+edge by its pin. The unit strips are the egress strips of every release
+and the ingress strips of releases 3.0 and 4.0. The placement stage then
+holds these registers where legalization leaves them while it improves
+the rest of the placement. The input registers must stand within 20 um of
+their pins, and the credit and egress registers within 40 um. The port
+reach checks (``make port-reach`` and ``make port-beside``) measure this
+on the placed layouts of releases 1.0 and 1.3 and on the final layouts of
+releases 3.0 and 4.0. Releases 1.1 and 1.2 keep release 1.0's placement.
+The checks' planted case reads release 1.0's global placement, before the
+move, and must fail both.
 
 Signals route on M1 to M7. The supply uses the M1 and M2 rails, straps on M5
 and M6, and a mesh on M8 and M9 whose top straps are the block's supply
@@ -637,32 +671,32 @@ includes it) stay estimates.
 -----------
 
 The targets are listed below with the check that measures each and its
-result on release 1.0's layout in run signoff-a19b36c. That run is ``make
-signoff`` from a clean checkout with an empty build folder: every layout
-rebuilt from synthesis on, the full sign-off run, which records its
-figures, and the project's own checks after it (section 10.4).
+result on release 1.0's layout in run signoff-a787ec9. That run is ``make
+signoff`` from a clean checkout of commit a787ec9 with an empty build
+folder: every layout rebuilt from synthesis on, the full sign-off run,
+which records its figures, and the project's own checks after it (section
+10.4).
 
 ==============================  ==================================  ========================  ==============================================
 Target                          Limit                               Measured by               Result
 ==============================  ==================================  ========================  ==============================================
 Setup and hold                  SS 0.63 V 100 C, hold also at TT    sign-off                  met in both modes at every corner, worst setup
-                                and FF, both modes                                            +56.0 ps (func, SS), worst hold +11.9 ps (FF,
-                                                                                              both modes), paths through the macro are
-                                                                                              estimates
-Skew within ``iclk``, ``eclk``  80 ps among the flops of each       own script                ``iclk`` 21.7 ps, ``eclk`` 53.5 ps, both worst
+                                and FF, both modes                                            +42.2 ps (func, SS), worst hold +1.6 ps (shift,
+                                                                                              SS), paths through the macro are estimates
+Skew within ``iclk``, ``eclk``  80 ps among the flops of each       own script                ``iclk`` 41.9 ps, ``eclk`` 49.2 ps, both worst
                                 clock, every corner                                           at SS
-Port registers                  within 25 ps of their interface's   sign-off clocks check,    15.3 ps worst (egress pipe 3, SS), the clocks
-                                mean, every corner                  own script                check passes its 16 items
-Insertion delay                 350 ps at TT, and not below 328 ps  own script                ``iclk`` 348.3 ps, ``eclk`` 348.9 ps
+Port registers                  within 25 ps of their interface's   sign-off clocks check,    20.8 ps worst (egress pipe 2, SS), and the
+                                mean, every corner                  own script                clocks check passes
+Insertion delay                 350 ps at TT, and not below 328 ps  own script                ``iclk`` 349.1 ps, ``eclk`` 347.6 ps
                                 (section 2.4)
-Hold buffers and delay cells    under 8% of standard-cell area      own report by cause       4.44% (3,595 cells, 316.2 um2 of 7,127.3 um2),
-                                                                                              of which cross-domain 1.43%, macro pin 2.16%,
-                                                                                              scan 0.55% and other 0.30%
-Idle over full-load power       at most 14%                         own report                10.1% (idle 1.831 mW, full load 18.047 mW,
+Hold buffers and delay cells    under 8% of standard-cell area      own report by cause       4.59% (3,708 cells, 329.2 um2 of 7,166.9 um2),
+                                                                                              of which cross-domain 1.52%, macro pin 2.37%,
+                                                                                              scan 0.55% and other 0.15%
+Idle over full-load power       at most 14%                         own report                10.1% (idle 1.833 mW, full load 18.144 mW,
                                                                                               standard cells at TT on sign-off's
                                                                                               extraction, macros apart)
-SLVT cells                      at most 32%                         own script                0% (none of 36,407 standard cells)
-Static IR drop                  3% per rail                         sign-off                  1.44% on VSS, 1.10% on VDD (estimate, each
+SLVT cells                      at most 32%                         own script                0% (none of 37,181 standard cells)
+Static IR drop                  3% per rail                         sign-off                  1.42% on VSS, 1.10% on VDD (estimate, each
                                                                                               macro counted at its model's power plus
                                                                                               1.5 mW)
 Scan chains                     16                                  own script, shift         16 chains of 748 or 749 flops shift correctly
@@ -672,42 +706,36 @@ Sustained throughput            at least 3.6 vectors a cycle        testbench wo
 Outline                         die area at most 16,594 um2         sign-off goal             16,594 um2 (113.184 um x 146.610 um)
 ==============================  ==================================  ========================  ==============================================
 
-The slack of release 1.0 in run signoff-a19b36c is given below by mode and
+The slack of release 1.0 in run signoff-a787ec9 is given below by mode and
 corner. It is timed on extracted parasitics with 5% OCV. Paths to and from
 the macro pins rest on the typical-only model and are estimates.
 
 =====  ======  ==========  ========
 Mode   Corner  Setup       Hold
 =====  ======  ==========  ========
-func   SS      +56.0 ps    +31.7 ps
-func   TT      +182.2 ps   +21.2 ps
-func   FF      +249.0 ps   +11.9 ps
-shift  SS      +798.6 ps   +31.7 ps
-shift  TT      +848.9 ps   +21.2 ps
-shift  FF      +874.7 ps   +11.9 ps
+func   SS      +42.2 ps    +33.1 ps
+func   TT      +181.5 ps   +20.9 ps
+func   FF      +252.0 ps   +11.3 ps
+shift  SS      +799.1 ps   +1.6 ps
+shift  TT      +847.3 ps   +4.2 ps
+shift  FF      +873.6 ps   +5.8 ps
 =====  ======  ==========  ========
 
-The worst setup path runs from the ``out1_ready`` pin to the enable of the
-port data gate in the merge of destination 1. It is a port path with the
-budget of section 9.7. The least hold slack lies on scan hops in both
-modes, from an ingress limit to a destination limit of the register file
-at SS and TT, and between two entries of stager 1 at FF.
+The worst setup path at SS ends on bit 26 of counter 10 in the register
+file. At TT and FF it runs from the ``out1_ready`` pin to the enable of the
+port data gate in the merge of destination 1, a port path with the budget
+of section 9.7. In functional mode the least hold slack lies on scan hops
+into the ``fits_two`` flags of stager 1. In shift mode it lies on the D
+pins of the bridge's read-data register (``reg_rdata[2]`` at SS and
+``reg_rdata[22]`` at TT and FF).
 
 Skew is the spread of the late clock arrival over the flops of one clock,
 without on-chip derates, as the tree builds it. The bank macro clock pins
-are left out of the target. Each stands behind a leaf gate of its own, and
-the ``wclk`` pins arrive from 14.6 ps before to 7.5 ps after the mean of
-the ``iclk`` flops at SS (9.4 ps before to 4.2 ps after at TT, and 6.9 ps
-before to 1.6 ps after at FF), which widens the ``iclk`` spread to 25.8 ps
-at SS with them. The write paths keep +502.5 ps of setup at SS, and the
-hold cells at the macro inputs restore their hold (+20.6 ps worst, at FF,
-on a write enable). The ``rclk`` pins lie within the spread of the
-``eclk`` flops at every corner, and the read data, which leaves the macro
-218 ps after ``rclk``, reaches the prefetch entries with +578.4 ps of
-setup at SS. These figures come from release 1.0's layout in run
-signoff-a19b36c and rest on the typical-only macro model.
+are left out of the target. Each stands behind a leaf gate of its own. The
+macro's write and read paths and the hold cells at its input pins rest on
+the typical-only macro model, so their figures are estimates.
 
-Sign-off's own figure ``clock_skew_ns`` (105.2 ps in run signoff-a19b36c)
+Sign-off's own figure ``clock_skew_ns`` (122.9 ps in run signoff-a787ec9)
 is a different quantity. It is the largest spread of the mean of early and
 late arrival over the registers of any one clock in either mode, lockup
 latches included. On the layout of run signoff-9106a95, where it read
@@ -748,28 +776,25 @@ Width and height (estimate)              113 um x 147 um
 The macro area of 2,201.5 um2 in section 1 is the area that synthesis
 reports for the macros. The floorplan counts the 2,247 um2 that they cover.
 
-The final outline and release 1.0's utilization are given below (run
-signoff-a19b36c). Utilization counts the standard cells and the macros over
-the core. The core is 1.301 times as tall as wide. The outline was fixed
-at RTL freeze (section 11), and the die and core are inputs of the
-floorplan since then. The floorplan reports the utilization that this
-outline gives the netlist, and the floorplan check fails a netlist outside
-54% plus or minus 1 point. A netlist grown by 1,500 unconnected
-``BUFx12f`` cells reads 56.1% and fails it.
+The final outline and release 1.0's routed utilization are given below (run
+signoff-a787ec9). Utilization counts the standard cells and the macros over
+the core. The core is 1.301 times as tall as wide. The outline was fixed at
+RTL freeze (section 11), and the die and core are inputs of the floorplan
+since then. The floorplan reports the utilization that this outline gives
+the netlist, and the floorplan check fails a netlist outside 54% plus or
+minus 1 point. A netlist grown by 1,500 unconnected ``BUFx12f`` cells reads
+56.1% and fails it.
 
 =======================================  ======================================
 Item                                     Value
 =======================================  ======================================
 Die                                      113.184 um x 146.610 um (16,594 um2)
 Core                                     111.024 um x 144.450 um (16,037 um2)
-Utilization at the floorplan             53.9%
-Utilization after placement              55.3%
-Utilization routed                       58.5%
-Channel, bank edge to bank edge          24.79 um
+Utilization routed                       58.7%
 =======================================  ======================================
 
 The routed figure holds the clock tree, the hold cells and the repair
-buffers, 7,127.3 um2 of standard cells in all.
+buffers, 7,166.9 um2 of standard cells in all.
 
 9.3 Channel and macro rows
 --------------------------
@@ -793,8 +818,7 @@ with the keep-outs beside the macros. A pair is then about 42 um wide, and a
 row of two pairs about 84 um of the 113 um core width. The two rows leave a
 middle band about 77 um tall for the spine, the stagers' east part and the
 register file. The channel is denser than the core because its cells have
-short, fixed connections to the macro pins beside them. The final channel
-width in section 9.2 agrees with this estimate.
+short, fixed connections to the macro pins beside them.
 
 9.4 Latency
 -----------
@@ -847,9 +871,10 @@ corner. The write and read-address registers stand at the macro pins, so
 their hold cells add little to the setup path. About 160 um2 stay in reserve
 below the limit. On the routed layout hold is repaired wherever the worst
 hold slack lies below 3 ps, not only where it is negative, since sign-off's
-extraction reads short paths a few ps faster than the router's.
+extraction reads short paths a few ps faster than the router's. Releases
+2.0 and 2.1 repair shift hold below 18 ps (section 15.6).
 
-Release 1.0's final layout uses 4.44% (section 9.1). The macro pins and
+Release 1.0's final layout uses 4.59% (section 9.1). The macro pins and
 the crossings take more than planned and the scan hops less, and the macro
 pins' share is an estimate, since it rests on the typical-only hold time.
 
@@ -1024,21 +1049,26 @@ decided in writing the models.
 ------------
 
 The results of release 1.0 are listed below with the run that made each.
-Run signoff-a19b36c is ``make signoff`` from a clean checkout with an empty
-build folder, which records its figures, with the project's own checks
-after it, and it is the sign-off of record. The other runs named below
+Run signoff-a787ec9 is ``make signoff`` from a clean checkout of commit
+a787ec9 with an empty build folder, which records its figures, with the
+project's own checks after it, and it is the sign-off of record. Releases
+1.3 and 2.1 were laid out again in its build folder at commits 2b40638 and
+a30a95d, which set their port register aim at 12 ps, and were signed off
+there with the record, so their figures in this specification come from
+those layouts. The record "Targets Met Again on the Layouts of the Credit
+Fix" gives the trials that led to the run. The other runs named below
 judged earlier testbenches or earlier layouts of release 1.0.
 
 ===============================  =====================================  =====================================
 Check                            Run                                    Result
 ===============================  =====================================  =====================================
-Testbench on the RTL             signoff-a19b36c, bench, twelve runs    every run passes
-Sustained throughput             signoff-a19b36c, bench run workload    3,773 vectors per kilocycle
-Uncontended latency              signoff-a19b36c, bench run latency     8 cycles
-Coverage                         signoff-a19b36c, coverage              100% of lines and of branches
+Testbench on the RTL             signoff-a787ec9, bench, twelve runs    every run passes
+Sustained throughput             signoff-a787ec9, bench run workload    3,773 vectors per kilocycle
+Uncontended latency              signoff-a787ec9, bench run latency     8 cycles
+Coverage                         signoff-a787ec9, coverage              100% of lines and of branches
 Mutants                          signoff-3a778df, mutants, seed 1       27 of 30 killed, 19 of 20 on
                                                                         control, check passed
-Mutants                          signoff-a19b36c, mutants, seed 1       28 of 30 killed, 19 of 20 on
+Mutants                          signoff-a787ec9, mutants, seed 1       28 of 30 killed, 19 of 20 on
                                                                         control, check passed
 Mutants                          sign-off mutants, seed 2, testbench    29 of 30 killed, 19 of 20 on
                                  of commit 5b84055                      control, check passed
@@ -1054,7 +1084,7 @@ Mutants                          tb-seed3-6cbbb88, seed 3               28 of 30
                                                                         control, check passed
 Testbench time                   twelve runs in sequence, one thread    7.2 s, against 5.0 s with the
                                                                         testbench of 9106a95
-Clock gate check                 signoff-a19b36c, ``make gate-check``   252 gates, only the 8 port gates
+Clock gate check                 signoff-a787ec9, ``make gate-check``   252 gates, only the 8 port gates
                                                                         run while idle, every gate follows
                                                                         ``tclk`` in test mode, and 4
                                                                         stager heads each pass one edge
@@ -1062,20 +1092,23 @@ Clock gate check                 signoff-a19b36c, ``make gate-check``   252 gate
 Clock gate check                 ``make gate-check``, commit e56eb79    passes, and 4 stager heads each
                                                                         pass one edge per vector entered;
                                                                         both planted cases fail
-Idle over full-load power        signoff-a19b36c, ``make power-ratio``  10.1% (idle 1.831 mW, full load
-                                                                        18.047 mW), ``tclk`` at 0 MHz in
-                                                                        both windows
+Idle over full-load power        signoff-a787ec9, ``make power-ratio``  10.1% (idle 1.833 mW, full load
+                                                                        18.144 mW)
 Message model                    make model, two threads                84,164 states in 3 s, no error
 Pipeline model                   make model, two threads                1,459,576 states in 214 s, no error
 Seeded model faults              make model                             each of the four is caught
 Four-state reset check           synthesized netlist before the         ``out<p>_source`` unknown after
                                  source field was reset                 reset
-Four-state reset check           signoff-a19b36c, final netlist         passes, no control output unknown
-Scan shift simulation            signoff-a19b36c, final netlist         16 chains and 11,977 flops pass
-Testbench on netlists            signoff-a19b36c, gatesim               24 items pass on the synthesized
-                                                                        and the final netlist
-Layout targets of section 9.1    signoff-a19b36c, routed database       every target met
-Sign-off command                 signoff-a19b36c                        SIGNOFF PASS, 28 checks pass, the
+Four-state reset check           signoff-a787ec9, final netlist         passes, no control output unknown
+Scan shift simulation            signoff-a787ec9, final netlist         16 chains and 11,977 flops pass
+Testbench on netlists            signoff-a787ec9, gatesim               passes on the synthesized and the
+                                                                        final netlist
+Layout targets of section 9.1    signoff-a787ec9, routed database       every target met
+Port reach checks                signoff-a787ec9, placed layout         input registers within 2.39 um of
+                                                                        their pins, credit registers within
+                                                                        1.93 um, egress registers within
+                                                                        6.21 um, and the planted case fails
+Sign-off command                 signoff-a787ec9                        SIGNOFF PASS, 28 checks pass, the
                                                                         figures recorded
 ===============================  =====================================  =====================================
 
@@ -1143,7 +1176,7 @@ clock at the ``eclk`` root mux and an inverted root gate enable of stager
 their kind, although it was not run on the seed 1 mutant itself.
 
 Six checks of the sign-off command do not apply to release 1.0 in run
-signoff-a19b36c: frozen, rebuilt, levels and faults, antenna, for which the
+signoff-a787ec9: frozen, rebuilt, levels and faults, antenna, for which the
 kit has no rules, and the record, since that run writes its figures to
 sign-off's run table and compares none.
 
@@ -1174,10 +1207,10 @@ which can no longer be taken (section 16.3). The twelve runs take 4.8 s in
 sequence on one thread for release 1.0, 8.3 s for release 1.3 and 7.7 s
 for release 2.1, of which 2.9 s is the registers run.
 
-In run signoff-a19b36c the testbench, whose credit_return run follows the
+In run signoff-a787ec9 the testbench, whose credit_return run follows the
 ingress credit state of one source at a full stager cycle by cycle from
-the ports, passes its twelve runs in every release and gives the figures
-of the table above with the same survivors, and release 3.0 gives those of
+the ports, passes its twelve runs in every release and gives the coverage
+and mutant figures of the table above, and release 3.0 gives those of
 release 1.3. Release 4.0 catches 28 of 30 and 18 of 20 on control
 (section 18.13).
 
@@ -1191,9 +1224,8 @@ the stager's credit decision count a vector that sits in the input
 register without a credit in its own cycle (section 5.1). The outline
 frozen with the RTL is a die of 113.184 um x 146.610 um around a core of
 111.024 um x 144.450 um, on which release 1.0's netlist reads 53.9% at the
-floorplan (section 9.2). The final layout of run signoff-a19b36c keeps that
-outline, which the locked limits hold as a goal of at most 16,594 um2 of
-die.
+floorplan. The final layout of run signoff-a787ec9 keeps that outline,
+which the locked limits hold as a goal of at most 16,594 um2 of die.
 
 From freeze on, coverage is among the checks run on every change. A change
 of the RTL needs a reason from a report, a review or a failing test.
@@ -1271,49 +1303,48 @@ The patch keeps the counter read strobes as nets, so that step 2 finds
 them. The changed ends are the 512 counter inputs, the 16 leaf gate
 enables and the counters' root gate enable. 513 of them take one AND or OR
 gate over the released logic, and the 16 inputs of counter bit 0 a copied
-cone of two cells. The edit adds 621 cells over the 529 changed ends,
-removes the 16 cells of the old bit 0 and routes 1,231 nets again on
-release 1.0's layout of run signoff-a19b36c.
+cone of two cells. On release 1.0's layout of run signoff-a787ec9,
+sign-off counts 659 cells added, the 16 cells of the old bit 0 removed and
+1,348 nets rerouted.
 
-The ECO's decisions are taken on the flow's own extraction. On the start
-layout it gives a setup slack of +58.3 ps at SS against +61.7 ps on
-sign-off's extraction in the same session, and a hold slack at FF of +12.3
-ps against +11.9 ps, so the two agree within 3.4 ps there. Sign-off judges
-the result on its own extraction. Its configuration of release 1.1 holds
-the locked limits unchanged, freezes the ports, pin shapes and order,
+The ECO's decisions are taken on the flow's own extraction, and sign-off
+judges the result on its own extraction. Its configuration of release 1.1
+holds the locked limits unchanged, freezes the ports, pin shapes and order,
 outline, placement and clock tree of release 1.0 (the 16 removed cells
-excepted), and bounds the cells added (683), removed (18) and moved (0)
-and the nets rerouted (1,477), so that an edit larger than the function
-needs fails.
+excepted), and bounds the cells added (683), removed (18) and moved (0) and
+the nets rerouted (1,477), so that an edit larger than the function needs
+fails.
 
 12.4 Results
 ------------
 
-Run signoff-a19b36c judged release 1.1's layout beside release 1.0's, and
-the project's checks ran on it. Release 1.1's results are given below, and
-every check passes.
+Run signoff-a787ec9 judged release 1.1's layout beside release 1.0's.
+Release 1.1's results are given below.
 
 =============================  ====================================================
 Check                          Result
 =============================  ====================================================
 Sign-off command               SIGNOFF PASS, 29 checks with the frozen check
-Setup and hold, both modes     setup +17.8 ps at func SS, on a counter's carry from
-                               bit 2 to bit 31, hold +11.9 ps at FF
-Equivalence and RTL            pass, the final netlist against the resynthesized
-                               patched RTL and against the patched RTL, in
-                               sign-off and by the project's proof
-Frozen start and size bounds   pass, 621 cells added, 16 removed, none moved,
-                               1,297 nets rerouted
+Setup and hold, both modes     setup +19.3 ps at func SS, into bit 26 of counter
+                               10, hold +1.9 ps at shift SS, on the D pin of
+                               ``reg_rdata[2]``
+Equivalence and RTL            pass in sign-off, the final netlist against the
+                               resynthesized patched RTL and against the patched
+                               RTL
+Frozen start and size bounds   pass, 659 cells added, 16 removed, none moved,
+                               1,348 nets rerouted
 Bench, coverage, gate-level    pass, twelve runs, mutants at sign-off's seed 28
 simulation, mutants            of 30 and 19 of 20
-Skew, insertion, port          pass, 22.7 and 53.6 ps, 348.5 and 349.1 ps at TT,
-registers, hold cells, SLVT    15.3 ps, 4.40%, 0%
-Scan shift, four-state check   pass, 16 chains, no unknown output
+Skew, insertion, port          pass, 41.9 and 49.2 ps, 349.1 and 348.4 ps at TT,
+registers, hold cells, SLVT    19.8 ps, 4.56%, 0%
 =============================  ====================================================
 
-The hand-off views of this layout were not checked. On release 1.1's
-earlier layout, the views of run signoff-d5e43b0 passed the layout, timing
-(987 port checks a corner, at most 2.9 ps) and constraint checks.
+The hand-off views of this layout pass the layout and constraint checks.
+Their timing check fails on 6 of the 1,094 port checks at SS (3 at TT and
+3 at FF) that differ from sign-off's timer by more than 5 ps, the worst
+14.7 ps pessimistic on the hold of ``reg_addr[0]``. The view writer's timer
+takes a wider window than sign-off's on ``AO32x1`` cells whose A2 and A3
+share a net (section 17.9).
 
 
 13 Spare cells
@@ -1371,7 +1402,7 @@ flop ``D``                         ``TIELOx1`` (low)           the flop holds 0
 
 Every spare cell and tie is named after its group, as the table below
 gives. ``NN`` is the group's number, of two digits or more (three for the
-107 groups of this release), and ``K`` the index of the cell within its
+108 groups of this release), and ``K`` the index of the cell within its
 group and function.
 
 ============================  ==========================  ==============================
@@ -1422,67 +1453,23 @@ them:
 3. a leaf behind an entry, bank or port gate, weighted 0.3, since it is
    clocked only under that one enable.
 
-The plan places 32 spare flops on 31 leaves, since two of them share a
-free-running leaf of ``iclk``. The table below gives their clocks.
-
-=========  ===========  ================  ==============  ==============
-Clock      Spare flops  Behind root gate  Free-running    Narrow gate
-=========  ===========  ================  ==============  ==============
-``iclk``   21           13                3               5
-``eclk``   9            7                 1               1
-``rclk``   2            0                 2               0
-=========  ===========  ================  ==============  ==============
+The plan places 33 spare flops, 19 on ``iclk`` leaves, 12 on ``eclk``
+leaves and 2 on ``rclk`` leaves.
 
 A spare flop is clocked only while every gate upstream of its leaf is open
 (or in shift mode, where every gate is held open and ``tclk`` reaches it
 through the clock mux). An ECO that needs another clock or gate moves the
-flop's clock pin to another leaf net and times the tree again. Each spare
-flop's leaf net and nearest gate are listed below.
-
-=====================  ========  ==============================================  =================================================
-Spare flop             Clock     Leaf clock net                                  Nearest clock gate upstream
-=====================  ========  ==============================================  =================================================
-``spare_g002_flop_0``  ``eclk``  ``clknet_leaf_2_g_dest_3__u_merge__0486_``      ``g_dest[3].u_merge.g_bank[0].g_entry[0].u_gate``
-``spare_g006_flop_0``  ``iclk``  ``clknet_leaf_24__2785_``                       none (free-running)
-``spare_g006_flop_1``  ``iclk``  ``clknet_leaf_24__2785_``                       none (free-running)
-``spare_g006_flop_2``  ``rclk``  ``clknet_leaf_6__2786_``                        none (free-running)
-``spare_g008_flop_0``  ``iclk``  ``clknet_leaf_1_g_stager_3__u_stager__1932_``   ``g_stager[3].u_stager.g_entry[0].u_gate``
-``spare_g011_flop_0``  ``eclk``  ``clknet_leaf_6_g_dest_3__u_merge__0481_``      ``g_dest[3].u_merge.u_root_gate``
-``spare_g014_flop_0``  ``eclk``  ``clknet_leaf_7_g_dest_2__u_merge__0481_``      ``g_dest[2].u_merge.u_root_gate``
-``spare_g014_flop_1``  ``iclk``  ``clknet_leaf_4_g_dest_2__u_queue__054_``       ``g_dest[2].u_queue.u_write_root_gate``
-``spare_g021_flop_0``  ``iclk``  ``clknet_leaf_3_g_dest_3__u_queue__054_``       ``g_dest[3].u_queue.u_write_root_gate``
-``spare_g021_flop_1``  ``iclk``  ``clknet_leaf_4_u_allocator__0072_``            ``u_allocator.g_dest[3].u_bank1_gate``
-``spare_g023_flop_0``  ``iclk``  ``clknet_leaf_17_g_stager_3__u_stager__1930_``  ``g_stager[3].u_stager.u_root_gate``
-``spare_g027_flop_0``  ``rclk``  ``clknet_leaf_5__2786_``                        none (free-running)
-``spare_g028_flop_0``  ``eclk``  ``clknet_leaf_11_g_dest_2__u_merge__0481_``     ``g_dest[2].u_merge.u_root_gate``
-``spare_g030_flop_0``  ``iclk``  ``clknet_leaf_16_g_stager_3__u_stager__1930_``  ``g_stager[3].u_stager.u_root_gate``
-``spare_g031_flop_0``  ``iclk``  ``clknet_leaf_12_g_stager_2__u_stager__1930_``  ``g_stager[2].u_stager.u_root_gate``
-``spare_g049_flop_0``  ``iclk``  ``clknet_leaf_1_g_stager_3__u_stager__1958_``   ``g_stager[3].u_stager.g_entry[26].u_gate``
-``spare_g059_flop_0``  ``eclk``  ``clknet_leaf_13__2787_``                       none (free-running)
-``spare_g067_flop_0``  ``iclk``  ``clknet_leaf_10_g_stager_1__u_stager__1930_``  ``g_stager[1].u_stager.u_root_gate``
-``spare_g069_flop_0``  ``iclk``  ``clknet_leaf_16_g_stager_1__u_stager__1930_``  ``g_stager[1].u_stager.u_root_gate``
-``spare_g072_flop_0``  ``iclk``  ``clknet_leaf_8_g_stager_1__u_stager__1930_``   ``g_stager[1].u_stager.u_root_gate``
-``spare_g074_flop_0``  ``iclk``  ``clknet_leaf_22_g_stager_0__u_stager__1930_``  ``g_stager[0].u_stager.u_root_gate``
-``spare_g076_flop_0``  ``iclk``  ``clknet_leaf_5_u_allocator__0066_``            ``u_allocator.u_root_gate``
-``spare_g078_flop_0``  ``iclk``  ``clknet_leaf_4_u_allocator__0066_``            ``u_allocator.u_root_gate``
-``spare_g080_flop_0``  ``iclk``  ``clknet_leaf_2_g_stager_0__u_stager__1932_``   ``g_stager[0].u_stager.g_entry[0].u_gate``
-``spare_g091_flop_0``  ``eclk``  ``clknet_leaf_7_g_dest_1__u_merge__0483_``      ``g_dest[1].u_merge.u_root_gate``
-``spare_g092_flop_0``  ``iclk``  ``clknet_leaf_1_g_stager_0__u_stager__1931_``   ``g_stager[0].u_stager.u_port_data_gate``
-``spare_g093_flop_0``  ``iclk``  ``clknet_leaf_44__2785_``                       none (free-running)
-``spare_g097_flop_0``  ``eclk``  ``clknet_leaf_8_g_dest_1__u_merge__0483_``      ``g_dest[1].u_merge.u_root_gate``
-``spare_g101_flop_0``  ``eclk``  ``clknet_leaf_10_g_dest_0__u_merge__0481_``     ``g_dest[0].u_merge.u_root_gate``
-``spare_g104_flop_0``  ``iclk``  ``clknet_leaf_1_g_dest_1__u_queue__054_``       ``g_dest[1].u_queue.u_write_root_gate``
-``spare_g105_flop_0``  ``eclk``  ``clknet_leaf_16_g_dest_0__u_merge__0481_``     ``g_dest[0].u_merge.u_root_gate``
-``spare_g105_flop_1``  ``iclk``  ``clknet_leaf_1_g_dest_0__u_queue__054_``       ``g_dest[0].u_queue.u_write_root_gate``
-=====================  ========  ==============================================  =================================================
+flop's clock pin to another leaf net and times the tree again. The plan
+that ``make spare-plan`` writes gives each spare flop's leaf net and the
+nearest clock gate upstream, and release 1.2's sign-off configuration
+lists the 33 spare flops by name.
 
 13.4 Place and amount
 ---------------------
 
 The spares must reach the logic that an ECO may change. Distances are
 Manhattan, between cell centres. A function cell is any standard cell
-other than fill, decap, taps, ties and spares (36,492 cells in release
-1.1). The rules are given below.
+other than fill, decap, taps, ties and spares. The rules are given below.
 
 ==============================================  ==============================================  =======
 Rule                                            Measured from                                   Limit
@@ -1502,61 +1489,40 @@ left for the group's spread, and each group's cells are packed into the
 fill gaps nearest its site. Where the rows near a site are full, a coverage
 group can pack so far away that it reaches none of the cells that it was
 placed for. Such a group gives its place back, and its site is not taken
-again. This rule also holds for every release, and release 1.2's plan
-refused no site. Spare flops are then chosen leaf by leaf for each clock,
-each at the middle sink of its leaf, and each joins the group nearest it.
-Groups are added where a packed group or a joined flop left a cell beyond
-20 um. Further groups then go where the logic cells within 20 um are most
-numerous for the spares already near them, until the spare area reaches 2%
-of the standard-cell area. Gaps inside a unit region are used whole, and a
-spare there joins the region's group, since the legalizer keeps every other
-cell out of a region.
+again. This rule also holds for every release. Spare flops are then chosen
+leaf by leaf for each clock, each at the middle sink of its leaf, and each
+joins the group nearest it. Groups are added where a packed group or a
+joined flop left a cell beyond 20 um. Further groups then go where the
+logic cells within 20 um are most numerous for the spares already near
+them, until the spare area reaches 2% of the standard-cell area. Gaps
+inside a unit region are used whole, and a spare there joins the region's
+group, since the legalizer keeps every other cell out of a region.
 
-The plan gives 107 groups. The table below counts them by the unit with
-the most logic cells within 10 um of each group's site.
-
-===================================  ===========  ======
-Unit                                 Logic cells  Groups
-===================================  ===========  ======
-Stagers                              14,525       57
-Egress merges                        6,077        24
-Register file and bridge             3,043        15
-Repair, clock and top-level cells    9,036        10
-Allocator                            2,255        1
-Destination queues                   1,556        0
-===================================  ===========  ======
-
-The queues' logic stands in the macro channels among the merges' logic, so
-the channel groups count as merge groups. The area and reach figures of the
-plan are given below.
+The area and reach figures of the plan on release 1.1's layout of run
+signoff-a787ec9 are given below.
 
 ==========================================================  =================================
 Figure                                                      Plan
 ==========================================================  =================================
-Groups, for coverage and for density                        107, 63 and 44
-Spare cells                                                 1,423 (1,391 gates and ties, 32
+Groups                                                      108
+Spare cells                                                 1,437 (1,404 gates and ties, 33
                                                             flops)
-Cells per group                                             13 to 16
-Spare area                                                  143.50 um2
-Share of release 1.1's standard-cell area (7,178.93 um2)    2.00%
-Share of release 1.2's standard-cell area (7,322.43 um2)    1.96%
+Spare area                                                  145.0 um2
+Share of release 1.1's standard-cell area (7,222.1 um2)     2.01%
+Share of release 1.2's standard-cell area (7,367.2 um2)     1.97%
 Worst function cell to a whole group                        19.82 um
-Worst ``iclk``, ``eclk`` and ``rclk`` flop to a spare flop  28.97, 29.94 and 27.68 um
+Worst ``iclk``, ``eclk`` and ``rclk`` flop to a spare flop  29.30, 29.84 and 27.08 um
 of its clock
-Group spread, median and largest                            4.2 and 17.8 um
-Core utilization, without and with the spares               58.78% and 59.67%
+Core utilization, without and with the spares               59.05% and 59.95%
 ==========================================================  =================================
 
 The standard-cell area is counted as the hold-buffer report counts it:
 every core cell other than fill, decap and taps, ties included. The spares
 are standard cells, so they are counted in release 1.2's area, and the hold
-cells' share of it falls from 4.40% to 4.32% with no hold cell changed. The
+cells' share of it falls from 4.56% to 4.47% with no hold cell changed. The
 flop distances count every clock sink of sign-off's timing, lockup latches
-included. A group's spread is the largest distance between two of its
-cells. The widest groups each hold a spare flop at a leaf away from their
-gates, spread up to 17.8 um, and the reach rule still holds for them.
-Utilization counts standard cells, taps excluded, and macros over the core
-of 16,037.4 um2.
+included. Utilization counts standard cells, taps excluded, and macros over
+the core of 16,037.4 um2.
 
 13.5 Build
 ----------
@@ -1575,67 +1541,59 @@ session. The spare stage takes these steps.
    cell locked, and the layout is filled and its views written as for the
    release.
 
-On the release 1.1 layout the stage held 40,216 released cells, created
-1,423 spares (379 of them in unit regions) with none off its planned site,
-and routed 245 nets (214 tie nets and 31 leaf clock nets) with no router
-marker or wiring fault left. Fill then closed every row.
+On release 1.1's layout of run signoff-a787ec9 the stage created the
+plan's 1,437 spares and routed the plan's 249 nets with no router marker
+left.
 
 Sign-off judges release 1.2 under its own configuration with the locked
 limits unchanged. It freezes the ports, pin shapes and order, outline,
-placement and clock tree of release 1.1, with the 32 spare flops excepted
-as new sinks of the tree, and bounds the cells added (1,438), removed (0)
+placement and clock tree of release 1.1, with the 33 spare flops excepted
+as new sinks of the tree, and bounds the cells added (1,451), removed (0)
 and moved (0) and the nets rerouted (298). The cell bound is the plan's
-1,423 cells with 1%. The net bound leaves room for the neighbours that the
-router rewires to reach the new pins. The layout reroutes 295 nets, the
-plan's 245 and 50 neighbours, 20.4% over the plan, so a larger change
-fails.
+1,437 cells with 1%. The net bound is the plan's 249 routed nets with 20%
+for the neighbours that the router rewires to reach the new pins, so a
+larger change fails.
 
 13.6 Results
 ------------
 
-Run signoff-a19b36c judged releases 1.1 and 1.2 on their layouts, and the
-project's checks ran on each. Release 1.2 meets every goal of its
-configuration. Its results are given below, beside those of release 1.1 in
-the same run.
+Run signoff-a787ec9 judged releases 1.1 and 1.2 on their layouts. Release
+1.2 meets every goal of its configuration. Its results are given below,
+beside those of release 1.1 in the same run.
 
 =============================  ===========================  ===========================
 Check                          Release 1.1                  Release 1.2
 =============================  ===========================  ===========================
 Sign-off command               SIGNOFF PASS, 29 checks      SIGNOFF PASS, 29 checks
-Setup, worst of both modes     +17.8 ps, func SS            +17.8 ps, func SS
-Hold, worst of both modes      +11.9 ps, FF, both modes     +11.9 ps, FF, both modes
-Frozen start                   pass                         pass, the 32 spare flops
+Setup, worst of both modes     +19.3 ps, func SS            +19.3 ps, func SS
+Hold, worst of both modes      +1.9 ps, shift SS            +0.5 ps, shift SS
+Frozen start                   pass                         pass, the 33 spare flops
                                                             excepted as new clock sinks
-Cells added, removed, moved    621, 16, 0                   1,423, 0, 0
-Nets rerouted                  1,297 (at most 1,477)        295 (at most 298)
+Cells added, removed, moved    659, 16, 0                   1,437, 0, 0
+Nets rerouted                  1,348 (at most 1,477)        296 (at most 298)
 Equivalence                    pass                         pass, against release 1.1's
                                                             patched RTL, synthesized
                                                             netlist and final netlist
-Skew ``iclk``, ``eclk``        22.7, 53.6 ps                22.7, 53.6 ps
-Insertion at TT                348.5, 349.1 ps              348.7, 349.1 ps
-Port registers                 15.3 ps                      15.4 ps
-Hold cells                     4.40%                        4.32%
-Idle over full-load power      10.1% (1.832 over 18.082     10.2% (1.840 over 18.125
-                               mW)                          mW)
-Scan shift, four-state check,  pass                         pass
-clock gate check
-Spare coverage                 -                            pass, figures of section
-                                                            13.4
-Worst clock slew at TT         42.89 ps                     42.88 ps
-Power, sustained workload      41.77 mW                     41.80 mW
-Static IR drop                 1.437%                       1.438%
-Utilization, sign-off          59.36%                       60.25%
+Skew ``iclk``, ``eclk``        41.9, 49.2 ps                41.9, 49.3 ps
+Insertion at TT                ``iclk`` 349.1, ``eclk``     ``iclk`` 349.1, ``eclk``
+                               348.4 ps                     348.4 ps
+Port registers                 19.8 ps                      19.8 ps
+Hold cells                     4.56%                        4.47%
+Worst clock slew, sign-off     52.98 ps                     52.98 ps
+Power, sustained workload      41.85 mW                     41.89 mW
+Static IR drop (estimate)      1.421%                       1.421%
+Utilization, sign-off          59.63%                       60.53%
 DRC and LVS                    pass                         pass
 =============================  ===========================  ===========================
 
-Every worst path of setup and hold, in both modes and at every corner, is
-the same path in both releases and moves by 1.9 ps at most. Sign-off's
-utilization counts taps with the standard cells and macros. The only
-changes to release 1.1's clock tree are the 32 spare flops of the plan,
-which the frozen check excepts by name. The spare flops add 7 uW of clock
-power on sign-off's workload. In the runs of the power ratio the idle
-power rises by 8 uW and the full-load power by 43 uW, and the ratio rounds
-to 10.2% against 10.1%.
+The worst slack of each mode and corner moves by 1.4 ps at most between
+the two releases. In both, the least hold lies on the D pin of
+``reg_rdata[2]`` in shift mode at SS, on the leaf that takes the register
+bridge's ``rclk`` spare flop (section 13.3), and a D pin is not captured in
+shift mode. Sign-off's utilization counts taps with the standard cells and
+macros. The only changes to release 1.1's clock tree are the 33 spare
+flops of the plan, which the frozen check excepts by name. They add 8 uW
+of clock power on sign-off's workload.
 
 
 14 Release 1.3
@@ -1711,16 +1669,16 @@ value from the scanned state of its stager and of the bridge.
 The flags are ``SDFHx1`` scan flops of the synthesized netlist, one in each
 stager, and scan loads and observes them as it does every other flop. The
 16 chains of release 1.3 hold 11,981 flops, 748 or 749 a chain, four more
-than release 1.2's. The flops are given below (run signoff-a19b36c).
+than release 1.2's (run signoff-a787ec9). The flops are given below.
 
-=====  ==============================================  =====================================  =====
-Flag   Flop                                            Nearest clock gate upstream            Chain
-=====  ==============================================  =====================================  =====
-0      ``g_stager[0].u_stager.no_credit_flag``         none (free-running)                    9
-1      ``g_stager[1].u_stager.no_credit_flag``         ``g_stager[1].u_stager.u_root_gate``   12
-2      ``g_stager[2].u_stager.no_credit_flag``         ``g_stager[2].u_stager.u_root_gate``   9
-3      ``g_stager[3].u_stager.no_credit_flag``         none (free-running)                    9
-=====  ==============================================  =====================================  =====
+=====  ==============================================  =====================================
+Flag   Flop                                            Nearest clock gate upstream
+=====  ==============================================  =====================================
+0      ``g_stager[0].u_stager.no_credit_flag``         none (free-running)
+1      ``g_stager[1].u_stager.no_credit_flag``         ``g_stager[1].u_stager.u_root_gate``
+2      ``g_stager[2].u_stager.no_credit_flag``         ``g_stager[2].u_stager.u_root_gate``
+3      ``g_stager[3].u_stager.no_credit_flag``         none (free-running)
+=====  ==============================================  =====================================
 
 The register file reads the flags into bits [7:4] of ``OVERFLOW`` through
 its read-data select, and a write to ``OVERFLOW`` with bit 4+s at 1 clears
@@ -1794,8 +1752,9 @@ the layout's copy to them. It is synthesized and laid out anew through the
 grade's make rules under the tag ``metal`` (``eco/metal_layout.mk``), with
 release 1.0's flow settings: the pipe clocks at 941 ps, release 1.0's
 constraints, the LVT and RVT flavours, the insertion bounds, pad aim and
-routed trim of section 2.4, and the test nets left free. After the final
-stage the build takes these steps.
+routed trim of section 2.4, and the test nets left free. Its tree stage
+also aims the port registers at 12 ps (section 2.4), which release 1.0
+does not. After the final stage the build takes these steps.
 
 1. Sign-off's slack check judges the final layout, whose timing records
    the spare plan reads.
@@ -1818,73 +1777,68 @@ nothing of release 1.2, so it has no frozen comparison.
 14.6 Results
 ------------
 
-Run signoff-a19b36c judged release 1.3's layout with sign-off's extraction,
-and the project's checks ran on it. Sign-off's verdict is SIGNOFF PASS,
-with 28 checks passed, and every project check passes. The results are
-given below.
+Run signoff-a787ec9 judged release 1.3's layout, built at commit 2b40638
+with the port register aim of 12 ps, with sign-off's extraction, and the
+project's checks ran on it. Sign-off's verdict is SIGNOFF PASS, with 28
+checks passed, and every project check passes. The results are given
+below.
 
 =======================================  ===============================================
 Figure                                   Release 1.3
 =======================================  ===============================================
-Setup, func SS / TT / FF                 +18.6 / +165.2 / +238.9 ps
-Setup at func SS by class                ``scan_in[14]`` under its one-period bound
-                                         +18.6 ps, ``out1_ready`` into merge 1's skid
-                                         gate +36.6 ps, between registers +93.2 ps
-Setup, shift SS                          +802.4 ps
-Hold, func SS / TT / FF                  +35.1 / +22.4 / +10.8 ps
-Hold, shift SS / TT / FF                 +35.1 / +22.4 / +10.8 ps
-Flag D pins, setup at SS and hold at FF  +232.0 ps and +47.8 ps (flag 2)
-Skew ``iclk``, ``eclk`` (SS)             40.5, 46.4 ps
-Insertion ``iclk``, ``eclk`` (TT)        347.9, 348.3 ps
-Port registers                           15.8 ps (``egress1``, shift SS)
-Hold cells                               4.27% of 7,445.35 um2 (3,622 cells,
-                                         318.21 um2)
-IR drop (estimate), SLVT                 VSS 1.46%, VDD 1.07%, 0%
-Idle over full-load power                10.2% (1.866 over 18.373 mW)
-Power, sustained workload                41.79 mW
-Worst clock slew at TT                   45.84 ps
-Synthesized cells, placed standard       28,830, 39,218 (1,447 spares)
-cells
-Utilization, sign-off                    61.02%
+Setup, func SS / TT / FF                 +7.4 / +189.5 / +255.4 ps
+Worst setup path at func SS              a scan hop into the SI pin of
+                                         ``g_stager[1].u_stager.g_entry[23].data[13]``
+Setup, shift SS                          +804.5 ps
+Hold, func SS / TT / FF                  +37.0 / +22.8 / +11.8 ps
+Hold, shift SS / TT / FF                 +37.0 / +22.8 / +11.8 ps
+Skew ``iclk``, ``eclk`` (SS)             30.8, 52.5 ps
+Insertion ``iclk``, ``eclk`` (TT)        349.5, 341.7 ps
+Port registers                           19.3 ps (``egress2``, shift SS)
+Port registers from their pins           inputs within 2.17 um, credit registers within
+                                         1.93 um, egress registers within 6.22 um
+Hold cells                               4.73% of 7,341.3 um2 (3,966 cells,
+                                         347.58 um2)
+IR drop (estimate), SLVT                 VSS 1.41%, VDD 1.07%, 0%
+Idle over full-load power                9.9% (1.780 over 17.925 mW)
+Power, sustained workload                41.42 mW
+Worst clock slew, sign-off               46.14 ps
+Synthesized and placed standard cells    28,830 and 38,663 (1,434 spares)
+Utilization, sign-off                    60.37%
 =======================================  ===============================================
 
 The 16 scan chains pass the shift simulation with their 11,981 flops, the
 four-state check finds no unknown output, and the clock gate check passes
 with the two flag gates (448 edges through their test input) and the
-bridge probe (224 register handshakes held). The final netlist is proved
-equal to release 1.3's RTL and to its synthesized netlist, in sign-off and
-by the project's proof. Sign-off's bench check passes its twelve runs with
-every line and branch covered, and its mutant check caught 28 of 30 and 19
-of 20 on control at its default draw.
+bridge probe. Sign-off proves the final netlist equal to release 1.3's RTL
+and to its synthesized netlist. Sign-off's bench check passes its twelve
+runs with every line and branch covered, and its mutant check caught 28 of
+30 and 19 of 20 on control at its default draw.
 
 14.7 Spare reach
 ----------------
 
 Release 1.3's spares follow release 1.2's rules on its own final layout.
-The plan and the spare coverage check of the layout with its spares give
-the figures below.
+The plan gives the figures below, and the spare coverage check passes on
+the layout with its spares.
 
 ==========================================================  =================================
 Figure                                                      Release 1.3
 ==========================================================  =================================
-Groups, for coverage and for density                        109, 58 and 51
-Spare cells                                                 1,447 (1,417 gates and ties, 30
+Groups                                                      108
+Spare cells                                                 1,434 (1,404 gates and ties, 30
                                                             flops)
 Spare flops of ``iclk``, ``eclk`` and ``rclk``              19, 9 and 2
-Spare flops behind a root gate, free-running, behind a      19, 5 and 6
-narrow gate
-Spare area, share of the standard-cell area                 145.42 um2, 1.95% of 7,445.35 um2
-Worst function cell to a whole group                        19.95 um (37,251 cells)
-Worst ``iclk`` and ``eclk`` flop to a spare flop of its     29.73 and 29.65 um
+Spare share of the standard-cell area before the spares     2.00%
+Worst function cell to a whole group                        19.84 um
+Worst ``iclk`` and ``eclk`` flop to a spare flop of its     29.40 and 29.16 um
 clock
-Worst bridge ``rclk`` flop to an ``rclk`` spare flop        22.27 um
-Core utilization, without and with the spares               59.53% and 60.44%
+Worst ``rclk`` flop to an ``rclk`` spare flop               20.98 um
+Core utilization with the spares                            59.79%
 ==========================================================  =================================
 
-The spare stage held 40,975 released cells, created 1,447 spares (362 of
-them in unit regions) with none off its planned site, and routed 248 nets
-(218 tie nets and 30 leaf clock nets) with no router marker or wiring fault
-left. No spare cell is used.
+No leaf takes a sink beyond its driver's largest fanout, and no spare cell
+is used.
 
 
 15 Release 2.0, the 1.25 GHz grade
@@ -1934,6 +1888,12 @@ Insertion, lower bound      328 ps           342 ps           section 15.7
 Repair price                default          10% of area for  at its own price the repair took no step
                                              1% of the        on the ready paths into the merges
                                              period
+Port register aim           none (1.3:       20 ps, both      valid and skid valid registers on
+                            12 ps)           modes            branches of their own (section 15.7)
+Flop flavour margin         none             20 ps            the ready paths into the merges' egress
+                                                              registers (section 15.4)
+Shift hold margin, ECO      3 ps             18 ps            the spare plan's hold guard on SLVT
+                                                              flops (section 15.6)
 ==========================  ===============  ===============  ==========================================
 
 Speed is bought by threshold flavour first, since the RVT, LVT and SLVT
@@ -2081,10 +2041,8 @@ keeps release 1.3's ratio of SS to TT delay and tracks the pipes' trees
 at SS and FF as before, and a faster tree cell would buy no setup. Hold
 repair uses RVT buffers and the spare cells stay RVT, as in release 1.3.
 Repair in layout may still change a root mux's flavour, since the muxes
-are logic cells of the wrapper. In the grade's final layout (run
-signoff-a19b36c) the ``iclk`` and ``eclk`` muxes are SLVT and the ``rclk``
-mux LVT, where release 1.3's ``iclk`` mux is RVT and its ``eclk`` and
-``rclk`` muxes LVT.
+are logic cells of the wrapper. Release 2.1 names and holds its mux cells
+(section 16.1).
 
 The delay and leakage of a few common cells are given below. Delay is the
 middle entry of the rise table at SS, and leakage the mean over input
@@ -2118,6 +2076,18 @@ reports its flavours over its own netlist, and the flavour report of the
 final layout gives the share that the limit judges. Flops change flavour
 only where a setup path needs it, because each changes its hold (section
 15.6).
+
+The routed repair changes gates alone and keeps every flop's cell. The
+grade's closest paths at 800 ps are the ready inputs into the merges'
+egress registers, on which the routed repair finds no step, and the
+router's extraction reads them up to 13 ps above sign-off's. The grade
+therefore runs a flop flavour stage between the routed insertion trim and
+the routed ECO, with a margin of 20 ps (``FLOP_FLAVOR_MARGIN``). Each RVT
+flop that captures a functional path within the margin at SS, timed on
+the ECO's three corners and the router's extraction, takes the SLVT twin
+of its cell, which has the same footprint and pins and a shorter setup
+time. The wires stay as routed, and the shift and functional ECOs then
+mend hold on the new cells. Releases without the margin skip the stage.
 
 15.5 Idle power
 ---------------
@@ -2184,6 +2154,13 @@ flavour, about 73 um2 would be added and the share would reach about 6.0%
 (estimate). The grade keeps the share within 8% by leaving flops RVT unless
 a setup path needs them.
 
+The grade's routed ECO mends shift hold below 18 ps
+(``ECO_SHIFT_HOLD_MARGIN``), where the other releases stop at 3 ps. The
+SLVT flops would otherwise hold their scan inputs under 15 ps in shift at
+FF, and a flop under 15 ps bars its leaf from the spare flops (section
+13.3). The 3 ps above the guard leave room for sign-off's extraction,
+which reads short paths faster than the router's.
+
 15.7 Clock tree and IR drop
 ---------------------------
 
@@ -2200,6 +2177,12 @@ The grade therefore takes the stricter bound, and a tree matches the
 pipes' between 342 ps and 350 ps at TT. Release 1.3's trees stood at
 348.9 ps and 348.7 ps, with skews of 31.9 ps and 49.8 ps at SS against the
 limit of 80 ps.
+
+The grade's egress valid and skid valid registers each sit on a tree
+branch of their own, and the skid words leave their interface in shift
+mode. The tree stage therefore aims the grade's port registers at their
+interface's mean in both modes (section 2.4), release 2.0's within 20 ps
+and release 2.1's within 12 ps.
 
 Sign-off's static IR drop of release 1.3 was 1.45% (10.17 mV), with the
 macros counted at their model's power plus 1.5 mW each. Of its 42.07 mW,
@@ -2335,41 +2318,26 @@ and its power check passed on both grade configurations.
 15.11 Results
 -------------
 
-Run signoff-a19b36c judged the grade's layout with its spares beside
-releases 1.0 to 1.3, and sign-off gave SIGNOFF PASS with 28 checks. Setup
-at SS holds +1.8 ps in functional mode, from ``out2_ready`` into the skid
-word of merge 2, and hold +9.9 ps at FF in both modes. One project script
-fails, so the grade is not signed off. The port register script finds
-``g_dest[1].u_merge.output_valid`` 30.4 ps from the ``egress1``
-interface's mean in shift mode at SS, against the specification's 25 ps,
-while sign-off's clocks check, which allows 5% of 800 ps (40 ps), passes.
-The miss stands in ``signoff/pending``. The tree stage's port register aim
-that releases 3.0 and 4.0 use (section 18.8) is not applied to the grade,
-because it would rebuild a layout whose setup at SS stands within 2 ps.
-Every other project script passes. The Siquijor-HVX Release Notes,
-section 6, give every figure against its target.
+Run signoff-a787ec9 judged the grade's layout with its spares beside
+releases 1.0 to 1.3, and sign-off gave SIGNOFF PASS with 28 checks. Every
+project script passes. Setup at SS holds +7.9 ps in functional mode, on
+the D pin of ``output_word[50]`` of merge 1, and hold +17.3 ps at FF in
+both modes. The port register script finds the farthest register,
+``skid_word[13]`` of merge 1, 18.9 ps from the ``egress1`` interface's mean
+at SS, against the specification's 25 ps. The flop flavour stage gave 200
+flops the SLVT flavour. The spare plan places 1,472 cells in 111 groups,
+29 of them flops (19 ``iclk``, 8 ``eclk`` and 2 ``rclk``), and the spare
+coverage check passes. The Siquijor-HVX Release Notes, section 6, give
+every figure against its target.
 
-The standard cells of the grade's final layout are given below by
-threshold flavour, as the project's cell count reports them, fill, decap
-and taps excluded. Synthesis alone took 1.9% SLVT and 7.5% LVT of its
-29,290 cells, and repair in layout took the rest.
-
-=======  ======  ======  ========  ======
-Flavour  Cells   Share   Area um2  Share
-=======  ======  ======  ========  ======
-SLVT     4,115   10.4%   489.7     6.6%
-LVT      2,811   7.1%    336.8     4.5%
-RVT      32,563  82.5%   6,622.4   88.9%
-=======  ======  ======  ========  ======
-
-The SLVT share stays far below the limit of 32%. The idle ratio measures
-12.6% (2.858 mW over 22.602 mW) against the plan's estimate of 11.4% with
-32% SLVT (section 15.5), because the stagers' word registers now run in
-every idle cycle. The hold cells take 4.34% of the standard-cell area
-against 4.27% in release 1.3, within the estimate of section 15.6. The
-grade's synthesized netlist holds 5,474.6 um2 of standard cells against
-release 1.3's 5,402.7 um2, 71.9 um2 of the 208 um2 that the outline
-allows, and reads 54.5% at the floorplan.
+The project's cell count finds 3,551 SLVT cells among the 40,275 standard
+cells of the grade's final layout (8.8%), fill, decap and taps excluded,
+with 6.2% of their area. The SLVT share stays far below the limit of 32%.
+The idle ratio measures 12.2% (2.788 mW over 22.802 mW) against the plan's
+estimate of 11.4% with 32% SLVT (section 15.5), because the stagers' word
+registers now run in every idle cycle. The hold cells take 4.72% of the
+standard-cell area against 4.73% in release 1.3, within the estimate of
+section 15.6.
 
 
 16 Release 2.1, idle power of the grade
@@ -2399,22 +2367,26 @@ those gates (section 16.4), so it is a clock tree change and not a metal
 change, and a ``[frozen]`` table would cover little. The grade's flow runs
 from synthesis to sign-off in about 40 minutes.
 
-Release 2.1 keeps every release 2.0 setting, the repair price of 10% of
-area for 1% of the period among them, and adds the two below, each a shared
-setting whose default leaves the earlier releases as they were (record
-"Release 2.1, Idle Power of the Grade"). Its spare plan takes the rule of
-every release that allows one sink beyond a leaf's largest fanout (section
-13.3), and its ``eclk`` takes one more pad at the tree stage by the rule of
-section 2.4.
+Release 2.1 keeps release 2.0's settings, among them the repair price of
+10% of area for 1% of the period, the flop flavour margin of 20 ps and
+the shift hold margin of 18 ps (section 15.1). It differs in the three
+settings below, each a shared setting whose default leaves the earlier
+releases as they were (record "Release 2.1, Idle Power of the Grade").
+Its spare plan follows the rules of every release (section 13.3).
 
 ============================  ===========================  =================================================
 Setting                       Release 2.1                  Reason
 ============================  ===========================  =================================================
-``CLOCK_MUX_CELLS``           ``iclk`` and ``rclk`` muxes  The tree stage's repair is free to size the root
-                              SLVT, ``eclk`` mux RVT,      muxes, and these are the cells of release 2.0's
-                              held                         layout of run signoff-ae65749
+``CLOCK_MUX_CELLS``           ``AO22x2`` at each root,     The tree stage's repair is free to size the root
+                              SLVT on ``iclk`` and         muxes, and these are the cells of release 2.0's
+                              ``rclk``, RVT on ``eclk``,   layout of run signoff-ae65749. The pads are
+                              held                         sized on the held cells (section 2.4)
 ``TEST_NETS_AFTER_TREE``      on                           The gates that the tree enlarged left 56 test
                                                            inputs over the slew limit behind held buffers
+``PORT_REGISTER_AIM``         12 ps, where release 2.0     At 20 ps the tree stage moved neither of merge
+                              takes 20 ps                  1's valid and skid valid registers, which it
+                                                           estimated 14 ps late. Releases 3.0 and 4.0 also
+                                                           aim at 12 ps (section 2.4)
 ============================  ===========================  =================================================
 
 16.2 Power of release 2.0 by unit and clock branch
@@ -2503,7 +2475,7 @@ by bit index (on release 2.0's layout the flops of bits 0 to 13 spread
 over 15 to 59 um), so a slice's clock net is long whatever its width,
 and the tree builder puts buffers below the gate, as it did below release
 2.0's port data gates (``make gate-fanout``: one or two levels on the
-layout of run signoff-ae65749, one on that of run signoff-a19b36c). The
+layout of run signoff-ae65749). The
 builder sizes every clock gate among the RVT ICG cells, as in every
 release, and in release 2.0 it left a DC cell (ICGx2p67DC to ICGx8DC) on
 245 of 252 gates.
@@ -2559,9 +2531,11 @@ stager's word flops behind one or two buffer levels of the port data gate
 and the valid and credit registers on their tied-high gate alone. Release
 2.1 keeps that arrangement, with two gates in place of one, so the word
 flops track the valid and credit registers across corners as they did
-(review H5). The port register script and sign-off's clocks check at
-every corner judge the result, and a miss is mended by the routed trim of
-the tree, never by moving the valid or credit registers off their gate.
+(review H5). The tree stage aims the port registers at 12 ps in both
+modes (section 2.4), and the port register script and sign-off's clocks
+check judge the result at every corner. Where the aim moves a valid or
+credit register, it taps or pads that register's own gate, so no register
+leaves its gate.
 
 16.6 Hold, shift and reset
 --------------------------
@@ -2611,56 +2585,41 @@ unit and branch (``make power-units``) before the layout is carried on.
 16.9 Results
 ------------
 
-Run signoff-a19b36c judged release 2.1's layout beside releases 1.0 to 2.0.
-Release 2.1 misses setup at SS in functional mode on the ready paths into
-the merges and is not signed off. Its worst slack is -5.0 ps, from
-``out1_ready`` to ``output_word[48]`` of merge 1, and 25 of 24,868
-endpoints miss by 41.0 ps in all, 23 of them in merge 1 and two in merge
-2, against release 2.0's +1.8 ps on the same class of paths. The miss
-stands in ``signoff/pending``, and sign-off's verdict is SIGNOFF OPEN,
-with the slack check open and the 27 other checks passed. Hold stands at
-+9.9 ps at FF, and the word gates' enables meet with +55.6 ps to +95.6 ps
-at SS.
+Run signoff-a787ec9 judged release 2.1's layout, built at commit a30a95d
+with the port register aim of 12 ps, beside releases 1.0 to 2.0.
+Sign-off's verdict is SIGNOFF PASS, with 28 checks passed, and every
+project check passes. Setup at SS holds +5.7 ps in functional mode, on the
+D pin of ``output_word[3]`` of merge 1, and hold +17.0 ps at FF in both
+modes. The flop flavour stage gave 72 flops the SLVT flavour.
 
-Two of the project's checks also fail on the layout. The ``iclk`` tree
-reaches its flops at 331.7 ps at TT, 10.3 ps below the grade's lower bound
-of 342 ps, while ``eclk`` stands at 347.2 ps. The port register script
-finds ``g_dest[0].u_merge.output_valid`` 30.3 ps from the ``egress0``
-interface's mean in functional mode at SS, and
-``g_dest[3].u_merge.skid_valid`` 29.8 ps from the ``egress3`` mean in
-shift mode at SS, against the specification's 25 ps, while sign-off's
-clocks check, which allows 40 ps, passes.
-
-The word gates drive their flops directly or through one buffer level
-(``make idle-word-gates``), within the two levels that the enable budget
-allows. The check's planted case reads release 2.0's port data gates,
-which drive their flops through one level, as word gates and must fail at
-a bound of no buffer level, as it does in run signoff-a19b36c. The
-project's checks of release 2.1 in run signoff-a19b36c give the figures
-below, and the Siquijor-HVX Release Notes, section 7, give every figure
-against its target.
+The word gates drive their flops through at most the two buffer levels that
+the enable budget allows (``make idle-word-gates``). The check's planted
+case reads release 2.0's port data gates as word gates and must fail at a
+bound of no buffer level, as it does in run signoff-a787ec9. The project's
+checks of release 2.1 in run signoff-a787ec9 give the figures below, and
+the Siquijor-HVX Release Notes, section 7, give every figure against its
+target.
 
 =========================================  =================================================
 Check                                      Release 2.1
 =========================================  =================================================
-Idle over full-load power                  10.3% (2.338 over 22.793 mW, full load within
+Idle over full-load power                  10.0% (2.274 over 22.702 mW, full load within
                                            23.239 mW)
-Hold cells                                 4.11% (3,448 cells, 306.8 um2 of 7,459.4 um2)
-Skew ``iclk``, ``eclk``                    33.7 ps, 51.6 ps, both at SS
-Insertion at TT                            ``iclk`` 331.7 ps (fails, at least 342 ps),
-                                           ``eclk`` 347.2 ps
-Port registers                             30.3 ps (``egress0``, func SS) and 29.8 ps
-                                           (``egress3``, shift SS), both fail
-SLVT cells                                 10.3% (4,050 of 39,449 standard cells)
+Hold cells                                 5.20% (4,630 cells, 391.6 um2 of 7,532.7 um2)
+Skew ``iclk``, ``eclk``                    29.1 ps, 50.2 ps, both at SS
+Insertion at TT                            ``iclk`` 346.6 ps, ``eclk`` 346.8 ps (342 ps to
+                                           350 ps)
+Port registers                             17.2 ps (``egress1``, func SS)
+SLVT cells                                 10.5% (4,288 of 40,836 standard cells)
 Scan shift and four-state check            pass, 16 chains and 11,981 flops, no unknown
                                            output
 Clock gate check                           pass, 256 gates, six planted cases fail
 Spare coverage                             pass
 =========================================  =================================================
 
-The spare plan of release 2.1's layout holds 1,458 cells in 110 groups,
-28 of them flops (19 ``iclk``, 8 ``eclk``, 1 ``rclk``), as its hand-off
-report lists them. The power by unit below comes from the earlier
+The spare plan of release 2.1's layout holds 1,471 cells in 111 groups,
+28 of them flops (19 ``iclk``, 8 ``eclk``, 1 ``rclk``). The power by unit
+below comes from the earlier
 signed-off databases of releases 2.0 and 2.1, from ``make power-units`` on
 each (runs signoff-ae65749 and signoff-ba7109b, TT, sign-off extraction,
 the bench at 799 ps).
@@ -2704,10 +2663,10 @@ the ``iclk`` tree that the builder made above the gates was smaller (0.741
 mW against 0.890 mW, with 1,731 tree buffers against 1,851), and that also
 lowered the full load. The repair spent more area on the ready paths
 (repair buffers +0.44 mW at full load), and hold repair less (-0.21 mW).
-In run signoff-a19b36c the ratio measures 12.6% (2.858 over 22.602 mW) on
-release 2.0's layout and 10.3% (2.338 over 22.793 mW) on release 2.1's.
-Sign-off's power check gives 46.06 mW for release 2.1 on the sustained
-workload against release 2.0's 46.09 mW, macros included.
+In run signoff-a787ec9 the ratio measures 12.2% (2.788 over 22.802 mW) on
+release 2.0's layout and 10.0% (2.274 over 22.702 mW) on release 2.1's.
+Sign-off's power check gives 45.97 mW for release 2.1 on the sustained
+workload against release 2.0's 46.21 mW, macros included.
 
 17 Release 3.0, the compact derivative
 ======================================
@@ -2766,10 +2725,7 @@ Route setup limit                   20 ps                     47 ps             
                                                                                         enable pins over the 320 ps limit
 ``PORT_REGISTER_AIM``               none                      12 ps                     port registers within 12 ps of their
                                                                                         interface's mean after the tree, as in
-                                                                                        release 4.0 (section 18.8)
-``PORT_REGISTERS_AT_PINS``          off                       on                        each port register at its pin's height
-                                                                                        within its strip, as in release 4.0, to
-                                                                                        keep the input registers within 20 um
+                                                                                        release 4.0 (section 2.4)
 ==================================  ========================  ========================  ===========================================
 
 The grade's rules hold the ``scan_en`` and ``test_mode`` trees as
@@ -2884,10 +2840,9 @@ keep about 427 um2 of rows each, which the south pocket's present cells
 would fill to 95%. Each pipe's input and credit registers are therefore
 held to a strip 10.8 um wide along its quarter of the west edge
 (``INGRESS_CELLS``), an inclusive region as the egress strips are, and the
-other stager cells spill into the middle band. A check of the project's
-own (``make port-reach``) measures each ingress, credit and egress port's
-distance to its register on the placed and final layouts and fails over
-20 um. Release 1.0's placed layout must fail it.
+other stager cells spill into the middle band. The port reach checks of
+section 8.3 measure each ingress, credit and egress port's distance to its
+register on release 3.0's final layout.
 
 17.4 Routing across the band and the channels
 ---------------------------------------------
@@ -3082,55 +3037,46 @@ smallest outline that meets every other target.
 17.12 Results
 -------------
 
-Run signoff-a19b36c judged release 3.0's layout beside releases 1.0 to
+Run signoff-a787ec9 judged release 3.0's layout beside releases 1.0 to
 2.1, and sign-off's verdict is SIGNOFF PASS, with 28 checks passed. Every
-project check passes on it. The layout of that run sets each port
-register at its pin's height within its strip, as release 4.0's does
-(section 18). The port register script finds the farthest register of
-``egress3`` 23.3 ps from its interface's mean at SS, against the
-specification's 25 ps, and the port reach check holds every input register
-within 7.9 um of its pin. The final figures are given below beside the
-plan's estimates. The density by region, the
-nets into the macro rows and the global route's overflow were not
-measured on this layout.
+project check passes on it. The port register script finds the farthest
+register of ``egress2`` 17.2 ps from its interface's mean at SS, against
+the specification's 25 ps. The port reach checks hold every input and
+credit register within 3.19 um of its pin and every egress register
+within 6.22 um. The final figures are given below beside the plan's
+estimates. The cells and utilization at the floorplan, the channel width,
+the density by region, the nets into the macro rows and the global
+route's overflow were not measured on this layout.
 
 =============================================  ========================  ========================
 Item                                           Plan                      Release 3.0
 =============================================  ========================  ========================
-Standard cells at synthesis                    5,632 um2, 30,951 cells   5,635.0 um2, 30,898 cells
-Standard cells at the floorplan                about 6,500 um2           6,532 um2
-Utilization at the floorplan                   about 65.5%               66.0% (floorplan's
-                                                                         estimate)
-Standard cells routed, spares included         about 7,730 um2           7,540.8 um2
-Utilization routed                             about 74%                 72.6%
-Channel width                                  22.90 um                  23.54 um
-West end of the rows                           13.93 um                  12.64 um
+Standard cells at synthesis                    5,632 um2, 30,951 cells   30,898 cells
+Standard cells routed, spares included         about 7,730 um2           7,535.2 um2
+Utilization routed                             about 74%                 72.5%
 Router markers                                 none                      none
-Setup at SS, func                              within 47 ps on the       +54.7 ps
+Setup at SS, func                              within 47 ps on the       +52.3 ps
                                                global routes
-Hold, worst                                    (not planned)             +4.3 ps, shift SS
-Hold cells                                     6%                        4.48%
-Insertion at TT                                339 to 350 ps, trim       ``iclk`` 347.1 ps,
-                                               below 348 ps              ``eclk`` 341.1 ps
-Insertion bound on the final tree              339 ps (release 1.3's     334.2 ps
+Hold, worst                                    (not planned)             +5.2 ps, shift SS
+Hold cells                                     6%                        4.45%
+Insertion at TT                                339 to 350 ps, trim       ``iclk`` 344.5 ps,
+                                               below 348 ps              ``eclk`` 346.5 ps
+Insertion bound on the final tree              339 ps (release 1.3's     335.5 ps
                                                tree: 338.1 ps)
-Port registers from their interface's mean     25 ps                     23.3 ps (``egress3``, SS)
-Ingress registers from their pins              20 um                     7.9 um, none beyond
-Static IR drop                                 about 1.73% (VSS)         VDD 1.65%, VSS 1.55%
+Port registers from their interface's mean     25 ps                     17.2 ps (``egress2``, SS)
+Ingress registers from their pins              20 um                     3.19 um, none beyond
+Static IR drop                                 about 1.73% (VSS)         VDD 1.62%, VSS 1.36%
                                                                          (estimate)
-Idle over full-load power                      as release 1.3 (9.8%)     9.7% (1.751 over
-                                                                         18.122 mW)
+Idle over full-load power                      as release 1.3 (9.8%)     9.6% (1.728 over
+                                                                         17.975 mW)
 Cells with two inputs on one net               none                      none
 =============================================  ========================  ========================
 
-The channels came 0.64 um wider than planned, because the barred cells
-enlarge each channel's queue and merge, which left 1.29 um less at the
-west end of the rows. The ingress strips were planned 10.8 um wide and are
-2.7 um, because an inclusive region keeps other cells out in global
-placement, and the wide strips emptied the pockets (trial 1). Setup at SS
-stands at +54.7 ps on the ready input into merge 2's port data gate. The
-least hold lies in shift mode at SS (+4.3 ps, the bridge's ``read_data``
-into ``reg_rdata``).
+The ingress strips were planned 10.8 um wide and are 2.7 um, because an
+inclusive region keeps other cells out in global placement, and the wide
+strips emptied the pockets (trial 1). Setup at SS stands at +52.3 ps on
+the enable of merge 1's skid gate. The least hold lies in shift mode at SS
+(+5.2 ps, on the D pin of the bridge's ``reg_rdata[5]``).
 
 18 Release 4.0, the derivative on the 64-word register file
 ===========================================================
@@ -3186,8 +3132,6 @@ Setting                             Releases 1.0 to 1.3       Release 4.0       
 ``INGRESS_CELLS`` and width         none                      input and credit          release 3.0's port reach rule
                                                               registers in a 2.7 um     (section 17.3)
                                                               strip a pipe
-``PORT_REGISTERS_AT_PINS``          off                       on                        the strips run 39.9 um a pipe
-                                                                                        (section 18.4)
 ``PORT_REGISTER_AIM``               none                      12 ps                     port registers within 20 ps
                                                                                         of their mean (section 18.8)
 ``GATED_FLOP_AIM``                  none                      30 ps                     the read select behind the
@@ -3297,8 +3241,8 @@ the placer can draw an input register up to that far from its pin along
 the strip, and the first full pass left ``in1_dest[1]`` 23.1 um, and
 ``in3_credit`` and ``out2_valid`` 42.0 um and 43.4 um, from their
 registers. Each flop of a strip that a pipe's port reaches through
-buffers and inverters is therefore set at its pin's height before the
-legal placement (``PORT_REGISTERS_AT_PINS``).
+buffers and inverters is therefore set at its pin's height (section
+8.3).
 
 The hold reserve counts five cells a net rather than a pin, because the
 macros of a bank share their address and data nets (78 pins a macro, 80
@@ -3399,26 +3343,22 @@ the read gates and +266.5 ps on the write gates).
 The insertion bounds are release 3.0's: 350 ps at most at TT, the lower
 bound of 339 ps from sign-off's port window at SS (5% of 941 ps), derived
 again on the signed-off tree by ``scripts/insertion_bound.py``, the pads
-aimed at 345 ps on the placement estimate and the routed trim below 348
-ps. Release 3.0's port gate of stager 2 was balanced as a sink at its
-flops' arrival and left its two registers 24.97 ps from their interface's
-mean in run signoff-dd6d21a. The trial's tree left
-``g_dest[0].u_merge.output_valid`` 28.3 ps after the ``egress0`` mean at
-SS and ``g_dest[3].u_merge.skid_valid`` 25.8 ps before the ``ready`` mean
-on the routed layout, the same fault as release 3.0's. The plan holds
-every port register within 20 ps of its interface's mean at SS. The tree
-stage therefore moves each port register further than 12 ps from its mean
-(``PORT_REGISTER_AIM``): a late register, or its own port gate, is tapped
-one tree level higher, and an early one is padded ahead of its clock pin,
-unless the move leaves its clock's range of flop arrivals. The interfaces
-are those of the port register script, each pipe's ports with its ready
-input. The bank's read select flop shares the bank's read gate with the
-two macro gates, so it takes the arrival that the tree builder sets for
-the macros, and the third pass clocked it 50 ps after the ``eclk`` flops'
-mean at SS, which took ``eclk``'s skew to 92.6 ps. A gate that clocks a
-macro gate, all of whose flops come more than 30 ps after their clock's
-mean, is therefore tapped one tree level higher (``GATED_FLOP_AIM``),
-which also brings its macros' read clocks earlier.
+aimed at 345 ps on the placement estimate and the routed trim below 348 ps.
+Release 3.0's port gate of stager 2 was balanced as a sink at its flops'
+arrival and left its two registers 24.97 ps from their interface's mean in
+run signoff-dd6d21a. The trial's tree left
+``g_dest[0].u_merge.output_valid`` 28.3 ps after the ``egress0`` mean at SS
+and ``g_dest[3].u_merge.skid_valid`` 25.8 ps before the ``ready`` mean on
+the routed layout, the same fault as release 3.0's. The plan holds every
+port register within 20 ps of its interface's mean at SS, so the tree stage
+aims the port registers at 12 ps (``PORT_REGISTER_AIM``, section 2.4). The
+bank's read select flop shares the bank's read gate with the two macro
+gates, so it takes the arrival that the tree builder sets for the macros,
+and the third pass clocked it 50 ps after the ``eclk`` flops' mean at SS,
+which took ``eclk``'s skew to 92.6 ps. A gate that clocks a macro gate, all
+of whose flops come more than 30 ps after their clock's mean, is therefore
+tapped one tree level higher (``GATED_FLOP_AIM``), which also brings its
+macros' read clocks earlier.
 
 18.9 Hold at FF
 ---------------
@@ -3479,64 +3419,48 @@ stays open, with the smallest outline that meets every other target.
 18.13 Results
 -------------
 
-Run signoff-a19b36c judged release 4.0's layout beside releases 1.0 to 3.0,
-and sign-off's verdict is SIGNOFF PASS, with 28 checks passed. Every
-project check passes on the layout. Sign-off's mutant check catches 28 of 30 and 18 of
-20 on control, 90% against the bar of 70%. The survivors are mutants 14
-and 16 and, on control, 96 and 97. Mutants 14, 16 and 97 are the bridge's
-inverted access start, a clock gate's test input held at 1 and the
-inverted root gate enable of stager 1, which survive in every release
-under other numbers (section 10.4). Mutant 96 holds one macro's half read
-enable at 1 in a bank wrapper. The insertion bound's planted case sets 300
-ps, below the 325.5 ps that release 4.0's tree derives, and must fail. The
-final figures are given below beside the plan's estimates. The density by
-region, the nets into the macro rows and the global route's overflow were
-not measured on this layout.
+Run signoff-a787ec9 judged release 4.0's layout beside releases 1.0 to
+3.0, and sign-off's verdict is SIGNOFF PASS, with 28 checks passed. Every
+project check passes on the layout. Sign-off's mutant check catches 28 of
+30 and 18 of 20 on control, 90% against the bar of 70%. The insertion
+bound's planted case sets 300 ps, below the 335.7 ps that release 4.0's
+tree derives, and must fail. The final figures are given below beside the
+plan's estimates. The utilization at the floorplan, the channel width, the
+density by region, the nets into the macro rows and the global route's
+overflow were not measured on this layout.
 
 =============================================  ========================  ========================
 Item                                           Plan                      Release 4.0
 =============================================  ========================  ========================
-Standard cells at synthesis                    5,713 um2, 31,617 cells   5,701.8 um2, 31,258 cells
-Utilization at the floorplan                   54%                       53.9% (floorplan's
-                                                                         estimate)
+Standard cells at synthesis                    5,713 um2, 31,617 cells   31,258 cells
 Die                                            124.416 x 161.730 um      124.416 x 161.730 um
                                                (20,121.8 um2)            (20,121.8 um2)
-Standard cells routed, spares included         about 8,000 um2           7,809.7 um2
-Utilization routed                             (not planned)             59.2%
-Channel width                                  17.77 um                  17.71 um
-Bank pins reached along M4, from the halo      3,060 and 268 (trial)     3,039 and 289
-track, from over a macro, unreached            0 and 0                   0 and 0
+Standard cells routed, spares included         about 8,000 um2           7,873.7 um2
+Utilization routed                             (not planned)             59.6%
+Bank pins reached along M4 and from the halo   3,060 and 268 (trial)     3,039 and 289
+Bank pins from over a macro, and unreached     0 and 0                   0 and 0
 Router markers                                 none                      none
-Setup at SS, func                              within 47 ps on the       +40.6 ps (``out2_ready``
-                                               global routes             into merge 2's port data
-                                                                         gate), +94.8 ps on
-                                                                         register paths
-Match flags at SS                              read data +73.4 ps        +94.8 ps at the least,
-                                               (trial)                   from a macro's read data
-Scan inputs, func mode                         (one period)              +1,020.9 ps under the
-                                                                         two-period bound
-Hold cells                                     6.5%                      4.55%
-Port registers from their interface's mean     20 ps                     14.2 ps (``egress0``, SS)
-Ingress, credit and egress registers from      20 um, 40 um, 40 um       6.2 um, 10.7 um, 18.8 um
-their pins
-Insertion at TT                                339 to 350 ps, trim       ``iclk`` 343.0 ps,
-                                               below 348 ps              ``eclk`` 343.9 ps
-Insertion bound on the final tree              339 ps                    325.5 ps
-Static IR drop                                 about 1.5% (VSS), 1.1%    VDD 1.45%, VSS 1.25%
+Setup at SS, func                              within 47 ps on the       +53.4 ps (merge 3's skid
+                                               global routes             gate enable)
+Hold cells                                     6.5%                      3.92%
+Port registers from their interface's mean     20 ps                     10.4 ps (``egress3``, SS)
+Input, credit and egress registers from pins   20 um, 40 um, 40 um       3.29 um, 3.17 um, 6.63 um
+Insertion at TT                                339 to 350 ps, trim       ``iclk`` 343.3 ps,
+                                               below 348 ps              ``eclk`` 340.9 ps
+Insertion bound on the final tree              339 ps                    335.7 ps
+Static IR drop                                 about 1.5% (VSS), 1.1%    VDD 1.43%, VSS 1.25%
                                                (VDD)                     (estimate)
-Idle over full-load power                      as release 1.3 (9.8%)     9.8% (1.926 over
-                                                                         19.685 mW)
-Macros' own power in sign-off's power check,   release 1.3's 16.2 mW     16.6 mW
-TT
+Idle over full-load power                      as release 1.3 (9.8%)     9.9% (2.011 over
+                                                                         20.399 mW)
+Macros' own power, sign-off's check at TT      release 1.3's 16.2 mW     16.6 mW (40.6 mW less
+                                                                         1.5 mW a macro)
 =============================================  ========================  ========================
 
 The 64-word macro's pins are reached along M4 for 91% of them, where
 release 1.3's split about evenly with the M5 track over the halo, and the
-router left no marker. Setup at SS stands at +40.6 ps on the ready inputs,
-while release 1.3's worst, +18.6 ps, lies on a scan input's one-period
-bound, which release 4.0 takes at two periods (section 18.1). The tree
-stage aims the port registers and taps the read select's bank gate, both
-new in release 4.0 (section 18.8, design review finding S6 and the
-record's pass 3). The ``iclk`` tree took one more pad at the tree stage
-(section 2.4), and after the routed trim the insertion stands 4.0 ps
-(``iclk``) and 4.9 ps (``eclk``) above its 339 ps bound.
+router left no marker. Setup at SS stands at +53.4 ps on the enable of
+merge 3's skid gate, against release 1.3's +7.4 ps on a scan hop into an
+entry of stager 1. The tree stage aims the port registers (section 2.4,
+design review finding S6) and taps the read select's bank gate (section
+18.8 and the record's pass 3). After the routed trim the insertion stands
+4.3 ps (``iclk``) and 1.9 ps (``eclk``) above its 339 ps bound.
