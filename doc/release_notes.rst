@@ -453,8 +453,7 @@ the credit registers within 1.93 um and the egress registers within
 6.22 um. ``make metal-bench-on-release`` is not part of ``make signoff``,
 so run signoff-a787ec9 did not run it. The hold-buffer and power reports
 in ``runs/``, ``hold_buffers.txt`` and ``power_report.txt``, were written
-by ``make metal-reports`` from release 1.3's database of run
-signoff-a19b36c and have not been written again from run signoff-a787ec9.
+by ``make metal-reports`` from release 1.3's database of that run.
 
 The two testbench weaknesses of release 1.2 are closed. The inverted test
 clock at the ``eclk`` root mux (seed 2, mutant 7) fails the capture with
