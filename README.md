@@ -24,71 +24,86 @@ in the same order and an abstract of its own.
 
 ![Layout of hvx, release 4.0](doc/img/hvx_split_cells_small.png)
 
-Release 4.0, drawn from run signoff-a19b36c's layout, cells coloured by
+Release 4.0, drawn from run signoff-a787ec9's layout, cells coloured by
 unit (Siquijor-HVX Release Notes, section 5.4), macros drawn as outlines,
 each bank a column of two macros.
 
 ## Targets and results
 
-Every release's stager counts a vector that took no credit in the credit
-decision of its own cycle (Siquijor-HVX Interface, section 3), so every
-release was synthesized and laid out again. The targets of the statement of
-work are listed below against the figures of run signoff-a19b36c, `make
-signoff` with `--record` from a clean checkout of commit a19b36c, completed
-at commit c914e2c in its own build folder after the disk filled (the
-Siquijor-HVX Release Notes, section 1, give the split and name the check
-behind each figure). Release 3.0 starts at 66% utilization at the
-floorplan, and release 4.0 holds sixteen 64-word macros where the statement
-of work names eight 128x64 macros, each a stated departure for that release
-alone, and every other target holds as written. A figure in bold misses its
-target and stands in `signoff/pending`.
+The targets of the statement of work are listed below against the figures
+of run signoff-a787ec9, `make signoff` with `--record` from a clean
+checkout of commit a787ec9 with an empty build folder. Releases 1.3 and
+2.1 were laid out again in that run's build folder at commits 2b40638 and
+a30a95d, each of which adds a port register aim to that release alone, and
+signed off there with `--record`; their columns come from those parts of
+the run (record "Targets Met Again on the Layouts of the Credit Fix").
+Release 3.0 starts at 66% utilization at the floorplan, and release 4.0
+holds sixteen 64-word macros where the statement of work names eight
+128x64 macros, each a stated departure for that release alone, and every
+other target holds as written.
+
+A figure in bold misses its target.
 
 | Target | Limit | Release 1.3 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0 |
 |---|---|---|---|---|---|---|
-| Setup, func, SS | 941 ps (2.0 and 2.1: 800 ps) | +18.6 ps | +1.8 ps | **-5.0 ps** | +54.7 ps | +40.6 ps |
-| Setup, shift, SS | 10 ns | +802.4 ps | +667.9 ps | +669.5 ps | +794.7 ps | +810.0 ps |
-| Hold, func | SS, TT, FF | +35.1, +22.4, +10.8 ps | +30.3, +18.7, +9.9 ps | +28.5, +16.9, +9.9 ps | +31.4, +17.9, +8.5 ps | +26.1, +19.4, +9.4 ps |
-| Hold, shift | SS, TT, FF | +35.1, +22.4, +10.8 ps | +28.2, +18.4, +9.9 ps | +28.5, +16.9, +9.9 ps | +4.3, +8.5, +8.5 ps | +23.4, +15.9, +9.4 ps |
-| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 40.5, 46.4 ps | 24.6, 41.3 ps | 33.7, 51.6 ps | 25.8, 43.0 ps | 65.1, 69.1 ps |
-| Insertion delay, `iclk`, `eclk` | 350 ps at TT, not below 328 ps (2.0 and 2.1: 342 ps, 3.0 and 4.0: 339 ps) | 347.9, 348.3 ps | 347.4, 347.4 ps | **331.7**, 347.2 ps | 347.1, 341.1 ps | 343.0, 343.9 ps |
-| Port registers | 25 ps from their interface's mean | 15.8 ps | **30.4 ps** | **30.3 ps** | 23.3 ps | 14.2 ps |
-| Hold buffers and delay cells | under 8% of standard-cell area | 4.27% | 4.34% | 4.11% | 4.48% | 4.55% |
-| Idle over full-load power, TT | at most 14% (2.1: 11.0%, full load not above 23.239 mW) | 10.2% (1.866 of 18.373 mW) | 12.6% (2.858 of 22.602 mW) | 10.3% (2.338 of 22.793 mW) | 9.7% (1.751 of 18.122 mW) | 9.8% (1.926 of 19.685 mW) |
-| SLVT cells | at most 32% | 0% | 10.4% | 10.3% | 0% | 0% |
-| Static IR drop (estimate) | 3% per rail | VSS 1.46%, VDD 1.07% | VSS 1.67%, VDD 1.21% | VSS 1.68%, VDD 1.39% | VSS 1.55%, VDD 1.65% | VSS 1.25%, VDD 1.45% |
+| Setup, func, SS | 941 ps (2.0 and 2.1: 800 ps) | +7.4 ps | +7.9 ps | +5.7 ps | +52.3 ps | +53.4 ps |
+| Setup, shift, SS | 10 ns | +804.5 ps | +658.3 ps | +675.3 ps | +798.7 ps | +792.8 ps |
+| Hold, func | SS, TT, FF | +37.0, +22.8, +11.8 ps | +32.1, +24.8, +17.3 ps | +44.8, +30.1, +17.0 ps | +33.1, +18.2, +6.1 ps | +38.8, +21.2, +8.9 ps |
+| Hold, shift | SS, TT, FF | +37.0, +22.8, +11.8 ps | +32.1, +24.8, +17.3 ps | +44.8, +30.1, +17.0 ps | +5.2, +7.6, +6.1 ps | +32.0, +20.6, +8.9 ps |
+| Skew within `iclk`, `eclk` | 80 ps among flops, every corner | 30.8, 52.5 ps | 33.4, 44.5 ps | 29.1, 50.2 ps | 22.0, 45.9 ps | 65.9, 71.9 ps |
+| Insertion delay, `iclk`, `eclk` | 350 ps at TT, not below 328 ps (2.0 and 2.1: 342 ps, 3.0 and 4.0: 339 ps) | 349.5, 341.7 ps | 347.1, 347.4 ps | 346.6, 346.8 ps | 344.5, 346.5 ps | 343.3, 340.9 ps |
+| Port registers | 25 ps from their interface's mean | 19.3 ps | 18.9 ps | 17.2 ps | 17.2 ps | 10.4 ps |
+| Hold buffers and delay cells | under 8% of standard-cell area | 4.73% | 4.72% | 5.20% | 4.45% | 3.92% |
+| Idle over full-load power, TT | at most 14% (2.1: 11.0%, full load not above 23.239 mW) | 9.9% (1.780 of 17.925 mW) | 12.2% (2.788 of 22.802 mW) | 10.0% (2.274 of 22.702 mW) | 9.6% (1.728 of 17.975 mW) | 9.9% (2.011 of 20.399 mW) |
+| SLVT cells | at most 32% | 0% | 8.8% | 10.5% | 0% | 0% |
+| Static IR drop (estimate) | 3% per rail | VSS 1.41%, VDD 1.07% | VSS 1.65%, VDD 1.19% | VSS 1.66%, VDD 1.35% | VSS 1.36%, VDD 1.62% | VSS 1.25%, VDD 1.43% |
 | Scan chains | 16 | 16, shift simulation passes | the same | the same | the same | the same |
 | Uncontended latency | at most 10 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles |
 | Sustained throughput | at least 3.6 vectors a cycle | 3.773 | 3.780 | 3.780 | 3.773 | 3.773 |
-| Outline | 1.3 times as tall as wide; die 113.184 x 146.610 um at 54% (3.0: at most 14,000 um2, 66%; 4.0: at most 20,500 um2, 54%) | 16,594 um2, 54.1% at the floorplan | same die, core and pins, 54.5% | same die, core and pins, 54.6% | 103.680 x 135.000 um, 13,997 um2, 66.0% at the floorplan, 72.6% routed | 124.416 x 161.730 um, 20,122 um2, 53.9% at the floorplan, 59.2% routed |
+| Outline | 1.3 times as tall as wide; die 113.184 x 146.610 um at 54% (3.0: at most 14,000 um2, 66%; 4.0: at most 20,500 um2, 54%) | 16,594 um2, 54.1% at the floorplan | same die, core and pins | same die, core and pins | 103.680 x 135.000 um, 13,997 um2, 66.0% at the floorplan, 72.5% routed | 124.416 x 161.730 um, 20,122 um2, 53.9% at the floorplan, 59.6% routed |
+| Port registers beside their pins | inputs within 20 um, credit and egress registers beside theirs | inputs within 2.17 um, credits 1.93 um, egress 6.22 um | not measured | not measured | inputs within 3.19 um, credits 3.19 um, egress 6.22 um | inputs within 3.29 um, credits 3.17 um, egress 6.63 um |
 | Bank macros | eight `fakeregfile_128x64` | 8 | 8 | 8 | 8 | 16 `fakeregfile_64x64`, two a bank (stated departure) |
+
+Releases 1.0, 1.1 and 1.2 share release 1.3's targets at 941 ps. Run
+signoff-a787ec9 gives them setup at SS of +42.2, +19.3 and +19.3 ps, shift
+hold at SS of +1.6, +1.9 and +0.5 ps, port registers within 20.8, 19.8 and
+19.8 ps of their means, and insertion of 349.1 ps (`iclk`) and 347.6 to
+348.4 ps (`eclk`). Release 1.0's placement, which releases 1.1 and 1.2
+keep, holds every input register within 2.39 um of its pin, the credit
+registers within 1.93 um and the egress registers within 6.21 um.
 
 ## Status
 
-Releases 1.0, 1.1, 1.2, 1.3, 2.0, 3.0 and 4.0 are signed off by the
-sign-off command, and release 2.1 is not. Run signoff-a19b36c gave SIGNOFF
-PASS, with the record, on `signoff/hvx.toml` (28 checks),
-`hvx_eco.toml` (29), `hvx_spare.toml` (29), `hvx_metal.toml` (28),
-`hvx_fast.toml` (28), `hvx_compact.toml` (28) and `hvx_split.toml` (28),
-and SIGNOFF OPEN on `hvx_fast_idle.toml`, whose setup at SS misses by
-5.0 ps on the ready inputs into the merges. Every project script passed on
-releases 1.0 to 1.3, 3.0 and 4.0. On release 2.0 the port register check
-fails (egress 1 at 30.4 ps), and on release 2.1 the port register check
-(30.3 ps) and the `iclk` insertion (331.7 ps against 342 ps) fail. Each
-miss stands in `signoff/pending` with its figure and what was tried. The
-views of releases 1.3, 2.0 and 2.1 were written from final layouts byte
-for byte those of the run:
-they pass their layout and constraints checks and fail the timing check on
-arcs where they are pessimistic, as before. The runs with `--release`, the
-views of the other releases and the abstract comparisons were not run on
-the new layouts.
+Every release is signed off by the sign-off command, and every project
+script passes on every release. Run signoff-a787ec9 gave SIGNOFF PASS, with
+the record, on `signoff/hvx.toml` (28 checks), `hvx_eco.toml` (29),
+`hvx_spare.toml` (29), `hvx_fast.toml` (28), `hvx_compact.toml` (28) and
+`hvx_split.toml` (28), and in its later parts on `hvx_metal.toml` (28) and
+`hvx_fast_idle.toml` (28). The run's first layout of release 1.3 passed
+sign-off and failed the port register check (merge 1's skid valid register
+34.7 ps from egress 1's mean), and its first layout of release 2.1 passed
+sign-off and failed the same check at 25.8 ps; both were laid out again
+with a port register aim of 12 ps, and the columns above are the new
+layouts'. After the record, each release ran sign-off with `--release` in a
+folder of its own on the same layouts: SIGNOFF PASS on every release, with
+29 checks on releases 1.0, 1.3, 2.0, 2.1, 3.0 and 4.0 and 30 on releases
+1.1 and 1.2. The hand-off views of every release were written from those
+layouts. Each passes its layout and constraints checks; the timing check
+passes on releases 3.0 and 4.0 and fails on releases 1.0 to 2.1 on arcs
+where the views are pessimistic, as before (`signoff/pending`). The
+abstracts of releases 2.0 and 2.1 agree with release 1.3's in size and
+every pin, and those of releases 3.0 and 4.0 keep every pin on its edge in
+its order at the released aspect.
+The commits after 2b40638 change documents, reports, pictures, the record
+in `runs/signoff.csv` and `signoff/pending` only.
 
 ## Open and weak items
 
-- Release 2.1 misses setup at SS by 5.0 ps on 25 endpoints (the ready inputs into merges 1 and 2), its `iclk` insertion reads 331.7 ps against 342 ps, and its port registers stand up to 30.3 ps from their interface's mean; release 2.0 holds setup at +1.8 ps at SS and leaves egress 1 at 30.4 ps (run signoff-a19b36c, `signoff/pending`, Siquijor-HVX Release Notes, sections 6.4 and 7.4).
-- Releases 1.0 to 1.3 leave up to 46 input registers over 20 um from their pins and every credit register over 40 um (run signoff-a19b36c, `signoff/pending`).
-- The hand-off views of releases 1.3, 2.0 and 2.1 are up to 15.6 ps pessimistic, in setup and hold, on ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on up to 200 checks a corner (run signoff-a19b36c, Siquijor-HVX Release Notes, section 8.3).
-- Release 3.0's shift hold stands +4.3 ps at SS, and release 4.0's mutant draw catches 18 of 20 on control, against 19 in the other releases (run signoff-a19b36c).
-- The RTL comment of release 1.3's stager instance still says that spare flops hold the `no_credit` flags, which is true only of the metal-only layouts that ran up to commit 169d3cf.
+- The hand-off views of releases 1.0 to 2.1 are up to 14.7 ps pessimistic, in setup and hold, on ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on up to 222 checks a corner; release 1.0's, 1.1's and 1.2's views also read `in0_valid` hold 5.0 ps above the session at SS (run signoff-a787ec9, `signoff/pending`, Siquijor-HVX Release Notes, section 8.3).
+- Releases 1.0 to 1.2 hold shift at SS by +1.6, +1.9 and +0.5 ps, on `reg_rdata[2]` at its D pin; release 1.2's `rclk` spare flop sits on that register's leaf under the spare plan's last leaf rule (Siquijor-HVX Specification, section 13.3).
+- Releases 2.0 and 2.1 hold setup at SS by +7.9 and +5.7 ps on the ready inputs into the merges, with 200 and 72 flops in the SLVT flavour; the router's extraction reads those paths up to 13 ps above sign-off's (record "Targets Met Again on the Layouts of the Credit Fix").
+- Release 1.3's port register aim cost its setup at SS 42 ps (+49.2 ps without it, +7.4 ps with it, on a scan input in functional mode).
+- Release 3.0's shift hold stands +5.2 ps at SS, and release 4.0's mutant draw catches 18 of 20 on control, against 19 in the other releases (run signoff-a787ec9).
 - At 800 ps only the testbench's registers run moves `rclk` through every phase against `iclk` (Siquijor-HVX Release Notes, section 8.4).
 - Mutant 15 of the default draw acts on the register bridge and passes every bench run; the clock gate check's bridge probe, which runs on the RTL, catches it (Siquijor-HVX Release Notes, sections 3.3 and 5.5).
 - A read taken twice across a test-mode capture is checked loosely by the testbench (Siquijor-HVX Release Notes, section 3.3).
@@ -132,9 +147,10 @@ wrapper, its flow through placement with the proof of the placed netlist,
 the floorplan check and its planted misplaced macro, the early sign-off,
 the joined-input and port reach checks and the bank proof. The bench
 identity and the planted wrappers of the bank proof and the bench identity
-run in `make signoff` alone. CI passed in 1,055 s (17.6 minutes) in a
-fresh clone of commit bff6576 with an empty home folder; with those runs
-it had taken 1,235 s at commit c914e2c. The main targets are listed below.
+run in `make signoff` alone. CI passed in 1,076 s (17.9 minutes) in a
+fresh clone of commit 2b40638 with an empty home folder, while the runs
+with `--release` and the hand-off views of run signoff-a787ec9 shared the
+machine. The main targets are listed below.
 
 | Target | Result |
 |---|---|
@@ -161,5 +177,6 @@ versions. `build/` may be a link to a cache folder.
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
 | [runs/credit_decision.rst](runs/credit_decision.rst) | the stager's credit decision, its test, and the passes and results of the new layouts |
-| `runs/*_hold_buffers.txt`, `runs/*_power_report.txt` | each release's hold-buffer report by cause and idle over full-load power report, from run signoff-a19b36c (release 1.3's without a prefix) |
+| [runs/layout_targets.rst](runs/layout_targets.rst) | the targets that the layouts of the credit fix missed, their causes, trials and the run of record |
+| `runs/*_hold_buffers.txt`, `runs/*_power_report.txt` | each release's hold-buffer report by cause and idle over full-load power report, from run signoff-a787ec9 (release 1.3's without a prefix) |
 | [signoff/pending](signoff/pending) | every miss still open, with its figure |
