@@ -42,7 +42,7 @@ holds sixteen 64-word macros where the statement of work names eight
 128x64 macros, each a stated departure for that release alone, and every
 other target holds as written.
 
-A figure in bold misses its target.
+Every figure below meets its target.
 
 | Target | Limit | Release 1.3 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0 |
 |---|---|---|---|---|---|---|
