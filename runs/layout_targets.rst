@@ -17,6 +17,9 @@ signoff-a787ec9.
 1 Misses and their causes
 =========================
 
+The figures before the fix are those of runs signoff-4027733 and
+signoff-169d3cf, whose layouts the credit fix replaced.
+
 ==============================  ===============  ===============  ==========================================
 Target                          Before the fix   signoff-a19b36c  Cause
 ==============================  ===============  ===============  ==========================================

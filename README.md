@@ -100,9 +100,9 @@ in `runs/signoff.csv` and `signoff/pending` only.
 ## Open and weak items
 
 - The hand-off views of releases 1.0 to 2.1 are up to 14.7 ps pessimistic, in setup and hold, on ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on up to 222 checks a corner; release 1.0's, 1.1's and 1.2's views also read `in0_valid` hold 5.0 ps above the session at SS (run signoff-a787ec9, `signoff/pending`, Siquijor-HVX Release Notes, section 8.3).
-- Releases 1.0 to 1.2 hold shift at SS by +1.6, +1.9 and +0.5 ps, on `reg_rdata[2]` at its D pin; release 1.2's `rclk` spare flop sits on that register's leaf under the spare plan's last leaf rule (Siquijor-HVX Specification, section 13.3).
-- Releases 2.0 and 2.1 hold setup at SS by +7.9 and +5.7 ps on the ready inputs into the merges, with 200 and 72 flops in the SLVT flavour; the router's extraction reads those paths up to 13 ps above sign-off's (record "Targets Met Again on the Layouts of the Credit Fix").
-- Release 1.3's port register aim cost its setup at SS 42 ps (+49.2 ps without it, +7.4 ps with it, on a scan input in functional mode).
+- Releases 1.0 to 1.2 hold shift at SS by +1.6, +1.9 and +0.5 ps, on `reg_rdata[2]` at its D pin; release 1.2's `rclk` spare flop sits on that register's leaf under the spare plan's last leaf rule (run signoff-a787ec9, Siquijor-HVX Specification, section 13.3).
+- Releases 2.0 and 2.1 hold setup at SS by +7.9 and +5.7 ps on the ready inputs into the merges, with 200 and 72 flops in the SLVT flavour; the router's extraction reads those paths up to 13 ps above sign-off's (run signoff-a787ec9 and trial recover-2.1-flavor, record "Targets Met Again on the Layouts of the Credit Fix").
+- Release 1.3's port register aim cost its setup at SS 42 ps (+49.2 ps without it, +7.4 ps with it, on a scan input in functional mode, both in run signoff-a787ec9).
 - Release 3.0's shift hold stands +5.2 ps at SS, and release 4.0's mutant draw catches 18 of 20 on control, against 19 in the other releases (run signoff-a787ec9).
 - At 800 ps only the testbench's registers run moves `rclk` through every phase against `iclk` (Siquijor-HVX Release Notes, section 8.4).
 - Mutant 15 of the default draw acts on the register bridge and passes every bench run; the clock gate check's bridge probe, which runs on the RTL, catches it (Siquijor-HVX Release Notes, sections 3.3 and 5.5).
