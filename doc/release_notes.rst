@@ -329,7 +329,7 @@ Spare area                                2.01% of standard-cell area (limits 1 
                                           59.05%
 Frozen start, size bounds                 ports, pins, outline, placement and clock     n/a
                                           tree kept (the 33 spare flops excepted),
-                                          with 1,437 of 1,451 cells, 0 removed, 0
+                                          with 1,437 of 1,438 cells, 0 removed, 0
                                           moved and 296 of 298 nets
 ========================================  ============================================  ============================
 

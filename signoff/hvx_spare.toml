@@ -39,12 +39,13 @@ reason = "release 1.2 adds spare cells only; each spare flop joins an existing l
 
 # Bounds from the spare plan: 1,437 cells in 108 groups, no cell removed
 # or moved, and 249 nets routed (216 tie nets and the leaf clock nets of
-# 33 spare flops). The cells get 1%, and the nets 20% for the neighbours
-# that the router rewires to reach the new pins.
+# 33 spare flops). Cells and nets keep the bounds of 1,438 and 298 set on
+# release 1.1's earlier layout; the nets' bound leaves 20% for the
+# neighbours that the router rewires to reach the new pins.
 
 [[goal]]
 figure = "cells_added"
-max    = 1451
+max    = 1438
 
 [[goal]]
 figure = "cells_removed"
