@@ -1550,9 +1550,9 @@ limits unchanged. It freezes the ports, pin shapes and order, outline,
 placement and clock tree of release 1.1, with the 33 spare flops excepted
 as new sinks of the tree, and bounds the cells added (1,438), removed (0)
 and moved (0) and the nets rerouted (298). The cell bound, set on release
-1.1's earlier layout, holds the plan's 1,437 cells. The net bound is the plan's 249 routed nets with 20%
-for the neighbours that the router rewires to reach the new pins, so a
-larger change fails.
+1.1's earlier layout, holds the plan's 1,437 cells. The net bound is the
+plan's 249 routed nets with 20% for the neighbours that the router rewires
+to reach the new pins, so a larger change fails.
 
 13.6 Results
 ------------
