@@ -11,8 +11,10 @@ Every release was laid out anew for the stager's credit decision (record
 "Stager Credit Decision and the Layouts of Every Release"), and run
 signoff-a19b36c left release 2.1 open and three of the project's checks
 failing where the layouts before had passed them. This record gives the
-cause of each miss, the trials that found the mend and the run of record,
-signoff-a787ec9.
+cause of each miss, the trials that found the mend, run signoff-a787ec9,
+which met every target but signed off two releases on layouts made at
+later commits, and the run of record, signoff-d013c47, which signs off
+every release from one clean rebuild.
 
 1 Misses and their causes
 =========================
@@ -104,8 +106,11 @@ recover-2.1-aim12   a787ec9  release 2.1 at an aim of 12 ps: the stage moves mer
                              with the spares
 ==================  =======  ==============================================================  ==========================================
 
-3 Run of record
-===============
+3 Runs of record
+================
+
+3.1 Run signoff-a787ec9
+-----------------------
 
 Run signoff-a787ec9 ran ``make signoff`` with ``--record`` from a clean
 checkout of commit a787ec9 with an empty build folder. Every release passed
@@ -119,7 +124,7 @@ aim of 12 ps at commit a30a95d (trial recover-2.1-aim12 had given 17.2 ps),
 and release 1.3 with the same aim at commit 2b40638; each signed off again
 there with ``--record``, and every project check then passed. The layouts
 of the other releases did not change: each commit changes one release's
-settings alone.
+settings alone. That run therefore signs off no single commit.
 
 =======  ==============  ======================  ======================  ===============  ===============
 Release  Sign-off        Setup SS, before and    Hold FF, func and       Port registers   Project checks
@@ -142,16 +147,44 @@ within 2.39 um of its pin and the credit registers within 1.93 um (88.96
 um and 113.0 um before); release 1.3's holds them within 2.17 um and
 1.93 um.
 
+3.2 Run signoff-d013c47
+-----------------------
+
+Run signoff-d013c47 ran ``make signoff`` with ``--record`` from a clean
+checkout of commit d013c47 with an empty build folder. It holds the aims
+of releases 1.3 and 2.1 (commits 2b40638 and a30a95d) and release 1.2's
+cells bound of 1,438 (commit 8d1c29e); the other commits after a787ec9
+change documents and reports. Every release passed sign-off, every project
+script passed on every release, and ``make signoff`` ended without an
+error. Sign-off's checks counted 28 on releases 1.0, 1.3, 2.0, 2.1, 3.0
+and 4.0 and 29 on releases 1.1 and 1.2.
+
+Every final DEF of the run equals, byte for byte, the one that run
+signoff-a787ec9 signed off (releases 1.3 and 2.1 at their second
+layouts), and the record that the run wrote to ``runs/signoff.csv`` equals
+that run's. The figures in the table of section 3.1 are therefore those of
+run signoff-d013c47 too, and so are release 2.1's ``iclk`` insertion and
+the port reach figures given under it. One figure differs: release 1.2's
+mutant draw catches 27 of 30, against 28 of 30 before. Mutant 26, which
+sign-off proves equivalent on release 1.1 in the same run, is left without
+a verdict by its proof on release 1.2 (the proof's log ends before one),
+and sign-off counts it as surviving, where before it was proved equivalent
+and replaced by mutant 30, which the bench catches. The mutant check
+passes at 90% against its bar of 85%. The run with ``--release`` on the
+same layout (section 4) proves mutant 26 equivalent again and catches 28
+of 30.
+
 4 Release runs, views and abstracts
 ===================================
 
-After the record, each release ran sign-off with ``--release`` on the same
-layouts, in a folder of its own in the run's build folder: SIGNOFF PASS on every release, with 29 checks on releases 1.0, 1.3, 2.0,
+After run signoff-d013c47, each release ran sign-off with ``--release``
+on that run's layouts, in a folder of its own in the run's build folder:
+SIGNOFF PASS on every release, with 29 checks on releases 1.0, 1.3, 2.0,
 2.1, 3.0 and 4.0 and 30 on releases 1.1 and 1.2, which add the frozen
 check.
 
-The hand-off views of every release were written from the run's layouts by
-its hand-off target. Each passes its layout and constraints checks. The
+The hand-off views of every release were written from that run's layouts
+by its hand-off target. Each passes its layout and constraints checks. The
 timing check passes on releases 3.0 and 4.0, whose synthesis bars the
 cells that the view writer's timer times wider than sign-off's timer, and
 fails on the others on those arcs:
@@ -181,7 +214,12 @@ aspect; each planted abstract fails.
 5 Not run
 =========
 
-``make eco-bench-on-release`` and ``make metal-bench-on-release`` were not
-run on the new layouts (CI runs the latter). The first layouts of releases
-1.3 and 2.1 in run signoff-a787ec9 had no views or runs with
-``--release``; those of their second layouts are given above.
+The first layouts of releases 1.3 and 2.1 in run signoff-a787ec9 had no
+views or runs with ``--release``. Nothing named in this record was left
+unrun at commit d013c47: ``make eco-bench-on-release`` and ``make
+metal-bench-on-release``, which run on RTL and not on a layout, ran in a
+checkout of that commit and passed. Release 1.1's testbench fails 7 of its
+12 runs on release 1.0's RTL, where the target asks that at least one fail
+and that each end with the bench's verdict, and release 1.3's testbench
+fails 3 of 12 on release 1.2's RTL, exactly the runs that expect a
+``no_credit`` flag set.
