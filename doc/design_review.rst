@@ -118,8 +118,8 @@ The findings are listed below.
        part of every gate's enable (sections 3.1 and 6).
      - Testbench run reset_states, from random traffic states with gating on
        (passes). The four-state reset check of the final netlist (passes in
-       run signoff-a787ec9). The sign-off testbench on the synthesized and
-       the final netlist (passes in run signoff-a787ec9).
+       run signoff-d013c47). The sign-off testbench on the synthesized and
+       the final netlist (passes in run signoff-d013c47).
    * - R5
      - In shift mode every root takes ``tclk``, so the crossings become
        paths within one clock whose skew is the difference between trees.
@@ -131,9 +131,9 @@ The findings are listed below.
        insertion, and hold in shift mode is repaired at every corner
        (section 2.3).
      - Sign-off timing in shift mode at every corner (passes in run
-       signoff-a787ec9, with release 1.0's hold at +1.6 ps worst, at SS).
+       signoff-d013c47, with release 1.0's hold at +1.6 ps worst, at SS).
        The scan shift simulation through every chain (passes on the final
-       netlist in run signoff-a787ec9).
+       netlist in run signoff-d013c47).
    * - R6
      - Sign-off holds the registers of a port interface close to their mean
        arrival at every corner. Eight ungated valid and credit registers
@@ -143,7 +143,7 @@ The findings are listed below.
      - The registers of each interface pass through the same cell sequence,
        with a budget of 25 ps around their mean (section 2.4).
      - The sign-off clocks check and the project's skew script, per
-       interface and corner (both pass in run signoff-a787ec9, with every
+       interface and corner (both pass in run signoff-d013c47, with every
        port register of release 1.0 within 20.8 ps of its interface's
        mean).
    * - R7
@@ -222,7 +222,7 @@ The findings are listed below.
      - The erst_n row of the Siquijor-HVX Interface, section 7.4, gives the
        late count.
      - The release 1.1 testbench's reads met by erst_n (run resets,
-       passes in run signoff-a787ec9).
+       passes in run signoff-d013c47).
    * - R14
      - Capture mode gave a counter three different next values in sections
        2.3 and 12.2 and in the interface, with no case for a pending read.
@@ -239,7 +239,7 @@ The findings are listed below.
        performed (3.76 ns against 4.0 ns) and leaves one rclk edge open
        (section 7.4).
      - The release 1.1 testbench's reads met by rrst_n at decided offsets
-       (run resets, passes in run signoff-a787ec9).
+       (run resets, passes in run signoff-d013c47).
    * - R16
      - Software could not tell release 1.0 from 1.1, so a read-only driver on
        release 1.0 would sum running totals.
@@ -258,7 +258,7 @@ The findings are listed below.
      - medium
      - Section 12.3 states the ECO's sign-off configuration, frozen start and
        size bounds; section 12.4 lists the cases the testbench needs.
-     - Run signoff-a787ec9 (SIGNOFF PASS on release 1.1).
+     - Run signoff-d013c47 (SIGNOFF PASS on release 1.1).
    * - R19
      - A read takes counts from any other agent, and a read lost to a reset
        is not shown at any port.
@@ -288,7 +288,7 @@ The findings are listed below.
        from the gate's test input, and ``bridge_copy_early`` (each fails
        as planted). Release 1.3's checks run the same planted cases
        (``FAST_GATE_CASES``), and they fail as planted on its layout of
-       run signoff-a787ec9.
+       run signoff-d013c47.
    * - R22
      - The reason for taking the access term through the test input had no
        figure, and the new path to stager 2's root gate, clocked at the
@@ -298,7 +298,7 @@ The findings are listed below.
        from the pending flop without the reset's buffer tree.
      - Sign-off slack of release 1.3 on the metal-only ECO (run
        signoff-16b0337, passes), and on its layout from its sources (run
-       signoff-a787ec9, passes).
+       signoff-d013c47, passes).
    * - R23
      - Several new nets of 48 to 80 um carry no buffer, among them the
        stagers' unpaid-arrival taps on the credit count path.
@@ -324,7 +324,7 @@ The findings are listed below.
        ECO built release 1.3.
      - Sign-off hold at SS, TT and FF of the metal-only ECO (run
        signoff-16b0337, passes). Release 1.3 laid out from its sources
-       takes hold cells as every release does (run signoff-a787ec9,
+       takes hold cells as every release does (run signoff-d013c47,
        passes).
    * - R26
      - The specification and the sign-off configuration gave counts of
@@ -379,7 +379,7 @@ The findings are listed below.
        gate-level simulation of the bench on the final netlist, on the
        metal-only ECO (run signoff-16b0337). Release 1.3's flags are
        synthesized from its RTL, and sign-off's equivalence and gate-level
-       simulation check its final netlist (run signoff-a787ec9, pass).
+       simulation check its final netlist (run signoff-d013c47, pass).
    * - R33
      - ``in0_valid`` into the port data gate of stager 0 reads -32.2 ps at
        800 ps (stager 3, -20.6 ps), with 425 ps outside, 88.2 ps after the
@@ -445,7 +445,7 @@ The findings are listed below.
        from commit 64a7f7d on (section 15.10).
      - Sign-off's power check on the grade's routed runs, passed at 799 ps
        in runs hvx_fast_pass2 to hvx_fast_pass4, and at 800 ps on both
-       grade configurations in run signoff-a787ec9.
+       grade configurations in run signoff-d013c47.
    * - R40
      - Section 15.4 capped synthesis at 20% of a final count not known at
        synthesis, and kept a reserve for tree and hold cells that are never
@@ -515,7 +515,7 @@ The findings are listed below.
        setup: +38.8 ps with two buffer levels below a gate (section 16.4).
      - ``make idle-word-gates`` (at most two levels, planted cases) and
        sign-off's SS setup on release 2.1's layout (met, run
-       signoff-a787ec9).
+       signoff-d013c47).
    * - R43
      - Slices cut by bit index spread over their stager's word area (15 to
        59 um for 14 flops in release 2.0's placement), so a slice loads its
@@ -573,7 +573,7 @@ The findings are listed below.
      - high
      - The goal is 11.0%. The plan's breakdown by unit and branch (section
        16.2) attributes release 2.0's extra tree power.
-     - The power ratio script on release 2.1's layout (run signoff-a787ec9,
+     - The power ratio script on release 2.1's layout (run signoff-d013c47,
        10.0%), and the before-and-after table by unit.
    * - H2
      - One ICGx1 over 14 scan flops gives a 61 to 90 ps clock edge at TT,
@@ -596,7 +596,7 @@ The findings are listed below.
        builder on, before the insertion pads are sized (sections 2.4 and
        16.1).
      - The insertion, skew and port register scripts at every corner, and
-       sign-off timing in shift mode. In run signoff-a787ec9 release 2.1's
+       sign-off timing in shift mode. In run signoff-d013c47 release 2.1's
        insertion stands at 346.6 ps (``iclk``) and 346.8 ps (``eclk``) at
        TT, and its port registers within 17.2 ps of their interface's mean
        (section 16.9).
@@ -616,7 +616,7 @@ The findings are listed below.
        buffers below them (section 16.5).
      - The port register script and sign-off's clocks check at every
        corner (release 2.1's ingress registers within 9.5 ps, run
-       signoff-a787ec9).
+       signoff-d013c47).
    * - C1
      - The statement of work starts the block at 54%, and a die of
        14,000 um2 starts it at about 64%.
@@ -645,7 +645,7 @@ The findings are listed below.
      - The bound is derived again from the window, and the trim is kept
        below 348 ps (section 17.7).
      - The insertion, skew and port register scripts at every corner and
-       sign-off's clocks check (pass, run signoff-a787ec9: 344.5 ps and
+       sign-off's clocks check (pass, run signoff-d013c47: 344.5 ps and
        346.5 ps at TT, and the port register script with 17.2 ps on
        ``egress2`` at SS).
    * - C4
@@ -667,7 +667,7 @@ The findings are listed below.
        apart, and the distance is checked (section 17.3).
      - ``make port-reach`` and ``make port-beside``, which hold the port
        registers of every release to their pins (section 8.3). In run
-       signoff-a787ec9 they pass on release 3.0's final layout, worst
+       signoff-d013c47 they pass on release 3.0's final layout, worst
        3.19 um, and fail on their planted case, release 1.0's global
        placement before the registers are set beside their pins.
    * - C6
@@ -682,7 +682,7 @@ The findings are listed below.
      - The insertion and port register scripts on the trial tree and the
        final layout, and sign-off's clocks check (``make
        compact-insertion-bound``: 335.5 ps on release 3.0's tree, passes,
-       run signoff-a787ec9).
+       run signoff-d013c47).
    * - C7
      - A pad aim of 352 ps follows the grade, whose routed trees came
        lower, while release 1.0's came 4.7 ps and 0.8 ps higher, so the
@@ -692,7 +692,7 @@ The findings are listed below.
        (section 17.7).
      - The tree stage's and the routed trim's reports of the trial and the
        final layout (the final trees at 344.5 ps and 346.5 ps at TT, run
-       signoff-a787ec9).
+       signoff-d013c47).
    * - C8
      - The plan counted about 340 nets a channel mouth, halving 2,729 nets
        over eight, while four channels take 402 to 487 each and the M5
@@ -707,7 +707,7 @@ The findings are listed below.
      - low
      - Release 3.0 sets release 1.3's value back (section 17.1).
      - The settings of ``compact/compact.mk``, and sign-off's electrical
-       check on the test nets (passes, run signoff-a787ec9).
+       check on the test nets (passes, run signoff-d013c47).
    * - C10
      - The hold figures did not add up (6% of 7,500 um2 is 450 um2, not
        400), and the floorplan reserves 46.7 um2 a channel at the macro
@@ -716,7 +716,7 @@ The findings are listed below.
      - The figures are corrected, and the rest is placed at the channel's
        open end (sections 17.3 and 17.10).
      - The hold-buffer report of release 3.0 and the trial's density by
-       region (4.45% of standard-cell area, run signoff-a787ec9).
+       region (4.45% of standard-cell area, run signoff-d013c47).
    * - S1
      - The macro derate of the constraints names ``fakeregfile_128x64``
        alone, so in release 4.0 it matches nothing and fails the check for
@@ -782,7 +782,7 @@ The findings are listed below.
        2.4).
      - The tree stage's port table, the port register script and sign-off's
        clocks check on the final layout (10.4 ps worst, run
-       signoff-a787ec9).
+       signoff-d013c47).
    * - S7
      - No check fails if the macros' own gates open on the bank's enable:
        the function, the proof and the bench identity stay, the clock gate

@@ -54,17 +54,14 @@ resistance. The final stage's extraction leaves every via without
 resistance, and views written from it on the database of run
 signoff-3a778df differ from sign-off's port slack by up to 11.7 ps at SS.
 
-Figures in these notes come from run signoff-a787ec9, the run of record of
-every release, and are marked with it. That run laid out releases 1.3 and
-2.1 again in its own build folder at commits 2b40638 and a30a95d, which
-give both a port register aim of 12 ps, and signed them off there. Their
-figures are those of the later layouts.
+Figures in these notes come from run signoff-d013c47, the run of record of
+every release, and are marked with it.
 
 ``make eco-handoff`` writes the same files for release 1.1 from the ECO's
 layout and its sign-off run into ``build/hvx-eco/handoff``. Its pins,
 outline and abstract are those of release 1.0, which the ECO keeps, and its
 timing views and netlist are its own. The views of every release were
-written from the databases of run signoff-a787ec9 after the run. The
+written from the databases of run signoff-d013c47 after the run. The
 layout, timing and constraint checks of section 8, as the timing check
 stood then, passed on release 1.1's views of run signoff-d5e43b0.
 
@@ -125,7 +122,7 @@ within 6.21 um, against bounds of 20 um for inputs and 40 um for the others
 (Siquijor-HVX Specification, section 9.7). The registers of each of its
 interfaces stand within 20.8 ps of that interface's mean clock arrival at
 every corner in both modes, against the specification's 25 ps (run
-signoff-a787ec9). Releases 1.1 and 1.2 keep release 1.0's placement.
+signoff-d013c47). Releases 1.1 and 1.2 keep release 1.0's placement.
 
 
 3 Supplies and power grid
@@ -151,7 +148,7 @@ exactly on these, or by vias from the layer above them.
 Sign-off computed the block's static drop with every strap held at the
 ideal supply over its whole length, at the workload's activity. The chip's
 grid must therefore hold each strap at that voltage within what remains of
-the specification's 3% per rail, as given below (run signoff-a787ec9, TT,
+the specification's 3% per rail, as given below (run signoff-d013c47, TT,
 0.70 V). The drop of each level adds to the other's.
 
 =======  ==================  =========================  ======================
@@ -162,12 +159,12 @@ VSS      1.42% (9.94 mV)     1.58% (11.1 mV)            yes, macro power
 =======  ==================  =========================  ======================
 
 The block draws 41.83 mW on the sustained workload at TT (run
-signoff-a787ec9), about 60 mA from 0.70 V, averaged over the whole
+signoff-d013c47), about 60 mA from 0.70 V, averaged over the whole
 workload run. The sign-off command counts each bank macro at its Liberty
 power plus 1.5 mW, above the 1.5 mW that the specification assumes for
 the IR analysis, so the figure and both drops are conservative estimates.
 Over the full-load window alone the standard cells draw 18.1 mW (the power
-ratio check of run signoff-a787ec9).
+ratio check of run signoff-d013c47).
 
 
 4 Clocks
@@ -207,7 +204,7 @@ below is the mean rising arrival at the flip-flops of the clock at TT, from
 an edge at the pin driven by a ``BUFx4_ASAP7_75t_R`` cell, on sign-off's
 extraction and without on-chip derates. The skew is the spread of that
 arrival over the same flip-flops, given in the mode and at the corner where
-it is largest (run signoff-a787ec9, ``make measure``). ``rclk`` and
+it is largest (run signoff-d013c47, ``make measure``). ``rclk`` and
 ``tclk`` have no insertion target.
 
 =========  ==============  ========  ============
@@ -302,7 +299,7 @@ each side. Every flip-flop of a chain drives the next from its inverted
 output, so a chain of odd length inverts the data and one of even length
 does not. Release 1.0's chains hold 11,977 flip-flops, in nine chains of
 749 that invert the data and seven of 748 that keep it true (run
-signoff-a787ec9).
+signoff-d013c47).
 
 Where a chain passes from one clock's branch to another's, a lockup latch
 ``scan_lockup_<chain>_<index>`` stands between the two flip-flops. It is a
@@ -381,7 +378,7 @@ no port delay, so they have no port check and are not compared. Any other
 port without a port delay fails the check.
 
 The results on the views of every release, written from the layouts of
-run signoff-a787ec9, are given below. Releases 1.0 to 1.2 give the same
+run signoff-d013c47, are given below. Releases 1.0 to 1.2 give the same
 figures. A difference is the view's slack less the session's. On the
 same views the layout check passes, and the delivered constraints give
 sign-off's worst setup and hold at SS and FF in both modes within 1 ps (8
@@ -489,7 +486,7 @@ chains to its final netlist (``make spare-equivalence``, all three pass).
 -----------
 
 The spare cells form 108 groups, ``spare_g000`` to ``spare_g107`` (run
-signoff-a787ec9). Each cell is named after its group, function and index
+signoff-d013c47). Each cell is named after its group, function and index
 (for example ``spare_g047_nand2_1``), and every master is of the RVT
 flavour. Every group holds the 13 cells below, and each spare flip-flop
 joins the group nearest it (section 10.2).
@@ -518,7 +515,7 @@ a supply rail or floats, and every output is unconnected.
 
 The 33 spare flip-flops (``spare_gNNN_flop_K``) are ``DFFHQNx1`` without
 scan, 19 of them on ``iclk``, 12 on ``eclk`` and 2 on ``rclk`` (run
-signoff-a787ec9). Each is clocked from an existing leaf clock net of its
+signoff-d013c47). Each is clocked from an existing leaf clock net of its
 own clock near it, with D tied low and QN open.
 
 A leaf takes a spare flip-flop only where each of its flops keeps 15 ps of
@@ -530,7 +527,7 @@ once. The spare flip-flop of the register bridge's acknowledge
 synchronizer (``u_reg_bridge.u_acknowledge_sync``) is on
 ``clknet_leaf_5__2786_``, the only ``rclk`` leaf within 30 um of it. The
 ``reg_rdata[2]`` flop on that leaf holds 1.9 ps at D in shift mode at SS in
-release 1.1 and 0.5 ps in release 1.2 (run signoff-a787ec9).
+release 1.1 and 0.5 ps in release 1.2 (run signoff-d013c47).
 
 The spare flip-flops load the clock tree as built, so that sign-off has
 timed the tree with them, and taking one into use changes no clock load.
@@ -598,7 +595,7 @@ every output left open, and every spare flip-flop must sit on a leaf net of
 its own clock as sign-off traces it.
 
 The figures below are those of release 1.2's spare plan in run
-signoff-a787ec9, made on release 1.1's layout and that run's sign-off
+signoff-d013c47, made on release 1.1's layout and that run's sign-off
 timing of it. The spare area is release 1.2's standard-cell area less
 release 1.1's.
 
@@ -613,7 +610,7 @@ Spare area of standard-cell area                  1 to 3%     1.97% (145.04 of 7
 ================================================  ==========  ===============================
 
 The 1,437 spare cells raise the core utilization from 59.05% to 59.95%
-(standard cells and macros over the core, run signoff-a787ec9).
+(standard cells and macros over the core, run signoff-d013c47).
 
 
 11 Release 1.3
@@ -656,7 +653,7 @@ The ``no_credit`` flags are scan flip-flops in the chains, so after a
 test-mode capture or shift they hold what the chains left in them until
 ``irst_n``, as every other register does. Release 1.3's 16 chains hold
 11,981 flip-flops, in thirteen chains of 749 that invert the data and three
-of 748 that keep it true (run signoff-a787ec9). A chain that passes from
+of 748 that keep it true (run signoff-d013c47). A chain that passes from
 one clock's branch to another's takes a lockup latch there, as in release
 1.0 (section 6).
 
@@ -667,7 +664,7 @@ one clock's branch to another's takes a lockup latch there, as in release
 ``build/hvx-metal-layout/handoff`` from the layout with its spare cells in
 ``build/hvx-metal-layout/release`` and from its sign-off run, as section 8
 describes for the releases, with ``hvx_spares.csv``. On the layout of run
-signoff-a787ec9 these views pass the layout and constraints checks and
+signoff-d013c47 these views pass the layout and constraints checks and
 fail the timing check on 3, 2 and 1 port checks at SS, TT and FF (worst
 ``reg_write`` hold, -15.5 ps at SS), where they are pessimistic. The spare
 cells follow release 1.2's rules on release 1.3's own layout. Its spare
@@ -675,7 +672,7 @@ plan places 1,434 cells in 108 groups, 30 of them flip-flops (19 ``iclk``,
 9 ``eclk``, 2 ``rclk``), and none is used. Every function cell has a whole
 group within 19.84 um, and every ``iclk`` and ``eclk`` flop a spare
 flip-flop of its clock within 29.40 um (Siquijor-HVX Specification,
-section 14.7, run signoff-a787ec9).
+section 14.7, run signoff-d013c47).
 
 
 12 Release 2.0
@@ -697,7 +694,7 @@ Liberty and SPEF at each corner, and the constraints of both modes. On
 these views the layout check and the constraints check pass, and the
 timing check fails on 222, 175 and 64 of the 1,094 port checks at SS, TT
 and FF, the worst the hold of ``in3_vector[19]``, pessimistic by 10.8 ps
-at SS (section 8, run signoff-a787ec9). ``make fast-lef-compare`` holds
+at SS (section 8, run signoff-d013c47). ``make fast-lef-compare`` holds
 the grade's abstract to release 1.3's. The two must have the same macro
 size and the same pins, each with its direction, use, layer and shape,
 while the obstructions follow the new layout. It fails on a copy with one
@@ -720,7 +717,7 @@ keep release 1.3's cells, so the tree follows the pipes' trees at SS and
 FF as release 1.3's does. The layout's repair chooses the root muxes'
 flavours (Siquijor-HVX Specification, section 15.4).
 
-Release 2.0 is signed off. Run signoff-a787ec9 gives SIGNOFF PASS on its
+Release 2.0 is signed off. Run signoff-d013c47 gives SIGNOFF PASS on its
 layout, with setup at +7.9 ps at SS, and every project check passes
 (Siquijor-HVX Specification, section 15.11). The tree stage aims the port
 registers at 20 ps from their interface's mean, taking each interface in
@@ -734,7 +731,7 @@ shift mode and move its mean there. The port registers stand within
 The grade's logic uses LVT and SLVT cells where its paths need them, and
 each flop that captures a functional path with less than 20 ps of setup
 slack at SS takes the SLVT twin of its cell, with the same footprint and
-pins (200 flops in run signoff-a787ec9). Its leakage at TT is therefore
+pins (200 flops in run signoff-d013c47). Its leakage at TT is therefore
 higher than release 1.3's, and its hold buffers and spare cells sit
 elsewhere in the core. The stagers' input word registers are clocked in
 every cycle and select their load by ``in<p>_valid``, and the merges'
@@ -744,7 +741,7 @@ cycle, in functional mode and in a test-mode capture. The spare cells
 follow release 1.2's rules on the grade's own layout, and its
 ``hvx_spares.csv`` lists them. The grade's spare plan places 1,472 cells in
 111 groups, 29 of them flip-flops (19 ``iclk``, 8 ``eclk``, 2 ``rclk``),
-and none is used (run signoff-a787ec9).
+and none is used (run signoff-d013c47).
 
 
 13 Release 2.1
@@ -762,7 +759,7 @@ function, ports, registers and reset rules are release 2.0's.
 ``build/hvx-fast-idle/handoff`` as section 12.1 describes for release
 2.0, and ``make idle-lef-compare`` holds its abstract to both release
 1.3's and release 2.0's, with the same size and pins. On the views written
-from the layout of run signoff-a787ec9 the layout check and the constraints
+from the layout of run signoff-d013c47 the layout check and the constraints
 check pass, and the timing check fails on 141, 116 and 70 of the 1,094
 port checks at SS, TT and FF, the worst the hold of ``reg_addr[12]``,
 pessimistic by 14.1 ps at SS (section 8).
@@ -775,7 +772,7 @@ The constraints, port budgets and insertion delay bounds are release
 for ``eclk`` (Siquijor-HVX Specification, section 16.1). The word
 registers' clock stops while ``in<p>_valid`` is low, so an idle cycle
 draws less standard-cell power than in release 2.0. At TT the idle ratio
-is 10.0% against release 2.0's 12.2% (run signoff-a787ec9). As in release
+is 10.0% against release 2.0's 12.2% (run signoff-d013c47). As in release
 2.0, flops that capture a functional path with less than 20 ps of setup
 slack at SS take the SLVT twin of their cells, 72 flops in that run. The
 spare cells follow release 1.2's rules on release 2.1's own layout, and
@@ -783,7 +780,7 @@ its ``hvx_spares.csv`` lists them. Its spare plan places 1,471 cells in
 111 groups, 28 of them flip-flops (19 ``iclk``, 8 ``eclk``, 1 ``rclk``),
 and none is used.
 
-Release 2.1 is signed off. Run signoff-a787ec9 gives SIGNOFF PASS on its
+Release 2.1 is signed off. Run signoff-d013c47 gives SIGNOFF PASS on its
 layout, with setup at +5.7 ps at SS in functional mode, and every project
 check passes (Siquijor-HVX Specification, section 16.9). Its ``iclk`` and
 ``eclk`` trees reach their flops at 346.6 ps and 346.8 ps at TT, within
@@ -844,15 +841,15 @@ The supply pins are the M8 and M9 straps of the block's grid at release
 The insertion delay matches the pipes' trees at 350 ps at TT and stands no
 lower than 339 ps, which sign-off's port window at SS gives on release
 1.3's tree. On release 3.0's own tree the same derivation gives 335.5 ps
-(run signoff-a787ec9). Every ingress register stands within 3.19 um of its
+(run signoff-d013c47). Every ingress register stands within 3.19 um of its
 pin and every credit and egress register within 6.22 um. The views of run
-signoff-a787ec9 time every port within 4.0 ps of sign-off's timer at every
+signoff-d013c47 time every port within 4.0 ps of sign-off's timer at every
 corner, since synthesis left no cell with two inputs on one net, so a chip
 timer can use them as they stand. The spare cells follow release 1.2's
 rules on release 3.0's own layout and are listed in its
 ``hvx_spares.csv``.
 
-Release 3.0 is signed off. Run signoff-a787ec9 gives SIGNOFF PASS on its
+Release 3.0 is signed off. Run signoff-d013c47 gives SIGNOFF PASS on its
 layout, and every project check passes (Siquijor-HVX Specification,
 section 17.12). The port registers stand within 17.2 ps of their
 interface's mean at every corner, the farthest in ``egress2`` at SS,
@@ -909,12 +906,12 @@ chip's memory set supplies, as it supplies release 1.3's macro. Each macro
 clock pin stands behind a gate of its own, so each access clocks one macro,
 and the sixteen macros draw 16.6 mW in sign-off's power check at TT against
 release 1.3's 16.2 mW for eight, beside the 1.5 mW a macro that the
-statement of work assumes for the IR estimate (run signoff-a787ec9,
+statement of work assumes for the IR estimate (run signoff-d013c47,
 estimates on the macro's typical model). The read data of a bank passes a
 2:1 select after the macro, which the Liberty views include, and the
 latency stays 8 cycles. Every ingress register stands within 20 um of its
 pin and every credit and egress register within 40 um, and every port
 register within 25 ps of its interface's mean, since the tree stage aims
-them (3.29 um, 6.63 um and 10.4 ps at worst, run signoff-a787ec9). The
+them (3.29 um, 6.63 um and 10.4 ps at worst, run signoff-d013c47). The
 insertion delay matches the pipes' trees at 350 ps at TT and stands no
 lower than 339 ps.

@@ -22,26 +22,26 @@ record of each.
 =======  ================================  ===================================  ===============
 Release  Change                            Built on                             Run of record
 =======  ================================  ===================================  ===============
-1.0      first release                     its own sources                      signoff-a787ec9
-1.1      ``COUNT[s][d]`` cleared on read   ECO on the routed layout of 1.0      signoff-a787ec9
-1.2      spare gates and flops             the final layout of 1.1              signoff-a787ec9
-1.3      ``no_credit`` flags in            its own sources, laid out anew with  signoff-a787ec9
+1.0      first release                     its own sources                      signoff-d013c47
+1.1      ``COUNT[s][d]`` cleared on read   ECO on the routed layout of 1.0      signoff-d013c47
+1.2      spare gates and flops             the final layout of 1.1              signoff-d013c47
+1.3      ``no_credit`` flags in            its own sources, laid out anew with  signoff-d013c47
          ``OVERFLOW[7:4]``                 spare cells
-2.0      1.25 GHz grade of release 1.3     release 1.3's sources at 800 ps      signoff-a787ec9
-2.1      idle power of the grade           release 2.0's sources                signoff-a787ec9
-2.1.1    testbench at 800 ps, every port   no layout of its own, the bench and  signoff-a787ec9
+2.0      1.25 GHz grade of release 1.3     release 1.3's sources at 800 ps      signoff-d013c47
+2.1      idle power of the grade           release 2.0's sources                signoff-d013c47
+2.1.1    testbench at 800 ps, every port   no layout of its own, the bench and  signoff-d013c47
          of the views checked              checks of releases 1.0 to 2.1
-3.0      compact derivative of release     release 1.3's sources on a die of    signoff-a787ec9
+3.0      compact derivative of release     release 1.3's sources on a die of    signoff-d013c47
          1.3                               13,997 um2
-4.0      derivative on the 64-word         release 1.3's sources on a die of    signoff-a787ec9
+4.0      derivative on the 64-word         release 1.3's sources on a die of    signoff-d013c47
          register file                     20,122 um2
 =======  ================================  ===================================  ===============
 
 Every release carries the stager whose credit decision counts a vector
 that sits in the input register without a credit in its own cycle
-(Siquijor-HVX Interface, section 3). Run signoff-a787ec9 is the run of
+(Siquijor-HVX Interface, section 3). Run signoff-d013c47 is the run of
 record of every release. It built every release by ``make signoff`` from a
-clean checkout of commit a787ec9 with an empty build folder, and ran the
+clean checkout of commit d013c47 with an empty build folder, and ran the
 sign-off command on each configuration, with every check in both modes at
 SS, TT and FF, DRC, LVS, IR drop, power, gate-level simulation, coverage
 and mutants. The project's scripts then check skew, insertion delay both
@@ -53,13 +53,10 @@ reach checks on releases 1.0, 1.3, 3.0 and 4.0. The flow of that run and
 the trials that shaped it are described in the record "Targets Met Again
 on the Layouts of the Credit Fix".
 
-Run signoff-a787ec9 signs off every release, with SIGNOFF PASS on the
-configurations of releases 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 3.0 and 4.0.
-Releases 1.3 and 2.1 were laid out again in its build folder at commits
-2b40638 and a30a95d, which give each a port register aim of 12 ps, and
-signed off there, so their figures come from those layouts. Every target
-of the statement of work is met on every release, and every project
-script passes. Releases 1.1 and 1.2 idle at 10.1% of full load, shift
+Run signoff-d013c47 signs off every release, with SIGNOFF PASS on the
+configurations of releases 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 3.0 and 4.0, and
+every project script passes on every release in that run. Every target of
+the statement of work is met on every release. Releases 1.1 and 1.2 idle at 10.1% of full load, shift
 their 16 chains, pass the four-state, clock gate and equivalence checks,
 and release 1.2 its spare coverage check. The only row left in
 ``signoff/pending`` is the hand-off views' timing (section 8.4).
@@ -131,7 +128,7 @@ which releases 1.1 and 1.2 keep. They run after its sign-off scripts and
 hold the input registers within 20 um of their pins and the credit and
 egress registers within 40 um. Their planted case reads release 1.0's
 global placement, before the registers are moved, and must fail. In run
-signoff-a787ec9 they hold release 1.0's input registers within 2.39 um of
+signoff-d013c47 they hold release 1.0's input registers within 2.39 um of
 their pins, its credit registers within 1.93 um and its egress registers
 within 6.21 um.
 
@@ -197,7 +194,7 @@ Target                             Result
 -----------
 
 The table below gives release 1.1's figures against release 1.0's, both
-from run signoff-a787ec9.
+from run signoff-d013c47.
 
 =================================  ========================================  ==============================
 Figure                             Release 1.1                               Release 1.0
@@ -229,9 +226,11 @@ check and its power ratio (10.1%, 1.833 over 18.144 mW) pass in that run,
 and so do release 1.1's, its power ratio at 10.1% (1.834 over 18.182 mW).
 
 ``make eco-bench-on-release`` runs the testbench of release 1.1 on release
-1.0's RTL, where every counter-read case whose outcome differs between the
-releases must fail (record "Testbench of Release 1.1 and its Results").
-It is not part of ``make signoff``, so run signoff-a787ec9 did not run it.
+1.0's RTL, where the counter-read cases whose outcome differs between the
+releases fail (record "Testbench of Release 1.1 and its Results"). The
+target fails when no run fails or a run ends without the bench's verdict.
+It is not part of ``make signoff``; at commit d013c47 it passed, with 7 of
+the 12 runs failing on release 1.0's RTL.
 ``make eco-reports`` writes release 1.1's hold and power reports from its
 build.
 
@@ -300,7 +299,7 @@ Target                               Result
 4.2 Results
 -----------
 
-Run signoff-a787ec9 signed off release 1.2 together with the other
+Run signoff-d013c47 signed off release 1.2 together with the other
 releases. The table below gives release 1.2's figures against release
 1.1's, both from that run.
 
@@ -355,6 +354,17 @@ Sign-off counts 296 rerouted nets, where the spare stage routes 249. The
 other 47 are neighbours that the router rewires to reach the new pins. The
 bound of 298 in ``signoff/hvx_spare.toml`` is 20% over the plan's 249
 nets.
+
+Sign-off's mutant draw catches 27 of 30 on release 1.2, against 28 of 30
+on release 1.1, whose RTL and draw it shares. Mutant 26 (bit 0 of
+destination 3's requests held at 1 where the allocator's first select
+reads it) survives every bench run on release 1.2. Sign-off's equivalence
+proof finds it equivalent on release 1.1 in the same run, and on release
+1.2 its proof log ends without a verdict, so sign-off counts it as
+surviving and draws no other mutant in its place. The mutant check passes
+at 90% against its bar of 85%. In the run with ``--release`` on the same
+layout the proof finds mutant 26 equivalent, and the draw catches 28 of
+30, as on release 1.1.
 
 Which clock gate each spare flop sits behind is listed in
 ``hvx_spares.csv``, which ``make spare-handoff`` writes with the views,
@@ -413,7 +423,7 @@ Target                               Result
 5.2 Results
 -----------
 
-Run signoff-a787ec9 signed off release 1.3 together with the other
+Run signoff-d013c47 signed off release 1.3 together with the other
 releases, on its layout with the port register aim of 12 ps (section 1).
 The table below gives release 1.3's figures against release 1.2's, both
 from that run.
@@ -450,8 +460,9 @@ four planted cases, and the spare coverage check passes with every spare
 input tied and every output open. On release 1.3's own placed layout the
 port reach checks hold the input registers within 2.17 um of their pins,
 the credit registers within 1.93 um and the egress registers within
-6.22 um. ``make metal-bench-on-release`` is not part of ``make signoff``,
-so run signoff-a787ec9 did not run it. The hold-buffer and power reports
+6.22 um. ``make metal-bench-on-release`` is not part of ``make signoff``;
+at commit d013c47 it passed, with exactly the 3 of 12 runs that expect a
+``no_credit`` flag set failing on release 1.2's RTL. The hold-buffer and power reports
 in ``runs/``, ``hold_buffers.txt`` and ``power_report.txt``, were written
 by ``make metal-reports`` from release 1.3's database of that run.
 
@@ -470,39 +481,39 @@ The targets of the statement of work are listed below against release
 ==============================  ==============================  ==================================  ========================
 Target                          Limit                           Measured                            Run
 ==============================  ==============================  ==================================  ========================
-Setup, func                     SS, 941 ps                      +7.4 ps (TT +189.5, FF +255.4)      signoff-a787ec9
-Setup, shift                    SS, 10 ns                       +804.5 ps                           signoff-a787ec9
-Hold, func                      SS, TT, FF                      +37.0, +22.8, +11.8 ps              signoff-a787ec9
-Hold, shift                     SS, TT, FF                      +37.0, +22.8, +11.8 ps              signoff-a787ec9
-Skew within ``iclk``, ``eclk``  80 ps among flops, every        30.8 ps, 52.5 ps (worst, shift SS)  signoff-a787ec9,
+Setup, func                     SS, 941 ps                      +7.4 ps (TT +189.5, FF +255.4)      signoff-d013c47
+Setup, shift                    SS, 10 ns                       +804.5 ps                           signoff-d013c47
+Hold, func                      SS, TT, FF                      +37.0, +22.8, +11.8 ps              signoff-d013c47
+Hold, shift                     SS, TT, FF                      +37.0, +22.8, +11.8 ps              signoff-d013c47
+Skew within ``iclk``, ``eclk``  80 ps among flops, every        30.8 ps, 52.5 ps (worst, shift SS)  signoff-d013c47,
                                 corner                                                              ``make metal-checks``
-Insertion delay                 350 ps at TT, not below 328 ps  ``iclk`` 349.5 ps, ``eclk`` 341.7   signoff-a787ec9,
+Insertion delay                 350 ps at TT, not below 328 ps  ``iclk`` 349.5 ps, ``eclk`` 341.7   signoff-d013c47,
                                                                 ps                                  ``make metal-checks``
-Port registers                  25 ps from their interface's    19.3 ps worst (egress 2, shift SS)  signoff-a787ec9,
+Port registers                  25 ps from their interface's    19.3 ps worst (egress 2, shift SS)  signoff-d013c47,
                                 mean                                                                ``make metal-checks``
-Hold buffers and delay cells    under 8% of standard-cell area  4.73% (3,966 cells, 347.6 um2)      signoff-a787ec9,
+Hold buffers and delay cells    under 8% of standard-cell area  4.73% (3,966 cells, 347.6 um2)      signoff-d013c47,
                                                                                                     ``make metal-checks``
-Idle over full-load power       at most 14% of standard-cell    9.9% (1.780 over 17.925 mW of       signoff-a787ec9,
+Idle over full-load power       at most 14% of standard-cell    9.9% (1.780 over 17.925 mW of       signoff-d013c47,
                                 power                           standard cells at TT, with the      ``make metal-checks``
                                                                 macros' power apart as an
                                                                 estimate)
-SLVT cells                      at most 32%                     0%                                  signoff-a787ec9,
+SLVT cells                      at most 32%                     0%                                  signoff-d013c47,
                                                                                                     ``make metal-checks``
-Static IR drop                  3% per rail                     VSS 1.41%, VDD 1.07% (estimate,     signoff-a787ec9
+Static IR drop                  3% per rail                     VSS 1.41%, VDD 1.07% (estimate,     signoff-d013c47
                                                                 each macro at its model's power
                                                                 plus 1.5 mW)
-Scan chains                     16                              16 chains of 748 to 749 flops,      signoff-a787ec9,
+Scan chains                     16                              16 chains of 748 to 749 flops,      signoff-d013c47,
                                                                 shift simulation passes             ``make metal-checks``
-Uncontended latency             at most 10 cycles               8 cycles                            signoff-a787ec9, bench
+Uncontended latency             at most 10 cycles               8 cycles                            signoff-d013c47, bench
                                                                                                     run latency
-Sustained throughput            at least 3.6 vectors a cycle    3.773                               signoff-a787ec9, bench
+Sustained throughput            at least 3.6 vectors a cycle    3.773                               signoff-d013c47, bench
                                                                                                     run workload
-Outline                         1.3 times as tall as wide, 54%  die 113.184 x 146.610 um (16,594    signoff-a787ec9
+Outline                         1.3 times as tall as wide, 54%  die 113.184 x 146.610 um (16,594    signoff-d013c47
                                 utilization, die at most        um2), core 111.024 x 144.450 um,
                                 16,594 um2                      59.8% routed
 ==============================  ==============================  ==================================  ========================
 
-In run signoff-a787ec9 sign-off's own ``clock_skew_ns`` reads 107.8 ps
+In run signoff-d013c47 sign-off's own ``clock_skew_ns`` reads 107.8 ps
 (122.2 ps in release 1.1). It is not a skew within ``iclk`` or ``eclk``
 but the spread of ``tclk`` over all three trees in shift mode at SS,
 lockup latches included (record "Sign-off's skew figure and skew by pin
@@ -521,7 +532,7 @@ of banks around a channel. The same layout with the signal wires of M2 to
 M7 is ``doc/img/hvx_metal_layout.png``. ``make metal-image`` draws both
 from the final layout. The pictures in the tree were drawn from the layout
 of run signoff-16b0337 and have not been drawn again from the layout of run
-signoff-a787ec9, so they do not show where its cells stand. The colours are
+signoff-d013c47, so they do not show where its cells stand. The colours are
 listed below.
 
 ==============  ===============================================================
@@ -546,7 +557,7 @@ because the early copy equals the held word. Only the clock gate check's
 bridge probe, which runs on the RTL, catches it (record "Release 1.3 Metal
 ECO on Release 1.2").
 
-In run signoff-a787ec9 the least setup slack at SS, +7.4 ps, lies at the
+In run signoff-d013c47 the least setup slack at SS, +7.4 ps, lies at the
 scan input of ``g_stager[1].u_stager.g_entry[23].data[13]`` in the
 functional mode, where the scan ports are bound at one period.
 
@@ -605,7 +616,7 @@ Setting                        Value   Reason
 6.2 Results
 -----------
 
-In run signoff-a787ec9 every sign-off check passed on
+In run signoff-d013c47 every sign-off check passed on
 ``signoff/hvx_fast.toml`` (28 checks), and release 2.0 meets every target
 of section 6.3. The slack of that run is given below by mode and corner.
 Paths through the macro pins rest on the typical-only model and are
@@ -639,7 +650,7 @@ flop of its clock.
 -----------
 
 The targets of the statement of work are listed below against release
-2.0's figures, all from run signoff-a787ec9 and the project's checks of
+2.0's figures, all from run signoff-d013c47 and the project's checks of
 ``make signoff`` on its database.
 
 ==============================  ==============================  ==================================
@@ -673,11 +684,11 @@ Outline                         release 1.3's die, core and     die 113.184 x 14
 ==============================  ==============================  ==================================
 
 ``make fast-handoff`` wrote the views of release 2.0 and its spare cell
-report from the layout of run signoff-a787ec9, and their checks are given
+report from the layout of run signoff-d013c47, and their checks are given
 in section 8.3. ``make fast-lef-compare`` passed on that layout, with the
 abstract's size and every pin equal to release 1.3's.
 
-In run signoff-a787ec9 sign-off's mutant draw caught 28 of 30 and 19 of 20
+In run signoff-d013c47 sign-off's mutant draw caught 28 of 30 and 19 of 20
 in control logic, and its coverage reached 100% of lines and branches.
 Sign-off's ``power_mw`` is 46.2 mW, of which 30.0 mW are the macros' model
 power plus 1.5 mW each.
@@ -747,7 +758,7 @@ Clock      Root mux      Flavour
 7.2 Results
 -----------
 
-In run signoff-a787ec9 the sign-off command passed every check of
+In run signoff-d013c47 the sign-off command passed every check of
 ``signoff/hvx_fast_idle.toml`` (28 checks) on release 2.1's layout with the
 port register aim of 12 ps (section 1). The slack of that run is given
 below by mode and corner, beside release 2.0's. Paths through the macro
@@ -767,7 +778,7 @@ shift  FF      +733.9 ps      +741.6 ps     +17.3 ps       +17.0 ps
 The least setup slack of release 2.1 at SS, +5.7 ps, lies at bit 3 of
 merge 1's output word (``g_dest[1].u_merge.output_word[3]``).
 
-The project's checks of release 2.1 in run signoff-a787ec9 beside the
+The project's checks of release 2.1 in run signoff-d013c47 beside the
 targets of section 7.3 are listed below.
 
 =====================  ======================================================
@@ -803,7 +814,7 @@ R42 to R48 and H1 to H5).
 -----------
 
 The targets of the statement of work are listed below against release
-2.1's figures, all from run signoff-a787ec9 and the project's checks of
+2.1's figures, all from run signoff-d013c47 and the project's checks of
 ``make signoff`` on its database.
 
 ==============================  ==============================  ==================================
@@ -842,12 +853,12 @@ with 28 flops (19 ``iclk``, 8 ``eclk``, 1 ``rclk``), by the plan every
 function cell within 19.60 um of a whole group and every flop within
 29.94 um of a spare flop of its clock, and no clock leaf takes a sink
 beyond its driver's largest fanout. ``make idle-handoff`` wrote the views
-and the spare cell report from the layout of run signoff-a787ec9, and
+and the spare cell report from the layout of run signoff-d013c47, and
 their checks are given in section 8.3. ``make idle-lef-compare`` passed on
 that layout, with the abstract's size and every pin equal to release 2.0's
 and release 1.3's.
 
-In run signoff-a787ec9 sign-off's mutant draw caught 28 of 30 and 19 of 20
+In run signoff-d013c47 sign-off's mutant draw caught 28 of 30 and 19 of 20
 in control logic, and its coverage reached 100% of lines and 99.4% of
 branches. Sign-off's ``power_mw`` is 46.0 mW, of which 30.0 mW are the
 macros' model power plus 1.5 mW each.
@@ -870,7 +881,7 @@ macros' model power plus 1.5 mW each.
 Release 2.1.1 changes no layout. Its testbench runs the grade at exactly
 800 ps, and its hand-off timing check compares every port of the views.
 Both are part of every later build, so releases 1.0 to 2.1 carry them in
-run signoff-a787ec9.
+run signoff-d013c47.
 
 8.1 Change and build
 --------------------
@@ -903,7 +914,7 @@ shows on one cell why the views differ from the session on some ports.
 8.2 Results
 -----------
 
-The sign-off configurations of releases 1.0 to 2.1 in run signoff-a787ec9
+The sign-off configurations of releases 1.0 to 2.1 in run signoff-d013c47
 are listed below, with the checks that apply to each (the record aside),
 the bench period, coverage and the mutants caught.
 
@@ -912,14 +923,16 @@ Release         Configuration                    Checks  Bench period  Coverage 
 ==============  ===============================  ======  ============  ===========  ==============
 1.0             ``signoff/hvx.toml``             28      0.941 ns      100%, 100%   28/30, 19/20
 1.1             ``signoff/hvx_eco.toml``         29      0.941 ns      100%, 100%   28/30, 19/20
-1.2             ``signoff/hvx_spare.toml``       29      0.941 ns      100%, 100%   28/30, 19/20
+1.2             ``signoff/hvx_spare.toml``       29      0.941 ns      100%, 100%   27/30, 19/20
 1.3             ``signoff/hvx_metal.toml``       28      0.941 ns      100%, 100%   28/30, 19/20
 2.0             ``signoff/hvx_fast.toml``        28      0.8 ns        100%, 100%   28/30, 19/20
 2.1             ``signoff/hvx_fast_idle.toml``   28      0.8 ns        100%, 99.4%  28/30, 19/20
 ==============  ===============================  ======  ============  ===========  ==============
 
 Coverage gives lines, then branches, and the mutants are those of the
-whole draw, then those in control logic. Every check passed, and with it
+whole draw, then those in control logic. Release 1.2's draw counts mutant
+26 as surviving, where release 1.1's draw proves it equivalent (section
+4.3). Every check passed, and with it
 all twelve bench runs of every configuration, the ``credit_return`` run
 included, and the registers run with ``rclk`` at 4.001 ns. Release 1.3 is
 laid out from its own sources and has no frozen comparison, so it has one
@@ -932,7 +945,7 @@ with 29, 30, 30, 29, 29 and 29 checks, and on releases 3.0 and 4.0 with
 ------------------
 
 The hand-off views of releases 1.0 to 2.1 were written by each release's
-hand-off target from the layouts of run signoff-a787ec9, with the layout
+hand-off target from the layouts of run signoff-d013c47, with the layout
 check, the constraints check and the timing check of every port. The
 results of those checks are listed below.
 
@@ -970,7 +983,7 @@ show that its moved arc was found.
   view-timer-case``), so views whose ports pass such a cell are
   pessimistic there, and the hand-off timing check fails on those arcs
   (Siquijor-HVX Integration Notes, section 8). The views of releases 1.0
-  to 1.2, 2.0 and 2.1 from run signoff-a787ec9 differ from sign-off's
+  to 1.2, 2.0 and 2.1 from run signoff-d013c47 differ from sign-off's
   timer by up to 14.7 ps (section 8.3). The miss stands in
   ``signoff/pending``. Releases 3.0 and 4.0 bar those cells in synthesis,
   and the releases before them do not.
@@ -1027,7 +1040,7 @@ pipe stand in its ingress strip at their pins' height, as in release 4.0.
 
 Synthesis bars the AND-OR and OR-AND cells of five inputs and more, so
 that no cell has two inputs on one net, where release 1.3's netlist holds
-such cells. In run signoff-a787ec9 the synthesized netlist has 30,898
+such cells. In run signoff-d013c47 the synthesized netlist has 30,898
 cells, and the equivalence proof covers it. The grade's make rules, which
 release 3.0 shares, write the spare cell report (``hvx_spares.csv``) with
 the views.
@@ -1035,7 +1048,7 @@ the views.
 9.2 Results
 -----------
 
-In run signoff-a787ec9 sign-off gave SIGNOFF PASS on
+In run signoff-d013c47 sign-off gave SIGNOFF PASS on
 ``signoff/hvx_compact.toml``, with 28 checks passed, and every project
 check passed. The slack of that run is given below by mode and corner,
 beside release 1.3's. Paths through the macro pins rest on the
@@ -1077,7 +1090,7 @@ its coverage reached 100% of lines and branches.
 -----------
 
 The targets of the statement of work are listed below against release
-3.0's figures, all from run signoff-a787ec9 and the project's checks of
+3.0's figures, all from run signoff-d013c47 and the project's checks of
 ``make signoff`` on its database.
 
 ==============================  ==============================  ==================================
@@ -1115,7 +1128,7 @@ Outline                         1.3 times as tall as wide, die  die 103.680 x 13
 
 ``make compact-handoff`` writes the views of release 3.0 from its build:
 GDS, LEF, Liberty at SS, TT and FF, SPEF per corner, netlist, both modes'
-SDC and the spare cell report. In run signoff-a787ec9 the layout check and
+SDC and the spare cell report. In run signoff-d013c47 the layout check and
 the constraints check of the views passed, and so did their timing check,
 with none of the 1,094 port checks a corner more than 5 ps from the
 session. The largest difference is 4.0 ps pessimistic (``reg_req`` hold at
@@ -1194,7 +1207,7 @@ bank-pin-access``). Each has planted cases that must fail.
 10.2 Results
 ------------
 
-In run signoff-a787ec9 every sign-off check passed on
+In run signoff-d013c47 every sign-off check passed on
 ``signoff/hvx_split.toml`` (28 checks). The slack of that run is given
 below by mode and corner, beside release 1.3's. Paths through the macro
 pins rest on the typical-only model and are estimates.
@@ -1230,7 +1243,7 @@ its coverage reached 100% of lines and branches.
 ------------
 
 The targets of the statement of work are listed below against release
-4.0's figures, all from run signoff-a787ec9 and the project's checks of
+4.0's figures, all from run signoff-d013c47 and the project's checks of
 ``make signoff`` on its database.
 
 ==============================  ==============================  ==================================
@@ -1270,7 +1283,7 @@ Bank macros                     eight ``fakeregfile_128x64``    sixteen ``fakere
 
 ``make split-handoff`` writes the views of release 4.0 from its build:
 GDS, LEF, Liberty at SS, TT and FF, SPEF per corner, netlist, both modes'
-SDC and the spare cell report. On the layout of run signoff-a787ec9 the
+SDC and the spare cell report. On the layout of run signoff-d013c47 the
 views pass the layout, constraints and timing checks: every port check
 comes within 5 ps of the session at SS, TT and FF (-4.0 to +1.7 ps at SS).
 ``make split-lef-compare``, which holds the abstract to release 1.3's pins
@@ -1281,7 +1294,7 @@ in the larger direction, passed on that layout.
 
 - The macros' write clocks pass the queue's root gate, the bank's gate and
   their own gate, one gate more than in release 1.3. Hold at the macro
-  pins is met, and in run signoff-a787ec9 its cells take 1.84% of the
+  pins is met, and in run signoff-d013c47 its cells take 1.84% of the
   standard-cell area, against release 1.3's 2.24%.
 - The tree stage's two aims move single registers and gates after the
   tree builder, by tapping them one level higher or padding them. They

@@ -42,7 +42,7 @@ RTL at that depth (run synth-f29f605 of the table of runs) gives 29,366
 standard cells with 5,448 um2 of cell area, and the eight macros add
 2,201.5 um2. The planned size is corrected to about 29,400 standard cells
 and eight macros. Nothing was added or removed to reach a size. Release
-1.0's RTL synthesizes to 29,024 standard cells (run signoff-a787ec9).
+1.0's RTL synthesizes to 29,024 standard cells (run signoff-d013c47).
 Release 2.0, a grade of release 1.3 at 1.25 GHz, is
 planned in section 15.
 
@@ -545,7 +545,7 @@ and every hop of a chain inverts. The shift simulation accounts for it.
 Synthesis at a depth of 32 holds 11,879 flops (record "Stage depth and the
 synthesis size"), which gives chains of about 740 flops. The final netlist
 of release 1.0 holds 11,977 scan flops in chains of 748 or 749 (run
-signoff-a787ec9).
+signoff-d013c47).
 
 
 8 Floorplan
@@ -620,7 +620,7 @@ write data, pointers and issued counts reach the channel through its open
 end, and the pick output leaves the same way toward the output registers
 on the east edge. In the layout of run rows-a4adc7e 1,235 routed nets pass
 over the macros, and global routing ends without overflow. The final
-layout of release 1.0 in run signoff-a787ec9 keeps that floorplan, and its
+layout of release 1.0 in run signoff-d013c47 keeps that floorplan, and its
 router leaves no marker. The floorplan script finds the macros by query
 and places them, and the CI floorplan check requires bank-0 macros at MY
 and bank-1 macros at R0.
@@ -671,8 +671,8 @@ includes it) stay estimates.
 -----------
 
 The targets are listed below with the check that measures each and its
-result on release 1.0's layout in run signoff-a787ec9. That run is ``make
-signoff`` from a clean checkout of commit a787ec9 with an empty build
+result on release 1.0's layout in run signoff-d013c47. That run is ``make
+signoff`` from a clean checkout of commit d013c47 with an empty build
 folder: every layout rebuilt from synthesis on, the full sign-off run,
 which records its figures, and the project's own checks after it (section
 10.4).
@@ -706,7 +706,7 @@ Sustained throughput            at least 3.6 vectors a cycle        testbench wo
 Outline                         die area at most 16,594 um2         sign-off goal             16,594 um2 (113.184 um x 146.610 um)
 ==============================  ==================================  ========================  ==============================================
 
-The slack of release 1.0 in run signoff-a787ec9 is given below by mode and
+The slack of release 1.0 in run signoff-d013c47 is given below by mode and
 corner. It is timed on extracted parasitics with 5% OCV. Paths to and from
 the macro pins rest on the typical-only model and are estimates.
 
@@ -735,7 +735,7 @@ are left out of the target. Each stands behind a leaf gate of its own. The
 macro's write and read paths and the hold cells at its input pins rest on
 the typical-only macro model, so their figures are estimates.
 
-Sign-off's own figure ``clock_skew_ns`` (122.9 ps in run signoff-a787ec9)
+Sign-off's own figure ``clock_skew_ns`` (122.9 ps in run signoff-d013c47)
 is a different quantity. It is the largest spread of the mean of early and
 late arrival over the registers of any one clock in either mode, lockup
 latches included. On the layout of run signoff-9106a95, where it read
@@ -777,7 +777,7 @@ The macro area of 2,201.5 um2 in section 1 is the area that synthesis
 reports for the macros. The floorplan counts the 2,247 um2 that they cover.
 
 The final outline and release 1.0's routed utilization are given below (run
-signoff-a787ec9). Utilization counts the standard cells and the macros over
+signoff-d013c47). Utilization counts the standard cells and the macros over
 the core. The core is 1.301 times as tall as wide. The outline was fixed at
 RTL freeze (section 11), and the die and core are inputs of the floorplan
 since then. The floorplan reports the utilization that this outline gives
@@ -1049,26 +1049,23 @@ decided in writing the models.
 ------------
 
 The results of release 1.0 are listed below with the run that made each.
-Run signoff-a787ec9 is ``make signoff`` from a clean checkout of commit
-a787ec9 with an empty build folder, which records its figures, with the
-project's own checks after it, and it is the sign-off of record. Releases
-1.3 and 2.1 were laid out again in its build folder at commits 2b40638 and
-a30a95d, which set their port register aim at 12 ps, and were signed off
-there with the record, so their figures in this specification come from
-those layouts. The record "Targets Met Again on the Layouts of the Credit
-Fix" gives the trials that led to the run. The other runs named below
+Run signoff-d013c47 is ``make signoff`` from a clean checkout of commit
+d013c47 with an empty build folder, which records its figures, with the
+project's own checks after it, and it is the sign-off of record. The record
+"Targets Met Again on the Layouts of the Credit Fix" gives the trials that
+led to the run. The other runs named below
 judged earlier testbenches or earlier layouts of release 1.0.
 
 ===============================  =====================================  =====================================
 Check                            Run                                    Result
 ===============================  =====================================  =====================================
-Testbench on the RTL             signoff-a787ec9, bench, twelve runs    every run passes
-Sustained throughput             signoff-a787ec9, bench run workload    3,773 vectors per kilocycle
-Uncontended latency              signoff-a787ec9, bench run latency     8 cycles
-Coverage                         signoff-a787ec9, coverage              100% of lines and of branches
+Testbench on the RTL             signoff-d013c47, bench, twelve runs    every run passes
+Sustained throughput             signoff-d013c47, bench run workload    3,773 vectors per kilocycle
+Uncontended latency              signoff-d013c47, bench run latency     8 cycles
+Coverage                         signoff-d013c47, coverage              100% of lines and of branches
 Mutants                          signoff-3a778df, mutants, seed 1       27 of 30 killed, 19 of 20 on
                                                                         control, check passed
-Mutants                          signoff-a787ec9, mutants, seed 1       28 of 30 killed, 19 of 20 on
+Mutants                          signoff-d013c47, mutants, seed 1       28 of 30 killed, 19 of 20 on
                                                                         control, check passed
 Mutants                          sign-off mutants, seed 2, testbench    29 of 30 killed, 19 of 20 on
                                  of commit 5b84055                      control, check passed
@@ -1084,7 +1081,7 @@ Mutants                          tb-seed3-6cbbb88, seed 3               28 of 30
                                                                         control, check passed
 Testbench time                   twelve runs in sequence, one thread    7.2 s, against 5.0 s with the
                                                                         testbench of 9106a95
-Clock gate check                 signoff-a787ec9, ``make gate-check``   252 gates, only the 8 port gates
+Clock gate check                 signoff-d013c47, ``make gate-check``   252 gates, only the 8 port gates
                                                                         run while idle, every gate follows
                                                                         ``tclk`` in test mode, and 4
                                                                         stager heads each pass one edge
@@ -1092,23 +1089,23 @@ Clock gate check                 signoff-a787ec9, ``make gate-check``   252 gate
 Clock gate check                 ``make gate-check``, commit e56eb79    passes, and 4 stager heads each
                                                                         pass one edge per vector entered;
                                                                         both planted cases fail
-Idle over full-load power        signoff-a787ec9, ``make power-ratio``  10.1% (idle 1.833 mW, full load
+Idle over full-load power        signoff-d013c47, ``make power-ratio``  10.1% (idle 1.833 mW, full load
                                                                         18.144 mW)
 Message model                    make model, two threads                84,164 states in 3 s, no error
 Pipeline model                   make model, two threads                1,459,576 states in 214 s, no error
 Seeded model faults              make model                             each of the four is caught
 Four-state reset check           synthesized netlist before the         ``out<p>_source`` unknown after
                                  source field was reset                 reset
-Four-state reset check           signoff-a787ec9, final netlist         passes, no control output unknown
-Scan shift simulation            signoff-a787ec9, final netlist         16 chains and 11,977 flops pass
-Testbench on netlists            signoff-a787ec9, gatesim               passes on the synthesized and the
+Four-state reset check           signoff-d013c47, final netlist         passes, no control output unknown
+Scan shift simulation            signoff-d013c47, final netlist         16 chains and 11,977 flops pass
+Testbench on netlists            signoff-d013c47, gatesim               passes on the synthesized and the
                                                                         final netlist
-Layout targets of section 9.1    signoff-a787ec9, routed database       every target met
-Port reach checks                signoff-a787ec9, placed layout         input registers within 2.39 um of
+Layout targets of section 9.1    signoff-d013c47, routed database       every target met
+Port reach checks                signoff-d013c47, placed layout         input registers within 2.39 um of
                                                                         their pins, credit registers within
                                                                         1.93 um, egress registers within
                                                                         6.21 um, and the planted case fails
-Sign-off command                 signoff-a787ec9                        SIGNOFF PASS, 28 checks pass, the
+Sign-off command                 signoff-d013c47                        SIGNOFF PASS, 28 checks pass, the
                                                                         figures recorded
 ===============================  =====================================  =====================================
 
@@ -1176,7 +1173,7 @@ clock at the ``eclk`` root mux and an inverted root gate enable of stager
 their kind, although it was not run on the seed 1 mutant itself.
 
 Six checks of the sign-off command do not apply to release 1.0 in run
-signoff-a787ec9: frozen, rebuilt, levels and faults, antenna, for which the
+signoff-d013c47: frozen, rebuilt, levels and faults, antenna, for which the
 kit has no rules, and the record, since that run writes its figures to
 sign-off's run table and compares none.
 
@@ -1207,7 +1204,7 @@ which can no longer be taken (section 16.3). The twelve runs take 4.8 s in
 sequence on one thread for release 1.0, 8.3 s for release 1.3 and 7.7 s
 for release 2.1, of which 2.9 s is the registers run.
 
-In run signoff-a787ec9 the testbench, whose credit_return run follows the
+In run signoff-d013c47 the testbench, whose credit_return run follows the
 ingress credit state of one source at a full stager cycle by cycle from
 the ports, passes its twelve runs in every release and gives the coverage
 and mutant figures of the table above, and release 3.0 gives those of
@@ -1224,7 +1221,7 @@ the stager's credit decision count a vector that sits in the input
 register without a credit in its own cycle (section 5.1). The outline
 frozen with the RTL is a die of 113.184 um x 146.610 um around a core of
 111.024 um x 144.450 um, on which release 1.0's netlist reads 53.9% at the
-floorplan. The final layout of run signoff-a787ec9 keeps that outline,
+floorplan. The final layout of run signoff-d013c47 keeps that outline,
 which the locked limits hold as a goal of at most 16,594 um2 of die.
 
 From freeze on, coverage is among the checks run on every change. A change
@@ -1303,7 +1300,7 @@ The patch keeps the counter read strobes as nets, so that step 2 finds
 them. The changed ends are the 512 counter inputs, the 16 leaf gate
 enables and the counters' root gate enable. 513 of them take one AND or OR
 gate over the released logic, and the 16 inputs of counter bit 0 a copied
-cone of two cells. On release 1.0's layout of run signoff-a787ec9,
+cone of two cells. On release 1.0's layout of run signoff-d013c47,
 sign-off counts 659 cells added, the 16 cells of the old bit 0 removed and
 1,348 nets rerouted.
 
@@ -1318,7 +1315,7 @@ fails.
 12.4 Results
 ------------
 
-Run signoff-a787ec9 judged release 1.1's layout beside release 1.0's.
+Run signoff-d013c47 judged release 1.1's layout beside release 1.0's.
 Release 1.1's results are given below.
 
 =============================  ====================================================
@@ -1499,7 +1496,7 @@ inside a unit region are used whole, and a spare there joins the region's
 group, since the legalizer keeps every other cell out of a region.
 
 The area and reach figures of the plan on release 1.1's layout of run
-signoff-a787ec9 are given below.
+signoff-d013c47 are given below.
 
 ==========================================================  =================================
 Figure                                                      Plan
@@ -1541,7 +1538,7 @@ session. The spare stage takes these steps.
    cell locked, and the layout is filled and its views written as for the
    release.
 
-On release 1.1's layout of run signoff-a787ec9 the stage created the
+On release 1.1's layout of run signoff-d013c47 the stage created the
 plan's 1,437 spares and routed the plan's 249 nets with no router marker
 left.
 
@@ -1557,7 +1554,7 @@ to reach the new pins, so a larger change fails.
 13.6 Results
 ------------
 
-Run signoff-a787ec9 judged releases 1.1 and 1.2 on their layouts. Release
+Run signoff-d013c47 judged releases 1.1 and 1.2 on their layouts. Release
 1.2 meets every goal of its configuration. Its results are given below,
 beside those of release 1.1 in the same run.
 
@@ -1669,7 +1666,7 @@ value from the scanned state of its stager and of the bridge.
 The flags are ``SDFHx1`` scan flops of the synthesized netlist, one in each
 stager, and scan loads and observes them as it does every other flop. The
 16 chains of release 1.3 hold 11,981 flops, 748 or 749 a chain, four more
-than release 1.2's (run signoff-a787ec9). The flops are given below.
+than release 1.2's (run signoff-d013c47). The flops are given below.
 
 =====  ==============================================  =====================================
 Flag   Flop                                            Nearest clock gate upstream
@@ -1777,11 +1774,10 @@ nothing of release 1.2, so it has no frozen comparison.
 14.6 Results
 ------------
 
-Run signoff-a787ec9 judged release 1.3's layout, built at commit 2b40638
-with the port register aim of 12 ps, with sign-off's extraction, and the
-project's checks ran on it. Sign-off's verdict is SIGNOFF PASS, with 28
-checks passed, and every project check passes. The results are given
-below.
+Run signoff-d013c47 judged release 1.3's layout, built with the port
+register aim of 12 ps, with sign-off's extraction, and the project's checks
+ran on it. Sign-off's verdict is SIGNOFF PASS, with 28 checks passed, and
+every project check passes. The results are given below.
 
 =======================================  ===============================================
 Figure                                   Release 1.3
@@ -2318,7 +2314,7 @@ and its power check passed on both grade configurations.
 15.11 Results
 -------------
 
-Run signoff-a787ec9 judged the grade's layout with its spares beside
+Run signoff-d013c47 judged the grade's layout with its spares beside
 releases 1.0 to 1.3, and sign-off gave SIGNOFF PASS with 28 checks. Every
 project script passes. Setup at SS holds +7.9 ps in functional mode, on
 the D pin of ``output_word[50]`` of merge 1, and hold +17.3 ps at FF in
@@ -2585,18 +2581,18 @@ unit and branch (``make power-units``) before the layout is carried on.
 16.9 Results
 ------------
 
-Run signoff-a787ec9 judged release 2.1's layout, built at commit a30a95d
-with the port register aim of 12 ps, beside releases 1.0 to 2.0.
-Sign-off's verdict is SIGNOFF PASS, with 28 checks passed, and every
-project check passes. Setup at SS holds +5.7 ps in functional mode, on the
-D pin of ``output_word[3]`` of merge 1, and hold +17.0 ps at FF in both
-modes. The flop flavour stage gave 72 flops the SLVT flavour.
+Run signoff-d013c47 judged release 2.1's layout, built with the port
+register aim of 12 ps, beside releases 1.0 to 2.0. Sign-off's verdict is
+SIGNOFF PASS, with 28 checks passed, and every project check passes. Setup
+at SS holds +5.7 ps in functional mode, on the D pin of ``output_word[3]``
+of merge 1, and hold +17.0 ps at FF in both modes. The flop flavour stage
+gave 72 flops the SLVT flavour.
 
 The word gates drive their flops through at most the two buffer levels that
 the enable budget allows (``make idle-word-gates``). The check's planted
 case reads release 2.0's port data gates as word gates and must fail at a
-bound of no buffer level, as it does in run signoff-a787ec9. The project's
-checks of release 2.1 in run signoff-a787ec9 give the figures below, and
+bound of no buffer level, as it does in run signoff-d013c47. The project's
+checks of release 2.1 in run signoff-d013c47 give the figures below, and
 the Siquijor-HVX Release Notes, section 7, give every figure against its
 target.
 
@@ -2663,7 +2659,7 @@ the ``iclk`` tree that the builder made above the gates was smaller (0.741
 mW against 0.890 mW, with 1,731 tree buffers against 1,851), and that also
 lowered the full load. The repair spent more area on the ready paths
 (repair buffers +0.44 mW at full load), and hold repair less (-0.21 mW).
-In run signoff-a787ec9 the ratio measures 12.2% (2.788 over 22.802 mW) on
+In run signoff-d013c47 the ratio measures 12.2% (2.788 over 22.802 mW) on
 release 2.0's layout and 10.0% (2.274 over 22.702 mW) on release 2.1's.
 Sign-off's power check gives 45.97 mW for release 2.1 on the sustained
 workload against release 2.0's 46.21 mW, macros included.
@@ -3037,7 +3033,7 @@ smallest outline that meets every other target.
 17.12 Results
 -------------
 
-Run signoff-a787ec9 judged release 3.0's layout beside releases 1.0 to
+Run signoff-d013c47 judged release 3.0's layout beside releases 1.0 to
 2.1, and sign-off's verdict is SIGNOFF PASS, with 28 checks passed. Every
 project check passes on it. The port register script finds the farthest
 register of ``egress2`` 17.2 ps from its interface's mean at SS, against
@@ -3419,7 +3415,7 @@ stays open, with the smallest outline that meets every other target.
 18.13 Results
 -------------
 
-Run signoff-a787ec9 judged release 4.0's layout beside releases 1.0 to
+Run signoff-d013c47 judged release 4.0's layout beside releases 1.0 to
 3.0, and sign-off's verdict is SIGNOFF PASS, with 28 checks passed. Every
 project check passes on the layout. Sign-off's mutant check catches 28 of
 30 and 18 of 20 on control, 90% against the bar of 70%. The insertion
