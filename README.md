@@ -24,23 +24,19 @@ in the same order and an abstract of its own.
 
 ![Layout of hvx, release 4.0](doc/img/hvx_split_cells_small.png)
 
-Release 4.0, drawn from run signoff-a787ec9's layout, cells coloured by
+Release 4.0, drawn from run signoff-d013c47's layout, cells coloured by
 unit (Siquijor-HVX Release Notes, section 5.4), macros drawn as outlines,
 each bank a column of two macros.
 
 ## Targets and results
 
 The targets of the statement of work are listed below against the figures
-of run signoff-a787ec9, `make signoff` with `--record` from a clean
-checkout of commit a787ec9 with an empty build folder. Releases 1.3 and
-2.1 were laid out again in that run's build folder at commits 2b40638 and
-a30a95d, each of which adds a port register aim to that release alone, and
-signed off there with `--record`; their columns come from those parts of
-the run (record "Targets Met Again on the Layouts of the Credit Fix").
-Release 3.0 starts at 66% utilization at the floorplan, and release 4.0
-holds sixteen 64-word macros where the statement of work names eight
-128x64 macros, each a stated departure for that release alone, and every
-other target holds as written.
+of run signoff-d013c47, `make signoff` with `--record` from a clean
+checkout of commit d013c47 with an empty build folder. Release 3.0 starts
+at 66% utilization at the floorplan, and release 4.0 holds sixteen 64-word
+macros where the statement of work names eight 128x64 macros, each a
+stated departure for that release alone, and every other target holds as
+written.
 
 Every figure below meets its target.
 
@@ -65,7 +61,7 @@ Every figure below meets its target.
 | Bank macros | eight `fakeregfile_128x64` | 8 | 8 | 8 | 8 | 16 `fakeregfile_64x64`, two a bank (stated departure) |
 
 Releases 1.0, 1.1 and 1.2 share release 1.3's targets at 941 ps. Run
-signoff-a787ec9 gives them setup at SS of +42.2, +19.3 and +19.3 ps, shift
+signoff-d013c47 gives them setup at SS of +42.2, +19.3 and +19.3 ps, shift
 hold at SS of +1.6, +1.9 and +0.5 ps, port registers within 20.8, 19.8 and
 19.8 ps of their means, and insertion of 349.1 ps (`iclk`) and 347.6 to
 348.4 ps (`eclk`). Release 1.0's placement, which releases 1.1 and 1.2
@@ -74,36 +70,35 @@ registers within 1.93 um and the egress registers within 6.21 um.
 
 ## Status
 
-Every release is signed off by the sign-off command, and every project
-script passes on every release. Run signoff-a787ec9 gave SIGNOFF PASS, with
-the record, on `signoff/hvx.toml` (28 checks), `hvx_eco.toml` (29),
-`hvx_spare.toml` (29), `hvx_fast.toml` (28), `hvx_compact.toml` (28) and
-`hvx_split.toml` (28), and in its later parts on `hvx_metal.toml` (28) and
-`hvx_fast_idle.toml` (28). The run's first layout of release 1.3 passed
-sign-off and failed the port register check (merge 1's skid valid register
-34.7 ps from egress 1's mean), and its first layout of release 2.1 passed
-sign-off and failed the same check at 25.8 ps; both were laid out again
-with a port register aim of 12 ps, and the columns above are the new
-layouts'. After the record, each release ran sign-off with `--release` in a
-folder of its own on the same layouts: SIGNOFF PASS on every release, with
-29 checks on releases 1.0, 1.3, 2.0, 2.1, 3.0 and 4.0 and 30 on releases
-1.1 and 1.2. The hand-off views of every release were written from those
-layouts. Each passes its layout and constraints checks; the timing check
-passes on releases 3.0 and 4.0 and fails on releases 1.0 to 2.1 on arcs
-where the views are pessimistic, as before (`signoff/pending`). The
-abstracts of releases 2.0 and 2.1 agree with release 1.3's in size and
-every pin, and those of releases 3.0 and 4.0 keep every pin on its edge in
-its order at the released aspect.
-The commits after 2b40638 change documents, reports, pictures, the record
-in `runs/signoff.csv` and `signoff/pending` only.
+The design is signed off. One run, signoff-d013c47, `make signoff` with
+`--record` from a clean checkout of commit d013c47 with an empty build
+folder, rebuilt every release and gave SIGNOFF PASS on `signoff/hvx.toml`
+(28 checks), `hvx_eco.toml` (29), `hvx_spare.toml` (29), `hvx_metal.toml`
+(28), `hvx_fast.toml` (28), `hvx_fast_idle.toml` (28), `hvx_compact.toml`
+(28) and `hvx_split.toml` (28), and every project script passed on every
+release, so `make signoff` ended without an error. The record it wrote to
+`runs/signoff.csv` equals the one before it. After the record, each
+release ran sign-off with `--release` in a folder of its own on the same
+layouts: SIGNOFF PASS on every release, with 29 checks on releases 1.0,
+1.3, 2.0, 2.1, 3.0 and 4.0 and 30 on releases 1.1 and 1.2. The hand-off
+views of every release were written from those layouts. Each passes its
+layout and constraints checks; the timing check passes on releases 3.0 and
+4.0 and fails on releases 1.0 to 2.1 on arcs where the views are
+pessimistic (`signoff/pending`). The abstracts of releases 2.0 and 2.1
+agree with release 1.3's in size and every pin, and those of releases 3.0
+and 4.0 keep every pin on its edge in its order at the released aspect.
+The commits after d013c47 change documents, the reports in `runs/` and
+the run named in the reason of the one row of `signoff/pending`; none of
+them changes a source, a script, a setting, a check or a bound.
 
 ## Open and weak items
 
-- The hand-off views of releases 1.0 to 2.1 are up to 14.7 ps pessimistic, in setup and hold, on ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on up to 222 checks a corner; release 1.0's, 1.1's and 1.2's views also read `in0_valid` hold 5.0 ps above the session at SS (run signoff-a787ec9, `signoff/pending`, Siquijor-HVX Release Notes, section 8.3).
-- Releases 1.0 to 1.2 hold shift at SS by +1.6, +1.9 and +0.5 ps, on `reg_rdata[2]` at its D pin; release 1.2's `rclk` spare flop sits on that register's leaf under the spare plan's last leaf rule (run signoff-a787ec9, Siquijor-HVX Specification, section 13.3).
-- Releases 2.0 and 2.1 hold setup at SS by +7.9 and +5.7 ps on the ready inputs into the merges, with 200 and 72 flops in the SLVT flavour; the router's extraction reads those paths up to 13 ps above sign-off's (run signoff-a787ec9 and trial recover-2.1-flavor, record "Targets Met Again on the Layouts of the Credit Fix").
-- Release 1.3's port register aim cost its setup at SS 42 ps (+49.2 ps without it, +7.4 ps with it, on a scan input in functional mode, both in run signoff-a787ec9).
-- Release 3.0's shift hold stands +5.2 ps at SS, and release 4.0's mutant draw catches 18 of 20 on control, against 19 in the other releases (run signoff-a787ec9).
+- The hand-off views of releases 1.0 to 2.1 are up to 14.7 ps pessimistic, in setup and hold, on ports whose worst path passes an AO32 cell with two inputs on one net, so the views' timing check fails on up to 222 checks a corner; release 1.0's, 1.1's and 1.2's views also read `in0_valid` hold 5.0 ps above the session at SS (run signoff-d013c47, `signoff/pending`, Siquijor-HVX Release Notes, section 8.3).
+- Releases 1.0 to 1.2 hold shift at SS by +1.6, +1.9 and +0.5 ps, on `reg_rdata[2]` at its D pin; release 1.2's `rclk` spare flop sits on that register's leaf under the spare plan's last leaf rule (run signoff-d013c47, Siquijor-HVX Specification, section 13.3).
+- Releases 2.0 and 2.1 hold setup at SS by +7.9 and +5.7 ps on the ready inputs into the merges, with 200 and 72 flops in the SLVT flavour; the router's extraction reads those paths up to 13 ps above sign-off's (run signoff-d013c47 and trial recover-2.1-flavor, record "Targets Met Again on the Layouts of the Credit Fix").
+- Release 1.3's port register aim cost its setup at SS 42 ps (+49.2 ps without it in run signoff-a787ec9, +7.4 ps with it in run signoff-d013c47, on a scan input in functional mode).
+- Release 1.2's mutant draw catches 27 of 30, against 28 of 30 on release 1.1 with the same RTL and draw: mutant 26, which sign-off proves equivalent on release 1.1, is left without a verdict by its proof on release 1.2 and counted as surviving (run signoff-d013c47); the run with `--release` on the same layout proves it equivalent and catches 28 of 30 (Siquijor-HVX Release Notes, section 4.3).
+- Release 3.0's shift hold stands +5.2 ps at SS, and release 4.0's mutant draw catches 18 of 20 on control, against 19 in the other releases (run signoff-d013c47).
 - At 800 ps only the testbench's registers run moves `rclk` through every phase against `iclk` (Siquijor-HVX Release Notes, section 8.4).
 - Mutant 15 of the default draw acts on the register bridge and passes every bench run; the clock gate check's bridge probe, which runs on the RTL, catches it (Siquijor-HVX Release Notes, sections 3.3 and 5.5).
 - A read taken twice across a test-mode capture is checked loosely by the testbench (Siquijor-HVX Release Notes, section 3.3).
@@ -147,10 +142,8 @@ wrapper, its flow through placement with the proof of the placed netlist,
 the floorplan check and its planted misplaced macro, the early sign-off,
 the joined-input and port reach checks and the bank proof. The bench
 identity and the planted wrappers of the bank proof and the bench identity
-run in `make signoff` alone. CI passed in 1,076 s (17.9 minutes) in a
-fresh clone of commit 2b40638 with an empty home folder, while the runs
-with `--release` and the hand-off views of run signoff-a787ec9 shared the
-machine. The main targets are listed below.
+run in `make signoff` alone. CI passed at commit d013c47 in 1,099 s
+(18.3 minutes). The main targets are listed below.
 
 | Target | Result |
 |---|---|
@@ -178,5 +171,5 @@ versions. `build/` may be a link to a cache folder.
 | [runs/README.rst](runs/README.rst) | table of runs and a record of each run that decided something |
 | [runs/credit_decision.rst](runs/credit_decision.rst) | the stager's credit decision, its test, and the passes and results of the new layouts |
 | [runs/layout_targets.rst](runs/layout_targets.rst) | the targets that the layouts of the credit fix missed, their causes, trials and the run of record |
-| `runs/*_hold_buffers.txt`, `runs/*_power_report.txt` | each release's hold-buffer report by cause and idle over full-load power report, from run signoff-a787ec9 (release 1.3's without a prefix) |
+| `runs/*_hold_buffers.txt`, `runs/*_power_report.txt` | each release's hold-buffer report by cause and idle over full-load power report, from run signoff-d013c47 (release 1.3's without a prefix) |
 | [signoff/pending](signoff/pending) | every miss still open, with its figure |
