@@ -154,7 +154,8 @@ Run signoff-d013c47 ran ``make signoff`` with ``--record`` from a clean
 checkout of commit d013c47 with an empty build folder. It holds the aims
 of releases 1.3 and 2.1 (commits 2b40638 and a30a95d) and release 1.2's
 cells bound of 1,438 (commit 8d1c29e); the other commits after a787ec9
-change documents and reports. Every release passed sign-off, every project
+change documents, reports, pictures, the record in ``runs/signoff.csv``
+and the text of the pending row. Every release passed sign-off, every project
 script passed on every release, and ``make signoff`` ended without an
 error. Sign-off's checks counted 28 on releases 1.0, 1.3, 2.0, 2.1, 3.0
 and 4.0 and 29 on releases 1.1 and 1.2.
