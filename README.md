@@ -143,7 +143,8 @@ the floorplan check and its planted misplaced macro, the early sign-off,
 the joined-input and port reach checks and the bank proof. The bench
 identity and the planted wrappers of the bank proof and the bench identity
 run in `make signoff` alone. CI passed at commit d013c47 in 1,099 s
-(18.3 minutes). The main targets are listed below.
+(18.3 minutes), and in a fresh clone of commit 542dfb6 with an empty home
+folder in 1,010 s. The main targets are listed below.
 
 | Target | Result |
 |---|---|
