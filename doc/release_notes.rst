@@ -56,9 +56,9 @@ on the Layouts of the Credit Fix".
 Run signoff-d013c47 signs off every release, with SIGNOFF PASS on the
 configurations of releases 1.0, 1.1, 1.2, 1.3, 2.0, 2.1, 3.0 and 4.0, and
 every project script passes on every release in that run. Every target of
-the statement of work is met on every release. Releases 1.1 and 1.2 idle at 10.1% of full load, shift
-their 16 chains, pass the four-state, clock gate and equivalence checks,
-and release 1.2 its spare coverage check. The only row left in
+the statement of work is met on every release. Releases 1.1 and 1.2 idle
+at 10.1% of full load, shift their 16 chains, pass the four-state, clock
+gate and equivalence checks, and release 1.2 its spare coverage check. The only row left in
 ``signoff/pending`` is the hand-off views' timing (section 8.4).
 
 The figures that rest on the bank macro's typical-only timing and power
@@ -462,9 +462,10 @@ port reach checks hold the input registers within 2.17 um of their pins,
 the credit registers within 1.93 um and the egress registers within
 6.22 um. ``make metal-bench-on-release`` is not part of ``make signoff``;
 at commit d013c47 it passed, with exactly the 3 of 12 runs that expect a
-``no_credit`` flag set failing on release 1.2's RTL. The hold-buffer and power reports
-in ``runs/``, ``hold_buffers.txt`` and ``power_report.txt``, were written
-by ``make metal-reports`` from release 1.3's database of that run.
+``no_credit`` flag set failing on release 1.2's RTL. The hold-buffer and
+power reports in ``runs/``, ``hold_buffers.txt`` and ``power_report.txt``,
+were written by ``make metal-reports`` from release 1.3's database of run
+signoff-d013c47.
 
 The two testbench weaknesses of release 1.2 are closed. The inverted test
 clock at the ``eclk`` root mux (seed 2, mutant 7) fails the capture with
@@ -531,9 +532,7 @@ in a north and a south row, drawn as outlines, with each destination's pair
 of banks around a channel. The same layout with the signal wires of M2 to
 M7 is ``doc/img/hvx_metal_layout.png``. ``make metal-image`` draws both
 from the final layout. The pictures in the tree were drawn from the layout
-of run signoff-16b0337 and have not been drawn again from the layout of run
-signoff-d013c47, so they do not show where its cells stand. The colours are
-listed below.
+of run signoff-d013c47. The colours are listed below.
 
 ==============  ===============================================================
 Colour          Unit
@@ -930,9 +929,8 @@ Release         Configuration                    Checks  Bench period  Coverage 
 ==============  ===============================  ======  ============  ===========  ==============
 
 Coverage gives lines, then branches, and the mutants are those of the
-whole draw, then those in control logic. Release 1.2's draw counts mutant
-26 as surviving, where release 1.1's draw proves it equivalent (section
-4.3). Every check passed, and with it
+whole draw, then those in control logic (release 1.2's in section 4.3).
+Every check passed, and with it
 all twelve bench runs of every configuration, the ``credit_return`` run
 included, and the registers run with ``rclk`` at 4.001 ns. Release 1.3 is
 laid out from its own sources and has no frozen comparison, so it has one

@@ -103,7 +103,7 @@ them changes a source, a script, a setting, a check or a bound.
 - Mutant 15 of the default draw acts on the register bridge and passes every bench run; the clock gate check's bridge probe, which runs on the RTL, catches it (Siquijor-HVX Release Notes, sections 3.3 and 5.5).
 - A read taken twice across a test-mode capture is checked loosely by the testbench (Siquijor-HVX Release Notes, section 3.3).
 - The hand-off constraints need `hvx_corner` per corner and a timer without the clock gate's conditional arc, and CI runs only the layout check's planted faults (Siquijor-HVX Release Notes, section 2.1).
-- The planned size was corrected from about 48,000 to about 29,400 cells (Siquijor-HVX Release Notes, section 2.1).
+- The planned size was corrected from about 48,000 to about 29,400 cells, from the synthesis runs of the stage depth (runs synth-depth20 to synth-depth32, record "Stage depth and the synthesis size", Siquijor-HVX Release Notes, section 2.1).
 - Figures resting on the macro's typical-only model are estimates (Siquijor-HVX Release Notes, section 1).
 
 ## Building and testing
