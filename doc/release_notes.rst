@@ -945,7 +945,11 @@ with 29, 30, 30, 29, 29 and 29 checks, and on releases 3.0 and 4.0 with
 The hand-off views of releases 1.0 to 2.1 were written by each release's
 hand-off target from the layouts of run signoff-d013c47, with the layout
 check, the constraints check and the timing check of every port. The
-results of those checks are listed below.
+results of those checks are listed below. ``make handoff`` runs no
+constraints check, and ``make eco-handoff`` and ``spare-handoff`` stop at
+the failing timing check before theirs, so on releases 1.0, 1.1 and 1.2
+``make handoff-sdc-check`` ran it on its own, with that release's build
+and sign-off folders.
 
 =======  ============  ===========  ==============================================
 Release  Layout check  Constraints  Port timing, checks over 5 ps at SS, TT, FF

@@ -102,6 +102,7 @@ them changes a source, a script, a setting, a check or a bound.
 - At 800 ps only the testbench's registers run moves `rclk` through every phase against `iclk` (Siquijor-HVX Release Notes, section 8.4).
 - Mutant 15 of the default draw acts on the register bridge and passes every bench run; the clock gate check's bridge probe, which runs on the RTL, catches it (Siquijor-HVX Release Notes, sections 3.3 and 5.5).
 - A read taken twice across a test-mode capture is checked loosely by the testbench (Siquijor-HVX Release Notes, section 3.3).
+- `make handoff` runs no constraints check, and `make eco-handoff` and `make spare-handoff` stop at the views' failing timing check before theirs, so the constraints checks of releases 1.0, 1.1 and 1.2 are run on their own by `make handoff-sdc-check` (all three pass on the views of run signoff-d013c47, Siquijor-HVX Release Notes, section 8.3).
 - The hand-off constraints need `hvx_corner` per corner and a timer without the clock gate's conditional arc, and CI runs only the layout check's planted faults (Siquijor-HVX Release Notes, section 2.1).
 - The planned size was corrected from about 48,000 to about 29,400 cells, from the synthesis runs of the stage depth (runs synth-depth20 to synth-depth32, record "Stage depth and the synthesis size", Siquijor-HVX Release Notes, section 2.1).
 - Figures resting on the macro's typical-only model are estimates (Siquijor-HVX Release Notes, section 1).
